@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan. Each finding below has a failing case that was
+worked through by hand, its severity, the fix that is now in the design (or
+the reason for none), and the test or run that covers it. Findings R12 to R15
+came from a second reading of the plan against the requirements and were
+worked into the specification before the lane and sequencer RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Scaling each prescan product by 2^-(n+1) erases ordinary noise. At
+       n = 10 and 16 LSB rms the diagonal floors to 0 and negative
+       off-diagonal terms to -1, so the sums are indefinite and FACTOR takes
+       the rsqrt of a negative pivot. A zero pixel norm and n of 3 or less
+       reach the same rsqrt.
+     - high
+     - Register-set product shift s with round half up, saturating sums with
+       a sticky ovf flag, n from 5 to 10, and coil exponents that normalise
+       the diagonal before the factor. A pivot that is not positive stops
+       FACTOR with a flag, the column and ``irq``. A zero norm gives zero
+       weights and is counted.
+     - bench runs ``low_noise``, ``full_scale``, ``rank_deficient`` and
+       ``zero_sensitivity`` against the model
+   * - R2
+     - The 922-cycle latency budget was miscounted: lane 0's rows gave it 184
+       multiply-accumulates a phase plus 30 uncounted scales, queued vectors
+       moved the last handshake earlier, and the combiner needs row 15. The
+       true total was 1,010 to 1,099 cycles.
+     - high
+     - Balanced row sets, a vector taken only as it enters the walk, the
+       inverse folded into the Cholesky column loop, and the count taken to
+       ``wgt_last`` of the factor. The model counts the schedule before RTL.
+     - ``model/schedule.py``; ``FIGURE factor_latency_cycles`` in every run
+       that reaches EMIT, bounded by the 1,000-cycle goal
+   * - R3
+     - At two lanes, lane 0 has 416 operations a phase, so the factor cannot
+       fit under 1,000 cycles.
+     - medium
+     - ``LANES`` is 4. The model's count at two lanes is recorded, and the
+       RTL refuses any other value at elaboration.
+     - ``model/schedule.py`` at both lane counts, recorded in ``runs/``
+   * - R4
+     - The gaps between the macro columns carry fewer usable vertical tracks
+       than the wires that cross them, once Metal2 is derated to 0.65.
+     - medium
+     - Central band between lane tiles 1 and 2, one 32-bit sample bus and one
+       pixel bus a lane, shared broadcast buses. The floorplan script
+       computes the demand across each gap at every height and holds it
+       under 70%.
+     - floorplan figure and global-route congestion map in ``runs/``
+   * - R5
+     - A lane needs 93,000 to 129,000 um2, which overfills a 150 um channel.
+     - high
+     - Lane channel sized from the synthesised lane at 60% density or less,
+       outline from the synthesised area.
+     - placement density by region in ``runs/``
+   * - R6
+     - Prescan power stays near half of full load, because the lanes stay busy
+       in PRESCAN and unit gates leave their registers clocked.
+     - high
+     - Lane pipeline registers gated by their valid bit, x_i held along a
+       row, idle datapaths gated, inverse and tile banks never enabled in
+       PRESCAN.
+     - power-ratio script on the placed netlist; assertion in the RTL that
+       no inverse or tile bank is enabled in PRESCAN
+   * - R7
+     - A 60 um south strip cannot hold the port registers of a coil slice.
+     - medium
+     - South strip about 100 um deep.
+     - floorplan check of region utilisation
+   * - R8
+     - Clock gates inserted by Yosys have no test pin, so registers behind
+       them hold during scan shift and the chains shift wrong.
+     - high
+     - Every gate is ``sg13g2_slgcp_1`` with its test enable on
+       ``test_mode``, inserted ones included.
+     - floorplan and scan check script (every gate's test pin on
+       ``test_mode``, seen to fail on a gate tied low); scan shift
+       simulation on the final netlist
+   * - R9
+     - Gating the stream and weight ports in PRESCAN freezes their
+       handshakes: beats are lost and a pending weight beat is taken again.
+     - high
+     - Handshake outputs and beat counters on the ungated clock, a port's gate
+       closes only when nothing is pending, a pending weight beat stays
+       until taken.
+     - bench run ``phase_change``
+   * - R10
+     - A synchronised ``hresetn`` loses the first AHB transfer after reset.
+     - high
+     - ``hresetn`` resets the register file directly and is timed as an
+       ``hclk`` input.
+     - bench run ``resets`` (access in the first cycle after each reset)
+   * - R11
+     - One reset alone breaks a command in flight: a command written during
+       ``rst_n`` starts a prescan later, or ``hresetn`` alone makes the
+       handshake decode a command nobody wrote.
+     - high
+     - Reset flags into the other domain, either reset clears both halves of
+       the handshake, COMMAND writes to an engine in reset end with ERROR.
+     - bench run ``resets`` (each reset in each cycle of a crossing, both
+       together, minimum lengths)
+   * - R12
+     - One shared exponent cannot hold L^-1 when coil noise levels differ:
+       with fifteen coils at variance 2^20 and one at 2^8 the last coil's
+       entries saturate and are scaled 32 times too low.
+     - high
+     - Coil exponents normalise R before the factor, M carries an exponent
+       per row, and each emitted row of L^-1 has its own exponent, sent in
+       the imaginary half of its diagonal and used to align the rows in
+       IMAGING.
+     - bench run ``noise_spread`` against the model
+   * - R13
+     - A late bad pivot leaves the combiner with part of an inverse factor:
+       with coils 14 and 15 identical, d_15 is zero after rows were already
+       emitted.
+     - high
+     - EMIT starts only after column 15 with every pivot positive.
+     - bench run ``rank_deficient`` (no beat with ``wgt_factor`` at all)
+   * - R14
+     - After an aborted tile the held AXI4-Stream beat is taken as the start
+       of a new tile, since the source may not withdraw it.
+     - high
+     - After an abort in mid-tile the stream port discards beats through
+       ``sens_tlast`` before it fills a tile.
+     - bench run ``tlast`` with a source that keeps its beat valid
+   * - R15
+     - Each reset reached running logic of the other domain asynchronously,
+       so one register could see the flag and its neighbour not.
+     - high
+     - Both edges of each reset flag are synchronised into the receiving
+       clock, a COMMAND write completes only on the engine's acknowledge or
+       with ERROR, and the minimum reset lengths cover the synchronisers.
+     - bench run ``resets``; crossing check in sign-off

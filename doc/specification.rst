@@ -1,0 +1,291 @@
+Zeballos-CWE block specification
+================================
+
+Zeballos-CWE is the noise-decorrelation and SNR-combining weight engine of a
+16-coil MRI receive processor. During the noise prescan it accumulates the
+16 x 16 coil noise covariance from sample vectors, factors it with a complex
+Cholesky decomposition (L L^H = R) and inverts the factor. The inverse factor
+L^-1 is sent to the combiner. During imaging every pixel's coil sensitivity
+vector s is whitened (y = L^-1 s) and turned into SNR-optimal weights
+w = y / |y|^2, which leave as 16 complex 16-bit values.
+
+The block is one flat level, ``zeballos_cwe``, in IHP SG13G2 at 136 MHz
+(7.35 ns). The ports, registers, commands and reset behaviour are specified in
+:doc:`interface`. This document covers the design inside: units, number
+formats, memory maps, the phase schedule, the floorplan and the clocking.
+
+Units
+-----
+
+========================  ======================  ==================================================
+unit                      module                  job
+========================  ======================  ==================================================
+sample port               ``cwe_sample_port``     ``smp_*`` capture register at the pins, handshake
+stream port               ``cwe_stream_port``     ``sens_*`` AXI4-Stream slave, beat packing, A/B state
+tile store                ``cwe_tile_store``      eight 256x64 banks in four face-to-face pairs
+operands                  ``cwe_operands``        per-lane sample and pixel buses (16:1 muxes)
+lane                      ``cwe_lane``            complex MAC, bank interface, accumulators (x4)
+row buffer                ``cwe_row_buffer``      row k of L broadcast to every lane
+rsqrt                     ``cwe_rsqrt``           shared reciprocal square root, 8 cycles
+pixel norm                ``cwe_pixel_norm``      lane reduction, norm, weight scaling
+sequencer                 ``cwe_sequencer``       phases, column schedule, enables
+weight port               ``cwe_weight_port``     512-bit staging and output registers, ``wgt_*``
+register file             ``cwe_ahb_regs``        AHB-Lite slave on ``hclk``
+crossings                 ``cwe_cdc_handshake``,  command handshake, status synchronisers,
+                          ``cwe_sync``,           ``rst_n`` synchroniser, reset flags
+                          ``cwe_reset_sync``
+memory BIST               ``cwe_mbist``,          March C- controller, one collar per bank group
+                          ``cwe_mbist_collar``
+clock gate                ``cwe_clock_gate``      ``sg13g2_slgcp_1`` with test enable on ``test_mode``
+memories                  ``cwe_sram_64x64``,     wrappers of the IHP macros
+                          ``cwe_sram_256x64``
+========================  ======================  ==================================================
+
+``LANES`` is the sizing parameter of the plan. The model shows that two lanes
+cannot meet the 1,000-cycle factor latency (see `Cycle budget`_), so the RTL
+is built for four lanes and stops at elaboration for any other value.
+
+Phases
+------
+
+The sequencer runs the phases IDLE, PRESCAN, FACTOR, EMIT, IMAGING and BIST.
+FACTOR computes L and L^-1 together (the inversion is folded into the
+Cholesky column loop, see `Factor and inverse`_), so there is no separate
+INVERT phase. Phase codes are given in :doc:`interface`.
+
+============  ===============================================================
+phase         what happens
+============  ===============================================================
+IDLE          nothing runs; clocks of every datapath are gated off
+PRESCAN       2^n sample vectors accumulated into the covariance banks
+FACTOR        coil exponents, then 16 Cholesky columns with the inverse
+EMIT          the 16 rows of L^-1 leave on ``wgt_*`` with ``wgt_factor`` high
+IMAGING       one weight beat per pixel of every tile that arrives
+BIST          March C- on all 16 macros, in four groups
+============  ===============================================================
+
+PRESCAN moves to FACTOR after the last vector's walk, FACTOR to EMIT after
+column 15 if every pivot was positive (else to IDLE with the pivot flag set),
+and EMIT to IMAGING after row 15 has been taken. IMAGING runs until a command
+changes phase.
+
+Number formats
+--------------
+
+All arithmetic is integer and exactly defined, so the RTL and the model in
+``model/`` agree bit for bit. Sums of products are accumulated exactly in
+wide accumulators, so the order of the terms does not matter. Rounding and
+saturation happen only at the points listed below.
+
+Two helper operations are used throughout:
+
+* ``rnd(v, t)`` is round half up by ``t`` bits: ``(v + 2^(t-1)) >> t``
+  (arithmetic shift) for ``t > 0``, ``v`` for ``t = 0`` and ``v << -t`` for
+  ``t < 0``. For a complex value it acts on each half.
+* ``satW(v)`` clamps to the signed W-bit range. Every clamp that changes a
+  value sets a sticky status flag (``ovf`` in PRESCAN, ``fsat`` in FACTOR
+  and EMIT).
+
+``bitlen(v)`` is the number of bits of a non-negative integer (0 for 0), and
+``mag(z) = bitlen(max(|re z|, |im z|))``.
+
+Samples, sensitivities and weights are signed 16-bit I (real, low half) and
+Q (imaginary, high half).
+
+Covariance accumulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file gives ``n`` (5 to 10, N = 2^n vectors) and the product
+shift ``s`` (0 to 15). For each vector x and each lower-triangle entry
+(i, j), i >= j::
+
+    p     = x_i * conj(x_j)                 exact, 33 bits per half
+    A_ij  = sat32(A_ij + rnd(p, s))         32-bit real, 32-bit imaginary
+
+A is zero before the first vector. The diagonal is real. The covariance
+estimate is R = A * 2^(s-n), so the accumulator carries the scale 2^-g with
+``g = n - s``.
+
+Coil exponents
+~~~~~~~~~~~~~~
+
+Before column 0 each coil gets an exponent from its diagonal, which brings
+every diagonal of the normalised matrix R' into [2^28, 2^30]. This removes the
+spread of coil noise levels before the factor (design review R12)::
+
+    b_i   = bitlen(A_ii.re)
+    c_i   = floor((b_i - 29 - g) / 2)
+    R'_ij = sat32(rnd(A_ij, c_i + c_j + g))
+
+so that R = D R' D with D = diag(2^c_i). The shift is applied as each entry
+is first read in FACTOR, and is mostly a left shift (down to -28 bits).
+
+Factor and inverse
+~~~~~~~~~~~~~~~~~~
+
+The factor works on R'. Its entries L'_ik are signed 18-bit complex values
+(nominally below 2^15). The inverse is built as the lower-left block of the
+Cholesky factor of [[R', I], [I, *]], which is M = (L'^-1)^H. Column k of M is
+computed in the same pass as column k of L', from the same broadcast row, so
+row k of L'^-1 is final at the end of column k. M entries are kept as signed
+18-bit mantissas Mm with an exponent G_m for each row m of M.
+
+In column k the row buffer holds L'_kp for p < k. Then:
+
+* Pivot: ``d_k = R'_kk - sum_{p<k} |L'_kp|^2`` (exact). If ``d_k <= 0`` the
+  factor stops with the pivot flag and the column number, and nothing is
+  emitted.
+* ``(y_k, h_k) = rsqrt(d_k)``, so that 1/sqrt(d_k) is about y_k 2^-h_k.
+* For i > k: ``a = sat33(R'_ik - sum_{p<k} L'_ip conj(L'_kp))`` and
+  ``L'_ik = sat18(rnd(a * y_k, h_k))``.
+* For m < k: ``a = sat33(-sum_{p=m}^{k-1} Mm_mp conj(L'_kp))`` and
+  ``Mm_mk = sat18(rnd(a * y_k, h_k))``.
+* ``Mm_kk = rnd(y_k, 3)`` (real), and ``G_k = h_k - 3``, which leaves three
+  bits of headroom above the diagonal for the rest of row k of M.
+
+The product ``a * y`` is formed in the lane's four 18 x 18 multipliers as
+``(a >> 16) * y * 2^16 + (a mod 2^16) * y``, which is exact.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt`` takes an integer 1 <= d < 2^40 and returns a 17-bit y and a shift
+h. It is defined step by step, and the RTL follows the same steps::
+
+    b  = bitlen(d)
+    e  = 2 * floor((b - 1) / 2)                 even, so d / 2^e is in [1, 4)
+    xf = floor(d * 2^(16 - e))                  18 bits, in [2^16, 2^18)
+    y  = T[xf >> 13]                            seed, 24 entries (8 to 31)
+    repeat twice:
+        s1 = (y * y) >> 16
+        t  = (xf * s1) >> 16
+        u  = 3 * 2^16 - t
+        y  = (y * u) >> 17
+    h  = 16 + e / 2
+
+The seed table is ``T[i] = round(2^16 / sqrt((i + 0.5) / 8))`` for i from 8 to
+31 (round half up). ``floor`` of a negative shift count is a left shift. The
+result is accurate to about 15 bits.
+
+Emitted factor
+~~~~~~~~~~~~~~
+
+Row k of L^-1 leaves as 16 complex 16-bit entries Q_kj with one exponent X_k
+for the row, chosen when the row is final (design review R12)::
+
+    F_j   = G_j + c_j
+    X_k   = 15 - max_{j<=k} (mag(Mm_jk) - F_j)
+    Q_kj  = sat16(rnd(conj(Mm_jk), F_j - X_k))       j <= k
+    Q_kj  = 0                                          j > k
+    Q_kk.im = X_k
+
+``conj`` negates the imaginary half before it is rounded. The diagonal of
+L^-1 is real, so its imaginary half carries the row exponent as a signed
+16-bit number: entry (k, j) of L^-1 is Q_kj 2^-X_k. L^-1 here is the inverse
+factor of the covariance estimate R = A 2^(s-n).
+
+Weights
+~~~~~~~
+
+The inverse banks hold the same Q_kj with a zero imaginary diagonal. For each
+pixel with sensitivities s_j::
+
+    Y_k   = sum_{j<=k} Q_kj s_j                       exact
+    A_k   = rnd(Y_k, X_k - Xmin)                      Xmin = min_k X_k
+    e_k   = max(0, mag(A_k) - 16)
+    m_k   = rnd(A_k, e_k)                             18 bits
+    emax  = max_k e_k
+    N     = sum_k rnd(|m_k|^2, 2 (emax - e_k))
+
+If N is zero every weight is zero and the zero-norm counter counts the pixel.
+Otherwise, with ``(yN, hN) = rsqrt(N)`` and ``gN = rnd(yN * yN, 17)``::
+
+    t_k   = 2 hN - 17 + 2 emax - e_k - Xmin - WX
+    w_k   = sat16(rnd(m_k * gN, t_k))
+
+where WX is the output shift of the register file, so the weight is
+w_k 2^-WX. This is y_k / |y|^2 with y = L^-1 s.
+
+Memory maps
+-----------
+
+Lane l owns rows S_l of L' and rows 15 - S_l of M::
+
+    S_0 = {0, 7, 11, 12}     M rows {15, 8, 4, 3}
+    S_1 = {1, 6, 9, 14}      M rows {14, 9, 6, 1}
+    S_2 = {2, 5, 10, 13}     M rows {13, 10, 5, 2}
+    S_3 = {3, 4, 8, 15}      M rows {12, 7, 4, 0}
+
+Row i of L costs i(i+1)/2 multiply-accumulates over the whole factor and row
+m of M costs (15-m)(16-m)/2, so every lane has 172 of each.
+
+Covariance bank k (lane k) is 64 words of 64 bits, real half in bits 31:0 and
+imaginary half in bits 63:32. Row i of S_k, in ascending order, takes i + 1
+consecutive words from address 0 up (entry (i, p) at base_i + p), 34 words in
+all. A row of L' is last read in column i. Row 15 - i of M has the same
+length as row i of L', so for the two rows of S_k below 8 it reuses their
+words (entry (m, k) at base_(15-m) + k - m), since it starts only at column
+15 - i > i. The other two rows of M take words 34 to 58. Words 59 to 63 are
+unused.
+
+Inverse bank k holds Q at the same addresses as M in the covariance bank,
+real half sign-extended in bits 31:0 and imaginary in 63:32. It is written in
+EMIT and read in IMAGING only.
+
+Tile buffer A is banks T0 to T3 and buffer B is T4 to T7. Beat b (0 to 3) of
+pixel p writes two words to banks 2(b mod 2) and 2(b mod 2) + 1 of the buffer
+at address 2p + (b div 2): coils 4b and 4b+1 in the first, 4b+2 and 4b+3 in
+the second, each coil as 32 bits (I low). A pixel is read in two cycles
+(addresses 2p and 2p+1, four banks each).
+
+Cycle budget
+------------
+
+Prescan walk
+~~~~~~~~~~~~
+
+Each lane walks its 34 entries row by row, diagonal first, so that x_i is taken
+from the lane's sample bus at the diagonal and held for the row. Entry e is
+read in cycle 2e and written in cycle 2e + 3. The walk of one vector takes 72
+cycles, and the next vector is accepted in the last cycle of the walk, so a
+vector never waits in a queue. The first vector's reads are skipped (A is
+taken as zero).
+
+Factor schedule
+~~~~~~~~~~~~~~~
+
+FACTOR starts with a 6-cycle pass in which every lane reads its four diagonal
+words and the exponents c_i are formed. Then the 16 columns run one after the
+other. In column k each lane works through its tasks in this order:
+
+#. the pivot of column k, if it owns row k of L;
+#. entry (k+1, k), if it owns row k+1 (its reads of L'_(k+1)p fill the next
+   row buffer as they go by);
+#. entries (i, k) of its other L rows i > k + 1, ascending;
+#. entries (m, k) of its M rows m < k, ascending;
+#. the diagonal Mm_kk, if it owns row k of M.
+
+A task reads one word a cycle (the initial R_ik, then its operands) and the
+accumulator is complete three cycles after the last read. Finished
+accumulators wait in a four-entry queue until y_k arrives, then pass one a
+cycle through the multipliers, and the result is written back to the bank.
+Writes take the bank port ahead of reads. The column ends when every lane has
+written every result and the next row buffer is complete.
+
+The model in ``model/`` counts this schedule cycle by cycle. Its count, from
+the last sample handshake to ``wgt_valid && wgt_factor && wgt_last`` with
+``wgt_ready`` high, is recorded in ``runs/`` at four and at two lanes, and the
+testbench measures the RTL's count in every run that reaches EMIT.
+
+EMIT and IMAGING
+~~~~~~~~~~~~~~~~
+
+Row k of L^-1 and output k of a pixel both need, from lane l, one term for each
+of its M rows m <= k. With the row sets above this is at most floor(k/4) + 1
+terms for every lane, so both run in lock step in 40 cycles: rows or outputs 0
+to 3 take one cycle each, 4 to 7 two, 8 to 11 three and 12 to 15 four.
+
+EMIT starts only when column 15 has ended with every pivot positive, so the
+combiner never receives part of a factor (design review R13). A pixel takes 48
+cycles: two tile reads, a transport cycle, 40 multiply cycles and the lane
+pipeline. The pixel norm overlaps the next pixel.

@@ -1,0 +1,36 @@
+# Zeballos-CWE sign-off configuration (the implementation's part)
+include = "signoff/zeballos_cwe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/zeballos_cwe/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/zeballos_cwe/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/zeballos_cwe/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/zeballos_cwe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zeballos_cwe.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/zeballos_cwe.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# scan is added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
