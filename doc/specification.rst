@@ -84,7 +84,7 @@ Two helper operations are used throughout:
   ``t < 0``. For a complex value it acts on each half.
 * ``satW(v)`` clamps to the signed W-bit range. Every clamp that changes a
   value sets a sticky status flag (``ovf`` in PRESCAN, ``fsat`` in FACTOR
-  and EMIT).
+  and EMIT). The weight clamp in IMAGING sets no flag.
 
 ``bitlen(v)`` is the number of bits of a non-negative integer (0 for 0), and
 ``mag(z) = bitlen(max(|re z|, |im z|))``.
@@ -132,9 +132,11 @@ row k of L'^-1 is final at the end of column k. M entries are kept as signed
 
 In column k the row buffer holds L'_kp for p < k. Then:
 
-* Pivot: ``d_k = R'_kk - sum_{p<k} |L'_kp|^2`` (exact). If ``d_k <= 0`` the
-  factor stops with the pivot flag and the column number, and nothing is
-  emitted.
+* Pivot: ``d_k = R'_kk - sum_{p<k} |L'_kp|^2`` (exact). If ``d_k < 2^16``
+  the factor stops with the pivot flag and the column number, and nothing is
+  emitted. ``fsat`` is not specified after a pivot failure. The floor is
+  2^-14 to 2^-12 of the coil's normalised variance: coils that are equal up to
+  rounding leave a pivot of a few thousand, which must count as a failure.
 * ``(y_k, h_k) = rsqrt(d_k)``, so that 1/sqrt(d_k) is about y_k 2^-h_k.
 * For i > k: ``a = sat33(R'_ik - sum_{p<k} L'_ip conj(L'_kp))`` and
   ``L'_ik = sat18(rnd(a * y_k, h_k))``.
@@ -214,7 +216,7 @@ Lane l owns rows S_l of L' and rows 15 - S_l of M::
     S_0 = {0, 7, 11, 12}     M rows {15, 8, 4, 3}
     S_1 = {1, 6, 9, 14}      M rows {14, 9, 6, 1}
     S_2 = {2, 5, 10, 13}     M rows {13, 10, 5, 2}
-    S_3 = {3, 4, 8, 15}      M rows {12, 7, 4, 0}
+    S_3 = {3, 4, 8, 15}      M rows {12, 11, 7, 0}
 
 Row i of L costs i(i+1)/2 multiply-accumulates over the whole factor and row
 m of M costs (15-m)(16-m)/2, so every lane has 172 of each.
