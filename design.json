@@ -24,27 +24,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.35, "target_ns": 7.35},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.35,
+      "target_ns": 7.35
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "zeballos_cwe_tb",
-    "files": ["tb/zeballos_cwe_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/zeballos_cwe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=nominal +seed=1",
+      "+test=low_noise +seed=1",
+      "+test=full_scale +seed=1",
+      "+test=pivot +seed=1",
+      "+test=zero_sensitivity +seed=1",
+      "+test=noise_spread +seed=1",
+      "+test=abort +seed=2",
+      "+test=tlast +seed=3",
+      "+test=resets +seed=4",
+      "+test=bist +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cwe_model.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/zeballos_cwe.sdc"]},
-  "goal": {"figure": "power_mw", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/zeballos_cwe.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "power_mw",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

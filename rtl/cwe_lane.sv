@@ -1,0 +1,1231 @@
+// One complex multiply-accumulate lane with its covariance and inverse banks.
+// In PRESCAN the lane walks its own 34 covariance words for every vector, in
+// FACTOR it runs its Cholesky tasks for the column that the sequencer starts and
+// scales the finished sums once the broadcast y_k arrives, and in EMIT and
+// IMAGING it follows the sequencer's slots. Every multiplier operand comes from
+// a register, the four 18 x 18 products are registered, and the next stage adds
+// them to the accumulator.
+module cwe_lane #(
+    parameter int LANE = 0
+) (
+    input  logic               clk,
+    input  logic               reset_n,
+
+    // Phase and abort
+    input  logic [2:0]         phase,
+    input  logic               flush,
+
+    // Prescan walk
+    input  logic               walk_start,
+    input  logic               walk_first,
+    input  logic [3:0]         product_shift,
+    output logic               sample_request,
+    output logic [3:0]         sample_index,
+    input  logic [31:0]        sample_bus,
+    output logic               overflow,
+
+    // Coil exponents
+    input  logic               exponent_start,
+    input  logic signed [4:0]  exponent_offset,
+    output logic               exponent_valid,
+    output logic [3:0]         exponent_row,
+    output logic [5:0]         exponent_bits,
+
+    // Factor columns
+    input  logic               column_start,
+    input  logic [3:0]         column,
+    input  logic signed [7:0]  column_shift,
+    input  logic               scale_valid,
+    input  logic [16:0]        scale_mantissa,
+    input  logic [6:0]         scale_shift,
+    output logic               pivot_valid,
+    output logic [47:0]        pivot_value,
+    output logic               row_read,
+    output logic [3:0]         row_index,
+    input  logic [35:0]        row_data,
+    output logic               fill_valid,
+    output logic [3:0]         fill_index,
+    output logic [35:0]        fill_data,
+    output logic               report_valid,
+    output logic [3:0]         report_row,
+    output logic [4:0]         report_magnitude,
+    output logic               column_done,
+    output logic               saturated,
+
+    // EMIT and IMAGING slots
+    input  logic               slot_active,
+    input  logic               slot_valid,
+    input  logic [3:0]         slot_row,
+    input  logic [3:0]         slot_column,
+    input  logic               slot_first,
+    input  logic               slot_last,
+    input  logic signed [7:0]  slot_shift,
+    input  logic signed [7:0]  slot_exponent,
+    input  logic [31:0]        pixel_bus,
+    output logic               result_valid,
+    output logic [3:0]         result_index,
+    output logic [71:0]        result_data,
+
+    // Memory BIST
+    input  logic               bist_start,
+    input  logic               bist_member,
+    output logic               bist_done,
+    output logic               bist_fail
+);
+
+    localparam logic [2:0] PHASE_FACTOR  = 3'd2;
+    localparam logic [2:0] PHASE_EMIT    = 3'd3;
+    localparam logic [2:0] PHASE_IMAGING = 3'd4;
+
+    localparam int QUEUE_ENTRIES = 4;
+
+    // Operation kinds in the bank pipeline
+    localparam logic [2:0] OP_NONE     = 3'd0;
+    localparam logic [2:0] OP_EXPONENT = 3'd1;
+    localparam logic [2:0] OP_INIT     = 3'd2;
+    localparam logic [2:0] OP_MAC      = 3'd3;
+    localparam logic [2:0] OP_PIVOT    = 3'd4;
+    localparam logic [2:0] OP_UNIT     = 3'd5;
+    localparam logic [2:0] OP_EMIT     = 3'd6;
+    localparam logic [2:0] OP_PIXEL    = 3'd7;
+
+    // Multiplier operand selections, one-hot
+    localparam int MULT_SAMPLE = 0;
+    localparam int MULT_ROW    = 1;
+    localparam int MULT_PIVOT  = 2;
+    localparam int MULT_PIXEL  = 3;
+    localparam int MULT_SCALE  = 4;
+
+    // Row tables of this lane
+    function automatic logic [3:0] l_row(input logic [1:0] slot);
+        logic [15:0] rows;
+        case (LANE)
+            0:       rows = {4'd12, 4'd11, 4'd7, 4'd0};
+            1:       rows = {4'd14, 4'd9, 4'd6, 4'd1};
+            2:       rows = {4'd13, 4'd10, 4'd5, 4'd2};
+            default: rows = {4'd15, 4'd8, 4'd4, 4'd3};
+        endcase
+        return rows[4*slot+:4];
+    endfunction
+
+    function automatic logic [5:0] l_base(input logic [1:0] slot);
+        logic [23:0] bases;
+        case (LANE)
+            0:       bases = {6'd21, 6'd9, 6'd1, 6'd0};
+            1:       bases = {6'd19, 6'd9, 6'd2, 6'd0};
+            2:       bases = {6'd20, 6'd9, 6'd3, 6'd0};
+            default: bases = {6'd18, 6'd9, 6'd4, 6'd0};
+        endcase
+        return bases[6*slot+:6];
+    endfunction
+
+    // Row 15 - i of M reuses the words of row i of L' when i is below 8
+    function automatic logic [3:0] m_row(input logic [1:0] slot);
+        logic [15:0] rows;
+        case (LANE)
+            0:       rows = {4'd15, 4'd8, 4'd4, 4'd3};
+            1:       rows = {4'd14, 4'd9, 4'd6, 4'd1};
+            2:       rows = {4'd13, 4'd10, 4'd5, 4'd2};
+            default: rows = {4'd12, 4'd11, 4'd7, 4'd0};
+        endcase
+        return rows[4*slot+:4];
+    endfunction
+
+    function automatic logic [5:0] m_base(input logic [1:0] slot);
+        logic [23:0] bases;
+        case (LANE)
+            0:       bases = {6'd0, 6'd1, 6'd47, 6'd34};
+            1:       bases = {6'd0, 6'd2, 6'd49, 6'd34};
+            2:       bases = {6'd0, 6'd3, 6'd48, 6'd34};
+            default: bases = {6'd0, 6'd4, 6'd50, 6'd34};
+        endcase
+        return bases[6*slot+:6];
+    endfunction
+
+    // Word of entry (m, k) of M, for a row m that this lane holds
+    function automatic logic [5:0] m_address(input logic [3:0] row, input logic [3:0] entry);
+        logic [5:0] base;
+        base = '0;
+        for (int slot = 0; slot < 4; slot++) begin
+            if (m_row(2'(slot)) == row) begin
+                base = m_base(2'(slot));
+            end
+        end
+        return base + 6'(entry - row);
+    endfunction
+
+    // Arithmetic helpers
+    function automatic logic [5:0] bit_length(input logic [31:0] value);
+        logic [5:0] length;
+        length = '0;
+        for (int b = 0; b < 32; b++) begin
+            if (value[b]) begin
+                length = 6'(b + 1);
+            end
+        end
+        return length;
+    endfunction
+
+    function automatic logic [4:0] magnitude(input logic signed [17:0] real_part, input logic signed [17:0] imag_part);
+        logic [17:0] real_abs;
+        logic [17:0] imag_abs;
+        logic [17:0] largest;
+        logic [4:0]  length;
+        real_abs = real_part[17] ? 18'(-real_part) : real_part;
+        imag_abs = imag_part[17] ? 18'(-imag_part) : imag_part;
+        largest = real_abs > imag_abs ? real_abs : imag_abs;
+        length = '0;
+        for (int b = 0; b < 18; b++) begin
+            if (largest[b]) begin
+                length = 5'(b + 1);
+            end
+        end
+        return length;
+    endfunction
+
+    // rnd(v, t) and sat32, or sat16 when narrow is set, with the clamp flag in
+    // bit 32. A right shift is done as ((v >> (t-1)) + 1) >> 1, and a left shift
+    // clamps when v has too few redundant sign bits for it.
+    function automatic logic [32:0] round_saturate(input logic signed [32:0] value, input logic signed [7:0] shift, input logic narrow);
+        logic signed [33:0] halved;
+        logic signed [33:0] rounded;
+        logic [5:0]         amount;
+        logic [5:0]         sign_bits;
+        logic               fits;
+        logic [31:0]        result;
+        if (shift > 8'sd0) begin
+            amount = shift > 8'sd34 ? 6'd33 : 6'(shift - 8'sd1);
+            halved = 34'(value) >>> amount;
+            rounded = (halved + 34'sd1) >>> 1;
+            fits = narrow ? &rounded[33:15] || !(|rounded[33:15]) : &rounded[33:31] || !(|rounded[33:31]);
+            result = rounded[31:0];
+        end else begin
+            amount = shift < -8'sd33 ? 6'd33 : 6'(-shift);
+            sign_bits = 6'd32;
+            for (int b = 0; b < 32; b++) begin
+                if (value[b] != value[32]) begin
+                    sign_bits = 6'(31 - b);
+                end
+            end
+            fits = value == '0 || 7'(sign_bits) >= 7'(amount) + (narrow ? 7'd17 : 7'd1);
+            result = 32'(value) << amount;
+        end
+        if (fits) begin
+            return {1'b0, result};
+        end
+        if (narrow) begin
+            return {1'b1, {17{value[32]}}, {15{!value[32]}}};
+        end
+        return {1'b1, value[32], {31{!value[32]}}};
+    endfunction
+
+    // Rounded sum, without its low 16 bits, shifted down by h - 16 and sat18,
+    // with the clamp flag in bit 18
+    function automatic logic [18:0] shift_to_18(input logic signed [35:0] value, input logic [6:0] shift);
+        logic signed [35:0] shifted;
+        logic [4:0]         amount;
+        amount = shift < 7'd16 ? 5'd0 : shift > 7'd36 ? 5'd20 : 5'(shift - 7'd16);
+        shifted = value >>> amount;
+        if (&shifted[35:17] || !(|shifted[35:17])) begin
+            return {1'b0, shifted[17:0]};
+        end
+        return {1'b1, shifted[35], {17{!shifted[35]}}};
+    endfunction
+
+    // sat33, clamp flag in bit 33
+    function automatic logic [33:0] saturate_33(input logic signed [51:0] value);
+        if (&value[51:32] || !(|value[51:32])) begin
+            return {1'b0, value[32:0]};
+        end
+        return {1'b1, value[51], {32{!value[51]}}};
+    endfunction
+
+    typedef struct packed {
+        logic              first;
+        logic              last;
+        logic              pivot;
+        logic              fill;
+        logic [3:0]        index;
+        logic [1:0]        slot;
+        logic [5:0]        address;
+        logic              m_type;
+        logic              result_fill;
+        logic signed [7:0] shift;
+        logic signed [7:0] exponent;
+        logic              term;
+        logic              diagonal;
+    } op_t;
+
+    // Prescan walk state
+    logic        walk_active;
+    logic        walk_odd;
+    logic        walk_skip;
+    logic [1:0]  entry_slot;
+    logic [3:0]  entry_position;
+    logic [3:0]  entry_coil;
+    logic [5:0]  entry_address;
+    logic        entry_last;
+    logic        walk_mux;
+    logic [4:1]  walk_stage;
+    logic [5:0]  walk_address [1:4];
+    logic        walk_diagonal;
+    logic [31:0] held_sample;
+
+    // Exponent pass
+    logic              exponent_active;
+    logic [1:0]        exponent_slot;
+    logic signed [5:0] coil_exponent [4];
+
+    // Factor walker
+    logic [3:0]        current_column;
+    logic signed [7:0] current_column_shift;
+    logic              task_active;
+    logic [2:0]        task_slot;
+    logic [3:0]        task_read;
+    logic [3:0]        walker_column;
+    logic signed [7:0] walker_column_shift;
+    logic              walker_active;
+    logic [2:0]        walker_slot;
+    logic [3:0]        walker_read;
+    logic [7:0]        applicable;
+    logic [2:0]        next_slot;
+    logic              next_found;
+    logic [2:0]        first_slot;
+    logic              first_found;
+    logic [5:0]        reserved;
+
+    logic              task_is_m;
+    logic [1:0]        task_row_slot;
+    logic [3:0]        task_row;
+    logic              task_pivot;
+    logic              task_unit;
+    logic [3:0]        task_reads;
+    logic              task_first;
+    logic              task_last;
+    logic              task_queued;
+    logic [3:0]        task_index;
+    logic [5:0]        task_read_address;
+    logic [5:0]        task_result_address;
+    logic              task_fill;
+    logic signed [7:0] task_init_shift;
+    logic              walker_issue;
+    logic              walker_blocked;
+
+    // Bank pipeline
+    logic [2:0]  decide_kind;
+    op_t         decide_op;
+    logic        decide_reads;
+    logic        pipeline_busy;
+    logic [2:0]  access_kind;
+    op_t         access_op;
+    logic [2:0]  capture_kind;
+    op_t         capture_op;
+    logic [2:0]  multiply_kind;
+    op_t         multiply_op;
+    logic [2:0]  accumulate_kind;
+    op_t         accumulate_op;
+    logic [1:0]  slot_row_slot;
+    logic        slot_row_found;
+
+    logic        bank_enable;
+    logic        bank_write;
+    logic [5:0]  bank_address;
+    logic [63:0] bank_write_data;
+    logic [63:0] bank_read_data;
+    logic        read_pending;
+    logic [63:0] read_word;
+    logic [31:0] sample_operand;
+    logic [35:0] row_operand;
+    logic [31:0] pixel_operand;
+
+    logic        inverse_enable;
+    logic        inverse_write;
+    logic [5:0]  inverse_address;
+    logic [31:0] inverse_write_data;
+    logic [63:0] inverse_read_data;
+    logic        inverse_pending;
+    logic [31:0] inverse_word;
+
+    // Scale queue and drain
+    logic signed [32:0] queue_real    [QUEUE_ENTRIES];
+    logic signed [32:0] queue_imag    [QUEUE_ENTRIES];
+    logic [5:0]         queue_address [QUEUE_ENTRIES];
+    logic               queue_unit    [QUEUE_ENTRIES];
+    logic               queue_m       [QUEUE_ENTRIES];
+    logic [3:0]         queue_row     [QUEUE_ENTRIES];
+    logic               queue_fill    [QUEUE_ENTRIES];
+    logic [1:0]         queue_head;
+    logic [1:0]         queue_tail;
+    logic [2:0]         queue_count;
+    logic               queue_push;
+    logic               pivot_last;
+    logic               scale_held;
+    logic               drain_issue;
+    logic [16:0]        scale_y;
+    logic [6:0]         scale_h;
+    logic               drain_multiply;
+    logic               drain_round;
+    logic               drain_shift;
+    logic [1:0]         drain_entry;
+    logic signed [32:0] drain_real;
+    logic signed [32:0] drain_imag;
+    logic [5:0]         drain_address [2:3];
+    logic               drain_unit    [2:3];
+    logic               drain_m       [2:3];
+    logic [3:0]         drain_row     [2:3];
+    logic               drain_fill    [2:3];
+    logic signed [35:0] rounded_real;
+    logic signed [35:0] rounded_imag;
+    logic [18:0]        shifted_real;
+    logic [18:0]        shifted_imag;
+    logic signed [17:0] unit_value;
+    logic signed [17:0] drain_result_real;
+    logic signed [17:0] drain_result_imag;
+    logic               drain_clamp;
+
+    // Multiply and accumulate
+    logic [4:0]         select_next;
+    logic [4:0]         mult_select;
+    logic signed [17:0] mult_a [4];
+    logic signed [17:0] mult_b [4];
+    logic signed [35:0] product [4];
+    logic signed [17:0] read_real;
+    logic signed [17:0] read_imag;
+    logic signed [17:0] row_real;
+    logic signed [17:0] row_imag;
+    logic signed [47:0] accumulator_real;
+    logic signed [47:0] accumulator_imag;
+    logic signed [51:0] sum_real;
+    logic signed [51:0] sum_imag;
+    logic [33:0]        push_real;
+    logic [33:0]        push_imag;
+    logic [32:0]        init_real;
+    logic [32:0]        init_imag;
+    logic               emit_clamp;
+    logic [15:0]        emit_value_real;
+    logic [15:0]        emit_value_imag;
+    logic [15:0]        emit_value_imag_bank;
+    logic [5:0]         diagonal_bits;
+    logic signed [7:0]  diagonal_exponent;
+    logic [63:0]        walk_write_data;
+    logic               walk_clamp;
+
+    // Prescan walk
+
+    // Entry e is put on the sample bus in walk cycle 2e, read in 2e+2 and
+    // written in 2e+5, so reads fall on even and writes on odd walk cycles.
+    assign entry_coil = entry_position == 4'd0 ? l_row(entry_slot) : entry_position - 4'd1;
+    assign entry_address = l_base(entry_slot) + 6'(entry_coil);
+    assign entry_last = entry_slot == 2'd3 && entry_position == l_row(2'd3);
+    assign walk_mux = walk_start || (walk_active && !walk_odd);
+
+    assign sample_request = walk_mux;
+    assign sample_index = entry_coil;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            walk_active <= 1'b0;
+            walk_odd <= 1'b0;
+            walk_skip <= 1'b0;
+            entry_slot <= '0;
+            entry_position <= '0;
+            walk_stage <= '0;
+        end else if (flush) begin
+            walk_active <= 1'b0;
+            walk_odd <= 1'b0;
+            entry_slot <= '0;
+            entry_position <= '0;
+            walk_stage <= '0;
+        end else begin
+            walk_stage <= {walk_stage[3:1], walk_mux};
+            if (walk_start) begin
+                walk_active <= 1'b1;
+                walk_skip <= walk_first;
+            end
+            if (walk_start || walk_active) begin
+                walk_odd <= !walk_odd;
+            end
+            if (walk_mux) begin
+                if (entry_last) begin
+                    walk_active <= 1'b0;
+                    walk_odd <= 1'b0;
+                    entry_slot <= '0;
+                    entry_position <= '0;
+                end else if (entry_position == l_row(entry_slot)) begin
+                    entry_slot <= entry_slot + 2'd1;
+                    entry_position <= '0;
+                end else begin
+                    entry_position <= entry_position + 4'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (walk_mux) begin
+            walk_address[1] <= entry_address;
+            walk_diagonal <= entry_position == 4'd0;
+        end
+        for (int s = 2; s <= 4; s++) begin
+            if (walk_stage[s-1]) begin
+                walk_address[s] <= walk_address[s-1];
+            end
+        end
+        if (walk_stage[1] && walk_diagonal) begin
+            held_sample <= sample_bus;
+        end
+    end
+
+    // Coil exponent pass
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            exponent_active <= 1'b0;
+            exponent_slot <= '0;
+        end else if (flush) begin
+            exponent_active <= 1'b0;
+            exponent_slot <= '0;
+        end else if (exponent_start) begin
+            exponent_active <= 1'b1;
+            exponent_slot <= '0;
+        end else if (exponent_active) begin
+            exponent_slot <= exponent_slot + 2'd1;
+            if (exponent_slot == 2'd3) begin
+                exponent_active <= 1'b0;
+            end
+        end
+    end
+
+    // Factor task walker
+
+    // Task slots 0 to 3 are the L rows in ascending order and 4 to 7 the M rows.
+    // In column k the L rows from k up come first (the pivot, then row k+1),
+    // then the M rows up to k, which is the order of the column schedule. The
+    // walker acts on column_start in the same cycle.
+    assign walker_column = column_start ? column : current_column;
+    assign walker_column_shift = column_start ? column_shift : current_column_shift;
+    assign walker_active = column_start ? first_found : task_active;
+    assign walker_slot = column_start ? first_slot : task_slot;
+    assign walker_read = column_start ? 4'd0 : task_read;
+
+    always_comb begin
+        for (int slot = 0; slot < 4; slot++) begin
+            applicable[slot] = l_row(2'(slot)) >= walker_column;
+            applicable[slot+4] = m_row(2'(slot)) <= walker_column;
+        end
+    end
+
+    always_comb begin
+        first_found = 1'b0;
+        first_slot = '0;
+        for (int slot = 7; slot >= 0; slot--) begin
+            if (applicable[slot]) begin
+                first_found = 1'b1;
+                first_slot = 3'(slot);
+            end
+        end
+    end
+
+    always_comb begin
+        next_found = 1'b0;
+        next_slot = '0;
+        for (int slot = 7; slot >= 0; slot--) begin
+            if (applicable[slot] && 3'(slot) > walker_slot) begin
+                next_found = 1'b1;
+                next_slot = 3'(slot);
+            end
+        end
+    end
+
+    always_comb begin
+        task_is_m = walker_slot[2];
+        task_row_slot = walker_slot[1:0];
+        task_row = task_is_m ? m_row(task_row_slot) : l_row(task_row_slot);
+        task_pivot = !task_is_m && task_row == walker_column;
+        task_unit = task_is_m && task_row == walker_column;
+        task_reads = task_is_m ? (task_unit ? 4'd1 : walker_column - task_row) : walker_column + 4'd1;
+        task_first = walker_read == 4'd0;
+        task_last = walker_read == task_reads - 4'd1;
+        task_queued = !task_pivot;
+        task_fill = !task_is_m && task_row == walker_column + 4'd1;
+        task_init_shift = 8'(coil_exponent[task_row_slot]) + walker_column_shift;
+        if (task_is_m) begin
+            task_index = task_row + walker_read;
+            task_read_address = m_base(task_row_slot) + 6'(walker_read);
+            task_result_address = m_base(task_row_slot) + 6'(walker_column - task_row);
+        end else begin
+            task_index = walker_read - 4'd1;
+            task_read_address = task_first ? l_base(task_row_slot) + 6'(walker_column) : l_base(task_row_slot) + 6'(task_index);
+            task_result_address = l_base(task_row_slot) + 6'(walker_column);
+        end
+    end
+
+    // A task takes its queue entry with its first operation, so it never
+    // finishes into a full queue. A drain result takes the bank port first.
+    assign walker_blocked = task_first && task_queued && reserved >= 6'(QUEUE_ENTRIES);
+    assign walker_issue = phase == PHASE_FACTOR && walker_active && !drain_shift && !walker_blocked && !flush;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            task_active <= 1'b0;
+            task_slot <= '0;
+            task_read <= '0;
+            current_column <= '0;
+            current_column_shift <= '0;
+        end else if (flush) begin
+            task_active <= 1'b0;
+            task_slot <= '0;
+            task_read <= '0;
+        end else if (column_start || walker_issue) begin
+            if (column_start) begin
+                current_column <= column;
+                current_column_shift <= column_shift;
+            end
+            task_active <= walker_active;
+            task_slot <= walker_slot;
+            task_read <= walker_read;
+            if (walker_issue) begin
+                if (task_last) begin
+                    task_active <= next_found;
+                    task_slot <= next_slot;
+                    task_read <= '0;
+                end else begin
+                    task_read <= walker_read + 4'd1;
+                end
+            end
+        end
+    end
+
+    // Decision of the cycle
+    always_comb begin
+        slot_row_slot = '0;
+        slot_row_found = 1'b0;
+        for (int slot = 0; slot < 4; slot++) begin
+            if (m_row(2'(slot)) == slot_row) begin
+                slot_row_slot = 2'(slot);
+                slot_row_found = 1'b1;
+            end
+        end
+    end
+
+    always_comb begin
+        decide_kind = OP_NONE;
+        decide_op = '0;
+        if (phase == PHASE_FACTOR && exponent_active && !flush) begin
+            decide_kind = OP_EXPONENT;
+            decide_op.slot = exponent_slot;
+            decide_op.index = l_row(exponent_slot);
+            decide_op.address = l_base(exponent_slot) + 6'(l_row(exponent_slot));
+        end else if (walker_issue) begin
+            if (task_unit) begin
+                decide_kind = OP_UNIT;
+            end else if (task_first && !task_is_m) begin
+                decide_kind = OP_INIT;
+            end else if (task_pivot) begin
+                decide_kind = OP_PIVOT;
+            end else begin
+                decide_kind = OP_MAC;
+            end
+            decide_op.first = task_first;
+            decide_op.last = task_last;
+            decide_op.pivot = task_pivot;
+            decide_op.fill = task_fill && !task_first;
+            decide_op.index = task_index;
+            decide_op.slot = task_row_slot;
+            decide_op.address = task_result_address;
+            decide_op.m_type = task_is_m;
+            decide_op.result_fill = task_fill;
+            decide_op.shift = task_init_shift;
+        end else if (phase == PHASE_EMIT && slot_active && slot_valid && slot_row_found && !flush) begin
+            decide_kind = OP_EMIT;
+            decide_op.index = slot_row;
+            decide_op.address = m_base(slot_row_slot) + 6'(slot_column - slot_row);
+            decide_op.shift = slot_shift;
+            decide_op.exponent = slot_exponent;
+            decide_op.diagonal = slot_row == slot_column;
+        end else if (phase == PHASE_IMAGING && slot_active && !flush) begin
+            decide_kind = OP_PIXEL;
+            decide_op.first = slot_first;
+            decide_op.last = slot_last;
+            decide_op.index = slot_column;
+            decide_op.address = m_base(slot_row_slot) + 6'(slot_column - slot_row);
+            decide_op.term = slot_valid && slot_row_found;
+        end
+    end
+
+    assign pipeline_busy = decide_kind != OP_NONE || access_kind != OP_NONE || capture_kind != OP_NONE
+        || multiply_kind != OP_NONE || accumulate_kind != OP_NONE;
+    assign decide_reads = decide_kind == OP_EXPONENT || decide_kind == OP_INIT || decide_kind == OP_MAC || decide_kind == OP_EMIT;
+
+    // Covariance bank port, registered at the macro pins
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            bank_enable <= 1'b0;
+            bank_write <= 1'b0;
+            read_pending <= 1'b0;
+        end else begin
+            bank_enable <= 1'b0;
+            bank_write <= 1'b0;
+            if (!flush) begin
+                if (walk_stage[4] || drain_shift) begin
+                    bank_enable <= 1'b1;
+                    bank_write <= 1'b1;
+                end else if ((walk_stage[1] && !walk_skip) || decide_reads) begin
+                    bank_enable <= 1'b1;
+                end
+            end
+            read_pending <= bank_enable && !bank_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (walk_stage[4]) begin
+            bank_address <= walk_address[4];
+            bank_write_data <= walk_write_data;
+        end else if (walk_stage[1]) begin
+            bank_address <= walk_address[1];
+        end else if (drain_shift) begin
+            bank_address <= drain_address[3];
+            bank_write_data <= {{14{drain_result_imag[17]}}, drain_result_imag, {14{drain_result_real[17]}}, drain_result_real};
+        end else if (decide_reads) begin
+            bank_address <= decide_kind == OP_INIT || decide_kind == OP_MAC ? task_read_address : decide_op.address;
+        end
+        if (read_pending) begin
+            read_word <= bank_read_data;
+        end
+    end
+
+    // Operation stages
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            access_kind <= OP_NONE;
+            capture_kind <= OP_NONE;
+            multiply_kind <= OP_NONE;
+            accumulate_kind <= OP_NONE;
+        end else if (flush) begin
+            access_kind <= OP_NONE;
+            capture_kind <= OP_NONE;
+            multiply_kind <= OP_NONE;
+            accumulate_kind <= OP_NONE;
+        end else if (pipeline_busy) begin
+            access_kind <= decide_kind;
+            capture_kind <= access_kind;
+            multiply_kind <= capture_kind;
+            accumulate_kind <= multiply_kind;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (decide_kind != OP_NONE) begin
+            access_op <= decide_op;
+        end
+        if (access_kind != OP_NONE) begin
+            capture_op <= access_op;
+        end
+        if (capture_kind != OP_NONE) begin
+            multiply_op <= capture_op;
+        end
+        if (multiply_kind != OP_NONE) begin
+            accumulate_op <= multiply_op;
+        end
+    end
+
+    // Row buffer port: the index goes out with the access, and the entry comes
+    // back registered from the row buffer and is taken here one cycle later.
+    assign row_read = access_kind == OP_MAC || access_kind == OP_PIVOT;
+    assign row_index = access_op.index;
+
+    // Each bus into the lane ends in its own register, with no logic in front
+    always_ff @(posedge clk) begin
+        if (walk_stage[1]) begin
+            sample_operand <= sample_bus;
+        end
+        if (capture_kind == OP_MAC || capture_kind == OP_PIVOT) begin
+            row_operand <= row_data;
+        end
+        if (capture_kind == OP_PIXEL && capture_op.term) begin
+            pixel_operand <= pixel_bus;
+        end
+    end
+
+    // Inverse bank port, written in EMIT and read in IMAGING only
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            inverse_enable <= 1'b0;
+            inverse_write <= 1'b0;
+            inverse_pending <= 1'b0;
+        end else begin
+            inverse_enable <= 1'b0;
+            inverse_write <= 1'b0;
+            if (!flush) begin
+                if (multiply_kind == OP_EMIT) begin
+                    inverse_enable <= 1'b1;
+                    inverse_write <= 1'b1;
+                end else if (decide_kind == OP_PIXEL && decide_op.term) begin
+                    inverse_enable <= 1'b1;
+                end
+            end
+            inverse_pending <= inverse_enable && !inverse_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (multiply_kind == OP_EMIT) begin
+            inverse_address <= multiply_op.address;
+            inverse_write_data <= {emit_value_imag_bank, emit_value_real};
+        end else if (decide_kind == OP_PIXEL && decide_op.term) begin
+            inverse_address <= decide_op.address;
+        end
+        if (inverse_pending) begin
+            inverse_word <= {inverse_read_data[47:32], inverse_read_data[15:0]};
+        end
+    end
+
+    // Multiply stage
+    assign read_real = read_word[17:0];
+    assign read_imag = read_word[49:32];
+    assign row_real = row_operand[17:0];
+    assign row_imag = row_operand[35:18];
+    assign drain_real = queue_real[drain_entry];
+    assign drain_imag = queue_imag[drain_entry];
+
+    // The operand select is registered one-hot a cycle ahead, from the stage
+    // before the multipliers, so that it reaches the operand muxes from flops.
+    always_comb begin
+        select_next = '0;
+        if (flush) begin
+            select_next = '0;
+        end else if (walk_stage[1]) begin
+            select_next[MULT_SAMPLE] = 1'b1;
+        end else if (drain_issue && !queue_unit[queue_head]) begin
+            select_next[MULT_SCALE] = 1'b1;
+        end else if (capture_kind == OP_MAC) begin
+            select_next[MULT_ROW] = 1'b1;
+        end else if (capture_kind == OP_PIVOT) begin
+            select_next[MULT_PIVOT] = 1'b1;
+        end else if (capture_kind == OP_PIXEL && capture_op.term) begin
+            select_next[MULT_PIXEL] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            mult_select <= '0;
+        end else begin
+            mult_select <= select_next;
+        end
+    end
+
+    // Multipliers 0 to 3 take a_re b_re, a_im b_im, a_im b_re and a_re b_im.
+    // A scale gives them the high and low halves of the sum against y instead.
+    always_comb begin
+        logic signed [17:0] a_real;
+        logic signed [17:0] a_imag;
+        logic signed [17:0] b_real;
+        logic signed [17:0] b_imag;
+        a_real = '0;
+        a_imag = '0;
+        b_real = '0;
+        b_imag = '0;
+        if (mult_select[MULT_ROW] || mult_select[MULT_PIVOT]) begin
+            b_real = row_real;
+            b_imag = row_imag;
+        end
+        if (mult_select[MULT_SAMPLE]) begin
+            a_real = 18'(signed'(held_sample[15:0]));
+            a_imag = 18'(signed'(held_sample[31:16]));
+            b_real = 18'(signed'(sample_operand[15:0]));
+            b_imag = 18'(signed'(sample_operand[31:16]));
+        end
+        if (mult_select[MULT_ROW]) begin
+            a_real = a_real | read_real;
+            a_imag = a_imag | read_imag;
+        end
+        if (mult_select[MULT_PIVOT]) begin
+            a_real = a_real | row_real;
+            a_imag = a_imag | row_imag;
+        end
+        if (mult_select[MULT_PIXEL]) begin
+            a_real = a_real | 18'(signed'(inverse_word[15:0]));
+            a_imag = a_imag | 18'(signed'(inverse_word[31:16]));
+            b_real = 18'(signed'(pixel_operand[15:0]));
+            b_imag = 18'(signed'(pixel_operand[31:16]));
+        end
+        mult_a[0] = a_real;
+        mult_a[1] = a_imag;
+        mult_a[2] = a_imag;
+        mult_a[3] = a_real;
+        mult_b[0] = b_real;
+        mult_b[1] = b_imag;
+        mult_b[2] = b_real;
+        mult_b[3] = b_imag;
+        if (mult_select[MULT_SCALE]) begin
+            mult_a[0] = 18'(drain_real >>> 16);
+            mult_a[1] = {2'b00, drain_real[15:0]};
+            mult_a[2] = 18'(drain_imag >>> 16);
+            mult_a[3] = {2'b00, drain_imag[15:0]};
+            for (int m = 0; m < 4; m++) begin
+                mult_b[m] = {1'b0, scale_y};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (mult_select != '0) begin
+            for (int m = 0; m < 4; m++) begin
+                product[m] <= mult_a[m] * mult_b[m];
+            end
+        end
+    end
+
+    // Init read and EMIT conversion share one rounding unit per half. The init
+    // read is rnd(A_ik, c_i + c_k + g) with sat32 and goes straight into the
+    // accumulator, and EMIT gives Q = sat16(rnd(conj(Mm), F_j - X_k)), whose
+    // diagonal carries X_k in its imaginary half on the bus but 0 in the bank.
+    logic               convert_narrow;
+    logic signed [32:0] convert_input_real;
+    logic signed [32:0] convert_input_imag;
+
+    assign convert_narrow = multiply_kind == OP_EMIT;
+    assign convert_input_real = convert_narrow ? 33'(read_real) : 33'(signed'(read_word[31:0]));
+    assign convert_input_imag = convert_narrow ? -33'(read_imag) : 33'(signed'(read_word[63:32]));
+    assign init_real = round_saturate(convert_input_real, multiply_op.shift, convert_narrow);
+    assign init_imag = round_saturate(convert_input_imag, multiply_op.shift, convert_narrow);
+    assign emit_clamp = init_real[32] || (init_imag[32] && !multiply_op.diagonal);
+    assign emit_value_real = init_real[15:0];
+    assign emit_value_imag = multiply_op.diagonal ? 16'(multiply_op.exponent) : init_imag[15:0];
+    assign emit_value_imag_bank = multiply_op.diagonal ? 16'd0 : init_imag[15:0];
+
+    // Coil exponent c_i = floor((b_i - 29 - g) / 2)
+    assign diagonal_bits = bit_length(read_word[31:0]);
+    assign diagonal_exponent = (signed'({2'b00, diagonal_bits}) - 8'sd29 - 8'(exponent_offset)) >>> 1;
+
+    always_ff @(posedge clk) begin
+        if (multiply_kind == OP_EXPONENT) begin
+            coil_exponent[multiply_op.slot] <= 6'(diagonal_exponent);
+        end
+    end
+
+    // Accumulate stage. Every mode is one sum per half of a base and two
+    // products, each added or subtracted, and for a scale the first product is
+    // moved up by 16 bits. The prescan uses it twice per entry, for the rounded
+    // product and then for the sum with the old word. Walker operations,
+    // prescan steps and drains never share this stage.
+    always_comb begin
+        logic               scale_form;
+        logic               use_products;
+        logic [3:0]         negate;
+        logic signed [51:0] base_real;
+        logic signed [51:0] base_imag;
+        logic signed [51:0] term [4];
+        logic signed [51:0] carry_real;
+        logic signed [51:0] carry_imag;
+        scale_form = 1'b0;
+        use_products = 1'b0;
+        negate = 4'b0000;
+        base_real = '0;
+        base_imag = '0;
+        if (walk_stage[3]) begin
+            use_products = 1'b1;
+            negate = 4'b1000;
+            base_real = product_shift == 4'd0 ? 52'sd0 : 52'sd1 <<< (product_shift - 4'd1);
+            base_imag = base_real;
+        end else if (walk_stage[4]) begin
+            base_real = walk_skip ? 52'sd0 : 52'(signed'(read_word[31:0]));
+            base_imag = walk_skip ? 52'sd0 : 52'(signed'(read_word[63:32]));
+        end else if (drain_round) begin
+            scale_form = 1'b1;
+            use_products = !drain_unit[2];
+            base_real = 52'sd1 <<< (scale_h - 7'd1);
+            base_imag = base_real;
+        end else if (accumulate_kind == OP_MAC || accumulate_kind == OP_PIVOT) begin
+            use_products = 1'b1;
+            negate = 4'b0111;
+            base_real = accumulate_op.first ? 52'sd0 : 52'(accumulator_real);
+            base_imag = accumulate_op.first ? 52'sd0 : 52'(accumulator_imag);
+        end else if (accumulate_kind == OP_PIXEL) begin
+            use_products = accumulate_op.term;
+            negate = 4'b0010;
+            base_real = accumulate_op.first ? 52'sd0 : 52'(accumulator_real);
+            base_imag = accumulate_op.first ? 52'sd0 : 52'(accumulator_imag);
+        end else if (accumulate_kind == OP_INIT) begin
+            base_real = 52'(accumulator_real);
+            base_imag = 52'(accumulator_imag);
+        end
+
+        // Products 0 and 1 go to the real half, 2 and 3 to the imaginary
+        for (int m = 0; m < 4; m++) begin
+            term[m] = (m % 2 == 0 && scale_form) ? 52'(product[m]) <<< 16 : 52'(product[m]);
+            if (!use_products) begin
+                term[m] = '0;
+            end else if (negate[m]) begin
+                term[m] = ~term[m];
+            end
+        end
+        carry_real = 52'(use_products && negate[0]) + 52'(use_products && negate[1]);
+        carry_imag = 52'(use_products && negate[2]) + 52'(use_products && negate[3]);
+
+        // The second prescan step adds the rounded product, shifted down by s
+        if (walk_stage[4]) begin
+            term[0] = 52'(rounded_real >>> product_shift);
+            term[2] = 52'(rounded_imag >>> product_shift);
+        end
+        sum_real = base_real + term[0] + term[1] + carry_real;
+        sum_imag = base_imag + term[2] + term[3] + carry_imag;
+    end
+
+    assign push_real = saturate_33(sum_real);
+    assign push_imag = saturate_33(sum_imag);
+    assign queue_push = (accumulate_kind == OP_INIT || accumulate_kind == OP_MAC || accumulate_kind == OP_UNIT) && accumulate_op.last && !accumulate_op.pivot;
+    assign pivot_last = (accumulate_kind == OP_INIT || accumulate_kind == OP_PIVOT) && accumulate_op.last && accumulate_op.pivot;
+
+    // An init read loads the accumulator from the multiply stage. The previous
+    // task's last term, one stage on, goes to the queue and not back here.
+    always_ff @(posedge clk) begin
+        if (multiply_kind == OP_INIT) begin
+            accumulator_real <= 48'(signed'(init_real[31:0]));
+            accumulator_imag <= 48'(signed'(init_imag[31:0]));
+        end else if ((accumulate_kind == OP_MAC || accumulate_kind == OP_PIVOT || accumulate_kind == OP_PIXEL) && !accumulate_op.last) begin
+            accumulator_real <= sum_real[47:0];
+            accumulator_imag <= sum_imag[47:0];
+        end
+    end
+
+    // The rounded prescan product and the rounded scale share one register.
+    // A scale keeps only the bits from 16 up, because h is at least 16.
+    always_ff @(posedge clk) begin
+        if (walk_stage[3]) begin
+            rounded_real <= sum_real[35:0];
+            rounded_imag <= sum_imag[35:0];
+        end else if (drain_round) begin
+            rounded_real <= sum_real[51:16];
+            rounded_imag <= sum_imag[51:16];
+        end
+    end
+
+    // Prescan: A plus rnd(x_i conj(x_j), s) with sat32
+    always_comb begin
+        walk_clamp = 1'b0;
+        walk_write_data[31:0] = sum_real[31:0];
+        walk_write_data[63:32] = sum_imag[31:0];
+        if (!(&sum_real[51:31] || !(|sum_real[51:31]))) begin
+            walk_write_data[31:0] = {sum_real[51], {31{!sum_real[51]}}};
+            walk_clamp = 1'b1;
+        end
+        if (!(&sum_imag[51:31] || !(|sum_imag[51:31]))) begin
+            walk_write_data[63:32] = {sum_imag[51], {31{!sum_imag[51]}}};
+            walk_clamp = 1'b1;
+        end
+    end
+
+    // Scale queue and drain
+
+    // A drain takes the multipliers only in a cycle that no walker operation
+    // has claimed, so reads go first and the drains fill the gaps.
+    assign drain_issue = phase == PHASE_FACTOR && queue_count != 3'd0 && (scale_held || scale_valid) && capture_kind == OP_NONE && !flush;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            queue_head <= '0;
+            queue_tail <= '0;
+            queue_count <= '0;
+            reserved <= '0;
+            scale_held <= 1'b0;
+            drain_multiply <= 1'b0;
+            drain_round <= 1'b0;
+            drain_shift <= 1'b0;
+        end else if (flush) begin
+            queue_head <= '0;
+            queue_tail <= '0;
+            queue_count <= '0;
+            reserved <= '0;
+            scale_held <= 1'b0;
+            drain_multiply <= 1'b0;
+            drain_round <= 1'b0;
+            drain_shift <= 1'b0;
+        end else begin
+            drain_multiply <= drain_issue;
+            drain_round <= drain_multiply;
+            drain_shift <= drain_round;
+            if (column_start) begin
+                scale_held <= 1'b0;
+            end else if (scale_valid && phase == PHASE_FACTOR) begin
+                scale_held <= 1'b1;
+            end
+            if (queue_push) begin
+                queue_tail <= queue_tail + 2'd1;
+            end
+            if (drain_issue) begin
+                queue_head <= queue_head + 2'd1;
+            end
+            queue_count <= queue_count + 3'(queue_push) - 3'(drain_issue);
+            reserved <= reserved + 6'(walker_issue && task_first && task_queued) - 6'(drain_issue);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (scale_valid && phase == PHASE_FACTOR) begin
+            scale_y <= scale_mantissa;
+            scale_h <= scale_shift;
+        end
+        if (queue_push) begin
+            queue_real[queue_tail] <= push_real[32:0];
+            queue_imag[queue_tail] <= push_imag[32:0];
+            queue_address[queue_tail] <= accumulate_op.address;
+            queue_unit[queue_tail] <= accumulate_kind == OP_UNIT;
+            queue_m[queue_tail] <= accumulate_op.m_type;
+            queue_row[queue_tail] <= m_row(accumulate_op.slot);
+            queue_fill[queue_tail] <= accumulate_op.result_fill;
+        end
+        if (drain_issue) begin
+            drain_entry <= queue_head;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (drain_multiply) begin
+            drain_address[2] <= queue_address[drain_entry];
+            drain_unit[2] <= queue_unit[drain_entry];
+            drain_m[2] <= queue_m[drain_entry];
+            drain_row[2] <= queue_row[drain_entry];
+            drain_fill[2] <= queue_fill[drain_entry];
+        end
+        if (drain_round) begin
+            drain_address[3] <= drain_address[2];
+            drain_unit[3] <= drain_unit[2];
+            drain_m[3] <= drain_m[2];
+            drain_row[3] <= drain_row[2];
+            drain_fill[3] <= drain_fill[2];
+        end
+    end
+
+    // Shift stage: L' and Mm entries are sat18(rnd(a y, h)), and Mm_kk is rnd(y, 3)
+    assign shifted_real = shift_to_18(rounded_real, scale_h);
+    assign shifted_imag = shift_to_18(rounded_imag, scale_h);
+    assign unit_value = 18'((scale_y + 17'd4) >> 3);
+    assign drain_result_real = drain_unit[3] ? unit_value : shifted_real[17:0];
+    assign drain_result_imag = drain_unit[3] ? 18'sd0 : shifted_imag[17:0];
+    assign drain_clamp = !drain_unit[3] && (shifted_real[18] || shifted_imag[18]);
+
+    // Outputs
+
+    // The lane reports done while its last drain is still in the round or shift
+    // stage, because the sequencer needs two cycles to start the next column
+    // and the drain's write and row buffer entry land before the first read.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            overflow <= 1'b0;
+            saturated <= 1'b0;
+            exponent_valid <= 1'b0;
+            pivot_valid <= 1'b0;
+            fill_valid <= 1'b0;
+            report_valid <= 1'b0;
+            result_valid <= 1'b0;
+            column_done <= 1'b0;
+        end else begin
+            overflow <= walk_stage[4] && walk_clamp && !flush;
+            saturated <= !flush && ((multiply_kind == OP_INIT && (init_real[32] || init_imag[32]))
+                || (queue_push && (push_real[33] || push_imag[33]))
+                || (drain_shift && drain_clamp)
+                || (multiply_kind == OP_EMIT && emit_clamp));
+            exponent_valid <= multiply_kind == OP_EXPONENT && !flush;
+            pivot_valid <= pivot_last && !flush;
+            fill_valid <= !flush && ((multiply_kind == OP_MAC && multiply_op.fill) || (drain_shift && drain_fill[3]));
+            report_valid <= drain_shift && drain_m[3] && !flush;
+            result_valid <= !flush && (multiply_kind == OP_EMIT || (accumulate_kind == OP_PIXEL && accumulate_op.last));
+            column_done <= phase == PHASE_FACTOR && !column_start && !flush && !task_active
+                && access_kind == OP_NONE && capture_kind == OP_NONE && multiply_kind == OP_NONE && accumulate_kind == OP_NONE
+                && reserved == '0 && queue_count == '0 && !drain_multiply;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (multiply_kind == OP_EXPONENT) begin
+            exponent_row <= multiply_op.index;
+            exponent_bits <= diagonal_bits;
+        end
+
+        if (drain_shift && drain_m[3]) begin
+            report_row <= drain_row[3];
+            report_magnitude <= magnitude(drain_result_real, drain_result_imag);
+        end
+        // One output register carries the pivot, the row buffer entries and the
+        // results. A column's pivot always comes before its first row entry.
+        if (pivot_last) begin
+            result_data <= {24'd0, sum_real[47:0]};
+        end else if (multiply_kind == OP_MAC && multiply_op.fill) begin
+            result_index <= multiply_op.index;
+            result_data <= {36'd0, read_imag, read_real};
+        end else if (drain_shift && drain_fill[3]) begin
+            result_index <= current_column;
+            result_data <= {36'd0, drain_result_imag, drain_result_real};
+        end else if (multiply_kind == OP_EMIT) begin
+            result_index <= multiply_op.index;
+            result_data <= {40'd0, emit_value_imag, emit_value_real};
+        end else if (accumulate_kind == OP_PIXEL && accumulate_op.last) begin
+            result_index <= accumulate_op.index;
+            result_data <= {sum_imag[35:0], sum_real[35:0]};
+        end
+    end
+
+    assign pivot_value = result_data[47:0];
+    assign fill_index = result_index;
+    assign fill_data = result_data[35:0];
+
+    // Banks and their BIST collar
+    logic [1:0]  bist_enable;
+    logic        bist_enable_memory;
+    logic        bist_write;
+    logic        bist_read;
+    logic [5:0]  bist_address;
+    logic [63:0] bist_write_data;
+
+    cwe_sram_64x64 cov_bank (
+        .clock             (clk),
+        .enable            (bank_enable),
+        .write             (bank_write),
+        .address           (bank_address),
+        .write_data        (bank_write_data),
+        .read_data         (bank_read_data),
+        .bist_enable       (bist_enable[0]),
+        .bist_enable_memory(bist_enable_memory),
+        .bist_write        (bist_write),
+        .bist_read         (bist_read),
+        .bist_address      (bist_address),
+        .bist_write_data   (bist_write_data)
+    );
+
+    cwe_sram_64x64 inv_bank (
+        .clock             (clk),
+        .enable            (inverse_enable),
+        .write             (inverse_write),
+        .address           (inverse_address),
+        .write_data        ({{16{inverse_write_data[31]}}, inverse_write_data[31:16], {16{inverse_write_data[15]}}, inverse_write_data[15:0]}),
+        .read_data         (inverse_read_data),
+        .bist_enable       (bist_enable[1]),
+        .bist_enable_memory(bist_enable_memory),
+        .bist_write        (bist_write),
+        .bist_read         (bist_read),
+        .bist_address      (bist_address),
+        .bist_write_data   (bist_write_data)
+    );
+
+    cwe_mbist_collar #(
+        .ADDRESS_WIDTH(6)
+    ) collar (
+        .clk               (clk),
+        .reset_n           (reset_n),
+        .start             (bist_start),
+        .member            (bist_member),
+        .done              (bist_done),
+        .fail              (bist_fail),
+        .bist_enable       (bist_enable),
+        .bist_enable_memory(bist_enable_memory),
+        .bist_write        (bist_write),
+        .bist_read         (bist_read),
+        .bist_address      (bist_address),
+        .bist_write_data   (bist_write_data),
+        .read_data_0       (bank_read_data),
+        .read_data_1       (inverse_read_data)
+    );
+
+endmodule

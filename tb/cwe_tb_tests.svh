@@ -1,0 +1,827 @@
+// Runs of the zeballos_cwe testbench, one task per +test name
+
+  localparam int RESET_ENGINE = 0;
+  localparam int RESET_BUS = 1;
+  localparam int RESET_BOTH = 2;
+  localparam real ENGINE_RESET_NS = 80.0;
+  localparam real BUS_RESET_NS = 80.0;
+
+  // waits with a limit
+
+  task automatic wait_pixels(input int count, input int limit_cycles, input string label);
+    int cycles = 0;
+    while (pixel_beats_taken < count && cycles < limit_cycles) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (pixel_beats_taken < count)
+      fail($sformatf("%s: %0d of %0d pixel beats after %0d cycles", label, pixel_beats_taken, count, cycles));
+  endtask
+
+  task automatic wait_stream_beats(input longint count, input int limit_cycles, input string label);
+    int cycles = 0;
+    while (stream_beats_accepted < count && cycles < limit_cycles) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (stream_beats_accepted < count)
+      fail($sformatf("%s: %0d of %0d stream beats taken after %0d cycles", label, stream_beats_accepted, count,
+                     cycles));
+  endtask
+
+  // a beat on the bus with wgt_ready already low, so that it stays there
+  task automatic wait_weight_held(input int limit_cycles, input string label);
+    int cycles = 0;
+    while (!(wgt_valid === 1'b1 && wgt_ready === 1'b0) && cycles < limit_cycles) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (!(wgt_valid === 1'b1 && wgt_ready === 1'b0))
+      fail($sformatf("%s: no weight beat held within %0d cycles", label, limit_cycles));
+  endtask
+
+  // resets
+
+  task automatic check_first_access(input int id, input logic [31:0] value, input int status,
+                                    input logic [31:0] expected, input string label);
+    if (status != RESPONSE_OKAY)
+      fail($sformatf("%s: response %0d", label, status));
+    else if (value !== expected)
+      fail($sformatf("%s: read %h, expected %h", label, value, expected));
+    if (ahb_sample_time[id % AHB_SLOTS] - hresetn_release_time > HCLK_PERIOD_NS + 0.5)
+      fail($sformatf("%s: address phase was not in the first cycle after hresetn", label));
+  endtask
+
+  // releases hresetn on the first rising edge at least the minimum length after it fell, with an access
+  // in the first cycle after it
+  task automatic bus_reset_release(input real start, input bit write_first);
+    int id;
+    int status;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    while ($realtime + HCLK_PERIOD_NS / 2.0 < start + BUS_RESET_NS)
+      @(negedge hclk);
+    pattern = 32'(1 + random_below(15));
+    if (write_first)
+      id = ahb_post(1'b1, REG_IRQ_ENABLE, pattern);
+    else
+      id = ahb_post(1'b0, REG_ID, '0);
+    hresetn_release = 1'b1;
+    ahb_wait(id, value, status);
+    model_config = CONFIG_RESET;
+    if (write_first) begin
+      check_first_access(id, '0, status, '0, "IRQ_ENABLE write in the first cycle after hresetn");
+      register_expect(REG_IRQ_ENABLE, pattern, 32'hF, "IRQ_ENABLE written in the first cycle after hresetn");
+    end else begin
+      check_first_access(id, value, status, ID_VALUE, "ID read in the first cycle after hresetn");
+    end
+  endtask
+
+  task automatic bus_reset(input bit write_first);
+    real start;
+    clear_of_clock_edges();
+    hresetn = 1'b0;
+    start = $realtime;
+    bus_reset_release(start, write_first);
+  endtask
+
+  // moves an asynchronous reset edge at least 0.5 ns away from every clock edge, so that the bench and the
+  // engine see it in the same cycle
+  task automatic clear_of_clock_edges();
+    real half;
+    real since_clk;
+    real since_hclk;
+    half = clk_period_ns / 2.0;
+    forever begin
+      since_clk = $realtime - half * $floor($realtime / half);
+      since_hclk = ($realtime - hclk_phase_ns) - 10.0 * $floor(($realtime - hclk_phase_ns) / 10.0);
+      if (since_clk >= 0.5 && half - since_clk >= 0.5 && since_hclk >= 0.5 && 10.0 - since_hclk >= 0.5)
+        break;
+      #(0.6);
+    end
+  endtask
+
+  task automatic engine_reset(input real length_ns);
+    clear_of_clock_edges();
+    rst_n = 1'b0;
+    #(length_ns);
+    clear_of_clock_edges();
+    rst_n = 1'b1;
+  endtask
+
+  // both resets from time zero; ID is read in the first cycle after hresetn rises
+  task automatic power_on();
+    int id;
+    int status;
+    logic [31:0] value;
+    repeat (5) @(posedge hclk);
+    @(negedge hclk);
+    id = ahb_post(1'b0, REG_ID, '0);
+    hresetn_release = 1'b1;
+    fork
+      begin
+        #(real'(random_below(40_000)) / 1000.0);
+        clear_of_clock_edges();
+        rst_n = 1'b1;
+      end
+    join_none
+    ahb_wait(id, value, status);
+    check_first_access(id, value, status, ID_VALUE, "ID read in the first cycle after hresetn");
+    wait (rst_n === 1'b1);
+    wait_clk_cycles(4);
+  endtask
+
+  // common flow
+
+  task automatic start_prescan(input int sample_gap);
+    wgt_ready_mode = READY_HIGH;
+    expect_factor();
+    command_expect_okay(COMMAND_PRESCAN);
+    sample_gap_percent = sample_gap;
+    send_samples();
+  endtask
+
+  task automatic finish_factor(input int sample_gap);
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL * (sample_gap > 0 ? 4 : 1) + 2000);
+    wait_factor_outcome();
+    check_factor_status();
+  endtask
+
+  function automatic int tile_limit_cycles(input int tiles);
+    return tiles * (TILE_PIXELS * 48 * 3 + 3 * TILE_BEATS) + 4000;
+  endfunction
+
+  task automatic enable_interrupts();
+    register_write(REG_IRQ_ENABLE, 32'hF);
+  endtask
+
+  task automatic expect_status_bit(input int bit_index, input bit expected, input string label);
+    logic [31:0] status;
+    repeat (4) @(posedge hclk);
+    read_status(status);
+    if (status[bit_index] !== expected)
+      fail($sformatf("%s: STATUS bit %0d is %b (STATUS %h)", label, bit_index, status[bit_index], status));
+  endtask
+
+  task automatic end_of_run_checks();
+    if (expected_beats.size() > 0)
+      fail($sformatf("%0d expected weight beats never came, next %s", expected_beats.size(),
+                     beat_name(expected_beats[0])));
+    if (hresetn && rst_n)
+      expect_irq_line("end of run");
+    $display("NOTE checked %0d factor rows and %0d pixel beats, %0d vectors and %0d stream beats taken, %0d clk cycles",
+             factor_beats_taken, pixel_beats_taken, vectors_total, stream_beats_accepted, clk_cycle);
+    if (factor_latency_max >= 0)
+      $display("FIGURE factor_latency_cycles %0d", factor_latency_max);
+  endtask
+
+  // sustained workload: idle, prescan back to back, factor, tiles with no gaps
+
+  task automatic test_workload();
+    real idle_start;
+    real idle_end;
+    real full_start;
+    real full_end;
+    int first;
+    int last;
+    int loaded;
+    int interval;
+    power_on();
+    load_case("workload");
+    if (case_tiles < 3) begin
+      fail("the workload case needs at least three tiles for a steady full-load window");
+      return;
+    end
+    enable_interrupts();
+    configure_case();
+    wgt_ready_mode = READY_HIGH;
+
+    wait_clk_cycles(8);
+    idle_start = $realtime;
+    #(6000.0);
+    idle_end = $realtime;
+
+    start_prescan(0);
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+    stream_gap_percent = 0;
+    for (int t = 0; t < case_tiles; t++)
+      void'(send_tile(t, TILE_WHOLE, 0, 1'b1));
+    wait_factor_outcome();
+    check_factor_status();
+    wait_weights_done(tile_limit_cycles(case_tiles));
+    check_zero_norm(case_zero_norm);
+    expect_status_bit(7, 1'b0, "workload tlast error");
+
+    // the tiles between the first and the last have the lanes busy while the next one loads
+    if (pixel_cycle.size() < case_tiles * TILE_PIXELS) begin
+      fail("workload: pixel beats missing, no figures");
+      return;
+    end
+    first = TILE_PIXELS;
+    last = (case_tiles - 1) * TILE_PIXELS - 1;
+    full_start = pixel_time[first];
+    full_end = pixel_time[last];
+    interval = int'((pixel_cycle[last] - pixel_cycle[first] + longint'((last - first) / 2)) / longint'(last - first));
+    loaded = 0;
+    foreach (stream_time[i])
+      if (stream_time[i] >= full_start && stream_time[i] <= full_end)
+        loaded++;
+    if (loaded < TILE_BEATS)
+      fail($sformatf("workload: only %0d stream beats taken in the full-load window", loaded));
+
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE sample_interval_cycles %0d", sample_interval_max);
+    $display("FIGURE pixel_interval_cycles %0d", interval);
+    $display("FIGURE idle_start_ns %0d", int'(idle_start));
+    $display("FIGURE idle_end_ns %0d", int'(idle_end));
+    $display("FIGURE prescan_start_ns %0d", int'(first_vector_time));
+    $display("FIGURE prescan_end_ns %0d", int'(last_vector_time));
+    $display("FIGURE full_load_start_ns %0d", int'(full_start));
+    $display("FIGURE full_load_end_ns %0d", int'(full_end));
+  endtask
+
+  // nominal case with stalls on every bus
+
+  task automatic test_nominal();
+    power_on();
+    load_case("nominal");
+    ahb_gap_max = 3;
+    ahb_other_percent = 30;
+    ahb_random_size = 1'b1;
+    enable_interrupts();
+    configure_case();
+    stream_gap_percent = 40;
+    start_prescan(50);
+    for (int t = 0; t < case_tiles; t++)
+      void'(send_tile(t, TILE_WHOLE, 0, 1'b1));
+    finish_factor(50);
+    wgt_ready_mode = READY_RANDOM;
+    wgt_ready_percent = 60;
+    wait_weights_done(tile_limit_cycles(case_tiles));
+    check_zero_norm(case_zero_norm);
+    expect_status_bit(7, 1'b0, "nominal tlast error");
+  endtask
+
+  // one case through prescan, factor and its tiles, the stream offered from the start of the prescan
+
+  task automatic test_single_case(input string name);
+    int sample_gap;
+    power_on();
+    load_case(name);
+    ahb_gap_max = 1;
+    enable_interrupts();
+    configure_case();
+    sample_gap = (case_vectors > 64) ? 0 : 20;
+    stream_gap_percent = 20;
+    start_prescan(sample_gap);
+    for (int t = 0; t < case_tiles; t++)
+      void'(send_tile(t, TILE_WHOLE, 0, 1'b1));
+    finish_factor(sample_gap);
+    wgt_ready_mode = READY_RANDOM;
+    wgt_ready_percent = 80;
+    wait_weights_done(tile_limit_cycles(case_tiles));
+    check_zero_norm(case_zero_norm);
+    expect_status_bit(7, 1'b0, {name, " tlast error"});
+  endtask
+
+  // failed pivots: nothing may reach the weight bus, and IMAGE is ignored afterwards
+
+  task automatic test_pivot();
+    string names[2] = '{"rank_deficient", "zero_samples"};
+    int case_count = $size(names);
+    longint valid_before;
+    stream_beat_t beat;
+    power_on();
+    enable_interrupts();
+    // a loop with a run-time bound, so that its body is elaborated once
+    for (int i = 0; i < case_count; i++) begin
+      load_case(names[i]);
+      if (!case_pivot_failed) begin
+        fail($sformatf("case %s does not fail a pivot", names[i]));
+        continue;
+      end
+      configure_case();
+      valid_before = wgt_valid_cycles;
+      start_prescan(0);
+      // a row offered by mistake stays on the bus, so it cannot slip by
+      wgt_ready_mode = READY_LOW;
+      finish_factor(0);
+      wait_clk_cycles(200);
+      if (wgt_valid_cycles != valid_before)
+        fail($sformatf("case %s: wgt_valid high for %0d cycles although the pivot of column %0d failed", names[i],
+                       wgt_valid_cycles - valid_before, case_pivot_column));
+    end
+
+    while (stream_queue.size() < 64) begin
+      beat.data = {random_word(), random_word(), random_word(), random_word()};
+      beat.last = (stream_queue.size() == 63);
+      stream_queue.push_back(beat);
+    end
+    command_expect_okay(COMMAND_IMAGE);
+    expect_phase(PHASE_IDLE, "IMAGE without a valid factor");
+    wait_clk_cycles(300);
+    if (stream_queue.size() != 64)
+      fail("stream beats taken although IMAGE was ignored");
+    if (wgt_valid_cycles != valid_before)
+      fail("wgt_valid high after IMAGE without a valid factor");
+  endtask
+
+  // R9 and R14: commands across EMIT and IMAGING with beats held on both buses
+
+  task automatic test_abort();
+    int resume_label;
+    longint tile_start;
+    longint valid_before;
+    int pixels_before;
+    power_on();
+    load_case("nominal");
+    if (case_tiles < 2) begin
+      fail("the abort run needs two tiles of the nominal case");
+      return;
+    end
+    enable_interrupts();
+    configure_case();
+
+    // STOP while the factor runs: no row may reach the bus
+    start_prescan(0);
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+    wait_clk_cycles(50 + random_below(400));
+    valid_before = wgt_valid_cycles;
+    command_expect_okay(COMMAND_STOP);
+    wait_clk_cycles(LATENCY_BOUND + 200);
+    if (wgt_valid_cycles != valid_before)
+      fail("a factor row reached the bus after STOP in FACTOR");
+    expect_phase(PHASE_IDLE, "STOP in FACTOR");
+    expect_status_bit(3, 1'b0, "factor valid after STOP in FACTOR");
+
+    // a factor row held on the bus while a PRESCAN command leaves EMIT
+    start_prescan(0);
+    wgt_ready_mode = READY_LOW;
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+    wait_weight_held(LATENCY_BOUND + 200, "first factor row");
+    if (wgt_factor !== 1'b1)
+      fail("first beat after the prescan is not a factor row");
+    wait_clk_cycles(20 + random_below(60));
+    command_expect_okay(COMMAND_PRESCAN);
+    wait_clk_cycles(10);
+    if (wgt_valid !== 1'b1)
+      fail("the offered factor row was withdrawn by a PRESCAN command");
+    expect_phase(PHASE_PRESCAN, "PRESCAN command in EMIT");
+    expect_status_bit(3, 1'b0, "factor valid after leaving EMIT");
+    wgt_ready_mode = READY_HIGH;
+    wait_clk_cycles(300);
+    if (expected_beats.size() != 0)
+      fail("the held factor row was not taken");
+
+    // the restarted prescan gives the whole factor
+    expect_factor();
+    send_samples();
+    finish_factor(0);
+
+    // STOP in mid-tile: a pixel beat held with wgt_ready low, the stream cut inside a tile
+    stream_gap_percent = 0;
+    tile_start = stream_beats_accepted;
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    void'(send_tile(1, TILE_WHOLE, 0, 1'b1));
+    wait_pixels(TILE_PIXELS + 16, tile_limit_cycles(2), "abort, before the STOP");
+    stream_gap_percent = 90;
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b0));
+    resume_label = send_tile(1, TILE_WHOLE, 0, 1'b0);
+    wait_stream_beats(tile_start + 2 * TILE_BEATS + 100, 4 * TILE_PIXELS * 48, "abort, third tile");
+    wgt_ready_mode = READY_LOW;
+    wait_weight_held(200, "pixel beat before the STOP");
+    wait_clk_cycles(5 + random_below(40));
+    command_expect_okay(COMMAND_STOP);
+    wait_clk_cycles(10);
+    if (wgt_valid !== 1'b1)
+      fail("the offered pixel beat was withdrawn by a STOP command");
+    if (stream_beats_accepted >= tile_start + 3 * TILE_BEATS)
+      fail("the third tile was complete before the STOP, so the abort was not in mid-tile");
+    expect_phase(PHASE_IDLE, "STOP in IMAGING");
+    expect_status_bit(3, 1'b1, "factor valid after STOP in IMAGING");
+    wgt_ready_mode = READY_HIGH;
+    wait_clk_cycles(300);
+    if (expected_beats.size() != 0)
+      fail("the held pixel beat was not taken");
+
+    // the source goes on inside the cut tile; the port drops it through its tlast and takes the next
+    expect_tile(1, resume_label);
+    stream_gap_percent = 0;
+    command_expect_okay(COMMAND_IMAGE);
+    wait_weights_done(tile_limit_cycles(2));
+    if (stream_queue.size() != 0)
+      fail($sformatf("%0d stream beats left after the restart", stream_queue.size()));
+    expect_status_bit(7, 1'b0, "tlast error after an abort");
+
+    // STOP with a full tile waiting: that tile is dropped too, and the tile after it comes next
+    pixels_before = pixel_beats_taken;
+    tile_start = stream_beats_accepted;
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    void'(send_tile(1, TILE_WHOLE, 0, 1'b0));
+    wait_stream_beats(tile_start + 2 * TILE_BEATS, 4 * TILE_BEATS, "abort, waiting tile");
+    wait_pixels(pixels_before + 8, tile_limit_cycles(1), "abort, before the second STOP");
+    if (pixel_beats_taken >= pixels_before + TILE_PIXELS)
+      fail("the tile before the waiting one was done before the STOP");
+    command_expect_okay(COMMAND_STOP);
+    wait_clk_cycles(300);
+    if (expected_beats.size() != 0)
+      fail("pixel beats of the stopped tile were not dropped");
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    command_expect_okay(COMMAND_IMAGE);
+    wait_weights_done(tile_limit_cycles(2));
+  endtask
+
+  // misplaced tlast, early and missing
+
+  task automatic test_tlast();
+    int early;
+    power_on();
+    load_case("nominal");
+    if (case_tiles < 2) begin
+      fail("the tlast run needs two tiles of the nominal case");
+      return;
+    end
+    ahb_gap_max = 2;
+    enable_interrupts();
+    configure_case();
+    start_prescan(20);
+    finish_factor(20);
+    wgt_ready_mode = READY_RANDOM;
+    wgt_ready_percent = 80;
+    stream_gap_percent = 20;
+    early = random_below(TILE_BEATS - 1);
+    note($sformatf("tlast on beat %0d of the first tile", early));
+    void'(send_tile(0, TILE_EARLY_LAST, early, 1'b0));
+    void'(send_tile(1, TILE_WHOLE, 0, 1'b1));
+    void'(send_tile(0, TILE_NO_LAST, 0, 1'b0));
+    void'(send_tile(1, TILE_WHOLE, 0, 1'b0));
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    wait_weights_done(tile_limit_cycles(4));
+    if (stream_queue.size() != 0)
+      fail($sformatf("%0d stream beats never taken", stream_queue.size()));
+    expect_status_bit(7, 1'b1, "tlast error");
+    expect_irq_status(4'b1000, 4'b1000, "tlast error");
+  endtask
+
+  // MBIST through the BIST command, and the register map
+
+  task automatic register_checks();
+    logic [31:0] status;
+    int ignored_codes[4] = '{0, 5, 6, 7};
+    int code_count = $size(ignored_codes);
+    register_expect(REG_ID, ID_VALUE, '1, "ID");
+    register_expect(REG_CONFIG, CONFIG_RESET, '1, "CONFIG after reset");
+    register_write(REG_CONFIG, 32'h0000_0003);
+    register_expect(REG_CONFIG, 32'h0000_0005, 32'hF, "CONFIG n written below the range");
+    register_write(REG_CONFIG, 32'h0000_000C);
+    register_expect(REG_CONFIG, 32'h0000_000A, 32'hF, "CONFIG n written above the range");
+    register_write(REG_CONFIG, 32'hFFFF_FFFF);
+    register_expect(REG_CONFIG, 32'h003F_0F0A, CONFIG_MASK, "CONFIG all ones");
+    register_write(REG_CONFIG, CONFIG_RESET);
+    register_expect(REG_COMMAND, 32'h0, '1, "COMMAND read");
+    register_expect(REG_IRQ_ENABLE, 32'h0, 32'hF, "IRQ_ENABLE after reset");
+    register_write(REG_IRQ_ENABLE, 32'h0000_000F);
+    register_expect(REG_IRQ_ENABLE, 32'h0000_000F, 32'hF, "IRQ_ENABLE");
+    register_write(REG_IRQ_ENABLE, 32'h0000_0000);
+    register_expect(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after reset");
+    register_expect(REG_ZERO_NORM, 32'h0, 32'hFFFF, "ZERO_NORM after reset");
+    register_expect(REG_BIST_RESULT, 32'h0, 32'hF, "BIST_RESULT after reset");
+    register_write(12'h020, 32'hFFFF_FFFF);
+    register_expect(12'h020, 32'h0, '1, "unmapped 0x020");
+    register_write(12'hFFC, 32'hFFFF_FFFF);
+    register_expect(12'hFFC, 32'h0, '1, "unmapped 0xFFC");
+    read_status(status);
+    if (status[2:0] != 3'(PHASE_IDLE) || status[10:3] != '0)
+      fail($sformatf("STATUS after reset %h", status));
+    for (int i = 0; i < code_count; i++) begin
+      command_expect_okay(ignored_codes[i]);
+      expect_phase(PHASE_IDLE, $sformatf("COMMAND code %0d", ignored_codes[i]));
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    int polls;
+    int label;
+    power_on();
+    register_checks();
+    enable_interrupts();
+    load_case("nominal");
+    configure_case();
+    start_prescan(0);
+    finish_factor(0);
+
+    command_expect_okay(COMMAND_BIST);
+    label = send_tile(0, TILE_WHOLE, 0, 1'b0);
+    expect_phase(PHASE_BIST, "BIST command in IMAGING");
+    command_expect_okay(COMMAND_PRESCAN);
+    command_expect_okay(COMMAND_STOP);
+    expect_phase(PHASE_BIST, "commands ignored in BIST");
+    status = '0;
+    polls = 0;
+    while (!(status[8] && status[2:0] == 3'(PHASE_IDLE)) && polls < 2000) begin
+      repeat (8) @(posedge hclk);
+      read_status(status);
+      polls++;
+    end
+    if (!(status[8] && status[2:0] == 3'(PHASE_IDLE)))
+      fail($sformatf("BIST not done after %0d status reads (STATUS %h)", polls, status));
+    model_phase = PHASE_IDLE;
+    note($sformatf("BIST done within %0d status reads", polls));
+    if (status[9] !== 1'b0)
+      fail("STATUS BIST failed");
+    if (status[3] !== 1'b0)
+      fail("factor still valid after BIST");
+    register_expect(REG_BIST_RESULT, 32'h0, 32'hF, "BIST_RESULT");
+    expect_irq_status(4'b0100, 4'b0100, "BIST done");
+    if (stream_beats_accepted != 0)
+      fail("stream beats taken during BIST");
+
+    command_expect_okay(COMMAND_IMAGE);
+    expect_phase(PHASE_IDLE, "IMAGE after BIST");
+
+    // the banks still serve a full factor, and the tile offered during BIST is taken whole
+    wgt_ready_mode = READY_HIGH;
+    expect_factor();
+    expect_tile(0, label);
+    command_expect_okay(COMMAND_PRESCAN);
+    send_samples();
+    finish_factor(0);
+    wait_weights_done(tile_limit_cycles(1));
+    check_zero_norm(0);
+  endtask
+
+  // R10 and R11: each reset alone and both, in mid-traffic and across a command crossing
+
+  task automatic ensure_phase(input int phase);
+    if (phase == PHASE_PRESCAN && model_phase != PHASE_PRESCAN)
+      command_expect_okay(COMMAND_PRESCAN);
+    if (phase == PHASE_IDLE && model_phase != PHASE_IDLE)
+      command_expect_okay(COMMAND_STOP);
+  endtask
+
+  // the engine phase seen on smp_ready (no vector is offered, so PRESCAN keeps it high), held for a window
+  task automatic observe_quiet_phase(input int cycles, output bit prescan, output bit stable);
+    prescan = smp_ready;
+    stable = 1'b1;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (smp_ready !== prescan)
+        stable = 1'b0;
+    end
+  endtask
+
+  int crossing_outcomes [3][3];
+  int crossing_in_prescan [3];
+
+  function automatic string reset_kind_name(input int kind);
+    if (kind == RESET_ENGINE)
+      return "engine";
+    if (kind == RESET_BUS)
+      return "bus";
+    return "both";
+  endfunction
+
+  task automatic crossing_iteration(input int kind, input real offset_ns, input bit stop_command);
+    int code;
+    int id;
+    int status;
+    logic [31:0] value;
+    logic [31:0] status_word;
+    real start;
+    real reset_start;
+    real sample_time;
+    real engine_reset_end;
+    longint ready_before;
+    bit prescan;
+    bit stable;
+    bit executed_required;
+    bit prescan_allowed;
+    bit idle_allowed;
+    string label;
+
+    ensure_phase(stop_command ? PHASE_PRESCAN : PHASE_IDLE);
+    code = stop_command ? COMMAND_STOP : COMMAND_PRESCAN;
+    if (stop_command)
+      label = $sformatf("STOP write with %s reset at %0.1f ns", reset_kind_name(kind), offset_ns);
+    else
+      label = $sformatf("PRESCAN write with %s reset at %0.1f ns", reset_kind_name(kind), offset_ns);
+    wait_clk_cycles(4);
+    @(negedge hclk);
+    start = $realtime;
+    command_next_phase = phase_after_command(code);
+    command_in_flight = 1'b1;
+    ready_before = smp_ready_cycles;
+    engine_reset_end = 0.0;
+    id = 0;
+
+    // the write is posted on the seventh falling edge, driven on the next rising one and sampled 170 ns after
+    // start, so that a reset can also end before it
+    fork
+      begin
+        #(170.0 + offset_ns);
+        clear_of_clock_edges();
+        reset_start = $realtime;
+        if (kind == RESET_ENGINE) begin
+          engine_reset(ENGINE_RESET_NS);
+          engine_reset_end = $realtime;
+        end else begin
+          hresetn = 1'b0;
+          if (kind == RESET_BOTH) begin
+            rst_n = 1'b0;
+            fork
+              begin
+                #(ENGINE_RESET_NS);
+                clear_of_clock_edges();
+                rst_n = 1'b1;
+                engine_reset_end = $realtime;
+              end
+            join_none
+          end
+          // the write, if still queued, becomes the first access after the release
+          while ($realtime + HCLK_PERIOD_NS / 2.0 < reset_start + BUS_RESET_NS)
+            @(negedge hclk);
+          hresetn_release = 1'b1;
+          wait (hresetn === 1'b1);
+        end
+      end
+      begin
+        repeat (7) @(negedge hclk);
+        id = ahb_post(1'b1, REG_COMMAND, 32'(code));
+        ahb_wait(id, value, status);
+      end
+    join
+    wait (rst_n === 1'b1);
+    sample_time = (status == RESPONSE_ABANDONED) ? -1.0 : ahb_sample_time[id % AHB_SLOTS];
+
+    // response rules
+    if (kind == RESET_ENGINE && status == RESPONSE_ABANDONED)
+      fail({label, ": write abandoned without a bus reset"});
+    if (kind == RESET_BUS && status == RESPONSE_ERROR)
+      fail({label, ": ERROR although the engine was not in reset"});
+    if (kind != RESET_BUS && sample_time >= reset_start && sample_time < engine_reset_end + HCLK_PERIOD_NS
+        && status != RESPONSE_ERROR)
+      fail($sformatf("%s: response %0d to a write sampled %0.1f ns after the engine reset began", label, status,
+                     sample_time - reset_start));
+    if (status == RESPONSE_ERROR && !stop_command && smp_ready_cycles != ready_before)
+      fail({label, ": smp_ready rose for a write that ended with ERROR"});
+
+    // the outcome: executed once or not at all, and then nothing more
+    wait_clk_cycles(30);
+    observe_quiet_phase(120, prescan, stable);
+    if (!stable)
+      fail({label, ": phase changed with no command written"});
+    if (kind == RESET_BUS) begin
+      executed_required = (status == RESPONSE_OKAY);
+      prescan_allowed = stop_command ? !executed_required : 1'b1;
+      idle_allowed = stop_command ? 1'b1 : !executed_required;
+    end else begin
+      executed_required = (status == RESPONSE_OKAY && sample_time > engine_reset_end);
+      prescan_allowed = !stop_command && executed_required;
+      idle_allowed = !(prescan_allowed && executed_required);
+    end
+    if (prescan && !prescan_allowed)
+      fail({label, ": engine in PRESCAN afterwards"});
+    if (!prescan && !idle_allowed)
+      fail({label, ": engine idle afterwards although the command completed"});
+    read_status(status_word);
+    if (int'(status_word[2:0]) != (prescan ? PHASE_PRESCAN : PHASE_IDLE) || status_word[10])
+      fail($sformatf("%s: STATUS %h does not match smp_ready %b", label, status_word, prescan));
+    if (kind != RESET_ENGINE) begin
+      register_expect(REG_CONFIG, CONFIG_RESET, '1, {label, ", CONFIG"});
+      if (irq !== 1'b0)
+        fail({label, ": irq high after the bus reset"});
+    end
+
+    crossing_outcomes[kind][status]++;
+    if (prescan)
+      crossing_in_prescan[kind]++;
+    command_in_flight = 1'b0;
+    model_phase = prescan ? PHASE_PRESCAN : PHASE_IDLE;
+    model_factor_valid = 1'b0;
+    vectors_taken = 0;
+    prescan_vectors = 1 << clamp_prescan_log(model_config[3:0]);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] status;
+    logic [31:0] unused;
+    int id;
+    int command_status;
+    int attempts;
+    real release_time;
+    real step;
+    int points;
+    int iteration;
+    power_on();
+    load_case("nominal");
+    enable_interrupts();
+    configure_case();
+
+    // engine reset in mid-prescan, long enough to read it in STATUS and to refuse a command
+    start_prescan(0);
+    while (vectors_taken < 5)
+      @(posedge clk);
+    wait_clk_cycles(random_below(SAMPLE_INTERVAL));
+    fork
+      engine_reset(400.0);
+      begin
+        #(150.0);
+        read_status(status);
+        if (!status[10])
+          fail($sformatf("STATUS engine in reset not set during rst_n (STATUS %h)", status));
+        command_issue(COMMAND_PRESCAN, command_status);
+        if (command_status != RESPONSE_ERROR)
+          fail($sformatf("PRESCAN written during rst_n ended with response %0d", command_status));
+      end
+    join
+    // the vectors still offered must not be taken after the reset
+    wait_clk_cycles(300);
+    sample_withdraw();
+    expect_phase(PHASE_IDLE, "after rst_n in mid-prescan");
+    read_status(status);
+    if (status[10:3] != '0)
+      fail($sformatf("engine flags not cleared by rst_n (STATUS %h)", status));
+    register_expect(REG_CONFIG, case_config_word, CONFIG_MASK, "CONFIG kept through rst_n");
+    register_expect(REG_IRQ_ENABLE, 32'hF, 32'hF, "IRQ_ENABLE kept through rst_n");
+
+    // COMMAND writes from the first hclk cycle after rst_n: ERROR until the engine is out of reset, then OKAY
+    @(negedge hclk);
+    clear_of_clock_edges();
+    rst_n = 1'b0;
+    repeat (4) @(negedge hclk);
+    attempts = 0;
+    command_status = RESPONSE_ERROR;
+    command_in_flight = 1'b1;
+    command_next_phase = PHASE_PRESCAN;
+    id = ahb_post(1'b1, REG_COMMAND, COMMAND_PRESCAN);
+    @(negedge hclk);
+    clear_of_clock_edges();
+    rst_n = 1'b1;
+    release_time = $realtime;
+    while (command_status != RESPONSE_OKAY && attempts < 20) begin
+      if (attempts > 0)
+        id = ahb_post(1'b1, REG_COMMAND, COMMAND_PRESCAN);
+      ahb_wait(id, unused, command_status);
+      attempts++;
+      if (command_status == RESPONSE_ERROR && ahb_sample_time[id % AHB_SLOTS] > release_time + 2 * clk_period_ns
+          + 3 * HCLK_PERIOD_NS)
+        fail($sformatf("COMMAND write %0.1f ns after rst_n rose ended with ERROR",
+                       ahb_sample_time[id % AHB_SLOTS] - release_time));
+      if (command_status == RESPONSE_OKAY && ahb_sample_time[id % AHB_SLOTS] < release_time + HCLK_PERIOD_NS)
+        fail("COMMAND write in the first hclk cycle after rst_n ended OKAY");
+    end
+    note($sformatf("first COMMAND write after rst_n completed OKAY on attempt %0d", attempts));
+    command_in_flight = 1'b0;
+    model_phase = PHASE_PRESCAN;
+    prescan_vectors = 1 << clamp_prescan_log(model_config[3:0]);
+    vectors_taken = 0;
+    previous_vector_cycle = -1;
+    wait_clk_cycles(20);
+    if (smp_ready !== 1'b1)
+      fail("PRESCAN written after rst_n did not start a prescan");
+
+    // bus reset in mid-prescan: the engine keeps the configuration of its command
+    expect_factor();
+    send_samples();
+    while (vectors_taken < 8)
+      @(posedge clk);
+    bus_reset(1'b1);
+    register_expect(REG_CONFIG, CONFIG_RESET, '1, "CONFIG after hresetn");
+    if (irq !== 1'b0)
+      fail("irq high after hresetn");
+    finish_factor(0);
+    enable_interrupts();
+
+    // bus reset in mid-tile: pixels go on
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    wait_pixels(40, tile_limit_cycles(1), "before the bus reset in mid-tile");
+    bus_reset(1'b0);
+    wait_pixels(80, tile_limit_cycles(1), "after the bus reset in mid-tile");
+
+    // engine reset in mid-tile: the offered beat and the rest of the tile are dropped
+    wgt_ready_mode = READY_LOW;
+    wait_weight_held(200, "before the engine reset in mid-tile");
+    engine_reset(ENGINE_RESET_NS);
+    wgt_ready_mode = READY_HIGH;
+    wait_clk_cycles(300);
+    expect_phase(PHASE_IDLE, "after rst_n in mid-tile");
+    expect_status_bit(3, 1'b0, "factor valid after rst_n");
+
+    // command crossings, every clk period from 160 ns before the address phase to 200 ns after it
+    step = clk_period_ns;
+    points = int'(360.0 / step) + 1;
+    iteration = 0;
+    while (iteration < 3 * points) begin
+      real offset;
+      offset = -160.0 + step * (iteration % points) + real'(random_below(int'(step * 1000.0))) / 1000.0;
+      crossing_iteration(iteration / points, offset, iteration % 2 == 1);
+      iteration++;
+    end
+    for (int kind = RESET_ENGINE; kind <= RESET_BOTH; kind++)
+      note($sformatf("%s reset across %0d command writes: %0d OKAY, %0d ERROR, %0d abandoned, %0d left in PRESCAN",
+                     reset_kind_name(kind), points, crossing_outcomes[kind][RESPONSE_OKAY],
+                     crossing_outcomes[kind][RESPONSE_ERROR], crossing_outcomes[kind][RESPONSE_ABANDONED],
+                     crossing_in_prescan[kind]));
+    ensure_phase(PHASE_IDLE);
+  endtask
