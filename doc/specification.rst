@@ -26,7 +26,7 @@ tile store                ``cwe_tile_store``      eight 256x64 banks in four fac
 operands                  ``cwe_operands``        per-lane sample and pixel buses (16:1 muxes)
 lane                      ``cwe_lane``            complex MAC, bank interface, accumulators (x4)
 row buffer                ``cwe_row_buffer``      row k of L broadcast to every lane
-rsqrt                     ``cwe_rsqrt``           shared reciprocal square root, 8 cycles
+rsqrt                     ``cwe_rsqrt``           shared reciprocal square root, iterative, 8 cycles
 pixel norm                ``cwe_pixel_norm``      lane reduction, norm, weight scaling
 sequencer                 ``cwe_sequencer``       phases, column schedule, enables
 weight port               ``cwe_weight_port``     512-bit staging and output registers, ``wgt_*``

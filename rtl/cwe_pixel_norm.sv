@@ -1,9 +1,11 @@
 // Turns the sixteen whitened outputs of a pixel into its weights. Each output
 // arrives as four lane partial sums, which we add, align to the smallest row
 // exponent and keep as an 18-bit complex mantissa with its own exponent in one
-// of two pixel buffers. While the next pixel fills the other buffer, the finish
-// pass sums the norm, takes its reciprocal square root in the common unit and
-// scales the sixteen mantissas into weights, one per cycle under back-pressure.
+// of two pixel buffers. A buffer is a shift register that takes the outputs in
+// index order. While the next pixel fills the other buffer, the finish pass
+// rotates the sixteen entries once through the multiplier pair to sum the
+// norm, takes its reciprocal square root in the common unit, and rotates them
+// through again to scale them into weights, one per cycle under back-pressure.
 module cwe_pixel_norm (
     input  logic         clock,
     input  logic         reset_n,
@@ -35,16 +37,12 @@ module cwe_pixel_norm (
 );
 
     // Lane sum and alignment shift
-    logic [35:0]        lane_real;
-    logic [35:0]        lane_imag;
-    logic [7:0]         part_exponent;
-    logic [8:0]         exponent_gap;
-    logic [5:0]         align_shift;
-    logic signed [36:0] lane_real_doubled;
-    logic signed [36:0] lane_imag_doubled;
-    logic signed [36:0] lane_real_shifted;
-    logic signed [36:0] lane_imag_shifted;
-    logic               receive_select;
+    logic [35:0] lane_real;
+    logic [35:0] lane_imag;
+    logic [7:0]  part_exponent;
+    logic [8:0]  exponent_gap;
+    logic [5:0]  align_shift;
+    logic        receive_select;
 
     always_comb begin
         lane_real = '0;
@@ -62,7 +60,7 @@ module cwe_pixel_norm (
     assign align_shift = exponent_gap > 9'd36 ? 6'd36 : exponent_gap[5:0];
 
     logic        sum_valid;
-    logic [3:0]  sum_index;
+    logic        sum_last;
     logic        sum_buffer;
     logic [35:0] sum_real;
     logic [35:0] sum_imag;
@@ -71,7 +69,7 @@ module cwe_pixel_norm (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             sum_valid <= 1'b0;
-            sum_index <= '0;
+            sum_last <= 1'b0;
             sum_buffer <= 1'b0;
             sum_real <= '0;
             sum_imag <= '0;
@@ -79,7 +77,7 @@ module cwe_pixel_norm (
         end else begin
             sum_valid <= part_valid;
             if (part_valid) begin
-                sum_index <= part_index;
+                sum_last <= part_index == 4'd15;
                 sum_buffer <= receive_select;
                 sum_real <= lane_real;
                 sum_imag <= lane_imag;
@@ -88,152 +86,131 @@ module cwe_pixel_norm (
         end
     end
 
-    // Alignment. Every rounding below keeps the value shifted to one bit
-    // below its last place, and the round bit is added in the next step.
-    assign lane_real_doubled = {sum_real, 1'b0};
-    assign lane_imag_doubled = {sum_imag, 1'b0};
-    assign lane_real_shifted = lane_real_doubled >>> sum_shift;
-    assign lane_imag_shifted = lane_imag_doubled >>> sum_shift;
+    // Alignment. Every rounding below shifts by one bit less than asked, which
+    // leaves the round bit in bit 0.
+    logic signed [36:0] sum_real_doubled;
+    logic signed [36:0] sum_imag_doubled;
+    logic signed [36:0] sum_real_shifted;
+    logic signed [36:0] sum_imag_shifted;
 
-    logic        aligned_valid;
-    logic [3:0]  aligned_index;
-    logic        aligned_buffer;
-    logic [36:0] aligned_real;
-    logic [36:0] aligned_imag;
+    assign sum_real_doubled = {sum_real, 1'b0};
+    assign sum_imag_doubled = {sum_imag, 1'b0};
+    assign sum_real_shifted = sum_real_doubled >>> sum_shift;
+    assign sum_imag_shifted = sum_imag_doubled >>> sum_shift;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            aligned_valid <= 1'b0;
-            aligned_index <= '0;
-            aligned_buffer <= 1'b0;
-            aligned_real <= '0;
-            aligned_imag <= '0;
-        end else begin
-            aligned_valid <= sum_valid;
-            if (sum_valid) begin
-                aligned_index <= sum_index;
-                aligned_buffer <= sum_buffer;
-                aligned_real <= lane_real_shifted;
-                aligned_imag <= lane_imag_shifted;
-            end
-        end
-    end
+    // Output exponent from the larger half, bitlen(|A| >> 16). For the
+    // truncated value v and round bit r of A, |v + r| is (v ^ s) + (r ^ s)
+    // with s the sign of v, so only the upper 20 bits need the carry.
+    function automatic logic [19:0] magnitude_high(input logic [36:0] shifted);
+        logic [35:0] folded;
+        logic        carry;
+        folded = shifted[36:1] ^ {36{shifted[36]}};
+        carry = (shifted[0] ^ shifted[36]) && folded[15:0] == '1;
+        return folded[35:16] + 20'(carry);
+    endfunction
 
-    // Output exponent from the larger magnitude. For a negative truncated
-    // value v and round bit r, the magnitude of v + r is ~v + !r.
-    logic [35:0] rounded_real;
-    logic [35:0] rounded_imag;
-    logic [35:0] magnitude_real_abs;
-    logic [35:0] magnitude_imag_abs;
-    logic [35:0] magnitude_bits;
+    logic [19:0] magnitude_bits;
     logic [4:0]  output_exponent;
 
-    assign rounded_real = aligned_real[36:1] + 36'(aligned_real[0]);
-    assign rounded_imag = aligned_imag[36:1] + 36'(aligned_imag[0]);
-    assign magnitude_real_abs = (aligned_real[36:1] ^ {36{aligned_real[36]}}) + 36'(aligned_real[0] ^ aligned_real[36]);
-    assign magnitude_imag_abs = (aligned_imag[36:1] ^ {36{aligned_imag[36]}}) + 36'(aligned_imag[0] ^ aligned_imag[36]);
-    assign magnitude_bits = magnitude_real_abs | magnitude_imag_abs;
+    assign magnitude_bits = magnitude_high(sum_real_shifted) | magnitude_high(sum_imag_shifted);
 
     always_comb begin
         output_exponent = '0;
         for (int i = 0; i < 20; i++) begin
-            if (magnitude_bits[16 + i]) begin
+            if (magnitude_bits[i]) begin
                 output_exponent = 5'(i + 1);
             end
         end
     end
 
-    logic        magnitude_valid;
-    logic [3:0]  magnitude_index;
-    logic        magnitude_buffer;
-    logic [35:0] magnitude_real;
-    logic [35:0] magnitude_imag;
-    logic [4:0]  magnitude_exponent;
+    logic        aligned_valid;
+    logic        aligned_last;
+    logic        aligned_buffer;
+    logic [36:0] aligned_real;
+    logic [36:0] aligned_imag;
+    logic [4:0]  aligned_exponent;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            magnitude_valid <= 1'b0;
-            magnitude_index <= '0;
-            magnitude_buffer <= 1'b0;
-            magnitude_real <= '0;
-            magnitude_imag <= '0;
-            magnitude_exponent <= '0;
+            aligned_valid <= 1'b0;
+            aligned_last <= 1'b0;
+            aligned_buffer <= 1'b0;
+            aligned_real <= '0;
+            aligned_imag <= '0;
+            aligned_exponent <= '0;
         end else begin
-            magnitude_valid <= aligned_valid;
-            if (aligned_valid) begin
-                magnitude_index <= aligned_index;
-                magnitude_buffer <= aligned_buffer;
-                magnitude_real <= rounded_real;
-                magnitude_imag <= rounded_imag;
-                magnitude_exponent <= output_exponent;
+            aligned_valid <= sum_valid;
+            if (sum_valid) begin
+                aligned_last <= sum_last;
+                aligned_buffer <= sum_buffer;
+                aligned_real <= sum_real_shifted;
+                aligned_imag <= sum_imag_shifted;
+                aligned_exponent <= output_exponent;
             end
         end
     end
 
-    // Mantissa, rounded half up, into the buffer
-    logic signed [36:0] mantissa_real_doubled;
-    logic signed [36:0] mantissa_imag_doubled;
-    logic signed [36:0] mantissa_real_shifted;
-    logic signed [36:0] mantissa_imag_shifted;
-    logic [17:0]        mantissa_real;
-    logic [17:0]        mantissa_imag;
+    // Mantissa. A is kept as v and r, which saves its adder. rnd(v + r, e) is
+    // rnd(v, e), plus r when the low e bits of v are 2^(e-1) - 1, so one carry
+    // in does both roundings.
+    function automatic logic [17:0] mantissa(input logic [36:0] aligned, input logic [4:0] exponent, input logic [19:0] mask);
+        logic signed [36:0] doubled;
+        logic signed [36:0] shifted;
+        logic               carry;
+        doubled = {aligned[36:1], 1'b0};
+        shifted = doubled >>> exponent;
+        carry = shifted[0] || (aligned[0] && (aligned[20:1] & mask) == (mask >> 1));
+        return shifted[18:1] + 18'(carry);
+    endfunction
 
-    assign mantissa_real_doubled = {magnitude_real, 1'b0};
-    assign mantissa_imag_doubled = {magnitude_imag, 1'b0};
-    assign mantissa_real_shifted = mantissa_real_doubled >>> magnitude_exponent;
-    assign mantissa_imag_shifted = mantissa_imag_doubled >>> magnitude_exponent;
-    assign mantissa_real = mantissa_real_shifted[18:1] + 18'(mantissa_real_shifted[0]);
-    assign mantissa_imag = mantissa_imag_shifted[18:1] + 18'(mantissa_imag_shifted[0]);
+    logic [19:0] exponent_mask;
+    logic [40:0] new_entry;
 
-    logic [40:0] buffer [32];
+    assign exponent_mask = 20'((21'd1 << aligned_exponent) - 21'd1);
+    assign new_entry = {aligned_exponent,
+                        mantissa(aligned_imag, aligned_exponent, exponent_mask),
+                        mantissa(aligned_real, aligned_exponent, exponent_mask)};
 
-    always_ff @(posedge clock) begin
-        if (magnitude_valid) begin
-            buffer[{magnitude_buffer, magnitude_index}] <= {magnitude_exponent, mantissa_imag, mantissa_real};
-        end
-    end
-
-    // Largest exponent of each buffered pixel
-    logic [1:0][4:0] largest_exponent;
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            largest_exponent <= '0;
-        end else begin
-            for (int b = 0; b < 2; b++) begin
-                if (magnitude_valid && magnitude_buffer == b[0]) begin
-                    if (magnitude_index == 4'd0 || magnitude_exponent > largest_exponent[b]) begin
-                        largest_exponent[b] <= magnitude_exponent;
-                    end
-                end
-            end
-        end
-    end
-
-    // Buffer ownership. A buffer counts as full two cycles before its last
-    // entry is written, so the norm pass can read entry 0 in the cycle before.
-    // The norm pass first needs the largest exponent two cycles after its
-    // first read, when the last entry has been written.
-    // While a pixel is arriving, pixel_ready already speaks for the one after
-    // it, so the sequencer can commit that pixel early.
-    logic [1:0] buffer_busy;
-    logic [1:0] buffer_full;
-    logic       receiving;
+    // Pixel buffers, oldest entry in position 0. A buffer being finished
+    // rotates as it is read, so the norm pass leaves it ready for the weight
+    // pass.
+    logic [1:0] buffer_write;
+    logic [1:0] buffer_shift;
     logic       finish_select;
-    logic       release_buffer;
-    logic       first_part;
-    logic       last_part;
-    logic       last_entry;
+    logic       finish_rotate;
+
+    for (genvar b = 0; b < 2; b++) begin : pixel_buffer
+        logic [15:0][40:0] entry;
+
+        assign buffer_write[b] = aligned_valid && aligned_buffer == b;
+        assign buffer_shift[b] = buffer_write[b] || (finish_rotate && finish_select == b);
+
+        always_ff @(posedge clock) begin
+            if (buffer_shift[b]) begin
+                entry <= {buffer_write[b] ? new_entry : entry[0], entry[15:1]};
+            end
+        end
+    end
+
+    // Buffer ownership. While a pixel is arriving, pixel_ready already speaks
+    // for the one after it, so the sequencer can commit that pixel early.
+    logic [1:0]      buffer_busy;
+    logic [1:0]      buffer_full;
+    logic [1:0][4:0] largest_exponent;
+    logic            receiving;
+    logic            release_buffer;
+    logic            first_part;
+    logic            last_part;
 
     assign first_part = part_valid && part_index == 4'd0;
     assign last_part = part_valid && part_index == 4'd15;
-    assign last_entry = sum_valid && sum_index == 4'd15;
     assign pixel_ready = !buffer_busy[receiving ? !receive_select : receive_select];
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             buffer_busy <= '0;
             buffer_full <= '0;
+            largest_exponent <= '0;
             receive_select <= 1'b0;
             receiving <= 1'b0;
             finish_select <= 1'b0;
@@ -244,10 +221,15 @@ module cwe_pixel_norm (
                 end else if (release_buffer && finish_select == b[0]) begin
                     buffer_busy[b] <= 1'b0;
                 end
-                if (last_entry && sum_buffer == b[0]) begin
+                if (buffer_write[b] && aligned_last) begin
                     buffer_full[b] <= 1'b1;
                 end else if (release_buffer && finish_select == b[0]) begin
                     buffer_full[b] <= 1'b0;
+                end
+                if (buffer_write[b] && aligned_exponent > largest_exponent[b]) begin
+                    largest_exponent[b] <= aligned_exponent;
+                end else if (release_buffer && finish_select == b[0]) begin
+                    largest_exponent[b] <= '0;
                 end
             end
             if (first_part) begin
@@ -261,6 +243,24 @@ module cwe_pixel_norm (
             if (release_buffer) begin
                 finish_select <= !finish_select;
             end
+        end
+    end
+
+    // The buffer position of an entry follows from its order of arrival, so
+    // the parts of a pixel must come in index order.
+    logic [3:0] next_index;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            next_index <= '0;
+        end else if (part_valid) begin
+            next_index <= part_index + 4'd1;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset_n && part_valid) begin
+            assert (part_index == next_index);
         end
     end
 
@@ -280,6 +280,8 @@ module cwe_pixel_norm (
     logic          read_issue;
     logic          read_valid;
     logic          read_output;
+    logic          product_valid;
+    logic          last_write;
     logic          finish_start;
     logic [4:0]    finish_exponent;
 
@@ -288,9 +290,12 @@ module cwe_pixel_norm (
     assign release_buffer = finish_state == FINISH_OUTPUT && output_advance && read_count == 4'd15;
     assign finish_exponent = largest_exponent[finish_select];
 
-    // The norm pass uses the same read register as the weight pass, so a new
-    // pixel starts only once the last weight entry of the previous one moves on.
-    assign finish_start = finish_state == FINISH_IDLE && buffer_full[finish_select] && (!read_valid || !read_output || output_advance);
+    // The norm pass may start in the cycle that writes the last entry. It
+    // shares the operand and product registers with the weight pass, so the
+    // last weight of the previous pixel must have left both before its
+    // squares arrive.
+    assign last_write = buffer_write[finish_select] && aligned_last;
+    assign finish_start = finish_state == FINISH_IDLE && (buffer_full[finish_select] || last_write) && !(read_valid && read_output) && (!product_valid || output_advance);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -330,26 +335,31 @@ module cwe_pixel_norm (
                         end
                     end
                 end
+                default: begin
+                    finish_state <= FINISH_IDLE;
+                end
             endcase
         end
     end
 
-    // Buffer read into the multiplier operands. The left operands are the
-    // mantissa, the right ones the mantissa again for the norm or the gain
-    // for the weights. In the gain step the rsqrt mantissa is squared.
-    logic [40:0]        read_entry;
-    logic [14:0]        gain;
-    logic [14:0]        gain_next;
-    logic [14:0]        read_gain;
+    // Buffer read. The first read of a pass takes position 0 of a full buffer,
+    // or position 1 while the last write shifts it. Every later read takes
+    // position 1 and rotates position 0 to the tail, so the norm pass ends
+    // with entry 0 in position 1 again.
+    logic [1:0][40:0] read_window;
+    logic [40:0]      read_entry;
+
+    assign read_window = finish_select ? pixel_buffer[1].entry[1:0] : pixel_buffer[0].entry[1:0];
+    assign read_entry = finish_start && !last_write ? read_window[0] : read_window[1];
+    assign finish_rotate = read_issue && !finish_start;
+
+    // Operand register. It holds the entry, or the rsqrt mantissa for the
+    // gain, and drives the booth-coded side of both multipliers without a
+    // select. The other side takes it again for a square, or the gain.
     logic [3:0]         read_index;
     logic [4:0]         read_exponent;
-    logic signed [17:0] real_left;
-    logic signed [17:0] real_right;
-    logic signed [17:0] imag_left;
-    logic signed [17:0] imag_right;
-
-    assign read_entry = buffer[{finish_select, read_count}];
-    assign read_gain = finish_state == FINISH_GAIN ? gain_next : gain;
+    logic signed [17:0] operand_real;
+    logic signed [17:0] operand_imag;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -357,28 +367,18 @@ module cwe_pixel_norm (
             read_output <= 1'b0;
             read_index <= '0;
             read_exponent <= '0;
-            real_left <= '0;
-            real_right <= '0;
-            imag_left <= '0;
-            imag_right <= '0;
+            operand_real <= '0;
+            operand_imag <= '0;
         end else begin
             if (read_issue) begin
                 read_valid <= 1'b1;
                 read_output <= finish_state == FINISH_GAIN || finish_state == FINISH_OUTPUT;
                 read_index <= read_count;
                 read_exponent <= read_entry[40:36];
-                real_left <= read_entry[17:0];
-                imag_left <= read_entry[35:18];
-                if (finish_state == FINISH_GAIN || finish_state == FINISH_OUTPUT) begin
-                    real_right <= {3'b000, read_gain};
-                    imag_right <= {3'b000, read_gain};
-                end else begin
-                    real_right <= read_entry[17:0];
-                    imag_right <= read_entry[35:18];
-                end
+                operand_real <= read_entry[17:0];
+                operand_imag <= read_entry[35:18];
             end else if (finish_state == FINISH_ROOT && rsqrt_out_valid) begin
-                real_left <= {2'b00, rsqrt_mantissa[15:0]};
-                real_right <= {2'b00, rsqrt_mantissa[15:0]};
+                operand_real <= {2'b00, rsqrt_mantissa[15:0]};
             end else if (!read_output || output_advance) begin
                 read_valid <= 1'b0;
             end
@@ -386,52 +386,84 @@ module cwe_pixel_norm (
     end
 
     // One pair of multipliers for the norm, the gain and the weights
+    logic [14:0]        gain;
+    logic signed [9:0]  shift_base;
+    logic               norm_zero;
+    logic signed [17:0] scale_real;
+    logic signed [17:0] scale_imag;
     logic signed [35:0] real_product;
     logic signed [35:0] imag_product;
 
-    assign real_product = real_left * real_right;
-    assign imag_product = imag_left * imag_right;
+    assign scale_real = read_output ? {3'b000, gain} : operand_real;
+    assign scale_imag = read_output ? {3'b000, gain} : operand_imag;
+    assign real_product = scale_real * operand_real;
+    assign imag_product = scale_imag * operand_imag;
 
-    // Norm pass: squares
-    logic        square_valid;
-    logic        square_first;
-    logic        square_last;
-    logic [32:0] square_real;
-    logic [32:0] square_imag;
-    logic [4:0]  square_exponent;
+    // Product register, shared by the squares of the norm pass, the gain and
+    // the weights. The weight shift is t_k + 16, which keeps left shifts of up
+    // to 16 inside one right shifter.
+    logic              square_valid;
+    logic              square_first;
+    logic              square_last;
+    logic [4:0]        square_gap;
+    logic [3:0]        product_index;
+    logic              product_zero_norm;
+    logic [5:0]        product_shift;
+    logic [32:0]       product_real;
+    logic [32:0]       product_imag;
+    logic signed [9:0] weight_shift_full;
+
+    assign weight_shift_full = shift_base - 10'(read_exponent);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             square_valid <= 1'b0;
             square_first <= 1'b0;
             square_last <= 1'b0;
-            square_real <= '0;
-            square_imag <= '0;
-            square_exponent <= '0;
+            square_gap <= '0;
+            product_valid <= 1'b0;
+            product_index <= '0;
+            product_zero_norm <= 1'b0;
+            product_shift <= '0;
+            product_real <= '0;
+            product_imag <= '0;
         end else begin
             square_valid <= read_valid && !read_output;
+            if (output_advance) begin
+                product_valid <= read_valid && read_output;
+            end
             if (read_valid && !read_output) begin
                 square_first <= read_index == 4'd0;
                 square_last <= read_index == 4'd15;
-                square_real <= real_product[32:0];
-                square_imag <= imag_product[32:0];
-                square_exponent <= read_exponent;
+                square_gap <= finish_exponent - read_exponent;
+                product_real <= real_product[32:0];
+                product_imag <= imag_product[32:0];
             end else if (finish_state == FINISH_SQUARE) begin
-                square_real <= real_product[32:0];
+                product_real <= real_product[32:0];
+            end else if (read_valid && read_output && output_advance) begin
+                product_index <= read_index;
+                product_zero_norm <= norm_zero && read_index == 4'd15;
+                product_real <= real_product[32:0];
+                product_imag <= imag_product[32:0];
+                if (weight_shift_full < 0) begin
+                    product_shift <= 6'd0;
+                end else if (weight_shift_full > 10'sd48) begin
+                    product_shift <= 6'd48;
+                end else begin
+                    product_shift <= weight_shift_full[5:0];
+                end
             end
         end
     end
 
-    // Norm pass: scaled term
-    logic [5:0]  term_shift;
+    // Norm pass: term, shifted by 2 (emax - e_k)
     logic [34:0] term_shifted;
     logic        term_valid;
     logic        term_first;
     logic        term_last;
     logic [34:0] term;
 
-    assign term_shift = {finish_exponent - square_exponent, 1'b0};
-    assign term_shifted = {34'(square_real) + 34'(square_imag), 1'b0} >> term_shift;
+    assign term_shifted = {34'(product_real) + 34'(product_imag), 1'b0} >> {square_gap, 1'b0};
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -452,7 +484,6 @@ module cwe_pixel_norm (
     // Norm pass: sum, rounded half up through the carry in
     logic [37:0] norm;
     logic        norm_done;
-    logic        norm_zero;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -476,58 +507,16 @@ module cwe_pixel_norm (
     // Gain and shift of the pixel. The rsqrt mantissa stays below 2^16, so the
     // gain fits 15 bits. A zero norm comes back as mantissa 0, which makes the
     // gain and so every weight zero.
-    logic signed [9:0] shift_base;
-
-    assign gain_next = 15'((square_real[31:0] + 32'd65536) >> 17);
-
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             gain <= '0;
             shift_base <= '0;
         end else begin
             if (finish_state == FINISH_GAIN) begin
-                gain <= gain_next;
+                gain <= 15'((product_real[31:0] + 32'd65536) >> 17);
             end
             if (finish_state == FINISH_ROOT && rsqrt_out_valid) begin
                 shift_base <= 10'({rsqrt_shift, 1'b0}) + 10'({finish_exponent, 1'b0}) - 10'd1 - {{2{exponent_min[7]}}, exponent_min} - 10'(weight_shift);
-            end
-        end
-    end
-
-    // Weight pass: product. The shift is t_k + 16, which keeps left shifts of
-    // up to 16 inside one right shifter.
-    logic signed [9:0] weight_shift_full;
-    logic              product_valid;
-    logic [3:0]        product_index;
-    logic              product_zero_norm;
-    logic [31:0]       product_real;
-    logic [31:0]       product_imag;
-    logic [5:0]        product_shift;
-
-    assign weight_shift_full = shift_base - 10'(read_exponent);
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            product_valid <= 1'b0;
-            product_index <= '0;
-            product_zero_norm <= 1'b0;
-            product_real <= '0;
-            product_imag <= '0;
-            product_shift <= '0;
-        end else if (output_advance) begin
-            product_valid <= read_valid && read_output;
-            if (read_valid && read_output) begin
-                product_index <= read_index;
-                product_zero_norm <= norm_zero && read_index == 4'd15;
-                product_real <= real_product[31:0];
-                product_imag <= imag_product[31:0];
-                if (weight_shift_full < 0) begin
-                    product_shift <= 6'd0;
-                end else if (weight_shift_full > 10'sd48) begin
-                    product_shift <= 6'd48;
-                end else begin
-                    product_shift <= weight_shift_full[5:0];
-                end
             end
         end
     end
@@ -552,8 +541,8 @@ module cwe_pixel_norm (
     logic [15:0]        weight_real;
     logic [15:0]        weight_imag;
 
-    assign weight_real_wide = {product_real, 17'd0};
-    assign weight_imag_wide = {product_imag, 17'd0};
+    assign weight_real_wide = {product_real[31:0], 17'd0};
+    assign weight_imag_wide = {product_imag[31:0], 17'd0};
     assign weight_real_shifted = weight_real_wide >>> product_shift;
     assign weight_imag_shifted = weight_imag_wide >>> product_shift;
 

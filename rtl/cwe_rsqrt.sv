@@ -1,8 +1,9 @@
 // Reciprocal square root for both the factor and the pixel norm. The operand
 // is normalised by an even power of two to an 18-bit fraction in [2^16, 2^18),
-// two 24-entry tables give the seed and its square from the top five bits, and
-// two Newton steps refine it over seven more stages with at most one multiplier
-// in each. A result leaves exactly eight cycles after its operand. A zero
+// and a 24-entry table gives the seed and its square from the top five bits.
+// Two Newton steps then refine the seed on one multiplier, one product or one
+// subtraction a cycle, and the result leaves exactly eight cycles after its
+// operand. The unit takes a new operand at most once every eight cycles. A zero
 // operand, which the number format leaves undefined, gives mantissa 0 and
 // shift 0.
 module cwe_rsqrt (
@@ -15,22 +16,33 @@ module cwe_rsqrt (
     output logic [6:0]  out_shift
 );
 
-    logic [7:0] stage_valid;
+    // One bit for each cycle after in_valid
+    logic [7:1] step;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            stage_valid <= '0;
+            step <= '0;
+            out_valid <= 1'b0;
         end else begin
-            stage_valid <= {stage_valid[6:0], in_valid};
+            step <= {step[6:1], in_valid};
+            out_valid <= step[7];
         end
     end
 
-    // Stage 1: normalise and look up the seed. A zero operand shifts out
-    // entirely, and the zero fraction then selects a zero seed.
+    // An operand inside the eight cycles of the previous one would overwrite
+    // its fraction and estimate.
+    always @(posedge clock) begin
+        if (reset_n && in_valid) begin
+            assert (step == '0);
+        end
+    end
+
+    // Normalise. A zero operand shifts out entirely, and the zero fraction
+    // then selects a zero seed.
     logic [5:0]  bit_length;
     logic [4:0]  half_exponent;
     logic [55:0] operand_shifted;
-    logic [17:0] fraction;
+    logic [17:0] fraction_next;
 
     always_comb begin
         bit_length = '0;
@@ -43,18 +55,14 @@ module cwe_rsqrt (
 
     assign half_exponent = 5'((bit_length - 6'd1) >> 1);
     assign operand_shifted = {in_value, 16'd0} >> {half_exponent, 1'b0};
-    assign fraction = operand_shifted[17:0];
+    assign fraction_next = operand_shifted[17:0];
 
     // Seed and its square, (T * T) >> 16
     logic [15:0] seed;
     logic [15:0] seed_square;
-    logic [17:0] seed_fraction;
-    logic [15:0] seed_estimate;
-    logic [15:0] seed_estimate_square;
-    logic [6:0]  seed_shift;
 
     always_comb begin
-        case (fraction[17:13])
+        case (fraction_next[17:13])
             5'd8: begin
                 seed = 16'd63579;
                 seed_square = 16'd61680;
@@ -158,168 +166,59 @@ module cwe_rsqrt (
         endcase
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            seed_fraction <= '0;
-            seed_estimate <= '0;
-            seed_estimate_square <= '0;
-            seed_shift <= '0;
-        end else if (in_valid) begin
-            seed_fraction <= fraction;
-            seed_estimate <= seed;
-            seed_estimate_square <= seed_square;
-            seed_shift <= bit_length == '0 ? 7'd0 : 7'd16 + 7'(half_exponent);
-        end
-    end
+    // Newton steps. Each step forms s1 = (y * y) >> 16, t = (xf * s1) >> 16,
+    // u = 3 * 2^16 - t and y = (y * u) >> 17, and the first takes s1 from the
+    // table. The factor register holds s1, t and u in turn, and also a copy
+    // of y so that y * y needs no second operand select. Over all 196,608
+    // fractions u stays in [2^17 - 3853, 2^17 + 3856] and y below 2^16.
+    //
+    //   written in cycle  1   2   3   4   5   6   7
+    //   factor            t1  u1  y1  s1  t2  u2
+    //   estimate                  y1
+    //   out_mantissa                              y2
+    logic [17:0] fraction;
+    logic [15:0] estimate;
+    logic [17:0] factor;
+    logic [6:0]  shift;
+    logic [17:0] multiplicand;
+    logic [35:0] product;
 
-    // Each step forms u = 3 * 2^16 - t as 2^17 + delta and the new estimate
-    // (y * u) >> 17 as y + ((y * delta) >>> 17), which is the same value with
-    // a much narrower multiplier. Over all 196,608 fractions delta stays in
-    // [-3853, 3856] in the first step and [-3, 175] in the second, and every
-    // estimate stays below 2^16.
-
-    // Stage 2: first step, t
-    logic [33:0]        first_error_full;
-    logic signed [13:0] first_delta;
-    logic [17:0]        first_delta_fraction;
-    logic [15:0]        first_delta_estimate;
-    logic [6:0]         first_delta_shift;
-
-    assign first_error_full = seed_fraction * seed_estimate_square;
+    assign multiplicand = step[1] || step[5] ? fraction : {2'b00, estimate};
+    assign product = multiplicand * factor;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            first_delta <= '0;
-            first_delta_fraction <= '0;
-            first_delta_estimate <= '0;
-            first_delta_shift <= '0;
-        end else if (stage_valid[0]) begin
-            first_delta <= 14'(18'd65536 - first_error_full[33:16]);
-            first_delta_fraction <= seed_fraction;
-            first_delta_estimate <= seed_estimate;
-            first_delta_shift <= seed_shift;
+            fraction <= '0;
+            estimate <= '0;
+            factor <= '0;
+            shift <= '0;
+        end else begin
+            if (in_valid) begin
+                fraction <= fraction_next;
+                estimate <= seed;
+                factor <= {2'b00, seed_square};
+                shift <= bit_length == '0 ? 7'd0 : 7'd16 + 7'(half_exponent);
+            end else if (step[1] || step[5]) begin
+                factor <= product[33:16];
+            end else if (step[2] || step[6]) begin
+                factor <= 18'd196608 - factor;
+            end else if (step[3]) begin
+                estimate <= product[32:17];
+                factor <= {2'b00, product[32:17]};
+            end else if (step[4]) begin
+                factor <= {2'b00, product[31:16]};
+            end
         end
     end
 
-    // Stage 3: first step, y * delta
-    logic signed [16:0] first_estimate_operand;
-    logic signed [30:0] first_update_full;
-    logic signed [13:0] first_update;
-    logic [17:0]        first_update_fraction;
-    logic [15:0]        first_update_estimate;
-    logic [6:0]         first_update_shift;
-
-    assign first_estimate_operand = {1'b0, first_delta_estimate};
-    assign first_update_full = first_estimate_operand * first_delta;
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            first_update <= '0;
-            first_update_fraction <= '0;
-            first_update_estimate <= '0;
-            first_update_shift <= '0;
-        end else if (stage_valid[1]) begin
-            first_update <= first_update_full[30:17];
-            first_update_fraction <= first_delta_fraction;
-            first_update_estimate <= first_delta_estimate;
-            first_update_shift <= first_delta_shift;
-        end
-    end
-
-    // Stage 4: first step, y
-    logic [15:0] first_estimate;
-    logic [17:0] first_estimate_fraction;
-    logic [6:0]  first_estimate_shift;
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            first_estimate <= '0;
-            first_estimate_fraction <= '0;
-            first_estimate_shift <= '0;
-        end else if (stage_valid[2]) begin
-            first_estimate <= first_update_estimate + 16'(first_update);
-            first_estimate_fraction <= first_update_fraction;
-            first_estimate_shift <= first_update_shift;
-        end
-    end
-
-    // Stage 5: second step, y * y
-    logic [31:0] second_square_full;
-    logic [15:0] second_square;
-    logic [17:0] second_square_fraction;
-    logic [15:0] second_square_estimate;
-    logic [6:0]  second_square_shift;
-
-    assign second_square_full = first_estimate * first_estimate;
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            second_square <= '0;
-            second_square_fraction <= '0;
-            second_square_estimate <= '0;
-            second_square_shift <= '0;
-        end else if (stage_valid[3]) begin
-            second_square <= second_square_full[31:16];
-            second_square_fraction <= first_estimate_fraction;
-            second_square_estimate <= first_estimate;
-            second_square_shift <= first_estimate_shift;
-        end
-    end
-
-    // Stage 6: second step, t. It lies within 256 of 2^16, so bits 24:16 of
-    // the product decide it and the upper partial products are not formed.
-    logic [24:0]       second_error_low;
-    logic signed [8:0] second_delta;
-    logic [15:0]       second_delta_estimate;
-    logic [6:0]        second_delta_shift;
-
-    assign second_error_low = 25'(second_square_fraction * second_square);
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            second_delta <= '0;
-            second_delta_estimate <= '0;
-            second_delta_shift <= '0;
-        end else if (stage_valid[4]) begin
-            second_delta <= 9'(9'd0 - second_error_low[24:16]);
-            second_delta_estimate <= second_square_estimate;
-            second_delta_shift <= second_square_shift;
-        end
-    end
-
-    // Stage 7: second step, y * delta
-    logic signed [16:0] second_estimate_operand;
-    logic signed [25:0] second_update_full;
-    logic signed [8:0]  second_update;
-    logic [15:0]        second_update_estimate;
-    logic [6:0]         second_update_shift;
-
-    assign second_estimate_operand = {1'b0, second_delta_estimate};
-    assign second_update_full = second_estimate_operand * second_delta;
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            second_update <= '0;
-            second_update_estimate <= '0;
-            second_update_shift <= '0;
-        end else if (stage_valid[5]) begin
-            second_update <= second_update_full[25:17];
-            second_update_estimate <= second_delta_estimate;
-            second_update_shift <= second_delta_shift;
-        end
-    end
-
-    // Stage 8: second step, y
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             out_mantissa <= '0;
             out_shift <= '0;
-        end else if (stage_valid[6]) begin
-            out_mantissa <= {1'b0, second_update_estimate + 16'(second_update)};
-            out_shift <= second_update_shift;
+        end else if (step[7]) begin
+            out_mantissa <= {1'b0, product[32:17]};
+            out_shift <= shift;
         end
     end
-
-    assign out_valid = stage_valid[7];
 
 endmodule

@@ -5,6 +5,7 @@ module cwe_rsqrt_tb;
 
     localparam int MAX_VECTORS = 262144;
     localparam int LATENCY = 8;
+    localparam int INTERVAL = 8;
 
     logic        clock = 1'b0;
     logic        reset_n = 1'b0;
@@ -73,7 +74,8 @@ module cwe_rsqrt_tb;
         end
     end
 
-    // Stimulus: mostly back to back, with random gaps
+    // Stimulus: one operand every INTERVAL cycles, with random longer gaps.
+    // The value bus carries noise between operands.
     initial begin
         if (!$value$plusargs("vectors=%s", vector_file)) begin
             vector_file = "build/datapath/rsqrt_vectors.hex";
@@ -90,21 +92,26 @@ module cwe_rsqrt_tb;
         repeat (2) @(negedge clock);
 
         for (int n = 0; n < vector_count; n++) begin
-            while ($urandom_range(9) == 0) begin
-                in_valid = 1'b0;
-                in_value = 40'($urandom) << 8;
-                @(negedge clock);
-            end
             in_valid = 1'b1;
             in_value = vectors[n + 1][39:0];
             expected_index[cycle + LATENCY] = n;
             @(negedge clock);
+            in_valid = 1'b0;
+            repeat (INTERVAL - 1) begin
+                in_value = 40'({$urandom, $urandom});
+                @(negedge clock);
+            end
+            while ($urandom_range(9) == 0) begin
+                in_value = 40'({$urandom, $urandom});
+                @(negedge clock);
+            end
         end
         in_valid = 1'b0;
         repeat (LATENCY + 4) @(negedge clock);
 
         if (errors == 0 && checked == vector_count && expected_index.num() == 0) begin
-            $display("PASS cwe_rsqrt: %0d vectors, each result exactly %0d cycles after its operand", checked, LATENCY);
+            $display("PASS cwe_rsqrt: %0d vectors, %0d or more cycles apart, each result exactly %0d cycles after its operand",
+                     checked, INTERVAL, LATENCY);
         end else begin
             $display("FAIL cwe_rsqrt: %0d errors, %0d of %0d vectors checked", errors, checked, vector_count);
         end
@@ -113,7 +120,7 @@ module cwe_rsqrt_tb;
 
     // Watchdog
     initial begin
-        #50ms;
+        #100ms;
         $display("FAIL cwe_rsqrt: watchdog");
         $finish;
     end
