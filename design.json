@@ -71,7 +71,8 @@
       "+test=abort +seed=2",
       "+test=tlast +seed=3",
       "+test=resets +seed=4",
-      "+test=bist +seed=1"
+      "+test=bist +seed=1",
+      "+test=resets +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

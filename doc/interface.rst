@@ -130,6 +130,8 @@ domain, and a write of 1 clears it; if both happen in one cycle the bit stays
 set. STATUS bits come from the ``clk`` domain through two-stage synchronisers,
 so a read can see a phase change up to three ``hclk`` cycles late, and the
 phase field can read as a mix of old and new in the one cycle where it moves.
+ZERO_NORM follows the same path as a Gray code, so it counts a pixel at most
+four ``hclk`` cycles after that pixel's last weight leaves.
 
 Commands
 ~~~~~~~~

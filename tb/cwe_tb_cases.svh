@@ -102,7 +102,7 @@
   localparam int JOB_COMMAND = 3;
 
   typedef struct packed {
-    logic [1:0] kind;
+    logic [31:0] kind;
     logic [11:0] address;
     logic [31:0] value;
     logic [31:0] mask;
@@ -122,7 +122,7 @@
                               output int status);
     register_job_t job;
     int id;
-    job.kind = 2'(kind);
+    job.kind = kind;
     job.address = address;
     job.value = value;
     job.mask = mask;
@@ -226,14 +226,14 @@
     register_job(JOB_EXPECT, address, expected, mask, label, unused, status);
   endtask
 
-  task automatic command_issue(input int code, output int status);
+  task automatic command_send(input int code, output int status);
     logic [31:0] unused;
     register_job(JOB_COMMAND, REG_COMMAND, 32'(code), '0, "", unused, status);
   endtask
 
   task automatic command_expect_okay(input int code);
     int status;
-    command_issue(code, status);
+    command_send(code, status);
     if (status != RESPONSE_OKAY)
       fail($sformatf("command %0d ended with response %0d", code, status));
   endtask
@@ -413,21 +413,6 @@
     if (expected_beats.size() > 0)
       fail($sformatf("%0d weight beats missing after %0d cycles, next %s", expected_beats.size(), cycles,
                      beat_name(expected_beats[0])));
-  endtask
-
-  // prescan, factor and its checks for the loaded case; the factor rows are taken with wgt_ready high
-  task automatic run_prescan_and_factor(input int sample_gap);
-    int ready_mode;
-    ready_mode = wgt_ready_mode;
-    wgt_ready_mode = READY_HIGH;
-    expect_factor();
-    command_expect_okay(COMMAND_PRESCAN);
-    sample_gap_percent = sample_gap;
-    send_samples();
-    wait_prescan_done(case_vectors * SAMPLE_INTERVAL * (sample_gap > 0 ? 4 : 1) + 2000);
-    wait_factor_outcome();
-    wgt_ready_mode = ready_mode;
-    check_factor_status();
   endtask
 
   task automatic check_zero_norm(input int expected);

@@ -178,7 +178,7 @@
                      vectors_taken, prescan_vectors));
     if (smp_valid && smp_ready) begin
       if (previous_vector_cycle >= 0) begin
-        if (clk_cycle - previous_vector_cycle < SAMPLE_INTERVAL)
+        if (clk_cycle - previous_vector_cycle < longint'(SAMPLE_INTERVAL))
           fail($sformatf("vectors taken %0d cycles apart", clk_cycle - previous_vector_cycle));
         if (int'(clk_cycle - previous_vector_cycle) > sample_interval_max)
           sample_interval_max = int'(clk_cycle - previous_vector_cycle);
@@ -221,7 +221,7 @@
             end else begin
               if (int'(clk_cycle - final_vector_cycle) > factor_latency_max)
                 factor_latency_max = int'(clk_cycle - final_vector_cycle);
-              if (clk_cycle - final_vector_cycle > LATENCY_BOUND)
+              if (clk_cycle - final_vector_cycle > longint'(LATENCY_BOUND))
                 fail($sformatf("factor latency %0d cycles, over the bound of %0d", clk_cycle - final_vector_cycle,
                                LATENCY_BOUND));
             end

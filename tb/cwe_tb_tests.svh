@@ -109,7 +109,7 @@
     rst_n = 1'b1;
   endtask
 
-  // both resets from time zero; ID is read in the first cycle after hresetn rises
+  // both resets are low from 1 ns; ID is read in the first cycle after hresetn rises
   task automatic power_on();
     int id;
     int status;
@@ -186,6 +186,7 @@
     int last;
     int loaded;
     int interval;
+    longint span;
     power_on();
     load_case("workload");
     if (case_tiles < 3) begin
@@ -221,7 +222,8 @@
     last = (case_tiles - 1) * TILE_PIXELS - 1;
     full_start = pixel_time[first];
     full_end = pixel_time[last];
-    interval = int'((pixel_cycle[last] - pixel_cycle[first] + longint'((last - first) / 2)) / longint'(last - first));
+    span = longint'(last - first);
+    interval = int'((pixel_cycle[last] - pixel_cycle[first] + span / 2) / span);
     loaded = 0;
     foreach (stream_time[i])
       if (stream_time[i] >= full_start && stream_time[i] <= full_end)
@@ -730,7 +732,7 @@
         read_status(status);
         if (!status[10])
           fail($sformatf("STATUS engine in reset not set during rst_n (STATUS %h)", status));
-        command_issue(COMMAND_PRESCAN, command_status);
+        command_send(COMMAND_PRESCAN, command_status);
         if (command_status != RESPONSE_ERROR)
           fail($sformatf("PRESCAN written during rst_n ended with response %0d", command_status));
       end

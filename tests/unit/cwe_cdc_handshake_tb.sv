@@ -128,6 +128,9 @@ module cwe_cdc_handshake_tb;
         @(posedge hclk);
         #1;
         host_start = 1'b0;
+        // The register file drives the code from hwdata, which moves on
+        host_code = 3'($urandom);
+        host_config = 22'($urandom);
     endtask
 
     task automatic wait_settled();
