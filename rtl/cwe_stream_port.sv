@@ -82,7 +82,8 @@ module cwe_stream_port (
             oldest_next = !tile_buffer;
         end
 
-        // Tile whose last word has landed
+        // The tile store takes a word two cycles after it leaves the port, so a
+        // tile is counted full only then. A read of it can never meet its last write.
         if (commit_delay[1]) begin
             full_next[commit_buffer] = 1'b1;
             if (!full_next[!commit_buffer]) begin

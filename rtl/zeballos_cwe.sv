@@ -163,12 +163,13 @@ module zeballos_cwe #(
 
     // Status into hclk, one synchroniser per bit. The zero-norm count crosses
     // as a Gray code, and a multi-bit field can read as a mix of old and new
-    // in the one cycle where it moves.
+    // in the one cycle where it moves. hresetn does not clear these stages, so
+    // a level that is already high is not taken as a new event when it ends.
     cwe_sync #(
         .WIDTH(3)
     ) phase_sync (
         .clock   (hclk),
-        .reset_n (hresetn),
+        .reset_n (1'b1),
         .data_in (phase),
         .data_out(host_phase)
     );
@@ -177,7 +178,7 @@ module zeballos_cwe #(
         .WIDTH(10)
     ) flag_sync (
         .clock   (hclk),
-        .reset_n (hresetn),
+        .reset_n (1'b1),
         .data_in ({bist_done, tlast_flag, fsat, ovf, pivot_column, pivot_failed, factor_valid}),
         .data_out(host_flags)
     );
@@ -186,7 +187,7 @@ module zeballos_cwe #(
         .WIDTH(4)
     ) bist_result_sync (
         .clock   (hclk),
-        .reset_n (hresetn),
+        .reset_n (1'b1),
         .data_in (bist_fail),
         .data_out(host_bist_result)
     );
@@ -195,7 +196,7 @@ module zeballos_cwe #(
         .WIDTH(16)
     ) zero_norm_sync (
         .clock   (hclk),
-        .reset_n (hresetn),
+        .reset_n (1'b1),
         .data_in (zero_norm_gray),
         .data_out(host_zero_norm_gray)
     );

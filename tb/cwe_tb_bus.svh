@@ -205,14 +205,29 @@
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_STALLS = 3;
 
   int wgt_ready_mode = READY_HIGH;
   int wgt_ready_percent = 100;
+
+  // stall stretches, from one cycle to several pixel intervals, between stretches of random ready
+  int wgt_stall_max = 240;
+  int wgt_open_max = 120;
+  int wgt_stretch_left = 0;
+  bit wgt_stretch_low = 1'b0;
 
   always @(posedge clk) begin
     case (wgt_ready_mode)
       READY_HIGH: wgt_ready <= 1'b1;
       READY_RANDOM: wgt_ready <= random_percent(wgt_ready_percent);
+      READY_STALLS: begin
+        if (wgt_stretch_left == 0) begin
+          wgt_stretch_low = !wgt_stretch_low;
+          wgt_stretch_left = 1 + random_below(wgt_stretch_low ? wgt_stall_max : wgt_open_max);
+        end
+        wgt_stretch_left--;
+        wgt_ready <= !wgt_stretch_low && random_percent(wgt_ready_percent);
+      end
       default: wgt_ready <= 1'b0;
     endcase
   end

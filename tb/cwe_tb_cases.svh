@@ -378,12 +378,15 @@
                      prescan_vectors, limit_cycles));
   endtask
 
-  // factor rows, or the pivot flag, within the latency bound plus room for the register reads
+  // factor rows, or the pivot flag, within the latency bound plus room for the register reads and any stalls
   task automatic wait_factor_outcome();
     int cycles = 0;
+    int limit = 3 * LATENCY_BOUND;
     logic [31:0] status;
     if (case_factor_rows == FACTOR_ROWS) begin
-      while (expected_factor_rows() > 0 && cycles < 3 * LATENCY_BOUND) begin
+      if (wgt_ready_mode == READY_STALLS)
+        limit += FACTOR_ROWS * (wgt_stall_max + wgt_open_max);
+      while (expected_factor_rows() > 0 && cycles < limit) begin
         @(posedge clk);
         cycles++;
       end

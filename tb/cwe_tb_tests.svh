@@ -148,7 +148,16 @@
   endtask
 
   function automatic int tile_limit_cycles(input int tiles);
-    return tiles * (TILE_PIXELS * 48 * 3 + 3 * TILE_BEATS) + 4000;
+    int stall_allowance;
+    stall_allowance = (wgt_ready_mode == READY_STALLS) ? TILE_PIXELS * (wgt_stall_max + 48) : 0;
+    return tiles * (TILE_PIXELS * 48 * 3 + 3 * TILE_BEATS + stall_allowance) + 4000;
+  endfunction
+
+  function automatic void set_weight_stalls(input int stall_max, input int open_max, input int ready_percent);
+    wgt_ready_mode = READY_STALLS;
+    wgt_stall_max = stall_max;
+    wgt_open_max = open_max;
+    wgt_ready_percent = ready_percent;
   endfunction
 
   task automatic enable_interrupts();
@@ -256,9 +265,10 @@
     start_prescan(50);
     for (int t = 0; t < case_tiles; t++)
       void'(send_tile(t, TILE_WHOLE, 0, 1'b1));
+    // short stalls in EMIT, so that rows queue behind a held row many times; long ones in IMAGING
+    set_weight_stalls(40, 10, 50);
     finish_factor(50);
-    wgt_ready_mode = READY_RANDOM;
-    wgt_ready_percent = 60;
+    set_weight_stalls(240, 120, 60);
     wait_weights_done(tile_limit_cycles(case_tiles));
     check_zero_norm(case_zero_norm);
     expect_status_bit(7, 1'b0, "nominal tlast error");
@@ -447,9 +457,9 @@
     enable_interrupts();
     configure_case();
     start_prescan(20);
+    set_weight_stalls(30, 3, 100);
     finish_factor(20);
-    wgt_ready_mode = READY_RANDOM;
-    wgt_ready_percent = 80;
+    set_weight_stalls(400, 120, 80);
     stream_gap_percent = 20;
     early = random_below(TILE_BEATS - 1);
     note($sformatf("tlast on beat %0d of the first tile", early));
@@ -705,6 +715,95 @@
     prescan_vectors = 1 << clamp_prescan_log(model_config[3:0]);
   endtask
 
+  // release of the engine reset against the hclk edges
+
+  function automatic real next_clk_edge(input real after);
+    real half;
+    half = clk_period_ns / 2.0;
+    return half + ($floor((after - half) / clk_period_ns) + 1.0) * clk_period_ns;
+  endfunction
+
+  function automatic real next_hclk_edge(input real after);
+    real first;
+    first = hclk_phase_ns + HCLK_PERIOD_NS / 2.0;
+    return first + ($floor((after - first) / HCLK_PERIOD_NS) + 1.0) * HCLK_PERIOD_NS;
+  endfunction
+
+  function automatic bit clear_of_hclk(input real at);
+    real since;
+    since = (at - hclk_phase_ns) - 10.0 * $floor((at - hclk_phase_ns) / 10.0);
+    return since >= 0.5 && 10.0 - since >= 0.5;
+  endfunction
+
+  int release_outcomes [2][2];
+
+  // The release of rst_n is placed so that the engine leaves reset, on the second clk edge after it, a given
+  // time before an hclk edge H1. A STOP write sampled on H1 must then end with ERROR, and one sampled on the
+  // next edge (H2) must complete OKAY.
+  task automatic release_write(input real lead_ns, input bit after_second_edge);
+    real fall;
+    real release_at;
+    real leave;
+    real first_hclk;
+    real post_at;
+    real sample_at;
+    int id;
+    int status;
+    logic [31:0] value;
+    string label;
+    bit found;
+
+    clear_of_clock_edges();
+    rst_n = 1'b0;
+    fall = $realtime;
+
+    // the second clk edge after the release, with the first hclk edge after it in the wanted window; the
+    // release sits a quarter period away from the clk edges around it
+    leave = next_clk_edge(fall + ENGINE_RESET_NS + 2.0 * clk_period_ns + 25.0);
+    found = 1'b0;
+    for (int edge_count = 0; edge_count < 2000 && !found; edge_count++) begin
+      release_at = leave - 1.25 * clk_period_ns;
+      if (!clear_of_hclk(release_at))
+        release_at = leave - 1.75 * clk_period_ns;
+      first_hclk = next_hclk_edge(leave);
+      found = clear_of_hclk(release_at) && first_hclk - leave >= lead_ns && first_hclk - leave < lead_ns + 1.0;
+      if (!found)
+        leave = next_clk_edge(leave + 0.5);
+    end
+    if (!found) begin
+      fail($sformatf("no clk edge found %0.2f ns before an hclk edge", lead_ns));
+      rst_n = 1'b1;
+      return;
+    end
+    sample_at = after_second_edge ? first_hclk + HCLK_PERIOD_NS : first_hclk;
+    post_at = sample_at - 1.5 * HCLK_PERIOD_NS;
+    label = $sformatf("STOP write sampled %0.2f ns after the engine left reset", sample_at - leave);
+
+    fork
+      begin
+        #(release_at - $realtime);
+        rst_n = 1'b1;
+      end
+    join_none
+    #(post_at - $realtime);
+    command_in_flight = 1'b1;
+    command_next_phase = PHASE_IDLE;
+    id = ahb_post(1'b1, REG_COMMAND, COMMAND_STOP);
+    ahb_wait(id, value, status);
+    wait (rst_n === 1'b1);
+    command_in_flight = 1'b0;
+    if (ahb_sample_time[id % AHB_SLOTS] < sample_at - 0.1 || ahb_sample_time[id % AHB_SLOTS] > sample_at + 0.1)
+      fail($sformatf("%s: address phase at %0.2f ns, not on the planned edge", label,
+                     ahb_sample_time[id % AHB_SLOTS]));
+    else if (!after_second_edge && status != RESPONSE_ERROR)
+      fail($sformatf("%s, before the second hclk edge: response %0d, expected ERROR", label, status));
+    else if (after_second_edge && status != RESPONSE_OKAY)
+      fail($sformatf("%s, on the second hclk edge: response %0d, expected OKAY", label, status));
+    if (status == RESPONSE_OKAY || status == RESPONSE_ERROR)
+      release_outcomes[after_second_edge][status]++;
+    wait_clk_cycles(8);
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     logic [31:0] unused;
@@ -826,4 +925,12 @@
                      crossing_outcomes[kind][RESPONSE_ERROR], crossing_outcomes[kind][RESPONSE_ABANDONED],
                      crossing_in_prescan[kind]));
     ensure_phase(PHASE_IDLE);
+
+    // COMMAND responses on the hclk edges around the end of the engine reset, with the engine leaving reset
+    // from 0.5 ns to 19.5 ns before an hclk edge
+    for (int i = 0; i < 40; i++)
+      release_write(0.5 + 0.95 * real'(i / 2), i % 2 == 1);
+    note($sformatf("COMMAND writes as the engine left reset: %0d ERROR, %0d OKAY on H1, %0d ERROR, %0d OKAY on H2",
+                   release_outcomes[0][RESPONSE_ERROR], release_outcomes[0][RESPONSE_OKAY],
+                   release_outcomes[1][RESPONSE_ERROR], release_outcomes[1][RESPONSE_OKAY]));
   endtask

@@ -206,7 +206,7 @@ module zeballos_cwe_tb;
       "zero_sensitivity": return 200_000.0;
       "noise_spread":     return 200_000.0;
       "abort":            return 400_000.0;
-      "tlast":            return 300_000.0;
+      "tlast":            return 400_000.0;
       "resets":           return 500_000.0;
       "bist":             return 400_000.0;
       default:            return 0.0;

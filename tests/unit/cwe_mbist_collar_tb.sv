@@ -3,7 +3,8 @@
 // The bench logs every operation that reaches the tested member and compares the
 // log with March C- written out in full (two passes, solid and alternatingboard). It
 // then runs the collar against stuck-at, transition and coupling faults in the
-// tested member, and against a fault in the other member, which must not count.
+// tested member, a flip that only the last read can see, and a fault in the
+// other member, which must not count.
 `timescale 1ns/1ps
 module cwe_mbist_collar_tb;
 
@@ -16,6 +17,7 @@ module cwe_mbist_collar_tb;
         STUCK_AT_1,
         NO_RISE,
         COUPLING,
+        LATE,
         OTHER_MEMBER
     } fault_t;
 
@@ -70,6 +72,13 @@ module cwe_mbist_collar_tb;
                     endcase
                 end
                 memory[index][bist_address] <= word;
+            end
+            // A bit of the last word flips after its last write, so only the
+            // very last read of the run can see it
+            if (fault == LATE && index == fault_member && operation_kind.size() == 20 * WORDS - 16) begin
+                memory[index][WORDS-1][fault_bit] <= !memory[index][WORDS-1][fault_bit];
+            end
+            if (bist_enable[index] && bist_enable_memory && bist_write) begin
                 // A write to the fault address also inverts a bit of the next word
                 if (fault == COUPLING && index == fault_member && int'(bist_address) == fault_address) begin
                     memory[index][(fault_address+1)%WORDS][fault_bit] <= !memory[index][(fault_address+1)%WORDS][fault_bit];
@@ -105,14 +114,19 @@ module cwe_mbist_collar_tb;
         return {64{value}} ^ (pass == 1 ? alternating : 64'd0);
     endfunction
 
+    // The loop bounds are variables so that the simulator does not unroll them
+    int passes = 2;
+    int elements = 6;
+    int words = WORDS;
+
     task automatic check_log();
         int position;
         int mismatches;
         position = 0;
         mismatches = 0;
-        for (int pass = 0; pass < 2; pass++) begin
-            for (int element = 0; element < 6; element++) begin
-                for (int step = 0; step < WORDS; step++) begin
+        for (int pass = 0; pass < passes; pass++) begin
+            for (int element = 0; element < elements; element++) begin
+                for (int step = 0; step < words; step++) begin
                     int address;
                     int kinds [2];
                     logic values [2];
@@ -155,7 +169,7 @@ module cwe_mbist_collar_tb;
         @(negedge clk);
         fault = run_fault;
         fault_member = run_fault == OTHER_MEMBER ? int'(!run_member) : int'(run_member);
-        fault_address = $urandom_range(0, WORDS - 1);
+        fault_address = run_fault == LATE ? WORDS - 1 : $urandom_range(0, WORDS - 1);
         fault_bit = $urandom_range(0, 63);
         operation_kind.delete();
         operation_address.delete();
@@ -211,6 +225,7 @@ module cwe_mbist_collar_tb;
             run(1'(trial), STUCK_AT_1, 1'b1);
             run(1'(trial), NO_RISE, 1'b1);
             run(1'(trial), COUPLING, 1'b1);
+            run(1'(trial), LATE, 1'b1);
             run(1'(trial), OTHER_MEMBER, 1'b0);
         end
 
