@@ -65,6 +65,7 @@ module cwe_lane #(
     output logic               result_valid,
     output logic [3:0]         result_index,
     output logic [71:0]        result_data,
+    output logic               inverse_active,
 
     // Memory BIST
     input  logic               bist_start,
@@ -1193,6 +1194,8 @@ module cwe_lane #(
         .bist_address      (bist_address),
         .bist_write_data   (bist_write_data)
     );
+
+    assign inverse_active = inverse_enable;
 
     cwe_sram_64x64 inv_bank (
         .clock             (clk),

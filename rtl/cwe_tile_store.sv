@@ -8,6 +8,7 @@ module cwe_tile_store (
     input  logic         reset_n,
 
     // Write side
+    input  logic         write_open,
     input  logic         write_enable,
     input  logic         write_buffer,
     input  logic         write_half,
@@ -19,6 +20,7 @@ module cwe_tile_store (
     input  logic         read_buffer,
     input  logic [7:0]   read_address,
     output logic [255:0] read_data,
+    output logic         bank_active,
 
     // BIST collars
     input  logic         bist_start,
@@ -69,13 +71,18 @@ module cwe_tile_store (
     end
 
     // Bank selection. A bank is enabled only in a cycle in which it is used.
+    // A word still in the pair registers when the stream closes belongs to the
+    // tile that the command discards, so it is dropped rather than written in
+    // the new phase.
     always_comb begin
         for (int bank = 0; bank < 8; bank++) begin
-            bank_write[bank] = pair_write[bank%4] && pair_buffer[bank%4] == bank[2];
+            bank_write[bank] = write_open && pair_write[bank%4] && pair_buffer[bank%4] == bank[2];
             bank_enable[bank] = bank_write[bank] || (read_enable && read_buffer == bank[2]);
             bank_address[bank] = bank_write[bank] ? pair_address[bank%4] : read_address;
         end
     end
+
+    assign bank_active = |bank_enable;
 
     // Read capture after the A/B mux
     always_ff @(posedge clk or negedge reset_n) begin

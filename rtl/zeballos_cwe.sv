@@ -399,7 +399,11 @@ module zeballos_cwe #(
     );
 
     // Sample port and operand buses
+    localparam logic [2:0] PHASE_PRESCAN = 3'd1;
     localparam logic [2:0] PHASE_IMAGING = 3'd4;
+
+    logic [3:0] inverse_active;
+    logic       tile_bank_active;
 
     logic imaging_slot;
 
@@ -492,6 +496,7 @@ module zeballos_cwe #(
         .result_valid    (result_valid[0]),
         .result_index    (result_index[3:0]),
         .result_data     (result_data[71:0]),
+        .inverse_active  (inverse_active[0]),
         .bist_start      (lane_collar_start),
         .bist_member     (lane_collar_member),
         .bist_done       (lane_bist_done[0]),
@@ -548,6 +553,7 @@ module zeballos_cwe #(
         .result_valid    (result_valid[1]),
         .result_index    (result_index[7:4]),
         .result_data     (result_data[143:72]),
+        .inverse_active  (inverse_active[1]),
         .bist_start      (lane_collar_start),
         .bist_member     (lane_collar_member),
         .bist_done       (lane_bist_done[1]),
@@ -604,6 +610,7 @@ module zeballos_cwe #(
         .result_valid    (result_valid[2]),
         .result_index    (result_index[11:8]),
         .result_data     (result_data[215:144]),
+        .inverse_active  (inverse_active[2]),
         .bist_start      (lane_collar_start),
         .bist_member     (lane_collar_member),
         .bist_done       (lane_bist_done[2]),
@@ -660,6 +667,7 @@ module zeballos_cwe #(
         .result_valid    (result_valid[3]),
         .result_index    (result_index[15:12]),
         .result_data     (result_data[287:216]),
+        .inverse_active  (inverse_active[3]),
         .bist_start      (lane_collar_start),
         .bist_member     (lane_collar_member),
         .bist_done       (lane_bist_done[3]),
@@ -723,6 +731,7 @@ module zeballos_cwe #(
     cwe_tile_store tile_store (
         .clk          (clk),
         .reset_n      (engine_reset_n),
+        .write_open   (stream_enable),
         .write_enable (write_enable),
         .write_buffer (write_buffer),
         .write_half   (write_half),
@@ -732,11 +741,16 @@ module zeballos_cwe #(
         .read_buffer  (read_buffer),
         .read_address (read_address),
         .read_data    (read_data),
+        .bank_active  (tile_bank_active),
         .bist_start   (tile_collar_start),
         .bist_member  (tile_collar_member),
         .bist_done    (tile_collar_done),
         .bist_fail    (tile_collar_fail)
     );
+
+    // The prescan power budget rests on the inverse and tile banks staying off
+    prescan_banks_off: assert property (@(posedge clk) disable iff (!engine_reset_n)
+        phase == PHASE_PRESCAN |-> inverse_active == 4'b0000 && !tile_bank_active);
 
     // Weight port
     cwe_weight_port weight_port (
