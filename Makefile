@@ -1,0 +1,101 @@
+# Zeballos-CWE build
+
+# ---------------------------------------------------------------------------
+# Physical flow (OpenROAD-flow-scripts)
+# ---------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+OPENROAD_EXE ?= openroad
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_VARIANT ?= base
+FLOW_WORK_HOME ?= $(CURDIR)/build/flow
+FLOW_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/zeballos_cwe/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/zeballos_cwe/$(FLOW_VARIANT)
+
+# The platform bars sg13g2_slgcp_1, the only clock gate with a test enable.
+# A list on make's command line replaces the platform's, so it is passed there.
+FLOW_DONT_USE ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Empty uses design.json; a scratch top can be given here.
+FLOW_RTL_FILES ?=
+
+# Run-time copies of the SRAM Liberty views with the A_DOUT load limit in pF
+FLOW_KIT = $(FLOW_WORK_HOME)/kit
+FLOW_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOW_SRAM_CORNERS = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+FLOW_KIT_LIBS = $(foreach m,$(FLOW_SRAMS),$(foreach c,$(FLOW_SRAM_CORNERS),$(FLOW_KIT)/$(m)_$(c).lib))
+
+$(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	CWE_KIT_DIR=$(FLOW_KIT) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	WORK_HOME=$(FLOW_WORK_HOME) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(if $(FLOW_RTL_FILES),CWE_RTL_FILES="$(FLOW_RTL_FILES)")
+
+.PHONY: synth floorplan place cts route gds flow-clean check-floorplan check-floorplan-cases floorplan-figures
+
+synth: $(FLOW_KIT_LIBS)
+	$(FLOW_MAKE) synth
+
+floorplan: $(FLOW_KIT_LIBS)
+	$(FLOW_MAKE) floorplan
+
+place: $(FLOW_KIT_LIBS)
+	$(FLOW_MAKE) place
+
+cts: $(FLOW_KIT_LIBS)
+	$(FLOW_MAKE) cts
+
+route: $(FLOW_KIT_LIBS)
+	$(FLOW_MAKE) route
+
+gds: $(FLOW_KIT_LIBS)
+	$(FLOW_MAKE) finish
+
+flow-clean:
+	$(FLOW_MAKE) clean_all
+
+# The placed database and the settings held to the floorplan and scan targets
+check-floorplan:
+	CHECK_RESULTS=$(FLOW_RESULTS) $(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
+
+# Each case must make the check fail: a .tcl case edits the placed database,
+# a .mk case overrides settings.
+FLOORPLAN_CASES = tests/cases/floorplan_bank_r180.tcl tests/cases/floorplan_gate_tied_low.tcl \
+	tests/cases/floorplan_top_layer.mk
+
+check-floorplan-cases:
+	@for case in $(FLOORPLAN_CASES); do \
+		case $$case in \
+			*.tcl) setting="CHECK_EDIT=$$case" ;; \
+			*) setting="CHECK_SETTINGS=flow/config.mk $$case" ;; \
+		esac; \
+		if env CHECK_RESULTS=$(FLOW_RESULTS) "$$setting" $(OPENROAD_EXE) -no_init -exit \
+				scripts/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan_case.log 2>&1; then \
+			echo "$$case: the check passed, but it must fail"; exit 1; \
+		fi; \
+		if ! grep MISS $(FLOW_REPORTS)/check_floorplan_case.log; then \
+			echo "$$case: the check stopped without a miss"; tail -3 $(FLOW_REPORTS)/check_floorplan_case.log; exit 1; \
+		fi; \
+		echo "$$case: fails as it must"; \
+	done
+
+# Figures of the placed database, named after the run
+FIGURE_RUN ?= $(FLOW_VARIANT) 3_place
+floorplan-figures:
+	FIGURE_ODB=$(FLOW_RESULTS)/3_place.odb FIGURE_OUT=$(FLOW_REPORTS)/figures \
+		$(OPENROAD_EXE) -no_init -exit scripts/floorplan_figures.tcl
+	$(PYTHON_EXE) scripts/floorplan_figures.py "$(FIGURE_RUN)" $(FLOW_REPORTS)/figures runs/floorplan
+	FIGURE_ODB=$(FLOW_RESULTS)/3_place.odb FIGURE_DEF=$(FLOW_RESULTS)/3_place_picture.def \
+		$(OPENROAD_EXE) -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/3_place_picture.def runs/floorplan/layout.png \
+		"$(FIGURE_RUN)"

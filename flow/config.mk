@@ -1,0 +1,83 @@
+# Zeballos-CWE settings for OpenROAD-flow-scripts on IHP SG13G2
+
+CWE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+CWE_ROOT := $(patsubst %/,%,$(dir $(CWE_FLOW_DIR)))
+
+export DESIGN_NAME = zeballos_cwe
+export DESIGN_NICKNAME = zeballos_cwe
+export PLATFORM = ihp-sg13g2
+
+# Sources
+# The file list comes from design.json unless the caller gives CWE_RTL_FILES.
+CWE_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join("$(CWE_ROOT)/" + f for f in json.load(open("$(CWE_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES = $(CWE_RTL_FILES)
+export SDC_FILE = $(CWE_ROOT)/constraints/zeballos_cwe.sdc
+export CWE_SDC_FILE = $(SDC_FILE)
+
+# SRAM views
+# The Liberty views come from run-time copies that the project's Makefile
+# makes: the kit states the A_DOUT load limit as 6.4e-14 in pF, which stops
+# the resizer, and the copies give it as 0.064 pF, the end of the load tables.
+CWE_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+CWE_KIT_DIR ?= $(CWE_ROOT)/build/flow/kit
+export ADDITIONAL_LEFS = $(foreach m,$(CWE_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(CWE_SRAMS),$(CWE_KIT_DIR)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(CWE_SRAMS),$(CWE_KIT_DIR)/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(CWE_SRAMS),$(CWE_KIT_DIR)/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(CWE_SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+# Synthesis maps against the slow corner, where setup is signed off.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(CWE_FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7350
+export CWE_CLOCKGATE_MIN_FLOPS = 8
+
+# Floorplan
+# The outline is computed from the synthesised area by the floorplan hook.
+export CWE_UTILISATION = 0.46
+export CWE_ASPECT = 2.0
+export CWE_LANE_DENSITY = 0.60
+export CWE_PAIR_CHANNEL = 50.0
+export CWE_MACRO_HALO = 10.0
+export CWE_STACK_GAP = 2.0
+export CWE_CENTRAL_BAND = 300.0
+export CWE_SOUTH_STRIP = 100.0
+export CWE_PIN_CORNER = 20.0
+export PRE_FLOORPLAN_TCL = $(CWE_FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(CWE_FLOW_DIR)/pins.tcl
+export MAKE_TRACKS = $(CWE_FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(CWE_FLOW_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(CWE_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(CWE_FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(CWE_FLOW_DIR)/scan_replace.tcl
+
+# Power grid
+export PDN_TCL = $(CWE_FLOW_DIR)/pdn.tcl
+export CWE_TM1_WIDTH = 6.0
+export CWE_TM1_PAIRS_PER_FEED = 8
+export CWE_M5_WIDTH = 2.0
+export CWE_M5_PITCH = 30.24
+export CWE_M5_OFFSET = 4.0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(CWE_FLOW_DIR)/scan_stitch.tcl
+export CWE_SCAN_CHAINS_CLK = 9
+export CWE_SCAN_CHAINS_HCLK = 1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100

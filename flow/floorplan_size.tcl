@@ -1,0 +1,192 @@
+# Outline and lane channel height from the synthesised netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 3.78
+set margin_x 9.6
+set margin_y 11.34
+
+# The core width is a multiple of the site (0.48 um) and, with the margins,
+# gives a die width that divides into the forty TopMetal1 strap pitches of
+# the power grid on the 0.005 um grid.
+set width_step 2.4
+
+proc area_um2 {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Cell and macro areas
+# ABC's buffers are removed right after this step, so they do not count.
+set cell_area 0.0
+set buffer_area 0.0
+set cell_count 0
+set buffer_count 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    if {[string match sg13g2_buf_* [$master getName]]} {
+        set buffer_area [expr {$buffer_area + [area_um2 $inst]}]
+        incr buffer_count
+    } else {
+        set cell_area [expr {$cell_area + [area_um2 $inst]}]
+        incr cell_count
+    }
+}
+set macro_area 0.0
+foreach inst $macros {
+    set macro_area [expr {$macro_area + [area_um2 $inst]}]
+}
+if {[llength $macros] != 16} {
+    utl::error FLW 901 "expected 16 SRAM macros, found [llength $macros]"
+}
+
+# Core outline
+set core_target [expr {($cell_area + $macro_area) / $::env(CWE_UTILISATION)}]
+set core_width [snap_up [expr {sqrt($core_target * $::env(CWE_ASPECT))}] $width_step]
+set core_height [snap_up [expr {$core_width / $::env(CWE_ASPECT)}] $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+    [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+# Lane channel
+# Registers keep their hierarchical names, but ABC names the logic between
+# them afresh. A lane's logic is therefore taken as the cone of unnamed
+# cells that ends at the lane's registers and banks, found backwards until
+# a register, macro or port. A cell in the cones of several lanes is shared
+# between them. The channel holds the lane at the target density between
+# the two keep-outs.
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    foreach pattern {sg13g2_df* sg13g2_sdf* sg13g2_dl* sg13g2_*lgcp*} {
+        if {[string match $pattern [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc cone_area {starts} {
+    set seen [dict create]
+    set queue $starts
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[is_sequential $source] || [dict exists $seen $source]} {
+                    continue
+                }
+                dict set seen $source 1
+                lappend queue $source
+            }
+        }
+    }
+    return [dict keys $seen]
+}
+
+set macro_width 0.0
+set lane_area_max 0.0
+set lane_report {}
+set cone_count [dict create]
+for {set lane 0} {$lane < 4} {incr lane} {
+    set cov ""
+    set inv ""
+    foreach inst $macros {
+        set name [$inst getName]
+        if {[regexp "(^|\\W)lane_${lane}\\W.*cov_bank" $name]} { set cov $name }
+        if {[regexp "(^|\\W)lane_${lane}\\W.*inv_bank" $name]} { set inv $name }
+    }
+    if {$cov eq "" || $inv eq ""} {
+        utl::error FLW 902 "banks of lane $lane not found"
+    }
+    set common 0
+    while {[string index $cov $common] eq [string index $inv $common]} {
+        incr common
+    }
+    set prefix($lane) [string range $cov 0 [expr {$common - 1}]]
+    set named_area($lane) 0.0
+    set ends {}
+    foreach inst [$block getInsts] {
+        if {[string first $prefix($lane) [$inst getName]] != 0} {
+            continue
+        }
+        if {[is_sequential $inst]} {
+            lappend ends $inst
+        }
+        if {![[$inst getMaster] isBlock] && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set named_area($lane) [expr {$named_area($lane) + [area_um2 $inst]}]
+        }
+    }
+    set cone($lane) {}
+    foreach inst [cone_area $ends] {
+        if {[string first $prefix($lane) [$inst getName]] == 0} {
+            continue
+        }
+        lappend cone($lane) $inst
+        dict incr cone_count $inst
+    }
+    set macro_width [expr {double([[[$block findInst $cov] getMaster] getWidth]) / $dbu}]
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set cone_area 0.0
+    foreach inst $cone($lane) {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set cone_area [expr {$cone_area + [area_um2 $inst] / [dict get $cone_count $inst]}]
+        }
+    }
+    set lane_area [expr {$named_area($lane) + $cone_area}]
+    set lane_area_max [expr {max($lane_area_max, $lane_area)}]
+    lappend lane_report [format "lane %d  prefix %-10s named %8.0f um2, logic cone %8.0f um2, total %8.0f um2" \
+        $lane $prefix($lane) $named_area($lane) $cone_area $lane_area]
+}
+set lane_rows [expr {$lane_area_max / ($::env(CWE_LANE_DENSITY) * $macro_width)}]
+set lane_channel [snap_up [expr {$lane_rows + 2 * $::env(CWE_MACRO_HALO)}] $row_height]
+
+# Plan for the later steps
+set plan [open $::env(OBJECTS_DIR)/floorplan_plan.tcl w]
+puts $plan "set ::cwe_plan(lane_channel) $lane_channel"
+puts $plan "set ::cwe_plan(core_width) $core_width"
+puts $plan "set ::cwe_plan(core_height) $core_height"
+close $plan
+
+set report [open $::env(REPORTS_DIR)/floorplan_plan.txt w]
+puts $report [format "standard cells      %6d  %10.0f um2 (without %d buffers of %.0f um2)" \
+    $cell_count $cell_area $buffer_count $buffer_area]
+puts $report [format "macros              %6d  %10.0f um2" [llength $macros] $macro_area]
+puts $report [format "core at %.0f%%         %10.0f um2 -> %.2f x %.2f um" \
+    [expr {100 * $::env(CWE_UTILISATION)}] $core_target $core_width $core_height]
+puts $report [format "die                             %.2f x %.2f um" $die_width $die_height]
+foreach line $lane_report {
+    puts $report $line
+}
+puts $report [format "lane channel  %.0f um2 / (%.2f x %.2f um) + 2 x %.1f um keep-out = %.2f um" \
+    $lane_area_max $::env(CWE_LANE_DENSITY) $macro_width $::env(CWE_MACRO_HALO) $lane_channel]
+close $report
+puts [exec cat $::env(REPORTS_DIR)/floorplan_plan.txt]

@@ -1,0 +1,76 @@
+Power and IR-drop estimates
+===========================
+
+Both scripts run from the project root on a flow database (the placed one
+until the design is routed):
+
+.. code-block:: sh
+
+   python3 scripts/power/power_windows.py build/flow/results/ihp-sg13g2/zeballos_cwe/base/3_place.odb
+   python3 scripts/power/ir_drop.py build/flow/results/ihp-sg13g2/zeballos_cwe/base/3_place.odb
+
+The first writes ``build/power/`` and must run before the second, which
+writes ``build/power/ir/``. Each prints its table and exits with 1 when a
+target is missed or anything it needs cannot be run, read or parsed.
+``power_windows.py`` also takes a gate-level netlist (``1_synth.v``) in place
+of the database, and ``--reuse`` keeps the netlist and simulator of the last
+run.
+
+Windows
+-------
+
+``power_windows.py`` writes the database's netlist, builds it in Verilator
+with cell models that Yosys derives from the kit's typical Liberty (our own
+model of ``sg13g2_slgcp_1``, which Yosys leaves out, and the kit's functional
+SRAM models), and runs the testbench's ``+test=workload`` on it. The run must
+end in ``BENCH PASS`` and print the six window bounds. The wrapper
+``power_top.sv`` then runs the same workload once for each window and dumps
+the activity of every cell pin from the window's start to its end. OpenROAD
+reads each dump with the SDC, estimates wire loads from placement and reports
+power at the typical corner (1.2 V, 25 C).
+
+The targets are on standard-cell power, which is the total less the SRAMs:
+
+===================  ==============================  =======
+ratio                window                          limit
+===================  ==============================  =======
+idle / full load     ``idle_start_ns`` to ``idle_end_ns``          15%
+prescan / full load  ``prescan_start_ns`` to ``prescan_end_ns``    40%
+===================  ==============================  =======
+
+A run also fails when a window is empty or ends after the bench, when fewer
+than 99% of the cell pins get activity from the dump, or when the SDC's
+``clk`` period differs from the simulated one. ``--window NAME=FROM:TO``
+replaces a window that the bench prints, to check such a case.
+
+IR drop
+-------
+
+``ir_drop.py`` feeds each rail at the chip's five feed points on the long
+axis (y = H/2, x = (i + 0.5) W/5, VDD 10 um west and VSS 10 um east of each
+centre), each of which must lie on a TopMetal1 strap of its rail, and TopMetal1
+must be the rail's top layer. Every instance draws the power that the
+full-load window gave it (``build/power/full_load_instances.tsv``), and the
+grid is solved with ``analyze_power_grid`` at that power and at 1.25 times
+that power. The worst drop of each rail, in percent of 1.2 V, is held to 1.6%
+and 2.0%. Because the grid is linear, the worst drop must grow by exactly
+1.25, which checks that the solver took the instance power as set.
+
+First figures
+-------------
+
+All figures are estimates: typical corner, SRAM power from the kit's typical
+Liberty, placement wire estimates without extraction, and no clock tree.
+
+==========================  ===========  ===========  ============  ==========================
+netlist                     idle / full  prescan / full  full load (cells + SRAMs)  run
+==========================  ===========  ===========  ============  ==========================
+synthesised (285,514 cells) 22.7%        78.2%           84.9 + 18.0 mW            `first_estimate.rst`_
+placed (192,300 cells)      18.9%        93.8%           103.4 + 18.0 mW           `first_estimate.rst`_
+==========================  ===========  ===========  ============  ==========================
+
+Both ratios are over their targets. The static IR drop could not yet be
+estimated, because detailed placement failed on 5,536 cells, which then
+touch no Metal1 rail. See `first_estimate.rst`_ for the details.
+
+.. _first_estimate.rst: first_estimate.rst
