@@ -31,12 +31,12 @@ power at the typical corner (1.2 V, 25 C).
 
 The targets are on standard-cell power, which is the total less the SRAMs:
 
-===================  ==============================  =======
-ratio                window                          limit
-===================  ==============================  =======
-idle / full load     ``idle_start_ns`` to ``idle_end_ns``          15%
-prescan / full load  ``prescan_start_ns`` to ``prescan_end_ns``    40%
-===================  ==============================  =======
+===================  ==========================================  =====
+ratio                window                                      limit
+===================  ==========================================  =====
+idle / full load     ``idle_start_ns`` to ``idle_end_ns``        15%
+prescan / full load  ``prescan_start_ns`` to ``prescan_end_ns``  40%
+===================  ==========================================  =====
 
 A run also fails when a window is empty or ends after the bench, when fewer
 than 99% of the cell pins get activity from the dump, or when the SDC's
@@ -54,23 +54,28 @@ full-load window gave it (``build/power/full_load_instances.tsv``), and the
 grid is solved with ``analyze_power_grid`` at that power and at 1.25 times
 that power. The worst drop of each rail, in percent of 1.2 V, is held to 1.6%
 and 2.0%. Because the grid is linear, the worst drop must grow by exactly
-1.25, which checks that the solver took the instance power as set.
+1.25, which checks that the solver took the instance power as set. A grid
+with any unconnected shape or instance fails.
 
 First figures
 -------------
 
 All figures are estimates: typical corner, SRAM power from the kit's typical
-Liberty, placement wire estimates without extraction, and no clock tree.
+Liberty, placement wire estimates without extraction, and no clock tree. They
+come from the run in `First power and IR-drop estimate <first_estimate.rst>`_,
+on the RTL of commit ``c6e3bcd``.
 
-==========================  ===========  ===========  ============  ==========================
-netlist                     idle / full  prescan / full  full load (cells + SRAMs)  run
-==========================  ===========  ===========  ============  ==========================
-synthesised (285,514 cells) 22.7%        78.2%           84.9 + 18.0 mW            `first_estimate.rst`_
-placed (192,300 cells)      18.9%        93.8%           103.4 + 18.0 mW           `first_estimate.rst`_
-==========================  ===========  ===========  ============  ==========================
+==============================  ============  ===========
+figure                          estimate      target
+==============================  ============  ===========
+full load, cells and SRAMs      121.4 mW
+idle / full load                18.9%         at most 15%
+prescan / full load             93.8%         at most 40%
+VDD drop at 1.0 and 1.25 times  0.96%, 1.20%  1.6%, 2.0%
+VSS drop at 1.0 and 1.25 times  1.20%, 1.51%  1.6%, 2.0%
+==============================  ============  ===========
 
-Both ratios are over their targets. The static IR drop could not yet be
-estimated, because detailed placement failed on 5,536 cells, which then
-touch no Metal1 rail. See `first_estimate.rst`_ for the details.
-
-.. _first_estimate.rst: first_estimate.rst
+Both power ratios are over their targets. The IR figures come from a scratch
+copy of the database, because detailed placement failed on 5,536 cells and
+``VDDARRAY!`` of the four cov banks is not reached by the grid, so the
+flow's own database cannot be solved yet.
