@@ -99,3 +99,49 @@ floorplan-figures:
 		$(OPENROAD_EXE) -no_init -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/3_place_picture.def runs/floorplan/layout.png \
 		"$(FIGURE_RUN)"
+
+# ---------------------------------------------------------------------------
+# Model, testbench and sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/zeballos_cwe.toml
+SIGNOFF_CORES ?= 8
+SYSTEM_PYTHON ?= /usr/bin/python3
+
+.PHONY: model bench function global-place early signoff ci power ir
+
+# Bit-exact model against floating point, the schedule count and the vectors
+model:
+	$(SYSTEM_PYTHON) model/check_model.py
+	$(SYSTEM_PYTHON) model/schedule.py
+	$(SYSTEM_PYTHON) tests/cases/generate.py --check
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Testbench, mutants and coverage on the RTL
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+		--out build/signoff/function
+
+# Synthesis through global placement, the stage that CI reaches
+global-place: $(FLOW_KIT_LIBS)
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Constraints and taps on the globally placed database
+early:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES)
+
+# Every check on the routed database
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+ci: model function global-place early check-floorplan check-floorplan-cases
+
+# Power windows of the workload and the static drop at the five feed points
+power:
+	$(SYSTEM_PYTHON) scripts/power/power_windows.py $(FLOW_RESULTS)/3_place.odb
+
+ir: power
+	$(SYSTEM_PYTHON) scripts/power/ir_drop.py $(FLOW_RESULTS)/3_place.odb

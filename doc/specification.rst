@@ -248,7 +248,8 @@ Prescan walk
 
 Each lane walks its 34 entries row by row, diagonal first, so that x_i is taken
 from the lane's sample bus at the diagonal and held for the row. Entry e is
-read in cycle 2e and written in cycle 2e + 3. The walk of one vector takes 72
+read in cycle 2e + 4 of the walk and written in cycle 2e + 7, so reads and
+writes alternate on the bank port. The walk of one vector takes 72
 cycles, and the next vector is accepted in the last cycle of the walk, so a
 vector never waits in a queue. The first vector's reads are skipped (A is
 taken as zero).
@@ -268,7 +269,8 @@ other. In column k each lane works through its tasks in this order:
 #. the diagonal Mm_kk, if it owns row k of M.
 
 A task reads one word a cycle (the initial R_ik, then its operands) and the
-accumulator is complete three cycles after the last read. Finished
+accumulator is complete five cycles after the last read (operand registers,
+two partial-product stages, the combine stage and the adder). Finished
 accumulators wait in a four-entry queue until y_k arrives, then pass one a
 cycle through the multipliers, and the result is written back to the bank.
 Writes take the bank port ahead of reads. The column ends when every lane has

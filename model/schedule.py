@@ -15,7 +15,7 @@ PRESCAN_TO_FACTOR = 0
 
 # Factor
 EXPONENT_PASS = 6
-MAC_PIPELINE = 3          # accumulator complete this many cycles after the last read
+MAC_PIPELINE = 5          # accumulator complete this many cycles after the last read
 RSQRT_LATENCY = 8
 SCALE_TO_WRITE = 3        # scale issued in cycle t is written in cycle t + 3
 QUEUE_ENTRIES = 4
@@ -25,7 +25,7 @@ COLUMN_TURNAROUND = 1     # next column reads from the cycle after the last writ
 EMIT_TURNAROUND = 1       # first EMIT read in the cycle after column 15 ends
 EMIT_RESULT = MAC_PIPELINE
 EMIT_EXPONENT = 1         # X_k from the row maximum over all lanes
-EMIT_ROUND = 1            # rnd and sat16 of the row
+EMIT_ROUND = 3            # shift, rnd and sat16 of the row, over three stages
 GATHER = 1                # registered transport from the lanes to the staging register
 OUTPUT_REGISTER = 1
 

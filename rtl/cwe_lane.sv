@@ -2,9 +2,9 @@
 // In PRESCAN the lane walks its own 34 covariance words for every vector, in
 // FACTOR it runs its Cholesky tasks for the column that the sequencer starts and
 // scales the finished sums once the broadcast y_k arrives, and in EMIT and
-// IMAGING it follows the sequencer's slots. Every multiplier operand comes from
-// a register, the four 18 x 18 products are registered, and the next stage adds
-// them to the accumulator.
+// IMAGING it follows the sequencer's slots. The operand muxes end in registers
+// a stage ahead of the four 18 x 18 multipliers, and the shared adder after
+// them takes its selects and rounding constants from registers as well.
 module cwe_lane #(
     parameter int LANE = 0
 ) (
@@ -143,18 +143,6 @@ module cwe_lane #(
         return bases[6*slot+:6];
     endfunction
 
-    // Word of entry (m, k) of M, for a row m that this lane holds
-    function automatic logic [5:0] m_address(input logic [3:0] row, input logic [3:0] entry);
-        logic [5:0] base;
-        base = '0;
-        for (int slot = 0; slot < 4; slot++) begin
-            if (m_row(2'(slot)) == row) begin
-                base = m_base(2'(slot));
-            end
-        end
-        return base + 6'(entry - row);
-    endfunction
-
     // Arithmetic helpers
     function automatic logic [5:0] bit_length(input logic [31:0] value);
         logic [5:0] length;
@@ -183,50 +171,79 @@ module cwe_lane #(
         end
         return length;
     endfunction
+    // rnd(v, t) with sat32, or sat16 when narrow is set, in two stages. The
+    // first shifts: right by t - 1, leaving the round bit in bit 0, or left by
+    // -t, where v clamps when it has too few redundant sign bits. The second
+    // rounds and saturates. The clamp flag is bit 32 of the result.
+    typedef struct packed {
+        logic        right;
+        logic        fits;
+        logic        sign;
+        logic [33:0] value;
+    } convert_t;
 
-    // rnd(v, t) and sat32, or sat16 when narrow is set, with the clamp flag in
-    // bit 32. A right shift is done as ((v >> (t-1)) + 1) >> 1, and a left shift
-    // clamps when v has too few redundant sign bits for it.
-    function automatic logic [32:0] round_saturate(input logic signed [32:0] value, input logic signed [7:0] shift, input logic narrow);
+    typedef struct packed {
+        logic       right;
+        logic [5:0] amount;
+        logic [6:0] limit;
+    } convert_setup_t;
+
+    function automatic convert_setup_t convert_setup(input logic signed [7:0] shift, input logic narrow);
+        convert_setup_t setup;
+        setup.right = shift > 8'sd0;
+        if (setup.right) begin
+            setup.amount = shift > 8'sd34 ? 6'd33 : 6'(shift - 8'sd1);
+        end else begin
+            setup.amount = shift < -8'sd33 ? 6'd33 : 6'(-shift);
+        end
+        setup.limit = 7'(setup.amount) + (narrow ? 7'd17 : 7'd1);
+        return setup;
+    endfunction
+
+    function automatic convert_t convert_shift(input logic signed [32:0] value, input convert_setup_t setup);
+        convert_t           first;
+        logic signed [33:0] halved;
+        logic [5:0]         sign_bits;
+        sign_bits = 6'd32;
+        for (int b = 0; b < 32; b++) begin
+            if (value[b] != value[32]) begin
+                sign_bits = 6'(31 - b);
+            end
+        end
+        halved = 34'(value) >>> setup.amount;
+        first.right = setup.right;
+        first.fits = value == '0 || 7'(sign_bits) >= setup.limit;
+        first.sign = value[32];
+        first.value = setup.right ? halved : 34'(32'(value) << setup.amount);
+        return first;
+    endfunction
+
+    function automatic logic [32:0] convert_round(input convert_t first, input logic narrow);
         logic signed [33:0] halved;
         logic signed [33:0] rounded;
-        logic [5:0]         amount;
-        logic [5:0]         sign_bits;
         logic               fits;
         logic [31:0]        result;
-        if (shift > 8'sd0) begin
-            amount = shift > 8'sd34 ? 6'd33 : 6'(shift - 8'sd1);
-            halved = 34'(value) >>> amount;
-            rounded = (halved + 34'sd1) >>> 1;
+        halved = first.value;
+        rounded = (halved + 34'sd1) >>> 1;
+        if (first.right) begin
             fits = narrow ? &rounded[33:15] || !(|rounded[33:15]) : &rounded[33:31] || !(|rounded[33:31]);
             result = rounded[31:0];
         end else begin
-            amount = shift < -8'sd33 ? 6'd33 : 6'(-shift);
-            sign_bits = 6'd32;
-            for (int b = 0; b < 32; b++) begin
-                if (value[b] != value[32]) begin
-                    sign_bits = 6'(31 - b);
-                end
-            end
-            fits = value == '0 || 7'(sign_bits) >= 7'(amount) + (narrow ? 7'd17 : 7'd1);
-            result = 32'(value) << amount;
+            fits = first.fits;
+            result = first.value[31:0];
         end
         if (fits) begin
             return {1'b0, result};
         end
         if (narrow) begin
-            return {1'b1, {17{value[32]}}, {15{!value[32]}}};
+            return {1'b1, {17{first.sign}}, {15{!first.sign}}};
         end
-        return {1'b1, value[32], {31{!value[32]}}};
+        return {1'b1, first.sign, {31{!first.sign}}};
     endfunction
 
-    // Rounded sum, without its low 16 bits, shifted down by h - 16 and sat18,
-    // with the clamp flag in bit 18
-    function automatic logic [18:0] shift_to_18(input logic signed [35:0] value, input logic [6:0] shift);
-        logic signed [35:0] shifted;
-        logic [4:0]         amount;
-        amount = shift < 7'd16 ? 5'd0 : shift > 7'd36 ? 5'd20 : 5'(shift - 7'd16);
-        shifted = value >>> amount;
+    // sat18 of a rounded scale sum that is already shifted down by h - 16, with
+    // the clamp flag in bit 18
+    function automatic logic [18:0] saturate_18(input logic signed [35:0] shifted);
         if (&shifted[35:17] || !(|shifted[35:17])) begin
             return {1'b0, shifted[17:0]};
         end
@@ -267,15 +284,18 @@ module cwe_lane #(
     logic [5:0]  entry_address;
     logic        entry_last;
     logic        walk_mux;
-    logic [4:1]  walk_stage;
-    logic [5:0]  walk_address [1:4];
+    logic [6:1]  walk_stage;
+    logic [5:0]  walk_address [1:6];
     logic        walk_diagonal;
     logic [31:0] held_sample;
+    logic        walk_begin;
+    logic [3:0]  walk_shift;
 
     // Exponent pass
     logic              exponent_active;
     logic [1:0]        exponent_slot;
     logic signed [5:0] coil_exponent [4];
+    logic [1:0]        diagonal_slot;
 
     // Factor walker
     logic [3:0]        current_column;
@@ -312,7 +332,7 @@ module cwe_lane #(
     logic              walker_issue;
     logic              walker_blocked;
 
-    // Bank pipeline
+    // Bank pipeline: decide, access, capture, operand, multiply, combine, accumulate
     logic [2:0]  decide_kind;
     op_t         decide_op;
     logic        decide_reads;
@@ -321,8 +341,12 @@ module cwe_lane #(
     op_t         access_op;
     logic [2:0]  capture_kind;
     op_t         capture_op;
+    logic [2:0]  operand_kind;
+    op_t         operand_op;
     logic [2:0]  multiply_kind;
     op_t         multiply_op;
+    logic [2:0]  combine_kind;
+    op_t         combine_op;
     logic [2:0]  accumulate_kind;
     op_t         accumulate_op;
     logic [1:0]  slot_row_slot;
@@ -361,20 +385,25 @@ module cwe_lane #(
     logic               queue_push;
     logic               pivot_last;
     logic               scale_held;
+    logic               scale_loaded;
     logic               drain_issue;
     logic [16:0]        scale_y;
     logic [6:0]         scale_h;
+    logic [4:0]         scale_amount;
+    logic signed [51:0] round_constant;
+    logic               drain_operand;
     logic               drain_multiply;
+    logic               drain_combine;
     logic               drain_round;
     logic               drain_shift;
     logic [1:0]         drain_entry;
     logic signed [32:0] drain_real;
     logic signed [32:0] drain_imag;
-    logic [5:0]         drain_address [2:3];
-    logic               drain_unit    [2:3];
-    logic               drain_m       [2:3];
-    logic [3:0]         drain_row     [2:3];
-    logic               drain_fill    [2:3];
+    logic [5:0]         drain_address [2:5];
+    logic               drain_unit    [2:5];
+    logic               drain_m       [2:5];
+    logic [3:0]         drain_row     [2:5];
+    logic               drain_fill    [2:5];
     logic signed [35:0] rounded_real;
     logic signed [35:0] rounded_imag;
     logic [18:0]        shifted_real;
@@ -384,12 +413,28 @@ module cwe_lane #(
     logic signed [17:0] drain_result_imag;
     logic               drain_clamp;
 
+    // Row exponent report
+    logic               report_load;
+    logic [3:0]         report_next_row;
+    logic signed [17:0] report_real;
+    logic signed [17:0] report_imag;
+
     // Multiply and accumulate
     logic [4:0]         select_next;
     logic [4:0]         mult_select;
     logic signed [17:0] mult_a [4];
-    logic signed [17:0] mult_b [4];
-    logic signed [35:0] product [4];
+    logic signed [17:0] mult_b [2];
+    logic signed [17:0] operand_a [4];
+    logic signed [17:0] operand_b [2];
+    logic               multiply_load;
+    logic signed [26:0] product_high [4];
+    logic signed [27:0] product_low [4];
+    logic               combine_low;
+    logic               combine_high;
+    logic               combine_odd;
+    logic [3:0]         combine_negate;
+    logic signed [51:0] pair_real;
+    logic signed [51:0] pair_imag;
     logic signed [17:0] read_real;
     logic signed [17:0] read_imag;
     logic signed [17:0] row_real;
@@ -400,6 +445,20 @@ module cwe_lane #(
     logic signed [51:0] sum_imag;
     logic [33:0]        push_real;
     logic [33:0]        push_imag;
+    logic               add_base_accumulator;
+    logic               add_base_read;
+    logic               add_base_round;
+    logic               add_pair;
+    logic               add_rounded;
+
+    // Init read and EMIT conversion
+    convert_setup_t     convert_plan;
+    logic signed [32:0] convert_input_real;
+    logic signed [32:0] convert_input_imag;
+    convert_t           convert_real;
+    convert_t           convert_imag;
+    logic [32:0]        converted_real;
+    logic [32:0]        converted_imag;
     logic [32:0]        init_real;
     logic [32:0]        init_imag;
     logic               emit_clamp;
@@ -413,8 +472,8 @@ module cwe_lane #(
 
     // Prescan walk
 
-    // Entry e is put on the sample bus in walk cycle 2e, read in 2e+2 and
-    // written in 2e+5, so reads fall on even and writes on odd walk cycles.
+    // Entry e is put on the sample bus in walk cycle 2e, read in 2e+4 and
+    // written in 2e+7, so reads fall on even and writes on odd walk cycles.
     assign entry_coil = entry_position == 4'd0 ? l_row(entry_slot) : entry_position - 4'd1;
     assign entry_address = l_base(entry_slot) + 6'(entry_coil);
     assign entry_last = entry_slot == 2'd3 && entry_position == l_row(2'd3);
@@ -428,17 +487,20 @@ module cwe_lane #(
             walk_active <= 1'b0;
             walk_odd <= 1'b0;
             walk_skip <= 1'b0;
+            walk_begin <= 1'b0;
             entry_slot <= '0;
             entry_position <= '0;
             walk_stage <= '0;
         end else if (flush) begin
             walk_active <= 1'b0;
             walk_odd <= 1'b0;
+            walk_begin <= 1'b0;
             entry_slot <= '0;
             entry_position <= '0;
             walk_stage <= '0;
         end else begin
-            walk_stage <= {walk_stage[3:1], walk_mux};
+            walk_stage <= {walk_stage[5:1], walk_mux};
+            walk_begin <= walk_start;
             if (walk_start) begin
                 walk_active <= 1'b1;
                 walk_skip <= walk_first;
@@ -463,11 +525,14 @@ module cwe_lane #(
     end
 
     always_ff @(posedge clk) begin
+        if (walk_start) begin
+            walk_shift <= product_shift;
+        end
         if (walk_mux) begin
             walk_address[1] <= entry_address;
             walk_diagonal <= entry_position == 4'd0;
         end
-        for (int s = 2; s <= 4; s++) begin
+        for (int s = 2; s <= 6; s++) begin
             if (walk_stage[s-1]) begin
                 walk_address[s] <= walk_address[s-1];
             end
@@ -654,7 +719,7 @@ module cwe_lane #(
     end
 
     assign pipeline_busy = decide_kind != OP_NONE || access_kind != OP_NONE || capture_kind != OP_NONE
-        || multiply_kind != OP_NONE || accumulate_kind != OP_NONE;
+        || operand_kind != OP_NONE || multiply_kind != OP_NONE || combine_kind != OP_NONE || accumulate_kind != OP_NONE;
     assign decide_reads = decide_kind == OP_EXPONENT || decide_kind == OP_INIT || decide_kind == OP_MAC || decide_kind == OP_EMIT;
 
     // Covariance bank port, registered at the macro pins
@@ -667,10 +732,10 @@ module cwe_lane #(
             bank_enable <= 1'b0;
             bank_write <= 1'b0;
             if (!flush) begin
-                if (walk_stage[4] || drain_shift) begin
+                if (walk_stage[6] || drain_shift) begin
                     bank_enable <= 1'b1;
                     bank_write <= 1'b1;
-                end else if ((walk_stage[1] && !walk_skip) || decide_reads) begin
+                end else if ((walk_stage[3] && !walk_skip) || decide_reads) begin
                     bank_enable <= 1'b1;
                 end
             end
@@ -679,13 +744,13 @@ module cwe_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (walk_stage[4]) begin
-            bank_address <= walk_address[4];
+        if (walk_stage[6]) begin
+            bank_address <= walk_address[6];
             bank_write_data <= walk_write_data;
-        end else if (walk_stage[1]) begin
-            bank_address <= walk_address[1];
+        end else if (walk_stage[3]) begin
+            bank_address <= walk_address[3];
         end else if (drain_shift) begin
-            bank_address <= drain_address[3];
+            bank_address <= drain_address[5];
             bank_write_data <= {{14{drain_result_imag[17]}}, drain_result_imag, {14{drain_result_real[17]}}, drain_result_real};
         end else if (decide_reads) begin
             bank_address <= decide_kind == OP_INIT || decide_kind == OP_MAC ? task_read_address : decide_op.address;
@@ -700,18 +765,24 @@ module cwe_lane #(
         if (!reset_n) begin
             access_kind <= OP_NONE;
             capture_kind <= OP_NONE;
+            operand_kind <= OP_NONE;
             multiply_kind <= OP_NONE;
+            combine_kind <= OP_NONE;
             accumulate_kind <= OP_NONE;
         end else if (flush) begin
             access_kind <= OP_NONE;
             capture_kind <= OP_NONE;
+            operand_kind <= OP_NONE;
             multiply_kind <= OP_NONE;
+            combine_kind <= OP_NONE;
             accumulate_kind <= OP_NONE;
         end else if (pipeline_busy) begin
             access_kind <= decide_kind;
             capture_kind <= access_kind;
-            multiply_kind <= capture_kind;
-            accumulate_kind <= multiply_kind;
+            operand_kind <= capture_kind;
+            multiply_kind <= operand_kind;
+            combine_kind <= multiply_kind;
+            accumulate_kind <= combine_kind;
         end
     end
 
@@ -723,10 +794,16 @@ module cwe_lane #(
             capture_op <= access_op;
         end
         if (capture_kind != OP_NONE) begin
-            multiply_op <= capture_op;
+            operand_op <= capture_op;
+        end
+        if (operand_kind != OP_NONE) begin
+            multiply_op <= operand_op;
         end
         if (multiply_kind != OP_NONE) begin
-            accumulate_op <= multiply_op;
+            combine_op <= multiply_op;
+        end
+        if (combine_kind != OP_NONE) begin
+            accumulate_op <= combine_op;
         end
     end
 
@@ -758,7 +835,7 @@ module cwe_lane #(
             inverse_enable <= 1'b0;
             inverse_write <= 1'b0;
             if (!flush) begin
-                if (multiply_kind == OP_EMIT) begin
+                if (combine_kind == OP_EMIT) begin
                     inverse_enable <= 1'b1;
                     inverse_write <= 1'b1;
                 end else if (decide_kind == OP_PIXEL && decide_op.term) begin
@@ -770,8 +847,8 @@ module cwe_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (multiply_kind == OP_EMIT) begin
-            inverse_address <= multiply_op.address;
+        if (combine_kind == OP_EMIT) begin
+            inverse_address <= combine_op.address;
             inverse_write_data <= {emit_value_imag_bank, emit_value_real};
         end else if (decide_kind == OP_PIXEL && decide_op.term) begin
             inverse_address <= decide_op.address;
@@ -781,7 +858,7 @@ module cwe_lane #(
         end
     end
 
-    // Multiply stage
+    // Operand stage
     assign read_real = read_word[17:0];
     assign read_imag = read_word[49:32];
     assign row_real = row_operand[17:0];
@@ -789,8 +866,8 @@ module cwe_lane #(
     assign drain_real = queue_real[drain_entry];
     assign drain_imag = queue_imag[drain_entry];
 
-    // The operand select is registered one-hot a cycle ahead, from the stage
-    // before the multipliers, so that it reaches the operand muxes from flops.
+    // The operand select is registered one-hot from the stage before, so that
+    // it reaches the operand muxes from flops.
     always_comb begin
         select_next = '0;
         if (flush) begin
@@ -811,8 +888,10 @@ module cwe_lane #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             mult_select <= '0;
+            multiply_load <= 1'b0;
         end else begin
             mult_select <= select_next;
+            multiply_load <= mult_select != '0;
         end
     end
 
@@ -857,121 +936,193 @@ module cwe_lane #(
         mult_a[3] = a_real;
         mult_b[0] = b_real;
         mult_b[1] = b_imag;
-        mult_b[2] = b_real;
-        mult_b[3] = b_imag;
         if (mult_select[MULT_SCALE]) begin
             mult_a[0] = 18'(drain_real >>> 16);
             mult_a[1] = {2'b00, drain_real[15:0]};
             mult_a[2] = 18'(drain_imag >>> 16);
             mult_a[3] = {2'b00, drain_imag[15:0]};
-            for (int m = 0; m < 4; m++) begin
-                mult_b[m] = {1'b0, scale_y};
-            end
+            mult_b[0] = {1'b0, scale_y};
+            mult_b[1] = {1'b0, scale_y};
         end
     end
 
     always_ff @(posedge clk) begin
         if (mult_select != '0) begin
             for (int m = 0; m < 4; m++) begin
-                product[m] <= mult_a[m] * mult_b[m];
+                operand_a[m] <= mult_a[m];
+            end
+            operand_b[0] <= mult_b[0];
+            operand_b[1] <= mult_b[1];
+        end
+    end
+
+    // Multiply stage: each 18 x 18 product is formed as two partial products,
+    // against the signed upper nine bits of b and the unsigned lower nine, so
+    // that a multiplier fits in a cycle. The combine stage adds them.
+    always_ff @(posedge clk) begin
+        if (multiply_load) begin
+            for (int m = 0; m < 4; m++) begin
+                product_high[m] <= operand_a[m] * signed'(operand_b[m % 2][17:9]);
+                product_low[m] <= operand_a[m] * signed'({1'b0, operand_b[m % 2][8:0]});
             end
         end
     end
 
-    // Init read and EMIT conversion share one rounding unit per half. The init
-    // read is rnd(A_ik, c_i + c_k + g) with sat32 and goes straight into the
-    // accumulator, and EMIT gives Q = sat16(rnd(conj(Mm), F_j - X_k)), whose
-    // diagonal carries X_k in its imaginary half on the bus but 0 in the bank.
-    logic               convert_narrow;
-    logic signed [32:0] convert_input_real;
-    logic signed [32:0] convert_input_imag;
+    // Combine controls, registered from the multiply stage
+    always_ff @(posedge clk) begin
+        combine_low <= 1'b0;
+        combine_high <= 1'b0;
+        combine_odd <= 1'b0;
+        combine_negate <= 4'b0000;
+        if (walk_stage[3]) begin
+            combine_low <= 1'b1;
+            combine_odd <= 1'b1;
+            combine_negate <= 4'b1000;
+        end else if (drain_multiply) begin
+            combine_high <= !drain_unit[2];
+            combine_odd <= !drain_unit[2];
+        end else if (multiply_kind == OP_MAC || multiply_kind == OP_PIVOT) begin
+            combine_low <= 1'b1;
+            combine_odd <= 1'b1;
+            combine_negate <= 4'b0111;
+        end else if (multiply_kind == OP_PIXEL && multiply_op.term) begin
+            combine_low <= 1'b1;
+            combine_odd <= 1'b1;
+            combine_negate <= 4'b0010;
+        end
+    end
 
-    assign convert_narrow = multiply_kind == OP_EMIT;
-    assign convert_input_real = convert_narrow ? 33'(read_real) : 33'(signed'(read_word[31:0]));
-    assign convert_input_imag = convert_narrow ? -33'(read_imag) : 33'(signed'(read_word[63:32]));
-    assign init_real = round_saturate(convert_input_real, multiply_op.shift, convert_narrow);
-    assign init_imag = round_saturate(convert_input_imag, multiply_op.shift, convert_narrow);
-    assign emit_clamp = init_real[32] || (init_imag[32] && !multiply_op.diagonal);
+    // Combine stage: the real half is p0 + p1 and the imaginary half p2 + p3,
+    // each product added or subtracted, and for a scale the first product is
+    // moved up by 16 bits.
+    always_ff @(posedge clk) begin
+        logic signed [51:0] high [4];
+        logic signed [51:0] low [4];
+        for (int m = 0; m < 4; m++) begin
+            high[m] = 52'(product_high[m]) <<< 9;
+            low[m] = 52'(product_low[m]);
+            if (m % 2 == 0) begin
+                high[m] = ({52{combine_low}} & high[m]) | ({52{combine_high}} & (high[m] <<< 16));
+                low[m] = ({52{combine_low}} & low[m]) | ({52{combine_high}} & (low[m] <<< 16));
+            end else begin
+                high[m] = {52{combine_odd}} & high[m];
+                low[m] = {52{combine_odd}} & low[m];
+            end
+            high[m] = high[m] ^ {52{combine_negate[m]}};
+            low[m] = low[m] ^ {52{combine_negate[m]}};
+        end
+        if (combine_low || combine_high || combine_odd) begin
+            pair_real <= high[0] + low[0] + high[1] + low[1] + (52'({1'b0, combine_negate[0]} + {1'b0, combine_negate[1]}) <<< 1);
+            pair_imag <= high[2] + low[2] + high[3] + low[3] + (52'({1'b0, combine_negate[2]} + {1'b0, combine_negate[3]}) <<< 1);
+        end
+    end
+
+    // Init read and EMIT conversion share one rounding unit per half: the
+    // shift in the operand stage, rounding and saturation in the multiply
+    // stage, and the result in the combine stage. The init read is rnd(A_ik,
+    // c_i + c_k + g) with sat32 and goes straight into the accumulator, and
+    // EMIT gives Q = sat16(rnd(conj(Mm), F_j - X_k)), whose diagonal carries
+    // X_k in its imaginary half on the bus but 0 in the bank.
+    always_ff @(posedge clk) begin
+        if (capture_kind == OP_INIT || capture_kind == OP_EMIT) begin
+            convert_plan <= convert_setup(capture_op.shift, capture_kind == OP_EMIT);
+        end
+        if (operand_kind == OP_INIT || operand_kind == OP_EMIT) begin
+            convert_real <= convert_shift(convert_input_real, convert_plan);
+            convert_imag <= convert_shift(convert_input_imag, convert_plan);
+        end
+        if (multiply_kind == OP_INIT || multiply_kind == OP_EMIT) begin
+            converted_real <= convert_round(convert_real, multiply_kind == OP_EMIT);
+            converted_imag <= convert_round(convert_imag, multiply_kind == OP_EMIT);
+        end
+    end
+
+    assign convert_input_real = operand_kind == OP_EMIT ? 33'(read_real) : 33'(signed'(read_word[31:0]));
+    assign convert_input_imag = operand_kind == OP_EMIT ? -33'(read_imag) : 33'(signed'(read_word[63:32]));
+    assign init_real = converted_real;
+    assign init_imag = converted_imag;
+    assign emit_clamp = init_real[32] || (init_imag[32] && !combine_op.diagonal);
     assign emit_value_real = init_real[15:0];
-    assign emit_value_imag = multiply_op.diagonal ? 16'(multiply_op.exponent) : init_imag[15:0];
-    assign emit_value_imag_bank = multiply_op.diagonal ? 16'd0 : init_imag[15:0];
+    assign emit_value_imag = combine_op.diagonal ? 16'(combine_op.exponent) : init_imag[15:0];
+    assign emit_value_imag_bank = combine_op.diagonal ? 16'd0 : init_imag[15:0];
 
-    // Coil exponent c_i = floor((b_i - 29 - g) / 2)
+    // Coil exponent c_i = floor((b_i - 29 - g) / 2). It is taken from the
+    // reported bit length, a cycle after the diagonal read, which is still two
+    // cycles before the walker of column 0 needs it.
     assign diagonal_bits = bit_length(read_word[31:0]);
-    assign diagonal_exponent = (signed'({2'b00, diagonal_bits}) - 8'sd29 - 8'(exponent_offset)) >>> 1;
+    assign diagonal_exponent = (signed'({2'b00, exponent_bits}) - 8'sd29 - 8'(exponent_offset)) >>> 1;
 
     always_ff @(posedge clk) begin
-        if (multiply_kind == OP_EXPONENT) begin
-            coil_exponent[multiply_op.slot] <= 6'(diagonal_exponent);
+        if (operand_kind == OP_EXPONENT) begin
+            diagonal_slot <= operand_op.slot;
+        end
+        if (exponent_valid) begin
+            coil_exponent[diagonal_slot] <= 6'(diagonal_exponent);
         end
     end
 
-    // Accumulate stage. Every mode is one sum per half of a base and two
-    // products, each added or subtracted, and for a scale the first product is
-    // moved up by 16 bits. The prescan uses it twice per entry, for the rounded
-    // product and then for the sum with the old word. Walker operations,
-    // prescan steps and drains never share this stage.
+    // Adder controls, registered from the combine stage. The adder sums a
+    // base and one term per half. The prescan uses it twice per entry, for
+    // the rounded product and then for the sum with the old word. Walker
+    // operations, prescan steps and drains never share it.
+    always_ff @(posedge clk) begin
+        add_base_accumulator <= 1'b0;
+        add_base_read <= 1'b0;
+        add_base_round <= 1'b0;
+        add_pair <= 1'b0;
+        add_rounded <= 1'b0;
+        if (walk_stage[4]) begin
+            add_base_round <= 1'b1;
+            add_pair <= 1'b1;
+        end else if (walk_stage[5]) begin
+            add_base_read <= !walk_skip;
+            add_rounded <= 1'b1;
+        end else if (drain_combine) begin
+            add_base_round <= 1'b1;
+            add_pair <= 1'b1;
+        end else if (combine_kind == OP_MAC || combine_kind == OP_PIVOT || combine_kind == OP_PIXEL) begin
+            add_base_accumulator <= !combine_op.first;
+            add_pair <= combine_kind != OP_PIXEL || combine_op.term;
+        end else if (combine_kind == OP_INIT) begin
+            add_base_accumulator <= 1'b1;
+        end
+    end
+
+    // Rounding constants, 2^(s-1) for the walk and 2^(h-1) for the column's
+    // scale, loaded a cycle after the shift itself so that they come from flops
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            scale_loaded <= 1'b0;
+        end else begin
+            scale_loaded <= scale_valid && phase == PHASE_FACTOR && !flush;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (walk_begin) begin
+            round_constant <= walk_shift == 4'd0 ? 52'sd0 : 52'sd1 <<< (walk_shift - 4'd1);
+        end else if (scale_loaded) begin
+            round_constant <= 52'sd1 <<< (scale_h - 7'd1);
+            scale_amount <= scale_h < 7'd16 ? 5'd0 : scale_h > 7'd36 ? 5'd20 : 5'(scale_h - 7'd16);
+        end
+    end
+
+    // Accumulate stage
     always_comb begin
-        logic               scale_form;
-        logic               use_products;
-        logic [3:0]         negate;
         logic signed [51:0] base_real;
         logic signed [51:0] base_imag;
-        logic signed [51:0] term [4];
-        logic signed [51:0] carry_real;
-        logic signed [51:0] carry_imag;
-        scale_form = 1'b0;
-        use_products = 1'b0;
-        negate = 4'b0000;
-        base_real = '0;
-        base_imag = '0;
-        if (walk_stage[3]) begin
-            use_products = 1'b1;
-            negate = 4'b1000;
-            base_real = product_shift == 4'd0 ? 52'sd0 : 52'sd1 <<< (product_shift - 4'd1);
-            base_imag = base_real;
-        end else if (walk_stage[4]) begin
-            base_real = walk_skip ? 52'sd0 : 52'(signed'(read_word[31:0]));
-            base_imag = walk_skip ? 52'sd0 : 52'(signed'(read_word[63:32]));
-        end else if (drain_round) begin
-            scale_form = 1'b1;
-            use_products = !drain_unit[2];
-            base_real = 52'sd1 <<< (scale_h - 7'd1);
-            base_imag = base_real;
-        end else if (accumulate_kind == OP_MAC || accumulate_kind == OP_PIVOT) begin
-            use_products = 1'b1;
-            negate = 4'b0111;
-            base_real = accumulate_op.first ? 52'sd0 : 52'(accumulator_real);
-            base_imag = accumulate_op.first ? 52'sd0 : 52'(accumulator_imag);
-        end else if (accumulate_kind == OP_PIXEL) begin
-            use_products = accumulate_op.term;
-            negate = 4'b0010;
-            base_real = accumulate_op.first ? 52'sd0 : 52'(accumulator_real);
-            base_imag = accumulate_op.first ? 52'sd0 : 52'(accumulator_imag);
-        end else if (accumulate_kind == OP_INIT) begin
-            base_real = 52'(accumulator_real);
-            base_imag = 52'(accumulator_imag);
-        end
-
-        // Products 0 and 1 go to the real half, 2 and 3 to the imaginary
-        for (int m = 0; m < 4; m++) begin
-            term[m] = (m % 2 == 0 && scale_form) ? 52'(product[m]) <<< 16 : 52'(product[m]);
-            if (!use_products) begin
-                term[m] = '0;
-            end else if (negate[m]) begin
-                term[m] = ~term[m];
-            end
-        end
-        carry_real = 52'(use_products && negate[0]) + 52'(use_products && negate[1]);
-        carry_imag = 52'(use_products && negate[2]) + 52'(use_products && negate[3]);
-
-        // The second prescan step adds the rounded product, shifted down by s
-        if (walk_stage[4]) begin
-            term[0] = 52'(rounded_real >>> product_shift);
-            term[2] = 52'(rounded_imag >>> product_shift);
-        end
-        sum_real = base_real + term[0] + term[1] + carry_real;
-        sum_imag = base_imag + term[2] + term[3] + carry_imag;
+        logic signed [51:0] term_real;
+        logic signed [51:0] term_imag;
+        base_real = ({52{add_base_accumulator}} & 52'(accumulator_real))
+            | ({52{add_base_read}} & 52'(signed'(read_word[31:0])))
+            | ({52{add_base_round}} & round_constant);
+        base_imag = ({52{add_base_accumulator}} & 52'(accumulator_imag))
+            | ({52{add_base_read}} & 52'(signed'(read_word[63:32])))
+            | ({52{add_base_round}} & round_constant);
+        term_real = ({52{add_pair}} & pair_real) | ({52{add_rounded}} & 52'(rounded_real));
+        term_imag = ({52{add_pair}} & pair_imag) | ({52{add_rounded}} & 52'(rounded_imag));
+        sum_real = base_real + term_real;
+        sum_imag = base_imag + term_imag;
     end
 
     assign push_real = saturate_33(sum_real);
@@ -979,10 +1130,10 @@ module cwe_lane #(
     assign queue_push = (accumulate_kind == OP_INIT || accumulate_kind == OP_MAC || accumulate_kind == OP_UNIT) && accumulate_op.last && !accumulate_op.pivot;
     assign pivot_last = (accumulate_kind == OP_INIT || accumulate_kind == OP_PIVOT) && accumulate_op.last && accumulate_op.pivot;
 
-    // An init read loads the accumulator from the multiply stage. The previous
+    // An init read loads the accumulator from the combine stage. The previous
     // task's last term, one stage on, goes to the queue and not back here.
     always_ff @(posedge clk) begin
-        if (multiply_kind == OP_INIT) begin
+        if (combine_kind == OP_INIT) begin
             accumulator_real <= 48'(signed'(init_real[31:0]));
             accumulator_imag <= 48'(signed'(init_imag[31:0]));
         end else if ((accumulate_kind == OP_MAC || accumulate_kind == OP_PIVOT || accumulate_kind == OP_PIXEL) && !accumulate_op.last) begin
@@ -991,12 +1142,13 @@ module cwe_lane #(
         end
     end
 
-    // The rounded prescan product and the rounded scale share one register.
-    // A scale keeps only the bits from 16 up, because h is at least 16.
+    // The rounded prescan product, already shifted down by s, and the rounded
+    // scale share one register. A scale keeps only the bits from 16 up,
+    // because h is at least 16.
     always_ff @(posedge clk) begin
-        if (walk_stage[3]) begin
-            rounded_real <= sum_real[35:0];
-            rounded_imag <= sum_imag[35:0];
+        if (walk_stage[5]) begin
+            rounded_real <= signed'(sum_real[35:0]) >>> walk_shift;
+            rounded_imag <= signed'(sum_imag[35:0]) >>> walk_shift;
         end else if (drain_round) begin
             rounded_real <= sum_real[51:16];
             rounded_imag <= sum_imag[51:16];
@@ -1031,7 +1183,9 @@ module cwe_lane #(
             queue_count <= '0;
             reserved <= '0;
             scale_held <= 1'b0;
+            drain_operand <= 1'b0;
             drain_multiply <= 1'b0;
+            drain_combine <= 1'b0;
             drain_round <= 1'b0;
             drain_shift <= 1'b0;
         end else if (flush) begin
@@ -1040,12 +1194,16 @@ module cwe_lane #(
             queue_count <= '0;
             reserved <= '0;
             scale_held <= 1'b0;
+            drain_operand <= 1'b0;
             drain_multiply <= 1'b0;
+            drain_combine <= 1'b0;
             drain_round <= 1'b0;
             drain_shift <= 1'b0;
         end else begin
-            drain_multiply <= drain_issue;
-            drain_round <= drain_multiply;
+            drain_operand <= drain_issue;
+            drain_multiply <= drain_operand;
+            drain_combine <= drain_multiply;
+            drain_round <= drain_combine;
             drain_shift <= drain_round;
             if (column_start) begin
                 scale_held <= 1'b0;
@@ -1082,30 +1240,57 @@ module cwe_lane #(
         end
     end
 
+    // A push may reuse the entry in the cycle after its drain issues, so the
+    // drain takes everything it needs from the queue in its operand stage.
     always_ff @(posedge clk) begin
-        if (drain_multiply) begin
+        if (drain_operand) begin
             drain_address[2] <= queue_address[drain_entry];
             drain_unit[2] <= queue_unit[drain_entry];
             drain_m[2] <= queue_m[drain_entry];
             drain_row[2] <= queue_row[drain_entry];
             drain_fill[2] <= queue_fill[drain_entry];
         end
-        if (drain_round) begin
+        if (drain_multiply) begin
             drain_address[3] <= drain_address[2];
             drain_unit[3] <= drain_unit[2];
             drain_m[3] <= drain_m[2];
             drain_row[3] <= drain_row[2];
             drain_fill[3] <= drain_fill[2];
         end
+        if (drain_combine) begin
+            drain_address[4] <= drain_address[3];
+            drain_unit[4] <= drain_unit[3];
+            drain_m[4] <= drain_m[3];
+            drain_row[4] <= drain_row[3];
+            drain_fill[4] <= drain_fill[3];
+        end
+        if (drain_round) begin
+            drain_address[5] <= drain_address[4];
+            drain_unit[5] <= drain_unit[4];
+            drain_m[5] <= drain_m[4];
+            drain_row[5] <= drain_row[4];
+            drain_fill[5] <= drain_fill[4];
+        end
     end
 
     // Shift stage: L' and Mm entries are sat18(rnd(a y, h)), and Mm_kk is rnd(y, 3)
-    assign shifted_real = shift_to_18(rounded_real, scale_h);
-    assign shifted_imag = shift_to_18(rounded_imag, scale_h);
+    assign shifted_real = saturate_18(rounded_real >>> scale_amount);
+    assign shifted_imag = saturate_18(rounded_imag >>> scale_amount);
     assign unit_value = 18'((scale_y + 17'd4) >> 3);
-    assign drain_result_real = drain_unit[3] ? unit_value : shifted_real[17:0];
-    assign drain_result_imag = drain_unit[3] ? 18'sd0 : shifted_imag[17:0];
-    assign drain_clamp = !drain_unit[3] && (shifted_real[18] || shifted_imag[18]);
+    assign drain_result_real = drain_unit[5] ? unit_value : shifted_real[17:0];
+    assign drain_result_imag = drain_unit[5] ? 18'sd0 : shifted_imag[17:0];
+    assign drain_clamp = !drain_unit[5] && (shifted_real[18] || shifted_imag[18]);
+
+    // The magnitude for the row exponent is taken a cycle after the shift, from
+    // registers, so an Mm entry reaches report_magnitude two cycles after it is
+    // written. The sequencer allows for that after the column barrier.
+    always_ff @(posedge clk) begin
+        if (drain_shift && drain_m[5]) begin
+            report_next_row <= drain_row[5];
+            report_real <= drain_result_real;
+            report_imag <= drain_result_imag;
+        end
+    end
 
     // Outputs
 
@@ -1119,48 +1304,54 @@ module cwe_lane #(
             exponent_valid <= 1'b0;
             pivot_valid <= 1'b0;
             fill_valid <= 1'b0;
+            report_load <= 1'b0;
             report_valid <= 1'b0;
             result_valid <= 1'b0;
             column_done <= 1'b0;
         end else begin
-            overflow <= walk_stage[4] && walk_clamp && !flush;
-            saturated <= !flush && ((multiply_kind == OP_INIT && (init_real[32] || init_imag[32]))
+            overflow <= walk_stage[6] && walk_clamp && !flush;
+            saturated <= !flush && ((combine_kind == OP_INIT && (init_real[32] || init_imag[32]))
                 || (queue_push && (push_real[33] || push_imag[33]))
                 || (drain_shift && drain_clamp)
-                || (multiply_kind == OP_EMIT && emit_clamp));
-            exponent_valid <= multiply_kind == OP_EXPONENT && !flush;
+                || (combine_kind == OP_EMIT && emit_clamp));
+            exponent_valid <= operand_kind == OP_EXPONENT && !flush;
             pivot_valid <= pivot_last && !flush;
-            fill_valid <= !flush && ((multiply_kind == OP_MAC && multiply_op.fill) || (drain_shift && drain_fill[3]));
-            report_valid <= drain_shift && drain_m[3] && !flush;
-            result_valid <= !flush && (multiply_kind == OP_EMIT || (accumulate_kind == OP_PIXEL && accumulate_op.last));
+            fill_valid <= !flush && ((multiply_kind == OP_MAC && multiply_op.fill) || (drain_shift && drain_fill[5]));
+            report_load <= drain_shift && drain_m[5] && !flush;
+            report_valid <= report_load && !flush;
+            result_valid <= !flush && (combine_kind == OP_EMIT || (accumulate_kind == OP_PIXEL && accumulate_op.last));
             column_done <= phase == PHASE_FACTOR && !column_start && !flush && !task_active
-                && access_kind == OP_NONE && capture_kind == OP_NONE && multiply_kind == OP_NONE && accumulate_kind == OP_NONE
-                && reserved == '0 && queue_count == '0 && !drain_multiply;
+                && access_kind == OP_NONE && capture_kind == OP_NONE && operand_kind == OP_NONE
+                && multiply_kind == OP_NONE && combine_kind == OP_NONE && accumulate_kind == OP_NONE
+                && reserved == '0 && queue_count == '0 && !drain_operand && !drain_multiply && !drain_combine;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (multiply_kind == OP_EXPONENT) begin
-            exponent_row <= multiply_op.index;
+        if (operand_kind == OP_EXPONENT) begin
+            exponent_row <= operand_op.index;
             exponent_bits <= diagonal_bits;
         end
 
-        if (drain_shift && drain_m[3]) begin
-            report_row <= drain_row[3];
-            report_magnitude <= magnitude(drain_result_real, drain_result_imag);
+        if (report_load) begin
+            report_row <= report_next_row;
+            report_magnitude <= magnitude(report_real, report_imag);
         end
-        // One output register carries the pivot, the row buffer entries and the
-        // results. A column's pivot always comes before its first row entry.
+
         if (pivot_last) begin
-            result_data <= {24'd0, sum_real[47:0]};
-        end else if (multiply_kind == OP_MAC && multiply_op.fill) begin
+            pivot_value <= sum_real[47:0];
+        end
+
+        // One output register carries the row buffer entries and the results.
+        // The row entries that a MAC reads are taken from its operand register.
+        if (multiply_kind == OP_MAC && multiply_op.fill) begin
             result_index <= multiply_op.index;
-            result_data <= {36'd0, read_imag, read_real};
-        end else if (drain_shift && drain_fill[3]) begin
+            result_data <= {36'd0, operand_a[1], operand_a[0]};
+        end else if (drain_shift && drain_fill[5]) begin
             result_index <= current_column;
             result_data <= {36'd0, drain_result_imag, drain_result_real};
-        end else if (multiply_kind == OP_EMIT) begin
-            result_index <= multiply_op.index;
+        end else if (combine_kind == OP_EMIT) begin
+            result_index <= combine_op.index;
             result_data <= {40'd0, emit_value_imag, emit_value_real};
         end else if (accumulate_kind == OP_PIXEL && accumulate_op.last) begin
             result_index <= accumulate_op.index;
@@ -1168,7 +1359,6 @@ module cwe_lane #(
         end
     end
 
-    assign pivot_value = result_data[47:0];
     assign fill_index = result_index;
     assign fill_data = result_data[35:0];
 

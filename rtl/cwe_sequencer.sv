@@ -172,7 +172,7 @@ module cwe_sequencer (
     logic              column_running;
     logic              column_armed;
     logic              barrier;
-    logic [1:0]        x_store;
+    logic [2:0]        x_store;
     logic [3:0]        x_column;
     logic              pivot_seen;
     logic [47:0]       pivot_sum;
@@ -190,11 +190,12 @@ module cwe_sequencer (
     logic        emit_issuing;
     logic        emit_begin;
     logic        slot_terms;
-    logic [2:0]  emit_flight;
+    logic [3:0]  emit_flight;
     logic        emit_rewind;
-    logic [3:0]  row_end_delay_valid;
-    logic [3:0]  row_end_delay_row [4];
+    logic [5:0]  row_end_delay_valid;
+    logic [3:0]  row_end_delay_row [6];
     logic        pixel_busy;
+    logic [1:0]  pixel_tail;
     logic [5:0]  pixel_cycle;
     logic [6:0]  pixel_index;
     logic        pixel_start;
@@ -253,9 +254,11 @@ module cwe_sequencer (
     end
 
     // A pixel that has started runs to its end after a command, so the pixel
-    // norm never holds part of a pixel. Everything else in the lanes is
-    // flushed when a command or a failed pivot ends its phase.
-    assign lane_phase = pixel_busy ? PHASE_IMAGING : phase;
+    // norm never holds part of a pixel. Its last partial sums leave the lanes
+    // two cycles after the pixel loop ends, which pixel_tail covers.
+    // Everything else in the lanes is flushed when a command or a failed pivot
+    // ends its phase.
+    assign lane_phase = pixel_busy || pixel_tail != '0 ? PHASE_IMAGING : phase;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -320,8 +323,10 @@ module cwe_sequencer (
     end
 
     // Prescan walk: a vector is taken only in the last walk cycle or while the
-    // walk is idle, and the last walk hands over to the exponent pass.
-    assign prescan_finish = phase == PHASE_PRESCAN && !leave && walk_active && walk_cycle == 7'd69 && vectors_taken == 11'd1 << prescan_log;
+    // walk is idle, and the last walk hands over to the exponent pass. The
+    // lanes write the last entry of a walk in walk cycle 73, so the first
+    // exponent read is placed in cycle 74.
+    assign prescan_finish = phase == PHASE_PRESCAN && !leave && walk_active && walk_cycle == 7'd71 && vectors_taken == 11'd1 << prescan_log;
     assign sample_ready_next = phase == PHASE_PRESCAN && !leave && !sample_accept && !pixel_busy
         && vectors_taken < 11'd1 << prescan_log && (!walk_active || walk_cycle >= 7'(WALK_CYCLES - 2));
 
@@ -465,19 +470,20 @@ module cwe_sequencer (
     end
 
     // Row exponent X_k = 15 - max over the column of mag(Mm_jk) - F_j. The last
-    // reports of a column arrive in the cycle after the barrier, so X_k is
-    // stored two cycles after it.
+    // reports of a column arrive two cycles after the barrier, so X_k is stored
+    // three cycles after it. No report of the next column can come that early,
+    // because its first one waits for the next pivot and the rsqrt.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             column_max <= -8'sd128;
             x_store <= '0;
             x_column <= '0;
         end else begin
-            x_store <= {x_store[0], barrier};
+            x_store <= {x_store[1:0], barrier};
             if (barrier) begin
                 x_column <= column;
             end
-            if (x_store[1] || exponent_start) begin
+            if (x_store[2] || exponent_start) begin
                 column_max <= -8'sd128;
             end else begin
                 column_max <= report_max;
@@ -496,7 +502,7 @@ module cwe_sequencer (
     end
 
     always_ff @(posedge clk) begin
-        if (x_store[1]) begin
+        if (x_store[2]) begin
             row_x[x_column] <= 8'sd15 - column_max;
             if (x_column == '0 || 8'sd15 - column_max < signed'(exponent_min)) begin
                 exponent_min <= 8'sd15 - column_max;
@@ -574,9 +580,9 @@ module cwe_sequencer (
         end else begin
             emit_resume <= emit_rewind;
             if (slot_issue && !imaging_slots) begin
-                emit_flight <= 3'd6;
+                emit_flight <= 4'd8;
             end else if (emit_flight != '0) begin
-                emit_flight <= emit_flight - 3'd1;
+                emit_flight <= emit_flight - 4'd1;
             end
             if (leave || (phase != PHASE_EMIT && !emit_begin)) begin
                 emit_issuing <= 1'b0;
@@ -590,13 +596,13 @@ module cwe_sequencer (
         end
     end
 
-    // The lanes put a row's last result on their buses four cycles after its
+    // The lanes put a row's last result on their buses six cycles after its
     // slot, and the weight port takes the row end with it.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             row_end_delay_valid <= '0;
         end else begin
-            row_end_delay_valid <= {row_end_delay_valid[2:0], slot_active && slot_last && phase == PHASE_EMIT};
+            row_end_delay_valid <= {row_end_delay_valid[4:0], slot_active && slot_last && phase == PHASE_EMIT};
         end
     end
 
@@ -604,15 +610,15 @@ module cwe_sequencer (
         if (slot_active) begin
             row_end_delay_row[0] <= slot_column;
         end
-        for (int stage = 1; stage < 4; stage++) begin
+        for (int stage = 1; stage < 6; stage++) begin
             if (row_end_delay_valid[stage-1]) begin
                 row_end_delay_row[stage] <= row_end_delay_row[stage-1];
             end
         end
     end
 
-    assign emit_row_end = row_end_delay_valid[3];
-    assign emit_row = row_end_delay_row[3];
+    assign emit_row_end = row_end_delay_valid[5];
+    assign emit_row = row_end_delay_row[5];
 
     // IMAGING pixel loop: two tile reads, the pixel register, 40 slots and the
     // lane pipeline make 48 cycles, and the next pixel starts in cycle 48.
@@ -622,6 +628,7 @@ module cwe_sequencer (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             pixel_busy <= 1'b0;
+            pixel_tail <= '0;
             pixel_cycle <= '0;
             pixel_index <= '0;
             read_enable <= 1'b0;
@@ -631,6 +638,7 @@ module cwe_sequencer (
             read_enable <= pixel_start || (pixel_busy && pixel_cycle == 6'd0 && phase == PHASE_IMAGING && !leave);
             tile_done <= pixel_busy && pixel_cycle == 6'd0 && pixel_index == 7'd127;
             pixel_load <= {pixel_busy && pixel_cycle == 6'd2, pixel_busy && pixel_cycle == 6'd1};
+            pixel_tail <= {pixel_tail[0], pixel_busy && pixel_cycle == 6'(PIXEL_CYCLES - 1)};
             if (pixel_start) begin
                 pixel_busy <= 1'b1;
                 pixel_cycle <= '0;

@@ -35,3 +35,15 @@ The count rests on the pipeline latencies named at the top of the script
 cycles after issue, seven cycles from the last EMIT read to the output
 register). The RTL's own figure is measured by the testbench and recorded in
 the run table.
+
+Update after the lane was pipelined
+-----------------------------------
+
+The lane gained operand registers and a combine stage, so an accumulator is
+complete five cycles after its last read instead of three, and the EMIT
+conversion takes three stages. With those two latencies changed in
+``model/schedule.py`` the model counts 788 cycles at four lanes (1,234 at
+two). The testbench's workload run measures 813 on the RTL. The 25 cycles
+between them are the later walk (reads from cycle 4 of the walk), the X_k
+store three cycles after each column barrier and the longer EMIT row end,
+which the model does not follow cycle by cycle.

@@ -2,6 +2,8 @@
 // and the operand buses would drive them, and every covariance word, the
 // overflow flag, the bank timing and the exponent reports are compared with
 // the model's values in build/core/lane/RUN (tests/unit/cwe_lane_vectors.py).
+// Walks start every 72 cycles, and the exponent pass starts in the cycle the
+// sequencer gives it, right behind the last write of the last walk.
 `timescale 1ns/1ps
 module cwe_lane_tb;
 
@@ -27,7 +29,6 @@ module cwe_lane_tb;
     logic         exponent_start = 1'b0;
     logic [4:0]   exponent_offset = '0;
     logic [511:0] held_vector = '0;
-    int           walk_cycle = -1;
 
     // Lane outputs
     logic [3:0]   sample_request;
@@ -118,15 +119,23 @@ module cwe_lane_tb;
         end
     end
 
-    // Bank activity, counted per walk. Reads fall on even and writes on odd
-    // walk cycles, the inverse bank stays off, and the first vector reads nothing.
-    int  reads [4];
-    int  writes [4];
-    int  requests [4];
-    int  vector_number = 0;
-    bit  overflow_seen = 1'b0;
+    // Bank activity. Entry e of walk v is requested in cycle 72v + 2e, read in
+    // 72v + 2e + 4 (except in the first walk) and written in 72v + 2e + 7,
+    // counted from the first walk start, and nothing else uses the bank until
+    // the exponent pass. The inverse bank stays off throughout.
+    int   vectors = 0;
+    int   cycle = -1;
+    int   exponent_cycle = -1;
+    int   reads = 0;
+    int   writes = 0;
+    int   requests = 0;
+    int   request;
+    int   read;
+    int   write;
+    bit   overflow_seen = 1'b0;
     logic bank_enable [4];
     logic bank_write [4];
+    logic [5:0] bank_address [4];
     logic inverse_enable [4];
 
     assign bank_enable[0] = lanes[0].lane.bank_enable;
@@ -137,56 +146,102 @@ module cwe_lane_tb;
     assign bank_write[1] = lanes[1].lane.bank_write;
     assign bank_write[2] = lanes[2].lane.bank_write;
     assign bank_write[3] = lanes[3].lane.bank_write;
+    assign bank_address[0] = lanes[0].lane.bank_address;
+    assign bank_address[1] = lanes[1].lane.bank_address;
+    assign bank_address[2] = lanes[2].lane.bank_address;
+    assign bank_address[3] = lanes[3].lane.bank_address;
     assign inverse_enable[0] = lanes[0].lane.inverse_enable;
     assign inverse_enable[1] = lanes[1].lane.inverse_enable;
     assign inverse_enable[2] = lanes[2].lane.inverse_enable;
     assign inverse_enable[3] = lanes[3].lane.inverse_enable;
 
-    always @(negedge clk) begin
+    // Row sets and word addresses of the walk order, diagonal first
+    function automatic int lane_row(input int lane, input int slot);
+        logic [15:0] rows;
+        case (lane)
+            0:       rows = {4'd12, 4'd11, 4'd7, 4'd0};
+            1:       rows = {4'd14, 4'd9, 4'd6, 4'd1};
+            2:       rows = {4'd13, 4'd10, 4'd5, 4'd2};
+            default: rows = {4'd15, 4'd8, 4'd4, 4'd3};
+        endcase
+        return int'(rows[4*slot+:4]);
+    endfunction
+
+    function automatic int walk_coil(input int lane, input int entry);
+        int first;
+        int row;
+        first = 0;
+        for (int slot = 0; slot < 4; slot++) begin
+            row = lane_row(lane, slot);
+            if (entry < first + row + 1) begin
+                return entry == first ? row : entry - first - 1;
+            end
+            first += row + 1;
+        end
+        return -1;
+    endfunction
+
+    function automatic int walk_address(input int lane, input int entry);
+        int first;
+        int row;
+        first = 0;
+        for (int slot = 0; slot < 4; slot++) begin
+            row = lane_row(lane, slot);
+            if (entry < first + row + 1) begin
+                return first + walk_coil(lane, entry);
+            end
+            first += row + 1;
+        end
+        return -1;
+    endfunction
+
+    // Entry of a walk step that falls in cycle t, offset cycles after its request
+    function automatic int step_entry(input int t, input int offset, input bit skip_first);
+        int u;
+        u = t - offset;
+        if (u < 0 || u % 2 != 0 || u / WALK_CYCLES >= vectors || u % WALK_CYCLES > 66 || (skip_first && u / WALK_CYCLES == 0)) begin
+            return -1;
+        end
+        return (u % WALK_CYCLES) / 2;
+    endfunction
+
+    // Sampled at the rising edge, so every signal shows its value in the cycle
+    // that the edge ends
+    always @(posedge clk) begin
         if (|overflow) begin
             overflow_seen = 1'b1;
         end
         for (int l = 0; l < 4; l++) begin
             if (inverse_enable[l]) begin
-                $display("BENCH FAIL lane %0d inverse bank enabled in walk cycle %0d", l, walk_cycle);
+                $display("BENCH FAIL lane %0d inverse bank enabled in cycle %0d", l, cycle);
                 errors++;
             end
-            if (sample_request[l]) begin
-                requests[l]++;
-                if (walk_cycle % 2 != 0) begin
-                    $display("BENCH FAIL lane %0d sample request in odd walk cycle %0d", l, walk_cycle);
-                    errors++;
-                end
-            end
-            if (bank_enable[l] && phase == 3'd1) begin
-                if (bank_write[l]) begin
-                    writes[l]++;
-                end else begin
-                    reads[l]++;
-                end
-                if (bank_write[l] != (walk_cycle % 2 != 0)) begin
-                    $display("BENCH FAIL lane %0d %s in walk cycle %0d", l, bank_write[l] ? "write" : "read", walk_cycle);
-                    errors++;
-                end
-            end
         end
-        if (phase == 3'd1 && walk_cycle == WALK_CYCLES - 1) begin
-            check_walk_counts(vector_number);
-            vector_number++;
+        if (cycle >= 0 && (exponent_cycle < 0 || cycle <= exponent_cycle + 1)) begin
+            request = step_entry(cycle, 0, 1'b0);
+            read = step_entry(cycle, 4, 1'b1);
+            write = step_entry(cycle, 7, 1'b0);
+            for (int l = 0; l < 4; l++) begin
+                if (sample_request[l] != (request >= 0) || (request >= 0 && int'(sample_index[4*l+:4]) != walk_coil(l, request))) begin
+                    $display("BENCH FAIL lane %0d cycle %0d: sample request %0d coil %0d, expected entry %0d", l, cycle, sample_request[l], sample_index[4*l+:4], request);
+                    errors++;
+                end
+                if (bank_enable[l] != (read >= 0 || write >= 0) || (bank_enable[l] && bank_write[l] != (write >= 0))) begin
+                    $display("BENCH FAIL lane %0d cycle %0d: bank enable %0d write %0d, expected read %0d write %0d", l, cycle, bank_enable[l], bank_write[l], read, write);
+                    errors++;
+                end else if (bank_enable[l] && int'(bank_address[l]) != walk_address(l, write >= 0 ? write : read)) begin
+                    $display("BENCH FAIL lane %0d cycle %0d: address %0d, expected %0d", l, cycle, bank_address[l], walk_address(l, write >= 0 ? write : read));
+                    errors++;
+                end
+            end
+            requests += request >= 0 ? 4 : 0;
+            reads += read >= 0 ? 4 : 0;
+            writes += write >= 0 ? 4 : 0;
+        end
+        if (cycle >= 0) begin
+            cycle++;
         end
     end
-
-    task automatic check_walk_counts(input int vector);
-        for (int l = 0; l < 4; l++) begin
-            if (writes[l] != 34 || reads[l] != (vector == 0 ? 0 : 34) || requests[l] != 34) begin
-                $display("BENCH FAIL lane %0d vector %0d: %0d reads, %0d writes, %0d samples", l, vector, reads[l], writes[l], requests[l]);
-                errors++;
-            end
-            reads[l] = 0;
-            writes[l] = 0;
-            requests[l] = 0;
-        end
-    endtask
 
     function automatic logic [63:0] bank_word(input int lane, input int address);
         case (lane)
@@ -209,7 +264,6 @@ module cwe_lane_tb;
     endfunction
 
     initial begin
-        int vectors;
         int inject;
         if (!$value$plusargs("run=%s", run_name)) begin
             run_name = "nominal";
@@ -228,11 +282,6 @@ module cwe_lane_tb;
         if (inject != 0) begin
             expected[inject] = expected[inject] ^ 64'd1;
         end
-        for (int l = 0; l < 4; l++) begin
-            reads[l] = 0;
-            writes[l] = 0;
-            requests[l] = 0;
-        end
 
         repeat (3) @(negedge clk);
         reset_n = 1'b1;
@@ -241,29 +290,48 @@ module cwe_lane_tb;
         product_shift = settings[1][3:0];
         exponent_offset = 5'(settings[0] - settings[1]);
 
-        // One walk per vector. The vector is taken in the cycle before walk
-        // cycle 0, which is the last cycle of the previous walk.
+        // One walk every 72 cycles. The vector is taken in the last cycle of
+        // the previous walk, so it is on the held register from walk cycle 0.
+        @(negedge clk);
+        cycle = 0;
         for (int v = 0; v < vectors; v++) begin
-            @(negedge clk);
             held_vector = samples[v];
-            walk_cycle = -1;
-            @(negedge clk);
             walk_start = 1'b1;
             walk_first = v == 0;
-            walk_cycle = 0;
             @(negedge clk);
             walk_start = 1'b0;
-            for (int w = 1; w < WALK_CYCLES - 1; w++) begin
-                walk_cycle = w;
+            repeat (WALK_CYCLES - 1) @(negedge clk);
+        end
+
+        // The sequencer ends PRESCAN in walk cycle 71 of the last walk, so
+        // FACTOR and the exponent pass start in the cycle after it.
+        exponent_cycle = cycle;
+        phase = 3'd2;
+        exponent_start = 1'b1;
+        @(negedge clk);
+        exponent_start = 1'b0;
+        begin
+            int reports;
+            reports = 0;
+            repeat (12) begin
+                for (int l = 0; l < 4; l++) begin
+                    if (exponent_valid[l]) begin
+                        if (int'(exponent_bits[6*l+:6]) != bit_length(expected_diagonal(l, exponent_row[4*l+:4]))) begin
+                            $display("BENCH FAIL lane %0d row %0d bits %0d", l, exponent_row[4*l+:4], exponent_bits[6*l+:6]);
+                            errors++;
+                        end
+                        reports++;
+                    end
+                end
                 @(negedge clk);
             end
-            walk_cycle = WALK_CYCLES - 1;
+            if (reports != 16) begin
+                $display("BENCH FAIL %0d exponent reports", reports);
+                errors++;
+            end
         end
-        @(negedge clk);
-        walk_cycle = -1;
-        repeat (4) @(negedge clk);
-        if (vector_number != vectors) begin
-            $display("BENCH FAIL %0d walks counted", vector_number);
+        if (requests != 136 * vectors || reads != 136 * (vectors - 1) || writes != 136 * vectors) begin
+            $display("BENCH FAIL %0d requests, %0d reads, %0d writes for %0d vectors", requests, reads, writes, vectors);
             errors++;
         end
 
@@ -284,32 +352,6 @@ module cwe_lane_tb;
         if (overflow_seen != settings[3][0]) begin
             $display("BENCH FAIL overflow %0d, expected %0d", overflow_seen, settings[3][0]);
             errors++;
-        end
-
-        // Exponent pass: four diagonal words a lane, in row order
-        phase = 3'd2;
-        exponent_start = 1'b1;
-        @(negedge clk);
-        exponent_start = 1'b0;
-        begin
-            int reports;
-            reports = 0;
-            repeat (10) begin
-                @(negedge clk);
-                for (int l = 0; l < 4; l++) begin
-                    if (exponent_valid[l]) begin
-                        if (int'(exponent_bits[6*l+:6]) != bit_length(expected_diagonal(l, exponent_row[4*l+:4]))) begin
-                            $display("BENCH FAIL lane %0d row %0d bits %0d", l, exponent_row[4*l+:4], exponent_bits[6*l+:6]);
-                            errors++;
-                        end
-                        reports++;
-                    end
-                end
-            end
-            if (reports != 16) begin
-                $display("BENCH FAIL %0d exponent reports", reports);
-                errors++;
-            end
         end
 
         $display("run %s: %0d vectors, %0d errors", run_name, vectors, errors);

@@ -318,6 +318,7 @@ module cwe_sequencer_tb;
                 fail("no rsqrt request the cycle after the pivot");
             end
             wait_for("scale", scale_valid, 20);
+            @(negedge clk);
             report_valid = 4'b0001;
             report_row = {12'd0, 4'(k)};
             report_magnitude = {15'd0, 5'(14)};
@@ -339,6 +340,35 @@ module cwe_sequencer_tb;
             end else if (!column_start) begin
                 fail("next column does not start the cycle after the last lane");
             end
+            if (k % 2 == 0) begin
+                fork
+                    late_report(k);
+                join_none
+            end
+        end
+    endtask
+
+    // The lanes' last reports of a column arrive two cycles after the barrier.
+    // We send one for row k that raises the column maximum, so X_k is 15 - (20
+    // - F_k) = 18 for even columns and 15 - (14 - F_k) = 24 for odd ones, with
+    // F_k = 30 - 3 + c_k = 23.
+    task automatic late_report(input int k);
+        @(negedge clk);
+        report_valid = 4'b0100;
+        report_row = {4'd0, 4'(k), 8'd0};
+        report_magnitude = {5'd0, 5'd20, 10'd0};
+        @(negedge clk);
+        report_valid = '0;
+    endtask
+
+    task automatic check_row_exponents();
+        for (int k = 0; k < 16; k++) begin
+            if (signed'(row_exponent[8*k+:8]) != (k % 2 == 0 ? 8'sd18 : 8'sd24)) begin
+                fail($sformatf("X_%0d is %0d", k, signed'(row_exponent[8*k+:8])));
+            end
+        end
+        if (signed'(exponent_min) != 8'sd18) begin
+            fail($sformatf("smallest row exponent %0d", signed'(exponent_min)));
         end
     endtask
 
@@ -365,6 +395,7 @@ module cwe_sequencer_tb;
             fail("slots after row 15");
         end
         repeat (10) @(negedge clk);
+        check_row_exponents();
         factor_taken = 1'b1;
         @(negedge clk);
         factor_taken = 1'b0;
@@ -373,13 +404,13 @@ module cwe_sequencer_tb;
         end
     endtask
 
-    // Row ends reach the weight port four cycles after the row's last slot
+    // Row ends reach the weight port six cycles after the row's last slot
     int last_slot_cycle [16];
     always @(negedge clk) begin
         if (slot_active && slot_last && phase == 3'd3) begin
             last_slot_cycle[slot_column] = cycle;
         end
-        if (emit_row_end && cycle - last_slot_cycle[emit_row] != 4) begin
+        if (emit_row_end && cycle - last_slot_cycle[emit_row] != 6) begin
             fail($sformatf("row %0d ends %0d cycles after its last slot", emit_row, cycle - last_slot_cycle[emit_row]));
         end
     end
@@ -424,10 +455,19 @@ module cwe_sequencer_tb;
         end
     endtask
 
-    // The sample window: a vector every 72 cycles, 2^n in all
+    // The sample window: a vector every 72 cycles, 2^n in all. The exponent
+    // pass starts 72 cycles after the last walk start, once the lanes have
+    // written the last entry.
     int accepts = 0;
     int last_accept = -1;
+    int last_walk = -1;
     always @(negedge clk) begin
+        if (walk_start) begin
+            last_walk = cycle;
+        end
+        if (exponent_start && cycle - last_walk != WALK_CYCLES) begin
+            fail($sformatf("exponent pass %0d cycles after the last walk start", cycle - last_walk));
+        end
         if (sample_accept) begin
             if (last_accept >= 0 && cycle - last_accept != WALK_CYCLES) begin
                 fail($sformatf("vector taken %0d cycles after the previous one", cycle - last_accept));
@@ -482,10 +522,22 @@ module cwe_sequencer_tb;
     // Commands after the factor
     task automatic imaging_commands();
 
-        // STOP leaves IMAGING, keeps the factor valid, and aborts the stream
+        // STOP in the last cycle of a pixel leaves IMAGING, keeps the factor
+        // valid and aborts the stream. The lanes stay in IMAGING for two more
+        // cycles, unflushed, so that the pixel's last partial sums reach the
+        // pixel norm.
+        wait_for("pixel read", read_enable, 100);
+        tile_valid = 1'b0;
+        repeat (PIXEL_CYCLES - 2) @(negedge clk);
         command(3'd3, 22'd0);
         if (phase != 3'd0 || !stream_abort || !weight_discard || !factor_valid) begin
             fail($sformatf("STOP in IMAGING: phase %0d abort %0d", phase, stream_abort));
+        end
+        for (int tail = 0; tail < 3; tail++) begin
+            if (lane_phase != (tail < 2 ? 3'd4 : 3'd0) || lane_flush) begin
+                fail($sformatf("cycle %0d after the pixel: lane phase %0d flush %0d", tail + 1, lane_phase, lane_flush));
+            end
+            @(negedge clk);
         end
         while (lane_phase != 3'd0) begin
             @(negedge clk);
