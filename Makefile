@@ -65,8 +65,10 @@ flow-clean:
 	$(FLOW_MAKE) clean_all
 
 # The placed database and the settings held to the floorplan and scan targets
+CHECK_PLACED ?= 3_place.odb
+
 check-floorplan:
-	CHECK_RESULTS=$(FLOW_RESULTS) $(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
+	CHECK_RESULTS=$(FLOW_RESULTS) CHECK_PLACED=$(CHECK_PLACED) $(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
 
 # Each case must make the check fail: a .tcl case edits the placed database,
 # a .mk case overrides settings.
@@ -79,7 +81,7 @@ check-floorplan-cases:
 			*.tcl) setting="CHECK_EDIT=$$case" ;; \
 			*) setting="CHECK_SETTINGS=flow/config.mk $$case" ;; \
 		esac; \
-		if env CHECK_RESULTS=$(FLOW_RESULTS) "$$setting" $(OPENROAD_EXE) -no_init -exit \
+		if env CHECK_RESULTS=$(FLOW_RESULTS) CHECK_PLACED=$(CHECK_PLACED) "$$setting" $(OPENROAD_EXE) -no_init -exit \
 				scripts/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan_case.log 2>&1; then \
 			echo "$$case: the check passed, but it must fail"; exit 1; \
 		fi; \
@@ -129,15 +131,15 @@ function:
 global-place: $(FLOW_KIT_LIBS)
 	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Constraints and taps on the globally placed database
+# Constraints and taps on the placed database
 early:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 
 # Every check on the routed database
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-ci: model function global-place early check-floorplan check-floorplan-cases
+ci: model function place early check-floorplan check-floorplan-cases
 
 # Power windows of the workload and the static drop at the five feed points
 power:

@@ -90,6 +90,7 @@ set cwe_test_controls [get_ports {test_mode scan_en}]
 
 if {$cwe_mode eq "shift"} {
     set cwe_shift_budget [expr {0.25 * $cwe_clk_period}]
+    set cwe_hresetn_budget $cwe_shift_budget
 
     # Sample, weight and stream buses
     cwe_input_budget $cwe_at_clk $cwe_shift_budget 0.0 [get_ports {smp_data[*] smp_valid wgt_ready}]
@@ -119,6 +120,7 @@ if {$cwe_mode eq "shift"} {
     cwe_output_budget $cwe_at_clk 4.0 0.0 [get_ports sens_tready]
 
     # Register bus, hresetn included because it is released on an hclk edge
+    set cwe_hresetn_budget 10.0
     cwe_input_budget $cwe_at_hclk 10.0 0.1 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*]
         hready hwdata[*] hresetn}]
     cwe_output_budget $cwe_at_hclk 10.0 0.0 [get_ports {hreadyout hresp hrdata[*] irq}]
@@ -149,7 +151,7 @@ if {$cwe_test_free} {
 # assertion must reach every clear pin within one clk period.
 cwe_input_budget $cwe_at_clk [expr {0.25 * $cwe_clk_period}] 0.0 [get_ports rst_n]
 set_max_delay $cwe_clk_period -ignore_clock_latency -from [get_ports rst_n]
-# No hold relation exists for an input without a clock.
+# Its release reaches only the synchroniser, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock domain crossings
@@ -159,6 +161,11 @@ set_false_path -hold -from [get_ports rst_n]
 # matters. The bound keeps that skew under one clk period.
 set_max_delay $cwe_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay $cwe_clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# hresetn also reaches the engine's view of the bus reset, a synchroniser on
+# clk. Its arrival there still carries the register bus budget against hclk,
+# so that crossing gets the budget plus one clk period.
+set_max_delay [expr {$cwe_hresetn_budget + $cwe_clk_period}] -ignore_clock_latency \
+    -from [get_ports hresetn] -to [get_clocks clk]
 # Hold has no meaning between unrelated clocks, and the synchronisers absorb any early arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

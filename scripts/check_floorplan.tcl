@@ -53,7 +53,13 @@ proc setting {name} {
     return $::setting($name)
 }
 
-foreach stage {2_1_floorplan.odb 3_place.odb} {
+# The placed stage, after detailed placement unless told otherwise
+set placed_stage 3_place.odb
+if {[info exists ::env(CHECK_PLACED)]} {
+    set placed_stage $::env(CHECK_PLACED)
+}
+
+foreach stage [list 2_1_floorplan.odb $placed_stage] {
     if {![file readable $results/$stage]} {
         stop "$results/$stage cannot be read"
     }
@@ -84,7 +90,7 @@ judge [expr {abs($aspect - [setting CWE_ASPECT]) <= 0.01}] \
 odb::dbDatabase_destroy $floorplan
 
 # Placed database
-read_db $results/3_place.odb
+read_db $results/$placed_stage
 if {[info exists ::env(CHECK_EDIT)]} {
     puts "note applying $::env(CHECK_EDIT)"
     source $::env(CHECK_EDIT)

@@ -123,7 +123,8 @@ def gap_figure(folder, out, run):
     width, scale = 600.0, 500.0
     for column, gap in enumerate(("west", "east")):
         left = column * (width + 200)
-        points = sorted((float(row["y"]), float(row["ratio"])) for row in rows if row["gap"] == gap)
+        points = sorted((float(row["y"]), float(row["ratio"]), row["bounded"] == "1")
+                        for row in rows if row["gap"] == gap)
         if not points:
             continue
         bottom, top = points[0][0], points[-1][0]
@@ -131,17 +132,19 @@ def gap_figure(folder, out, run):
         limit_x = left + GAP_LIMIT * scale
         figure.line([(limit_x, bottom), (limit_x, top)], 0xd00000, 3)
         figure.line([(left + scale, bottom), (left + scale, top)], 0x808080, 2)
-        for y, ratio in points:
+        for y, ratio, bounded in points:
+            colour = 0x3070c0 if bounded else 0xa0c0e8
             figure.box(left, y - 4, left + min(ratio, 1.2) * scale, y + 4,
-                       0xd00000 if ratio > GAP_LIMIT else 0x3070c0)
-        worst = max(ratio for _, ratio in points)
+                       0xd00000 if ratio > GAP_LIMIT else colour)
+        worst = max(ratio for _, ratio, _ in points)
         figure.text(f"{gap} gap, worst {100 * worst:.0f}%", left, top + 30, 30)
         figure.text("0", left - 10, bottom - 40, 24)
         figure.text("70%", limit_x - 30, bottom - 40, 24, 0xd00000)
         figure.text("100%", left + scale - 40, bottom - 40, 24)
         figure.text(f"y {bottom:.0f} um", left - 190, bottom, 24)
         figure.text(f"y {top:.0f} um", left - 190, top - 24, 24)
-    figure.text("vertical demand across each gap against derated Metal2 and Metal4 tracks", -190, top + 130, 34)
+    figure.text("vertical demand across each gap against derated Metal2 and Metal4 tracks", -190, top + 180, 34)
+    figure.text("dark: gap between SRAMs; light: gap joined by an open column at that height", -190, top + 130, 26)
     figure.text(f"run {run}", -190, top + 80, 28)
     figure.save(out / "gap_demand.png", 1200)
 

@@ -262,23 +262,31 @@ foreach net [$block getNets] {
 set adjustment(Metal2) 0.65
 set adjustment(Metal4) 0.15
 set table [open $out/gap_demand.csv w]
-puts $table "gap,y,x0,x1,demand,tracks,ratio"
+puts $table "gap,y,x0,x1,demand,tracks,ratio,bounded"
 foreach level $open_at {
     lassign $level y stretches
     foreach stretch $stretches {
         lassign $stretch sx0 sx1
-        set gap ""
-        if {$sx0 >= $west_x1 - 1 && $sx1 <= $centre_x0 + 1} {
-            set gap west
-        } elseif {$sx0 >= $centre_x1 - 1 && $sx1 <= $east_x0 + 1} {
-            set gap east
-        } else {
+        # A stretch counts for a gap when it spans that gap. Where a column
+        # has no SRAM at this height the stretch takes in its open area too.
+        set gaps {}
+        if {$sx0 <= $west_x1 + 1 && $sx1 >= $centre_x0 - 1} {
+            lappend gaps west
+        }
+        if {$sx0 <= $centre_x1 + 1 && $sx1 >= $east_x0 - 1} {
+            lappend gaps east
+        }
+        if {![llength $gaps]} {
             continue
         }
         set tracks [expr {floor(($sx1 - $sx0) / 0.48) * ((1 - $adjustment(Metal2)) + (1 - $adjustment(Metal4)))}]
         set count [expr {[info exists demand($y,$sx0)] ? $demand($y,$sx0) : 0}]
-        puts $table [format "%s,%.1f,%.2f,%.2f,%d,%.0f,%.4f" $gap $y $sx0 $sx1 $count $tracks \
-            [expr {$count / $tracks}]]
+        set bounded(west) [expr {$sx0 >= $west_x1 - 1 && $sx1 <= $centre_x0 + 1}]
+        set bounded(east) [expr {$sx0 >= $centre_x1 - 1 && $sx1 <= $east_x0 + 1}]
+        foreach gap $gaps {
+            puts $table [format "%s,%.1f,%.2f,%.2f,%d,%.0f,%.4f,%d" $gap $y $sx0 $sx1 $count $tracks \
+                [expr {$count / $tracks}] $bounded($gap)]
+        }
     }
 }
 close $table
