@@ -29,7 +29,7 @@ worked into the specification before the lane and sequencer RTL was written.
        the diagonal before the factor. A pivot that is not positive stops
        FACTOR with a flag, the column and ``irq``. A zero norm gives zero
        weights and is counted.
-     - bench runs ``low_noise``, ``full_scale``, ``rank_deficient`` and
+     - bench runs ``low_noise``, ``full_scale``, ``pivot`` and
        ``zero_sensitivity`` against the model
    * - R2
      - The 922-cycle latency budget was miscounted: lane 0's rows gave it 184
@@ -40,8 +40,9 @@ worked into the specification before the lane and sequencer RTL was written.
      - Balanced row sets, a vector taken only as it enters the walk, the
        inverse folded into the Cholesky column loop, and the count taken to
        ``wgt_last`` of the factor. The model counts the schedule before RTL.
-     - ``model/schedule.py``; ``FIGURE factor_latency_cycles`` in every run
-       that reaches EMIT, bounded by the 1,000-cycle goal
+     - ``model/schedule.py`` (788 cycles); ``FIGURE factor_latency_cycles``
+       (813 cycles) in every run that emits a factor, bounded by the
+       1,000-cycle goal
    * - R3
      - At two lanes, lane 0 has 416 operations a phase, so the factor cannot
        fit under 1,000 cycles.
@@ -57,13 +58,14 @@ worked into the specification before the lane and sequencer RTL was written.
        pixel bus a lane, shared broadcast buses. The floorplan script
        computes the demand across each gap at every height and holds it
        under 70%.
-     - floorplan figure and global-route congestion map in ``runs/``
+     - gap demand figure in ``runs/floorplan`` (at most 43%); the
+       global-route congestion map is not made yet
    * - R5
      - A lane needs 93,000 to 129,000 um2, which overfills a 150 um channel.
      - high
      - Lane channel sized from the synthesised lane at 60% density or less,
        outline from the synthesised area.
-     - placement density by region in ``runs/``
+     - placement density by region in ``runs/floorplan`` (45% to 57%)
    * - R6
      - Prescan power stays near half of full load, because the lanes stay busy
        in PRESCAN and unit gates leave their registers clocked.
@@ -71,22 +73,23 @@ worked into the specification before the lane and sequencer RTL was written.
      - Lane pipeline registers gated by their valid bit, x_i held along a
        row, idle datapaths gated, inverse and tile banks never enabled in
        PRESCAN.
-     - power-ratio script on the placed netlist; assertion in the RTL that
-       no inverse or tile bank is enabled in PRESCAN
+     - power-window script on the placed netlist (``runs/power``: prescan
+       is still 93.8% of full load, open); assertion ``prescan_banks_off`` in
+       the top that no inverse or tile bank is enabled in PRESCAN
    * - R7
      - A 60 um south strip cannot hold the port registers of a coil slice.
      - medium
      - South strip about 100 um deep.
-     - floorplan check of region utilisation
+     - density of the south strip in ``runs/floorplan`` (50%)
    * - R8
      - Clock gates inserted by Yosys have no test pin, so registers behind
        them hold during scan shift and the chains shift wrong.
      - high
      - Every gate is ``sg13g2_slgcp_1`` with its test enable on
        ``test_mode``, inserted ones included.
-     - floorplan and scan check script (every gate's test pin on
+     - ``scripts/check_floorplan.tcl`` (every gate's test pin on
        ``test_mode``, seen to fail on a gate tied low); scan shift
-       simulation on the final netlist
+       simulation on the final netlist is not written yet
    * - R9
      - Gating the stream and weight ports in PRESCAN freezes their
        handshakes: beats are lost and a pending weight beat is taken again.
@@ -94,7 +97,8 @@ worked into the specification before the lane and sequencer RTL was written.
      - Handshake outputs and beat counters on the ungated clock, a port's gate
        closes only when nothing is pending, a pending weight beat stays
        until taken.
-     - bench run ``phase_change``
+     - bench runs ``abort`` (commands in mid-tile and in EMIT with a beat
+       held) and ``nominal`` (long ``wgt_ready`` stalls)
    * - R10
      - A synchronised ``hresetn`` loses the first AHB transfer after reset.
      - high
@@ -126,14 +130,17 @@ worked into the specification before the lane and sequencer RTL was written.
        emitted.
      - high
      - EMIT starts only after column 15 with every pivot positive.
-     - bench run ``rank_deficient`` (no beat with ``wgt_factor`` at all)
+     - bench run ``pivot`` (cases ``rank_deficient`` and ``zero_samples``,
+       no beat at all); the pivot floor of 2^16 in the specification,
+       because identical coils leave d_15 a few thousand LSB above zero
    * - R14
      - After an aborted tile the held AXI4-Stream beat is taken as the start
        of a new tile, since the source may not withdraw it.
      - high
      - After an abort in mid-tile the stream port discards beats through
        ``sens_tlast`` before it fills a tile.
-     - bench run ``tlast`` with a source that keeps its beat valid
+     - bench runs ``abort`` (the source carries on inside the cut tile) and
+       ``tlast``
    * - R15
      - Each reset reached running logic of the other domain asynchronously,
        so one register could see the flag and its neighbour not.
