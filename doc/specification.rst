@@ -293,3 +293,74 @@ EMIT starts only when column 15 has ended with every pivot positive, so the
 combiner never receives part of a factor (design review R13). A pixel takes 48
 cycles: two tile reads, a transport cycle, 40 multiply cycles and the lane
 pipeline. The pixel norm overlaps the next pixel.
+
+Floorplan
+---------
+
+The outline is sized from the synthesised area at 46% utilisation as a 2:1
+rectangle with the long side south. With the first full synthesis (123,381
+logic cells, 1.683 mm2, and 1.149 mm2 of SRAM) that gives a core of 3,511.20
+x 1,757.70 um inside a die of 3,530.40 x 1,780.38 um. The outline is not
+frozen yet, and it will move with the cell area. The derivation is kept in
+the floorplan run record in ``runs/floorplan``.
+
+Three macro columns, one macro wide (784.48 um), stand flush with the core's
+west, east and north edges, and the two gaps between them are 578.7 um wide.
+
+* The west column holds, from the north edge down, the tile pairs T0/T4 and
+  T1/T5, then lane tile 0. The east column holds T2/T6, T3/T7 and lane tile
+  3. Beats 0 and 2 of a pixel go to the west pairs and beats 1 and 3 to the
+  east pairs.
+* A tile pair is Tk (R0, pins down) facing Tk+4 (MX, pins up) across a 50 um
+  channel with the A/B read mux, the capture register and the write
+  registers.
+* A lane tile is the covariance bank (R0) over a lane channel over the
+  inverse bank (MX), so both banks face the lane. The channel is sized for
+  60% density: 242,677 um2 / (0.60 x 784.48 um) plus two 10 um keep-outs
+  gives 536.76 um.
+* The centre column holds lane tile 1 at the north edge, a 300 um central
+  band (pixel register, row buffer, rsqrt, pixel norm, sequencer) and lane
+  tile 2.
+* The south strip, 100 um deep, holds the port registers in pin order.
+* The west edge carries the register bus, clocks, resets and test pins, next
+  to the register file and the crossings.
+
+Only R0 and MX orientations are used, and every macro has a 10 um keep-out.
+Signals route on Metal1 to Metal5. The first placement kept every lane
+channel at or below 57% and the vertical demand across each gap at or below
+43% of the derated tracks.
+
+South pins follow the combiner's order from west to east: for each coil 0 to
+15 its 32 sample bits, then its 32 weight bits, with the six ``smp_*`` and
+``wgt_*`` handshake pins between coils 7 and 8 and the 131 stream pins at the
+east end. That is 1,161 pins at about 2.9 um.
+
+Power grid
+----------
+
+Metal1 rails feed the rows. TopMetal1 straps run north-south and are the
+block's supply pins. Metal5 straps run east-west over the SRAMs only, where
+they cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins;
+Metal5 over the logic made the grid tool fail, so the logic is fed from
+TopMetal1 through the rails. Nothing is drawn on TopMetal2. Supply enters at
+five feed points per rail on the long axis, y = H/2 = 890.19 um, at pair
+centres x = (i + 0.5) W/5 = 353.04, 1,059.12, 1,765.20, 2,471.28 and
+3,177.36 um, with VDD 10 um west and VSS 10 um east of each centre, and a
+TopMetal1 strap of each rail passes under every feed point. The locked limit
+is 1.6% static drop at full-load power (2% at 1.25 times that).
+
+Clocking
+--------
+
+``clk`` (7.35 ns) enters on the west edge. Every register enable of eight or
+more flip-flops becomes an ``sg13g2_slgcp_1`` gate in synthesis, with its
+test enable on ``test_mode``, so every gate is transparent in scan shift. The
+SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` on one net) stay ungated. The
+tree, built after placement, keeps IHP's fanout limit of 8. ``hclk`` (20 ns)
+has its own small tree on the west side. In scan shift both clocks run at 25
+MHz (40 ns). Scan uses ten chains, nine on ``clk`` and one on ``hclk``,
+stitched by placement, and no chain ends on a synchroniser's first stage.
+
+``clk`` and ``hclk`` are asynchronous. Every crossing goes through a
+two-stage synchroniser (``cwe_sync``) or is held data qualified by the
+command handshake, and each has a bounded delay in the constraints.
