@@ -333,7 +333,7 @@ channel at or below 57% and the vertical demand across each gap at or below
 South pins follow the combiner's order from west to east: for each coil 0 to
 15 its 32 sample bits, then its 32 weight bits, with the six ``smp_*`` and
 ``wgt_*`` handshake pins between coils 7 and 8 and the 131 stream pins at the
-east end. That is 1,161 pins at about 2.9 um.
+east end. That is 1,161 pins at about 3.0 um.
 
 Power grid
 ----------

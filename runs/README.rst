@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+with the constraints of the run, hold at the fast corner, and area is the
+standard-cell area without ABC's buffers unless noted.
+
+=========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
+run                        RTL       stage reached  WNS (ns)    TNS (ns)    hold (ns) overflow  DRC count    area
+=========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
+model schedule             fdd7e10   model          n/a         n/a         n/a       n/a       n/a          760 cycles at 4 lanes, 1,210 at 2
+flow ``scratch``           none      placement      not read    not read    not read  n/a       n/a          scratch top for the scripts
+flow ``base``, first try   c6e3bcd   3_5 failed     -12.73      -69,724     not read  n/a       n/a          1.683 mm2, 123,383 cells
+flow ``base``              c6e3bcd   3_place        -6.51       -13,015     -0.69     n/a       n/a          1.683 mm2 synthesised, 2.494 mm2 placed
+model schedule, pipelined  800ef09   model          n/a         n/a         n/a       n/a       n/a          788 cycles at 4 lanes, 1,234 at 2
+=========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
+
+Records:
+
+* ``model_schedule.rst``: the factor latency in the model and the choice of
+  four lanes.
+* ``floorplan/floorplan.rst``: the first floorplan and placement of the full
+  RTL, with the outline's derivation, the region densities and the gap demand.
+* ``power/first_estimate.rst``: the first idle, prescan and full-load power and
+  the first static drop.
+
+In the first try of ``base`` detailed placement failed on 5,367 cells
+(DPL-0036) under the partial blockages over the gaps, which were then
+removed. The worst path of both ``base`` runs starts at the prescan shift
+register and runs through the rounding constant into the lane accumulator,
+13.3 ns through 70 cells; commit 800ef09 moved that constant and the operand
+selection into registers of their own.
