@@ -34,3 +34,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# SRAM outputs
+[[timing.macro_pin]]
+name = ["*.memory/A_DOUT*"]
+reason = "the kit's SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, below any cell input, so each output drives exactly one capture register next to the macro and is held to the SDC's limits"
