@@ -51,9 +51,10 @@ Power
 Supply enters at five feed points per rail on the block's long axis (y =
 H/2), at x = (i + 0.5) W/5 for i = 0 to 4, VDD 10 um west and VSS 10 um east
 of each centre, where the chip's TopMetal2 straps cross. A TopMetal1 strap of
-each rail passes under every feed point. The block's own static drop is
-budgeted at 1.6% of the supply at full-load power, so the chip's grid must
-keep its share of the 2% limit at 1.25 times that power below 0.4%.
+each rail passes under every feed point. The drops of the two levels add.
+The specification allows 2% at 1.25 times full-load power, which is 1.6% at
+full load, and the block's grid is sized for 1.2%, so the chip's grid from its
+pads to the feed points must stay below 0.4% at full-load power.
 
 Hand-off views
 --------------
