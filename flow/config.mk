@@ -48,6 +48,7 @@ export CWE_PAIR_CHANNEL = 50.0
 export CWE_MACRO_HALO = 10.0
 export CWE_STACK_GAP = 2.0
 export CWE_CENTRAL_BAND = 300.0
+export CWE_CENTRAL_BAND_MIN = 150.0
 export CWE_SOUTH_STRIP = 100.0
 export CWE_PIN_CORNER = 20.0
 export PRE_FLOORPLAN_TCL = $(CWE_FLOW_DIR)/floorplan_size.tcl

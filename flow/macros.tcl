@@ -84,9 +84,19 @@ set y [place_pair $tile(3) $tile(7) $east_x [expr {$y - $stack_gap}]]
 set east_bottom [place_lane $cov(3) $inv(3) $east_x [expr {$y - $stack_gap}]]
 
 # Centre column, with the central band between lane tiles 1 and 2
+# The lane channels follow the lane area, so the band takes what is left
+# above the south strip, up to its planned height. Its logic also spills into
+# the gaps on either side, which are several hundred um wide.
 set y [place_lane $cov(1) $inv(1) $centre_x $core_ury]
 set band_top $y
-set centre_bottom [place_lane $cov(2) $inv(2) $centre_x [expr {$y - $::env(CWE_CENTRAL_BAND)}]]
+set lane_tile [expr {[height_of $cov(2)] + $::cwe_plan(lane_channel) + [height_of $inv(2)]}]
+set band_room [expr {$y - $lane_tile - $core_lly - $::env(CWE_SOUTH_STRIP) - $::env(CWE_MACRO_HALO)}]
+set band [expr {min($::env(CWE_CENTRAL_BAND), floor($band_room / 0.005) * 0.005)}]
+if {$band < $::env(CWE_CENTRAL_BAND_MIN)} {
+    utl::error FLW 922 [format "central band of %.1f um is below its minimum of %.1f um" \
+        $band $::env(CWE_CENTRAL_BAND_MIN)]
+}
+set centre_bottom [place_lane $cov(2) $inv(2) $centre_x [expr {$y - $band}]]
 
 set lowest [expr {min($west_bottom, $east_bottom, $centre_bottom)}]
 if {$lowest < $core_lly + $::env(CWE_SOUTH_STRIP) + $::env(CWE_MACRO_HALO)} {
@@ -108,6 +118,6 @@ foreach inst $placed {
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 puts $report [format "central band %.2f um, gaps %.2f um, lowest macro edge %.2f um" \
-    $::env(CWE_CENTRAL_BAND) [expr {$centre_x - $west_x - $macro_width}] $lowest]
+    $band [expr {$centre_x - $west_x - $macro_width}] $lowest]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/macro_placement.txt]
