@@ -250,6 +250,16 @@ module cwe_lane #(
         return {1'b1, shifted[35], {17{!shifted[35]}}};
     endfunction
 
+    // rnd(v, s) of a prescan product, for s from 0 to 15
+    function automatic logic signed [35:0] walk_round(input logic signed [35:0] value, input logic [3:0] shift);
+        logic signed [35:0] halved;
+        if (shift == 4'd0) begin
+            return value;
+        end
+        halved = value >>> (shift - 4'd1);
+        return (halved + 36'sd1) >>> 1;
+    endfunction
+
     // sat33, clamp flag in bit 33
     function automatic logic [33:0] saturate_33(input logic signed [51:0] value);
         if (&value[51:32] || !(|value[51:32])) begin
@@ -288,7 +298,6 @@ module cwe_lane #(
     logic [5:0]  walk_address [1:6];
     logic        walk_diagonal;
     logic [31:0] held_sample;
-    logic        walk_begin;
     logic [3:0]  walk_shift;
 
     // Exponent pass
@@ -413,6 +422,10 @@ module cwe_lane #(
     logic signed [17:0] drain_result_imag;
     logic               drain_clamp;
 
+    // Lane results
+    logic               result_load;
+    logic               result_pixel;
+
     // Row exponent report
     logic               report_load;
     logic [3:0]         report_next_row;
@@ -427,8 +440,10 @@ module cwe_lane #(
     logic signed [17:0] operand_a [4];
     logic signed [17:0] operand_b [2];
     logic               multiply_load;
+    logic               operand_a_load;
     logic signed [26:0] product_high [4];
     logic signed [27:0] product_low [4];
+    logic               combine_load;
     logic               combine_low;
     logic               combine_high;
     logic               combine_odd;
@@ -487,20 +502,17 @@ module cwe_lane #(
             walk_active <= 1'b0;
             walk_odd <= 1'b0;
             walk_skip <= 1'b0;
-            walk_begin <= 1'b0;
             entry_slot <= '0;
             entry_position <= '0;
             walk_stage <= '0;
         end else if (flush) begin
             walk_active <= 1'b0;
             walk_odd <= 1'b0;
-            walk_begin <= 1'b0;
             entry_slot <= '0;
             entry_position <= '0;
             walk_stage <= '0;
         end else begin
             walk_stage <= {walk_stage[5:1], walk_mux};
-            walk_begin <= walk_start;
             if (walk_start) begin
                 walk_active <= 1'b1;
                 walk_skip <= walk_first;
@@ -532,8 +544,10 @@ module cwe_lane #(
             walk_address[1] <= entry_address;
             walk_diagonal <= entry_position == 4'd0;
         end
-        for (int s = 2; s <= 6; s++) begin
-            if (walk_stage[s-1]) begin
+        // One enable for every stage, so that the stages share a clock gate.
+        // A stage may take a stale address, which no bank access uses.
+        if (walk_stage[5:1] != '0) begin
+            for (int s = 2; s <= 6; s++) begin
                 walk_address[s] <= walk_address[s-1];
             end
         end
@@ -885,13 +899,17 @@ module cwe_lane #(
         end
     end
 
+    // x_i stays in operand_a along a prescan row, so in a walk only the
+    // diagonal entry, which brings a new x_i, loads it.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             mult_select <= '0;
             multiply_load <= 1'b0;
+            operand_a_load <= 1'b0;
         end else begin
             mult_select <= select_next;
             multiply_load <= mult_select != '0;
+            operand_a_load <= select_next != '0 && !(walk_stage[1] && !walk_diagonal);
         end
     end
 
@@ -947,10 +965,12 @@ module cwe_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (mult_select != '0) begin
+        if (operand_a_load) begin
             for (int m = 0; m < 4; m++) begin
                 operand_a[m] <= mult_a[m];
             end
+        end
+        if (mult_select != '0) begin
             operand_b[0] <= mult_b[0];
             operand_b[1] <= mult_b[1];
         end
@@ -968,25 +988,35 @@ module cwe_lane #(
         end
     end
 
-    // Combine controls, registered from the multiply stage
+    // Combine controls, registered from the multiply stage. They keep their
+    // last value between operations, so that the adder inputs do not fall to
+    // zero and come back for every prescan entry.
     always_ff @(posedge clk) begin
-        combine_low <= 1'b0;
-        combine_high <= 1'b0;
-        combine_odd <= 1'b0;
-        combine_negate <= 4'b0000;
+        combine_load <= 1'b0;
         if (walk_stage[3]) begin
+            combine_load <= 1'b1;
             combine_low <= 1'b1;
+            combine_high <= 1'b0;
             combine_odd <= 1'b1;
             combine_negate <= 4'b1000;
         end else if (drain_multiply) begin
-            combine_high <= !drain_unit[2];
-            combine_odd <= !drain_unit[2];
+            if (!drain_unit[2]) begin
+                combine_load <= 1'b1;
+                combine_low <= 1'b0;
+                combine_high <= 1'b1;
+                combine_odd <= 1'b1;
+                combine_negate <= 4'b0000;
+            end
         end else if (multiply_kind == OP_MAC || multiply_kind == OP_PIVOT) begin
+            combine_load <= 1'b1;
             combine_low <= 1'b1;
+            combine_high <= 1'b0;
             combine_odd <= 1'b1;
             combine_negate <= 4'b0111;
         end else if (multiply_kind == OP_PIXEL && multiply_op.term) begin
+            combine_load <= 1'b1;
             combine_low <= 1'b1;
+            combine_high <= 1'b0;
             combine_odd <= 1'b1;
             combine_negate <= 4'b0010;
         end
@@ -1011,7 +1041,7 @@ module cwe_lane #(
             high[m] = high[m] ^ {52{combine_negate[m]}};
             low[m] = low[m] ^ {52{combine_negate[m]}};
         end
-        if (combine_low || combine_high || combine_odd) begin
+        if (combine_load) begin
             pair_real <= high[0] + low[0] + high[1] + low[1] + (52'({1'b0, combine_negate[0]} + {1'b0, combine_negate[1]}) <<< 1);
             pair_imag <= high[2] + low[2] + high[3] + low[3] + (52'({1'b0, combine_negate[2]} + {1'b0, combine_negate[3]}) <<< 1);
         end
@@ -1037,8 +1067,19 @@ module cwe_lane #(
         end
     end
 
-    assign convert_input_real = operand_kind == OP_EMIT ? 33'(read_real) : 33'(signed'(read_word[31:0]));
-    assign convert_input_imag = operand_kind == OP_EMIT ? -33'(read_imag) : 33'(signed'(read_word[63:32]));
+    // The shifters see zero outside an init read or EMIT, because read_word
+    // changes with every prescan read.
+    always_comb begin
+        convert_input_real = '0;
+        convert_input_imag = '0;
+        if (operand_kind == OP_EMIT) begin
+            convert_input_real = 33'(read_real);
+            convert_input_imag = -33'(read_imag);
+        end else if (operand_kind == OP_INIT) begin
+            convert_input_real = 33'(signed'(read_word[31:0]));
+            convert_input_imag = 33'(signed'(read_word[63:32]));
+        end
+    end
     assign init_real = converted_real;
     assign init_imag = converted_imag;
     assign emit_clamp = init_real[32] || (init_imag[32] && !combine_op.diagonal);
@@ -1049,7 +1090,7 @@ module cwe_lane #(
     // Coil exponent c_i = floor((b_i - 29 - g) / 2). It is taken from the
     // reported bit length, a cycle after the diagonal read, which is still two
     // cycles before the walker of column 0 needs it.
-    assign diagonal_bits = bit_length(read_word[31:0]);
+    assign diagonal_bits = bit_length(operand_kind == OP_EXPONENT ? read_word[31:0] : 32'd0);
     assign diagonal_exponent = (signed'({2'b00, exponent_bits}) - 8'sd29 - 8'(exponent_offset)) >>> 1;
 
     always_ff @(posedge clk) begin
@@ -1062,34 +1103,47 @@ module cwe_lane #(
     end
 
     // Adder controls, registered from the combine stage. The adder sums a
-    // base and one term per half. The prescan uses it twice per entry, for
-    // the rounded product and then for the sum with the old word. Walker
-    // operations, prescan steps and drains never share it.
+    // base and one term per half. The prescan uses it once per entry, for
+    // the sum with the old word. Walker operations, prescan steps and drains
+    // never share it. The controls keep their value between operations, so
+    // that the adder inputs move only when an operation needs them, and a
+    // unit task, which pushes zero, clears them.
     always_ff @(posedge clk) begin
-        add_base_accumulator <= 1'b0;
-        add_base_read <= 1'b0;
-        add_base_round <= 1'b0;
-        add_pair <= 1'b0;
-        add_rounded <= 1'b0;
-        if (walk_stage[4]) begin
-            add_base_round <= 1'b1;
-            add_pair <= 1'b1;
-        end else if (walk_stage[5]) begin
+        if (walk_stage[5]) begin
+            add_base_accumulator <= 1'b0;
             add_base_read <= !walk_skip;
+            add_base_round <= 1'b0;
+            add_pair <= 1'b0;
             add_rounded <= 1'b1;
         end else if (drain_combine) begin
+            add_base_accumulator <= 1'b0;
+            add_base_read <= 1'b0;
             add_base_round <= 1'b1;
             add_pair <= 1'b1;
+            add_rounded <= 1'b0;
         end else if (combine_kind == OP_MAC || combine_kind == OP_PIVOT || combine_kind == OP_PIXEL) begin
             add_base_accumulator <= !combine_op.first;
+            add_base_read <= 1'b0;
+            add_base_round <= 1'b0;
             add_pair <= combine_kind != OP_PIXEL || combine_op.term;
+            add_rounded <= 1'b0;
         end else if (combine_kind == OP_INIT) begin
             add_base_accumulator <= 1'b1;
+            add_base_read <= 1'b0;
+            add_base_round <= 1'b0;
+            add_pair <= 1'b0;
+            add_rounded <= 1'b0;
+        end else if (combine_kind == OP_UNIT) begin
+            add_base_accumulator <= 1'b0;
+            add_base_read <= 1'b0;
+            add_base_round <= 1'b0;
+            add_pair <= 1'b0;
+            add_rounded <= 1'b0;
         end
     end
 
-    // Rounding constants, 2^(s-1) for the walk and 2^(h-1) for the column's
-    // scale, loaded a cycle after the shift itself so that they come from flops
+    // Rounding constant 2^(h-1) for the column's scale, loaded a cycle after
+    // the shift itself so that it comes from flops
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             scale_loaded <= 1'b0;
@@ -1099,9 +1153,7 @@ module cwe_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (walk_begin) begin
-            round_constant <= walk_shift == 4'd0 ? 52'sd0 : 52'sd1 <<< (walk_shift - 4'd1);
-        end else if (scale_loaded) begin
+        if (scale_loaded) begin
             round_constant <= 52'sd1 <<< (scale_h - 7'd1);
             scale_amount <= scale_h < 7'd16 ? 5'd0 : scale_h > 7'd36 ? 5'd20 : 5'(scale_h - 7'd16);
         end
@@ -1144,11 +1196,13 @@ module cwe_lane #(
 
     // The rounded prescan product, already shifted down by s, and the rounded
     // scale share one register. A scale keeps only the bits from 16 up,
-    // because h is at least 16.
+    // because h is at least 16. The prescan product is rounded without the
+    // adder, as floor((floor(v / 2^(s-1)) + 1) / 2), which equals
+    // floor((v + 2^(s-1)) / 2^s).
     always_ff @(posedge clk) begin
         if (walk_stage[5]) begin
-            rounded_real <= signed'(sum_real[35:0]) >>> walk_shift;
-            rounded_imag <= signed'(sum_imag[35:0]) >>> walk_shift;
+            rounded_real <= walk_round(pair_real[35:0], walk_shift);
+            rounded_imag <= walk_round(pair_imag[35:0], walk_shift);
         end else if (drain_round) begin
             rounded_real <= sum_real[51:16];
             rounded_imag <= sum_imag[51:16];
@@ -1274,8 +1328,10 @@ module cwe_lane #(
     end
 
     // Shift stage: L' and Mm entries are sat18(rnd(a y, h)), and Mm_kk is rnd(y, 3)
-    assign shifted_real = saturate_18(rounded_real >>> scale_amount);
-    assign shifted_imag = saturate_18(rounded_imag >>> scale_amount);
+    // The prescan also leaves its products in rounded_real and rounded_imag,
+    // so the shifters take them only in the shift stage of a drain.
+    assign shifted_real = saturate_18((drain_shift ? rounded_real : 36'sd0) >>> scale_amount);
+    assign shifted_imag = saturate_18((drain_shift ? rounded_imag : 36'sd0) >>> scale_amount);
     assign unit_value = 18'((scale_y + 17'd4) >> 3);
     assign drain_result_real = drain_unit[5] ? unit_value : shifted_real[17:0];
     assign drain_result_imag = drain_unit[5] ? 18'sd0 : shifted_imag[17:0];
@@ -1346,16 +1402,29 @@ module cwe_lane #(
         // The row entries that a MAC reads are taken from its operand register.
         if (multiply_kind == OP_MAC && multiply_op.fill) begin
             result_index <= multiply_op.index;
-            result_data <= {36'd0, operand_a[1], operand_a[0]};
+            result_data[35:0] <= {operand_a[1], operand_a[0]};
         end else if (drain_shift && drain_fill[5]) begin
             result_index <= current_column;
-            result_data <= {36'd0, drain_result_imag, drain_result_real};
+            result_data[35:0] <= {drain_result_imag, drain_result_real};
         end else if (combine_kind == OP_EMIT) begin
             result_index <= combine_op.index;
-            result_data <= {40'd0, emit_value_imag, emit_value_real};
-        end else if (accumulate_kind == OP_PIXEL && accumulate_op.last) begin
+            result_data[35:0] <= {4'd0, emit_value_imag, emit_value_real};
+        end else if (result_pixel) begin
             result_index <= accumulate_op.index;
-            result_data <= {sum_imag[35:0], sum_real[35:0]};
+            result_data[35:0] <= sum_real[35:0];
+        end
+    end
+
+    // The upper half is zero except for a pixel result. Its clear is written
+    // inside the load, because synthesis gates the clock only of such flops.
+    assign result_load = (multiply_kind == OP_MAC && multiply_op.fill) || (drain_shift && drain_fill[5])
+        || combine_kind == OP_EMIT || (accumulate_kind == OP_PIXEL && accumulate_op.last);
+    assign result_pixel = accumulate_kind == OP_PIXEL && accumulate_op.last && !(multiply_kind == OP_MAC && multiply_op.fill)
+        && !(drain_shift && drain_fill[5]) && combine_kind != OP_EMIT;
+
+    always_ff @(posedge clk) begin
+        if (result_load) begin
+            result_data[71:36] <= result_pixel ? sum_imag[35:0] : 36'd0;
         end
     end
 

@@ -115,7 +115,9 @@ module cwe_mbist_collar #(
         end
     end
 
-    // Macro pins, one cycle behind the sequence
+    // Macro pins, one cycle behind the sequence. They are loaded only while
+    // a run is on and in the cycle after it, because the sequence state does
+    // not move outside a run.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             bist_enable_memory <= 1'b0;
@@ -124,7 +126,7 @@ module cwe_mbist_collar #(
             bist_address <= '0;
             data_even <= 1'b0;
             data_odd <= 1'b0;
-        end else begin
+        end else if (running || start || bist_enable_memory) begin
             bist_enable_memory <= running && !start;
             bist_write <= running && !start && !read_step;
             bist_read <= running && !start && read_step;
@@ -137,8 +139,10 @@ module cwe_mbist_collar #(
     assign bist_write_data = {32{data_odd, data_even}};
 
     // Compare, split over two cycles because A_DOUT settles late in the cycle
-    // after the read
-    assign read_word = selected ? read_data_1 : read_data_0;
+    // after the read. The compare registers move only around a read.
+    // The word is held at zero outside a check, because the banks are read
+    // in every phase and the compare would follow them.
+    assign read_word = !check ? '0 : selected ? read_data_1 : read_data_0;
     assign expected_word = {32{expect_odd, expect_even}};
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -148,7 +152,7 @@ module cwe_mbist_collar #(
             expect_odd <= 1'b0;
             mismatch <= '0;
             fail <= 1'b0;
-        end else begin
+        end else if (start || bist_read || check || mismatch != '0) begin
             check <= bist_read;
             expect_even <= data_even;
             expect_odd <= data_odd;

@@ -37,14 +37,17 @@ module cwe_row_buffer (
         end
     end
 
-    // The last entry of a row may arrive in the cycle of the swap.
+    // The last entry of a row may arrive in the cycle of the swap. The bypass
+    // is written as AND-OR rather than as the same mux that loads next_row,
+    // because synthesis would share that mux and then give next_row no enable.
     always_ff @(posedge clk) begin
         for (int p = 0; p < 16; p++) begin
             if (write_valid && write_index == 4'(p)) begin
                 next_row[p] <= write_data;
             end
             if (swap) begin
-                current_row[p] <= write_valid && write_index == 4'(p) ? write_data : next_row[p];
+                current_row[p] <= ({36{write_valid && write_index == 4'(p)}} & write_data)
+                    | ({36{!(write_valid && write_index == 4'(p))}} & next_row[p]);
             end
         end
     end

@@ -77,13 +77,16 @@ module cwe_weight_port (
     end
 
     // Staging register, cleared for EMIT because the zeros above the diagonal
-    // are never written
+    // are never written. The clear sits inside the coil's enable, because
+    // synthesis gates the clock only of flops whose reset waits for the enable.
     always_ff @(posedge clk) begin
         for (int coil = 0; coil < 16; coil++) begin
-            if (emit_start) begin
-                staging[32*coil+:32] <= '0;
-            end else if (coil_write[coil]) begin
-                staging[32*coil+:32] <= emitting ? lane_data[32*coil_lane(coil)+:32] : weight_data;
+            if (emit_start || coil_write[coil]) begin
+                if (emit_start) begin
+                    staging[32*coil+:32] <= '0;
+                end else begin
+                    staging[32*coil+:32] <= emitting ? lane_data[32*coil_lane(coil)+:32] : weight_data;
+                end
             end
         end
     end

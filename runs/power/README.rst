@@ -79,3 +79,11 @@ Both power ratios are over their targets. The IR figures come from a scratch
 copy of the database, because detailed placement failed on 5,536 cells and
 ``VDDARRAY!`` of the four cov banks is not reached by the grid, so the
 flow's own database cannot be solved yet.
+
+Gating
+------
+
+`Prescan and idle gating <prescan_gating.rst>`_ regates the RTL after the
+lane was re-pipelined. On the synthesised netlist (no wire loads), idle went
+from 20.4% to 10.8% of full load and prescan from 77.8% to 57.5%, so idle
+meets its limit and prescan does not. The placed netlist has not been rerun.

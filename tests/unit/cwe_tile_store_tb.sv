@@ -9,6 +9,7 @@ module cwe_tile_store_tb;
 
     logic         clk = 1'b0;
     logic         reset_n = 1'b0;
+    logic         write_open = 1'b1;
     logic         write_enable = 1'b0;
     logic         write_buffer = 1'b0;
     logic         write_half = 1'b0;
@@ -18,6 +19,7 @@ module cwe_tile_store_tb;
     logic         read_buffer = 1'b0;
     logic [7:0]   read_address = '0;
     logic [255:0] read_data;
+    logic         bank_active;
     logic         bist_start = 1'b0;
     logic         bist_member = 1'b0;
     logic [3:0]   bist_done;
