@@ -32,8 +32,8 @@ in `signoff/pending` with its figure.
 | setup, slow corner, 5% OCV, 200 ps | WNS >= 0 (placement goal -0.37 ns) | -6.51 ns, TNS -13,018 ns after placement | flow run `base`, RTL c6e3bcd (before the lane pipelining) |
 | hold, slow and fast | >= 0 | not judged yet (no clock tree) | |
 | static IR drop at 1.25 x full load | at most 2% | 1.20% VDD, 1.51% VSS (estimate) | `runs/power/first_estimate.rst` |
-| idle cell power | at most 15% of full load | 18.9% (estimate) | `runs/power/first_estimate.rst` |
-| prescan cell power | at most 40% of full load | 93.8% (estimate) | `runs/power/first_estimate.rst` |
+| idle cell power | at most 15% of full load | 10.8% (estimate, synthesised netlist) | `runs/power/prescan_gating.rst`, RTL 03bb57e |
+| prescan cell power | at most 40% of full load | 57.5% (estimate, synthesised netlist) | `runs/power/prescan_gating.rst`, RTL 03bb57e |
 | cells | about 32,000 (bar 96,000 synthesised) | 123,383 synthesised, buffers aside | flow run `base`, RTL c6e3bcd |
 | lane channel density | at most 60% | 45% to 57% | `runs/floorplan`, run `base` |
 | gap vertical demand | at most 70% of derated tracks | 43% | `runs/floorplan`, run `base` |
