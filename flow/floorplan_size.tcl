@@ -37,6 +37,18 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_buf_* [$master getName]]} {
         set buffer_area [expr {$buffer_area + [area_um2 $inst]}]
         incr buffer_count
+    } elseif {[string match sg13g2_tie* [$master getName]]} {
+        # The floorplan gives every load of a tie net its own tie cell, so the
+        # single tie cell of synthesis counts once for each load.
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                incr loads [expr {[llength [$net getITerms]] - 1}]
+            }
+        }
+        set cell_area [expr {$cell_area + max($loads, 1) * [area_um2 $inst]}]
+        incr cell_count [expr {max($loads, 1)}]
     } else {
         set cell_area [expr {$cell_area + [area_um2 $inst]}]
         incr cell_count
