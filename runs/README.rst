@@ -13,6 +13,8 @@ flow ``scratch``           none      placement      not read    not read    not 
 flow ``base``, first try   c6e3bcd   3_5 failed     -12.73      -69,724     not read  n/a       n/a          1.683 mm2, 123,383 cells
 flow ``base``              c6e3bcd   3_place        -6.51       -13,015     -0.69     n/a       n/a          1.683 mm2 synthesised, 2.494 mm2 placed
 model schedule, pipelined  800ef09   model          n/a         n/a         n/a       n/a       n/a          788 cycles at 4 lanes, 1,234 at 2
+CI flow                    19b359d   2_2 failed     n/a         n/a         n/a       n/a       n/a          MPL-0034, lane tile 2 below the core
+CI flow                    1c109a6   3_place        -3.38       -4,325      not read  n/a       n/a          1.759 mm2, 124,333 cells
 =========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
 
 Records:
@@ -23,6 +25,10 @@ Records:
   RTL, with the outline's derivation, the region densities and the gap demand.
 * ``power/first_estimate.rst``: the first idle, prescan and full-load power and
   the first static drop.
+* ``power/prescan_gating.rst``: the gating that brought idle to 10.8% and
+  prescan to 57.5% of full load on the synthesised netlist.
+* ``placement_pipelined.rst``: the placement after the lane pipelining, the
+  central band and the tie-cell count in the outline.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
