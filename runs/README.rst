@@ -15,6 +15,7 @@ flow ``base``              c6e3bcd   3_place        -6.51       -13,015     -0.6
 model schedule, pipelined  800ef09   model          n/a         n/a         n/a       n/a       n/a          788 cycles at 4 lanes, 1,234 at 2
 CI flow                    19b359d   2_2 failed     n/a         n/a         n/a       n/a       n/a          MPL-0034, lane tile 2 below the core
 CI flow                    1c109a6   3_place        -3.38       -4,325      not read  n/a       n/a          1.759 mm2, 124,333 cells
+CI flow                    d086590   3_place        -3.36       -2,987      not read  n/a       n/a          1.876 mm2 with 15,807 tie cells
 =========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
 
 Records:

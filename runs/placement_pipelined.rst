@@ -51,3 +51,9 @@ the flow offers a Kogge-Stone map. The next round is a fast adder mapping in
 synthesis and a register between the adder and the saturation, which the
 schedule can absorb (the factor latency is 813 cycles against a budget of
 930).
+
+With the power gating (RTL 03bb57e) and the tie-cell count in the outline,
+the CI flow at commit d086590 placed the design with WNS -3.36 ns and TNS
+-2,987 ns, on a die of 3,648.00 x 1,837.08 um with a 184.44 um central band.
+The lane channels are 34% to 55% dense and the worst gap demand is 41%; the
+figures and the layout picture in ``runs/floorplan`` now come from this run.

@@ -9,8 +9,10 @@ files were still being edited while the run went on. It was started as::
 
     make floorplan place FLOW_RTL_FILES="<the snapshot's files, in design.json order>"
 
-The figures in this folder come from ``make floorplan-figures`` on its
-``3_place.odb``, and each names the run in its title.
+The figures in this folder were first made by ``make floorplan-figures`` on
+its ``3_place.odb``. They have since been remade from the CI flow at commit
+d086590 (see the placement record after the lane pipelining), and each names
+its run in its title. The tables below are from the first run.
 
 Synthesis
 ---------

@@ -29,22 +29,23 @@ in `signoff/pending` with its figure.
 | sample interval | at most 72 cycles | 72 | bench `+test=workload`, commit 800ef09 |
 | pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 | bench `+test=workload`, commit 800ef09 |
 | last sample to last factor row | at most 1,000 cycles | 813 (model 788) | bench, every run that emits; commit 800ef09 |
-| setup, slow corner, 5% OCV, 200 ps | WNS >= 0 (placement goal -0.37 ns) | -3.38 ns, TNS -4,325 ns after placement | CI flow, RTL 1c109a6 (`runs/placement_pipelined.rst`) |
+| setup, slow corner, 5% OCV, 200 ps | WNS >= 0 (placement goal -0.37 ns) | -3.36 ns, TNS -2,987 ns after placement | CI flow, RTL d086590 (`runs/placement_pipelined.rst`) |
 | hold, slow and fast | >= 0 | not judged yet (no clock tree) | |
 | static IR drop at 1.25 x full load | at most 2% | 1.20% VDD, 1.51% VSS (estimate) | `runs/power/first_estimate.rst` |
 | idle cell power | at most 15% of full load | 10.8% (estimate, synthesised netlist) | `runs/power/prescan_gating.rst`, RTL 03bb57e |
 | prescan cell power | at most 40% of full load | 57.5% (estimate, synthesised netlist) | `runs/power/prescan_gating.rst`, RTL 03bb57e |
 | cells | about 32,000 (bar 96,000 synthesised) | 124,333 synthesised, buffers and ties aside | CI flow, RTL 1c109a6 |
-| lane channel density | at most 60% | 45% to 57% | `runs/floorplan`, run `base`, RTL c6e3bcd |
-| gap vertical demand | at most 70% of derated tracks | 43% | `runs/floorplan`, run `base`, RTL c6e3bcd |
+| lane channel density | at most 60% | 34% to 55% | `runs/floorplan`, CI flow, RTL d086590 |
+| gap vertical demand | at most 70% of derated tracks | 41% | `runs/floorplan`, CI flow, RTL d086590 |
 
 Die 3,648.00 x 1,837.08 um, core 3,628.80 x 1,814.40 um (46% of the
-synthesised area with one tie cell per tie load, 2:1; floorplan run
-`tiecheck`, RTL 03bb57e). The outline is not frozen.
+synthesised area with one tie cell per tie load, 2:1; CI flow, RTL d086590).
+The outline is not frozen. CI (`make ci` on a clean clone with an empty HOME)
+passed at commit d086590 in 41 minutes.
 
 Closed: testbench on the RTL (twelve runs, every output word against the
-model), mutants (30 of 30 at commit 6c06776) and coverage (99% of lines, 98% of
-branches), constraints in all three modes (`signoff run --early` passes on the
+model), mutants (30 of 30 at commit 6c06776, and passing in CI at d086590) and
+coverage (99% of lines, 98% of branches), constraints in all three modes (`signoff run --early` passes on the
 placed database). Open: timing, size, power, clock tree, routing and
 everything after it.
 
