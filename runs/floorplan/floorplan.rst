@@ -18,7 +18,8 @@ Synthesis
 ---------
 
 Yosys maps against the slow corner with ABC's area script (``ABC_AREA = 1``),
-which the closing notes found faster on this kit than the default script.
+which the notes on closing of the sign-off command (``signoff help closing``)
+found faster on this kit than the default script.
 ``clockgate`` turned every register enable of eight or more flip-flops into an
 ``sg13g2_slgcp_1`` with SCE on ``test_mode``. The counts come from
 ``reports/synth_cells.txt`` and ``reports/floorplan_plan.txt`` of the run.
