@@ -111,7 +111,7 @@ SIGNOFF_CONFIG = signoff/zeballos_cwe.toml
 SIGNOFF_CORES ?= 8
 SYSTEM_PYTHON ?= /usr/bin/python3
 
-.PHONY: model bench function global-place early signoff ci power ir
+.PHONY: model bench function global-place early signoff signoff-run check-final fourstate ci power ir
 
 # Bit-exact model against floating point, the schedule count and the vectors
 model:
@@ -133,11 +133,27 @@ global-place: $(FLOW_KIT_LIBS)
 
 # Constraints and taps on the placed database
 early:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 
-# Every check on the routed database
+# Every check on the routed database, then the project's own checks. The
+# flow stops at its first error, the checks run on with -k and make fails at
+# the end if any of them failed.
+SIGNOFF_CHECKS = signoff-run check-final topmetal2 scan-shift gate-bist gate-fourstate fourstate power-final
+
 signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) gds
+	$(MAKE) -k $(SIGNOFF_CHECKS)
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES)
+
+# Floorplan targets held on the final layout
+check-final:
+	CHECK_RESULTS=$(FLOW_RESULTS) CHECK_PLACED=6_final.odb $(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
+
+# Four-state run of the RTL after reset
+fourstate:
+	tb/fourstate/run.sh
 
 ci: model function place early check-floorplan check-floorplan-cases
 

@@ -65,8 +65,8 @@ export PDN_TCL = $(CWE_FLOW_DIR)/pdn.tcl
 export CWE_TM1_WIDTH = 6.0
 export CWE_TM1_PAIRS_PER_FEED = 8
 export CWE_M5_WIDTH = 2.0
-export CWE_M5_PITCH = 30.24
-export CWE_M5_OFFSET = 4.0
+export CWE_M5_PITCH = 21.0
+export CWE_M5_OFFSET = 5.0
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -74,9 +74,24 @@ export POST_GLOBAL_PLACE_TCL = $(CWE_FLOW_DIR)/scan_stitch.tcl
 export CWE_SCAN_CHAINS_CLK = 9
 export CWE_SCAN_CHAINS_HCLK = 1
 
+# Clock tree
+# Liberty limits every net to a fanout of 8, clock nets too, so each leaf
+# buffer drives at most eight sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CWE_FLOW_DIR)/cts_repair.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells break the kit's M1.b rule, so rows are filled with plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05

@@ -38,8 +38,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing [expr {20.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grids
-# Each SRAM has VDD!, VDDARRAY! and VSS! as full-height Metal4 columns.
+# Each SRAM has VSS! as full-height Metal4 columns, VDD! columns over the
+# lower 38.8 um and VDDARRAY! columns from 45.5 um to the top edge (R0).
 # Metal5 straps cross them east-west and meet the TopMetal1 straps above.
+# A pitch of 21 um from 5 um puts a VDD strap across both column sets of the
+# 64.36 um macro in R0 and MX alike (VDD at 5, 26 and 47 um).
 # They stay over the SRAMs: in the core grid, pdngen could not close the
 # channels between the columns, and the logic keeps Metal5 for signals.
 define_pdn_grid -macro -name sram -voltage_domains CORE \

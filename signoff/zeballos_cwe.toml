@@ -3,10 +3,18 @@ include = "signoff/zeballos_cwe.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow variant that make builds
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/zeballos_cwe/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/zeballos_cwe/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/zeballos_cwe/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/zeballos_cwe/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/zeballos_cwe/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/zeballos_cwe/$variant/6_final.gds"
+
+# the kit's main rules; its extra rules run in a release
+[decks]
+extra_rules = false
 
 # modes
 [[mode]]

@@ -1,0 +1,20 @@
+# Timing repair after the clock tree
+
+# The port budgets count from the mean clock arrival at the port registers,
+# which is known only once the tree is built, so the SDC is read again here
+# and the flow's own repair after the tree is skipped.
+set ::clock_tree_built 1
+source $::env(CWE_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
