@@ -248,18 +248,20 @@ Prescan walk
 
 Each lane walks its 34 entries row by row, diagonal first, so that x_i is taken
 from the lane's sample bus at the diagonal and held for the row. Entry e is
-read in cycle 2e + 4 of the walk and written in cycle 2e + 7, so reads and
+read in cycle 2e + 4 of the walk and written in cycle 2e + 9, so reads and
 writes alternate on the bank port. The walk of one vector takes 72
 cycles, and the next vector is accepted in the last cycle of the walk, so a
 vector never waits in a queue. The first vector's reads are skipped (A is
-taken as zero).
+taken as zero). The last entry of the last vector is written in walk cycle
+75, and the first read of FACTOR is in cycle 76.
 
 Factor schedule
 ~~~~~~~~~~~~~~~
 
-FACTOR starts with a 6-cycle pass in which every lane reads its four diagonal
-words and the exponents c_i are formed. Then the 16 columns run one after the
-other. In column k each lane works through its tasks in this order:
+FACTOR starts with a 6-cycle pass, two cycles after the last walk ends, in
+which every lane reads its four diagonal words and the exponents c_i are
+formed. Then the 16 columns run one after the other. In column k each lane
+works through its tasks in this order:
 
 #. the pivot of column k, if it owns row k of L;
 #. entry (k+1, k), if it owns row k+1 (its reads of L'_(k+1)p fill the next
@@ -268,10 +270,12 @@ other. In column k each lane works through its tasks in this order:
 #. entries (m, k) of its M rows m < k, ascending;
 #. the diagonal Mm_kk, if it owns row k of M.
 
-A task reads one word a cycle (the initial R_ik, then its operands) and the
-accumulator is complete five cycles after the last read (operand registers,
-two partial-product stages, the combine stage and the adder). Finished
-accumulators wait in a four-entry queue until y_k arrives, then pass one a
+A task reads one word a cycle (the initial R_ik, then its operands). The
+accumulator adds in two 24-bit halves one cycle apart, so a sum is complete
+six cycles after the last read (operand registers, two partial-product
+stages, the combine stage and the two halves of the adder). A pivot goes to
+the rsqrt from there. Every other sum is clamped to 33 bits in a seventh
+cycle and then waits in a four-entry queue until y_k arrives, passes one a
 cycle through the multipliers, and the result is written back to the bank.
 Writes take the bank port ahead of reads. The column ends when every lane has
 written every result and the next row buffer is complete.
@@ -291,8 +295,9 @@ to 3 take one cycle each, 4 to 7 two, 8 to 11 three and 12 to 15 four.
 
 EMIT starts only when column 15 has ended with every pivot positive, so the
 combiner never receives part of a factor (design review R13). A pixel takes 48
-cycles: two tile reads, a transport cycle, 40 multiply cycles and the lane
-pipeline. The pixel norm overlaps the next pixel.
+cycles: the first tile read, 40 multiply cycles that start with the second
+read, and the lane pipeline, whose pixel sums leave from the high half of the
+adder without the clamp cycle. The pixel norm overlaps the next pixel.
 
 Floorplan
 ---------

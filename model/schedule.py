@@ -11,11 +11,12 @@ from collections import deque
 # so walk cycle 0 is the cycle after the handshake.
 WALK_START = 1
 WALK_CYCLES = 72
-PRESCAN_TO_FACTOR = 0
+PRESCAN_TO_FACTOR = 2     # the last entry is written in walk cycle 75
 
 # Factor
 EXPONENT_PASS = 6
-MAC_PIPELINE = 5          # accumulator complete this many cycles after the last read
+MAC_PIPELINE = 7          # saturated sum in the queue this many cycles after the last read
+PIVOT_PIPELINE = 6        # pivot sum, which needs no clamp, one cycle earlier
 RSQRT_LATENCY = 8
 SCALE_TO_WRITE = 3        # scale issued in cycle t is written in cycle t + 3
 QUEUE_ENTRIES = 4
@@ -23,7 +24,7 @@ COLUMN_TURNAROUND = 1     # next column reads from the cycle after the last writ
 
 # EMIT, in lock step with the pixel datapath
 EMIT_TURNAROUND = 1       # first EMIT read in the cycle after column 15 ends
-EMIT_RESULT = MAC_PIPELINE
+EMIT_RESULT = 5           # the conversion result leaves from the combine stage
 EMIT_EXPONENT = 1         # X_k from the row maximum over all lanes
 EMIT_ROUND = 3            # shift, rnd and sat16 of the row, over three stages
 GATHER = 1                # registered transport from the lanes to the staging register
@@ -131,12 +132,11 @@ def run_column(k, start, lanes, write_cycles):
             if lane.reads_done == task.reads:
                 lane.tasks.popleft()
                 lane.reads_done = 0
-                complete = t + MAC_PIPELINE
                 if task.pivot:
-                    pivot_done = complete
-                    y_ready = complete + RSQRT_LATENCY
+                    pivot_done = t + PIVOT_PIPELINE
+                    y_ready = pivot_done + RSQRT_LATENCY
                 else:
-                    lane.queue.append((complete, task.bank))
+                    lane.queue.append((t + MAC_PIPELINE, task.bank))
         t += 1
 
     end = max(lane.last_write for lane in state)

@@ -3,8 +3,9 @@
 // FACTOR it runs its Cholesky tasks for the column that the sequencer starts and
 // scales the finished sums once the broadcast y_k arrives, and in EMIT and
 // IMAGING it follows the sequencer's slots. The operand muxes end in registers
-// a stage ahead of the four 18 x 18 multipliers, and the shared adder after
-// them takes its selects and rounding constants from registers as well.
+// a stage ahead of the four 18 x 18 multipliers, the shared adder after them
+// is split into two 24-bit halves a cycle apart, and its sum is saturated and
+// queued from registers a cycle later.
 module cwe_lane #(
     parameter int LANE = 0
 ) (
@@ -174,7 +175,9 @@ module cwe_lane #(
     // rnd(v, t) with sat32, or sat16 when narrow is set, in two stages. The
     // first shifts: right by t - 1, leaving the round bit in bit 0, or left by
     // -t, where v clamps when it has too few redundant sign bits. The second
-    // rounds and saturates. The clamp flag is bit 32 of the result.
+    // rounds and saturates, and it decides the clamp from the truncated value
+    // and the round bit, so that only the result waits for the carry of the
+    // round bit. The clamp flag is bit 32 of the result.
     typedef struct packed {
         logic        right;
         logic        fits;
@@ -219,18 +222,37 @@ module cwe_lane #(
     endfunction
 
     function automatic logic [32:0] convert_round(input convert_t first, input logic narrow);
-        logic signed [33:0] halved;
-        logic signed [33:0] rounded;
-        logic               fits;
-        logic [31:0]        result;
-        halved = first.value;
-        rounded = (halved + 34'sd1) >>> 1;
-        if (first.right) begin
-            fits = narrow ? &rounded[33:15] || !(|rounded[33:15]) : &rounded[33:31] || !(|rounded[33:31]);
-            result = rounded[31:0];
+        logic [32:0] truncated;
+        logic        round;
+        logic [16:0] low;
+        logic [15:0] high;
+        logic        upper_equal;
+        logic        low_ones;
+        logic        below_ones;
+        logic        fits;
+        logic [31:0] result;
+        truncated = first.value[33:1];
+        round = first.value[0];
+        low = {1'b0, truncated[15:0]} + 17'(round);
+        high = low[16] ? truncated[31:16] + 16'd1 : truncated[31:16];
+        if (narrow) begin
+            upper_equal = &truncated[32:15] || !(|truncated[32:15]);
+            low_ones = &truncated[14:0];
+            below_ones = &truncated[32:16] && !truncated[15];
         end else begin
+            upper_equal = truncated[32] == truncated[31];
+            low_ones = &truncated[30:0];
+            below_ones = truncated[32] && !truncated[31];
+        end
+        if (!first.right) begin
             fits = first.fits;
             result = first.value[31:0];
+        end else if (round) begin
+            fits = (upper_equal && !(!truncated[32] && low_ones)) || (below_ones && low_ones);
+            result = {high, low[15:0]};
+        end else begin
+            fits = upper_equal;
+            result = truncated[31:0];
         end
         if (fits) begin
             return {1'b0, result};
@@ -241,31 +263,49 @@ module cwe_lane #(
         return {1'b1, first.sign, {31{!first.sign}}};
     endfunction
 
-    // sat18 of a rounded scale sum that is already shifted down by h - 16, with
-    // the clamp flag in bit 18
-    function automatic logic [18:0] saturate_18(input logic signed [35:0] shifted);
-        if (&shifted[35:17] || !(|shifted[35:17])) begin
-            return {1'b0, shifted[17:0]};
+    // sat18(t + r) of a scale product shifted down by h - 1, which holds
+    // t = floor(v / 2^h) above its round bit r. The clamp is decided from t
+    // and r alone, so only the low 18 bits wait for the carry of r. Clamp flag
+    // in bit 18.
+    function automatic logic [18:0] saturate_18(input logic signed [36:0] halved);
+        logic [35:0] truncated;
+        logic        round;
+        logic        upper_equal;
+        logic        low_ones;
+        logic        fits;
+        truncated = halved[36:1];
+        round = halved[0];
+        upper_equal = &truncated[35:17] || !(|truncated[35:17]);
+        low_ones = &truncated[16:0];
+        if (round) begin
+            fits = (upper_equal && !(!truncated[35] && low_ones)) || (&truncated[35:18] && !truncated[17] && low_ones);
+        end else begin
+            fits = upper_equal;
         end
-        return {1'b1, shifted[35], {17{!shifted[35]}}};
+        if (fits) begin
+            return {1'b0, truncated[17:0] + 18'(round)};
+        end
+        return {1'b1, truncated[35], {17{!truncated[35]}}};
     endfunction
 
-    // rnd(v, s) of a prescan product, for s from 0 to 15
-    function automatic logic signed [35:0] walk_round(input logic signed [35:0] value, input logic [3:0] shift);
-        logic signed [35:0] halved;
-        if (shift == 4'd0) begin
-            return value;
-        end
-        halved = value >>> (shift - 4'd1);
-        return (halved + 36'sd1) >>> 1;
+    // 24-bit sum with carry in and out, its upper 12 bits selected by the
+    // carry of the lower 12
+    function automatic logic [24:0] add_select(input logic [23:0] a, input logic [23:0] b, input logic carry);
+        logic [12:0] low;
+        logic [12:0] high_zero;
+        logic [12:0] high_one;
+        low = 13'(({1'b0, a[11:0], 1'b1} + {1'b0, b[11:0], carry}) >> 1);
+        high_zero = {1'b0, a[23:12]} + {1'b0, b[23:12]};
+        high_one = 13'(({1'b0, a[23:12], 1'b1} + {1'b0, b[23:12], 1'b1}) >> 1);
+        return {low[12] ? high_one : high_zero, low[11:0]};
     endfunction
 
     // sat33, clamp flag in bit 33
-    function automatic logic [33:0] saturate_33(input logic signed [51:0] value);
-        if (&value[51:32] || !(|value[51:32])) begin
+    function automatic logic [33:0] saturate_33(input logic signed [47:0] value);
+        if (&value[47:32] || !(|value[47:32])) begin
             return {1'b0, value[32:0]};
         end
-        return {1'b1, value[51], {32{!value[51]}}};
+        return {1'b1, value[47], {32{!value[47]}}};
     endfunction
 
     typedef struct packed {
@@ -294,8 +334,8 @@ module cwe_lane #(
     logic [5:0]  entry_address;
     logic        entry_last;
     logic        walk_mux;
-    logic [6:1]  walk_stage;
-    logic [5:0]  walk_address [1:6];
+    logic [8:1]  walk_stage;
+    logic [5:0]  walk_address [1:8];
     logic        walk_diagonal;
     logic [31:0] held_sample;
     logic [3:0]  walk_shift;
@@ -358,6 +398,10 @@ module cwe_lane #(
     op_t         combine_op;
     logic [2:0]  accumulate_kind;
     op_t         accumulate_op;
+    logic [2:0]  total_kind;
+    op_t         total_op;
+    logic [2:0]  finish_kind;
+    op_t         finish_op;
     logic [1:0]  slot_row_slot;
     logic        slot_row_found;
 
@@ -393,18 +437,18 @@ module cwe_lane #(
     logic [2:0]         queue_count;
     logic               queue_push;
     logic               pivot_last;
+    logic               pixel_last;
     logic               scale_held;
     logic               scale_loaded;
     logic               drain_issue;
     logic [16:0]        scale_y;
     logic [6:0]         scale_h;
     logic [4:0]         scale_amount;
-    logic signed [51:0] round_constant;
     logic               drain_operand;
     logic               drain_multiply;
     logic               drain_combine;
-    logic               drain_round;
-    logic               drain_shift;
+    logic               drain_align;
+    logic               drain_saturate;
     logic [1:0]         drain_entry;
     logic signed [32:0] drain_real;
     logic signed [32:0] drain_imag;
@@ -413,8 +457,8 @@ module cwe_lane #(
     logic               drain_m       [2:5];
     logic [3:0]         drain_row     [2:5];
     logic               drain_fill    [2:5];
-    logic signed [35:0] rounded_real;
-    logic signed [35:0] rounded_imag;
+    logic signed [36:0] rounded_real;
+    logic signed [36:0] rounded_imag;
     logic [18:0]        shifted_real;
     logic [18:0]        shifted_imag;
     logic signed [17:0] unit_value;
@@ -454,17 +498,34 @@ module cwe_lane #(
     logic signed [17:0] read_imag;
     logic signed [17:0] row_real;
     logic signed [17:0] row_imag;
-    logic signed [47:0] accumulator_real;
-    logic signed [47:0] accumulator_imag;
-    logic signed [51:0] sum_real;
-    logic signed [51:0] sum_imag;
+    logic [23:0]        accumulator_low_real;
+    logic [23:0]        accumulator_low_imag;
+    logic [23:0]        accumulator_high_real;
+    logic [23:0]        accumulator_high_imag;
+    logic [7:0]         init_high_real;
+    logic [7:0]         init_high_imag;
+    logic [24:0]        low_sum_real;
+    logic [24:0]        low_sum_imag;
+    logic [23:0]        low_real;
+    logic [23:0]        low_imag;
+    logic               low_carry_real;
+    logic               low_carry_imag;
+    logic [23:0]        term_high_real;
+    logic [23:0]        term_high_imag;
+    logic [23:0]        high_sum_real;
+    logic [23:0]        high_sum_imag;
+    logic signed [47:0] total_real;
+    logic signed [47:0] total_imag;
     logic [33:0]        push_real;
     logic [33:0]        push_imag;
     logic               add_base_accumulator;
     logic               add_base_read;
-    logic               add_base_round;
     logic               add_pair;
     logic               add_rounded;
+    logic               high_base_accumulator;
+    logic               high_base_read;
+    logic               low_active;
+    logic               high_active;
 
     // Init read and EMIT conversion
     convert_setup_t     convert_plan;
@@ -488,7 +549,7 @@ module cwe_lane #(
     // Prescan walk
 
     // Entry e is put on the sample bus in walk cycle 2e, read in 2e+4 and
-    // written in 2e+7, so reads fall on even and writes on odd walk cycles.
+    // written in 2e+9, so reads fall on even and writes on odd walk cycles.
     assign entry_coil = entry_position == 4'd0 ? l_row(entry_slot) : entry_position - 4'd1;
     assign entry_address = l_base(entry_slot) + 6'(entry_coil);
     assign entry_last = entry_slot == 2'd3 && entry_position == l_row(2'd3);
@@ -512,7 +573,7 @@ module cwe_lane #(
             entry_position <= '0;
             walk_stage <= '0;
         end else begin
-            walk_stage <= {walk_stage[5:1], walk_mux};
+            walk_stage <= {walk_stage[7:1], walk_mux};
             if (walk_start) begin
                 walk_active <= 1'b1;
                 walk_skip <= walk_first;
@@ -546,8 +607,8 @@ module cwe_lane #(
         end
         // One enable for every stage, so that the stages share a clock gate.
         // A stage may take a stale address, which no bank access uses.
-        if (walk_stage[5:1] != '0) begin
-            for (int s = 2; s <= 6; s++) begin
+        if (walk_stage[7:1] != '0) begin
+            for (int s = 2; s <= 8; s++) begin
                 walk_address[s] <= walk_address[s-1];
             end
         end
@@ -642,7 +703,7 @@ module cwe_lane #(
     // A task takes its queue entry with its first operation, so it never
     // finishes into a full queue. A drain result takes the bank port first.
     assign walker_blocked = task_first && task_queued && reserved >= 6'(QUEUE_ENTRIES);
-    assign walker_issue = phase == PHASE_FACTOR && walker_active && !drain_shift && !walker_blocked && !flush;
+    assign walker_issue = phase == PHASE_FACTOR && walker_active && !drain_saturate && !walker_blocked && !flush;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -733,7 +794,8 @@ module cwe_lane #(
     end
 
     assign pipeline_busy = decide_kind != OP_NONE || access_kind != OP_NONE || capture_kind != OP_NONE
-        || operand_kind != OP_NONE || multiply_kind != OP_NONE || combine_kind != OP_NONE || accumulate_kind != OP_NONE;
+        || operand_kind != OP_NONE || multiply_kind != OP_NONE || combine_kind != OP_NONE || accumulate_kind != OP_NONE
+        || total_kind != OP_NONE || finish_kind != OP_NONE;
     assign decide_reads = decide_kind == OP_EXPONENT || decide_kind == OP_INIT || decide_kind == OP_MAC || decide_kind == OP_EMIT;
 
     // Covariance bank port, registered at the macro pins
@@ -746,7 +808,7 @@ module cwe_lane #(
             bank_enable <= 1'b0;
             bank_write <= 1'b0;
             if (!flush) begin
-                if (walk_stage[6] || drain_shift) begin
+                if (walk_stage[8] || drain_saturate) begin
                     bank_enable <= 1'b1;
                     bank_write <= 1'b1;
                 end else if ((walk_stage[3] && !walk_skip) || decide_reads) begin
@@ -758,12 +820,12 @@ module cwe_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (walk_stage[6]) begin
-            bank_address <= walk_address[6];
+        if (walk_stage[8]) begin
+            bank_address <= walk_address[8];
             bank_write_data <= walk_write_data;
         end else if (walk_stage[3]) begin
             bank_address <= walk_address[3];
-        end else if (drain_shift) begin
+        end else if (drain_saturate) begin
             bank_address <= drain_address[5];
             bank_write_data <= {{14{drain_result_imag[17]}}, drain_result_imag, {14{drain_result_real[17]}}, drain_result_real};
         end else if (decide_reads) begin
@@ -783,6 +845,8 @@ module cwe_lane #(
             multiply_kind <= OP_NONE;
             combine_kind <= OP_NONE;
             accumulate_kind <= OP_NONE;
+            total_kind <= OP_NONE;
+            finish_kind <= OP_NONE;
         end else if (flush) begin
             access_kind <= OP_NONE;
             capture_kind <= OP_NONE;
@@ -790,6 +854,8 @@ module cwe_lane #(
             multiply_kind <= OP_NONE;
             combine_kind <= OP_NONE;
             accumulate_kind <= OP_NONE;
+            total_kind <= OP_NONE;
+            finish_kind <= OP_NONE;
         end else if (pipeline_busy) begin
             access_kind <= decide_kind;
             capture_kind <= access_kind;
@@ -797,6 +863,8 @@ module cwe_lane #(
             multiply_kind <= operand_kind;
             combine_kind <= multiply_kind;
             accumulate_kind <= combine_kind;
+            total_kind <= accumulate_kind;
+            finish_kind <= total_kind;
         end
     end
 
@@ -818,6 +886,12 @@ module cwe_lane #(
         end
         if (combine_kind != OP_NONE) begin
             accumulate_op <= combine_op;
+        end
+        if (accumulate_kind != OP_NONE) begin
+            total_op <= accumulate_op;
+        end
+        if (total_kind != OP_NONE) begin
+            finish_op <= total_op;
         end
     end
 
@@ -1104,7 +1178,7 @@ module cwe_lane #(
 
     // Adder controls, registered from the combine stage. The adder sums a
     // base and one term per half. The prescan uses it once per entry, for
-    // the sum with the old word. Walker operations, prescan steps and drains
+    // the sum with the old word, and walker operations and prescan steps
     // never share it. The controls keep their value between operations, so
     // that the adder inputs move only when an operation needs them, and a
     // unit task, which pushes zero, clears them.
@@ -1112,38 +1186,28 @@ module cwe_lane #(
         if (walk_stage[5]) begin
             add_base_accumulator <= 1'b0;
             add_base_read <= !walk_skip;
-            add_base_round <= 1'b0;
             add_pair <= 1'b0;
             add_rounded <= 1'b1;
-        end else if (drain_combine) begin
-            add_base_accumulator <= 1'b0;
-            add_base_read <= 1'b0;
-            add_base_round <= 1'b1;
-            add_pair <= 1'b1;
-            add_rounded <= 1'b0;
         end else if (combine_kind == OP_MAC || combine_kind == OP_PIVOT || combine_kind == OP_PIXEL) begin
             add_base_accumulator <= !combine_op.first;
             add_base_read <= 1'b0;
-            add_base_round <= 1'b0;
             add_pair <= combine_kind != OP_PIXEL || combine_op.term;
             add_rounded <= 1'b0;
         end else if (combine_kind == OP_INIT) begin
             add_base_accumulator <= 1'b1;
             add_base_read <= 1'b0;
-            add_base_round <= 1'b0;
             add_pair <= 1'b0;
             add_rounded <= 1'b0;
         end else if (combine_kind == OP_UNIT) begin
             add_base_accumulator <= 1'b0;
             add_base_read <= 1'b0;
-            add_base_round <= 1'b0;
             add_pair <= 1'b0;
             add_rounded <= 1'b0;
         end
     end
 
-    // Rounding constant 2^(h-1) for the column's scale, loaded a cycle after
-    // the shift itself so that it comes from flops
+    // Shift of the column's scale, loaded a cycle after y_k so that it comes
+    // from flops
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             scale_loaded <= 1'b0;
@@ -1154,72 +1218,120 @@ module cwe_lane #(
 
     always_ff @(posedge clk) begin
         if (scale_loaded) begin
-            round_constant <= 52'sd1 <<< (scale_h - 7'd1);
             scale_amount <= scale_h < 7'd16 ? 5'd0 : scale_h > 7'd36 ? 5'd20 : 5'(scale_h - 7'd16);
         end
     end
 
-    // Accumulate stage
+    // Accumulate stage, low half. The 48-bit sum is split into two 24-bit
+    // adders one cycle apart, and the high half of the term waits for its
+    // carry in a register. The round bit of a prescan product enters as the
+    // carry in, through the extra low bit of each operand.
+    assign low_active = accumulate_kind != OP_NONE || walk_stage[6];
+    assign high_active = total_kind != OP_NONE || walk_stage[7];
+
     always_comb begin
-        logic signed [51:0] base_real;
-        logic signed [51:0] base_imag;
-        logic signed [51:0] term_real;
-        logic signed [51:0] term_imag;
-        base_real = ({52{add_base_accumulator}} & 52'(accumulator_real))
-            | ({52{add_base_read}} & 52'(signed'(read_word[31:0])))
-            | ({52{add_base_round}} & round_constant);
-        base_imag = ({52{add_base_accumulator}} & 52'(accumulator_imag))
-            | ({52{add_base_read}} & 52'(signed'(read_word[63:32])))
-            | ({52{add_base_round}} & round_constant);
-        term_real = ({52{add_pair}} & pair_real) | ({52{add_rounded}} & 52'(rounded_real));
-        term_imag = ({52{add_pair}} & pair_imag) | ({52{add_rounded}} & 52'(rounded_imag));
-        sum_real = base_real + term_real;
-        sum_imag = base_imag + term_imag;
+        logic [23:0] base_real;
+        logic [23:0] base_imag;
+        logic [23:0] term_real;
+        logic [23:0] term_imag;
+        logic        round_real;
+        logic        round_imag;
+        base_real = ({24{add_base_accumulator}} & accumulator_low_real) | ({24{add_base_read}} & read_word[23:0]);
+        base_imag = ({24{add_base_accumulator}} & accumulator_low_imag) | ({24{add_base_read}} & read_word[55:32]);
+        term_real = ({24{add_pair}} & pair_real[23:0]) | ({24{add_rounded}} & rounded_real[24:1]);
+        term_imag = ({24{add_pair}} & pair_imag[23:0]) | ({24{add_rounded}} & rounded_imag[24:1]);
+        round_real = add_rounded && rounded_real[0];
+        round_imag = add_rounded && rounded_imag[0];
+        low_sum_real = add_select(base_real, term_real, round_real);
+        low_sum_imag = add_select(base_imag, term_imag, round_imag);
     end
 
-    assign push_real = saturate_33(sum_real);
-    assign push_imag = saturate_33(sum_imag);
-    assign queue_push = (accumulate_kind == OP_INIT || accumulate_kind == OP_MAC || accumulate_kind == OP_UNIT) && accumulate_op.last && !accumulate_op.pivot;
-    assign pivot_last = (accumulate_kind == OP_INIT || accumulate_kind == OP_PIVOT) && accumulate_op.last && accumulate_op.pivot;
-
-    // An init read loads the accumulator from the combine stage. The previous
-    // task's last term, one stage on, goes to the queue and not back here.
     always_ff @(posedge clk) begin
-        if (combine_kind == OP_INIT) begin
-            accumulator_real <= 48'(signed'(init_real[31:0]));
-            accumulator_imag <= 48'(signed'(init_imag[31:0]));
-        end else if ((accumulate_kind == OP_MAC || accumulate_kind == OP_PIVOT || accumulate_kind == OP_PIXEL) && !accumulate_op.last) begin
-            accumulator_real <= sum_real[47:0];
-            accumulator_imag <= sum_imag[47:0];
+        if (low_active) begin
+            low_real <= low_sum_real[23:0];
+            low_imag <= low_sum_imag[23:0];
+            low_carry_real <= low_sum_real[24];
+            low_carry_imag <= low_sum_imag[24];
+            term_high_real <= ({24{add_pair}} & pair_real[47:24]) | ({24{add_rounded}} & 24'(signed'(rounded_real[36:25])));
+            term_high_imag <= ({24{add_pair}} & pair_imag[47:24]) | ({24{add_rounded}} & 24'(signed'(rounded_imag[36:25])));
+            high_base_accumulator <= add_base_accumulator;
+            high_base_read <= add_base_read;
         end
     end
 
-    // The rounded prescan product, already shifted down by s, and the rounded
-    // scale share one register. A scale keeps only the bits from 16 up,
-    // because h is at least 16. The prescan product is rounded without the
-    // adder, as floor((floor(v / 2^(s-1)) + 1) / 2), which equals
-    // floor((v + 2^(s-1)) / 2^s).
+    // Accumulate stage, high half
+    always_comb begin
+        logic [23:0] base_real;
+        logic [23:0] base_imag;
+        base_real = ({24{high_base_accumulator}} & accumulator_high_real) | ({24{high_base_read}} & 24'(signed'(read_word[31:24])));
+        base_imag = ({24{high_base_accumulator}} & accumulator_high_imag) | ({24{high_base_read}} & 24'(signed'(read_word[63:56])));
+        high_sum_real = 24'(add_select(base_real, term_high_real, low_carry_real));
+        high_sum_imag = 24'(add_select(base_imag, term_high_imag, low_carry_imag));
+    end
+
+    always_ff @(posedge clk) begin
+        if (high_active) begin
+            total_real <= {high_sum_real, low_real};
+            total_imag <= {high_sum_imag, low_imag};
+        end
+    end
+
+    // An init read loads the low accumulator from the combine stage and the
+    // high one a cycle later, each while the previous task's last term, one
+    // stage on, goes to the queue and not back here.
+    always_ff @(posedge clk) begin
+        if (combine_kind == OP_INIT) begin
+            accumulator_low_real <= init_real[23:0];
+            accumulator_low_imag <= init_imag[23:0];
+            init_high_real <= init_real[31:24];
+            init_high_imag <= init_imag[31:24];
+        end else if ((accumulate_kind == OP_MAC || accumulate_kind == OP_PIVOT || accumulate_kind == OP_PIXEL) && !accumulate_op.last) begin
+            accumulator_low_real <= low_sum_real[23:0];
+            accumulator_low_imag <= low_sum_imag[23:0];
+        end
+        if (accumulate_kind == OP_INIT) begin
+            accumulator_high_real <= 24'(signed'(init_high_real));
+            accumulator_high_imag <= 24'(signed'(init_high_imag));
+        end else if ((total_kind == OP_MAC || total_kind == OP_PIVOT || total_kind == OP_PIXEL) && !total_op.last) begin
+            accumulator_high_real <= high_sum_real;
+            accumulator_high_imag <= high_sum_imag;
+        end
+    end
+
+    // Finish stage: saturation and the queue take the sum from registers
+    assign push_real = saturate_33(total_real);
+    assign push_imag = saturate_33(total_imag);
+    assign queue_push = (finish_kind == OP_INIT || finish_kind == OP_MAC || finish_kind == OP_UNIT) && finish_op.last && !finish_op.pivot;
+
+    // The pivot and the pixel sums need no clamp, so they leave from the high
+    // adder a cycle earlier
+    assign pivot_last = (total_kind == OP_INIT || total_kind == OP_PIVOT) && total_op.last && total_op.pivot;
+    assign pixel_last = total_kind == OP_PIXEL && total_op.last;
+
+    // The prescan product shifted down by s - 1 and the scale product shifted
+    // down by h - 1 share one register, each with its round bit in bit 0. A
+    // scale keeps only the bits from 15 up, because h is at least 16.
     always_ff @(posedge clk) begin
         if (walk_stage[5]) begin
-            rounded_real <= walk_round(pair_real[35:0], walk_shift);
-            rounded_imag <= walk_round(pair_imag[35:0], walk_shift);
-        end else if (drain_round) begin
-            rounded_real <= sum_real[51:16];
-            rounded_imag <= sum_imag[51:16];
+            rounded_real <= signed'({pair_real[35:0], 1'b0}) >>> walk_shift;
+            rounded_imag <= signed'({pair_imag[35:0], 1'b0}) >>> walk_shift;
+        end else if (drain_align) begin
+            rounded_real <= signed'(pair_real[51:15]) >>> scale_amount;
+            rounded_imag <= signed'(pair_imag[51:15]) >>> scale_amount;
         end
     end
 
     // Prescan: A plus rnd(x_i conj(x_j), s) with sat32
     always_comb begin
         walk_clamp = 1'b0;
-        walk_write_data[31:0] = sum_real[31:0];
-        walk_write_data[63:32] = sum_imag[31:0];
-        if (!(&sum_real[51:31] || !(|sum_real[51:31]))) begin
-            walk_write_data[31:0] = {sum_real[51], {31{!sum_real[51]}}};
+        walk_write_data[31:0] = total_real[31:0];
+        walk_write_data[63:32] = total_imag[31:0];
+        if (!(&total_real[47:31] || !(|total_real[47:31]))) begin
+            walk_write_data[31:0] = {total_real[47], {31{!total_real[47]}}};
             walk_clamp = 1'b1;
         end
-        if (!(&sum_imag[51:31] || !(|sum_imag[51:31]))) begin
-            walk_write_data[63:32] = {sum_imag[51], {31{!sum_imag[51]}}};
+        if (!(&total_imag[47:31] || !(|total_imag[47:31]))) begin
+            walk_write_data[63:32] = {total_imag[47], {31{!total_imag[47]}}};
             walk_clamp = 1'b1;
         end
     end
@@ -1240,8 +1352,8 @@ module cwe_lane #(
             drain_operand <= 1'b0;
             drain_multiply <= 1'b0;
             drain_combine <= 1'b0;
-            drain_round <= 1'b0;
-            drain_shift <= 1'b0;
+            drain_align <= 1'b0;
+            drain_saturate <= 1'b0;
         end else if (flush) begin
             queue_head <= '0;
             queue_tail <= '0;
@@ -1251,14 +1363,14 @@ module cwe_lane #(
             drain_operand <= 1'b0;
             drain_multiply <= 1'b0;
             drain_combine <= 1'b0;
-            drain_round <= 1'b0;
-            drain_shift <= 1'b0;
+            drain_align <= 1'b0;
+            drain_saturate <= 1'b0;
         end else begin
             drain_operand <= drain_issue;
             drain_multiply <= drain_operand;
             drain_combine <= drain_multiply;
-            drain_round <= drain_combine;
-            drain_shift <= drain_round;
+            drain_align <= drain_combine;
+            drain_saturate <= drain_align;
             if (column_start) begin
                 scale_held <= 1'b0;
             end else if (scale_valid && phase == PHASE_FACTOR) begin
@@ -1283,11 +1395,11 @@ module cwe_lane #(
         if (queue_push) begin
             queue_real[queue_tail] <= push_real[32:0];
             queue_imag[queue_tail] <= push_imag[32:0];
-            queue_address[queue_tail] <= accumulate_op.address;
-            queue_unit[queue_tail] <= accumulate_kind == OP_UNIT;
-            queue_m[queue_tail] <= accumulate_op.m_type;
-            queue_row[queue_tail] <= m_row(accumulate_op.slot);
-            queue_fill[queue_tail] <= accumulate_op.result_fill;
+            queue_address[queue_tail] <= finish_op.address;
+            queue_unit[queue_tail] <= finish_kind == OP_UNIT;
+            queue_m[queue_tail] <= finish_op.m_type;
+            queue_row[queue_tail] <= m_row(finish_op.slot);
+            queue_fill[queue_tail] <= finish_op.result_fill;
         end
         if (drain_issue) begin
             drain_entry <= queue_head;
@@ -1318,7 +1430,7 @@ module cwe_lane #(
             drain_row[4] <= drain_row[3];
             drain_fill[4] <= drain_fill[3];
         end
-        if (drain_round) begin
+        if (drain_align) begin
             drain_address[5] <= drain_address[4];
             drain_unit[5] <= drain_unit[4];
             drain_m[5] <= drain_m[4];
@@ -1327,21 +1439,21 @@ module cwe_lane #(
         end
     end
 
-    // Shift stage: L' and Mm entries are sat18(rnd(a y, h)), and Mm_kk is rnd(y, 3)
-    // The prescan also leaves its products in rounded_real and rounded_imag,
-    // so the shifters take them only in the shift stage of a drain.
-    assign shifted_real = saturate_18((drain_shift ? rounded_real : 36'sd0) >>> scale_amount);
-    assign shifted_imag = saturate_18((drain_shift ? rounded_imag : 36'sd0) >>> scale_amount);
+    // Saturate stage: L' and Mm entries are sat18(rnd(a y, h)), and Mm_kk is
+    // rnd(y, 3). The prescan also leaves its products in rounded_real and
+    // rounded_imag, so the clamp logic takes them only in this stage of a drain.
+    assign shifted_real = saturate_18(drain_saturate ? rounded_real : 37'sd0);
+    assign shifted_imag = saturate_18(drain_saturate ? rounded_imag : 37'sd0);
     assign unit_value = 18'((scale_y + 17'd4) >> 3);
     assign drain_result_real = drain_unit[5] ? unit_value : shifted_real[17:0];
     assign drain_result_imag = drain_unit[5] ? 18'sd0 : shifted_imag[17:0];
     assign drain_clamp = !drain_unit[5] && (shifted_real[18] || shifted_imag[18]);
 
-    // The magnitude for the row exponent is taken a cycle after the shift, from
+    // The magnitude for the row exponent is taken a cycle after the clamp, from
     // registers, so an Mm entry reaches report_magnitude two cycles after it is
     // written. The sequencer allows for that after the column barrier.
     always_ff @(posedge clk) begin
-        if (drain_shift && drain_m[5]) begin
+        if (drain_saturate && drain_m[5]) begin
             report_next_row <= drain_row[5];
             report_real <= drain_result_real;
             report_imag <= drain_result_imag;
@@ -1350,9 +1462,10 @@ module cwe_lane #(
 
     // Outputs
 
-    // The lane reports done while its last drain is still in the round or shift
-    // stage, because the sequencer needs two cycles to start the next column
-    // and the drain's write and row buffer entry land before the first read.
+    // The lane reports done while its last drain is still in the align or
+    // saturate stage, because the sequencer needs two cycles to start the next
+    // column and the drain's write and row buffer entry land before the first
+    // read.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             overflow <= 1'b0;
@@ -1365,20 +1478,21 @@ module cwe_lane #(
             result_valid <= 1'b0;
             column_done <= 1'b0;
         end else begin
-            overflow <= walk_stage[6] && walk_clamp && !flush;
+            overflow <= walk_stage[8] && walk_clamp && !flush;
             saturated <= !flush && ((combine_kind == OP_INIT && (init_real[32] || init_imag[32]))
                 || (queue_push && (push_real[33] || push_imag[33]))
-                || (drain_shift && drain_clamp)
+                || (drain_saturate && drain_clamp)
                 || (combine_kind == OP_EMIT && emit_clamp));
             exponent_valid <= operand_kind == OP_EXPONENT && !flush;
             pivot_valid <= pivot_last && !flush;
-            fill_valid <= !flush && ((multiply_kind == OP_MAC && multiply_op.fill) || (drain_shift && drain_fill[5]));
-            report_load <= drain_shift && drain_m[5] && !flush;
+            fill_valid <= !flush && ((multiply_kind == OP_MAC && multiply_op.fill) || (drain_saturate && drain_fill[5]));
+            report_load <= drain_saturate && drain_m[5] && !flush;
             report_valid <= report_load && !flush;
-            result_valid <= !flush && (combine_kind == OP_EMIT || (accumulate_kind == OP_PIXEL && accumulate_op.last));
+            result_valid <= !flush && (combine_kind == OP_EMIT || pixel_last);
             column_done <= phase == PHASE_FACTOR && !column_start && !flush && !task_active
                 && access_kind == OP_NONE && capture_kind == OP_NONE && operand_kind == OP_NONE
                 && multiply_kind == OP_NONE && combine_kind == OP_NONE && accumulate_kind == OP_NONE
+                && total_kind == OP_NONE && finish_kind == OP_NONE
                 && reserved == '0 && queue_count == '0 && !drain_operand && !drain_multiply && !drain_combine;
         end
     end
@@ -1395,7 +1509,7 @@ module cwe_lane #(
         end
 
         if (pivot_last) begin
-            pivot_value <= sum_real[47:0];
+            pivot_value <= {high_sum_real, low_real};
         end
 
         // One output register carries the row buffer entries and the results.
@@ -1403,28 +1517,28 @@ module cwe_lane #(
         if (multiply_kind == OP_MAC && multiply_op.fill) begin
             result_index <= multiply_op.index;
             result_data[35:0] <= {operand_a[1], operand_a[0]};
-        end else if (drain_shift && drain_fill[5]) begin
+        end else if (drain_saturate && drain_fill[5]) begin
             result_index <= current_column;
             result_data[35:0] <= {drain_result_imag, drain_result_real};
         end else if (combine_kind == OP_EMIT) begin
             result_index <= combine_op.index;
             result_data[35:0] <= {4'd0, emit_value_imag, emit_value_real};
         end else if (result_pixel) begin
-            result_index <= accumulate_op.index;
-            result_data[35:0] <= sum_real[35:0];
+            result_index <= total_op.index;
+            result_data[35:0] <= {high_sum_real[11:0], low_real};
         end
     end
 
     // The upper half is zero except for a pixel result. Its clear is written
     // inside the load, because synthesis gates the clock only of such flops.
-    assign result_load = (multiply_kind == OP_MAC && multiply_op.fill) || (drain_shift && drain_fill[5])
-        || combine_kind == OP_EMIT || (accumulate_kind == OP_PIXEL && accumulate_op.last);
-    assign result_pixel = accumulate_kind == OP_PIXEL && accumulate_op.last && !(multiply_kind == OP_MAC && multiply_op.fill)
-        && !(drain_shift && drain_fill[5]) && combine_kind != OP_EMIT;
+    assign result_load = (multiply_kind == OP_MAC && multiply_op.fill) || (drain_saturate && drain_fill[5])
+        || combine_kind == OP_EMIT || pixel_last;
+    assign result_pixel = pixel_last && !(multiply_kind == OP_MAC && multiply_op.fill)
+        && !(drain_saturate && drain_fill[5]) && combine_kind != OP_EMIT;
 
     always_ff @(posedge clk) begin
         if (result_load) begin
-            result_data[71:36] <= result_pixel ? sum_imag[35:0] : 36'd0;
+            result_data[71:36] <= result_pixel ? {high_sum_imag[11:0], low_imag} : 36'd0;
         end
     end
 

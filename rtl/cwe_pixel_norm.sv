@@ -100,13 +100,22 @@ module cwe_pixel_norm (
 
     // Output exponent from the larger half, bitlen(|A| >> 16). For the
     // truncated value v and round bit r of A, |v + r| is (v ^ s) + (r ^ s)
-    // with s the sign of v, so only the upper 20 bits need the carry.
+    // with s the sign of v, so only the upper 20 bits x take a carry c. Only
+    // the bit length matters, and x + c is one bit longer than x exactly when
+    // c is set and x is all ones below its top bit, so the carry chain is
+    // replaced by a value of the same length. The top bit of x is always
+    // clear, because the fold leaves bit 35 at zero.
     function automatic logic [19:0] magnitude_high(input logic [36:0] shifted);
         logic [35:0] folded;
+        logic [19:0] upper;
         logic        carry;
         folded = shifted[36:1] ^ {36{shifted[36]}};
+        upper = folded[35:16];
         carry = (shifted[0] ^ shifted[36]) && folded[15:0] == '1;
-        return folded[35:16] + 20'(carry);
+        if (carry && ((upper >> 1) & ~upper) == '0) begin
+            return {upper[18:0], 1'b1};
+        end
+        return upper;
     endfunction
 
     logic [19:0] magnitude_bits;

@@ -159,6 +159,7 @@ module cwe_sequencer (
     logic        walk_active;
     logic [6:0]  walk_cycle;
     logic        prescan_finish;
+    logic [1:0]  prescan_drain;
 
     // Factor
     logic [2:0]        exponent_timer;
@@ -324,8 +325,8 @@ module cwe_sequencer (
 
     // Prescan walk: a vector is taken only in the last walk cycle or while the
     // walk is idle, and the last walk hands over to the exponent pass. The
-    // lanes write the last entry of a walk in walk cycle 73, so the first
-    // exponent read is placed in cycle 74.
+    // lanes write the last entry of a walk in walk cycle 75, so the exponent
+    // pass waits two cycles and its first read is placed in cycle 76.
     assign prescan_finish = phase == PHASE_PRESCAN && !leave && walk_active && walk_cycle == 7'd71 && vectors_taken == 11'd1 << prescan_log;
     assign sample_ready_next = phase == PHASE_PRESCAN && !leave && !sample_accept && !pixel_busy
         && vectors_taken < 11'd1 << prescan_log && (!walk_active || walk_cycle >= 7'(WALK_CYCLES - 2));
@@ -360,11 +361,13 @@ module cwe_sequencer (
     // starts six cycles after the pass, once c_0 has come back.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            prescan_drain <= '0;
             exponent_start <= 1'b0;
             exponent_wait <= 1'b0;
             exponent_timer <= '0;
         end else begin
-            exponent_start <= prescan_finish;
+            prescan_drain <= leave ? 2'b00 : {prescan_drain[0], prescan_finish};
+            exponent_start <= prescan_drain[1] && !leave;
             if (leave || pivot_fail) begin
                 exponent_wait <= 1'b0;
             end else if (exponent_start) begin
@@ -519,7 +522,7 @@ module cwe_sequencer (
     // EMIT and IMAGING slots: row or output k takes floor(k/4) + 1 slots, and
     // in slot s lane l works on its s-th row of M if that row is at most k.
     assign slot_window_end = slot_s == slot_k[3:2];
-    assign imaging_slots = pixel_busy && pixel_cycle >= 6'd2 && pixel_cycle <= 6'd41;
+    assign imaging_slots = pixel_busy && pixel_cycle >= 6'd1 && pixel_cycle <= 6'd40;
     assign emit_begin = barrier && column == 4'd15;
     assign slot_issue = (emit_issuing && !emit_drop && !leave) || emit_begin || imaging_slots;
 
@@ -620,8 +623,10 @@ module cwe_sequencer (
     assign emit_row_end = row_end_delay_valid[5];
     assign emit_row = row_end_delay_row[5];
 
-    // IMAGING pixel loop: two tile reads, the pixel register, 40 slots and the
-    // lane pipeline make 48 cycles, and the next pixel starts in cycle 48.
+    // IMAGING pixel loop: the first tile read, 40 slots issued from the cycle
+    // of the second read on, and the lane pipeline make 48 cycles, and the
+    // next pixel starts in cycle 48. The first slots need only coils 0 to 7,
+    // whose half of the pixel register is loaded before their pixel buses.
     assign pixel_start = phase == PHASE_IMAGING && !leave && tile_valid && pixel_ready
         && (!pixel_busy || pixel_cycle == 6'(PIXEL_CYCLES - 1));
 

@@ -120,7 +120,7 @@ module cwe_lane_tb;
     end
 
     // Bank activity. Entry e of walk v is requested in cycle 72v + 2e, read in
-    // 72v + 2e + 4 (except in the first walk) and written in 72v + 2e + 7,
+    // 72v + 2e + 4 (except in the first walk) and written in 72v + 2e + 9,
     // counted from the first walk start, and nothing else uses the bank until
     // the exponent pass. The inverse bank stays off throughout.
     int   vectors = 0;
@@ -217,10 +217,10 @@ module cwe_lane_tb;
                 errors++;
             end
         end
-        if (cycle >= 0 && (exponent_cycle < 0 || cycle <= exponent_cycle + 1)) begin
+        if (cycle >= 0 && (exponent_cycle < 0 || cycle <= exponent_cycle + 3)) begin
             request = step_entry(cycle, 0, 1'b0);
             read = step_entry(cycle, 4, 1'b1);
-            write = step_entry(cycle, 7, 1'b0);
+            write = step_entry(cycle, 9, 1'b0);
             for (int l = 0; l < 4; l++) begin
                 if (sample_request[l] != (request >= 0) || (request >= 0 && int'(sample_index[4*l+:4]) != walk_coil(l, request))) begin
                     $display("BENCH FAIL lane %0d cycle %0d: sample request %0d coil %0d, expected entry %0d", l, cycle, sample_request[l], sample_index[4*l+:4], request);
@@ -304,9 +304,11 @@ module cwe_lane_tb;
         end
 
         // The sequencer ends PRESCAN in walk cycle 71 of the last walk, so
-        // FACTOR and the exponent pass start in the cycle after it.
+        // FACTOR starts in the cycle after it, and the exponent pass two
+        // cycles later, behind the last write in walk cycle 75.
         exponent_cycle = cycle;
         phase = 3'd2;
+        repeat (2) @(negedge clk);
         exponent_start = 1'b1;
         @(negedge clk);
         exponent_start = 1'b0;

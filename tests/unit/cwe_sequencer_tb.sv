@@ -415,7 +415,8 @@ module cwe_sequencer_tb;
         end
     end
 
-    // IMAGING: reads of 2p and 2p+1, the pixel loads, 40 slots and 48 cycles
+    // IMAGING: reads of 2p and 2p+1, the pixel loads, 40 slots from the
+    // first load on and 48 cycles
     task automatic run_pixels(input int count);
         int start;
         tile_valid = 1'b1;
@@ -430,14 +431,18 @@ module cwe_sequencer_tb;
                 fail($sformatf("pixel %0d second read", p));
             end
             @(negedge clk);
-            if (pixel_load != 2'b01) begin
-                fail("first half of the pixel register");
+            if (pixel_load != 2'b01 || !slot_active) begin
+                fail("first half of the pixel register or first slot");
             end
-            @(negedge clk);
-            if (pixel_load != 2'b10 || !slot_active) begin
-                fail("second half of the pixel register or first slot");
-            end
-            check_slots(0, 15);
+            fork
+                check_slots(0, 15);
+                begin
+                    @(negedge clk);
+                    if (pixel_load != 2'b10) begin
+                        fail("second half of the pixel register");
+                    end
+                end
+            join
             if (p > 0 && p % 2 == 0) begin
                 weight_valid = 1'b1;
                 weight_index = 4'd15;
@@ -456,7 +461,7 @@ module cwe_sequencer_tb;
     endtask
 
     // The sample window: a vector every 72 cycles, 2^n in all. The exponent
-    // pass starts 72 cycles after the last walk start, once the lanes have
+    // pass starts 74 cycles after the last walk start, once the lanes have
     // written the last entry.
     int accepts = 0;
     int last_accept = -1;
@@ -465,7 +470,7 @@ module cwe_sequencer_tb;
         if (walk_start) begin
             last_walk = cycle;
         end
-        if (exponent_start && cycle - last_walk != WALK_CYCLES) begin
+        if (exponent_start && cycle - last_walk != WALK_CYCLES + 2) begin
             fail($sformatf("exponent pass %0d cycles after the last walk start", cycle - last_walk));
         end
         if (sample_accept) begin
