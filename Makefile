@@ -73,6 +73,7 @@ check-floorplan:
 # Each case must make the check fail: a .tcl case edits the placed database,
 # a .mk case overrides settings.
 FLOORPLAN_CASES = tests/cases/floorplan_bank_r180.tcl tests/cases/floorplan_gate_tied_low.tcl \
+	tests/cases/floorplan_sram_supply_cut.tcl \
 	tests/cases/floorplan_top_layer.mk
 
 check-floorplan-cases:

@@ -148,9 +148,12 @@ if {$cwe_test_free} {
 # rst_n is asserted asynchronously and released through the engine's reset
 # synchroniser (or its test bypass). It carries the usual quarter-period
 # budget against clk so that no input is left without a delay, and its
-# assertion must reach every clear pin within one clk period.
+# assertion must reach every clear pin within one clk period. After the tree
+# the budget counts from the mean clock arrival, so the bound keeps the clock
+# latency at both ends. With -ignore_clock_latency the port's arrival would
+# still carry the launch latency.
 cwe_input_budget $cwe_at_clk [expr {0.25 * $cwe_clk_period}] 0.0 [get_ports rst_n]
-set_max_delay $cwe_clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $cwe_clk_period -from [get_ports rst_n]
 # Its release reaches only the synchroniser, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
 

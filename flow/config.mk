@@ -96,4 +96,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
-export TNS_END_PERCENT = 100
+# Repair works on the worst fifth of the failing endpoints, so that a run
+# that misses by nanoseconds still ends.
+export TNS_END_PERCENT = 20

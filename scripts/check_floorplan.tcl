@@ -260,6 +260,14 @@ foreach net [$block getNets] {
 }
 judge [expr {$top_metal_2 == 0}] "$top_metal_2 grid shapes on TopMetal2"
 
+# Supply connections
+# check_power_grid walks each rail from its TopMetal1 pins and names every
+# instance pin that the grid does not reach, SRAM supply columns included.
+foreach rail {VDD VSS} {
+    set reached [expr {![catch {check_power_grid -net $rail} message]}]
+    judge $reached "every shape and instance pin of $rail reached by the grid"
+}
+
 # Tracing through buffers
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
