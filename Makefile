@@ -164,3 +164,17 @@ power:
 
 ir: power
 	$(SYSTEM_PYTHON) scripts/power/ir_drop.py $(FLOW_RESULTS)/3_place.odb
+
+# Timing and size of one unit after synthesis, without wires
+UNIT ?= cwe_lane
+UNIT_FILES_cwe_lane = rtl/cwe_clock_gate.sv rtl/cwe_sram_64x64.sv rtl/cwe_mbist_collar.sv rtl/cwe_lane.sv
+UNIT_FILES_cwe_pixel_norm = rtl/cwe_pixel_norm.sv
+UNIT_OUT = build/unit_timing/$(UNIT)
+
+.PHONY: unit-timing
+unit-timing:
+	mkdir -p $(UNIT_OUT)
+	UNIT_TOP=$(UNIT) UNIT_FILES="$(UNIT_FILES_$(UNIT))" UNIT_OUT=$(UNIT_OUT) TMPDIR=/tmp \
+		yosys -q -l $(UNIT_OUT)/yosys.log -c scripts/unit_timing/synth.tcl > /dev/null
+	UNIT_TOP=$(UNIT) UNIT_OUT=$(UNIT_OUT) sta -no_splash -exit scripts/unit_timing/timing.tcl | tee $(UNIT_OUT)/slack.txt
+	grep -E "cells$$" $(UNIT_OUT)/stat.txt | head -1

@@ -1,4 +1,4 @@
-# Metal5 supply straps over lane 1's covariance bank removed, which leaves its supply columns open
+# Supply straps and vias over lane 1's covariance bank removed, which leaves its supply columns open
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {(^|\W)lane_1\.cov_bank(\W|$)} [$inst getName]]} {
@@ -11,10 +11,6 @@ foreach net [$block getNets] {
     }
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            set layer [$wire getTechLayer]
-            if {$layer eq "NULL" || [$layer getName] ne "Metal5"} {
-                continue
-            }
             if {[$wire xMin] >= [$bank xMin] && [$wire xMax] <= [$bank xMax]
                     && [$wire yMin] >= [$bank yMin] && [$wire yMax] <= [$bank yMax]} {
                 odb::dbSBox_destroy $wire

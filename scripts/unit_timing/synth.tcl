@@ -1,0 +1,38 @@
+# One unit through the flow's synthesis steps, for timing and size without wires
+# yosys -c scripts/unit_timing/synth.tcl, with UNIT_TOP, UNIT_FILES and UNIT_OUT set
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set top $::env(UNIT_TOP)
+set out $::env(UNIT_OUT)
+
+yosys read_liberty -lib $lib
+foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    yosys read_liberty -lib $platform/lib/${sram}_slow_1p08V_125C.lib
+}
+yosys read_slang {*}$::env(UNIT_FILES) --top $top {*}[expr {[info exists ::env(UNIT_PARAMETERS)] ? $::env(UNIT_PARAMETERS) : ""}]
+yosys hierarchy -check -top $top
+
+# Same generic steps, adder map and ABC script as flow/synth.tcl
+set adders "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
+yosys synth -flatten -run :fine {*}$adders
+yosys synth -top $top -run fine: {*}$adders
+yosys chformal -remove
+yosys splitnets
+yosys rename -wire t:*DFF*
+yosys opt -purge
+yosys dfflibmap -liberty $lib -dont_use sg13g2_dfrbp_2
+yosys opt
+yosys setundef -zero
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
+yosys abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $lib \
+    -dont_use sg13g2_dfrbp_2 -dont_use sg13g2_lgcp_1 -constr $out/abc.constr
+yosys splitnets
+yosys opt_clean -purge
+yosys hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+yosys tee -o $out/stat.txt stat -liberty $lib
+yosys write_verilog -noattr $out/netlist.v
