@@ -47,3 +47,10 @@ reason = "scan flops and chains are inserted after synthesis"
 [[timing.macro_pin]]
 name = ["*.memory/A_DOUT*"]
 reason = "the kit's SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, below any cell input, so each output drives exactly one capture register next to the macro and is held to the SDC's limits"
+
+# Supply enters where the chip's TopMetal2 straps cross the long axis, five
+# points per rail at x = (i + 0.5) W / 5, VDD 10 um west and VSS 10 um east
+# (die 3655.20 x 1840.86 um of the floorplan at RTL 953a163)
+[power]
+sources.VDD = [["TopMetal1", 355.52, 920.430], ["TopMetal1", 1086.56, 920.430], ["TopMetal1", 1817.60, 920.430], ["TopMetal1", 2548.64, 920.430], ["TopMetal1", 3279.68, 920.430]]
+sources.VSS = [["TopMetal1", 375.52, 920.430], ["TopMetal1", 1106.56, 920.430], ["TopMetal1", 1837.60, 920.430], ["TopMetal1", 2568.64, 920.430], ["TopMetal1", 3299.68, 920.430]]
