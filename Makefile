@@ -165,6 +165,44 @@ power:
 ir: power
 	$(SYSTEM_PYTHON) scripts/power/ir_drop.py $(FLOW_RESULTS)/3_place.odb
 
+# Gate-level runs on the final netlist: scan shift through every chain, the
+# bench's BIST run and the four-state run after reset
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_RECORD ?= $(FLOW_RESULTS)/scan_chains.txt
+GATESIM_DIR ?= $(CURDIR)/build/gatesim
+GATESIM = env FLOW_HOME=$(FLOW_HOME) GATESIM_DIR=$(GATESIM_DIR) GATESIM_JOBS=2
+
+.PHONY: scan-shift gate-bist gate-fourstate gatesim gatesim-cases
+
+scan-shift:
+	$(GATESIM) scripts/gatesim/scan_shift.sh --order $(SCAN_RECORD) $(NETLIST)
+
+gate-bist:
+	$(GATESIM) scripts/gatesim/gate_bist.sh $(NETLIST)
+
+gate-fourstate:
+	$(GATESIM) scripts/gatesim/gate_fourstate.sh $(NETLIST)
+
+gatesim: scan-shift gate-bist gate-fourstate
+
+# Each case must make its script fail on a miss, not on a missing file or tool.
+SCAN_CASES = tests/cases/gatesim_scan_broken.tcl tests/cases/gatesim_scan_swapped.tcl \
+	tests/cases/gatesim_scan_crossed.tcl tests/cases/gatesim_scan_gate_tied_low.tcl
+
+gatesim-cases:
+	@mkdir -p $(GATESIM_DIR); \
+	must_fail() { \
+		if "$$@" > $(GATESIM_DIR)/case.log 2>&1; then echo "$$*: passed, but it must fail"; exit 1; fi; \
+		tail -n 1 $(GATESIM_DIR)/case.log; \
+		tail -n 1 $(GATESIM_DIR)/case.log | grep -qE "FAIL \(.*(miss|do not shift|BIST|unknown|time limit)" \
+			|| { echo "$$*: stopped without a miss"; exit 1; }; \
+	}; \
+	for case in $(SCAN_CASES); do \
+		must_fail $(GATESIM) scripts/gatesim/scan_shift.sh --case $$case --order $(SCAN_RECORD) $(NETLIST); \
+	done; \
+	must_fail $(GATESIM) scripts/gatesim/gate_bist.sh --case tests/cases/gatesim_bist_stuck_bit.tcl $(NETLIST); \
+	must_fail $(GATESIM) scripts/gatesim/gate_fourstate.sh $(NETLIST) +undriven=rst_n
+
 # Timing and size of one unit after synthesis, without wires
 UNIT ?= cwe_lane
 UNIT_FILES_cwe_lane = rtl/cwe_clock_gate.sv rtl/cwe_sram_64x64.sv rtl/cwe_mbist_collar.sv rtl/cwe_lane.sv
