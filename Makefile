@@ -112,7 +112,7 @@ SIGNOFF_CONFIG = signoff/zeballos_cwe.toml
 SIGNOFF_CORES ?= 8
 SYSTEM_PYTHON ?= /usr/bin/python3
 
-.PHONY: model bench function global-place early signoff signoff-run check-final fourstate ci power ir
+.PHONY: model bench function global-place early signoff signoff-run fourstate ci power ir
 
 # Bit-exact model against floating point, the schedule count and the vectors
 model:
@@ -138,19 +138,18 @@ early:
 
 # Every check on the routed database, then the project's own checks. The
 # flow stops at its first error, the checks run on with -k and make fails at
-# the end if any of them failed.
-SIGNOFF_CHECKS = signoff-run check-final topmetal2 scan-shift gate-bist gate-fourstate fourstate power-final
+# the end if any of them failed. The sign-off command takes eight threads and
+# the other checks two each.
+SIGNOFF_CHECKS = signoff-run views final-floorplan topmetal2 scan-shift gate-bist gate-fourstate fourstate power-final
+
+SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(SIGNOFF_CHECKS)
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES)
-
-# Floorplan targets held on the final layout
-check-final:
-	CHECK_RESULTS=$(FLOW_RESULTS) CHECK_PLACED=6_final.odb $(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
 
 # Four-state run of the RTL after reset
 fourstate:
@@ -164,6 +163,102 @@ power:
 
 ir: power
 	$(SYSTEM_PYTHON) scripts/power/ir_drop.py $(FLOW_RESULTS)/3_place.odb
+
+# ---------------------------------------------------------------------------
+# Hand-off views and the final checks
+# ---------------------------------------------------------------------------
+
+VIEWS_DIR = build/views
+VIEWS_DB = $(FLOW_RESULTS)/6_final.odb
+VIEWS_CORNERS = slow fast typ
+VIEWS_MODES = func shift mbist
+VIEWS_THREADS ?= 2
+VIEWS_OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEWS_DB=$(VIEWS_DB) VIEWS_KIT=$(FLOW_KIT) \
+	VIEWS_SDC=constraints/zeballos_cwe.sdc $(OPENROAD_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+
+# The platform has one set of extraction rules, which serves every corner.
+VIEWS_RCX_RULES_slow ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS_RCX_RULES_fast ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS_RCX_RULES_typ ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/zeballos_cwe_$(corner).spef)
+VIEWS = $(VIEWS_DIR)/zeballos_cwe.gds $(VIEWS_DIR)/zeballos_cwe.lef $(VIEWS_DIR)/zeballos_cwe.v $(VIEWS_SPEFS) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/zeballos_cwe_$(corner).lib) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/zeballos_cwe_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEWS_DIR)/zeballos_cwe.gds: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/zeballos_cwe.lef: $(VIEWS_DB)
+	@mkdir -p $(@D)
+	VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views/abstract.tcl
+
+$(VIEWS_DIR)/zeballos_cwe.v: $(VIEWS_DB)
+	@mkdir -p $(@D)
+	VIEWS_OUT=$@ VIEWS_OUT_POWER=$(VIEWS_DIR)/zeballos_cwe_power.v $(VIEWS_OPENROAD) scripts/views/netlist.tcl
+
+$(VIEWS_DIR)/zeballos_cwe_%.spef: $(VIEWS_DB) $(FLOW_KIT_LIBS)
+	@mkdir -p $(@D)
+	VIEWS_CORNER=$* VIEWS_RCX_RULES=$(VIEWS_RCX_RULES_$*) VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views/parasitics.tcl
+
+# Each timing model is written in a session with only its own corner loaded,
+# because with several corners the fast model gets the slow clock-to-output.
+$(VIEWS_DIR)/zeballos_cwe_%.lib: $(VIEWS_DIR)/zeballos_cwe_%.spef $(FLOW_KIT_LIBS) constraints/zeballos_cwe.sdc
+	VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views/timing_model.tcl
+
+$(VIEWS_DIR)/zeballos_cwe_%.sdc: $(VIEWS_SPEFS) $(FLOW_KIT_LIBS) constraints/zeballos_cwe.sdc
+	VIEWS_MODE=$* VIEWS_SPEF="$(VIEWS_SPEFS)" VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views/constraints.tcl
+
+CHECKS_DIR = build/checks
+
+.PHONY: topmetal2 topmetal2-cases final-floorplan final-floorplan-cases power-final power-final-case
+
+# Nothing on TopMetal2, and the kit's TM2.bR wherever something is
+topmetal2: $(VIEWS_DIR)/zeballos_cwe.gds
+	$(PYTHON_EXE) scripts/checks/top_metal_2.py $< --markers $(VIEWS_DIR)/top_metal_2_markers.txt
+
+topmetal2-cases:
+	$(PYTHON_EXE) tests/cases/top_metal_2.py $(CHECKS_DIR)/top_metal_2 --check
+
+# Outline, SRAM orientation and pin order on the final database
+FINAL_FLOORPLAN = CHECK_RESULTS=$(FLOW_RESULTS) $(OPENROAD_EXE) -no_init -no_splash -threads 2 -exit \
+	scripts/checks/final_floorplan.tcl
+FINAL_FLOORPLAN_CASES = tests/cases/final_pins_swapped.tcl tests/cases/final_outline_grown.tcl \
+	tests/cases/floorplan_bank_r180.tcl
+
+final-floorplan:
+	$(FINAL_FLOORPLAN)
+
+final-floorplan-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(FINAL_FLOORPLAN_CASES); do \
+		if CHECK_EDIT=$$case $(FINAL_FLOORPLAN) > $(CHECKS_DIR)/final_floorplan_case.log 2>&1; then \
+			echo "$$case: the check passed, but it must fail"; exit 1; \
+		fi; \
+		verdict=$$(tail -1 $(CHECKS_DIR)/final_floorplan_case.log); \
+		case "$$verdict" in \
+			"FINAL FLOORPLAN FAIL ("*) echo "$$case: $$verdict" ;; \
+			*) echo "$$case: stopped without a verdict"; exit 1 ;; \
+		esac; \
+	done
+
+# Idle and prescan power against full load, final database and typical SPEF
+power-final: $(VIEWS_DIR)/zeballos_cwe_typ.spef
+	$(SYSTEM_PYTHON) scripts/power/power_windows.py $(VIEWS_DB) --spef $< --jobs 2 --build build/power/final
+
+# A SPEF cut after its first net must stop the run before the simulations.
+power-final-case: $(VIEWS_DIR)/zeballos_cwe_typ.spef
+	@mkdir -p build/power/final_case
+	awk '/^\*D_NET/ { nets++ } nets < 2' $< > build/power/final_case/one_net.spef
+	@if $(SYSTEM_PYTHON) scripts/power/power_windows.py $(VIEWS_DB) --spef build/power/final_case/one_net.spef \
+			--jobs 2 --build build/power/final_case > build/power/final_case.log 2>&1; then \
+		echo "power-final-case: the check passed, but it must fail"; exit 1; \
+	fi
+	@tail -1 build/power/final_case.log
 
 # Gate-level runs on the final netlist: scan shift through every chain, the
 # bench's BIST run and the four-state run after reset

@@ -99,7 +99,7 @@ def netlist(design, build):
 # Simulator
 # -fno-gate works around an internal error of this Verilator when nets that
 # its gate optimisation folds away are traced.
-def simulator(config, gates, cells, build):
+def simulator(config, gates, cells, build, jobs):
     bench = config["bench"]
     macro_models = [SRAM_MODELS / f"{name}.v" for name in config["macros"]]
     macro_models.append(SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
@@ -115,7 +115,7 @@ def simulator(config, gates, cells, build):
     objects = build / "sim"
     if objects.exists():
         shutil.rmtree(objects)
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-fno-gate",
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-fno-gate",
                "--trace-vcd", "--trace-underscore",
                "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "+define+FUNCTIONAL",
@@ -173,7 +173,7 @@ def dump(binary, plusargs, period_ns, name, span, build):
 
 
 # Power of one window
-def window_power(design, config, vcd, name, period_ns, build):
+def window_power(design, config, vcd, name, period_ns, build, spef):
     liberty = [str(STDCELL_TYPICAL)]
     liberty += [str(PLATFORM_DIR / "lib" / f"{macro}_typ_1p20V_25C.lib") for macro in config["macros"]]
     lef = [str(PLATFORM_DIR / "lef" / "sg13g2_tech.lef"), str(PLATFORM_DIR / "lef" / "sg13g2_stdcell.lef")]
@@ -193,6 +193,7 @@ def window_power(design, config, vcd, name, period_ns, build):
         "POWER_VCD": str(vcd),
         "POWER_UNANNOTATED": str(build / f"{name}_unannotated.txt"),
         "POWER_INSTANCES": str(build / f"{name}_instances.tsv"),
+        "POWER_SPEF": str(spef) if spef else "",
     })
     for fatal in re.findall(r"^\[ERROR.*$|^Error:.*$", text, re.M):
         raise PowerError(f"{name}: {fatal}")
@@ -236,6 +237,27 @@ def window_power(design, config, vcd, name, period_ns, build):
     }
 
 
+# Extracted parasitics
+# The SPEF is read once before the long simulations, so that one of another
+# database fails at once.
+def spef_annotation(design, config, spef, build):
+    if design.suffix != ".odb":
+        raise PowerError("a SPEF needs the flow database, not a netlist")
+    if not spef.is_file():
+        raise PowerError(f"no SPEF at {spef}")
+    liberty = [str(STDCELL_TYPICAL)]
+    liberty += [str(PLATFORM_DIR / "lib" / f"{macro}_typ_1p20V_25C.lib") for macro in config["macros"]]
+    text = openroad(HERE / "check_spef.tcl", build / "spef.log", {
+        "POWER_LIBERTY": " ".join(liberty),
+        "POWER_DESIGN": str(design),
+        "POWER_SPEF": str(spef),
+    })
+    nets = re.search(r"^POWER SPEF (\d+)", text, re.M)
+    if not nets:
+        raise PowerError(f"the SPEF check printed no summary, see {build / 'spef.log'}")
+    print(f"spef: {nets.group(1)} nets annotated from {spef}")
+
+
 def parse_window(text):
     match = re.fullmatch(r"(\w+)=([\d.]+):([\d.]+)", text)
     if not match or match.group(1) not in WINDOWS:
@@ -254,6 +276,11 @@ def main():
                         help="replace a window the bench prints, NAME=FROM:TO in ns")
     parser.add_argument("--reuse", action="store_true",
                         help="keep the netlist and simulator of the last run")
+    parser.add_argument("--spef", type=Path,
+                        help="extracted parasitics of the database at the typical corner")
+    parser.add_argument("--jobs", type=int,
+                        help="simulations and power sessions run side by side, and Verilator's threads "
+                             "(default 3 and 4)")
     args = parser.parse_args()
 
     config = json.loads((ROOT / "design.json").read_text())
@@ -262,17 +289,21 @@ def main():
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     design = args.design.resolve()
-    result = {"design": str(design), "plusargs": args.plusargs, "period_ns": period_ns, "status": "error"}
+    spef = args.spef.resolve() if args.spef else None
+    result = {"design": str(design), "spef": str(spef) if spef else None, "plusargs": args.plusargs,
+              "period_ns": period_ns, "status": "error"}
 
     try:
         if not design.exists():
             raise PowerError(f"no design at {design}")
+        if spef:
+            spef_annotation(design, config, spef, build)
 
         binary = build / "sim" / "power_sim"
         if not (args.reuse and binary.exists()):
             cells = cell_models(build)
             gates = netlist(design, build)
-            binary = simulator(config, gates, cells, build)
+            binary = simulator(config, gates, cells, build, args.jobs or 4)
             print(f"simulator: {binary}")
 
         windows, figures = workload(binary, plusargs, period_ns, build, dict(args.window))
@@ -281,11 +312,11 @@ def main():
         for name in WINDOWS:
             print(f"window {name}: {windows[name][0]:.1f} to {windows[name][1]:.1f} ns")
 
-        with ThreadPoolExecutor(max_workers=3) as pool:
+        with ThreadPoolExecutor(max_workers=max(1, min(args.jobs or 3, len(WINDOWS)))) as pool:
             dumps = dict(zip(WINDOWS, pool.map(
                 lambda name: dump(binary, plusargs, period_ns, name, windows[name], build), WINDOWS)))
             powers = dict(zip(WINDOWS, pool.map(
-                lambda name: window_power(design, config, dumps[name], name, period_ns, build), WINDOWS)))
+                lambda name: window_power(design, config, dumps[name], name, period_ns, build, spef), WINDOWS)))
         result["power"] = powers
 
         full = powers["full_load"]["cells_mw"]
@@ -304,7 +335,7 @@ def main():
     report(result, build / "windows.txt")
     print((build / "windows.txt").read_text(), end="")
     if result["status"] != "pass":
-        print("POWER WINDOWS FAIL: " + "; ".join(failed))
+        print("POWER WINDOWS FAIL (" + "; ".join(failed) + ")")
         return 1
     print("POWER WINDOWS PASS")
     return 0
@@ -316,7 +347,10 @@ def report(result, path):
     powers = result.get("power")
     if powers:
         wires = {power["wires"] for power in powers.values()}
-        lines.append(f"wires    {', '.join(sorted(wires))} (no extracted parasitics)")
+        if result.get("spef"):
+            lines.append(f"wires    {', '.join(sorted(wires))} from {result['spef']}")
+        else:
+            lines.append(f"wires    {', '.join(sorted(wires))} (no extracted parasitics)")
         lines.append("SRAM power rests on the kit's typical Liberty and is an estimate.")
         lines.append("")
         lines.append(f"{'window':<10} {'from ns':>10} {'to ns':>10} {'cells mW':>10} {'macros mW':>10} "

@@ -22,8 +22,9 @@ set period [get_property [get_clocks clk] period]
 puts "POWER PERIOD $period"
 
 # Wires
-# A placed database gets wire RC estimated from placement. A netlist
-# without placement is left with pin loads only.
+# A routed database gets its extracted parasitics, a placed one wire RC
+# estimated from placement. A netlist without placement is left with pin
+# loads only.
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isPlaced]} {
@@ -31,11 +32,18 @@ foreach inst [[ord::get_db_block] getInsts] {
         break
     }
 }
-if {$placed} {
+if {$::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+    source [file join [file dirname [info script]] .. views parasitic_annotation.tcl]
+    check_parasitic_annotation $::env(POWER_SPEF)
+    puts "POWER WIRES extracted"
+} elseif {$placed} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
+    puts "POWER WIRES placement"
+} else {
+    puts "POWER WIRES none"
 }
-puts "POWER WIRES [expr {$placed ? "placement" : "none"}]"
 
 # Activity
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
