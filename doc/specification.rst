@@ -303,14 +303,17 @@ Floorplan
 ---------
 
 The outline is sized from the synthesised area at 46% utilisation as a 2:1
-rectangle with the long side south. With the first full synthesis (123,381
-logic cells, 1.683 mm2, and 1.149 mm2 of SRAM) that gives a core of 3,511.20
-x 1,757.70 um inside a die of 3,530.40 x 1,780.38 um. The outline is not
-frozen yet, and it will move with the cell area. The derivation is kept in
-the floorplan run record in ``runs/floorplan``.
+rectangle with the long side south. The floorplan hook counts the standard
+cells without ABC's buffers but with one tie cell for every flip-flop that
+has no reset, and adds the SRAMs. At RTL 953a163 that is 1.891 mm2 of cells
+(120,119 logic cells) and 1.149 mm2 of SRAM, so the core is 3,636.00 x
+1,818.18 um inside a die of 3,655.20 x 1,840.86 um. The outline is not frozen
+yet, and it will move with the cell area. The derivation is kept in the
+floorplan run record in ``runs/floorplan``.
 
 Three macro columns, one macro wide (784.48 um), stand flush with the core's
-west, east and north edges, and the two gaps between them are 578.7 um wide.
+west, east and north edges, and the two gaps between them are 641.12 um wide
+at RTL 953a163.
 
 * The west column holds, from the north edge down, the tile pairs T0/T4 and
   T1/T5, then lane tile 0. The east column holds T2/T6, T3/T7 and lane tile
@@ -321,11 +324,12 @@ west, east and north edges, and the two gaps between them are 578.7 um wide.
   registers.
 * A lane tile is the covariance bank (R0) over a lane channel over the
   inverse bank (MX), so both banks face the lane. The channel is sized for
-  60% density: 242,677 um2 / (0.60 x 784.48 um) plus two 10 um keep-outs
-  gives 536.76 um.
-* The centre column holds lane tile 1 at the north edge, a 300 um central
-  band (pixel register, row buffer, rsqrt, pixel norm, sequencer) and lane
-  tile 2.
+  60% density. At RTL 953a163 the largest lane holds 286,665 um2, and
+  286,665 um2 / (0.60 x 784.48 um) plus two 10 um keep-outs gives 631.26 um.
+* The centre column holds lane tile 1 at the north edge, the central band
+  (pixel register, row buffer, rsqrt, pixel norm, sequencer) and lane tile 2.
+  The band takes the height left above the south strip, at least 150 um
+  (188.22 um at RTL 953a163).
 * The south strip, 100 um deep, holds the port registers in pin order.
 * The west edge carries the register bus, clocks, resets and test pins, next
   to the register file and the crossings.
@@ -343,16 +347,22 @@ east end. That is 1,161 pins at about 3.0 um.
 Power grid
 ----------
 
-Metal1 rails feed the rows. TopMetal1 straps run north-south and are the
-block's supply pins. Metal5 straps run east-west over the SRAMs only, where
-they cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins;
-Metal5 over the logic made the grid tool fail, so the logic is fed from
-TopMetal1 through the rails. Nothing is drawn on TopMetal2. Supply enters at
-five feed points per rail on the long axis, y = H/2 = 890.19 um, at pair
-centres x = (i + 0.5) W/5 = 353.04, 1,059.12, 1,765.20, 2,471.28 and
-3,177.36 um, with VDD 10 um west and VSS 10 um east of each centre, and a
-TopMetal1 strap of each rail passes under every feed point. The locked limit
-is 1.6% static drop at full-load power (2% at 1.25 times that).
+Metal1 rails feed the rows. TopMetal1 straps (6 um wide, a VDD and VSS pair
+every W/40 = 91.38 um) run north-south and are the block's supply pins.
+Metal5 straps (2 um, 21 um pitch from 5 um above each macro's lower edge) run
+east-west over the SRAMs only, where they cross the macros' Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` columns. The pitch puts a VDD strap across both
+the ``VDD!`` columns (lower 38.8 um) and the ``VDDARRAY!`` columns (above
+45.5 um) of a 64.36 um macro in R0 and in MX. Metal5 over the logic made the
+grid tool fail, so the logic is fed from TopMetal1 through the rails.
+Nothing is drawn on TopMetal2.
+
+Supply enters at five feed points per rail on the long axis, y = H/2 =
+920.43 um, at pair centres x = (i + 0.5) W/5 = 365.52, 1,096.56, 1,827.60,
+2,558.64 and 3,289.68 um, with VDD 10 um west and VSS 10 um east of each
+centre. A TopMetal1 strap of each rail passes under every feed point, and the
+sign-off configuration feeds the grid at exactly these ten points. The locked
+limit is 1.6% static drop at full-load power (2% at 1.25 times that).
 
 Clocking
 --------

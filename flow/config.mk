@@ -99,3 +99,8 @@ export SETUP_SLACK_MARGIN = 0.0
 # Repair works on the worst fifth of the failing endpoints, so that a run
 # that misses by nanoseconds still ends.
 export TNS_END_PERCENT = 20
+# Setup repair sizes, swaps, clones and splits loads but inserts no buffers.
+# Its buffer move strung 24 sg13g2_buf_1 cells (rebuffer*) on one multiplier
+# path after the tree and lost 2.5 ns there; long wires are buffered by
+# repair_design instead.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
