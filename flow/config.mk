@@ -86,6 +86,9 @@ export POST_CTS_TCL = $(CWE_FLOW_DIR)/cts_repair.tcl
 # Routing
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+# The route may end with a few overflows, which the detailed router clears;
+# the count is read before detailed routing starts.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
