@@ -16,6 +16,11 @@ model schedule, pipelined  800ef09   model          n/a         n/a         n/a 
 CI flow                    19b359d   2_2 failed     n/a         n/a         n/a       n/a       n/a          MPL-0034, lane tile 2 below the core
 CI flow                    1c109a6   3_place        -3.38       -4,325      not read  n/a       n/a          1.759 mm2, 124,333 cells
 CI flow                    d086590   3_place        -3.36       -2,987      not read  n/a       n/a          1.876 mm2 with 15,807 tie cells
+unit synthesis, lane       953a163   synthesis      +0.42       0           n/a       n/a       n/a          31,557 cells with buffers
+clean clone ``base``       953a163   3_place        -2.13       -400        not read  n/a       n/a          120,119 cells, 54.4% placed
+clean clone ``base``       953a163   4_cts          -2.53       -642        +0.05     n/a       n/a          4,148 hold buffers
+clean clone ``base``       953a163   5_1 stopped    not read    not read    not read  12,981    n/a          global route did not converge
+variant ``cts2``           953a163   4_cts          -1.85       -395        +0.05     n/a       n/a          no buffer move in setup repair
 =========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
 
 Records:
@@ -30,6 +35,12 @@ Records:
   prescan to 57.5% of full load on the synthesised netlist.
 * ``placement_pipelined.rst``: the placement after the lane pipelining, the
   central band and the tie-cell count in the outline.
+* ``grid_sram_supply.rst``: the macro grid that left ``VDDARRAY!`` of the
+  covariance banks open, and its new pitch.
+* ``lane_adder_split.rst``: the lane adder split and the later clamp, measured
+  on the lane alone.
+* ``first_full_pass.rst``: the first clock tree and global route, the reset
+  bound, the repair's buffer chains and the SRAM pin edges.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then

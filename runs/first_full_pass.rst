@@ -1,0 +1,78 @@
+First pass beyond placement
+===========================
+
+The first run past placement (``make signoff`` in a clean clone at commit
+85536ed, RTL 953a163, eight threads) synthesised 120,119 logic cells and
+16,396 flip-flops, placed them on a die of 3,655.20 x 1,840.86 um and built
+the clock tree. Variants ``cts2`` and ``pass3`` of the same clone restart
+from its placement and floorplan with the fixes below.
+
+Placement
+---------
+
+Placed timing at the slow corner is -2.13 ns WNS and -400 ns TNS (against
+-3.36 ns and -2,987 ns at RTL 03bb57e), so the lane adder split
+(``lane_adder_split.rst``) gained 1.2 ns but the placement goal of -0.37 ns is
+still missed.
+
+Clock tree
+----------
+
+The tree keeps eight sinks per leaf. It has 15 to 18 buffers from the root to
+a register, and the registers of ``clk`` see their clock 4.0 to 4.75 ns after
+the port at the slow corner (placement parasitics). ``report_clock_skew``
+gives 2.29 ns (4.85 ns at ``weight_port.emit_held`` against an instance
+without a register name), while a histogram of the arrivals at every
+register clock pin of ``clk`` spans about 0.75 ns. A buffer distance of 200 um in
+place of 100 um gave 11 to 12 buffers and a latency of 4.4 ns in a trial on
+the same placement, with the same spread.
+
+The first repair after the tree started from -4.50 ns, all on ``RESET_B``
+pins. The reset budget counts from the mean clock arrival once the tree is
+built, and the bound on ``rst_n`` ignored clock latency, so the launch
+latency stood on the arrival side only. Commit 85536ed lets the bound keep
+the latency at both ends, and the repair then started from -2.62 ns.
+
+Setup repair after the tree ended at -2.53 ns (TNS -642 ns). Its worst path
+carried 24 ``sg13g2_buf_1`` cells named ``rebuffer*`` in a row on a lane
+multiplier operand, about 2.5 ns of the path::
+
+    lane_2.operand_b[0][10]$_DFFE_PP_/Q ... rebuffer98151 ... rebuffer98128 ... lane_2.product_high
+
+Commit 38778dc takes the buffer move out of setup repair. Variant ``cts2``
+then ended the tree stage at -1.85 ns (TNS -395 ns), with hold at +0.05 ns
+after 4,148 hold buffers in both variants.
+
+=========================  ===========  ==============  ==============
+figure                     placement    tree, 85536ed   tree, ``cts2``
+=========================  ===========  ==============  ==============
+setup WNS, slow            -2.13 ns     -2.53 ns        -1.85 ns
+setup TNS, slow            -400 ns      -642 ns         -395 ns
+hold WNS, after repair     n/a          +0.05 ns        +0.05 ns
+hold buffers               n/a          4,148           4,148
+=========================  ===========  ==============  ==============
+
+The worst endpoints after the tree (``cts2``'s start, 3,000 paths) are the
+lane multipliers (``operand_b -> product_high``, -2.53 to -1.27 ns in lanes 0
+to 3), the pixel norm multiplier (-2.35 ns), the stream port's ``tready``
+from ``sens_tvalid`` (-1.96 ns), the sequencer's exponent maximum (-1.78 ns)
+and the rsqrt steps (-1.49 ns).
+
+Global route
+------------
+
+The first global route (adjustments 0.80, 0.65 and 0.50 on Metal1 to Metal3,
+0.15 above) did not converge: 8,976 overflows after 5 rounds, 7,281 after 25
+and 12,981 in a second set of rounds, when it was stopped. About 85% of them
+sat on gcells of zero capacity, nearly all inside an SRAM's outline next to
+its pin edge::
+
+    violation type: Vertical congestion
+        comment: capacity:0 usage:1 overflow:1
+
+The SRAM pins are Metal2 rectangles on the pin edge, and with the pin edge
+anywhere inside a 7.2 um gcell that is mostly macro the pin's gcell has no
+Metal2 track. Commit 4fc0da5 moves each SRAM down, by at most one gcell,
+until its pin edge lies 0.8 um past a gcell line on the logic side (R0 bottom
+edges at 6.4 um and MX top edges at 0.8 um into a gcell). Variant ``pass3``
+places the design again with that floorplan.
