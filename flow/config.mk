@@ -95,6 +95,9 @@ export MAX_ROUTING_LAYER = Metal5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Detailed routing stops after 30 of its rounds, so that a run whose global
+# route kept overflow still ends with a database and a count of violations.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finishing
 # Decap cells break the kit's M1.b rule, so rows are filled with plain fill.
