@@ -90,6 +90,9 @@ export POST_CTS_TCL = $(CWE_FLOW_DIR)/cts_repair.tcl
 # Routing
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+# The layer adjustments are stored at the floorplan, and read again before
+# global route so that a change reaches a run restarted from placement.
+export PRE_GLOBAL_ROUTE_TCL = $(CWE_FLOW_DIR)/fastroute.tcl
 # The route may end with a few overflows, which the detailed router clears;
 # the count is read before detailed routing starts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
