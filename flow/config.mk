@@ -47,10 +47,6 @@ export CWE_LANE_DENSITY = 0.60
 export CWE_PAIR_CHANNEL = 50.0
 export CWE_MACRO_HALO = 10.0
 export CWE_STACK_GAP = 2.0
-# Global route works on 7.2 um gcells from the origin, and SRAM pin edges are
-# put 0.8 um past a gcell line.
-export CWE_GCELL = 7.2
-export CWE_PIN_EDGE_PAST = 0.8
 export CWE_CENTRAL_BAND = 300.0
 export CWE_CENTRAL_BAND_MIN = 150.0
 export CWE_SOUTH_STRIP = 100.0

@@ -33,22 +33,9 @@ proc width_of {inst} {
     return [expr {double([[$inst getMaster] getWidth]) / $dbu}]
 }
 
-# Places a macro with its top edge at or below top and returns its bottom edge.
-# The pin edge (bottom in R0, top in MX) is moved down to lie just past a
-# global-route gcell line on the logic side. A pin edge inside a gcell that is
-# mostly macro leaves the pin's gcell without Metal2 tracks, and global route
-# then counted one overflow for every SRAM pin.
+# Places a macro with its top edge at top and returns its bottom edge.
 proc place_down {inst x top orientation} {
-    set gcell $::env(CWE_GCELL)
-    set past $::env(CWE_PIN_EDGE_PAST)
-    set height [height_of $inst]
-    set bottom [expr {$top - $height}]
-    if {$orientation eq "R0"} {
-        set bottom [expr {floor(($bottom + $past) / $gcell) * $gcell - $past}]
-    } else {
-        set bottom [expr {floor(($bottom + $height - $past) / $gcell) * $gcell + $past - $height}]
-    }
-    set bottom [expr {round($bottom / 0.005) * 0.005}]
+    set bottom [expr {round(($top - [height_of $inst]) / 0.005) * 0.005}]
     place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     return $bottom
@@ -103,8 +90,7 @@ set east_bottom [place_lane $cov(3) $inv(3) $east_x [expr {$y - $stack_gap}]]
 set y [place_lane $cov(1) $inv(1) $centre_x $core_ury]
 set band_top $y
 set lane_tile [expr {[height_of $cov(2)] + $::cwe_plan(lane_channel) + [height_of $inv(2)]}]
-set band_room [expr {$y - $lane_tile - $core_lly - $::env(CWE_SOUTH_STRIP) - $::env(CWE_MACRO_HALO)
-    - 2 * $::env(CWE_GCELL)}]
+set band_room [expr {$y - $lane_tile - $core_lly - $::env(CWE_SOUTH_STRIP) - $::env(CWE_MACRO_HALO)}]
 set band [expr {min($::env(CWE_CENTRAL_BAND), floor($band_room / 0.005) * 0.005)}]
 if {$band < $::env(CWE_CENTRAL_BAND_MIN)} {
     utl::error FLW 922 [format "central band of %.1f um is below its minimum of %.1f um" \
