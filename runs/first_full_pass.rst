@@ -70,9 +70,31 @@ its pin edge::
     violation type: Vertical congestion
         comment: capacity:0 usage:1 overflow:1
 
-The SRAM pins are Metal2 rectangles on the pin edge, and with the pin edge
-anywhere inside a 7.2 um gcell that is mostly macro the pin's gcell has no
-Metal2 track. Commit 4fc0da5 moves each SRAM down, by at most one gcell,
-until its pin edge lies 0.8 um past a gcell line on the logic side (R0 bottom
-edges at 6.4 um and MX top edges at 0.8 um into a gcell). Variant ``pass3``
-places the design again with that floorplan.
+The SRAM pins are Metal2 rectangles on the pin edge, and the first reading
+was that a pin edge inside a gcell that is mostly macro leaves the pin's
+gcell without Metal2 tracks. Commit 4fc0da5 moved each SRAM down until its
+pin edge lay 0.8 um past a gcell line on the logic side (variant ``pass3``).
+Global route then kept more overflow, not less, and a closer look showed the
+zero-capacity overflow spread evenly over every gcell row of the east column
+(``tile_bank_3`` and ``tile_bank_6``, 500 to 600 um from their west edge) and
+of the lane banks: nets such as ``stream_port.write_data`` cross the macros
+vertically, where Metal2 and Metal4 are blocked, instead of leaving the
+channels through their west mouths. The alignment was reverted (a579cbb).
+
+The layer adjustments turned out not to have changed at all in these runs:
+the flow applies ``FASTROUTE_TCL`` at the floorplan and stores it, so a run
+restarted from placement kept 0.65 and 0.50. Commit 535387c reads the
+adjustments again before global route, and with 0.50 and 0.35 on Metal2 and
+Metal3 the overflow fell by three quarters.
+
+=================================  ============  ============  ============
+global route                       ``base``      ``pass3``     ``cts2``
+=================================  ============  ============  ============
+floorplan                          85536ed       4fc0da5       85536ed
+Metal2 and Metal3 adjustment       0.65, 0.50    0.65, 0.50    0.50, 0.35
+overflow after 10 rounds           7,444         18,830        4,420
+on gcells without capacity         6,158         18,342        3,383
+=================================  ============  ============  ============
+
+The ``pass3`` figure after 10 rounds with 0.50 and 0.35 was 13,102, against
+4,420 for ``cts2``.

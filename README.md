@@ -17,37 +17,41 @@ tests that cover them in `doc/design_review.rst`.
 
 ## Status
 
-The RTL, the bit-exact model, the testbench and the flow through placement are
-in place. The design is **not signed off**: it has been placed but not routed,
-placed timing misses the period by far, the synthesised size is over the
-sign-off bar, and the prescan power ratio misses its target. Every miss stands
-in `signoff/pending` with its figure.
+The RTL, the bit-exact model, the testbench and the flow through the clock
+tree are in place, with scripts for every later stage, the hand-off views and
+the project's own final checks. The design is **not signed off**: it has not
+been routed to a clean database, placed timing misses the period by about 2
+ns, the synthesised size is over the sign-off bar, and the prescan power
+ratio misses its target. Every miss stands in `signoff/pending` with its
+figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lanes | 2 to 4 | 4 | bench, commit 800ef09 |
-| sample interval | at most 72 cycles | 72 | bench `+test=workload`, commit 800ef09 |
-| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 | bench `+test=workload`, commit 800ef09 |
-| last sample to last factor row | at most 1,000 cycles | 813 (model 788) | bench, every run that emits; commit 800ef09 |
-| setup, slow corner, 5% OCV, 200 ps | WNS >= 0 (placement goal -0.37 ns) | -3.36 ns, TNS -2,987 ns after placement | CI flow, RTL d086590 (`runs/placement_pipelined.rst`) |
-| hold, slow and fast | >= 0 | not judged yet (no clock tree) | |
-| static IR drop at 1.25 x full load | at most 2% | 1.20% VDD, 1.51% VSS (estimate) | `runs/power/first_estimate.rst` |
-| idle cell power | at most 15% of full load | 10.8% (estimate, synthesised netlist) | `runs/power/prescan_gating.rst`, RTL 03bb57e |
-| prescan cell power | at most 40% of full load | 57.5% (estimate, synthesised netlist) | `runs/power/prescan_gating.rst`, RTL 03bb57e |
-| cells | about 32,000 (bar 96,000 synthesised) | 124,333 synthesised, buffers and ties aside | CI flow, RTL 1c109a6 |
+| lanes | 2 to 4 | 4 | bench, RTL 953a163 |
+| sample interval | at most 72 cycles | 72 | bench `+test=workload`, RTL 953a163 |
+| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 | bench `+test=workload`, RTL 953a163 |
+| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; RTL 953a163 |
+| setup, slow corner, 5% OCV, 200 ps | WNS >= 0 (placement goal -0.37 ns) | -2.13 ns after placement, -1.85 ns after the clock tree | clean clone at 85536ed and variant `cts2` (`runs/first_full_pass.rst`) |
+| hold, slow and fast | >= 0 | +0.05 ns after the tree's repair (flow, both corners loaded) | variant `cts2` |
+| static IR drop at 1.25 x full load | at most 2% | 1.20% VDD, 1.51% VSS (estimate on a placed copy) | `runs/power/first_estimate.rst` |
+| idle cell power | at most 15% of full load | 12.2% (placed netlist, no tree, no wires) | `make power`, RTL 03bb57e |
+| prescan cell power | at most 40% of full load | 57.3% (placed netlist, no tree, no wires) | `make power`, RTL 03bb57e |
+| cells | about 32,000 (bar 96,000 synthesised) | 120,119 synthesised, buffers and ties aside | clean clone at 85536ed, RTL 953a163 |
 | lane channel density | at most 60% | 34% to 55% | `runs/floorplan`, CI flow, RTL d086590 |
 | gap vertical demand | at most 70% of derated tracks | 41% | `runs/floorplan`, CI flow, RTL d086590 |
 
-Die 3,648.00 x 1,837.08 um, core 3,628.80 x 1,814.40 um (46% of the
-synthesised area with one tie cell per tie load, 2:1; CI flow, RTL d086590).
-The outline is not frozen. CI (`make ci` on a clean clone with an empty HOME)
-passed at commit d086590 in 41 minutes.
+Die 3,655.20 x 1,840.86 um, core 3,636.00 x 1,818.18 um (46% of the
+synthesised area with one tie cell per tie load, 2:1; RTL 953a163). The
+outline is not frozen and the RTL is not frozen: the routed pass still calls
+for RTL changes in the lane and pixel-norm multipliers.
 
 Closed: testbench on the RTL (twelve runs, every output word against the
-model), mutants (30 of 30 at commit 6c06776, and passing in CI at d086590) and
-coverage (99% of lines, 98% of branches), constraints in all three modes (`signoff run --early` passes on the
-placed database). Open: timing, size, power, clock tree, routing and
-everything after it.
+model), mutants (30 of 30) and coverage (99.33% of lines, 98.01% of
+branches) at RTL 953a163, constraints in all three modes (`signoff run
+--early` passes on the placed database), the supply grid reaching every SRAM
+supply pin, gate-level scan shift, BIST and four-state runs (on a placed
+netlist). Open: timing, size, power, global-route overflow at the SRAM
+columns, detailed routing and everything after it.
 
 ## Layout of the repository
 
@@ -78,8 +82,18 @@ command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts
 
 `.ci/run` installs what is missing and runs this command. It checks the model
 and the vectors, runs the testbench, mutants and coverage through `signoff`,
-takes the design through global placement, runs `signoff run --early` on the
+takes the design through detailed placement, runs `signoff run --early` on the
 placed database and holds it to the floorplan and scan targets
-(`scripts/check_floorplan.tcl`, which is also run on three cases that must
-fail). Other targets: `make synth`, `floorplan`, `place`, `bench`, `function`,
-`early`, `power`, `ir`, `signoff`.
+(`scripts/check_floorplan.tcl`, which is also run on four cases that must
+fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
+`gds`, `bench`, `function`, `early`, `power`, `ir`, `unit-timing`.
+
+`make signoff` builds the database to GDS and then runs, side by side, the
+sign-off command with every check in every mode (`signoff-run`), the hand-off
+views (`views`: GDS, LEF abstract, netlist, SPEF and Liberty for each corner,
+SDC for each mode), the final floorplan check, the TopMetal2 check, the
+gate-level scan shift, BIST and four-state runs and the power windows on the
+final netlist with extracted wires. It takes hours and runs outside CI. The
+cases that make each own check fail are run by `check-floorplan-cases`,
+`final-floorplan-cases`, `topmetal2-cases`, `gatesim-cases` and
+`power-final-case`.
