@@ -319,9 +319,11 @@ at RTL 953a163.
   T1/T5, then lane tile 0. The east column holds T2/T6, T3/T7 and lane tile
   3. Beats 0 and 2 of a pixel go to the west pairs and beats 1 and 3 to the
   east pairs.
-* A tile pair is Tk (R0, pins down) facing Tk+4 (MX, pins up) across a 50 um
+* A tile pair is Tk (R0, pins down) facing Tk+4 (MX, pins up) across a 90 um
   channel with the A/B read mux, the capture register and the write
-  registers.
+  registers. The channel's mouth at the gap carries the write data, both
+  read words, the address and the controls, and at 50 um it could not hold
+  them (``runs/first_full_pass.rst``).
 * A lane tile is the covariance bank (R0) over a lane channel over the
   inverse bank (MX), so both banks face the lane. The channel is sized for
   60% density. At RTL 953a163 the largest lane holds 286,665 um2, and

@@ -98,3 +98,36 @@ on gcells without capacity         6,158         18,342        3,383
 
 The ``pass3`` figure after 10 rounds with 0.50 and 0.35 was 13,102, against
 4,420 for ``cts2``.
+
+With the layer adjustments in place, ``cts2`` still did not converge: its
+second set of 50 rounds read 4,433, 6,158, 4,664 and 5,562 overflows at rounds
+10 to 40 and went on to a third set, where it was stopped. The nets on the
+zero-capacity gcells were mostly ``stream_port.write_data``, which go to all
+eight tile banks. Each tile pair's channel has one mouth, at the gap, and at
+50 um deep its horizontal tracks (about 226 after the adjustments) were fewer
+than the write data, both read words, the address and the controls that must
+leave it, so the router took the rest straight across the SRAMs.
+
+A trial with 90 um tile-pair channels (a clone of commit 559e342 with
+``CWE_PAIR_CHANNEL=90`` on make's command line, variant ``chan90``) took the
+tile-bank overflow from about 3,500 to 276 at round 10:
+
+==============================  ============  ============
+global route, 0.50 and 0.35     ``cts2``      ``chan90``
+==============================  ============  ============
+tile-pair channel               50 um         90 um
+overflow after 10 rounds        4,420         5,397
+overflow after 20 rounds        4,486         3,190
+of it on tile banks, round 10   about 3,500   276
+of it on lane banks, round 10   about 600     5,066
+==============================  ============  ============
+
+The 90 um channel is now the setting. What is left crosses the lane tiles'
+banks: the sample broadcast (``operands.sample_vector``) and lane signals
+that run north and south past the 784 um wide covariance and inverse banks.
+Placement varied from run to run by more than a nanosecond at the worst
+endpoint (``chan90`` placed at -3.67 ns WNS and -351 ns TNS after the tree's
+repair at -2.91 ns, against -2.13 ns and -400 ns for ``base``), while TNS
+stayed within 15%.
+
+Detailed routing, GDS and the sign-off run were not reached in this pass.

@@ -49,8 +49,8 @@ Closed: testbench on the RTL (twelve runs, every output word against the
 model), mutants (30 of 30) and coverage (99.33% of lines, 98.01% of
 branches) at RTL 953a163, constraints in all three modes (`signoff run
 --early` passes on the placed database), the supply grid reaching every SRAM
-supply pin, gate-level scan shift, BIST and four-state runs (on a placed
-netlist). Open: timing, size, power, global-route overflow at the SRAM
+supply pin, gate-level scan shift, BIST and four-state runs (on the netlist
+after the clock tree). Open: timing, size, power, global-route overflow at the SRAM
 columns, detailed routing and everything after it.
 
 ## Layout of the repository
