@@ -47,7 +47,7 @@ export CWE_LANE_DENSITY = 0.60
 # The channel between the two banks of a tile pair carries the write data,
 # both read words, the address and the controls out of its mouth at the gap.
 # At 50 um the mouth was full and global route took the tile nets straight
-# across the SRAM columns; 90 um took that overflow from about 3,500 to 276.
+# across the SRAM columns; 90 um took that overflow from 3,348 to 295.
 export CWE_PAIR_CHANNEL = 90.0
 export CWE_MACRO_HALO = 10.0
 export CWE_STACK_GAP = 2.0

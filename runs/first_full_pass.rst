@@ -110,7 +110,7 @@ leave it, so the router took the rest straight across the SRAMs.
 
 A trial with 90 um tile-pair channels (a clone of commit 559e342 with
 ``CWE_PAIR_CHANNEL=90`` on make's command line, variant ``chan90``) took the
-tile-bank overflow from about 3,500 to 276 at round 10:
+tile-bank overflow from 3,348 to 295 at round 10:
 
 ==============================  ============  ============
 global route, 0.50 and 0.35     ``cts2``      ``chan90``
@@ -118,8 +118,9 @@ global route, 0.50 and 0.35     ``cts2``      ``chan90``
 tile-pair channel               50 um         90 um
 overflow after 10 rounds        4,420         5,397
 overflow after 20 rounds        4,486         3,190
-of it on tile banks, round 10   about 3,500   276
-of it on lane banks, round 10   about 600     5,066
+of it on tile banks, round 10   3,348         295
+of it on lane banks, round 10   359           5,072
+of it elsewhere, round 10       720           30
 ==============================  ============  ============
 
 The 90 um channel is now the setting. What is left crosses the lane tiles'
