@@ -21,6 +21,9 @@ clean clone ``base``       953a163   3_place        -2.13       -400        not 
 clean clone ``base``       953a163   4_cts          -2.53       -642        +0.05     n/a       n/a          4,148 hold buffers
 clean clone ``base``       953a163   5_1 stopped    not read    not read    not read  12,981    n/a          global route did not converge
 variant ``cts2``           953a163   4_cts          -1.85       -395        +0.05     n/a       n/a          no buffer move in setup repair
+variant ``pass3``          953a163   5_1 stopped    -2.31 tree  -395 tree   +0.05     13,102    n/a          SRAM pin-edge alignment, reverted
+variant ``cts2``           953a163   5_1 stopped    not read    not read    not read  4,433     n/a          adjustments 0.50/0.35, no convergence
+trial ``chan90``           953a163   5_1            -2.91 tree  -351 tree   +0.05     3,190     n/a          90 um tile-pair channels (round 20)
 =========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
 
 Records:

@@ -19,11 +19,11 @@ tests that cover them in `doc/design_review.rst`.
 
 The RTL, the bit-exact model, the testbench and the flow through the clock
 tree are in place, with scripts for every later stage, the hand-off views and
-the project's own final checks. The design is **not signed off**: it has not
-been routed to a clean database, placed timing misses the period by about 2
-ns, the synthesised size is over the sign-off bar, and the prescan power
-ratio misses its target. Every miss stands in `signoff/pending` with its
-figure.
+the project's own final checks. The design is **not signed off**: global
+route does not converge yet and detailed routing was never reached, placed
+timing misses the period by about 2 ns, the synthesised size is over the
+sign-off bar, and the prescan power ratio misses its target. Every miss
+stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,16 +42,20 @@ figure.
 
 Die 3,655.20 x 1,840.86 um, core 3,636.00 x 1,818.18 um (46% of the
 synthesised area with one tie cell per tie load, 2:1; RTL 953a163). The
-outline is not frozen and the RTL is not frozen: the routed pass still calls
-for RTL changes in the lane and pixel-norm multipliers.
+outline is not frozen and the RTL is not frozen: timing after the clock tree
+still calls for RTL changes in the lane and pixel-norm multipliers. The
+figures of the first pass beyond placement, and of CI's last green run, are
+for commits 85536ed (flow) and 559e342 (CI); the tile-pair channel of 90 um
+in the current settings was tried up to global route only.
 
 Closed: testbench on the RTL (twelve runs, every output word against the
 model), mutants (30 of 30) and coverage (99.33% of lines, 98.01% of
 branches) at RTL 953a163, constraints in all three modes (`signoff run
 --early` passes on the placed database), the supply grid reaching every SRAM
 supply pin, gate-level scan shift, BIST and four-state runs (on the netlist
-after the clock tree). Open: timing, size, power, global-route overflow at the SRAM
-columns, detailed routing and everything after it.
+after the clock tree). Open: timing, size, power, global-route overflow where
+signals cross the lane tiles' SRAM banks (`runs/first_full_pass.rst`), detailed
+routing and everything after it.
 
 ## Layout of the repository
 
