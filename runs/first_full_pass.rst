@@ -123,9 +123,14 @@ of it on lane banks, round 10   359           5,072
 of it elsewhere, round 10       720           30
 ==============================  ============  ============
 
-The 90 um channel is now the setting. What is left crosses the lane tiles'
-banks: the sample broadcast (``operands.sample_vector``) and lane signals
-that run north and south past the 784 um wide covariance and inverse banks.
+The 90 um channel is now the setting. At round 30 ``chan90`` still had 3,020
+overflows, and 2,061 of them lay on ``lane_2.cov_bank`` and 427 and 180 on
+the inverse banks of lanes 2 and 1. The central band sits between
+``lane_1.inv_bank`` above and ``lane_2.cov_bank`` below, both 784 um wide, so
+the sample broadcast (``operands.sample_vector``) and the slot controls from
+the band reach lanes 1 and 2 only around the ends of those banks, through the
+gaps. That is the next floorplan change to make and to review: the band's
+logic must reach the two centre lanes without crossing a bank.
 Placement varied from run to run by more than a nanosecond at the worst
 endpoint (``chan90`` placed at -3.67 ns WNS and -351 ns TNS after the tree's
 repair at -2.91 ns, against -2.13 ns and -400 ns for ``base``), while TNS
