@@ -210,3 +210,13 @@ With ``test_mode`` high every clock gate is transparent and the ``rst_n``
 synchroniser is bypassed. BIST runs March C- on the covariance banks, the
 inverse banks, tile buffer A and tile buffer B in turn, at the ``clk`` rate
 through the macros' BIST ports, and sets BIST done and the failing groups.
+
+Each group takes 20 ``clk`` cycles per word (two March C- passes of ten
+operations each), so a run takes exactly 12,823 ``clk`` cycles in the engine
+(1,280 for each of the covariance and inverse groups and 5,120 for each tile
+buffer, plus 23 to start the run and hand over between groups) from the cycle
+in which it takes the command to the cycle in which its phase returns to IDLE.
+The two crossings add 75 to 103 ns, so the first STATUS read that can show
+BIST done and IDLE is one whose address phase comes 12,833 to 12,837 ``clk``
+cycles after that of the COMMAND write, and a host that polls sees it later by
+up to its polling interval.

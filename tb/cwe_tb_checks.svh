@@ -295,3 +295,15 @@
     end
     hresetn_previous = hresetn;
   end
+
+  // address phases of the last COMMAND write and STATUS read taken by the slave
+
+  real last_command_time = 0.0;
+  real last_status_time = 0.0;
+
+  always @(posedge hclk) begin
+    if (hresetn && hsel && hready && htrans[1] && haddr[11:2] == REG_COMMAND[11:2] && hwrite)
+      last_command_time = $realtime;
+    if (hresetn && hsel && hready && htrans[1] && haddr[11:2] == REG_STATUS[11:2] && !hwrite)
+      last_status_time = $realtime;
+  end

@@ -511,10 +511,18 @@
     end
   endtask
 
+  // Engine run of 12,823 clk cycles plus 75 to 103 ns of crossings, rounded outwards
+  localparam int BIST_EARLIEST_CYCLES = 12_833;
+  localparam int BIST_LATEST_CYCLES = 12_837;
+
   task automatic test_bist();
     logic [31:0] status;
     int polls;
     int label;
+    real bist_command_time;
+    real previous_read_time;
+    real done_cycles;
+    real busy_cycles;
     power_on();
     register_checks();
     enable_interrupts();
@@ -524,22 +532,40 @@
     finish_factor(0);
 
     command_expect_okay(COMMAND_BIST);
+    bist_command_time = last_command_time;
     label = send_tile(0, TILE_WHOLE, 0, 1'b0);
     expect_phase(PHASE_BIST, "BIST command in IMAGING");
     command_expect_okay(COMMAND_PRESCAN);
     command_expect_okay(COMMAND_STOP);
     expect_phase(PHASE_BIST, "commands ignored in BIST");
+
+    // poll sparsely at first, then back to back close to the stated end
     status = '0;
     polls = 0;
-    while (!(status[8] && status[2:0] == 3'(PHASE_IDLE)) && polls < 2000) begin
-      repeat (8) @(posedge hclk);
+    previous_read_time = bist_command_time;
+    while (!(status[8] && status[2:0] == 3'(PHASE_IDLE)) && polls < 4000) begin
+      if (($realtime - bist_command_time) / clk_period_ns < real'(BIST_EARLIEST_CYCLES - 60))
+        repeat (8) @(posedge hclk);
+      if (polls > 0)
+        previous_read_time = last_status_time;
       read_status(status);
       polls++;
     end
     if (!(status[8] && status[2:0] == 3'(PHASE_IDLE)))
       fail($sformatf("BIST not done after %0d status reads (STATUS %h)", polls, status));
     model_phase = PHASE_IDLE;
-    note($sformatf("BIST done within %0d status reads", polls));
+
+    // BIST duration, from the COMMAND address phase to the first STATUS read that shows it done
+    done_cycles = (last_status_time - bist_command_time) / clk_period_ns;
+    busy_cycles = (previous_read_time - bist_command_time) / clk_period_ns;
+    note($sformatf("BIST done within %0d status reads, done seen at %0.1f cycles, busy at %0.1f cycles",
+                   polls, done_cycles, busy_cycles));
+    if (done_cycles < real'(BIST_EARLIEST_CYCLES))
+      fail($sformatf("BIST done seen %0.1f clk cycles after the command, before %0d", done_cycles,
+                     BIST_EARLIEST_CYCLES));
+    if (busy_cycles > real'(BIST_LATEST_CYCLES))
+      fail($sformatf("BIST still running %0.1f clk cycles after the command, past %0d", busy_cycles,
+                     BIST_LATEST_CYCLES));
     if (status[9] !== 1'b0)
       fail("STATUS BIST failed");
     if (status[3] !== 1'b0)
