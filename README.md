@@ -44,9 +44,10 @@ Die 3,655.20 x 1,840.86 um, core 3,636.00 x 1,818.18 um (46% of the
 synthesised area with one tie cell per tie load, 2:1; RTL 953a163). The
 outline is not frozen and the RTL is not frozen: timing after the clock tree
 still calls for RTL changes in the lane and pixel-norm multipliers. The
-figures of the first pass beyond placement, and of CI's last green run, are
-for commits 85536ed (flow) and 559e342 (CI); the tile-pair channel of 90 um
-in the current settings was tried up to global route only.
+figures of the first pass beyond placement are for commit 85536ed, and the
+tile-pair channel of 90 um in the current settings was tried up to global
+route only. CI (`make ci` on a clean clone with an empty HOME) passed at
+commit 101f0c9 in 45 minutes.
 
 Closed: testbench on the RTL (twelve runs, every output word against the
 model), mutants (30 of 30) and coverage (99.33% of lines, 98.01% of
