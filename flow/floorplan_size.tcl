@@ -75,96 +75,28 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 # Lane channel
-# Registers keep their hierarchical names, but ABC names the logic between
-# them afresh. A lane's logic is therefore taken as the cone of unnamed
-# cells that ends at the lane's registers and banks, found backwards until
-# a register, macro or port. A cell in the cones of several lanes is shared
-# between them. The channel holds the lane at the target density between
-# the two keep-outs.
-proc is_sequential {inst} {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        return 1
-    }
-    foreach pattern {sg13g2_df* sg13g2_sdf* sg13g2_dl* sg13g2_*lgcp*} {
-        if {[string match $pattern [$master getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc cone_area {starts} {
-    set seen [dict create]
-    set queue $starts
-    while {[llength $queue]} {
-        set queue [lassign $queue inst]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} {
-                    continue
-                }
-                set source [$driver getInst]
-                if {[is_sequential $source] || [dict exists $seen $source]} {
-                    continue
-                }
-                dict set seen $source 1
-                lappend queue $source
-            }
-        }
-    }
-    return [dict keys $seen]
-}
+# The channel holds the lane at the target density between the two
+# keep-outs.
+source [file join [file dirname [info script]] lane_cones.tcl]
 
 set macro_width 0.0
 set lane_area_max 0.0
 set lane_report {}
 set cone_count [dict create]
 for {set lane 0} {$lane < 4} {incr lane} {
-    set cov ""
-    set inv ""
-    foreach inst $macros {
-        set name [$inst getName]
-        if {[regexp "(^|\\W)lane_${lane}\\W.*cov_bank" $name]} { set cov $name }
-        if {[regexp "(^|\\W)lane_${lane}\\W.*inv_bank" $name]} { set inv $name }
-    }
-    if {$cov eq "" || $inv eq ""} {
-        utl::error FLW 902 "banks of lane $lane not found"
-    }
-    set common 0
-    while {[string index $cov $common] eq [string index $inv $common]} {
-        incr common
-    }
-    set prefix($lane) [string range $cov 0 [expr {$common - 1}]]
+    set cells [lane_cells $block $lane]
+    set prefix($lane) [dict get $cells prefix]
     set named_area($lane) 0.0
-    set ends {}
-    foreach inst [$block getInsts] {
-        if {[string first $prefix($lane) [$inst getName]] != 0} {
-            continue
-        }
-        if {[is_sequential $inst]} {
-            lappend ends $inst
-        }
-        if {![[$inst getMaster] isBlock] && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    foreach inst [dict get $cells named] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             set named_area($lane) [expr {$named_area($lane) + [area_um2 $inst]}]
         }
     }
-    set cone($lane) {}
-    foreach inst [cone_area $ends] {
-        if {[string first $prefix($lane) [$inst getName]] == 0} {
-            continue
-        }
-        lappend cone($lane) $inst
+    set cone($lane) [dict get $cells cone]
+    foreach inst $cone($lane) {
         dict incr cone_count $inst
     }
-    set macro_width [expr {double([[[$block findInst $cov] getMaster] getWidth]) / $dbu}]
+    set macro_width [expr {double([[dict get $cells cov] getMaster] getWidth]) / $dbu}]
 }
 for {set lane 0} {$lane < 4} {incr lane} {
     set cone_area 0.0
