@@ -96,7 +96,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     foreach inst $cone($lane) {
         dict incr cone_count $inst
     }
-    set macro_width [expr {double([[dict get $cells cov] getMaster] getWidth]) / $dbu}]
+    set macro_width [expr {double([[[dict get $cells cov] getMaster] getWidth]) / $dbu}]
 }
 for {set lane 0} {$lane < 4} {incr lane} {
     set cone_area 0.0
