@@ -75,6 +75,7 @@ export CWE_M5_OFFSET = 5.0
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CWE_FLOW_DIR)/lane_regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(CWE_FLOW_DIR)/release_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(CWE_FLOW_DIR)/scan_stitch.tcl
 export CWE_SCAN_CHAINS_CLK = 9
 export CWE_SCAN_CHAINS_HCLK = 1
