@@ -302,6 +302,12 @@ gatesim-cases:
 UNIT ?= cwe_lane
 UNIT_FILES_cwe_lane = rtl/cwe_clock_gate.sv rtl/cwe_sram_64x64.sv rtl/cwe_mbist_collar.sv rtl/cwe_lane.sv
 UNIT_FILES_cwe_pixel_norm = rtl/cwe_pixel_norm.sv
+UNIT_FILES_cwe_rsqrt = rtl/cwe_rsqrt.sv
+UNIT_FILES_cwe_sequencer = rtl/cwe_sequencer.sv
+UNIT_FILES_cwe_stream_port = rtl/cwe_stream_port.sv
+UNIT_FILES_cwe_weight_port = rtl/cwe_weight_port.sv
+UNIT_FILES_cwe_row_buffer = rtl/cwe_row_buffer.sv
+UNIT_FILES_cwe_operands = rtl/cwe_operands.sv
 UNIT_OUT = build/unit_timing/$(UNIT)
 
 .PHONY: unit-timing
