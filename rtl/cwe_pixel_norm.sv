@@ -5,7 +5,8 @@
 // index order. While the next pixel fills the other buffer, the finish pass
 // rotates the sixteen entries once through the multiplier pair to sum the
 // norm, takes its reciprocal square root in the common unit, and rotates them
-// through again to scale them into weights, one per cycle under back-pressure.
+// through again to scale them into weights. The multipliers form carry-save
+// products and add them a cycle later, and nothing in that pipeline stalls.
 module cwe_pixel_norm (
     input  logic         clock,
     input  logic         reset_n,
@@ -203,17 +204,23 @@ module cwe_pixel_norm (
 
     // Buffer ownership. While a pixel is arriving, pixel_ready already speaks
     // for the one after it, so the sequencer can commit that pixel early.
+    // A buffer whose weight pass has reached read 8 counts as free, because
+    // the pass never stalls and releases it within seven cycles, while the
+    // first part of a pixel arrives eleven cycles after the sequencer starts it.
     logic [1:0]      buffer_busy;
     logic [1:0]      buffer_full;
     logic [1:0][4:0] largest_exponent;
     logic            receiving;
     logic            release_buffer;
+    logic            release_soon;
     logic            first_part;
     logic            last_part;
+    logic            ready_select;
 
     assign first_part = part_valid && part_index == 4'd0;
     assign last_part = part_valid && part_index == 4'd15;
-    assign pixel_ready = !buffer_busy[receiving ? !receive_select : receive_select];
+    assign ready_select = receiving ? !receive_select : receive_select;
+    assign pixel_ready = !buffer_busy[ready_select] || (release_soon && finish_select == ready_select);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -273,44 +280,61 @@ module cwe_pixel_norm (
         end
     end
 
-    // Finish sequence
+    // An early release must come before the next pixel reaches the buffer
+    always @(posedge clock) begin
+        if (reset_n && release_buffer) begin
+            assert (!(first_part && receive_select == finish_select));
+            assert (!(receiving && receive_select == finish_select));
+        end
+    end
+
+    // Finish sequence. The multiplier pipeline never stalls: every read enters
+    // it in its own cycle, and the weight pass starts only when the weight
+    // port can take all sixteen weights. So the next norm pass may follow the
+    // last weight read at once, while the weights are still in flight.
     typedef enum logic [2:0] {
         FINISH_IDLE,
         FINISH_NORM,
         FINISH_ROOT,
-        FINISH_SQUARE,
         FINISH_GAIN,
         FINISH_OUTPUT
     } finish_state_t;
 
     finish_state_t finish_state;
     logic [3:0]    read_count;
-    logic          output_advance;
+    logic          gain_ready;
+    logic          gain_arrives;
+    logic          output_start;
+    logic          square_issue;
+    logic          gain_issue;
+    logic          output_issue;
     logic          read_issue;
-    logic          read_valid;
-    logic          read_output;
-    logic          product_valid;
     logic          last_write;
     logic          finish_start;
     logic [4:0]    finish_exponent;
 
-    assign output_advance = !weight_valid || weight_ready;
-    assign read_issue = finish_start || finish_state == FINISH_NORM || finish_state == FINISH_GAIN || (finish_state == FINISH_OUTPUT && output_advance);
-    assign release_buffer = finish_state == FINISH_OUTPUT && output_advance && read_count == 4'd15;
     assign finish_exponent = largest_exponent[finish_select];
-
-    // The norm pass may start in the cycle that writes the last entry. It
-    // shares the operand and product registers with the weight pass, so the
-    // last weight of the previous pixel must have left both before its
-    // squares arrive.
     assign last_write = buffer_write[finish_select] && aligned_last;
-    assign finish_start = finish_state == FINISH_IDLE && (buffer_full[finish_select] || last_write) && !(read_valid && read_output) && (!product_valid || output_advance);
+    assign finish_start = finish_state == FINISH_IDLE && (buffer_full[finish_select] || last_write);
+    assign output_start = finish_state == FINISH_GAIN && (gain_arrives || gain_ready) && weight_ready;
+    assign square_issue = finish_start || finish_state == FINISH_NORM;
+    assign gain_issue = finish_state == FINISH_ROOT && rsqrt_out_valid;
+    assign output_issue = output_start || finish_state == FINISH_OUTPUT;
+    assign read_issue = square_issue || output_issue;
+    assign release_buffer = finish_state == FINISH_OUTPUT && read_count == 4'd15;
+    assign release_soon = finish_state == FINISH_OUTPUT && read_count >= 4'd8;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             finish_state <= FINISH_IDLE;
             read_count <= '0;
+            gain_ready <= 1'b0;
         end else begin
+            if (gain_arrives) begin
+                gain_ready <= 1'b1;
+            end else if (finish_start) begin
+                gain_ready <= 1'b0;
+            end
             case (finish_state)
                 FINISH_IDLE: begin
                     if (finish_start) begin
@@ -326,22 +350,19 @@ module cwe_pixel_norm (
                 end
                 FINISH_ROOT: begin
                     if (rsqrt_out_valid) begin
-                        finish_state <= FINISH_SQUARE;
+                        finish_state <= FINISH_GAIN;
                     end
                 end
-                FINISH_SQUARE: begin
-                    finish_state <= FINISH_GAIN;
-                end
                 FINISH_GAIN: begin
-                    finish_state <= FINISH_OUTPUT;
-                    read_count <= 4'd1;
+                    if (output_start) begin
+                        finish_state <= FINISH_OUTPUT;
+                        read_count <= 4'd1;
+                    end
                 end
                 FINISH_OUTPUT: begin
-                    if (output_advance) begin
-                        read_count <= read_count + 4'd1;
-                        if (read_count == 4'd15) begin
-                            finish_state <= FINISH_IDLE;
-                        end
+                    read_count <= read_count + 4'd1;
+                    if (read_count == 4'd15) begin
+                        finish_state <= FINISH_IDLE;
                     end
                 end
                 default: begin
@@ -357,152 +378,238 @@ module cwe_pixel_norm (
     // with entry 0 in position 1 again.
     logic [1:0][40:0] read_window;
     logic [40:0]      read_entry;
+    logic [4:0]       read_exponent;
 
     assign read_window = finish_select ? pixel_buffer[1].entry[1:0] : pixel_buffer[0].entry[1:0];
     assign read_entry = finish_start && !last_write ? read_window[0] : read_window[1];
+    assign read_exponent = read_entry[40:36];
     assign finish_rotate = read_issue && !finish_start;
 
-    // Operand register. It holds the entry, or the rsqrt mantissa for the
-    // gain, and drives the booth-coded side of both multipliers without a
-    // select. The other side takes it again for a square, or the gain.
-    logic [3:0]         read_index;
-    logic [4:0]         read_exponent;
-    logic signed [17:0] operand_real;
-    logic signed [17:0] operand_imag;
+    // Operand stage. Each entry carries its kind, index and shift: t_k + 16
+    // for a weight, and 2 (emax - e_k) for a square from the next stage on,
+    // because emax can still grow with the last write. The weight shift of 16
+    // more keeps left shifts of up to 16 inside one right shifter.
+    logic signed [9:0]  shift_base;
+    logic signed [9:0]  weight_shift_full;
+    logic [5:0]         weight_shift_clamped;
+    logic               norm_zero;
+    logic [14:0]        gain;
+    logic               operand_valid;
+    logic               operand_square;
+    logic               operand_gain;
+    logic               operand_zero;
+    logic [3:0]         operand_index;
+    logic [5:0]         operand_shift;
+    logic [17:0]        operand_real;
+    logic [17:0]        operand_imag;
+
+    assign weight_shift_full = shift_base - 10'(read_exponent);
+
+    always_comb begin
+        if (weight_shift_full < 0) begin
+            weight_shift_clamped = 6'd0;
+        end else if (weight_shift_full > 10'sd48) begin
+            weight_shift_clamped = 6'd48;
+        end else begin
+            weight_shift_clamped = weight_shift_full[5:0];
+        end
+    end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            read_valid <= 1'b0;
-            read_output <= 1'b0;
-            read_index <= '0;
-            read_exponent <= '0;
+            operand_valid <= 1'b0;
+            operand_square <= 1'b0;
+            operand_gain <= 1'b0;
+            operand_zero <= 1'b0;
+            operand_index <= '0;
+            operand_shift <= '0;
             operand_real <= '0;
             operand_imag <= '0;
         end else begin
+            operand_valid <= read_issue || gain_issue;
+            operand_square <= square_issue;
+            operand_gain <= gain_issue;
             if (read_issue) begin
-                read_valid <= 1'b1;
-                read_output <= finish_state == FINISH_GAIN || finish_state == FINISH_OUTPUT;
-                read_index <= read_count;
-                read_exponent <= read_entry[40:36];
+                operand_zero <= norm_zero;
+                operand_index <= read_count;
+                operand_shift <= square_issue ? {1'b0, read_exponent} : weight_shift_clamped;
                 operand_real <= read_entry[17:0];
                 operand_imag <= read_entry[35:18];
-            end else if (finish_state == FINISH_ROOT && rsqrt_out_valid) begin
+            end else if (gain_issue) begin
                 operand_real <= {2'b00, rsqrt_mantissa[15:0]};
-            end else if (!read_output || output_advance) begin
-                read_valid <= 1'b0;
             end
         end
     end
 
-    // One pair of multipliers for the norm, the gain and the weights
-    logic [14:0]        gain;
-    logic signed [9:0]  shift_base;
-    logic               norm_zero;
-    logic signed [17:0] scale_real;
-    logic signed [17:0] scale_imag;
-    logic signed [35:0] real_product;
-    logic signed [35:0] imag_product;
+    // Carry-save products modulo 2^34. Row i adds b << i where bit i of a is
+    // set. The sign bit of a subtracts b << 17, as its complement in row 17
+    // and a one in row 18.
+    function automatic logic [67:0] compress(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+        return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+    endfunction
 
-    assign scale_real = read_output ? {3'b000, gain} : operand_real;
-    assign scale_imag = read_output ? {3'b000, gain} : operand_imag;
-    assign real_product = scale_real * operand_real;
-    assign imag_product = scale_imag * operand_imag;
+    function automatic logic [67:0] carry_save_product(input logic [17:0] a, input logic [17:0] b);
+        logic [33:0] multiplicand;
+        logic [33:0] row     [19];
+        logic [33:0] level_1 [13];
+        logic [33:0] level_2 [9];
+        logic [33:0] level_3 [6];
+        logic [33:0] level_4 [4];
+        logic [33:0] level_5 [3];
 
-    // Product register, shared by the squares of the norm pass, the gain and
-    // the weights. The weight shift is t_k + 16, which keeps left shifts of up
-    // to 16 inside one right shifter.
-    logic              square_valid;
-    logic              square_first;
-    logic              square_last;
-    logic [4:0]        square_gap;
-    logic [3:0]        product_index;
-    logic              product_zero_norm;
-    logic [5:0]        product_shift;
-    logic [32:0]       product_real;
-    logic [32:0]       product_imag;
-    logic signed [9:0] weight_shift_full;
+        multiplicand = 34'(signed'(b));
+        for (int i = 0; i < 17; i++) begin
+            row[i] = a[i] ? multiplicand << i : '0;
+        end
+        row[17] = a[17] ? ~(multiplicand << 17) : '0;
+        row[18] = 34'(a[17]);
 
-    assign weight_shift_full = shift_base - 10'(read_exponent);
+        for (int g = 0; g < 6; g++) begin
+            {level_1[2 * g + 1], level_1[2 * g]} = compress(row[3 * g], row[3 * g + 1], row[3 * g + 2]);
+        end
+        level_1[12] = row[18];
+
+        for (int g = 0; g < 4; g++) begin
+            {level_2[2 * g + 1], level_2[2 * g]} = compress(level_1[3 * g], level_1[3 * g + 1], level_1[3 * g + 2]);
+        end
+        level_2[8] = level_1[12];
+
+        for (int g = 0; g < 3; g++) begin
+            {level_3[2 * g + 1], level_3[2 * g]} = compress(level_2[3 * g], level_2[3 * g + 1], level_2[3 * g + 2]);
+        end
+
+        for (int g = 0; g < 2; g++) begin
+            {level_4[2 * g + 1], level_4[2 * g]} = compress(level_3[3 * g], level_3[3 * g + 1], level_3[3 * g + 2]);
+        end
+
+        {level_5[1], level_5[0]} = compress(level_4[0], level_4[1], level_4[2]);
+        level_5[2] = level_4[3];
+
+        return compress(level_5[0], level_5[1], level_5[2]);
+    endfunction
+
+    // Partial product stage. A weight takes the gain on the other side, a
+    // square or the gain itself its own operand. The two squares of a norm
+    // term are merged into the real pair, which then holds |m_k|^2.
+    logic [17:0] factor_real;
+    logic [17:0] factor_imag;
+    logic [67:0] partial_real;
+    logic [67:0] partial_imag;
+    logic [67:0] merged_first;
+    logic [67:0] merged;
+
+    assign factor_real = operand_square || operand_gain ? operand_real : {3'b000, gain};
+    assign factor_imag = operand_square ? operand_imag : {3'b000, gain};
+    assign partial_real = carry_save_product(operand_real, factor_real);
+    assign partial_imag = carry_save_product(operand_imag, factor_imag);
+    assign merged_first = compress(partial_real[33:0], partial_real[67:34], partial_imag[33:0]);
+    assign merged = compress(merged_first[33:0], merged_first[67:34], partial_imag[67:34]);
+
+    logic        partial_valid;
+    logic        partial_square;
+    logic        partial_gain;
+    logic        partial_zero;
+    logic [3:0]  partial_index;
+    logic [5:0]  partial_shift;
+    logic [67:0] partial_real_sum;
+    logic [67:0] partial_imag_sum;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            square_valid <= 1'b0;
-            square_first <= 1'b0;
-            square_last <= 1'b0;
-            square_gap <= '0;
+            partial_valid <= 1'b0;
+            partial_square <= 1'b0;
+            partial_gain <= 1'b0;
+            partial_zero <= 1'b0;
+            partial_index <= '0;
+            partial_shift <= '0;
+            partial_real_sum <= '0;
+            partial_imag_sum <= '0;
+        end else begin
+            partial_valid <= operand_valid;
+            if (operand_valid) begin
+                partial_square <= operand_square;
+                partial_gain <= operand_gain;
+                partial_zero <= operand_zero;
+                partial_index <= operand_index;
+                partial_shift <= operand_square ? {finish_exponent - operand_shift[4:0], 1'b0} : operand_shift;
+                partial_real_sum <= operand_square ? merged : partial_real;
+                partial_imag_sum <= partial_imag;
+            end
+        end
+    end
+
+    // Final add
+    logic        product_valid;
+    logic        product_square;
+    logic        product_gain;
+    logic        product_zero;
+    logic [3:0]  product_index;
+    logic [5:0]  product_shift;
+    logic [33:0] product_real;
+    logic [33:0] product_imag;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
             product_valid <= 1'b0;
+            product_square <= 1'b0;
+            product_gain <= 1'b0;
+            product_zero <= 1'b0;
             product_index <= '0;
-            product_zero_norm <= 1'b0;
             product_shift <= '0;
             product_real <= '0;
             product_imag <= '0;
         end else begin
-            square_valid <= read_valid && !read_output;
-            if (output_advance) begin
-                product_valid <= read_valid && read_output;
-            end
-            if (read_valid && !read_output) begin
-                square_first <= read_index == 4'd0;
-                square_last <= read_index == 4'd15;
-                square_gap <= finish_exponent - read_exponent;
-                product_real <= real_product[32:0];
-                product_imag <= imag_product[32:0];
-            end else if (finish_state == FINISH_SQUARE) begin
-                product_real <= real_product[32:0];
-            end else if (read_valid && read_output && output_advance) begin
-                product_index <= read_index;
-                product_zero_norm <= norm_zero && read_index == 4'd15;
-                product_real <= real_product[32:0];
-                product_imag <= imag_product[32:0];
-                if (weight_shift_full < 0) begin
-                    product_shift <= 6'd0;
-                end else if (weight_shift_full > 10'sd48) begin
-                    product_shift <= 6'd48;
-                end else begin
-                    product_shift <= weight_shift_full[5:0];
-                end
+            product_valid <= partial_valid;
+            if (partial_valid) begin
+                product_square <= partial_square;
+                product_gain <= partial_gain;
+                product_zero <= partial_zero;
+                product_index <= partial_index;
+                product_shift <= partial_shift;
+                product_real <= partial_real_sum[33:0] + partial_real_sum[67:34];
+                product_imag <= partial_imag_sum[33:0] + partial_imag_sum[67:34];
             end
         end
     end
 
-    // Norm pass: term, shifted by 2 (emax - e_k)
-    logic [34:0] term_shifted;
-    logic        term_valid;
-    logic        term_first;
-    logic        term_last;
+    // Norm pass: each term shifted by 2 (emax - e_k) and added in carry-save
+    // form. Its round bit goes into the free low bit of the carry.
     logic [34:0] term;
-
-    assign term_shifted = {34'(product_real) + 34'(product_imag), 1'b0} >> {square_gap, 1'b0};
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            term_valid <= 1'b0;
-            term_first <= 1'b0;
-            term_last <= 1'b0;
-            term <= '0;
-        end else begin
-            term_valid <= square_valid;
-            if (square_valid) begin
-                term_first <= square_first;
-                term_last <= square_last;
-                term <= term_shifted;
-            end
-        end
-    end
-
-    // Norm pass: sum, rounded half up through the carry in
+    logic [37:0] term_value;
+    logic        term_first;
+    logic [37:0] norm_sum;
+    logic [37:0] norm_carry;
+    logic [37:0] norm_sum_start;
+    logic [37:0] norm_carry_start;
+    logic [37:0] norm_majority;
+    logic        norm_final;
     logic [37:0] norm;
     logic        norm_done;
 
+    assign term = {product_real, 1'b0} >> product_shift;
+    assign term_value = 38'(term[34:1]);
+    assign term_first = product_index == 4'd0;
+    assign norm_sum_start = term_first ? '0 : norm_sum;
+    assign norm_carry_start = term_first ? '0 : norm_carry;
+    assign norm_majority = (norm_sum_start & norm_carry_start) | (norm_sum_start & term_value) | (norm_carry_start & term_value);
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            norm_sum <= '0;
+            norm_carry <= '0;
+            norm_final <= 1'b0;
             norm <= '0;
             norm_done <= 1'b0;
             norm_zero <= 1'b0;
         end else begin
-            norm_done <= term_valid && term_last;
-            if (term_valid) begin
-                norm <= (term_first ? 38'd0 : norm) + 38'(term[34:1]) + 38'(term[0]);
+            norm_final <= product_valid && product_square && product_index == 4'd15;
+            norm_done <= norm_final;
+            if (product_valid && product_square) begin
+                norm_sum <= norm_sum_start ^ norm_carry_start ^ term_value;
+                norm_carry <= {norm_majority[36:0], term[0]};
+            end
+            if (norm_final) begin
+                norm <= norm_sum + norm_carry;
             end
             if (norm_done) begin
                 norm_zero <= norm == '0;
@@ -516,15 +623,17 @@ module cwe_pixel_norm (
     // Gain and shift of the pixel. The rsqrt mantissa stays below 2^16, so the
     // gain fits 15 bits. A zero norm comes back as mantissa 0, which makes the
     // gain and so every weight zero.
+    assign gain_arrives = product_valid && product_gain;
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             gain <= '0;
             shift_base <= '0;
         end else begin
-            if (finish_state == FINISH_GAIN) begin
+            if (gain_arrives) begin
                 gain <= 15'((product_real[31:0] + 32'd65536) >> 17);
             end
-            if (finish_state == FINISH_ROOT && rsqrt_out_valid) begin
+            if (gain_issue) begin
                 shift_base <= 10'({rsqrt_shift, 1'b0}) + 10'({finish_exponent, 1'b0}) - 10'd1 - {{2{exponent_min[7]}}, exponent_min} - 10'(weight_shift);
             end
         end
@@ -570,19 +679,30 @@ module cwe_pixel_norm (
         end
     end
 
+    logic product_weight;
+
+    assign product_weight = product_valid && !product_square && !product_gain;
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             weight_valid <= 1'b0;
             weight_index <= '0;
             weight_data <= '0;
             weight_zero_norm <= 1'b0;
-        end else if (output_advance) begin
-            weight_valid <= product_valid;
-            if (product_valid) begin
+        end else begin
+            weight_valid <= product_weight;
+            if (product_weight) begin
                 weight_index <= product_index;
                 weight_data <= {weight_imag, weight_real};
-                weight_zero_norm <= product_zero_norm;
+                weight_zero_norm <= product_zero && product_index == 4'd15;
             end
+        end
+    end
+
+    // Every weight is taken as it is offered
+    always @(posedge clock) begin
+        if (reset_n && weight_valid) begin
+            assert (weight_ready);
         end
     end
 
