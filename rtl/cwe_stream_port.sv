@@ -36,73 +36,95 @@ module cwe_stream_port (
     logic [1:0] commit_delay;
     logic       commit_buffer;
 
-    logic [8:0] beat_next;
-    logic       fill_next;
-    logic       discarding_next;
     logic [1:0] full_next;
     logic       oldest_next;
-    logic       ready_next;
-    logic       accept;
     logic       last_beat;
-    logic       complete;
-    logic       misplaced;
 
-    assign accept = sens_tvalid && sens_tready;
     assign last_beat = beat == 9'd511;
 
+    // Release of the oldest tile, and a tile counted full. The tile store takes
+    // a word two cycles after it leaves the port, so a tile is counted full
+    // only then. A read of it can never meet its last write.
     always_comb begin
-        beat_next = beat;
-        fill_next = fill_buffer;
-        discarding_next = discarding;
-        complete = 1'b0;
-        misplaced = 1'b0;
-
-        // Beat in this cycle
-        if (accept) begin
-            if (discarding) begin
-                discarding_next = !sens_tlast;
-            end else if (sens_tlast && last_beat) begin
-                complete = 1'b1;
-                beat_next = '0;
-                fill_next = !fill_buffer;
-            end else if (sens_tlast || last_beat) begin
-                misplaced = 1'b1;
-                beat_next = '0;
-                discarding_next = last_beat;
-            end else begin
-                beat_next = beat + 9'd1;
-            end
-        end
-
-        // Release of the oldest tile
         full_next = full;
         oldest_next = tile_buffer;
         if (tile_done && tile_valid) begin
             full_next[tile_buffer] = 1'b0;
             oldest_next = !tile_buffer;
         end
-
-        // The tile store takes a word two cycles after it leaves the port, so a
-        // tile is counted full only then. A read of it can never meet its last write.
         if (commit_delay[1]) begin
             full_next[commit_buffer] = 1'b1;
             if (!full_next[!commit_buffer]) begin
                 oldest_next = commit_buffer;
             end
         end
+        if (stream_abort) begin
+            full_next = '0;
+            oldest_next = 1'b0;
+        end
+    end
+
+    // Beat state after this cycle, for a beat taken with or without
+    // sens_tlast and for no beat. All three come from registers, and the
+    // stream inputs only select one of them at the end, to keep the logic
+    // behind the input budget short.
+    typedef struct packed {
+        logic [8:0] beat;
+        logic       fill;
+        logic       discarding;
+        logic       complete;
+        logic       misplaced;
+        logic       ready;
+    } beat_state_t;
+
+    function automatic beat_state_t next_state(input logic take, input logic tlast);
+        beat_state_t next;
+        next.beat = beat;
+        next.fill = fill_buffer;
+        next.discarding = discarding;
+        next.complete = 1'b0;
+        next.misplaced = 1'b0;
+        if (take) begin
+            if (discarding) begin
+                next.discarding = !tlast;
+            end else if (tlast && last_beat) begin
+                next.complete = 1'b1;
+                next.beat = '0;
+                next.fill = !fill_buffer;
+            end else if (tlast || last_beat) begin
+                next.misplaced = 1'b1;
+                next.beat = '0;
+                next.discarding = last_beat;
+            end else begin
+                next.beat = beat + 9'd1;
+            end
+        end
 
         // A phase change drops every tile. A tile left half received means the
         // source is in mid-tile, so we drop beats up to its next sens_tlast.
         if (stream_abort) begin
-            discarding_next = discarding_next || beat_next != '0;
-            beat_next = '0;
-            fill_next = 1'b0;
-            full_next = '0;
-            oldest_next = 1'b0;
+            next.discarding = next.discarding || next.beat != '0;
+            next.beat = '0;
+            next.fill = 1'b0;
         end
 
-        ready_next = stream_enable && !stream_abort && (discarding_next || !full_next[fill_next]);
-    end
+        next.ready = stream_enable && !stream_abort && (next.discarding || !full_next[next.fill]);
+        return next;
+    endfunction
+
+    // The three states are kept as nets, because synthesis would otherwise
+    // fold the stream inputs back into the middle of their logic.
+    (* keep *) beat_state_t idle_state;
+    (* keep *) beat_state_t last_state;
+    (* keep *) beat_state_t middle_state;
+    beat_state_t state_next;
+    logic        accept;
+
+    assign idle_state = next_state(1'b0, 1'b0);
+    assign last_state = next_state(1'b1, 1'b1);
+    assign middle_state = next_state(1'b1, 1'b0);
+    assign accept = sens_tvalid && sens_tready;
+    assign state_next = !accept ? idle_state : sens_tlast ? last_state : middle_state;
 
     // Buffer state, on the ungated clock
     always_ff @(posedge clk or negedge reset_n) begin
@@ -118,23 +140,25 @@ module cwe_stream_port (
             sens_tready <= 1'b0;
             tlast_error <= 1'b0;
         end else begin
-            beat <= beat_next;
-            fill_buffer <= fill_next;
-            discarding <= discarding_next;
+            beat <= state_next.beat;
+            fill_buffer <= state_next.fill;
+            discarding <= state_next.discarding;
             full <= full_next;
             tile_valid <= full_next[oldest_next];
             tile_buffer <= oldest_next;
-            commit_delay[0] <= complete && !stream_abort;
+            commit_delay[0] <= state_next.complete && !stream_abort;
             commit_delay[1] <= commit_delay[0] && !stream_abort;
-            if (complete) begin
+            if (state_next.complete) begin
                 commit_buffer <= fill_buffer;
             end
-            sens_tready <= ready_next;
-            tlast_error <= misplaced;
+            sens_tready <= state_next.ready;
+            tlast_error <= state_next.misplaced;
         end
     end
 
-    // Write register at the pins
+    // Write register at the pins. It loads whenever sens_tready is high, so
+    // that sens_tvalid drives only the write enable and the state selects.
+    // The tile store uses the word only with write_enable.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             write_enable <= 1'b0;
@@ -143,7 +167,7 @@ module cwe_stream_port (
             write_address <= '0;
         end else begin
             write_enable <= accept && !discarding;
-            if (accept) begin
+            if (sens_tready) begin
                 write_buffer <= fill_buffer;
                 write_half <= beat[0];
                 write_address <= {beat[8:2], beat[1]};
@@ -152,7 +176,7 @@ module cwe_stream_port (
     end
 
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (sens_tready) begin
             write_data <= sens_tdata;
         end
     end
