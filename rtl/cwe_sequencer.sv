@@ -170,10 +170,13 @@ module cwe_sequencer (
     logic signed [7:0] column_max;
     logic signed [7:0] report_max;
     logic signed [7:0] report_difference [4];
+    logic signed [7:0] report_candidate [4];
+    logic signed [7:0] pair_max [2];
+    logic [3:0]        report_seen;
     logic              column_running;
     logic              column_armed;
     logic              barrier;
-    logic [2:0]        x_store;
+    logic [3:0]        x_store;
     logic [3:0]        x_column;
     logic              pivot_seen;
     logic [47:0]       pivot_sum;
@@ -472,21 +475,64 @@ module cwe_sequencer (
         end
     end
 
-    // Row exponent X_k = 15 - max over the column of mag(Mm_jk) - F_j. The last
-    // reports of a column arrive two cycles after the barrier, so X_k is stored
-    // three cycles after it. No report of the next column can come that early,
-    // because its first one waits for the next pivot and the rsqrt.
+    // Row exponent X_k = 15 - max over the column of mag(Mm_jk) - F_j. Each
+    // report's difference is registered and then folded into the column
+    // maximum by a tree. The last reports of a column arrive two cycles after
+    // the barrier and are folded a cycle later, so X_k is stored four cycles
+    // after it. No report of the next column can come that early, because its
+    // first one waits for the next pivot and the rsqrt.
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            report_difference[lane] = signed'({3'b000, report_magnitude[5*lane+:5]}) - full_exponent[report_row[4*lane+:4]];
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            report_seen <= '0;
+        end else begin
+            report_seen <= report_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < 4; lane++) begin
+            if (report_valid[lane]) begin
+                report_candidate[lane] <= report_difference[lane];
+            end
+        end
+    end
+
+    always_comb begin
+        for (int pair = 0; pair < 2; pair++) begin
+            pair_max[pair] = -8'sd128;
+            if (report_seen[2 * pair] && report_candidate[2 * pair] > pair_max[pair]) begin
+                pair_max[pair] = report_candidate[2 * pair];
+            end
+            if (report_seen[2 * pair + 1] && report_candidate[2 * pair + 1] > pair_max[pair]) begin
+                pair_max[pair] = report_candidate[2 * pair + 1];
+            end
+        end
+        report_max = column_max;
+        if (pair_max[0] > report_max) begin
+            report_max = pair_max[0];
+        end
+        if (pair_max[1] > report_max) begin
+            report_max = pair_max[1];
+        end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             column_max <= -8'sd128;
             x_store <= '0;
             x_column <= '0;
         end else begin
-            x_store <= {x_store[1:0], barrier};
+            x_store <= {x_store[2:0], barrier};
             if (barrier) begin
                 x_column <= column;
             end
-            if (x_store[2] || exponent_start) begin
+            if (x_store[3] || exponent_start) begin
                 column_max <= -8'sd128;
             end else begin
                 column_max <= report_max;
@@ -494,18 +540,8 @@ module cwe_sequencer (
         end
     end
 
-    always_comb begin
-        report_max = column_max;
-        for (int lane = 0; lane < 4; lane++) begin
-            report_difference[lane] = signed'({3'b000, report_magnitude[5*lane+:5]}) - full_exponent[report_row[4*lane+:4]];
-            if (report_valid[lane] && report_difference[lane] > report_max) begin
-                report_max = report_difference[lane];
-            end
-        end
-    end
-
     always_ff @(posedge clk) begin
-        if (x_store[2]) begin
+        if (x_store[3]) begin
             row_x[x_column] <= 8'sd15 - column_max;
             if (x_column == '0 || 8'sd15 - column_max < signed'(exponent_min)) begin
                 exponent_min <= 8'sd15 - column_max;
