@@ -168,45 +168,51 @@ module cwe_rsqrt (
 
     // Newton steps. Each step forms s1 = (y * y) >> 16, t = (xf * s1) >> 16,
     // u = 3 * 2^16 - t and y = (y * u) >> 17, and the first takes s1 from the
-    // table. The factor register holds s1, t and u in turn, and also a copy
-    // of y so that y * y needs no second operand select. Over all 196,608
-    // fractions u stays in [2^17 - 3853, 2^17 + 3856] and y below 2^16.
+    // table. Every product is taken of the wide register (xf, u or y) and the
+    // narrow one (s1 or y), which are loaded a step ahead, so the multiplier
+    // is 18 x 16 bits with no select in front of it. The wide register also
+    // holds t until it becomes u. Over all 196,608 fractions u stays in
+    // [2^17 - 3853, 2^17 + 3856] and y below 2^16.
     //
     //   written in cycle  1   2   3   4   5   6   7
-    //   factor            t1  u1  y1  s1  t2  u2
-    //   estimate                  y1
+    //   wide              t1  u1  y1  xf  t2  u2
+    //   narrow            y0      y1  s1  y1
     //   out_mantissa                              y2
     logic [17:0] fraction;
     logic [15:0] estimate;
-    logic [17:0] factor;
+    logic [17:0] wide;
+    logic [15:0] narrow;
     logic [6:0]  shift;
-    logic [17:0] multiplicand;
-    logic [35:0] product;
+    logic [33:0] product;
 
-    assign multiplicand = step[1] || step[5] ? fraction : {2'b00, estimate};
-    assign product = multiplicand * factor;
+    assign product = wide * narrow;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             fraction <= '0;
             estimate <= '0;
-            factor <= '0;
+            wide <= '0;
+            narrow <= '0;
             shift <= '0;
         end else begin
             if (in_valid) begin
                 fraction <= fraction_next;
                 estimate <= seed;
-                factor <= {2'b00, seed_square};
+                wide <= fraction_next;
+                narrow <= seed_square;
                 shift <= bit_length == '0 ? 7'd0 : 7'd16 + 7'(half_exponent);
             end else if (step[1] || step[5]) begin
-                factor <= product[33:16];
+                wide <= product[33:16];
+                narrow <= estimate;
             end else if (step[2] || step[6]) begin
-                factor <= 18'd196608 - factor;
+                wide <= 18'd196608 - wide;
             end else if (step[3]) begin
                 estimate <= product[32:17];
-                factor <= {2'b00, product[32:17]};
+                wide <= {2'b00, product[32:17]};
+                narrow <= product[32:17];
             end else if (step[4]) begin
-                factor <= {2'b00, product[31:16]};
+                wide <= fraction;
+                narrow <= product[31:16];
             end
         end
     end
