@@ -185,7 +185,53 @@ module cwe_rsqrt (
     logic [6:0]  shift;
     logic [33:0] product;
 
-    assign product = wide * narrow;
+    // Product as a tree of carry-save adders over sixteen rows and one
+    // final add, which is shorter than the array that synthesis builds
+    function automatic logic [67:0] compress(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+        return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+    endfunction
+
+    logic [33:0] row     [16];
+    logic [33:0] level_1 [11];
+    logic [33:0] level_2 [8];
+    logic [33:0] level_3 [6];
+    logic [33:0] level_4 [4];
+    logic [33:0] level_5 [3];
+    logic [67:0] level_6;
+
+    always_comb begin
+        for (int i = 0; i < 16; i++) begin
+            row[i] = narrow[i] ? 34'(wide) << i : '0;
+        end
+
+        for (int g = 0; g < 5; g++) begin
+            {level_1[2 * g + 1], level_1[2 * g]} = compress(row[3 * g], row[3 * g + 1], row[3 * g + 2]);
+        end
+        level_1[10] = row[15];
+
+        for (int g = 0; g < 3; g++) begin
+            {level_2[2 * g + 1], level_2[2 * g]} = compress(level_1[3 * g], level_1[3 * g + 1], level_1[3 * g + 2]);
+        end
+        level_2[6] = level_1[9];
+        level_2[7] = level_1[10];
+
+        for (int g = 0; g < 2; g++) begin
+            {level_3[2 * g + 1], level_3[2 * g]} = compress(level_2[3 * g], level_2[3 * g + 1], level_2[3 * g + 2]);
+        end
+        level_3[4] = level_2[6];
+        level_3[5] = level_2[7];
+
+        for (int g = 0; g < 2; g++) begin
+            {level_4[2 * g + 1], level_4[2 * g]} = compress(level_3[3 * g], level_3[3 * g + 1], level_3[3 * g + 2]);
+        end
+
+        {level_5[1], level_5[0]} = compress(level_4[0], level_4[1], level_4[2]);
+        level_5[2] = level_4[3];
+
+        level_6 = compress(level_5[0], level_5[1], level_5[2]);
+    end
+
+    assign product = level_6[33:0] + level_6[67:34];
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
