@@ -749,8 +749,9 @@ module zeballos_cwe #(
     );
 
     // The prescan power budget rests on the inverse and tile banks staying off
+    // Written without |-> so that Icarus can parse it for the four-state run
     prescan_banks_off: assert property (@(posedge clk) disable iff (!engine_reset_n)
-        phase == PHASE_PRESCAN |-> inverse_active == 4'b0000 && !tile_bank_active);
+        phase != PHASE_PRESCAN || (inverse_active == 4'b0000 && !tile_bank_active));
 
     // Weight port
     cwe_weight_port weight_port (

@@ -11,7 +11,20 @@ read_verilog $out/netlist.v
 link_design $::env(UNIT_TOP)
 
 # Period, setup uncertainty and late derate of the functional mode
-create_clock -name clk -period 7.35 [get_ports clk]
+# Units name their clock clk or clock. Without one every path is unclocked
+# and the slack reads INF, so the run stops instead.
+set clock_port ""
+foreach name {clk clock} {
+    if {[llength [get_ports -quiet $name]]} {
+        set clock_port $name
+        break
+    }
+}
+if {$clock_port eq ""} {
+    puts "no clock port (clk or clock) on $::env(UNIT_TOP)"
+    exit 1
+}
+create_clock -name clk -period 7.35 [get_ports $clock_port]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_timing_derate -late 1.05
 set_load 0.01 [all_outputs]

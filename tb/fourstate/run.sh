@@ -15,7 +15,9 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
 
-iverilog -g2012 -DFUNCTIONAL -s zeballos_cwe_fourstate_tb -o "$out/sim.vvp" \
+# Icarus cannot evaluate the top's concurrent assertion, so it is left out
+# here; the testbench runs check it.
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s zeballos_cwe_fourstate_tb -o "$out/sim.vvp" \
   tb/fourstate/zeballos_cwe_fourstate_tb.sv $rtl \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
