@@ -194,8 +194,11 @@
     int first;
     int last;
     int loaded;
-    int interval;
+    int gap;
+    int longest;
+    int late;
     longint span;
+    longint elapsed;
     power_on();
     load_case("workload");
     if (case_tiles < 3) begin
@@ -232,7 +235,22 @@
     full_start = pixel_time[first];
     full_end = pixel_time[last];
     span = longint'(last - first);
-    interval = int'((pixel_cycle[last] - pixel_cycle[first] + span / 2) / span);
+    elapsed = pixel_cycle[last] - pixel_cycle[first];
+
+    // We take the longest gap rather than the mean, because every pixel has its own slot and a mean hides a
+    // late one.
+    longest = 0;
+    late = 0;
+    for (int i = first + 1; i <= last; i++) begin
+      gap = int'(pixel_cycle[i] - pixel_cycle[i - 1]);
+      if (gap > longest)
+        longest = gap;
+      if (gap > PIXEL_INTERVAL)
+        late++;
+    end
+    note($sformatf("full-load window: %0d pixel gaps in %0d cycles (mean %0.3f), longest %0d, %0d over %0d",
+                   span, elapsed, real'(elapsed) / real'(span), longest, late, PIXEL_INTERVAL));
+
     loaded = 0;
     foreach (stream_time[i])
       if (stream_time[i] >= full_start && stream_time[i] <= full_end)
@@ -240,9 +258,21 @@
     if (loaded < TILE_BEATS)
       fail($sformatf("workload: only %0d stream beats taken in the full-load window", loaded));
 
+    // figures against their targets
+    if (sample_interval_max == 0)
+      fail("workload: no sample interval measured");
+    else if (sample_interval_max > SAMPLE_INTERVAL)
+      fail($sformatf("workload: vectors offered back to back were taken up to %0d cycles apart, target %0d",
+                     sample_interval_max, SAMPLE_INTERVAL));
+    if (longest > PIXEL_INTERVAL)
+      fail($sformatf("workload: pixel interval up to %0d cycles, target %0d at %0d lanes", longest, PIXEL_INTERVAL,
+                     LANES));
+    if (factor_latency_max < 0)
+      fail("workload: factor latency not measured");
+
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE sample_interval_cycles %0d", sample_interval_max);
-    $display("FIGURE pixel_interval_cycles %0d", interval);
+    $display("FIGURE pixel_interval_cycles %0d", longest);
     $display("FIGURE idle_start_ns %0d", int'(idle_start));
     $display("FIGURE idle_end_ns %0d", int'(idle_end));
     $display("FIGURE prescan_start_ns %0d", int'(first_vector_time));

@@ -12,6 +12,8 @@ module zeballos_cwe_tb;
   localparam int MAX_TILES = 4;
   localparam int LANES = 4;
   localparam int SAMPLE_INTERVAL = 72;
+  localparam int PIXEL_LANE_CYCLES = 192;
+  localparam int PIXEL_INTERVAL = PIXEL_LANE_CYCLES / LANES;
   localparam int LATENCY_BOUND = 1000;
   localparam real HCLK_PERIOD_NS = 20.0;
 
