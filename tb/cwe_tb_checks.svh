@@ -113,6 +113,7 @@
   logic held_factor = 1'b0;
   logic held_last = 1'b0;
   longint previous_vector_cycle = -1;
+  longint late_vector_after = -1;
   int sample_interval_max = 0;
   longint final_vector_cycle = 0;
   bit factor_latency_armed = 1'b0;
@@ -133,6 +134,7 @@
     model_phase = PHASE_IDLE;
     model_factor_valid = 1'b0;
     vectors_taken = 0;
+    previous_vector_cycle = -1;
     factor_latency_armed = 1'b0;
     expected_beats.delete();
   end
@@ -176,6 +178,17 @@
     if (rst_n && smp_ready && !samples_allowed())
       fail($sformatf("smp_ready high outside a prescan (phase %0d, %0d of %0d vectors taken)", model_phase,
                      vectors_taken, prescan_vectors));
+
+    // a vector offered once the walk has ended must be taken at once
+    if (rst_n && smp_valid && !smp_ready && model_phase == PHASE_PRESCAN && !command_in_flight
+        && vectors_taken < prescan_vectors && previous_vector_cycle >= 0
+        && clk_cycle - previous_vector_cycle >= longint'(SAMPLE_INTERVAL)
+        && late_vector_after != previous_vector_cycle) begin
+      fail($sformatf("vector offered %0d cycles after the previous one was taken, but smp_ready is low",
+                     clk_cycle - previous_vector_cycle));
+      late_vector_after = previous_vector_cycle;
+    end
+
     if (smp_valid && smp_ready) begin
       if (previous_vector_cycle >= 0) begin
         if (clk_cycle - previous_vector_cycle < longint'(SAMPLE_INTERVAL))
