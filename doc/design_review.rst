@@ -64,8 +64,11 @@ worked into the specification before the lane and sequencer RTL was written.
      - A lane needs 93,000 to 129,000 um2, which overfills a 150 um channel.
      - high
      - Lane channel sized from the synthesised lane at 60% density or less,
-       outline from the synthesised area.
-     - placement density by region in ``runs/floorplan`` (45% to 57%)
+       outline from the synthesised area. Global placement holds each lane in
+       a region over its channel, widened into the gaps to 60% once scan
+       flip-flops are in.
+     - placement density by region in ``runs/floorplan`` (45% to 57%); lane
+       regions of the release run in ``runs/lane_regions.rst``
    * - R6
      - Prescan power stays near half of full load, because the lanes stay busy
        in PRESCAN and unit gates leave their registers clocked.

@@ -328,6 +328,17 @@ at RTL 953a163.
   inverse bank (MX), so both banks face the lane. The channel is sized for
   60% density. At RTL 953a163 the largest lane holds 286,665 um2, and
   286,665 um2 / (0.60 x 784.48 um) plus two 10 um keep-outs gives 631.26 um.
+* Global placement holds each lane's registers and the logic cone that only
+  that lane uses (about 23,300 cells) in a placement region over its channel.
+  Without it, part of each centre lane was placed across its banks in the
+  central band, and global route took those nets straight over the SRAMs.
+  Scan flip-flops add about a sixth to a lane after the channel is sized,
+  so the region widens into the gaps until the lane sits at 60%: both sides
+  for a centre lane, the gap side for a side lane. In the release run at
+  commit 63be354 the lanes hold 334,087 to 336,885 um2 in regions of 911.20
+  to 918.88 x 611.26 um. The regions are released before detailed
+  placement, because the detailed placer keeps every repair buffer out of
+  them.
 * The centre column holds lane tile 1 at the north edge, the central band
   (pixel register, row buffer, rsqrt, pixel norm, sequencer) and lane tile 2.
   The band takes the height left above the south strip, at least 150 um
