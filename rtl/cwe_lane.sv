@@ -308,6 +308,64 @@ module cwe_lane #(
         return {1'b1, value[47], {32{!value[47]}}};
     endfunction
 
+    // Radix-4 Booth product in carry-save form. The rows are kept
+    // non-negative, so sum + carry equals the product exactly, with no wrap
+    // at bit 36: it is +-a b + 2^35 - t 2^16, where t is the sign of the top
+    // digit, which is left to the combine stage so that the tree takes nine
+    // rows and four levels. The rows carry the constant 2^35 - sum of 2^(18+2i)
+    // in their top bits, and negate flips the sign of every digit.
+    function automatic logic [71:0] booth_product(input logic signed [17:0] a, input logic signed [17:0] b, input logic negate);
+        logic [35:0] rows [9];
+        logic [35:0] reduced [9];
+        logic [2:0]  digit;
+        logic        one;
+        logic        two;
+        logic        negative;
+        logic [18:0] chosen;
+        logic [18:0] row_bits;
+        int          count;
+        int          next;
+        for (int i = 0; i < 9; i++) begin
+            rows[i] = '0;
+        end
+        for (int i = 0; i < 9; i++) begin
+            digit = {b[2*i+1], b[2*i], i == 0 ? 1'b0 : b[2*i-1]};
+            one = digit[1] ^ digit[0];
+            two = (digit[2] && !digit[1] && !digit[0]) || (!digit[2] && digit[1] && digit[0]);
+            negative = digit[2] ^ negate;
+            chosen = ({19{one}} & {a[17], a}) | ({19{two}} & {a, 1'b0});
+            row_bits = chosen ^ {19{negative}};
+            if (i == 0) begin
+                rows[0][20:0] = {!row_bits[18], row_bits[18], row_bits[18], row_bits[17:0]};
+            end else if (i < 8) begin
+                rows[i] = rows[i] | (36'({1'b1, !row_bits[18], row_bits[17:0]}) << (2 * i));
+            end else begin
+                rows[i] = rows[i] | (36'({!row_bits[18], row_bits[17:0]}) << (2 * i));
+            end
+            if (i < 8) begin
+                rows[i+1][2*i] = negative;
+            end
+        end
+
+        // Rows of three become a sum and a carry row
+        count = 9;
+        while (count > 2) begin
+            next = 0;
+            for (int g = 0; g + 2 < count; g += 3) begin
+                reduced[next] = rows[g] ^ rows[g+1] ^ rows[g+2];
+                reduced[next+1] = ((rows[g] & rows[g+1]) | (rows[g] & rows[g+2]) | (rows[g+1] & rows[g+2])) << 1;
+                next += 2;
+            end
+            for (int g = count - count % 3; g < count; g++) begin
+                reduced[next] = rows[g];
+                next++;
+            end
+            rows = reduced;
+            count = next;
+        end
+        return {rows[1], rows[0]};
+    endfunction
+
     typedef struct packed {
         logic              first;
         logic              last;
@@ -483,15 +541,15 @@ module cwe_lane #(
     logic signed [17:0] mult_b [2];
     logic signed [17:0] operand_a [4];
     logic signed [17:0] operand_b [2];
+    logic [3:0]         mult_negate;
     logic               multiply_load;
     logic               operand_a_load;
-    logic signed [26:0] product_high [4];
-    logic signed [27:0] product_low [4];
+    logic [3:0]         multiply_negate;
+    logic [35:0]        product_sum [4];
+    logic [35:0]        product_carry [4];
+    logic [3:0]         product_top;
     logic               combine_load;
-    logic               combine_low;
-    logic               combine_high;
-    logic               combine_odd;
-    logic [3:0]         combine_negate;
+    logic               combine_shift;
     logic signed [51:0] pair_real;
     logic signed [51:0] pair_imag;
     logic signed [17:0] read_real;
@@ -1038,6 +1096,19 @@ module cwe_lane #(
         end
     end
 
+    // Product signs: the real half is p0 + p1 and the imaginary half p2 + p3,
+    // each product taken with the sign that the operation needs
+    always_comb begin
+        mult_negate = 4'b0000;
+        if (mult_select[MULT_SAMPLE]) begin
+            mult_negate = 4'b1000;
+        end else if (mult_select[MULT_ROW] || mult_select[MULT_PIVOT]) begin
+            mult_negate = 4'b0111;
+        end else if (mult_select[MULT_PIXEL]) begin
+            mult_negate = 4'b0010;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (operand_a_load) begin
             for (int m = 0; m < 4; m++) begin
@@ -1047,77 +1118,62 @@ module cwe_lane #(
         if (mult_select != '0) begin
             operand_b[0] <= mult_b[0];
             operand_b[1] <= mult_b[1];
+            multiply_negate <= mult_negate;
         end
     end
 
-    // Multiply stage: each 18 x 18 product is formed as two partial products,
-    // against the signed upper nine bits of b and the unsigned lower nine, so
-    // that a multiplier fits in a cycle. The combine stage adds them.
+    // Multiply stage: four Booth products, each left as a sum and a carry row
     always_ff @(posedge clk) begin
         if (multiply_load) begin
             for (int m = 0; m < 4; m++) begin
-                product_high[m] <= operand_a[m] * signed'(operand_b[m % 2][17:9]);
-                product_low[m] <= operand_a[m] * signed'({1'b0, operand_b[m % 2][8:0]});
+                {product_carry[m], product_sum[m]} <= booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
+                product_top[m] <= operand_b[m % 2][17] ^ multiply_negate[m];
             end
         end
     end
 
-    // Combine controls, registered from the multiply stage. They keep their
-    // last value between operations, so that the adder inputs do not fall to
-    // zero and come back for every prescan entry.
+    // Combine controls, registered from the multiply stage. The shift keeps
+    // its last value between operations, so that the adder inputs do not
+    // move for every prescan entry.
     always_ff @(posedge clk) begin
         combine_load <= 1'b0;
         if (walk_stage[3]) begin
             combine_load <= 1'b1;
-            combine_low <= 1'b1;
-            combine_high <= 1'b0;
-            combine_odd <= 1'b1;
-            combine_negate <= 4'b1000;
+            combine_shift <= 1'b0;
         end else if (drain_multiply) begin
             if (!drain_unit[2]) begin
                 combine_load <= 1'b1;
-                combine_low <= 1'b0;
-                combine_high <= 1'b1;
-                combine_odd <= 1'b1;
-                combine_negate <= 4'b0000;
+                combine_shift <= 1'b1;
             end
         end else if (multiply_kind == OP_MAC || multiply_kind == OP_PIVOT) begin
             combine_load <= 1'b1;
-            combine_low <= 1'b1;
-            combine_high <= 1'b0;
-            combine_odd <= 1'b1;
-            combine_negate <= 4'b0111;
+            combine_shift <= 1'b0;
         end else if (multiply_kind == OP_PIXEL && multiply_op.term) begin
             combine_load <= 1'b1;
-            combine_low <= 1'b1;
-            combine_high <= 1'b0;
-            combine_odd <= 1'b1;
-            combine_negate <= 4'b0010;
+            combine_shift <= 1'b0;
         end
     end
 
-    // Combine stage: the real half is p0 + p1 and the imaginary half p2 + p3,
-    // each product added or subtracted, and for a scale the first product is
-    // moved up by 16 bits.
+    // Combine stage: both products of a half and a correction row go into one
+    // adder. For a scale the first product is moved up by 16 bits. The
+    // correction takes off the 2^35 of each product and adds back the top
+    // digit's sign, which the multiply stage left out.
     always_ff @(posedge clk) begin
-        logic signed [51:0] high [4];
-        logic signed [51:0] low [4];
+        logic [51:0] terms [4];
+        logic [51:0] correction [2];
         for (int m = 0; m < 4; m++) begin
-            high[m] = 52'(product_high[m]) <<< 9;
-            low[m] = 52'(product_low[m]);
-            if (m % 2 == 0) begin
-                high[m] = ({52{combine_low}} & high[m]) | ({52{combine_high}} & (high[m] <<< 16));
-                low[m] = ({52{combine_low}} & low[m]) | ({52{combine_high}} & (low[m] <<< 16));
+            terms[m] = 52'(m % 2 == 0 && combine_shift ? {product_sum[m], 16'd0} : 52'(product_sum[m]));
+        end
+        for (int h = 0; h < 2; h++) begin
+            if (combine_shift) begin
+                correction[h] = 52'h7_FFF8_0000_0000 | (52'(product_top[2*h]) << 32) | (52'(product_top[2*h+1]) << 16);
             end else begin
-                high[m] = {52{combine_odd}} & high[m];
-                low[m] = {52{combine_odd}} & low[m];
+                correction[h] = 52'hF_FFF0_0000_0000 | (52'({product_top[2*h] & product_top[2*h+1], product_top[2*h] ^ product_top[2*h+1]}) << 16);
             end
-            high[m] = high[m] ^ {52{combine_negate[m]}};
-            low[m] = low[m] ^ {52{combine_negate[m]}};
         end
         if (combine_load) begin
-            pair_real <= high[0] + low[0] + high[1] + low[1] + (52'({1'b0, combine_negate[0]} + {1'b0, combine_negate[1]}) <<< 1);
-            pair_imag <= high[2] + low[2] + high[3] + low[3] + (52'({1'b0, combine_negate[2]} + {1'b0, combine_negate[3]}) <<< 1);
+            pair_real <= terms[0] + 52'(combine_shift ? {product_carry[0], 16'd0} : 52'(product_carry[0])) + terms[1] + 52'(product_carry[1]) + correction[0];
+            pair_imag <= terms[2] + 52'(combine_shift ? {product_carry[2], 16'd0} : 52'(product_carry[2])) + terms[3] + 52'(product_carry[3]) + correction[1];
         end
     end
 
