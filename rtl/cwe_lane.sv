@@ -360,7 +360,9 @@ module cwe_lane #(
                 reduced[next] = rows[g];
                 next++;
             end
-            rows = reduced;
+            for (int r = 0; r < 9; r++) begin
+                rows[r] = reduced[r];
+            end
             count = next;
         end
         return {rows[1], rows[0]};
@@ -395,7 +397,6 @@ module cwe_lane #(
     logic [8:1]  walk_stage;
     logic [5:0]  walk_address [1:8];
     logic        walk_diagonal;
-    logic [31:0] held_sample;
     logic [3:0]  walk_shift;
 
     // Exponent pass
@@ -669,9 +670,6 @@ module cwe_lane #(
             for (int s = 2; s <= 8; s++) begin
                 walk_address[s] <= walk_address[s-1];
             end
-        end
-        if (walk_stage[1] && walk_diagonal) begin
-            held_sample <= sample_bus;
         end
     end
 
@@ -1032,7 +1030,8 @@ module cwe_lane #(
     end
 
     // x_i stays in operand_a along a prescan row, so in a walk only the
-    // diagonal entry, which brings a new x_i, loads it.
+    // diagonal entry, which brings a new x_i, loads it. It is taken from the
+    // sample operand register, which holds x_i in that cycle.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             mult_select <= '0;
@@ -1061,8 +1060,8 @@ module cwe_lane #(
             b_imag = row_imag;
         end
         if (mult_select[MULT_SAMPLE]) begin
-            a_real = 18'(signed'(held_sample[15:0]));
-            a_imag = 18'(signed'(held_sample[31:16]));
+            a_real = 18'(signed'(sample_operand[15:0]));
+            a_imag = 18'(signed'(sample_operand[31:16]));
             b_real = 18'(signed'(sample_operand[15:0]));
             b_imag = 18'(signed'(sample_operand[31:16]));
         end
@@ -1564,10 +1563,6 @@ module cwe_lane #(
             report_magnitude <= magnitude(report_real, report_imag);
         end
 
-        if (pivot_last) begin
-            pivot_value <= {high_sum_real, low_real};
-        end
-
         // One output register carries the row buffer entries and the results.
         // The row entries that a MAC reads are taken from its operand register.
         if (multiply_kind == OP_MAC && multiply_op.fill) begin
@@ -1597,6 +1592,10 @@ module cwe_lane #(
             result_data[71:36] <= result_pixel ? {high_sum_imag[11:0], low_imag} : 36'd0;
         end
     end
+
+    // The pivot is read only while pivot_valid is high, which is the cycle in
+    // which the total register holds it
+    assign pivot_value = total_real;
 
     assign fill_index = result_index;
     assign fill_data = result_data[35:0];
