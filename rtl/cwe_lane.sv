@@ -205,7 +205,10 @@ module cwe_lane #(
 
     function automatic convert_t convert_shift(input logic signed [32:0] value, input convert_setup_t setup);
         convert_t           first;
-        logic signed [33:0] halved;
+        logic [31:0]        reversed;
+        logic [34:0]        source;
+        logic [33:0]        shifted;
+        logic [31:0]        unreversed;
         logic [5:0]         sign_bits;
         sign_bits = 6'd32;
         for (int b = 0; b < 32; b++) begin
@@ -213,11 +216,20 @@ module cwe_lane #(
                 sign_bits = 6'(31 - b);
             end
         end
-        halved = 34'(value) >>> setup.amount;
+        // One shifter serves both directions: a left shift is a right shift
+        // of the reversed word, with zeros shifted in
+        for (int b = 0; b < 32; b++) begin
+            reversed[b] = value[31-b];
+        end
+        source = setup.right ? {value[32], value[32], value} : {3'b000, reversed};
+        shifted = 34'(signed'(source) >>> setup.amount);
+        for (int b = 0; b < 32; b++) begin
+            unreversed[b] = shifted[31-b];
+        end
         first.right = setup.right;
         first.fits = value == '0 || 7'(sign_bits) >= setup.limit;
         first.sign = value[32];
-        first.value = setup.right ? halved : 34'(32'(value) << setup.amount);
+        first.value = setup.right ? shifted : {2'b00, unreversed};
         return first;
     endfunction
 
@@ -311,20 +323,25 @@ module cwe_lane #(
     // Radix-4 Booth product in carry-save form. The rows are kept
     // non-negative, so sum + carry equals the product exactly, with no wrap
     // at bit 36: it is +-a b + 2^35 - t 2^16, where t is the sign of the top
-    // digit, which is left to the combine stage so that the tree takes nine
-    // rows and four levels. The rows carry the constant 2^35 - sum of 2^(18+2i)
-    // in their top bits, and negate flips the sign of every digit.
+    // digit, which is left to the combine stage so that no column is taller
+    // than nine bits and the tree takes four levels. The rows carry the
+    // constant 2^35 - sum of 2^(18+2i) in their top bits, and negate flips the
+    // sign of every digit.
     function automatic logic [71:0] booth_product(input logic signed [17:0] a, input logic signed [17:0] b, input logic negate);
         logic [35:0] rows [9];
-        logic [35:0] reduced [9];
+        logic        bits [5][36][12];
+        int          height [5][36];
+        int          used;
+        int          total;
+        int          target;
         logic [2:0]  digit;
         logic        one;
         logic        two;
         logic        negative;
         logic [18:0] chosen;
         logic [18:0] row_bits;
-        int          count;
-        int          next;
+        logic [35:0] sum;
+        logic [35:0] carry;
         for (int i = 0; i < 9; i++) begin
             rows[i] = '0;
         end
@@ -347,25 +364,60 @@ module cwe_lane #(
             end
         end
 
-        // Rows of three become a sum and a carry row
-        count = 9;
-        while (count > 2) begin
-            next = 0;
-            for (int g = 0; g + 2 < count; g += 3) begin
-                reduced[next] = rows[g] ^ rows[g+1] ^ rows[g+2];
-                reduced[next+1] = ((rows[g] & rows[g+1]) | (rows[g] & rows[g+2]) | (rows[g+1] & rows[g+2])) << 1;
-                next += 2;
+        // Columns of the bits that the rows can hold
+        for (int c = 0; c < 36; c++) begin
+            height[0][c] = 0;
+            for (int i = 0; i < 9; i++) begin
+                if ((i == 0 && c <= 20) || (i > 0 && c >= 2 * i && c <= 2 * i + (i < 8 ? 19 : 18)) || (i > 0 && c == 2 * i - 2)) begin
+                    bits[0][c][height[0][c]] = rows[i][c];
+                    height[0][c] = height[0][c] + 1;
+                end
             end
-            for (int g = count - count % 3; g < count; g++) begin
-                reduced[next] = rows[g];
-                next++;
-            end
-            for (int r = 0; r < 9; r++) begin
-                rows[r] = reduced[r];
-            end
-            count = next;
         end
-        return {rows[1], rows[0]};
+
+        // Dadda reduction to heights 6, 4, 3 and 2
+        for (int s = 0; s < 4; s++) begin
+            target = s == 0 ? 6 : s == 1 ? 4 : s == 2 ? 3 : 2;
+            for (int c = 0; c < 36; c++) begin
+                height[s+1][c] = 0;
+            end
+            for (int c = 0; c < 36; c++) begin
+                used = 0;
+                total = height[s][c] + height[s+1][c];
+                while (total > target) begin
+                    if (total - target >= 2) begin
+                        bits[s+1][c][height[s+1][c]] = bits[s][c][used] ^ bits[s][c][used+1] ^ bits[s][c][used+2];
+                        if (c < 35) begin
+                            bits[s+1][c+1][height[s+1][c+1]] = (bits[s][c][used] & bits[s][c][used+1])
+                                | (bits[s][c][used] & bits[s][c][used+2]) | (bits[s][c][used+1] & bits[s][c][used+2]);
+                            height[s+1][c+1] = height[s+1][c+1] + 1;
+                        end
+                        used = used + 3;
+                        total = total - 2;
+                    end else begin
+                        bits[s+1][c][height[s+1][c]] = bits[s][c][used] ^ bits[s][c][used+1];
+                        if (c < 35) begin
+                            bits[s+1][c+1][height[s+1][c+1]] = bits[s][c][used] & bits[s][c][used+1];
+                            height[s+1][c+1] = height[s+1][c+1] + 1;
+                        end
+                        used = used + 2;
+                        total = total - 1;
+                    end
+                    height[s+1][c] = height[s+1][c] + 1;
+                end
+                while (used < height[s][c]) begin
+                    bits[s+1][c][height[s+1][c]] = bits[s][c][used];
+                    height[s+1][c] = height[s+1][c] + 1;
+                    used = used + 1;
+                end
+            end
+        end
+
+        for (int c = 0; c < 36; c++) begin
+            sum[c] = height[4][c] > 0 ? bits[4][c][0] : 1'b0;
+            carry[c] = height[4][c] > 1 ? bits[4][c][1] : 1'b0;
+        end
+        return {carry, sum};
     endfunction
 
     typedef struct packed {
@@ -1122,9 +1174,9 @@ module cwe_lane #(
     end
 
     // Multiply stage: four Booth products, each left as a sum and a carry row
-    always_ff @(posedge clk) begin
-        if (multiply_load) begin
-            for (int m = 0; m < 4; m++) begin
+    for (genvar m = 0; m < 4; m++) begin : multiplier
+        always_ff @(posedge clk) begin
+            if (multiply_load) begin
                 {product_carry[m], product_sum[m]} <= booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
                 product_top[m] <= operand_b[m % 2][17] ^ multiply_negate[m];
             end
