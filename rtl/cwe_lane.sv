@@ -320,28 +320,28 @@ module cwe_lane #(
         return {1'b1, value[47], {32{!value[47]}}};
     endfunction
 
+    // Three rows to a sum row and a carry row
+    function automatic logic [71:0] compress(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
+        return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+    endfunction
+
     // Radix-4 Booth product in carry-save form. The rows are kept
     // non-negative, so sum + carry equals the product exactly, with no wrap
     // at bit 36: it is +-a b + 2^35 - t 2^16, where t is the sign of the top
-    // digit, which is left to the combine stage so that no column is taller
-    // than nine bits and the tree takes four levels. The rows carry the
-    // constant 2^35 - sum of 2^(18+2i) in their top bits, and negate flips the
-    // sign of every digit.
+    // digit, which is left to the combine stage so that the tree takes nine
+    // rows and four levels. The rows carry the constant 2^35 - sum of 2^(18+2i)
+    // in their top bits, and negate flips the sign of every digit.
     function automatic logic [71:0] booth_product(input logic signed [17:0] a, input logic signed [17:0] b, input logic negate);
         logic [35:0] rows [9];
-        logic        bits [5][36][12];
-        int          height [5][36];
-        int          used;
-        int          total;
-        int          target;
+        logic [35:0] first [6];
+        logic [35:0] second [4];
+        logic [35:0] third [2];
         logic [2:0]  digit;
         logic        one;
         logic        two;
         logic        negative;
         logic [18:0] chosen;
         logic [18:0] row_bits;
-        logic [35:0] sum;
-        logic [35:0] carry;
         for (int i = 0; i < 9; i++) begin
             rows[i] = '0;
         end
@@ -364,60 +364,14 @@ module cwe_lane #(
             end
         end
 
-        // Columns of the bits that the rows can hold
-        for (int c = 0; c < 36; c++) begin
-            height[0][c] = 0;
-            for (int i = 0; i < 9; i++) begin
-                if ((i == 0 && c <= 20) || (i > 0 && c >= 2 * i && c <= 2 * i + (i < 8 ? 19 : 18)) || (i > 0 && c == 2 * i - 2)) begin
-                    bits[0][c][height[0][c]] = rows[i][c];
-                    height[0][c] = height[0][c] + 1;
-                end
-            end
-        end
-
-        // Dadda reduction to heights 6, 4, 3 and 2
-        for (int s = 0; s < 4; s++) begin
-            target = s == 0 ? 6 : s == 1 ? 4 : s == 2 ? 3 : 2;
-            for (int c = 0; c < 36; c++) begin
-                height[s+1][c] = 0;
-            end
-            for (int c = 0; c < 36; c++) begin
-                used = 0;
-                total = height[s][c] + height[s+1][c];
-                while (total > target) begin
-                    if (total - target >= 2) begin
-                        bits[s+1][c][height[s+1][c]] = bits[s][c][used] ^ bits[s][c][used+1] ^ bits[s][c][used+2];
-                        if (c < 35) begin
-                            bits[s+1][c+1][height[s+1][c+1]] = (bits[s][c][used] & bits[s][c][used+1])
-                                | (bits[s][c][used] & bits[s][c][used+2]) | (bits[s][c][used+1] & bits[s][c][used+2]);
-                            height[s+1][c+1] = height[s+1][c+1] + 1;
-                        end
-                        used = used + 3;
-                        total = total - 2;
-                    end else begin
-                        bits[s+1][c][height[s+1][c]] = bits[s][c][used] ^ bits[s][c][used+1];
-                        if (c < 35) begin
-                            bits[s+1][c+1][height[s+1][c+1]] = bits[s][c][used] & bits[s][c][used+1];
-                            height[s+1][c+1] = height[s+1][c+1] + 1;
-                        end
-                        used = used + 2;
-                        total = total - 1;
-                    end
-                    height[s+1][c] = height[s+1][c] + 1;
-                end
-                while (used < height[s][c]) begin
-                    bits[s+1][c][height[s+1][c]] = bits[s][c][used];
-                    height[s+1][c] = height[s+1][c] + 1;
-                    used = used + 1;
-                end
-            end
-        end
-
-        for (int c = 0; c < 36; c++) begin
-            sum[c] = height[4][c] > 0 ? bits[4][c][0] : 1'b0;
-            carry[c] = height[4][c] > 1 ? bits[4][c][1] : 1'b0;
-        end
-        return {carry, sum};
+        // Rows of three become a sum and a carry row, four times
+        {first[1], first[0]} = compress(rows[0], rows[1], rows[2]);
+        {first[3], first[2]} = compress(rows[3], rows[4], rows[5]);
+        {first[5], first[4]} = compress(rows[6], rows[7], rows[8]);
+        {second[1], second[0]} = compress(first[0], first[1], first[2]);
+        {second[3], second[2]} = compress(first[3], first[4], first[5]);
+        {third[1], third[0]} = compress(second[0], second[1], second[2]);
+        return compress(third[0], third[1], second[3]);
     endfunction
 
     typedef struct packed {
@@ -1174,9 +1128,9 @@ module cwe_lane #(
     end
 
     // Multiply stage: four Booth products, each left as a sum and a carry row
-    for (genvar m = 0; m < 4; m++) begin : multiplier
-        always_ff @(posedge clk) begin
-            if (multiply_load) begin
+    always_ff @(posedge clk) begin
+        if (multiply_load) begin
+            for (int m = 0; m < 4; m++) begin
                 {product_carry[m], product_sum[m]} <= booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
                 product_top[m] <= operand_b[m % 2][17] ^ multiply_negate[m];
             end
