@@ -1600,8 +1600,9 @@ module cwe_lane #(
     end
 
     // The pivot is read only while pivot_valid is high, which is the cycle in
-    // which the total register holds it
-    assign pivot_value = total_real;
+    // which the total register holds it. The port is zero in every other
+    // cycle, so that its wires to the sequencer do not follow every sum.
+    assign pivot_value = {48{pivot_valid}} & total_real;
 
     assign fill_index = result_index;
     assign fill_data = result_data[35:0];
