@@ -216,8 +216,8 @@ module cwe_lane #(
                 sign_bits = 6'(31 - b);
             end
         end
-        // One shifter serves both directions: a left shift is a right shift
-        // of the reversed word, with zeros shifted in
+        // One shifter serves both directions. A left shift is a right shift
+        // of the reversed word, with zeros shifted in.
         for (int b = 0; b < 32; b++) begin
             reversed[b] = value[31-b];
         end
@@ -326,11 +326,11 @@ module cwe_lane #(
     endfunction
 
     // Radix-4 Booth product in carry-save form. The rows are kept
-    // non-negative, so sum + carry equals the product exactly, with no wrap
-    // at bit 36: it is +-a b + 2^35 - t 2^16, where t is the sign of the top
-    // digit, which is left to the combine stage so that the tree takes nine
-    // rows and four levels. The rows carry the constant 2^35 - sum of 2^(18+2i)
-    // in their top bits, and negate flips the sign of every digit.
+    // non-negative, so sum + carry is exact with no wrap at bit 36, and it
+    // equals +-a b + 2^35 - t 2^16, where t is the sign of the top digit. That
+    // sign is left to the combine stage so that the tree takes nine rows in
+    // four levels. The rows carry the constant 2^35 - sum of 2^(18+2i) in
+    // their top bits, and negate flips the sign of every digit.
     function automatic logic [71:0] booth_product(input logic signed [17:0] a, input logic signed [17:0] b, input logic negate);
         logic [35:0] rows [9];
         logic [35:0] first [6];
