@@ -99,10 +99,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(CWE_FLOW_DIR)/fastroute.tcl
 # the count is read before detailed routing starts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Detailed routing stops after 30 of its rounds, so that a run whose global
-# route kept overflow still ends with a database and a count of violations.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Each antenna round after detailed routing reruns the router's first
+# passes, so two rounds are allowed.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Detailed routing stops after 12 of its rounds, so that a run whose global
+# route kept overflow still ends within hours with a database and a count
+# of violations.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # Finishing
 # Decap cells break the kit's M1.b rule, so rows are filled with plain fill.
