@@ -47,11 +47,17 @@ export CWE_LANE_DENSITY = 0.60
 # The channel between the two banks of a tile pair carries the write data,
 # both read words, the address and the controls out of its mouth at the gap.
 # At 50 um the mouth was full and global route took the tile nets straight
-# across the SRAM columns; 90 um took that overflow from 3,348 to 295.
-export CWE_PAIR_CHANNEL = 90.0
+# across the SRAM columns; 90 um took that overflow from 3,348 to 295, and
+# the mouth of T3/T7 still overflowed horizontally after the tree. The side
+# columns have height to spare, so the channel is 120 um.
+export CWE_PAIR_CHANNEL = 120.0
 export CWE_MACRO_HALO = 10.0
 export CWE_STACK_GAP = 2.0
-export CWE_CENTRAL_BAND = 300.0
+# The band is held to 200 um so that the height left in the centre column
+# goes below lane tile 2, where the sample muxes and the weight staging meet
+# the south strip. With the band at 188 um and lane tile 2 121 um above the
+# core edge, global route overflowed at both ends of that strip.
+export CWE_CENTRAL_BAND = 200.0
 export CWE_CENTRAL_BAND_MIN = 150.0
 export CWE_SOUTH_STRIP = 100.0
 export CWE_PIN_CORNER = 20.0
@@ -94,7 +100,7 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 # The layer adjustments are stored at the floorplan, and read again before
 # global route so that a change reaches a run restarted from placement.
-export PRE_GLOBAL_ROUTE_TCL = $(CWE_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CWE_FLOW_DIR)/global_route.tcl
 # The route may end with a few overflows, which the detailed router clears;
 # the count is read before detailed routing starts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
