@@ -272,8 +272,9 @@ works through its tasks in this order:
 
 A task reads one word a cycle (the initial R_ik, then its operands). The
 accumulator adds in two 24-bit halves one cycle apart, so a sum is complete
-six cycles after the last read (operand registers, two partial-product
-stages, the combine stage and the two halves of the adder). A pivot goes to
+six cycles after the last read (operand registers, two multiplier stages
+that end in radix-4 Booth sum and carry rows, the combine stage and the two
+halves of the adder). A pivot goes to
 the rsqrt from there. Every other sum is clamped to 33 bits in a seventh
 cycle and then waits in a four-entry queue until y_k arrives, passes one a
 cycle through the multipliers, and the result is written back to the bank.

@@ -53,3 +53,26 @@ two mouths where the gaps meet the area below lane tile 2 (x of 1,400 to
 with it: -2.86 ns worst and -480 ns total after placement, against -2.13 ns
 and -400 ns for ``base`` at RTL 953a163, within the run-to-run spread that
 ``first_full_pass.rst`` records.
+
+After the clock tree
+--------------------
+
+The same run went on through the tree. Its repair ended at -2.86 ns worst
+and -582 ns total setup slack with 4,146 hold buffers (hold +0.04 ns), and
+the worst endpoints were ``pixel_norm.product_real[31]`` and the lane
+products. Global route after the tree read 1,022, 763, 1,003 and 1,169
+overflows at rounds 10 to 40. At round 20, 420 of the 763 were horizontal
+overflow in the open, most of it at both ends of the south strip under lane
+tile 2 (x of 1,400 to 1,500 um and 2,100 to 2,200 um) and at the mouth of
+the T3/T7 channel (x of 2,800 to 3,000 um, y of 1,200 to 1,300 um), and 269
+lay on ``lane_2.inv_bank``. Sample-vector, stream-data and weight-port nets
+were among them.
+
+After its 50 rounds the router took the non-default rule off one clock net
+(GRT-0273) and began another 50, and the tree had given 873 nets such a
+rule. The run was stopped in the second set. Global route now takes the
+rules off every net first (``flow/global_route.tcl``), the central band
+stops at 200 um so that the spare height of the centre column goes below
+lane tile 2, and the tile-pair channels are 120 um, since the side columns
+have height to spare. Detailed routing, GDS and the sign-off run were not
+reached in this run.
