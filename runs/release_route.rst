@@ -1,0 +1,44 @@
+Release run to global route without overflow
+============================================
+
+A clean clone of commit 895b619 (RTL with the lane's Booth multipliers and
+the central units' timing changes, central band held to 200 um, tile-pair
+channels of 120 um, non-default rules off before global route) was built
+with ``make signoff`` at eight threads. Synthesis gave 102,544 logic cells
+without buffers and ties, and the floorplan hook sized the outline from it::
+
+    core at 46%            6245185 um2 -> 3535.20 x 1769.04 um
+    die                             3554.40 x 1791.72 um
+    lane channel  241599 um2 / (0.60 x 784.48 um) + 2 x 10.0 um keep-out = 536.76 um
+    central band 200.00 um, gaps 590.72 um, lowest macro edge 249.42 um
+
+Lane tile 2 now ends 249 um above the core edge (121 um before), so the
+strip under it has about 138 um for the sample muxes and the weight staging
+above the port registers. The lane regions hold 18,721 to 18,787 cells each
+at 60% in regions of 932.80 to 940.00 x 516.76 um.
+
+=============================  ==============  ==============  ==============
+stage                          WNS (ns)        TNS (ns)        other
+=============================  ==============  ==============  ==============
+placement                      -1.90           -216            ideal clock
+clock tree and its repair      -1.23           -197            hold +0.05 ns, 687 hold buffers
+global route, before repair    n/a             n/a             0 overflows at round 12
+global route, after repair     -1.84           -588            global-route parasitics
+=============================  ==============  ==============  ==============
+
+Global route judged on the placed database before the tree (four threads,
+the same adjustments) also ended without overflow, at round 12, against 262
+in the previous release run. After the tree, the first ten rounds left 422
+overflows and the route converged two rounds later. The congestion report
+after repair is ``congestion_post_repair_design.rpt`` of the run.
+
+The worst endpoints after placement were the rsqrt's Newton step
+(``rsqrt.narrow`` to ``rsqrt.wide``, -1.90 ns, 55 endpoints), where the first
+1.7 ns are one operand flip-flop driving 0.198 pF into a buffer of fanout 8,
+then lane 0 (-1.74 ns, its bank write data, conversion and combine
+registers), lanes 3, 2 and 1 (-1.36 to -0.90 ns, mostly ``pair_real`` and
+``pair_imag``) and the pixel norm's partial sums (-0.97 ns). The tree's
+repair left ``rsqrt.estimate`` as the worst endpoint. Global-route parasitics
+read about 0.6 ns worse than those after the tree. The tree has 4.67 ns of
+source latency at its deepest register and 687 hold buffers, against 4,146
+in the first release run.
