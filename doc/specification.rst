@@ -306,44 +306,50 @@ Floorplan
 The outline is sized from the synthesised area at 46% utilisation as a 2:1
 rectangle with the long side south. The floorplan hook counts the standard
 cells without ABC's buffers but with one tie cell for every flip-flop that
-has no reset, and adds the SRAMs. At RTL 953a163 that is 1.891 mm2 of cells
-(120,119 logic cells) and 1.149 mm2 of SRAM, so the core is 3,636.00 x
-1,818.18 um inside a die of 3,655.20 x 1,840.86 um. The outline is not frozen
-yet, and it will move with the cell area. The derivation is kept in the
+has no reset, and adds the SRAMs. In the release run at commit 895b619 that
+is 1.723 mm2 of cells (102,544 logic cells) and 1.149 mm2 of SRAM, so the
+core is 3,535.20 x 1,769.04 um inside a die of 3,554.40 x 1,791.72 um. The
+outline is not frozen yet, and it will move with the cell area. The derivation is kept in the
 floorplan run record in ``runs/floorplan``.
 
 Three macro columns, one macro wide (784.48 um), stand flush with the core's
-west, east and north edges, and the two gaps between them are 641.12 um wide
-at RTL 953a163.
+west, east and north edges, and the two gaps between them are 590.72 um wide
+in that run.
 
 * The west column holds, from the north edge down, the tile pairs T0/T4 and
   T1/T5, then lane tile 0. The east column holds T2/T6, T3/T7 and lane tile
   3. Beats 0 and 2 of a pixel go to the west pairs and beats 1 and 3 to the
   east pairs.
-* A tile pair is Tk (R0, pins down) facing Tk+4 (MX, pins up) across a 90 um
-  channel with the A/B read mux, the capture register and the write
+* A tile pair is Tk (R0, pins down) facing Tk+4 (MX, pins up) across a
+  120 um channel with the A/B read mux, the capture register and the write
   registers. The channel's mouth at the gap carries the write data, both
-  read words, the address and the controls, and at 50 um it could not hold
-  them (``runs/first_full_pass.rst``).
+  read words, the address and the controls. At 50 um it could not hold them
+  (``runs/first_full_pass.rst``), and at 90 um the mouth of T3/T7 still
+  overflowed after the clock tree (``runs/lane_regions.rst``). The side
+  columns have height to spare.
 * A lane tile is the covariance bank (R0) over a lane channel over the
   inverse bank (MX), so both banks face the lane. The channel is sized for
-  60% density. At RTL 953a163 the largest lane holds 286,665 um2, and
-  286,665 um2 / (0.60 x 784.48 um) plus two 10 um keep-outs gives 631.26 um.
+  60% density. At commit 895b619 the largest lane holds 241,599 um2, and
+  241,599 um2 / (0.60 x 784.48 um) plus two 10 um keep-outs gives 536.76 um.
 * Global placement holds each lane's registers and the logic cone that only
-  that lane uses (about 23,300 cells) in a placement region over its channel.
+  that lane uses (about 18,800 cells) in a placement region over its channel.
   Without it, part of each centre lane was placed across its banks in the
   central band, and global route took those nets straight over the SRAMs.
   Scan flip-flops add about a sixth to a lane after the channel is sized,
   so the region widens into the gaps until the lane sits at 60%: both sides
   for a centre lane, the gap side for a side lane. In the release run at
-  commit 63be354 the lanes hold 334,087 to 336,885 um2 in regions of 911.20
-  to 918.88 x 611.26 um. The regions are released before detailed
+  commit 895b619 the regions hold 18,721 to 18,787 cells each at 60% in
+  932.80 to 940.00 x 516.76 um. The regions are released before detailed
   placement, because the detailed placer keeps every repair buffer out of
   them.
 * The centre column holds lane tile 1 at the north edge, the central band
   (pixel register, row buffer, rsqrt, pixel norm, sequencer) and lane tile 2.
-  The band takes the height left above the south strip, at least 150 um
-  (188.22 um at RTL 953a163).
+  The band takes the height left above the south strip, at least 150 um and
+  at most 200 um, and the rest goes below lane tile 2, where the sample
+  muxes and the weight staging meet the south strip. In the release run the
+  band is 200 um and lane tile 2 ends 249.42 um above the core's south edge.
+  With 121 um there, global route overflowed at both ends of the strip
+  (``runs/lane_regions.rst``).
 * The south strip, 100 um deep, holds the port registers in pin order.
 * The west edge carries the register bus, clocks, resets and test pins, next
   to the register file and the crossings.
@@ -362,7 +368,7 @@ Power grid
 ----------
 
 Metal1 rails feed the rows. TopMetal1 straps (6 um wide, a VDD and VSS pair
-every W/40 = 91.38 um) run north-south and are the block's supply pins.
+every W/40 = 88.86 um in the release run) run north-south and are the block's supply pins.
 Metal5 straps (2 um, 21 um pitch from 5 um above each macro's lower edge) run
 east-west over the SRAMs only, where they cross the macros' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` columns. The pitch puts a VDD strap across both
@@ -372,9 +378,9 @@ grid tool fail, so the logic is fed from TopMetal1 through the rails.
 Nothing is drawn on TopMetal2.
 
 Supply enters at five feed points per rail on the long axis, y = H/2 =
-920.43 um, at pair centres x = (i + 0.5) W/5 = 365.52, 1,096.56, 1,827.60,
-2,558.64 and 3,289.68 um, with VDD 10 um west and VSS 10 um east of each
-centre. A TopMetal1 strap of each rail passes under every feed point, and the
+895.86 um, at pair centres x = (i + 0.5) W/5 = 355.44, 1,066.32, 1,777.20,
+2,488.08 and 3,198.96 um (die of the release run at commit 895b619), with
+VDD 10 um west and VSS 10 um east of each centre. A TopMetal1 strap of each rail passes under every feed point, and the
 sign-off configuration feeds the grid at exactly these ten points. The locked
 limit is 1.6% static drop at full-load power (2% at 1.25 times that).
 

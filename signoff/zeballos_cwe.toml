@@ -50,7 +50,7 @@ reason = "the kit's SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 p
 
 # Supply enters where the chip's TopMetal2 straps cross the long axis, five
 # points per rail at x = (i + 0.5) W / 5, VDD 10 um west and VSS 10 um east
-# (die 3655.20 x 1840.86 um of the floorplan at RTL 953a163)
+# (die 3554.40 x 1791.72 um of the release run at commit 895b619)
 [power]
-sources.VDD = [["TopMetal1", 355.52, 920.430], ["TopMetal1", 1086.56, 920.430], ["TopMetal1", 1817.60, 920.430], ["TopMetal1", 2548.64, 920.430], ["TopMetal1", 3279.68, 920.430]]
-sources.VSS = [["TopMetal1", 375.52, 920.430], ["TopMetal1", 1106.56, 920.430], ["TopMetal1", 1837.60, 920.430], ["TopMetal1", 2568.64, 920.430], ["TopMetal1", 3299.68, 920.430]]
+sources.VDD = [["TopMetal1", 345.44, 895.860], ["TopMetal1", 1056.32, 895.860], ["TopMetal1", 1767.20, 895.860], ["TopMetal1", 2478.08, 895.860], ["TopMetal1", 3188.96, 895.860]]
+sources.VSS = [["TopMetal1", 365.44, 895.860], ["TopMetal1", 1076.32, 895.860], ["TopMetal1", 1787.20, 895.860], ["TopMetal1", 2498.08, 895.860], ["TopMetal1", 3208.96, 895.860]]
