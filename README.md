@@ -17,45 +17,44 @@ tests that cover them in `doc/design_review.rst`.
 
 ## Status
 
-The RTL, the bit-exact model, the testbench and the flow through the clock
-tree are in place, with scripts for every later stage, the hand-off views and
-the project's own final checks. The design is **not signed off**: global
-route does not converge yet and detailed routing was never reached, placed
-timing misses the period by about 2 ns, the synthesised size is over the
-sign-off bar, and the prescan power ratio misses its target. Every miss
-stands in `signoff/pending` with its figure.
+The RTL, the bit-exact model, the testbench and the flow through global
+route are in place, with scripts for every later stage, the hand-off views
+and the project's own final checks. The design is **not signed off**: the
+release run reached global route without overflow, but detailed routing, GDS
+and the sign-off verdict were not reached yet, timing misses the period by
+about 1.2 ns after the clock tree, the synthesised size is over the sign-off
+bar, and the prescan power ratio misses its target. Every miss stands in
+`signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lanes | 2 to 4 | 4 | bench, RTL 953a163 |
-| sample interval | at most 72 cycles | 72 | bench `+test=workload`, RTL 953a163 |
-| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 | bench `+test=workload`, RTL 953a163 |
-| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; RTL 953a163 |
-| setup, slow corner, 5% OCV, 200 ps | WNS >= 0 (placement goal -0.37 ns) | -2.13 ns after placement, -1.85 ns after the clock tree | clean clone at 85536ed and variant `cts2` (`runs/first_full_pass.rst`) |
-| hold, slow and fast | >= 0 | +0.05 ns after the tree's repair (flow, both corners loaded) | variant `cts2` |
-| static IR drop at 1.25 x full load | at most 2% | 1.20% VDD, 1.51% VSS (estimate on a placed copy) | `runs/power/first_estimate.rst` |
+| lanes | 2 to 4 | 4 | bench, commit 7c5821a |
+| sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 7c5821a |
+| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 7c5821a |
+| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 7c5821a |
+| setup, slow corner, 5% OCV, 200 ps | WNS >= 0 (placement goal -0.37 ns) | -1.90 ns after placement, -1.23 ns after the clock tree and its repair | release run at 895b619 (`runs/release_route.rst`) |
+| hold, slow and fast | >= 0 | +0.05 ns after the tree's repair (flow, both corners loaded) | release run at 895b619 |
+| global route | no overflow | 0 overflows (round 12) | release run at 895b619 |
+| static IR drop at 1.25 x full load | at most 2% | 1.20% VDD, 1.51% VSS (estimate on a placed copy of an older outline) | `runs/power/first_estimate.rst` |
 | idle cell power | at most 15% of full load | 12.2% (placed netlist, no tree, no wires) | `make power`, RTL 03bb57e |
 | prescan cell power | at most 40% of full load | 57.3% (placed netlist, no tree, no wires) | `make power`, RTL 03bb57e |
-| cells | about 32,000 (bar 96,000 synthesised) | 120,119 synthesised, buffers and ties aside | clean clone at 85536ed, RTL 953a163 |
-| lane channel density | at most 60% | 34% to 55% | `runs/floorplan`, CI flow, RTL d086590 |
-| gap vertical demand | at most 70% of derated tracks | 41% | `runs/floorplan`, CI flow, RTL d086590 |
+| cells | about 32,000 (bar 96,000 synthesised) | 102,544 synthesised, buffers and ties aside | release run at 895b619 |
+| lane channel density | at most 60% | 65.5% to 67.2% between the banks (placement regions sized at 60%) | release run at 895b619, `runs/floorplan` |
+| gap vertical demand | at most 70% of derated tracks | 30.9% | release run at 895b619, `runs/floorplan` |
 
-Die 3,655.20 x 1,840.86 um, core 3,636.00 x 1,818.18 um (46% of the
-synthesised area with one tie cell per tie load, 2:1; RTL 953a163). The
-outline is not frozen and the RTL is not frozen: timing after the clock tree
-still calls for RTL changes in the lane and pixel-norm multipliers. The
-figures of the first pass beyond placement are for commit 85536ed, and the
-tile-pair channel of 90 um in the current settings was tried up to global
-route only. CI (`make ci` on a clean clone with an empty HOME) passed at
-commit 101f0c9 in 45 minutes.
+Die 3,554.40 x 1,791.72 um, core 3,535.20 x 1,769.04 um (46% of the
+synthesised area with one tie cell per tie load, 2:1), from the release run
+at commit 895b619. The outline is not frozen and the RTL is not frozen:
+timing after the clock tree still calls for RTL changes in the rsqrt's
+Newton step and the lanes' combine and conversion stages.
 
 Closed: testbench on the RTL (twelve runs, every output word against the
-model), mutants (30 of 30) and coverage (99.33% of lines, 98.01% of
-branches) at RTL 953a163, constraints in all three modes (`signoff run
---early` passes on the placed database), the supply grid reaching every SRAM
-supply pin, gate-level scan shift, BIST and four-state runs (on the netlist
-after the clock tree). Open: timing, size, power, global-route overflow where
-signals cross the lane tiles' SRAM banks (`runs/first_full_pass.rst`), detailed
+model, interval figures as the longest gap), mutants (30 of 30; control group
+18 of 20) and coverage (99.47% of lines, 98.23% of branches) at commit
+7c5821a, constraints in all three modes (`signoff run --early` passes on the
+placed database), the supply grid reaching every SRAM supply pin, global
+route without overflow, gate-level scan shift, BIST and four-state runs (on
+an older netlist after the clock tree). Open: timing, size, power, detailed
 routing and everything after it.
 
 ## Layout of the repository
