@@ -5,26 +5,35 @@ One row for each run that decided something. Timing is at the slow corner
 with the constraints of the run, hold at the fast corner, and area is the
 standard-cell area without ABC's buffers unless noted.
 
-=========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
-run                        RTL       stage reached  WNS (ns)    TNS (ns)    hold (ns) overflow  DRC count    area
-=========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
-model schedule             fdd7e10   model          n/a         n/a         n/a       n/a       n/a          760 cycles at 4 lanes, 1,210 at 2
-flow ``scratch``           none      placement      not read    not read    not read  n/a       n/a          scratch top for the scripts
-flow ``base``, first try   c6e3bcd   3_5 failed     -12.73      -69,724     not read  n/a       n/a          1.683 mm2, 123,383 cells
-flow ``base``              c6e3bcd   3_place        -6.51       -13,015     -0.69     n/a       n/a          1.683 mm2 synthesised, 2.494 mm2 placed
-model schedule, pipelined  800ef09   model          n/a         n/a         n/a       n/a       n/a          788 cycles at 4 lanes, 1,234 at 2
-CI flow                    19b359d   2_2 failed     n/a         n/a         n/a       n/a       n/a          MPL-0034, lane tile 2 below the core
-CI flow                    1c109a6   3_place        -3.38       -4,325      not read  n/a       n/a          1.759 mm2, 124,333 cells
-CI flow                    d086590   3_place        -3.36       -2,987      not read  n/a       n/a          1.876 mm2 with 15,807 tie cells
-unit synthesis, lane       953a163   synthesis      +0.42       0           n/a       n/a       n/a          31,557 cells with buffers
-clean clone ``base``       953a163   3_place        -2.13       -400        not read  n/a       n/a          120,119 cells, 54.4% placed
-clean clone ``base``       953a163   4_cts          -2.53       -642        +0.05     n/a       n/a          4,148 hold buffers
-clean clone ``base``       953a163   5_1 stopped    not read    not read    not read  12,981    n/a          global route did not converge
-variant ``cts2``           953a163   4_cts          -1.85       -395        +0.05     n/a       n/a          no buffer move in setup repair
-variant ``pass3``          953a163   5_1 stopped    -2.31 tree  -395 tree   +0.05     13,102    n/a          SRAM pin-edge alignment, reverted
-variant ``cts2``           953a163   5_1 stopped    not read    not read    not read  4,433     n/a          adjustments 0.50/0.35, no convergence
-trial ``chan90``           953a163   5_1            -2.91 tree  -351 tree   +0.05     3,190     n/a          90 um tile-pair channels (round 20)
-=========================  ========  =============  ==========  ==========  ========  ========  ===========  ==============================
+=========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
+run                        RTL      stage reached  WNS (ns)    TNS (ns)   hold (ns)  overflow  DRC count  area
+=========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
+model schedule             fdd7e10  model          n/a         n/a        n/a        n/a       n/a        760 cycles at 4 lanes, 1,210 at 2
+flow ``scratch``           none     placement      not read    not read   not read   n/a       n/a        scratch top for the scripts
+flow ``base``, first try   c6e3bcd  3_5 failed     -12.73      -69,724    not read   n/a       n/a        1.683 mm2, 123,383 cells
+flow ``base``              c6e3bcd  3_place        -6.51       -13,015    -0.69      n/a       n/a        1.683 mm2 synthesised, 2.494 mm2 placed
+model schedule, pipelined  800ef09  model          n/a         n/a        n/a        n/a       n/a        788 cycles at 4 lanes, 1,234 at 2
+CI flow                    19b359d  2_2 failed     n/a         n/a        n/a        n/a       n/a        MPL-0034, lane tile 2 below the core
+CI flow                    1c109a6  3_place        -3.38       -4,325     not read   n/a       n/a        1.759 mm2, 124,333 cells
+CI flow                    d086590  3_place        -3.36       -2,987     not read   n/a       n/a        1.876 mm2 with 15,807 tie cells
+unit synthesis, lane       953a163  synthesis      +0.42       0          n/a        n/a       n/a        31,557 cells with buffers
+clean clone ``base``       953a163  3_place        -2.13       -400       not read   n/a       n/a        120,119 cells, 54.4% placed
+clean clone ``base``       953a163  4_cts          -2.53       -642       +0.05      n/a       n/a        4,148 hold buffers
+clean clone ``base``       953a163  5_1 stopped    not read    not read   not read   12,981    n/a        global route did not converge
+variant ``cts2``           953a163  4_cts          -1.85       -395       +0.05      n/a       n/a        no buffer move in setup repair
+variant ``pass3``          953a163  5_1 stopped    -2.31 tree  -395 tree  +0.05      13,102    n/a        SRAM pin-edge alignment, reverted
+variant ``cts2``           953a163  5_1 stopped    not read    not read   not read   4,433     n/a        adjustments 0.50/0.35, no convergence
+trial ``chan90``           953a163  5_1            -2.91 tree  -351 tree  +0.05      3,190     n/a        90 um tile-pair channels (round 20)
+release run 1, placement   953a163  3_place        -2.86       -480       not read   n/a       n/a        lane regions, clean clone of 6d4d387
+release run 1, judged      953a163  global route   n/a         n/a        n/a        262       n/a        placed database, 30 rounds, before the tree
+release run 1, tree        953a163  4_cts          -2.86       -582       +0.04      n/a       n/a        4,146 hold buffers
+release run 1, route       953a163  5_1 stopped    not read    not read   not read   763       n/a        GRT-0273 began a new set of rounds per rule
+unit synthesis, lane       dfb46df  synthesis      +1.64       0          n/a        n/a       n/a        22,219 cells with buffers, Booth products
+release run 2, placement   895b619  3_place        -1.90       -216       not read   n/a       n/a        102,544 cells, band 200 um, pairs 120 um
+release run 2, judged      895b619  global route   n/a         n/a        n/a        0         n/a        placed database, round 12, before the tree
+release run 2, tree        895b619  4_cts          -1.23       -197       +0.05      n/a       n/a        687 hold buffers
+release run 2, route       895b619  5_1            -1.84       -588       not read   0         n/a        global-route parasitics, after repair
+=========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
 
@@ -44,6 +53,13 @@ Records:
   on the lane alone.
 * ``first_full_pass.rst``: the first clock tree and global route, the reset
   bound, the repair's buffer chains and the SRAM pin edges.
+* ``lane_regions.rst``: the placement regions that hold each lane in its
+  channel, and the first release run up to its stopped global route.
+* ``lane_booth.rst``: the lane's Booth multipliers and the size they saved.
+* ``central_units.rst``: timing changes in the pixel norm, stream port,
+  sequencer and rsqrt.
+* ``release_route.rst``: the release run at 895b619, which reached global
+  route without overflow.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
