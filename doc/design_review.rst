@@ -58,8 +58,9 @@ worked into the specification before the lane and sequencer RTL was written.
        pixel bus a lane, shared broadcast buses. The floorplan script
        computes the demand across each gap at every height and holds it
        under 70%.
-     - gap demand figure in ``runs/floorplan`` (at most 43%); the
-       global-route congestion map is not made yet
+     - gap demand figure in ``runs/floorplan`` (at most 30.9% in the
+       release run at 895b619); global route of that run without overflow
+       (``runs/release_route.rst``)
    * - R5
      - A lane needs 93,000 to 129,000 um2, which overfills a 150 um channel.
      - high
