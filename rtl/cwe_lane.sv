@@ -331,6 +331,9 @@ module cwe_lane #(
     // sign is left to the combine stage so that the tree takes nine rows in
     // four levels. The rows carry the constant 2^35 - sum of 2^(18+2i) in
     // their top bits, and negate flips the sign of every digit.
+    // A zero digit always counts as positive. Its row is then the same
+    // constant whatever the sign bits of b, so a 16-bit operand, whose top
+    // digit is always zero, leaves the top row and t still.
     function automatic logic [71:0] booth_product(input logic signed [17:0] a, input logic signed [17:0] b, input logic negate);
         logic [35:0] rows [9];
         logic [35:0] first [6];
@@ -349,7 +352,7 @@ module cwe_lane #(
             digit = {b[2*i+1], b[2*i], i == 0 ? 1'b0 : b[2*i-1]};
             one = digit[1] ^ digit[0];
             two = (digit[2] && !digit[1] && !digit[0]) || (!digit[2] && digit[1] && digit[0]);
-            negative = digit[2] ^ negate;
+            negative = (digit[2] ^ negate) && (one || two);
             chosen = ({19{one}} & {a[17], a}) | ({19{two}} & {a, 1'b0});
             row_bits = chosen ^ {19{negative}};
             if (i == 0) begin
@@ -1132,7 +1135,8 @@ module cwe_lane #(
         if (multiply_load) begin
             for (int m = 0; m < 4; m++) begin
                 {product_carry[m], product_sum[m]} <= booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
-                product_top[m] <= operand_b[m % 2][17] ^ multiply_negate[m];
+                product_top[m] <= (operand_b[m % 2][17] ^ multiply_negate[m])
+                    && !(operand_b[m % 2][17] == operand_b[m % 2][16] && operand_b[m % 2][16] == operand_b[m % 2][15]);
             end
         end
     end
