@@ -175,7 +175,7 @@ Unit synthesis of the lane (``make unit-timing UNIT=cwe_lane``) gives
 22,468 cells against 22,219 before. Its worst slack stays at +0.85 ns, from
 an SRAM output into the BIST collar's compare, as before. The worst
 register-to-register slack, which is the +1.64 ns of the earlier lane
-record, is now +1.77 ns (``pair_real`` into the low accumulator). The
+record, is now +1.77 ns (``read_word`` into the low accumulator). The
 multiplier stage, which the zero-digit gate lengthens, went from +3.04 to
 +3.00 ns.
 
@@ -208,8 +208,9 @@ The reader takes a real-valued bench variable whose identifier code begins
 with ``#`` for a time stamp, and where such a code falls moves with the
 netlist's net count. For those two we re-ran the window step ourselves on
 dumps without the real-valued lines, which belong to bench variables and to
-no cell pin, only to decide whether to keep the change. Every run in the
-table went through the script as it is.
+no cell pin, only to decide whether to keep the change. On the final
+netlist that re-run gives the script's three figures to the last digit.
+Every run in the table went through the script as it is.
 
 The sign-off bench builds without ``--assert``, so it does not evaluate
 ``walk_parity``. We built the same bench with ``--assert`` and ran all 12 of
