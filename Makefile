@@ -155,7 +155,22 @@ signoff-run:
 fourstate:
 	tb/fourstate/run.sh
 
-ci: model function place early check-floorplan check-floorplan-cases
+# The testbench runs with the RTL's assertions evaluated, which the sign-off
+# bench leaves out, and a case that must fail on prescan_banks_off
+.PHONY: bench-assert bench-assert-case
+bench-assert:
+	tb/assert/run.sh
+
+bench-assert-case:
+	@mkdir -p build
+	@if tb/assert/run.sh tests/cases/assert_tile_bank_4_on.sed > build/bench_assert_case.log 2>&1; then \
+		echo "tests/cases/assert_tile_bank_4_on.sed: the assertion run passed"; exit 1; \
+	fi
+	@grep -q "prescan_banks_off" build/bench_assert_case.log || \
+		{ echo "the case failed, but not on prescan_banks_off"; tail -3 build/bench_assert_case.log; exit 1; }
+	@echo "bench-assert case failed on prescan_banks_off, as it must"
+
+ci: model function bench-assert bench-assert-case place early check-floorplan check-floorplan-cases
 
 # Power windows of the workload and the static drop at the five feed points
 power:
