@@ -123,7 +123,7 @@ for the sequencer's table, 16 for the Gray code, 20 for the row-end stages,
 ``operand_b``. None of them has a clear over its enable. This was read from
 each netlist by a script of ours, kept outside the repository, which
 reported both kinds of table as a miss on the netlist of commit
-``4779925``. A first try with the lane's table written as an AND-OR hold by
+``9a1d068``. A first try with the lane's table written as an AND-OR hold by
 slot did not gate, because ABC turned the hold into a mux that Yosys then
 folded into one enable per entry again.
 
@@ -137,10 +137,10 @@ From ``build/power/gl_now/windows.txt`` (before) and the ``windows.txt`` in
 commit     change                                          idle mW  prescan  full load  idle     prescan
 =========  ==============================================  =======  =======  =========  =======  =======
 11d0916    before                                          9.016    51.474   88.257     10.2%    58.3%
-4779925    zero Booth digits positive                      9.013    48.304   84.885     10.6%    56.9%
-2c4cf5d    exponent tables, Gray code, row-end stages      7.432    46.328   83.033     9.0%     55.8%
-d540ae0    lane prescan datapath                           7.469    43.292   81.155     9.2%     53.3%
-9e05b49    sample muxes as AND-OR                          7.470    41.532   81.375     9.2%     51.0%
+9a1d068    zero Booth digits positive                      9.013    48.304   84.885     10.6%    56.9%
+c0b71fd    exponent tables, Gray code, row-end stages      7.432    46.328   83.033     9.0%     55.8%
+4dab5ff    lane prescan datapath                           7.469    43.292   81.155     9.2%     53.3%
+960eca8    sample muxes as AND-OR                          7.470    41.532   81.375     9.2%     51.0%
 =========  ==============================================  =======  =======  =========  =======  =======
 
 SRAM power in prescan stayed at 20.555 mW, since no bank access changed.
