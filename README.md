@@ -86,11 +86,14 @@ command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts
 
 `.ci/run` installs what is missing and runs this command. It checks the model
 and the vectors, runs the testbench, mutants and coverage through `signoff`,
-takes the design through detailed placement, runs `signoff run --early` on the
+runs the testbench again with the RTL's assertions evaluated
+(`tb/assert/run.sh`, since the sign-off bench is built without them) together
+with a case that must fail on `prescan_banks_off`, takes the design through detailed placement, runs `signoff run --early` on the
 placed database and holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`, which is also run on four cases that must
 fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`gds`, `bench`, `function`, `early`, `power`, `ir`, `unit-timing`.
+`gds`, `bench`, `function`, `bench-assert`, `early`, `power`, `ir`,
+`unit-timing`.
 
 `make signoff` builds the database to GDS and then runs, side by side, the
 sign-off command with every check in every mode (`signoff-run`), the hand-off
