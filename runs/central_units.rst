@@ -45,3 +45,35 @@ later, which the interface does not specify; the bench figures stayed at
 partial sum arrives 11 cycles after the sequencer starts it, and assertions
 in the pixel norm fire if the lane's result latency moves. None of this has
 been placed yet.
+
+Rsqrt in short steps, not adopted yet
+-------------------------------------
+
+In the release run at 895b619 the rsqrt's Newton step became the worst
+endpoint after placement (``rsqrt.narrow`` to ``rsqrt.wide``, -1.90 ns,
+``runs/release_route.rst``). A rework on branch ``rsqrt-trees`` (from commit
+11d0916) gives every cycle one short step, either a carry-save tree of at
+most six levels or a short tree and one add, keeps products as two rows
+between cycles, feeds a Booth y·t tree from digits loaded a cycle ahead,
+holds every tree operand in two or four copies and finds the normaliser's
+leading bit pair by a tree. Latency, interval and results are unchanged: a
+side-by-side simulation against the unit of 11d0916 matched every cycle of
+all 196,608 normalised fractions and 200,000 random operands, and the bench,
+mutants (30 of 30, control 18 of 20) and coverage (99.50% of lines, 98.27% of
+branches) pass at its last commit 47d4001.
+
+=========  ===============================================  ==========  ======  ==========
+commit     change                                           slack (ns)  cells   flip-flops
+=========  ===============================================  ==========  ======  ==========
+11d0916    before                                           +1.70       3,482   104
+435d364    products kept as two rows, operands copied       +2.35       6,535   244
+4971dac    four blocks, one step per cycle                  +3.02       10,103  435
+24c1d0b    Booth y·t tree, square as byte sums              +3.10       9,060   437
+76acc15    second copy of the square's carries used         +3.24       9,111   439
+47d4001    normaliser tree                                  +3.70       9,910   439
+=========  ===============================================  ==========  ======  ==========
+
+It is not on the main line yet, because it adds 6,428 cells to a design that
+is already over its size bar, and it has not been placed. Merging the two
+product trees might save about 1,200 cells. Placement of the branch, and of
+the cheaper step at 435d364, decides which one goes in.
