@@ -77,9 +77,11 @@ worked into the specification before the lane and sequencer RTL was written.
      - Lane pipeline registers gated by their valid bit, x_i held along a
        row, idle datapaths gated, inverse and tile banks never enabled in
        PRESCAN.
-     - power-window script on the placed netlist (``runs/power``: prescan
-       is still 93.8% of full load, open); assertion ``prescan_banks_off`` in
-       the top that no inverse or tile bank is enabled in PRESCAN
+     - power-window script (``runs/power/prescan_gating_2.rst``: prescan
+       is 51.0% of full load on the synthesised netlist of commit 960eca8,
+       open); assertion ``prescan_banks_off`` in the top that no inverse or
+       tile bank is enabled in PRESCAN, evaluated by ``make bench-assert`` in
+       CI, which fails with tile bank 4 enabled in PRESCAN
    * - R7
      - A 60 um south strip cannot hold the port registers of a coil slice.
      - medium
@@ -92,8 +94,10 @@ worked into the specification before the lane and sequencer RTL was written.
      - Every gate is ``sg13g2_slgcp_1`` with its test enable on
        ``test_mode``, inserted ones included.
      - ``scripts/check_floorplan.tcl`` (every gate's test pin on
-       ``test_mode``, seen to fail on a gate tied low); scan shift
-       simulation on the final netlist is not written yet
+       ``test_mode``, seen to fail on a gate tied low); gate-level scan
+       shift through all ten chains (``scripts/gatesim/scan_shift.sh``),
+       passed on the netlist after the clock tree at RTL 953a163, not yet on
+       a final netlist
    * - R9
      - Gating the stream and weight ports in PRESCAN freezes their
        handshakes: beats are lost and a pending weight beat is taken again.
