@@ -331,9 +331,6 @@ module cwe_lane #(
     // sign is left to the combine stage so that the tree takes nine rows in
     // four levels. The rows carry the constant 2^35 - sum of 2^(18+2i) in
     // their top bits, and negate flips the sign of every digit.
-    // A zero digit always counts as positive. Its row is then the same
-    // constant whatever the sign bits of b, so a 16-bit operand, whose top
-    // digit is always zero, leaves the top row and t still.
     function automatic logic [71:0] booth_product(input logic signed [17:0] a, input logic signed [17:0] b, input logic negate);
         logic [35:0] rows [9];
         logic [35:0] first [6];
@@ -352,7 +349,7 @@ module cwe_lane #(
             digit = {b[2*i+1], b[2*i], i == 0 ? 1'b0 : b[2*i-1]};
             one = digit[1] ^ digit[0];
             two = (digit[2] && !digit[1] && !digit[0]) || (!digit[2] && digit[1] && digit[0]);
-            negative = (digit[2] ^ negate) && (one || two);
+            negative = digit[2] ^ negate;
             chosen = ({19{one}} & {a[17], a}) | ({19{two}} & {a, 1'b0});
             row_bits = chosen ^ {19{negative}};
             if (i == 0) begin
@@ -404,15 +401,15 @@ module cwe_lane #(
     logic        entry_last;
     logic        walk_mux;
     logic [8:1]  walk_stage;
-    logic [5:0]  walk_address [4];
+    logic [5:0]  walk_address [1:8];
     logic        walk_diagonal;
     logic [3:0]  walk_shift;
 
     // Exponent pass
     logic              exponent_active;
     logic [1:0]        exponent_slot;
-    logic [3:0][5:0]   coil_exponent;
-    logic [1:0]        exponent_count;
+    logic signed [5:0] coil_exponent [4];
+    logic [1:0]        diagonal_slot;
 
     // Factor walker
     logic [3:0]        current_column;
@@ -525,8 +522,6 @@ module cwe_lane #(
     logic               drain_m       [2:5];
     logic [3:0]         drain_row     [2:5];
     logic               drain_fill    [2:5];
-    logic [36:0]        scale_source_real;
-    logic [36:0]        scale_source_imag;
     logic signed [36:0] rounded_real;
     logic signed [36:0] rounded_imag;
     logic [18:0]        shifted_real;
@@ -555,13 +550,12 @@ module cwe_lane #(
     logic signed [17:0] operand_b [2];
     logic [3:0]         mult_negate;
     logic               multiply_load;
-    logic               operand_b_load;
+    logic               operand_a_load;
     logic [3:0]         multiply_negate;
     logic [35:0]        product_sum [4];
     logic [35:0]        product_carry [4];
     logic [3:0]         product_top;
     logic               combine_load;
-    logic               combine_wide;
     logic               combine_shift;
     logic signed [51:0] pair_real;
     logic signed [51:0] pair_imag;
@@ -673,44 +667,19 @@ module cwe_lane #(
             walk_shift <= product_shift;
         end
         if (walk_mux) begin
-            walk_address[0] <= entry_address;
+            walk_address[1] <= entry_address;
             walk_diagonal <= entry_position == 4'd0;
         end
-        // Entries are two cycles apart, so each address moves on only every
-        // second cycle: walk_address[k] holds the entry in walk stages 2k+1
-        // and 2k+2. The three moves share one enable and one clock gate, and
-        // a register may take a stale address, which no bank access uses.
-        if (walk_stage[2] || walk_stage[4] || walk_stage[6]) begin
-            for (int k = 1; k < 4; k++) begin
-                walk_address[k] <= walk_address[k-1];
+        // One enable for every stage, so that the stages share a clock gate.
+        // A stage may take a stale address, which no bank access uses.
+        if (walk_stage[7:1] != '0) begin
+            for (int s = 2; s <= 8; s++) begin
+                walk_address[s] <= walk_address[s-1];
             end
         end
     end
 
-    // The moves above stay in step only while every entry in flight has the
-    // same parity, which holds because a walk starts after the previous one
-    // has left stage 5.
-    walk_parity: assert property (@(posedge clk) disable iff (!reset_n)
-        !walk_start || walk_stage[5:1] == '0);
-
     // Coil exponent pass
-
-    // The pass reports slots 0 to 3 in order, and column 0 reads each slot
-    // soon after it is reported. The table is a shift register that takes
-    // each report at entry 3, so slot s sits at entry s - exponent_count
-    // (modulo 4). Its 24 flops then share one enable and one clock gate,
-    // where a write by slot would leave them on the free-running clock in
-    // groups of six.
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            exponent_count <= '0;
-        end else if (exponent_start) begin
-            exponent_count <= '0;
-        end else if (exponent_valid) begin
-            exponent_count <= exponent_count + 2'd1;
-        end
-    end
-
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             exponent_active <= 1'b0;
@@ -781,7 +750,7 @@ module cwe_lane #(
         task_last = walker_read == task_reads - 4'd1;
         task_queued = !task_pivot;
         task_fill = !task_is_m && task_row == walker_column + 4'd1;
-        task_init_shift = 8'(signed'(coil_exponent[task_row_slot - exponent_count])) + walker_column_shift;
+        task_init_shift = 8'(coil_exponent[task_row_slot]) + walker_column_shift;
         if (task_is_m) begin
             task_index = task_row + walker_read;
             task_read_address = m_base(task_row_slot) + 6'(walker_read);
@@ -914,10 +883,10 @@ module cwe_lane #(
 
     always_ff @(posedge clk) begin
         if (walk_stage[8]) begin
-            bank_address <= walk_address[3];
+            bank_address <= walk_address[8];
             bank_write_data <= walk_write_data;
         end else if (walk_stage[3]) begin
-            bank_address <= walk_address[1];
+            bank_address <= walk_address[3];
         end else if (drain_saturate) begin
             bank_address <= drain_address[5];
             bank_write_data <= {{14{drain_result_imag[17]}}, drain_result_imag, {14{drain_result_real[17]}}, drain_result_real};
@@ -1066,19 +1035,18 @@ module cwe_lane #(
         end
     end
 
-    // In a walk x_i goes to the b side, which the Booth digits are taken
-    // from, and stays in operand_b along the row, so only the diagonal entry,
-    // which brings a new x_i, loads it. With the digits still, only the rows
-    // of nonzero digits move with each x_j on the a side.
+    // x_i stays in operand_a along a prescan row, so in a walk only the
+    // diagonal entry, which brings a new x_i, loads it. It is taken from the
+    // sample operand register, which holds x_i in that cycle.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             mult_select <= '0;
             multiply_load <= 1'b0;
-            operand_b_load <= 1'b0;
+            operand_a_load <= 1'b0;
         end else begin
             mult_select <= select_next;
             multiply_load <= mult_select != '0;
-            operand_b_load <= select_next != '0 && !(walk_stage[1] && !walk_diagonal);
+            operand_a_load <= select_next != '0 && !(walk_stage[1] && !walk_diagonal);
         end
     end
 
@@ -1097,13 +1065,9 @@ module cwe_lane #(
             b_real = row_real;
             b_imag = row_imag;
         end
-        // Only the diagonal entry of a row passes the sample to the b side,
-        // so that the b muxes stay still while x_i is held.
         if (mult_select[MULT_SAMPLE]) begin
             a_real = 18'(signed'(sample_operand[15:0]));
             a_imag = 18'(signed'(sample_operand[31:16]));
-        end
-        if (mult_select[MULT_SAMPLE] && operand_b_load) begin
             b_real = 18'(signed'(sample_operand[15:0]));
             b_imag = 18'(signed'(sample_operand[31:16]));
         end
@@ -1142,7 +1106,7 @@ module cwe_lane #(
     always_comb begin
         mult_negate = 4'b0000;
         if (mult_select[MULT_SAMPLE]) begin
-            mult_negate = 4'b0100;
+            mult_negate = 4'b1000;
         end else if (mult_select[MULT_ROW] || mult_select[MULT_PIVOT]) begin
             mult_negate = 4'b0111;
         end else if (mult_select[MULT_PIXEL]) begin
@@ -1151,15 +1115,15 @@ module cwe_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (mult_select != '0) begin
+        if (operand_a_load) begin
             for (int m = 0; m < 4; m++) begin
                 operand_a[m] <= mult_a[m];
             end
-            multiply_negate <= mult_negate;
         end
-        if (operand_b_load) begin
+        if (mult_select != '0) begin
             operand_b[0] <= mult_b[0];
             operand_b[1] <= mult_b[1];
+            multiply_negate <= mult_negate;
         end
     end
 
@@ -1168,36 +1132,29 @@ module cwe_lane #(
         if (multiply_load) begin
             for (int m = 0; m < 4; m++) begin
                 {product_carry[m], product_sum[m]} <= booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
-                product_top[m] <= (operand_b[m % 2][17] ^ multiply_negate[m])
-                    && !(operand_b[m % 2][17] == operand_b[m % 2][16] && operand_b[m % 2][16] == operand_b[m % 2][15]);
+                product_top[m] <= operand_b[m % 2][17] ^ multiply_negate[m];
             end
         end
     end
 
     // Combine controls, registered from the multiply stage. The shift keeps
     // its last value between operations, so that the adder inputs do not
-    // move for every prescan entry. A prescan product fits in 33 bits and is
-    // read only up to bit 35, so combine_wide, which loads the bits above,
-    // stays low for it.
+    // move for every prescan entry.
     always_ff @(posedge clk) begin
         combine_load <= 1'b0;
-        combine_wide <= 1'b0;
         if (walk_stage[3]) begin
             combine_load <= 1'b1;
             combine_shift <= 1'b0;
         end else if (drain_multiply) begin
             if (!drain_unit[2]) begin
                 combine_load <= 1'b1;
-                combine_wide <= 1'b1;
                 combine_shift <= 1'b1;
             end
         end else if (multiply_kind == OP_MAC || multiply_kind == OP_PIVOT) begin
             combine_load <= 1'b1;
-            combine_wide <= 1'b1;
             combine_shift <= 1'b0;
         end else if (multiply_kind == OP_PIXEL && multiply_op.term) begin
             combine_load <= 1'b1;
-            combine_wide <= 1'b1;
             combine_shift <= 1'b0;
         end
     end
@@ -1209,7 +1166,6 @@ module cwe_lane #(
     always_ff @(posedge clk) begin
         logic [51:0] terms [4];
         logic [51:0] correction [2];
-        logic [51:0] sums [2];
         for (int m = 0; m < 4; m++) begin
             terms[m] = 52'(m % 2 == 0 && combine_shift ? {product_sum[m], 16'd0} : 52'(product_sum[m]));
         end
@@ -1220,15 +1176,9 @@ module cwe_lane #(
                 correction[h] = 52'hF_FFF0_0000_0000 | (52'({product_top[2*h] & product_top[2*h+1], product_top[2*h] ^ product_top[2*h+1]}) << 16);
             end
         end
-        sums[0] = terms[0] + 52'(combine_shift ? {product_carry[0], 16'd0} : 52'(product_carry[0])) + terms[1] + 52'(product_carry[1]) + correction[0];
-        sums[1] = terms[2] + 52'(combine_shift ? {product_carry[2], 16'd0} : 52'(product_carry[2])) + terms[3] + 52'(product_carry[3]) + correction[1];
         if (combine_load) begin
-            pair_real[35:0] <= sums[0][35:0];
-            pair_imag[35:0] <= sums[1][35:0];
-        end
-        if (combine_wide) begin
-            pair_real[51:36] <= sums[0][51:36];
-            pair_imag[51:36] <= sums[1][51:36];
+            pair_real <= terms[0] + 52'(combine_shift ? {product_carry[0], 16'd0} : 52'(product_carry[0])) + terms[1] + 52'(product_carry[1]) + correction[0];
+            pair_imag <= terms[2] + 52'(combine_shift ? {product_carry[2], 16'd0} : 52'(product_carry[2])) + terms[3] + 52'(product_carry[3]) + correction[1];
         end
     end
 
@@ -1279,8 +1229,11 @@ module cwe_lane #(
     assign diagonal_exponent = (signed'({2'b00, exponent_bits}) - 8'sd29 - 8'(exponent_offset)) >>> 1;
 
     always_ff @(posedge clk) begin
+        if (operand_kind == OP_EXPONENT) begin
+            diagonal_slot <= operand_op.slot;
+        end
         if (exponent_valid) begin
-            coil_exponent <= {6'(diagonal_exponent), coil_exponent[3:1]};
+            coil_exponent[diagonal_slot] <= 6'(diagonal_exponent);
         end
     end
 
@@ -1416,11 +1369,6 @@ module cwe_lane #(
     assign pivot_last = (total_kind == OP_INIT || total_kind == OP_PIVOT) && total_op.last && total_op.pivot;
     assign pixel_last = total_kind == OP_PIXEL && total_op.last;
 
-    // The scale shifter sees zero outside the align stage of a drain, because
-    // pair_real and pair_imag change with every prescan and pixel product.
-    assign scale_source_real = {37{drain_align}} & pair_real[51:15];
-    assign scale_source_imag = {37{drain_align}} & pair_imag[51:15];
-
     // The prescan product shifted down by s - 1 and the scale product shifted
     // down by h - 1 share one register, each with its round bit in bit 0. A
     // scale keeps only the bits from 15 up, because h is at least 16.
@@ -1429,8 +1377,8 @@ module cwe_lane #(
             rounded_real <= signed'({pair_real[35:0], 1'b0}) >>> walk_shift;
             rounded_imag <= signed'({pair_imag[35:0], 1'b0}) >>> walk_shift;
         end else if (drain_align) begin
-            rounded_real <= signed'(scale_source_real) >>> scale_amount;
-            rounded_imag <= signed'(scale_source_imag) >>> scale_amount;
+            rounded_real <= signed'(pair_real[51:15]) >>> scale_amount;
+            rounded_imag <= signed'(pair_imag[51:15]) >>> scale_amount;
         end
     end
 

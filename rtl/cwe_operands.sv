@@ -18,29 +18,15 @@ module cwe_operands (
     output logic [127:0] pixel_bus
 );
 
-    logic [31:0]  sample_word [4];
     logic [511:0] pixel;
     logic [3:0]   pixel_select_valid;
     logic [15:0]  pixel_select;
 
     // Sample buses
-    // Each mux is an AND-OR over a decoded coil select. A binary mux tree
-    // would switch a whole level of the tree with every step of the index,
-    // while here only the words of the old and the new coil move.
-    always_comb begin
-        for (int lane = 0; lane < 4; lane++) begin
-            sample_word[lane] = '0;
-            for (int coil = 0; coil < 16; coil++) begin
-                sample_word[lane] = sample_word[lane]
-                    | ({32{sample_index[4*lane+:4] == 4'(coil)}} & sample_vector[32*coil+:32]);
-            end
-        end
-    end
-
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < 4; lane++) begin
             if (sample_request[lane]) begin
-                sample_bus[32*lane+:32] <= sample_word[lane];
+                sample_bus[32*lane+:32] <= sample_vector[32*sample_index[4*lane+:4]+:32];
             end
         end
     end
