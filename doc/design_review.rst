@@ -78,8 +78,8 @@ worked into the specification before the lane and sequencer RTL was written.
        row, idle datapaths gated, inverse and tile banks never enabled in
        PRESCAN.
      - power-window script (``runs/power/prescan_gating_2.rst``: prescan
-       is 51.0% of full load on the synthesised netlist of commit 960eca8,
-       open); assertion ``prescan_banks_off`` in the top that no inverse or
+       is 58.3% of full load on the synthesised netlist of commit 11d0916
+       and 51.0% on branch ``prescan-gating``, open); assertion ``prescan_banks_off`` in the top that no inverse or
        tile bank is enabled in PRESCAN, evaluated by ``make bench-assert`` in
        CI, which fails with tile bank 4 enabled in PRESCAN
    * - R7

@@ -44,7 +44,8 @@ Records:
 * ``power/first_estimate.rst``: the first idle, prescan and full-load power and
   the first static drop.
 * ``power/prescan_gating_2.rst``: prescan gating after the Booth lane, 58.3%
-  to 51.0% of full load on the synthesised netlist.
+  to 51.0% of full load on the synthesised netlist, kept on branch
+  ``prescan-gating`` because global placement diverged on it.
 * ``power/prescan_gating.rst``: the gating that brought idle to 10.8% and
   prescan to 57.5% of full load on the synthesised netlist.
 * ``placement_pipelined.rst``: the placement after the lane pipelining, the

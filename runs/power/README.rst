@@ -85,7 +85,8 @@ Gating
 
 `Prescan gating after the Booth lane <prescan_gating_2.rst>`_ measures the
 RTL after the lane's Booth multipliers and gates it again: prescan 58.3% to
-51.0% and idle 10.2% to 9.2% of full load on the synthesised netlist.
+51.0% and idle 10.2% to 9.2% of full load on the synthesised netlist. Its RTL
+is kept on branch ``prescan-gating``, because global placement diverged on it.
 `Prescan and idle gating <prescan_gating.rst>`_ regates the RTL after the
 lane was re-pipelined. On the synthesised netlist (no wire loads), idle went
 from 20.4% to 10.8% of full load and prescan from 77.8% to 57.5%, so idle

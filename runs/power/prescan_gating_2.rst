@@ -1,6 +1,12 @@
 Prescan gating after the Booth lane
 ===================================
 
+The four RTL commits of this run are kept on branch ``prescan-gating`` and
+are not on the main line. A clean-clone CI run with them (commit 70dbf27,
+four flow threads) stopped in global placement with GPL-0307, a RePlAce
+divergence, which the RTL before them had passed at four and at eight
+threads. Their hashes below are those of the branch.
+
 The lane's multipliers became radix-4 Booth products with 272 product
 flip-flops a lane (`Booth multipliers in the lane <../lane_booth.rst>`_), and
 the pixel norm, stream port, sequencer and rsqrt were restructured

@@ -36,8 +36,8 @@ bar, and the prescan power ratio misses its target. Every miss stands in
 | hold, slow and fast | >= 0 | +0.05 ns after the tree's repair (flow, both corners loaded) | release run at 895b619 |
 | global route | no overflow | 0 overflows (round 12) | release run at 895b619 |
 | static IR drop at 1.25 x full load | at most 2% | 1.20% VDD, 1.51% VSS (estimate on a placed copy of an older outline) | `runs/power/first_estimate.rst` |
-| idle cell power | at most 15% of full load | 9.2% (synthesised netlist, no tree, no wires) | `runs/power/prescan_gating_2.rst`, commit 960eca8 |
-| prescan cell power | at most 40% of full load | 51.0% (synthesised netlist, no tree, no wires) | `runs/power/prescan_gating_2.rst`, commit 960eca8 |
+| idle cell power | at most 15% of full load | 10.2% (synthesised netlist, no tree, no wires); 9.2% on branch `prescan-gating` | `runs/power/prescan_gating_2.rst`, commit 11d0916 and branch commit 960eca8 |
+| prescan cell power | at most 40% of full load | 58.3% (synthesised netlist, no tree, no wires); 51.0% on branch `prescan-gating` | `runs/power/prescan_gating_2.rst`, commit 11d0916 and branch commit 960eca8 |
 | cells | about 32,000 (bar 96,000 synthesised) | 102,544 synthesised, buffers and ties aside | release run at 895b619 |
 | lane channel density | at most 60% | 65.5% to 67.2% between the banks (placement regions sized at 60%) | release run at 895b619, `runs/floorplan` |
 | gap vertical demand | at most 70% of derated tracks | 30.9% | release run at 895b619, `runs/floorplan` |
