@@ -42,3 +42,32 @@ repair left ``rsqrt.estimate`` as the worst endpoint. Global-route parasitics
 read about 0.6 ns worse than those after the tree. The tree has 4.67 ns of
 source latency at its deepest register and 687 hold buffers, against 4,146
 in the first release run.
+
+Detailed routing and the final report
+-------------------------------------
+
+The same run went on through detailed routing, antenna repair and fill at
+eight threads. The router's violation count fell from 58,365 after its first
+round to 17,663, 16,086, 564, 21, 2, 2 and 0 after the eighth, in 69
+minutes for the stage (9.8 GB at most). Antenna repair found 61 nets and
+then 4, inserted 91 and 7 diodes, and each time routing ended at 0
+violations; the router's antenna check then read 0 net and 0 pin
+violations. ``5_route_drc.rpt`` holds no violation.
+
+=============================  ==============  ==============  ==============
+stage                          WNS (ns)        TNS (ns)        other
+=============================  ==============  ==============  ==============
+final report, slow corner      -2.72           -401            253 hold violations in the flow's count
+=============================  ==============  ==============  ==============
+
+Setup came out 1.5 ns worse than after the tree's repair. The worst path runs
+from ``lane_0.read_word[35]`` to ``lane_0.convert_imag[35]``, the conversion
+stage that the unit synthesis already put near 5.3 ns, and the flow's
+``period_min`` reads 10.07 ns for ``clk``. The worst hold paths start at the
+scan inputs (``scan_in[2]`` to ``lane_2.fill_data[9]``, -0.25 ns) and at
+``rst_n`` (-0.39 ns). The flow loads both corners in one session, which
+the notes on closing of the sign-off command warn can misstate hold, so
+these are read as the flow's figures only. The routed layout, from the
+flow's own picture of the final database, is ``release_final.png``.
+
+.. image:: release_final.png
