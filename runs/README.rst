@@ -33,7 +33,7 @@ release run 2, placement   895b619  3_place        -1.90       -216       not re
 release run 2, judged      895b619  global route   n/a         n/a        n/a        0         n/a        placed database, round 12, before the tree
 release run 2, tree        895b619  4_cts          -1.23       -197       +0.05      n/a       n/a        687 hold buffers
 release run 2, route       895b619  5_1            -1.84       -588       not read   0         n/a        global-route parasitics, after repair
-release run 2, routed      895b619  6_report       -2.72       -401       253 viol.  0         0 (router) the flow's own counts
+release run 2, routed      895b619  6_report       -2.72       -401       253 viol.  0         0          router count; the flow's own figures
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:

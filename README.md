@@ -17,13 +17,12 @@ tests that cover them in `doc/design_review.rst`.
 
 ## Status
 
-The RTL, the bit-exact model, the testbench and the flow through global
-route are in place, with scripts for every later stage, the hand-off views
-and the project's own final checks. The design is **not signed off**: the
-release run reached global route without overflow, but detailed routing, GDS
-and the sign-off verdict were not reached yet, timing misses the period by
-about 1.2 ns after the clock tree, the synthesised size is over the sign-off
-bar, and the prescan power ratio misses its target. Every miss stands in
+The RTL, the bit-exact model, the testbench and the whole flow are in place,
+with the hand-off views and the project's own final checks. The design is
+**not signed off**: the release run at 895b619 routed without router or
+antenna violations, but its sign-off verdict was not reached in that run,
+timing misses the period by 2.7 ns after routing, the synthesised size is
+over the sign-off bar, and the prescan power ratio misses its target. Every miss stands in
 `signoff/pending` with its figure.
 
 | target | specification | measured | run |
@@ -35,6 +34,8 @@ bar, and the prescan power ratio misses its target. Every miss stands in
 | setup, slow corner, 5% OCV, 200 ps | WNS >= 0 (placement goal -0.37 ns) | -1.90 ns after placement, -1.23 ns after the clock tree and its repair | release run at 895b619 (`runs/release_route.rst`) |
 | hold, slow and fast | >= 0 | +0.05 ns after the tree's repair (flow, both corners loaded) | release run at 895b619 |
 | global route | no overflow | 0 overflows (round 12) | release run at 895b619 |
+| detailed route | no violations | 0 after eight rounds; 0 antenna violations after two diode rounds | release run at 895b619 |
+| setup after routing | WNS >= 0 | -2.72 ns, TNS -401 ns (flow's final report) | release run at 895b619 |
 | static IR drop at 1.25 x full load | at most 2% | 1.20% VDD, 1.51% VSS (estimate on a placed copy of an older outline) | `runs/power/first_estimate.rst` |
 | idle cell power | at most 15% of full load | 10.2% (synthesised netlist, no tree, no wires); 9.2% on branch `prescan-gating` | `runs/power/prescan_gating_2.rst`, commit 11d0916 and branch commit 960eca8 |
 | prescan cell power | at most 40% of full load | 58.3% (synthesised netlist, no tree, no wires); 51.0% on branch `prescan-gating` | `runs/power/prescan_gating_2.rst`, commit 11d0916 and branch commit 960eca8 |
@@ -53,9 +54,9 @@ model, interval figures as the longest gap), mutants (30 of 30; control group
 18 of 20) and coverage (99.47% of lines, 98.23% of branches) at commit
 7c5821a, constraints in all three modes (`signoff run --early` passes on the
 placed database), the supply grid reaching every SRAM supply pin, global
-route without overflow, gate-level scan shift, BIST and four-state runs (on
-an older netlist after the clock tree). Open: timing, size, power, detailed
-routing and everything after it.
+route without overflow, detailed route without violations, gate-level scan shift, BIST and four-state runs (on
+an older netlist after the clock tree). Open: timing, size, power, and the
+sign-off run on the routed database.
 
 ## Layout of the repository
 
