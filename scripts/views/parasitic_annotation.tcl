@@ -17,6 +17,15 @@ proc check_parasitic_annotation {source} {
         }
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
+            # An input port that nothing reads has no wire to annotate. Its
+            # net carries the port's name.
+            set port [get_ports -quiet $name]
+            if {$port ne "" && [get_property $port direction] eq "input"} {
+                set net [get_nets -quiet $name]
+                if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+                    continue
+                }
+            }
             lappend unannotated $name
             continue
         }
