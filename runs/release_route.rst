@@ -71,3 +71,43 @@ these are read as the flow's figures only. The routed layout, from the
 flow's own picture of the final database, is ``release_final.png``.
 
 .. image:: release_final.png
+
+Checks on the routed database
+-----------------------------
+
+``make signoff`` went on to the sign-off command and the project's own
+checks side by side. What had ended when this record was written:
+
+=================================  ==========================================================
+check                              result
+=================================  ==========================================================
+sign-off ``lock``, ``design``      pass
+sign-off ``bench``, ``coverage``   pass
+sign-off ``equiv``                 pass (compared with ``scan_en`` and ``test_mode`` at 0);
+                                   failed only on its stale pending row, since removed
+sign-off ``antenna``               pass; failed only on its stale pending row, since removed
+sign-off ``size``                  open, 102,544 cells against 96,000
+sign-off ``structure``             open, 5 constant ``hrdata`` bits and 24 unread inputs
+                                   not listed with reasons
+final floorplan check              FINAL FLOORPLAN PASS
+TopMetal2 check                    TOPMETAL2 PASS
+gate-level BIST                    GATE_BIST PASS
+gate-level four-state              GATE_FOURSTATE PASS
+RTL four-state run                 FOURSTATE FAIL (348 unknown samples, ``sens_tready``)
+SPEF views                         failed their read-back check (see below)
+=================================  ==========================================================
+
+The RTL four-state run has failed since the stream port's change in commit
+662f6a3: three continuous assignments call a function that reads the port's
+registers, and Icarus re-evaluates such an assignment only when the
+function's arguments change, which are constants. ``sens_tready`` then stays
+unknown after reset in Icarus, while Verilator and synthesis read the logic
+as intended (the gate-level four-state run passes). Forming the three states
+in ``always_comb`` makes the run pass; that change is on branch
+``stream-port-comb`` and has not been through the bench yet.
+
+The SPEF views' read-back check stopped on the unread input ports (fixed in
+commit 285394c) and on 40 nets whose names hold brackets, such as the
+scan-out buffers and some flip-flop outputs, which the written SPEF does not
+give back under the same names. The timing views, which need the SPEFs, and
+the power windows on the final netlist were therefore not made.

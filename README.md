@@ -50,13 +50,18 @@ timing after the clock tree still calls for RTL changes in the rsqrt's
 Newton step and the lanes' combine and conversion stages.
 
 Closed: testbench on the RTL (twelve runs, every output word against the
-model, interval figures as the longest gap), mutants (30 of 30; control group
-18 of 20) and coverage (99.47% of lines, 98.23% of branches) at commit
-7c5821a, constraints in all three modes (`signoff run --early` passes on the
-placed database), the supply grid reaching every SRAM supply pin, global
-route without overflow, detailed route without violations, gate-level scan shift, BIST and four-state runs (on
-an older netlist after the clock tree). Open: timing, size, power, and the
-sign-off run on the routed database.
+model, interval figures as the longest gap), the same runs with the RTL's
+assertions evaluated, mutants (30 of 30; control group 18 of 20) and
+coverage (99.47% of lines, 98.23% of branches) at commit 7c5821a,
+constraints in all three modes (`signoff run --early` passes on the placed
+database), the supply grid reaching every SRAM supply pin, global route
+without overflow and detailed route without violations, and on the routed
+release database the equivalence and antenna checks of `signoff`, the final
+floorplan check, the TopMetal2 check and the gate-level BIST and four-state
+runs (`runs/release_route.rst`). Open: timing, size, power, the RTL
+four-state run (`sens_tready` unknown after reset in Icarus; the fix is on
+branch `stream-port-comb`), the SPEF views' read-back (40 nets with
+bracketed names), and the rest of the sign-off run on the routed database.
 
 ## Layout of the repository
 
