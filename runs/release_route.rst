@@ -93,9 +93,25 @@ final floorplan check              FINAL FLOORPLAN PASS
 TopMetal2 check                    TOPMETAL2 PASS
 gate-level BIST                    GATE_BIST PASS
 gate-level four-state              GATE_FOURSTATE PASS
+gate-level scan shift              SCAN_SHIFT PASS
 RTL four-state run                 FOURSTATE FAIL (348 unknown samples, ``sens_tready``)
 SPEF views                         failed their read-back check (see below)
 =================================  ==========================================================
+
+Later in the same sign-off run: ``mutants`` passed; ``placement``,
+``gatesim``, ``grid``, ``corners`` and ``lvs`` passed except for their stale
+pending rows (LVS with the SRAMs as black boxes); ``slack`` read -3.31 ns of
+setup at the slow corner (``lane_0.read_word[35]`` to
+``lane_0.convert_imag[35]``, 1,490 endpoints) and hold misses of up to
+-0.24 ns at 34 to 173 endpoints per corner, mostly tile-bank data inputs;
+``electrical`` found 84 pins over the slew limit and 54 over 300 fF at the
+slow corner; ``parasitics`` found 20 loaded nets without full parasitics;
+``crossings`` found 56 crossings without an entry; ``power`` and ``ir`` could
+not run, because the scan-out buffers that ``flow/scan_stitch.tcl`` names
+``scan_out[N]_scan_buffer`` do not come back from the SPEF under that name.
+``drc``, ``rtl``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
+``macros`` had not ended. The gate-level scan shift passed (SCAN_SHIFT PASS,
+all ten chains, 559 s).
 
 The RTL four-state run has failed since the stream port's change in commit
 662f6a3: three continuous assignments call a function that reads the port's
