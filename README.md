@@ -56,9 +56,12 @@ coverage (99.47% of lines, 98.23% of branches) at commit 7c5821a,
 constraints in all three modes (`signoff run --early` passes on the placed
 database), the supply grid reaching every SRAM supply pin, global route
 without overflow and detailed route without violations, and on the routed
-release database the equivalence and antenna checks of `signoff`, the final
-floorplan check, the TopMetal2 check and the gate-level BIST and four-state
-runs (`runs/release_route.rst`). Open: timing, size, power, the RTL
+release database the equivalence, antenna, LVS (SRAMs as black boxes),
+placement, grid and gate-level checks of `signoff`, the final floorplan
+check, the TopMetal2 check and the gate-level scan shift, BIST and
+four-state runs (`runs/release_route.rst`). Open: setup (-3.31 ns in the
+sign-off run) and hold, slew and capacitance, size, power, crossing entries,
+the names that the SPEF does not give back, the RTL
 four-state run (`sens_tready` unknown after reset in Icarus; the fix is on
 branch `stream-port-comb`), the SPEF views' read-back (40 nets with
 bracketed names), and the rest of the sign-off run on the routed database.
