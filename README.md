@@ -47,7 +47,10 @@ Die 3,554.40 x 1,791.72 um, core 3,535.20 x 1,769.04 um (46% of the
 synthesised area with one tie cell per tie load, 2:1), from the release run
 at commit 895b619. The outline is not frozen and the RTL is not frozen:
 timing after the clock tree still calls for RTL changes in the rsqrt's
-Newton step and the lanes' combine and conversion stages.
+Newton step and the lanes' combine and conversion stages. CI (`make ci` on a
+clean clone with an empty HOME, four flow threads) passed at commit d0bd1fa
+in 43 minutes; later commits change documents, the pending list and the SPEF
+read-back check, which CI does not run.
 
 Closed: testbench on the RTL (twelve runs, every output word against the
 model, interval figures as the longest gap), the same runs with the RTL's
