@@ -120,9 +120,11 @@ module cwe_stream_port (
     beat_state_t state_next;
     logic        accept;
 
-    assign idle_state = next_state(1'b0, 1'b0);
-    assign last_state = next_state(1'b1, 1'b1);
-    assign middle_state = next_state(1'b1, 1'b0);
+    always_comb begin
+        idle_state = next_state(1'b0, 1'b0);
+        last_state = next_state(1'b1, 1'b1);
+        middle_state = next_state(1'b1, 1'b0);
+    end
     assign accept = sens_tvalid && sens_tready;
     assign state_next = !accept ? idle_state : sens_tlast ? last_state : middle_state;
 
