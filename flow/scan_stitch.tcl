@@ -100,7 +100,10 @@ proc drive_output {port net near} {
         $driver disconnect
         odb::dbInst_destroy [$driver getInst]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${port}_scan_buffer"]
+    # The name carries no brackets: a written SPEF escapes them, and the
+    # reader then finds neither this buffer nor the nets on its pins.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] \
+        "[string map {[ _ ] {}} $port]_scan_buffer"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $port_net
     $buffer setLocation {*}[centre $near]
