@@ -146,7 +146,28 @@ SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k -j $(SIGNOFF_JOBS) $(SIGNOFF_CHECKS)
+	$(MAKE) eco
+	$(MAKE) -k -j $(SIGNOFF_JOBS) FLOW_VARIANT=$(ECO_VARIANT) $(SIGNOFF_CHECKS)
+
+# Routed-database ECO (flow/eco.tcl): slew, capacitance, setup and hold repair
+# on extracted parasitics with an incremental route, written as the routed
+# database of its own variant, whose finish stage makes the report, netlist
+# and GDS. The files that the checks read from earlier stages are copied.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/zeballos_cwe/$(ECO_VARIANT)
+ECO_COPIED = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_1_floorplan.odb 3_place.odb clock_period.txt scan_chains.txt
+ECO_SETTINGS = CWE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) CWE_ECO_SLEW_MARGIN=10 CWE_ECO_CAP_MARGIN=10 \
+	CWE_ECO_HOLD_MARGIN=0.05 CWE_ECO_SETUP_PASSES=10
+
+.PHONY: eco eco-finish
+eco: $(FLOW_KIT_LIBS)
+	@mkdir -p $(ECO_RESULTS)
+	cd $(FLOW_RESULTS) && cp $(ECO_COPIED) $(abspath $(ECO_RESULTS))/
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
+	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) eco-finish
+
+eco-finish: $(FLOW_KIT_LIBS)
+	$(FLOW_MAKE) do-finish do-gds
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES)

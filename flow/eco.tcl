@@ -1,0 +1,131 @@
+# Routed-database ECO: slew, capacitance, hold and setup repair on extracted
+# parasitics, then an incremental global and detailed route.
+#
+# Runs in the flow's environment of the routed variant (make eco) and writes
+# 5_route.odb and 5_route.sdc of the ECO variant, whose finish stage then
+# makes the report, the netlist and the GDS. The round follows the flow's
+# own steps: fill cells out, repair with the extracted wires, legalise only
+# the new and resized cells, take the wires off every net whose pins moved
+# or changed, route those nets again, fill cells back in.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+set out_dir $::env(CWE_ECO_RESULTS)
+file mkdir $out_dir
+set block [ord::get_db_block]
+
+proc eco_report {label} {
+    puts "ECO $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators -format end
+}
+
+# Extracted parasitics, as the final report reads them
+proc eco_extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    file delete $::env(DESIGN_NAME).totCap
+    read_spef $spef
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract $out_dir/eco_before.spef
+eco_report "before repair (extracted)"
+
+# Every cell that is placed now, its master and its place, to find what the
+# repair adds, resizes or moves.
+set ::eco_before [dict create]
+foreach inst [$block getInsts] {
+    dict set ::eco_before [$inst getName] \
+        [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Slew and capacitance first, then setup by sizing and swaps only (new
+# buffers on a routed database bring wires of their own), then hold.
+repair_design -slew_margin $::env(CWE_ECO_SLEW_MARGIN) -cap_margin $::env(CWE_ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
+    -max_passes $::env(CWE_ECO_SETUP_PASSES) -verbose
+repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+
+# Only new and resized cells move: the rest are locked while they are legalised
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_before $name] &&
+        [lindex [dict get $::eco_before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed 1
+    if {[dict exists $::eco_before $name]} {
+        set was [dict get $::eco_before $name]
+        if {[lindex $was 0] eq [[$inst getMaster] getName] &&
+            [lrange $was 1 2] eq [$inst getLocation]} {
+            set changed 0
+        }
+    }
+    if {$changed} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+set rewired 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "ECO nets touched: [dict size $touched], wires taken off: $rewired"
+
+global_route -end_incremental
+
+set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$droute_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$droute_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+}
+
+eco_extract $out_dir/eco_after.spef
+eco_report "after repair (extracted)"
+
+write_db $out_dir/5_route.odb
+write_sdc -no_timestamp $out_dir/5_route.sdc
