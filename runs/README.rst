@@ -34,6 +34,7 @@ release run 2, judged      895b619  global route   n/a         n/a        n/a   
 release run 2, tree        895b619  4_cts          -1.23       -197       +0.05      n/a       n/a        687 hold buffers
 release run 2, route       895b619  5_1            -1.84       -588       not read   0         n/a        global-route parasitics, after repair
 release run 2, routed      895b619  6_report       -2.72       -401       253 viol.  0         0          router count; the flow's own figures
+trial, tree every 200 um   895b619  4_cts          -1.33       -173       +0.05      n/a       n/a        3,924 hold buffers, not taken
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -64,6 +65,8 @@ Records:
   sequencer and rsqrt.
 * ``release_route.rst``: the release run at 895b619, which reached global
   route without overflow.
+* ``clock_tree_trials.rst``: the tree's latency and delay buffers, three
+  settings tried on the release run's placement, and the clock-pin slew.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
