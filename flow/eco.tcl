@@ -24,16 +24,11 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -violators -format end
 }
 
-# Extracted parasitics, as the final report reads them
-proc eco_extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    file delete $::env(DESIGN_NAME).totCap
-    read_spef $spef
-}
-
-define_process_corner -ext_model_index 0 X
-eco_extract $out_dir/eco_before.spef
+# The routed variant's final report has extracted the wires already.
+# Extraction is left until the database is written, because it rewrites the
+# router's patches as slanted wires that the detailed router then refuses
+# (DRT-1010).
+read_spef $::env(RESULTS_DIR)/6_final.spef
 eco_report "before repair (extracted)"
 
 # Every cell that is placed now, its master and its place, to find what the
@@ -124,8 +119,12 @@ if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
 
-eco_extract $out_dir/eco_after.spef
-eco_report "after repair (extracted)"
-
 write_db $out_dir/5_route.odb
 write_sdc -no_timestamp $out_dir/5_route.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/eco_after.spef
+file delete $::env(DESIGN_NAME).totCap
+read_spef $out_dir/eco_after.spef
+eco_report "after repair (extracted)"
