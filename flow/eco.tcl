@@ -43,11 +43,14 @@ remove_fillers
 global_route -start_incremental
 
 # Slew and capacitance first, then setup by sizing and swaps only (new
-# buffers on a routed database bring wires of their own), then hold.
+# buffers on a routed database bring wires of their own), then hold. Hold
+# repair may not take setup slack: with -allow_setup_violations it put four
+# delay cells of 0.7 ns into the pixel norm's partial sums, and setup fell
+# from -2.72 to -3.21 ns after the reroute.
 repair_design -slew_margin $::env(CWE_ECO_SLEW_MARGIN) -cap_margin $::env(CWE_ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
     -max_passes $::env(CWE_ECO_SETUP_PASSES) -verbose
-repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move: the rest are locked while they are legalised
 set locked {}
