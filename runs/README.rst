@@ -35,6 +35,12 @@ release run 2, tree        895b619  4_cts          -1.23       -197       +0.05 
 release run 2, route       895b619  5_1            -1.84       -588       not read   0         n/a        global-route parasitics, after repair
 release run 2, routed      895b619  6_report       -2.72       -401       253 viol.  0         0          router count; the flow's own figures
 trial, tree every 200 um   895b619  4_cts          -1.33       -173       +0.05      n/a       n/a        3,924 hold buffers, not taken
+release run 3, placement   7d392b9  3_place        -1.58       -172       not read   n/a       n/a        102,449 cells, same outline
+release run 3, tree        7d392b9  4_cts          -1.32       -132       +0.04      n/a       n/a        3,843 hold buffers
+release run 3, route       7d392b9  5_1            -1.94       -555       not read   0         n/a        global-route parasitics, after repair
+release run 3, routed      7d392b9  6_report       -1.88       -473       -0.08      0         0          flow's extracted figures
+release run 3, ECO         c80d900  eco 6_report   -1.89       -260       +0.05      0         0          479 hold buffers, 723 cells sized
+release run 3, sign-off    c80d900  sign-off       -2.39       -455       met        0         0          sign-off run, slow corner, func
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -67,6 +73,8 @@ Records:
   route without overflow.
 * ``clock_tree_trials.rst``: the tree's latency and delay buffers, three
   settings tried on the release run's placement, and the clock-pin slew.
+* ``release_eco.rst``: the release run at 7d392b9 with the routed-database
+  ECO stage and its sign-off run.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
