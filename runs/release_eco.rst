@@ -96,14 +96,24 @@ clocks       open     clock-pin slew over 150 ps at 108 pins at the typical
                       corner (worst 414 ps)
 antenna      fail     3 nets on Metal3, ratios 296, 243 and 228 against 200
 size         open     102,449 cells against 96,000
-ir           pass     1.05% on VDD (12.6 mV), 1.03% on VSS (12.4 mV), fed at
-                      the five points per rail
-power,       pass     with stale pending rows, which fail the check until
-parasitics            they are removed
+ir           fail     1.05% on VDD (12.6 mV), 1.03% on VSS (12.4 mV), fed at
+                      the five points per rail; only the stale pending row
+                      failed
+power,       fail     every item passed (178.5 mW at full load); only the
+parasitics,           stale pending rows failed, since nothing was left under
+routing               them
+record       open     ``runs/signoff.csv`` has no row; a full run with
+                      ``--record`` writes it
 others       pass     lock, design, bench, coverage, mutants, structure,
                       crossings, equiv, rtl, gatesim, placement, grid, macros,
-                      drc, lvs, corners, sdc, constrained, exceptions
+                      drc, lvs, corners, sdc, constrained, exceptions, goals
 ===========  =======  ==========================================================
+
+The verdict was ``SIGNOFF FAIL zeballos_cwe (not signed off): 20 passed;
+failed: routing, antenna, power, ir, parasitics; open: size, slack, clocks,
+electrical, record``. The stale rows are removed and antenna now has a row.
+With that list the same database should read as open, but no run was made
+to show it.
 
 The renamed scan-out buffers now come back from the SPEF, so parasitics,
 power and ir ran, and the views' SPEF read back 158,656 nets. The project's
