@@ -79,7 +79,10 @@ worked into the specification before the lane and sequencer RTL was written.
        PRESCAN.
      - power-window script (``runs/power/prescan_gating_2.rst``: prescan
        is 58.3% of full load on the synthesised netlist of commit 11d0916
-       and 51.0% on branch ``prescan-gating``, open); assertion ``prescan_banks_off`` in the top that no inverse or
+       and 51.0% on branch ``prescan-gating``; on the final netlist of the
+       release run at 7d392b9, with the clock tree and extracted wires,
+       63.6%, and idle 26.7%, ``runs/release_eco.rst``; open); assertion
+       ``prescan_banks_off`` in the top that no inverse or
        tile bank is enabled in PRESCAN, evaluated by ``make bench-assert`` in
        CI, which fails with tile bank 4 enabled in PRESCAN
    * - R7
