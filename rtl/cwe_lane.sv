@@ -172,12 +172,21 @@ module cwe_lane #(
         end
         return length;
     endfunction
+
     // rnd(v, t) with sat32, or sat16 when narrow is set, in two stages. The
     // first shifts: right by t - 1, leaving the round bit in bit 0, or left by
-    // -t, where v clamps when it has too few redundant sign bits. The second
-    // rounds and saturates, and it decides the clamp from the truncated value
-    // and the round bit, so that only the result waits for the carry of the
-    // round bit. The clamp flag is bit 32 of the result.
+    // -t, where v clamps unless the bits that leave the word all equal its
+    // sign. The second rounds and saturates, and it decides the clamp from the
+    // truncated value and the round bit, so that only the result waits for the
+    // carry of the round bit. The clamp flag is bit 32 of the result.
+    //
+    // For the conjugate the first stage takes u = ~v instead of -v, so that no
+    // carry chain sits in front of the shifter, and the missing one comes back
+    // exactly. On a right shift floor((u + 1) / 2^(t-1)) is one more than
+    // floor(u / 2^(t-1)) only when the t - 1 bits shifted out of u are all
+    // ones, so that case sets the round bit, which is the same result once
+    // rounded. On a left shift ones are shifted in and the second stage adds
+    // the one as its round bit, with the clamp decided for -v from u.
     typedef struct packed {
         logic        right;
         logic        fits;
@@ -185,51 +194,75 @@ module cwe_lane #(
         logic [33:0] value;
     } convert_t;
 
+    // The mask holds the bits below t - 1 on a right shift, and on a left
+    // shift the bits of v that must equal its sign (W - 1 + t up to 31).
+    // Only zero fits a left shift by W bits or more.
     typedef struct packed {
-        logic       right;
-        logic [5:0] amount;
-        logic [6:0] limit;
+        logic        right;
+        logic        conjugate;
+        logic        only_zero;
+        logic [5:0]  amount;
+        logic [32:0] mask;
     } convert_setup_t;
 
     function automatic convert_setup_t convert_setup(input logic signed [7:0] shift, input logic narrow);
-        convert_setup_t setup;
+        convert_setup_t    setup;
+        logic signed [6:0] headroom;
         setup.right = shift > 8'sd0;
+        setup.conjugate = narrow;
         if (setup.right) begin
             setup.amount = shift > 8'sd34 ? 6'd33 : 6'(shift - 8'sd1);
+            setup.only_zero = 1'b0;
+            setup.mask = ~(33'h1_FFFF_FFFF << setup.amount);
         end else begin
             setup.amount = shift < -8'sd33 ? 6'd33 : 6'(-shift);
+            headroom = (narrow ? 7'sd15 : 7'sd31) - 7'(setup.amount);
+            setup.only_zero = headroom < 7'sd0;
+            setup.mask = {1'b0, 32'hFFFF_FFFF << headroom[4:0]};
         end
-        setup.limit = 7'(setup.amount) + (narrow ? 7'd17 : 7'd1);
         return setup;
     endfunction
 
-    function automatic convert_t convert_shift(input logic signed [32:0] value, input convert_setup_t setup);
-        convert_t           first;
-        logic [31:0]        reversed;
-        logic [34:0]        source;
-        logic [33:0]        shifted;
-        logic [31:0]        unreversed;
-        logic [5:0]         sign_bits;
-        sign_bits = 6'd32;
-        for (int b = 0; b < 32; b++) begin
-            if (value[b] != value[32]) begin
-                sign_bits = 6'(31 - b);
-            end
+    function automatic convert_t convert_shift(input logic signed [32:0] value, input convert_setup_t setup, input logic negate);
+        convert_t    first;
+        logic [31:0] differs;
+        logic        in_range;
+        logic        in_range_above;
+        logic        low_ones;
+        logic        sticky;
+        logic [31:0] reversed;
+        logic [34:0] source;
+        logic [33:0] shifted;
+        logic [31:0] unreversed;
+
+        // Left shift clamp
+        differs = value[31:0] ^ {32{value[32]}};
+        in_range = !(|(differs & setup.mask[31:0]));
+        in_range_above = !(|(differs & {setup.mask[30:0], 1'b0}));
+        low_ones = &(value[31:0] | setup.mask[31:0]);
+        if (!negate) begin
+            first.fits = value == '0 || (!setup.only_zero && in_range);
+        end else if (value[32]) begin
+            first.fits = &value || (!setup.only_zero && (in_range || (in_range_above && low_ones)));
+        end else begin
+            first.fits = !setup.only_zero && in_range && !low_ones;
         end
+
         // One shifter serves both directions. A left shift is a right shift
-        // of the reversed word, with zeros shifted in.
+        // of the reversed word.
         for (int b = 0; b < 32; b++) begin
             reversed[b] = value[31-b];
         end
-        source = setup.right ? {value[32], value[32], value} : {3'b000, reversed};
+        source = setup.right ? {value[32], value[32], value} : {{3{negate}}, reversed};
         shifted = 34'(signed'(source) >>> setup.amount);
         for (int b = 0; b < 32; b++) begin
             unreversed[b] = shifted[31-b];
         end
+        sticky = negate && &(value | ~setup.mask);
+
         first.right = setup.right;
-        first.fits = value == '0 || 7'(sign_bits) >= setup.limit;
         first.sign = value[32];
-        first.value = setup.right ? shifted : {2'b00, unreversed};
+        first.value = setup.right ? {shifted[33:1], shifted[0] || sticky} : {1'b0, unreversed, negate};
         return first;
     endfunction
 
@@ -242,7 +275,6 @@ module cwe_lane #(
         logic        low_ones;
         logic        below_ones;
         logic        fits;
-        logic [31:0] result;
         truncated = first.value[33:1];
         round = first.value[0];
         low = {1'b0, truncated[15:0]} + 17'(round);
@@ -258,16 +290,13 @@ module cwe_lane #(
         end
         if (!first.right) begin
             fits = first.fits;
-            result = first.value[31:0];
         end else if (round) begin
             fits = (upper_equal && !(!truncated[32] && low_ones)) || (below_ones && low_ones);
-            result = {high, low[15:0]};
         end else begin
             fits = upper_equal;
-            result = truncated[31:0];
         end
         if (fits) begin
-            return {1'b0, result};
+            return {1'b0, high, low[15:0]};
         end
         if (narrow) begin
             return {1'b1, {17{first.sign}}, {15{!first.sign}}};
@@ -1193,8 +1222,8 @@ module cwe_lane #(
             convert_plan <= convert_setup(capture_op.shift, capture_kind == OP_EMIT);
         end
         if (operand_kind == OP_INIT || operand_kind == OP_EMIT) begin
-            convert_real <= convert_shift(convert_input_real, convert_plan);
-            convert_imag <= convert_shift(convert_input_imag, convert_plan);
+            convert_real <= convert_shift(convert_input_real, convert_plan, 1'b0);
+            convert_imag <= convert_shift(convert_input_imag, convert_plan, convert_plan.conjugate);
         end
         if (multiply_kind == OP_INIT || multiply_kind == OP_EMIT) begin
             converted_real <= convert_round(convert_real, multiply_kind == OP_EMIT);
@@ -1203,13 +1232,14 @@ module cwe_lane #(
     end
 
     // The shifters see zero outside an init read or EMIT, because read_word
-    // changes with every prescan read.
+    // changes with every prescan read. The conjugate enters as the one's
+    // complement of the imaginary half, and the conversion adds the one.
     always_comb begin
         convert_input_real = '0;
         convert_input_imag = '0;
         if (operand_kind == OP_EMIT) begin
             convert_input_real = 33'(read_real);
-            convert_input_imag = -33'(read_imag);
+            convert_input_imag = ~33'(read_imag);
         end else if (operand_kind == OP_INIT) begin
             convert_input_real = 33'(signed'(read_word[31:0]));
             convert_input_imag = 33'(signed'(read_word[63:32]));
