@@ -114,11 +114,33 @@ mutants fell in the conversion. Coverage is 99.48% of lines (2,088 of 2,099)
 and 98.23% of branches (832 of 847), against 99.47% and 98.23% at 7d392b9
 with the same points left uncovered.
 
+Placement
+---------
+
+The change was taken through placement on the main line's flow (branch
+``lane-convert`` at 8f337a5, four lanes, three threads), beside the release
+run on the main line's RTL, which was placed with the same scripts:
+
+=========================  ==============  ==============  ===============
+placement                  die (um)        WNS (ns)        TNS (ns)
+=========================  ==============  ==============  ===============
+main line, release run     3554.40 x       -1.58           -171.60
+                           1791.72
+``lane-convert``           3559.20 x       -1.68           -102.16
+                           1795.50
+=========================  ==============  ==============  ===============
+
+The 103,173 logic cells (main line 102,544) give a die 4.8 um wider. The
+total negative slack falls by two fifths, while the worst figure moved the
+other way by 0.1 ns, which is within the spread between two placements of
+equal RTL on this design (-1.90 and -1.58 ns for the release runs at 895b619
+and at 7d392b9).
+
 Not checked
 -----------
 
-The change was neither placed nor routed, so the gain on the routed database
-is not known. The -3.31 ns path had about 4.3 ns of carry and buffers in
+The change was not routed, so the gain on the routed database is not
+known. The -3.31 ns path had about 4.3 ns of carry and buffers in
 front of the sign-bit chain, and both are gone, but the repair and the
 wires will differ. The combine stage and the adder halves, which
 also fail after routing, were not changed. Init words were checked on edge
