@@ -157,7 +157,8 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/zeballos_cwe/$(ECO_VARIANT)
 ECO_COPIED = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_1_floorplan.odb 3_place.odb clock_period.txt scan_chains.txt
 ECO_SETTINGS = CWE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) CWE_ECO_SLEW_MARGIN=10 CWE_ECO_CAP_MARGIN=10 \
-	CWE_ECO_HOLD_MARGIN=0.05 CWE_ECO_SETUP_PASSES=10
+	CWE_ECO_HOLD_MARGIN=0.05 CWE_ECO_SETUP_PASSES=10 CWE_ECO_ELECTRICAL_BUFFER=sg13g2_buf_8 \
+	CWE_ECO_ANTENNA_ROUNDS=4
 
 .PHONY: eco eco-finish
 eco: $(FLOW_KIT_LIBS)
@@ -169,8 +170,11 @@ eco: $(FLOW_KIT_LIBS)
 eco-finish: $(FLOW_KIT_LIBS)
 	$(FLOW_MAKE) do-finish do-gds
 
+# SIGNOFF_RECORD=--record writes runs/signoff.csv from the run (a release
+# run); without it the record check compares the run with that file.
+SIGNOFF_RECORD ?=
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # Four-state run of the RTL after reset
 fourstate:

@@ -47,7 +47,66 @@ global_route -start_incremental
 # repair may not take setup slack: with -allow_setup_violations it put four
 # delay cells of 0.7 ns into the pixel norm's partial sums, and setup fell
 # from -2.72 to -3.21 ns after the reroute.
+#
+# repair_design sees no extracted wires (EST-0027: it falls back to wire
+# loads), so on the release database it left a clock-gate enable at 3.43 ns
+# of slew, where a nand4_1 drove 0.19 pF of routed wire that the placement
+# estimate put at 0.06 pF. So first every net over a slew or capacitance
+# limit in the extracted timing gets a buffer at its driver, which then
+# drives the wire; repair_design follows for what the first step missed.
+proc eco_violating_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -format end
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set port [get_ports -quiet $name]
+            if {$port eq ""} {
+                error "ECO: no pin or port named $name in the slew and capacitance report"
+            }
+            set net [get_nets -quiet -of_objects $port]
+        } else {
+            set net [get_nets -quiet -of_objects $pin]
+        }
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    return [dict keys $nets]
+}
+set ::eco_electrical 0
+foreach name [eco_violating_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        puts "ECO electrical: $name has no driving cell, left alone"
+        continue
+    }
+    set loc [[$driver getInst] getLocation]
+    set x [ord::dbu_to_microns [lindex $loc 0]]
+    set y [ord::dbu_to_microns [lindex $loc 1]]
+    insert_buffer -net $name -buffer_cell $::env(CWE_ECO_ELECTRICAL_BUFFER) \
+        -location [list $x $y] -buffer_name eco_drive_$::eco_electrical \
+        -net_name eco_drive_net_$::eco_electrical
+    puts "ECO electrical: $name driven by [[$driver getInst] getName] now through eco_drive_$::eco_electrical"
+    incr ::eco_electrical
+}
+puts "ECO electrical: $::eco_electrical buffers at drivers"
 repair_design -slew_margin $::env(CWE_ECO_SLEW_MARGIN) -cap_margin $::env(CWE_ECO_CAP_MARGIN)
+
 repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
     -max_passes $::env(CWE_ECO_SETUP_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -verbose
@@ -107,7 +166,7 @@ set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$droute_args
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+while {[check_antennas] && $rounds < $::env(CWE_ECO_ANTENNA_ROUNDS)} {
     repair_antennas
     detailed_route {*}$droute_args
     incr rounds
