@@ -50,3 +50,41 @@ leaf net there (``clknet_5_19__leaf__191381_``) has five sinks spread over
 port's registers stand along their pins. ``repair_clock_nets
 -max_wire_length 150`` on the tree's database split 1,336 nets with 2,175
 buffers, trunk nets included, and was not taken.
+
+Early SRAM clocks
+-----------------
+
+The SRAM read paths fail after routing (``tile_bank_6`` to
+``tile_store.read_data[174]``, -1.89 ns in the flow's final report of
+release run 3 after its ECO), and the plan asks for macro clock pins that
+are ungated and early. On the tree of release run 3 every SRAM clock pin is
+already ungated: each hangs on a ``delaybuf_*`` or ``clkbuf_leaf_*`` output of
+the macro root, between 4.83 and 5.12 ns behind the clock port at the slow
+corner (the registers' median is 4.86 ns). Hanging the SRAMs on an earlier
+point of the tree would give the read paths what it takes from the paths
+into the SRAMs, and those have little to give. The probe read the tree's
+database with the SDC sourced again (slow corner, placement parasitics):
+
+=============================================================  ============
+path into the SRAMs                                            slack
+=============================================================  ============
+``sequencer.phase[2]`` to ``tile_bank_0`` ``A_MEN``            +0.34 ns
+``A_MEN`` of ``tile_bank_1`` to ``tile_bank_3``                +0.53 to +0.61 ns
+``tile_bank_2`` ``A_ADDR[2]``                                  +0.74 ns
+=============================================================  ============
+
+The enables are decoded from the sequencer's phase through about 4 ns of
+gates and buffers across the die, so an SRAM clock earlier than about
+0.3 ns would turn them into misses. The read path above has its own cause
+as well: its capture register is clocked behind a clock gate 1.0 ns before
+the SRAM, and its last gate (``sg13g2_a21oi_2``) drives 0.35 pF of routed
+wire at a 2.25 ns slew, below the Liberty limit of 2.51 ns, so no repair
+buffered it. Early SRAM clocks were not built.
+
+A tighter slew target at placement (``SLEW_MARGIN`` = 60, a limit of
+1.0 ns) was tried on the same placement: repair inserted 3,860 buffers in
+693 nets where the release run inserted 3,079 in 95, and placement read
+-1.63/-174 ns against -1.58/-172 ns. The placement estimate of that wire is
+0.06 pF against 0.19 pF routed for the worst slew net, so the margin at
+placement does not reach the nets that the router lengthens, and it was not
+taken.
