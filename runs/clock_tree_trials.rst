@@ -84,7 +84,8 @@ buffered it. Early SRAM clocks were not built.
 A tighter slew target at placement (``SLEW_MARGIN`` = 60, a limit of
 1.0 ns) was tried on the same placement: repair inserted 3,860 buffers in
 693 nets where the release run inserted 3,079 in 95, and placement read
--1.63/-174 ns against -1.58/-172 ns. The placement estimate of that wire is
-0.06 pF against 0.19 pF routed for the worst slew net, so the margin at
-placement does not reach the nets that the router lengthens, and it was not
-taken.
+-1.63/-174 ns against -1.58/-172 ns. For the worst slew net of the
+sign-off run (a clock-gate enable) the placement estimate gives 0.06 pF of
+wire against 0.19 pF routed, so a margin at placement does not reach the
+nets that the router lengthens. It was not taken, and the ECO stage now
+buffers those nets from the extracted wires instead.
