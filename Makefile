@@ -194,6 +194,18 @@ bench-assert-case:
 	@grep -q "prescan_banks_off" build/bench_assert_case.log || \
 		{ echo "the case failed, but not on prescan_banks_off"; tail -3 build/bench_assert_case.log; exit 1; }
 	@echo "bench-assert case failed on prescan_banks_off, as it must"
+	@if tb/assert/run.sh tests/cases/assert_inverse_macro_on.sed > build/bench_assert_inverse.log 2>&1; then \
+		echo "tests/cases/assert_inverse_macro_on.sed: the assertion run passed"; exit 1; \
+	fi
+	@grep -q "macro enabled in PRESCAN" build/tb/assert/run_*.log || \
+		{ echo "the case failed, but not on the macro check"; tail -3 build/bench_assert_inverse.log; exit 1; }
+	@echo "bench-assert case failed on the macro check, as it must"
+	@if tb/assert/run.sh tests/cases/assert_operand_imag_free.sed > build/bench_assert_operand.log 2>&1; then \
+		echo "tests/cases/assert_operand_imag_free.sed: the assertion run passed"; exit 1; \
+	fi
+	@grep -q "pixel norm operands loaded while empty" build/tb/assert/run_*.log || \
+		{ echo "the case failed, but not on the operand check"; tail -3 build/bench_assert_operand.log; exit 1; }
+	@echo "bench-assert case failed on the operand check, as it must"
 
 ci: model function bench-assert bench-assert-case place early check-floorplan check-floorplan-cases
 
