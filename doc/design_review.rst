@@ -83,8 +83,14 @@ worked into the specification before the lane and sequencer RTL was written.
        release run at 7d392b9, with the clock tree and extracted wires,
        63.6%, and idle 26.7%, ``runs/release_eco.rst``; open); assertion
        ``prescan_banks_off`` in the top that no inverse or
-       tile bank is enabled in PRESCAN, evaluated by ``make bench-assert`` in
-       CI, which fails with tile bank 4 enabled in PRESCAN
+       tile bank is enabled in PRESCAN, and the gating checks of
+       ``tb/assert/cwe_power_checks.sv`` (every tile and inverse macro's
+       enable pin low in PRESCAN, the pixel norm's operand registers held
+       in IDLE and PRESCAN while it holds no pixel), evaluated by ``make
+       bench-assert`` in CI, which fails with tile bank 4 enabled in
+       PRESCAN, with an inverse macro's enable tied high and with the
+       imaginary operand loading in every cycle. The sign-off mutant run
+       cannot see these checks, so control mutants 94 and 100 survive it
    * - R7
      - A 60 um south strip cannot hold the port registers of a coil slice.
      - medium
