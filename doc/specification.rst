@@ -306,15 +306,15 @@ Floorplan
 The outline is sized from the synthesised area at 46% utilisation as a 2:1
 rectangle with the long side south. The floorplan hook counts the standard
 cells without ABC's buffers but with one tie cell for every flip-flop that
-has no reset, and adds the SRAMs. In the release run at commit 895b619 that
-is 1.723 mm2 of cells (102,544 logic cells) and 1.149 mm2 of SRAM, so the
-core is 3,535.20 x 1,769.04 um inside a die of 3,554.40 x 1,791.72 um. The
-outline is not frozen yet, and it will move with the cell area. The derivation is kept in the
-floorplan run record in ``runs/floorplan``.
+has no reset, and adds the SRAMs. At RTL freeze (release run 4 at commit
+36114ef) that is 1.733 mm2 of cells (103,173 logic cells) and 1.149 mm2 of
+SRAM, so the core is 3,540.00 x 1,772.82 um, from (9.60, 11.34) um, inside a
+die of 3,559.20 x 1,795.50 um. This outline is fixed with the RTL. The
+derivation is kept in the floorplan run record in ``runs/floorplan``.
 
 Three macro columns, one macro wide (784.48 um), stand flush with the core's
-west, east and north edges, and the two gaps between them are 590.72 um wide
-in that run.
+west, east and north edges, and the two gaps between them are 593.12 and 593.44 um
+wide.
 
 * The west column holds, from the north edge down, the tile pairs T0/T4 and
   T1/T5, then lane tile 0. The east column holds T2/T6, T3/T7 and lane tile
@@ -378,9 +378,9 @@ grid tool fail, so the logic is fed from TopMetal1 through the rails.
 Nothing is drawn on TopMetal2.
 
 Supply enters at five feed points per rail on the long axis, y = H/2 =
-895.86 um, at pair centres x = (i + 0.5) W/5 = 355.44, 1,066.32, 1,777.20,
-2,488.08 and 3,198.96 um (die of the release run at commit 895b619), with
-VDD 10 um west and VSS 10 um east of each centre. A TopMetal1 strap of each rail passes under every feed point, and the
+897.75 um, at pair centres x = (i + 0.5) W/5 = 355.92, 1,067.76, 1,779.60,
+2,491.44 and 3,203.28 um (the die of 3,559.20 x 1,795.50 um fixed at RTL
+freeze), with VDD 10 um west and VSS 10 um east of each centre. A TopMetal1 strap of each rail passes under every feed point, and the
 sign-off configuration feeds the grid at exactly these ten points. The locked
 limit is 1.6% static drop at full-load power (2% at 1.25 times that).
 

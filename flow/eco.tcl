@@ -42,6 +42,61 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Leaf clock buffers far from their registers
+# The tree's legaliser pushed some leaf buffers off macros to the far edge,
+# up to 300 um from their registers (clock-pin slew of 414 ps at the typical
+# corner against 150 ps on release run 3). Each leaf buffer whose sinks are
+# all register clock pins moves to its sinks' centre with the tree's dummy
+# loads on its net, and is legalised there.
+set ::eco_clock_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    set loads {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+            lappend loads $inst
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
+                  [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            lappend sinks $inst
+        } else {
+            set registers 0
+        }
+    }
+    if {$driver eq "" || !$registers || [llength $sinks] == 0 ||
+        ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        set loc [$sink getLocation]
+        set x [expr {$x + [lindex $loc 0]}]
+        set y [expr {$y + [lindex $loc 1]}]
+    }
+    set x [expr {round($x / [llength $sinks])}]
+    set y [expr {round($y / [llength $sinks])}]
+    set loc [$driver getLocation]
+    set distance [expr {abs($x - [lindex $loc 0]) + abs($y - [lindex $loc 1])}]
+    if {$distance > [ord::microns_to_dbu $::env(CWE_ECO_CLOCK_LEAF_DISTANCE)]} {
+        puts [format "ECO clock: %s moves %.0f um to its %d registers" [$driver getName] \
+            [ord::dbu_to_microns $distance] [llength $sinks]]
+        foreach inst [list $driver {*}$loads] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        incr ::eco_clock_moves
+    }
+}
+puts "ECO clock: $::eco_clock_moves leaf buffers moved"
+
 # Slew and capacitance first, then setup by sizing and swaps only (new
 # buffers on a routed database bring wires of their own), then hold. Hold
 # repair may not take setup slack: with -allow_setup_violations it put four
@@ -111,12 +166,13 @@ repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
     -max_passes $::env(CWE_ECO_SETUP_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -verbose
 
-# Only new and resized cells move: the rest are locked while they are legalised
+# Only new, resized and moved cells move: the rest are locked while they
+# are legalised
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $::eco_before $name] &&
-        [lindex [dict get $::eco_before $name] 0] eq [[$inst getMaster] getName] &&
+        [dict get $::eco_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
         [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -144,7 +200,7 @@ foreach inst [$block getInsts] {
     if {$changed} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set touched [$net getName] $net
             }
         }

@@ -107,7 +107,7 @@ reason = "the kit's SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 p
 
 # Supply enters where the chip's TopMetal2 straps cross the long axis, five
 # points per rail at x = (i + 0.5) W / 5, VDD 10 um west and VSS 10 um east
-# (die 3554.40 x 1791.72 um of the release run at commit 895b619)
+# (die 3559.20 x 1795.50 um, the outline at RTL freeze)
 [power]
-sources.VDD = [["TopMetal1", 345.44, 895.860], ["TopMetal1", 1056.32, 895.860], ["TopMetal1", 1767.20, 895.860], ["TopMetal1", 2478.08, 895.860], ["TopMetal1", 3188.96, 895.860]]
-sources.VSS = [["TopMetal1", 365.44, 895.860], ["TopMetal1", 1076.32, 895.860], ["TopMetal1", 1787.20, 895.860], ["TopMetal1", 2498.08, 895.860], ["TopMetal1", 3208.96, 895.860]]
+sources.VDD = [["TopMetal1", 345.92, 897.750], ["TopMetal1", 1057.76, 897.750], ["TopMetal1", 1769.60, 897.750], ["TopMetal1", 2481.44, 897.750], ["TopMetal1", 3193.28, 897.750]]
+sources.VSS = [["TopMetal1", 365.92, 897.750], ["TopMetal1", 1077.76, 897.750], ["TopMetal1", 1789.60, 897.750], ["TopMetal1", 2501.44, 897.750], ["TopMetal1", 3213.28, 897.750]]
