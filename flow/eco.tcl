@@ -136,8 +136,16 @@ proc eco_violating_nets {} {
 }
 set ::eco_electrical 0
 foreach name [eco_violating_nets] {
+    # The database keeps bus bits escaped (lane_0.bank_read_data\[60\])
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "ECO electrical: net $name of the slew and capacitance report is not in the database"
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+        puts "ECO electrical: $name is a [$net getSigType] net, left alone"
         continue
     }
     set driver ""
@@ -150,9 +158,13 @@ foreach name [eco_violating_nets] {
         puts "ECO electrical: $name has no driving cell, left alone"
         continue
     }
-    set loc [[$driver getInst] getLocation]
-    set x [ord::dbu_to_microns [lindex $loc 0]]
-    set y [ord::dbu_to_microns [lindex $loc 1]]
+    # at the driving pin, which on an SRAM can be 780 um from its origin
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        error "ECO electrical: the driving pin of $name has no shape"
+    }
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
     insert_buffer -net $name -buffer_cell $::env(CWE_ECO_ELECTRICAL_BUFFER) \
         -location [list $x $y] -buffer_name eco_drive_$::eco_electrical \
         -net_name eco_drive_net_$::eco_electrical
