@@ -134,19 +134,20 @@ proc eco_violating_nets {} {
     }
     return [dict keys $nets]
 }
-set ::eco_electrical 0
-foreach name [eco_violating_nets] {
+# A buffer at the driving pin of a net, which then drives the wire
+proc eco_buffer_at_driver {name step skip_masters} {
+    set block [ord::get_db_block]
     # The database keeps bus bits escaped (lane_0.bank_read_data\[60\])
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         set net [$block findNet [string map {[ \\[ ] \\]} $name]]
     }
     if {$net eq "NULL"} {
-        error "ECO electrical: net $name of the slew and capacitance report is not in the database"
+        error "ECO $step: net $name of the timing report is not in the database"
     }
     if {[$net getSigType] ne "SIGNAL"} {
-        puts "ECO electrical: $name is a [$net getSigType] net, left alone"
-        continue
+        puts "ECO $step: $name is a [$net getSigType] net, left alone"
+        return 0
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -155,23 +156,63 @@ foreach name [eco_violating_nets] {
         }
     }
     if {$driver eq ""} {
-        puts "ECO electrical: $name has no driving cell, left alone"
-        continue
+        puts "ECO $step: $name has no driving cell, left alone"
+        return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    foreach pattern $skip_masters {
+        if {[string match $pattern $master]} {
+            puts "ECO $step: $name is driven by $master already, left alone"
+            return 0
+        }
     }
     # at the driving pin, which on an SRAM can be 780 um from its origin
     lassign [$driver getAvgXY] found x y
     if {!$found} {
-        error "ECO electrical: the driving pin of $name has no shape"
+        error "ECO $step: the driving pin of $name has no shape"
     }
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
+    set index [incr ::eco_drive_buffers]
     insert_buffer -net $name -buffer_cell $::env(CWE_ECO_ELECTRICAL_BUFFER) \
-        -location [list $x $y] -buffer_name eco_drive_$::eco_electrical \
-        -net_name eco_drive_net_$::eco_electrical
-    puts "ECO electrical: $name driven by [[$driver getInst] getName] now through eco_drive_$::eco_electrical"
-    incr ::eco_electrical
+        -location [list $x $y] -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+    puts "ECO $step: $name driven by [[$driver getInst] getName] now through eco_drive_$index"
+    return 1
 }
-puts "ECO electrical: $::eco_electrical buffers at drivers"
+
+set ::eco_drive_buffers 0
+set electrical 0
+foreach name [eco_violating_nets] {
+    incr electrical [eco_buffer_at_driver $name electrical {}]
+}
+puts "ECO electrical: $electrical buffers at drivers"
+
+# Slow wires on failing paths
+# Setup repair sizes and swaps but inserts no buffers, and it sees the
+# routed wires only through the SPEF. A failing path's net whose load
+# sees a slew over CWE_ECO_SETUP_WIRE_SLEW in the extracted timing is
+# buffered at its driver, unless a strong buffer drives it already. On the
+# release database of 7d392b9 that was 47 nets on 628 failing endpoints,
+# the long wire from the wgt_ready port to its clock gates among them.
+set slow_wires [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max 0.0] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $::env(CWE_ECO_SETUP_WIRE_SLEW)} {
+            dict set slow_wires [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+}
+set wires 0
+foreach name [dict keys $slow_wires] {
+    incr wires [eco_buffer_at_driver $name "setup wire" {sg13g2_buf_8 sg13g2_buf_16}]
+}
+puts "ECO setup wire: $wires buffers at drivers of [dict size $slow_wires] slow nets"
 repair_design -slew_margin $::env(CWE_ECO_SLEW_MARGIN) -cap_margin $::env(CWE_ECO_CAP_MARGIN)
 
 repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
