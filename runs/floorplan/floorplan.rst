@@ -11,17 +11,19 @@ files were still being edited while the run went on. It was started as::
 
 The figures in this folder were first made by ``make floorplan-figures`` on
 its ``3_place.odb``. They have since been remade from the CI flow at commit
-d086590 (see the placement record after the lane pipelining) and then from
-the release run at commit 895b619 (``runs/release_route.rst``), and each
-names its run in its title. The tables below are from the first run.
+d086590 (see the placement record after the lane pipelining), from the
+release run at commit 895b619 (``runs/release_route.rst``) and last from
+release run 4 at commit 36114ef, the RTL freeze (``runs/release_freeze.rst``).
+Each names its run in its title. The tables below are from the first run.
 
-In the release run at 895b619 the channels between the lane banks hold
-65.5% to 67.2% (lane 2 lowest, lane 0 highest), over the 60% target: the
-lanes' placement regions are sized at 60% but widen into the gaps, and the
-cells stay mostly between the banks. The central band holds 59.8%, the strip
-below lane tile 2 52.1%, the gaps 37.2% and the south strip 38.8%. The
-vertical demand across the gaps peaks at 30.9% (west) and 27.2% (east) of
-the derated tracks, at y = 1,116 um.
+In release run 4 the channels between the lane banks hold 65.0% to 66.3%
+(lane 0 lowest, lane 1 highest), over the 60% target: the lanes' placement
+regions are sized at 60% but widen into the gaps, and the cells stay mostly
+between the banks. The central band holds 60.3%, the strip below lane tile 2
+50.8%, the gaps 36.2% (west) and 38.9% (east) and the south strip 37.4%. The
+vertical demand across the gaps peaks at 33.9% (west, y = 866 um) and 32.5%
+(east, y = 456 um) of the derated tracks. The release run at 895b619 read
+65.5% to 67.2% in the channels and 30.9% and 27.2% across the gaps.
 
 Synthesis
 ---------
