@@ -41,6 +41,12 @@ release run 3, route       7d392b9  5_1            -1.94       -555       not re
 release run 3, routed      7d392b9  6_report       -1.88       -473       -0.08      0         0          flow's extracted figures
 release run 3, ECO         c80d900  eco 6_report   -1.89       -260       +0.05      0         0          479 hold buffers, 723 cells sized
 release run 3, sign-off    c80d900  sign-off       -2.39       -455       met        0         0          sign-off run, slow corner, func
+unit synthesis, lane       56b9f62  synthesis      +1.61       0          n/a        n/a       n/a        conversion +3.32 ns, one's complement conjugate
+trial, slew margin 60      7d392b9  3_place        -1.63       -174       not read   n/a       n/a        3,860 buffers in 693 nets, not taken
+release run 4, placement   36114ef  3_place        -1.68       -102       not read   n/a       n/a        103,173 cells, RTL freeze outline
+release run 4, tree        36114ef  4_cts          -2.36       -147       +0.05      n/a       n/a        3,545 hold buffers; worst wgt_ready to a gate
+release run 4, route       36114ef  5_1            -2.09       -518       not read   0         n/a        global-route parasitics, after repair
+release run 4, routed      36114ef  6_report       -2.38       -315       -0.32      0         1          flow's extracted figures, 2 antenna nets
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -75,6 +81,11 @@ Records:
   settings tried on the release run's placement, and the clock-pin slew.
 * ``release_eco.rst``: the release run at 7d392b9 with the routed-database
   ECO stage and its sign-off run.
+* ``lane_convert.rst``: the lane conversion without a carry in front of the
+  shifter, the last RTL change before the freeze.
+* ``release_freeze.rst``: release run 4 at the RTL freeze, its ECO and
+  sign-off run, and the ECO steps tried afterwards on release run 3's
+  database.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then

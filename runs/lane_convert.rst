@@ -46,7 +46,9 @@ half and adds the missing one later, exactly:
   the value one above the largest v that fits does not.
 
 The schedule, the registers between stages and every cycle count stay as
-they were. The capture stage's setup register grows by the 33-bit mask.
+they were. The change was made on branch ``lane-convert`` as 63ebcbb and
+landed on the main line as 56b9f62 with the same RTL, and it is the last RTL
+change before the freeze. The capture stage's setup register grows by the 33-bit mask.
 
 Side-by-side check
 ------------------
