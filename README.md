@@ -110,7 +110,8 @@ command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts
 and the vectors, runs the testbench, mutants and coverage through `signoff`,
 runs the testbench again with the RTL's assertions evaluated
 (`tb/assert/run.sh`, since the sign-off bench is built without them) together
-with a case that must fail on `prescan_banks_off`, takes the design through detailed placement, runs `signoff run --early` on the
+with three cases that must fail (on `prescan_banks_off`, on the macro enables in
+PRESCAN and on the pixel norm's held operands), takes the design through detailed placement, runs `signoff run --early` on the
 placed database and holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`, which is also run on four cases that must
 fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
@@ -118,8 +119,10 @@ fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `unit-timing`.
 
 `make signoff` builds the database to GDS, runs the routed-database ECO
-(`make eco`: slew, capacitance, setup and hold repair on the extracted wires
-and an incremental route, into the flow variant `eco`) and then runs, side
+(`make eco`: leaf clock buffers moved to their registers, buffers at the
+drivers of nets over a slew or capacitance limit and of slow wires on failing
+paths, slew, capacitance, setup and hold repair on the extracted wires and an
+incremental route, into the flow variant `eco`) and then runs, side
 by side on the ECO's database, the
 sign-off command with every check in every mode (`signoff-run`), the hand-off
 views (`views`: GDS, LEF abstract, netlist, SPEF and Liberty for each corner,
