@@ -47,6 +47,9 @@ release run 4, placement   36114ef  3_place        -1.68       -102       not re
 release run 4, tree        36114ef  4_cts          -2.36       -147       +0.05      n/a       n/a        3,545 hold buffers; worst wgt_ready to a gate
 release run 4, route       36114ef  5_1            -2.09       -518       not read   0         n/a        global-route parasitics, after repair
 release run 4, routed      36114ef  6_report       -2.38       -315       -0.32      0         1          flow's extracted figures, 2 antenna nets
+release run 4, ECO         36114ef  eco 6_report   -7.58       -153       +0.04      0         0          410 hold buffers, 661 sized; one displaced path
+release run 4, sign-off    36114ef  sign-off       -8.59       -296       -0.01      0         1 (drc)    next path -1.75 ns; SIGNOFF FAIL
+trial ECO, release run 3   7d392b9  eco            -1.52       -229       -0.34      0         0          clock moves, electrical and setup-wire steps
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:

@@ -35,6 +35,92 @@ left two nets and one violation. The stage times at eight threads: synthesis
 2 minutes, floorplan 6, placement 16, tree 8, global route 50, detailed
 route 76, final report 11.
 
+The ECO stage
+-------------
+
+``make eco`` at 36114ef buffered 23 nets over a slew or capacitance limit at
+their drivers, and then ``repair_design`` put in 61 buffers in 98 nets,
+setup repair sized up 661 cells and swapped pins on 619, and hold repair put
+in 410 buffers. 2,347 nets were touched and 1,853 wires taken off. The
+router went from 12,893 violations to 0 in seven rounds, and three antenna
+rounds (100, 2 and no further diodes) left no net over the ratio in the
+router's check, with no routing violation.
+
+=================================  ==========  ==========  ===============================
+stage                              WNS (ns)    TNS (ns)    other
+=================================  ==========  ==========  ===============================
+routed, final report               -2.38       -315        hold -0.32 ns
+ECO, after its reroute             -7.58       -153        hold +0.04 ns (flow, extracted)
+=================================  ==========  ==========  ===============================
+
+The total negative slack halved and hold is met, but one path broke: the
+BIST compare of ``lane_1.collar`` from ``lane_1.inv_bank`` ``A_DOUT[38]`` to
+``mismatch[4]`` reads -7.58 ns, where the next worst endpoint reads
+-1.44 ns. Setup repair sized two of its gates up (``_372942_`` and
+``_372962_``, ``sg13g2_a21oi_1`` to ``_2``). Every unchanged cell was locked
+while the resized ones were legalised, and the legaliser found room for
+them only below the macro, 113 um from their old place::
+
+    _372942_  a21oi_1 at (1871.04, 1209.60)  ->  a21oi_2 at (1871.04, 1096.20)
+    _372962_  a21oi_1 at (1875.84, 1209.60)  ->  a21oi_2 at (1875.84, 1096.20)
+    lane_1.inv_bank.memory spans y = 1118.68 to 1183.04 um
+
+Each of the four gates of that compare now drives 0.13 to 0.15 pF of wire
+around the macro, at slews of 0.9 to 3.9 ns. The ECO needs a bound on how
+far a resized cell may move, or must keep the old size where it cannot be
+placed nearby. That was found after the sign-off run had started, and was
+not fixed.
+
+Sign-off run
+------------
+
+``make signoff`` then ran the sign-off command (six threads, with
+``--record``) beside the project's own checks, two at a time. The sign-off
+command started at 36114ef's configuration and pending list. The clone was
+fast-forwarded to f32910b a few minutes into the checks, which changed the
+pending list and the power sources but reached no check that had started.
+The verdict::
+
+    SIGNOFF FAIL zeballos_cwe (not signed off): 22 passed; failed: antenna,
+    ir, drc, record; open: size, slack, clocks, electrical
+
+===========  =======  ==========================================================
+check        verdict  figures
+===========  =======  ==========================================================
+slack        open     setup -8.59 ns at the slow corner in func and mbist on
+                      the one displaced BIST compare path, then -1.75 ns
+                      (``lane_1.combine_shift`` to ``lane_1.pair_imag[46]``);
+                      938 of 35,952 endpoints, 296.3 ns in all (455 ns on
+                      release run 3); the typical corner misses on that one
+                      path (-1.95 ns); hold met except one shift-mode input,
+                      ``smp_data[13]``, by 8.5 ps at the fast corner
+electrical   open     slew: 14 pins at the slow corner, worst 4.37 ns on the
+                      displaced path; capacitance: 30, 9 and 1 pins at the
+                      slow, typical and fast corners (one SRAM output at 67.0
+                      fF against 64 fF)
+clocks       open     clock-pin slew over 150 ps at 69 of 16,637 pins at the
+                      typical corner (108 on release run 3), worst 337 ps
+size         open     103,173 cells against 96,000
+drc          fail     one M1.e spacing at (2770.83, 1185.91) um, at the corner
+                      of ``tile_bank_7``
+ir           error    the sources were still the old outline's (2478.08 and
+                      2498.08 um lie on no strap of the new one)
+antenna,     fail     every item passed: nothing was left under their pending
+record                rows, which 36114ef still had
+others       pass     lock, design, bench, coverage, mutants, structure,
+                      crossings, equiv, rtl, gatesim, placement, grid, macros,
+                      lvs, parasitics, corners, power (178.4 mW), sdc,
+                      constrained, exceptions, routing, goals
+===========  =======  ==========================================================
+
+The conversion stage, the worst path of release run 3, no longer appears
+among the failing paths, and the total negative slack fell by a third. The
+antenna rounds cleared every net, and the clock-pin slew misses fell from
+108 to 69 pins without a change to the tree. ``runs/signoff.csv`` holds
+this run's figures. The project's own checks on the ECO's database:
+FINAL FLOORPLAN, TOPMETAL2, SCAN_SHIFT (ten chains), GATE_BIST,
+GATE_FOURSTATE and FOURSTATE pass.
+
 ECO steps tried on release run 3's database
 -------------------------------------------
 

@@ -19,65 +19,64 @@ tests that cover them in `doc/design_review.rst`.
 
 The RTL, the bit-exact model, the testbench and the whole flow are in place,
 with a routed-database ECO stage, the hand-off views and the project's own
-final checks. The design is **not signed off**. The release run at commit
-7d392b9 (`make signoff` from a clean clone, continued at c80d900 from its
-ECO stage, `runs/release_eco.rst`) reached a sign-off verdict of
-SIGNOFF FAIL: 20 checks passed; routing, power, ir and parasitics
-failed only on pending rows with nothing left under them (since removed);
-antenna failed on three nets; size, slack, clocks, electrical and the record
-are open. Setup misses the period by 2.39 ns at the slow corner, three nets
-break the antenna rule, slew and capacitance limits are broken at a few
-dozen pins, the synthesised size is over the sign-off bar, and the idle and
-prescan power ratios miss their targets. Every miss stands in
-`signoff/pending` with its figure.
+final checks, and the RTL is frozen (below). The design is **not signed
+off**. Release run 4 (`make signoff` from a clean clone of 36114ef,
+`runs/release_freeze.rst`) reached SIGNOFF FAIL: 22 checks passed; size,
+slack, clocks and electrical are open; drc failed on one Metal1 spacing at a
+macro corner; ir stopped on power sources of the previous outline; antenna
+and record passed every item but failed on pending rows with nothing left
+under them (since removed). Setup misses by 8.59 ns on one BIST compare path
+whose gates the ECO moved across a macro, and by 1.75 ns elsewhere; slew,
+capacitance and clock-pin slew limits are broken at a few dozen pins; the
+synthesised size is over the sign-off bar; and the idle and prescan power
+ratios miss their targets. Every miss stands in `signoff/pending` with its
+figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lanes | 2 to 4 | 4 | bench, commit 7d392b9 |
-| sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 7d392b9 |
-| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 7d392b9 |
-| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 7d392b9 |
-| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -1.58 ns | release run at 7d392b9 |
-| setup at sign-off, slow corner | WNS >= 0 | -2.39 ns, 1,086 endpoints (`lane_0.read_word` to `lane_0.convert_imag`) | sign-off run on the release run at 7d392b9 after its ECO |
-| hold at sign-off | >= 0 at every corner | met at every corner in every mode | same |
-| global route | no overflow | 0 overflows | release run at 7d392b9 |
-| detailed route | no violations | 0 after twelve rounds, and 0 after the ECO's reroute | release run at 7d392b9 |
-| antenna | no violation | 3 nets on Metal3 (ratios 228 to 296 against 200) | sign-off run, same |
-| slew and capacitance | within the Liberty limits | 25 slew and 39 capacitance pins over at the slow corner | sign-off run, same |
-| static IR drop at 1.25 x full load | at most 2% | 1.05% VDD (12.6 mV), 1.03% VSS (12.4 mV), static, fed at the five points per rail | sign-off run, same |
+| lanes | 2 to 4 | 4 | bench, commit 36114ef |
+| sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 36114ef |
+| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 36114ef |
+| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 36114ef |
+| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -1.68 ns | release run 4 at 36114ef |
+| setup at sign-off, slow corner | WNS >= 0 | -8.59 ns on one displaced BIST compare path, then -1.75 ns (`lane_1.combine_shift` to `lane_1.pair_imag`); 938 endpoints | sign-off run on release run 4 after its ECO |
+| hold at sign-off | >= 0 at every corner | met except one shift-mode input path by 8.5 ps at the fast corner | same |
+| global route | no overflow | 0 overflows | release run 4 at 36114ef |
+| detailed route | no violations | 1 after twelve rounds, 0 after the ECO's reroute; sign-off DRC finds one M1.e spacing | release run 4 at 36114ef |
+| antenna | no violation | none | sign-off run on release run 4 after its ECO |
+| slew and capacitance | within the Liberty limits | 14 slew and 30 capacitance pins over at the slow corner | same |
+| static IR drop at 1.25 x full load | at most 2% | 1.05% VDD (12.6 mV), 1.03% VSS (12.4 mV), static, fed at the five points per rail | sign-off run on release run 3 (7d392b9); not reached on release run 4 |
 | idle cell power | at most 15% of full load | 26.7% (final netlist, extracted wires, clock tree in) | `make power-final`, release run at 7d392b9 |
 | prescan cell power | at most 40% of full load | 63.6% (final netlist, extracted wires, clock tree in); 51.0% on branch `prescan-gating` (synthesised netlist) | `make power-final`, release run at 7d392b9; `runs/power/prescan_gating_2.rst` |
-| cells | about 32,000 (bar 96,000 synthesised) | 102,449 synthesised, buffers and ties aside | release run at 7d392b9 |
-| lane channel density | at most 60% | 65.5% to 67.2% between the banks (placement regions sized at 60%) | release run at 895b619, `runs/floorplan` |
-| gap vertical demand | at most 70% of derated tracks | 30.9% | release run at 895b619, `runs/floorplan` |
+| cells | about 32,000 (bar 96,000 synthesised) | 103,173 synthesised, buffers and ties aside | release run 4 at 36114ef |
+| lane channel density | at most 60% | 65.0% to 66.3% between the banks (placement regions sized at 60%) | release run 4 at 36114ef, `runs/floorplan` |
+| gap vertical demand | at most 70% of derated tracks | 33.9% | release run 4 at 36114ef, `runs/floorplan` |
 
-Die 3,554.40 x 1,791.72 um, core 3,535.20 x 1,769.04 um (46% of the
-synthesised area with one tie cell per tie load, 2:1, long side south), from
-the release runs at 895b619 and 7d392b9, whose synthesised areas give the
-same outline. The feed points are on y = 895.86 um at x = 345.44, 1,056.32,
-1,767.20, 2,478.08 and 3,188.96 um (VDD) and 20 um further east (VSS). The
-RTL is **not frozen**: the sign-off run's worst path is the lane's
-conversion stage, whose fix is on branch `lane-convert` (`runs/lane_convert.rst`,
-bit-exact against the main line, not yet routed), and the SRAM read paths
-need early SRAM clocks, which the flow does not yet build
-(`runs/clock_tree_trials.rst`). CI (`make ci` on a clean clone with an empty
-HOME, three flow threads) passed at commit 1510973 in 42 minutes; later
-commits change the ECO stage, which CI does not run, and documents.
+**RTL freeze** is declared at commit 36114ef, whose RTL is that of
+commit 56b9f62 (the lane conversion, `runs/lane_convert.rst`, the last RTL
+change). The outline is fixed with it, from 46% utilisation of the
+synthesised area with one tie cell per tie load, as a 2:1 rectangle with the
+long side south: die 3,559.20 x 1,795.50 um, core 3,540.00 x 1,772.82 um
+from (9.60, 11.34) um. Each rail is fed at five points on y = 897.75 um:
+VDD at x = 345.92, 1,057.76, 1,769.60, 2,481.44 and 3,193.28 um, VSS at
+x = 365.92, 1,077.76, 1,789.60, 2,501.44 and 3,213.28 um. These are the
+figures of release run 4 (`runs/release_freeze.rst`). CI (`make ci` on a
+clean clone with an empty HOME, three flow threads) passed at commit f27e8f7
+in 48 minutes; later commits change only records, the README and the
+pending list.
 
-Closed on the release run at 7d392b9 after its ECO: lock, design, bench,
-coverage (99.47% of lines, 98.23% of branches), mutants (30 of 30; control
-group 18 of 20), structure (unread inputs and constant outputs listed with
-their reasons), crossings (every crossing listed), equivalence, RTL
-comparison, gate-level simulation, placement, grid, macros, LVS (SRAMs as
-black boxes), DRC, corners, parasitics, sign-off power and hold at every
-corner, routing, IR drop,
-SDC, constrained endpoints and exceptions. The project's own checks on the same database: final
+Closed on release run 4 after its ECO: lock, design, bench, coverage,
+mutants (30 of 30; control group 18 of 20), structure (unread inputs and
+constant outputs listed with their reasons), crossings (every crossing
+listed), equivalence, RTL comparison, gate-level simulation, placement,
+grid, macros, LVS (SRAMs as black boxes), corners, parasitics, sign-off
+power (178.4 mW), routing, antenna, SDC, constrained endpoints, exceptions
+and the goals. The project's own checks on the same database: final
 floorplan, TopMetal2, gate-level scan shift through all ten chains, BIST and
-four-state runs, the RTL four-state run, and the hand-off views with their
-SPEF read back at 158,656 nets. Open: setup, antenna, slew and capacitance,
-size, idle and prescan power, clock-pin slew at the typical corner, and the
-sign-off record (`runs/signoff.csv`, written only by a full run with
-`--record`).
+four-state runs and the RTL four-state run. Open: setup, hold by 8.5 ps in
+shift, slew and capacitance, clock-pin slew at the typical corner, one DRC
+spacing, size, idle and prescan power, and the IR drop on this outline.
+`runs/signoff.csv` holds the figures of this run.
 
 ## Layout of the repository
 
