@@ -71,6 +71,11 @@ far a resized cell may move, or must keep the old size where it cannot be
 placed nearby. That was found after the sign-off run had started, and was
 not fixed.
 
+The routed layout after the ECO, from the flow's own picture, reduced to
+1,200 pixels and 64 colours, is ``release_freeze_final.png``.
+
+.. image:: release_freeze_final.png
+
 Sign-off run
 ------------
 
