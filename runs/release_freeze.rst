@@ -124,7 +124,16 @@ antenna rounds cleared every net, and the clock-pin slew misses fell from
 108 to 69 pins without a change to the tree. ``runs/signoff.csv`` holds
 this run's figures. The project's own checks on the ECO's database:
 FINAL FLOORPLAN, TOPMETAL2, SCAN_SHIFT (ten chains), GATE_BIST,
-GATE_FOURSTATE and FOURSTATE pass.
+GATE_FOURSTATE and FOURSTATE pass, the hand-off views were written (their
+typical SPEF read back at 157,241 nets), and POWER WINDOWS fails::
+
+    window        from ns      to ns   cells mW  macros mW   total mW  pins %
+    idle            408.0     6408.0     42.527      0.613     43.141  100.00
+    prescan        6567.0    22972.0    101.259     20.555    121.813  100.00
+    full_load     75165.0   165129.0    160.558     17.966    178.525  100.00
+
+    idle/full_load standard-cell power 26.5% (over 15%)
+    prescan/full_load standard-cell power 63.1% (over 40%)
 
 ECO steps tried on release run 3's database
 -------------------------------------------

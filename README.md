@@ -46,8 +46,8 @@ figure.
 | antenna | no violation | none | sign-off run on release run 4 after its ECO |
 | slew and capacitance | within the Liberty limits | 14 slew and 30 capacitance pins over at the slow corner | same |
 | static IR drop at 1.25 x full load | at most 2% | 1.05% VDD (12.6 mV), 1.03% VSS (12.4 mV), static, fed at the five points per rail | sign-off run on release run 3 (7d392b9); not reached on release run 4 |
-| idle cell power | at most 15% of full load | 26.7% (final netlist, extracted wires, clock tree in) | `make power-final`, release run at 7d392b9 |
-| prescan cell power | at most 40% of full load | 63.6% (final netlist, extracted wires, clock tree in); 51.0% on branch `prescan-gating` (synthesised netlist) | `make power-final`, release run at 7d392b9; `runs/power/prescan_gating_2.rst` |
+| idle cell power | at most 15% of full load | 26.5% (final netlist, extracted wires, clock tree in) | `make power-final`, release run 4 at 36114ef |
+| prescan cell power | at most 40% of full load | 63.1% (final netlist, extracted wires, clock tree in); 51.0% on branch `prescan-gating` (synthesised netlist) | `make power-final`, release run 4 at 36114ef; `runs/power/prescan_gating_2.rst` |
 | cells | about 32,000 (bar 96,000 synthesised) | 103,173 synthesised, buffers and ties aside | release run 4 at 36114ef |
 | lane channel density | at most 60% | 65.0% to 66.3% between the banks (placement regions sized at 60%) | release run 4 at 36114ef, `runs/floorplan` |
 | gap vertical demand | at most 70% of derated tracks | 33.9% | release run 4 at 36114ef, `runs/floorplan` |
@@ -73,7 +73,7 @@ grid, macros, LVS (SRAMs as black boxes), corners, parasitics, sign-off
 power (178.4 mW), routing, antenna, SDC, constrained endpoints, exceptions
 and the goals. The project's own checks on the same database: final
 floorplan, TopMetal2, gate-level scan shift through all ten chains, BIST and
-four-state runs and the RTL four-state run. Open: setup, hold by 8.5 ps in
+four-state runs, the RTL four-state run and the hand-off views. Open: setup, hold by 8.5 ps in
 shift, slew and capacitance, clock-pin slew at the typical corner, one DRC
 spacing, size, idle and prescan power, and the IR drop on this outline.
 `runs/signoff.csv` holds the figures of this run.
