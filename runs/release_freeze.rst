@@ -109,7 +109,9 @@ size         open     103,173 cells against 96,000
 drc          fail     one M1.e spacing at (2770.83, 1185.91) um, at the corner
                       of ``tile_bank_7``
 ir           error    the sources were still the old outline's (2478.08 and
-                      2498.08 um lie on no strap of the new one)
+                      2498.08 um lie on no strap of the new one); rerun
+                      alone with the sources of f32910b it passes: 1.02% on
+                      VDD (12.3 mV), 1.01% on VSS (12.1 mV)
 antenna,     fail     every item passed: nothing was left under their pending
 record                rows, which 36114ef still had
 others       pass     lock, design, bench, coverage, mutants, structure,

@@ -23,7 +23,8 @@ final checks, and the RTL is frozen (below). The design is **not signed
 off**. Release run 4 (`make signoff` from a clean clone of 36114ef,
 `runs/release_freeze.rst`) reached SIGNOFF FAIL: 22 checks passed; size,
 slack, clocks and electrical are open; drc failed on one Metal1 spacing at a
-macro corner; ir stopped on power sources of the previous outline; antenna
+macro corner; ir stopped on power sources of the previous outline (rerun
+alone with the frozen outline's sources, it passes at 1.02%); antenna
 and record passed every item but failed on pending rows with nothing left
 under them (since removed). Setup misses by 8.59 ns on one BIST compare path
 whose gates the ECO moved across a macro, and by 1.75 ns elsewhere; slew,
@@ -45,7 +46,7 @@ figure.
 | detailed route | no violations | 1 after twelve rounds, 0 after the ECO's reroute; sign-off DRC finds one M1.e spacing | release run 4 at 36114ef |
 | antenna | no violation | none | sign-off run on release run 4 after its ECO |
 | slew and capacitance | within the Liberty limits | 14 slew and 30 capacitance pins over at the slow corner | same |
-| static IR drop at 1.25 x full load | at most 2% | 1.05% VDD (12.6 mV), 1.03% VSS (12.4 mV), static, fed at the five points per rail | sign-off run on release run 3 (7d392b9); not reached on release run 4 |
+| static IR drop at 1.25 x full load | at most 2% | 1.02% VDD (12.3 mV), 1.01% VSS (12.1 mV), static, fed at the five points per rail | `signoff run --only ir` on release run 4 after its ECO, with the frozen outline's sources (f32910b) |
 | idle cell power | at most 15% of full load | 26.5% (final netlist, extracted wires, clock tree in) | `make power-final`, release run 4 at 36114ef |
 | prescan cell power | at most 40% of full load | 63.1% (final netlist, extracted wires, clock tree in); 51.0% on branch `prescan-gating` (synthesised netlist) | `make power-final`, release run 4 at 36114ef; `runs/power/prescan_gating_2.rst` |
 | cells | about 32,000 (bar 96,000 synthesised) | 103,173 synthesised, buffers and ties aside | release run 4 at 36114ef |
@@ -75,7 +76,8 @@ and the goals. The project's own checks on the same database: final
 floorplan, TopMetal2, gate-level scan shift through all ten chains, BIST and
 four-state runs, the RTL four-state run and the hand-off views. Open: setup, hold by 8.5 ps in
 shift, slew and capacitance, clock-pin slew at the typical corner, one DRC
-spacing, size, idle and prescan power, and the IR drop on this outline.
+spacing, size, and idle and prescan power. The IR drop passed when rerun
+alone with the corrected sources.
 `runs/signoff.csv` holds the figures of this run.
 
 ## Layout of the repository
