@@ -81,7 +81,8 @@ worked into the specification before the lane and sequencer RTL was written.
        is 58.3% of full load on the synthesised netlist of commit 11d0916
        and 51.0% on branch ``prescan-gating``; on the final netlist of the
        release run at 7d392b9, with the clock tree and extracted wires,
-       63.6%, and idle 26.7%, ``runs/release_eco.rst``; open); assertion
+       63.6%, and idle 26.7%, ``runs/release_eco.rst``; on release run 4
+       at the RTL freeze 63.1% and 26.5%, ``runs/release_freeze.rst``; open); assertion
        ``prescan_banks_off`` in the top that no inverse or
        tile bank is enabled in PRESCAN, and the gating checks of
        ``tb/assert/cwe_power_checks.sv`` (every tile and inverse macro's
