@@ -22,9 +22,9 @@ global route, after repair         -2.09       -518        0 overflows, 17 hold 
 routed, final report               -2.38       -315        hold -0.32 ns (flow, extracted)
 =================================  ==========  ==========  ===============================
 
-The placement is the same as that of the branch run in
-``runs/lane_convert.rst`` (-1.68 and -102 ns), so the flow repeats at a
-fixed thread count. After the tree the worst path runs from the
+The placement gives exactly the figures of the branch run in
+``runs/lane_convert.rst`` (-1.68 and -102 ns, the same RTL at three threads
+against eight). After the tree the worst path runs from the
 ``wgt_ready`` port to a clock gate's enable (-2.36 ns): the gates sit early
 in the tree while the port budget counts from the registers' mean clock
 arrival, and the port drives the gates of the weight port over a long
@@ -42,9 +42,9 @@ The ECO stage
 their drivers, and then ``repair_design`` put in 61 buffers in 98 nets,
 setup repair sized up 661 cells and swapped pins on 619, and hold repair put
 in 410 buffers. 2,347 nets were touched and 1,853 wires taken off. The
-router went from 12,893 violations to 0 in seven rounds, and three antenna
-rounds (100, 2 and no further diodes) left no net over the ratio in the
-router's check, with no routing violation.
+router went from 12,893 violations to 0 in seven rounds, and two antenna
+rounds (100 and 2 diodes) left no net over the ratio in the router's check
+and no routing violation.
 
 =================================  ==========  ==========  ===============================
 stage                              WNS (ns)    TNS (ns)    other
@@ -82,8 +82,10 @@ Sign-off run
 ``make signoff`` then ran the sign-off command (six threads, with
 ``--record``) beside the project's own checks, two at a time. The sign-off
 command started at 36114ef's configuration and pending list. The clone was
-fast-forwarded to f32910b a few minutes into the checks, which changed the
-pending list and the power sources but reached no check that had started.
+fast-forwarded to f32910b twelve minutes into the checks. That changed the
+pending list and the power sources in the working tree, but the sign-off
+command had read its configuration and pending list at the start, and the
+other checks had started too.
 The verdict::
 
     SIGNOFF FAIL zeballos_cwe (not signed off): 22 passed; failed: antenna,
