@@ -163,15 +163,15 @@ ECO on release run 3's database                 WNS (ns)    TNS (ns)    hold (ns
 ==============================================  ==========  ==========  ==========  ==============
 before (routed, flow's extraction)              -1.88       -473        -0.08       3
 release run 3's ECO (c80d900)                   -1.89       -260        +0.05       3
-electrical step and four antenna rounds         -1.92       -245        +0.02       0
+ECO of 36114ef (electrical step, four rounds)    -1.92       -245        +0.02       0
 all three steps                                 -1.52       -229        -0.34       0
 ==============================================  ==========  ==========  ==========  ==============
 
 With all three steps, 156 leaf clock buffers moved and 59 electrical and
 103 setup-wire buffers went in. The electrical step cleared every slew miss,
 and three or four antenna rounds cleared the antennas in the router's
-check. With all three steps the
-worst setup path gained 0.36 ns, but hold broke: the moved clock buffers
+check. The ECO of 36114ef is the one that release run 4 ran. With all three
+steps the worst setup path gained 0.36 ns, but hold broke: the moved clock buffers
 change the registers' clock arrival, and hold repair runs before those nets
 are routed and extracted again. The worst hold path is a scan path into
 ``stream_port.write_data[103]/SCD``, whose clock now arrives later. The
