@@ -581,11 +581,11 @@ module cwe_lane #(
     logic               multiply_load;
     logic               operand_a_load;
     logic [3:0]         multiply_negate;
-    logic [35:0]        product_sum [4];
-    logic [35:0]        product_carry [4];
-    logic [3:0]         product_top;
+    logic               scale_place;
+    logic [51:0]        product_sum [4];
+    logic [51:0]        product_carry [4];
+    logic [51:0]        correction [2];
     logic               combine_load;
-    logic               combine_shift;
     logic signed [51:0] pair_real;
     logic signed [51:0] pair_imag;
     logic signed [17:0] read_real;
@@ -1156,58 +1156,58 @@ module cwe_lane #(
         end
     end
 
-    // Multiply stage: four Booth products, each left as a sum and a carry row
+    // Multiply stage: four Booth products, each left as a sum and a carry row.
+    // A scale moves the first product of each half up by 16 bits here, so
+    // that the combine adder sees no select. The correction row takes off the
+    // 2^35 of each product and adds back the top digit's sign, which the
+    // Booth rows leave out.
+    assign scale_place = drain_multiply && !drain_unit[2] && !walk_stage[3];
+
     always_ff @(posedge clk) begin
         if (multiply_load) begin
             for (int m = 0; m < 4; m++) begin
-                {product_carry[m], product_sum[m]} <= booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
-                product_top[m] <= operand_b[m % 2][17] ^ multiply_negate[m];
+                logic [35:0] sum;
+                logic [35:0] carry;
+                {carry, sum} = booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
+                if (m % 2 == 0 && scale_place) begin
+                    product_sum[m] <= {sum, 16'd0};
+                    product_carry[m] <= {carry, 16'd0};
+                end else begin
+                    product_sum[m] <= 52'(sum);
+                    product_carry[m] <= 52'(carry);
+                end
+            end
+            for (int h = 0; h < 2; h++) begin
+                logic top_first;
+                logic top_second;
+                top_first = operand_b[0][17] ^ multiply_negate[2*h];
+                top_second = operand_b[1][17] ^ multiply_negate[2*h+1];
+                if (scale_place) begin
+                    correction[h] <= 52'h7_FFF8_0000_0000 | (52'(top_first) << 32) | (52'(top_second) << 16);
+                end else begin
+                    correction[h] <= 52'hF_FFF0_0000_0000 | (52'({top_first & top_second, top_first ^ top_second}) << 16);
+                end
             end
         end
     end
 
-    // Combine controls, registered from the multiply stage. The shift keeps
-    // its last value between operations, so that the adder inputs do not
-    // move for every prescan entry.
     always_ff @(posedge clk) begin
-        combine_load <= 1'b0;
         if (walk_stage[3]) begin
             combine_load <= 1'b1;
-            combine_shift <= 1'b0;
         end else if (drain_multiply) begin
-            if (!drain_unit[2]) begin
-                combine_load <= 1'b1;
-                combine_shift <= 1'b1;
-            end
-        end else if (multiply_kind == OP_MAC || multiply_kind == OP_PIVOT) begin
-            combine_load <= 1'b1;
-            combine_shift <= 1'b0;
-        end else if (multiply_kind == OP_PIXEL && multiply_op.term) begin
-            combine_load <= 1'b1;
-            combine_shift <= 1'b0;
+            combine_load <= !drain_unit[2];
+        end else begin
+            combine_load <= multiply_kind == OP_MAC || multiply_kind == OP_PIVOT
+                || (multiply_kind == OP_PIXEL && multiply_op.term);
         end
     end
 
-    // Combine stage: both products of a half and a correction row go into one
-    // adder. For a scale the first product is moved up by 16 bits. The
-    // correction takes off the 2^35 of each product and adds back the top
-    // digit's sign, which the multiply stage left out.
+    // Combine stage: both products of a half and the correction row go into
+    // one adder
     always_ff @(posedge clk) begin
-        logic [51:0] terms [4];
-        logic [51:0] correction [2];
-        for (int m = 0; m < 4; m++) begin
-            terms[m] = 52'(m % 2 == 0 && combine_shift ? {product_sum[m], 16'd0} : 52'(product_sum[m]));
-        end
-        for (int h = 0; h < 2; h++) begin
-            if (combine_shift) begin
-                correction[h] = 52'h7_FFF8_0000_0000 | (52'(product_top[2*h]) << 32) | (52'(product_top[2*h+1]) << 16);
-            end else begin
-                correction[h] = 52'hF_FFF0_0000_0000 | (52'({product_top[2*h] & product_top[2*h+1], product_top[2*h] ^ product_top[2*h+1]}) << 16);
-            end
-        end
         if (combine_load) begin
-            pair_real <= terms[0] + 52'(combine_shift ? {product_carry[0], 16'd0} : 52'(product_carry[0])) + terms[1] + 52'(product_carry[1]) + correction[0];
-            pair_imag <= terms[2] + 52'(combine_shift ? {product_carry[2], 16'd0} : 52'(product_carry[2])) + terms[3] + 52'(product_carry[3]) + correction[1];
+            pair_real <= product_sum[0] + product_carry[0] + product_sum[1] + product_carry[1] + correction[0];
+            pair_imag <= product_sum[2] + product_carry[2] + product_sum[3] + product_carry[3] + correction[1];
         end
     end
 
