@@ -354,10 +354,6 @@ module cwe_lane #(
         return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
     endfunction
 
-    function automatic logic [103:0] compress_wide(input logic [51:0] x, input logic [51:0] y, input logic [51:0] z);
-        return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
-    endfunction
-
     // Radix-4 Booth product in carry-save form. The rows are kept
     // non-negative, so sum + carry is exact with no wrap at bit 36, and it
     // equals +-a b + 2^35 - t 2^16, where t is the sign of the top digit. That
@@ -586,8 +582,9 @@ module cwe_lane #(
     logic               operand_a_load;
     logic [3:0]         multiply_negate;
     logic               scale_place;
-    logic [51:0]        pair_sum [2];
-    logic [51:0]        pair_carry [2];
+    logic [51:0]        product_sum [4];
+    logic [51:0]        product_carry [4];
+    logic [51:0]        correction [2];
     logic               combine_load;
     logic signed [51:0] pair_real;
     logic signed [51:0] pair_imag;
@@ -1159,43 +1156,37 @@ module cwe_lane #(
         end
     end
 
-    // Multiply stage: four Booth products, each a sum and a carry row, and
-    // the two products of each half with the half's correction row pressed
-    // into one sum and one carry row. A scale moves the first product of each
-    // half up by 16 bits. The correction takes off the 2^35 of each product
-    // and adds back the top digit's sign, which the Booth rows leave out.
+    // Multiply stage: four Booth products, each left as a sum and a carry row.
+    // A scale moves the first product of each half up by 16 bits here, so
+    // that the combine adder sees no select. The correction row takes off the
+    // 2^35 of each product and adds back the top digit's sign, which the
+    // Booth rows leave out.
     assign scale_place = drain_multiply && !drain_unit[2] && !walk_stage[3];
 
     always_ff @(posedge clk) begin
         if (multiply_load) begin
+            for (int m = 0; m < 4; m++) begin
+                logic [35:0] sum;
+                logic [35:0] carry;
+                {carry, sum} = booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
+                if (m % 2 == 0 && scale_place) begin
+                    product_sum[m] <= {sum, 16'd0};
+                    product_carry[m] <= {carry, 16'd0};
+                end else begin
+                    product_sum[m] <= 52'(sum);
+                    product_carry[m] <= 52'(carry);
+                end
+            end
             for (int h = 0; h < 2; h++) begin
-                logic [35:0] sum_first;
-                logic [35:0] carry_first;
-                logic [35:0] sum_second;
-                logic [35:0] carry_second;
-                logic        top_first;
-                logic        top_second;
-                logic [51:0] rows [5];
-                logic [51:0] level_1 [2];
-                logic [51:0] level_2 [2];
-                {carry_first, sum_first} = booth_product(operand_a[2*h], operand_b[0], multiply_negate[2*h]);
-                {carry_second, sum_second} = booth_product(operand_a[2*h+1], operand_b[1], multiply_negate[2*h+1]);
+                logic top_first;
+                logic top_second;
                 top_first = operand_b[0][17] ^ multiply_negate[2*h];
                 top_second = operand_b[1][17] ^ multiply_negate[2*h+1];
                 if (scale_place) begin
-                    rows[0] = {sum_first, 16'd0};
-                    rows[1] = {carry_first, 16'd0};
-                    rows[4] = 52'h7_FFF8_0000_0000 | (52'(top_first) << 32) | (52'(top_second) << 16);
+                    correction[h] <= 52'h7_FFF8_0000_0000 | (52'(top_first) << 32) | (52'(top_second) << 16);
                 end else begin
-                    rows[0] = 52'(sum_first);
-                    rows[1] = 52'(carry_first);
-                    rows[4] = 52'hF_FFF0_0000_0000 | (52'({top_first & top_second, top_first ^ top_second}) << 16);
+                    correction[h] <= 52'hF_FFF0_0000_0000 | (52'({top_first & top_second, top_first ^ top_second}) << 16);
                 end
-                rows[2] = 52'(sum_second);
-                rows[3] = 52'(carry_second);
-                {level_1[1], level_1[0]} = compress_wide(rows[0], rows[1], rows[2]);
-                {level_2[1], level_2[0]} = compress_wide(level_1[0], level_1[1], rows[3]);
-                {pair_carry[h], pair_sum[h]} <= compress_wide(level_2[0], level_2[1], rows[4]);
             end
         end
     end
@@ -1211,11 +1202,12 @@ module cwe_lane #(
         end
     end
 
-    // Combine stage: one adder for each half
+    // Combine stage: both products of a half and the correction row go into
+    // one adder
     always_ff @(posedge clk) begin
         if (combine_load) begin
-            pair_real <= pair_sum[0] + pair_carry[0];
-            pair_imag <= pair_sum[1] + pair_carry[1];
+            pair_real <= product_sum[0] + product_carry[0] + product_sum[1] + product_carry[1] + correction[0];
+            pair_imag <= product_sum[2] + product_carry[2] + product_sum[3] + product_carry[3] + correction[1];
         end
     end
 
