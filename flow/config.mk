@@ -35,7 +35,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(CWE_FLOW_DIR)/synth.tcl
+# The project's synthesis script gives ABC its own script in place of the
+# stock area script that ABC_AREA selects.
 export ABC_AREA = 1
+export CWE_ABC_SCRIPT = $(CWE_FLOW_DIR)/abc.script
 export ABC_CLOCK_PERIOD_IN_PS = 7350
 export CWE_CLOCKGATE_MIN_FLOPS = 8
 
@@ -43,7 +46,12 @@ export CWE_CLOCKGATE_MIN_FLOPS = 8
 # The outline is computed from the synthesised area by the floorplan hook.
 export CWE_UTILISATION = 0.46
 export CWE_ASPECT = 2.0
-export CWE_LANE_DENSITY = 0.60
+# The lane channel's height is sized at 64% of the lane with scan
+# flip-flops, the most that the centre column gives while about 190 um stay
+# below lane tile 2. The lane's placement region is sized at 55%, so that the
+# channel ends under 60% once repair has added its buffers.
+export CWE_LANE_DENSITY = 0.64
+export CWE_LANE_REGION_DENSITY = 0.55
 # The channel between the two banks of a tile pair carries the write data,
 # both read words, the address and the controls out of its mouth at the gap.
 # At 50 um the mouth was full and global route took the tile nets straight
@@ -81,6 +89,7 @@ export CWE_M5_OFFSET = 5.0
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CWE_FLOW_DIR)/lane_regions.tcl
+export POST_RESIZE_TCL = $(CWE_FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(CWE_FLOW_DIR)/release_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(CWE_FLOW_DIR)/scan_stitch.tcl
 export CWE_SCAN_CHAINS_CLK = 9

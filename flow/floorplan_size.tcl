@@ -76,8 +76,25 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 
 # Lane channel
 # The channel holds the lane at the target density between the two
-# keep-outs.
+# keep-outs. Scan replacement swaps each flip-flop for its scan twin after
+# this step (14.5 um2 more a flop), so the lane's flip-flops count at the
+# twin's area.
 source [file join [file dirname [info script]] lane_cones.tcl]
+
+set ::cwe_scan_twins [dict create sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1]
+
+proc lane_area_um2 {inst} {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $::cwe_scan_twins $name]} {
+        set twin [[ord::get_db] findMaster [dict get $::cwe_scan_twins $name]]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        return [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
+    if {[string match sg13g2_*df* $name]} {
+        utl::error FLW 903 "no scan twin listed for $name"
+    }
+    return [area_um2 $inst]
+}
 
 set macro_width 0.0
 set lane_area_max 0.0
@@ -89,7 +106,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set named_area($lane) 0.0
     foreach inst [dict get $cells named] {
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set named_area($lane) [expr {$named_area($lane) + [area_um2 $inst]}]
+            set named_area($lane) [expr {$named_area($lane) + [lane_area_um2 $inst]}]
         }
     }
     set cone($lane) [dict get $cells cone]

@@ -3,13 +3,14 @@
 # Global placement pulled part of each centre lane across its banks into the
 # central band, and global route then took those nets straight over the
 # SRAMs. Each lane's registers and its own logic cone are therefore held in
-# the channel between its banks. Cells shared between lanes, and buffers
-# added later, stay free.
+# the channel between its banks, and the region is exclusive, so that no
+# other cell is placed in it. Cells shared between lanes, and buffers added
+# later, stay free.
 #
-# The channel height was sized before scan replacement, which adds about a
-# fifth to a lane, and the centre column has no height to spare. The region
-# therefore widens into the gaps until the lane sits at the channel density:
-# a centre lane on both sides, a side lane towards the centre.
+# The centre column has no height to spare, so the channel holds the lane at
+# 64%. Repair buffers and upsized cells then add about four points to the
+# channel in placement, so the region is sized at a lower density and widens
+# into the gaps: a centre lane on both sides, a side lane towards the centre.
 source [file join [file dirname [info script]] lane_cones.tcl]
 
 set block [ord::get_db_block]
@@ -57,7 +58,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
 
     set height [expr {double($ury - $lly) / $dbu}]
-    set width [expr {$area / $::env(CWE_LANE_DENSITY) / $height}]
+    set width [expr {$area / $::env(CWE_LANE_REGION_DENSITY) / $height}]
     set extra [expr {max(0, round(($width - double($urx - $llx) / $dbu) * $dbu))}]
     if {$llx == [$core xMin]} {
         set urx [expr {$urx + ($extra + $site - 1) / $site * $site}]
@@ -70,7 +71,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
 
     set region [odb::dbRegion_create $block "lane_${lane}_channel"]
-    $region setRegionType INCLUSIVE
+    $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $llx $lly $urx $ury
     set group [odb::dbGroup_create $region "lane_${lane}_cells"]
     foreach inst $members {

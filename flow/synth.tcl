@@ -43,6 +43,14 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+# ABC maps twice. The first map derives a gate library with load-dependent
+# delays from the Liberty view, and &nf then maps the logic again, with
+# structural choices from &dch, against that library instead of unit delays.
+# It uses the kit's multiplexers and and-or-invert gates far more often than
+# map, whose netlist had one inverter in every ten cells. Its area recovery
+# relaxes every path up to the slowest one, so that path sets the budget of
+# the whole design.
+lset abc_args [expr {[lsearch -exact $abc_args -script] + 1}] $::env(CWE_ABC_SCRIPT)
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

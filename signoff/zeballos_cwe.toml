@@ -107,7 +107,7 @@ reason = "the kit's SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 p
 
 # Supply enters where the chip's TopMetal2 straps cross the long axis, five
 # points per rail at x = (i + 0.5) W / 5, VDD 10 um west and VSS 10 um east
-# (die 3559.20 x 1795.50 um, the outline at RTL freeze)
+# (die 3580.80 x 1806.84 um, from the synthesised area of the &nf mapping)
 [power]
-sources.VDD = [["TopMetal1", 345.92, 897.750], ["TopMetal1", 1057.76, 897.750], ["TopMetal1", 1769.60, 897.750], ["TopMetal1", 2481.44, 897.750], ["TopMetal1", 3193.28, 897.750]]
-sources.VSS = [["TopMetal1", 365.92, 897.750], ["TopMetal1", 1077.76, 897.750], ["TopMetal1", 1789.60, 897.750], ["TopMetal1", 2501.44, 897.750], ["TopMetal1", 3213.28, 897.750]]
+sources.VDD = [["TopMetal1", 348.08, 903.420], ["TopMetal1", 1064.24, 903.420], ["TopMetal1", 1780.40, 903.420], ["TopMetal1", 2496.56, 903.420], ["TopMetal1", 3212.72, 903.420]]
+sources.VSS = [["TopMetal1", 368.08, 903.420], ["TopMetal1", 1084.24, 903.420], ["TopMetal1", 1800.40, 903.420], ["TopMetal1", 2516.56, 903.420], ["TopMetal1", 3232.72, 903.420]]
