@@ -64,12 +64,13 @@ worked into the specification before the lane and sequencer RTL was written.
    * - R5
      - A lane needs 93,000 to 129,000 um2, which overfills a 150 um channel.
      - high
-     - Lane channel sized from the synthesised lane at 60% density or less,
+     - Lane channel sized from the lane with its scan flip-flops at 64%,
        outline from the synthesised area. Global placement holds each lane in
-       a region over its channel, widened into the gaps to 60% once scan
-       flip-flops are in.
-     - placement density by region in ``runs/floorplan`` (45% to 57%); lane
-       regions of the release run in ``runs/lane_regions.rst``
+       an exclusive region over its channel, sized at 55% and widened into
+       the gaps, so that the channel ends under 60% with the repair buffers.
+     - placement density by region in ``runs/floorplan`` (lane channels
+       58.6% to 59.3% in release run 5 at a834820); the arrangements tried in
+       ``runs/placement_closure.rst``
    * - R6
      - Prescan power stays near half of full load, because the lanes stay busy
        in PRESCAN and unit gates leave their registers clocked.

@@ -306,14 +306,15 @@ Floorplan
 The outline is sized from the synthesised area at 46% utilisation as a 2:1
 rectangle with the long side south. The floorplan hook counts the standard
 cells without ABC's buffers but with one tie cell for every flip-flop that
-has no reset, and adds the SRAMs. At RTL freeze (release run 4 at commit
-36114ef) that is 1.733 mm2 of cells (103,173 logic cells) and 1.149 mm2 of
-SRAM, so the core is 3,540.00 x 1,772.82 um, from (9.60, 11.34) um, inside a
-die of 3,559.20 x 1,795.50 um. This outline is fixed with the RTL. The
-derivation is kept in the floorplan run record in ``runs/floorplan``.
+has no reset, and adds the SRAMs. With the RTL of commit 192570d and the
+mapping of ``flow/abc.script`` that is 1.767 mm2 of cells (90,855 logic
+cells) and 1.149 mm2 of SRAM, so the core is 3,561.60 x 1,784.16 um, from
+(9.60, 11.34) um, inside a die of 3,580.80 x 1,806.84 um. The outline moves
+with the synthesised area until the RTL is frozen again. The derivation is
+kept in the floorplan run record in ``runs/floorplan``.
 
 Three macro columns, one macro wide (784.48 um), stand flush with the core's
-west, east and north edges, and the two gaps between them are 593.12 and 593.44 um
+west, east and north edges, and the two gaps between them are 604.16 um
 wide.
 
 * The west column holds, from the north edge down, the tile pairs T0/T4 and
@@ -328,28 +329,31 @@ wide.
   overflowed after the clock tree (``runs/lane_regions.rst``). The side
   columns have height to spare.
 * A lane tile is the covariance bank (R0) over a lane channel over the
-  inverse bank (MX), so both banks face the lane. The channel is sized for
-  60% density. At commit 895b619 the largest lane holds 241,599 um2, and
-  241,599 um2 / (0.60 x 784.48 um) plus two 10 um keep-outs gives 536.76 um.
+  inverse bank (MX), so both banks face the lane. The channel height is
+  sized from the largest lane with its flip-flops at the size of their scan
+  twins (``sg13g2_sdfrbpq_1``), at 64%, which is the most the centre column
+  can give while keeping about 190 um below lane tile 2. In release run 5 (a834820)
+  the largest lane holds 277,655 um2, and 277,655 um2 / (0.64 x 784.48 um)
+  plus two 10 um keep-outs gives 574.56 um.
 * Global placement holds each lane's registers and the logic cone that only
-  that lane uses (about 18,800 cells) in a placement region over its channel.
-  Without it, part of each centre lane was placed across its banks in the
-  central band, and global route took those nets straight over the SRAMs.
-  Scan flip-flops add about a sixth to a lane after the channel is sized,
-  so the region widens into the gaps until the lane sits at 60%: both sides
-  for a centre lane, the gap side for a side lane. In the release run at
-  commit 895b619 the regions hold 18,721 to 18,787 cells each at 60% in
-  932.80 to 940.00 x 516.76 um. The regions are released before detailed
-  placement, because the detailed placer keeps every repair buffer out of
-  them.
+  that lane uses (about 17,000 cells) in an exclusive placement region over
+  its channel, which keeps every other cell out of it. Without a region, part
+  of each centre lane was placed across its banks in the central band, and
+  global route took those nets straight over the SRAMs. The region is sized
+  at 55%, because repair buffers and upsized cells add about four points to
+  the channel in placement, so it widens into the gaps: both sides for a
+  centre lane, the gap side for a side lane. In release run 5 (a834820) the regions
+  hold 17,017 to 17,120 cells each in 960.16 to 967.84 x 554.56 um. The regions are
+  released before detailed placement, because the detailed placer keeps every
+  repair buffer out of them.
 * The centre column holds lane tile 1 at the north edge, the central band
   (pixel register, row buffer, rsqrt, pixel norm, sequencer) and lane tile 2.
   The band takes the height left above the south strip, at least 150 um and
   at most 200 um, and the rest goes below lane tile 2, where the sample
-  muxes and the weight staging meet the south strip. In the release run the
-  band is 200 um and lane tile 2 ends 249.42 um above the core's south edge.
-  With 121 um there, global route overflowed at both ends of the strip
-  (``runs/lane_regions.rst``).
+  muxes and the weight staging meet the south strip. In release run 5 (a834820) the
+  band is 200 um and lane tile 2 ends 188.94 um above the core's south edge
+  (249.42 um in release run 4). With 121 um there, global route overflowed
+  at both ends of the strip (``runs/lane_regions.rst``).
 * The south strip, 100 um deep, holds the port registers in pin order.
 * The west edge carries the register bus, clocks, resets and test pins, next
   to the register file and the crossings.
@@ -368,7 +372,7 @@ Power grid
 ----------
 
 Metal1 rails feed the rows. TopMetal1 straps (6 um wide, a VDD and VSS pair
-every W/40 = 88.86 um in the release run) run north-south and are the block's supply pins.
+every W/40 = 89.52 um in release run 5) run north-south and are the block's supply pins.
 Metal5 straps (2 um, 21 um pitch from 5 um above each macro's lower edge) run
 east-west over the SRAMs only, where they cross the macros' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` columns. The pitch puts a VDD strap across both
@@ -378,9 +382,9 @@ grid tool fail, so the logic is fed from TopMetal1 through the rails.
 Nothing is drawn on TopMetal2.
 
 Supply enters at five feed points per rail on the long axis, y = H/2 =
-897.75 um, at pair centres x = (i + 0.5) W/5 = 355.92, 1,067.76, 1,779.60,
-2,491.44 and 3,203.28 um (the die of 3,559.20 x 1,795.50 um fixed at RTL
-freeze), with VDD 10 um west and VSS 10 um east of each centre. A TopMetal1 strap of each rail passes under every feed point, and the
+903.42 um, at pair centres x = (i + 0.5) W/5 = 358.08, 1,074.24, 1,790.40,
+2,506.56 and 3,222.72 um (the die of 3,580.80 x 1,806.84 um in release run
+5), with VDD 10 um west and VSS 10 um east of each centre. A TopMetal1 strap of each rail passes under every feed point, and the
 sign-off configuration feeds the grid at exactly these ten points. The locked
 limit is 1.6% static drop at full-load power (2% at 1.25 times that).
 

@@ -50,6 +50,15 @@ release run 4, routed      36114ef  6_report       -2.38       -315       -0.32 
 release run 4, ECO         36114ef  eco 6_report   -7.58       -153       +0.04      0         0          410 hold buffers, 661 sized; one displaced path
 release run 4, sign-off    36114ef  sign-off       -8.59       -296       -0.01      0         1 (drc)    next path -1.75 ns; SIGNOFF FAIL
 trial ECO, release run 3   7d392b9  eco            -1.52       -229       -0.34      0         0          clock moves, electrical and setup-wire steps
+trial C, ``&nf`` unit      36114ef  3_place        -2.84       -315       not read   n/a       n/a        85,176 cells, ABC's &nf on unit delays
+trial N                    48b5d99  3_place        -1.78       -80        not read   n/a       n/a        88,722 cells, scale shift and new rsqrt
+trial P                    48b5d99  3_place        -0.78       -8.1       not read   n/a       n/a        90,103 cells, map then &nf
+trial Q                    48b5d99  3_place        -0.12       -0.28      not read   n/a       n/a        90,855 cells, map then &dch and &nf
+trial R2                   a6ae6d4  3_4            -3.97       -1,261     not read   n/a       n/a        products merged in the multiply stage, reverted
+trial R3                   192570d  3_place        -1.97       -26.1      not read   n/a       n/a        inclusive regions at 53%, channels 52.9-57.6%
+trial S5                   192570d  3_place        -0.19       -1.50      not read   n/a       n/a        exclusive regions at 55%, channels 58.6-59.3%
+trial S6                   192570d  3_4            -3.63       -173       not read   n/a       n/a        exclusive regions at 54% on a 537 um channel
+release run 5, placement   a834820  3_place        -0.19       -1.50      not read   n/a       n/a        90,855 cells, channels 58.6% to 59.3%
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -89,6 +98,10 @@ Records:
 * ``release_freeze.rst``: release run 4 at the RTL freeze, its ECO and
   sign-off run, and the ECO steps tried afterwards on release run 3's
   database.
+* ``placement_closure.rst``: the reopened freeze, the lane and rsqrt
+  changes, the &nf mapping, setup repair after placement and the lane
+  regions, which brought placed timing, size and the lane channels within
+  their targets.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then

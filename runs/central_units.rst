@@ -46,8 +46,8 @@ partial sum arrives 11 cycles after the sequencer starts it, and assertions
 in the pixel norm fire if the lane's result latency moves. None of this has
 been placed yet.
 
-Rsqrt in short steps, not adopted yet
--------------------------------------
+Rsqrt in short steps
+--------------------
 
 In the release run at 895b619 the rsqrt's Newton step became the worst
 endpoint after placement (``rsqrt.narrow`` to ``rsqrt.wide``, -1.90 ns,
@@ -73,7 +73,8 @@ commit     change                                           slack (ns)  cells   
 47d4001    normaliser tree                                  +3.70       9,910   439
 =========  ===============================================  ==========  ======  ==========
 
-It is not on the main line yet, because it adds 6,428 cells to a design that
-is already over its size bar, and it has not been placed. Merging the two
-product trees might save about 1,200 cells. Placement of the branch, and of
-the cheaper step at 435d364, decides which one goes in.
+It stayed off the main line while the design was over its size bar. Once
+the ``&nf`` mapping had brought the design well under the bar, the unit of
+47d4001 went in with commit 48b5d99, and no rsqrt path fails after placement
+any more (``runs/placement_closure.rst``). The cheaper step at 435d364 was
+not placed.

@@ -12,18 +12,18 @@ files were still being edited while the run went on. It was started as::
 The figures in this folder were first made by ``make floorplan-figures`` on
 its ``3_place.odb``. They have since been remade from the CI flow at commit
 d086590 (see the placement record after the lane pipelining), from the
-release run at commit 895b619 (``runs/release_route.rst``) and last from
-release run 4 at commit 36114ef, the RTL freeze (``runs/release_freeze.rst``).
-Each names its run in its title. The tables below are from the first run.
+release run at commit 895b619 (``runs/release_route.rst``), from release run
+4 at commit 36114ef (``runs/release_freeze.rst``) and last from release run 5
+at commit a834820 (``runs/placement_closure.rst``). Each names its run in its
+title. The tables below are from the first run.
 
-In release run 4 the channels between the lane banks hold 65.0% to 66.3%
-(lane 0 lowest, lane 1 highest), over the 60% target: the lanes' placement
-regions are sized at 60% but widen into the gaps, and the cells stay mostly
-between the banks. The central band holds 60.3%, the strip below lane tile 2
-50.8%, the gaps 36.2% (west) and 38.9% (east) and the south strip 37.4%. The
-vertical demand across the gaps peaks at 33.9% (west, y = 866 um) and 32.5%
-(east, y = 456 um) of the derated tracks. The release run at 895b619 read
-65.5% to 67.2% in the channels and 30.9% and 27.2% across the gaps.
+In release run 5 the channels between the lane banks hold 58.6% to 59.3% (lane 0 lowest, lane 3 highest), under
+the 60% target: each lane channel is sized at 64% of the lane with its scan
+flip-flops, and the lane's exclusive placement region at 55% widens it into
+the gaps. The central band holds 59.2%, the strip below lane tile 2 54.3%, the
+gaps 36.6% (west) and 43.2% (east) and the south strip 39.3%. The vertical
+demand across the gaps peaks at 37.5% (west, y = 1,096 um) and 36.6% (east, y = 1,116 um) of the derated tracks. Release run 4
+read 65.0% to 66.3% in the channels, with regions sized at 60%.
 
 Synthesis
 ---------
@@ -35,16 +35,16 @@ found faster on this kit than the default script.
 ``sg13g2_slgcp_1`` with SCE on ``test_mode``. The counts come from
 ``reports/synth_cells.txt`` and ``reports/floorplan_plan.txt`` of the run.
 
-=====================================  ============  ==============
-item                                   count         area (um2)
-=====================================  ============  ==============
-all cells                              252,053
-ABC buffers (removed at the floorplan) 128,654       940,064
-logic cells without buffers            123,381       1,682,638
-flip-flops                             13,240
-clock gates, all inferred              223
-SRAM macros                            16            1,149,357
-=====================================  ============  ==============
+=======================================  ============  ==============
+item                                     count         area (um2)
+=======================================  ============  ==============
+all cells                                252,053
+ABC buffers (removed at the floorplan)   128,654       940,064
+logic cells without buffers              123,381       1,682,638
+flip-flops                               13,240
+clock gates, all inferred                223
+SRAM macros                              16            1,149,357
+=======================================  ============  ==============
 
 The logic is 2.3 times the plan's 0.74 mm2 and 3.9 times its 32,000 cells.
 The locked limit allows 96,000 logic cells in the synthesised netlist (1.5
@@ -79,22 +79,22 @@ and the 300 um central band) reaches down to 138 um above the core's lower
 edge, which leaves no room between lane tile 2 and the south strip. The gaps
 between the columns are 578.7 um wide instead of about 255 um.
 
-========================  =====  ==========  ==========  ==========  ==========
+========================  ======  ==========  ==========  ==========  ==========
 SRAM                      orient  x0 (um)     y0 (um)     x1 (um)     y1 (um)
-========================  =====  ==========  ==========  ==========  ==========
-tile_bank_0               R0     9.600       1650.260    794.080     1769.040
-tile_bank_4               MX     9.600       1481.480    794.080     1600.260
-tile_bank_1               R0     9.600       1360.700    794.080     1479.480
-tile_bank_5               MX     9.600       1191.920    794.080     1310.700
-lane_0 cov_bank           R0     9.600       1125.560    794.080     1189.920
-lane_0 inv_bank           MX     9.600       524.440     794.080     588.800
-lane_1 cov_bank           R0     1372.800    1704.680    2157.280    1769.040
-lane_1 inv_bank           MX     1372.800    1103.560    2157.280    1167.920
-lane_2 cov_bank           R0     1372.800    739.200     2157.280    803.560
-lane_2 inv_bank           MX     1372.800    138.080     2157.280    202.440
+========================  ======  ==========  ==========  ==========  ==========
+tile_bank_0               R0      9.600       1650.260    794.080     1769.040
+tile_bank_4               MX      9.600       1481.480    794.080     1600.260
+tile_bank_1               R0      9.600       1360.700    794.080     1479.480
+tile_bank_5               MX      9.600       1191.920    794.080     1310.700
+lane_0 cov_bank           R0      9.600       1125.560    794.080     1189.920
+lane_0 inv_bank           MX      9.600       524.440     794.080     588.800
+lane_1 cov_bank           R0      1372.800    1704.680    2157.280    1769.040
+lane_1 inv_bank           MX      1372.800    1103.560    2157.280    1167.920
+lane_2 cov_bank           R0      1372.800    739.200     2157.280    803.560
+lane_2 inv_bank           MX      1372.800    138.080     2157.280    202.440
 tile_bank_2, 3, 6, 7      as 0, 1, 4, 5 at x0 = 2736.320
 lane_3 banks              as lane_0 at x0 = 2736.320
-========================  =====  ==========  ==========  ==========  ==========
+========================  ======  ==========  ==========  ==========  ==========
 
 Pins, grid and scan
 -------------------

@@ -19,66 +19,53 @@ tests that cover them in `doc/design_review.rst`.
 
 The RTL, the bit-exact model, the testbench and the whole flow are in place,
 with a routed-database ECO stage, the hand-off views and the project's own
-final checks, and the RTL is frozen (below). The design is **not signed
-off**. Release run 4 (`make signoff` from a clean clone of 36114ef,
-`runs/release_freeze.rst`) reached SIGNOFF FAIL: 22 checks passed; size,
-slack, clocks and electrical are open; drc failed on one Metal1 spacing at a
-macro corner; ir stopped on power sources of the previous outline (rerun
-alone with the frozen outline's sources, it passes at 1.02%); antenna
-and record passed every item but failed on pending rows with nothing left
-under them (since removed). Setup misses by 8.59 ns on one BIST compare path
-whose gates the ECO moved across a macro, and by 1.75 ns elsewhere; slew,
-capacitance and clock-pin slew limits are broken at a few dozen pins; the
-synthesised size is over the sign-off bar; and the idle and prescan power
-ratios miss their targets. Every miss stands in `signoff/pending` with its
-figure.
+final checks. The design is **not signed off**.
+
+After release run 4 the RTL freeze of 36114ef was reopened to close the
+placement targets (`runs/placement_closure.rst`): the lane now shifts a
+scale's product in the multiply stage instead of in front of the combine
+adder, the rsqrt does one short step a cycle, and ABC maps with `&nf` against
+a load-dependent gate library. Setup is repaired after placement, and the
+lane regions are exclusive. The placed figures below are those of release
+run 5 (`make signoff` from a clean clone of a834820, eight threads), which
+was still running when these records were written; it has not reached a
+sign-off verdict.
+
+The last sign-off verdict is that of release run 4 on the old RTL (36114ef,
+`runs/release_freeze.rst`): SIGNOFF FAIL, 22 checks passed; size, slack,
+clocks and electrical were open; drc failed on one Metal1 spacing at a macro
+corner; ir stopped on power sources of the previous outline (rerun alone
+with that outline's sources, it passed at 1.02%); antenna and record passed
+every item but failed on pending rows with nothing left under them. Its
+figures are kept in the table for reference, and `signoff/pending` holds
+its misses until a sign-off run on the new RTL replaces them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lanes | 2 to 4 | 4 | bench, commit 36114ef |
-| sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 36114ef |
-| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 36114ef |
-| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 36114ef |
-| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -1.68 ns | release run 4 at 36114ef |
-| setup at sign-off, slow corner | WNS >= 0 | -8.59 ns on one displaced BIST compare path, then -1.75 ns (`lane_1.combine_shift` to `lane_1.pair_imag`); 938 endpoints | sign-off run on release run 4 after its ECO |
+| lanes | 2 to 4 | 4 | bench, commit 192570d |
+| sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 192570d |
+| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 192570d |
+| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 192570d |
+| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.19 ns (TNS -1.50 ns) | release run 5 at a834820 |
+| cells | about 32,000 (bar 96,000 synthesised) | 90,855 synthesised, buffers and ties aside | release run 5 at a834820 |
+| lane channel density | at most 60% | 58.6% to 59.3% between the banks | release run 5 at a834820, `runs/floorplan` |
+| gap vertical demand | at most 70% of derated tracks | 37.5% | release run 5 at a834820, `runs/floorplan` |
+| setup at sign-off, slow corner | WNS >= 0 | -8.59 ns on one displaced BIST compare path, then -1.75 ns; 938 endpoints | sign-off run on release run 4 (old RTL) after its ECO |
 | hold at sign-off | >= 0 at every corner | met except one shift-mode input path by 8.5 ps at the fast corner | same |
-| global route | no overflow | 0 overflows | release run 4 at 36114ef |
-| detailed route | no violations | 1 after twelve rounds, 0 after the ECO's reroute; sign-off DRC finds one M1.e spacing | release run 4 at 36114ef |
-| antenna | no violation | none | sign-off run on release run 4 after its ECO |
+| global route | no overflow | 0 overflows | release run 4 (old RTL) |
+| detailed route | no violations | 1 after twelve rounds, 0 after the ECO's reroute; sign-off DRC finds one M1.e spacing | release run 4 (old RTL) |
+| antenna | no violation | none | sign-off run on release run 4 (old RTL) after its ECO |
 | slew and capacitance | within the Liberty limits | 14 slew and 30 capacitance pins over at the slow corner | same |
-| static IR drop at 1.25 x full load | at most 2% | 1.02% VDD (12.3 mV), 1.01% VSS (12.1 mV), static, fed at the five points per rail | `signoff run --only ir` on release run 4 after its ECO, with the frozen outline's sources (f32910b) |
-| idle cell power | at most 15% of full load | 26.5% (final netlist, extracted wires, clock tree in) | `make power-final`, release run 4 at 36114ef |
-| prescan cell power | at most 40% of full load | 63.1% (final netlist, extracted wires, clock tree in); 51.0% on branch `prescan-gating` (synthesised netlist) | `make power-final`, release run 4 at 36114ef; `runs/power/prescan_gating_2.rst` |
-| cells | about 32,000 (bar 96,000 synthesised) | 103,173 synthesised, buffers and ties aside | release run 4 at 36114ef |
-| lane channel density | at most 60% | 65.0% to 66.3% between the banks (placement regions sized at 60%) | release run 4 at 36114ef, `runs/floorplan` |
-| gap vertical demand | at most 70% of derated tracks | 33.9% | release run 4 at 36114ef, `runs/floorplan` |
+| static IR drop at 1.25 x full load | at most 2% | 1.02% VDD (12.3 mV), 1.01% VSS (12.1 mV), static, fed at the five points per rail | `signoff run --only ir` on release run 4 (old RTL) after its ECO |
+| idle cell power | at most 15% of full load | 26.5% (final netlist, extracted wires, clock tree in) | `make power-final`, release run 4 (old RTL) |
+| prescan cell power | at most 40% of full load | 63.1% (final netlist, extracted wires, clock tree in) | `make power-final`, release run 4 (old RTL) |
 
-**RTL freeze** is declared at commit 36114ef, whose RTL is that of
-commit 56b9f62 (the lane conversion, `runs/lane_convert.rst`, the last RTL
-change). The outline is fixed with it, from 46% utilisation of the
-synthesised area with one tie cell per tie load, as a 2:1 rectangle with the
-long side south: die 3,559.20 x 1,795.50 um, core 3,540.00 x 1,772.82 um
-from (9.60, 11.34) um. Each rail is fed at five points on y = 897.75 um:
-VDD at x = 345.92, 1,057.76, 1,769.60, 2,481.44 and 3,193.28 um, VSS at
-x = 365.92, 1,077.76, 1,789.60, 2,501.44 and 3,213.28 um. These are the
-figures of release run 4 (`runs/release_freeze.rst`). CI (`make ci` on a
-clean clone with an empty HOME, three flow threads) passed at commit f27e8f7
-in 48 minutes; later commits change only records, the README and the
-pending list.
-
-Closed on release run 4 after its ECO: lock, design, bench, coverage,
-mutants (30 of 30; control group 18 of 20), structure (unread inputs and
-constant outputs listed with their reasons), crossings (every crossing
-listed), equivalence, RTL comparison, gate-level simulation, placement,
-grid, macros, LVS (SRAMs as black boxes), corners, parasitics, sign-off
-power (178.4 mW), routing, antenna, SDC, constrained endpoints, exceptions
-and the goals. The project's own checks on the same database: final
-floorplan, TopMetal2, gate-level scan shift through all ten chains, BIST and
-four-state runs, the RTL four-state run and the hand-off views. Open: setup, hold by 8.5 ps in
-shift, slew and capacitance, clock-pin slew at the typical corner, one DRC
-spacing, size, and idle and prescan power. The IR drop passed when rerun
-alone with the corrected sources.
-`runs/signoff.csv` holds the figures of this run.
+The outline follows the synthesised area at 46% utilisation, as a 2:1
+rectangle with the long side south: die 3,580.80 x 1,806.84 um, core
+3,561.60 x 1,784.16 um from (9.60, 11.34) um. Each rail is fed at five points
+on y = 903.42 um: VDD at x = 348.08, 1,064.24, 1,780.40, 2,496.56 and
+3,212.72 um, VSS at x = 368.08, 1,084.24, 1,800.40, 2,516.56 and 3,232.72 um.
+The RTL is to be frozen again with the release run that signs it off.
 
 ## Layout of the repository
 
