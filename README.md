@@ -66,6 +66,10 @@ rectangle with the long side south: die 3,580.80 x 1,806.84 um, core
 on y = 903.42 um: VDD at x = 348.08, 1,064.24, 1,780.40, 2,496.56 and
 3,212.72 um, VSS at x = 368.08, 1,084.24, 1,800.40, 2,516.56 and 3,232.72 um.
 The RTL is to be frozen again with the release run that signs it off.
+CI (`make ci` on a clean clone with an empty HOME, three flow threads) passed
+at commit a834820 in 48 minutes, with the same placement as release run 5
+(-0.19 ns, 90,855 cells); later commits change only records, documents and
+the pending list.
 
 ## Layout of the repository
 
