@@ -59,6 +59,8 @@ trial R3                   192570d  3_place        -1.97       -26.1      not re
 trial S5                   192570d  3_place        -0.19       -1.50      not read   n/a       n/a        exclusive regions at 55%, channels 58.6-59.3%
 trial S6                   192570d  3_4            -3.63       -173       not read   n/a       n/a        exclusive regions at 54% on a 537 um channel
 release run 5, placement   a834820  3_place        -0.19       -1.50      not read   n/a       n/a        90,855 cells, channels 58.6% to 59.3%
+release run 5, tree        a834820  4_cts          -3.79       -30.1      +0.05      n/a       n/a        3,088 hold buffers
+release run 5, route       a834820  5_1            -1.15       -172       -0.07      0         n/a        global-route parasitics, after repair
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -74,6 +76,8 @@ Records:
   ``prescan-gating`` because global placement diverged on it.
 * ``power/prescan_gating.rst``: the gating that brought idle to 10.8% and
   prescan to 57.5% of full load on the synthesised netlist.
+* ``power/placed_estimate_5.rst``: idle 13.3% and prescan 60.0% of full load
+  and the early static drop on release run 5's placement.
 * ``placement_pipelined.rst``: the placement after the lane pipelining, the
   central band and the tie-cell count in the outline.
 * ``grid_sram_supply.rst``: the macro grid that left ``VDDARRAY!`` of the

@@ -169,11 +169,14 @@ combine paths within 0.06 ns. All three placement targets are met.
 Not checked
 -----------
 
-None of the trial runs was routed. Release run 5 went on to the tree and
-routing, but had not reached a sign-off verdict when this record was written,
-so the sign-off figures of release run 4, which belong to the old RTL, are
-the latest. The new lane and rsqrt were compared with the model through the
-bench only, not by a formal check against the old RTL. The south strip below
-lane tile 2 is now 189 um, between the 121 um that overflowed in global
-route and the 249 um of release run 4, and its routing was not judged here.
-Power was not estimated again on the new netlist.
+None of the trial runs was routed. Release run 5 went on: after the tree
+and its repair the flow's own report read -3.79 ns of setup (3,088 hold
+buffers), and global route ended without overflow (32.96% of the resources
+used, Metal3 the fullest at 48.37%), with setup at -1.15 ns and 574 endpoints
+failing after the repair at global route (release run 4: -2.09 ns). So the
+189 um below lane tile 2 routes globally, where 121 um had overflowed. The
+run was in detailed routing when this record was written and has no
+sign-off verdict, so the sign-off figures of release run 4, which belong to
+the old RTL, are the latest. The paths after the tree were not read. The new
+lane and rsqrt were compared with the model through the bench only, not by
+a formal check against the old RTL.

@@ -91,3 +91,8 @@ is kept on branch ``prescan-gating``, because global placement diverged on it.
 lane was re-pipelined. On the synthesised netlist (no wire loads), idle went
 from 20.4% to 10.8% of full load and prescan from 77.8% to 57.5%, so idle
 meets its limit and prescan does not. The placed netlist has not been rerun.
+
+`Power and IR estimate on release run 5's placement <placed_estimate_5.rst>`_
+runs both scripts on the placement of the current RTL and mapping: idle
+13.3% and prescan 60.0% of full load without the clock tree, and a static
+drop of 0.97% on VDD and 1.28% on VSS at 1.25 times full load.

@@ -27,9 +27,10 @@ scale's product in the multiply stage instead of in front of the combine
 adder, the rsqrt does one short step a cycle, and ABC maps with `&nf` against
 a load-dependent gate library. Setup is repaired after placement, and the
 lane regions are exclusive. The placed figures below are those of release
-run 5 (`make signoff` from a clean clone of a834820, eight threads), which
-was still running when these records were written; it has not reached a
-sign-off verdict.
+run 5 (`make signoff` from a clean clone of a834820, eight threads). That run
+went on through the tree and a global route without overflow (setup -1.15
+ns after the repair at global route) and was in detailed routing when these
+records were written; it has not reached a sign-off verdict.
 
 The last sign-off verdict is that of release run 4 on the old RTL (36114ef,
 `runs/release_freeze.rst`): SIGNOFF FAIL, 22 checks passed; size, slack,
@@ -56,9 +57,9 @@ its misses until a sign-off run on the new RTL replaces them.
 | detailed route | no violations | 1 after twelve rounds, 0 after the ECO's reroute; sign-off DRC finds one M1.e spacing | release run 4 (old RTL) |
 | antenna | no violation | none | sign-off run on release run 4 (old RTL) after its ECO |
 | slew and capacitance | within the Liberty limits | 14 slew and 30 capacitance pins over at the slow corner | same |
-| static IR drop at 1.25 x full load | at most 2% | 1.02% VDD (12.3 mV), 1.01% VSS (12.1 mV), static, fed at the five points per rail | `signoff run --only ir` on release run 4 (old RTL) after its ECO |
-| idle cell power | at most 15% of full load | 26.5% (final netlist, extracted wires, clock tree in) | `make power-final`, release run 4 (old RTL) |
-| prescan cell power | at most 40% of full load | 63.1% (final netlist, extracted wires, clock tree in) | `make power-final`, release run 4 (old RTL) |
+| static IR drop at 1.25 x full load | at most 2% | 1.02% VDD (12.3 mV), 1.01% VSS (12.1 mV), static, fed at the five points per rail; early estimate 0.97% VDD and 1.28% VSS on release run 5's placement | `signoff run --only ir` on release run 4 (old RTL) after its ECO; `make ir` equivalent on release run 5 (`runs/power/placed_estimate_5.rst`) |
+| idle cell power | at most 15% of full load | 26.5% (final netlist, extracted wires, clock tree in); 13.3% on the placed netlist without the tree | `make power-final`, release run 4 (old RTL); `runs/power/placed_estimate_5.rst`, release run 5 |
+| prescan cell power | at most 40% of full load | 63.1% (final netlist, extracted wires, clock tree in); 60.0% on the placed netlist without the tree | `make power-final`, release run 4 (old RTL); `runs/power/placed_estimate_5.rst`, release run 5 |
 
 The outline follows the synthesised area at 46% utilisation, as a 2:1
 rectangle with the long side south: die 3,580.80 x 1,806.84 um, core
