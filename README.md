@@ -61,6 +61,12 @@ its misses until a sign-off run on the new RTL replaces them.
 | idle cell power | at most 15% of full load | 26.5% (final netlist, extracted wires, clock tree in); 13.3% on the placed netlist without the tree | `make power-final`, release run 4 (old RTL); `runs/power/placed_estimate_5.rst`, release run 5 |
 | prescan cell power | at most 40% of full load | 63.1% (final netlist, extracted wires, clock tree in); 60.0% on the placed netlist without the tree | `make power-final`, release run 4 (old RTL); `runs/power/placed_estimate_5.rst`, release run 5 |
 
+Closed on release run 5's placement: placed setup, the size bar, the lane
+channel density, the gap demand and the early IR estimate. Open: every
+sign-off check on the new RTL (no verdict yet; release run 4's misses stand
+in `signoff/pending`), prescan power (60.0% on the placed netlist) and idle
+power once the clock tree is in (26.5% on release run 4's final netlist).
+
 The outline follows the synthesised area at 46% utilisation, as a 2:1
 rectangle with the long side south: die 3,580.80 x 1,806.84 um, core
 3,561.60 x 1,784.16 um from (9.60, 11.34) um. Each rail is fed at five points
