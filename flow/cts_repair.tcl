@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 source $::env(CWE_SDC_FILE)
 estimate_parasitics -placement
 
+# The tree moves clock gates to their registers, 1.9 mm for one gate of the
+# weight port, and leaves the enable drivers where they were. Those enable
+# nets are buffered again here before setup repair.
+repair_design_helper
 repair_timing_helper
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

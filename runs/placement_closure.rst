@@ -166,6 +166,34 @@ into the sequencer (-0.15 and -0.12 ns), and a few lane-to-pixel-norm and
 combine paths within 0.06 ns. All three placement targets are met.
 
 
+After the tree
+--------------
+
+The worst path of release run 5 after the tree ran from the ``wgt_ready``
+port to the enable of a clock gate (-3.81 ns, read with the SDC sourced
+after ``clock_tree_built``): its last gate, an ``sg13g2_o21ai_1``, drove
+340 fF at a slew of 5.0 ns. The tree had moved that gate (``_144819_``)
+from (1288.8, 404.5) to (2851.2, 37.8) um, next to its registers, while its
+enable driver stayed, and no step after the tree buffers nets for slew. With ``repair_design`` ahead of the setup
+repair in ``flow/cts_repair.tcl`` (a trial on a copy of release run 5's
+placement, five threads), 20 buffers went into 15 nets, and setup after the
+tree's repair went from -3.79 to -1.02 ns (TNS -30.10 to -19.78 ns), hold
+again +0.05 ns with 3,088 hold buffers. Of 83 failing endpoints after the
+tree, the worst groups are:
+
+==============================================================  ==========  =========
+start and end                                                   worst (ns)  endpoints
+==============================================================  ==========  =========
+``wgt_ready`` to clock-gate enables                             -1.04       14 gates
+``lane_0.cov_bank`` ``A_DOUT`` to ``lane_0.collar.mismatch``    -0.91       8
+``lane_0.fill_data`` to ``pixel_norm.sum_real``                 -0.41       8
+==============================================================  ==========  =========
+
+The port budget counts from the registers' mean clock arrival, and the gates
+sit early in the tree, so the ``wgt_ready`` paths need the enable taken from
+a register rather than from the port. Release run 5 itself was started before
+this change and runs without it.
+
 Not checked
 -----------
 
