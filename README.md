@@ -75,8 +75,8 @@ on y = 903.42 um: VDD at x = 348.08, 1,064.24, 1,780.40, 2,496.56 and
 The RTL is to be frozen again with the release run that signs it off.
 CI (`make ci` on a clean clone with an empty HOME, three flow threads) passed
 at commit a834820 in 48 minutes, with the same placement as release run 5
-(-0.19 ns, 90,855 cells); later commits change only records, documents and
-the pending list.
+(-0.19 ns, 90,855 cells); later commits change records, documents, the
+pending list and the repair after the clock tree, which CI does not reach.
 
 ## Layout of the repository
 
