@@ -61,6 +61,7 @@ trial S6                   192570d  3_4            -3.63       -173       not re
 release run 5, placement   a834820  3_place        -0.19       -1.50      not read   n/a       n/a        90,855 cells, channels 58.6% to 59.3%
 release run 5, tree        a834820  4_cts          -3.79       -30.1      +0.05      n/a       n/a        3,088 hold buffers
 release run 5, route       a834820  5_1            -1.15       -172       -0.07      0         n/a        global-route parasitics, after repair
+release run 5, detailed    a834820  5_route        not read    not read   not read   0         0          54,405 to 0 in twelve rounds; antennas 0
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 

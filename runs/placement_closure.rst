@@ -202,9 +202,11 @@ and its repair the flow's own report read -3.79 ns of setup (3,088 hold
 buffers), and global route ended without overflow (32.96% of the resources
 used, Metal3 the fullest at 48.37%), with setup at -1.15 ns and 574 endpoints
 failing after the repair at global route (release run 4: -2.09 ns). So the
-189 um below lane tile 2 routes globally, where 121 um had overflowed. The
-run was in detailed routing when this record was written and has no
-sign-off verdict, so the sign-off figures of release run 4, which belong to
+189 um below lane tile 2 routes globally, where 121 um had overflowed.
+Detailed routing went from 54,405 violations after its first round to none
+after the twelfth, and one antenna round (9 diodes, after 143 at global
+route) left no net over the ratio and no violation. The run was writing its
+final report when this record was written and has no sign-off verdict, so the sign-off figures of release run 4, which belong to
 the old RTL, are the latest. The paths after the tree were not read. The new
 lane and rsqrt were compared with the model through the bench only, not by
 a formal check against the old RTL.

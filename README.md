@@ -28,8 +28,9 @@ adder, the rsqrt does one short step a cycle, and ABC maps with `&nf` against
 a load-dependent gate library. Setup is repaired after placement, and the
 lane regions are exclusive. The placed figures below are those of release
 run 5 (`make signoff` from a clean clone of a834820, eight threads). That run
-went on through the tree and a global route without overflow (setup -1.15
-ns after the repair at global route) and was in detailed routing when these
+went on through the tree, a global route without overflow (setup -1.15 ns
+after the repair at global route) and a detailed route that ended with no
+violation and no antenna net, and was writing its final report when these
 records were written; it has not reached a sign-off verdict.
 
 The last sign-off verdict is that of release run 4 on the old RTL (36114ef,
