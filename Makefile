@@ -74,7 +74,7 @@ check-floorplan:
 # a .mk case overrides settings.
 FLOORPLAN_CASES = tests/cases/floorplan_bank_r180.tcl tests/cases/floorplan_gate_tied_low.tcl \
 	tests/cases/floorplan_sram_supply_cut.tcl \
-	tests/cases/floorplan_top_layer.mk
+	tests/cases/floorplan_top_layer.mk tests/cases/floorplan_outline_moved.mk
 
 check-floorplan-cases:
 	@for case in $(FLOORPLAN_CASES); do \

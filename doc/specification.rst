@@ -303,18 +303,20 @@ adder without the clamp cycle. The pixel norm overlaps the next pixel.
 Floorplan
 ---------
 
-The outline is sized from the synthesised area at 46% utilisation as a 2:1
-rectangle with the long side south. The floorplan hook counts the standard
-cells without ABC's buffers but with one tie cell for every flip-flop that
-has no reset, and adds the SRAMs. With the RTL of commit 192570d and the
-mapping of ``flow/abc.script`` that is 1.767 mm2 of cells (90,855 logic
-cells) and 1.149 mm2 of SRAM, so the core is 3,561.60 x 1,784.16 um, from
-(9.60, 11.34) um, inside a die of 3,580.80 x 1,806.84 um. The outline moves
-with the synthesised area until the RTL is frozen again. The derivation is
-kept in the floorplan run record in ``runs/floorplan``.
+The outline is fixed at RTL freeze and is a constant of the flow
+(``CWE_DIE_AREA`` and ``CWE_CORE_AREA`` in ``flow/config.mk``): a die of
+3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
+1,776.60 um from (9.60, 11.34) um, which is 46% utilisation of the
+synthesised area at four lanes (standard cells without ABC's buffers but
+with one tie cell for every flip-flop that has no reset, plus the SRAMs).
+The floorplan hook no longer computes the outline from the netlist: it
+reports the utilisation on the fixed outline and stops if it leaves 46% by
+more than 1.5 points, and the floorplan check holds the die and core to the
+settings and the utilisation to the same band. The sign-off limits lock the
+die area as a goal.
 
 Three macro columns, one macro wide (784.48 um), stand flush with the core's
-west, east and north edges, and the two gaps between them are 604.16 um
+west, east and north edges, and the two gaps between them are 612.52 um
 wide.
 
 * The west column holds, from the north edge down, the tile pairs T0/T4 and
@@ -382,10 +384,11 @@ grid tool fail, so the logic is fed from TopMetal1 through the rails.
 Nothing is drawn on TopMetal2.
 
 Supply enters at five feed points per rail on the long axis, y = H/2 =
-903.42 um, at pair centres x = (i + 0.5) W/5 = 358.08, 1,074.24, 1,790.40,
-2,506.56 and 3,222.72 um (the die of 3,580.80 x 1,806.84 um in release run
-5), with VDD 10 um west and VSS 10 um east of each centre. A TopMetal1 strap of each rail passes under every feed point, and the
-sign-off configuration feeds the grid at exactly these ten points. The locked
+899.64 um, at pair centres x = (i + 0.5) W/5 = 359.76, 1,079.28, 1,798.80,
+2,518.32 and 3,237.84 um on the fixed die, with VDD 10 um west (349.76,
+1,069.28, 1,788.80, 2,508.32 and 3,227.84 um) and VSS 10 um east of each
+centre. A TopMetal1 strap of each rail passes under every feed point, and
+the sign-off limits lock exactly these ten points as the power sources. The locked
 limit is 1.6% static drop at full-load power (2% at 1.25 times that).
 
 Clocking

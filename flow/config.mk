@@ -43,8 +43,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 7350
 export CWE_CLOCKGATE_MIN_FLOPS = 8
 
 # Floorplan
-# The outline is computed from the synthesised area by the floorplan hook.
+# The outline is fixed at RTL freeze (Zeballos-CWE block specification,
+# Floorplan): a 2:1 die, long side south, from 46% utilisation of the
+# synthesised area at four lanes. The floorplan hook no longer computes it;
+# it reports the utilisation on it and stops if that leaves the target by
+# more than CWE_UTILISATION_TOLERANCE.
+export CWE_DIE_AREA = 0 0 3597.60 1799.28
+export CWE_CORE_AREA = 9.60 11.34 3588.00 1787.94
 export CWE_UTILISATION = 0.46
+export CWE_UTILISATION_TOLERANCE = 0.015
 export CWE_ASPECT = 2.0
 # The lane channel's height is sized at 64% of the lane with scan
 # flip-flops, the most that the centre column gives while about 190 um stay

@@ -1,15 +1,11 @@
-# Outline and lane channel height from the synthesised netlist
+# Fixed outline, its utilisation, and the lane channel height from the
+# synthesised netlist
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 3.78
 set margin_x 9.6
 set margin_y 11.34
-
-# The core width is a multiple of the site (0.48 um) and, with the margins,
-# gives a die width that divides into the forty TopMetal1 strap pitches of
-# the power grid on the 0.005 um grid.
-set width_step 2.4
 
 proc area_um2 {inst} {
     set master [$inst getMaster]
@@ -62,16 +58,34 @@ if {[llength $macros] != 16} {
     utl::error FLW 901 "expected 16 SRAM macros, found [llength $macros]"
 }
 
-# Core outline
-set core_target [expr {($cell_area + $macro_area) / $::env(CWE_UTILISATION)}]
-set core_width [snap_up [expr {sqrt($core_target * $::env(CWE_ASPECT))}] $width_step]
-set core_height [snap_up [expr {$core_width / $::env(CWE_ASPECT)}] $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-    [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+# Outline
+# The outline is a constant of the flow (CWE_DIE_AREA and CWE_CORE_AREA);
+# the utilisation of the synthesised area on it is reported and held within
+# CWE_UTILISATION_TOLERANCE of the target.
+foreach name {CWE_DIE_AREA CWE_CORE_AREA CWE_UTILISATION CWE_UTILISATION_TOLERANCE} {
+    if {![info exists ::env($name)]} {
+        utl::error FLW 904 "setting $name is missing"
+    }
+}
+lassign $::env(CWE_DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CWE_CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+if {abs($core_x0 - $margin_x) > 1e-6 || abs($core_y0 - $margin_y) > 1e-6
+        || abs($die_width - $core_width - 2 * $margin_x) > 1e-6
+        || abs($die_height - $core_height - 2 * $margin_y) > 1e-6} {
+    utl::error FLW 905 "core $::env(CWE_CORE_AREA) does not sit $margin_x x $margin_y um inside die $::env(CWE_DIE_AREA)"
+}
+set rows [expr {$core_height / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+    utl::error FLW 906 "core height $core_height um is not a whole number of $row_height um rows"
+}
+set core_target [expr {$core_width * $core_height}]
+set utilisation [expr {($cell_area + $macro_area) / $core_target}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" $die_x0 $die_y0 $die_x1 $die_y1]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 # Lane channel
@@ -141,9 +155,10 @@ set report [open $::env(REPORTS_DIR)/floorplan_plan.txt w]
 puts $report [format "standard cells      %6d  %10.0f um2 (without %d buffers of %.0f um2)" \
     $cell_count $cell_area $buffer_count $buffer_area]
 puts $report [format "macros              %6d  %10.0f um2" [llength $macros] $macro_area]
-puts $report [format "core at %.0f%%         %10.0f um2 -> %.2f x %.2f um" \
-    [expr {100 * $::env(CWE_UTILISATION)}] $core_target $core_width $core_height]
-puts $report [format "die                             %.2f x %.2f um" $die_width $die_height]
+puts $report [format "core (fixed)        %.2f x %.2f um = %.0f um2, utilisation %.2f%% (target %.0f%% within %.1f points)" \
+    $core_width $core_height $core_target [expr {100 * $utilisation}] \
+    [expr {100 * $::env(CWE_UTILISATION)}] [expr {100 * $::env(CWE_UTILISATION_TOLERANCE)}]]
+puts $report [format "die (fixed)         %.2f x %.2f um" $die_width $die_height]
 foreach line $lane_report {
     puts $report $line
 }
@@ -151,3 +166,8 @@ puts $report [format "lane channel  %.0f um2 / (%.2f x %.2f um) + 2 x %.1f um ke
     $lane_area_max $::env(CWE_LANE_DENSITY) $macro_width $::env(CWE_MACRO_HALO) $lane_channel]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/floorplan_plan.txt]
+
+if {abs($utilisation - $::env(CWE_UTILISATION)) > $::env(CWE_UTILISATION_TOLERANCE)} {
+    utl::error FLW 907 [format "utilisation %.2f%% on the fixed outline leaves the target %.0f%% by more than %.1f points" \
+        [expr {100 * $utilisation}] [expr {100 * $::env(CWE_UTILISATION)}] [expr {100 * $::env(CWE_UTILISATION_TOLERANCE)}]]
+}

@@ -81,12 +81,28 @@ foreach inst [$floorplan_block getInsts] {
 }
 set target [setting CWE_UTILISATION]
 set utilisation [expr {$used / $core_area}]
-judge [expr {abs($utilisation - $target) <= 0.015}] \
-    [format "floorplan utilisation %.1f%% against %.1f%% (within 1.5 points)" \
-        [expr {100 * $utilisation}] [expr {100 * $target}]]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-judge [expr {abs($aspect - [setting CWE_ASPECT]) <= 0.01}] \
-    [format "core aspect %.3f, long side south" $aspect]
+set tolerance [setting CWE_UTILISATION_TOLERANCE]
+judge [expr {abs($utilisation - $target) <= $tolerance}] \
+    [format "floorplan utilisation %.2f%% on the fixed outline against %.1f%% (within %.1f points)" \
+        [expr {100 * $utilisation}] [expr {100 * $target}] [expr {100 * $tolerance}]]
+# The outline is fixed at RTL freeze: the die and core must be the settings'
+# and the die 2:1 within 0.03%, long side south.
+set die [$floorplan_block getDieArea]
+foreach {label box name} [list die $die CWE_DIE_AREA core $core CWE_CORE_AREA] {
+    set drawn [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    set fixed [setting $name]
+    set same [expr {[llength $fixed] == 4}]
+    foreach a $drawn b $fixed {
+        if {$b eq "" || abs($a - $b) > 0.0005} {
+            set same 0
+        }
+    }
+    judge $same [format "%s %.2f %.2f %.2f %.2f, fixed outline %s" $label {*}$drawn $fixed]
+}
+set aspect [expr {double([$die dx]) / [$die dy]}]
+judge [expr {abs($aspect / [setting CWE_ASPECT] - 1.0) <= 0.0003}] \
+    [format "die aspect %.5f against %s within 0.03%%, long side south" $aspect [setting CWE_ASPECT]]
 odb::dbDatabase_destroy $floorplan
 
 # Placed database

@@ -3,8 +3,11 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 32,000 cells as placed; the bar is twice that estimate
-cells = 64000
+# planned size: about 91,000 synthesised logic cells at four lanes (buffers
+# and ties aside), the count of the full design's synthesis; the estimate of
+# 32,000 was low, and two lanes miss the factor latency. The setting is twice
+# the planned size.
+cells = 182000
 
 [limits]
 # 2% per rail at 1.25 times full-load power is 1.6% at full-load power
@@ -85,8 +88,21 @@ max = 192
 figure = "bench_max_factor_latency_cycles"
 max = 1000
 
+# outline at RTL freeze: a 2:1 rectangle, long side south, from 46%
+# utilisation of the synthesised area; die 3,597.60 x 1,799.28 um
+[[goal]]
+figure = "die_area_um2"
+min = 6473000
+max = 6473180
+
 # full load is imaging with every lane busy while the next tile loads
 [power]
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# supply enters where the chip's TopMetal2 straps cross the long axis
+# (y = H/2), five points per rail at x = (i + 0.5) W/5, VDD 10 um west and
+# VSS 10 um east of each
+sources.VDD = [["TopMetal1", 349.76, 899.64], ["TopMetal1", 1069.28, 899.64], ["TopMetal1", 1788.80, 899.64], ["TopMetal1", 2508.32, 899.64], ["TopMetal1", 3227.84, 899.64]]
+sources.VSS = [["TopMetal1", 369.76, 899.64], ["TopMetal1", 1089.28, 899.64], ["TopMetal1", 1808.80, 899.64], ["TopMetal1", 2528.32, 899.64], ["TopMetal1", 3247.84, 899.64]]

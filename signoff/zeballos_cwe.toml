@@ -104,10 +104,3 @@ reason = "the engine reset's level reaches hclk only through the two-stage engin
 [[timing.macro_pin]]
 name = ["*.memory/A_DOUT*"]
 reason = "the kit's SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, below any cell input, so each output drives exactly one capture register next to the macro and is held to the SDC's limits"
-
-# Supply enters where the chip's TopMetal2 straps cross the long axis, five
-# points per rail at x = (i + 0.5) W / 5, VDD 10 um west and VSS 10 um east
-# (die 3580.80 x 1806.84 um, from the synthesised area of the &nf mapping)
-[power]
-sources.VDD = [["TopMetal1", 348.08, 903.420], ["TopMetal1", 1064.24, 903.420], ["TopMetal1", 1780.40, 903.420], ["TopMetal1", 2496.56, 903.420], ["TopMetal1", 3212.72, 903.420]]
-sources.VSS = [["TopMetal1", 368.08, 903.420], ["TopMetal1", 1084.24, 903.420], ["TopMetal1", 1800.40, 903.420], ["TopMetal1", 2516.56, 903.420], ["TopMetal1", 3232.72, 903.420]]

@@ -68,12 +68,27 @@ sign-off check on the new RTL (no verdict yet; release run 4's misses stand
 in `signoff/pending`), prescan power (60.0% on the placed netlist) and idle
 power once the clock tree is in (26.5% on release run 4's final netlist).
 
-The outline follows the synthesised area at 46% utilisation, as a 2:1
-rectangle with the long side south: die 3,580.80 x 1,806.84 um, core
-3,561.60 x 1,784.16 um from (9.60, 11.34) um. Each rail is fed at five points
-on y = 903.42 um: VDD at x = 348.08, 1,064.24, 1,780.40, 2,496.56 and
-3,212.72 um, VSS at x = 368.08, 1,084.24, 1,800.40, 2,516.56 and 3,232.72 um.
-The RTL is to be frozen again with the release run that signs it off.
+The outline is fixed at RTL freeze and is a constant of the flow: die
+3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
+1,776.60 um from (9.60, 11.34) um, 46% utilisation of the synthesised area
+at four lanes. Each rail is fed at five points on y = 899.64 um: VDD at
+x = 349.76, 1,069.28, 1,788.80, 2,508.32 and 3,227.84 um, VSS 20 um east of
+each. The sign-off limits lock these points as the power sources and the
+die area as a goal. The locked IR limit of 1.6% at full-load power is the
+specification's 2% per rail at 1.25 times that power (static drop scales
+with power).
+
+## RTL freeze
+
+The RTL is frozen at the RTL of commit 192570d (`rtl/` is unchanged since
+then), the RTL of the first sign-off run on the fixed outline. From the
+freeze on, each RTL change has a reason from a report, a review finding or a
+failing test, named in its commit and listed here.
+
+| commit | change | reason |
+|---|---|---|
+| (none yet) | | |
+
 CI (`make ci` on a clean clone with an empty HOME, three flow threads) passed
 at commit a834820 in 48 minutes, with the same placement as release run 5
 (-0.19 ns, 90,855 cells); later commits change records, documents, the
