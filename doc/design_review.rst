@@ -7,6 +7,8 @@ worked through by hand, its severity, the fix that is now in the design (or
 the reason for none), and the test or run that covers it. Findings R12 to R15
 came from a second reading of the plan against the requirements and were
 worked into the specification before the lane and sequencer RTL was written.
+Findings A1 to A6 came from the review of the plan's amendment at RTL freeze
+(the fixed outline, the corrected size and the power plan).
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,63 @@ worked into the specification before the lane and sequencer RTL was written.
        clock, a COMMAND write completes only on the engine's acknowledge or
        with ERROR, and the minimum reset lengths cover the synchronisers.
      - bench run ``resets``; crossing check in sign-off
+   * - A1
+     - The prescan target was planned without the always-on power. With
+       idle at i of full load, prescan is about i + 0.59 k (1 - i), where k
+       is a prescan product's cost against an imaging product's. A product
+       a third cheaper (k = 2/3) gives 48.6% with idle at 15% and 55.5% at
+       the routed 26.5%, and the first routed design has k of about 0.84.
+     - high
+     - The plan bounds k by (0.40 - i) / (0.59 (1 - i)), 0.50 at i = 15%,
+       so the always-on power and the prescan product cost must both fall.
+     - power windows on the final netlist with the tree and extracted
+       wires (``make power-final``), broken down by kind and unit
+       (``runs/power``); open
+   * - A2
+     - Accumulating two sample vectors in one pass over the covariance
+       saves mostly SRAM energy, which the ratio does not count. With one
+       complex product per lane per cycle the held operand changes every
+       cycle (31 changes on row 15 against none), a second sample register
+       adds 640 scan flops, and rounding the pair sum once breaks the
+       model's bit-exact sums.
+     - high
+     - Not adopted. The prescan product is made cheaper in standard cells,
+       and a change to the phases or the lane datapath is reviewed before
+       its RTL is written.
+     - bench against the model; the review of any such change is added
+       here
+   * - A3
+     - Region gates near the clock root put the ``wgt_data`` output
+       registers one ``sg13g2_slgcp_1`` (0.26 to 0.36 ns at the slow
+       corner) behind ``wgt_valid`` and ``wgt_last``, and ``sens_tdata``
+       behind ``sens_tready``, so the port skew check fails or the tree pads
+       the free branches with delay buffers that run in idle.
+     - high
+     - Region gates sit at their region's tap inside the balanced tree, and
+       port registers stay out of them.
+     - port budgets and skew at the port registers in sign-off, every
+       corner
+   * - A4
+     - The inverse banks sit in the lane regions, which run in PRESCAN, so
+       gating the macro clocks with their region would not stop them. The
+       stream is accepted in IDLE after a prescan, so a region gate enabled
+       by phase would run the tile and stream tree in IDLE.
+     - medium
+     - Macro clocks stay ungated. Region gates are enabled by activity
+       where a phase leaves the region's port open.
+     - idle window on the final netlist (``make power-final``)
+   * - A5
+     - A cell setting of twice the planned size lets the size check pass
+       up to three times the design.
+     - low
+     - Kept, since the setting follows the rule of twice the planned size,
+       and the fixed outline at 46% utilisation bounds the area.
+     - floorplan check (``make check-floorplan``): utilisation on the fixed
+       outline within 1.5 points of 46% (45.88% on the netlist of release
+       run 5)
+   * - A6
+     - The feed pairs are 20 um apart, so the chip's TopMetal2 straps over
+       them can be at most 15 um wide under the kit's TM2.bR rule.
+     - low
+     - Stated in the integration notes.
+     - ``doc/integration.rst``

@@ -8,9 +8,9 @@ must provide. Port behaviour is in :doc:`interface`.
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle, long side south. The outline follows the cell
-area until RTL freeze, so take it from the latest run record, not from this
-note. Every wide bus lands on the south edge in the combiner's order, coil 0
+The block is a 2:1 rectangle, long side south, fixed at RTL freeze: the die
+is 3,597.60 x 1,799.28 um with its origin at (0, 0), and the core is 3,578.40 x
+1,776.60 um from (9.60, 11.34) um. Every wide bus lands on the south edge in the combiner's order, coil 0
 at the west end, each coil's 32 sample bits next to its 32 weight bits, the
 ``smp_*`` and ``wgt_*`` handshakes between coils 7 and 8 and the sensitivity
 stream at the east end. The register bus, clocks, resets and test pins are on
@@ -50,8 +50,20 @@ Power
 
 Supply enters at five feed points per rail on the block's long axis (y =
 H/2), at x = (i + 0.5) W/5 for i = 0 to 4, VDD 10 um west and VSS 10 um east
-of each centre, where the chip's TopMetal2 straps cross. A TopMetal1 strap of
-each rail passes under every feed point. The drops of the two levels add.
+of each centre, where the chip's TopMetal2 straps cross. On the fixed outline
+they lie on y = 899.64 um:
+
+=====  ==================================================
+rail   x of the feed points (um)
+=====  ==================================================
+VDD    349.76, 1,069.28, 1,788.80, 2,508.32, 3,227.84
+VSS    369.76, 1,089.28, 1,808.80, 2,528.32, 3,247.84
+=====  ==================================================
+
+A TopMetal1 strap of each rail passes under every feed point. The two straps
+of a feed pair are 20 um apart, so the chip's TopMetal2 straps over them can
+be at most 15 um wide, because the kit's TM2.bR rule asks for 5 um between
+TopMetal2 lines wider than 5 um that run side by side for over 50 um. The drops of the two levels add.
 The specification allows 2% at 1.25 times full-load power, which is 1.6% at
 full load, and the block's grid is sized for 1.2%, so the chip's grid from its
 pads to the feed points must stay below 0.4% at full-load power.
