@@ -74,7 +74,8 @@ check-floorplan:
 # a .mk case overrides settings.
 FLOORPLAN_CASES = tests/cases/floorplan_bank_r180.tcl tests/cases/floorplan_gate_tied_low.tcl \
 	tests/cases/floorplan_sram_supply_cut.tcl \
-	tests/cases/floorplan_top_layer.mk tests/cases/floorplan_outline_moved.mk
+	tests/cases/floorplan_top_layer.mk tests/cases/floorplan_outline_moved.mk \
+	tests/cases/floorplan_row_in_keepout.tcl
 
 check-floorplan-cases:
 	@for case in $(FLOORPLAN_CASES); do \
@@ -133,14 +134,15 @@ global-place: $(FLOW_KIT_LIBS)
 	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Constraints and taps on the placed database
+EARLY_PLACED ?= 3_place.odb
 early:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/$(EARLY_PLACED) -j $(SIGNOFF_CORES)
 
 # Every check on the routed database, then the project's own checks. The
 # flow stops at its first error, the checks run on with -k and make fails at
 # the end if any of them failed. The sign-off command takes eight threads and
 # the other checks two each.
-SIGNOFF_CHECKS = signoff-run views final-floorplan topmetal2 scan-shift gate-bist gate-fourstate fourstate power-final
+SIGNOFF_CHECKS = signoff-run views check-floorplan final-floorplan topmetal2 scan-shift gate-bist gate-fourstate fourstate power-final
 
 SIGNOFF_JOBS ?= 4
 
@@ -208,7 +210,28 @@ bench-assert-case:
 		{ echo "the case failed, but not on the operand check"; tail -3 build/bench_assert_operand.log; exit 1; }
 	@echo "bench-assert case failed on the operand check, as it must"
 
-ci: model function bench-assert bench-assert-case place early check-floorplan check-floorplan-cases
+# CI stops the flow at global placement and judges that database. The RTL
+# checks run beside synthesis and placement, each with its own threads.
+CI_FLOW_CORES ?= 6
+CI_SIGNOFF_CORES ?= 6
+CI_PLACED = EARLY_PLACED=3_3_place_gp.odb CHECK_PLACED=3_3_place_gp.odb
+
+.PHONY: ci-rtl ci-assert ci-layout
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-rtl ci-assert ci-layout
+
+ci-rtl:
+	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory function SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+
+ci-assert:
+	$(MAKE) --no-print-directory bench-assert
+	$(MAKE) --no-print-directory bench-assert-case
+
+ci-layout:
+	$(MAKE) --no-print-directory global-place FLOW_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory -j 3 --output-sync=line early check-floorplan check-floorplan-cases \
+		$(CI_PLACED) SIGNOFF_CORES=$(CI_FLOW_CORES)
 
 # Power windows of the workload and the static drop at the five feed points
 power:

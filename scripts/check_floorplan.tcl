@@ -59,6 +59,9 @@ if {[info exists ::env(CHECK_PLACED)]} {
     set placed_stage $::env(CHECK_PLACED)
 }
 
+# Global placement is judged before legalisation
+set global_stage [string match *_gp.odb $placed_stage]
+
 foreach stage [list 2_1_floorplan.odb $placed_stage] {
     if {![file readable $results/$stage]} {
         stop "$results/$stage cannot be read"
@@ -168,24 +171,43 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 
 # Keep-outs
+# Global placement spreads cells by density alone and legalisation then
+# puts them on rows, so no row may reach into a macro's halo, and after
+# legalisation no cell either.
 set halo [expr {round([setting CWE_MACRO_HALO] * [$block getDbUnitsPerMicron])}]
-set intruders {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach macro $macros {
+proc intrudes {x0 y0 x1 y1} {
+    foreach macro $::macros {
         set keep [$macro getBBox]
-        if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo
-                && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
-            lappend intruders [$inst getName]
-            break
+        if {$x0 < [$keep xMax] + $::halo && $x1 > [$keep xMin] - $::halo
+                && $y0 < [$keep yMax] + $::halo && $y1 > [$keep yMin] - $::halo} {
+            return 1
         }
+    }
+    return 0
+}
+set intruders {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[intrudes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend intruders [$row getName]
     }
 }
 judge [expr {[llength $intruders] == 0}] \
-    "[llength $intruders] cells within the [setting CWE_MACRO_HALO] um keep-out [lrange $intruders 0 4]"
+    "[llength $intruders] rows within the [setting CWE_MACRO_HALO] um keep-out [lrange $intruders 0 4]"
+if {!$global_stage} {
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[intrudes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            lappend intruders [$inst getName]
+        }
+    }
+    judge [expr {[llength $intruders] == 0}] \
+        "[llength $intruders] cells within the [setting CWE_MACRO_HALO] um keep-out [lrange $intruders 0 4]"
+}
 set unplaced 0
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
@@ -275,14 +297,6 @@ foreach net [$block getNets] {
     }
 }
 judge [expr {$top_metal_2 == 0}] "$top_metal_2 grid shapes on TopMetal2"
-
-# Supply connections
-# check_power_grid walks each rail from its TopMetal1 pins and names every
-# instance pin that the grid does not reach, SRAM supply columns included.
-foreach rail {VDD VSS} {
-    set reached [expr {![catch {check_power_grid -net $rail} message]}]
-    judge $reached "every shape and instance pin of $rail reached by the grid"
-}
 
 # Tracing through buffers
 proc driver_of {net} {
@@ -455,6 +469,27 @@ judge [expr {$chain_count == 10 && $expected_chains == 10}] \
     "$chain_count scan chains traced, settings give $expected_chains, expected 10"
 judge [expr {[llength $chain_faults] == 0}] "chain faults: [lrange $chain_faults 0 4]"
 judge [expr {$on_chain == [llength $flops]}] "$on_chain of [llength $flops] scan flops on a chain"
+
+# Supply connections
+# check_power_grid walks each rail from its TopMetal1 pins and names every
+# instance pin that the grid does not reach, SRAM supply columns included.
+# Before legalisation the standard cells sit off their rows, so at global
+# placement they are taken out of the design first and the grid is judged
+# on its shapes and the SRAM pins alone.
+if {$global_stage} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "note $removed standard cells left out of the supply check before legalisation"
+}
+foreach rail {VDD VSS} {
+    set reached [expr {![catch {check_power_grid -net $rail} message]}]
+    judge $reached "every shape and [expr {$global_stage ? "SRAM supply pin" : "instance pin"}] of $rail reached by the grid"
+}
 
 puts "$checks checks, $misses misses"
 if {$misses} {

@@ -1,0 +1,10 @@
+# A row of ten sites 2 um below tile bank 0, inside its 10 um keep-out
+set block [ord::get_db_block]
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+set bank [$block findInst tile_store.tile_bank_0.memory]
+set box [$bank getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set x [expr {[$box xMin] / [$site getWidth] * [$site getWidth] + 10 * [$site getWidth]}]
+set y [expr {[$box yMin] - 2 * $dbu - [$site getHeight]}]
+odb::dbRow_create $block keepout_row $site $x $y R0 HORIZONTAL 10 [$site getWidth]

@@ -121,15 +121,16 @@ command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts
 
     make ci
 
-`.ci/run` installs what is missing and runs this command. It checks the model
-and the vectors, runs the testbench, mutants and coverage through `signoff`,
-runs the testbench again with the RTL's assertions evaluated
-(`tb/assert/run.sh`, since the sign-off bench is built without them) together
-with three cases that must fail (on `prescan_banks_off`, on the macro enables in
-PRESCAN and on the pixel norm's held operands), takes the design through detailed placement, runs `signoff run --early` on the
-placed database and holds it to the floorplan and scan targets
-(`scripts/check_floorplan.tcl`, which is also run on four cases that must
-fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
+`.ci/run` installs what is missing and runs this command. It runs three
+chains side by side. The first checks the model and the vectors and runs the
+testbench, mutants and coverage through `signoff`. The second runs the
+testbench again with the RTL's assertions evaluated (`tb/assert/run.sh`,
+since the sign-off bench is built without them) together with three cases
+that must fail (on `prescan_banks_off`, on the macro enables in PRESCAN and on
+the pixel norm's held operands). The third takes the design through global
+placement, runs `signoff run --early` on that database and holds it to the
+floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
+on five cases that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `gds`, `eco`, `bench`, `function`, `bench-assert`, `early`, `power`, `ir`,
 `unit-timing`.
 
@@ -141,7 +142,10 @@ incremental route, into the flow variant `eco`) and then runs, side
 by side on the ECO's database, the
 sign-off command with every check in every mode (`signoff-run`), the hand-off
 views (`views`: GDS, LEF abstract, netlist, SPEF and Liberty for each corner,
-SDC for each mode), the final floorplan check, the TopMetal2 check, the
+SDC for each mode), the floorplan check on the legalised placement (which
+judges the keep-outs on the cells and the supply of every standard cell,
+both of which CI can judge only on the rows and the SRAM pins before
+legalisation), the final floorplan check, the TopMetal2 check, the
 gate-level scan shift, BIST and four-state runs and the power windows on the
 final netlist with extracted wires. It takes hours and runs outside CI. The
 cases that make each own check fail are run by `check-floorplan-cases`,
