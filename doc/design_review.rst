@@ -91,8 +91,12 @@ worked into the specification before the lane and sequencer RTL was written.
        in IDLE and PRESCAN while it holds no pixel), evaluated by ``make
        bench-assert`` in CI, which fails with tile bank 4 enabled in
        PRESCAN, with an inverse macro's enable tied high and with the
-       imaginary operand loading in every cycle. The sign-off mutant run
-       cannot see these checks, so control mutants 94 and 100 survive it
+       imaginary operand loading in every cycle. The first and the last of
+       these are control mutants 94 and 100 of the default sign-off draw.
+       They change no port (shown step by step in Testbench, Mutants that
+       change no port), so no run of the sign-off bench kills them, and
+       they stay survivors of the sign-off mutant run. Only the assertion
+       run kills them
    * - R7
      - A 60 um south strip cannot hold the port registers of a coil slice.
      - medium
