@@ -88,8 +88,10 @@ The bus first carries the 16 rows of L^-1 (``wgt_factor`` high, row 0 first,
 row k in coil positions j = 0 to 15, with the row exponent in the imaginary
 half of the diagonal), then one beat per pixel. A beat that is offered stays
 on the bus, unchanged, until it is taken, whatever command arrives meanwhile
-(design review R9). Only ``rst_n`` withdraws it. Pixel beats of a tile that a
-command aborts and that have not reached the output register are dropped.
+(design review R9). Only ``rst_n`` withdraws it. A command that aborts EMIT
+or a tile drops every beat of that work except the one offered on the bus when
+the command takes effect, so at most one such beat is taken after the COMMAND
+write has completed.
 
 Register bus
 ------------

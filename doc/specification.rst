@@ -29,7 +29,7 @@ row buffer                ``cwe_row_buffer``      row k of L broadcast to every 
 rsqrt                     ``cwe_rsqrt``           shared reciprocal square root, iterative, 8 cycles
 pixel norm                ``cwe_pixel_norm``      lane reduction, norm, weight scaling
 sequencer                 ``cwe_sequencer``       phases, column schedule, enables
-weight port               ``cwe_weight_port``     512-bit staging and output registers, ``wgt_*``
+weight port               ``cwe_weight_port``     512-bit staging register, two-entry output buffer
 register file             ``cwe_ahb_regs``        AHB-Lite slave on ``hclk``
 crossings                 ``cwe_cdc_handshake``,  command handshake, status synchronisers,
                           ``cwe_sync``,           ``rst_n`` synchroniser, reset flags
@@ -299,6 +299,32 @@ combiner never receives part of a factor (design review R13). A pixel takes 48
 cycles: the first tile read, 40 multiply cycles that start with the second
 read, and the lane pipeline, whose pixel sums leave from the high half of the
 adder without the clamp cycle. The pixel norm overlaps the next pixel.
+
+Weight port
+~~~~~~~~~~~
+
+The weight port collects a beat coil by coil in a 512-bit staging register
+and moves a complete beat into a two-entry buffer at the pins. Each entry
+holds the data, ``wgt_factor``, ``wgt_last`` and a valid flag. The entry at
+the read pointer drives ``wgt_*`` through one 2:1 mux. A complete beat goes
+into the entry at the read pointer when the buffer is empty and into the
+other entry when one beat waits, so it moves on in the next cycle unless
+both entries are full. ``wgt_ready`` only clears the valid flag of the read
+entry and advances the read pointer, so it reaches flip-flop inputs and no
+clock-gate enable. Every load enable in the port becomes a gate in synthesis,
+and the gates sit early in the clock tree, so an enable that depends on the
+port cannot meet the port's input budget. After the clock tree of release
+run 5 the paths from ``wgt_ready`` into 14 gate enables missed by 1.04 ns
+(run record "Placed timing, size and lane channels", section "After the
+tree").
+
+Rows of L^-1 cannot wait in the lanes. A row that arrives while the staging
+register holds a beat and both entries are full is dropped, and the sequencer
+sends it again, which costs factor latency. An entry that is taken can take
+the next beat only one cycle later, and the second entry covers that cycle,
+so with ``wgt_ready`` high the buffer never fills. A command that aborts EMIT
+or a tile drops the staged beat and the waiting entry, and the entry on the
+bus stays until it is taken.
 
 Floorplan
 ---------

@@ -1,8 +1,9 @@
 // Weight bus output. A 512-bit staging register collects a beat coil by coil,
 // from the lanes in EMIT and from the pixel norm in IMAGING, and a full beat
-// moves to the output register at the pins once that register is free. EMIT
-// rows cannot wait in the lanes, so a row that arrives while the staging
-// register still holds a beat is dropped and the sequencer sends it again.
+// moves into a two-entry buffer at the pins, whose entry at the read pointer
+// drives the bus. EMIT rows cannot wait in the lanes, so a row that arrives
+// while the staging register holds a beat that the buffer cannot take is
+// dropped and the sequencer sends it again.
 module cwe_weight_port (
     input  logic         clk,
     input  logic         reset_n,
@@ -53,16 +54,39 @@ module cwe_weight_port (
     logic [3:0]   complete_row;
     logic [3:0]   accepted_row;
     logic [6:0]   pixel_count;
-    logic         output_free;
+    logic [1:0]   entry_load;
     logic         copy;
     logic         hold;
     logic         lane_write;
     logic [15:0]  coil_write;
     logic         pixel_end;
 
-    assign output_free = !wgt_valid || wgt_ready;
-    assign copy = complete && output_free;
-    assign hold = emit_drop || (complete && !output_free);
+    logic [1:0][511:0] entry_data;
+    logic [1:0]   entry_valid;
+    logic [1:0]   entry_factor;
+    logic [1:0]   entry_last;
+    logic         read_pointer;
+    logic         take;
+    logic         beat_last;
+
+    // Every load enable here becomes a clock gate in synthesis, and wgt_ready
+    // cannot reach a gate's enable within its budget. So the enables come from
+    // registers alone, and wgt_ready only clears the read entry's valid flag
+    // and moves the read pointer.
+    //
+    // A beat goes into the entry at the read pointer when the buffer is empty
+    // and into the other entry when one beat waits, so the write pointer is
+    // the read pointer plus the number of beats held. Nothing moves in the
+    // cycle of a discard.
+    always_comb begin
+        for (int entry = 0; entry < 2; entry++) begin
+            entry_load[entry] = complete && !discard && !entry_valid[entry]
+                && (entry_valid[1-entry] || read_pointer == 1'(entry));
+        end
+    end
+
+    assign copy = |entry_load;
+    assign hold = emit_drop || (complete && &entry_valid);
     assign lane_write = |lane_valid;
     assign weight_ready = !imaging || !complete;
     assign pixel_end = imaging && weight_valid && weight_ready && weight_index == 4'd15;
@@ -133,30 +157,53 @@ module cwe_weight_port (
     assign emit_held = complete;
     assign emit_resume_row = accepted_row + 4'd1;
 
-    // Output register at the pins. An offered beat stays until it is taken,
-    // whatever the sequencer does, and only the engine reset withdraws it.
+    // Output buffer. An offered beat stays until it is taken, whatever the
+    // sequencer does, and only the engine reset withdraws it. A discard drops
+    // the beat that waits behind it.
+    assign take = wgt_valid && wgt_ready;
+    assign beat_last = complete_factor ? complete_row == 4'd15 : pixel_count == 7'd127;
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            wgt_valid <= 1'b0;
-            wgt_factor <= 1'b0;
-            wgt_last <= 1'b0;
+            entry_valid <= '0;
+            read_pointer <= 1'b0;
             factor_taken <= 1'b0;
         end else begin
-            factor_taken <= wgt_valid && wgt_ready && wgt_factor && wgt_last;
-            if (copy) begin
-                wgt_valid <= 1'b1;
-                wgt_factor <= complete_factor;
-                wgt_last <= complete_factor ? complete_row == 4'd15 : pixel_count == 7'd127;
-            end else if (wgt_ready) begin
-                wgt_valid <= 1'b0;
+            for (int entry = 0; entry < 2; entry++) begin
+                entry_valid[entry] <= entry_load[entry] || (entry_valid[entry]
+                    && !(take && read_pointer == 1'(entry)) && !(discard && read_pointer != 1'(entry)));
+            end
+            read_pointer <= read_pointer ^ take;
+            factor_taken <= take && wgt_factor && wgt_last;
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            entry_factor <= '0;
+            entry_last <= '0;
+        end else begin
+            for (int entry = 0; entry < 2; entry++) begin
+                if (entry_load[entry]) begin
+                    entry_factor[entry] <= complete_factor;
+                    entry_last[entry] <= beat_last;
+                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (copy) begin
-            wgt_data <= staging;
+        for (int entry = 0; entry < 2; entry++) begin
+            if (entry_load[entry]) begin
+                entry_data[entry] <= staging;
+            end
         end
     end
+
+    // Bus, one 2:1 mux behind the entries
+    assign wgt_valid = entry_valid[read_pointer];
+    assign wgt_data = entry_data[read_pointer];
+    assign wgt_factor = entry_factor[read_pointer];
+    assign wgt_last = entry_last[read_pointer];
 
 endmodule
