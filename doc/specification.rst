@@ -326,6 +326,23 @@ so with ``wgt_ready`` high the buffer never fills. A command that aborts EMIT
 or a tile drops the staged beat and the waiting entry, and the entry on the
 bus stays until it is taken.
 
+Memory reads and BIST
+---------------------
+
+An SRAM's clock-to-output is 5.15 to 5.3 ns at the slow corner in the kit's
+model and grows with its load (5.47 ns on a placed trial in the run record
+"Placed timing, size and lane channels"). Every ``A_DOUT`` bit therefore has
+exactly one load, the capture register beside its macro: ``read_word`` and the
+64-bit inverse capture in each lane channel, and in each tile-pair channel the
+capture register behind the A/B mux, which the pair shares because its two
+banks face each other. A BIST read passes through the same register. Each
+collar makes the March C- pattern, loads the capture register of the member
+under test in the cycle after each read and compares the captured word one
+cycle later. The compare sets fail directly, so after the last read fail is
+final in the cycle in which the collar's done rises, and a BIST run has the
+length that the interface specification gives. In BIST the tile pairs' A/B
+select holds the member under test from the collar start on.
+
 Floorplan
 ---------
 

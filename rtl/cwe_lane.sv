@@ -516,7 +516,9 @@ module cwe_lane #(
     logic [31:0] inverse_write_data;
     logic [63:0] inverse_read_data;
     logic        inverse_pending;
+    logic [63:0] inverse_capture;
     logic [31:0] inverse_word;
+    logic [1:0]  bist_capture;
 
     // Scale queue and drain
     logic signed [32:0] queue_real    [QUEUE_ENTRIES];
@@ -922,7 +924,12 @@ module cwe_lane #(
         end else if (decide_reads) begin
             bank_address <= decide_kind == OP_INIT || decide_kind == OP_MAC ? task_read_address : decide_op.address;
         end
-        if (read_pending) begin
+    end
+
+    // The capture registers beside the banks are the only loads of A_DOUT.
+    // They take BIST reads too, for the collar to compare a cycle later.
+    always_ff @(posedge clk) begin
+        if (read_pending || bist_capture[0]) begin
             read_word <= bank_read_data;
         end
     end
@@ -1032,10 +1039,15 @@ module cwe_lane #(
         end else if (decide_kind == OP_PIXEL && decide_op.term) begin
             inverse_address <= decide_op.address;
         end
-        if (inverse_pending) begin
-            inverse_word <= {inverse_read_data[47:32], inverse_read_data[15:0]};
+    end
+
+    always_ff @(posedge clk) begin
+        if (inverse_pending || bist_capture[1]) begin
+            inverse_capture <= inverse_read_data;
         end
     end
+
+    assign inverse_word = {inverse_capture[47:32], inverse_capture[15:0]};
 
     // Operand stage
     assign read_real = read_word[17:0];
@@ -1692,8 +1704,9 @@ module cwe_lane #(
         .bist_read         (bist_read),
         .bist_address      (bist_address),
         .bist_write_data   (bist_write_data),
-        .read_data_0       (bank_read_data),
-        .read_data_1       (inverse_read_data)
+        .bist_capture      (bist_capture),
+        .capture_data_0    (read_word),
+        .capture_data_1    (inverse_capture)
     );
 
 endmodule

@@ -2,7 +2,8 @@
 // (member). A run makes two passes of up w0, up r0 w1, up r1 w0, down r0 w1,
 // down r1 w0, up r0: the first with solid words (all zeros and all ones), the
 // second with a checkerboard that alternates by bit and by address. Every read is
-// compared in the collar, and a mismatch sets fail until the next start.
+// taken by the capture register beside its macro and compared in the collar a
+// cycle later, and a mismatch sets fail until the next start.
 module cwe_mbist_collar #(
     parameter int ADDRESS_WIDTH = 8
 ) (
@@ -22,8 +23,11 @@ module cwe_mbist_collar #(
     output logic                     bist_read,
     output logic [ADDRESS_WIDTH-1:0] bist_address,
     output logic [63:0]              bist_write_data,
-    input  logic [63:0]              read_data_0,
-    input  logic [63:0]              read_data_1
+
+    // Capture registers beside both members
+    output logic [1:0]               bist_capture,
+    input  logic [63:0]              capture_data_0,
+    input  logic [63:0]              capture_data_1
 );
 
     logic                     running;
@@ -45,12 +49,13 @@ module cwe_mbist_collar #(
 
     logic                     data_even;
     logic                     data_odd;
-    logic                     check;
+    logic                     read_even;
+    logic                     read_odd;
+    logic                     compare;
     logic                     expect_even;
     logic                     expect_odd;
-    logic [63:0]              read_word;
+    logic [63:0]              compare_word;
     logic [63:0]              expected_word;
-    logic [7:0]               mismatch;
 
     // Operation of the current step
     assign two_steps = element != 3'd0 && element != 3'd5;
@@ -138,30 +143,33 @@ module cwe_mbist_collar #(
 
     assign bist_write_data = {32{data_odd, data_even}};
 
-    // Compare, split over two cycles because A_DOUT settles late in the cycle
-    // after the read. The compare registers move only around a read.
-    // The word is held at zero outside a check, because the banks are read
-    // in every phase and the compare would follow them.
-    assign read_word = !check ? '0 : selected ? read_data_1 : read_data_0;
+    // Compare. A_DOUT has a single load, the capture register beside its
+    // macro, which takes the read word in the cycle after the read while
+    // bist_capture is high. The word is compared from that register a cycle
+    // later. The capture registers also take functional reads, so the
+    // compared word is held at zero outside a compare.
+    assign compare_word = !compare ? '0 : selected ? capture_data_1 : capture_data_0;
     assign expected_word = {32{expect_odd, expect_even}};
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            check <= 1'b0;
+            bist_capture <= '0;
+            read_even <= 1'b0;
+            read_odd <= 1'b0;
+            compare <= 1'b0;
             expect_even <= 1'b0;
             expect_odd <= 1'b0;
-            mismatch <= '0;
             fail <= 1'b0;
-        end else if (start || bist_read || check || mismatch != '0) begin
-            check <= bist_read;
-            expect_even <= data_even;
-            expect_odd <= data_odd;
-            for (int byte_index = 0; byte_index < 8; byte_index++) begin
-                mismatch[byte_index] <= check && |(read_word[8*byte_index+:8] ^ expected_word[8*byte_index+:8]);
-            end
+        end else if (start || bist_read || bist_capture != '0 || compare) begin
+            bist_capture <= {bist_read && selected, bist_read && !selected};
+            read_even <= data_even;
+            read_odd <= data_odd;
+            compare <= bist_capture != '0;
+            expect_even <= read_even;
+            expect_odd <= read_odd;
             if (start) begin
                 fail <= 1'b0;
-            end else if (|mismatch) begin
+            end else if (compare && compare_word != expected_word) begin
                 fail <= 1'b1;
             end
         end

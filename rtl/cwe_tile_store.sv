@@ -2,7 +2,9 @@
 // buffer B in T4-T7. Tk and Tk+4 face each other across a channel that holds the
 // pair's write register, its A/B read mux and capture register, and its BIST
 // collar. A read in cycle t is in read_data from cycle t+2 until the next read,
-// and a write is taken by the bank two cycles after it arrives.
+// and a write is taken by the bank two cycles after it arrives. The collars
+// compare BIST reads from the capture registers, so read_data also follows the
+// BIST.
 module cwe_tile_store (
     input  logic         clk,
     input  logic         reset_n,
@@ -47,6 +49,7 @@ module cwe_tile_store (
     logic [3:0]       bist_read;
     logic [7:0]       bist_address       [4];
     logic [63:0]      bist_write_data    [4];
+    logic [1:0]       bist_capture       [4];
 
     // Write registers in the pair channels
     always_ff @(posedge clk or negedge reset_n) begin
@@ -84,22 +87,25 @@ module cwe_tile_store (
 
     assign bank_active = |bank_enable;
 
-    // Read capture after the A/B mux
+    // Read capture after the A/B mux, the only load of A_DOUT. In BIST the
+    // select holds the member under test from the start of the run.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             read_pending <= 1'b0;
             read_select <= 1'b0;
         end else begin
             read_pending <= read_enable;
-            if (read_enable) begin
+            if (bist_start) begin
+                read_select <= bist_member;
+            end else if (read_enable) begin
                 read_select <= read_buffer;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (read_pending) begin
-            for (int pair = 0; pair < 4; pair++) begin
+        for (int pair = 0; pair < 4; pair++) begin
+            if (read_pending || bist_capture[pair] != '0) begin
                 read_data[64*pair+:64] <= read_select ? bank_read_data[pair+4] : bank_read_data[pair];
             end
         end
@@ -243,8 +249,9 @@ module cwe_tile_store (
             .bist_read         (bist_read[pair]),
             .bist_address      (bist_address[pair]),
             .bist_write_data   (bist_write_data[pair]),
-            .read_data_0       (bank_read_data[pair]),
-            .read_data_1       (bank_read_data[pair+4])
+            .bist_capture      (bist_capture[pair]),
+            .capture_data_0    (read_data[64*pair+:64]),
+            .capture_data_1    (read_data[64*pair+:64])
         );
     end
 

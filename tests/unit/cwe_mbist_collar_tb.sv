@@ -4,7 +4,10 @@
 // log with March C- written out in full (two passes, solid and alternatingboard). It
 // then runs the collar against stuck-at, transition and coupling faults in the
 // tested member, a flip that only the last read can see, and a fault in the
-// other member, which must not count.
+// other member, which must not count. Each member has a capture register, as
+// beside its macro, which the collar must load in the cycle after each read of
+// the tested member and in no other cycle, and which takes random words after
+// a run as functional reads would.
 `timescale 1ns/1ps
 module cwe_mbist_collar_tb;
 
@@ -35,6 +38,10 @@ module cwe_mbist_collar_tb;
     logic [63:0]      bist_write_data;
     logic [63:0]      read_data_0 = '0;
     logic [63:0]      read_data_1 = '0;
+    logic [1:0]       bist_capture;
+    logic [63:0]      capture_data_0 = '0;
+    logic [63:0]      capture_data_1 = '0;
+    logic             functional_reads = 1'b0;
 
     cwe_mbist_collar #(
         .ADDRESS_WIDTH(WIDTH)
@@ -89,6 +96,28 @@ module cwe_mbist_collar_tb;
                 end else begin
                     read_data_1 <= memory[1][bist_address];
                 end
+            end
+        end
+    end
+
+    // Capture registers. The collar must raise bist_capture for the tested
+    // member in the cycle after each of its reads, when A_DOUT holds the word.
+    logic read_before = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset_n && bist_capture !== (read_before ? (member ? 2'b10 : 2'b01) : 2'b00)) begin
+            error($sformatf("bist_capture %b in the cycle after a read %b of member %0d", bist_capture, read_before, member));
+        end
+        read_before <= bist_enable[member] && bist_enable_memory && bist_read;
+        if (functional_reads) begin
+            capture_data_0 <= {$urandom, $urandom};
+            capture_data_1 <= {$urandom, $urandom};
+        end else begin
+            if (bist_capture[0]) begin
+                capture_data_0 <= read_data_0;
+            end
+            if (bist_capture[1]) begin
+                capture_data_1 <= read_data_1;
             end
         end
     end
@@ -203,8 +232,11 @@ module cwe_mbist_collar_tb;
         check_log();
         $display("member %0d fault %s at word %0d bit %0d: fail %b after %0d cycles", run_member, run_fault.name(), fault_address, fault_bit, fail, cycles);
 
-        // done and fail hold until the next start
+        // done and fail hold until the next start, while functional reads
+        // load the capture registers
+        functional_reads = 1'b1;
         repeat (20) @(negedge clk);
+        functional_reads = 1'b0;
         if (!done || fail !== expect_fail || bist_enable_memory) begin
             error("done or fail did not hold");
         end
