@@ -1,7 +1,7 @@
 // Unit bench of cwe_mbist with every collar and macro of the block
 //
 // Four collars serve the covariance and inverse banks as they would beside the
-// lanes, and the tile store brings its own. The bench checks that the groups run
+// lanes, each bank with its capture register, and the tile store brings its own. The bench checks that the groups run
 // one after the other in the planned order, that only the macros of the running
 // group have their BIST port enabled, and that a bit flipped in one macro during
 // its group shows up in the fail bit of that group alone.
@@ -35,6 +35,19 @@ module cwe_mbist_tb;
     cwe_mbist dut (.*);
 
     for (genvar lane = 0; lane < 4; lane++) begin : lane_slot
+        logic [1:0]  bist_capture;
+        logic [63:0] covariance_capture;
+        logic [63:0] inverse_capture;
+
+        always_ff @(posedge clk) begin
+            if (bist_capture[0]) begin
+                covariance_capture <= covariance_read_data[lane];
+            end
+            if (bist_capture[1]) begin
+                inverse_capture <= inverse_read_data[lane];
+            end
+        end
+
         cwe_mbist_collar #(
             .ADDRESS_WIDTH(6)
         ) collar (
@@ -50,8 +63,9 @@ module cwe_mbist_tb;
             .bist_read         (lane_bist_read[lane]),
             .bist_address      (lane_bist_address[lane]),
             .bist_write_data   (lane_bist_write_data[lane]),
-            .read_data_0       (covariance_read_data[lane]),
-            .read_data_1       (inverse_read_data[lane])
+            .bist_capture      (bist_capture),
+            .capture_data_0    (covariance_capture),
+            .capture_data_1    (inverse_capture)
         );
 
         cwe_sram_64x64 covariance_bank (
