@@ -80,14 +80,39 @@ with power).
 
 ## RTL freeze
 
-The RTL is frozen at the RTL of commit 192570d (`rtl/` is unchanged since
-then), the RTL of the first sign-off run on the fixed outline. From the
-freeze on, each RTL change has a reason from a report, a review finding or a
-failing test, named in its commit and listed here.
+The RTL is frozen at the RTL of commit 192570d, the RTL of the first
+sign-off run on the fixed outline. From the freeze on, each RTL change has a
+reason from a report, a review finding or a failing test, named in its
+commit and listed here.
 
 | commit | change | reason |
 |---|---|---|
-| (none yet) | | |
+| 00ec3c8 | weight port: two-entry output buffer at the pins, so that every clock-gate enable of the port comes from registers and `wgt_ready` only reaches flip-flop inputs | release run 5 after the tree: `wgt_ready` into 14 weight-port gate enables at -1.04 ns (run record "Placed timing, size and lane channels", section "After the tree") |
+| 0aa40ba | BIST compare from the capture registers beside the macros, so that every `A_DOUT` bit has one load; BIST run length unchanged | release run 5 after the tree: `lane_0.cov_bank` `A_DOUT` to `lane_0.collar.mismatch` at -0.91 ns (same record) |
+
+On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
+ideal clock, no wires; the unit flow maps register enables to multiplexers,
+where the full flow puts clock gates):
+
+| unit | worst slack before | after | cells before | after |
+|---|---|---|---|---|
+| `cwe_weight_port` | 5.22 ns | 5.27 ns | 3,944 | 7,122 |
+| `cwe_lane` | 0.87 ns (`A_DOUT` to `collar.mismatch`) | 1.37 ns (`A_DOUT` to `inverse_capture`) | 22,414 | 22,432 |
+
+The weight port gains 516 flip-flops (the second entry with its flags, and
+the read pointer) and 512 output multiplexers, about 35,300 um2 with the
+flow's clock gates, and each lane 32 flip-flops of inverse capture, so the
+floorplan utilisation on the fixed outline rises by about 0.6 points (an
+estimate from unit synthesis with the clock gates and one tie cell for each
+new flip-flop without reset). Neither change has been through the flow yet.
+`make function` on 0aa40ba passes with a factor latency of 851 cycles, as on
+e21029d, coverage at 99.51% of lines and 98.27% of branches (99.51% and
+98.27% before), and 29 of 30 and 18 of 20 mutants caught (30 of 30 and 18 of
+20 on e21029d). The draw moved with the edits, and its one new survivor
+(mutant 18, `A_REN` of tile bank 3 stuck at 1) only turns writes into
+write-through reads whose output no register takes. The testbench with its
+assertions (`tb/assert/run.sh`) also passes on e21029d with `A_REN` tied
+high on every tile bank, so no port shows the mutant.
 
 CI (`make ci` on a clean clone with an empty HOME, three flow threads) passed
 at commit a834820 in 48 minutes, with the same placement as release run 5
