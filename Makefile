@@ -313,6 +313,41 @@ power-final-case: $(VIEWS_DIR)/zeballos_cwe_typ.spef
 	fi
 	@tail -1 build/power/final_case.log
 
+# Idle, prescan and full-load power by kind of cell and by unit, on the
+# activity dumps of the power-final run
+BREAKDOWN = $(SYSTEM_PYTHON) scripts/power/power_breakdown.py $(VIEWS_DB) --spef $(VIEWS_DIR)/zeballos_cwe_typ.spef \
+	--windows build/power/final --jobs 2
+BREAKDOWN_DIR = build/power/breakdown
+
+.PHONY: power-breakdown power-breakdown-cases
+power-breakdown: $(VIEWS_DIR)/zeballos_cwe_typ.spef
+	$(BREAKDOWN) --build $(BREAKDOWN_DIR)
+
+# A clock that reaches a logic cell must stop the classification, and a
+# window figure 0.1% off must fail the sums, which reuse the last breakdown.
+power-breakdown-cases: $(VIEWS_DIR)/zeballos_cwe_typ.spef
+	@mkdir -p $(BREAKDOWN_DIR)_case
+	@if $(BREAKDOWN) --build $(BREAKDOWN_DIR)_case --edit tests/cases/breakdown_clock_into_logic.tcl \
+			> $(BREAKDOWN_DIR)_case/clock.log 2>&1; then \
+		echo "tests/cases/breakdown_clock_into_logic.tcl: the breakdown passed, but it must fail"; exit 1; \
+	fi
+	@tail -1 $(BREAKDOWN_DIR)_case/clock.log | grep "cannot classify" || \
+		{ echo "the case failed, but not on the classification"; tail -1 $(BREAKDOWN_DIR)_case/clock.log; exit 1; }
+	@test -s $(BREAKDOWN_DIR)/full_load_cells.tsv || \
+		{ echo "the window total case needs the rows of make power-breakdown"; exit 1; }
+	$(SYSTEM_PYTHON) tests/cases/breakdown_window_total.py build/power/final/windows.json \
+		$(BREAKDOWN_DIR)_case/windows.json
+	@for file in netlist.tsv netlist.log idle_cells.tsv idle_power.log prescan_cells.tsv prescan_power.log \
+			full_load_cells.tsv full_load_power.log; do \
+		ln -sf $(abspath $(BREAKDOWN_DIR))/$$file $(BREAKDOWN_DIR)_case/$$file; \
+	done
+	@if $(BREAKDOWN) --build $(BREAKDOWN_DIR)_case --reuse --windows-json $(BREAKDOWN_DIR)_case/windows.json \
+			> $(BREAKDOWN_DIR)_case/total.log 2>&1; then \
+		echo "tests/cases/breakdown_window_total.py: the breakdown passed, but it must fail"; exit 1; \
+	fi
+	@tail -1 $(BREAKDOWN_DIR)_case/total.log | grep "does not match" || \
+		{ echo "the case failed, but not on the window total"; tail -1 $(BREAKDOWN_DIR)_case/total.log; exit 1; }
+
 # Gate-level runs on the final netlist: scan shift through every chain, the
 # bench's BIST run and the four-state run after reset
 NETLIST ?= $(FLOW_RESULTS)/6_final.v
