@@ -80,6 +80,10 @@ Records:
   prescan to 57.5% of full load on the synthesised netlist.
 * ``power/placed_estimate_5.rst``: idle 13.3% and prescan 60.0% of full load
   and the early static drop on release run 5's placement.
+* ``power/breakdown_release5.rst``: the idle, prescan and full-load power of
+  release run 5's final netlist by kind of cell and by unit, k, and estimates
+  of what region gates, gated enable registers and narrower prescan terms
+  could save.
 * ``placement_pipelined.rst``: the placement after the lane pipelining, the
   central band and the tie-cell count in the outline.
 * ``grid_sram_supply.rst``: the macro grid that left ``VDDARRAY!`` of the

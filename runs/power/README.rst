@@ -43,6 +43,21 @@ than 99% of the cell pins get activity from the dump, or when the SDC's
 ``clk`` period differs from the simulated one. ``--window NAME=FROM:TO``
 replaces a window that the bench prints, to check such a case.
 
+Breakdown
+---------
+
+``power_breakdown.py`` splits the standard-cell power of each window of a
+final database by kind of cell (the clock tree above and below the gates,
+free-running and gated registers, hold buffers, other buffers, logic, fill
+cells) and by unit, with internal, switching and leakage power. It reads the
+activity dumps and ``windows.json`` that ``power_windows.py`` left in
+``build/power/final``, so ``make power-final`` runs first, and ``make
+power-breakdown`` writes ``build/power/breakdown/breakdown.txt``. The run fails
+when a cell fits none of its rules, when the window run was made on another
+database or SPEF, or when the kinds of a window do not sum to the window
+script's figure within 0.01%. ``make power-breakdown-cases`` shows both
+failures on the cases in ``tests/cases``.
+
 IR drop
 -------
 
@@ -96,3 +111,8 @@ meets its limit and prescan does not. The placed netlist has not been rerun.
 runs both scripts on the placement of the current RTL and mapping: idle
 13.3% and prescan 60.0% of full load without the clock tree, and a static
 drop of 0.97% on VDD and 1.28% on VSS at 1.25 times full load.
+
+`Power breakdown of release run 5's final netlist <breakdown_release5.rst>`_
+runs both on release run 5's routed database: idle 27.8% and prescan 63.8%
+of full load, k = 0.846, with 31.8 of the 45.0 mW of idle in the clock tree
+above the gates.

@@ -16,8 +16,10 @@ from power_windows import PLATFORM_DIR, ROOT, SCOPE, STDCELL_TYPICAL, WINDOWS, P
 
 HERE = Path(__file__).resolve().parent
 
-# Prescan does about 0.59 of imaging's multiplier work a cycle (architecture,
-# "Clock tree, power and test"), which sets k from the three windows.
+# A prescan vector takes 512 real products in 72 cycles and an imaging pixel
+# about 576 in 48, so prescan does 0.59 of imaging's multiplier work a cycle.
+# With idle at i, prescan is then about i + 0.59 k (1 - i) of full load, where
+# k is the cost of a prescan product against an imaging one.
 PRESCAN_WORK = 0.59
 
 KINDS = (

@@ -131,7 +131,7 @@ placed database and holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`, which is also run on four cases that must
 fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `gds`, `eco`, `bench`, `function`, `bench-assert`, `early`, `power`, `ir`,
-`unit-timing`.
+`power-breakdown` (after `power-final`), `unit-timing`.
 
 `make signoff` builds the database to GDS, runs the routed-database ECO
 (`make eco`: leaf clock buffers moved to their registers, buffers at the
@@ -145,5 +145,5 @@ SDC for each mode), the final floorplan check, the TopMetal2 check, the
 gate-level scan shift, BIST and four-state runs and the power windows on the
 final netlist with extracted wires. It takes hours and runs outside CI. The
 cases that make each own check fail are run by `check-floorplan-cases`,
-`final-floorplan-cases`, `topmetal2-cases`, `gatesim-cases` and
-`power-final-case`.
+`final-floorplan-cases`, `topmetal2-cases`, `gatesim-cases`,
+`power-final-case` and `power-breakdown-cases`.
