@@ -94,11 +94,16 @@ Findings A1 to A6 came from the review of the plan's amendment at RTL freeze
        bench-assert`` in CI, which fails with tile bank 4 enabled in
        PRESCAN, with an inverse macro's enable tied high and with the
        imaginary operand loading in every cycle. The first and the last of
-       these are control mutants 94 and 100 of the default sign-off draw.
+       these are control mutants 93 and 99 of the sign-off draw on 6de4ae1.
        They change no port (shown step by step in Testbench, Mutants that
        change no port), so no run of the sign-off bench kills them, and
        they stay survivors of the sign-off mutant run. Only the assertion
-       run kills them
+       run kills them. Mutant 18 of the main draw (``A_REN`` of tile bank 3
+       stuck at 1) changes no port either and only adds a read to each
+       write of that bank, which is never written in PRESCAN. The assertion
+       run passes on it, and it stays a survivor. Of the own checks only
+       the unit bench of ``cwe_sram_256x64`` fails, when the change is made
+       in the wrapper itself and so reaches every tile bank
    * - R7
      - A 60 um south strip cannot hold the port registers of a coil slice.
      - medium

@@ -108,11 +108,14 @@ new flip-flop without reset). Neither change has been through the flow yet.
 `make function` on 0aa40ba passes with a factor latency of 851 cycles, as on
 e21029d, coverage at 99.51% of lines and 98.27% of branches (99.51% and
 98.27% before), and 29 of 30 and 18 of 20 mutants caught (30 of 30 and 18 of
-20 on e21029d). The draw moved with the edits, and its one new survivor
-(mutant 18, `A_REN` of tile bank 3 stuck at 1) only turns writes into
-write-through reads whose output no register takes. The testbench with its
-assertions (`tb/assert/run.sh`) also passes on e21029d with `A_REN` tied
-high on every tile bank, so no port shows the mutant.
+20 on e21029d). The draw moved with the edits. Its one new survivor
+(mutant 18, `A_REN` of tile bank 3 stuck at 1) only turns writes of that
+bank into write-through reads, and no capture takes such a word, because
+the stream port never writes a buffer that is being read. No port shows it
+(reasoned step by step in Testbench, section Mutants that change no port,
+with the two control survivors, now mutants 93 and 99). The assertion run
+(`tb/assert/run.sh`) passes on 6de4ae1 with that one bank's `A_REN` tied
+high, so it does not catch the mutant either.
 
 CI (`make ci` on a clean clone with an empty HOME, three flow threads) passed
 at commit a834820 in 48 minutes, with the same placement as release run 5
