@@ -400,8 +400,9 @@ test enable on ``test_mode``, so every gate is transparent in scan shift. The
 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` on one net) stay ungated. The
 tree, built after placement, keeps IHP's fanout limit of 8. Before it is
 built, a gate whose registers lie in separate places (more than 200 um apart,
-or on both sides of a macro) is copied, one copy beside each group, so that
-no leaf of the tree reaches across a macro. ``hclk`` (20 ns)
+or on both sides of a macro) is copied, one copy beside each group, and a
+group longer than 800 um is cut along its length, so that no leaf of the
+tree reaches across a macro. ``hclk`` (20 ns)
 has its own small tree on the west side. In scan shift both clocks run at 25
 MHz (40 ns). Scan uses ten chains, nine on ``clk`` and one on ``hclk``,
 stitched by placement, and no chain ends on a synchroniser's first stage.

@@ -1,16 +1,17 @@
 # One clock gate for each clump of its registers
 
-# The tree builder clusters sinks only on nets of 200 sinks or more and
-# spreads a plain H-tree over smaller ones, whose leaves then landed on macro
-# edges or between two far groups of registers. So each group that is close
-# and has no macro in between gets its own copy of the gate. A large gate
-# stays whole unless its largest clump is large too: cut into thin halves,
-# its H-tree skipped levels and drove 16 buffers from one.
+# The tree builder spreads an H-tree over the bounding box of a gate's
+# registers, and where they lay in two places, or on both sides of a macro,
+# its leaves landed on the macro's edge or in the empty space between, up to
+# 1.2 mm from their registers. So each group of registers that are close
+# and have no macro between them gets its own copy of the gate. Its own
+# clustering of the weight port's 512 registers along the south strip put
+# registers 1.2 mm apart behind one leaf, so long groups are cut as well.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set link [expr {round($::env(CWE_CTS_GATE_CLUMP) * $dbu)}]
-set whole $::env(CWE_CTS_GATE_WHOLE)
+set span [expr {round($::env(CWE_CTS_GATE_SPAN) * $dbu)}]
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -89,15 +90,43 @@ foreach gate $gates {
     for {set i 0} {$i < $count} {incr i} {
         dict lappend members [clump_root $parents $i] $i
     }
+
+    # Long clumps cut into equal parts along their length
+    set parts {}
+    foreach clump [dict values $members] {
+        set xs {}
+        set ys {}
+        foreach i $clump {
+            lassign [lindex $points $i] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set cuts [expr {int(ceil(double(max($width, $height)) / $span))}]
+        if {$cuts <= 1} {
+            lappend parts $clump
+            continue
+        }
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set keyed {}
+        foreach i $clump {
+            lappend keyed [list [lindex $points $i $axis] $i]
+        }
+        set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+        set size [llength $sorted]
+        for {set cut 0} {$cut < $cuts} {incr cut} {
+            lappend parts [lrange $sorted [expr {$cut * $size / $cuts}] [expr {($cut + 1) * $size / $cuts - 1}]]
+        }
+    }
+    set members [dict create]
+    foreach part $parts {
+        dict set members [dict size $members] $part
+    }
     if {[dict size $members] < 2} {
         continue
     }
     set clumps [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $members]]
-    if {$count >= $whole && [llength [lindex $clumps 0]] < $whole} {
-        puts $report [format "%-40s %4d sinks in %d clumps, left whole (largest %d)" [$gate getName] \
-            $count [llength $clumps] [llength [lindex $clumps 0]]]
-        continue
-    }
 
     # The largest clump stays on the gate, the others get copies
     set base_name [string map {[ _ ] {}} [$gate getName]]

@@ -110,11 +110,13 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 # Clock gates are split by placement before the tree is built: registers
 # within 200 um of each other, with no macro between them, share one copy of
-# their gate. A gate of 200 sinks or more is split only where its largest
-# clump keeps that many, since the tree builder clusters such nets itself.
+# their gate, and a group longer than 800 um is cut along its length. After
+# the tree, a clock net over the fanout limit is shared out over copies of
+# its buffer.
 export PRE_CTS_TCL = $(CWE_FLOW_DIR)/clock_gate_split.tcl
 export CWE_CTS_GATE_CLUMP = 200
-export CWE_CTS_GATE_WHOLE = 200
+export CWE_CTS_GATE_SPAN = 800
+export CWE_CTS_MAX_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CWE_FLOW_DIR)/cts_repair.tcl
 

@@ -1,5 +1,7 @@
 # Timing repair after the clock tree
 
+source [file join [file dirname [info script]] clock_fanout.tcl]
+
 # The port budgets count from the mean clock arrival at the port registers,
 # which is known only once the tree is built, so the SDC is read again here
 # and the flow's own repair after the tree is skipped.

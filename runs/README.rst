@@ -63,8 +63,9 @@ release run 5, tree        a834820  4_cts          -3.79       -30.1      +0.05 
 release run 5, route       a834820  5_1            -1.15       -172       -0.07      0         n/a        global-route parasitics, after repair
 release run 5, detailed    a834820  5_route        not read    not read   not read   0         0          54,405 to 0 in twelve rounds; antennas 0
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
-tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers; 62 leaves over 300 um
-tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        gates split by clump; 3 leaves over 300 um
+tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
+tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers
+tree ``r7_after2``         e21029d  4_cts          -0.66       -7.43      +0.05      n/a       n/a        gates split, fanout shared; 1 leaf over 300 um
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
