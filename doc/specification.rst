@@ -330,6 +330,11 @@ wide.
   (``runs/first_full_pass.rst``), and at 90 um the mouth of T3/T7 still
   overflowed after the clock tree (``runs/lane_regions.rst``). The side
   columns have height to spare.
+* Every ``A_DOUT`` bit's load (the capture register, or at a tile pair the
+  A/B mux with its register behind it) is placed after global placement at
+  the pin's x, just outside the macro's 10 um keep-out, and a mux shared by
+  the two banks of a pair in the middle of their channel, which keeps each
+  SRAM output well under its 64 fF limit.
 * A lane tile is the covariance bank (R0) over a lane channel over the
   inverse bank (MX), so both banks face the lane. The channel height is
   sized from the largest lane with its flip-flops at the size of their scan

@@ -98,7 +98,13 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CWE_FLOW_DIR)/lane_regions.tcl
 export POST_RESIZE_TCL = $(CWE_FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(CWE_FLOW_DIR)/release_regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(CWE_FLOW_DIR)/scan_stitch.tcl
+# Each SRAM output's load moves to its pin after global placement, and the
+# scan chains are stitched after that, from the end of sram_capture.tcl.
+# The rule of one load for each A_DOUT bit needs the RTL whose capture
+# registers take every bit; with CWE_SRAM_CAPTURE_ONE_LOAD = 0 the hook
+# places the capture register and lists the other loads.
+export POST_GLOBAL_PLACE_TCL = $(CWE_FLOW_DIR)/sram_capture.tcl
+export CWE_SRAM_CAPTURE_ONE_LOAD = 1
 export CWE_SCAN_CHAINS_CLK = 9
 export CWE_SCAN_CHAINS_HCLK = 1
 

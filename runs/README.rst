@@ -66,6 +66,8 @@ trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05 
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers
 tree ``r7_after2``         e21029d  4_cts          -0.66       -7.43      +0.05      n/a       n/a        gates split, fanout shared; 1 leaf over 300 um
+trial ``cap_r7``           e21029d  3_place        -0.08       -0.14      not read   n/a       n/a        A_DOUT loads at the pins, worst 37.2 fF slow
+trial ``cap_r7_tree``      e21029d  4_cts          -0.61       -32.95     +0.04      n/a       n/a        2,554 hold buffers; worst 38.9 fF slow
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -74,6 +76,8 @@ Records:
   four lanes.
 * ``clock_tree_macros.rst``: clock gates split by placement before the tree,
   so that no leaf reaches across a macro.
+* ``sram_capture.rst``: each SRAM output's load placed at its pin after
+  global placement.
 * ``floorplan/floorplan.rst``: the first floorplan and placement of the full
   RTL, with the outline's derivation, the region densities and the gap demand.
 * ``power/first_estimate.rst``: the first idle, prescan and full-load power and
