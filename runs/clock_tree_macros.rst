@@ -113,6 +113,32 @@ setup after the tree, slow: WNS, TNS           -0.68, -5.93    -0.79, -11.24   -
 hold after the tree, fast                      +0.03 ns        +0.05 ns        +0.05 ns
 =============================================  ==============  ==============  ==============
 
+The same two trees were also routed globally with the flow's layer
+settings (``TREE_ROUTE=1``, no repair after the route) and read with the
+global-route parasitics at the typical corner, which come nearer the
+routed picture:
+
+=============================================  ==================  ==================
+global-route parasitics, typical               r7_before           r7_after2
+=============================================  ==================  ==================
+register clock pins over 150 ps                34                  5
+worst register clock pin                       767 ps              467 ps
+tree pins over 150 ps                          92                  61
+worst tree pin                                 767 ps              673 ps
+register latency: mean, spread                 2.912, 0.992 ns     2.662, 1.243 ns
+SRAM clock latency: mean, spread               2.993, 1.007 ns     2.669, 0.514 ns
+=============================================  ==================  ==================
+
+::
+
+    r7_before  slew: worst 767.3 ps at tile_store.pair_data[2][51]/CLK, 92 tree pins over 150 ps, 34 of them sinks
+    r7_after2  slew: worst 673.2 ps at clkbuf_leaf_181_clk_regs/A, 61 tree pins over 150 ps, 5 of them sinks
+
+With these wires the register spread grows by 0.25 ns: the latest
+registers are ungated ones in lane 2 in both trees (3.64 against 3.62 ns),
+and the earliest are now the tile read data behind split gates (2.39 ns,
+against 2.63 ns for the pair data before).
+
 "Across a macro" counts leaves whose box with one of their registers
 overlaps a macro; most of the 23 left drive SRAM clock pins, which sit on
 the macro's edge. The repair log's ``Inserted N hold buffers`` (22 in
@@ -128,22 +154,26 @@ total is -7.43 against -5.93 ns. The first version cost 0.1 ns of spread,
 because the SRAMs share the gates' tree and ``lane_0.cov_bank`` was clocked
 0.43 ns later.
 
-The remaining worst register pin (``collar.selected`` of pair 0, 273 ps)
+The remaining worst register pin (``collar.selected`` of pair 0, 273 ps
+with placement and 467 ps with global-route parasitics)
 hangs directly on a branch point of the ungated register tree at the lower
 edge of ``lane_0.cov_bank``, 635 um away across that bank and tile banks 5,
 1 and 4. The worst leaf (339 um, ``clkbuf_3_6_0__071262_``) serves five
-registers spread over 490 um. The worst tree pin is the root's input, a
+registers spread over 490 um. With placement parasitics the worst tree pin is the root's input, a
 wire buffer 1.2 mm from the ``clk`` pin on the west edge, with or without
-the split.
+the split. With global-route parasitics it is the input of cluster buffers
+of the same ungated tree (``clkbuf_leaf_181_clk_regs`` to ``_184``), whose
+branch point stands across a macro from them.
 
 Not checked
 -----------
 
-The slew figures use placement parasitics, which miss most of the routed
-slew: on release run 5 they found 3 register clock pins over the limit,
-where the flow's extraction of the routed database found 62. No tree was
-routed, extracted or signed off, so the clock-pin slew at sign-off after
-this change is not known. The copies pass the same enable and test enable
+Placement parasitics miss most of the routed slew: on release run 5 they
+found 3 register clock pins over the limit, where the flow's extraction of
+the routed database found 62. The global-route figures come nearer, but no
+tree was routed in detail, extracted or signed off, so the clock-pin slew at
+sign-off after this change is not known, and the repair after global route
+was not run on either tree. The copies pass the same enable and test enable
 to their registers, but sign-off's equivalence and the project's scan shift
 simulation were not run on a netlist with them. The ungated register
 tree's own branch points on macro edges were not changed, and

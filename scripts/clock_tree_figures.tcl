@@ -3,7 +3,8 @@
 # openroad -no_init -exit scripts/clock_tree_figures.tcl
 # Environment: TREE_ODB, TREE_SDC, TREE_CORNER (slow, typ or fast),
 # TREE_LIST (worst items to print, default 15), TREE_SPEF (extracted
-# parasitics in place of the placement estimate).
+# parasitics in place of the placement estimate), TREE_ROUTE (1: global
+# route with the flow's layer settings and read the wires from it).
 
 set corner $::env(TREE_CORNER)
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
@@ -24,6 +25,17 @@ source $platform/setRC.tcl
 if {[info exists ::env(TREE_SPEF)]} {
     read_spef $::env(TREE_SPEF)
     set parasitics "extracted parasitics"
+} elseif {[info exists ::env(TREE_ROUTE)] && $::env(TREE_ROUTE)} {
+    set ::env(MIN_ROUTING_LAYER) Metal1
+    set ::env(MAX_ROUTING_LAYER) Metal5
+    source flow/fastroute.tcl
+    foreach net [[ord::get_db_block] getNets] {
+        $net setNonDefaultRule NULL
+    }
+    pin_access
+    global_route -congestion_iterations 50 -allow_congestion
+    estimate_parasitics -global_routing
+    set parasitics "global-route parasitics"
 } else {
     estimate_parasitics -placement
     set parasitics "placement parasitics"
@@ -175,17 +187,20 @@ foreach item [lrange $slews 0 [expr {$list_length - 1}]] {
 foreach clock {clk hclk} {
     foreach kind {0 1} {
         set values {}
+        set named {}
         dict for {name item} $sink_pins {
             if {$item ne [list $clock $kind]} {
                 continue
             }
             set pin [get_pins $name]
             lappend values [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+            lappend named [list [lindex $values end] $name]
         }
         if {[llength $values] == 0} {
             continue
         }
         set values [lsort -real $values]
+        set named [lsort -real -index 0 $named]
         set sum 0.0
         foreach value $values {
             set sum [expr {$sum + $value}]
@@ -193,6 +208,9 @@ foreach clock {clk hclk} {
         puts [format "latency %s %s: %d pins, min %.3f ns, mean %.3f ns, max %.3f ns, spread %.3f ns" \
             $clock [expr {$kind ? "macros" : "registers"}] [llength $values] [lindex $values 0] \
             [expr {$sum / [llength $values]}] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+        foreach item [concat [lrange $named 0 2] [lrange $named end-2 end]] {
+            puts [format "  %7.3f ns  %s" {*}$item]
+        }
     }
 }
 report_clock_latency
