@@ -82,8 +82,9 @@ of their two pins, in the middle of the 120 um channel.
 Detailed placement moved the 929 placed cells by 9.5 um on average and
 29.1 um at most (435 by more than 10 um), and after the tree stage they
 stood 9.7 um on average and 38.7 um at most from where the hook put them.
-The later stages hardly move them, so they are not marked as fixed, which
-would also stop the resizer from sizing the capture registers.
+The later stages hardly move them, so they are not marked as fixed. The
+project's floorplan check (``make check-floorplan``) on the trial's
+``3_place.odb`` ended with ``86 checks, 0 misses`` and ``CHECK PASSED``.
 
 On the trial's placement the tree stage ended at -0.61 ns and -32.95 ns of
 setup (hold +0.04 ns, 2,554 hold buffers), against -0.66 and -7.43 ns on
