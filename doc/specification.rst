@@ -373,6 +373,11 @@ wide.
   (``runs/first_full_pass.rst``), and at 90 um the mouth of T3/T7 still
   overflowed after the clock tree (``runs/lane_regions.rst``). The side
   columns have height to spare.
+* Every ``A_DOUT`` bit's load (the capture register, or at a tile pair the
+  A/B mux with its register behind it) is placed after global placement at
+  the pin's x, just outside the macro's 10 um keep-out, and a mux shared by
+  the two banks of a pair in the middle of their channel, which keeps each
+  SRAM output well under its 64 fF limit.
 * A lane tile is the covariance bank (R0) over a lane channel over the
   inverse bank (MX), so both banks face the lane. The channel height is
   sized from the largest lane with its flip-flops at the size of their scan
@@ -443,8 +448,9 @@ test enable on ``test_mode``, so every gate is transparent in scan shift. The
 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` on one net) stay ungated. The
 tree, built after placement, keeps IHP's fanout limit of 8. Before it is
 built, a gate whose registers lie in separate places (more than 200 um apart,
-or on both sides of a macro) is copied, one copy beside each group, so that
-no leaf of the tree reaches across a macro. ``hclk`` (20 ns)
+or on both sides of a macro) is copied, one copy beside each group, and a
+group longer than 800 um is cut along its length, so that no leaf of the
+tree reaches across a macro. ``hclk`` (20 ns)
 has its own small tree on the west side. In scan shift both clocks run at 25
 MHz (40 ns). Scan uses ten chains, nine on ``clk`` and one on ``hclk``,
 stitched by placement, and no chain ends on a synchroniser's first stage.

@@ -98,7 +98,13 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CWE_FLOW_DIR)/lane_regions.tcl
 export POST_RESIZE_TCL = $(CWE_FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(CWE_FLOW_DIR)/release_regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(CWE_FLOW_DIR)/scan_stitch.tcl
+# Each SRAM output's load moves to its pin after global placement, and the
+# scan chains are stitched after that, from the end of sram_capture.tcl.
+# The rule of one load for each A_DOUT bit needs the RTL whose capture
+# registers take every bit; with CWE_SRAM_CAPTURE_ONE_LOAD = 0 the hook
+# places the capture register and lists the other loads.
+export POST_GLOBAL_PLACE_TCL = $(CWE_FLOW_DIR)/sram_capture.tcl
+export CWE_SRAM_CAPTURE_ONE_LOAD = 1
 export CWE_SCAN_CHAINS_CLK = 9
 export CWE_SCAN_CHAINS_HCLK = 1
 
@@ -110,11 +116,13 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 # Clock gates are split by placement before the tree is built: registers
 # within 200 um of each other, with no macro between them, share one copy of
-# their gate. A gate of 200 sinks or more is split only where its largest
-# clump keeps that many, since the tree builder clusters such nets itself.
+# their gate, and a group longer than 800 um is cut along its length. After
+# the tree, a clock net over the fanout limit is shared out over copies of
+# its buffer.
 export PRE_CTS_TCL = $(CWE_FLOW_DIR)/clock_gate_split.tcl
 export CWE_CTS_GATE_CLUMP = 200
-export CWE_CTS_GATE_WHOLE = 200
+export CWE_CTS_GATE_SPAN = 800
+export CWE_CTS_MAX_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CWE_FLOW_DIR)/cts_repair.tcl
 
