@@ -32,7 +32,9 @@ $(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 	grep -q 'max_capacitance : 0.064' $@
 
-FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's stages share files, so its make runs one job at a time even
+# when this make runs several.
+FLOW_MAKE = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	CWE_KIT_DIR=$(FLOW_KIT) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
