@@ -72,6 +72,8 @@ trial ``cap_r7_tree``      e21029d  4_cts          -0.61       -32.95     +0.04 
 
 Records:
 
+* ``hold_buffers.rst``: where the hold delay cells of release runs 5 and 6
+  go, and why so many are needed.
 * ``model_schedule.rst``: the factor latency in the model and the choice of
   four lanes.
 * ``clock_tree_macros.rst``: clock gates split by placement before the tree,
