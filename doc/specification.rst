@@ -247,7 +247,8 @@ Prescan walk
 ~~~~~~~~~~~~
 
 Each lane walks its 34 entries row by row, diagonal first, so that x_i is taken
-from the lane's sample bus at the diagonal and held for the row. Entry e is
+from the lane's sample bus at the diagonal and held on the b side of the
+multipliers for the row (see `Prescan path`_). Entry e is
 read in cycle 2e + 4 of the walk and written in cycle 2e + 9, so reads and
 writes alternate on the bank port. The walk of one vector takes 72
 cycles, and the next vector is accepted in the last cycle of the walk, so a
@@ -342,6 +343,164 @@ cycle later. The compare sets fail directly, so after the last read fail is
 final in the cycle in which the collar's done rises, and a BIST run has the
 length that the interface specification gives. In BIST the tile pairs' A/B
 select holds the member under test from the collar start on.
+
+Lane datapath
+-------------
+
+Every phase uses the same lane pipeline. An operation is decided, its bank
+word is read through the address register at the macro pins and captured a
+cycle later, and its operands are registered. The four multipliers then leave
+their products as Booth sum and carry rows in the product registers, the
+combine stage adds the two products of each half and a correction row into
+``pair_real`` and ``pair_imag``, and the accumulate stage adds that to a base
+in two 24-bit halves one cycle apart. A prescan entry passes the same stages at
+the fixed times of `Prescan walk`_, and its sum goes back to the bank instead
+of the accumulators.
+
+Multipliers
+~~~~~~~~~~~
+
+Multiplier m takes one of the four a registers (``operand_a``) and one of the
+two b registers (``operand_b``), and its Booth digits are formed from b. With a
+and b as complex values the products are p0 = a_re b_re, p1 = a_im b_im,
+p2 = a_im b_re and p3 = a_re b_im. The real half of a result is p0 + p1 and the
+imaginary half p2 + p3, each product taken with the sign that the operation
+needs.
+
+=============  ==========================  ======================  ==========  ===============
+operation      a side                      b side (Booth digits)   negated     result
+=============  ==========================  ======================  ==========  ===============
+prescan entry  x_j from the sample bus     x_i, held for the row   p2          x_i conj(x_j)
+MAC            bank word (L'_ip or Mm_mp)  row buffer entry L'_kp  p0, p1, p2  -a conj(b)
+pivot term     row buffer entry L'_kp      row buffer entry L'_kp  p0, p1, p2  -|L'_kp|^2
+pixel term     Q_kj from the inverse bank  s_j from the pixel bus  p1          Q_kj s_j
+scale          parts of the 33-bit sum     y_k in both registers   none        a y_k
+=============  ==========================  ======================  ==========  ===============
+
+For a scale, multipliers 0 and 1 take a_re >> 16 and a_re mod 2^16 of the
+queued sum a, multipliers 2 and 3 take the same parts of a_im, and the result
+of each half is the first product times 2^16 plus the second.
+
+Each product is a radix-4 Booth product of an 18-bit a and an 18-bit b.
+Digit i of b, for i from 0 to 8, is d_i = -2 b[2i+1] + b[2i] + b[2i-1] with
+b[-1] = 0, and row i holds d_i a shifted left by 2i. When product m is
+negated (its negate bit n_m is 1), the sign of every digit is flipped. The row
+of a negative digit is written as the complement of its magnitude row, and the
+one that completes the negation is added at bit 2i of row i + 1, so no row
+needs a carry chain. Row 8 has no next row. Its one is left out, and t_m, the
+sign of digit 8, is added back by the correction row. The rows carry a
+constant that keeps them non-negative, so each product leaves the tree as a
+sum row and a carry row that add up to (-1)^n_m a b + 2^35 - t_m 2^16.
+
+A digit of zero always counts as positive. Its row is then the row of +0
+whatever its sign bit and the negate bit, and it adds no one to the next row. A zero
+digit taken as negative would give a row of ones and a one in the next row,
+which has the same value, so the rule changes no sum. It matters for narrow
+operands. A 16-bit b, sign-extended to 18 bits, has b[17] = b[16] = b[15], so
+its digit 8 is zero and row 8 is the same for every such b. The top sign of
+product m is::
+
+    t_m = (b[17] xor n_m) and (d_8 != 0)
+
+so t_m is zero for every 16-bit b, where without the rule it would follow the
+sign of b in every product. The rule holds in every phase. In PRESCAN b is x_i
+and in IMAGING it is s_j, both 16-bit.
+
+The correction row of a half takes off the 2^35 of both its products and adds
+back their t. For a scale the multiply stage writes the first product of each
+half (product registers 0 and 2) already moved up by 16 bits, so that the
+combine adder has no select, and that product's 2^35 and t move up with it.
+Modulo 2^52 the correction row is::
+
+    other operations   2^52 - 2^36 + (t_first + t_second) 2^16
+    scale              2^52 - 2^51 - 2^35 + t_first 2^32 + t_second 2^16
+
+For a scale, b holds y_k, which is positive, and no product is negated, so
+both t are zero and the row is a constant.
+
+Prescan path
+~~~~~~~~~~~~
+
+In PRESCAN the multipliers form one product p = x_i conj(x_j) per entry,
+every second cycle. The diagonal entry of a row loads x_i into both sides.
+Every later entry of the row loads only the a side, with x_j, while
+``operand_b`` keeps x_i. The Booth digits of b and their select lines, which
+reach the 19 cells of every row, therefore stay still for the whole row, and
+only the rows of nonzero digits move with each x_j. With the zero-digit rule
+row 8 and the correction row are the same in every prescan product. The b-side
+mux passes the sample bus only for the diagonal entry. For example, in lane 0
+the 12 entries of row 11 load ``operand_b`` once and ``operand_a`` 12 times.
+
+The prescan numbers are narrow, and a walk uses only the bits that carry them.
+Each half of p lies in [-2^31, 2^31] and fits in 33 bits. The largest value,
+2^31, is the real half of x conj(x) for x = -32768 - 32768j. The sum of a
+32-bit word and rnd(p, s) lies in [-2^32, 2^32 - 1] and fits in 33 bits as
+well, so sat32 clamps exactly when bits 32 and 31 of that sum differ. The low
+bits of a sum never depend on higher bits of its inputs, so a walk leaves the
+bits above 32 of the registers in its path as the last wide operation left
+them. Every other operation loads the full width. The registers of the path
+load as follows:
+
+========================================  ==========  ===================  =======================================
+register                                  flops/lane  loads in a walk      reason
+========================================  ==========  ===================  =======================================
+``operand_b``                             36          diagonal entry only  x_i stays on the Booth side for the row
+``operand_a``, ``multiply_negate``        76          every entry          x_j, with only p2 negated
+product rows, bits 32 to 0                264         every entry          the product, exact in 33 bits
+product rows, bits 51 to 33               88          never                a walk reads no bit above 32
+``pair_real``, ``pair_imag``, 32 to 0     66          every entry          the product
+``pair_real``, ``pair_imag``, 51 to 33    38          never                loaded only with ``combine_wide``
+``rounded_real``, ``rounded_imag``        74          every entry          rnd(p, s) above its round bit
+``term_high``, 8 to 0                     18          every entry          bits 32 to 24 of the term
+``term_high``, 23 to 9                    30          never                above bit 32 of the sum
+``total_real``, ``total_imag``, 32 to 0   66          every entry          the sum for sat32 and the write back
+``total_real``, ``total_imag``, 47 to 33  30          never                above bit 32 of the sum
+``walk_address``                          24          every second cycle   entries are two cycles apart
+========================================  ==========  ===================  =======================================
+
+The product rows of products 1 and 3 end at bit 35, so 12 of the 88 upper
+flops belong to them and 76 to products 0 and 2, which a scale fills up to
+bit 51. The walk shifter takes bit 32 of ``pair_real`` and ``pair_imag`` as
+their sign. The bank word enters the high half of the accumulate adder in bits
+8 to 0 only (its bits 31 to 24 with bit 31 as sign), because a walk is the
+only operation that adds the bank word, and it reads nothing above. Bits 36 to
+34 of ``rounded_real`` and ``rounded_imag`` are sign copies in a walk, but the
+register still loads as a whole, because those six flops with an enable of
+their own would stay on the free-running clock (see `Power`_). The scale
+shifter of the drain takes ``pair_real`` and ``pair_imag`` ANDed with the
+align stage of a drain, so it sees zero in a walk, where the combine sums
+change with every entry. The accumulators, the scale queue, the conversion
+shifters, the row and pixel operand registers and the inverse bank port never
+load in PRESCAN.
+
+The walk keeps each entry's bank address in four registers.
+``walk_address[k]`` holds an entry in walk stages 2k + 1 and 2k + 2, and all
+four move together after stages 2, 4 and 6, so that they share one enable and
+one gate. They stay in step only while every entry in flight has the same
+parity. That holds because a walk never starts before the cycle after the last
+cycle of the one before, when the last entry of that walk is in stage 6 or
+later, and the ``walk_parity`` assertion in the lane checks it.
+
+The samples themselves stay 16-bit values sign-extended to 18 bits on the a
+side, so bits 17 and 16 of a, and with them the top bits of every row of a
+nonzero digit, follow the sign of x_j. This is kept, because the multipliers
+must take 18-bit operands in FACTOR.
+
+Sample buses
+~~~~~~~~~~~~
+
+``cwe_operands`` drives each lane's 32-bit sample bus from a register. When
+the lane raises ``sample_request``, once every two cycles of a walk, the
+register takes the word of coil ``sample_index`` from the vector that the
+sample port holds for the walk. The 16:1 mux in front of it is an AND-OR over
+a one-hot select decoded from ``sample_index``. Each coil's word is ANDed with
+its select bit and the 16 results are ORed, so when the index steps from coil
+c to coil c', only the terms of c and c' change. A binary tree would switch a
+whole level and its buffered select lines with every step. The decoder sits in
+``cwe_operands``, after the wires from the lane, so each lane still sends four
+index wires. Both forms give the same bus. The pixel buses keep their binary
+muxes. IMAGING steps them once a slot, and a saving in IMAGING alone would
+lower full-load power and so raise both ratios.
 
 Floorplan
 ---------
@@ -449,3 +608,65 @@ stitched by placement, and no chain ends on a synchroniser's first stage.
 ``clk`` and ``hclk`` are asynchronous. Every crossing goes through a
 two-stage synchroniser (``cwe_sync``) or is held data qualified by the
 command handshake, and each has a bounded delay in the constraints.
+
+Power
+-----
+
+The power targets of the specification are ratios of standard-cell power over
+the testbench's windows: idle at most 15% and prescan at most 40% of full
+load. SRAM power is left out. The lanes draw most of full-load power and are
+busy in PRESCAN as well. A vector costs 512 real products in 72 cycles and a
+pixel about 576 in 48, so prescan does about 60% of the multiplier work of
+imaging in a cycle, and a prescan product must cost much less than an imaging
+product. Power that runs in every window counts against both ratios (design
+review A1). The tile and inverse banks are never enabled in PRESCAN, which
+the testbench's assertion run checks.
+
+Two rules follow. A register loads in PRESCAN only for work that PRESCAN
+reads, and the inputs of logic whose result a walk does not read are held or
+forced to zero where that is cheap (see `Prescan path`_). Registers that hold
+share enables in groups of eight flops or more, so that synthesis puts each
+group behind one clock gate (see `Clocking`_). A smaller group with an enable
+of its own stays on the free-running clock behind a hold mux and is clocked in
+every cycle of every window. The small tables are therefore written with one
+enable for the whole table:
+
+=====================  =========  =====  =================================================
+group                  unit       flops  enable
+=====================  =========  =====  =================================================
+coil exponent table    sequencer  96     an exponent report from any lane
+coil exponent table    each lane  24     the lane's exponent report
+zero-norm Gray code    sequencer  16     ``zero_norm_moved``, set when the count changes
+row-end stages 1 to 5  sequencer  20     a row end in any of stages 0 to 4
+=====================  =========  =====  =================================================
+
+The sequencer's table has six-bit entries, which hold every c_i (-20 to 6),
+and an entry that no report names is written back unchanged through an AND-OR
+hold. The lane's table is a shift register that takes each report at entry 3
+and moves the others down, so slot s sits at entry s minus the number of
+reports taken (modulo 4) during the pass, and at entry s after it. The
+row-end stages move together while a row end is in any of them, and a stage
+with no row end may take a stale row, which the weight port never reads. The
+Gray code loads in the cycle after the count changes, so it still lags the
+count by one cycle and changes one bit at a time.
+
+The enables of these groups and of the prescan path are formed from
+registers on ``clk``, and no port reaches them. A gate sits at its unit's tap,
+early in the clock tree, so a path from a port into a gate's enable has less of
+the cycle than the port budget counts. A path from ``wgt_ready`` into a
+clock-gate enable was the worst path after the clock tree of release run 5
+(record Placed timing, size and lane channels, section After the tree).
+
+On the synthesised netlist at 11d0916 (typical corner, pin loads only, no
+clock tree), commits 9a1d068, c0b71fd, 4dab5ff and 960eca8 took prescan from
+58.3% to 51.0% of full load and idle from 10.2% to 9.2% (record Prescan gating
+after the Booth lane). They brought in the zero-digit rule, the register
+groups above, the prescan path with the combine sums held above bit 35, and
+the AND-OR sample mux, on the lane as it was before the multiply stage moved
+the first product of a scale up by 16 bits. The rule as applied to that stage
+and the walk's use of bits 32 to 0 alone are new, and the RTL of this section
+has not been measured. Release run 5's placement (a834820) has none of these
+changes and no clock tree, and gives prescan 60.0% and idle 13.3% of full load
+(record Power and IR estimate on release run 5's placement). The measures of
+this section are not expected to reach 40% alone, because on the synthesised
+netlist they left prescan at 51.0%, so the always-on power must fall as well.
