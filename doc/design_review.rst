@@ -8,7 +8,11 @@ the reason for none), and the test or run that covers it. Findings R12 to R15
 came from a second reading of the plan against the requirements and were
 worked into the specification before the lane and sequencer RTL was written.
 Findings A1 to A6 came from the review of the plan's amendment at RTL freeze
-(the fixed outline, the corrected size and the power plan).
+(the fixed outline, the corrected size and the power plan). Findings P1 to P5
+came from the review of the prescan gating change to the specification (the
+prescan walk, the lane datapath, the sample buses and the power section),
+which saw only the requirements and the changed sections, before its RTL was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +238,68 @@ Findings A1 to A6 came from the review of the plan's amendment at RTL freeze
      - low
      - Stated in the integration notes.
      - ``doc/integration.rst``
+   * - P1
+     - The four walk address registers shared one enable, which includes the
+       load of ``walk_address[0]`` in stage 0. A vector taken one cycle after
+       the last cycle of a walk starts the next walk in cycle 73, while the
+       last entry of the walk before is in stage 7, so that load also moves
+       ``walk_address[3]``. The entry is written in cycle 75 to a wrong word,
+       and its own word (word 32 of lane 0, entry (12, 11), and the last
+       entry of every other lane) keeps the previous vector's sum. Gaps of
+       0, 2 and 3 cycles are unaffected.
+     - high
+     - ``walk_address[0]`` loads in stage 0 with an enable of its own, and
+       the other three move after stages 2, 4 and 6. No port changes.
+     - bench run ``nominal``, whose vectors are offered 0, 1, 2 and 3 cycles
+       after the last cycle of a walk in turn, every factor row and weight
+       beat checked against the model; the same run fails on a copy with
+       the load on the shared enable
+       (``tests/cases/walk_address_shared_enable.sed``); assertion
+       ``walk_parity`` in ``make bench-assert``
+   * - P2
+     - The power section concluded that the always-on power must fall as
+       well, but removing it cannot reach 40%. Without the always-on part D
+       the ratio is (P - D) / (1 - D), 46.0% at the synthesised figures of
+       the earlier form of the change (prescan 51.0%, idle 9.2%), 53.9%
+       on release run 5's placement (60.0%, 13.3%) and 49.9% on its final
+       netlist with the clock tree (63.8%, 27.8%).
+     - high
+     - The specification gives the bound and the cut that 40% needs in the
+       switching that only prescan does (11 points of full load, 26%, at the
+       synthesised figures, and 13% with no always-on power at all). No
+       measure that makes the cut is designed, so the target stays open.
+     - power windows on the synthesised netlist before and after the change
+       (``runs/power/prescan_gating_3.rst``); the placed and final netlists
+       with a clock tree were not run for it; open
+   * - P3
+     - The datapath forms all four products for a diagonal entry too, so a
+       vector costs the lanes 544 real products, not 512, which is 67% of a
+       pixel's lane work a cycle (544 in 48 cycles) and not 60%.
+     - low
+     - Figures corrected in the power section.
+     - lane unit bench (``tests/unit/cwe_lane_tb.sv``), which checks the
+       bank access of every walk entry, 34 a lane
+   * - P4
+     - The AND-OR sample mux saves power only if the four index wires change
+       together. They cross about 1.2 mm from lane tile 1 with skew, so a
+       step from coil 7 to coil 0 passes through 0110 and lets the word of
+       coil 6 into the OR tree for the skew time. The bus is right, but the
+       saving holds only in zero-delay activity.
+     - low
+     - The decoded select is registered in ``cwe_operands`` in the cycle
+       after each request, and after a reset or a flush, so the AND-OR sees
+       it change at one clock edge.
+     - Yosys equivalence of ``cwe_operands`` with the main line's under the
+       lane's request rules, which fails with one coil select swapped
+       (``runs/power/prescan_gating_3.rst``); assertion
+       ``sample_select_ready`` in ``make bench-assert``
+   * - P5
+     - The init read's left shift was bounded at 28 bits, but a diagonal of
+       0 or 1 gives c_i = -10, so c_i + c_j + g reaches -29, and -30 with both
+       diagonals zero at g = -10.
+     - low
+     - Bound corrected in the specification. The init read already takes any
+       left shift up to 33 bits, so the RTL and the model do not change.
+     - bench run ``pivot`` (case ``zero_samples`` reads its column 0 entries
+       with a shift of -29) against the model; a shift of -30, and a
+       nonzero entry under a shift beyond -28, are not run

@@ -118,7 +118,15 @@ spread of coil noise levels before the factor (design review R12)::
     R'_ij = sat32(rnd(A_ij, c_i + c_j + g))
 
 so that R = D R' D with D = diag(2^c_i). The shift is applied as each entry
-is first read in FACTOR, and is mostly a left shift (down to -28 bits).
+is first read in FACTOR, and is mostly a left shift. It goes down to -28
+bits while A_ii and A_jj are both 2 or more. A diagonal of 0 gives c_i = -10
+for g = -10 and g = -9, and so does a diagonal of 1 for g = -9, so the shift
+reaches -29, and -30 when both diagonals are zero at g = -10. A zero diagonal
+gives a zero pivot, so FACTOR stops at that column with the pivot flag,
+although the off-diagonal entries of that coil can be nonzero through
+rounding (x_i = 127 and x_j = 150 at s = 15 add 0 to A_ii and 1 to A_ij).
+The init read takes any left shift up to 33 bits, and beyond 31 bits only a
+zero entry fits without saturating.
 
 Factor and inverse
 ~~~~~~~~~~~~~~~~~~
@@ -248,13 +256,17 @@ Prescan walk
 
 Each lane walks its 34 entries row by row, diagonal first, so that x_i is taken
 from the lane's sample bus at the diagonal and held on the b side of the
-multipliers for the row (see `Prescan path`_). Entry e is
-read in cycle 2e + 4 of the walk and written in cycle 2e + 9, so reads and
-writes alternate on the bank port. The walk of one vector takes 72
-cycles, and the next vector is accepted in the last cycle of the walk, so a
-vector never waits in a queue. The first vector's reads are skipped (A is
-taken as zero). The last entry of the last vector is written in walk cycle
-75, and the first read of FACTOR is in cycle 76.
+multipliers for the row (see `Prescan path`_). Entry e is in walk stage s in
+cycle 2e + s of the walk. Its sample is selected in stage 0, it is read in
+stage 4 and written in stage 9, so reads and writes alternate on the bank
+port. The walk of one vector takes 72 cycles, and the next vector is
+accepted in the last cycle of the walk at the earliest, so a vector never
+waits in a queue. A vector that is offered later is accepted in the cycle in
+which it arrives, and its walk then starts while the last entry of the walk
+before is still in the pipeline: one cycle late it is in stage 7, two cycles
+late in stage 8 and three cycles late in stage 9. The first vector's reads
+are skipped (A is taken as zero). The last entry of the last vector is
+written in walk cycle 75, and the first read of FACTOR is in cycle 76.
 
 Factor schedule
 ~~~~~~~~~~~~~~~
@@ -273,10 +285,10 @@ works through its tasks in this order:
 
 A task reads one word a cycle (the initial R_ik, then its operands). The
 accumulator adds in two 24-bit halves one cycle apart, so a sum is complete
-six cycles after the last read (operand registers, two multiplier stages
-that end in radix-4 Booth sum and carry rows, the combine stage and the two
-halves of the adder). A pivot goes to
-the rsqrt from there. Every other sum is clamped to 33 bits in a seventh
+six cycles after the last read (the capture register, the operand
+registers, the multiply stage that ends in radix-4 Booth sum and carry rows,
+the combine stage and the two halves of the adder). A pivot goes to the rsqrt
+from there. Every other sum is clamped to 33 bits in a seventh
 cycle and then waits in a four-entry queue until y_k arrives, passes one a
 cycle through the multipliers, and the result is written back to the bank.
 Writes take the bank port ahead of reads. The column ends when every lane has
@@ -356,6 +368,31 @@ combine stage adds the two products of each half and a correction row into
 in two 24-bit halves one cycle apart. A prescan entry passes the same stages at
 the fixed times of `Prescan walk`_, and its sum goes back to the bank instead
 of the accumulators.
+
+The multiply stage takes one cycle, so the product registers are the only
+registers between the operand registers and the combine sums. They load with
+``multiply_load``, which is registered from the operand select and is set
+for every operation that uses the multipliers: in stage 3 of every walk
+entry, and in the multiply stage of every MAC, pivot term, pixel term and
+scale. EMIT does not use the multipliers. A row of L^-1 is made by the
+rounding unit that also serves the init reads, and the operand, product and
+pair registers hold through EMIT.
+
+In a walk the registers of the path load at the end of these stages:
+
+==========  ===============================================================
+walk stage  registers
+==========  ===============================================================
+0           sample bus (in ``cwe_operands``), ``walk_address[0]``
+1           ``sample_operand``
+2           ``operand_a``, ``operand_b`` (diagonal entry), ``multiply_negate``
+3           product rows and correction rows, ``bank_address`` for the read
+4           ``pair_real``, ``pair_imag``
+5           ``rounded_real``, ``rounded_imag``, ``read_word``
+6           ``low_*``, ``term_high_*``
+7           ``total_real``, ``total_imag``
+8           ``bank_address`` and ``bank_write_data`` for the write
+==========  ===============================================================
 
 Multipliers
 ~~~~~~~~~~~
@@ -446,8 +483,8 @@ register                                  flops/lane  loads in a walk      reaso
 ========================================  ==========  ===================  =======================================
 ``operand_b``                             36          diagonal entry only  x_i stays on the Booth side for the row
 ``operand_a``, ``multiply_negate``        76          every entry          x_j, with only p2 negated
-product rows, bits 32 to 0                264         every entry          the product, exact in 33 bits
-product rows, bits 51 to 33               88          never                a walk reads no bit above 32
+product and correction rows, 32 to 0      270         every entry          the product, exact in 33 bits
+product and correction rows, 51 to 33     92          never                loaded only with ``multiply_wide``
 ``pair_real``, ``pair_imag``, 32 to 0     66          every entry          the product
 ``pair_real``, ``pair_imag``, 51 to 33    38          never                loaded only with ``combine_wide``
 ``rounded_real``, ``rounded_imag``        74          every entry          rnd(p, s) above its round bit
@@ -455,15 +492,37 @@ product rows, bits 51 to 33               88          never                a wal
 ``term_high``, 23 to 9                    30          never                above bit 32 of the sum
 ``total_real``, ``total_imag``, 32 to 0   66          every entry          the sum for sat32 and the write back
 ``total_real``, ``total_imag``, 47 to 33  30          never                above bit 32 of the sum
-``walk_address``                          24          every second cycle   entries are two cycles apart
+``walk_address[0]``, ``walk_diagonal``    7           every entry          the entry in stages 1 and 2
+``walk_address[1]`` to ``[3]``            18          every second cycle   entries are two cycles apart
 ========================================  ==========  ===================  =======================================
 
+Every other operation that uses the multipliers loads the full width. The
+wide enables are registered beside the ordinary ones from the same
+conditions. ``multiply_wide`` is set with ``multiply_load`` for every
+operand select except a walk entry's. ``combine_wide`` is set with
+``combine_load`` for a scale, a MAC, a pivot term and a pixel term, which
+read ``pair_*`` up to bit 51 (a MAC or pivot sum needs bits 36 to 33 as
+well), and never for a walk entry. The upper bits of ``term_high_*`` load
+whenever an operation other than a walk is in the low half of the adder, and
+those of ``total_*`` whenever one is in the high half, so that pivots, MAC
+sums, init reads and pixel sums keep all 48 bits.
+
 The product rows of products 1 and 3 end at bit 35, so 12 of the 88 upper
-flops belong to them and 76 to products 0 and 2, which a scale fills up to
-bit 51. The walk shifter takes bit 32 of ``pair_real`` and ``pair_imag`` as
-their sign. The bank word enters the high half of the accumulate adder in bits
-8 to 0 only (its bits 31 to 24 with bit 31 as sign), because a walk is the
-only operation that adds the bank word, and it reads nothing above. Bits 36 to
+product flops belong to them and 76 to products 0 and 2, which a scale fills
+up to bit 51. Each correction row has three bits below bit 33 and two above
+it that differ between operations (bits 16, 17 and 32, and 35 and 51). The
+walk shifter takes bit 32 of ``pair_real`` and ``pair_imag`` as their sign.
+
+The bank word enters the accumulate adder only in a walk. The low half adds
+its bits 23 to 0 in stage 6, and the high half adds its bits 31 to 24, with
+bit 31 as sign in bit 8 of that half, in stage 7. Both take them from
+``read_word``, which in a walk holds its word for the two cycles, because the
+next entry's word is captured only at the end of stage 7. The high half
+takes nothing of the bank word above its bit 8, since a walk reads nothing
+above bit 32 of the sum. FACTOR's initial R'_ik never uses this input. An
+init read loads the rounded word into the accumulators, the low 24 bits into
+the low one and bits 31 to 24, sign-extended to 24 bits, into the high one a
+cycle later, so a negative R'_ik is right in all 48 bits. Bits 36 to
 34 of ``rounded_real`` and ``rounded_imag`` are sign copies in a walk, but the
 register still loads as a whole, because those six flops with an enable of
 their own would stay on the free-running clock (see `Power`_). The scale
@@ -474,12 +533,28 @@ shifters, the row and pixel operand registers and the inverse bank port never
 load in PRESCAN.
 
 The walk keeps each entry's bank address in four registers.
-``walk_address[k]`` holds an entry in walk stages 2k + 1 and 2k + 2, and all
-four move together after stages 2, 4 and 6, so that they share one enable and
-one gate. They stay in step only while every entry in flight has the same
-parity. That holds because a walk never starts before the cycle after the last
-cycle of the one before, when the last entry of that walk is in stage 6 or
-later, and the ``walk_parity`` assertion in the lane checks it.
+``walk_address[k]`` holds an entry in walk stages 2k + 1 and 2k + 2. The
+first register loads the entry's address in stage 0 with an enable of its
+own, together with ``walk_diagonal``. The other three move together after
+stages 2, 4 and 6, so that their 18 flops share one enable and one gate, and
+each takes its address from the register before it. The first register and
+the diagonal bit, seven flops, stay on the free-running clock, because they
+are fewer than eight (see `Power`_).
+
+The moves are in step for every vector, including one that comes late. Let
+the next vector be accepted g cycles after the last cycle of the walk, so
+that its walk starts in walk cycle 72 + g, when the last entry of the walk
+before is in stage 6 + g. That entry made its last move after stage 6, in
+cycle 72, and needs ``walk_address[3]`` until stage 8, in cycle 74. The new
+walk first loads ``walk_address[0]``, which no entry of the old walk still
+uses, and makes its first move after its own stage 2, in cycle 74 + g. For g
+= 0 every entry in flight has the same parity, and for g of 1 or more the
+last old entry has left stage 8 by then. If the first register moved with the
+other three, the load of a walk that starts in cycle 73 would also move
+``walk_address[3]`` while the last old entry is in stage 7. That entry would
+be written to another entry's word, and its own word would keep the previous
+vector's sum. A walk can never start earlier than cycle 72, when the last old
+entry is in stage 6, and the ``walk_parity`` assertion in the lane checks it.
 
 The samples themselves stay 16-bit values sign-extended to 18 bits on the a
 side, so bits 17 and 16 of a, and with them the top bits of every row of a
@@ -493,14 +568,32 @@ Sample buses
 the lane raises ``sample_request``, once every two cycles of a walk, the
 register takes the word of coil ``sample_index`` from the vector that the
 sample port holds for the walk. The 16:1 mux in front of it is an AND-OR over
-a one-hot select decoded from ``sample_index``. Each coil's word is ANDed with
-its select bit and the 16 results are ORed, so when the index steps from coil
-c to coil c', only the terms of c and c' change. A binary tree would switch a
-whole level and its buffered select lines with every step. The decoder sits in
-``cwe_operands``, after the wires from the lane, so each lane still sends four
-index wires. Both forms give the same bus. The pixel buses keep their binary
-muxes. IMAGING steps them once a slot, and a saving in IMAGING alone would
-lower full-load power and so raise both ratios.
+a one-hot coil select. Each coil's word is ANDed with its select bit and the
+16 results are ORed, so when the select steps from coil c to coil c', only
+the terms of c and c' change. A binary tree would switch a whole level and
+its buffered select lines with every step. Each lane still sends four index
+wires, and ``cwe_operands`` decodes them into a 16-bit select register, so
+the AND-OR sees a select that changes at one clock edge. Decoded straight
+from the wires, which cross about 1.2 mm from lane tile 1, the select would
+pass through other codes while the index bits arrive at different times
+(coil 7 to 0 through 0110, for example), and the word of coil 6 would enter
+the OR tree for the skew time.
+
+The lane's index changes only at the end of a request cycle, or when a reset
+or ``lane_flush`` returns the walk to its first entry. The select register of
+a lane therefore loads in the cycle after each of its requests, when the
+index already names the next entry, and in the cycle after an engine reset or
+a flush. No request falls in any of these cycles. Requests of one walk are
+two cycles apart, and a walk starts at least six cycles after the last
+request of the walk before. The command that causes a flush holds
+``smp_ready`` low in the cycle of the flush, and a walk starts in the cycle
+after its vector is taken, so the first request after a flush or a reset
+comes two cycles later at the earliest. The ``sample_select_ready``
+assertion in ``cwe_operands`` checks that no request meets a load of the
+select. The enable is the OR of two registers, and the 16 flops of a lane
+share one gate. Both forms give the same bus. The pixel buses keep their
+binary muxes. IMAGING steps them once a slot, and a saving in IMAGING alone
+would lower full-load power and so raise both ratios.
 
 Floorplan
 ---------
@@ -615,12 +708,15 @@ Power
 The power targets of the specification are ratios of standard-cell power over
 the testbench's windows: idle at most 15% and prescan at most 40% of full
 load. SRAM power is left out. The lanes draw most of full-load power and are
-busy in PRESCAN as well. A vector costs 512 real products in 72 cycles and a
-pixel about 576 in 48, so prescan does about 60% of the multiplier work of
-imaging in a cycle, and a prescan product must cost much less than an imaging
-product. Power that runs in every window counts against both ratios (design
-review A1). The tile and inverse banks are never enabled in PRESCAN, which
-the testbench's assertion run checks.
+busy in PRESCAN as well. The datapath forms all four products for a diagonal
+entry too, so a vector costs the lanes 136 x 4 = 544 real products in 72
+cycles, 7.56 a cycle. A pixel costs the lanes the same 544 products (136
+complex terms) in 48 cycles, 11.33 a cycle, and the pixel norm adds about 64
+for the norm and the weights. Prescan therefore does 67% of the lanes' work
+of imaging in a cycle, and 60% of all the multiplier work. Power that runs
+in every window counts against both ratios (design review A1). The tile and
+inverse banks are never enabled in PRESCAN, which the testbench's assertion
+run checks.
 
 Two rules follow. A register loads in PRESCAN only for work that PRESCAN
 reads, and the inputs of logic whose result a walk does not read are held or
@@ -638,35 +734,63 @@ coil exponent table    sequencer  96     an exponent report from any lane
 coil exponent table    each lane  24     the lane's exponent report
 zero-norm Gray code    sequencer  16     ``zero_norm_moved``, set when the count changes
 row-end stages 1 to 5  sequencer  20     a row end in any of stages 0 to 4
+sample select          operands   16     in each lane, a request, reset or flush the cycle before
 =====================  =========  =====  =================================================
 
 The sequencer's table has six-bit entries, which hold every c_i (-20 to 6),
 and an entry that no report names is written back unchanged through an AND-OR
 hold. The lane's table is a shift register that takes each report at entry 3
 and moves the others down, so slot s sits at entry s minus the number of
-reports taken (modulo 4) during the pass, and at entry s after it. The
-row-end stages move together while a row end is in any of them, and a stage
-with no row end may take a stale row, which the weight port never reads. The
-Gray code loads in the cycle after the count changes, so it still lags the
-count by one cycle and changes one bit at a time.
+reports taken (modulo 4) during the pass, and at entry s after it. The count
+of reports is cleared when the pass starts.
+
+The row-end stages never stall. Their valid bits move on in every cycle, and
+a row end that meets a full weight port is dropped with its row, which the
+sequencer sends again (see `Weight port`_). The row stages move together
+while a row end is in any of stages 0 to 4, and a stage with no row end may
+take a stale row, which the weight port never reads.
+
+The Gray code loads in the cycle after the count changes, so it still lags
+the count by one cycle and changes one bit at a time. Because it holds
+between changes, it is reset together with the count, and a PRESCAN command,
+which clears the count, also sets ``zero_norm_moved``.
 
 The enables of these groups and of the prescan path are formed from
 registers on ``clk``, and no port reaches them. A gate sits at its unit's tap,
 early in the clock tree, so a path from a port into a gate's enable has less of
 the cycle than the port budget counts. A path from ``wgt_ready`` into a
 clock-gate enable was the worst path after the clock tree of release run 5
-(record Placed timing, size and lane channels, section After the tree).
+(record Placed timing, size and lane channels, section After the tree), and
+the weight port's output buffer removed it. The sample bus registers in
+``cwe_operands`` keep ``sample_request`` as their enable. It is formed in the
+lane from ``walk_start`` and the walk registers and crosses about 1.2 mm from
+lane tile 1 to the gate. The select register's enable is local.
 
-On the synthesised netlist at 11d0916 (typical corner, pin loads only, no
-clock tree), commits 9a1d068, c0b71fd, 4dab5ff and 960eca8 took prescan from
-58.3% to 51.0% of full load and idle from 10.2% to 9.2% (record Prescan gating
-after the Booth lane). They brought in the zero-digit rule, the register
-groups above, the prescan path with the combine sums held above bit 35, and
-the AND-OR sample mux, on the lane as it was before the multiply stage moved
-the first product of a scale up by 16 bits. The rule as applied to that stage
-and the walk's use of bits 32 to 0 alone are new, and the RTL of this section
-has not been measured. Release run 5's placement (a834820) has none of these
-changes and no clock tree, and gives prescan 60.0% and idle 13.3% of full load
-(record Power and IR estimate on release run 5's placement). The measures of
-this section are not expected to reach 40% alone, because on the synthesised
-netlist they left prescan at 51.0%, so the always-on power must fall as well.
+Bounds
+~~~~~~
+
+The measures of this section cannot take prescan to 40% by themselves, and
+cutting the power that runs in every window cannot close the rest either. With
+prescan at P and idle, the always-on part, at D of full load, removing all of
+D from both windows leaves a ratio of (P - D) / (1 - D). On the synthesised
+netlist of the earlier form of these measures (P = 51.0%, D = 9.2%, record
+Prescan gating after the Booth lane) that is 46.0%, and on release run 5's
+placement without them (60.0% and 13.3%, record Power and IR estimate on
+release run 5's placement) it is 53.9%. On release run 5's final netlist
+with the clock tree (63.8% and 27.8%, record Power breakdown of release run
+5's final netlist) it is 49.9%.
+
+The remaining cut must therefore come from the switching that only prescan
+does, without lowering full load. With D held at 9.2%, prescan at 40% needs
+that part to fall from 41.8% to 30.8% of full load, 11 points or 26%. With D
+at zero it must still fall by 13%. On release run 5's final netlist with the
+clock tree, the lanes' prescan datapath (gated registers, the tree below
+their gates, logic and buffers) must lose 48% to 59% of its power even after
+region gates and the gating of registers that have enables (same record,
+section Remedies). The largest items there are the
+Booth product registers and their tree, which load at 79% of imaging's power,
+and the read-modify-write registers that only prescan loads. No measure that
+makes this cut has been designed, so the prescan target stays open. The RTL
+of this section must also be measured on a placed netlist with a clock tree
+before its figures are relied on, since synthesised figures carry neither
+the tree nor wires.
