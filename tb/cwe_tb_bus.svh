@@ -153,11 +153,25 @@
   logic [511:0] sample_queue[$];
   int sample_gap_percent = 0;
 
+  // With the late sweep on, the next vector is first offered 72, 73, 74 or 75
+  // cycles after the previous handshake, in turn: in the last cycle of the
+  // walk, or 1, 2 or 3 cycles after it.
+  bit sample_late_sweep = 1'b0;
+  int sample_late = 0;
+  int sample_hold = 0;
+
   always @(posedge clk) begin
-    if (smp_valid && smp_ready)
+    if (smp_valid && smp_ready) begin
       void'(sample_queue.pop_front());
+      if (sample_late_sweep) begin
+        sample_hold = SAMPLE_INTERVAL - 1 + sample_late;
+        sample_late = (sample_late + 1) % 4;
+      end
+    end else if (sample_hold > 0) begin
+      sample_hold--;
+    end
     if (!smp_valid || smp_ready) begin
-      if (sample_queue.size() > 0 && !random_percent(sample_gap_percent)) begin
+      if (sample_queue.size() > 0 && sample_hold == 0 && !random_percent(sample_gap_percent)) begin
         smp_data <= sample_queue[0];
         smp_valid <= 1'b1;
       end else begin

@@ -115,6 +115,7 @@
   longint previous_vector_cycle = -1;
   longint late_vector_after = -1;
   int sample_interval_max = 0;
+  int sample_late_taken[4] = '{0, 0, 0, 0};
   longint final_vector_cycle = 0;
   bit factor_latency_armed = 1'b0;
   bit wgt_ready_dropped = 1'b0;
@@ -195,6 +196,9 @@
           fail($sformatf("vectors taken %0d cycles apart", clk_cycle - previous_vector_cycle));
         if (int'(clk_cycle - previous_vector_cycle) > sample_interval_max)
           sample_interval_max = int'(clk_cycle - previous_vector_cycle);
+        if (clk_cycle - previous_vector_cycle >= longint'(SAMPLE_INTERVAL)
+            && clk_cycle - previous_vector_cycle < longint'(SAMPLE_INTERVAL + 4))
+          sample_late_taken[int'(clk_cycle - previous_vector_cycle) - SAMPLE_INTERVAL]++;
       end else begin
         first_vector_time = $realtime;
       end

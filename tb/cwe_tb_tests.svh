@@ -292,7 +292,10 @@
     enable_interrupts();
     configure_case();
     stream_gap_percent = 40;
-    start_prescan(50);
+    // The next vector comes 0, 1, 2 and 3 cycles after the last cycle of a walk in turn, so a walk starts
+    // while the last entries of the one before are still on their way to the bank.
+    sample_late_sweep = 1'b1;
+    start_prescan(0);
     for (int t = 0; t < case_tiles; t++)
       void'(send_tile(t, TILE_WHOLE, 0, 1'b1));
     // short stalls in EMIT, so that rows queue behind a held row many times; long ones in IMAGING
@@ -302,6 +305,11 @@
     wait_weights_done(tile_limit_cycles(case_tiles));
     check_zero_norm(case_zero_norm);
     expect_status_bit(7, 1'b0, "nominal tlast error");
+    note($sformatf("vectors taken 72, 73, 74 and 75 cycles after the one before: %0d, %0d, %0d, %0d",
+                   sample_late_taken[0], sample_late_taken[1], sample_late_taken[2], sample_late_taken[3]));
+    for (int g = 0; g < 4; g++)
+      if (sample_late_taken[g] == 0)
+        fail($sformatf("no vector taken %0d cycles after the last cycle of a walk", g));
   endtask
 
   // one case through prescan, factor and its tiles, the stream offered from the start of the prescan
