@@ -360,6 +360,9 @@ module cwe_lane #(
     // sign is left to the combine stage so that the tree takes nine rows in
     // four levels. The rows carry the constant 2^35 - sum of 2^(18+2i) in
     // their top bits, and negate flips the sign of every digit.
+    // A zero digit always counts as positive. Its row is then the same
+    // constant whatever the sign bits of b, so a 16-bit operand, whose top
+    // digit is always zero, leaves the top row and t still.
     function automatic logic [71:0] booth_product(input logic signed [17:0] a, input logic signed [17:0] b, input logic negate);
         logic [35:0] rows [9];
         logic [35:0] first [6];
@@ -378,7 +381,7 @@ module cwe_lane #(
             digit = {b[2*i+1], b[2*i], i == 0 ? 1'b0 : b[2*i-1]};
             one = digit[1] ^ digit[0];
             two = (digit[2] && !digit[1] && !digit[0]) || (!digit[2] && digit[1] && digit[0]);
-            negative = digit[2] ^ negate;
+            negative = (digit[2] ^ negate) && (one || two);
             chosen = ({19{one}} & {a[17], a}) | ({19{two}} & {a, 1'b0});
             row_bits = chosen ^ {19{negative}};
             if (i == 0) begin
@@ -1172,7 +1175,8 @@ module cwe_lane #(
     // A scale moves the first product of each half up by 16 bits here, so
     // that the combine adder sees no select. The correction row takes off the
     // 2^35 of each product and adds back the top digit's sign, which the
-    // Booth rows leave out.
+    // Booth rows leave out. With zero digits taken as positive, that sign is
+    // zero whenever the top digit is, which is the case for every 16-bit b.
     assign scale_place = drain_multiply && !drain_unit[2] && !walk_stage[3];
 
     always_ff @(posedge clk) begin
@@ -1192,8 +1196,10 @@ module cwe_lane #(
             for (int h = 0; h < 2; h++) begin
                 logic top_first;
                 logic top_second;
-                top_first = operand_b[0][17] ^ multiply_negate[2*h];
-                top_second = operand_b[1][17] ^ multiply_negate[2*h+1];
+                top_first = (operand_b[0][17] ^ multiply_negate[2*h])
+                    && !(operand_b[0][17] == operand_b[0][16] && operand_b[0][16] == operand_b[0][15]);
+                top_second = (operand_b[1][17] ^ multiply_negate[2*h+1])
+                    && !(operand_b[1][17] == operand_b[1][16] && operand_b[1][16] == operand_b[1][15]);
                 if (scale_place) begin
                     correction[h] <= 52'h7_FFF8_0000_0000 | (52'(top_first) << 32) | (52'(top_second) << 16);
                 end else begin
