@@ -440,8 +440,8 @@ module cwe_lane #(
     // Exponent pass
     logic              exponent_active;
     logic [1:0]        exponent_slot;
-    logic signed [5:0] coil_exponent [4];
-    logic [1:0]        diagonal_slot;
+    logic [3:0][5:0]   coil_exponent;
+    logic [1:0]        exponent_count;
 
     // Factor walker
     logic [3:0]        current_column;
@@ -714,6 +714,23 @@ module cwe_lane #(
     end
 
     // Coil exponent pass
+
+    // The pass reports slots 0 to 3 in order, and column 0 reads each slot
+    // soon after it is reported. The table is a shift register that takes
+    // each report at entry 3, so slot s sits at entry s - exponent_count
+    // (modulo 4). Its 24 flops then share one enable and one clock gate,
+    // where a write by slot would leave them on the free-running clock in
+    // groups of six.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            exponent_count <= '0;
+        end else if (exponent_start) begin
+            exponent_count <= '0;
+        end else if (exponent_valid) begin
+            exponent_count <= exponent_count + 2'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             exponent_active <= 1'b0;
@@ -784,7 +801,7 @@ module cwe_lane #(
         task_last = walker_read == task_reads - 4'd1;
         task_queued = !task_pivot;
         task_fill = !task_is_m && task_row == walker_column + 4'd1;
-        task_init_shift = 8'(coil_exponent[task_row_slot]) + walker_column_shift;
+        task_init_shift = 8'(signed'(coil_exponent[task_row_slot - exponent_count])) + walker_column_shift;
         if (task_is_m) begin
             task_index = task_row + walker_read;
             task_read_address = m_base(task_row_slot) + 6'(walker_read);
@@ -1277,11 +1294,8 @@ module cwe_lane #(
     assign diagonal_exponent = (signed'({2'b00, exponent_bits}) - 8'sd29 - 8'(exponent_offset)) >>> 1;
 
     always_ff @(posedge clk) begin
-        if (operand_kind == OP_EXPONENT) begin
-            diagonal_slot <= operand_op.slot;
-        end
         if (exponent_valid) begin
-            coil_exponent[diagonal_slot] <= 6'(diagonal_exponent);
+            coil_exponent <= {6'(diagonal_exponent), coil_exponent[3:1]};
         end
     end
 

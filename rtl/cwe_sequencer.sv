@@ -164,7 +164,8 @@ module cwe_sequencer (
     // Factor
     logic [2:0]        exponent_timer;
     logic              exponent_wait;
-    logic signed [7:0] coil_exponent [16];
+    logic signed [5:0] coil_exponent [16];
+    logic signed [5:0] exponent_next [16];
     logic signed [7:0] full_exponent [16];
     logic signed [7:0] row_x         [16];
     logic signed [7:0] column_max;
@@ -213,6 +214,7 @@ module cwe_sequencer (
 
     // Zero-norm count
     logic [15:0] zero_norm_count;
+    logic        zero_norm_moved;
 
     assign command_take = command_valid && phase != PHASE_BIST;
     assign do_prescan = command_take && command_code == COMMAND_PRESCAN;
@@ -385,15 +387,34 @@ module cwe_sequencer (
         end
     end
 
+    // One enable for the whole table, with the hold written as AND-OR, so
+    // that the table sits behind one clock gate rather than sixteen entries
+    // of six flops on the free-running clock
+    always_comb begin
+        for (int coil = 0; coil < 16; coil++) begin
+            logic hit;
+            logic signed [5:0] written;
+            hit = 1'b0;
+            written = '0;
+            for (int lane = 0; lane < 4; lane++) begin
+                if (exponent_valid[lane] && exponent_row[4*lane+:4] == 4'(coil)) begin
+                    hit = 1'b1;
+                    written = 6'((signed'({2'b00, exponent_bits[6*lane+:6]}) - 8'sd29 - 8'(signed'(exponent_offset))) >>> 1);
+                end
+            end
+            exponent_next[coil] = ({6{hit}} & written) | ({6{!hit}} & coil_exponent[coil]);
+        end
+    end
+
     always_ff @(posedge clk) begin
-        for (int lane = 0; lane < 4; lane++) begin
-            if (exponent_valid[lane]) begin
-                coil_exponent[exponent_row[4*lane+:4]] <= (signed'({2'b00, exponent_bits[6*lane+:6]}) - 8'sd29 - 8'(signed'(exponent_offset))) >>> 1;
+        if (exponent_valid != '0) begin
+            for (int coil = 0; coil < 16; coil++) begin
+                coil_exponent[coil] <= exponent_next[coil];
             end
         end
     end
 
-    assign column_shift = coil_exponent[column] + 8'(signed'(exponent_offset));
+    assign column_shift = 8'(coil_exponent[column]) + 8'(signed'(exponent_offset));
 
     // Pivot check and the rsqrt request of the column. A pivot below 2^16
     // counts as a failure, because coils that are equal up to rounding leave
@@ -471,7 +492,7 @@ module cwe_sequencer (
     // G_k = h_k - 3 and F_k = G_k + c_k arrive with y_k
     always_ff @(posedge clk) begin
         if (scale_valid) begin
-            full_exponent[column] <= signed'({1'b0, rsqrt_out_shift}) - 8'sd3 + coil_exponent[column];
+            full_exponent[column] <= signed'({1'b0, rsqrt_out_shift}) - 8'sd3 + 8'(coil_exponent[column]);
         end
     end
 
@@ -649,8 +670,11 @@ module cwe_sequencer (
         if (slot_active) begin
             row_end_delay_row[0] <= slot_column;
         end
-        for (int stage = 1; stage < 6; stage++) begin
-            if (row_end_delay_valid[stage-1]) begin
+        // The stages move together while any row end is in flight, so that
+        // they share one clock gate. A stage without a row end may take a
+        // stale row, which the weight port never reads.
+        if (row_end_delay_valid[4:0] != '0) begin
+            for (int stage = 1; stage < 6; stage++) begin
                 row_end_delay_row[stage] <= row_end_delay_row[stage-1];
             end
         end
@@ -740,14 +764,20 @@ module cwe_sequencer (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             zero_norm_count <= '0;
+            zero_norm_moved <= 1'b0;
             zero_norm_gray <= '0;
         end else begin
+            zero_norm_moved <= 1'b0;
             if (do_prescan) begin
                 zero_norm_count <= '0;
+                zero_norm_moved <= 1'b1;
             end else if (imaging && weight_valid && weight_ready && weight_zero_norm && zero_norm_count != 16'hFFFF) begin
                 zero_norm_count <= zero_norm_count + 16'd1;
+                zero_norm_moved <= 1'b1;
             end
-            zero_norm_gray <= zero_norm_count ^ (zero_norm_count >> 1);
+            if (zero_norm_moved) begin
+                zero_norm_gray <= zero_norm_count ^ (zero_norm_count >> 1);
+            end
         end
     end
 
