@@ -433,7 +433,7 @@ module cwe_lane #(
     logic        entry_last;
     logic        walk_mux;
     logic [8:1]  walk_stage;
-    logic [5:0]  walk_address [1:8];
+    logic [5:0]  walk_address [4];
     logic        walk_diagonal;
     logic [3:0]  walk_shift;
 
@@ -556,6 +556,8 @@ module cwe_lane #(
     logic               drain_m       [2:5];
     logic [3:0]         drain_row     [2:5];
     logic               drain_fill    [2:5];
+    logic [36:0]        scale_source_real;
+    logic [36:0]        scale_source_imag;
     logic signed [36:0] rounded_real;
     logic signed [36:0] rounded_imag;
     logic [18:0]        shifted_real;
@@ -584,13 +586,20 @@ module cwe_lane #(
     logic signed [17:0] operand_b [2];
     logic [3:0]         mult_negate;
     logic               multiply_load;
-    logic               operand_a_load;
+    logic               operand_b_load;
+    logic               multiply_wide;
     logic [3:0]         multiply_negate;
     logic               scale_place;
     logic [51:0]        product_sum [4];
     logic [51:0]        product_carry [4];
     logic [51:0]        correction [2];
+    logic [51:0]        product_sum_next [4];
+    logic [51:0]        product_carry_next [4];
+    logic [51:0]        correction_next [2];
     logic               combine_load;
+    logic               combine_wide;
+    logic [51:0]        pair_sum_real;
+    logic [51:0]        pair_sum_imag;
     logic signed [51:0] pair_real;
     logic signed [51:0] pair_imag;
     logic signed [17:0] read_real;
@@ -611,6 +620,8 @@ module cwe_lane #(
     logic               low_carry_imag;
     logic [23:0]        term_high_real;
     logic [23:0]        term_high_imag;
+    logic [23:0]        term_high_next_real;
+    logic [23:0]        term_high_next_imag;
     logic [23:0]        high_sum_real;
     logic [23:0]        high_sum_imag;
     logic signed [47:0] total_real;
@@ -701,17 +712,28 @@ module cwe_lane #(
             walk_shift <= product_shift;
         end
         if (walk_mux) begin
-            walk_address[1] <= entry_address;
+            walk_address[0] <= entry_address;
             walk_diagonal <= entry_position == 4'd0;
         end
-        // One enable for every stage, so that the stages share a clock gate.
-        // A stage may take a stale address, which no bank access uses.
-        if (walk_stage[7:1] != '0) begin
-            for (int s = 2; s <= 8; s++) begin
-                walk_address[s] <= walk_address[s-1];
+        // Entries are two cycles apart, so each address moves on only every
+        // second cycle: walk_address[k] holds the entry in walk stages 2k+1
+        // and 2k+2. The three moves share one enable and one clock gate, and
+        // a register may take a stale address, which no bank access uses.
+        // walk_address[0] keeps a load of its own, because a vector taken
+        // one cycle late starts its walk while the last entry of the walk
+        // before still needs walk_address[3] in stages 7 and 8.
+        if (walk_stage[2] || walk_stage[4] || walk_stage[6]) begin
+            for (int k = 1; k < 4; k++) begin
+                walk_address[k] <= walk_address[k-1];
             end
         end
     end
+
+    // The moves above stay in step only while every entry in flight has the
+    // same parity or has made its last move, which holds because a walk
+    // never starts before the last entry of the one before is in stage 6.
+    walk_parity: assert property (@(posedge clk) disable iff (!reset_n)
+        !walk_start || walk_stage[5:1] == '0);
 
     // Coil exponent pass
 
@@ -934,10 +956,10 @@ module cwe_lane #(
 
     always_ff @(posedge clk) begin
         if (walk_stage[8]) begin
-            bank_address <= walk_address[8];
+            bank_address <= walk_address[3];
             bank_write_data <= walk_write_data;
         end else if (walk_stage[3]) begin
-            bank_address <= walk_address[3];
+            bank_address <= walk_address[1];
         end else if (drain_saturate) begin
             bank_address <= drain_address[5];
             bank_write_data <= {{14{drain_result_imag[17]}}, drain_result_imag, {14{drain_result_real[17]}}, drain_result_real};
@@ -1096,18 +1118,22 @@ module cwe_lane #(
         end
     end
 
-    // x_i stays in operand_a along a prescan row, so in a walk only the
-    // diagonal entry, which brings a new x_i, loads it. It is taken from the
-    // sample operand register, which holds x_i in that cycle.
+    // In a walk x_i goes to the b side, which the Booth digits are taken
+    // from, and stays in operand_b along the row, so only the diagonal entry,
+    // which brings a new x_i, loads it. With the digits still, only the rows
+    // of nonzero digits move with each x_j on the a side. A walk entry reads
+    // nothing above bit 32 of its product, so multiply_wide stays low for it.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             mult_select <= '0;
             multiply_load <= 1'b0;
-            operand_a_load <= 1'b0;
+            multiply_wide <= 1'b0;
+            operand_b_load <= 1'b0;
         end else begin
             mult_select <= select_next;
             multiply_load <= mult_select != '0;
-            operand_a_load <= select_next != '0 && !(walk_stage[1] && !walk_diagonal);
+            multiply_wide <= mult_select != '0 && !mult_select[MULT_SAMPLE];
+            operand_b_load <= select_next != '0 && !(walk_stage[1] && !walk_diagonal);
         end
     end
 
@@ -1129,6 +1155,10 @@ module cwe_lane #(
         if (mult_select[MULT_SAMPLE]) begin
             a_real = 18'(signed'(sample_operand[15:0]));
             a_imag = 18'(signed'(sample_operand[31:16]));
+        end
+        // Only the diagonal entry of a row passes the sample to the b side,
+        // so that the b muxes stay still while x_i is held.
+        if (mult_select[MULT_SAMPLE] && operand_b_load) begin
             b_real = 18'(signed'(sample_operand[15:0]));
             b_imag = 18'(signed'(sample_operand[31:16]));
         end
@@ -1167,7 +1197,7 @@ module cwe_lane #(
     always_comb begin
         mult_negate = 4'b0000;
         if (mult_select[MULT_SAMPLE]) begin
-            mult_negate = 4'b1000;
+            mult_negate = 4'b0100;
         end else if (mult_select[MULT_ROW] || mult_select[MULT_PIVOT]) begin
             mult_negate = 4'b0111;
         end else if (mult_select[MULT_PIXEL]) begin
@@ -1176,15 +1206,15 @@ module cwe_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (operand_a_load) begin
+        if (mult_select != '0) begin
             for (int m = 0; m < 4; m++) begin
                 operand_a[m] <= mult_a[m];
             end
+            multiply_negate <= mult_negate;
         end
-        if (mult_select != '0) begin
+        if (operand_b_load) begin
             operand_b[0] <= mult_b[0];
             operand_b[1] <= mult_b[1];
-            multiply_negate <= mult_negate;
         end
     end
 
@@ -1196,53 +1226,86 @@ module cwe_lane #(
     // zero whenever the top digit is, which is the case for every 16-bit b.
     assign scale_place = drain_multiply && !drain_unit[2] && !walk_stage[3];
 
-    always_ff @(posedge clk) begin
-        if (multiply_load) begin
-            for (int m = 0; m < 4; m++) begin
-                logic [35:0] sum;
-                logic [35:0] carry;
-                {carry, sum} = booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
-                if (m % 2 == 0 && scale_place) begin
-                    product_sum[m] <= {sum, 16'd0};
-                    product_carry[m] <= {carry, 16'd0};
-                end else begin
-                    product_sum[m] <= 52'(sum);
-                    product_carry[m] <= 52'(carry);
-                end
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            logic [35:0] sum;
+            logic [35:0] carry;
+            {carry, sum} = booth_product(operand_a[m], operand_b[m % 2], multiply_negate[m]);
+            if (m % 2 == 0 && scale_place) begin
+                product_sum_next[m] = {sum, 16'd0};
+                product_carry_next[m] = {carry, 16'd0};
+            end else begin
+                product_sum_next[m] = 52'(sum);
+                product_carry_next[m] = 52'(carry);
             end
-            for (int h = 0; h < 2; h++) begin
-                logic top_first;
-                logic top_second;
-                top_first = (operand_b[0][17] ^ multiply_negate[2*h])
-                    && !(operand_b[0][17] == operand_b[0][16] && operand_b[0][16] == operand_b[0][15]);
-                top_second = (operand_b[1][17] ^ multiply_negate[2*h+1])
-                    && !(operand_b[1][17] == operand_b[1][16] && operand_b[1][16] == operand_b[1][15]);
-                if (scale_place) begin
-                    correction[h] <= 52'h7_FFF8_0000_0000 | (52'(top_first) << 32) | (52'(top_second) << 16);
-                end else begin
-                    correction[h] <= 52'hF_FFF0_0000_0000 | (52'({top_first & top_second, top_first ^ top_second}) << 16);
-                end
+        end
+        for (int h = 0; h < 2; h++) begin
+            logic top_first;
+            logic top_second;
+            top_first = (operand_b[0][17] ^ multiply_negate[2*h])
+                && !(operand_b[0][17] == operand_b[0][16] && operand_b[0][16] == operand_b[0][15]);
+            top_second = (operand_b[1][17] ^ multiply_negate[2*h+1])
+                && !(operand_b[1][17] == operand_b[1][16] && operand_b[1][16] == operand_b[1][15]);
+            if (scale_place) begin
+                correction_next[h] = 52'h7_FFF8_0000_0000 | (52'(top_first) << 32) | (52'(top_second) << 16);
+            end else begin
+                correction_next[h] = 52'hF_FFF0_0000_0000 | (52'({top_first & top_second, top_first ^ top_second}) << 16);
             end
         end
     end
 
+    // A walk product is exact in bits 32 to 0, and the low bits of every sum
+    // behind it depend on nothing higher, so the bits above load only with
+    // multiply_wide.
+    always_ff @(posedge clk) begin
+        if (multiply_load) begin
+            for (int m = 0; m < 4; m++) begin
+                product_sum[m][32:0] <= product_sum_next[m][32:0];
+                product_carry[m][32:0] <= product_carry_next[m][32:0];
+            end
+            correction[0][32:0] <= correction_next[0][32:0];
+            correction[1][32:0] <= correction_next[1][32:0];
+        end
+        if (multiply_wide) begin
+            for (int m = 0; m < 4; m++) begin
+                product_sum[m][51:33] <= product_sum_next[m][51:33];
+                product_carry[m][51:33] <= product_carry_next[m][51:33];
+            end
+            correction[0][51:33] <= correction_next[0][51:33];
+            correction[1][51:33] <= correction_next[1][51:33];
+        end
+    end
+
+    // Combine controls, registered from the multiply stage. combine_wide
+    // loads the sums above bit 32 for every operation except a walk entry.
     always_ff @(posedge clk) begin
         if (walk_stage[3]) begin
             combine_load <= 1'b1;
+            combine_wide <= 1'b0;
         end else if (drain_multiply) begin
             combine_load <= !drain_unit[2];
+            combine_wide <= !drain_unit[2];
         end else begin
             combine_load <= multiply_kind == OP_MAC || multiply_kind == OP_PIVOT
+                || (multiply_kind == OP_PIXEL && multiply_op.term);
+            combine_wide <= multiply_kind == OP_MAC || multiply_kind == OP_PIVOT
                 || (multiply_kind == OP_PIXEL && multiply_op.term);
         end
     end
 
     // Combine stage: both products of a half and the correction row go into
     // one adder
+    assign pair_sum_real = product_sum[0] + product_carry[0] + product_sum[1] + product_carry[1] + correction[0];
+    assign pair_sum_imag = product_sum[2] + product_carry[2] + product_sum[3] + product_carry[3] + correction[1];
+
     always_ff @(posedge clk) begin
         if (combine_load) begin
-            pair_real <= product_sum[0] + product_carry[0] + product_sum[1] + product_carry[1] + correction[0];
-            pair_imag <= product_sum[2] + product_carry[2] + product_sum[3] + product_carry[3] + correction[1];
+            pair_real[32:0] <= pair_sum_real[32:0];
+            pair_imag[32:0] <= pair_sum_imag[32:0];
+        end
+        if (combine_wide) begin
+            pair_real[51:33] <= pair_sum_real[51:33];
+            pair_imag[51:33] <= pair_sum_imag[51:33];
         end
     end
 
@@ -1369,33 +1432,48 @@ module cwe_lane #(
         low_sum_imag = add_select(base_imag, term_imag, round_imag);
     end
 
+    // A walk sum is exact in bits 32 to 0, bits 8 to 0 of the high half, so
+    // the bits above load only for other operations.
+    assign term_high_next_real = ({24{add_pair}} & pair_real[47:24]) | ({24{add_rounded}} & 24'(signed'(rounded_real[36:25])));
+    assign term_high_next_imag = ({24{add_pair}} & pair_imag[47:24]) | ({24{add_rounded}} & 24'(signed'(rounded_imag[36:25])));
+
     always_ff @(posedge clk) begin
         if (low_active) begin
             low_real <= low_sum_real[23:0];
             low_imag <= low_sum_imag[23:0];
             low_carry_real <= low_sum_real[24];
             low_carry_imag <= low_sum_imag[24];
-            term_high_real <= ({24{add_pair}} & pair_real[47:24]) | ({24{add_rounded}} & 24'(signed'(rounded_real[36:25])));
-            term_high_imag <= ({24{add_pair}} & pair_imag[47:24]) | ({24{add_rounded}} & 24'(signed'(rounded_imag[36:25])));
+            term_high_real[8:0] <= term_high_next_real[8:0];
+            term_high_imag[8:0] <= term_high_next_imag[8:0];
             high_base_accumulator <= add_base_accumulator;
             high_base_read <= add_base_read;
         end
+        if (accumulate_kind != OP_NONE) begin
+            term_high_real[23:9] <= term_high_next_real[23:9];
+            term_high_imag[23:9] <= term_high_next_imag[23:9];
+        end
     end
 
-    // Accumulate stage, high half
+    // Accumulate stage, high half. Only a walk adds the bank word, and it
+    // reads nothing above bit 8 of this half, so the word's sign goes no
+    // further.
     always_comb begin
         logic [23:0] base_real;
         logic [23:0] base_imag;
-        base_real = ({24{high_base_accumulator}} & accumulator_high_real) | ({24{high_base_read}} & 24'(signed'(read_word[31:24])));
-        base_imag = ({24{high_base_accumulator}} & accumulator_high_imag) | ({24{high_base_read}} & 24'(signed'(read_word[63:56])));
+        base_real = ({24{high_base_accumulator}} & accumulator_high_real) | ({24{high_base_read}} & {15'd0, read_word[31], read_word[31:24]});
+        base_imag = ({24{high_base_accumulator}} & accumulator_high_imag) | ({24{high_base_read}} & {15'd0, read_word[63], read_word[63:56]});
         high_sum_real = 24'(add_select(base_real, term_high_real, low_carry_real));
         high_sum_imag = 24'(add_select(base_imag, term_high_imag, low_carry_imag));
     end
 
     always_ff @(posedge clk) begin
         if (high_active) begin
-            total_real <= {high_sum_real, low_real};
-            total_imag <= {high_sum_imag, low_imag};
+            total_real[32:0] <= {high_sum_real[8:0], low_real};
+            total_imag[32:0] <= {high_sum_imag[8:0], low_imag};
+        end
+        if (total_kind != OP_NONE) begin
+            total_real[47:33] <= high_sum_real[23:9];
+            total_imag[47:33] <= high_sum_imag[23:9];
         end
     end
 
@@ -1431,30 +1509,37 @@ module cwe_lane #(
     assign pivot_last = (total_kind == OP_INIT || total_kind == OP_PIVOT) && total_op.last && total_op.pivot;
     assign pixel_last = total_kind == OP_PIXEL && total_op.last;
 
+    // The scale shifter sees zero outside the align stage of a drain, because
+    // pair_real and pair_imag change with every prescan and pixel product.
+    assign scale_source_real = {37{drain_align}} & pair_real[51:15];
+    assign scale_source_imag = {37{drain_align}} & pair_imag[51:15];
+
     // The prescan product shifted down by s - 1 and the scale product shifted
     // down by h - 1 share one register, each with its round bit in bit 0. A
-    // scale keeps only the bits from 15 up, because h is at least 16.
+    // scale keeps only the bits from 15 up, because h is at least 16. A
+    // prescan product fits in 33 bits, and bit 32 is its sign.
     always_ff @(posedge clk) begin
         if (walk_stage[5]) begin
-            rounded_real <= signed'({pair_real[35:0], 1'b0}) >>> walk_shift;
-            rounded_imag <= signed'({pair_imag[35:0], 1'b0}) >>> walk_shift;
+            rounded_real <= signed'({{3{pair_real[32]}}, pair_real[32:0], 1'b0}) >>> walk_shift;
+            rounded_imag <= signed'({{3{pair_imag[32]}}, pair_imag[32:0], 1'b0}) >>> walk_shift;
         end else if (drain_align) begin
-            rounded_real <= signed'(pair_real[51:15]) >>> scale_amount;
-            rounded_imag <= signed'(pair_imag[51:15]) >>> scale_amount;
+            rounded_real <= signed'(scale_source_real) >>> scale_amount;
+            rounded_imag <= signed'(scale_source_imag) >>> scale_amount;
         end
     end
 
-    // Prescan: A plus rnd(x_i conj(x_j), s) with sat32
+    // Prescan: A plus rnd(x_i conj(x_j), s) with sat32. The sum lies in
+    // [-2^32, 2^32 - 1], so it clamps exactly when bits 32 and 31 differ.
     always_comb begin
         walk_clamp = 1'b0;
         walk_write_data[31:0] = total_real[31:0];
         walk_write_data[63:32] = total_imag[31:0];
-        if (!(&total_real[47:31] || !(|total_real[47:31]))) begin
-            walk_write_data[31:0] = {total_real[47], {31{!total_real[47]}}};
+        if (total_real[32] != total_real[31]) begin
+            walk_write_data[31:0] = {total_real[32], {31{!total_real[32]}}};
             walk_clamp = 1'b1;
         end
-        if (!(&total_imag[47:31] || !(|total_imag[47:31]))) begin
-            walk_write_data[63:32] = {total_imag[47], {31{!total_imag[47]}}};
+        if (total_imag[32] != total_imag[31]) begin
+            walk_write_data[63:32] = {total_imag[32], {31{!total_imag[32]}}};
             walk_clamp = 1'b1;
         end
     end
