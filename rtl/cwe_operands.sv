@@ -1,5 +1,8 @@
 // Per-lane sample and pixel buses, each a 16:1 coil mux into a register that
-// drives the wire to its lane
+// drives the wire to its lane. A sample mux is an AND-OR over a one-hot coil
+// select, which is decoded from the lane's index wires into a register in the
+// cycle after each request, so that only the words of the old and the new
+// coil move, and they move once, at a clock edge.
 module cwe_operands (
     input  logic         clk,
     input  logic         reset_n,
@@ -8,6 +11,7 @@ module cwe_operands (
     input  logic [511:0] sample_vector,
     input  logic [3:0]   sample_request,
     input  logic [15:0]  sample_index,
+    input  logic         flush,
     output logic [127:0] sample_bus,
 
     // Pixels, from two tile-store reads
@@ -18,15 +22,57 @@ module cwe_operands (
     output logic [127:0] pixel_bus
 );
 
+    logic [3:0]   select_load;
+    logic         select_refresh;
+    logic [15:0]  sample_select [4];
+    logic [31:0]  sample_word [4];
     logic [511:0] pixel;
     logic [3:0]   pixel_select_valid;
     logic [15:0]  pixel_select;
 
+    // Sample select
+    // A lane's index moves only at the end of a request cycle, or back to the
+    // walk's first entry on a reset or flush, and no request follows in the
+    // next cycle, so the select is loaded in that cycle.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            select_load <= '0;
+            select_refresh <= 1'b1;
+        end else begin
+            select_load <= sample_request;
+            select_refresh <= flush;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < 4; lane++) begin
+            if (select_load[lane] || select_refresh) begin
+                for (int coil = 0; coil < 16; coil++) begin
+                    sample_select[lane][coil] <= sample_index[4*lane+:4] == 4'(coil);
+                end
+            end
+        end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : check
+        sample_select_ready: assert property (@(posedge clk) disable iff (!reset_n)
+            !(sample_request[lane] && (select_load[lane] || select_refresh)));
+    end
+
     // Sample buses
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            sample_word[lane] = '0;
+            for (int coil = 0; coil < 16; coil++) begin
+                sample_word[lane] = sample_word[lane] | ({32{sample_select[lane][coil]}} & sample_vector[32*coil+:32]);
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < 4; lane++) begin
             if (sample_request[lane]) begin
-                sample_bus[32*lane+:32] <= sample_vector[32*sample_index[4*lane+:4]+:32];
+                sample_bus[32*lane+:32] <= sample_word[lane];
             end
         end
     end

@@ -426,6 +426,7 @@ module zeballos_cwe #(
         .sample_vector (sample_vector),
         .sample_request(sample_request),
         .sample_index  (sample_index),
+        .flush         (lane_flush),
         .sample_bus    (sample_bus),
         .pixel_load    (pixel_load),
         .tile_data     (read_data),
