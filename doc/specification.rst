@@ -764,7 +764,13 @@ clock-gate enable was the worst path after the clock tree of release run 5
 the weight port's output buffer removed it. The sample bus registers in
 ``cwe_operands`` keep ``sample_request`` as their enable. It is formed in the
 lane from ``walk_start`` and the walk registers and crosses about 1.2 mm from
-lane tile 1 to the gate. The select register's enable is local.
+lane tile 1 to the gate. The select register's enable is local. On the
+synthesised netlist, without wires or tree, the enables of every gate that
+this section adds or regroups have at least 5.9 ns of slack, and the sample
+bus gates 5.98 ns (record Prescan gating on the current multiply stage,
+section Timing). The wire from lane tile 1 and the early arrival of the gate
+in the tree are not in that figure, so it must be read again on a placed
+netlist with the tree.
 
 Bounds
 ~~~~~~
@@ -778,12 +784,16 @@ Prescan gating after the Booth lane) that is 46.0%, and on release run 5's
 placement without them (60.0% and 13.3%, record Power and IR estimate on
 release run 5's placement) it is 53.9%. On release run 5's final netlist
 with the clock tree (63.8% and 27.8%, record Power breakdown of release run
-5's final netlist) it is 49.9%.
+5's final netlist) it is 49.9%. The RTL of this section, on the synthesised
+netlist, gives prescan 45.9% and idle 10.8% against 58.0% and 13.2% before
+it, which puts the bound at 39.4% (record Prescan gating on the current
+multiply stage).
 
 The remaining cut must therefore come from the switching that only prescan
 does, without lowering full load. With D held at 9.2%, prescan at 40% needs
 that part to fall from 41.8% to 30.8% of full load, 11 points or 26%. With D
-at zero it must still fall by 13%. On release run 5's final netlist with the
+at zero it must still fall by 13%. On the synthesised figures of this RTL,
+with D held at 10.8%, it must fall from 35.1% to 29.2%, 5.9 points or 17%. On release run 5's final netlist with the
 clock tree, the lanes' prescan datapath (gated registers, the tree below
 their gates, logic and buffers) must lose 48% to 59% of its power even after
 region gates and the gating of registers that have enables (same record,

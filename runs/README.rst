@@ -63,6 +63,7 @@ release run 5, tree        a834820  4_cts          -3.79       -30.1      +0.05 
 release run 5, route       a834820  5_1            -1.15       -172       -0.07      0         n/a        global-route parasitics, after repair
 release run 5, detailed    a834820  5_route        not read    not read   not read   0         0          54,405 to 0 in twelve rounds; antennas 0
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
+unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a        n/a       n/a        22,607 cells with buffers, prescan gating
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -76,6 +77,9 @@ Records:
 * ``power/prescan_gating_2.rst``: prescan gating after the Booth lane, 58.3%
   to 51.0% of full load on the synthesised netlist, kept on branch
   ``prescan-gating`` because global placement diverged on it.
+* ``power/prescan_gating_3.rst``: the same gating on the main line's RTL with
+  the walk narrowed to 33 bits, 58.0% to 45.9% of full load on the
+  synthesised netlist, and the proofs of the changed stages.
 * ``power/prescan_gating.rst``: the gating that brought idle to 10.8% and
   prescan to 57.5% of full load on the synthesised netlist.
 * ``power/placed_estimate_5.rst``: idle 13.3% and prescan 60.0% of full load

@@ -102,6 +102,10 @@ Gating
 RTL after the lane's Booth multipliers and gates it again: prescan 58.3% to
 51.0% and idle 10.2% to 9.2% of full load on the synthesised netlist. Its RTL
 is kept on branch ``prescan-gating``, because global placement diverged on it.
+`Prescan gating on the current multiply stage <prescan_gating_3.rst>`_ ports
+that gating onto the main line's RTL with the walk narrowed to 33 bits and a
+registered sample select: prescan 58.0% to 45.9% and idle 13.2% to 10.8% of
+full load on the synthesised netlist.
 `Prescan and idle gating <prescan_gating.rst>`_ regates the RTL after the
 lane was re-pipelined. On the synthesised netlist (no wire loads), idle went
 from 20.4% to 10.8% of full load and prescan from 77.8% to 57.5%, so idle
