@@ -195,7 +195,8 @@ mutants 94 (tile bank 4 enabled) and 101 (``read_issue`` in the pixel norm).
 They are the three mutations that survive on the main line's RTL, where the
 draw numbers the control ones 93 and 99; the new control logic of these
 commits moved the numbers. No new survivor came up, so no test was added for
-one.
+one. ``make function SIGNOFF_CORES=3`` on e4782d2, which adds only documents
+to 5ca4b34, gave the same verdicts, figures and survivors in 8 min 22 s.
 
 ``make model``, ``make bench-assert`` (12 runs), ``make bench-assert-case``
 (all three cases fail on their own checks), ``make fourstate``, the lane
@@ -266,5 +267,3 @@ Not run
 * The power of each commit on its own.
 * The full equivalence of the multiply and combine stages, which no engine
   decided. It stays open with the restricted proof and the simulation above.
-* ``make function`` with three threads on the last commit, which changes
-  only documents.
