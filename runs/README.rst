@@ -68,6 +68,7 @@ tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05 
 tree ``r7_after2``         e21029d  4_cts          -0.66       -7.43      +0.05      n/a       n/a        gates split, fanout shared; 1 leaf over 300 um
 trial ``cap_r7``           e21029d  3_place        -0.08       -0.14      not read   n/a       n/a        A_DOUT loads at the pins, worst 37.2 fF slow
 trial ``cap_r7_tree``      e21029d  4_cts          -0.61       -32.95     +0.04      n/a       n/a        2,554 hold buffers; worst 38.9 fF slow
+unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a        n/a       n/a        22,607 cells with buffers, prescan gating
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -87,6 +88,9 @@ Records:
 * ``power/prescan_gating_2.rst``: prescan gating after the Booth lane, 58.3%
   to 51.0% of full load on the synthesised netlist, kept on branch
   ``prescan-gating`` because global placement diverged on it.
+* ``power/prescan_gating_3.rst``: the same gating on the main line's RTL with
+  the walk narrowed to 33 bits, 58.0% to 45.9% of full load on the
+  synthesised netlist, and the proofs of the changed stages.
 * ``power/prescan_gating.rst``: the gating that brought idle to 10.8% and
   prescan to 57.5% of full load on the synthesised netlist.
 * ``power/placed_estimate_5.rst``: idle 13.3% and prescan 60.0% of full load
