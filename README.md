@@ -89,6 +89,10 @@ commit and listed here.
 |---|---|---|
 | 00ec3c8 | weight port: two-entry output buffer at the pins, so that every clock-gate enable of the port comes from registers and `wgt_ready` only reaches flip-flop inputs | release run 5 after the tree: `wgt_ready` into 14 weight-port gate enables at -1.04 ns (run record "Placed timing, size and lane channels", section "After the tree") |
 | 0aa40ba | BIST compare from the capture registers beside the macros, so that every `A_DOUT` bit has one load; BIST run length unchanged | release run 5 after the tree: `lane_0.cov_bank` `A_DOUT` to `lane_0.collar.mismatch` at -0.91 ns (same record) |
+| e4e91c1 | lane: a Booth zero digit counts as positive, with the correction rows gated to match | prescan 63.8% of full load on release run 5's final netlist (`runs/power/breakdown_release5.rst`); reviewed as finding P2 of the design review |
+| acb0492 | coil exponent tables, zero-norm Gray code and row-end stages each behind one clock gate | same power breakdown: registers with an enable left on the free-running clock |
+| f68c78d | lane: x_i held on the Booth side in a walk, walk addresses every second cycle with `walk_address[0]` on its own load, prescan path narrowed to 33 bits | same power breakdown (a lane's prescan product cost 1.19 imaging products); design review P1 (walk address parity for a vector one cycle late) |
+| 5ca4b34 | operands: sample muxes as AND-OR over a registered one-hot coil select | same power breakdown; design review P4 (select skew on the index wires) |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
@@ -116,6 +120,15 @@ the stream port never writes a buffer that is being read. No port shows it
 with the two control survivors, now mutants 93 and 99). The assertion run
 (`tb/assert/run.sh`) passes on 6de4ae1 with that one bank's `A_REN` tied
 high, so it does not catch the mutant either.
+
+The prescan gating (e4e91c1 to 5ca4b34, `runs/power/prescan_gating_3.rst`)
+takes the synthesised netlist's prescan ratio from 58.0% to 45.9% and idle
+from 13.2% to 10.8% (typical corner, no wires, no tree). Bench (851, 72 and
+48 cycles), mutants (the same three survivors), coverage, the assertion run,
+the four-state run and the unit benches pass on it. Its proof of the
+multiply and combine stages against the earlier RTL is decided only where no
+Booth digit is a signed zero; the rest rests on simulation of every 18-bit
+b. It has not been through a layout run yet.
 
 CI (`make ci` on a clean clone with an empty HOME, three flow threads) passed
 at commit a834820 in 48 minutes, with the same placement as release run 5
