@@ -31,8 +31,8 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
-foreach name {CWE_UTILISATION CWE_ASPECT MAX_ROUTING_LAYER} {
-    if {![info exists setting($name)] || ![regexp {^[\w.]+$} $setting($name)]} {
+foreach name {CWE_UTILISATION CWE_UTILISATION_TOLERANCE CWE_ASPECT CWE_DIE_AREA CWE_CORE_AREA MAX_ROUTING_LAYER} {
+    if {![info exists setting($name)] || ![regexp {^[\w. ]+$} $setting($name)]} {
         stop "setting $name is missing or not a plain value in $settings_file"
     }
 }
@@ -49,9 +49,10 @@ proc check {results final_stage} {
     upvar #0 setting setting
 
     # Floorplan outline and utilisation
-    # The outline is sized at the floorplan from the synthesised cells and SRAMs,
-    # so utilisation is judged there. The final figure is printed only, because
-    # the tree and the repairs add cells afterwards.
+    # The outline is fixed at RTL freeze, and the utilisation of the
+    # synthesised cells and SRAMs on it is judged at the floorplan. The final
+    # figure is printed only, because the tree and the repairs add cells
+    # afterwards.
     set floorplan [odb::dbDatabase_create]
     odb::read_db $floorplan $results/2_1_floorplan.odb
     set floorplan_block [[$floorplan getChip] getBlock]
@@ -69,11 +70,24 @@ proc check {results final_stage} {
         set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     set utilisation [expr {$used / $core_area}]
-    judge [expr {abs($utilisation - $setting(CWE_UTILISATION)) <= 0.015}] \
-        [format "floorplan utilisation %.1f%% against %.1f%% (within 1.5 points)" \
-            [expr {100 * $utilisation}] [expr {100 * $setting(CWE_UTILISATION)}]]
-    set aspect [expr {double([$floorplan_core dx]) / [$floorplan_core dy]}]
-    judge [expr {abs($aspect - $setting(CWE_ASPECT)) <= 0.01}] [format "core aspect %.3f, long side south" $aspect]
+    judge [expr {abs($utilisation - $setting(CWE_UTILISATION)) <= $setting(CWE_UTILISATION_TOLERANCE)}] \
+        [format "floorplan utilisation %.2f%% on the fixed outline against %.1f%% (within %.1f points)" \
+            [expr {100 * $utilisation}] [expr {100 * $setting(CWE_UTILISATION)}] \
+            [expr {100 * $setting(CWE_UTILISATION_TOLERANCE)}]]
+    foreach {label box name} [list die $floorplan_die CWE_DIE_AREA core $floorplan_core CWE_CORE_AREA] {
+        set drawn [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        set same [expr {[llength $setting($name)] == 4}]
+        foreach a $drawn b $setting($name) {
+            if {$b eq "" || abs($a - $b) > 0.0005} {
+                set same 0
+            }
+        }
+        judge $same [format "%s %.2f %.2f %.2f %.2f, fixed outline %s" $label {*}$drawn $setting($name)]
+    }
+    set aspect [expr {double([$floorplan_die dx]) / [$floorplan_die dy]}]
+    judge [expr {abs($aspect / $setting(CWE_ASPECT) - 1.0) <= 0.0003}] \
+        [format "die aspect %.5f against %s within 0.03%%, long side south" $aspect $setting(CWE_ASPECT)]
     odb::dbDatabase_destroy $floorplan
 
     # Final database
