@@ -62,6 +62,13 @@ release run 5, placement   a834820  3_place        -0.19       -1.50      not re
 release run 5, tree        a834820  4_cts          -3.79       -30.1      +0.05      n/a       n/a        3,088 hold buffers
 release run 5, route       a834820  5_1            -1.15       -172       -0.07      0         n/a        global-route parasitics, after repair
 release run 5, detailed    a834820  5_route        not read    not read   not read   0         0          54,405 to 0 in twelve rounds; antennas 0
+release run 6, place       e21029d  3_place        -0.09       -0.13      n/a        n/a       n/a        90,855 logic cells, utilisation 45.88%
+release run 6, tree        e21029d  4_cts          -0.67       -5.5       +0.05      n/a       n/a        about 3,300 hold cells
+release run 6, route       e21029d  5_1            -1.17       -390       n/a        0         n/a        global-route parasitics, after repair
+release run 6, sign-off    e21029d  eco            -2.42       -636.7     -0.049     0         0          SIGNOFF FAIL; runs/release_run_6.rst
+release run 7, place       3a0a46e  3_place        -0.07       -0.44      n/a        n/a       n/a        utilisation 46.47%
+release run 7, tree        3a0a46e  4_cts          -0.22       -2.6       +0.05      n/a       n/a        2,927 hold cells
+release run 7, route       3a0a46e  5_1            -1.03       -470       n/a        0         n/a        stopped: GRT-0232 after repair
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers
@@ -73,6 +80,10 @@ unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a   
 
 Records:
 
+* ``release_run_6.rst``: the first sign-off verdict on the frozen RTL and the
+  fixed outline.
+* ``release_run_7.rst``: the first run with the weight-port buffer and BIST
+  capture, stopped in global route.
 * ``hold_buffers.rst``: where the hold delay cells of release runs 5 and 6
   go, and why so many are needed.
 * ``model_schedule.rst``: the factor latency in the model and the choice of

@@ -21,52 +21,48 @@ The RTL, the bit-exact model, the testbench and the whole flow are in place,
 with a routed-database ECO stage, the hand-off views and the project's own
 final checks. The design is **not signed off**.
 
-After release run 4 the RTL freeze of 36114ef was reopened to close the
-placement targets (`runs/placement_closure.rst`): the lane now shifts a
-scale's product in the multiply stage instead of in front of the combine
-adder, the rsqrt does one short step a cycle, and ABC maps with `&nf` against
-a load-dependent gate library. Setup is repaired after placement, and the
-lane regions are exclusive. The placed figures below are those of release
-run 5 (`make signoff` from a clean clone of a834820, eight threads). That run
-went on through the tree, a global route without overflow (setup -1.15 ns
-after the repair at global route) and a detailed route that ended with no
-violation and no antenna net, and was writing its final report when these
-records were written; it has not reached a sign-off verdict.
-
-The last sign-off verdict is that of release run 4 on the old RTL (36114ef,
-`runs/release_freeze.rst`): SIGNOFF FAIL, 22 checks passed; size, slack,
-clocks and electrical were open; drc failed on one Metal1 spacing at a macro
-corner; ir stopped on power sources of the previous outline (rerun alone
-with that outline's sources, it passed at 1.02%); antenna and record passed
-every item but failed on pending rows with nothing left under them. Its
-figures are kept in the table for reference, and `signoff/pending` holds
-its misses until a sign-off run on the new RTL replaces them.
+The last verdict is that of release run 6 (`make signoff` from a clean clone
+of e21029d, the frozen RTL on the fixed outline, eight flow threads;
+`runs/release_run_6.rst`): SIGNOFF FAIL. Slack, clocks and electrical are
+open. DRC found no violation and failed only on a stale pending row, now
+removed; LVS, antennas, equivalence, crossings, the grid and the gate-level
+scan shift, BIST and four-state runs passed. `signoff/pending` holds its
+misses. Release run 7 (3a0a46e, with the first RTL changes after the freeze)
+stopped in global route (`runs/release_run_7.rst`). The RTL changes since
+then (prescan gating) and the flow changes (clock gates split by placement,
+clock fanout sharing, `A_DOUT` loads placed at their pins, the ECO's
+displacement bound) have not been through a routed run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lanes | 2 to 4 | 4 | bench, commit 192570d |
-| sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 192570d |
-| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 192570d |
-| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 192570d |
-| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.19 ns (TNS -1.50 ns) | release run 5 at a834820 |
-| cells | about 32,000 (bar 96,000 synthesised) | 90,855 synthesised, buffers and ties aside | release run 5 at a834820 |
-| lane channel density | at most 60% | 58.6% to 59.3% between the banks | release run 5 at a834820, `runs/floorplan` |
-| gap vertical demand | at most 70% of derated tracks | 37.5% | release run 5 at a834820, `runs/floorplan` |
-| setup at sign-off, slow corner | WNS >= 0 | -8.59 ns on one displaced BIST compare path, then -1.75 ns; 938 endpoints | sign-off run on release run 4 (old RTL) after its ECO |
-| hold at sign-off | >= 0 at every corner | met except one shift-mode input path by 8.5 ps at the fast corner | same |
-| global route | no overflow | 0 overflows | release run 4 (old RTL) |
-| detailed route | no violations | 1 after twelve rounds, 0 after the ECO's reroute; sign-off DRC finds one M1.e spacing | release run 4 (old RTL) |
-| antenna | no violation | none | sign-off run on release run 4 (old RTL) after its ECO |
-| slew and capacitance | within the Liberty limits | 14 slew and 30 capacitance pins over at the slow corner | same |
-| static IR drop at 1.25 x full load | at most 2% | 1.02% VDD (12.3 mV), 1.01% VSS (12.1 mV), static, fed at the five points per rail; early estimate 0.97% VDD and 1.28% VSS on release run 5's placement | `signoff run --only ir` on release run 4 (old RTL) after its ECO; `make ir` equivalent on release run 5 (`runs/power/placed_estimate_5.rst`) |
-| idle cell power | at most 15% of full load | 26.5% (final netlist, extracted wires, clock tree in); 13.3% on the placed netlist without the tree | `make power-final`, release run 4 (old RTL); `runs/power/placed_estimate_5.rst`, release run 5 |
-| prescan cell power | at most 40% of full load | 63.1% (final netlist, extracted wires, clock tree in); 60.0% on the placed netlist without the tree | `make power-final`, release run 4 (old RTL); `runs/power/placed_estimate_5.rst`, release run 5 |
+| lanes | 2 to 4 | 4 | bench, commit 5ca4b34 |
+| sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
+| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
+| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 5ca4b34 |
+| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.09 ns (TNS -0.13 ns) | release run 6 at e21029d |
+| cells | about 32,000 (bar 182,000 synthesised) | 90,855 synthesised, buffers and ties aside | release run 6 at e21029d |
+| outline | 2:1, fixed at RTL freeze from 46% | die 3,597.60 x 1,799.28 um, utilisation 45.88% | release run 6 at e21029d |
+| lane channel density | at most 60% | 58.3% to 59.1% between the banks | `make floorplan-figures` on a trial placement of 6de4ae1 (figures not committed) |
+| setup at sign-off, slow corner | WNS >= 0 | -2.42 ns, 846 of 37,179 endpoints (sequencer broadcast registers and clock-gate enables) | sign-off on release run 6 after its ECO |
+| hold at sign-off | >= 0 at every corner | -49 ps at the fast corner on 4 endpoints (tile bank 7's `A_BIST_MEN`) | same |
+| port-register skew | at most 0.5 ns | 1.03 ns at the slow corner (stream port's beat counter) | same |
+| clock-pin slew, typical corner | at most 150 ps | 344 ps at 4 of 17,248 pins | same |
+| global route | no overflow | 0 overflows | release run 6 |
+| detailed route and DRC | no violations | 0 after ten rounds; sign-off DRC clean | release run 6 |
+| antenna | no violation | none | sign-off on release run 6 |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 6 |
+| slew and capacitance | within the Liberty limits | 34 slew and 54 capacitance pins over at the slow corner | sign-off on release run 6 |
+| static IR drop at 1.25 x full load | at most 2% | 1.02% VDD, 1.01% VSS on release run 4 (old RTL); early estimate 0.97% VDD and 1.28% VSS on release run 5's placement | `signoff run --only ir` on release run 4; `runs/power/placed_estimate_5.rst` |
+| idle cell power | at most 15% of full load | 27.8% (final netlist, extracted wires, clock tree in); 10.8% on the synthesised netlist of the prescan gating | `make power-final` on release run 5 (`runs/power/breakdown_release5.rst`); `runs/power/prescan_gating_3.rst` at 5ca4b34 |
+| prescan cell power | at most 40% of full load | 63.8% (final netlist, extracted wires, clock tree in); 45.9% on the synthesised netlist of the prescan gating | same |
 
-Closed on release run 5's placement: placed setup, the size bar, the lane
-channel density, the gap demand and the early IR estimate. Open: every
-sign-off check on the new RTL (no verdict yet; release run 4's misses stand
-in `signoff/pending`), prescan power (60.0% on the placed netlist) and idle
-power once the clock tree is in (26.5% on release run 4's final netlist).
+Closed: the size bar, placed setup, the lane channel density, the gap
+demand, global and detailed route, DRC, LVS and antennas on release run 6.
+Open: setup, hold, port skew and clock-pin slew, slew and capacitance, and
+both power ratios. The clock tree is the common cause of much of it: its
+register latency is about 4.4 ns at the slow corner (about 20 levels of
+`sg13g2_buf_16` and 14 latency-balancing buffers), which costs the clock-gate
+enables about 1.4 ns and takes 31.8 mW in every power window.
 
 The outline is fixed at RTL freeze and is a constant of the flow: die
 3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
