@@ -149,24 +149,37 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) -k -j $(SIGNOFF_JOBS) FLOW_VARIANT=$(ECO_VARIANT) $(SIGNOFF_CHECKS)
 
-# Routed-database ECO (flow/eco.tcl): slew, capacitance, setup and hold repair
-# on extracted parasitics with an incremental route, written as the routed
+# Routed-database ECO in two sessions: flow/eco.tcl repairs slew,
+# capacitance and setup on the flow's extraction, moves far leaf clock
+# buffers and routes the changes; flow/eco_hold.tcl repairs hold on the
+# extraction of that route, routes again and fills. The result is the routed
 # database of its own variant, whose finish stage makes the report, netlist
 # and GDS. The files that the checks read from earlier stages are copied.
+# OpenROAD reads a script as it runs, so each session runs from a copy.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/zeballos_cwe/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/zeballos_cwe/$(ECO_VARIANT)
+ECO_SCRIPTS = $(abspath $(ECO_RESULTS))/scripts
 ECO_COPIED = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_1_floorplan.odb 3_place.odb clock_period.txt scan_chains.txt
-ECO_SETTINGS = CWE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) CWE_ECO_SLEW_MARGIN=10 CWE_ECO_CAP_MARGIN=10 \
+ECO_SETTINGS = CWE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) CWE_ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	CWE_ECO_SLEW_MARGIN=10 CWE_ECO_CAP_MARGIN=10 \
 	CWE_ECO_HOLD_MARGIN=0.05 CWE_ECO_SETUP_PASSES=10 CWE_ECO_ELECTRICAL_BUFFER=sg13g2_buf_8 \
 	CWE_ECO_ANTENNA_ROUNDS=4 CWE_ECO_CLOCK_LEAF_DISTANCE=150 \
-	CWE_ECO_SETUP_WIRE_SLEW=0.8
+	CWE_ECO_SETUP_WIRE_SLEW=0.8 CWE_ECO_MAX_DISPLACEMENT=30
 
-.PHONY: eco eco-finish
+.PHONY: eco eco-hold eco-finish
 eco: $(FLOW_KIT_LIBS)
-	@mkdir -p $(ECO_RESULTS)
+	@mkdir -p $(ECO_RESULTS) $(ECO_SCRIPTS)
 	cd $(FLOW_RESULTS) && cp $(ECO_COPIED) $(abspath $(ECO_RESULTS))/
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
+	cp flow/eco.tcl flow/eco_steps.tcl $(ECO_SCRIPTS)/
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
+	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) eco-hold
 	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) eco-finish
+
+eco-hold: $(FLOW_KIT_LIBS)
+	@mkdir -p $(ECO_SCRIPTS)
+	cp flow/eco_hold.tcl flow/eco_steps.tcl $(ECO_SCRIPTS)/
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold $(ECO_SETTINGS)
 
 eco-finish: $(FLOW_KIT_LIBS)
 	$(FLOW_MAKE) do-finish do-gds

@@ -1,108 +1,41 @@
-# Routed-database ECO: slew, capacitance, hold and setup repair on extracted
-# parasitics, then an incremental global and detailed route.
+# Routed-database ECO, first session: electrical and setup repair on the
+# flow's extracted wires, the displacement check, the leaf clock moves and an
+# incremental route. The hold session (flow/eco_hold.tcl) goes on from the
+# database and the extraction that this one writes.
 #
-# Runs in the flow's environment of the routed variant (make eco) and writes
-# 5_route.odb and 5_route.sdc of the ECO variant, whose finish stage then
-# makes the report, the netlist and the GDS. The round follows the flow's
-# own steps: fill cells out, repair with the extracted wires, legalise only
-# the new and resized cells, take the wires off every net whose pins moved
-# or changed, route those nets again, fill cells back in.
+# Both are separate sessions because extraction in a session rewrites the
+# router's patches as slanted wires, which the detailed router then refuses
+# (DRT-1010), and hold must be repaired on extracted wires after this route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/eco_steps.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
 set out_dir $::env(CWE_ECO_RESULTS)
-file mkdir $out_dir
+set report_dir $::env(CWE_ECO_REPORTS)
+file mkdir $out_dir $report_dir
 set block [ord::get_db_block]
+set displacement_report $report_dir/eco_displacement.rpt
+file delete $displacement_report
 
-proc eco_report {label} {
-    puts "ECO $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -violators -format end
+# Flow's extraction, at each corner
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-
-# The routed variant's final report has extracted the wires already.
-# Extraction is left until the database is written, because it rewrites the
-# router's patches as slanted wires that the detailed router then refuses
-# (DRT-1010).
-read_spef $::env(RESULTS_DIR)/6_final.spef
-eco_report "before repair (extracted)"
-
-# Every cell that is placed now, its master and its place, to find what the
-# repair adds, resizes or moves.
-set ::eco_before [dict create]
-foreach inst [$block getInsts] {
-    dict set ::eco_before [$inst getName] \
-        [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+set figures [open $report_dir/eco_figures.txt w]
+dict for {key value} [eco_figures "routed database (extracted, 6_final.spef)"] {
+    puts $figures "flow $key $value"
 }
 
 remove_fillers
+set ::eco_before [eco_cells]
 global_route -start_incremental
 
-# Leaf clock buffers far from their registers
-# The tree's legaliser pushed some leaf buffers off macros to the far edge,
-# up to 300 um from their registers (clock-pin slew of 414 ps at the typical
-# corner against 150 ps on release run 3). Each leaf buffer whose sinks are
-# all register clock pins moves to its sinks' centre with the tree's dummy
-# loads on its net, and is legalised there.
-set ::eco_clock_moves 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    set sinks {}
-    set loads {}
-    set registers 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            set driver $inst
-        } elseif {[string match clkload* [$inst getName]]} {
-            lappend loads $inst
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
-                  [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-            lappend sinks $inst
-        } else {
-            set registers 0
-        }
-    }
-    if {$driver eq "" || !$registers || [llength $sinks] == 0 ||
-        ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        continue
-    }
-    set x 0.0
-    set y 0.0
-    foreach sink $sinks {
-        set loc [$sink getLocation]
-        set x [expr {$x + [lindex $loc 0]}]
-        set y [expr {$y + [lindex $loc 1]}]
-    }
-    set x [expr {round($x / [llength $sinks])}]
-    set y [expr {round($y / [llength $sinks])}]
-    set loc [$driver getLocation]
-    set distance [expr {abs($x - [lindex $loc 0]) + abs($y - [lindex $loc 1])}]
-    if {$distance > [ord::microns_to_dbu $::env(CWE_ECO_CLOCK_LEAF_DISTANCE)]} {
-        puts [format "ECO clock: %s moves %.0f um to its %d registers" [$driver getName] \
-            [ord::dbu_to_microns $distance] [llength $sinks]]
-        foreach inst [list $driver {*}$loads] {
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-        }
-        incr ::eco_clock_moves
-    }
-}
-puts "ECO clock: $::eco_clock_moves leaf buffers moved"
+puts "ECO parasitics: electrical and setup repair see the extracted wires of 6_final.spef\
+at both corners; nets that they add have no extracted wires (EST-0027, wire load models)"
 
-# Slew and capacitance first, then setup by sizing and swaps only (new
-# buffers on a routed database bring wires of their own), then hold. Hold
-# repair may not take setup slack: with -allow_setup_violations it put four
-# delay cells of 0.7 ns into the pixel norm's partial sums, and setup fell
-# from -2.72 to -3.21 ns after the reroute.
-#
+# Electrical repair
 # repair_design sees no extracted wires (EST-0027: it falls back to wire
 # loads), so on the release database it left a clock-gate enable at 3.43 ns
 # of slew, where a nand4_1 drove 0.19 pF of routed wire that the placement
@@ -186,8 +119,9 @@ foreach name [eco_violating_nets] {
     incr electrical [eco_buffer_at_driver $name electrical {}]
 }
 puts "ECO electrical: $electrical buffers at drivers"
+repair_design -slew_margin $::env(CWE_ECO_SLEW_MARGIN) -cap_margin $::env(CWE_ECO_CAP_MARGIN)
 
-# Slow wires on failing paths
+# Setup repair
 # Setup repair sizes and swaps but inserts no buffers, and it sees the
 # routed wires only through the SPEF. A failing path's net whose load
 # sees a slew over CWE_ECO_SETUP_WIRE_SLEW in the extracted timing is
@@ -213,89 +147,91 @@ foreach name [dict keys $slow_wires] {
     incr wires [eco_buffer_at_driver $name "setup wire" {sg13g2_buf_8 sg13g2_buf_16}]
 }
 puts "ECO setup wire: $wires buffers at drivers of [dict size $slow_wires] slow nets"
-repair_design -slew_margin $::env(CWE_ECO_SLEW_MARGIN) -cap_margin $::env(CWE_ECO_CAP_MARGIN)
-
 repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
     -max_passes $::env(CWE_ECO_SETUP_PASSES) -verbose
-repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -verbose
 
-# Only new, resized and moved cells move: the rest are locked while they
-# are legalised
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::eco_before $name] &&
-        [dict get $::eco_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Displacement check
+# On release run 4 two gates of a BIST compare were sized up, and with their
+# neighbours locked the legaliser found room only below lane_1.inv_bank,
+# 113 um away, which cost that path 6.8 ns. CWE_ECO_MAX_DISPLACEMENT is 30 um:
+# a buffer at an SRAM pin must cross the 10 um keep-out and then find a free
+# site within about five rows (18.9 um), while the shortest way across a
+# 64x64 bank and its keep-outs is 84 um.
+set removed_nets [eco_legalise setup $::eco_before $displacement_report]
+
+# Leaf clock moves
+# The tree's legaliser pushed some leaf buffers off macros to the far edge,
+# up to 300 um from their registers (clock-pin slew of 414 ps at the typical
+# corner against 150 ps on release run 3). Each leaf buffer whose sinks are
+# all register clock pins moves to its sinks' centre with the tree's dummy
+# loads on its net, and is legalised there.
+set placed [eco_cells]
+set ::eco_clock_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
     }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set changed 1
-    if {[dict exists $::eco_before $name]} {
-        set was [dict get $::eco_before $name]
-        if {[lindex $was 0] eq [[$inst getMaster] getName] &&
-            [lrange $was 1 2] eq [$inst getLocation]} {
-            set changed 0
+    set driver ""
+    set sinks {}
+    set loads {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+            lappend loads $inst
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
+                  [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            lappend sinks $inst
+        } else {
+            set registers 0
         }
     }
-    if {$changed} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set touched [$net getName] $net
-            }
+    if {$driver eq "" || !$registers || [llength $sinks] == 0 ||
+        ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        set loc [$sink getLocation]
+        set x [expr {$x + [lindex $loc 0]}]
+        set y [expr {$y + [lindex $loc 1]}]
+    }
+    set x [expr {round($x / [llength $sinks])}]
+    set y [expr {round($y / [llength $sinks])}]
+    set loc [$driver getLocation]
+    set distance [expr {abs($x - [lindex $loc 0]) + abs($y - [lindex $loc 1])}]
+    if {$distance > [ord::microns_to_dbu $::env(CWE_ECO_CLOCK_LEAF_DISTANCE)]} {
+        puts [format "ECO clock: %s moves %.0f um to its %d registers" [$driver getName] \
+            [ord::dbu_to_microns $distance] [llength $sinks]]
+        foreach inst [list $driver {*}$loads] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
         }
+        incr ::eco_clock_moves
     }
 }
-set rewired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-puts "ECO nets touched: [dict size $touched], wires taken off: $rewired"
+puts "ECO clock: $::eco_clock_moves leaf buffers moved"
 
-global_route -end_incremental
+set removed_nets [concat $removed_nets \
+    [eco_legalise "clock leaves" $placed $displacement_report]]
 
-set droute_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$droute_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(CWE_ECO_ANTENNA_ROUNDS)} {
-    repair_antennas
-    detailed_route {*}$droute_args
-    incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+eco_route route $::eco_before $removed_nets 0
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+write_db $out_dir/eco_route.odb
+write_sdc -no_timestamp $out_dir/eco_route.sdc
 
-if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
-}
-
-write_db $out_dir/5_route.odb
-write_sdc -no_timestamp $out_dir/5_route.sdc
-
+# Extraction again
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/eco_after.spef
+write_spef $out_dir/eco_route.spef
 file delete $::env(DESIGN_NAME).totCap
-read_spef $out_dir/eco_after.spef
-eco_report "after repair (extracted)"
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/eco_route.spef
+}
+dict for {key value} [eco_figures "after the first route (extracted, eco_route.spef)"] {
+    puts $figures "route $key $value"
+}
+close $figures

@@ -1,0 +1,247 @@
+# Steps that both ECO sessions repeat
+
+# Master and location of every cell, by name
+proc eco_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+proc eco_um {dbu} {
+    return [format %.1f [ord::dbu_to_microns $dbu]]
+}
+
+# Slack by corner and the electrical counts, printed and returned as a dict
+proc eco_figures {label} {
+    puts "ECO $label"
+    # The violation counts crash in the fanout check (CheckFanouts, signal
+    # 11) unless report_check_types has run first.
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+    set figures [dict create]
+    foreach corner {slow fast} {
+        dict set figures setup_wns_$corner [format %.3f [sta::worst_slack -max -corner $corner]]
+        dict set figures setup_tns_$corner [format %.2f [sta::total_negative_slack -max -corner $corner]]
+        dict set figures hold_wns_$corner [format %.3f [sta::worst_slack -min -corner $corner]]
+        dict set figures hold_tns_$corner [format %.2f [sta::total_negative_slack -min -corner $corner]]
+    }
+    dict set figures setup_endpoints [sta::endpoint_violation_count max]
+    dict set figures hold_endpoints [sta::endpoint_violation_count min]
+    dict set figures slew_pins [sta::max_slew_violation_count]
+    dict set figures cap_pins [sta::max_capacitance_violation_count]
+    dict set figures fanout_pins [sta::max_fanout_violation_count]
+    dict for {key value} $figures {
+        puts [format "ECO figure %-16s %s" $key $value]
+    }
+    return $figures
+}
+
+# Displacement check
+# Every cell that differs from $before (new, resized or moved) is legalised
+# with the others locked. A change whose cell then lies further than
+# CWE_ECO_MAX_DISPLACEMENT from where the repair or the move put it is
+# undone: a resized or moved cell goes back to its old master and place, a
+# new buffer is removed and its nets joined again. The undone cells are
+# legalised once more with everything else locked. Returns the nets that
+# removed buffers leave behind, which must be routed again.
+proc eco_legalise {step before report_file} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set limit [ord::microns_to_dbu $::env(CWE_ECO_MAX_DISPLACEMENT)]
+
+    set targets [dict create]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            dict set targets $name [$inst getLocation]
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set worst 0
+    set worst_name ""
+    set far {}
+    dict for {name target} $targets {
+        lassign [[$block findInst $name] getLocation] x y
+        set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_name $name
+        }
+        if {$distance > $limit} {
+            lappend far [list $name $distance]
+        }
+    }
+
+    # Undo
+    set restored {}
+    set restored_names [dict create]
+    set removed {}
+    set kept {}
+    set lines {}
+    foreach entry [lsort -integer -decreasing -index 1 $far] {
+        lassign $entry name distance
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] old_master old_x old_y
+            if {$old_master ne $master} {
+                $inst swapMaster [$db findMaster $old_master]
+                lappend lines [format "  %-48s %6s um  %s back to %s" $name [eco_um $distance] $master $old_master]
+            } else {
+                lappend lines [format "  %-48s %6s um  %s back to its old place" $name [eco_um $distance] $master]
+            }
+            $inst setLocation $old_x $old_y
+            $inst setPlacementStatus PLACED
+            lappend restored $inst
+            dict set restored_names $name 1
+        } elseif {[[lindex [get_lib_cells */$master] 0] is_buffer]} {
+            lappend removed $name
+            lappend lines [format "  %-48s %6s um  new %s removed" $name [eco_um $distance] $master]
+        } else {
+            lappend kept $name
+            lappend lines [format "  %-48s %6s um  new %s, not a buffer, kept" $name [eco_um $distance] $master]
+        }
+    }
+
+    # The loads of a removed buffer name the joined net afterwards
+    set loads {}
+    foreach name $removed {
+        set output [[[$block findInst $name] getFirstOutput] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    # remove_buffers strips every buffer of the design when its list is empty
+    # or matches nothing, so the list is checked against the database first.
+    set gone 0
+    if {[llength $removed] > 0} {
+        if {[llength [get_cells $removed]] != [llength $removed]} {
+            error "ECO $step: the buffers to remove are not all in the timing graph"
+        }
+        remove_buffers {*}$removed
+        foreach name $removed {
+            if {[$block findInst $name] eq "NULL"} {
+                incr gone
+            } else {
+                lappend kept $name
+                lappend lines "  $name could not be removed"
+            }
+        }
+    }
+    set nets {}
+    foreach load $loads {
+        lassign $load inst_name pin
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+
+    set again 0
+    if {[llength $restored] > 0} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $restored_names [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach inst $restored {
+            lassign [dict get $before [$inst getName]] old_master old_x old_y
+            lassign [$inst getLocation] x y
+            set again [expr {max($again, abs($x - $old_x) + abs($y - $old_y))}]
+        }
+    }
+    check_placement -verbose
+
+    set undone [expr {[llength $restored] + $gone}]
+    set summary [list \
+        "ECO $step: [dict size $targets] changed cells legalised, worst displacement [eco_um $worst] um ($worst_name)" \
+        "ECO $step: [llength $far] over $::env(CWE_ECO_MAX_DISPLACEMENT) um, $undone undone\
+([llength $restored] back to their old master or place, $gone buffers removed),\
+[llength $kept] left over the bound" \
+        "ECO $step: undone cells moved up to [eco_um $again] um when legalised again"]
+    set report [open $report_file a]
+    foreach line [concat $summary $lines] {
+        puts $line
+        puts $report $line
+    }
+    puts $report ""
+    close $report
+    return $nets
+}
+
+# Incremental route
+# Every net on a cell that differs from $before loses its wires, with the
+# nets in $extra, and global and detailed routing take them again. Antenna
+# rounds follow only where $antenna_rounds is above zero.
+proc eco_route {step before extra antenna_rounds} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach name $extra {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
+        }
+    }
+    set rewired 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "ECO $step: [dict size $touched] nets touched, wires taken off $rewired"
+
+    global_route -end_incremental
+
+    set drc_report $::env(CWE_ECO_REPORTS)/eco_[string map {" " _} $step]_drc.rpt
+    set droute_args [list -output_drc $drc_report -verbose 1 \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+    detailed_route {*}$droute_args
+    set rounds 0
+    while {$rounds < $antenna_rounds && [check_antennas]} {
+        repair_antennas
+        detailed_route {*}$droute_args
+        incr rounds
+    }
+    puts "ECO $step: $rounds antenna rounds"
+    if {![design_is_routed]} {
+        error "ECO $step: the design has unrouted nets"
+    }
+}
