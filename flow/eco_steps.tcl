@@ -115,43 +115,46 @@ proc eco_legalise {step before report_file} {
         }
     }
 
-    # The loads of a removed buffer name the joined net afterwards
-    set loads {}
-    foreach name $removed {
-        set output [[[$block findInst $name] getFirstOutput] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    # remove_buffers strips every buffer of the design when its list is empty
-    # or matches nothing, so the list is checked against the database first.
-    set gone 0
-    if {[llength $removed] > 0} {
-        if {[llength [get_cells $removed]] != [llength $removed]} {
-            error "ECO $step: the buffers to remove are not all in the timing graph"
-        }
-        remove_buffers {*}$removed
-        foreach name $removed {
-            if {[$block findInst $name] eq "NULL"} {
-                incr gone
-            } else {
-                lappend kept $name
-                lappend lines "  $name could not be removed"
-            }
-        }
-    }
+    # New buffers come out by database edits. remove_buffers estimated the
+    # joined nets on the incremental global route in the hold session and
+    # stopped on a pin that route did not reach (GRT-0703).
     set nets {}
-    foreach load $loads {
-        lassign $load inst_name pin
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL"} {
-            set net [[$inst findITerm $pin] getNet]
-            if {$net ne "NULL"} {
-                lappend nets [$net getName]
+    set gone 0
+    foreach name $removed {
+        set inst [$block findInst $name]
+        set input NULL
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
             }
         }
+        if {$input eq "NULL" || $output eq "NULL" ||
+            ([llength [$input getBTerms]] > 0 && [llength [$output getBTerms]] > 0)} {
+            lappend kept $name
+            lappend lines "  $name could not be removed"
+            continue
+        }
+        # The net of a port stays, else the driver's net
+        if {[llength [$output getBTerms]] > 0} {
+            set stays $output
+            set goes $input
+        } else {
+            set stays $input
+            set goes $output
+        }
+        foreach iterm [$goes getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $stays
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $goes
+        lappend nets [$stays getName]
+        incr gone
     }
 
     set again 0
