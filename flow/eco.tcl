@@ -154,9 +154,9 @@ repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
 # On release run 4 two gates of a BIST compare were sized up, and with their
 # neighbours locked the legaliser found room only below lane_1.inv_bank,
 # 113 um away, which cost that path 6.8 ns. CWE_ECO_MAX_DISPLACEMENT is 30 um:
-# a buffer at an SRAM pin must cross the 10 um keep-out and then find a free
-# site within about five rows (18.9 um), while the shortest way across a
-# 64x64 bank and its keep-outs is 84 um.
+# a buffer at an SRAM pin must leave the 10 um keep-out and one row before it
+# finds a site, which leaves about four rows to search, while the shortest
+# way across a 64x64 bank and its keep-outs is 84 um.
 set removed_nets [eco_legalise setup $::eco_before $displacement_report]
 
 # Leaf clock moves
