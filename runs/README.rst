@@ -63,6 +63,8 @@ release run 5, tree        a834820  4_cts          -3.79       -30.1      +0.05 
 release run 5, route       a834820  5_1            -1.15       -172       -0.07      0         n/a        global-route parasitics, after repair
 release run 5, detailed    a834820  5_route        not read    not read   not read   0         0          54,405 to 0 in twelve rounds; antennas 0
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
+ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011     0         0          no displacement check; 5 resized cells moved 38-55 um
+ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -108,6 +110,9 @@ Records:
   changes, the &nf mapping, setup repair after placement and the lane
   regions, which brought placed timing, size and the lane channels within
   their targets.
+* ``eco_stage.rst``: the ECO stage with its displacement bound and hold
+  repair on the extraction of its first route, before and after the change,
+  on release run 5's routed database.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then

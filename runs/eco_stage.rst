@@ -1,0 +1,184 @@
+ECO stage with a displacement bound and hold on rerouted wires
+===============================================================
+
+The routed-database ECO is the stage that fixes the last violations, so it
+must not make a path worse than it found it. On release run 4 it did: setup
+repair sized up two gates of a BIST compare (``_372942_`` and ``_372962_``,
+``sg13g2_a21oi_1`` to ``_2``), and with every other cell locked the
+legaliser found room for them only below ``lane_1.inv_bank``, 113 um from
+their old place. Sign-off read that path at -8.59 ns against -1.75 ns for
+the next one. The trial of the leaf clock moves on release run 3 showed the
+second fault: hold was repaired before the moved clock nets were routed and
+extracted, so the new clock arrivals reached the final report unrepaired
+(hold -0.34 ns).
+
+Fix
+---
+
+The stage now runs in two OpenROAD sessions, each from a copy of its
+scripts taken when it starts. Extraction inside a session rewrites the
+router's patches as slanted wires that the detailed router then refuses
+(DRT-1010), and hold must be repaired on an extraction made after the first
+route, so the sessions split there.
+
+#. ``flow/eco.tcl`` reads ``6_final.odb`` and the final report's SPEF for
+   each corner, buffers the drivers of nets over a slew or capacitance limit,
+   runs ``repair_design``, buffers slow wires on failing paths and repairs
+   setup by sizing and pin swaps. It then checks displacement, moves the far
+   leaf clock buffers to their registers and checks displacement again,
+   routes the changed nets incrementally, writes ``eco_route.odb`` and
+   extracts it.
+#. ``flow/eco_hold.tcl`` reads that database and its SPEF for each corner,
+   repairs hold, checks displacement, routes the changed nets with the
+   antenna rounds, fills, writes ``5_route.odb`` of the variant ``eco`` and
+   extracts it again for the final figures.
+
+The displacement check (``eco_legalise`` in ``flow/eco_steps.tcl``) records
+every cell before the step, locks the unchanged cells around
+``detailed_placement`` and sets them back to PLACED after it, and measures
+how far each new, resized or moved cell went from where the step put it. A
+change over ``CWE_ECO_MAX_DISPLACEMENT`` is undone: a resized cell gets its
+old master and place back, a moved clock buffer its old place, and a new
+buffer is removed and its two nets joined. The undone cells are legalised
+again with everything else locked. The count, the worst distance and every
+name go to the log and to ``eco_displacement.rpt``.
+
+The bound is 30 um. A buffer put at an SRAM pin has to leave the 10 um
+keep-out and one row (3.78 um) before it finds a site, which leaves about
+four rows for the legaliser to search. The shortest way across a 64x64
+bank and its two keep-outs is 84.36 um, so no cell can reach the far side
+of a macro within the bound.
+
+Each repair says in the log which parasitics it saw: electrical and setup
+repair the flow's extraction, hold repair the extraction of the ECO's first
+route, and in both cases the nets that a repair adds have no extracted wires
+(EST-0027). ``eco_slack.rpt`` puts the slack of each corner after the ECO
+beside the flow's, on the flow's extraction, so the margin left for
+sign-off's own extraction can be read from it.
+
+Runs
+----
+
+Both ECOs ran on the routed database of release run 5 (a834820), with the
+final report's ``6_final.spef``, at three threads. That final report had
+written its database and SPEF and stopped during its IR analysis, so the
+flow's own figures for this database come from the ECO's first report.
+The ECO before the change is ``flow/eco.tcl`` of fe21dec, run from a frozen
+copy with the Makefile's settings. The ECO after it ran ``make eco`` at
+d4ae4dd. Its hold session stopped on GRT-0703 when ``remove_buffers`` joined
+the nets of far hold buffers, and it ran again with ``make eco-hold`` at
+56bb1e0, which removes them by database edits. The first session's database
+was not touched by that stop.
+
+=================================  ==============  ==============  ==============
+figure                             routed (flow)   earlier ECO     new ECO
+=================================  ==============  ==============  ==============
+setup WNS, slow (ns)               -1.400          -1.224          -1.220
+setup TNS, slow (ns)               -94.08          -87.82          -77.06
+failing setup endpoints            305             302             263
+hold WNS, slow (ns)                -0.169          +0.074          +0.016
+hold WNS, fast (ns)                -0.136          +0.011          -0.007
+failing hold endpoints             83              0               2
+slew / capacitance / fanout pins   22 / 13 / 28    1 / 1 / 6       1 / 0 / 7
+changes undone                     n/a             none            42
+largest legaliser move kept        n/a             103.5 um        30 um or less
+runtime at three threads           n/a             91.5 min        36 + 89 min
+=================================  ==============  ==============  ==============
+
+The routed column is the new ECO's first report on ``6_final.spef``. The
+earlier ECO's column is its final database with its ``eco_after.spef`` read
+again for each corner in a session of its own (its own report, reading the
+SPEF once, printed -1.22 ns, -87.82 ns and +0.02 ns as the worst hold over
+both corners). The new ECO's column is ``eco_slack.rpt``, and sessions with
+only the slow or only the fast corner loaded gave the same figures to the
+picosecond. The finish stage of the new ECO (final report and GDS, 12
+minutes) read -1.22 ns, -77.06 ns, 263 setup and 2 hold endpoints.
+
+The earlier ECO spent 91.5 minutes in one session with four antenna rounds
+allowed (it used two). The new one spent 36 minutes in the first session,
+whose route went from 6,155 violations to 0 in five rounds without antenna
+rounds, and 89 minutes in the hold session, of which two antenna rounds (57
+and 2 diodes) took about 50. Both ended with no routing violation and no
+antenna net in the router's check.
+
+Displacement report of the new ECO::
+
+    ECO setup: 377 changed cells legalised, worst displacement 73.9 um (max_cap58953)
+    ECO setup: 12 over 30 um, 12 undone (5 back to their old master or place, 7 buffers removed), 0 left over the bound
+    ECO setup: undone cells moved up to 0.0 um when legalised again
+      max_cap58953                                       73.9 um  sg13g2_buf_8 back to sg13g2_buf_4
+      fanout66787                                        70.9 um  new sg13g2_buf_1 removed
+      fanout66788                                        70.3 um  new sg13g2_buf_1 removed
+      eco_drive_3166836                                  60.5 um  new sg13g2_buf_8 removed
+      _138444_                                           55.4 um  sg13g2_nor4_2 back to sg13g2_nor4_1
+    ECO clock leaves: 133 changed cells legalised, worst displacement 103.5 um (clkbuf_5_12_0__071359_)
+    ECO clock leaves: 15 over 30 um, 15 undone (15 back to their old master or place, 0 buffers removed), 0 left over the bound
+    ECO hold: 247 changed cells legalised, worst displacement 56.2 um (hold66957)
+    ECO hold: 15 over 30 um, 15 undone (0 back to their old master or place, 15 buffers removed), 0 left over the bound
+
+Slack by corner (``eco_slack.rpt``)::
+
+    figure                       flow    first route            ECO
+    setup_wns_slow             -1.400         -1.220         -1.220
+    setup_tns_slow             -94.08         -75.52         -77.06
+    hold_wns_slow              -0.169         -0.162          0.016
+    hold_tns_slow               -1.59          -1.53           0.00
+    setup_wns_fast              1.679          1.776          1.792
+    setup_tns_fast               0.00           0.00           0.00
+    hold_wns_fast              -0.136         -0.132         -0.007
+    hold_tns_fast               -3.90          -3.73          -0.01
+    setup_endpoints               305            254            263
+    hold_endpoints                 83             73              2
+    slew_pins                      22              1              1
+    cap_pins                       13              0              0
+    fanout_pins                    28              2              7
+
+The earlier ECO has no displacement check. Comparing its database with the
+routed one, 5 of its 278 resized cells moved more than 30 um, the worst
+``_138444_`` (``sg13g2_nor4_1`` to ``_2``) by 55.4 um. The moves of its new
+buffers cannot be read back from the databases. The new ECO undid the same
+five resized cells.
+
+What the bound costs
+--------------------
+
+Of the 87 leaf clock moves, 14 leaf buffers and one dummy load went back
+to their old places, because the legaliser found no site within 30 um of
+their registers' centre. Setup lost the five resizes and a buffer on a slow
+wire, and the new ECO still ends 10.8 ns of TNS better than the earlier
+one.
+
+Hold lost 15 of its 247 delay cells. Two SRAM data inputs miss at the fast
+corner (``lane_1.cov_bank`` ``A_DIN[36]`` by 7 ps and ``lane_0.cov_bank``
+``A_DIN[17]`` by 0.3 ps), on the same path and slack that they had before
+the hold session. Hold repair had reached ``A_DIN[17]`` (its log names it at
+pass 70), so a removed cell most likely served it, but the report names the
+removed cells and not the endpoints they served. Hold repair also ended
+above 0 and under its 50 ps margin (RSZ-0064). A hold cell placed far away
+adds wire delay to a path that needs delay and costs only setup slack, so a
+larger bound for hold cells, or a second hold pass after the undo, is the
+next thing to try.
+
+The fanout count rose from 2 after the first route to 7 after the hold
+route because the flow's check counts antenna diodes as loads:
+``place53481`` drives 5 gates and 14 diodes. Sign-off's electrical check
+leaves antenna diodes aside.
+
+Not run or not checked
+----------------------
+
+* Sign-off was not run on either ECO's database. Both columns are the
+  flow's OpenRCX extraction with one rules file for both corners, where
+  sign-off extracts each corner with its own wire corner.
+* Hold was repaired with both corners loaded in one session. The
+  constraints create only ``clk`` and ``hclk`` on ports, so no generated
+  clock's latency mixes the corners, and the final figures were the same
+  with one corner loaded. The repair itself was not run one corner at a time.
+* The finish stage was not run for the earlier ECO, and neither ECO's
+  database went through the project's own gate-level checks.
+* The hold session found no wires left to take off its 472 touched nets
+  after hold repair, and the router routed them all. Hold repair's own count (RSZ-0032) gave 5 buffers, the last pass
+  alone; the legaliser saw 247.
+* The undo was tried on one buffer put inside ``lane_1.inv_bank`` on the
+  first session's database (legalised 60.5 um away and removed); the case of
+  a buffer on a port's net was not met in either run.
