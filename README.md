@@ -134,11 +134,13 @@ fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `unit-timing`.
 
 `make signoff` builds the database to GDS, runs the routed-database ECO
-(`make eco`: leaf clock buffers moved to their registers, buffers at the
-drivers of nets over a slew or capacitance limit and of slow wires on failing
-paths, slew, capacitance, setup and hold repair on the extracted wires and an
-incremental route, into the flow variant `eco`) and then runs, side
-by side on the ECO's database, the
+(`make eco`, into the flow variant `eco`: buffers at the drivers of nets over
+a slew or capacitance limit and of slow wires on failing paths, slew,
+capacitance and setup repair on the extracted wires, leaf clock buffers moved
+to their registers, every change undone whose cell the legaliser puts more
+than 30 um away, an incremental route and its extraction, then hold repair on
+that extraction and a second incremental route; `runs/eco_stage.rst`) and
+then runs, side by side on the ECO's database, the
 sign-off command with every check in every mode (`signoff-run`), the hand-off
 views (`views`: GDS, LEF abstract, netlist, SPEF and Liberty for each corner,
 SDC for each mode), the final floorplan check, the TopMetal2 check, the
