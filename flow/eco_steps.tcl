@@ -145,6 +145,13 @@ proc eco_legalise {step before report_file} {
             set stays $input
             set goes $output
         }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        lappend lines "  $name drove [join [lrange $loads 0 2] " "][expr {[llength $loads] > 3 ? " and [expr {[llength $loads] - 3}] more" : ""}]"
         foreach iterm [$goes getITerms] {
             if {[$iterm getInst] ne $inst} {
                 $iterm disconnect
