@@ -152,8 +152,9 @@ Hold lost 15 of its 247 delay cells. Two SRAM data inputs miss at the fast
 corner (``lane_1.cov_bank`` ``A_DIN[36]`` by 7 ps and ``lane_0.cov_bank``
 ``A_DIN[17]`` by 0.3 ps), on the same path and slack that they had before
 the hold session. Hold repair had reached ``A_DIN[17]`` (its log names it at
-pass 70), so a removed cell most likely served it, but the report names the
-removed cells and not the endpoints they served. Hold repair also ended
+pass 70), so a removed cell most likely served it, but the report of this
+run named the removed cells and not the pins they drove (they are named since
+991f07c, not yet in a full ECO run). Hold repair also ended
 above 0 and under its 50 ps margin (RSZ-0064). A hold cell placed far away
 adds wire delay to a path that needs delay and costs only setup slack, so a
 larger bound for hold cells, or a second hold pass after the undo, is the
