@@ -151,14 +151,23 @@ one.
 Hold lost 15 of its 247 delay cells. Two SRAM data inputs miss at the fast
 corner (``lane_1.cov_bank`` ``A_DIN[36]`` by 7 ps and ``lane_0.cov_bank``
 ``A_DIN[17]`` by 0.3 ps), on the same path and slack that they had before
-the hold session. Hold repair had reached ``A_DIN[17]`` (its log names it at
-pass 70), so a removed cell most likely served it, but the report of this
-run named the removed cells and not the pins they drove (they are named since
-991f07c, not yet in a full ECO run). Hold repair also ended
-above 0 and under its 50 ps margin (RSZ-0064). A hold cell placed far away
-adds wire delay to a path that needs delay and costs only setup slack, so a
-larger bound for hold cells, or a second hold pass after the undo, is the
-next thing to try.
+the hold session. The report of this run named the removed cells but not
+the pins they drove, which it does from 991f07c on.
+
+That commit's hold session was then run again on the same first-session
+database (variant ``eco_hold2``) with a second hold pass after the undo,
+and stopped once that pass had been legalised. Its first pass gave the same
+247 cells and removed the same 15. The removed cells drove the scan inputs
+of ``weight_port.staging`` flip-flops in the south strip, a few lane
+registers, and the delay cells already on the two SRAM paths (``hold66909``
+drove ``hold64868``, on the ``A_DIN[36]`` path, and ``hold66916`` drove
+``hold65093``, on the ``A_DIN[17]`` path), so the removed cells are what left
+both paths short.
+The second pass found 16 endpoints short of the 50 ps margin, put 15 new
+cells at the same places, and the bound removed all 15 again, so a second
+pass gains nothing and was not kept. A hold cell placed far away adds wire
+delay to a path that needs delay and costs only setup slack, so a larger
+bound for hold cells is the next thing to try.
 
 The fanout count rose from 2 after the first route to 7 after the hold
 route because the flow's check counts antenna diodes as loads:
