@@ -76,6 +76,8 @@ tree ``r7_after2``         e21029d  4_cts          -0.66       -7.43      +0.05 
 trial ``cap_r7``           e21029d  3_place        -0.08       -0.14      not read   n/a       n/a        A_DOUT loads at the pins, worst 37.2 fF slow
 trial ``cap_r7_tree``      e21029d  4_cts          -0.61       -32.95     +0.04      n/a       n/a        2,554 hold buffers; worst 38.9 fF slow
 unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a        n/a       n/a        22,607 cells with buffers, prescan gating
+ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011     0         0          no displacement check; 5 resized cells moved 38-55 um
+ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -138,6 +140,9 @@ Records:
   changes, the &nf mapping, setup repair after placement and the lane
   regions, which brought placed timing, size and the lane channels within
   their targets.
+* ``eco_stage.rst``: the ECO stage with its displacement bound and hold
+  repair on the extraction of its first route, before and after the change,
+  on release run 5's routed database.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
