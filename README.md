@@ -126,10 +126,12 @@ multiply and combine stages against the earlier RTL is decided only where no
 Booth digit is a signed zero; the rest rests on simulation of every 18-bit
 b. It has not been through a layout run yet.
 
-CI (`make ci` on a clean clone with an empty HOME, three flow threads) passed
-at commit a834820 in 48 minutes, with the same placement as release run 5
-(-0.19 ns, 90,855 cells); later commits change records, documents, the
-pending list and the repair after the clock tree, which CI does not reach.
+CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
+three chains side by side with six flow threads) passed at commit 4f4c0c9,
+with the prescan gating, in 18 min 53 s while two layout runs shared the
+machine. Global placement converged on that RTL. Later commits change
+records, documents, the final floorplan check and the ECO stage, which CI
+does not reach.
 
 ## Layout of the repository
 
