@@ -58,7 +58,14 @@ DRC found no violation: the Metal1 spacing at the corner of ``tile_bank_7``
 that release run 4 had is gone on this layout, so the check failed only on
 its stale pending row, which is now removed. LVS, antennas, equivalence, the
 RTL check, crossings, structure, placement, the grid, the macros, the SDC,
-the corners, the bench, mutants (30 of 30 and 18 of 20) and coverage passed.
+the corners, the bench, mutants (30 of 30 and 18 of 20), coverage, routing,
+the goals (the die area among them) and the static IR drop passed (1.03% at
+full-load power at the ten locked feed points, limit 1.6%). The verdict::
+
+   SIGNOFF FAIL zeballos_cwe (not signed off): 25 passed; failed: drc; open: slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+The run wrote ``runs/signoff.csv`` (24 figures), which is committed from it.
 The gate-level scan shift through all ten chains, the gate-level BIST run,
 both four-state runs and the TopMetal2 check passed. The final floorplan
 check failed on the core aspect (2.014), which the fixed outline gives by

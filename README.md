@@ -23,8 +23,8 @@ final checks. The design is **not signed off**.
 
 The last verdict is that of release run 6 (`make signoff` from a clean clone
 of e21029d, the frozen RTL on the fixed outline, eight flow threads;
-`runs/release_run_6.rst`): SIGNOFF FAIL. Slack, clocks and electrical are
-open. DRC found no violation and failed only on a stale pending row, now
+`runs/release_run_6.rst`): SIGNOFF FAIL, 25 checks passed. Slack, clocks
+and electrical are open. DRC found no violation and failed only on a stale pending row, now
 removed; LVS, antennas, equivalence, crossings, the grid and the gate-level
 scan shift, BIST and four-state runs passed. `signoff/pending` holds its
 misses. Release run 7 (3a0a46e, with the first RTL changes after the freeze)
@@ -52,12 +52,13 @@ displacement bound) have not been through a routed run.
 | antenna | no violation | none | sign-off on release run 6 |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 6 |
 | slew and capacitance | within the Liberty limits | 34 slew and 54 capacitance pins over at the slow corner | sign-off on release run 6 |
-| static IR drop at 1.25 x full load | at most 2% | 1.02% VDD, 1.01% VSS on release run 4 (old RTL); early estimate 0.97% VDD and 1.28% VSS on release run 5's placement | `signoff run --only ir` on release run 4; `runs/power/placed_estimate_5.rst` |
+| static IR drop | at most 1.6% at full load (2% at 1.25 times) | 1.03% (12.4 mV), static, fed at the five locked points per rail | sign-off `ir` on release run 6 after its ECO |
 | idle cell power | at most 15% of full load | 27.8% (final netlist, extracted wires, clock tree in); 10.8% on the synthesised netlist of the prescan gating | `make power-final` on release run 5 (`runs/power/breakdown_release5.rst`); `runs/power/prescan_gating_3.rst` at 5ca4b34 |
 | prescan cell power | at most 40% of full load | 63.8% (final netlist, extracted wires, clock tree in); 45.9% on the synthesised netlist of the prescan gating | same |
 
-Closed: the size bar, placed setup, the lane channel density, the gap
-demand, global and detailed route, DRC, LVS and antennas on release run 6.
+Closed: the size bar, placed setup, the outline goal, the lane channel
+density, the gap demand, global and detailed route, DRC, LVS, antennas and
+static IR drop on release run 6.
 Open: setup, hold, port skew and clock-pin slew, slew and capacitance, and
 both power ratios. The clock tree is the common cause of much of it: its
 register latency is about 4.4 ns at the slow corner (about 20 levels of
