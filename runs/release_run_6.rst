@@ -117,6 +117,26 @@ What follows
   have not been through a routed run yet. Release run 7 (3a0a46e) stopped in
   global route (``runs/release_run_7.rst``).
 
-Not checked here: the kit's extra DRC rules and the stricter antenna deck,
-and the power windows of this run's final netlist, which were running when
-this record was written.
+Power
+-----
+
+``make power-final`` in the same run (workload run on the final netlist,
+typical corner, the views' extracted SPEF)::
+
+   window        from ns      to ns   cells mW  macros mW   total mW  pins %
+   idle            408.0     6408.0     43.918      0.613     44.532  100.00
+   prescan        6567.0    22972.0    102.409     20.555    122.964  100.00
+   full_load     75165.0   165129.0    159.602     17.966    177.568  100.00
+   POWER WINDOWS FAIL (idle 27.5% > 15%; prescan 64.2% > 40%)
+
+These are release run 5's figures within a point (27.8% and 63.8%,
+``runs/power/breakdown_release5.rst``), as the RTL is the same. The
+prescan gating has not been through layout yet.
+
+Of the project's own checks in ``make signoff``, the views, the TopMetal2
+check, the gate-level scan shift, BIST and four-state runs and the RTL
+four-state run passed. ``final-floorplan`` failed on the core aspect, as
+above, and ``power-final`` on both ratios. The floorplan check on the
+legalised placement was added to ``make signoff`` after this run.
+
+Not checked here: the kit's extra DRC rules and the stricter antenna deck.
