@@ -128,11 +128,10 @@ Booth digit is a signed zero; the rest rests on simulation of every 18-bit
 b. It has not been through a layout run yet.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
-three chains side by side with six flow threads) passed at commit 4f4c0c9,
-with the prescan gating, in 18 min 53 s while two layout runs shared the
-machine. Global placement converged on that RTL. Later commits change
-records, documents, the final floorplan check and the ECO stage, which CI
-does not reach.
+three chains side by side with six flow threads) passed at commit 6bc8798 in
+17 min 39 s, and at 4f4c0c9 in 18 min 53 s, each while layout runs shared
+the machine. Global placement converged on the prescan-gated RTL. Later
+commits change records, documents and the layout picture only.
 
 ## Layout of the repository
 
