@@ -157,7 +157,8 @@ repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
 # a buffer at an SRAM pin must leave the 10 um keep-out and one row before it
 # finds a site, which leaves about four rows to search, while the shortest
 # way across a 64x64 bank and its keep-outs is 84 um.
-set removed_nets [eco_legalise setup $::eco_before $displacement_report]
+set removed_nets [eco_legalise setup $::eco_before $displacement_report \
+    $::env(CWE_ECO_MAX_DISPLACEMENT)]
 
 # Leaf clock moves
 # The tree's legaliser pushed some leaf buffers off macros to the far edge,
@@ -216,7 +217,7 @@ foreach net [$block getNets] {
 puts "ECO clock: $::eco_clock_moves leaf buffers moved"
 
 set removed_nets [concat $removed_nets \
-    [eco_legalise "clock leaves" $placed $displacement_report]]
+    [eco_legalise "clock leaves" $placed $displacement_report $::env(CWE_ECO_MAX_DISPLACEMENT)]]
 
 eco_route route $::eco_before $removed_nets 0
 

@@ -30,7 +30,15 @@ puts "ECO parasitics: hold repair sees the extracted wires of eco_route.spef at 
 corners; nets that it adds have no extracted wires (EST-0027, wire load models)"
 repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -verbose
 
-set removed_nets [eco_legalise hold $::eco_before $displacement_report]
+# Displacement check
+# A delay cell that lands far from its load adds wire delay to a path that
+# needs delay, and only that path's setup slack can suffer, so its bound is
+# CWE_ECO_MAX_HOLD_DISPLACEMENT (60 um), still under the 84 um across a 64x64
+# bank and its keep-outs. At 30 um the bound removed 15 of 247 delay cells on
+# release run 5, and two SRAM data inputs that they served missed hold at the
+# fast corner.
+set removed_nets [eco_legalise hold $::eco_before $displacement_report \
+    $::env(CWE_ECO_MAX_HOLD_DISPLACEMENT)]
 
 eco_route "hold route" $::eco_before $removed_nets $::env(CWE_ECO_ANTENNA_ROUNDS)
 check_antennas -report_file $report_dir/eco_antennas.log

@@ -39,16 +39,16 @@ proc eco_figures {label} {
 
 # Displacement check
 # Every cell that differs from $before (new, resized or moved) is legalised
-# with the others locked. A change whose cell then lies further than
-# CWE_ECO_MAX_DISPLACEMENT from where the repair or the move put it is
-# undone: a resized or moved cell goes back to its old master and place, a
-# new buffer is removed and its nets joined again. The undone cells are
-# legalised once more with everything else locked. Returns the nets that
-# removed buffers leave behind, which must be routed again.
-proc eco_legalise {step before report_file} {
+# with the others locked. A change whose cell then lies more than $bound um
+# from where the repair or the move put it is undone: a resized or moved
+# cell goes back to its old master and place, a new buffer is removed and
+# its nets joined again. The undone cells are legalised once more with
+# everything else locked. Returns the nets that removed buffers leave
+# behind, which must be routed again.
+proc eco_legalise {step before report_file bound} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set limit [ord::microns_to_dbu $::env(CWE_ECO_MAX_DISPLACEMENT)]
+    set limit [ord::microns_to_dbu $bound]
 
     set targets [dict create]
     set locked {}
@@ -188,7 +188,7 @@ proc eco_legalise {step before report_file} {
     set undone [expr {[llength $restored] + $gone}]
     set summary [list \
         "ECO $step: [dict size $targets] changed cells legalised, worst displacement [eco_um $worst] um ($worst_name)" \
-        "ECO $step: [llength $far] over $::env(CWE_ECO_MAX_DISPLACEMENT) um, $undone undone\
+        "ECO $step: [llength $far] over $bound um, $undone undone\
 ([llength $restored] back to their old master or place, $gone buffers removed),\
 [llength $kept] left over the bound" \
         "ECO $step: undone cells moved up to [eco_um $again] um when legalised again"]
