@@ -139,7 +139,8 @@ a slew or capacitance limit and of slow wires on failing paths, slew,
 capacitance and setup repair on the extracted wires, leaf clock buffers moved
 to their registers, every change undone whose cell the legaliser puts more
 than 30 um away, an incremental route and its extraction, then hold repair on
-that extraction and a second incremental route; `runs/eco_stage.rst`) and
+that extraction, with 60 um for its delay cells, and a second incremental
+route; `runs/eco_stage.rst`) and
 then runs, side by side on the ECO's database, the
 sign-off command with every check in every mode (`signoff-run`), the hand-off
 views (`views`: GDS, LEF abstract, netlist, SPEF and Liberty for each corner,
