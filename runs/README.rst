@@ -65,6 +65,7 @@ release run 5, detailed    a834820  5_route        not read    not read   not re
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011     0         0          no displacement check; 5 resized cells moved 38-55 um
 ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
+ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046     0         0          27 changes undone, every hold cell kept
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:

@@ -47,7 +47,8 @@ The bound is 30 um. A buffer put at an SRAM pin has to leave the 10 um
 keep-out and one row (3.78 um) before it finds a site, which leaves about
 four rows for the legaliser to search. The shortest way across a 64x64
 bank and its two keep-outs is 84.36 um, so no cell can reach the far side
-of a macro within the bound.
+of a macro within the bound. Hold delay cells have a bound of their own,
+``CWE_ECO_MAX_HOLD_DISPLACEMENT`` of 60 um, for the reason given below.
 
 Each repair says in the log which parasitics it saw: electrical and setup
 repair the flow's extraction, hold repair the extraction of the ECO's first
@@ -68,22 +69,24 @@ copy with the Makefile's settings. The ECO after it ran ``make eco`` at
 d4ae4dd. Its hold session stopped on GRT-0703 when ``remove_buffers`` joined
 the nets of far hold buffers, and it ran again with ``make eco-hold`` at
 56bb1e0, which removes them by database edits. The first session's database
-was not touched by that stop.
+was not touched by that stop. The last column is the hold session of
+bc705c8, with 60 um for hold delay cells, run with ``make eco-hold`` on the
+same first-session database in the variant ``eco_hold60``.
 
-=================================  ==============  ==============  ==============
-figure                             routed (flow)   earlier ECO     new ECO
-=================================  ==============  ==============  ==============
-setup WNS, slow (ns)               -1.400          -1.224          -1.220
-setup TNS, slow (ns)               -94.08          -87.82          -77.06
-failing setup endpoints            305             302             263
-hold WNS, slow (ns)                -0.169          +0.074          +0.016
-hold WNS, fast (ns)                -0.136          +0.011          -0.007
-failing hold endpoints             83              0               2
-slew / capacitance / fanout pins   22 / 13 / 28    1 / 1 / 6       1 / 0 / 7
-changes undone                     n/a             none            42
-largest legaliser move kept        n/a             103.5 um        30 um or less
-runtime at three threads           n/a             91.5 min        36 + 89 min
-=================================  ==============  ==============  ==============
+=================================  ==============  ==============  ==============  ==============
+figure                             routed (flow)   earlier ECO     new ECO         hold at 60 um
+=================================  ==============  ==============  ==============  ==============
+setup WNS, slow (ns)               -1.400          -1.224          -1.220          -1.220
+setup TNS, slow (ns)               -94.08          -87.82          -77.06          -76.78
+failing setup endpoints            305             302             263             262
+hold WNS, slow (ns)                -0.169          +0.074          +0.016          +0.084
+hold WNS, fast (ns)                -0.136          +0.011          -0.007          +0.046
+failing hold endpoints             83              0               2               0
+slew / capacitance / fanout pins   22 / 13 / 28    1 / 1 / 6       1 / 0 / 7       1 / 0 / 7
+changes undone                     n/a             none            42              27
+largest legaliser move kept        n/a             103.5 um        30 um or less   56.2 um (hold)
+runtime at three threads           n/a             91.5 min        36 + 89 min     36 + 133 min
+=================================  ==============  ==============  ==============  ==============
 
 The routed column is the new ECO's first report on ``6_final.spef``. The
 earlier ECO's column is its final database with its ``eco_after.spef`` read
@@ -98,8 +101,9 @@ The earlier ECO spent 91.5 minutes in one session with four antenna rounds
 allowed (it used two). The new one spent 36 minutes in the first session,
 whose route went from 6,155 violations to 0 in five rounds without antenna
 rounds, and 89 minutes in the hold session, of which two antenna rounds (57
-and 2 diodes) took about 50. Both ended with no routing violation and no
-antenna net in the router's check.
+and 2 diodes) took about 50. The hold session at 60 um needed all four
+antenna rounds (55, 16, 2 and 2 diodes), so it took 133 minutes. All three
+ended with no routing violation and no antenna net in the router's check.
 
 Displacement report of the new ECO::
 
@@ -165,9 +169,14 @@ drove ``hold64868``, on the ``A_DIN[36]`` path, and ``hold66916`` drove
 both paths short.
 The second pass found 16 endpoints short of the 50 ps margin, put 15 new
 cells at the same places, and the bound removed all 15 again, so a second
-pass gains nothing and was not kept. A hold cell placed far away adds wire
-delay to a path that needs delay and costs only setup slack, so a larger
-bound for hold cells is the next thing to try.
+pass gains nothing and was not kept.
+
+A hold cell placed far away adds wire delay to a path that needs delay, and
+only that path's setup slack can suffer, so hold cells got a bound of their
+own (bc705c8). At 60 um, still under the 84 um across a bank, all 247 cells
+stayed, the furthest at 56.2 um, and hold is met at both corners
+(+0.084 ns slow, +0.046 ns fast) with setup as at 30 um (-1.220 ns,
+-76.78 ns, 262 endpoints).
 
 The fanout count rose from 2 after the first route to 7 after the hold
 route because the flow's check counts antenna diodes as loads:
@@ -177,18 +186,23 @@ leaves antenna diodes aside.
 Not run or not checked
 ----------------------
 
-* Sign-off was not run on either ECO's database. Both columns are the
-  flow's OpenRCX extraction with one rules file for both corners, where
-  sign-off extracts each corner with its own wire corner.
+* Sign-off was not run on any ECO database. Every column is the flow's
+  OpenRCX extraction with one rules file for both corners, where sign-off
+  extracts each corner with its own wire corner.
 * Hold was repaired with both corners loaded in one session. The
   constraints create only ``clk`` and ``hclk`` on ports, so no generated
   clock's latency mixes the corners, and the final figures were the same
   with one corner loaded. The repair itself was not run one corner at a time.
-* The finish stage was not run for the earlier ECO, and neither ECO's
-  database went through the project's own gate-level checks.
+* The finish stage was not run for the earlier ECO nor for the hold
+  session at 60 um, and no ECO database went through the project's own
+  gate-level checks.
+* ``make eco`` at bc705c8 was not run from the start. Its first session
+  differs from that of d4ae4dd only in passing the bound to the check as an
+  argument, so the 60 um column reuses d4ae4dd's first session.
 * The hold session found no wires left to take off its 472 touched nets
-  after hold repair, and the router routed them all. Hold repair's own count (RSZ-0032) gave 5 buffers, the last pass
-  alone; the legaliser saw 247.
+  after hold repair, and the router routed them all. Hold repair's own
+  count (RSZ-0032) gave 5 buffers, the last pass alone; the legaliser saw
+  247.
 * The undo was tried on one buffer put inside ``lane_1.inv_bank`` on the
   first session's database (legalised 60.5 um away and removed); the case of
   a buffer on a port's net was not met in either run.
