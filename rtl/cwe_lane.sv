@@ -422,9 +422,14 @@ module cwe_lane #(
         logic              diagonal;
     } op_t;
 
+    // Registers marked keep_copy are loaded alike in every lane from the
+    // broadcast inputs. Flat synthesis would merge them into one flop that
+    // drives all four lanes, and the attribute keeps one in each lane.
+
     // Prescan walk state
     logic        walk_active;
     logic        walk_odd;
+    (* keep_copy *)
     logic        walk_skip;
     logic [1:0]  entry_slot;
     logic [3:0]  entry_position;
@@ -435,6 +440,7 @@ module cwe_lane #(
     logic [8:1]  walk_stage;
     logic [5:0]  walk_address [4];
     logic        walk_diagonal;
+    (* keep_copy *)
     logic [3:0]  walk_shift;
 
     // Exponent pass
@@ -537,11 +543,16 @@ module cwe_lane #(
     logic               queue_push;
     logic               pivot_last;
     logic               pixel_last;
+    (* keep_copy *)
     logic               scale_held;
+    (* keep_copy *)
     logic               scale_loaded;
     logic               drain_issue;
+    (* keep_copy *)
     logic [16:0]        scale_y;
+    (* keep_copy *)
     logic [6:0]         scale_h;
+    (* keep_copy *)
     logic [4:0]         scale_amount;
     logic               drain_operand;
     logic               drain_multiply;

@@ -31,6 +31,9 @@ module cwe_mbist_collar #(
 );
 
     logic                     running;
+    // Every collar of a group loads the same member, and without keep_copy
+    // synthesis would merge their selects into one flop for the group
+    (* keep_copy *)
     logic                     selected;
     logic                     checkerboard;
     logic [2:0]               element;

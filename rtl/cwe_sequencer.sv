@@ -29,7 +29,10 @@ module cwe_sequencer (
 
     // Lane control
     output logic [2:0]   lane_phase,
+    (* keep_copy *)
     output logic         lane_flush,
+    output logic [11:0]  lane_phase_copy,
+    output logic [3:0]   lane_flush_copy,
     output logic         walk_start,
     output logic         walk_first,
     output logic [3:0]   product_shift,
@@ -153,6 +156,9 @@ module cwe_sequencer (
     logic        leave;
     logic        imaging_entry;
     logic        stream_phase;
+    logic [2:0]  phase_next;
+    logic [2:0]  lane_phase_next;
+    logic        lane_flush_next;
 
     // Prescan
     logic [10:0] vectors_taken;
@@ -200,7 +206,9 @@ module cwe_sequencer (
     logic [5:0]  row_end_delay_valid;
     logic [3:0]  row_end_delay_row [6];
     logic        pixel_busy;
+    logic        pixel_busy_next;
     logic [1:0]  pixel_tail;
+    logic [1:0]  pixel_tail_next;
     logic [5:0]  pixel_cycle;
     logic [6:0]  pixel_index;
     logic        pixel_start;
@@ -226,6 +234,29 @@ module cwe_sequencer (
     assign stream_phase = phase == PHASE_FACTOR || phase == PHASE_EMIT || phase == PHASE_IMAGING;
 
     // Phase
+    always_comb begin
+        phase_next = phase;
+        if (do_prescan) begin
+            phase_next = PHASE_PRESCAN;
+        end else if (do_image) begin
+            phase_next = PHASE_IMAGING;
+        end else if (do_stop) begin
+            phase_next = PHASE_IDLE;
+        end else if (do_bist) begin
+            phase_next = PHASE_BIST;
+        end else if (prescan_finish) begin
+            phase_next = PHASE_FACTOR;
+        end else if (pivot_fail) begin
+            phase_next = PHASE_IDLE;
+        end else if (emit_begin) begin
+            phase_next = PHASE_EMIT;
+        end else if (phase == PHASE_EMIT && factor_taken) begin
+            phase_next = PHASE_IMAGING;
+        end else if (phase == PHASE_BIST && bist_armed && bist_done) begin
+            phase_next = PHASE_IDLE;
+        end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             phase <= PHASE_IDLE;
@@ -233,28 +264,13 @@ module cwe_sequencer (
             prescan_shift <= '0;
             output_shift <= '0;
         end else begin
+            phase <= phase_next;
             if (do_prescan) begin
-                phase <= PHASE_PRESCAN;
                 prescan_log <= command_config[3:0];
                 prescan_shift <= command_config[11:8];
                 output_shift <= command_config[21:16];
             end else if (do_image) begin
-                phase <= PHASE_IMAGING;
                 output_shift <= command_config[21:16];
-            end else if (do_stop) begin
-                phase <= PHASE_IDLE;
-            end else if (do_bist) begin
-                phase <= PHASE_BIST;
-            end else if (prescan_finish) begin
-                phase <= PHASE_FACTOR;
-            end else if (pivot_fail) begin
-                phase <= PHASE_IDLE;
-            end else if (emit_begin) begin
-                phase <= PHASE_EMIT;
-            end else if (phase == PHASE_EMIT && factor_taken) begin
-                phase <= PHASE_IMAGING;
-            end else if (phase == PHASE_BIST && bist_armed && bist_done) begin
-                phase <= PHASE_IDLE;
             end
         end
     end
@@ -265,6 +281,8 @@ module cwe_sequencer (
     // Everything else in the lanes is flushed when a command or a failed pivot
     // ends its phase.
     assign lane_phase = pixel_busy || pixel_tail != '0 ? PHASE_IMAGING : phase;
+    assign lane_phase_next = pixel_busy_next || pixel_tail_next != '0 ? PHASE_IMAGING : phase_next;
+    assign lane_flush_next = (leave && !pixel_busy) || pivot_fail;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -275,7 +293,7 @@ module cwe_sequencer (
             imaging_start <= 1'b0;
             bist_start <= 1'b0;
         end else begin
-            lane_flush <= (leave && !pixel_busy) || pivot_fail;
+            lane_flush <= lane_flush_next;
             stream_abort <= leave && stream_phase;
             weight_discard <= leave;
             emit_start <= emit_begin;
@@ -283,6 +301,36 @@ module cwe_sequencer (
             bist_start <= do_bist;
         end
     end
+
+    // Lane copies
+    // Each lane takes phase and flush from registers of its own, loaded with
+    // the next value of lane_phase and lane_flush, because a single register
+    // driving all four lanes across the die started the worst setup paths.
+    // Synthesis would merge the copies back into one flop, so they carry
+    // keep_copy. lane_phase and lane_flush remain for the operands and the
+    // pixel norm, and lane_flush is marked too, or it would be folded into
+    // one of the copies.
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_copy
+        (* keep_copy *) logic [2:0] phase_copy;
+        (* keep_copy *) logic       flush_copy;
+
+        always_ff @(posedge clk or negedge reset_n) begin
+            if (!reset_n) begin
+                phase_copy <= PHASE_IDLE;
+                flush_copy <= 1'b0;
+            end else begin
+                phase_copy <= lane_phase_next;
+                flush_copy <= lane_flush_next;
+            end
+        end
+
+        assign lane_phase_copy[3*lane+:3] = phase_copy;
+        assign lane_flush_copy[lane] = flush_copy;
+    end
+
+    // Copies equal to the shared signals
+    lane_copies_equal: assert property (@(posedge clk) disable iff (!reset_n)
+        lane_phase_copy == {4{lane_phase}} && lane_flush_copy == {4{lane_flush}});
 
     assign stream_enable = stream_phase;
     assign emitting = phase == PHASE_EMIT;
@@ -689,6 +737,8 @@ module cwe_sequencer (
     // whose half of the pixel register is loaded before their pixel buses.
     assign pixel_start = phase == PHASE_IMAGING && !leave && tile_valid && pixel_ready
         && (!pixel_busy || pixel_cycle == 6'(PIXEL_CYCLES - 1));
+    assign pixel_busy_next = pixel_start || (pixel_busy && pixel_cycle != 6'(PIXEL_CYCLES - 1));
+    assign pixel_tail_next = {pixel_tail[0], pixel_busy && pixel_cycle == 6'(PIXEL_CYCLES - 1)};
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -703,15 +753,12 @@ module cwe_sequencer (
             read_enable <= pixel_start || (pixel_busy && pixel_cycle == 6'd0 && phase == PHASE_IMAGING && !leave);
             tile_done <= pixel_busy && pixel_cycle == 6'd0 && pixel_index == 7'd127;
             pixel_load <= {pixel_busy && pixel_cycle == 6'd2, pixel_busy && pixel_cycle == 6'd1};
-            pixel_tail <= {pixel_tail[0], pixel_busy && pixel_cycle == 6'(PIXEL_CYCLES - 1)};
+            pixel_busy <= pixel_busy_next;
+            pixel_tail <= pixel_tail_next;
             if (pixel_start) begin
-                pixel_busy <= 1'b1;
                 pixel_cycle <= '0;
             end else if (pixel_busy) begin
                 pixel_cycle <= pixel_cycle + 6'd1;
-                if (pixel_cycle == 6'(PIXEL_CYCLES - 1)) begin
-                    pixel_busy <= 1'b0;
-                end
             end
             if (imaging_entry) begin
                 pixel_index <= '0;

@@ -207,6 +207,8 @@ module zeballos_cwe #(
     logic [511:0] sample_vector;
     logic [2:0]   lane_phase;
     logic         lane_flush;
+    logic [11:0]  lane_phase_copy;
+    logic [3:0]   lane_flush_copy;
     logic         walk_start;
     logic         walk_first;
     logic [3:0]   product_shift;
@@ -328,6 +330,8 @@ module zeballos_cwe #(
         .sample_ready_next   (sample_ready_next),
         .lane_phase          (lane_phase),
         .lane_flush          (lane_flush),
+        .lane_phase_copy     (lane_phase_copy),
+        .lane_flush_copy     (lane_flush_copy),
         .walk_start          (walk_start),
         .walk_first          (walk_first),
         .product_shift       (product_shift),
@@ -452,8 +456,8 @@ module zeballos_cwe #(
     ) lane_0 (
         .clk             (clk),
         .reset_n         (engine_reset_n),
-        .phase           (lane_phase),
-        .flush           (lane_flush),
+        .phase           (lane_phase_copy[2:0]),
+        .flush           (lane_flush_copy[0]),
         .walk_start      (walk_start),
         .walk_first      (walk_first),
         .product_shift   (product_shift),
@@ -509,8 +513,8 @@ module zeballos_cwe #(
     ) lane_1 (
         .clk             (clk),
         .reset_n         (engine_reset_n),
-        .phase           (lane_phase),
-        .flush           (lane_flush),
+        .phase           (lane_phase_copy[5:3]),
+        .flush           (lane_flush_copy[1]),
         .walk_start      (walk_start),
         .walk_first      (walk_first),
         .product_shift   (product_shift),
@@ -566,8 +570,8 @@ module zeballos_cwe #(
     ) lane_2 (
         .clk             (clk),
         .reset_n         (engine_reset_n),
-        .phase           (lane_phase),
-        .flush           (lane_flush),
+        .phase           (lane_phase_copy[8:6]),
+        .flush           (lane_flush_copy[2]),
         .walk_start      (walk_start),
         .walk_first      (walk_first),
         .product_shift   (product_shift),
@@ -623,8 +627,8 @@ module zeballos_cwe #(
     ) lane_3 (
         .clk             (clk),
         .reset_n         (engine_reset_n),
-        .phase           (lane_phase),
-        .flush           (lane_flush),
+        .phase           (lane_phase_copy[11:9]),
+        .flush           (lane_flush_copy[3]),
         .walk_start      (walk_start),
         .walk_first      (walk_first),
         .product_shift   (product_shift),

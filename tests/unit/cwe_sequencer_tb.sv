@@ -1,7 +1,8 @@
 // Unit bench of cwe_sequencer with stand-in lanes, rsqrt, pixel norm and ports.
 // It checks the prescan window, the exponent pass, the column barrier, the
 // pivot stop, the EMIT slots with a dropped row, the IMAGING pixel loop and
-// the command table against the timing that the lanes and ports rely on.
+// the command table against the timing that the lanes and ports rely on, and
+// that every lane's own phase and flush equal the shared ones in every cycle.
 `timescale 1ns/1ps
 module cwe_sequencer_tb;
 
@@ -59,6 +60,8 @@ module cwe_sequencer_tb;
     logic         sample_ready_next;
     logic [2:0]   lane_phase;
     logic         lane_flush;
+    logic [11:0]  lane_phase_copy;
+    logic [3:0]   lane_flush_copy;
     logic         walk_start;
     logic         walk_first;
     logic [3:0]   product_shift;
@@ -120,6 +123,8 @@ module cwe_sequencer_tb;
         .sample_ready_next   (sample_ready_next),
         .lane_phase          (lane_phase),
         .lane_flush          (lane_flush),
+        .lane_phase_copy     (lane_phase_copy),
+        .lane_flush_copy     (lane_flush_copy),
         .walk_start          (walk_start),
         .walk_first          (walk_first),
         .product_shift       (product_shift),
@@ -403,6 +408,13 @@ module cwe_sequencer_tb;
             fail($sformatf("after the last factor beat: phase %0d factor valid %0d", phase, factor_valid));
         end
     endtask
+
+    // Every lane's own phase and flush follow the shared ones in every cycle
+    always @(negedge clk) begin
+        if (lane_phase_copy != {4{lane_phase}} || lane_flush_copy != {4{lane_flush}}) begin
+            fail($sformatf("lane copies: phase %h flush %b, shared %0d %0d", lane_phase_copy, lane_flush_copy, lane_phase, lane_flush));
+        end
+    end
 
     // Row ends reach the weight port six cycles after the row's last slot
     int last_slot_cycle [16];
