@@ -595,6 +595,57 @@ share one gate. Both forms give the same bus. The pixel buses keep their
 binary muxes. IMAGING steps them once a slot, and a saving in IMAGING alone
 would lower full-load power and so raise both ratios.
 
+Lane control copies
+~~~~~~~~~~~~~~~~~~~
+
+Every lane takes its phase and its flush from registers of its own in the
+sequencer, ``lane_copy[k].phase_copy`` and ``lane_copy[k].flush_copy`` for
+lane k. They are loaded with the next value of ``lane_phase`` and
+``lane_flush``, so in every cycle each lane sees exactly the value that the
+shared signal has, and the assertion ``lane_copies_equal`` checks this.
+``lane_phase`` and ``lane_flush`` remain for the operands and the pixel norm.
+Before the copies, one register drove all four lanes. At sign-off of release
+run 6 (func mode, slow corner) the worst setup paths, at -2.42 ns, started at
+``sequencer.lane_flush`` and ``sequencer.phase`` and ended at the bank
+addresses, operation registers and clock-gate enables of every lane, through
+a buffer driving 547 fF.
+
+Flat synthesis merges registers that have the same inputs (the ``opt_merge``
+pass of Yosys), so it would fold the four copies back into one flop. It does
+the same with registers that every lane loads alike from the broadcast
+inputs. In release run 6 the failing paths from ``lane_0.scale_amount[3]``
+ended in lanes 1, 2 and 3, whose own ``scale_amount`` had been merged into
+it. Such registers carry the attribute ``keep_copy`` in the RTL, and
+synthesis puts ``keep`` on the flop cells that drive them, because a
+``keep`` on the wire does not stop the merge. Synthesis stops if a marked
+variable has not become a flop of its own. The attribute also keeps a
+register whose last load has gone, so it must be removed with that load.
+
+==============================  ===========  ====  ======================
+register                        unit         bits  copies
+==============================  ===========  ====  ======================
+``lane_copy[k].phase_copy``     sequencer    3     4
+``lane_copy[k].flush_copy``     sequencer    1     4
+``lane_flush``                  sequencer    1     1, kept apart from the
+                                                   flush copies
+``walk_shift``                  lane         4     4
+``walk_skip``                   lane         1     4
+``scale_loaded``                lane         1     4
+``scale_held``                  lane         1     4
+``scale_h``                     lane         7     4
+``scale_y``                     lane         17    4
+``scale_amount``                lane         5     4
+``selected``                    BIST collar  1     8 (4 lanes, 4 tile
+                                                   pairs)
+==============================  ===========  ====  ======================
+
+The top bits of ``scale_h`` and ``scale_y`` are always zero, and synthesis
+still removes them. The keep does not stop clock gating. Each lane's ``scale_h`` and
+``scale_y`` share one gate, and the 16 ``walk_shift`` flops of the four lanes
+now share one, where the single merged copy stayed on the free-running
+clock. The copies in the sequencer, ``scale_amount`` (five flops in each
+lane) and the single-bit registers are clocked in every cycle.
+
 Floorplan
 ---------
 

@@ -29,7 +29,7 @@ removed; LVS, antennas, equivalence, crossings, the grid and the gate-level
 scan shift, BIST and four-state runs passed. `signoff/pending` holds its
 misses. Release run 7 (3a0a46e, with the first RTL changes after the freeze)
 stopped in global route (`runs/release_run_7.rst`). The RTL changes since
-then (prescan gating) and the flow changes (clock gates split by placement,
+then (prescan gating, lane copies) and the flow changes (clock gates split by placement,
 clock fanout sharing, `A_DOUT` loads placed at their pins, the ECO's
 displacement bound) have not been through a routed run.
 
@@ -90,6 +90,7 @@ commit and listed here.
 | acb0492 | coil exponent tables, zero-norm Gray code and row-end stages each behind one clock gate | same power breakdown: registers with an enable left on the free-running clock |
 | f68c78d | lane: x_i held on the Booth side in a walk, walk addresses every second cycle with `walk_address[0]` on its own load, prescan path narrowed to 33 bits | same power breakdown (a lane's prescan product cost 1.19 imaging products); design review P1 (walk address parity for a vector one cycle late) |
 | 5ca4b34 | operands: sample muxes as AND-OR over a registered one-hot coil select | same power breakdown; design review P4 (select skew on the index wires) |
+| ee6405c | sequencer: a phase and a flush register for each lane, loaded with the next value of the shared ones; registers that every lane loads alike marked `keep_copy`, so that synthesis keeps one in each lane | sign-off setup report of release run 6 (func, slow corner): the worst paths, -2.42 ns, start at `sequencer.lane_flush` and `sequencer.phase`, which drove all four lanes, and at `lane_0.scale_amount[3]`, which flat synthesis shared with lanes 1 to 3 |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
@@ -126,6 +127,27 @@ the four-state run and the unit benches pass on it. Its proof of the
 multiply and combine stages against the earlier RTL is decided only where no
 Booth digit is a signed zero; the rest rests on simulation of every 18-bit
 b. It has not been through a layout run yet.
+
+The lane copies (ee6405c, specification section Lane control copies) add
+124 flip-flops to the synthesised netlist (17,835 to 17,959, against 7cdfc63
+with the same flow) and 308 cells (91,410 to 91,718), 0.28% of the cell
+area. In that netlist every lane has its own phase, flush and scale
+registers, and the only lane registers missing from a lane are bits that
+are constant there. On that netlist at the slow corner, without wires or
+tree, the worst slack at the outputs of the shared `lane_flush` and `phase`
+registers was -1.86 ns and -1.54 ns, and it is +2.72 ns at the flush copies
+and +3.26 ns at the phase copies. The inputs of the phase copies have
+1.07 ns, against 1.27 ns at the input of `phase` before. The
+bench (851, 72 and 48 cycles), coverage (99.53% of lines, 98.32% of
+branches), mutants (29 of 30 and 18 of 20, the same three survivors, now
+numbered 18, 94 and 101), the assertion run, its cases, the four-state
+run and the sequencer's unit bench pass on it. Yosys `equiv_make`, `equiv_struct` and `equiv_simple -seq 3`
+on the flattened RTL of 7cdfc63 and ee6405c prove all 33,701 matched
+signals equal, among them every lane's phase and flush. The proof cuts the
+SRAMs out to ports, makes the asynchronous resets synchronous, steps `clk`
+and `hclk` together and takes equal start states for registers without a
+reset. The same proof leaves 44 signals of lane 2 unproven when its phase
+copy lags by one cycle. The change has not been through CI or placement.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
 three chains side by side with six flow threads) passed at commit 6bc8798 in
