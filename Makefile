@@ -301,8 +301,13 @@ $(VIEWS_DIR)/zeballos_cwe_%.spef: $(VIEWS_DB) $(FLOW_KIT_LIBS)
 $(VIEWS_DIR)/zeballos_cwe_%.lib: $(VIEWS_DIR)/zeballos_cwe_%.spef $(FLOW_KIT_LIBS) constraints/zeballos_cwe.sdc
 	VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views/timing_model.tcl
 
-$(VIEWS_DIR)/zeballos_cwe_%.sdc: $(VIEWS_SPEFS) $(FLOW_KIT_LIBS) constraints/zeballos_cwe.sdc
-	VIEWS_MODE=$* VIEWS_SPEF="$(VIEWS_SPEFS)" VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views/constraints.tcl
+# Each SDC is written with the slow corner alone, as the timing models are
+# with theirs.
+VIEWS_SDC_CORNER = slow
+$(VIEWS_DIR)/zeballos_cwe_%.sdc: $(VIEWS_DIR)/zeballos_cwe_$(VIEWS_SDC_CORNER).spef $(FLOW_KIT_LIBS) \
+		constraints/zeballos_cwe.sdc scripts/views/constraints.tcl
+	VIEWS_MODE=$* VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_SPEF=$< VIEWS_OUT=$@ $(VIEWS_OPENROAD) \
+		scripts/views/constraints.tcl
 
 CHECKS_DIR = build/checks
 
