@@ -144,7 +144,8 @@ early:
 # flow stops at its first error, the checks run on with -k and make fails at
 # the end if any of them failed. The sign-off command takes eight threads and
 # the other checks two each.
-SIGNOFF_CHECKS = signoff-run views check-floorplan final-floorplan topmetal2 scan-shift gate-bist gate-fourstate fourstate power-final
+SIGNOFF_CHECKS = signoff-run views views-readback check-floorplan final-floorplan topmetal2 scan-shift gate-bist \
+	gate-fourstate fourstate power-final
 
 SIGNOFF_JOBS ?= 4
 
@@ -308,6 +309,24 @@ $(VIEWS_DIR)/zeballos_cwe_%.sdc: $(VIEWS_DIR)/zeballos_cwe_$(VIEWS_SDC_CORNER).s
 		constraints/zeballos_cwe.sdc scripts/views/constraints.tcl
 	VIEWS_MODE=$* VIEWS_CORNER=$(VIEWS_SDC_CORNER) VIEWS_SPEF=$< VIEWS_OUT=$@ $(VIEWS_OPENROAD) \
 		scripts/views/constraints.tcl
+
+# Each view read back in sessions of its own: the LEF in OpenROAD, the GDS in
+# KLayout, each SDC and each timing model in OpenSTA against the netlist and
+# SPEF. The comparison goes to build/views/readback.txt.
+VIEWS_READBACK = env FLOW_HOME=$(FLOW_HOME) VIEWS_KIT=$(abspath $(FLOW_KIT)) PYTHON_EXE=$(PYTHON_EXE) \
+	VIEWS_THREADS=$(VIEWS_THREADS) scripts/views/readback.sh
+VIEWS_CASES = tests/cases/views_lef_pins_swapped.sed tests/cases/views_gds_top_metal_2.py \
+	tests/cases/views_sdc_output_delay_cut.sed tests/cases/views_sdc_port_renamed.sed \
+	tests/cases/views_sdc_clock_driven.sed tests/cases/views_liberty_clock_to_output.sed
+
+.PHONY: views-readback views-readback-cases
+views-readback: $(VIEWS)
+	$(VIEWS_READBACK) --views $(VIEWS_DIR)
+
+views-readback-cases: $(VIEWS)
+	@for case in $(VIEWS_CASES); do \
+		$(VIEWS_READBACK) --views $(VIEWS_DIR) --case $$case | tail -n 1 | grep "fails as it must" || exit 1; \
+	done
 
 CHECKS_DIR = build/checks
 
