@@ -17,6 +17,17 @@ stream at the east end. The register bus, clocks, resets and test pins are on
 the west edge. Signals use Metal1 to Metal5 inside the block. TopMetal2 is
 left to the chip.
 
+=========  =========  ==============================================================
+edge       layer      pins
+=========  =========  ==============================================================
+south      Metal2     ``smp_*``, ``wgt_*`` and ``sens_*``, 1,161 pins
+west       Metal3     register bus, ``clk``, ``hclk``, resets and test pins, 113 pins
+whole die  TopMetal1  ``VDD`` and ``VSS``, the north-south straps of the grid
+=========  =========  ==============================================================
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the block, supply
+straps included, and nothing on TopMetal2.
+
 Timing budgets
 --------------
 
@@ -71,6 +82,111 @@ pads to the feed points must stay below 0.4% at full-load power.
 Hand-off views
 --------------
 
-GDS, LEF abstract, Liberty for each corner, netlist, SPEF for each corner and
-SDC for each mode are built by the Makefile once the block is routed. They do
-not exist yet.
+``make views`` writes the views from the final database into
+``build/views``:
+
+===================  ====================================  ==================================================
+view                 file                                  written by
+===================  ====================================  ==================================================
+layout               ``zeballos_cwe.gds``                  the flow's final stream
+abstract             ``zeballos_cwe.lef``                  ``write_abstract_lef -bloat_occupied_layers``
+netlist              ``zeballos_cwe.v``, and               ``write_verilog`` without fill and tap cells
+                     ``zeballos_cwe_power.v`` with
+                     supplies
+parasitics           ``zeballos_cwe_CORNER.spef``          ``extract_parasitics``, one session a corner
+timing models        ``zeballos_cwe_CORNER.lib``           ``write_timing_model``, one session a corner,
+                                                           ``func`` constraints without any driving cell
+constraints          ``zeballos_cwe_MODE.sdc``             ``write_sdc`` with the slow corner loaded, no
+                                                           driving cell on ``clk`` and ``hclk``
+===================  ====================================  ==================================================
+
+CORNER is ``slow``, ``fast`` or ``typ`` and MODE is ``func``, ``shift`` or
+``mbist``. The platform has one set of extraction rules, so the three SPEF
+files hold the same wires. Each port budget in the SDC counts from one
+register clock pin, the one nearest the mean clock arrival at the slow
+corner. On release run 6 those registers lie 0.2 ps (``clk``) and 5.6 ps
+(``hclk``) from the mean at the slow corner, 19.1 and 7.7 ps at the fast
+corner and 12.7 and 1.4 ps at the typical corner.
+
+Read-back
+~~~~~~~~~
+
+``make views-readback`` reads every view back once and writes the comparison
+to ``build/views/readback.txt``. ``make views-readback-cases`` runs each check
+on a spoiled copy of one view, where it must fail.
+
+=============  ==========  =============================================================================
+view           tool        passes when
+=============  ==========  =============================================================================
+abstract       OpenROAD    the macro is the fixed die, every signal pin lies on the die edge of its
+                           side on the layer above, the south pins are in the combiner's order, the
+                           supply pins are on TopMetal1 only, the obstructions cover the core on Metal1
+                           to Metal5 and none is on TopMetal2
+layout         KLayout     one top cell ``zeballos_cwe`` whose box is the die, no shape on TopMetal2,
+                           eight instances of each SRAM, and no Metal1 to Metal5 shape outside the
+                           abstract's obstructions and pins
+constraints    OpenSTA     each SDC on the netlist and the slow SPEF: no name that matches nothing, no
+                           driving cell on a clock port, no unconstrained endpoint
+timing models  OpenSTA     each model alone with its corner's cells, against the netlist, SPEF and
+                           ``func`` SDC of the same corner in a session of its own: the setup and hold
+                           slack of one input, and the late and early arrival at one output, of each
+                           interface within 50 ps of the block's
+=============  ==========  =============================================================================
+
+The tolerance of 50 ps is the specification's hold uncertainty, the smallest
+margin that it keeps on any path. The compared ports are ``hsel`` and
+``hrdata[0]``, ``smp_data[0]`` and ``smp_ready``, ``sens_tdata[0]`` and
+``sens_tready``, ``wgt_ready`` and ``wgt_data[0]``, and ``scan_in[0]`` and
+``scan_out[0]``.
+
+On release run 6's views the abstract, the layout and the three SDC files
+pass, and the three timing models fail (``runs/views_readback.rst``). Every
+difference beyond the tolerance makes the model optimistic against the
+block's own timing, by up to:
+
+==========  ===========  ==========  ============  =============
+corner      setup slack  hold slack  late arrival  early arrival
+==========  ===========  ==========  ============  =============
+slow        360 ps       199 ps      332 ps        351 ps
+fast        144 ps       105 ps      154 ps        163 ps
+typical     223 ps       138 ps      217 ps        230 ps
+==========  ===========  ==========  ============  =============
+
+Three causes were found. ``write_timing_model`` leaves out the constraints'
+5% on-chip variation, since the slow model written with the derates set to
+1.0 has the same arcs and values. The setup and hold arcs are single values taken
+with an ideal edge at the pin, so the slew of the driver on a long port wire
+is not in them. Each output has one clock-to-output table, which serves the
+early arrival as well as the late one. Until the models carry the variation,
+paths through the block's ports should be timed at the chip level with the
+hand-off netlist and SPEF, or with the margins above. These margins come
+from ten ports, not from all of them.
+
+Timing-annotated simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenSTA writes an SDF file of the final netlist for each corner
+(``write_sdf``), and the kit's cell models in the platform's
+``sg13g2_stdcell.v`` have specify blocks with path delays and ``$setuphold``
+checks. Neither installed simulator can run the testbench's BIST run with
+it, so every gate-level run is zero-delay:
+
+* Verilator 5.046 ignores both:
+  ``%Warning-SPECIFYIGN: Ignoring unsupported: $sdf_annotate`` and
+  ``%Warning-SPECIFYIGN: Ignoring unsupported: specify block construct``.
+* Icarus Verilog 13.0 does not compile the testbench:
+  ``Sorry: Queue of type `11netstruct_t` is not yet supported.`` (in
+  ``tb/cwe_tb_bus.svh``, ``tb/cwe_tb_checks.svh`` and ``tb/cwe_tb_cases.svh``)
+  and ``sorry: "inside" expressions not supported yet.``
+* Icarus also does not find the flat netlist's instances, whose names hold
+  escaped dots: ``SDF ERROR: ...: Submodule operands in port path not
+  found!``. On a few of the kit's cells it annotates path and interconnect
+  delays, but only with ``-gspecify -ginterconnect -Tmax``, because OpenSTA
+  leaves the typical value empty (``Chosen value not defined``). It drops
+  the unconditional clock paths of the scan flops (``sorry: ifnone with an
+  edge-sensitive path is not supported.``, their conditional paths remain)
+  and never applies a timing check (``Timing checks are not supported.
+  Delayed reference and data signals become copies of the original
+  reference and data signals.``, ``TIMINGCHECK not supported``).
+
+Setup and hold of the final netlist therefore rest on static timing alone.

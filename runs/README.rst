@@ -79,6 +79,7 @@ unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a   
 ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011     0         0          no displacement check; 5 resized cells moved 38-55 um
 ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046     0         0          27 changes undone, every hold cell kept
+views read back, run 6     e21029d  views          n/a         n/a        n/a        n/a       n/a        models up to 360 ps optimistic at slow
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -141,6 +142,10 @@ Records:
   changes, the &nf mapping, setup repair after placement and the lane
   regions, which brought placed timing, size and the lane channels within
   their targets.
+* ``views_readback.rst``: the hand-off views of release run 6 read back,
+  the SDC views written again with one corner and no clock driver, the
+  timing models' missing on-chip variation, and why no gate-level run can
+  take SDF delays here.
 * ``eco_stage.rst``: the ECO stage with its displacement bound and hold
   repair on the extraction of its first route, before and after the change,
   on release run 5's routed database.

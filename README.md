@@ -33,6 +33,14 @@ then (prescan gating) and the flow changes (clock gates split by placement,
 clock fanout sharing, `A_DOUT` loads placed at their pins, the ECO's
 displacement bound) have not been through a routed run.
 
+The hand-off views of release run 6 were read back (`make views-readback`,
+`runs/views_readback.rst`). The LEF abstract, the GDS and the SDC of every
+mode pass. The timing models fail. `write_timing_model` leaves out the 5%
+on-chip variation, so against the block's own timing they are up to 360 ps
+optimistic at the slow corner. No installed simulator can run the
+final netlist with SDF delays, so the gate-level runs are zero-delay
+(`doc/integration.rst`, section Hand-off views).
+
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 2 to 4 | 4 | bench, commit 5ca4b34 |
@@ -140,11 +148,11 @@ commits change records, documents and the layout picture only.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and the Icarus four-state run |
 | `model/` | bit-exact model and the schedule count |
-| `tests/cases/` | testbench vectors written by the model, floorplan check cases |
+| `tests/cases/` | testbench vectors written by the model, cases that the project's own checks must fail |
 | `tests/unit/` | unit benches of the RTL modules |
 | `constraints/` | SDC for the `func`, `shift` and `mbist` modes |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks |
-| `scripts/` | floorplan check, figures, power and IR scripts |
+| `scripts/` | floorplan check, figures, power and IR scripts, hand-off views and their read-back |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run records and figures |
 | `doc/` | specification, interface, design review |
@@ -153,8 +161,8 @@ commits change records, documents and the layout picture only.
 
 The project needs these tools on the PATH: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK in
-`$PDK_ROOT`.
+(`$FLOW_HOME`), OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and the
+IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Test command
 
@@ -184,7 +192,9 @@ route; `runs/eco_stage.rst`) and
 then runs, side by side on the ECO's database, the
 sign-off command with every check in every mode (`signoff-run`), the hand-off
 views (`views`: GDS, LEF abstract, netlist, SPEF and Liberty for each corner,
-SDC for each mode), the floorplan check on the legalised placement (which
+SDC for each mode) and their read-back (`views-readback`, which reads each
+view once in its own tool and compares each timing model with the netlist's
+timing at its corner), the floorplan check on the legalised placement (which
 judges the keep-outs on the cells and the supply of every standard cell,
 both of which CI can judge only on the rows and the SRAM pins before
 legalisation), the final floorplan check, the TopMetal2 check, the
@@ -192,4 +202,4 @@ gate-level scan shift, BIST and four-state runs and the power windows on the
 final netlist with extracted wires. It takes hours and runs outside CI. The
 cases that make each own check fail are run by `check-floorplan-cases`,
 `final-floorplan-cases`, `topmetal2-cases`, `gatesim-cases`,
-`power-final-case` and `power-breakdown-cases`.
+`views-readback-cases`, `power-final-case` and `power-breakdown-cases`.
