@@ -158,11 +158,13 @@ corner. Neither simulator can run the BIST run of the testbench with it:
   ``cwe_tb_checks.svh`` and ``cwe_tb_cases.svh``) and
   ``tb/zeballos_cwe_tb.sv:279: sorry: "inside" expressions not supported
   yet.``
-* Icarus on the netlist with a stimulus of clocks and resets only: the
-  annotation was stopped after 30 minutes at line 185,883 of the SDF, with
-  186,790 errors, 129,407 of them ``Submodule lane_0 in port path not
-  found!`` and the like, since it splits the escaped names of the flat
-  netlist (``lane_0\.cov_bank\.memory``) at their dots.
+* Icarus on the netlist with a stimulus of clocks and resets only: after 30
+  minutes the annotation had reached line 132,439 of the SDF with 44,846
+  errors, 29,508 of them ``Submodule lane_0 in port path not found!`` and
+  the like, since it splits the escaped names of the flat netlist
+  (``lane_0\.cov_bank\.memory``) at their dots, and 14,304 ``Could not find
+  handles for both ports!``. It was stopped after 86 minutes at line
+  200,919 of 2,245,345.
 * Icarus on five kit cells (two buffers, a scan flop, a clock gate and a flop)
   annotates path and interconnect delays (clock to Q of the scan flop 0.28
   ns, from the conditional paths) only with ``-gspecify -ginterconnect
