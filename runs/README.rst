@@ -82,6 +82,7 @@ unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a   
 ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011     0         0          no displacement check; 5 resized cells moved 38-55 um
 ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046     0         0          27 changes undone, every hold cell kept
+make eco, release run 6    7cdfc63  eco 6_report   -1.86       -311       +0.046     0         0          hold met; TNS 2.4 times worse, 99 leaf moves
 views read back, run 6     e21029d  views          n/a         n/a        n/a        n/a       n/a        models up to 360 ps optimistic at slow
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 

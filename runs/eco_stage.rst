@@ -183,6 +183,36 @@ route because the flow's check counts antenna diodes as loads:
 ``place53481`` drives 5 gates and 14 diodes. Sign-off's electrical check
 leaves antenna diodes aside.
 
+One make eco on release run 6
+-----------------------------
+
+``make eco FLOW_CORES=4`` then ran from the start, with the scripts of
+7cdfc63, on a copy of release run 6's routed database (e21029d, variant
+``base``, ``6_final.odb`` and its ``6_final.spef``), in a scratch checkout.
+Both sessions and the finish stage ran to the end in about two hours, and
+the finish stage wrote the report, netlist and GDS of variant ``eco``. The
+first session added 93 electrical buffers and 75 setup-wire buffers, undid
+35 of 507 changed cells at the 30 um bound, and moved 99 leaf clock buffers
+to their registers, the furthest 1,176 um. The hold session put 254 delay
+cells, the furthest 52.6 um away, and undid none::
+
+   figure                       flow    first route            ECO
+   setup_wns_slow             -2.577         -1.861         -1.858
+   setup_tns_slow            -125.23        -301.19        -310.93
+   hold_wns_slow              -0.049         -0.049          0.113
+   hold_wns_fast              -0.050         -0.050          0.046
+   setup_endpoints               452            486            494
+   hold_endpoints                  9             14              0
+   slew_pins                      67             32             33
+   cap_pins                       79             14             10
+   fanout_pins                    38              2              9
+
+Hold is met at both corners and most slew and capacitance misses are gone,
+but the total negative slack grew 2.4 times while the worst slack improved
+by 0.72 ns. Release run 6 had been built without gate splitting, so its
+tree had far more leaves away from their registers than the current flow
+leaves. Why the total grew was not known when this was written.
+
 Not run or not checked
 ----------------------
 
@@ -196,7 +226,8 @@ Not run or not checked
 * The finish stage was not run for the earlier ECO nor for the hold
   session at 60 um, and no ECO database went through the project's own
   gate-level checks.
-* ``make eco`` at bc705c8 was not run from the start. Its first session
+* ``make eco`` at bc705c8 was not run from the start (7cdfc63's was, on
+  release run 6, above). Its first session
   differs from that of d4ae4dd only in passing the bound to the check as an
   argument, so the 60 um column reuses d4ae4dd's first session.
 * The hold session found no wires left to take off its 472 touched nets
