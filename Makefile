@@ -225,6 +225,21 @@ bench-assert-case:
 		{ echo "the case failed, but not on the operand check"; tail -3 build/bench_assert_operand.log; exit 1; }
 	@echo "bench-assert case failed on the operand check, as it must"
 
+# Equivalence of the lane's prefix adders with the sums they replaced, and a
+# case that must give a counterexample in every proof
+.PHONY: adder-proof adder-proof-case
+adder-proof:
+	tests/formal/prove_adders.sh
+
+adder-proof-case:
+	@mkdir -p build
+	@if tests/formal/prove_adders.sh tests/cases/adder_span_8_skipped.sed > build/adder_proof_case.log 2>&1; then \
+		echo "tests/cases/adder_span_8_skipped.sed: the proofs passed"; exit 1; \
+	fi
+	@test "$$(grep -c ': counterexample in' build/adder_proof_case.log)" -eq 3 || \
+		{ echo "the case failed, but not with three counterexamples"; tail -4 build/adder_proof_case.log; exit 1; }
+	@echo "adder-proof case gave a counterexample in every proof, as it must"
+
 # CI stops the flow at global placement and judges that database. The RTL
 # checks run beside synthesis and placement, each with its own threads.
 CI_FLOW_CORES ?= 6
@@ -242,6 +257,8 @@ ci-rtl:
 ci-assert:
 	$(MAKE) --no-print-directory bench-assert
 	$(MAKE) --no-print-directory bench-assert-case
+	$(MAKE) --no-print-directory adder-proof
+	$(MAKE) --no-print-directory adder-proof-case
 
 ci-layout:
 	$(MAKE) --no-print-directory global-place FLOW_CORES=$(CI_FLOW_CORES)
@@ -426,7 +443,8 @@ gatesim-cases:
 
 # Timing and size of one unit after synthesis, without wires
 UNIT ?= cwe_lane
-UNIT_FILES_cwe_lane = rtl/cwe_clock_gate.sv rtl/cwe_sram_64x64.sv rtl/cwe_mbist_collar.sv rtl/cwe_lane.sv
+UNIT_FILES_cwe_lane = rtl/cwe_clock_gate.sv rtl/cwe_sram_64x64.sv rtl/cwe_mbist_collar.sv rtl/cwe_prefix_adder.sv \
+	rtl/cwe_combine_adder.sv rtl/cwe_magnitude.sv rtl/cwe_lane.sv
 UNIT_FILES_cwe_pixel_norm = rtl/cwe_pixel_norm.sv
 UNIT_FILES_cwe_rsqrt = rtl/cwe_rsqrt.sv
 UNIT_FILES_cwe_sequencer = rtl/cwe_sequencer.sv

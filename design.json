@@ -15,6 +15,9 @@
     "rtl/cwe_tile_store.sv",
     "rtl/cwe_operands.sv",
     "rtl/cwe_row_buffer.sv",
+    "rtl/cwe_prefix_adder.sv",
+    "rtl/cwe_combine_adder.sv",
+    "rtl/cwe_magnitude.sv",
     "rtl/cwe_rsqrt.sv",
     "rtl/cwe_lane.sv",
     "rtl/cwe_pixel_norm.sv",

@@ -25,6 +25,9 @@ stream port               ``cwe_stream_port``     ``sens_*`` AXI4-Stream slave, 
 tile store                ``cwe_tile_store``      eight 256x64 banks in four face-to-face pairs
 operands                  ``cwe_operands``        per-lane sample and pixel buses (16:1 muxes)
 lane                      ``cwe_lane``            complex MAC, bank interface, accumulators (x4)
+lane adders               ``cwe_combine_adder``,  combine, accumulate and magnitude sums inside
+                          ``cwe_prefix_adder``,   each lane
+                          ``cwe_magnitude``
 row buffer                ``cwe_row_buffer``      row k of L broadcast to every lane
 rsqrt                     ``cwe_rsqrt``           shared reciprocal square root, iterative, 8 cycles
 pixel norm                ``cwe_pixel_norm``      lane reduction, norm, weight scaling
@@ -368,6 +371,14 @@ combine stage adds the two products of each half and a correction row into
 in two 24-bit halves one cycle apart. A prescan entry passes the same stages at
 the fixed times of `Prescan walk`_, and its sum goes back to the bank instead
 of the accumulators.
+
+The combine sums, both accumulate halves and the row exponent's magnitude are
+built by hand as carry-save rows and a Kogge-Stone carry tree
+(``cwe_combine_adder``, ``cwe_prefix_adder`` and ``cwe_magnitude``). The
+carries over windows of eight bits are kept through synthesis, because ABC's
+area recovery otherwise turns the tree into a ripple chain. ``make
+adder-proof`` proves each of them equal to the plain sum for the widths the
+lane uses.
 
 The multiply stage takes one cycle, so the product registers are the only
 registers between the operand registers and the combine sums. They load with

@@ -156,23 +156,6 @@ module cwe_lane #(
         return length;
     endfunction
 
-    function automatic logic [4:0] magnitude(input logic signed [17:0] real_part, input logic signed [17:0] imag_part);
-        logic [17:0] real_abs;
-        logic [17:0] imag_abs;
-        logic [17:0] largest;
-        logic [4:0]  length;
-        real_abs = real_part[17] ? 18'(-real_part) : real_part;
-        imag_abs = imag_part[17] ? 18'(-imag_part) : imag_part;
-        largest = real_abs > imag_abs ? real_abs : imag_abs;
-        length = '0;
-        for (int b = 0; b < 18; b++) begin
-            if (largest[b]) begin
-                length = 5'(b + 1);
-            end
-        end
-        return length;
-    endfunction
-
     // rnd(v, t) with sat32, or sat16 when narrow is set, in two stages. The
     // first shifts: right by t - 1, leaving the round bit in bit 0, or left by
     // -t, where v clamps unless the bits that leave the word all equal its
@@ -327,18 +310,6 @@ module cwe_lane #(
             return {1'b0, truncated[17:0] + 18'(round)};
         end
         return {1'b1, truncated[35], {17{!truncated[35]}}};
-    endfunction
-
-    // 24-bit sum with carry in and out, its upper 12 bits selected by the
-    // carry of the lower 12
-    function automatic logic [24:0] add_select(input logic [23:0] a, input logic [23:0] b, input logic carry);
-        logic [12:0] low;
-        logic [12:0] high_zero;
-        logic [12:0] high_one;
-        low = 13'(({1'b0, a[11:0], 1'b1} + {1'b0, b[11:0], carry}) >> 1);
-        high_zero = {1'b0, a[23:12]} + {1'b0, b[23:12]};
-        high_one = 13'(({1'b0, a[23:12], 1'b1} + {1'b0, b[23:12], 1'b1}) >> 1);
-        return {low[12] ? high_one : high_zero, low[11:0]};
     endfunction
 
     // sat33, clamp flag in bit 33
@@ -1295,8 +1266,27 @@ module cwe_lane #(
 
     // Combine stage: both products of a half and the correction row go into
     // one adder
-    assign pair_sum_real = product_sum[0] + product_carry[0] + product_sum[1] + product_carry[1] + correction[0];
-    assign pair_sum_imag = product_sum[2] + product_carry[2] + product_sum[3] + product_carry[3] + correction[1];
+    cwe_combine_adder #(
+        .WIDTH(52)
+    ) combine_real (
+        .first_sum(product_sum[0]),
+        .first_carry(product_carry[0]),
+        .second_sum(product_sum[1]),
+        .second_carry(product_carry[1]),
+        .correction(correction[0]),
+        .sum(pair_sum_real)
+    );
+
+    cwe_combine_adder #(
+        .WIDTH(52)
+    ) combine_imag (
+        .first_sum(product_sum[2]),
+        .first_carry(product_carry[2]),
+        .second_sum(product_sum[3]),
+        .second_carry(product_carry[3]),
+        .correction(correction[1]),
+        .sum(pair_sum_imag)
+    );
 
     always_ff @(posedge clk) begin
         if (combine_load) begin
@@ -1415,22 +1405,39 @@ module cwe_lane #(
     assign low_active = accumulate_kind != OP_NONE || walk_stage[6];
     assign high_active = total_kind != OP_NONE || walk_stage[7];
 
-    always_comb begin
-        logic [23:0] base_real;
-        logic [23:0] base_imag;
-        logic [23:0] term_real;
-        logic [23:0] term_imag;
-        logic        round_real;
-        logic        round_imag;
-        base_real = ({24{add_base_accumulator}} & accumulator_low_real) | ({24{add_base_read}} & read_word[23:0]);
-        base_imag = ({24{add_base_accumulator}} & accumulator_low_imag) | ({24{add_base_read}} & read_word[55:32]);
-        term_real = ({24{add_pair}} & pair_real[23:0]) | ({24{add_rounded}} & rounded_real[24:1]);
-        term_imag = ({24{add_pair}} & pair_imag[23:0]) | ({24{add_rounded}} & rounded_imag[24:1]);
-        round_real = add_rounded && rounded_real[0];
-        round_imag = add_rounded && rounded_imag[0];
-        low_sum_real = add_select(base_real, term_real, round_real);
-        low_sum_imag = add_select(base_imag, term_imag, round_imag);
-    end
+    logic [23:0] base_low_real;
+    logic [23:0] base_low_imag;
+    logic [23:0] term_low_real;
+    logic [23:0] term_low_imag;
+    logic        round_low_real;
+    logic        round_low_imag;
+
+    assign base_low_real = ({24{add_base_accumulator}} & accumulator_low_real) | ({24{add_base_read}} & read_word[23:0]);
+    assign base_low_imag = ({24{add_base_accumulator}} & accumulator_low_imag) | ({24{add_base_read}} & read_word[55:32]);
+    assign term_low_real = ({24{add_pair}} & pair_real[23:0]) | ({24{add_rounded}} & rounded_real[24:1]);
+    assign term_low_imag = ({24{add_pair}} & pair_imag[23:0]) | ({24{add_rounded}} & rounded_imag[24:1]);
+    assign round_low_real = add_rounded && rounded_real[0];
+    assign round_low_imag = add_rounded && rounded_imag[0];
+
+    cwe_prefix_adder #(
+        .WIDTH(24)
+    ) low_adder_real (
+        .augend(base_low_real),
+        .addend(term_low_real),
+        .carry_in(round_low_real),
+        .sum(low_sum_real[23:0]),
+        .carry_out(low_sum_real[24])
+    );
+
+    cwe_prefix_adder #(
+        .WIDTH(24)
+    ) low_adder_imag (
+        .augend(base_low_imag),
+        .addend(term_low_imag),
+        .carry_in(round_low_imag),
+        .sum(low_sum_imag[23:0]),
+        .carry_out(low_sum_imag[24])
+    );
 
     // A walk sum is exact in bits 32 to 0, bits 8 to 0 of the high half, so
     // the bits above load only for other operations.
@@ -1457,14 +1464,31 @@ module cwe_lane #(
     // Accumulate stage, high half. Only a walk adds the bank word, and it
     // reads nothing above bit 8 of this half, so the word's sign goes no
     // further.
-    always_comb begin
-        logic [23:0] base_real;
-        logic [23:0] base_imag;
-        base_real = ({24{high_base_accumulator}} & accumulator_high_real) | ({24{high_base_read}} & {15'd0, read_word[31], read_word[31:24]});
-        base_imag = ({24{high_base_accumulator}} & accumulator_high_imag) | ({24{high_base_read}} & {15'd0, read_word[63], read_word[63:56]});
-        high_sum_real = 24'(add_select(base_real, term_high_real, low_carry_real));
-        high_sum_imag = 24'(add_select(base_imag, term_high_imag, low_carry_imag));
-    end
+    logic [23:0] base_high_real;
+    logic [23:0] base_high_imag;
+
+    assign base_high_real = ({24{high_base_accumulator}} & accumulator_high_real) | ({24{high_base_read}} & {15'd0, read_word[31], read_word[31:24]});
+    assign base_high_imag = ({24{high_base_accumulator}} & accumulator_high_imag) | ({24{high_base_read}} & {15'd0, read_word[63], read_word[63:56]});
+
+    cwe_prefix_adder #(
+        .WIDTH(24)
+    ) high_adder_real (
+        .augend(base_high_real),
+        .addend(term_high_real),
+        .carry_in(low_carry_real),
+        .sum(high_sum_real),
+        .carry_out()
+    );
+
+    cwe_prefix_adder #(
+        .WIDTH(24)
+    ) high_adder_imag (
+        .augend(base_high_imag),
+        .addend(term_high_imag),
+        .carry_in(low_carry_imag),
+        .sum(high_sum_imag),
+        .carry_out()
+    );
 
     always_ff @(posedge clk) begin
         if (high_active) begin
@@ -1668,6 +1692,14 @@ module cwe_lane #(
         end
     end
 
+    logic [4:0] report_length;
+
+    cwe_magnitude report_size (
+        .real_part(report_real),
+        .imag_part(report_imag),
+        .length(report_length)
+    );
+
     // Outputs
 
     // The lane reports done while its last drain is still in the align or
@@ -1713,7 +1745,7 @@ module cwe_lane #(
 
         if (report_load) begin
             report_row <= report_next_row;
-            report_magnitude <= magnitude(report_real, report_imag);
+            report_magnitude <= report_length;
         end
 
         // One output register carries the row buffer entries and the results.
