@@ -1,4 +1,4 @@
-// Sum of five rows modulo 2^WIDTH: three carry-save levels and one prefix adder
+// Sum of five rows modulo 2^WIDTH, in three carry-save levels and one prefix adder
 module cwe_combine_adder #(
     parameter int WIDTH = 52
 ) (

@@ -1,7 +1,7 @@
 // Two-operand adder with a Kogge-Stone carry tree. The carries over windows
 // of eight bits are kept as a boundary, because area mapping otherwise folds
-// the tree into a ripple chain that is about 1 ns longer at 52 bits. The
-// carry in enters the generate of bit 0, so it costs one gate on that bit.
+// the tree into a ripple chain. The carry in enters the generate of bit 0, so
+// it costs one gate on that bit only.
 module cwe_prefix_adder #(
     parameter int WIDTH = 24
 ) (

@@ -79,6 +79,7 @@ unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a   
 ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011     0         0          no displacement check; 5 resized cells moved 38-55 um
 ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046     0         0          27 changes undone, every hold cell kept
+unit synthesis, lane       2b8a950  synthesis      +1.37       0          n/a        n/a       n/a        24,195 cells with buffers, kept prefix adders
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -119,6 +120,9 @@ Records:
   covariance banks open, and its new pitch.
 * ``lane_adder_split.rst``: the lane adder split and the later clamp, measured
   on the lane alone.
+* ``lane_adders.rst``: the lane's combine, accumulate and magnitude sums as
+  prefix adders with kept window carries, their proofs, and the new mutant
+  survivor in the magnitude.
 * ``first_full_pass.rst``: the first clock tree and global route, the reset
   bound, the repair's buffer chains and the SRAM pin edges.
 * ``lane_regions.rst``: the placement regions that hold each lane in its

@@ -90,6 +90,7 @@ commit and listed here.
 | acb0492 | coil exponent tables, zero-norm Gray code and row-end stages each behind one clock gate | same power breakdown: registers with an enable left on the free-running clock |
 | f68c78d | lane: x_i held on the Booth side in a walk, walk addresses every second cycle with `walk_address[0]` on its own load, prescan path narrowed to 33 bits | same power breakdown (a lane's prescan product cost 1.19 imaging products); design review P1 (walk address parity for a vector one cycle late) |
 | 5ca4b34 | operands: sample muxes as AND-OR over a registered one-hot coil select | same power breakdown; design review P4 (select skew on the index wires) |
+| 2b8a950 | lane: combine, accumulate and magnitude sums as prefix adders with the carries of 8-bit windows kept (`cwe_prefix_adder`, `cwe_combine_adder`, `cwe_magnitude`); function unchanged, proved by `make adder-proof`; one new mutant survivor in `cwe_magnitude` that no bench case can reach | release run 9 after the tree: `lane_3.pair_imag[50]` at -0.67 ns and `lane_0.accumulator_low_real[22]` at -0.64 ns, and every one of the 50 worst lane paths behind one of these adders (run record "Lane adders as kept prefix adders") |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
@@ -142,6 +143,7 @@ commits change records, documents and the layout picture only.
 | `model/` | bit-exact model and the schedule count |
 | `tests/cases/` | testbench vectors written by the model, floorplan check cases |
 | `tests/unit/` | unit benches of the RTL modules |
+| `tests/formal/` | proofs of the lane's adders against the sums they replaced |
 | `constraints/` | SDC for the `func`, `shift` and `mbist` modes |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks |
 | `scripts/` | floorplan check, figures, power and IR scripts |
@@ -166,11 +168,13 @@ testbench, mutants and coverage through `signoff`. The second runs the
 testbench again with the RTL's assertions evaluated (`tb/assert/run.sh`,
 since the sign-off bench is built without them) together with three cases
 that must fail (on `prescan_banks_off`, on the macro enables in PRESCAN and on
-the pixel norm's held operands). The third takes the design through global
+the pixel norm's held operands), and then the proofs of the lane's adders
+(`tests/formal/prove_adders.sh`) with a case that must give a counterexample
+in each of them. The third takes the design through global
 placement, runs `signoff run --early` on that database and holds it to the
 floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
 on five cases that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`gds`, `eco`, `bench`, `function`, `bench-assert`, `early`, `power`, `ir`,
+`gds`, `eco`, `bench`, `function`, `bench-assert`, `adder-proof`, `early`, `power`, `ir`,
 `power-breakdown` (after `power-final`), `unit-timing`.
 
 `make signoff` builds the database to GDS, runs the routed-database ECO
