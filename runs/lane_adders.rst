@@ -123,7 +123,11 @@ Bench, mutants and coverage
 ---------------------------
 
 ``make function SIGNOFF_CORES=3`` passes on 7cdfc63 and on 2b8a950.
-``make bench-assert`` (twelve runs) and ``make fourstate`` pass on 2b8a950.
+``make bench-assert`` (twelve runs) and ``make fourstate`` pass on 2b8a950,
+and so does the lane's unit bench (``tests/unit/cwe_lane_tb.sv``, runs
+``nominal``, ``full_scale`` and ``shifted``, built with Verilator as in the
+RTL notes), which covers the walk through the combine and accumulate adders
+but not the magnitude.
 
 =================================  =====================  =====================
 figure                             7cdfc63                2b8a950
@@ -166,6 +170,4 @@ Not run
 * Power. The new adders add about 4,200 cells in the lanes, which run in
   PRESCAN, and their share of the prescan and idle ratios has not been
   estimated.
-* The lane's unit bench (``tests/unit/cwe_lane_tb.sv``) and CI. The proofs
-  cover the new modules alone, and the lane around them was checked by the
-  top-level bench, the assertion run and the four-state run.
+* CI (``make ci``) on a clean clone.
