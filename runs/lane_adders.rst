@@ -170,4 +170,7 @@ Not run
 * Power. The new adders add about 4,200 cells in the lanes, which run in
   PRESCAN, and their share of the prescan and idle ratios has not been
   estimated.
-* CI (``make ci``) on a clean clone.
+* CI (``make ci``) on a clean clone. Of its chains only ``make ci-assert``
+  was run (in the working clone at f4f2518, 13 min 29 s): the assertion run,
+  its three cases, the adder proofs and their case all gave the expected
+  result. Global placement and ``make model`` were not run.
