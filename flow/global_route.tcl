@@ -33,31 +33,47 @@ if {[info commands ::cwe_global_route_stock] eq ""} {
     }
 }
 
-# Hold repair at global route ends after a number of passes that follows the
-# endpoints it starts with. It takes about one pass an endpoint (3,560 passes
-# for 3,119 endpoints after the tree of release run 8), but on a few
-# endpoints that it could not mend it went on adding one buffer a pass
-# without gain (release run 8: TNS at -10.2 ns from pass 1,370 on, against
-# the command's own bound of 10,000 passes). Setup is repaired first, as the
-# combined command does, and is not bounded. Whatever hold is left is
-# repaired on the extracted wires of the routed database by the ECO's hold
-# session.
+# Hold repair at global route may insert one and a half delay cells for
+# each endpoint under the hold margin that it starts with, plus 100. It needs
+# fewer than one an endpoint (3,025 cells for 3,119 endpoints after the tree
+# of release run 8), but on an endpoint that it cannot mend it goes on adding
+# a cell a pass without gain: release run 8 stayed at a TNS of -10.2 ns from
+# its 1,370th step on, and release run 9 at -0.54 ns from about its 960th.
+# Neither -max_passes nor -max_iterations bounds those steps, so the bound is
+# on the cells (-max_buffer_percent), whose error (RSZ-0060) ends the repair
+# here and not the step. Setup is repaired first and without a bound, as the
+# combined command does. Whatever hold is left is repaired on the extracted
+# wires of the routed database by the ECO's hold session.
 if {[info commands ::cwe_repair_timing_stock] eq ""} {
     rename ::repair_timing ::cwe_repair_timing_stock
     proc ::repair_timing {args} {
         set setup [expr {[lsearch -exact $args -setup] >= 0}]
         set hold [expr {[lsearch -exact $args -hold] >= 0}]
         set power [expr {[lsearch -exact $args -recover_power] >= 0}]
-        if {$power || [lsearch -exact $args -max_passes] >= 0 || ($setup && !$hold)} {
+        if {$power || [lsearch -exact $args -max_buffer_percent] >= 0 || ($setup && !$hold)} {
             return [uplevel 1 [list ::cwe_repair_timing_stock {*}$args]]
         }
         if {!$hold} {
             uplevel 1 [list ::cwe_repair_timing_stock {*}$args -setup]
             set args [concat $args -hold]
         }
-        set violators [sta::endpoint_violation_count min]
-        set passes [expr {$violators + $violators / 4 + 100}]
-        puts "repair_timing: $violators hold endpoints, at most $passes passes"
-        return [uplevel 1 [list ::cwe_repair_timing_stock {*}$args -max_passes $passes]]
+        set margin 0.0
+        set at [lsearch -exact $args -hold_margin]
+        if {$at >= 0} {
+            set margin [lindex $args [expr {$at + 1}]]
+        }
+        set endpoints [llength [find_timing_paths -path_delay min -slack_max $margin \
+            -group_path_count 1000000 -endpoint_path_count 1]]
+        set cells [expr {$endpoints + $endpoints / 2 + 100}]
+        set instances [llength [[ord::get_db_block] getInsts]]
+        set percent [format %.4f [expr {100.0 * $cells / $instances}]]
+        puts "repair_timing: $endpoints hold endpoints under $margin ns, at most $cells delay cells ($percent% of $instances)"
+        if {[catch {uplevel 1 [list ::cwe_repair_timing_stock {*}$args -max_buffer_percent $percent]} message]} {
+            if {![string match "*RSZ-0060*" $message]} {
+                error $message
+            }
+            puts "repair_timing: hold repair stopped at its bound of $cells delay cells"
+        }
+        return 1
     }
 }
