@@ -538,8 +538,9 @@ first register loads the entry's address in stage 0 with an enable of its
 own, together with ``walk_diagonal``. The other three move together after
 stages 2, 4 and 6, so that their 18 flops share one enable and one gate, and
 each takes its address from the register before it. The first register and
-the diagonal bit, seven flops, stay on the free-running clock, because they
-are fewer than eight (see `Power`_).
+the diagonal bit, seven flops, load with ``sample_request``, which is also
+the enable of the lane's sample bus in ``cwe_operands``, so synthesis puts
+them behind that bus's gate (see `Region gates`_).
 
 The moves are in step for every vector, including one that comes late. Let
 the next vector be accepted g cycles after the last cycle of the walk, so
@@ -702,7 +703,8 @@ tree, built after placement, keeps IHP's fanout limit of 8. Before it is
 built, a gate whose registers lie in separate places (more than 200 um apart,
 or on both sides of a macro) is copied, one copy beside each group, and a
 group longer than 800 um is cut along its length, so that no leaf of the
-tree reaches across a macro. ``hclk`` (20 ns)
+tree reaches across a macro. Region gates above the unit gates are
+specified for review in `Region gates`_. ``hclk`` (20 ns)
 has its own small tree on the west side. In scan shift both clocks run at 25
 MHz (40 ns). Scan uses ten chains, nine on ``clk`` and one on ``hclk``,
 stitched by placement, and no chain ends on a synchroniser's first stage.
@@ -780,6 +782,338 @@ bus gates 5.98 ns (record Prescan gating on the current multiply stage,
 section Timing). The wire from lane tile 1 and the early arrival of the gate
 in the tree are not in that figure, so it must be read again on a placed
 netlist with the tree.
+
+Region gates
+~~~~~~~~~~~~
+
+The unit gates stop their registers, but the tree above them, the gates
+themselves and every register that no gate serves are clocked in every cycle
+of every window. In the idle window of release run 5's final netlist that was
+31.78 mW of tree and 7.18 mW of free-running registers out of 45.02 mW (record
+Power breakdown of release run 5's final netlist). We therefore add a second
+level of gates, one for each part of the datapath that has long stretches
+without work: each lane, the tile store, and the pixel and weight datapath.
+This section specifies them for design review. None of it is in the RTL yet.
+
+A region gate is a ``cwe_clock_gate`` (``sg13g2_slgcp_1`` with its test
+enable on ``test_mode``) at the region's tap in the balanced tree. It takes
+the place of the branch buffer there, and the region's unit gates and
+free-running registers hang below it. Three kinds of register stay out of
+every region. The SRAM clock pins stay on the free-running clock, because the
+inverse banks sit in the lane regions, which run in PRESCAN, and macro power
+is not in the ratios. Port registers stay out, so that the port registers of
+one interface keep one clock depth and no gate delay is spent against the
+port skew budget. Registers that must count, hold a handshake or follow the
+other clock while their region has no work stay out too.
+
+=======  ==============================================  ===============================================
+region   registers                                       kept outside
+=======  ==============================================  ===============================================
+lane k   every register of ``lane_k``: walk, walker,     the clocks of cov bank k and inv bank k, the
+         bank pipeline, scale queue, accumulators, the   lane's sample bus and select registers in
+         bank and inverse port registers,                ``cwe_operands`` and its read register in
+         ``read_word``, ``inverse_capture`` and the      ``cwe_row_buffer``
+         lane's BIST collar (2,354 to 2,386 flops)
+tile     every register of ``cwe_tile_store``: the pair  the tile bank clocks and all of
+         write registers, ``read_select``,               ``cwe_stream_port``: its write register at the
+         ``read_pending``, the capture register behind   pins and ``sens_tready`` (port registers), the
+         the A/B mux and the four collars (698 flops)    beat counter and the buffer state
+pixel    every register of ``cwe_pixel_norm``, the       the weight port's two output entries, their
+         pixel register, pixel selects and pixel buses   valid flags, the read pointer and
+         of ``cwe_operands``, and the weight port's      ``factor_taken`` (port registers), and its
+         staging register (3,120 flops)                  staging state and pixel count
+=======  ==============================================  ===============================================
+
+The weight port's pixel count stays out because it moves when a staged beat
+enters the output buffer, which can happen long after the pixel datapath has
+gone quiet, once the combiner takes a beat. The flop counts above are those of
+the synthesised netlist of the RTL of 5ca4b34 (``make synth FLOW_CORES=2`` on
+commit 7cdfc63), counted by a short script of ours that is not in the
+repository. The regions hold 13,269 of its 17,835 flip-flops and 649 of the
+873 on the free-running clock. The sequencer, the sample port, the stream
+port, the output side of the weight port, the row buffer, the rsqrt, the
+sample side of ``cwe_operands``, the BIST controller, the register file, the
+crossings and the ``rst_n`` synchroniser stay on the shared tree with their
+unit gates.
+
+Enables
+^^^^^^^
+
+A region is open in every cycle at whose end one of its registers would
+change, and it may be open in others. A closed region therefore changes no
+value that the ungated design would change, so the gate cannot be seen at any
+port or at any register outside the region. This stability rule is what the
+assertion run must check, in every cycle and for every register of every
+region. An enable that is held high breaks no port, so it is seen only by a
+second check of that run: in the workload's idle window no command reaches
+the engine and every region must stay closed, and in its prescan window the
+tile and pixel regions must.
+
+The enable must arrive early and settled. The gate's clock pin is at the tap,
+ahead of the region's registers by the insertion delay below the tap, and the
+latch of ``sg13g2_slgcp_1`` passes whatever arrives while the clock is low.
+Each region's enable is therefore one flip-flop on the free-running clock
+beside its gate (``lane_clock_open``, ``tile_clock_open``,
+``pixel_clock_open``), set one cycle ahead from registered state, with at
+most one wake register ORed in. A wake register is needed only where the
+region's first load comes in the cycle after a port handshake, which no
+register can know a cycle earlier. A region whose registers lie in two
+places (the tile region in both side columns, the pixel region in the central
+band and at the weight staging) gets a gate and an enable flip-flop in each.
+The four lane flip-flops take the same input and need a ``keep`` attribute,
+or synthesis merges them.
+
+========  =======================================================  ================
+region    enable flip-flop set for the next cycle when             wake register
+========  =======================================================  ================
+lane k    the phase is FACTOR, EMIT or BIST, or ``walk_active``,   ``walk_start``
+          a bit of ``walk_drain``, ``pixel_busy``, a bit of
+          ``pixel_tail`` or ``command_valid`` is high
+tile      ``write_enable`` or ``pixel_busy`` is high, the phase    ``write_enable``
+          is IMAGING with ``tile_valid`` high, or the phase is
+          BIST
+pixel     the phase is EMIT, or FACTOR with column 15 running      none
+          (``column_running`` high and ``column`` = 15), or
+          ``pixel_busy``, a bit of ``pixel_tail`` or
+          ``norm_busy`` is high
+========  =======================================================  ================
+
+``walk_drain`` is a new three-bit shift register in the sequencer that takes
+``walk_active`` and ``walk_cycle`` = 71, so that its bits cover walk cycles
+72 to 74. ``norm_busy`` is a new output of ``cwe_pixel_norm``, high while a
+valid bit of its pipeline is set (``sum_valid``, ``aligned_valid``,
+``operand_valid``, ``partial_valid``, ``product_valid``, ``norm_final``,
+``norm_done``, ``weight_valid``), while a pixel buffer is busy or full, or
+while the finish state is not FINISH_IDLE. The other inputs are registers of
+the sequencer, the stream port and the command crossing. A walk cycle is
+counted as in `Prescan walk`_, and pixel cycle c is the sequencer's
+``pixel_cycle``, 0 in the cycle after ``pixel_start``.
+
+=====================  ======================  ===================  =======================  ===================
+region and work        first load              gate passes from     last load                gate passes until
+=====================  ======================  ===================  =======================  ===================
+lane, a walk           walk cycle 0            walk cycle 0, by     walk cycle 75 (the bank  walk cycle 75
+                                               the wake register    enable and ``overflow``
+                                                                    clear after the last
+                                                                    write)
+lane, a pixel          pixel cycle 2 (first    pixel cycle 1        two cycles after pixel   one cycle later
+                       slot)                                        cycle 47 (the last
+                                                                    partial sums leave)
+tile, a beat taken in  cycle a + 1 (pair       cycle a + 1, by the  cycle a + 2              cycle a + 2
+cycle a                write registers)        wake register        (``pair_write`` clears)
+tile, a pixel          pixel cycle 0           pixel cycle 0        pixel cycle 2 (second    one cycle after
+                       (``read_select``)                            word captured)           pixel cycle 47
+pixel, a pixel         pixel cycle 2 (pixel    pixel cycle 1        last weight into the     one cycle after
+                       register and selects)                        staging register         ``norm_busy`` falls
+pixel, EMIT            first cycle of EMIT     column 15            last row into the        one cycle after
+                       (staging cleared)                            staging register         EMIT
+=====================  ======================  ===================  =======================  ===================
+
+The lanes run through FACTOR, EMIT and BIST by phase, since these phases keep
+the lanes busy for most of their length and lie in no power window. FACTOR starts in walk
+cycle 72 of the last walk, while ``walk_drain`` still holds the lanes open,
+and a command or a failed pivot flushes the lanes in the cycle after it,
+which ``command_valid`` or the FACTOR phase opens. In IMAGING the lanes,
+the tile store and the pixel datapath follow the pixels, so they close while
+the engine waits for a tile. The stream port takes beats only in FACTOR,
+EMIT and IMAGING (see :doc:`interface`, section Sensitivity stream), and in
+each of these it can stay ready for a long time with no beat arriving, so the
+tile region follows the beats rather than the phase or ``sens_tready``.
+
+One register breaks the stability rule as the RTL stands. ``pair_buffer`` in
+``cwe_tile_store`` takes ``write_buffer`` in every cycle, and
+``write_buffer`` moves whenever the stream port is ready, with or without a
+beat. It is used only with ``pair_write``, so it must load only with a write,
+as ``pair_address`` does. Every bank access stays the same.
+
+Timing and the tree
+^^^^^^^^^^^^^^^^^^^
+
+Every enable path ends at a gate whose clock arrives ahead of the region's
+registers by the insertion delay below the tap, so it has the period less
+that delay, the clock-to-output of its register, its wire and the setup of
+the latch. The enable flip-flop sits beside its gate. The two wake paths are
+long: ``walk_start`` runs from the central band to each lane tap (about 1.7
+mm to lane tiles 0 and 3), and ``write_enable`` from the stream port at the
+east end of the south strip to the taps in both side columns (about 4.6 mm
+to the west pairs). Both must be read after the tree. If one cannot meet its
+setup, its region opens a cycle earlier on its port's ready flag instead (a
+copy of ``smp_ready`` or ``sens_tready``), and then runs while the port
+waits.
+
+A region gate adds a cell to its branch. The tree builder must take it as
+the branch buffer at the tap. If it balances the gate by padding the other
+branches instead, the latency-balancing buffers, which took 11.78 mW in every
+window of release run 5, grow and give part of the saving back. Their number
+and power must be read after the tree.
+
+A unit gate serves one region or none. Yosys ``clockgate`` groups registers
+by enable net across units, and in the synthesised netlist of 5ca4b34 four
+gates cross a region's edge: the gate of each ``lane_k.sample_request`` holds
+the lane's ``walk_address[0]`` and ``walk_diagonal`` (seven flops) and the
+lane's 32-bit sample bus in ``cwe_operands``. The flow must split such a gate
+by region, not only by placement. Synthesis also merges equal registers of
+different lanes (``walk_shift``, ``walk_skip``, ``scale_held``, ``scale_y``,
+``scale_h``, the collars' ``selected`` and part of ``scale_amount`` exist
+once for the four lanes). A merged register serves four regions, which is
+safe only while the four lane gates have the same enable, as here.
+
+Reset, BIST and scan
+^^^^^^^^^^^^^^^^^^^^
+
+The engine reset sets the enable flip-flops rather than clearing them. Every
+region then runs while ``rst_n`` holds the engine and in the first cycle
+after, as the ungated design does, so registers without a reset
+(``combine_load``, for example, or the read registers that Yosys makes for
+the scale queue) leave reset with the same values as they would without the
+gates, and the stability rule needs no exception. A region's registers with a
+reset are cleared whatever its gate does. A pulse that the gate cuts short as
+``rst_n`` falls reaches only registers that the reset clears or that settle
+in the following cycles of the reset. ``hresetn`` alone reaches no region.
+
+In BIST the lane and tile regions are open for the whole phase, because their
+collars, capture registers and the drivers of the macros' BIST pins are in
+them. The pixel region takes no part in BIST and opens only to finish a pixel
+that the BIST command interrupted. In scan shift and capture ``test_mode`` is
+high, so every region gate is transparent like the unit gates and every
+register shifts and captures. The enable flip-flops and the wake OR are
+ordinary logic on ``clk`` and sit on the chains. A region gate's enable pin
+cannot be observed with ``test_mode`` high, so a stuck enable is found only by
+the functional runs. The netlist check that every gate's test pin is on
+``test_mode`` (design review R8) must cover the region gates.
+
+Cases for review
+^^^^^^^^^^^^^^^^
+
+Each case must leave every port as the ungated design would, and satisfy the
+stability rule in every cycle.
+
+=============================================  ================================================
+case                                           what to check
+=============================================  ================================================
+AHB reads and writes in IDLE, CONFIG, ignored  no region opens, except the lanes for one cycle
+command codes                                  after a command that reaches the engine
+a vector offered in IDLE or BIST, a beat       not taken, and the lane and tile regions stay
+offered in IDLE, PRESCAN or BIST               closed
+vectors 0 to 3 cycles after the last cycle of  every entry written; the lanes close after walk
+a walk, and vectors 100 or more cycles apart   cycle 75 and open again with ``walk_start``
+beats in FACTOR, EMIT and IMAGING with gaps,   each beat reaches its bank, ``pair_write`` is
+and the last beat of a tile                    never high for two cycles, ``tile_valid`` timing
+                                               unchanged
+STOP in IDLE, in PRESCAN (in a walk and in     the flush lands, no bank enable is left high, a
+walk cycles 72 to 75), in FACTOR (exponent     pixel in flight finishes and its weights are
+pass, a column, column 15), in EMIT with a     dropped, a held weight beat stays on the bus
+row held, in IMAGING (in a pixel, between
+pixels, with a tile waiting) and in BIST
+PRESCAN in FACTOR, EMIT and IMAGING, BIST in   as for STOP, and BIST length unchanged
+IMAGING in the middle of a pixel
+a failed pivot                                 the lanes are flushed, IDLE with the pivot flag
+``wgt_ready`` low through EMIT and through a   staging, output buffer and pixel norm hold, and
+long stretch of IMAGING                        nothing is lost while the pixel region is closed
+BIST from IDLE and after IMAGING               collar results and the BIST length of
+                                               :doc:`interface` unchanged
+scan shift and capture                         every region gate transparent, the scan shift
+                                               simulation passes through every chain
+``rst_n`` in walk cycles 70 to 76, in pixel    every region open in reset; the next prescan and
+cycles 45 to 47 and the two cycles after, in   tile match the model
+the cycle of a pair write, in BIST; both
+resets; ``hresetn`` alone
+=============================================  ================================================
+
+Registers with an enable on the free-running clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the synthesised netlist of 5ca4b34, 456 of the 873 free-running
+flip-flops have an enable in the RTL. Yosys ``clockgate`` left 443 of them
+because their group is below ``CWE_CLOCKGATE_MIN_FLOPS`` (eight flops on one
+enable net), in 157 groups of one to seven, and 13 because their clear does
+not wait for their enable (``add_base_accumulator``, ``add_pair`` and
+``add_rounded`` in each lane and bit 0 of the sequencer's ``read_address``),
+which ``clockgate`` cannot gate. The other 417 have no enable in the
+netlist. They are valid bits, state that is written in every cycle,
+synchronisers, and 32 registers that Yosys makes in its state machine and
+memory passes.
+
+==============  =====  ======  ===============================================  ===========================================
+unit            flops  region  groups                                           proposal
+==============  =====  ======  ===============================================  ===========================================
+each lane       59-68  lane    BIST collar 22, ``bank_address`` 6,              none for idle, where the region closes;
+(248 in all)                   ``inverse_address`` 6, walker 5, walk entry 6,   see below for prescan
+                               exponent pass 4, queue pointers 4, drain entry
+                               2, ``scale_amount`` 3, adder controls 4
+tile store      66     tile    four collars of 16, ``read_select``              none
+pixel norm      23     pixel   buffer state, read count, finish flags           none
+operands        12     pixel   pixel selects, three flops a lane                none
+sequencer       78     none    walk cycle 7, pixel loop 25, column and emit     regroup 70 under four enables with AND-OR
+                               state 22, slot state 10, settings 6, phase and   holds: the walk counter with
+                               status flags 8                                   ``vectors_taken``, the output shift with
+                                                                                the prescan settings, the pixel loop, and
+                                                                                the column and emit state with the slots
+BIST            9      none    group, done, fail, collar members                one enable for all nine
+controller
+weight port     18     none    pixel count 7, staged row and flags 10,          none, since their enables come from the
+                               ``emit_drop`` 1                                  output buffer's valid flags and read
+                                                                                pointer
+stream port,    2      none    ``commit_buffer``, ``acknowledge``               none, buffer state and crossing
+crossing
+==============  =====  ======  ===============================================  ===========================================
+
+We keep the threshold at eight. On the figures of release run 5 a closed gate
+(0.65 mW for 312 gates) costs less than half of one free-running register
+with an enable (4.45 mW for 753), so power alone would gate every group of
+two or more (98 more gates, 384 flops). But each new gate turns its register
+enable into a gate enable on an early clock, and most of the small groups in
+the lanes take their enables from the walker and pipeline logic, whose paths
+into gate enables already miss setup (record Prescan gating on the current
+multiply stage, section Timing). The sequencer and BIST groups are therefore
+regrouped in the RTL, as the exponent tables were, with enables formed from
+registers.
+
+In the lanes, 40 flops or so of each (the collar and the registers that only
+FACTOR loads) sit still through a walk but are clocked in every cycle of
+PRESCAN, where the lane region is open. Grouped behind gates they would save
+prescan power, but they are idle in IMAGING too, and the collar module is
+shared with the tile store, whose region is open at full load. On the figures
+of the estimate below the change would take 2.3 mW from prescan and 3.4 mW
+from full load, which moves prescan from 62.1% to 61.9% but idle from 17.4%
+to 17.7%. We leave them for the work on the prescan datapath.
+
+Estimate
+^^^^^^^^
+
+This is an estimate from the tables of the record Power breakdown of release
+run 5's final netlist (typical corner, extracted wires, clock tree), not a
+run. Its windows are 45.02, 103.40 and 161.96 mW. The region savings are the
+record's own (section Remedies): 13.90 mW in the four lanes, 0.91 mW in the
+tile store (which the record counts with the stream port's datapath, here all
+port registers) and 1.49 mW in the pixel and weight datapath in idle, and the
+last two in prescan. Eight gates and eight enable flip-flops are counted at the
+record's averages (2.1 uW for a gate, and 16.6 uW for a free-running register
+with its share of the register-only buffers), 0.15 mW in every window. The
+sequencer's 70 flops are priced at its own figure of 9.8 uW a flop (1.90 mW
+for 194) and the BIST controller at its 0.05 mW. A group saves only in the
+windows in which its enable stays low: the walk counter runs in PRESCAN, the
+pixel loop and the column, emit and slot state in IMAGING.
+
+===========================================  =======  =======  =========  =====  =======
+step                                         idle     prescan  full load  idle   prescan
+                                             (mW)     (mW)     (mW)       ratio  ratio
+===========================================  =======  =======  =========  =====  =======
+release run 5's final netlist, as measured   45.02    103.40   161.96     27.8%  63.8%
+region gates                                 28.86    101.15   162.11     17.8%  62.4%
+and the sequencer and BIST groups regrouped  28.12    100.48   161.93     17.4%  62.1%
+===========================================  =======  =======  =========  =====  =======
+
+Idle stays 3.8 mW over its limit of 15%, and prescan stays far over 40%,
+because the lanes are open and busy through PRESCAN and the shared tree above
+the taps (14.52 mW in the record) runs in every window. The prescan gating
+(e4e91c1 to 5ca4b34) came after the record's netlist. It took the sequencer's
+free-running flip-flops from 273 to 142 in synthesis (record Prescan gating on
+the current multiply stage), all outside every region, which at 9.8 uW a flop
+would take about 1.3 mW more from idle. The largest items left are the
+latency-balancing buffers (11.78 mW) and the random data that the testbench
+drives on the idle buses (6.00 mW). The estimate assumes that the region gates
+add no delay buffers to the tree, which only a run can show.
 
 Bounds
 ~~~~~~
