@@ -798,8 +798,8 @@ This section specifies them for design review. None of it is in the RTL yet.
 A region gate is a ``cwe_clock_gate`` (``sg13g2_slgcp_1`` with its test
 enable on ``test_mode``) at the region's tap in the balanced tree. It takes
 the place of the branch buffer there, and the region's unit gates and
-free-running registers hang below it. Three kinds of register stay out of
-every region. The SRAM clock pins stay on the free-running clock, because the
+free-running registers hang below it. Three things stay out of every
+region. The SRAM clock pins stay on the free-running clock, because the
 inverse banks sit in the lane regions, which run in PRESCAN, and macro power
 is not in the ratios. Port registers stay out, so that the port registers of
 one interface keep one clock depth and no gate delay is spent against the
@@ -868,7 +868,8 @@ region    enable flip-flop set for the next cycle when             wake register
 ========  =======================================================  ================
 lane k    the phase is FACTOR, EMIT or BIST, or ``walk_active``,   ``walk_start``
           a bit of ``walk_drain``, ``pixel_busy``, a bit of
-          ``pixel_tail`` or ``command_valid`` is high
+          ``pixel_tail``, ``command_valid`` or ``lane_flush`` is
+          high
 tile      ``write_enable`` or ``pixel_busy`` is high, the phase    ``write_enable``
           is IMAGING with ``tile_valid`` high, or the phase is
           BIST
@@ -899,6 +900,9 @@ lane, a walk           walk cycle 0            walk cycle 0, by     walk cycle 7
 lane, a pixel          pixel cycle 2 (first    pixel cycle 1        two cycles after pixel   one cycle later
                        slot)                                        cycle 47 (the last
                                                                     partial sums leave)
+lane, a flush in       cycle f                 cycle f              cycle f + 1 (the         cycle f + 1
+cycle f                                                             multiply stage and the
+                                                                    read captures)
 tile, a beat taken in  cycle a + 1 (pair       cycle a + 1, by the  cycle a + 2              cycle a + 2
 cycle a                write registers)        wake register        (``pair_write`` clears)
 tile, a pixel          pixel cycle 0           pixel cycle 0        pixel cycle 2 (second    one cycle after
@@ -910,21 +914,39 @@ pixel, EMIT            first cycle of EMIT     column 15            last row int
 =====================  ======================  ===================  =======================  ===================
 
 The lanes run through FACTOR, EMIT and BIST by phase, since these phases keep
-the lanes busy for most of their length and lie in no power window. FACTOR starts in walk
-cycle 72 of the last walk, while ``walk_drain`` still holds the lanes open,
-and a command or a failed pivot flushes the lanes in the cycle after it,
-which ``command_valid`` or the FACTOR phase opens. In IMAGING the lanes,
-the tile store and the pixel datapath follow the pixels, so they close while
-the engine waits for a tile. The stream port takes beats only in FACTOR,
-EMIT and IMAGING (see :doc:`interface`, section Sensitivity stream), and in
-each of these it can stay ready for a long time with no beat arriving, so the
-tile region follows the beats rather than the phase or ``sens_tready``.
+the lanes busy for most of their length and lie in no power window. FACTOR
+starts in walk cycle 72 of the last walk, while ``walk_drain`` still holds the
+lanes open, and a command or a failed pivot flushes the lanes in the cycle
+after it, which ``command_valid`` or the FACTOR phase opens. The flush does
+not clear ``multiply_load``, ``combine_load`` or ``read_pending``, so the
+product, pair and capture registers take one more step after it, and
+``lane_flush`` keeps the lanes open for that cycle. In IMAGING the lanes, the
+tile store and the pixel datapath follow the pixels, so they close while the
+engine waits for a tile. The stream port takes beats only in FACTOR, EMIT and
+IMAGING (see :doc:`interface`, section Sensitivity stream), and in each of
+these it can stay ready for a long time with no beat arriving, so the tile
+region follows the beats rather than the phase or ``sens_tready``.
+
+We modelled these enables in a monitor bound into the RTL of 5ca4b34 (an
+experiment that is not in the repository). At every edge that a closed gate
+would stop, it compared every register of every region with its value a
+cycle before. In the testbench's twelve runs it found no change. Left out one
+at a time, ``lane_flush``, the lanes' ``pixel_tail``, either wake register,
+``tile_valid``, the column 15 term and ``norm_busy`` each gave changes.
+``walk_drain`` cut to two cycles gave changes only in a copy of the nominal
+run with vectors up to 11 cycles late, since no run of the testbench leaves
+a gap of four cycles or more after a walk: ``bank_enable`` and
+``bank_write`` then stay high for a second cycle, and the bank would write
+the entry again.
 
 One register breaks the stability rule as the RTL stands. ``pair_buffer`` in
 ``cwe_tile_store`` takes ``write_buffer`` in every cycle, and
 ``write_buffer`` moves whenever the stream port is ready, with or without a
 beat. It is used only with ``pair_write``, so it must load only with a write,
-as ``pair_address`` does. Every bank access stays the same.
+as ``pair_address`` does. Every bank access stays the same. The monitor did
+not see it, because it moves only when the stream opens again after a
+command has aborted a tile of buffer B and no beat is written in the first
+ready cycle.
 
 Timing and the tree
 ^^^^^^^^^^^^^^^^^^^
@@ -995,8 +1017,9 @@ AHB reads and writes in IDLE, CONFIG, ignored  no region opens, except the lanes
 command codes                                  after a command that reaches the engine
 a vector offered in IDLE or BIST, a beat       not taken, and the lane and tile regions stay
 offered in IDLE, PRESCAN or BIST               closed
-vectors 0 to 3 cycles after the last cycle of  every entry written; the lanes close after walk
-a walk, and vectors 100 or more cycles apart   cycle 75 and open again with ``walk_start``
+vectors 0 to 11 cycles after the last cycle   every entry written; the lanes close after walk
+of a walk, and vectors 100 or more cycles      cycle 75 and open again with ``walk_start``
+apart
 beats in FACTOR, EMIT and IMAGING with gaps,   each beat reaches its bank, ``pair_write`` is
 and the last beat of a tile                    never high for two cycles, ``tile_valid`` timing
                                                unchanged
@@ -1093,7 +1116,10 @@ with its share of the register-only buffers), 0.15 mW in every window. The
 sequencer's 70 flops are priced at its own figure of 9.8 uW a flop (1.90 mW
 for 194) and the BIST controller at its 0.05 mW. A group saves only in the
 windows in which its enable stays low: the walk counter runs in PRESCAN, the
-pixel loop and the column, emit and slot state in IMAGING.
+pixel loop and the column, emit and slot state in IMAGING. The monitor above
+found every region closed through the workload run's idle window, the lanes
+open and the tile and pixel regions closed through its prescan window, and
+every region open through its full-load window, as the estimate assumes.
 
 ===========================================  =======  =======  =========  =====  =======
 step                                         idle     prescan  full load  idle   prescan
