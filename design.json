@@ -2,6 +2,7 @@
   "top": "zeballos_cwe",
   "files": [
     "rtl/cwe_clock_gate.sv",
+    "rtl/cwe_region_gate.sv",
     "rtl/cwe_sync.sv",
     "rtl/cwe_reset_sync.sv",
     "rtl/cwe_cdc_handshake.sv",
@@ -19,6 +20,7 @@
     "rtl/cwe_lane.sv",
     "rtl/cwe_pixel_norm.sv",
     "rtl/cwe_weight_port.sv",
+    "rtl/cwe_region_control.sv",
     "rtl/cwe_sequencer.sv",
     "rtl/zeballos_cwe.sv"
   ],

@@ -4,6 +4,20 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register copies
+# opt_merge folds registers that several units load alike, such as the
+# sequencer's phase and flush copies for the lanes, into one flop. A keep on
+# the wire does not stop it, but a keep on the flop cell does, so every flop
+# that drives a wire marked keep_copy gets one. The counts must match, or a
+# marked variable has not become a flop of its own.
+set copy_wires [lindex [tee -q -s result.string select -count a:keep_copy] 0]
+set copy_flops [lindex [tee -q -s result.string select -count a:keep_copy %ci1 t:\$*dff* %i] 0]
+if {$copy_wires == 0 || $copy_flops != $copy_wires} {
+    error "keep_copy: $copy_wires marked wires, $copy_flops flops driving them"
+}
+setattr -set keep 1 a:keep_copy %ci1 t:\$*dff* %i
+puts "Register copies kept: $copy_flops"
+
 # Coarse and fine generic synthesis
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -10,6 +10,7 @@ module cwe_lane #(
     parameter int LANE = 0
 ) (
     input  logic               clk,
+    input  logic               region_clock,
     input  logic               reset_n,
 
     // Phase and abort
@@ -668,7 +669,7 @@ module cwe_lane #(
     assign sample_request = walk_mux;
     assign sample_index = entry_coil;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             walk_active <= 1'b0;
             walk_odd <= 1'b0;
@@ -707,7 +708,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (walk_start) begin
             walk_shift <= product_shift;
         end
@@ -743,7 +744,7 @@ module cwe_lane #(
     // (modulo 4). Its 24 flops then share one enable and one clock gate,
     // where a write by slot would leave them on the free-running clock in
     // groups of six.
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             exponent_count <= '0;
         end else if (exponent_start) begin
@@ -753,7 +754,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             exponent_active <= 1'b0;
             exponent_slot <= '0;
@@ -840,7 +841,7 @@ module cwe_lane #(
     assign walker_blocked = task_first && task_queued && reserved >= 6'(QUEUE_ENTRIES);
     assign walker_issue = phase == PHASE_FACTOR && walker_active && !drain_saturate && !walker_blocked && !flush;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             task_active <= 1'b0;
             task_slot <= '0;
@@ -934,7 +935,7 @@ module cwe_lane #(
     assign decide_reads = decide_kind == OP_EXPONENT || decide_kind == OP_INIT || decide_kind == OP_MAC || decide_kind == OP_EMIT;
 
     // Covariance bank port, registered at the macro pins
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             bank_enable <= 1'b0;
             bank_write <= 1'b0;
@@ -954,7 +955,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (walk_stage[8]) begin
             bank_address <= walk_address[3];
             bank_write_data <= walk_write_data;
@@ -970,14 +971,14 @@ module cwe_lane #(
 
     // The capture registers beside the banks are the only loads of A_DOUT.
     // They take BIST reads too, for the collar to compare a cycle later.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (read_pending || bist_capture[0]) begin
             read_word <= bank_read_data;
         end
     end
 
     // Operation stages
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             access_kind <= OP_NONE;
             capture_kind <= OP_NONE;
@@ -1008,7 +1009,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (decide_kind != OP_NONE) begin
             access_op <= decide_op;
         end
@@ -1041,7 +1042,7 @@ module cwe_lane #(
     assign row_index = access_op.index;
 
     // Each bus into the lane ends in its own register, with no logic in front
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (walk_stage[1]) begin
             sample_operand <= sample_bus;
         end
@@ -1054,7 +1055,7 @@ module cwe_lane #(
     end
 
     // Inverse bank port, written in EMIT and read in IMAGING only
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             inverse_enable <= 1'b0;
             inverse_write <= 1'b0;
@@ -1074,7 +1075,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (combine_kind == OP_EMIT) begin
             inverse_address <= combine_op.address;
             inverse_write_data <= {emit_value_imag_bank, emit_value_real};
@@ -1083,7 +1084,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (inverse_pending || bist_capture[1]) begin
             inverse_capture <= inverse_read_data;
         end
@@ -1123,7 +1124,7 @@ module cwe_lane #(
     // which brings a new x_i, loads it. With the digits still, only the rows
     // of nonzero digits move with each x_j on the a side. A walk entry reads
     // nothing above bit 32 of its product, so multiply_wide stays low for it.
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             mult_select <= '0;
             multiply_load <= 1'b0;
@@ -1205,7 +1206,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (mult_select != '0) begin
             for (int m = 0; m < 4; m++) begin
                 operand_a[m] <= mult_a[m];
@@ -1257,7 +1258,7 @@ module cwe_lane #(
     // A walk product is exact in bits 32 to 0, and the low bits of every sum
     // behind it depend on nothing higher, so the bits above load only with
     // multiply_wide.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (multiply_load) begin
             for (int m = 0; m < 4; m++) begin
                 product_sum[m][32:0] <= product_sum_next[m][32:0];
@@ -1278,7 +1279,7 @@ module cwe_lane #(
 
     // Combine controls, registered from the multiply stage. combine_wide
     // loads the sums above bit 32 for every operation except a walk entry.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (walk_stage[3]) begin
             combine_load <= 1'b1;
             combine_wide <= 1'b0;
@@ -1298,7 +1299,7 @@ module cwe_lane #(
     assign pair_sum_real = product_sum[0] + product_carry[0] + product_sum[1] + product_carry[1] + correction[0];
     assign pair_sum_imag = product_sum[2] + product_carry[2] + product_sum[3] + product_carry[3] + correction[1];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (combine_load) begin
             pair_real[32:0] <= pair_sum_real[32:0];
             pair_imag[32:0] <= pair_sum_imag[32:0];
@@ -1315,7 +1316,7 @@ module cwe_lane #(
     // c_i + c_k + g) with sat32 and goes straight into the accumulator, and
     // EMIT gives Q = sat16(rnd(conj(Mm), F_j - X_k)), whose diagonal carries
     // X_k in its imaginary half on the bus but 0 in the bank.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (capture_kind == OP_INIT || capture_kind == OP_EMIT) begin
             convert_plan <= convert_setup(capture_op.shift, capture_kind == OP_EMIT);
         end
@@ -1356,7 +1357,7 @@ module cwe_lane #(
     assign diagonal_bits = bit_length(operand_kind == OP_EXPONENT ? read_word[31:0] : 32'd0);
     assign diagonal_exponent = (signed'({2'b00, exponent_bits}) - 8'sd29 - 8'(exponent_offset)) >>> 1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (exponent_valid) begin
             coil_exponent <= {6'(diagonal_exponent), coil_exponent[3:1]};
         end
@@ -1368,7 +1369,7 @@ module cwe_lane #(
     // never share it. The controls keep their value between operations, so
     // that the adder inputs move only when an operation needs them, and a
     // unit task, which pushes zero, clears them.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (walk_stage[5]) begin
             add_base_accumulator <= 1'b0;
             add_base_read <= !walk_skip;
@@ -1394,7 +1395,7 @@ module cwe_lane #(
 
     // Shift of the column's scale, loaded a cycle after y_k so that it comes
     // from flops
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             scale_loaded <= 1'b0;
         end else begin
@@ -1402,7 +1403,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (scale_loaded) begin
             scale_amount <= scale_h < 7'd16 ? 5'd0 : scale_h > 7'd36 ? 5'd20 : 5'(scale_h - 7'd16);
         end
@@ -1437,7 +1438,7 @@ module cwe_lane #(
     assign term_high_next_real = ({24{add_pair}} & pair_real[47:24]) | ({24{add_rounded}} & 24'(signed'(rounded_real[36:25])));
     assign term_high_next_imag = ({24{add_pair}} & pair_imag[47:24]) | ({24{add_rounded}} & 24'(signed'(rounded_imag[36:25])));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (low_active) begin
             low_real <= low_sum_real[23:0];
             low_imag <= low_sum_imag[23:0];
@@ -1466,7 +1467,7 @@ module cwe_lane #(
         high_sum_imag = 24'(add_select(base_imag, term_high_imag, low_carry_imag));
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (high_active) begin
             total_real[32:0] <= {high_sum_real[8:0], low_real};
             total_imag[32:0] <= {high_sum_imag[8:0], low_imag};
@@ -1480,7 +1481,7 @@ module cwe_lane #(
     // An init read loads the low accumulator from the combine stage and the
     // high one a cycle later, each while the previous task's last term, one
     // stage on, goes to the queue and not back here.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (combine_kind == OP_INIT) begin
             accumulator_low_real <= init_real[23:0];
             accumulator_low_imag <= init_imag[23:0];
@@ -1518,7 +1519,7 @@ module cwe_lane #(
     // down by h - 1 share one register, each with its round bit in bit 0. A
     // scale keeps only the bits from 15 up, because h is at least 16. A
     // prescan product fits in 33 bits, and bit 32 is its sign.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (walk_stage[5]) begin
             rounded_real <= signed'({{3{pair_real[32]}}, pair_real[32:0], 1'b0}) >>> walk_shift;
             rounded_imag <= signed'({{3{pair_imag[32]}}, pair_imag[32:0], 1'b0}) >>> walk_shift;
@@ -1550,7 +1551,7 @@ module cwe_lane #(
     // has claimed, so reads go first and the drains fill the gaps.
     assign drain_issue = phase == PHASE_FACTOR && queue_count != 3'd0 && (scale_held || scale_valid) && capture_kind == OP_NONE && !flush;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             queue_head <= '0;
             queue_tail <= '0;
@@ -1595,7 +1596,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (scale_valid && phase == PHASE_FACTOR) begin
             scale_y <= scale_mantissa;
             scale_h <= scale_shift;
@@ -1616,7 +1617,7 @@ module cwe_lane #(
 
     // A push may reuse the entry in the cycle after its drain issues, so the
     // drain takes everything it needs from the queue in its operand stage.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (drain_operand) begin
             drain_address[2] <= queue_address[drain_entry];
             drain_unit[2] <= queue_unit[drain_entry];
@@ -1660,7 +1661,7 @@ module cwe_lane #(
     // The magnitude for the row exponent is taken a cycle after the clamp, from
     // registers, so an Mm entry reaches report_magnitude two cycles after it is
     // written. The sequencer allows for that after the column barrier.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (drain_saturate && drain_m[5]) begin
             report_next_row <= drain_row[5];
             report_real <= drain_result_real;
@@ -1674,7 +1675,7 @@ module cwe_lane #(
     // saturate stage, because the sequencer needs two cycles to start the next
     // column and the drain's write and row buffer entry land before the first
     // read.
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge region_clock or negedge reset_n) begin
         if (!reset_n) begin
             overflow <= 1'b0;
             saturated <= 1'b0;
@@ -1705,7 +1706,7 @@ module cwe_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (operand_kind == OP_EXPONENT) begin
             exponent_row <= operand_op.index;
             exponent_bits <= diagonal_bits;
@@ -1740,7 +1741,7 @@ module cwe_lane #(
     assign result_pixel = pixel_last && !(multiply_kind == OP_MAC && multiply_op.fill)
         && !(drain_saturate && drain_fill[5]) && combine_kind != OP_EMIT;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge region_clock) begin
         if (result_load) begin
             result_data[71:36] <= result_pixel ? {high_sum_imag[11:0], low_imag} : 36'd0;
         end
@@ -1797,7 +1798,7 @@ module cwe_lane #(
     cwe_mbist_collar #(
         .ADDRESS_WIDTH(6)
     ) collar (
-        .clk               (clk),
+        .clk               (region_clock),
         .reset_n           (reset_n),
         .start             (bist_start),
         .member            (bist_member),

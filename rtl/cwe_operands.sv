@@ -5,6 +5,7 @@
 // coil move, and they move once, at a clock edge.
 module cwe_operands (
     input  logic         clk,
+    input  logic         pixel_clock,
     input  logic         reset_n,
 
     // Samples, from the held vector of the sample port
@@ -78,7 +79,7 @@ module cwe_operands (
     end
 
     // Pixel register, coils 0 to 7 from the first read and 8 to 15 from the second
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pixel_clock) begin
         if (pixel_load[0]) begin
             pixel[255:0] <= tile_data;
         end
@@ -88,7 +89,7 @@ module cwe_operands (
     end
 
     // Pixel buses, one cycle behind the slot that asks for them
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge pixel_clock or negedge reset_n) begin
         if (!reset_n) begin
             pixel_select_valid <= '0;
         end else begin
@@ -96,7 +97,7 @@ module cwe_operands (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pixel_clock) begin
         for (int lane = 0; lane < 4; lane++) begin
             if (pixel_request[lane]) begin
                 pixel_select[4*lane+:4] <= pixel_index[4*lane+:4];

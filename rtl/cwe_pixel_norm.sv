@@ -34,7 +34,10 @@ module cwe_pixel_norm (
     output logic [3:0]   weight_index,
     output logic [31:0]  weight_data,
     output logic         weight_zero_norm,
-    input  logic         weight_ready
+    input  logic         weight_ready,
+
+    // Region gate activity
+    output logic         busy
 );
 
     // Lane sum and alignment shift
@@ -698,6 +701,10 @@ module cwe_pixel_norm (
             end
         end
     end
+
+    // A pixel anywhere in the pipeline, a buffer or the finish pass
+    assign busy = sum_valid || aligned_valid || operand_valid || partial_valid || product_valid || norm_final
+        || norm_done || weight_valid || buffer_busy != '0 || buffer_full != '0 || finish_state != FINISH_IDLE;
 
     // Every weight is taken as it is offered
     always @(posedge clock) begin

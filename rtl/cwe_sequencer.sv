@@ -109,7 +109,14 @@ module cwe_sequencer (
 
     // Memory BIST
     output logic         bist_start,
-    input  logic         bist_done
+    input  logic         bist_done,
+
+    // Region gate activity
+    output logic         phase_move,
+    output logic         walk_active,
+    output logic         column_running,
+    output logic         pixel_busy,
+    output logic [1:0]   pixel_tail
 );
 
     localparam logic [2:0] PHASE_IDLE    = 3'd0;
@@ -156,7 +163,6 @@ module cwe_sequencer (
 
     // Prescan
     logic [10:0] vectors_taken;
-    logic        walk_active;
     logic [6:0]  walk_cycle;
     logic        prescan_finish;
     logic [1:0]  prescan_drain;
@@ -174,7 +180,6 @@ module cwe_sequencer (
     logic signed [7:0] report_candidate [4];
     logic signed [7:0] pair_max [2];
     logic [3:0]        report_seen;
-    logic              column_running;
     logic              column_armed;
     logic              barrier;
     logic [3:0]        x_store;
@@ -199,8 +204,6 @@ module cwe_sequencer (
     logic        emit_rewind;
     logic [5:0]  row_end_delay_valid;
     logic [3:0]  row_end_delay_row [6];
-    logic        pixel_busy;
-    logic [1:0]  pixel_tail;
     logic [5:0]  pixel_cycle;
     logic [6:0]  pixel_index;
     logic        pixel_start;
@@ -224,6 +227,10 @@ module cwe_sequencer (
     assign leave = do_prescan || do_stop || do_bist;
     assign imaging_entry = do_image || (phase == PHASE_EMIT && factor_taken && !leave);
     assign stream_phase = phase == PHASE_FACTOR || phase == PHASE_EMIT || phase == PHASE_IMAGING;
+
+    // Every cycle at whose end the phase register moves, for the region gates
+    assign phase_move = leave || do_image || prescan_finish || pivot_fail || emit_begin
+        || (phase == PHASE_EMIT && factor_taken) || (phase == PHASE_BIST && bist_armed && bist_done);
 
     // Phase
     always_ff @(posedge clk or negedge reset_n) begin

@@ -4,9 +4,11 @@
 // collar. A read in cycle t is in read_data from cycle t+2 until the next read,
 // and a write is taken by the bank two cycles after it arrives. The collars
 // compare BIST reads from the capture registers, so read_data also follows the
-// BIST.
+// BIST. Each channel runs on its own region clock and keeps its own copy of the
+// read select and pending flag, and the banks run on clk.
 module cwe_tile_store (
     input  logic         clk,
+    input  logic [3:0]   pair_clock,
     input  logic         reset_n,
 
     // Write side
@@ -35,8 +37,6 @@ module cwe_tile_store (
     logic [3:0]       pair_buffer;
     logic [7:0]       pair_address       [4];
     logic [63:0]      pair_data          [4];
-    logic             read_pending;
-    logic             read_select;
 
     logic [7:0]       bank_enable;
     logic [7:0]       bank_write;
@@ -51,26 +51,63 @@ module cwe_tile_store (
     logic [63:0]      bist_write_data    [4];
     logic [1:0]       bist_capture       [4];
 
-    // Write registers in the pair channels
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            pair_write <= '0;
-            pair_buffer <= '0;
-        end else begin
-            for (int pair = 0; pair < 4; pair++) begin
-                pair_write[pair] <= write_enable && write_half == pair[1];
-                pair_buffer[pair] <= write_buffer;
-            end
-        end
-    end
+    // Pair channels. The buffer bit loads only with a write, so that a ready
+    // cycle without a beat changes nothing here.
+    for (genvar pair = 0; pair < 4; pair++) begin : channel
+        logic        write;
+        logic        buffer;
+        logic [7:0]  address;
+        logic [63:0] data;
+        logic        pending;
+        logic        select;
+        logic [63:0] capture;
 
-    always_ff @(posedge clk) begin
-        for (int pair = 0; pair < 4; pair++) begin
-            if (write_enable && write_half == pair[1]) begin
-                pair_address[pair] <= write_address;
-                pair_data[pair] <= write_data[64*pair[0]+:64];
+        always_ff @(posedge pair_clock[pair] or negedge reset_n) begin
+            if (!reset_n) begin
+                write <= 1'b0;
+                buffer <= 1'b0;
+            end else begin
+                write <= write_enable && write_half == pair[1];
+                if (write_enable && write_half == pair[1]) begin
+                    buffer <= write_buffer;
+                end
             end
         end
+
+        always_ff @(posedge pair_clock[pair]) begin
+            if (write_enable && write_half == pair[1]) begin
+                address <= write_address;
+                data <= write_data[64*pair[0]+:64];
+            end
+        end
+
+        // Read capture after the A/B mux, the only load of A_DOUT. In BIST
+        // the select holds the member under test from the start of the run.
+        always_ff @(posedge pair_clock[pair] or negedge reset_n) begin
+            if (!reset_n) begin
+                pending <= 1'b0;
+                select <= 1'b0;
+            end else begin
+                pending <= read_enable;
+                if (bist_start) begin
+                    select <= bist_member;
+                end else if (read_enable) begin
+                    select <= read_buffer;
+                end
+            end
+        end
+
+        always_ff @(posedge pair_clock[pair]) begin
+            if (pending || bist_capture[pair] != '0) begin
+                capture <= select ? bank_read_data[pair+4] : bank_read_data[pair];
+            end
+        end
+
+        assign pair_write[pair] = write;
+        assign pair_buffer[pair] = buffer;
+        assign pair_address[pair] = address;
+        assign pair_data[pair] = data;
+        assign read_data[64*pair+:64] = capture;
     end
 
     // Bank selection. A bank is enabled only in a cycle in which it is used.
@@ -86,30 +123,6 @@ module cwe_tile_store (
     end
 
     assign bank_active = |bank_enable;
-
-    // Read capture after the A/B mux, the only load of A_DOUT. In BIST the
-    // select holds the member under test from the start of the run.
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            read_pending <= 1'b0;
-            read_select <= 1'b0;
-        end else begin
-            read_pending <= read_enable;
-            if (bist_start) begin
-                read_select <= bist_member;
-            end else if (read_enable) begin
-                read_select <= read_buffer;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int pair = 0; pair < 4; pair++) begin
-            if (read_pending || bist_capture[pair] != '0) begin
-                read_data[64*pair+:64] <= read_select ? bank_read_data[pair+4] : bank_read_data[pair];
-            end
-        end
-    end
 
     // Banks
     cwe_sram_256x64 tile_bank_0 (
@@ -237,7 +250,7 @@ module cwe_tile_store (
         cwe_mbist_collar #(
             .ADDRESS_WIDTH(8)
         ) collar (
-            .clk               (clk),
+            .clk               (pair_clock[pair]),
             .reset_n           (reset_n),
             .start             (bist_start),
             .member            (bist_member),

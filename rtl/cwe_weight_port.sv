@@ -6,6 +6,7 @@
 // dropped and the sequencer sends it again.
 module cwe_weight_port (
     input  logic         clk,
+    input  logic         staging_clock,
     input  logic         reset_n,
 
     // Weight bus
@@ -103,7 +104,7 @@ module cwe_weight_port (
     // Staging register, cleared for EMIT because the zeros above the diagonal
     // are never written. The clear sits inside the coil's enable, because
     // synthesis gates the clock only of flops whose reset waits for the enable.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge staging_clock) begin
         for (int coil = 0; coil < 16; coil++) begin
             if (emit_start || coil_write[coil]) begin
                 if (emit_start) begin

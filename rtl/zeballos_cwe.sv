@@ -1,6 +1,7 @@
 // Zeballos-CWE noise-decorrelation and SNR-combining weight engine
 module zeballos_cwe #(
-    parameter int LANES = 4
+    parameter int LANES = 4,
+    parameter bit REGION_GATES = 1'b1
 ) (
     // Clocks and resets
     input  logic         clk,
@@ -302,6 +303,13 @@ module zeballos_cwe #(
     logic [3:0]   emit_resume_row;
     logic         factor_taken;
 
+    logic         phase_move;
+    logic         walk_active;
+    logic         column_running;
+    logic         pixel_busy;
+    logic [1:0]   pixel_tail;
+    logic         norm_busy;
+
     logic         bist_start;
     logic         lane_collar_start;
     logic         lane_collar_member;
@@ -395,7 +403,92 @@ module zeballos_cwe #(
         .emit_resume_row     (emit_resume_row),
         .factor_taken        (factor_taken),
         .bist_start          (bist_start),
-        .bist_done           (bist_done)
+        .bist_done           (bist_done),
+        .phase_move          (phase_move),
+        .walk_active         (walk_active),
+        .column_running      (column_running),
+        .pixel_busy          (pixel_busy),
+        .pixel_tail          (pixel_tail)
+    );
+
+    // Region gates
+    // Each lane, each tile pair channel, the pixel datapath and the weight
+    // staging register run on a gated copy of clk. The SRAM clocks, the port
+    // registers, the crossings and the reset synchroniser stay on clk.
+    logic       lane_open_next;
+    logic       tile_open_next;
+    logic       pixel_open_next;
+    logic [3:0] lane_clock;
+    logic [3:0] tile_clock;
+    logic       pixel_clock;
+    logic       staging_clock;
+
+    cwe_region_control region_control (
+        .clk            (clk),
+        .reset_n        (engine_reset_n),
+        .phase          (phase),
+        .phase_move     (phase_move),
+        .command_valid  (command_valid),
+        .lane_flush     (lane_flush),
+        .walk_active    (walk_active),
+        .column_running (column_running),
+        .column         (column),
+        .pixel_busy     (pixel_busy),
+        .pixel_tail     (pixel_tail),
+        .write_enable   (write_enable),
+        .tile_valid     (tile_valid),
+        .norm_busy      (norm_busy),
+        .lane_open_next (lane_open_next),
+        .tile_open_next (tile_open_next),
+        .pixel_open_next(pixel_open_next)
+    );
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_region
+        cwe_region_gate #(
+            .GATED(REGION_GATES)
+        ) region_gate (
+            .clk         (clk),
+            .reset_n     (engine_reset_n),
+            .test_mode   (test_mode),
+            .open_next   (lane_open_next),
+            .wake        (walk_start),
+            .region_clock(lane_clock[lane])
+        );
+    end
+
+    for (genvar pair = 0; pair < 4; pair++) begin : tile_region
+        cwe_region_gate #(
+            .GATED(REGION_GATES)
+        ) region_gate (
+            .clk         (clk),
+            .reset_n     (engine_reset_n),
+            .test_mode   (test_mode),
+            .open_next   (tile_open_next),
+            .wake        (write_enable),
+            .region_clock(tile_clock[pair])
+        );
+    end
+
+    cwe_region_gate #(
+        .GATED(REGION_GATES)
+    ) pixel_gate (
+        .clk         (clk),
+        .reset_n     (engine_reset_n),
+        .test_mode   (test_mode),
+        .open_next   (pixel_open_next),
+        .wake        (1'b0),
+        .region_clock(pixel_clock)
+    );
+
+    cwe_region_gate #(
+        .GATED(REGION_GATES)
+    ) staging_gate (
+        .clk         (clk),
+        .reset_n     (engine_reset_n),
+        .test_mode   (test_mode),
+        .open_next   (pixel_open_next),
+        .wake        (1'b0),
+        .region_clock(staging_clock)
     );
 
     // Sample port and operand buses
@@ -422,6 +515,7 @@ module zeballos_cwe #(
 
     cwe_operands operands (
         .clk           (clk),
+        .pixel_clock   (pixel_clock),
         .reset_n       (engine_reset_n),
         .sample_vector (sample_vector),
         .sample_request(sample_request),
@@ -451,6 +545,7 @@ module zeballos_cwe #(
         .LANE(0)
     ) lane_0 (
         .clk             (clk),
+        .region_clock    (lane_clock[0]),
         .reset_n         (engine_reset_n),
         .phase           (lane_phase),
         .flush           (lane_flush),
@@ -508,6 +603,7 @@ module zeballos_cwe #(
         .LANE(1)
     ) lane_1 (
         .clk             (clk),
+        .region_clock    (lane_clock[1]),
         .reset_n         (engine_reset_n),
         .phase           (lane_phase),
         .flush           (lane_flush),
@@ -565,6 +661,7 @@ module zeballos_cwe #(
         .LANE(2)
     ) lane_2 (
         .clk             (clk),
+        .region_clock    (lane_clock[2]),
         .reset_n         (engine_reset_n),
         .phase           (lane_phase),
         .flush           (lane_flush),
@@ -622,6 +719,7 @@ module zeballos_cwe #(
         .LANE(3)
     ) lane_3 (
         .clk             (clk),
+        .region_clock    (lane_clock[3]),
         .reset_n         (engine_reset_n),
         .phase           (lane_phase),
         .flush           (lane_flush),
@@ -687,7 +785,7 @@ module zeballos_cwe #(
     );
 
     cwe_pixel_norm pixel_norm (
-        .clock           (clk),
+        .clock           (pixel_clock),
         .reset_n         (engine_reset_n),
         .part_valid      (result_valid[0] && lane_phase == PHASE_IMAGING),
         .part_index      (result_index[3:0]),
@@ -705,7 +803,8 @@ module zeballos_cwe #(
         .weight_index    (weight_index),
         .weight_data     (weight_data),
         .weight_zero_norm(weight_zero_norm),
-        .weight_ready    (weight_ready)
+        .weight_ready    (weight_ready),
+        .busy            (norm_busy)
     );
 
     // Sensitivity stream and tile store
@@ -731,6 +830,7 @@ module zeballos_cwe #(
 
     cwe_tile_store tile_store (
         .clk          (clk),
+        .pair_clock   (tile_clock),
         .reset_n      (engine_reset_n),
         .write_open   (stream_enable),
         .write_enable (write_enable),
@@ -757,6 +857,7 @@ module zeballos_cwe #(
     // Weight port
     cwe_weight_port weight_port (
         .clk            (clk),
+        .staging_clock  (staging_clock),
         .reset_n        (engine_reset_n),
         .wgt_data       (wgt_data),
         .wgt_valid      (wgt_valid),

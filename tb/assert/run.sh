@@ -56,7 +56,7 @@ verilator --binary --timing --assert -j "${BENCH_ASSERT_JOBS:-3}" --timescale "$
   -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --Mdir "$out/obj" --top-module zeballos_cwe_tb -o bench -Itb \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/gate/sg13g2_slgcp_1.v \
   $rtl $(cat "$out/bench_files") tb/assert/cwe_power_checks.sv > "$out/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/bench" ]; then
   grep -m 10 "%Error" "$out/build.log"

@@ -57,6 +57,7 @@ module cwe_lane_tb;
             .LANE(l)
         ) lane (
             .clk             (clk),
+            .region_clock    (clk),
             .reset_n         (reset_n),
             .phase           (phase),
             .flush           (1'b0),

@@ -24,6 +24,10 @@ module cwe_tile_store_tb;
     logic         bist_member = 1'b0;
     logic [3:0]   bist_done;
     logic [3:0]   bist_fail;
+    logic [3:0]   pair_clock;
+
+    // every channel on the free-running clock
+    assign pair_clock = {4{clk}};
 
     cwe_tile_store dut (.*);
 
