@@ -225,6 +225,42 @@ bench-assert-case:
 		{ echo "the case failed, but not on the operand check"; tail -3 build/bench_assert_operand.log; exit 1; }
 	@echo "bench-assert case failed on the operand check, as it must"
 
+# The gated design beside its ungated twin, every port and region register
+# compared in every cycle, and three cases that must fail
+.PHONY: bench-lockstep bench-lockstep-cases region-clocks region-clocks-case
+bench-lockstep:
+	tb/lockstep/run.sh
+
+LOCKSTEP_CASES = tests/cases/lockstep_walk_term_removed.sed tests/cases/lockstep_enable_held_high.sed \
+	tests/cases/lockstep_enable_cleared_in_reset.sed
+
+bench-lockstep-cases:
+	@mkdir -p build
+	@for case in $(LOCKSTEP_CASES); do \
+		log=build/bench_lockstep_$$(basename $$case .sed).log; \
+		if tb/lockstep/run.sh $$case > $$log 2>&1; then \
+			echo "$$case: the lockstep run passed, but it must fail"; exit 1; \
+		fi; \
+		grep -q "^fail " $$log || { echo "$$case: the lockstep run stopped without a failed check"; tail -3 $$log; exit 1; }; \
+		echo "$$case: $$(grep -m 1 '^fail ' $$log | cut -c 1-160)"; \
+	done
+
+# Region gates, enable cones and the clock of every flip-flop in the synthesised netlist
+region-clocks:
+	$(SYSTEM_PYTHON) scripts/checks/region_clocks.py $(FLOW_RESULTS)/1_2_yosys.v
+
+region-clocks-case:
+	@mkdir -p build
+	sed -f tests/cases/region_clocks_lane_on_clk.sed $(FLOW_RESULTS)/1_2_yosys.v > build/region_clocks_case.v
+	@if cmp -s $(FLOW_RESULTS)/1_2_yosys.v build/region_clocks_case.v; then \
+		echo "tests/cases/region_clocks_lane_on_clk.sed changed nothing"; exit 1; \
+	fi
+	@if $(SYSTEM_PYTHON) scripts/checks/region_clocks.py build/region_clocks_case.v > build/region_clocks_case.log 2>&1; then \
+		echo "tests/cases/region_clocks_lane_on_clk.sed: the check passed, but it must fail"; exit 1; \
+	fi
+	@grep -m 1 "behind no region gate, expected lane_region\[0\]" build/region_clocks_case.log || \
+		{ echo "the case failed, but not on a lane 0 register"; tail -3 build/region_clocks_case.log; exit 1; }
+
 # CI stops the flow at global placement and judges that database. The RTL
 # checks run beside synthesis and placement, each with its own threads.
 CI_FLOW_CORES ?= 6
@@ -242,11 +278,13 @@ ci-rtl:
 ci-assert:
 	$(MAKE) --no-print-directory bench-assert
 	$(MAKE) --no-print-directory bench-assert-case
+	$(MAKE) --no-print-directory bench-lockstep
+	$(MAKE) --no-print-directory bench-lockstep-cases
 
 ci-layout:
 	$(MAKE) --no-print-directory global-place FLOW_CORES=$(CI_FLOW_CORES)
 	$(MAKE) --no-print-directory -j 3 --output-sync=line early check-floorplan check-floorplan-cases \
-		$(CI_PLACED) SIGNOFF_CORES=$(CI_FLOW_CORES)
+		region-clocks region-clocks-case $(CI_PLACED) SIGNOFF_CORES=$(CI_FLOW_CORES)
 
 # Power windows of the workload and the static drop at the five feed points
 power:

@@ -160,12 +160,29 @@
   int sample_late = 0;
   int sample_hold = 0;
 
+  // A slow source offers the next vector 4, 5, 11, 72 or 100 to 500 cycles
+  // after the last cycle of a walk, or at a random time up to 20 cycles after it.
+  bit sample_slow = 1'b0;
+  int sample_slow_gaps[5] = '{4, 5, 11, 72, 100};
+
+  function automatic int sample_slow_gap();
+    int choice;
+    choice = random_below(6);
+    if (choice == 5)
+      return random_below(21);
+    if (choice == 4)
+      return 100 + random_below(401);
+    return sample_slow_gaps[choice];
+  endfunction
+
   always @(posedge clk) begin
     if (smp_valid && smp_ready) begin
       void'(sample_queue.pop_front());
       if (sample_late_sweep) begin
         sample_hold = SAMPLE_INTERVAL - 1 + sample_late;
         sample_late = (sample_late + 1) % 4;
+      end else if (sample_slow) begin
+        sample_hold = SAMPLE_INTERVAL - 1 + sample_slow_gap();
       end
     end else if (sample_hold > 0) begin
       sample_hold--;
@@ -198,11 +215,25 @@
   stream_beat_t stream_queue[$];
   int stream_gap_percent = 0;
 
+  // silent stretches of up to stream_silence_max cycles, each started after a
+  // beat with stream_silence_percent
+  int stream_silence_max = 0;
+  int stream_silence_percent = 0;
+  int stream_silence_left = 0;
+
   always @(posedge clk) begin
-    if (sens_tvalid && sens_tready)
+    if (sens_tvalid && sens_tready) begin
       void'(stream_queue.pop_front());
+      if (stream_silence_max > 0 && random_percent(stream_silence_percent))
+        stream_silence_left = 1 + random_below(stream_silence_max);
+    end
     if (!sens_tvalid || sens_tready) begin
-      if (stream_queue.size() > 0 && !random_percent(stream_gap_percent)) begin
+      if (stream_silence_left > 0) begin
+        stream_silence_left--;
+        sens_tdata <= 128'(random_wide());
+        sens_tlast <= random_percent(50);
+        sens_tvalid <= 1'b0;
+      end else if (stream_queue.size() > 0 && !random_percent(stream_gap_percent)) begin
         sens_tdata <= stream_queue[0].data;
         sens_tlast <= stream_queue[0].last;
         sens_tvalid <= 1'b1;

@@ -998,3 +998,278 @@
                    release_outcomes[0][RESPONSE_ERROR], release_outcomes[0][RESPONSE_OKAY],
                    release_outcomes[1][RESPONSE_ERROR], release_outcomes[1][RESPONSE_OKAY]));
   endtask
+
+  // Region gate runs. These are not sign-off runs: the lockstep run drives them
+  // with the gated design and its ungated twin side by side.
+
+  real imaging_wait_start = 0.0;
+  real imaging_wait_end = 0.0;
+  real register_window_start = 0.0;
+  real register_window_end = 0.0;
+
+  // late vectors, silent stream stretches and a wait in IMAGING with no tile
+  task automatic test_slow_source();
+    power_on();
+    load_case("nominal");
+    enable_interrupts();
+    configure_case();
+    sample_slow = 1'b1;
+    start_prescan(0);
+    wait_prescan_done(case_vectors * (SAMPLE_INTERVAL + 500) + 2000);
+    wait_factor_outcome();
+    check_factor_status();
+
+    wait_clk_cycles(200);
+    imaging_wait_start = $realtime;
+    wait_clk_cycles(1000);
+    imaging_wait_end = $realtime;
+
+    stream_silence_max = 600;
+    stream_silence_percent = 1;
+    stream_gap_percent = 10;
+    for (int t = 0; t < case_tiles; t++)
+      void'(send_tile(t, TILE_WHOLE, 0, 1'b1));
+    wait_weights_done(tile_limit_cycles(case_tiles) + case_tiles * TILE_BEATS * 10);
+    check_zero_norm(case_zero_norm);
+    expect_status_bit(7, 1'b0, "slow source tlast error");
+    $display("FIGURE imaging_wait_start_ns %0d", int'(imaging_wait_start));
+    $display("FIGURE imaging_wait_end_ns %0d", int'(imaging_wait_end));
+  endtask
+
+  // register traffic, ignored commands and a vector offered in IDLE, then a full run
+  task automatic test_idle_commands();
+    int ignored_codes[4] = '{0, 5, 6, 7};
+    logic [31:0] value;
+    power_on();
+    load_case("nominal");
+    enable_interrupts();
+    configure_case();
+    wait_clk_cycles(40);
+
+    register_window_start = $realtime;
+    for (int i = 0; i < 20; i++) begin
+      register_read(REG_STATUS, value);
+      register_read(REG_ID, value);
+      register_write(REG_IRQ_ENABLE, 32'hF);
+      register_write(REG_CONFIG, case_config_word);
+    end
+    register_window_end = $realtime;
+
+    for (int i = 0; i < 4; i++) begin
+      command_expect_okay(ignored_codes[i]);
+      wait_clk_cycles(random_below(30));
+    end
+    command_expect_okay(COMMAND_STOP);
+    command_expect_okay(COMMAND_IMAGE);
+    expect_phase(PHASE_IDLE, "commands in IDLE");
+    send_samples();
+    wait_clk_cycles(500);
+    if (vectors_total != 0)
+      fail("a vector was taken in IDLE");
+    sample_withdraw();
+
+    start_prescan(0);
+    finish_factor(0);
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    wait_weights_done(tile_limit_cycles(1));
+    check_zero_norm(case_zero_norm);
+    $display("FIGURE register_window_start_ns %0d", int'(register_window_start));
+    $display("FIGURE register_window_end_ns %0d", int'(register_window_end));
+  endtask
+
+  // one tile into IMAGING, then a command a given number of cycles into its pixels
+  task automatic command_in_pixels(input int code, input int offset, input string label);
+    longint tile_start;
+    int pixels_before;
+    pixels_before = pixel_beats_taken;
+    tile_start = stream_beats_accepted;
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    if (model_phase == PHASE_IDLE)
+      command_expect_okay(COMMAND_IMAGE);
+    wait_stream_beats(tile_start + TILE_BEATS, 4 * TILE_BEATS, label);
+    wait_pixels(pixels_before + 2, tile_limit_cycles(1), label);
+    wait_clk_cycles(offset);
+    command_expect_okay(code);
+    wait_clk_cycles(300);
+    if (expected_beats.size() != 0)
+      fail($sformatf("%s: %0d beats of the stopped tile still expected", label, expected_beats.size()));
+  endtask
+
+  task automatic wait_bist_done();
+    logic [31:0] status;
+    int polls;
+    status = '0;
+    polls = 0;
+    wait_clk_cycles(BIST_EARLIEST_CYCLES - 100);
+    while (!(status[8] && status[2:0] == 3'(PHASE_IDLE)) && polls < 400) begin
+      read_status(status);
+      polls++;
+    end
+    if (!(status[8] && status[2:0] == 3'(PHASE_IDLE)))
+      fail($sformatf("BIST not done (STATUS %h)", status));
+    if (status[9] !== 1'b0)
+      fail("STATUS BIST failed");
+    model_phase = PHASE_IDLE;
+  endtask
+
+  // commands swept across a walk, the factor and the pixel loop, and the stream
+  // opened again after an abort in buffer B
+  task automatic test_abort_sweep();
+    int label;
+    int resume_label;
+    longint tile_start;
+    power_on();
+    load_case("nominal");
+    if (case_tiles < 2) begin
+      fail("the abort sweep needs two tiles of the nominal case");
+      return;
+    end
+    enable_interrupts();
+    configure_case();
+
+    // STOP at walk cycles 0 to 75 of the third walk, with and without a late next vector
+    for (int offset = 0; offset < 80; offset += 3) begin
+      sample_late_sweep = offset % 2 == 1;
+      command_expect_okay(COMMAND_PRESCAN);
+      send_samples();
+      while (vectors_taken < 3)
+        @(posedge clk);
+      wait_clk_cycles(offset);
+      command_expect_okay(COMMAND_STOP);
+      sample_withdraw();
+      wait_clk_cycles(100);
+    end
+    sample_late_sweep = 1'b0;
+    expect_phase(PHASE_IDLE, "after the STOP sweep in PRESCAN");
+
+    // STOP in FACTOR at every 40th cycle after the last vector
+    for (int offset = 0; offset < 900; offset += 40) begin
+      start_prescan(0);
+      wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+      wait_clk_cycles(offset);
+      command_expect_okay(COMMAND_STOP);
+      wait_clk_cycles(200);
+      if (expected_beats.size() != 0)
+        fail($sformatf("STOP %0d cycles into FACTOR: factor rows still expected", offset));
+      expected_beats.delete();
+    end
+
+    // STOP swept across the pixel loop, and a PRESCAN and a BIST command in it
+    start_prescan(0);
+    finish_factor(0);
+    for (int offset = 0; offset < 60; offset += 1)
+      command_in_pixels(COMMAND_STOP, offset, $sformatf("STOP %0d cycles into the pixels", offset));
+    command_in_pixels(COMMAND_BIST, 23, "BIST in the pixels");
+    wait_bist_done();
+    command_expect_okay(COMMAND_BIST);
+    wait_bist_done();
+    register_expect(REG_BIST_RESULT, 32'h0, 32'hF, "BIST_RESULT after BIST twice");
+
+    // a tile of buffer B cut by STOP, and the stream opened again with no beat in its first ready cycle
+    start_prescan(0);
+    finish_factor(0);
+    stream_gap_percent = 0;
+    tile_start = stream_beats_accepted;
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    stream_gap_percent = 90;
+    void'(send_tile(1, TILE_WHOLE, 0, 1'b0));
+    resume_label = send_tile(0, TILE_WHOLE, 0, 1'b0);
+    wait_stream_beats(tile_start + TILE_BEATS + 50, 40 * TILE_BEATS, "abort sweep, buffer B");
+    command_expect_okay(COMMAND_STOP);
+    wait_clk_cycles(300);
+    expected_beats.delete();
+    expect_tile(0, resume_label);
+    command_expect_okay(COMMAND_IMAGE);
+    wait_weights_done(tile_limit_cycles(2) + 40 * TILE_BEATS);
+    stream_gap_percent = 0;
+  endtask
+
+  // PRESCAN commands swept across the pixel loop; the pixel in flight runs to its end
+  task automatic test_prescan_in_pixels();
+    power_on();
+    load_case("nominal");
+    enable_interrupts();
+    configure_case();
+    start_prescan(0);
+    finish_factor(0);
+    for (int offset = 0; offset < 48; offset += 7) begin
+      command_in_pixels(COMMAND_PRESCAN, offset, $sformatf("PRESCAN %0d cycles into the pixels", offset));
+      expect_factor();
+      send_samples();
+      finish_factor(0);
+    end
+  endtask
+
+  // minimum-length engine resets in a walk, in the pixel loop, on a stream write and in BIST, each followed by
+  // a PRESCAN command at the earliest time and a checked prescan and tile
+  task automatic reset_then_run(input string label);
+    int status;
+    int attempts;
+    engine_reset(ENGINE_RESET_NS);
+    sample_withdraw();
+    stream_queue.delete();
+    wgt_ready_mode = READY_HIGH;
+    status = RESPONSE_ERROR;
+    attempts = 0;
+    while (status != RESPONSE_OKAY && attempts < 20) begin
+      command_send(COMMAND_PRESCAN, status);
+      attempts++;
+    end
+    if (status != RESPONSE_OKAY)
+      fail($sformatf("%s: PRESCAN refused %0d times after the reset", label, attempts));
+    expect_factor();
+    send_samples();
+    finish_factor(0);
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    wait_weights_done(tile_limit_cycles(1));
+    if (expected_beats.size() != 0)
+      fail($sformatf("%s: run after the reset incomplete", label));
+  endtask
+
+  task automatic test_resets_short();
+    longint tile_start;
+    power_on();
+    load_case("nominal");
+    enable_interrupts();
+    configure_case();
+
+    for (int offset = 0; offset < 76; offset += 5) begin
+      command_expect_okay(COMMAND_PRESCAN);
+      send_samples();
+      while (vectors_taken < 2)
+        @(posedge clk);
+      wait_clk_cycles(offset);
+      reset_then_run($sformatf("reset %0d cycles into a walk", offset));
+      command_expect_okay(COMMAND_STOP);
+    end
+
+    for (int offset = 0; offset < 52; offset += 3) begin
+      tile_start = stream_beats_accepted;
+      if (model_phase != PHASE_IMAGING) begin
+        start_prescan(0);
+        finish_factor(0);
+      end
+      void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+      wait_stream_beats(tile_start + TILE_BEATS, 4 * TILE_BEATS, "resets, tile");
+      wait_pixels(pixel_beats_taken + 1, tile_limit_cycles(1), "resets, pixels");
+      wait_clk_cycles(offset);
+      reset_then_run($sformatf("reset %0d cycles into the pixels", offset));
+    end
+
+    // the reset lands while the last beat of a part tile is on its way to the banks
+    for (int offset = 0; offset < 6; offset++) begin
+      stream_beat_t beat;
+      tile_start = stream_beats_accepted;
+      for (int b = 0; b < 100 + offset; b++) begin
+        beat.data = case_sens[b];
+        beat.last = 1'b0;
+        stream_queue.push_back(beat);
+      end
+      wait_stream_beats(tile_start + 100 + offset, 4 * TILE_BEATS, "resets, stream");
+      reset_then_run($sformatf("reset after stream beat %0d", 100 + offset));
+    end
+
+    command_expect_okay(COMMAND_BIST);
+    wait_clk_cycles(3000);
+    reset_then_run("reset in BIST");
+  endtask

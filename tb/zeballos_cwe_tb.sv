@@ -211,6 +211,11 @@ module zeballos_cwe_tb;
       "tlast":            return 400_000.0;
       "resets":           return 500_000.0;
       "bist":             return 400_000.0;
+      "slow_source":      return 2_000_000.0;
+      "idle_commands":    return 400_000.0;
+      "abort_sweep":      return 8_000_000.0;
+      "resets_short":     return 8_000_000.0;
+      "prescan_in_pixels": return 2_000_000.0;
       default:            return 0.0;
     endcase
   endfunction
@@ -320,6 +325,23 @@ module zeballos_cwe_tb;
       test_bist();
       end_of_run();
     end
+  end
+
+  initial begin : region_runs
+    wait (run_started);
+    if (test_name == "slow_source")
+      test_slow_source();
+    else if (test_name == "idle_commands")
+      test_idle_commands();
+    else if (test_name == "abort_sweep")
+      test_abort_sweep();
+    else if (test_name == "resets_short")
+      test_resets_short();
+    else if (test_name == "prescan_in_pixels")
+      test_prescan_in_pixels();
+    else
+      @(never);
+    end_of_run();
   end
 
 endmodule
