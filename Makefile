@@ -226,13 +226,18 @@ bench-assert-case:
 	@echo "bench-assert case failed on the operand check, as it must"
 
 # The gated design beside its ungated twin, every port and region register
-# compared in every cycle, and three cases that must fail
+# compared in every cycle, and the cases that must fail
 .PHONY: bench-lockstep bench-lockstep-cases region-clocks region-clocks-case
 bench-lockstep:
 	tb/lockstep/run.sh
 
 LOCKSTEP_CASES = tests/cases/lockstep_walk_term_removed.sed tests/cases/lockstep_enable_held_high.sed \
-	tests/cases/lockstep_enable_cleared_in_reset.sed
+	tests/cases/lockstep_enable_cleared_in_reset.sed tests/cases/lockstep_gate_test_pin_inverted.sed
+
+# A listed miss: the lockstep run does not see an enable flip-flop without its
+# reset (sign-off mutant 19), because the hold counters set its input in the
+# first reset cycle. The case runs, and the target fails once it is caught.
+LOCKSTEP_MISSED_CASES = tests/cases/lockstep_enable_not_reset.sed
 
 bench-lockstep-cases:
 	@mkdir -p build
@@ -243,6 +248,13 @@ bench-lockstep-cases:
 		fi; \
 		grep -q "^fail " $$log || { echo "$$case: the lockstep run stopped without a failed check"; tail -3 $$log; exit 1; }; \
 		echo "$$case: $$(grep -m 1 '^fail ' $$log | cut -c 1-160)"; \
+	done
+	@for case in $(LOCKSTEP_MISSED_CASES); do \
+		log=build/bench_lockstep_$$(basename $$case .sed).log; \
+		if ! tb/lockstep/run.sh $$case > $$log 2>&1; then \
+			echo "$$case: now fails, so it is no longer a miss; move it to LOCKSTEP_CASES"; exit 1; \
+		fi; \
+		echo "$$case: listed miss, the lockstep run passes"; \
 	done
 
 # Region gates, enable cones and the clock of every flip-flop in the synthesised netlist

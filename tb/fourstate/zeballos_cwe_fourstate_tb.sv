@@ -1,4 +1,4 @@
-// Four-state check of the zeballos_cwe control outputs after reset
+// Four-state check of the zeballos_cwe control outputs and region clocks after reset
 `timescale 1ns/1ps
 
 module zeballos_cwe_fourstate_tb;
@@ -36,19 +36,21 @@ module zeballos_cwe_fourstate_tb;
   reg float_hresetn = 1'b0;
   reg float_hsel = 1'b0;
   reg float_wgt_ready = 1'b0;
+  reg float_test_mode = 1'b0;
   reg [8*16-1:0] undriven_name;
 
   wire rst_n_pin = float_rst_n ? 1'bz : rst_n;
   wire hresetn_pin = float_hresetn ? 1'bz : hresetn;
   wire hsel_pin = float_hsel ? 1'bz : hsel;
   wire wgt_ready_pin = float_wgt_ready ? 1'bz : wgt_ready;
+  wire test_mode_pin = float_test_mode ? 1'bz : 1'b0;
 
   zeballos_cwe dut (
     .clk(clk),
     .rst_n(rst_n_pin),
     .hclk(hclk),
     .hresetn(hresetn_pin),
-    .test_mode(1'b0),
+    .test_mode(test_mode_pin),
     .scan_en(1'b0),
     .scan_in(10'd0),
     .scan_out(scan_out),
@@ -109,6 +111,25 @@ module zeballos_cwe_fourstate_tb;
     if (checking && ^{hreadyout, hresp, irq} === 1'bx)
       report_unknown;
 
+  // Region clocks known from the second clk edge of the engine reset on,
+  // sampled in both clock phases. These are nets inside the design.
+  integer clk_edges = 0;
+  integer region_unknown = 0;
+  wire [9:0] region_clocks = {dut.staging_clock, dut.pixel_clock, dut.tile_clock, dut.lane_clock};
+
+  always @(posedge clk)
+    clk_edges = clk_edges + 1;
+
+  always @(clk)
+    if (clk_edges >= 2) begin
+      #0.5;
+      if (^region_clocks === 1'bx) begin
+        region_unknown = region_unknown + 1;
+        if (region_unknown <= 10)
+          $display("unknown region clock at %0.3f ns: %b", $realtime, region_clocks);
+      end
+    end
+
   // one AHB-Lite transfer, address phase then data phase
   task bus_transfer(input write, input [11:0] address, input [31:0] data);
     begin
@@ -136,6 +157,7 @@ module zeballos_cwe_fourstate_tb;
       float_hresetn = (undriven_name == "hresetn");
       float_hsel = (undriven_name == "hsel");
       float_wgt_ready = (undriven_name == "wgt_ready");
+      float_test_mode = (undriven_name == "test_mode");
       $display("input %0s left undriven", undriven_name);
     end
 
@@ -158,10 +180,11 @@ module zeballos_cwe_fourstate_tb;
     smp_valid <= 1'b0;
     repeat (100) @(posedge clk);
 
-    if (unknown_count == 0 && checked_edges > 300)
+    if (unknown_count == 0 && region_unknown == 0 && checked_edges > 300)
       $display("FOURSTATE PASS");
     else
-      $display("FOURSTATE FAIL (%0d unknown samples)", unknown_count);
+      $display("FOURSTATE FAIL (%0d unknown samples, %0d unknown region clock samples)", unknown_count,
+               region_unknown);
     $finish;
   end
 

@@ -92,30 +92,39 @@ module cwe_lockstep;
     if (dut.hrdata !== hrdata) port_mismatch("hrdata");
   end
 
-  // Region gate enables, for the window check after the run
-  logic [9:0] enables;
-  logic [9:0] enables_seen = '0;
-  bit enables_started = 1'b0;
+  // Region clock pulses of every clk cycle, for the window check after the run.
+  // The gated clocks are watched rather than the enable pins, so that a gate
+  // held open by its test pin counts as open too.
+  logic [9:0] pulsed = '0;
+  logic [9:0] pulsed_seen = '0;
+  bit pulses_started = 1'b0;
   int open_cycles [10];
 
-  assign enables = {dut.staging_gate.gated.gate.enable, dut.pixel_gate.gated.gate.enable,
-                    dut.tile_region[3].region_gate.gated.gate.enable, dut.tile_region[2].region_gate.gated.gate.enable,
-                    dut.tile_region[1].region_gate.gated.gate.enable, dut.tile_region[0].region_gate.gated.gate.enable,
-                    dut.lane_region[3].region_gate.gated.gate.enable, dut.lane_region[2].region_gate.gated.gate.enable,
-                    dut.lane_region[1].region_gate.gated.gate.enable, dut.lane_region[0].region_gate.gated.gate.enable};
+  always @(posedge dut.lane_clock[0]) pulsed[0] = 1'b1;
+  always @(posedge dut.lane_clock[1]) pulsed[1] = 1'b1;
+  always @(posedge dut.lane_clock[2]) pulsed[2] = 1'b1;
+  always @(posedge dut.lane_clock[3]) pulsed[3] = 1'b1;
+  always @(posedge dut.tile_clock[0]) pulsed[4] = 1'b1;
+  always @(posedge dut.tile_clock[1]) pulsed[5] = 1'b1;
+  always @(posedge dut.tile_clock[2]) pulsed[6] = 1'b1;
+  always @(posedge dut.tile_clock[3]) pulsed[7] = 1'b1;
+  always @(posedge dut.pixel_clock) pulsed[8] = 1'b1;
+  always @(posedge dut.staging_clock) pulsed[9] = 1'b1;
 
   localparam string GATE_NAMES [10] = '{"lane_0", "lane_1", "lane_2", "lane_3", "tile_0", "tile_1", "tile_2", "tile_3",
                                         "pixel", "staging"};
 
+  // A change is logged with the time of the clk edge that began the cycle
   always @(negedge dut.clk) begin
     for (int gate = 0; gate < 10; gate++) begin
-      if (enables[gate])
+      if (pulsed[gate])
         open_cycles[gate]++;
-      if (!enables_started || enables[gate] !== enables_seen[gate])
-        $display("REGION %s %0d %0.3f", GATE_NAMES[gate], enables[gate], $realtime);
+      if (!pulses_started || pulsed[gate] !== pulsed_seen[gate])
+        $display("REGION %s %0d %0.3f", GATE_NAMES[gate], pulsed[gate], $realtime - zeballos_cwe_tb.clk_period_ns / 2.0);
     end
-    enables_seen = enables;
-    enables_started = 1'b1;
+    pulsed_seen = pulsed;
+    pulsed = '0;
+    pulses_started = 1'b1;
   end
 
   final begin
