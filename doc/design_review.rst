@@ -12,7 +12,9 @@ Findings A1 to A6 came from the review of the plan's amendment at RTL freeze
 came from the review of the prescan gating change to the specification (the
 prescan walk, the lane datapath, the sample buses and the power section),
 which saw only the requirements and the changed sections, before its RTL was
-written.
+written. Findings G1 to G14 came from the review of the region clock gates in
+the specification, which saw only the requirements and the changed section,
+before their RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +310,170 @@ written.
      - bench run ``pivot`` (case ``zero_samples`` reads its column 0 entries
        with a shift of -29) against the model; a shift of -30, and a
        nonzero entry under a shift beyond -28, are not run
+   * - G1
+     - The region gates leave the idle target missed. The section's own
+       estimate ended at 17.4% of full load against 15%, and its assumptions
+       (no added tree buffers, eight gates, no added flops) can only move it
+       up.
+     - high
+     - The estimate now says plainly that idle stays about 2.9 points over
+       15% (17.9% with ten gates and their flops) and names the next
+       measure: the clock tree's latency-balancing buffers (11.78 mW in every
+       window of release run 5) are being cut in the flow, which the
+       estimate does not count. The idle bus data is stimulus and changes
+       only with a written reason.
+     - open: no placed netlist with the region gates and a tree has been
+       run; the power windows on the synthesised netlist are in the record
+       Region gates in the RTL
+   * - G2
+     - The tile and pixel regions did not open for a command or a phase
+       change. STOP in pixel cycle 0 closed the tile region while the second
+       tile word was still on its way, BIST from IDLE opened the tile region
+       a cycle after its collars started, and a phase change that no command
+       causes left the tile and pixel regions closed for registers that
+       follow the phase.
+     - high
+     - Every region takes ``command_valid``, ``lane_flush`` and
+       ``phase_move`` (high in every cycle at whose end the phase moves) as
+       activity terms, with a hold of eight cycles after the last term. The
+       specification states what an abort does to ``pixel_busy``,
+       ``pixel_tail``, the pending flags and the pixel norm.
+     - lockstep run (``make bench-lockstep``): ``abort_sweep`` (STOP at 60
+       successive cycles of the pixel loop, in FACTOR and in walks, BIST in
+       a pixel and BIST after BIST) and ``idle_commands``; the PRESCAN sweep
+       over the pixel loop (``prescan_in_pixels``) fails on
+       ``prescan_banks_off`` in the ungated design as well and is a listed
+       miss; BIST after a BIST that found a tile bank fault is not run
+   * - G3
+     - The lane flush window was one cycle short: ``combine_load``, which
+       the flush does not clear, loads the pair registers two cycles after
+       the flush, and a STOP late in a walk could leave ``bank_enable`` and
+       ``bank_write`` high with the lanes closed, writing the bank in every
+       cycle of IDLE.
+     - high
+     - Instead of deriving each tail, every region holds open for eight
+       cycles after its last activity term, and ``walk_drain`` is not
+       needed. The lockstep run measured the shortest hold that passes
+       (see the specification, section Region gates).
+     - lockstep run: ``abort_sweep`` (STOP at every third cycle of a walk,
+       with and without a late next vector, and every 40th cycle of FACTOR),
+       ``resets_short``; ``tests/cases/lockstep_walk_term_removed.sed``
+       fails it
+   * - G4
+     - The stability check could not fail once the gates were in the RTL,
+       because a register behind a closed gate cannot change.
+     - high
+     - The testbench drives the gated design and a twin built with
+       ``REGION_GATES`` = 0, whose enables are tied high, and compares every
+       port and every register of every region (809 variables, listed by
+       ``tb/lockstep/region_registers.py`` from the RTL) in every cycle. A
+       window check requires every gate closed in the quiet windows.
+       ``pair_buffer`` loads only with a write.
+     - ``make bench-lockstep`` (16 runs, one listed miss);
+       ``make bench-lockstep-cases`` (an activity term removed, an enable
+       held high, the enable flip-flop cleared in reset, the gates' test pin
+       inverted, each seen to fail; an enable flip-flop without its reset is
+       not seen and is a listed miss);
+       the comparison on the synthesised netlist and assertions on the
+       "gate passes until" column are not done; open
+   * - G5
+     - A ready flag ORed onto the enable pin as a fallback for a late wake
+       path would lose the first load after a gap, and the enable pin's
+       fan-in had no fixed form.
+     - medium
+     - The fallback goes into the enable flip-flop's input. The pin sees
+       only the enable flip-flop, at most one wake register and the OR.
+     - ``scripts/checks/region_clocks.py`` on the synthesised netlist
+       (``make region-clocks``) checks each enable cone; no STA of the
+       enable paths on a placed netlist with the tree; open
+   * - G6
+     - The flow's copy and cut rule for gates conflicts with one enable
+       flip-flop beside each gate, and synthesis merges equal enable
+       flip-flops.
+     - medium
+     - Ten RTL gates (one a lane, one a tile channel, pixel datapath,
+       staging), each with its own enable flip-flop kept apart by the
+       ``keep_copy`` attribute in synthesis. Region gates are to stay out of
+       the flow's copy step.
+     - ``make region-clocks`` on the synthesised netlist (ten gates, ten
+       enable flip-flops; it fails on a netlist in which synthesis merged
+       them); the flow step and a placed check of the distance from each
+       flip-flop to its gate are not done; open
+   * - G7
+     - With the gates in the RTL, synthesis no longer gives the netlist that
+       the section described: no unit gate spans a region,
+       ``walk_address[0]`` and ``walk_diagonal`` stay behind a hold mux on
+       the lane clock, and registers merged across lanes come back.
+     - medium
+     - The specification says the gates are RTL instances and gives the
+       prescan cost of the seven flops. The flops were counted on a synthesis
+       with the gates.
+     - ``make region-clocks``: every flip-flop behind the region gate that
+       its name asks for, or none, every gate's test pin on ``test_mode``;
+       flops that synthesis leaves without a name or source are counted but
+       not placed
+   * - G8
+     - The tree and timing consequences were not planned: the gate becomes
+       a sink of the tree with a new tree below it, the macro input and
+       ``A_DOUT`` paths move, wide buses cross between gated and shared
+       branches, and the drive-1 gate's output slew is at risk.
+     - medium
+     - The specification lists the reports that a run with the tree must
+       give before the estimate is relied on.
+     - open: no layout run with the region gates
+   * - G9
+     - The estimate's figures did not add up and mixed bases.
+     - medium
+     - The estimate is a table by unit that partitions each window of
+       release run 5's final netlist. The latency-balancing buffers lie
+       inside its rows.
+     - the specification, section Region gates, Estimate; ratios on a placed
+       netlist with the tree are not measured; open
+   * - G10
+     - The idle window was taken in IDLE only, while an engine waiting in
+       IMAGING for a tile is idle too.
+     - medium
+     - The specification states that the workload's idle window is in IDLE
+       and that the regions follow beats and pixels, not the phase.
+     - lockstep window check: every gate closed through the 1,000-cycle
+       IMAGING wait of ``slow_source``; power in that state is not measured
+   * - G11
+     - The cases for review missed cases that the section itself showed to
+       be risky.
+     - medium
+     - The cases table lists them with their runs.
+     - lockstep runs ``slow_source``, ``idle_commands``, ``abort_sweep``,
+       ``resets_short`` and ``prescan_in_pixels`` (a listed miss); these are
+       not sign-off runs, because the sign-off bench has its twelve; beats in
+       IDLE, PRESCAN or BIST and the gate-level scan and BIST runs with the
+       region gates are not run
+   * - G12
+     - A stuck enable is not "found by the functional runs": with the test
+       pin on ``test_mode`` scan cannot see it, and the pixel region takes
+       no part in BIST.
+     - low
+     - Sentence corrected, and the escape recorded in the integration notes.
+       An observe flip-flop on each enable net is not in the RTL.
+     - the integration notes, section Resets and test
+   * - G13
+     - The reset paragraph described a hazard that cannot occur with a
+       latch-based gate and left out the ones that can.
+     - low
+     - Replaced by the three conditions: the asynchronous set of the enable
+       flip-flops, known region clocks from the first reset edge, and the
+       settling of registers without a reset.
+     - ``make fourstate`` (every region clock known from the second ``clk``
+       edge of reset; fails with ``test_mode`` floating); ``resets_short``;
+       the lockstep case with the enable flip-flop cleared in reset; the
+       longest chain of registers without a reset in each region is not
+       derived; open
+   * - G14
+     - The cases table and the text disagreed on how long the lanes open
+       after a command, on STOP in BIST, on how long the bank enables stay
+       high, on the experiment and script that were not in the repository,
+       and on where ``walk_address[0]`` belongs.
+     - low
+     - Text and tables rewritten for the RTL as built; the monitor
+       experiment is replaced by the lockstep run and the counts come from
+       ``make region-clocks`` on a recorded synthesis.
+     - the specification, section Region gates

@@ -45,6 +45,13 @@ stay low for at least four ``hclk`` cycles. ``test_mode`` must be 0 in
 functional use and 1 throughout scan; ``scan_en`` selects shift. The ten scan
 chains are ``scan_in[i]`` to ``scan_out[i]``, chain 9 on ``hclk``.
 
+Production test does not cover the enables of the region clock gates. Every
+gate is transparent while ``test_mode`` is high, so scan cannot see a defect
+on a region gate's enable. BIST runs through the lane and tile gates, but a
+stuck-at-0 on the enable of the pixel or staging gate stops every weight and
+passes both scan and BIST. A functional test that runs one tile through the
+block finds it.
+
 Power
 -----
 

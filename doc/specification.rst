@@ -538,9 +538,9 @@ first register loads the entry's address in stage 0 with an enable of its
 own, together with ``walk_diagonal``. The other three move together after
 stages 2, 4 and 6, so that their 18 flops share one enable and one gate, and
 each takes its address from the register before it. The first register and
-the diagonal bit, seven flops, load with ``sample_request``, which is also
-the enable of the lane's sample bus in ``cwe_operands``, so synthesis puts
-them behind that bus's gate (see `Region gates`_).
+the diagonal bit, seven flops, load with ``sample_request``. They are fewer
+than eight and on the lane's region clock, so they sit behind a hold mux and
+are clocked in every cycle of PRESCAN (see `Region gates`_).
 
 The moves are in step for every vector, including one that comes late. Let
 the next vector be accepted g cycles after the last cycle of the walk, so
@@ -703,8 +703,8 @@ tree, built after placement, keeps IHP's fanout limit of 8. Before it is
 built, a gate whose registers lie in separate places (more than 200 um apart,
 or on both sides of a macro) is copied, one copy beside each group, and a
 group longer than 800 um is cut along its length, so that no leaf of the
-tree reaches across a macro. Region gates above the unit gates are
-specified for review in `Region gates`_. ``hclk`` (20 ns)
+tree reaches across a macro. Region gates sit above the unit gates (see
+`Region gates`_), and that rule does not apply to them. ``hclk`` (20 ns)
 has its own small tree on the west side. In scan shift both clocks run at 25
 MHz (40 ns). Scan uses ten chains, nine on ``clk`` and one on ``hclk``,
 stitched by placement, and no chain ends on a synchroniser's first stage.
@@ -790,51 +790,51 @@ The unit gates stop their registers, but the tree above them, the gates
 themselves and every register that no gate serves are clocked in every cycle
 of every window. In the idle window of release run 5's final netlist that was
 31.78 mW of tree and 7.18 mW of free-running registers out of 45.02 mW (record
-Power breakdown of release run 5's final netlist). We therefore add a second
-level of gates, one for each part of the datapath that has long stretches
-without work: each lane, the tile store, and the pixel and weight datapath.
-This section specifies them for design review. None of it is in the RTL yet.
+Power breakdown of release run 5's final netlist). A second level of gates
+therefore stops each part of the datapath that has long stretches without
+work: each lane, each pair channel of the tile store, the pixel datapath and
+the weight staging register. Each region gate is a ``cwe_region_gate`` in
+``zeballos_cwe``, a ``cwe_clock_gate`` with an enable flip-flop of its own.
+Because the gates are RTL instances, every region's registers sit on their
+own clock net in synthesis, and the unit gates that Yosys ``clockgate`` adds
+hang below them.
 
-A region gate is a ``cwe_clock_gate`` (``sg13g2_slgcp_1`` with its test
-enable on ``test_mode``) at the region's tap in the balanced tree. It takes
-the place of the branch buffer there, and the region's unit gates and
-free-running registers hang below it. Three things stay out of every
-region. The SRAM clock pins stay on the free-running clock, because the
-inverse banks sit in the lane regions, which run in PRESCAN, and macro power
-is not in the ratios. Port registers stay out, so that the port registers of
-one interface keep one clock depth and no gate delay is spent against the
-port skew budget. Registers that must count, hold a handshake or follow the
-other clock while their region has no work stay out too.
+Three kinds of register stay out of every region. The SRAM clock pins stay on
+``clk``, because the inverse banks sit in the lane regions, which run in
+PRESCAN, and macro power is not in the ratios. Port registers stay out, so
+that the port registers of one interface keep one clock depth and no gate
+delay is spent against the port skew budget. Registers that must count, hold
+a handshake or follow the other clock while their region has no work stay out
+too. The sequencer, the sample port, the stream port, the weight port's
+output entries and staging state, the row buffer, the rsqrt, the sample side
+of ``cwe_operands``, the BIST controller, the register file, the crossings and
+the ``rst_n`` synchroniser are therefore on ``clk`` with their unit gates.
 
-=======  ==============================================  ===============================================
-region   registers                                       kept outside
-=======  ==============================================  ===============================================
-lane k   every register of ``lane_k``: walk, walker,     the clocks of cov bank k and inv bank k, the
-         bank pipeline, scale queue, accumulators, the   lane's sample bus and select registers in
-         bank and inverse port registers,                ``cwe_operands`` and its read register in
-         ``read_word``, ``inverse_capture`` and the      ``cwe_row_buffer``
-         lane's BIST collar (2,354 to 2,386 flops)
-tile     every register of ``cwe_tile_store``: the pair  the tile bank clocks and all of
-         write registers, ``read_select``,               ``cwe_stream_port``: its write register at the
-         ``read_pending``, the capture register behind   pins and ``sens_tready`` (port registers), the
-         the A/B mux and the four collars (698 flops)    beat counter and the buffer state
-pixel    every register of ``cwe_pixel_norm``, the       the weight port's two output entries, their
-         pixel register, pixel selects and pixel buses   valid flags, the read pointer and
-         of ``cwe_operands``, and the weight port's      ``factor_taken`` (port registers), and its
-         staging register (3,120 flops)                  staging state and pixel count
-=======  ==============================================  ===============================================
+=============  ==================  ==============================================  =========
+region         gate                registers                                       flops
+=============  ==================  ==============================================  =========
+lane k         ``lane_region[k]``  every register of ``lane_k``, its BIST collar   2,389
+                                   included (the clocks of cov bank k and inv
+                                   bank k stay on ``clk``)
+tile pair p    ``tile_region[p]``  channel p of ``cwe_tile_store``: the write      182
+                                   registers, its copy of the read select and
+                                   pending flag, the capture register behind the
+                                   A/B mux and the pair's collar
+pixel          ``pixel_gate``      every register of ``cwe_pixel_norm``, and the   2,606
+                                   pixel register, pixel selects and pixel buses
+                                   of ``cwe_operands``
+staging        ``staging_gate``    the weight port's 512-bit staging register      512
+=============  ==================  ==============================================  =========
 
-The weight port's pixel count stays out because it moves when a staged beat
-enters the output buffer, which can happen long after the pixel datapath has
-gone quiet, once the combiner takes a beat. The flop counts above are those of
-the synthesised netlist of the RTL of 5ca4b34 (``make synth FLOW_CORES=2`` on
-commit 7cdfc63), counted by a short script of ours that is not in the
-repository. The regions hold 13,269 of its 17,835 flip-flops and 649 of the
-873 on the free-running clock. The sequencer, the sample port, the stream
-port, the output side of the weight port, the row buffer, the rsqrt, the
-sample side of ``cwe_operands``, the BIST controller, the register file, the
-crossings and the ``rst_n`` synchroniser stay on the shared tree with their
-unit gates.
+The flop counts are those of the synthesised netlist of this RTL (record
+Region gates in the RTL), in which the regions hold 13,402 of the 17,978
+flip-flops. Each channel of the tile store keeps its own copy
+of ``read_select`` and ``read_pending``, because each channel has its own
+clock. The channel's buffer bit (``pair_buffer`` before) now loads only with
+a write. It used to take ``write_buffer`` in every cycle, and that moves
+whenever the stream port is ready, so it changed while no beat was written
+when the stream opened again after a command had aborted a tile of buffer B.
+Every bank access is the same as before.
 
 Enables
 ^^^^^^^
@@ -842,304 +842,316 @@ Enables
 A region is open in every cycle at whose end one of its registers would
 change, and it may be open in others. A closed region therefore changes no
 value that the ungated design would change, so the gate cannot be seen at any
-port or at any register outside the region. This stability rule is what the
-assertion run must check, in every cycle and for every register of every
-region. An enable that is held high breaks no port, so it is seen only by a
-second check of that run: in the workload's idle window no command reaches
-the engine and every region must stay closed, and in its prescan window the
-tile and pixel regions must.
+port or at any register outside the region. We call this the stability rule.
 
-The enable must arrive early and settled. The gate's clock pin is at the tap,
-ahead of the region's registers by the insertion delay below the tap, and the
-latch of ``sg13g2_slgcp_1`` passes whatever arrives while the clock is low.
-Each region's enable is therefore one flip-flop on the free-running clock
-beside its gate (``lane_clock_open``, ``tile_clock_open``,
-``pixel_clock_open``), set one cycle ahead from registered state, with at
-most one wake register ORed in. A wake register is needed only where the
-region's first load comes in the cycle after a port handshake, which no
-register can know a cycle earlier. A region whose registers lie in two
-places (the tile region in both side columns, the pixel region in the central
-band and at the weight staging) gets a gate and an enable flip-flop in each.
-The four lane flip-flops take the same input and need a ``keep`` attribute,
-or synthesis merges them.
+The enable pin of a region gate sees only the region's enable flip-flop
+(``open_now``, on ``clk``), at most one wake register and the OR between
+them. The latch of ``sg13g2_slgcp_1`` is closed while the clock is high and
+the output is low while the clock is low, so a glitch on the pin does no harm,
+and only setup and hold at the gate's clock pin matter. That pin is early by
+the insertion delay below the tap, so no port and no combinational term may
+reach the enable pin, which is the lesson of the ``wgt_ready`` paths of
+release run 5. A wake register is needed only where a region's first load
+comes in the cycle after a port handshake, which no register can know a
+cycle earlier. ``walk_start`` wakes the lanes for walk cycle 0, and the stream
+port's ``write_enable`` wakes the tile channels for the cycle in which the
+pair write registers load. If a wake path cannot meet setup after the tree,
+the port's ready flag (a copy of ``smp_ready`` or ``sens_tready``) is added to
+the input of the enable flip-flop, never to the pin, so that the region opens
+in every cycle after a ready cycle and runs while the port waits.
 
-========  =======================================================  ================
-region    enable flip-flop set for the next cycle when             wake register
-========  =======================================================  ================
-lane k    the phase is FACTOR, EMIT or BIST, or ``walk_active``,   ``walk_start``
-          a bit of ``walk_drain``, ``pixel_busy``, a bit of
-          ``pixel_tail``, ``command_valid`` or ``lane_flush`` is
-          high
-tile      ``write_enable`` or ``pixel_busy`` is high, the phase    ``write_enable``
-          is IMAGING with ``tile_valid`` high, or the phase is
-          BIST
-pixel     the phase is EMIT, or FACTOR with column 15 running      none
-          (``column_running`` high and ``column`` = 15), or
-          ``pixel_busy``, a bit of ``pixel_tail`` or
-          ``norm_busy`` is high
-========  =======================================================  ================
+``cwe_region_control`` forms the inputs of the enable flip-flops from
+registered state. A region's flip-flop is set for the next cycle while any of
+the region's activity terms is high, and for ``HOLD`` = 8 cycles after the
+last one. The hold covers the pipeline tails after a command, a flush, a walk
+and a pixel, so no tail needs a register of its own, and it costs nothing in
+the power windows, which have no such tail. The copies of a region share that
+input, and each copy's flip-flop carries the ``keep_copy`` attribute, so that
+synthesis does not merge them.
 
-``walk_drain`` is a new three-bit shift register in the sequencer that takes
-``walk_active`` and ``walk_cycle`` = 71, so that its bits cover walk cycles
-72 to 74. ``norm_busy`` is a new output of ``cwe_pixel_norm``, high while a
-valid bit of its pipeline is set (``sum_valid``, ``aligned_valid``,
-``operand_valid``, ``partial_valid``, ``product_valid``, ``norm_final``,
-``norm_done``, ``weight_valid``), while a pixel buffer is busy or full, or
-while the finish state is not FINISH_IDLE. The other inputs are registers of
-the sequencer, the stream port and the command crossing. A walk cycle is
-counted as in `Prescan walk`_, and pixel cycle c is the sequencer's
-``pixel_cycle``, 0 in the cycle after ``pixel_start``.
+===========  ===============================================================  ================
+region       activity terms, any of                                           wake register
+===========  ===============================================================  ================
+lane k       ``command_valid``, ``lane_flush``, ``phase_move``,               ``walk_start``
+             ``walk_active``, ``pixel_busy``, a bit of ``pixel_tail``, the
+             phase FACTOR, EMIT or BIST
+tile pair p  ``command_valid``, ``lane_flush``, ``phase_move``,               ``write_enable``
+             ``pixel_busy``, a bit of ``pixel_tail``, ``write_enable``, the
+             phase IMAGING with ``tile_valid`` high, the phase BIST
+pixel and    ``command_valid``, ``lane_flush``, ``phase_move``,               none
+staging      ``pixel_busy``, a bit of ``pixel_tail``, ``busy`` of the pixel
+             norm, the phase EMIT, FACTOR with column 15 running
+===========  ===============================================================  ================
 
-=====================  ======================  ===================  =======================  ===================
-region and work        first load              gate passes from     last load                gate passes until
-=====================  ======================  ===================  =======================  ===================
-lane, a walk           walk cycle 0            walk cycle 0, by     walk cycle 75 (the bank  walk cycle 75
-                                               the wake register    enable and ``overflow``
-                                                                    clear after the last
-                                                                    write)
-lane, a pixel          pixel cycle 2 (first    pixel cycle 1        two cycles after pixel   one cycle later
-                       slot)                                        cycle 47 (the last
-                                                                    partial sums leave)
-lane, a flush in       cycle f                 cycle f              cycle f + 1 (the         cycle f + 1
-cycle f                                                             multiply stage and the
-                                                                    read captures)
-tile, a beat taken in  cycle a + 1 (pair       cycle a + 1, by the  cycle a + 2              cycle a + 2
-cycle a                write registers)        wake register        (``pair_write`` clears)
-tile, a pixel          pixel cycle 0           pixel cycle 0        pixel cycle 2 (second    one cycle after
-                       (``read_select``)                            word captured)           pixel cycle 47
-pixel, a pixel         pixel cycle 2 (pixel    pixel cycle 1        last weight into the     one cycle after
-                       register and selects)                        staging register         ``norm_busy`` falls
-pixel, EMIT            first cycle of EMIT     column 15            last row into the        one cycle after
-                       (staging cleared)                            staging register         EMIT
-=====================  ======================  ===================  =======================  ===================
+``phase_move`` is high in every cycle at whose end the sequencer's phase
+register moves, so every region is open in the first cycle of a new phase.
+That covers the changes that no command causes as well: FACTOR to EMIT,
+FACTOR to IDLE after a failed pivot, EMIT to IMAGING and BIST to IDLE. The
+pixel norm's ``busy`` is high while a valid bit of its pipeline is set, while a
+pixel buffer is busy or full, or while its finish pass runs. Every term is a
+register of the sequencer, the stream port or the command crossing, or is
+formed from such registers.
 
-The lanes run through FACTOR, EMIT and BIST by phase, since these phases keep
-the lanes busy for most of their length and lie in no power window. FACTOR
-starts in walk cycle 72 of the last walk, while ``walk_drain`` still holds the
-lanes open, and a command or a failed pivot flushes the lanes in the cycle
-after it, which ``command_valid`` or the FACTOR phase opens. The flush does
-not clear ``multiply_load``, ``combine_load`` or ``read_pending``, so the
-product, pair and capture registers take one more step after it, and
-``lane_flush`` keeps the lanes open for that cycle. In IMAGING the lanes, the
-tile store and the pixel datapath follow the pixels, so they close while the
-engine waits for a tile. The stream port takes beats only in FACTOR, EMIT and
-IMAGING (see :doc:`interface`, section Sensitivity stream), and in each of
-these it can stay ready for a long time with no beat arriving, so the tile
-region follows the beats rather than the phase or ``sens_tready``.
+A command that reaches the engine opens every region for the next cycle and
+the hold after it. The state that the enables follow behaves as follows after
+a command. A pixel that has started runs to its end, so ``pixel_busy``,
+``pixel_tail`` and the pixel norm finish as they would without the command,
+and ``lane_flush`` is pulsed only when no pixel runs. The tile channels'
+pending flags load ``read_enable`` in every cycle and no command clears them.
+No command acts on ``pixel_tail`` or on the hold counters, which only
+``rst_n`` clears or fills. A walk cycle is counted as in
+`Prescan walk`_, and pixel cycle c is the sequencer's ``pixel_cycle``, 0 in
+the cycle after ``pixel_start``.
 
-We modelled these enables in a monitor bound into the RTL of 5ca4b34 (an
-experiment that is not in the repository). At every edge that a closed gate
-would stop, it compared every register of every region with its value a
-cycle before. In the testbench's twelve runs it found no change. Left out one
-at a time, ``lane_flush``, the lanes' ``pixel_tail``, either wake register,
-``tile_valid``, the column 15 term and ``norm_busy`` each gave changes.
-``walk_drain`` cut to two cycles gave changes only in a copy of the nominal
-run with vectors up to 11 cycles late, since no run of the testbench leaves
-a gap of four cycles or more after a walk: ``bank_enable`` and
-``bank_write`` then stay high for a second cycle, and the bank would write
-the entry again.
+=====================  ======================  ====================  ===========================
+region and work        first load              gate passes from      gate passes until
+=====================  ======================  ====================  ===========================
+lane, a walk           walk cycle 0            walk cycle 0, by the  walk cycle 72 + ``HOLD``
+                                               wake register         (last load in walk cycle 75)
+lane, a pixel          pixel cycle 2           pixel cycle 1         ``HOLD`` cycles after
+                                                                     ``pixel_tail`` clears
+lane, a command in     cycle c + 1             cycle c + 1           cycle c + 1 + ``HOLD``
+cycle c
+tile, a beat taken in  cycle a + 1 (pair       cycle a + 1, by the   cycle a + 2 + ``HOLD``
+cycle a                write registers)        wake register
+tile, a pixel          pixel cycle 0           pixel cycle 0         ``HOLD`` cycles after
+                       (``read_select``)                             ``pixel_tail`` clears
+pixel, a pixel         pixel cycle 2           pixel cycle 1         ``HOLD`` cycles after
+                                                                     ``busy`` falls
+pixel, EMIT            first cycle of EMIT     column 15             ``HOLD`` cycles after EMIT
+=====================  ======================  ====================  ===========================
 
-One register breaks the stability rule as the RTL stands. ``pair_buffer`` in
-``cwe_tile_store`` takes ``write_buffer`` in every cycle, and
-``write_buffer`` moves whenever the stream port is ready, with or without a
-beat. It is used only with ``pair_write``, so it must load only with a write,
-as ``pair_address`` does. Every bank access stays the same. The monitor did
-not see it, because it moves only when the stream opens again after a
-command has aborted a tile of buffer B and no beat is written in the first
-ready cycle.
+The rule is checked by running the gated design beside a twin built with
+``REGION_GATES`` = 0, which ties every region enable high, and comparing every
+port and every region register in every cycle (testbench, section Lockstep
+run). An enable that is held too long breaks no port, so the same run also
+requires every region to stay closed through the workload's idle window, the
+IMAGING wait of ``slow_source`` and the register traffic of
+``idle_commands``, and the tile and pixel regions through the workload's
+prescan window. With ``HOLD`` at 1 and at 2 the lockstep run finds lane
+registers that differ from the twin (``walk_stage`` and ``bank_enable`` after
+the last walk cycle), and with 4 it passes, so 8 leaves four cycles to spare
+over the longest tail that the runs reach.
+
+The workload's idle window lies in IDLE, after the configuration writes and
+with no command, because that is where the testbench's power runs measure it.
+The requirement's idle also covers an engine that has emitted its factor and
+waits in IMAGING for a tile. The regions follow beats and pixels rather than
+the phase, so they are closed there too, which the IMAGING wait of
+``slow_source`` checks. Power was not measured in that state.
 
 Timing and the tree
 ^^^^^^^^^^^^^^^^^^^
 
 Every enable path ends at a gate whose clock arrives ahead of the region's
-registers by the insertion delay below the tap, so it has the period less
-that delay, the clock-to-output of its register, its wire and the setup of
-the latch. The enable flip-flop sits beside its gate. The two wake paths are
-long: ``walk_start`` runs from the central band to each lane tap (about 1.7
-mm to lane tiles 0 and 3), and ``write_enable`` from the stream port at the
-east end of the south strip to the taps in both side columns (about 4.6 mm
-to the west pairs). Both must be read after the tree. If one cannot meet its
-setup, its region opens a cycle earlier on its port's ready flag instead (a
-copy of ``smp_ready`` or ``sens_tready``), and then runs while the port
-waits.
+registers by the insertion delay below the tap, so it has the period less that
+delay, the clock-to-output of its register, its wire and the setup of the
+latch. The enable flip-flop must be placed beside its gate. The wake paths
+are long. ``walk_start`` runs from the central band to each lane tap (about
+1.7 mm to lane tiles 0 and 3), and ``write_enable`` from the stream port at
+the east end of the south strip to the channels in both side columns (about
+4.6 mm to the west pairs). The west channels are the most likely to fail, so
+their fallback (``sens_tready`` into the enable flip-flops of tile pairs 0 and
+1) is planned from the start. Neither path has been timed.
 
-A region gate adds a cell to its branch. The tree builder must take it as
-the branch buffer at the tap. If it balances the gate by padding the other
-branches instead, the latency-balancing buffers, which took 11.78 mW in every
-window of release run 5, grow and give part of the saving back. Their number
-and power must be read after the tree.
+The RTL gives each lane, each tile channel, the pixel datapath and the
+staging register a gate with its own enable flip-flop, ten in all. A lane's
+leaves span more than 800 um (its placement region is 960 to 968 um wide), so
+the flow's rule for unit gates would cut a lane gate into copies that share
+one enable net from one flip-flop. The flow must therefore leave region gates
+out of that step and cut a region by giving it more RTL copies, each with its
+own flip-flop. The flow has no such step yet.
 
-A unit gate serves one region or none. Yosys ``clockgate`` groups registers
-by enable net across units, and in the synthesised netlist of 5ca4b34 four
-gates cross a region's edge: the gate of each ``lane_k.sample_request`` holds
-the lane's ``walk_address[0]`` and ``walk_diagonal`` (seven flops) and the
-lane's 32-bit sample bus in ``cwe_operands``. The flow must split such a gate
-by region, not only by placement. Synthesis also merges equal registers of
-different lanes (``walk_shift``, ``walk_skip``, ``scale_held``, ``scale_y``,
-``scale_h``, the collars' ``selected`` and part of ``scale_amount`` exist
-once for the four lanes). A merged register serves four regions, which is
-safe only while the four lane gates have the same enable, as here.
+OpenROAD's tree builder does not swap a netlist gate into the place of a
+branch buffer. The region gate's clock pin becomes a sink of the tree above,
+and a new tree is built from its output, and ``sg13g2_slgcp_1`` is a drive-1
+cell, so a region leaf gains the gate and at least one buffer level of
+latency. The other sinks are then padded with latency-balancing buffers,
+which run in every window, or left early, which costs skew. The covariance
+and inverse bank address, data and enable registers (lane regions) and the
+pair write registers (tile regions) launch later than the free-running
+``A_CLK``, which takes setup from the macro pins, and wide buses cross between
+region and shared branches: the staging register to the output entries, the
+sample bus registers to the lanes, the lanes to and from the row buffer, the
+tile capture registers to the pixel register, the lanes to the pixel norm and
+the stream port's write register to the pair write registers. Before the
+estimate is relied on, a run with the tree must report at both corners the
+latency of each region and of the shared tree, the number and power of the
+latency-balancing buffers against release run 5, the worst setup at the macro
+input pins and at the ``A_DOUT`` captures of each region, hold repair on those
+buses in functional and scan shift modes, and the slew at every region gate
+output. None of this has been run.
+
+Because each region's registers have their own clock net, ``clockgate`` makes
+no unit gate across a region's edge, and ``opt_merge`` no longer merges equal
+registers of different lanes (``walk_shift``, ``walk_skip``, ``scale_held``,
+``scale_y``, ``scale_h``, the collars' ``selected`` and part of
+``scale_amount`` now exist in every lane). ``walk_address[0]`` and
+``walk_diagonal`` load with the lane's ``sample_request``. The seven flops are
+fewer than ``CWE_CLOCKGATE_MIN_FLOPS``, so they are clocked behind a hold mux
+in every cycle in which the lane region is open, which is every cycle of
+PRESCAN (28 flops in the four lanes).
 
 Reset, BIST and scan
 ^^^^^^^^^^^^^^^^^^^^
 
-The engine reset sets the enable flip-flops rather than clearing them. Every
-region then runs while ``rst_n`` holds the engine and in the first cycle
-after, as the ungated design does, so registers without a reset
-(``combine_load``, for example, or the read registers that Yosys makes for
-the scale queue) leave reset with the same values as they would without the
-gates, and the stability rule needs no exception. A region's registers with a
-reset are cleared whatever its gate does. A pulse that the gate cuts short as
-``rst_n`` falls reaches only registers that the reset clears or that settle
-in the following cycles of the reset. ``hresetn`` alone reaches no region.
+The engine reset sets the enable flip-flops and fills the hold counters. Every
+region then runs while ``rst_n`` holds the engine and for ``HOLD`` + 1 cycles
+after, as the ungated design does, so registers without a reset (``combine_load``,
+for example, or the read registers that Yosys makes for the scale queue)
+leave reset with the values they would have without the gates. Three
+conditions follow. The enable flip-flops have an asynchronous set from the
+synchronised engine reset, so their recovery and removal must be timed, and
+they must map to a cell that can sit on a chain. Synthesis makes each an
+``sg13g2_dfrbpq_1`` that holds the inverted value, the cell of every other
+register with a reset, so the scan replacement treats it like them. Before the first reset edge
+the enable, the latch and the gated clock are unknown, and the four-state run
+requires every region clock to be known from the second ``clk`` edge of the
+reset on. A register without a
+reset settles during reset only if the chain of such registers between it and
+a register with a reset is shorter than the cycles that the engine spends in
+reset at the minimum ``rst_n`` length (eleven ``clk`` cycles) plus the hold.
+The longest such chain in each region has not been derived.
 
 In BIST the lane and tile regions are open for the whole phase, because their
 collars, capture registers and the drivers of the macros' BIST pins are in
-them. The pixel region takes no part in BIST and opens only to finish a pixel
-that the BIST command interrupted. In scan shift and capture ``test_mode`` is
-high, so every region gate is transparent like the unit gates and every
-register shifts and captures. The enable flip-flops and the wake OR are
-ordinary logic on ``clk`` and sit on the chains. A region gate's enable pin
-cannot be observed with ``test_mode`` high, so a stuck enable is found only by
-the functional runs. The netlist check that every gate's test pin is on
-``test_mode`` (design review R8) must cover the region gates.
+them. The pixel and staging regions take no part in BIST and open only to
+finish a pixel that the BIST command interrupted.
 
-Cases for review
-^^^^^^^^^^^^^^^^
+In scan shift and capture ``test_mode`` is high, so every region gate is
+transparent like the unit gates and every register shifts and captures. The
+enable flip-flops and hold counters are ordinary flops on ``clk`` and sit on
+the chains. With the test pin on ``test_mode`` the gate is transparent in both
+shift and capture, so scan cannot find a defect on the OR, the enable net or
+the enable pin. BIST exercises the lane and tile gates, because their collars
+sit behind them, but a stuck-at-0 on the enable of the pixel or staging gate
+would stop every weight and escape production test. Capturing each region
+gate's enable net in a scan flip-flop would observe it. That is not in the
+RTL, and the escape is recorded in the integration notes. The netlist check
+that every gate's test pin is on ``test_mode`` (design review R8) covers the
+region gates.
 
-Each case must leave every port as the ungated design would, and satisfy the
-stability rule in every cycle.
+Cases
+^^^^^
 
-=============================================  ================================================
-case                                           what to check
-=============================================  ================================================
-AHB reads and writes in IDLE, CONFIG, ignored  no region opens, except the lanes for one cycle
-command codes                                  after a command that reaches the engine
-a vector offered in IDLE or BIST, a beat       not taken, and the lane and tile regions stay
-offered in IDLE, PRESCAN or BIST               closed
-vectors 0 to 11 cycles after the last cycle   every entry written; the lanes close after walk
-of a walk, and vectors 100 or more cycles      cycle 75 and open again with ``walk_start``
-apart
-beats in FACTOR, EMIT and IMAGING with gaps,   each beat reaches its bank, ``pair_write`` is
-and the last beat of a tile                    never high for two cycles, ``tile_valid`` timing
-                                               unchanged
-STOP in IDLE, in PRESCAN (in a walk and in     the flush lands, no bank enable is left high, a
-walk cycles 72 to 75), in FACTOR (exponent     pixel in flight finishes and its weights are
-pass, a column, column 15), in EMIT with a     dropped, a held weight beat stays on the bus
-row held, in IMAGING (in a pixel, between
-pixels, with a tile waiting) and in BIST
-PRESCAN in FACTOR, EMIT and IMAGING, BIST in   as for STOP, and BIST length unchanged
-IMAGING in the middle of a pixel
-a failed pivot                                 the lanes are flushed, IDLE with the pivot flag
-``wgt_ready`` low through EMIT and through a   staging, output buffer and pixel norm hold, and
-long stretch of IMAGING                        nothing is lost while the pixel region is closed
-BIST from IDLE and after IMAGING               collar results and the BIST length of
-                                               :doc:`interface` unchanged
-scan shift and capture                         every region gate transparent, the scan shift
-                                               simulation passes through every chain
-``rst_n`` in walk cycles 70 to 76, in pixel    every region open in reset; the next prescan and
-cycles 45 to 47 and the two cycles after, in   tile match the model
-the cycle of a pair write, in BIST; both
-resets; ``hresetn`` alone
-=============================================  ================================================
+Each case must leave every port and every region register as the ungated
+twin has them, in every cycle, which the lockstep run checks.
+
+=============================================  ================================================  =================
+case                                           what else is checked                              run
+=============================================  ================================================  =================
+AHB reads and writes in IDLE                   every region closed throughout                    ``idle_commands``
+ignored command codes, STOP and IMAGE in IDLE  IDLE kept, every region open for ``HOLD`` + 1      ``idle_commands``
+                                               cycles after each
+a vector offered in IDLE                       not taken                                         ``idle_commands``
+vectors 0 to 3 cycles after the last cycle of  every factor row against the model                ``nominal``,
+a walk; 4, 5, 11, 72 and 100 to 500 cycles                                                       ``slow_source``
+and random gaps up to 20
+beats with random gaps and with silent         every weight against the model, every region      ``slow_source``,
+stretches of up to 600 cycles; a wait of       closed in the wait                                ``tlast``
+1,000 cycles in IMAGING with no tile
+STOP at every third walk cycle of a walk,      phase IDLE, no factor row                         ``abort_sweep``
+with and without a late next vector; STOP
+at every 40th cycle of FACTOR
+STOP at each of 60 successive cycles after     the weights of the stopped tile dropped, the      ``abort_sweep``
+the first weight of a tile                     next tile right
+PRESCAN at every 7th cycle of the pixel loop   the next prescan and tile right                   ``prescan_in_pixels``
+                                                                                                 (a listed miss)
+BIST in a pixel, and BIST directly after BIST  BIST_RESULT clear                                 ``abort_sweep``
+PRESCAN and STOP in BIST                       ignored, BIST_RESULT clear and the BIST length    ``bist``
+                                               of the interface specification
+a tile of buffer B cut by STOP, the stream     the tile after the cut one right                  ``abort_sweep``
+opened again with no beat in its first ready
+cycle
+``wgt_ready`` low through EMIT and long        nothing lost                                      ``nominal``,
+stretches of IMAGING                                                                             ``abort``
+``rst_n`` of minimum length at every fifth     PRESCAN taken at the earliest cycle, the next     ``resets_short``
+walk cycle, every third pixel cycle, after     prescan and tile against the model
+the last beat of a part tile and in BIST
+=============================================  ================================================  =================
+
+The PRESCAN sweep fails, in the twin as in the gated design. A pixel that has
+started runs to its end, and in PRESCAN its tile and inverse bank reads break
+``prescan_banks_off``. Beats offered in IDLE, PRESCAN or BIST, a BIST run
+after one that found a fault in a tile bank, the scan shift and BIST
+simulations of a netlist with the region gates, and the lockstep comparison
+on the synthesised netlist have not been run.
 
 Registers with an enable on the free-running clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-In the synthesised netlist of 5ca4b34, 456 of the 873 free-running
-flip-flops have an enable in the RTL. Yosys ``clockgate`` left 443 of them
-because their group is below ``CWE_CLOCKGATE_MIN_FLOPS`` (eight flops on one
-enable net), in 157 groups of one to seven, and 13 because their clear does
-not wait for their enable (``add_base_accumulator``, ``add_pair`` and
-``add_rounded`` in each lane and bit 0 of the sequencer's ``read_address``),
-which ``clockgate`` cannot gate. The other 417 have no enable in the
-netlist. They are valid bits, state that is written in every cycle,
-synchronisers, and 32 registers that Yosys makes in its state machine and
-memory passes.
-
-==============  =====  ======  ===============================================  ===========================================
-unit            flops  region  groups                                           proposal
-==============  =====  ======  ===============================================  ===========================================
-each lane       59-68  lane    BIST collar 22, ``bank_address`` 6,              none for idle, where the region closes;
-(248 in all)                   ``inverse_address`` 6, walker 5, walk entry 6,   see below for prescan
-                               exponent pass 4, queue pointers 4, drain entry
-                               2, ``scale_amount`` 3, adder controls 4
-tile store      66     tile    four collars of 16, ``read_select``              none
-pixel norm      23     pixel   buffer state, read count, finish flags           none
-operands        12     pixel   pixel selects, three flops a lane                none
-sequencer       78     none    walk cycle 7, pixel loop 25, column and emit     regroup 70 under four enables with AND-OR
-                               state 22, slot state 10, settings 6, phase and   holds: the walk counter with
-                               status flags 8                                   ``vectors_taken``, the output shift with
-                                                                                the prescan settings, the pixel loop, and
-                                                                                the column and emit state with the slots
-BIST            9      none    group, done, fail, collar members                one enable for all nine
-controller
-weight port     18     none    pixel count 7, staged row and flags 10,          none, since their enables come from the
-                               ``emit_drop`` 1                                  output buffer's valid flags and read
-                                                                                pointer
-stream port,    2      none    ``commit_buffer``, ``acknowledge``               none, buffer state and crossing
-crossing
-==============  =====  ======  ===============================================  ===========================================
-
-We keep the threshold at eight. On the figures of release run 5 a closed gate
-(0.65 mW for 312 gates) costs less than half of one free-running register
-with an enable (4.45 mW for 753), so power alone would gate every group of
-two or more (98 more gates, 384 flops). But each new gate turns its register
-enable into a gate enable on an early clock, and most of the small groups in
-the lanes take their enables from the walker and pipeline logic, whose paths
-into gate enables already miss setup (record Prescan gating on the current
-multiply stage, section Timing). The sequencer and BIST groups are therefore
-regrouped in the RTL, as the exponent tables were, with enables formed from
-registers.
-
-In the lanes, 40 flops or so of each (the collar and the registers that only
-FACTOR loads) sit still through a walk but are clocked in every cycle of
-PRESCAN, where the lane region is open. Grouped behind gates they would save
-prescan power, but they are idle in IMAGING too, and the collar module is
-shared with the tile store, whose region is open at full load. On the figures
-of the estimate below the change would take 2.3 mW from prescan and 3.4 mW
-from full load, which moves prescan from 62.1% to 61.9% but idle from 17.4%
-to 17.7%. We leave them for the work on the prescan datapath.
+Inside the regions, the registers whose enable group is smaller than
+``CWE_CLOCKGATE_MIN_FLOPS`` are now clocked only while their region is open.
+Outside them, the synthesised netlist of this RTL has 234 flip-flops
+directly on ``clk``, where the netlist before the region gates had 873. We keep the threshold at eight, because each
+new unit gate turns a register enable into a gate enable on an early clock,
+and most small groups take their enables from logic whose paths into gate
+enables already miss setup. Regrouping the sequencer's walk counter, pixel
+loop, column and emit state and slot state (70 flops) and the BIST
+controller's nine under four enables formed from registers was proposed, and
+is not in the RTL. At the record's 9.8 uW a flop it would take about 0.7 mW
+from idle. Putting the walk counter under the enable of ``vectors_taken``
+would clock ``vectors_taken`` in every walk cycle instead of once a vector,
+which must be counted against prescan before it is built.
 
 Estimate
 ^^^^^^^^
 
 This is an estimate from the tables of the record Power breakdown of release
-run 5's final netlist (typical corner, extracted wires, clock tree), not a
-run. Its windows are 45.02, 103.40 and 161.96 mW. The region savings are the
+run 5's final netlist (typical corner, extracted wires, clock tree), not a run
+on a netlist with the region gates. Its windows are 45.02, 103.40 and 161.96
+mW, and its table by unit partitions each window. The region savings are the
 record's own (section Remedies): 13.90 mW in the four lanes, 0.91 mW in the
-tile store (which the record counts with the stream port's datapath, here all
-port registers) and 1.49 mW in the pixel and weight datapath in idle, and the
-last two in prescan. Eight gates and eight enable flip-flops are counted at the
-record's averages (2.1 uW for a gate, and 16.6 uW for a free-running register
-with its share of the register-only buffers), 0.15 mW in every window. The
-sequencer's 70 flops are priced at its own figure of 9.8 uW a flop (1.90 mW
-for 194) and the BIST controller at its 0.05 mW. A group saves only in the
-windows in which its enable stays low: the walk counter runs in PRESCAN, the
-pixel loop and the column, emit and slot state in IMAGING. The monitor above
-found every region closed through the workload run's idle window, the lanes
-open and the tile and pixel regions closed through its prescan window, and
-every region open through its full-load window, as the estimate assumes.
+tile store and 1.49 mW in the pixel norm, the operands' pixel side and the
+weight staging in idle, and the last two in prescan. What stays in a region is
+the part of its tree that drives the SRAM clock pins. The ten region gates
+are counted closed (2.1 uW each) and the ten enable flip-flops and twelve hold
+counter flops at the record's 16.6 uW for a free-running register with its
+share of the register-only buffers, 0.39 mW in every window. Every tree
+buffer of the record belongs to one of its units, so the 11.78 mW of
+latency-balancing buffers are inside the rows below (the record does not
+split them further) and are not an item of their own.
 
-===========================================  =======  =======  =========  =====  =======
-step                                         idle     prescan  full load  idle   prescan
-                                             (mW)     (mW)     (mW)       ratio  ratio
-===========================================  =======  =======  =========  =====  =======
-release run 5's final netlist, as measured   45.02    103.40   161.96     27.8%  63.8%
-region gates                                 28.86    101.15   162.11     17.8%  62.4%
-and the sequencer and BIST groups regrouped  28.12    100.48   161.93     17.4%  62.1%
-===========================================  =======  =======  =========  =====  =======
+======================================================  ============  ============
+idle item                                               release run   with region
+                                                        5 (mW)        gates (mW)
+======================================================  ============  ============
+shared clock above the unit taps                        14.52         14.52
+four lanes                                              15.43         1.53
+tile store                                              2.47          1.56
+pixel norm, weight port and operands                    1.62          0.13
+sample and stream ports (mostly the idle bus data)      6.11          6.11
+sequencer                                               3.37          3.37
+row buffer and rsqrt                                    0.57          0.57
+register file, BIST controller and crossings            0.79          0.79
+shared logic                                            0.14          0.14
+region gates, enable flip-flops and hold counters       0             0.39
+idle                                                    45.02         29.11
+prescan                                                 103.40        101.39
+full load                                               161.96        162.35
+idle ratio                                              27.8%         17.9%
+prescan ratio                                           63.8%         62.5%
+======================================================  ============  ============
 
-Idle stays 3.8 mW over its limit of 15%, and prescan stays far over 40%,
-because the lanes are open and busy through PRESCAN and the shared tree above
-the taps (14.52 mW in the record) runs in every window. The prescan gating
-(e4e91c1 to 5ca4b34) came after the record's netlist. It took the sequencer's
-free-running flip-flops from 273 to 142 in synthesis (record Prescan gating on
-the current multiply stage), all outside every region, which at 9.8 uW a flop
-would take about 1.3 mW more from idle. The largest items left are the
-latency-balancing buffers (11.78 mW) and the random data that the testbench
-drives on the idle buses (6.00 mW). The estimate assumes that the region gates
-add no delay buffers to the tree, which only a run can show.
+The region gates alone leave idle 2.9 points over its limit of 15%, so the
+idle target stays unmet after this change. At this full load every 1 mW that
+runs in every window is 0.62 points of idle, so about 4.8 mW more must go.
+The next measure is in the flow: the clock tree's latency-balancing buffers
+(11.78 mW in every window of release run 5) are being cut, and the estimate
+does not count that. The 6.00 mW of random data that the testbench drives on
+the idle sample and stream buses is stimulus. It may be changed only with a
+written reason that the new stimulus represents the digitizer and combiner at
+rest, and not in order to meet the ratio. The estimate also assumes that the
+region gates add no latency-balancing buffers to the tree, which only a run
+with the tree can show. Until a placed netlist with the tree measures the
+ratios, both stay listed as misses with their figures. Prescan stays far over
+40%, because the lanes are open and busy through PRESCAN.
+
+On the synthesised netlist, without wires or tree, the region gates take idle
+from 7.92 to 2.81 mW and from 10.8% to 3.8% of full load, and prescan from
+45.9% to 44.9%, while full load rises by 1.38 mW to 74.53 mW (record Region
+gates in the RTL). Those figures have no tree above the taps, which is where
+most of the idle power of the final netlist is, so they bound nothing for it.
 
 Bounds
 ~~~~~~

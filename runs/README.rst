@@ -79,6 +79,7 @@ unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a   
 ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011     0         0          no displacement check; 5 resized cells moved 38-55 um
 ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046     0         0          27 changes undone, every hold cell kept
+synthesis, region gates    14c6ded  synthesis      n/a         n/a        n/a        n/a       n/a        90,997 cells, 17,978 flops, 10 region gates
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -102,6 +103,9 @@ Records:
 * ``power/prescan_gating_2.rst``: prescan gating after the Booth lane, 58.3%
   to 51.0% of full load on the synthesised netlist, kept on branch
   ``prescan-gating`` because global placement diverged on it.
+* ``power/region_gates.rst``: region clock gates in the RTL, idle 10.8% to
+  3.8% and prescan 45.9% to 44.9% of full load on the synthesised netlist,
+  the lockstep run against an ungated twin and its seeded cases.
 * ``power/prescan_gating_3.rst``: the same gating on the main line's RTL with
   the walk narrowed to 33 bits, 58.0% to 45.9% of full load on the
   synthesised netlist, and the proofs of the changed stages.

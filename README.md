@@ -90,6 +90,7 @@ commit and listed here.
 | acb0492 | coil exponent tables, zero-norm Gray code and row-end stages each behind one clock gate | same power breakdown: registers with an enable left on the free-running clock |
 | f68c78d | lane: x_i held on the Booth side in a walk, walk addresses every second cycle with `walk_address[0]` on its own load, prescan path narrowed to 33 bits | same power breakdown (a lane's prescan product cost 1.19 imaging products); design review P1 (walk address parity for a vector one cycle late) |
 | 5ca4b34 | operands: sample muxes as AND-OR over a registered one-hot coil select | same power breakdown; design review P4 (select skew on the index wires) |
+| 14c6ded | region clock gates for each lane, each tile channel, the pixel datapath and the weight staging register, each with its own enable flip-flop and an eight-cycle hold; the tile channel's buffer bit loads only with a write | idle 27.5% and prescan 64.2% of full load on release run 6's final netlist (pending rows `power_idle_ratio` and `power_prescan_ratio`); design review G1 to G14 |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
@@ -126,6 +127,18 @@ the four-state run and the unit benches pass on it. Its proof of the
 multiply and combine stages against the earlier RTL is decided only where no
 Booth digit is a signed zero; the rest rests on simulation of every 18-bit
 b. It has not been through a layout run yet.
+
+The region clock gates (14c6ded, `runs/power/region_gates.rst`) take the
+synthesised netlist's idle from 10.8% to 3.8% of full load and prescan from
+45.9% to 44.9% (typical corner, no wires, no tree). The estimate on release
+run 5's final netlist with its tree gives idle 17.9%, still over 15%, with
+the tree's latency-balancing buffers as the next cut. Bench (851, 72 and 48
+cycles), coverage, the assertion run and the four-state run pass on it, and
+the mutants pass at 27 of 30 and 18 of 20, with two new survivors in the
+region gates that no port shows. The lockstep run against a twin with every
+region gate open passes, except the listed miss `prescan_in_pixels`, which
+fails on `prescan_banks_off` in the ungated design as well. It has not been
+through a layout run yet.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
 three chains side by side with six flow threads) passed at commit 6bc8798 in
@@ -166,11 +179,15 @@ testbench, mutants and coverage through `signoff`. The second runs the
 testbench again with the RTL's assertions evaluated (`tb/assert/run.sh`,
 since the sign-off bench is built without them) together with three cases
 that must fail (on `prescan_banks_off`, on the macro enables in PRESCAN and on
-the pixel norm's held operands). The third takes the design through global
+the pixel norm's held operands), and then the lockstep run of the region
+gates (`tb/lockstep/run.sh`, the gated design against a twin with every
+region gate open) with its three cases that must fail. The third takes the design through global
 placement, runs `signoff run --early` on that database and holds it to the
 floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
-on five cases that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`gds`, `eco`, `bench`, `function`, `bench-assert`, `early`, `power`, `ir`,
+on five cases that must fail) and checks the region gates of the synthesised
+netlist (`scripts/checks/region_clocks.py`, with one case that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
+`gds`, `eco`, `bench`, `function`, `bench-assert`, `bench-lockstep`,
+`region-clocks`, `early`, `power`, `ir`,
 `power-breakdown` (after `power-final`), `unit-timing`.
 
 `make signoff` builds the database to GDS, runs the routed-database ECO
