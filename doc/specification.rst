@@ -641,11 +641,11 @@ register                        unit         bits  copies
 ==============================  ===========  ====  ======================
 
 The top bits of ``scale_h`` and ``scale_y`` are always zero, and synthesis
-still removes them. The keep does not stop clock gating. Each lane's ``scale_h`` and
-``scale_y`` share one gate, and the 16 ``walk_shift`` flops of the four lanes
-now share one, where the single merged copy stayed on the free-running
-clock. The copies in the sequencer, ``scale_amount`` (five flops in each
-lane) and the single-bit registers are clocked in every cycle.
+still removes them. The keep does not stop clock gating. Each lane's
+``scale_h`` and ``scale_y`` share one gate. The copies in the sequencer are
+clocked in every cycle. In the lanes, ``walk_shift``, ``scale_amount`` and the
+single-bit registers are on the lane's region clock behind a hold mux (see
+`Region gates`_).
 
 Floorplan
 ---------
@@ -1037,11 +1037,15 @@ Because each region's registers have their own clock net, ``clockgate`` makes
 no unit gate across a region's edge, and ``opt_merge`` no longer merges equal
 registers of different lanes (``walk_shift``, ``walk_skip``, ``scale_held``,
 ``scale_y``, ``scale_h``, the collars' ``selected`` and part of
-``scale_amount`` now exist in every lane). ``walk_address[0]`` and
-``walk_diagonal`` load with the lane's ``sample_request``. The seven flops are
-fewer than ``CWE_CLOCKGATE_MIN_FLOPS``, so they are clocked behind a hold mux
-in every cycle in which the lane region is open, which is every cycle of
-PRESCAN (28 flops in the four lanes).
+``scale_amount`` now exist in every lane). The ``keep_copy`` marks of `Lane
+control copies`_ are therefore not what keeps these lane registers apart any
+more, and the 16 ``walk_shift`` flops no longer share one gate, because each
+lane's four are on their own clock and stay behind a hold mux.
+``walk_address[0]`` and ``walk_diagonal`` load with the lane's
+``sample_request``. The seven flops are fewer than
+``CWE_CLOCKGATE_MIN_FLOPS``, so they are clocked behind a hold mux in every
+cycle in which the lane region is open, which is every cycle of PRESCAN (28
+flops in the four lanes).
 
 Reset, BIST and scan
 ^^^^^^^^^^^^^^^^^^^^

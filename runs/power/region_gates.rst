@@ -160,7 +160,8 @@ case                                        outcome
 
 The first run of the target stopped at the fourth case, which passed where it
 had been expected to fail. It is now run as a listed miss, and the fifth case
-was run on its own with ``tb/lockstep/run.sh``. An enable flip-flop without
+was run on its own with ``tb/lockstep/run.sh``. The whole target was run
+again on the merged RTL (below). An enable flip-flop without
 its reset loads its input in the first reset cycle, and the reset fills the
 hold counters, so the regions open one edge later in reset than with the
 reset, and no compared register differs in any run.
@@ -194,6 +195,32 @@ norm's unit bench stops at 9,500 ns on the RTL's assertion that every weight
 is taken as it is offered, because the bench lowers ``weight_ready``. It
 stops the same way on the RTL of 7cdfc63, so this change did not cause it,
 and it was not looked into further. The other unit benches were not run.
+
+After the lane copies
+---------------------
+
+The lane copies (ee6405c) were merged into this branch afterwards (77127ce).
+They add a phase and a flush register for each lane in the sequencer and use
+the same ``keep_copy`` step in synthesis. On the merged RTL::
+
+   make synth FLOW_CORES=2 FLOW_WORK_HOME=$PWD/build/flow_merged
+   python3 scripts/checks/region_clocks.py build/flow_merged/results/ihp-sg13g2/zeballos_cwe/base/1_2_yosys.v
+   python3 scripts/power/power_windows.py build/flow_merged/results/ihp-sg13g2/zeballos_cwe/base/1_2_yosys.v --build build/power/gl_merged --jobs 2
+
+Synthesis kept 55 marked flops apart (``Register copies kept: 55``), the
+netlist has 91,575 logic cells, 17,994 flip-flops and 342 clock gates, and
+the region clock check passes with ten gates and ten enable flip-flops. The
+16 new flip-flops are the lane copies, on ``clk`` (250 flip-flops directly on
+``clk``). The windows are idle 2.930 mW, prescan 33.483 mW and full load
+74.674 mW, which is idle 3.9% and prescan 44.8% of full load. ``make bench``
+and ``make bench-lockstep`` (with one job) passed on the merged RTL.
+``make function SIGNOFF_CORES=3`` passed on it in 9 min 51 s with the same
+figures as before the merge (factor latency 851 cycles, coverage 99.53% of
+lines and 98.34% of branches, mutants 27 of 30 and 18 of 20 with the same
+five survivors), and so did ``make bench-assert``, ``make bench-assert-case``
+and ``make fourstate``. ``make bench-lockstep-cases`` was run whole on the
+merged RTL in 10 min 39 s, and the four cases failed as
+above (the same first lines) while the listed miss passed.
 
 Not run
 -------

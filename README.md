@@ -159,8 +159,10 @@ cycles), coverage, the assertion run and the four-state run pass on it, and
 the mutants pass at 27 of 30 and 18 of 20, with two new survivors in the
 region gates that no port shows. The lockstep run against a twin with every
 region gate open passes, except the listed miss `prescan_in_pixels`, which
-fails on `prescan_banks_off` in the ungated design as well. It has not been
-through a layout run yet.
+fails on `prescan_banks_off` in the ungated design as well. With the lane
+copies merged (77127ce) the synthesised netlist gives idle 3.9% and prescan
+44.8%, and the bench, mutants, coverage, the assertion, four-state and
+lockstep runs pass again. Neither change has been through a layout run yet.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
 three chains side by side with six flow threads) passed at commit 6bc8798 in
