@@ -241,15 +241,63 @@ adder-proof-case:
 		{ echo "the case failed, but not with three counterexamples"; tail -4 build/adder_proof_case.log; exit 1; }
 	@echo "adder-proof case gave a counterexample in every proof, as it must"
 
+# The gated design beside its ungated twin, every port and region register
+# compared in every cycle, and the cases that must fail
+.PHONY: bench-lockstep bench-lockstep-cases region-clocks region-clocks-case
+bench-lockstep:
+	tb/lockstep/run.sh
+
+LOCKSTEP_CASES = tests/cases/lockstep_walk_term_removed.sed tests/cases/lockstep_enable_held_high.sed \
+	tests/cases/lockstep_enable_cleared_in_reset.sed tests/cases/lockstep_gate_test_pin_inverted.sed
+
+# A listed miss: the lockstep run does not see an enable flip-flop without its
+# reset (sign-off mutant 19), because the hold counters set its input in the
+# first reset cycle. The case runs, and the target fails once it is caught.
+LOCKSTEP_MISSED_CASES = tests/cases/lockstep_enable_not_reset.sed
+
+bench-lockstep-cases:
+	@mkdir -p build
+	@for case in $(LOCKSTEP_CASES); do \
+		log=build/bench_lockstep_$$(basename $$case .sed).log; \
+		if tb/lockstep/run.sh $$case > $$log 2>&1; then \
+			echo "$$case: the lockstep run passed, but it must fail"; exit 1; \
+		fi; \
+		grep -q "^fail " $$log || { echo "$$case: the lockstep run stopped without a failed check"; tail -3 $$log; exit 1; }; \
+		echo "$$case: $$(grep -m 1 '^fail ' $$log | cut -c 1-160)"; \
+	done
+	@for case in $(LOCKSTEP_MISSED_CASES); do \
+		log=build/bench_lockstep_$$(basename $$case .sed).log; \
+		if ! tb/lockstep/run.sh $$case > $$log 2>&1; then \
+			echo "$$case: now fails, so it is no longer a miss; move it to LOCKSTEP_CASES"; exit 1; \
+		fi; \
+		echo "$$case: listed miss, the lockstep run passes"; \
+	done
+
+# Region gates, enable cones and the clock of every flip-flop in the synthesised netlist
+region-clocks:
+	$(SYSTEM_PYTHON) scripts/checks/region_clocks.py $(FLOW_RESULTS)/1_2_yosys.v
+
+region-clocks-case:
+	@mkdir -p build
+	sed -f tests/cases/region_clocks_lane_on_clk.sed $(FLOW_RESULTS)/1_2_yosys.v > build/region_clocks_case.v
+	@if cmp -s $(FLOW_RESULTS)/1_2_yosys.v build/region_clocks_case.v; then \
+		echo "tests/cases/region_clocks_lane_on_clk.sed changed nothing"; exit 1; \
+	fi
+	@if $(SYSTEM_PYTHON) scripts/checks/region_clocks.py build/region_clocks_case.v > build/region_clocks_case.log 2>&1; then \
+		echo "tests/cases/region_clocks_lane_on_clk.sed: the check passed, but it must fail"; exit 1; \
+	fi
+	@grep -m 1 "behind no region gate, expected lane_region\[0\]" build/region_clocks_case.log || \
+		{ echo "the case failed, but not on a lane 0 register"; tail -3 build/region_clocks_case.log; exit 1; }
+
 # CI stops the flow at global placement and judges that database. The RTL
 # checks run beside synthesis and placement, each with its own threads.
 CI_FLOW_CORES ?= 6
 CI_SIGNOFF_CORES ?= 6
 CI_PLACED = EARLY_PLACED=3_3_place_gp.odb CHECK_PLACED=3_3_place_gp.odb
 
-.PHONY: ci-rtl ci-assert ci-layout
+.PHONY: ci-rtl ci-assert ci-lockstep ci-layout
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-rtl ci-assert ci-layout
+	$(MAKE) --no-print-directory -j 4 --output-sync=line ci-rtl ci-assert ci-lockstep ci-layout
 
 ci-rtl:
 	$(MAKE) --no-print-directory model
@@ -261,10 +309,14 @@ ci-assert:
 	$(MAKE) --no-print-directory adder-proof
 	$(MAKE) --no-print-directory adder-proof-case
 
+ci-lockstep:
+	$(MAKE) --no-print-directory bench-lockstep
+	$(MAKE) --no-print-directory bench-lockstep-cases
+
 ci-layout:
 	$(MAKE) --no-print-directory global-place FLOW_CORES=$(CI_FLOW_CORES)
 	$(MAKE) --no-print-directory -j 3 --output-sync=line early check-floorplan check-floorplan-cases \
-		$(CI_PLACED) SIGNOFF_CORES=$(CI_FLOW_CORES)
+		region-clocks region-clocks-case $(CI_PLACED) SIGNOFF_CORES=$(CI_FLOW_CORES)
 
 # Power windows of the workload and the static drop at the five feed points
 power:

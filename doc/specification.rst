@@ -549,8 +549,9 @@ first register loads the entry's address in stage 0 with an enable of its
 own, together with ``walk_diagonal``. The other three move together after
 stages 2, 4 and 6, so that their 18 flops share one enable and one gate, and
 each takes its address from the register before it. The first register and
-the diagonal bit, seven flops, stay on the free-running clock, because they
-are fewer than eight (see `Power`_).
+the diagonal bit, seven flops, load with ``sample_request``. They are fewer
+than eight and on the lane's region clock, so they sit behind a hold mux and
+are clocked in every cycle of PRESCAN (see `Region gates`_).
 
 The moves are in step for every vector, including one that comes late. Let
 the next vector be accepted g cycles after the last cycle of the walk, so
@@ -651,11 +652,11 @@ register                        unit         bits  copies
 ==============================  ===========  ====  ======================
 
 The top bits of ``scale_h`` and ``scale_y`` are always zero, and synthesis
-still removes them. The keep does not stop clock gating. Each lane's ``scale_h`` and
-``scale_y`` share one gate, and the 16 ``walk_shift`` flops of the four lanes
-now share one, where the single merged copy stayed on the free-running
-clock. The copies in the sequencer, ``scale_amount`` (five flops in each
-lane) and the single-bit registers are clocked in every cycle.
+still removes them. The keep does not stop clock gating. Each lane's
+``scale_h`` and ``scale_y`` share one gate. The copies in the sequencer are
+clocked in every cycle. In the lanes, ``walk_shift``, ``scale_amount`` and the
+single-bit registers are on the lane's region clock behind a hold mux (see
+`Region gates`_).
 
 Floorplan
 ---------
@@ -764,7 +765,8 @@ tree, built after placement, keeps IHP's fanout limit of 8. Before it is
 built, a gate whose registers lie in separate places (more than 200 um apart,
 or on both sides of a macro) is copied, one copy beside each group, and a
 group longer than 800 um is cut along its length, so that no leaf of the
-tree reaches across a macro. ``hclk`` (20 ns)
+tree reaches across a macro. Region gates sit above the unit gates (see
+`Region gates`_), and that rule does not apply to them. ``hclk`` (20 ns)
 has its own small tree on the west side. In scan shift both clocks run at 25
 MHz (40 ns). Scan uses ten chains, nine on ``clk`` and one on ``hclk``,
 stitched by placement, and no chain ends on a synchroniser's first stage.
@@ -842,6 +844,380 @@ bus gates 5.98 ns (record Prescan gating on the current multiply stage,
 section Timing). The wire from lane tile 1 and the early arrival of the gate
 in the tree are not in that figure, so it must be read again on a placed
 netlist with the tree.
+
+Region gates
+~~~~~~~~~~~~
+
+The unit gates stop their registers, but the tree above them, the gates
+themselves and every register that no gate serves are clocked in every cycle
+of every window. In the idle window of release run 5's final netlist that was
+31.78 mW of tree and 7.18 mW of free-running registers out of 45.02 mW (record
+Power breakdown of release run 5's final netlist). A second level of gates
+therefore stops each part of the datapath that has long stretches without
+work: each lane, each pair channel of the tile store, the pixel datapath and
+the weight staging register. Each region gate is a ``cwe_region_gate`` in
+``zeballos_cwe``, a ``cwe_clock_gate`` with an enable flip-flop of its own.
+Because the gates are RTL instances, every region's registers sit on their
+own clock net in synthesis, and the unit gates that Yosys ``clockgate`` adds
+hang below them.
+
+Three kinds of register stay out of every region. The SRAM clock pins stay on
+``clk``, because the inverse banks sit in the lane regions, which run in
+PRESCAN, and macro power is not in the ratios. Port registers stay out, so
+that the port registers of one interface keep one clock depth and no gate
+delay is spent against the port skew budget. Registers that must count, hold
+a handshake or follow the other clock while their region has no work stay out
+too. The sequencer, the sample port, the stream port, the weight port's
+output entries and staging state, the row buffer, the rsqrt, the sample side
+of ``cwe_operands``, the BIST controller, the register file, the crossings and
+the ``rst_n`` synchroniser are therefore on ``clk`` with their unit gates.
+
+=============  ==================  ==============================================  =========
+region         gate                registers                                       flops
+=============  ==================  ==============================================  =========
+lane k         ``lane_region[k]``  every register of ``lane_k``, its BIST collar   2,389
+                                   included (the clocks of cov bank k and inv
+                                   bank k stay on ``clk``)
+tile pair p    ``tile_region[p]``  channel p of ``cwe_tile_store``: the write      182
+                                   registers, its copy of the read select and
+                                   pending flag, the capture register behind the
+                                   A/B mux and the pair's collar
+pixel          ``pixel_gate``      every register of ``cwe_pixel_norm``, and the   2,606
+                                   pixel register, pixel selects and pixel buses
+                                   of ``cwe_operands``
+staging        ``staging_gate``    the weight port's 512-bit staging register      512
+=============  ==================  ==============================================  =========
+
+The flop counts are those of the synthesised netlist of this RTL (record
+Region gates in the RTL), in which the regions hold 13,402 of the 17,978
+flip-flops. Each channel of the tile store keeps its own copy
+of ``read_select`` and ``read_pending``, because each channel has its own
+clock. The channel's buffer bit (``pair_buffer`` before) now loads only with
+a write. It used to take ``write_buffer`` in every cycle, and that moves
+whenever the stream port is ready, so it changed while no beat was written
+when the stream opened again after a command had aborted a tile of buffer B.
+Every bank access is the same as before.
+
+Enables
+^^^^^^^
+
+A region is open in every cycle at whose end one of its registers would
+change, and it may be open in others. A closed region therefore changes no
+value that the ungated design would change, so the gate cannot be seen at any
+port or at any register outside the region. We call this the stability rule.
+
+The enable pin of a region gate sees only the region's enable flip-flop
+(``open_now``, on ``clk``), at most one wake register and the OR between
+them. The latch of ``sg13g2_slgcp_1`` is closed while the clock is high and
+the output is low while the clock is low, so a glitch on the pin does no harm,
+and only setup and hold at the gate's clock pin matter. That pin is early by
+the insertion delay below the tap, so no port and no combinational term may
+reach the enable pin, which is the lesson of the ``wgt_ready`` paths of
+release run 5. A wake register is needed only where a region's first load
+comes in the cycle after a port handshake, which no register can know a
+cycle earlier. ``walk_start`` wakes the lanes for walk cycle 0, and the stream
+port's ``write_enable`` wakes the tile channels for the cycle in which the
+pair write registers load. If a wake path cannot meet setup after the tree,
+the port's ready flag (a copy of ``smp_ready`` or ``sens_tready``) is added to
+the input of the enable flip-flop, never to the pin, so that the region opens
+in every cycle after a ready cycle and runs while the port waits.
+
+``cwe_region_control`` forms the inputs of the enable flip-flops from
+registered state. A region's flip-flop is set for the next cycle while any of
+the region's activity terms is high, and for ``HOLD`` = 8 cycles after the
+last one. The hold covers the pipeline tails after a command, a flush, a walk
+and a pixel, so no tail needs a register of its own, and it costs nothing in
+the power windows, which have no such tail. The copies of a region share that
+input, and each copy's flip-flop carries the ``keep_copy`` attribute, so that
+synthesis does not merge them.
+
+===========  ===============================================================  ================
+region       activity terms, any of                                           wake register
+===========  ===============================================================  ================
+lane k       ``command_valid``, ``lane_flush``, ``phase_move``,               ``walk_start``
+             ``walk_active``, ``pixel_busy``, a bit of ``pixel_tail``, the
+             phase FACTOR, EMIT or BIST
+tile pair p  ``command_valid``, ``lane_flush``, ``phase_move``,               ``write_enable``
+             ``pixel_busy``, a bit of ``pixel_tail``, ``write_enable``, the
+             phase IMAGING with ``tile_valid`` high, the phase BIST
+pixel and    ``command_valid``, ``lane_flush``, ``phase_move``,               none
+staging      ``pixel_busy``, a bit of ``pixel_tail``, ``busy`` of the pixel
+             norm, the phase EMIT, FACTOR with column 15 running
+===========  ===============================================================  ================
+
+``phase_move`` is high in every cycle at whose end the sequencer's phase
+register moves, so every region is open in the first cycle of a new phase.
+That covers the changes that no command causes as well: FACTOR to EMIT,
+FACTOR to IDLE after a failed pivot, EMIT to IMAGING and BIST to IDLE. The
+pixel norm's ``busy`` is high while a valid bit of its pipeline is set, while a
+pixel buffer is busy or full, or while its finish pass runs. Every term is a
+register of the sequencer, the stream port or the command crossing, or is
+formed from such registers.
+
+A command that reaches the engine opens every region for the next cycle and
+the hold after it. The state that the enables follow behaves as follows after
+a command. A pixel that has started runs to its end, so ``pixel_busy``,
+``pixel_tail`` and the pixel norm finish as they would without the command,
+and ``lane_flush`` is pulsed only when no pixel runs. The tile channels'
+pending flags load ``read_enable`` in every cycle and no command clears them.
+No command acts on ``pixel_tail`` or on the hold counters, which only
+``rst_n`` clears or fills. A walk cycle is counted as in
+`Prescan walk`_, and pixel cycle c is the sequencer's ``pixel_cycle``, 0 in
+the cycle after ``pixel_start``.
+
+=====================  ======================  ====================  ===========================
+region and work        first load              gate passes from      gate passes until
+=====================  ======================  ====================  ===========================
+lane, a walk           walk cycle 0            walk cycle 0, by the  walk cycle 72 + ``HOLD``
+                                               wake register         (last load in walk cycle 75)
+lane, a pixel          pixel cycle 2           pixel cycle 1         ``HOLD`` cycles after
+                                                                     ``pixel_tail`` clears
+lane, a command in     cycle c + 1             cycle c + 1           cycle c + 1 + ``HOLD``
+cycle c
+tile, a beat taken in  cycle a + 1 (pair       cycle a + 1, by the   cycle a + 2 + ``HOLD``
+cycle a                write registers)        wake register
+tile, a pixel          pixel cycle 0           pixel cycle 0         ``HOLD`` cycles after
+                       (``read_select``)                             ``pixel_tail`` clears
+pixel, a pixel         pixel cycle 2           pixel cycle 1         ``HOLD`` cycles after
+                                                                     ``busy`` falls
+pixel, EMIT            first cycle of EMIT     column 15             ``HOLD`` cycles after EMIT
+=====================  ======================  ====================  ===========================
+
+The rule is checked by running the gated design beside a twin built with
+``REGION_GATES`` = 0, which ties every region enable high, and comparing every
+port and every region register in every cycle (testbench, section Lockstep
+run). An enable that is held too long breaks no port, so the same run also
+requires every region to stay closed through the workload's idle window, the
+IMAGING wait of ``slow_source`` and the register traffic of
+``idle_commands``, and the tile and pixel regions through the workload's
+prescan window. With ``HOLD`` at 1 and at 2 the lockstep run finds lane
+registers that differ from the twin (``walk_stage`` and ``bank_enable`` after
+the last walk cycle), and with 4 it passes, so 8 leaves four cycles to spare
+over the longest tail that the runs reach.
+
+The workload's idle window lies in IDLE, after the configuration writes and
+with no command, because that is where the testbench's power runs measure it.
+The requirement's idle also covers an engine that has emitted its factor and
+waits in IMAGING for a tile. The regions follow beats and pixels rather than
+the phase, so they are closed there too, which the IMAGING wait of
+``slow_source`` checks. Power was not measured in that state.
+
+Timing and the tree
+^^^^^^^^^^^^^^^^^^^
+
+Every enable path ends at a gate whose clock arrives ahead of the region's
+registers by the insertion delay below the tap, so it has the period less that
+delay, the clock-to-output of its register, its wire and the setup of the
+latch. The enable flip-flop must be placed beside its gate. The wake paths
+are long. ``walk_start`` runs from the central band to each lane tap (about
+1.7 mm to lane tiles 0 and 3), and ``write_enable`` from the stream port at
+the east end of the south strip to the channels in both side columns (about
+4.6 mm to the west pairs). The west channels are the most likely to fail, so
+their fallback (``sens_tready`` into the enable flip-flops of tile pairs 0 and
+1) is planned from the start. Neither path has been timed.
+
+The RTL gives each lane, each tile channel, the pixel datapath and the
+staging register a gate with its own enable flip-flop, ten in all. A lane's
+leaves span more than 800 um (its placement region is 960 to 968 um wide), so
+the flow's rule for unit gates would cut a lane gate into copies that share
+one enable net from one flip-flop. The flow must therefore leave region gates
+out of that step and cut a region by giving it more RTL copies, each with its
+own flip-flop. The flow has no such step yet.
+
+OpenROAD's tree builder does not swap a netlist gate into the place of a
+branch buffer. The region gate's clock pin becomes a sink of the tree above,
+and a new tree is built from its output, and ``sg13g2_slgcp_1`` is a drive-1
+cell, so a region leaf gains the gate and at least one buffer level of
+latency. The other sinks are then padded with latency-balancing buffers,
+which run in every window, or left early, which costs skew. The covariance
+and inverse bank address, data and enable registers (lane regions) and the
+pair write registers (tile regions) launch later than the free-running
+``A_CLK``, which takes setup from the macro pins, and wide buses cross between
+region and shared branches: the staging register to the output entries, the
+sample bus registers to the lanes, the lanes to and from the row buffer, the
+tile capture registers to the pixel register, the lanes to the pixel norm and
+the stream port's write register to the pair write registers. Before the
+estimate is relied on, a run with the tree must report at both corners the
+latency of each region and of the shared tree, the number and power of the
+latency-balancing buffers against release run 5, the worst setup at the macro
+input pins and at the ``A_DOUT`` captures of each region, hold repair on those
+buses in functional and scan shift modes, and the slew at every region gate
+output. None of this has been run.
+
+Because each region's registers have their own clock net, ``clockgate`` makes
+no unit gate across a region's edge, and ``opt_merge`` no longer merges equal
+registers of different lanes (``walk_shift``, ``walk_skip``, ``scale_held``,
+``scale_y``, ``scale_h``, the collars' ``selected`` and part of
+``scale_amount`` now exist in every lane). The ``keep_copy`` marks of `Lane
+control copies`_ are therefore not what keeps these lane registers apart any
+more, and the 16 ``walk_shift`` flops no longer share one gate, because each
+lane's four are on their own clock and stay behind a hold mux.
+``walk_address[0]`` and ``walk_diagonal`` load with the lane's
+``sample_request``. The seven flops are fewer than
+``CWE_CLOCKGATE_MIN_FLOPS``, so they are clocked behind a hold mux in every
+cycle in which the lane region is open, which is every cycle of PRESCAN (28
+flops in the four lanes).
+
+Reset, BIST and scan
+^^^^^^^^^^^^^^^^^^^^
+
+The engine reset sets the enable flip-flops and fills the hold counters. Every
+region then runs while ``rst_n`` holds the engine and for ``HOLD`` + 1 cycles
+after, as the ungated design does, so registers without a reset (``combine_load``,
+for example, or the read registers that Yosys makes for the scale queue)
+leave reset with the values they would have without the gates. Three
+conditions follow. The enable flip-flops have an asynchronous set from the
+synchronised engine reset, so their recovery and removal must be timed, and
+they must map to a cell that can sit on a chain. Synthesis makes each an
+``sg13g2_dfrbpq_1`` that holds the inverted value, the cell of every other
+register with a reset, so the scan replacement treats it like them. Before the first reset edge
+the enable, the latch and the gated clock are unknown, and the four-state run
+requires every region clock to be known from the second ``clk`` edge of the
+reset on. A register without a
+reset settles during reset only if the chain of such registers between it and
+a register with a reset is shorter than the cycles that the engine spends in
+reset at the minimum ``rst_n`` length (eleven ``clk`` cycles) plus the hold.
+The longest such chain in each region has not been derived.
+
+In BIST the lane and tile regions are open for the whole phase, because their
+collars, capture registers and the drivers of the macros' BIST pins are in
+them. The pixel and staging regions take no part in BIST and open only to
+finish a pixel that the BIST command interrupted.
+
+In scan shift and capture ``test_mode`` is high, so every region gate is
+transparent like the unit gates and every register shifts and captures. The
+enable flip-flops and hold counters are ordinary flops on ``clk`` and sit on
+the chains. With the test pin on ``test_mode`` the gate is transparent in both
+shift and capture, so scan cannot find a defect on the OR, the enable net or
+the enable pin. BIST exercises the lane and tile gates, because their collars
+sit behind them, but a stuck-at-0 on the enable of the pixel or staging gate
+would stop every weight and escape production test. Capturing each region
+gate's enable net in a scan flip-flop would observe it. That is not in the
+RTL, and the escape is recorded in the integration notes. The netlist check
+that every gate's test pin is on ``test_mode`` (design review R8) covers the
+region gates.
+
+Cases
+^^^^^
+
+Each case must leave every port and every region register as the ungated
+twin has them, in every cycle, which the lockstep run checks.
+
+=============================================  ================================================  =================
+case                                           what else is checked                              run
+=============================================  ================================================  =================
+AHB reads and writes in IDLE                   every region closed throughout                    ``idle_commands``
+ignored command codes, STOP and IMAGE in IDLE  IDLE kept, every region open for ``HOLD`` + 1      ``idle_commands``
+                                               cycles after each
+a vector offered in IDLE                       not taken                                         ``idle_commands``
+vectors 0 to 3 cycles after the last cycle of  every factor row against the model                ``nominal``,
+a walk; 4, 5, 11, 72 and 100 to 500 cycles                                                       ``slow_source``
+and random gaps up to 20
+beats with random gaps and with silent         every weight against the model, every region      ``slow_source``,
+stretches of up to 600 cycles; a wait of       closed in the wait                                ``tlast``
+1,000 cycles in IMAGING with no tile
+STOP at every third walk cycle of a walk,      phase IDLE, no factor row                         ``abort_sweep``
+with and without a late next vector; STOP
+at every 40th cycle of FACTOR
+STOP at each of 60 successive cycles after     the weights of the stopped tile dropped, the      ``abort_sweep``
+the first weight of a tile                     next tile right
+PRESCAN at every 7th cycle of the pixel loop   the next prescan and tile right                   ``prescan_in_pixels``
+                                                                                                 (a listed miss)
+BIST in a pixel, and BIST directly after BIST  BIST_RESULT clear                                 ``abort_sweep``
+PRESCAN and STOP in BIST                       ignored, BIST_RESULT clear and the BIST length    ``bist``
+                                               of the interface specification
+a tile of buffer B cut by STOP, the stream     the tile after the cut one right                  ``abort_sweep``
+opened again with no beat in its first ready
+cycle
+``wgt_ready`` low through EMIT and long        nothing lost                                      ``nominal``,
+stretches of IMAGING                                                                             ``abort``
+``rst_n`` of minimum length at every fifth     PRESCAN taken at the earliest cycle, the next     ``resets_short``
+walk cycle, every third pixel cycle, after     prescan and tile against the model
+the last beat of a part tile and in BIST
+=============================================  ================================================  =================
+
+The PRESCAN sweep fails, in the twin as in the gated design. A pixel that has
+started runs to its end, and in PRESCAN its tile and inverse bank reads break
+``prescan_banks_off``. Beats offered in IDLE, PRESCAN or BIST, a BIST run
+after one that found a fault in a tile bank, the scan shift and BIST
+simulations of a netlist with the region gates, and the lockstep comparison
+on the synthesised netlist have not been run.
+
+Registers with an enable on the free-running clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Inside the regions, the registers whose enable group is smaller than
+``CWE_CLOCKGATE_MIN_FLOPS`` are now clocked only while their region is open.
+Outside them, the synthesised netlist of this RTL has 234 flip-flops
+directly on ``clk``, where the netlist before the region gates had 873. We keep the threshold at eight, because each
+new unit gate turns a register enable into a gate enable on an early clock,
+and most small groups take their enables from logic whose paths into gate
+enables already miss setup. Regrouping the sequencer's walk counter, pixel
+loop, column and emit state and slot state (70 flops) and the BIST
+controller's nine under four enables formed from registers was proposed, and
+is not in the RTL. At the record's 9.8 uW a flop it would take about 0.7 mW
+from idle. Putting the walk counter under the enable of ``vectors_taken``
+would clock ``vectors_taken`` in every walk cycle instead of once a vector,
+which must be counted against prescan before it is built.
+
+Estimate
+^^^^^^^^
+
+This is an estimate from the tables of the record Power breakdown of release
+run 5's final netlist (typical corner, extracted wires, clock tree), not a run
+on a netlist with the region gates. Its windows are 45.02, 103.40 and 161.96
+mW, and its table by unit partitions each window. The region savings are the
+record's own (section Remedies): 13.90 mW in the four lanes, 0.91 mW in the
+tile store and 1.49 mW in the pixel norm, the operands' pixel side and the
+weight staging in idle, and the last two in prescan. What stays in a region is
+the part of its tree that drives the SRAM clock pins. The ten region gates
+are counted closed (2.1 uW each) and the ten enable flip-flops and twelve hold
+counter flops at the record's 16.6 uW for a free-running register with its
+share of the register-only buffers, 0.39 mW in every window. Every tree
+buffer of the record belongs to one of its units, so the 11.78 mW of
+latency-balancing buffers are inside the rows below (the record does not
+split them further) and are not an item of their own.
+
+======================================================  ============  ============
+idle item                                               release run   with region
+                                                        5 (mW)        gates (mW)
+======================================================  ============  ============
+shared clock above the unit taps                        14.52         14.52
+four lanes                                              15.43         1.53
+tile store                                              2.47          1.56
+pixel norm, weight port and operands                    1.62          0.13
+sample and stream ports (mostly the idle bus data)      6.11          6.11
+sequencer                                               3.37          3.37
+row buffer and rsqrt                                    0.57          0.57
+register file, BIST controller and crossings            0.79          0.79
+shared logic                                            0.14          0.14
+region gates, enable flip-flops and hold counters       0             0.39
+idle                                                    45.02         29.11
+prescan                                                 103.40        101.39
+full load                                               161.96        162.35
+idle ratio                                              27.8%         17.9%
+prescan ratio                                           63.8%         62.5%
+======================================================  ============  ============
+
+The region gates alone leave idle 2.9 points over its limit of 15%, so the
+idle target stays unmet after this change. At this full load every 1 mW that
+runs in every window is 0.62 points of idle, so about 4.8 mW more must go.
+The next measure is in the flow: the clock tree's latency-balancing buffers
+(11.78 mW in every window of release run 5) are being cut, and the estimate
+does not count that. The 6.00 mW of random data that the testbench drives on
+the idle sample and stream buses is stimulus. It may be changed only with a
+written reason that the new stimulus represents the digitizer and combiner at
+rest, and not in order to meet the ratio. The estimate also assumes that the
+region gates add no latency-balancing buffers to the tree, which only a run
+with the tree can show. Until a placed netlist with the tree measures the
+ratios, both stay listed as misses with their figures. Prescan stays far over
+40%, because the lanes are open and busy through PRESCAN.
+
+On the synthesised netlist, without wires or tree, the region gates take idle
+from 7.92 to 2.81 mW and from 10.8% to 3.8% of full load, and prescan from
+45.9% to 44.9%, while full load rises by 1.38 mW to 74.53 mW (record Region
+gates in the RTL). Those figures have no tree above the taps, which is where
+most of the idle power of the final netlist is, so they bound nothing for it.
 
 Bounds
 ~~~~~~

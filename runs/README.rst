@@ -85,6 +85,7 @@ ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046
 make eco, release run 6    7cdfc63  eco 6_report   -1.86       -311       +0.046     0         0          hold met; TNS 2.4 times worse, 99 leaf moves
 views read back, run 6     e21029d  views          n/a         n/a        n/a        n/a       n/a        models up to 360 ps optimistic at slow
 unit synthesis, lane       2b8a950  synthesis      +1.37       0          n/a        n/a       n/a        24,195 cells with buffers, kept prefix adders
+synthesis, region gates    14c6ded  synthesis      n/a         n/a        n/a        n/a       n/a        90,997 cells, 17,978 flops, 10 region gates
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -110,6 +111,9 @@ Records:
 * ``power/prescan_gating_2.rst``: prescan gating after the Booth lane, 58.3%
   to 51.0% of full load on the synthesised netlist, kept on branch
   ``prescan-gating`` because global placement diverged on it.
+* ``power/region_gates.rst``: region clock gates in the RTL, idle 10.8% to
+  3.8% and prescan 45.9% to 44.9% of full load on the synthesised netlist,
+  the lockstep run against an ungated twin and its seeded cases.
 * ``power/prescan_gating_3.rst``: the same gating on the main line's RTL with
   the walk narrowed to 33 bits, 58.0% to 45.9% of full load on the
   synthesised netlist, and the proofs of the changed stages.

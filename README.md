@@ -100,6 +100,7 @@ commit and listed here.
 | 5ca4b34 | operands: sample muxes as AND-OR over a registered one-hot coil select | same power breakdown; design review P4 (select skew on the index wires) |
 | ee6405c | sequencer: a phase and a flush register for each lane, loaded with the next value of the shared ones; registers that every lane loads alike marked `keep_copy`, so that synthesis keeps one in each lane | sign-off setup report of release run 6 (func, slow corner): the worst paths, -2.42 ns, start at `sequencer.lane_flush` and `sequencer.phase`, which drove all four lanes, and at `lane_0.scale_amount[3]`, which flat synthesis shared with lanes 1 to 3 |
 | 2b8a950 | lane: combine, accumulate and magnitude sums as prefix adders with the carries of 8-bit windows kept (`cwe_prefix_adder`, `cwe_combine_adder`, `cwe_magnitude`); function unchanged, proved by `make adder-proof`; one new mutant survivor in `cwe_magnitude` that no bench case reaches yet | release run 8 after the tree: `lane_3.pair_imag[50]` at -0.67 ns and `lane_0.accumulator_low_real[22]` at -0.64 ns, and every one of the 50 worst lane paths behind one of these adders (run record "Lane adders as kept prefix adders") |
+| 14c6ded | region clock gates for each lane, each tile channel, the pixel datapath and the weight staging register, each with its own enable flip-flop and an eight-cycle hold; the tile channel's buffer bit loads only with a write | idle 27.5% and prescan 64.2% of full load on release run 6's final netlist (pending rows `power_idle_ratio` and `power_prescan_ratio`); design review G1 to G14 |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
@@ -158,6 +159,20 @@ and `hclk` together and takes equal start states for registers without a
 reset. The same proof leaves 44 signals of lane 2 unproven when its phase
 copy lags by one cycle. The change has not been through CI or placement.
 
+The region clock gates (14c6ded, `runs/power/region_gates.rst`, measured
+before the lane copies were merged) take the synthesised netlist's idle from 10.8% to 3.8% of full load and prescan from
+45.9% to 44.9% (typical corner, no wires, no tree). The estimate on release
+run 5's final netlist with its tree gives idle 17.9%, still over 15%, with
+the tree's latency-balancing buffers as the next cut. Bench (851, 72 and 48
+cycles), coverage, the assertion run and the four-state run pass on it, and
+the mutants pass at 27 of 30 and 18 of 20, with two new survivors in the
+region gates that no port shows. The lockstep run against a twin with every
+region gate open passes, except the listed miss `prescan_in_pixels`, which
+fails on `prescan_banks_off` in the ungated design as well. With the lane
+copies merged (77127ce) the synthesised netlist gives idle 3.9% and prescan
+44.8%, and the bench, mutants, coverage, the assertion, four-state and
+lockstep runs pass again. Neither change has been through a layout run yet.
+
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
 three chains side by side with six flow threads) passed at commit 6bc8798 in
 17 min 39 s, and at 4f4c0c9 in 18 min 53 s, each while layout runs shared
@@ -205,6 +220,15 @@ placement, runs `signoff run --early` on that database and holds it to the
 floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
 on five cases that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `gds`, `eco`, `bench`, `function`, `bench-assert`, `adder-proof`, `early`, `power`, `ir`,
+the pixel norm's held operands), and then the lockstep run of the region
+gates (`tb/lockstep/run.sh`, the gated design against a twin with every
+region gate open) with its three cases that must fail. The third takes the design through global
+placement, runs `signoff run --early` on that database and holds it to the
+floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
+on five cases that must fail) and checks the region gates of the synthesised
+netlist (`scripts/checks/region_clocks.py`, with one case that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
+`gds`, `eco`, `bench`, `function`, `bench-assert`, `bench-lockstep`,
+`region-clocks`, `early`, `power`, `ir`,
 `power-breakdown` (after `power-final`), `unit-timing`.
 
 `make signoff` builds the database to GDS, runs the routed-database ECO
