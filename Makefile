@@ -144,7 +144,7 @@ early:
 # flow stops at its first error, the checks run on with -k and make fails at
 # the end if any of them failed. The sign-off command takes eight threads and
 # the other checks two each.
-SIGNOFF_CHECKS = signoff-run views views-readback check-floorplan final-floorplan topmetal2 scan-shift gate-bist \
+SIGNOFF_CHECKS = signoff-run views views-readback region-clocks check-floorplan final-floorplan topmetal2 scan-shift gate-bist \
 	gate-fourstate fourstate power-final
 
 SIGNOFF_JOBS ?= 4
