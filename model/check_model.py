@@ -69,15 +69,17 @@ def accumulation_error(samples, result, n, s):
 
 def factor_error(result, n, s):
     """Worst row of the emitted L^-1 against the inverse Cholesky factor of the model's own R,
-    and the condition number of R with its diagonal scaled to 1, which the coil exponents
-    take out."""
+    the worst entry against the diagonal of its column, and the condition number of R with its
+    diagonal scaled to 1, which the coil exponents take out."""
     covariance = covariance_from_model(result, n, s)
     reference = np.linalg.inv(np.linalg.cholesky(covariance))
     emitted = model_inverse_factor(result)
     error = max(np.linalg.norm(emitted[k] - reference[k]) / np.linalg.norm(reference[k])
                 for k in range(COILS))
+    column_error = max(abs(emitted[k, j] - reference[k, j]) / abs(reference[j, j])
+                       for k in range(COILS) for j in range(k + 1))
     scale = 1.0 / np.sqrt(np.diag(covariance).real)
-    return error, np.linalg.cond(covariance * np.outer(scale, scale))
+    return error, column_error, np.linalg.cond(covariance * np.outer(scale, scale))
 
 
 def weight_errors(result, tiles, wx):
@@ -132,7 +134,7 @@ def random_case(seed):
 
 # Checks
 
-def check_working(samples, n, s, wx, tiles, result, expect_ovf=False, expect_zero=0):
+def check_working(samples, n, s, wx, tiles, result, expect_ovf=False, expect_zero=0, by_column=False):
     problems = []
     if result["pivot_failed"]:
         return [f"pivot of column {result['pivot_column']} failed"], ""
@@ -143,16 +145,18 @@ def check_working(samples, n, s, wx, tiles, result, expect_ovf=False, expect_zer
     acc_err = accumulation_error(samples, result, n, s)
     if not expect_ovf and acc_err > ACCUMULATION_LIMIT:
         problems.append(f"accumulation error {acc_err:.2e}")
-    fac_err, condition = factor_error(result, n, s)
-    if fac_err > FACTOR_FLOOR + FACTOR_PER_CONDITION * condition:
-        problems.append(f"factor error {fac_err:.2e}")
+    fac_err, column_err, condition = factor_error(result, n, s)
+    judged = column_err if by_column else fac_err
+    if judged > FACTOR_FLOOR + FACTOR_PER_CONDITION * condition:
+        problems.append(f"factor error {judged:.2e}")
     errors, clamped, zero = weight_errors(result, tiles, wx)
     worst = max(errors) if errors else 0.0
     if worst > WEIGHT_FLOOR + WEIGHT_PER_CONDITION * condition:
         problems.append(f"weight error {worst:.2e}")
     if zero != expect_zero or result["zero_norm"] != expect_zero:
         problems.append(f"zero-norm pixels {zero}, counter {result['zero_norm']}")
-    figures = (f"cond {condition:8.1f}  accumulation {acc_err:.1e}  factor {fac_err:.2e}  weights worst {worst:.2e} "
+    factor = f"factor {fac_err:.2e}" + (f", by column {column_err:.2e}" if by_column else "")
+    figures = (f"cond {condition:8.1f}  accumulation {acc_err:.1e}  {factor}  weights worst {worst:.2e} "
                f"median {float(np.median(errors)) if errors else 0.0:.2e}  clamped {clamped}  zero {zero}")
     return problems, figures
 
@@ -172,6 +176,10 @@ def review_cases():
         "nominal": {}, "low_noise": {}, "workload": {}, "noise_spread": {},
         "full_scale": {"expect_ovf": True},
         "zero_sensitivity": {"expect_zero": 16},
+        # Rows 4 to 15 take their exponents from Mm_qk, a mantissa of 1 to 7 with the precision of the quiet
+        # coil's row of M, so the row error is up to half an LSB of that mantissa. Every entry is judged against
+        # the diagonal of its column instead, which is the precision that the number format keeps.
+        "quiet_coils": {"by_column": True},
     }
     for name in generate.CASES:
         case, samples, tiles, result = generate.build(name)

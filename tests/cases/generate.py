@@ -146,6 +146,67 @@ def case_noise_spread():
     return dict(n=5, s=0, samples=samples, tiles=[sensitivity_tile(rng)])
 
 
+# Row exponents from small entries
+#
+# Every coil carries Walsh sequences c (I) and c + 16 (Q), so the sums between
+# coils are zero. Coils 0 to 3 have them at 1 LSB and coils 4 to 15 at 8,000
+# LSB, so the quiet coils are about 2^13 below the rest. Coil k (4 to 15) also
+# carries e times the samples of one quiet coil q, which correlates it with q
+# alone by 2^-13 to 2^-9.6. Row k of L^-1 then takes its exponent X_k from
+# Mm_qk, whose halves are both below 8, because that entry is scaled by the
+# small F_q of the quiet coil, and the other quiet coils leave zeros in row k.
+# Mm_qk is computed by the lane that owns row q of M (lane 3 for coil 0, then
+# lanes 1, 2 and 0), and each lane gets one row whose larger half is 1, one
+# with 2 or 3 and one with 4 to 7.
+
+QUIET_COILS = 4
+QUIET_LOUD = 8000
+
+# row k: quiet coil q, factor e (re, im), and the Mm_qk that it gives
+QUIET_ROWS = {
+    4: (3, (1, 0), (-1, 0)),
+    5: (1, (1, 0), (-1, 0)),
+    6: (2, (0, 1), (0, 1)),
+    7: (0, (1, 0), (-1, 0)),
+    8: (3, (4, 1), (-3, 1)),
+    9: (1, (0, 3), (0, 2)),
+    10: (2, (2, 0), (-2, 0)),
+    11: (0, (1, 2), (-1, 2)),
+    12: (3, (7, 3), (-5, 2)),
+    13: (1, (10, 0), (-7, 0)),
+    14: (2, (0, 6), (0, 4)),
+    15: (0, (5, 5), (-4, 4)),
+}
+
+
+def case_quiet_coils():
+    rng = random.Random(109)
+    samples = []
+    for v in range(32):
+        vector = []
+        for c in range(COILS):
+            level = 1 if c < QUIET_COILS else QUIET_LOUD
+            vector.append((level * hadamard(v, c), level * hadamard(v, c + 16)))
+        for k, (q, (e_re, e_im), _) in QUIET_ROWS.items():
+            q_re, q_im = vector[q]
+            vector[k] = (vector[k][0] + e_re * q_re - e_im * q_im, vector[k][1] + e_re * q_im + e_im * q_re)
+        samples.append(vector)
+    return dict(n=5, s=1, samples=samples, tiles=[sensitivity_tile(rng)])
+
+
+def check_quiet_coils(result):
+    """Every row k >= 4 must take X_k from Mm_qk as listed, strictly above every other entry."""
+    full = [result["row_exponent"][j] + result["exponents"][j] for j in range(COILS)]
+    for k, (q, _, entry) in QUIET_ROWS.items():
+        got = result["mm"][q, k]
+        if got != entry:
+            raise ValueError(f"quiet_coils: Mm_{q},{k} is {got}, expected {entry}")
+        small = model.mag(got) - full[q]
+        others = max(model.mag(result["mm"][j, k]) - full[j] for j in range(k + 1) if j != q)
+        if small <= others:
+            raise ValueError(f"quiet_coils: Mm_{q},{k} gives {small}, not above the other entries' {others}")
+
+
 def case_workload():
     rng = random.Random(108)
     samples = correlated_noise(rng, 32, [1000.0] * COILS)
@@ -164,6 +225,11 @@ CASES = {
     "zero_sensitivity": (case_zero_sensitivity, 19),
     "noise_spread": (case_noise_spread, 19),
     "workload": (case_workload, 17),
+    "quiet_coils": (case_quiet_coils, 25),
+}
+
+CASE_CHECKS = {
+    "quiet_coils": check_quiet_coils,
 }
 
 
@@ -175,6 +241,8 @@ def build(name):
     samples = [model.pack_word(x) for x in case["samples"]]
     tiles = [[model.pack_word(p) for p in tile] for tile in case["tiles"]]
     result = model.run_case(samples, case["n"], case["s"], wx, tiles)
+    if name in CASE_CHECKS:
+        CASE_CHECKS[name](result)
     return case, samples, tiles, result
 
 
