@@ -133,10 +133,12 @@
 
   // common flow
 
+  // The factor rows are expected only once the command has completed, because a PRESCAN that leaves IMAGING
+  // drops every beat still expected.
   task automatic start_prescan(input int sample_gap);
     wgt_ready_mode = READY_HIGH;
-    expect_factor();
     command_expect_okay(COMMAND_PRESCAN);
+    expect_factor();
     sample_gap_percent = sample_gap;
     send_samples();
   endtask
@@ -314,12 +316,9 @@
 
   // one case through prescan, factor and its tiles, the stream offered from the start of the prescan
 
-  task automatic test_single_case(input string name);
+  task automatic single_case_pass(input string name);
     int sample_gap;
-    power_on();
     load_case(name);
-    ahb_gap_max = 1;
-    enable_interrupts();
     configure_case();
     sample_gap = (case_vectors > 64) ? 0 : 20;
     stream_gap_percent = 20;
@@ -332,6 +331,17 @@
     wait_weights_done(tile_limit_cycles(case_tiles));
     check_zero_norm(case_zero_norm);
     expect_status_bit(7, 1'b0, {name, " tlast error"});
+  endtask
+
+  task automatic test_single_case(input string name);
+    power_on();
+    ahb_gap_max = 1;
+    enable_interrupts();
+    single_case_pass(name);
+    // A second prescan, started from IMAGING, with coils 0 to 3 so quiet that rows 4 to 15 take their exponents
+    // from entries whose halves are both below 8. In every other case that entry has 12 bits or more.
+    if (name == "noise_spread")
+      single_case_pass("quiet_coils");
   endtask
 
   // failed pivots: nothing may reach the weight bus, and IMAGE is ignored afterwards

@@ -206,7 +206,7 @@ module zeballos_cwe_tb;
       "full_scale":       return 200_000.0;
       "pivot":            return 200_000.0;
       "zero_sensitivity": return 200_000.0;
-      "noise_spread":     return 200_000.0;
+      "noise_spread":     return 400_000.0;
       "abort":            return 400_000.0;
       "tlast":            return 400_000.0;
       "resets":           return 500_000.0;
