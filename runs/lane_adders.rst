@@ -162,6 +162,16 @@ bench may have. The first version of ``cwe_magnitude`` left a survivor of the
 same kind (bit 2 of ``|re|`` stuck at 1 before the select), which the same case
 would catch.
 
+That case was then written (``quiet_coils``, a second prescan at the end of
+the ``noise_spread`` run, no new run): coils 0 to 3 at 1 LSB and the rest at
+8,000 LSB, each loud coil correlated with one quiet coil by 2^-13 to 2^-9.6,
+so that rows 4 to 15 take their exponent from entries below 8. On the RTL of
+98bd8e4 with it, ``make function`` catches mutant 18 in ``noise_spread``
+(``factor row 4: coil 3 word is 0000f000, expected 0000c000``) and gives 29
+of 30 and 18 of 20, with survivors 21, 94 and 101; the twelve runs take 5.4 s
+together. That the case also catches the same change in lanes 1 to 3 is
+reasoned, not run.
+
 Not run
 -------
 

@@ -99,7 +99,7 @@ commit and listed here.
 | f68c78d | lane: x_i held on the Booth side in a walk, walk addresses every second cycle with `walk_address[0]` on its own load, prescan path narrowed to 33 bits | same power breakdown (a lane's prescan product cost 1.19 imaging products); design review P1 (walk address parity for a vector one cycle late) |
 | 5ca4b34 | operands: sample muxes as AND-OR over a registered one-hot coil select | same power breakdown; design review P4 (select skew on the index wires) |
 | ee6405c | sequencer: a phase and a flush register for each lane, loaded with the next value of the shared ones; registers that every lane loads alike marked `keep_copy`, so that synthesis keeps one in each lane | sign-off setup report of release run 6 (func, slow corner): the worst paths, -2.42 ns, start at `sequencer.lane_flush` and `sequencer.phase`, which drove all four lanes, and at `lane_0.scale_amount[3]`, which flat synthesis shared with lanes 1 to 3 |
-| 2b8a950 | lane: combine, accumulate and magnitude sums as prefix adders with the carries of 8-bit windows kept (`cwe_prefix_adder`, `cwe_combine_adder`, `cwe_magnitude`); function unchanged, proved by `make adder-proof`; one new mutant survivor in `cwe_magnitude` that no bench case reaches yet | release run 8 after the tree: `lane_3.pair_imag[50]` at -0.67 ns and `lane_0.accumulator_low_real[22]` at -0.64 ns, and every one of the 50 worst lane paths behind one of these adders (run record "Lane adders as kept prefix adders") |
+| 2b8a950 | lane: combine, accumulate and magnitude sums as prefix adders with the carries of 8-bit windows kept (`cwe_prefix_adder`, `cwe_combine_adder`, `cwe_magnitude`); function unchanged, proved by `make adder-proof`; its one new mutant survivor in `cwe_magnitude` is caught by the `quiet_coils` case of the `noise_spread` run | release run 8 after the tree: `lane_3.pair_imag[50]` at -0.67 ns and `lane_0.accumulator_low_real[22]` at -0.64 ns, and every one of the 50 worst lane paths behind one of these adders (run record "Lane adders as kept prefix adders") |
 | 14c6ded | region clock gates for each lane, each tile channel, the pixel datapath and the weight staging register, each with its own enable flip-flop and an eight-cycle hold; the tile channel's buffer bit loads only with a write | idle 27.5% and prescan 64.2% of full load on release run 6's final netlist (pending rows `power_idle_ratio` and `power_prescan_ratio`); design review G1 to G14 |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
