@@ -86,6 +86,51 @@ The specification allows 2% at 1.25 times full-load power, which is 1.6% at
 full load, and the block's grid is sized for 1.2%, so the chip's grid from its
 pads to the feed points must stay below 0.4% at full-load power.
 
+Power by window
+---------------
+
+The windows are those of the workload run of the testbench: idle is the
+clock running with no prescan and no pixels, prescan the accumulation of the
+sample vectors, and full load imaging with every lane busy while the next
+tile loads. The last figures on a final netlist come from release run 6
+(``make power-final`` in its ``make signoff``: typical corner, extracted
+wires, clock tree, every pin annotated), before the region gates, the lane
+changes and the lighter clock tree:
+
+==========  ============  ============  ===========  ==============
+window      cells (mW)    macros (mW)   total (mW)   cells against
+                                                     full load
+==========  ============  ============  ===========  ==============
+idle        43.9          0.6           44.5         27.5%
+prescan     102.4         20.6          123.0        64.2%
+full load   159.6         18.0          177.6        100%
+==========  ============  ============  ===========  ==============
+
+The specification's limits are 15% for idle and 40% for prescan, so both
+are open. The inverse and tile banks are never enabled in prescan (the
+assertion run checks it at their pins). On the synthesised netlist of the
+current RTL, without wires or tree, idle is 3.9% and prescan 44.8%
+(``runs/power/region_gates.rst``), and the final figures of that RTL are not
+known yet.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending`` with its figure. The block is not
+signed off.
+
+* Setup at the slow corner: -2.42 ns on release run 6 (broadcast control
+  into the lanes and the lane adders, both changed in the RTL since).
+* Hold: -49 ps at the fast corner on four BIST inputs of tile bank 7 on
+  release run 6.
+* Port-register skew 1.03 ns against 0.5 ns, and clock-pin slew over 150 ps
+  at four pins at the typical corner, on release run 6.
+* Slew and capacitance over their limits at 34 and 54 pins at the slow
+  corner on release run 6.
+* Both power ratios, as above.
+* The timing models are optimistic by up to 360 ps against the block's own
+  timing (section Hand-off views).
+
 Hand-off views
 --------------
 
