@@ -72,6 +72,10 @@ release run 7, route       3a0a46e  5_1            -1.03       -470       n/a   
 release run 8, place       7cdfc63  3_place        -0.53       -6.87      n/a        n/a       n/a        utilisation 46.17%, prescan gating in
 release run 8, tree        7cdfc63  4_cts          -0.75       -22.66     +0.05      n/a       n/a        3,025 hold cells
 release run 8, route       7cdfc63  5_1 stopped    -1.90       -676       -0.505     28        n/a        hold repair looped; runs/release_run_8.rst
+release run 9, place       ed987ba  3_place        -0.54       -7.88      n/a        n/a       n/a        utilisation 46.31%, lane copies
+release run 9, tree        ed987ba  4_cts          -0.83       -13.77     +0.05      n/a       n/a        2,916 hold cells
+release run 9, route       ed987ba  5_1            -1.56       -170.5     -0.224     0         n/a        hold repair stopped by its pass bound
+release run 9, detailed    ed987ba  5_route        not read    not read   not read   0         0          runs/release_run_9.rst
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers
@@ -96,6 +100,7 @@ Records:
   capture, stopped in global route.
 * ``release_run_8.rst``: the first run with the prescan gating, stopped in
   the hold repair at global route.
+* ``release_run_9.rst``: the lane copies through detailed routing.
 * ``hold_buffers.rst``: where the hold delay cells of release runs 5 and 6
   go, and why so many are needed.
 * ``model_schedule.rst``: the factor latency in the model and the choice of
