@@ -7,11 +7,18 @@
 # and have no macro between them gets its own copy of the gate. Its own
 # clustering of the weight port's 512 registers along the south strip put
 # registers 1.2 mm apart behind one leaf, so long groups are cut as well.
+#
+# A large group also made a deep subtree under its gate (up to six buffers
+# on release run 8's placement), and the builder padded every other branch
+# of the tree with delay buffers to its latency. A group of more than
+# CWE_CTS_GATE_SINKS registers is therefore halved until each part fits,
+# so that the root of every gated subtree drives its leaf buffers directly.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set link [expr {round($::env(CWE_CTS_GATE_CLUMP) * $dbu)}]
 set span [expr {round($::env(CWE_CTS_GATE_SPAN) * $dbu)}]
+set most_sinks $::env(CWE_CTS_GATE_SINKS)
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -32,6 +39,31 @@ proc crosses_macro {boxes x0 y0 x1 y1} {
         }
     }
     return 0
+}
+
+# A clump halved at its median along its longer side until no part has
+# more than most sinks
+proc halve {points clump most} {
+    if {[llength $clump] <= $most} {
+        return [list $clump]
+    }
+    set xs {}
+    set ys {}
+    foreach i $clump {
+        lassign [lindex $points $i] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed {}
+    foreach i $clump {
+        lappend keyed [list [lindex $points $i $axis] $i]
+    }
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [halve $points [lrange $sorted 0 [expr {$middle - 1}]] $most] \
+        [halve $points [lrange $sorted $middle end] $most]]
 }
 
 proc clump_root {parents index} {
@@ -121,7 +153,9 @@ foreach gate $gates {
     }
     set members [dict create]
     foreach part $parts {
-        dict set members [dict size $members] $part
+        foreach piece [halve $points $part $most_sinks] {
+            dict set members [dict size $members] $piece
+        }
     }
     if {[dict size $members] < 2} {
         continue

@@ -109,20 +109,38 @@ export CWE_SCAN_CHAINS_CLK = 9
 export CWE_SCAN_CHAINS_HCLK = 1
 
 # Clock tree
-# Liberty limits every net to a fanout of 8, clock nets too, so each leaf
-# buffer drives at most eight sinks.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The tree command's options are given whole here. Liberty limits every net
+# to a fanout of 8, clock nets too, so each leaf buffer drives at most eight
+# sinks within 60 um. Repeaters stand 300 um apart: at 100 um the root's two
+# trees over the whole die were 18 and 19 buffers deep, at about 0.7 ns per
+# mm at the slow corner against about 0.45 ns per mm at 300 um. Clock gates
+# and SRAM clock pins are clustered up to eight within 200 um. The default,
+# four within 1.6 mm, put gates up to 600 um from their leaf buffer, and the
+# balance padded the rest of the tree to them. Every tree cell is
+# sg13g2_buf_8. By default the builder picks sg13g2_buf_16 alone, which took
+# 1.5 times the power above the gates and 1.7 times below them for the same
+# latency.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+	-distance_between_buffers 300 \
+	-macro_clustering_size 8 -macro_clustering_max_diameter 200 \
+	-buf_list sg13g2_buf_8
 # Clock gates are split by placement before the tree is built: registers
 # within 200 um of each other, with no macro between them, share one copy of
-# their gate, and a group longer than 800 um is cut along its length. After
-# the tree, a clock net over the fanout limit is shared out over copies of
-# its buffer.
+# their gate, a group longer than 800 um is cut along its length, and a
+# group of more than 32 registers is halved until each part has 32 or
+# fewer. After the tree, a clock net over the fanout limit is shared out
+# over copies of its buffer.
 export PRE_CTS_TCL = $(CWE_FLOW_DIR)/clock_gate_split.tcl
 export CWE_CTS_GATE_CLUMP = 200
 export CWE_CTS_GATE_SPAN = 800
+export CWE_CTS_GATE_SINKS = 32
 export CWE_CTS_MAX_FANOUT = 8
+# After the tree, each SRAM's clock pins move up their own chain of delay
+# buffers until they lead the registers by at most 0.25 ns at the slow
+# corner, within the 0.3 ns that the plan allows. The read paths and hold at
+# the SRAM inputs gain it, and the address and write paths give it up.
+export CWE_CTS_SRAM_EARLY = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CWE_FLOW_DIR)/cts_repair.tcl
 

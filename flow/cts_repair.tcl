@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 set ::clock_tree_built 1
 source $::env(CWE_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_clock.tcl]
+estimate_parasitics -placement
 
 # The tree moves clock gates to their registers, 1.9 mm for one gate of the
 # weight port, and leaves the enable drivers where they were. Those enable

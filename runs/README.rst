@@ -79,6 +79,9 @@ unit synthesis, lane       5ca4b34  synthesis      +1.37       0          n/a   
 ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011     0         0          no displacement check; 5 resized cells moved 38-55 um
 ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046     0         0          27 changes undone, every hold cell kept
+tree ``base``, run 8       7cdfc63  4_cts          -0.75       -22.7      +0.050     n/a       n/a        3,025 hold cells; latency 4.25 ns slow
+tree ``short8_sram``       7cdfc63  4_cts          -0.72       -16.5      +0.045     n/a       n/a        2,034 hold cells; latency 3.26 ns slow
+route ``short8_sram``      7cdfc63  5_1 stopped    -1.69       -172       -0.209     37        n/a        after repair; stopped in antenna repair
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -144,6 +147,10 @@ Records:
 * ``eco_stage.rst``: the ECO stage with its displacement bound and hold
   repair on the extraction of its first route, before and after the change,
   on release run 5's routed database.
+* ``clock_tree_latency.rst``: why the tree was 4.2 ns deep with 489 delay
+  buffers, and the repeater distance, gate groups of 32 registers, gate
+  clusters, ``sg13g2_buf_8`` and early SRAM clocks that took it to 3.3 ns
+  with 194, tried on release run 8's placement.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
