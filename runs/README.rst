@@ -90,6 +90,9 @@ make eco, release run 6    7cdfc63  eco 6_report   -1.86       -311       +0.046
 views read back, run 6     e21029d  views          n/a         n/a        n/a        n/a       n/a        models up to 360 ps optimistic at slow
 unit synthesis, lane       2b8a950  synthesis      +1.37       0          n/a        n/a       n/a        24,195 cells with buffers, kept prefix adders
 synthesis, region gates    14c6ded  synthesis      n/a         n/a        n/a        n/a       n/a        90,997 cells, 17,978 flops, 10 region gates
+tree ``base``, run 8       7cdfc63  4_cts          -0.75       -22.7      +0.050     n/a       n/a        3,025 hold cells; latency 4.25 ns slow
+tree ``short8_sram``       7cdfc63  4_cts          -0.72       -16.5      +0.045     n/a       n/a        2,034 hold cells; latency 3.26 ns slow
+route ``short8_sram``      7cdfc63  5_1 stopped    -1.69       -172       -0.209     37        n/a        after repair; stopped in antenna repair
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -168,6 +171,10 @@ Records:
 * ``eco_stage.rst``: the ECO stage with its displacement bound and hold
   repair on the extraction of its first route, before and after the change,
   on release run 5's routed database.
+* ``clock_tree_latency.rst``: why the tree was 4.2 ns deep with 489 delay
+  buffers, and the repeater distance, gate groups of 32 registers, gate
+  clusters, ``sg13g2_buf_8`` and early SRAM clocks that took it to 3.3 ns
+  with 194, tried on release run 8's placement.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
