@@ -76,6 +76,9 @@ release run 9, place       ed987ba  3_place        -0.54       -7.88      n/a   
 release run 9, tree        ed987ba  4_cts          -0.83       -13.77     +0.05      n/a       n/a        2,916 hold cells
 release run 9, route       ed987ba  5_1            -1.56       -170.5     -0.224     0         n/a        hold repair stopped by its pass bound
 release run 9, detailed    ed987ba  5_route        not read    not read   not read   0         0          runs/release_run_9.rst
+release run 10, place      ab70f71  3_place        -0.08       -0.12      n/a        n/a       n/a        utilisation 47.06%, adders and region gates
+release run 10, tree       ab70f71  4_cts          -0.54       -9.91      +0.05      n/a       n/a        2,908 hold cells, 775 delay buffers
+release run 10, route      ab70f71  5_1            not read    not read   not read   85 first  n/a        runs/release_run_10.rst
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers
@@ -104,6 +107,8 @@ Records:
 * ``release_run_8.rst``: the first run with the prescan gating, stopped in
   the hold repair at global route.
 * ``release_run_9.rst``: the lane copies through detailed routing.
+* ``release_run_10.rst``: every RTL change since the freeze and the lighter
+  clock tree, through the clock tree.
 * ``hold_buffers.rst``: where the hold delay cells of release runs 5 and 6
   go, and why so many are needed.
 * ``model_schedule.rst``: the factor latency in the model and the choice of

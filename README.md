@@ -27,11 +27,20 @@ of e21029d, the frozen RTL on the fixed outline, eight flow threads;
 and electrical are open. DRC found no violation and failed only on a stale pending row, now
 removed; LVS, antennas, equivalence, crossings, the grid and the gate-level
 scan shift, BIST and four-state runs passed. `signoff/pending` holds its
-misses. Release run 7 (3a0a46e, with the first RTL changes after the freeze)
-stopped in global route (`runs/release_run_7.rst`). The RTL changes since
-then (prescan gating, lane copies) and the flow changes (clock gates split by placement,
-clock fanout sharing, `A_DOUT` loads placed at their pins, the ECO's
-displacement bound) have not been through a routed run.
+misses. Later runs have not reached sign-off:
+
+| run | commit | reached | figures | record |
+|---|---|---|---|---|
+| release run 7 | 3a0a46e | global route, stopped (GRT-0232) | -1.03 ns after repair at global route | `runs/release_run_7.rst` |
+| release run 8 | 7cdfc63 | global route, stopped in a looping hold repair | -1.90 ns, TNS -676 ns at global route, 28 overflows | `runs/release_run_8.rst` |
+| release run 9 | ed987ba | detailed route, 0 violations | -1.56 ns, TNS -171 ns at global route, no overflow | `runs/release_run_9.rst` |
+| release run 10 | ab70f71 | clock tree, then global route | placement -0.08 ns, tree -0.54 ns, TNS -9.9 ns | `runs/release_run_10.rst` |
+
+Release run 10 is the first with every RTL change listed under RTL freeze
+(lane copies, lane prefix adders, region gates) and with the lighter clock
+tree (`runs/clock_tree_latency.rst`). The region gates and the tree have
+been measured on the synthesised netlist and on a placed tree only, so the
+power ratios of the current design on a final netlist are not known.
 
 The hand-off views of release run 6 were read back (`make views-readback`,
 `runs/views_readback.rst`). The LEF abstract, the GDS and the SDC of every
