@@ -75,7 +75,7 @@ release run 8, route       7cdfc63  5_1 stopped    -1.90       -676       -0.505
 release run 9, place       ed987ba  3_place        -0.54       -7.88      n/a        n/a       n/a        utilisation 46.31%, lane copies
 release run 9, tree        ed987ba  4_cts          -0.83       -13.77     +0.05      n/a       n/a        2,916 hold cells
 release run 9, route       ed987ba  5_1            -1.56       -170.5     -0.224     0         n/a        hold repair stopped by its pass bound
-release run 9, detailed    ed987ba  5_route        not read    not read   not read   0         0          runs/release_run_9.rst
+release run 9, detailed    ed987ba  6_report       -2.12       -243.6     -0.038     0         0          flow extraction; runs/release_run_9.rst
 release run 10, place      ab70f71  3_place        -0.08       -0.12      n/a        n/a       n/a        utilisation 47.06%, adders and region gates
 release run 10, tree       ab70f71  4_cts          -0.54       -9.91      +0.05      n/a       n/a        2,908 hold cells, 775 delay buffers
 release run 10, route      ab70f71  5_1            not read    not read   not read   85 first  n/a        runs/release_run_10.rst

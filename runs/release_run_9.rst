@@ -21,6 +21,10 @@ repair at global route          setup -1.56 ns, TNS -170.5 ns (666
                                 endpoints before the repair); hold from
                                 1,541 endpoints to -0.224 ns on one
 detailed route                  0 violations
+routed, the flow's extraction   setup -2.12 ns, TNS -243.6 ns, 802
+                                endpoints; hold -0.038 ns on 27 endpoints;
+                                91 slew, 59 capacitance and 39 fanout pins
+                                over their limits (slow corner)
 ==============================  ==========================================
 
 Against release run 8 (same RTL but for the copies, same outline), the total
@@ -38,5 +42,6 @@ and a quarter, 1,217) did not bound those steps: it ended after 1,540 steps,
 in 30 minutes for the whole global route stage. The flow now bounds the
 repair's delay cells instead (3c76227).
 
-The ECO and sign-off of this run were still to come when this record was
-written.
+The routed figures are the ECO's first report, on the flow's own
+extraction (``6_final.spef``). The ECO was running, and sign-off still to
+come, when this record was written.
