@@ -78,7 +78,7 @@ release run 9, route       ed987ba  5_1            -1.56       -170.5     -0.224
 release run 9, detailed    ed987ba  6_report       -2.12       -243.6     -0.038     0         0          flow extraction; runs/release_run_9.rst
 release run 10, place      ab70f71  3_place        -0.08       -0.12      n/a        n/a       n/a        utilisation 47.06%, adders and region gates
 release run 10, tree       ab70f71  4_cts          -0.54       -9.91      +0.05      n/a       n/a        2,908 hold cells, 775 delay buffers
-release run 10, route      ab70f71  5_1            not read    not read   not read   85 first  n/a        runs/release_run_10.rst
+release run 10, route      ab70f71  5_1            -1.16       -292 pre   not read   85 first  n/a        worst at a gate enable; runs/release_run_10.rst
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers

@@ -23,6 +23,12 @@ clock tree and its repair       -0.54 ns, TNS -9.91 ns, 2,908 hold cells,
                                 775 delay buffers
 global route, first route       85 overflows after 50 rounds, 35.05% of the
                                 tracks
+repair at global route          setup -1.161 ns before and after the
+                                repair (729 endpoints, TNS -292 ns before;
+                                331 endpoints after), worst at a clock-gate
+                                enable (``_150734_/GATE``); hold 958
+                                endpoints under the 0.05 ns margin, bound
+                                1,537 delay cells
 ==============================  ==========================================
 
 The prefix adders took detailed placement from -0.54 ns (release run 9) to
@@ -42,6 +48,7 @@ its own enable flip-flop beside each copy, as review finding G6 asks.
 The first global route ended with 85 overflows, where release run 9 had
 none. On release run 8's placement the same tree settings left 37 overflows,
 and the flow's antenna repair after such a route then ran for about 90
-minutes in the maze router before that trial was stopped. Whether this run
-passes that step, and its setup and hold at global route, were not known
-when this record was written.
+minutes in the maze router before that trial was stopped. Setup at global route
+(-1.16 ns) is better than on release run 9 (-1.56 ns after repair) and
+release run 8 (-1.90 ns). Whether this run passes the antenna step, and its
+hold at global route, were not known when this record was written.

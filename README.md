@@ -34,7 +34,7 @@ misses. Later runs have not reached sign-off:
 | release run 7 | 3a0a46e | global route, stopped (GRT-0232) | -1.03 ns after repair at global route | `runs/release_run_7.rst` |
 | release run 8 | 7cdfc63 | global route, stopped in a looping hold repair | -1.90 ns, TNS -676 ns at global route, 28 overflows | `runs/release_run_8.rst` |
 | release run 9 | ed987ba | detailed route, 0 violations | -1.56 ns, TNS -171 ns at global route, no overflow | `runs/release_run_9.rst` |
-| release run 10 | ab70f71 | clock tree, then global route | placement -0.08 ns, tree -0.54 ns, TNS -9.9 ns | `runs/release_run_10.rst` |
+| release run 10 | ab70f71 | global route (repair) | placement -0.08 ns, tree -0.54 ns, -1.16 ns at global route, 85 overflows | `runs/release_run_10.rst` |
 
 Release run 10 is the first with every RTL change listed under RTL freeze
 (lane copies, lane prefix adders, region gates) and with the lighter clock
