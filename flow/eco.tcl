@@ -119,7 +119,80 @@ foreach name [eco_violating_nets] {
     incr electrical [eco_buffer_at_driver $name electrical {}]
 }
 puts "ECO electrical: $electrical buffers at drivers"
+
+# Fanout through antenna diodes
+# The flow's fanout count takes antenna diodes as loads, and sign-off leaves
+# them aside. On release run 6, 37 of the 38 nets over the limit of 8 were
+# within it without their diodes, and repair_design split them with buffers
+# on the timing paths. A net that is over the limit only through its diodes
+# is kept from repair_design.
+proc eco_diode_fanout_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators -format end
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s+(?:-?\d+\s+)?\(VIOLATED\)} $line -> name limit fanout]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+            if {$pin eq ""} {
+                error "ECO: no pin or port named $name in the fanout report"
+            }
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            error "ECO: $name of the fanout report drives no net"
+        }
+        set diodes 0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {[get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_antennanp"} {
+                incr diodes
+            }
+        }
+        if {$fanout - $diodes <= $limit} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set diode_nets [eco_diode_fanout_nets]
+puts "ECO electrical: [llength $diode_nets] nets over the fanout limit only through antenna diodes,\
+kept from repair_design"
+if {[llength $diode_nets] > 0} {
+    set_dont_touch $diode_nets
+}
+set ::eco_before_design [eco_cells]
 repair_design -slew_margin $::env(CWE_ECO_SLEW_MARGIN) -cap_margin $::env(CWE_ECO_CAP_MARGIN)
+if {[llength $diode_nets] > 0} {
+    unset_dont_touch $diode_nets
+}
+
+# Buffers of repair_design
+# repair_design sizes its new buffers on wire loads that see no routed wire.
+# On release run 6 its sg13g2_buf_1 fanout buffers drove up to 0.41 pF of
+# routed wire at 2.0 ns each. Every smaller buffer that it adds is swapped
+# for the electrical buffer before setup repair.
+set electrical_master [[ord::get_db] findMaster $::env(CWE_ECO_ELECTRICAL_BUFFER)]
+set electrical_area [get_property [lindex [get_lib_cells */$::env(CWE_ECO_ELECTRICAL_BUFFER)] 0] area]
+set added 0
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[dict exists $::eco_before_design [$inst getName]]} {
+        continue
+    }
+    incr added
+    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    if {[$cell is_buffer] && [get_property $cell area] < $electrical_area} {
+        $inst swapMaster $electrical_master
+        incr swapped
+    }
+}
+puts "ECO electrical: repair_design added $added cells, $swapped buffers now\
+$::env(CWE_ECO_ELECTRICAL_BUFFER)"
 
 # Setup repair
 # Setup repair sizes and swaps but inserts no buffers, and it sees the
