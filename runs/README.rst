@@ -83,6 +83,7 @@ ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011
 ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046     0         0          27 changes undone, every hold cell kept
 views read back, run 6     e21029d  views          n/a         n/a        n/a        n/a       n/a        models up to 360 ps optimistic at slow
+ECO fanout, run 6          54be867  eco 5_4        -1.147      -23.88     -0.050     n/a       0          first route; hold session stopped, antennas
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -154,6 +155,9 @@ Records:
 * ``eco_stage.rst``: the ECO stage with its displacement bound and hold
   repair on the extraction of its first route, before and after the change,
   on release run 5's routed database.
+* ``eco_tns.rst``: why the ECO's first route on release run 6 tripled the
+  total negative slack (fanout buffers for antenna diodes, sized on wire
+  loads) and the change that brought it to -23.88 ns.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
