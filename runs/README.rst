@@ -96,6 +96,7 @@ synthesis, region gates    14c6ded  synthesis      n/a         n/a        n/a   
 tree ``base``, run 8       7cdfc63  4_cts          -0.75       -22.7      +0.050     n/a       n/a        3,025 hold cells; latency 4.25 ns slow
 tree ``short8_sram``       7cdfc63  4_cts          -0.72       -16.5      +0.045     n/a       n/a        2,034 hold cells; latency 3.26 ns slow
 route ``short8_sram``      7cdfc63  5_1 stopped    -1.69       -172       -0.209     37        n/a        after repair; stopped in antenna repair
+ECO fanout, run 6          54be867  eco 5_4        -1.147      -23.88     -0.050     n/a       0          first route; hold session stopped, antennas
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -180,6 +181,9 @@ Records:
   buffers, and the repeater distance, gate groups of 32 registers, gate
   clusters, ``sg13g2_buf_8`` and early SRAM clocks that took it to 3.3 ns
   with 194, tried on release run 8's placement.
+* ``eco_tns.rst``: why the ECO's first route on release run 6 tripled the
+  total negative slack (fanout buffers for antenna diodes, sized on wire
+  loads) and the change that brought it to -23.88 ns.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then

@@ -211,7 +211,11 @@ Hold is met at both corners and most slew and capacitance misses are gone,
 but the total negative slack grew 2.4 times while the worst slack improved
 by 0.72 ns. Release run 6 had been built without gate splitting, so its
 tree had far more leaves away from their registers than the current flow
-leaves. Why the total grew was not known when this was written.
+leaves. The cause was then found (``eco_tns.rst``): repair_design split 37 nets that
+were over the fanout limit only through their antenna diodes, with
+``sg13g2_buf_1`` buffers sized on wire loads, and three of them sat on the
+worst paths of 318 of the endpoints that got worse. The leaf moves cost
+under 1% of the loss.
 
 Not run or not checked
 ----------------------
