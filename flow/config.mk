@@ -168,6 +168,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05
+# Hold margin of the repair at global route (flow/global_route.tcl)
+export CWE_GRT_HOLD_MARGIN = 0.0
 export SETUP_SLACK_MARGIN = 0.0
 # Repair works on the worst fifth of the failing endpoints, so that a run
 # that misses by nanoseconds still ends.

@@ -57,10 +57,18 @@ if {[info commands ::cwe_repair_timing_stock] eq ""} {
             uplevel 1 [list ::cwe_repair_timing_stock {*}$args -setup]
             set args [concat $args -hold]
         }
-        set margin 0.0
+        # The hold margin here is CWE_GRT_HOLD_MARGIN, not the tree's. With
+        # the tree's 0.05 ns, release run 10 began with 958 endpoints and
+        # had added 409 delay cells in about 35 minutes when the session
+        # ended: around its overflows every inserted cell waits for an
+        # incremental route. Misses under zero are mended here, and the ECO's
+        # hold session repairs to its margin on the extracted wires.
+        set margin $::env(CWE_GRT_HOLD_MARGIN)
         set at [lsearch -exact $args -hold_margin]
         if {$at >= 0} {
-            set margin [lindex $args [expr {$at + 1}]]
+            set args [lreplace $args [expr {$at + 1}] [expr {$at + 1}] $margin]
+        } else {
+            lappend args -hold_margin $margin
         }
         set endpoints [llength [find_timing_paths -path_delay min -slack_max $margin \
             -group_path_count 1000000 -endpoint_path_count 1]]
