@@ -200,7 +200,7 @@ fourstate:
 	tb/fourstate/run.sh
 
 # The testbench runs with the RTL's assertions evaluated, which the sign-off
-# bench leaves out, and a case that must fail on prescan_banks_off
+# bench leaves out, and the cases that must each fail on their own check
 .PHONY: bench-assert bench-assert-case
 bench-assert:
 	tb/assert/run.sh
@@ -225,6 +225,18 @@ bench-assert-case:
 	@grep -q "pixel norm operands loaded while empty" build/tb/assert/run_*.log || \
 		{ echo "the case failed, but not on the operand check"; tail -3 build/bench_assert_operand.log; exit 1; }
 	@echo "bench-assert case failed on the operand check, as it must"
+	@if tb/assert/run.sh tests/cases/assert_lane_gate_not_reset.sed > build/bench_assert_gate_reset.log 2>&1; then \
+		echo "tests/cases/assert_lane_gate_not_reset.sed: the assertion run passed"; exit 1; \
+	fi
+	@grep -q "region enable flip-flops not set in engine reset: 1111111110" build/tb/assert/run_*.log || \
+		{ echo "the case failed, but not on lane 0's enable in reset"; tail -3 build/bench_assert_gate_reset.log; exit 1; }
+	@echo "bench-assert case failed on the reset check of the region enables, as it must"
+	@if tb/assert/run.sh tests/cases/assert_lane_gate_test_pin_inverted.sed > build/bench_assert_gate_test.log 2>&1; then \
+		echo "tests/cases/assert_lane_gate_test_pin_inverted.sed: the assertion run passed"; exit 1; \
+	fi
+	@grep -q -E "region clocks [01]{9}1 against enables [01]{9}0 with test_mode low" build/tb/assert/run_*.log || \
+		{ echo "the case failed, but not on lane 0's region clock"; tail -3 build/bench_assert_gate_test.log; exit 1; }
+	@echo "bench-assert case failed on the region clock check, as it must"
 
 # Equivalence of the lane's prefix adders with the sums they replaced, and a
 # case that must give a counterexample in every proof

@@ -4,7 +4,8 @@
 module cwe_power_checks (
   input logic       clk,
   input logic       engine_reset_n,
-  input logic [2:0] phase
+  input logic [2:0] phase,
+  input logic       test_mode
 );
 
   localparam logic [2:0] PHASE_IDLE = 3'd0;
@@ -93,10 +94,73 @@ module cwe_power_checks (
     held_operands = operands;
   end
 
+  // Region gates, in the order lanes 0 to 3, tile pairs 0 to 3, pixel, staging
+  logic [9:0] gate_open;
+  logic [9:0] gate_enable;
+  logic [9:0] gate_clock;
+
+  assign gate_open = {staging_gate.open_now, pixel_gate.open_now,
+                      tile_region[3].region_gate.open_now, tile_region[2].region_gate.open_now,
+                      tile_region[1].region_gate.open_now, tile_region[0].region_gate.open_now,
+                      lane_region[3].region_gate.open_now, lane_region[2].region_gate.open_now,
+                      lane_region[1].region_gate.open_now, lane_region[0].region_gate.open_now};
+
+  assign gate_enable = {staging_gate.gated.gate.enable, pixel_gate.gated.gate.enable,
+                        tile_region[3].region_gate.gated.gate.enable, tile_region[2].region_gate.gated.gate.enable,
+                        tile_region[1].region_gate.gated.gate.enable, tile_region[0].region_gate.gated.gate.enable,
+                        lane_region[3].region_gate.gated.gate.enable, lane_region[2].region_gate.gated.gate.enable,
+                        lane_region[1].region_gate.gated.gate.enable, lane_region[0].region_gate.gated.gate.enable};
+
+  assign gate_clock = {staging_gate.region_clock, pixel_gate.region_clock,
+                       tile_region[3].region_gate.region_clock, tile_region[2].region_gate.region_clock,
+                       tile_region[1].region_gate.region_clock, tile_region[0].region_gate.region_clock,
+                       lane_region[3].region_gate.region_clock, lane_region[2].region_gate.region_clock,
+                       lane_region[1].region_gate.region_clock, lane_region[0].region_gate.region_clock};
+
+  // enables set in engine reset
+  bit reset_check_armed = 1'b0;
+  logic engine_reset_before_n = 1'b1;
+  int reset_failures = 0;
+
+  // The engine reset sets every enable flip-flop asynchronously, so the flops
+  // must read 1 at every edge that sees the reset and at the first edge after
+  // it. The very first edge is skipped, because the flops are unknown until
+  // the power-up reset has met an edge.
+  always @(posedge clk) begin
+    if (reset_check_armed && (!engine_reset_n || !engine_reset_before_n) && gate_open != '1) begin
+      reset_failures++;
+      if (reset_failures <= 4)
+        zeballos_cwe_tb.fail($sformatf("region enable flip-flops not set in engine reset: %b", gate_open));
+    end
+    reset_check_armed = 1'b1;
+    engine_reset_before_n = engine_reset_n;
+  end
+
+  // region clocks follow their enables
+  logic [9:0] enable_at_edge;
+  bit clock_check_armed = 1'b0;
+  int clock_failures = 0;
+
+  // With test_mode low a region clock must be high in the high phase of
+  // exactly those clk cycles whose rising edge found its enable pin high. It
+  // is read a quarter period after the edge, where every gate has settled.
+  always @(posedge clk) begin
+    enable_at_edge = gate_enable;
+    #(zeballos_cwe_tb.clk_period_ns / 4.0);
+    if (clock_check_armed && !test_mode && gate_clock != enable_at_edge) begin
+      clock_failures++;
+      if (clock_failures <= 4)
+        zeballos_cwe_tb.fail($sformatf("region clocks %b against enables %b with test_mode low", gate_clock,
+                                       enable_at_edge));
+    end
+    clock_check_armed = 1'b1;
+  end
+
 endmodule
 
 bind zeballos_cwe cwe_power_checks power_checks (
   .clk(clk),
   .engine_reset_n(engine_reset_n),
-  .phase(phase)
+  .phase(phase),
+  .test_mode(test_mode)
 );
