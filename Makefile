@@ -237,6 +237,12 @@ bench-assert-case:
 	@grep -q -E "region clocks [01]{9}1 against enables [01]{9}0 with test_mode low" build/tb/assert/run_*.log || \
 		{ echo "the case failed, but not on lane 0's region clock"; tail -3 build/bench_assert_gate_test.log; exit 1; }
 	@echo "bench-assert case failed on the region clock check, as it must"
+	@if tb/assert/run.sh tests/cases/assert_tile_bank_3_write_through.sed > build/bench_assert_write_through.log 2>&1; then \
+		echo "tests/cases/assert_tile_bank_3_write_through.sed: the assertion run passed"; exit 1; \
+	fi
+	@grep -q "memory_checks.tile_bank_3: read data changed with no read" build/tb/assert/run_*.log || \
+		{ echo "the case failed, but not on tile bank 3's read data"; tail -3 build/bench_assert_write_through.log; exit 1; }
+	@echo "bench-assert case failed on the read hold check, as it must"
 
 # Equivalence of the lane's prefix adders with the sums they replaced, and a
 # case that must give a counterexample in every proof

@@ -2,10 +2,11 @@
 # Testbench runs with the RTL's assertions evaluated.
 # The sign-off bench builds without --assert, so prescan_banks_off and the
 # other concurrent assertions only act here. The gating checks of
-# cwe_power_checks.sv look inside the design, which the sign-off bench must
-# not do, so they are bound in here too. Optional argument: a sed script
-# from tests/cases/ applied to one RTL file, named on its first line as
-# "# file: rtl/NAME.sv"; the run must then fail.
+# cwe_power_checks.sv and the memory checks of cwe_memory_checks.sv look
+# inside the design, which the sign-off bench must not do, so they are bound
+# in here too. Optional argument: a sed script from tests/cases/ applied to
+# one RTL file, named on its first line as "# file: rtl/NAME.sv"; the run
+# must then fail.
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 
@@ -57,7 +58,8 @@ verilator --binary --timing --assert -j "${BENCH_ASSERT_JOBS:-3}" --timescale "$
   --Mdir "$out/obj" --top-module zeballos_cwe_tb -o bench -Itb \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/gate/sg13g2_slgcp_1.v \
-  $rtl $(cat "$out/bench_files") tb/assert/cwe_power_checks.sv > "$out/build.log" 2>&1
+  $rtl $(cat "$out/bench_files") tb/assert/cwe_power_checks.sv tb/assert/cwe_memory_checks.sv \
+  > "$out/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/bench" ]; then
   grep -m 10 "%Error" "$out/build.log"
   echo "BENCH-ASSERT FAIL (build)"
