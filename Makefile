@@ -269,7 +269,8 @@ LOCKSTEP_CASES = tests/cases/lockstep_walk_term_removed.sed tests/cases/lockstep
 	tests/cases/lockstep_enable_cleared_in_reset.sed tests/cases/lockstep_gate_test_pin_inverted.sed
 
 # A listed miss: the lockstep run does not see an enable flip-flop without its
-# reset (sign-off mutant 19), because the hold counters set its input in the
+# reset (sign-off mutant 19 on 14c6ded, 22 on d0c8f62, which the assertion
+# run catches), because the hold counters set its input in the
 # first reset cycle. The case runs, and the target fails once it is caught.
 LOCKSTEP_MISSED_CASES = tests/cases/lockstep_enable_not_reset.sed
 

@@ -105,9 +105,12 @@ before their RTL was written.
        change no port), so no run of the sign-off bench kills them, and
        they stay survivors of the sign-off mutant run. Only the assertion
        run kills them. Mutant 18 of the main draw (``A_REN`` of tile bank 3
-       stuck at 1) changes no port either and only adds a read to each
-       write of that bank, which is never written in PRESCAN. The assertion
-       run passes on it, and it stays a survivor. Of the own checks only
+       stuck at 1, survivor 24 on d0c8f62) changes no port either and only
+       adds a read to each write of that bank, which is never written in
+       PRESCAN. It stays a survivor of the sign-off mutant run. Since
+       2a36feb the assertion run kills it with its memory check, which
+       holds every wrapper's read data from one read to the next (case
+       ``assert_tile_bank_3_write_through.sed``). Of the own checks only
        the unit bench of ``cwe_sram_256x64`` fails, when the change is made
        in the wrapper itself and so reaches every tile bank
    * - R7
