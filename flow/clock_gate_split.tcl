@@ -83,7 +83,6 @@ foreach inst [$block getInsts] {
 set report [open $::env(REPORTS_DIR)/clock_gate_split.txt w]
 set split 0
 set copies 0
-set kept_whole 0
 foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} {
@@ -100,25 +99,12 @@ foreach gate $gates {
     }
     set count [llength $sinks]
 
-    # A gate above other gates (a region gate, whose sinks are the unit
-    # gates and registers of its region) stays whole. Split like a unit gate,
-    # each region gate of release run 10 became eight or nine copies over
-    # about 700 um on one enable flip-flop, one more gating level that the
-    # tree builder balanced the rest of the tree to (775 delay buffers,
-    # against 194 on release run 8 without region gates). Whole, it sits at
-    # its region's tap and the builder buffers below it.
-    set above_gates 0
-    foreach sink $sinks {
-        if {[string match sg13g2_*lgcp_* [[[$sink getInst] getMaster] getName]]} {
-            set above_gates 1
-            break
-        }
-    }
-    if {$above_gates} {
-        incr kept_whole
-        puts $report [format "%-40s %4d sinks: kept whole, it drives clock gates" [$gate getName] $count]
-        continue
-    }
+    # Region gates are split like unit gates. Kept whole on release run 10's
+    # placement, a region's subtree spanned the macros of the centre column,
+    # and global route took its nets round them: the pixel gate's output,
+    # 128 um between its pins, got 0.21 pF of routed wire, and hold at the
+    # fast corner fell to -2.2 ns with 1,378 endpoints under zero, against
+    # -0.98 ns with the split. Clumps never straddle a macro.
 
     # Single-linkage clumps
     set parents {}
@@ -227,6 +213,6 @@ foreach gate $gates {
     incr split
     puts $report [format "%-40s %4d sinks: %s" [$gate getName] $count [join $sizes ", "]]
 }
-puts $report "$split of [llength $gates] clock gates split, $copies copies added, $kept_whole gates above gates kept whole"
+puts $report "$split of [llength $gates] clock gates split, $copies copies added"
 close $report
-puts "clock gates: $split of [llength $gates] split, $copies copies added, $kept_whole gates above gates kept whole"
+puts "clock gates: $split of [llength $gates] split, $copies copies added"
