@@ -79,6 +79,8 @@ release run 9, detailed    ed987ba  6_report       -2.12       -243.6     -0.038
 release run 10, place      ab70f71  3_place        -0.08       -0.12      n/a        n/a       n/a        utilisation 47.06%, adders and region gates
 release run 10, tree       ab70f71  4_cts          -0.54       -9.91      +0.05      n/a       n/a        2,908 hold cells, 775 delay buffers
 release run 10, route      ab70f71  5_1            -1.16       -292 pre   not read   85 first  n/a        worst at a gate enable; runs/release_run_10.rst
+release run 11, tree       d0c8f62  4_cts          -0.35       -10.6      +0.05      n/a       n/a        region gates whole: 518 delay buffers, 2,766 hold cells
+release run 11, route      d0c8f62  5_1 stopped    -1.86       -285.4     -2.198     70 first  n/a        macro detours of clock nets; runs/region_gate_tree.rst
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers
@@ -181,6 +183,9 @@ Records:
   buffers, and the repeater distance, gate groups of 32 registers, gate
   clusters, ``sg13g2_buf_8`` and early SRAM clocks that took it to 3.3 ns
   with 194, tried on release run 8's placement.
+* ``region_gate_tree.rst``: region gates kept whole in the gate split,
+  fewer delay buffers at the tree, and clock nets taken round the centre
+  column's macros at global route.
 * ``eco_tns.rst``: why the ECO's first route on release run 6 tripled the
   total negative slack (fanout buffers for antenna diodes, sized on wire
   loads) and the change that brought it to -23.88 ns.
