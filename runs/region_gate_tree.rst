@@ -69,6 +69,14 @@ The split column is release run 10 (ab70f71); the other is release run 11
 the experiment on release run 10's placement. Release run 11 was stopped in
 the hold repair at global route.
 
-Not checked: whether the remaining macro detours (for example the
-``lane_2.collar`` clock nets, worst hold -0.98 ns at global route on
-release run 10) come from split copies or from the builder's own buffers.
+The split does not remove every detour. A count on both tree databases
+(clock nets whose driver and one of its sinks have a macro between them in
+y, under the x-span of both) gives 28 nets with the split and 29 kept
+whole. With the split they are the builder's own levels and delay buffers
+(``clknet_1_1_1_clk_regs`` over ``lane_1.inv_bank``, ``delaynet_404_clk``
+over ``lane_2.inv_bank``), the clock port's wire into ``clkbuf_0_clk`` over
+``lane_2.cov_bank``, and three split copies whose one unit gate lies across
+their lane's bank (``lane_2.collar.clk_split_8`` over ``lane_2.cov_bank``).
+Kept whole, the detours carry whole regions. Each such net ends up about
+0.1 to 0.2 pF longer than the tree builder assumed. The count was made
+with a scratch script, not committed.
