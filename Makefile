@@ -205,44 +205,32 @@ fourstate:
 bench-assert:
 	tb/assert/run.sh
 
+# Each case must fail on its own check. The cases run side by side, each in
+# its own folder.
+define assert_case
+bench-assert-case-$(1):
+	@mkdir -p build/tb/assert_cases
+	@if BENCH_ASSERT_OUT=build/tb/assert_cases/$(1) BENCH_ASSERT_JOBS=2 tb/assert/run.sh \
+		tests/cases/assert_$(1).sed > build/tb/assert_cases/$(1).log 2>&1; then \
+		echo "tests/cases/assert_$(1).sed: the assertion run passed"; exit 1; \
+	fi
+	@grep -q -E "$(2)" build/tb/assert_cases/$(1).log build/tb/assert_cases/$(1)/run_*.log || \
+		{ echo "tests/cases/assert_$(1).sed failed, but not on: $(2)"; tail -3 build/tb/assert_cases/$(1).log; exit 1; }
+	@echo "tests/cases/assert_$(1).sed failed on: $(2), as it must"
+endef
+
+ASSERT_CASES = tile_bank_4_on inverse_macro_on operand_imag_free lane_gate_not_reset \
+	lane_gate_test_pin_inverted tile_bank_3_write_through
+$(eval $(call assert_case,tile_bank_4_on,prescan_banks_off))
+$(eval $(call assert_case,inverse_macro_on,macro enabled in PRESCAN))
+$(eval $(call assert_case,operand_imag_free,pixel norm operands loaded while empty))
+$(eval $(call assert_case,lane_gate_not_reset,region enable flip-flops not set in engine reset: 1111111110))
+$(eval $(call assert_case,lane_gate_test_pin_inverted,region clocks [01]{9}1 against enables [01]{9}0 with test_mode low))
+$(eval $(call assert_case,tile_bank_3_write_through,memory_checks.tile_bank_3: read data changed with no read))
+
+.PHONY: bench-assert-case $(addprefix bench-assert-case-,$(ASSERT_CASES))
 bench-assert-case:
-	@mkdir -p build
-	@if tb/assert/run.sh tests/cases/assert_tile_bank_4_on.sed > build/bench_assert_case.log 2>&1; then \
-		echo "tests/cases/assert_tile_bank_4_on.sed: the assertion run passed"; exit 1; \
-	fi
-	@grep -q "prescan_banks_off" build/bench_assert_case.log || \
-		{ echo "the case failed, but not on prescan_banks_off"; tail -3 build/bench_assert_case.log; exit 1; }
-	@echo "bench-assert case failed on prescan_banks_off, as it must"
-	@if tb/assert/run.sh tests/cases/assert_inverse_macro_on.sed > build/bench_assert_inverse.log 2>&1; then \
-		echo "tests/cases/assert_inverse_macro_on.sed: the assertion run passed"; exit 1; \
-	fi
-	@grep -q "macro enabled in PRESCAN" build/tb/assert/run_*.log || \
-		{ echo "the case failed, but not on the macro check"; tail -3 build/bench_assert_inverse.log; exit 1; }
-	@echo "bench-assert case failed on the macro check, as it must"
-	@if tb/assert/run.sh tests/cases/assert_operand_imag_free.sed > build/bench_assert_operand.log 2>&1; then \
-		echo "tests/cases/assert_operand_imag_free.sed: the assertion run passed"; exit 1; \
-	fi
-	@grep -q "pixel norm operands loaded while empty" build/tb/assert/run_*.log || \
-		{ echo "the case failed, but not on the operand check"; tail -3 build/bench_assert_operand.log; exit 1; }
-	@echo "bench-assert case failed on the operand check, as it must"
-	@if tb/assert/run.sh tests/cases/assert_lane_gate_not_reset.sed > build/bench_assert_gate_reset.log 2>&1; then \
-		echo "tests/cases/assert_lane_gate_not_reset.sed: the assertion run passed"; exit 1; \
-	fi
-	@grep -q "region enable flip-flops not set in engine reset: 1111111110" build/tb/assert/run_*.log || \
-		{ echo "the case failed, but not on lane 0's enable in reset"; tail -3 build/bench_assert_gate_reset.log; exit 1; }
-	@echo "bench-assert case failed on the reset check of the region enables, as it must"
-	@if tb/assert/run.sh tests/cases/assert_lane_gate_test_pin_inverted.sed > build/bench_assert_gate_test.log 2>&1; then \
-		echo "tests/cases/assert_lane_gate_test_pin_inverted.sed: the assertion run passed"; exit 1; \
-	fi
-	@grep -q -E "region clocks [01]{9}1 against enables [01]{9}0 with test_mode low" build/tb/assert/run_*.log || \
-		{ echo "the case failed, but not on lane 0's region clock"; tail -3 build/bench_assert_gate_test.log; exit 1; }
-	@echo "bench-assert case failed on the region clock check, as it must"
-	@if tb/assert/run.sh tests/cases/assert_tile_bank_3_write_through.sed > build/bench_assert_write_through.log 2>&1; then \
-		echo "tests/cases/assert_tile_bank_3_write_through.sed: the assertion run passed"; exit 1; \
-	fi
-	@grep -q "memory_checks.tile_bank_3: read data changed with no read" build/tb/assert/run_*.log || \
-		{ echo "the case failed, but not on tile bank 3's read data"; tail -3 build/bench_assert_write_through.log; exit 1; }
-	@echo "bench-assert case failed on the read hold check, as it must"
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(addprefix bench-assert-case-,$(ASSERT_CASES))
 
 # Equivalence of the lane's prefix adders with the sums they replaced, and a
 # case that must give a counterexample in every proof

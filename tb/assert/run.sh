@@ -15,7 +15,7 @@ if [ -z "${PDK_ROOT:-}" ]; then
   exit 1
 fi
 
-out=build/tb/assert
+out=${BENCH_ASSERT_OUT:-build/tb/assert}
 rm -rf "$out"
 mkdir -p "$out/rtl"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
