@@ -344,7 +344,7 @@ VIEWS_RCX_RULES_typ ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/zeballos_cwe_$(corner).spef)
 VIEWS = $(VIEWS_DIR)/zeballos_cwe.gds $(VIEWS_DIR)/zeballos_cwe.lef $(VIEWS_DIR)/zeballos_cwe.v $(VIEWS_SPEFS) \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/zeballos_cwe_$(corner).lib) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/zeballos_cwe_$(corner).lib $(VIEWS_DIR)/zeballos_cwe_$(corner)_early.lib) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/zeballos_cwe_$(mode).sdc)
 
 .PHONY: views
@@ -366,10 +366,13 @@ $(VIEWS_DIR)/zeballos_cwe_%.spef: $(VIEWS_DB) $(FLOW_KIT_LIBS)
 	@mkdir -p $(@D)
 	VIEWS_CORNER=$* VIEWS_RCX_RULES=$(VIEWS_RCX_RULES_$*) VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views/parasitics.tcl
 
-# Each timing model is written in a session with only its own corner loaded,
-# because with several corners the fast model gets the slow clock-to-output.
-$(VIEWS_DIR)/zeballos_cwe_%.lib: $(VIEWS_DIR)/zeballos_cwe_%.spef $(FLOW_KIT_LIBS) constraints/zeballos_cwe.sdc
-	VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views/timing_model.tcl
+# Each corner's late and early timing models are written in a session with
+# only that corner loaded, because with several corners the fast model gets
+# the slow clock-to-output.
+$(VIEWS_DIR)/zeballos_cwe_%.lib $(VIEWS_DIR)/zeballos_cwe_%_early.lib: $(VIEWS_DIR)/zeballos_cwe_%.spef $(FLOW_KIT_LIBS) \
+		constraints/zeballos_cwe.sdc scripts/views/timing_model.tcl
+	VIEWS_CORNER=$* VIEWS_SPEF=$< VIEWS_OUT=$(VIEWS_DIR)/zeballos_cwe_$*.lib \
+		VIEWS_OUT_EARLY=$(VIEWS_DIR)/zeballos_cwe_$*_early.lib $(VIEWS_OPENROAD) scripts/views/timing_model.tcl
 
 # Each SDC is written with the slow corner alone, as the timing models are
 # with theirs.
@@ -386,7 +389,8 @@ VIEWS_READBACK = env FLOW_HOME=$(FLOW_HOME) VIEWS_KIT=$(abspath $(FLOW_KIT)) PYT
 	VIEWS_THREADS=$(VIEWS_THREADS) scripts/views/readback.sh
 VIEWS_CASES = tests/cases/views_lef_pins_swapped.sed tests/cases/views_gds_top_metal_2.py \
 	tests/cases/views_sdc_output_delay_cut.sed tests/cases/views_sdc_port_renamed.sed \
-	tests/cases/views_sdc_clock_driven.sed tests/cases/views_liberty_clock_to_output.sed
+	tests/cases/views_sdc_clock_driven.sed tests/cases/views_liberty_clock_to_output.sed \
+	tests/cases/views_liberty_early_arrival.sed tests/cases/views_liberty_hold_arc.sed
 
 .PHONY: views-readback views-readback-cases
 views-readback: $(VIEWS)

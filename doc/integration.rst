@@ -128,8 +128,6 @@ signed off.
 * Slew and capacitance over their limits at 34 and 54 pins at the slow
   corner on release run 6.
 * Both power ratios, as above.
-* The timing models are optimistic by up to 360 ps against the block's own
-  timing (section Hand-off views).
 
 Hand-off views
 --------------
@@ -137,20 +135,20 @@ Hand-off views
 ``make views`` writes the views from the final database into
 ``build/views``:
 
-===================  ====================================  ==================================================
-view                 file                                  written by
-===================  ====================================  ==================================================
-layout               ``zeballos_cwe.gds``                  the flow's final stream
-abstract             ``zeballos_cwe.lef``                  ``write_abstract_lef -bloat_occupied_layers``
-netlist              ``zeballos_cwe.v``, and               ``write_verilog`` without fill and tap cells
+===================  ========================================  ==================================================
+view                 file                                      written by
+===================  ========================================  ==================================================
+layout               ``zeballos_cwe.gds``                      the flow's final stream
+abstract             ``zeballos_cwe.lef``                      ``write_abstract_lef -bloat_occupied_layers``
+netlist              ``zeballos_cwe.v``, and                   ``write_verilog`` without fill and tap cells
                      ``zeballos_cwe_power.v`` with
                      supplies
-parasitics           ``zeballos_cwe_CORNER.spef``          ``extract_parasitics``, one session a corner
-timing models        ``zeballos_cwe_CORNER.lib``           ``write_timing_model``, one session a corner,
-                                                           ``func`` constraints without any driving cell
-constraints          ``zeballos_cwe_MODE.sdc``             ``write_sdc`` with the slow corner loaded, no
-                                                           driving cell on ``clk`` and ``hclk``
-===================  ====================================  ==================================================
+parasitics           ``zeballos_cwe_CORNER.spef``              ``extract_parasitics``, one session a corner
+timing models        ``zeballos_cwe_CORNER.lib`` (late)        ``write_timing_model`` and measurement on the
+                     and ``zeballos_cwe_CORNER_early.lib``     block with its derates, one session a corner
+constraints          ``zeballos_cwe_MODE.sdc``                 ``write_sdc`` with the slow corner loaded, no
+                                                               driving cell on ``clk`` and ``hclk``
+===================  ========================================  ==================================================
 
 CORNER is ``slow``, ``fast`` or ``typ`` and MODE is ``func``, ``shift`` or
 ``mbist``. The platform has one set of extraction rules, so the three SPEF
@@ -179,40 +177,89 @@ layout         KLayout     one top cell ``zeballos_cwe`` whose box is the die, n
                            abstract's obstructions and pins
 constraints    OpenSTA     each SDC on the netlist and the slow SPEF: no name that matches nothing, no
                            driving cell on a clock port, no unconstrained endpoint
-timing models  OpenSTA     each model alone with its corner's cells, against the netlist, SPEF and
-                           ``func`` SDC of the same corner in a session of its own: the setup and hold
+timing models  OpenSTA     the late and early model of a corner with its cells, against the netlist, SPEF
+                           and ``func`` SDC of the same corner in a session of its own: the setup and hold
                            slack of one input, and the late and early arrival at one output, of each
-                           interface within 50 ps of the block's
+                           interface never better than the block's and at most 25 ps worse
 =============  ==========  =============================================================================
 
-The tolerance of 50 ps is the specification's hold uncertainty, the smallest
-margin that it keeps on any path. The compared ports are ``hsel`` and
-``hrdata[0]``, ``smp_data[0]`` and ``smp_ready``, ``sens_tdata[0]`` and
-``sens_tready``, ``wgt_ready`` and ``wgt_data[0]``, and ``scan_in[0]`` and
-``scan_out[0]``.
+The compared ports are ``hsel`` and ``hrdata[0]``, ``smp_data[0]`` and
+``smp_ready``, ``sens_tdata[0]`` and ``sens_tready``, ``wgt_ready`` and
+``wgt_data[0]``, and ``scan_in[0]`` and ``scan_out[0]``. On release run 6's
+views every check passes (``runs/views_readback.rst``).
 
-On release run 6's views the abstract, the layout and the three SDC files
-pass, and the three timing models fail (``runs/views_readback.rst``). Every
-difference beyond the tolerance makes the model optimistic against the
-block's own timing, by up to:
+Timing models
+~~~~~~~~~~~~~
 
-==========  ===========  ==========  ============  =============
-corner      setup slack  hold slack  late arrival  early arrival
-==========  ===========  ==========  ============  =============
-slow        360 ps       199 ps      332 ps        351 ps
-fast        144 ps       105 ps      154 ps        163 ps
-typical     223 ps       138 ps      217 ps        230 ps
-==========  ===========  ==========  ============  =============
+Each corner has two models of the cell ``zeballos_cwe``. The late model
+(``zeballos_cwe_slow.lib``) holds the latest clock-to-output of every output
+and serves setup, and the early model (``zeballos_cwe_slow_early.lib``, library
+``zeballos_cwe_slow_early``) holds the earliest and serves hold. Both hold
+the same setup and hold arcs. In OpenSTA the pair is read as::
 
-Three causes were found. ``write_timing_model`` leaves out the constraints'
-5% on-chip variation, since the slow model written with the derates set to
-1.0 has the same arcs and values. The setup and hold arcs are single values taken
-with an ideal edge at the pin, so the slew of the driver on a long port wire
-is not in them. Each output has one clock-to-output table, which serves the
-early arrival as well as the late one. Until the models carry the variation,
-paths through the block's ports should be timed at the chip level with the
-hand-off netlist and SPEF, or with the margins above. These margins come
-from ten ports, not from all of them.
+   read_liberty -max zeballos_cwe_slow.lib
+   read_liberty -min zeballos_cwe_slow_early.lib
+
+Two files are needed because OpenSTA keeps only the first of two
+clock-to-output arcs between the same pins, and on the compared outputs the
+early arrival is 0.14 to 0.77 ns before the late one at the slow corner.
+
+The models carry the block's own timing as sign-off sees it: propagated
+clocks, the 5% early and late derates on every cell and wire, and the
+extracted wires of the corner. ``write_timing_model`` gives the pins and the
+list of arcs but leaves the derates out, so the script measures every arc
+again on the block:
+
+* A setup or hold arc is the data delay from the pin less the capture
+  clock's delay plus the register's setup time, or the clock delay less the
+  data delay plus the hold time, each with its derate.
+* A clock-to-output arc is the arrival at the port, with the port's own wire
+  and the load added at the port. Its load index is the load outside the
+  block, so each output pin has a capacitance of zero.
+* The clock tree arcs on ``clk`` and ``hclk`` are write_timing_model's
+  latencies times 0.95 (earliest) and 1.05 (latest).
+
+Without derates the measured setup and hold arcs equal write_timing_model's
+to 0.01 ps, which the script checks before it writes the models.
+
+An input pin's capacitance is its whole port wire, so a driver at the top
+sees it as one lumped load, while in the block the wire's resistance shields
+part of it. For the longest stream inputs (566 fF at ``sens_tdata[109]``)
+that makes ``sg13g2_buf_4`` about 150 ps slower on the model at the slow
+corner. The setup and hold tables are therefore taken behind real drivers.
+Every input is driven in turn by ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and
+``_16`` with an ideal edge at the buffer's input, and each gives the table a
+point at the slew that the buffer makes into the lumped pin. The model then
+gives the block's timing behind each of these buffers, the budget's
+``sg13g2_buf_4`` among them, and interpolates between them for other
+drivers.
+
+Every arc is then moved 10 ps towards pessimism. That covers the
+interpolation between the loads of a clock-to-output table (up to 8 ps on
+release run 6) and between the buffers of a setup table (up to 5.7 ps
+behind ``sg13g2_buf_4`` with a 0.5 ns ramp at its input).
+
+A top that times the block against the models must:
+
+* read both models of a corner as above,
+* give the block's instance a cell derate of 1.0 early and late
+  (``set_timing_derate -early -cell_delay 1.0`` and ``-late``, on the
+  instance), because the models already carry the block's variation and the
+  top's own 5% would count it twice.
+
+On release run 6's views, every port of the block was compared at every
+corner with the SDC's drivers and loads (``runs/views_readback.rst``). No arc
+was optimistic, and the models were at most 18 ps pessimistic (a
+clock-to-output). At the slow corner the inputs were also compared behind
+``sg13g2_buf_1``, ``sg13g2_buf_16`` and ``sg13g2_buf_4`` with a 0.5 ns ramp
+at its input. None was optimistic, and the last, which lies between the
+points of the tables, was up to 30 ps pessimistic on hold.
+
+The models leave out the slew of the clock at the block's clock pins. They
+are measured with an ideal edge at ``clk`` and ``hclk``, as the SDC views have
+no driving cell there. ``hresetn`` and ``rst_n`` were left out of the
+comparison over every port, because the comparison takes one path end for
+each port and check, which these two resets do not give.
 
 Timing-annotated simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -90,7 +90,7 @@ ECO before, release run 5  fe21dec  eco            -1.22       -87.8      +0.011
 ECO, release run 5         56bb1e0  eco 6_report   -1.22       -77.1      -0.007     0         0          42 changes undone at 30 um, hold after the first route
 ECO, hold cells at 60 um   bc705c8  eco hold       -1.22       -76.8      +0.046     0         0          27 changes undone, every hold cell kept
 make eco, release run 6    7cdfc63  eco 6_report   -1.86       -311       +0.046     0         0          hold met; TNS 2.4 times worse, 99 leaf moves
-views read back, run 6     e21029d  views          n/a         n/a        n/a        n/a       n/a        models up to 360 ps optimistic at slow
+views read back, run 6     e21029d  views          n/a         n/a        n/a        n/a       n/a        models measured with derates: never optimistic, at most 18 ps pessimistic
 unit synthesis, lane       2b8a950  synthesis      +1.37       0          n/a        n/a       n/a        24,195 cells with buffers, kept prefix adders
 synthesis, region gates    14c6ded  synthesis      n/a         n/a        n/a        n/a       n/a        90,997 cells, 17,978 flops, 10 region gates
 tree ``base``, run 8       7cdfc63  4_cts          -0.75       -22.7      +0.050     n/a       n/a        3,025 hold cells; latency 4.25 ns slow
@@ -172,7 +172,8 @@ Records:
   their targets.
 * ``views_readback.rst``: the hand-off views of release run 6 read back,
   the SDC views written again with one corner and no clock driver, the
-  timing models' missing on-chip variation, and why no gate-level run can
+  timing models' missing on-chip variation and the late and early models
+  measured on the block that replaced them, and why no gate-level run can
   take SDF delays here.
 * ``eco_stage.rst``: the ECO stage with its displacement bound and hold
   repair on the extraction of its first route, before and after the change,

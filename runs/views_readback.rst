@@ -4,13 +4,22 @@ Hand-off views of release run 6 read back
 The hand-off views of release run 6 (e21029d after its ECO, ``variant
 eco``) were copied into a build folder with their final database and read
 back with ``make FLOW_VARIANT=eco views-readback``, two threads at a time.
-The SDC views were first written again with the changed
+This was done twice.
+
+The first time, the SDC views were written again with the changed
 ``scripts/views/constraints.tcl``, and the timing models with the unchanged
 ``scripts/views/timing_model.tcl`` (``make FLOW_VARIANT=eco views``, 3 min
 43 s). The three models came out byte for byte as release run 6 wrote them.
-The read-back takes about 3 min 10 s and its six cases (``make
+The read-back took about 3 min 10 s and its six cases (``make
 FLOW_VARIANT=eco views-readback-cases``) about 2 min 20 s. Each case failed
-on its own miss.
+on its own miss, and the timing models failed (sections Results and Cause).
+
+The second time, the models were written by the new ``timing_model.tcl``,
+which measures every arc on the block with its derates (section Timing
+models with the block's variation). ``make FLOW_VARIANT=eco views-readback``
+rewrote the three pairs of models (99 to 103 s a corner) and read every view
+back in 9 min 45 s in all, the SDC views having been written again from the
+same scripts. Every view passed.
 
 Constraint views
 ----------------
@@ -41,7 +50,7 @@ corner and 12.7 and 1.4 ps at the typical corner.
 Results
 -------
 
-::
+The first read-back::
 
    LEF READBACK PASS
    GDS READBACK PASS
@@ -137,9 +146,161 @@ at each pin. Three things separate them from the block's own timing:
   timer adds to the load (5.3 fF on ``wgt_data[0]``). The rest was not
   traced.
 
-The tolerance stays at the specification's hold uncertainty of 50 ps, and
-the miss stands in ``signoff/pending``. The integration notes give the
-margins that the chip level needs until the models carry the variation.
+The tolerance then stayed at the specification's hold uncertainty of
+50 ps, and the miss stood in ``signoff/pending``.
+
+Timing models with the block's variation
+----------------------------------------
+
+``write_timing_model`` has no option for derates or for early and late
+arcs (``-scene``, ``-library_name`` and ``-cell_name`` only). Derated copies
+of the cell libraries would not do either, because one cell is on the clock
+path and on the data path at once, and sign-off derates the two in
+opposite directions. A model made pessimistic by a fixed margin would have
+needed 360 ps. So ``timing_model.tcl`` now keeps ``write_timing_model`` for
+the pins, their capacitance and the list of arcs, and measures every arc on
+the block again with the ``func`` SDC's derates and propagated clocks:
+
+* Each input and output gets a delay of zero against the clock of its arcs,
+  and an arc is read from the port's slack and the required time of its
+  clock. ``rst_n``, whose worst path is its recovery bound, is read from its
+  path ends. Without derates the measured setup and hold arcs equal
+  ``write_timing_model``'s to 0.01 ps at every corner, which the script
+  checks before it goes on.
+* Clock-to-output is the port's late and early arrival with the load set at
+  the port, at each load of the table. The load index is thus the load
+  outside the block, and each output pin's capacitance is written as zero.
+  ``write_timing_model``'s tables rise with the load as if the port wire
+  were a lumped load without resistance, which is likely most of the 11 to
+  92 ps left in the table above. That was not traced further. The arrival
+  read from each output's slack equals its path end to 0.00 ps.
+* The clock tree arcs are ``write_timing_model``'s latencies times 0.95 and
+  1.05.
+
+Four things came up on the way.
+
+OpenSTA keeps only the first of two ``rising_edge`` arcs between the same
+pins. A model with a late and then an early group read back the late
+arrival as the early one (``smp_ready`` early arrival 497.9 ps late), and
+with the groups swapped the early one as the late one (552.2 ps early). Each
+corner therefore has a late model, ``zeballos_cwe_CORNER.lib``, and an early
+one, ``zeballos_cwe_CORNER_early.lib``, which the read-back loads with
+``read_liberty -max`` and ``-min``.
+
+The input pin capacitance is the whole port wire, up to 566 fF on the
+stream inputs, so a driver at the top sees a lumped load where the block
+has a resistive wire. With setup and hold tables taken behind an ideal ramp
+at the port, every port of the slow model was compared with the block
+(below): behind ``sg13g2_buf_4`` setup was up to 154.3 ps pessimistic
+(``sens_tdata[100]``) and hold up to 184 ps optimistic (``sens_tdata[109]``),
+before any guard band. Shifting each table so that ``sg13g2_buf_4`` gave the
+block's timing made the model exact behind that buffer, but behind
+``sg13g2_buf_1`` it was still 68.6 ps optimistic on setup and 118.2 ps on
+hold, and behind ``sg13g2_buf_16`` 84.4 ps on setup, again before any guard
+band. The tables are now taken with each of
+``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16`` driving every input in
+turn. Each buffer gives one point, at the slew that it makes into the lumped
+pin capacitance, so each table has its own slew index.
+
+The buffer's delay and slew into the pin are read from its Liberty tables.
+With the full delay the first fit left setup 81 to 96 ps optimistic on
+every input. OpenSTA counts only the part of a driving cell's delay above
+its delay into no load, and with that the arcs equal the block's to the
+rounding of the file.
+
+Between the buffers the tables interpolate. A driver on none of their
+points, ``sg13g2_buf_4`` behind a 0.5 ns ramp at its input on every data
+input, was compared on every input at the slow corner (below): setup came
+out up to 5.7 ps optimistic and hold at most 1.2 ps, before any guard band.
+Every arc is therefore moved 10 ps towards pessimism. The read-back now
+fails where a model is optimistic at all, or more than 25 ps pessimistic,
+which is the guard band with the 8 ps of interpolation between the loads of
+a clock-to-output table that the comparison of every port showed. Two
+cases were added: the early clock-to-output of ``wgt_data[0]`` 0.3 ns late,
+and the hold arc of ``smp_data[0]`` cut to 1.0 ns, each in the slow early
+model. The eight cases took 4 min 52 s, and each failed on its own miss::
+
+   tests/cases/views_liberty_clock_to_output.sed: fails as it must (register bus  hrdata[0]      late arrival   hclk      1.331     1.985     653.8  MISS)
+   tests/cases/views_liberty_early_arrival.sed: fails as it must (weight port   wgt_data[0]    early arrival  clk       4.091     4.485    -393.4  MISS)
+   tests/cases/views_liberty_hold_arc.sed: fails as it must (sample port   smp_data[0]    hold slack     clk       1.196     2.837   -1641.2  MISS)
+
+The second read-back::
+
+   LEF READBACK PASS
+   GDS READBACK PASS
+   SDC READBACK PASS (func)
+   SDC READBACK PASS (shift)
+   SDC READBACK PASS (mbist)
+   LIBERTY READBACK PASS (slow, never optimistic, at most 25 ps pessimistic)
+   LIBERTY READBACK PASS (fast, never optimistic, at most 25 ps pessimistic)
+   LIBERTY READBACK PASS (typ, never optimistic, at most 25 ps pessimistic)
+   VIEWS READBACK PASS (lef gds sdc liberty)
+
+The slow table, with pessimism as the model's loss of slack or how much
+later its late and earlier its early arrival are (ps)::
+
+   interface     port           check          clock  block ns  model ns pessimism
+   register bus  hsel           setup slack    hclk      7.825     7.815      10.0  ok
+   register bus  hsel           hold slack     hclk      0.777     0.767      10.0  ok
+   register bus  hrdata[0]      late arrival   hclk      1.331     1.348      17.2  ok
+   register bus  hrdata[0]      early arrival  hclk      1.190     1.186       4.1  ok
+   sample port   smp_data[0]    setup slack    clk       1.702     1.692      10.0  ok
+   sample port   smp_data[0]    hold slack     clk       1.196     1.186      10.0  ok
+   sample port   smp_ready      late arrival   clk       5.504     5.514      10.0  ok
+   sample port   smp_ready      early arrival  clk       4.864     4.854      10.0  ok
+   stream port   sens_tdata[0]  setup slack    clk       1.169     1.159      10.0  ok
+   stream port   sens_tdata[0]  hold slack     clk       1.030     1.020      10.0  ok
+   stream port   sens_tready    late arrival   clk       7.203     7.214      10.6  ok
+   stream port   sens_tready    early arrival  clk       6.437     6.428       9.5  ok
+   weight port   wgt_ready      setup slack    clk      -0.074    -0.084      10.0  ok
+   weight port   wgt_ready      hold slack     clk       0.417     0.406      10.0  ok
+   weight port   wgt_data[0]    late arrival   clk       4.536     4.546      10.0  ok
+   weight port   wgt_data[0]    early arrival  clk       4.091     4.081      10.0  ok
+   test port     scan_in[0]     setup slack    clk       3.661     3.651      10.0  ok
+   test port     scan_in[0]     hold slack     clk       0.649     0.639      10.0  ok
+   test port     scan_out[0]    late arrival   clk       5.873     5.883      10.0  ok
+   test port     scan_out[0]    early arrival  clk       5.151     5.141      10.0  ok
+
+Worst optimism and pessimism of the ten compared ports before and after,
+in ps (optimism negative):
+
+==========  ==========  ==========  ===========  ===========  ==========  ==========
+corner      setup       hold        late         early        worst       worst
+            before      before      before       before       after       after
+                                                              optimism    pessimism
+==========  ==========  ==========  ===========  ===========  ==========  ==========
+slow        -360        -199        -332         -351         none        17.2
+fast        -144        -105        -154         -163         none        12.8
+typical     -223        -138        -217         -230         none        14.6
+==========  ==========  ==========  ===========  ===========  ==========  ==========
+
+Every port
+~~~~~~~~~~
+
+The read-back compares ten ports. To see the rest, copies of its two
+sessions (not in the repository) compared every port at each corner with
+the SDC's drivers and loads, 2,478 paths a corner. Left out were 24 inputs
+of the register bus and five bits of ``hrdata``, which have no timed path
+in the block and no arc in the models, and ``hresetn`` and ``rst_n``. With
+the final models no path was optimistic at any corner:
+
+==========  ============  ============  ============  ============
+corner      setup         hold          late          early
+            pessimism     pessimism     arrival       arrival
+==========  ============  ============  ============  ============
+slow        9.8 to 10.0   10.0 to 10.9  5.9 to 18.2   3.3 to 13.7
+fast        9.9 to 10.0   10.0 to 10.3  4.7 to 13.3   7.3 to 14.9
+typical     9.9 to 10.0   10.0 to 10.5  5.3 to 15.2   5.9 to 14.4
+==========  ============  ============  ============  ============
+
+At the slow corner the inputs were also compared with every data input
+driven, in the SDC of both sessions, by ``sg13g2_buf_1``, by
+``sg13g2_buf_16`` and by ``sg13g2_buf_4`` behind a 0.5 ns ramp at its input.
+The first two are points of the tables, and setup and hold came out 10.0 ps
+pessimistic on every input. The third lies between them: setup came out 4.3
+to 11.9 ps pessimistic and hold 8.8 to 30.3 ps, which is over the read-back's
+25 ps on two inputs (``smp_data[208]`` the worst). The read-back itself
+uses the SDC's ``sg13g2_buf_4`` with an ideal edge.
 
 Timing-annotated simulation
 ---------------------------
@@ -185,8 +346,13 @@ Not checked
 * The order of the west pins, which the specification does not give, and
   the order of bits inside a coil and of the six handshakes, which the
   checks take from the pin plan.
-* The models on ports other than the ten compared, and the ``shift`` and
+* ``hresetn`` and ``rst_n`` against the block, and the ``shift`` and
   ``mbist`` timing, for which there are no models.
+* Output loads other than the SDC's 20 fF, which fall between the tables'
+  points like this one, and clock slews at the block's clock pins, which
+  the models take as an ideal edge.
+* The models in any timer but OpenSTA, in particular whether another
+  reads the late and early pair as it does.
 * The SDC views at the fast and typical corners, and the netlist view
   against the layout (LVS is the sign-off command's).
 * The power netlist view, and the antenna data of the abstract, which has

@@ -38,8 +38,8 @@ for file in zeballos_cwe.gds zeballos_cwe.lef zeballos_cwe.v; do
   [ -f "$views/$file" ] || fail "no $views/$file"
 done
 for corner in $corners; do
-  for kind in lib spef; do
-    [ -f "$views/zeballos_cwe_$corner.$kind" ] || fail "no $views/zeballos_cwe_$corner.$kind"
+  for file in zeballos_cwe_$corner.lib zeballos_cwe_${corner}_early.lib zeballos_cwe_$corner.spef; do
+    [ -f "$views/$file" ] || fail "no $views/$file"
   done
 done
 for mode in $modes; do
@@ -128,7 +128,8 @@ for check in $only; do
           VIEWS_FUNC_SDC=$views/zeballos_cwe_func.sdc VIEWS_OUT=$logs/block_$corner.tcl \
           sta -no_splash -threads "$threads" -exit scripts/views/readback_block.tcl > "$logs/block_$corner.log" 2>&1
         if [ -f "$logs/block_$corner.tcl" ]; then
-          VIEWS_CORNER=$corner VIEWS_LIBERTY=$views/zeballos_cwe_$corner.lib VIEWS_BLOCK=$logs/block_$corner.tcl \
+          VIEWS_CORNER=$corner VIEWS_LIBERTY=$views/zeballos_cwe_$corner.lib \
+            VIEWS_LIBERTY_EARLY=$views/zeballos_cwe_${corner}_early.lib VIEWS_BLOCK=$logs/block_$corner.tcl \
             VIEWS_FUNC_SDC=$views/zeballos_cwe_func.sdc VIEWS_WRAPPER=$logs/wrapper_$corner.v \
             sta -no_splash -threads 1 -exit scripts/views/readback_liberty.tcl > "$logs/liberty_$corner.log" 2>&1
         else

@@ -5,10 +5,12 @@ source [file join [file dirname [info script]] judge.tcl]
 
 set corner $::env(VIEWS_CORNER)
 
-# The tolerance is the specification's hold uncertainty, the smallest margin
-# that it keeps on any path. A model that is off by more can show a hold or
-# setup check at the chip level as met where the block misses it.
-set tolerance_ps 50
+# A model must never be optimistic against the block, or a top could pass a
+# setup or hold check that the block misses. Its arcs are moved 10 ps
+# towards pessimism, and between the loads of a clock-to-output table the
+# interpolation was within 8 ps of the block on release run 6. A model more
+# than 25 ps pessimistic is off for some other reason.
+set tolerance_ps 25
 
 proc check {corner tolerance_ps} {
     source $::env(VIEWS_BLOCK)
@@ -16,9 +18,11 @@ proc check {corner tolerance_ps} {
         error "$::env(VIEWS_BLOCK) holds the $block_corner corner"
     }
 
-    # Only this corner: the model, and the corner's cells for the port drivers
+    # Only this corner: the late and the early model, and the corner's cells
+    # for the port drivers
     read_liberty $::env(PLATFORM_DIR)/lib/$::views_stdcell_lib($corner)
-    read_liberty $::env(VIEWS_LIBERTY)
+    read_liberty -max $::env(VIEWS_LIBERTY)
+    read_liberty -min $::env(VIEWS_LIBERTY_EARLY)
 
     # One instance of the model with the netlist's ports
     set handle [open $::env(VIEWS_NETLIST)]
@@ -92,24 +96,26 @@ proc check {corner tolerance_ps} {
             }
             set end [lindex $ends 0]
             set model [expr {1e9 * ($direction eq "input" ? [$end slack] : [$end data_arrival_time])}]
-            set difference [expr {1000.0 * ($model - $value)}]
             set check [expr {$direction eq "input" ? ($side eq "max" ? "setup slack" : "hold slack")
                 : ($side eq "max" ? "late arrival" : "early arrival")}]
-            set within [expr {abs($difference) <= $tolerance_ps}]
+            set pessimism [expr {1000.0 * ($direction eq "output" && $side eq "max" ? $model - $value : $value - $model)}]
+            set within [expr {$pessimism >= 0.0 && $pessimism <= $tolerance_ps}]
             if {!$within} {
-                lappend ::misses [format "%s %s %+.1f ps" $port $check $difference]
+                lappend ::misses [format "%s %s %s by %.1f ps" $port $check \
+                    [expr {$pessimism < 0.0 ? "optimistic" : "pessimistic"}] [expr {abs($pessimism)}]]
             }
             lappend table [format "%-13s %-14s %-14s %-5s %9.3f %9.3f %9.1f  %s" $interface $port $check $clock \
-                $value $model $difference [expr {$within ? "ok" : "MISS"}]]
+                $value $model $pessimism [expr {$within ? "ok" : "MISS"}]]
         }
     }
 
-    puts [format "%-13s %-14s %-14s %-5s %9s %9s %9s" interface port check clock "block ns" "model ns" "diff ps"]
+    puts [format "%-13s %-14s %-14s %-5s %9s %9s %9s" interface port check clock "block ns" "model ns" "pessimism"]
     foreach line $table {
         puts $line
     }
     puts "     Slack from the budget's arrival at an input, arrival after the clock edge at an output."
-    puts "     A model is optimistic where its slack is larger, its late arrival earlier or its early arrival later."
+    puts "     Pessimism is the model's loss of slack against the block's, or how much later its late arrival"
+    puts "     and earlier its early arrival are. It must lie between 0 and $tolerance_ps ps."
     dict for {clock reference} $block_references {
         dict with reference {
             puts [format "     %s budgets count from %s, %+.1f ps from the mean clock arrival at the %s corner" \
@@ -123,8 +129,8 @@ if {[catch {check $corner $tolerance_ps} error]} {
     exit 1
 }
 if {[llength $::misses]} {
-    puts "LIBERTY READBACK FAIL ($corner: [llength $::misses] of $::compared beyond $tolerance_ps ps,\
+    puts "LIBERTY READBACK FAIL ($corner: [llength $::misses] of $::compared outside 0 to $tolerance_ps ps,\
         first: [lindex $::misses 0])"
     exit 1
 }
-puts "LIBERTY READBACK PASS ($corner, every difference within $tolerance_ps ps)"
+puts "LIBERTY READBACK PASS ($corner, never optimistic, at most $tolerance_ps ps pessimistic)"

@@ -43,12 +43,13 @@ been measured on the synthesised netlist and on a placed tree only, so the
 power ratios of the current design on a final netlist are not known.
 
 The hand-off views of release run 6 were read back (`make views-readback`,
-`runs/views_readback.rst`). The LEF abstract, the GDS and the SDC of every
-mode pass. The timing models fail. `write_timing_model` leaves out the 5%
-on-chip variation, so against the block's own timing they are up to 360 ps
-optimistic at the slow corner. No installed simulator can run the
-final netlist with SDF delays, so the gate-level runs are zero-delay
-(`doc/integration.rst`, section Hand-off views).
+`runs/views_readback.rst`), and every view passes. The timing models are a
+late and an early model for each corner, measured on the block with its 5%
+on-chip variation. On every port they are never optimistic against the
+block's own timing behind the budget's `sg13g2_buf_4` and at most 18 ps
+pessimistic. No installed simulator can run the final netlist with SDF
+delays, so the gate-level runs are zero-delay (`doc/integration.rst`,
+section Hand-off views).
 
 | target | specification | measured | run |
 |---|---|---|---|
