@@ -340,6 +340,14 @@ corner. Neither simulator can run the BIST run of the testbench with it:
 No make target was added. The benches and stimuli of these trials are not
 in the repository.
 
+On 17 outputs (``smp_ready``, ``scan_out[0]`` and 15 bits of ``wgt_data``
+between 484 and 510) the block's own arrival is the same for every load
+from 1 to 180 fF and then jumps. ``smp_ready`` is driven by
+``sg13g2_buf_1`` through 164 fF of wire, and OpenSTA gives it 5.504 ns and a
+1.166 ns slew at the port for each of those loads, and 5.777 ns at 250 fF.
+The models copy this, so their tables are flat there too. Whether the
+block's own delay calculation is right on these nets was not checked.
+
 Not checked
 -----------
 
