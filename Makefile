@@ -517,6 +517,30 @@ gatesim-cases:
 	must_fail $(GATESIM) scripts/gatesim/gate_bist.sh --case tests/cases/gatesim_bist_stuck_bit.tcl $(NETLIST); \
 	must_fail $(GATESIM) scripts/gatesim/gate_fourstate.sh $(NETLIST) +undriven=rst_n
 
+# Scan shift and BIST with the SDF delays of the slow and fast corners, from
+# the final database and the corner SPEF of the hand-off views. Each case
+# runs at one corner, because a shift run takes about 40 minutes.
+GATESIM_SDF = $(GATESIM) GATESIM_DB=$(FLOW_RESULTS)/6_final.odb GATESIM_SPEF_DIR=$(VIEWS_DIR) \
+	GATESIM_KIT=$(FLOW_KIT)
+
+.PHONY: gate-sdf gate-sdf-cases
+
+gate-sdf: $(FLOW_KIT_LIBS) $(VIEWS_DIR)/zeballos_cwe_slow.spef $(VIEWS_DIR)/zeballos_cwe_fast.spef
+	$(GATESIM_SDF) scripts/gatesim/gate_sdf.sh --order $(SCAN_RECORD) $(NETLIST)
+
+gate-sdf-cases: $(FLOW_KIT_LIBS) $(VIEWS_DIR)/zeballos_cwe_slow.spef $(VIEWS_DIR)/zeballos_cwe_fast.spef
+	@mkdir -p $(GATESIM_DIR); \
+	must_fail() { \
+		if "$$@" > $(GATESIM_DIR)/sdf_case.log 2>&1; then echo "$$*: passed, but it must fail"; exit 1; fi; \
+		tail -n 1 $(GATESIM_DIR)/sdf_case.log; \
+		tail -n 1 $(GATESIM_DIR)/sdf_case.log | grep -qE "GATE_SDF FAIL \(.*(does not shift|do not shift|BIST failed)" \
+			|| { echo "$$*: stopped without a miss"; exit 1; }; \
+	}; \
+	must_fail $(GATESIM_SDF) GATESIM_NAME=gate_sdf_case scripts/gatesim/gate_sdf.sh --corners fast --parts shift \
+		--case tests/cases/gatesim_sdf_clock_late.py --order $(SCAN_RECORD) $(NETLIST); \
+	must_fail $(GATESIM_SDF) GATESIM_NAME=gate_sdf_case scripts/gatesim/gate_sdf.sh --corners slow --parts bist \
+		--case tests/cases/gatesim_bist_stuck_bit.tcl --order $(SCAN_RECORD) $(NETLIST)
+
 # Timing and size of one unit after synthesis, without wires
 UNIT ?= cwe_lane
 UNIT_FILES_cwe_lane = rtl/cwe_clock_gate.sv rtl/cwe_sram_64x64.sv rtl/cwe_mbist_collar.sv rtl/cwe_prefix_adder.sv \

@@ -217,28 +217,18 @@ from ten ports, not from all of them.
 Timing-annotated simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-OpenSTA writes an SDF file of the final netlist for each corner
-(``write_sdf``), and the kit's cell models in the platform's
-``sg13g2_stdcell.v`` have specify blocks with path delays and ``$setuphold``
-checks. Neither installed simulator can run the testbench's BIST run with
-it, so every gate-level run is zero-delay:
+The scan shift and the BIST also run on the final netlist with the SDF
+delays that OpenSTA writes for the slow and the fast corner (``make
+gate-sdf``, Gate-level simulation, section Timing-annotated runs). The top-level
+testbench cannot be used for this. Verilator ignores both ``$sdf_annotate``
+and the specify blocks of the kit's cell models (``%Warning-SPECIFYIGN``),
+and Icarus Verilog 13.0 does not compile the testbench (``Sorry: Queue of
+type `11netstruct_t` is not yet supported.`` and ``sorry: "inside"
+expressions not supported yet.``). A small bench in plain Verilog drives
+the ports in Icarus instead, on a copy of the netlist cut into tiles so that
+Icarus can place every SDF entry.
 
-* Verilator 5.046 ignores both:
-  ``%Warning-SPECIFYIGN: Ignoring unsupported: $sdf_annotate`` and
-  ``%Warning-SPECIFYIGN: Ignoring unsupported: specify block construct``.
-* Icarus Verilog 13.0 does not compile the testbench:
-  ``Sorry: Queue of type `11netstruct_t` is not yet supported.`` (in
-  ``tb/cwe_tb_bus.svh``, ``tb/cwe_tb_checks.svh`` and ``tb/cwe_tb_cases.svh``)
-  and ``sorry: "inside" expressions not supported yet.``
-* Icarus also does not find the flat netlist's instances, whose names hold
-  escaped dots: ``SDF ERROR: ...: Submodule operands in port path not
-  found!``. On a few of the kit's cells it annotates path and interconnect
-  delays, but only with ``-gspecify -ginterconnect -Tmax``, because OpenSTA
-  leaves the typical value empty (``Chosen value not defined``). It drops
-  the unconditional clock paths of the scan flops (``sorry: ifnone with an
-  edge-sensitive path is not supported.``, their conditional paths remain)
-  and never applies a timing check (``Timing checks are not supported.
-  Delayed reference and data signals become copies of the original
-  reference and data signals.``, ``TIMINGCHECK not supported``).
-
-Setup and hold of the final netlist therefore rest on static timing alone.
+Icarus has no timing checks (``Timing checks are not supported.``), so
+these runs show that the chains and the BIST work with the real delays and
+that no race is made by them, not that every setup and hold time is met.
+That remains the work of static timing.

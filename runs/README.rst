@@ -172,8 +172,8 @@ Records:
   their targets.
 * ``views_readback.rst``: the hand-off views of release run 6 read back,
   the SDC views written again with one corner and no clock driver, the
-  timing models' missing on-chip variation, and why no gate-level run can
-  take SDF delays here.
+  timing models' missing on-chip variation, and why the top-level
+  testbench cannot take SDF delays.
 * ``eco_stage.rst``: the ECO stage with its displacement bound and hold
   repair on the extraction of its first route, before and after the change,
   on release run 5's routed database.
@@ -184,6 +184,9 @@ Records:
 * ``eco_tns.rst``: why the ECO's first route on release run 6 tripled the
   total negative slack (fanout buffers for antenna diodes, sized on wire
   loads) and the change that brought it to -23.88 ns.
+* ``gate_sdf.rst``: scan shift and BIST of release run 6's final netlist in
+  Icarus with the SDF delays of the slow and fast corners, and what it took
+  to make Icarus place them.
 
 In the first try of ``base`` detailed placement failed on 5,367 cells
 (DPL-0036) under the partial blockages over the gaps, which were then
