@@ -46,9 +46,12 @@ The hand-off views of release run 6 were read back (`make views-readback`,
 `runs/views_readback.rst`). The LEF abstract, the GDS and the SDC of every
 mode pass. The timing models fail. `write_timing_model` leaves out the 5%
 on-chip variation, so against the block's own timing they are up to 360 ps
-optimistic at the slow corner. No installed simulator can run the
-final netlist with SDF delays, so the gate-level runs are zero-delay
-(`doc/integration.rst`, section Hand-off views).
+optimistic at the slow corner. The gate-level scan shift and BIST of
+`make signoff` are zero-delay. `make gate-sdf` runs them again in Icarus
+with the SDF delays of the slow and fast corners, on a copy of the netlist
+cut into placement tiles, since Icarus cannot annotate the flat one in
+reasonable time. Icarus has no timing checks, so these runs show function
+with the real delays, not met setup and hold times (`runs/gate_sdf.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -258,7 +261,11 @@ judges the keep-outs on the cells and the supply of every standard cell,
 both of which CI can judge only on the rows and the SRAM pins before
 legalisation), the final floorplan check, the TopMetal2 check, the
 gate-level scan shift, BIST and four-state runs and the power windows on the
-final netlist with extracted wires. It takes hours and runs outside CI. The
+final netlist with extracted wires. It takes hours and runs outside CI.
+`make gate-sdf` runs the scan shift and the BIST of the final netlist again
+in Icarus with the SDF delays of the slow and fast corners (about 70 minutes on
+two threads, `runs/gate_sdf.rst`). It is not part of `make signoff`. The
 cases that make each own check fail are run by `check-floorplan-cases`,
 `final-floorplan-cases`, `topmetal2-cases`, `gatesim-cases`,
-`views-readback-cases`, `power-final-case` and `power-breakdown-cases`.
+`gate-sdf-cases`, `views-readback-cases`, `power-final-case` and
+`power-breakdown-cases`.
