@@ -243,6 +243,12 @@ bench-assert-case:
 	@grep -q "memory_checks.tile_bank_3: read data changed with no read" build/tb/assert/run_*.log || \
 		{ echo "the case failed, but not on tile bank 3's read data"; tail -3 build/bench_assert_write_through.log; exit 1; }
 	@echo "bench-assert case failed on the read hold check, as it must"
+	@if tb/assert/run.sh tests/cases/assert_factor_gain_late.sed > build/bench_assert_factor.log 2>&1; then \
+		echo "tests/cases/assert_factor_gain_late.sed: the assertion run passed"; exit 1; \
+	fi
+	@grep -q "factor_real_selected" build/tb/assert/run_*.log || \
+		{ echo "the case failed, but not on factor_real_selected"; tail -3 build/bench_assert_factor.log; exit 1; }
+	@echo "bench-assert case failed on the pixel norm's multiplicand check, as it must"
 
 # Equivalence of the lane's prefix adders with the sums they replaced, and a
 # case that must give a counterexample in every proof
@@ -258,6 +264,21 @@ adder-proof-case:
 	@test "$$(grep -c ': counterexample in' build/adder_proof_case.log)" -eq 3 || \
 		{ echo "the case failed, but not with three counterexamples"; tail -4 build/adder_proof_case.log; exit 1; }
 	@echo "adder-proof case gave a counterexample in every proof, as it must"
+
+# The pixel norm's registered multiplicands against the selects they
+# replaced, and a case that must fail it
+.PHONY: pixel-norm-proof pixel-norm-proof-case
+pixel-norm-proof:
+	tests/formal/prove_pixel_norm.sh
+
+pixel-norm-proof-case:
+	@mkdir -p build
+	@if tests/formal/prove_pixel_norm.sh tests/cases/assert_factor_gain_late.sed > build/pixel_norm_proof_case.log 2>&1; then \
+		echo "tests/cases/assert_factor_gain_late.sed: the proof passed"; exit 1; \
+	fi
+	@grep -q "^invariant: not proved" build/pixel_norm_proof_case.log || \
+		{ echo "the case failed, but not on the invariant"; tail -4 build/pixel_norm_proof_case.log; exit 1; }
+	@echo "pixel-norm-proof case failed on the invariant, as it must"
 
 # The gated design beside its ungated twin, every port and region register
 # compared in every cycle, and the cases that must fail
@@ -327,6 +348,8 @@ ci-assert:
 	$(MAKE) --no-print-directory bench-assert-case
 	$(MAKE) --no-print-directory adder-proof
 	$(MAKE) --no-print-directory adder-proof-case
+	$(MAKE) --no-print-directory pixel-norm-proof
+	$(MAKE) --no-print-directory pixel-norm-proof-case
 
 ci-lockstep:
 	$(MAKE) --no-print-directory bench-lockstep

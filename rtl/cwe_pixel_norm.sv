@@ -5,8 +5,9 @@
 // index order. While the next pixel fills the other buffer, the finish pass
 // rotates the sixteen entries once through the multiplier pair to sum the
 // norm, takes its reciprocal square root in the common unit, and rotates them
-// through again to scale them into weights. The multipliers form carry-save
-// products and add them a cycle later, and nothing in that pipeline stalls.
+// through again to scale them into weights. Both factors of each product are
+// registered at the operand stage, the multipliers form carry-save products and
+// add them a cycle later, and nothing in that pipeline stalls.
 module cwe_pixel_norm (
     input  logic         clock,
     input  logic         reset_n,
@@ -397,14 +398,21 @@ module cwe_pixel_norm (
     logic [5:0]         weight_shift_clamped;
     logic               norm_zero;
     logic [14:0]        gain;
+    logic [14:0]        gain_next;
     logic               operand_valid;
-    logic               operand_square;
     logic               operand_gain;
     logic               operand_zero;
     logic [3:0]         operand_index;
     logic [5:0]         operand_shift;
     logic [17:0]        operand_real;
     logic [17:0]        operand_imag;
+    logic [17:0]        factor_real;
+    logic [17:0]        factor_imag;
+
+    // The 68-bit select of the product stage has a copy of the square flag of
+    // its own. Both carry keep_copy, or synthesis would merge them.
+    (* keep_copy *) logic operand_square;
+    (* keep_copy *) logic operand_square_copy;
 
     assign weight_shift_full = shift_base - 10'(read_exponent);
 
@@ -422,6 +430,7 @@ module cwe_pixel_norm (
         if (!reset_n) begin
             operand_valid <= 1'b0;
             operand_square <= 1'b0;
+            operand_square_copy <= 1'b0;
             operand_gain <= 1'b0;
             operand_zero <= 1'b0;
             operand_index <= '0;
@@ -431,6 +440,7 @@ module cwe_pixel_norm (
         end else begin
             operand_valid <= read_issue || gain_issue;
             operand_square <= square_issue;
+            operand_square_copy <= square_issue;
             operand_gain <= gain_issue;
             if (read_issue) begin
                 operand_zero <= norm_zero;
@@ -440,6 +450,39 @@ module cwe_pixel_norm (
                 operand_imag <= read_entry[35:18];
             end else if (gain_issue) begin
                 operand_real <= {2'b00, rsqrt_mantissa[15:0]};
+            end
+        end
+    end
+
+    // Multiplicands. A square takes its own operand, the gain product its
+    // mantissa, and a weight the gain. The gain is loaded from gain_next,
+    // because the weight pass can start in the cycle in which the gain
+    // arrives, and the gain register only takes it at the end of that cycle.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            factor_real <= '0;
+            factor_imag <= '0;
+        end else begin
+            if (read_issue && square_issue) begin
+                factor_real <= read_entry[17:0];
+                factor_imag <= read_entry[35:18];
+            end else if (read_issue) begin
+                factor_real <= {3'b000, gain_next};
+                factor_imag <= {3'b000, gain_next};
+            end else if (gain_issue) begin
+                factor_real <= {2'b00, rsqrt_mantissa[15:0]};
+                factor_imag <= {3'b000, gain_next};
+            end
+        end
+    end
+
+    // Multiplicands and square copy against the selects they replaced
+    always @(posedge clock) begin
+        if (reset_n) begin
+            square_copy_equal: assert (operand_square_copy == operand_square);
+            if (operand_valid) begin
+                factor_real_selected: assert (factor_real == (operand_square || operand_gain ? operand_real : {3'b000, gain}));
+                factor_imag_selected: assert (factor_imag == (operand_square ? operand_imag : {3'b000, gain}));
             end
         end
     end
@@ -491,18 +534,13 @@ module cwe_pixel_norm (
         return compress(level_5[0], level_5[1], level_5[2]);
     endfunction
 
-    // Partial product stage. A weight takes the gain on the other side, a
-    // square or the gain itself its own operand. The two squares of a norm
-    // term are merged into the real pair, which then holds |m_k|^2.
-    logic [17:0] factor_real;
-    logic [17:0] factor_imag;
+    // Partial product stage. The two squares of a norm term are merged into
+    // the real pair, which then holds |m_k|^2.
     logic [67:0] partial_real;
     logic [67:0] partial_imag;
     logic [67:0] merged_first;
     logic [67:0] merged;
 
-    assign factor_real = operand_square || operand_gain ? operand_real : {3'b000, gain};
-    assign factor_imag = operand_square ? operand_imag : {3'b000, gain};
     assign partial_real = carry_save_product(operand_real, factor_real);
     assign partial_imag = carry_save_product(operand_imag, factor_imag);
     assign merged_first = compress(partial_real[33:0], partial_real[67:34], partial_imag[33:0]);
@@ -535,7 +573,7 @@ module cwe_pixel_norm (
                 partial_zero <= operand_zero;
                 partial_index <= operand_index;
                 partial_shift <= operand_square ? {finish_exponent - operand_shift[4:0], 1'b0} : operand_shift;
-                partial_real_sum <= operand_square ? merged : partial_real;
+                partial_real_sum <= operand_square_copy ? merged : partial_real;
                 partial_imag_sum <= partial_imag;
             end
         end
@@ -626,7 +664,14 @@ module cwe_pixel_norm (
     // Gain and shift of the pixel. The rsqrt mantissa stays below 2^16, so the
     // gain fits 15 bits. A zero norm comes back as mantissa 0, which makes the
     // gain and so every weight zero.
+    logic [14:0] gain_product;
+
     assign gain_arrives = product_valid && product_gain;
+    assign gain_product = 15'((product_real[31:0] + 32'd65536) >> 17);
+
+    // AND-OR rather than a mux, because synthesis would merge a mux with the
+    // hold mux of gain, and gain would then lose its enable and clock gate.
+    assign gain_next = ({15{gain_arrives}} & gain_product) | ({15{!gain_arrives}} & gain);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -634,7 +679,7 @@ module cwe_pixel_norm (
             shift_base <= '0;
         end else begin
             if (gain_arrives) begin
-                gain <= 15'((product_real[31:0] + 32'd65536) >> 17);
+                gain <= gain_product;
             end
             if (gain_issue) begin
                 shift_base <= 10'({rsqrt_shift, 1'b0}) + 10'({finish_exponent, 1'b0}) - 10'd1 - {{2{exponent_min[7]}}, exponent_min} - 10'(weight_shift);

@@ -67,6 +67,8 @@ module cwe_power_checks (
     logic [5:0]  shift;
     logic [17:0] real_part;
     logic [17:0] imag_part;
+    logic [17:0] factor_real;
+    logic [17:0] factor_imag;
   } operands_t;
 
   operands_t operands;
@@ -76,7 +78,8 @@ module cwe_power_checks (
 
   assign operands = '{zero: pixel_norm.operand_zero, index: pixel_norm.operand_index,
                       shift: pixel_norm.operand_shift, real_part: pixel_norm.operand_real,
-                      imag_part: pixel_norm.operand_imag};
+                      imag_part: pixel_norm.operand_imag, factor_real: pixel_norm.factor_real,
+                      factor_imag: pixel_norm.factor_imag};
 
   // Values are sampled at the edge, before the design's own updates, so a
   // change seen here was loaded at the previous edge, which the state sampled
@@ -85,9 +88,8 @@ module cwe_power_checks (
     if (operands_armed && engine_reset_n && operands != held_operands) begin
       operand_failures++;
       if (operand_failures <= 4)
-        zeballos_cwe_tb.fail($sformatf("pixel norm operands loaded while empty in phase %0d: real %h imag %h, held %h %h",
-                                       phase, operands.real_part, operands.imag_part, held_operands.real_part,
-                                       held_operands.imag_part));
+        zeballos_cwe_tb.fail($sformatf("pixel norm operands loaded while empty in phase %0d: %h, held %h",
+                                       phase, operands, held_operands));
     end
     operands_armed = engine_reset_n && (phase == PHASE_IDLE || phase == PHASE_PRESCAN)
                      && pixel_norm.buffer_busy == 2'b00 && pixel_norm.finish_state == pixel_norm.FINISH_IDLE;

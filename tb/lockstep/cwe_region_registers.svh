@@ -771,12 +771,15 @@ task automatic compare_region_registers();
   if (dut.pixel_norm.gain_ready != twin.pixel_norm.gain_ready) register_mismatch("pixel", "pixel_norm.gain_ready");
   if (dut.pixel_norm.operand_valid != twin.pixel_norm.operand_valid) register_mismatch("pixel", "pixel_norm.operand_valid");
   if (dut.pixel_norm.operand_square != twin.pixel_norm.operand_square) register_mismatch("pixel", "pixel_norm.operand_square");
+  if (dut.pixel_norm.operand_square_copy != twin.pixel_norm.operand_square_copy) register_mismatch("pixel", "pixel_norm.operand_square_copy");
   if (dut.pixel_norm.operand_gain != twin.pixel_norm.operand_gain) register_mismatch("pixel", "pixel_norm.operand_gain");
   if (dut.pixel_norm.operand_zero != twin.pixel_norm.operand_zero) register_mismatch("pixel", "pixel_norm.operand_zero");
   if (dut.pixel_norm.operand_index != twin.pixel_norm.operand_index) register_mismatch("pixel", "pixel_norm.operand_index");
   if (dut.pixel_norm.operand_shift != twin.pixel_norm.operand_shift) register_mismatch("pixel", "pixel_norm.operand_shift");
   if (dut.pixel_norm.operand_real != twin.pixel_norm.operand_real) register_mismatch("pixel", "pixel_norm.operand_real");
   if (dut.pixel_norm.operand_imag != twin.pixel_norm.operand_imag) register_mismatch("pixel", "pixel_norm.operand_imag");
+  if (dut.pixel_norm.factor_real != twin.pixel_norm.factor_real) register_mismatch("pixel", "pixel_norm.factor_real");
+  if (dut.pixel_norm.factor_imag != twin.pixel_norm.factor_imag) register_mismatch("pixel", "pixel_norm.factor_imag");
   if (dut.pixel_norm.partial_valid != twin.pixel_norm.partial_valid) register_mismatch("pixel", "pixel_norm.partial_valid");
   if (dut.pixel_norm.partial_square != twin.pixel_norm.partial_square) register_mismatch("pixel", "pixel_norm.partial_square");
   if (dut.pixel_norm.partial_gain != twin.pixel_norm.partial_gain) register_mismatch("pixel", "pixel_norm.partial_gain");
@@ -812,4 +815,4 @@ task automatic compare_region_registers();
   if (dut.weight_port.staging != twin.weight_port.staging) register_mismatch("pixel", "weight_port.staging");
 endtask
 
-localparam int REGION_REGISTERS = 809;
+localparam int REGION_REGISTERS = 812;
