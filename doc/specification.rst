@@ -649,6 +649,10 @@ register                        unit         bits  copies
 ``scale_amount``                lane         5     4
 ``selected``                    BIST collar  1     8 (4 lanes, 4 tile
                                                    pairs)
+``operand_square``,             pixel norm   1     2, the flag and the
+``operand_square_copy``                            copy for the product
+                                                   select (see `Pixel
+                                                   norm`_)
 ==============================  ===========  ====  ======================
 
 The top bits of ``scale_h`` and ``scale_y`` are always zero, and synthesis
@@ -657,6 +661,70 @@ still removes them. The keep does not stop clock gating. Each lane's
 clocked in every cycle. In the lanes, ``walk_shift``, ``scale_amount`` and the
 single-bit registers are on the lane's region clock behind a hold mux (see
 `Region gates`_).
+
+Pixel norm
+----------
+
+The pixel norm turns the sixteen whitened outputs of a pixel into its weights
+by the formulas of `Weights`_. Each output arrives as four lane partial sums,
+which are added, aligned to Xmin and rounded to an 18-bit complex mantissa m_k
+with its exponent e_k. The entry goes into one of two pixel buffers, so the
+next pixel can arrive while the last one is finished. The finish pass reads a
+full buffer twice, one entry a cycle. The norm pass squares every m_k, and the
+norm N goes to the rsqrt. The rsqrt mantissa yN then passes the multipliers
+once to give the gain gN, and the weight pass multiplies every m_k by gN. All
+reads go through one pipeline that never stalls, because the weight pass
+starts only when the weight port can take all sixteen weights.
+
+=========  ===============================================  =======================
+stage      registers                                        loads
+=========  ===============================================  =======================
+operand    ``operand_real``, ``operand_imag``,              a read or the gain
+           ``factor_real``, ``factor_imag``, kind, index    product
+           and shift
+partial    ``partial_real_sum``, ``partial_imag_sum``       ``operand_valid``
+           (carry-save pairs of the two products)
+product    ``product_real``, ``product_imag``               ``partial_valid``
+result     ``norm_sum`` and ``norm_carry`` for a square,    a square, the gain or
+           ``gain`` for the gain product, the weight        a weight at the
+           output register for a weight                     product stage
+=========  ===============================================  =======================
+
+Both factors of every product come from flip-flops. The multiplicands
+``factor_real`` and ``factor_imag`` are loaded with the operands:
+
+=====================  ==============  ==============  ===============  ===============
+read                   operand_real    operand_imag    factor_real      factor_imag
+=====================  ==============  ==============  ===============  ===============
+square (norm pass)     Re m_k          Im m_k          Re m_k           Im m_k
+gain product           yN              held            yN               ``gain_next``
+weight (weight pass)   Re m_k          Im m_k          gN               gN
+=====================  ==============  ==============  ===============  ===============
+
+The imaginary product of the gain read is not used. A weight read takes the
+next value of the gain register (``gain_next``), because the weight pass
+starts in the cycle in which gN leaves the product stage when ``weight_ready``
+is high, and the register takes gN only at the end of that cycle.
+``gain_next`` is written as an AND-OR, because synthesis would merge a mux
+with the hold mux of ``gain``, and ``gain`` would then lose its enable and
+its clock gate. The two
+squares of a norm term are merged into the real carry-save pair, so
+``partial_real_sum`` selects between the merged pair and the plain real
+product. That 68-bit select has its own copy of the square flag,
+``operand_square_copy``, and both flags carry ``keep_copy`` (see `Lane
+control copies`_). The assertions ``square_copy_equal``,
+``factor_real_selected`` and ``factor_imag_selected`` check in every cycle
+with ``operand_valid`` high that the registers hold what a select behind the
+operand registers would give, and ``make pixel-norm-proof`` proves it.
+
+Before, the multiplicands were selected behind the operand registers. One
+flip-flop, ``operand_square``, then drove the selects of both multiplicands,
+whose outputs reach every partial-product row, and the 68-bit select after
+them. On release run 10's placement with the clock tree of d0c8f62 (slow
+corner, 5% OCV) the worst setup paths ran from ``operand_square`` to
+``partial_real_sum``, at -0.35 ns after the tree and -1.86 ns at global route.
+Placement had put eight buffer levels, about 2 ns, on that fanout ahead of
+about 4.4 ns of product logic.
 
 Floorplan
 ---------
@@ -890,7 +958,11 @@ staging        ``staging_gate``    the weight port's 512-bit staging register   
 
 The flop counts are those of the synthesised netlist of this RTL (record
 Region gates in the RTL), in which the regions hold 13,402 of the 17,978
-flip-flops. Each channel of the tile store keeps its own copy
+flip-flops. The registered multiplicands of `Pixel norm`_ add 38 flops to the
+pixel region in a synthesis of the pixel norm alone with the flow's
+``keep_copy`` step: 36 multiplicand bits, the square copy and one bit of
+``partial_real_sum`` that synthesis found constant while a square multiplied
+the operand register by itself. Each channel of the tile store keeps its own copy
 of ``read_select`` and ``read_pending``, because each channel has its own
 clock. The channel's buffer bit (``pair_buffer`` before) now loads only with
 a write. It used to take ``write_buffer`` in every cycle, and that moves

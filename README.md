@@ -110,6 +110,7 @@ commit and listed here.
 | ee6405c | sequencer: a phase and a flush register for each lane, loaded with the next value of the shared ones; registers that every lane loads alike marked `keep_copy`, so that synthesis keeps one in each lane | sign-off setup report of release run 6 (func, slow corner): the worst paths, -2.42 ns, start at `sequencer.lane_flush` and `sequencer.phase`, which drove all four lanes, and at `lane_0.scale_amount[3]`, which flat synthesis shared with lanes 1 to 3 |
 | 2b8a950 | lane: combine, accumulate and magnitude sums as prefix adders with the carries of 8-bit windows kept (`cwe_prefix_adder`, `cwe_combine_adder`, `cwe_magnitude`); function unchanged, proved by `make adder-proof`; its one new mutant survivor in `cwe_magnitude` is caught by the `quiet_coils` case of the `noise_spread` run | release run 8 after the tree: `lane_3.pair_imag[50]` at -0.67 ns and `lane_0.accumulator_low_real[22]` at -0.64 ns, and every one of the 50 worst lane paths behind one of these adders (run record "Lane adders as kept prefix adders") |
 | 14c6ded | region clock gates for each lane, each tile channel, the pixel datapath and the weight staging register, each with its own enable flip-flop and an eight-cycle hold; the tile channel's buffer bit loads only with a write | idle 27.5% and prescan 64.2% of full load on release run 6's final netlist (pending rows `power_idle_ratio` and `power_prescan_ratio`); design review G1 to G14 |
+| a73b143 | pixel norm: the multiplicands `factor_real` and `factor_imag` are registers loaded with the operands (a weight takes `gain_next`), and the 68-bit select of `partial_real_sum` reads its own copy of the square flag (`operand_square_copy`, both flags `keep_copy`); results and port behaviour unchanged, the registers proved equal to the former selects by `make pixel-norm-proof` | release run 10's placement with the clock tree of d0c8f62 (slow corner, 5% OCV): the worst setup paths start at `pixel_norm.operand_square` and end at `partial_real_sum`, at -0.35 ns after the tree and -1.86 ns at global route (`partial_real_sum[21]`), with eight buffer levels (about 2 ns) on the flag's fanout into the multiplicand selects |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
@@ -168,6 +169,47 @@ and `hclk` together and takes equal start states for registers without a
 reset. The same proof leaves 44 signals of lane 2 unproven when its phase
 copy lags by one cycle. The change has not been through CI or placement.
 
+The registered multiplicands of the pixel norm (a73b143, specification
+section Pixel norm) were measured with `make unit-timing UNIT=cwe_pixel_norm`
+(slow corner, ideal clock, no wires) on the RTL before (a0e9c4e) and after:
+
+| figure | before | after |
+|---|---|---|
+| worst slack at `partial_real_sum` | +2.28 ns (`[26]`, from `operand_square`) | +2.64 ns (`[17]`, from `operand_real[11]`) |
+| worst slack at `partial_imag_sum` | +2.94 ns (from `operand_square`) | +3.30 ns (from `operand_imag[11]`) |
+| worst slack at `factor_real` and `factor_imag` | none | +3.59 ns (from `product_real[16]` through the gain rounding) |
+| worst slack of the unit | +2.16 ns | +2.01 ns, both at `pixel_buffer[0].entry[650]` from `aligned_exponent` |
+| cells, flip-flops | 17,159, 1,950 | 17,418, 1,987 |
+| cell area | 239,800 um2 | 243,239 um2 |
+
+Before, the path from `operand_square` spent 1.30 ns in buffers and the
+select ahead of the product logic. The worst slack of the unit moved in
+alignment logic that the change does not touch, so that is a difference of
+ABC's mapping. The unit flow has no `keep_copy` step and merges
+`operand_square_copy` into `operand_square`. With the flow's step added to a
+copy of the unit script the unit has 1,988 flip-flops and +2.77 ns at
+`partial_real_sum`. Neither figure has wires, so the placement buffering that
+failed in release run 10 is not in them, and the change has not been through
+placement or a clock tree. `make function SIGNOFF_CORES=4` passes on this RTL
+with a factor latency of 851 cycles and intervals of 72 and 48 cycles,
+coverage at 99.53% of lines and 98.34% of branches, and 27 of 30 and 18 of
+20 mutants caught, with the five survivors that the testbench document lists
+for d0c8f62 (22, 23, 24, 93 and 100, the last now at line 445). No mutant of
+the draw falls on the changed lines. `make
+bench-assert` (12 runs), `make bench-lockstep` (17 runs, 812 region
+registers, the listed miss `prescan_in_pixels`, three window checks) and
+`make fourstate` pass. `make pixel-norm-proof` proves, by an induction of
+length 2 in Yosys `sat`, that the multiplicand registers and the flag copy
+equal the former selects in every cycle in which the product stage loads.
+The rest of the module is unchanged in the text, apart from the gain's
+rounding now being named `gain_product`, but no proof of the whole
+module against the earlier one finished: Yosys `equiv_simple` was stopped
+after 30 minutes, and ABC `dprove` on a miter with the selects put back was
+undecided after 5 minutes, with 1,593 of the 1,955 register pairs matched by
+`scorr`. The pixel norm's unit bench fails in the same way on the RTL before
+and after, because it lowers `weight_ready` and commits pixels earlier than
+the module's assertions allow, so it does not count here.
+
 The region clock gates (14c6ded, `runs/power/region_gates.rst`, measured
 before the lane copies were merged) take the synthesised netlist's idle from 10.8% to 3.8% of full load and prescan from
 45.9% to 44.9% (typical corner, no wires, no tree). The estimate on release
@@ -197,7 +239,7 @@ commits change records, documents and the layout picture only.
 | `model/` | bit-exact model and the schedule count |
 | `tests/cases/` | testbench vectors written by the model, cases that the project's own checks must fail |
 | `tests/unit/` | unit benches of the RTL modules |
-| `tests/formal/` | proofs of the lane's adders against the sums they replaced |
+| `tests/formal/` | proofs of the lane's adders against the sums they replaced, and of the pixel norm's multiplicand registers |
 | `constraints/` | SDC for the `func`, `shift` and `mbist` modes |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks |
 | `scripts/` | floorplan check, figures, power and IR scripts, hand-off views and their read-back |
@@ -224,7 +266,8 @@ since the sign-off bench is built without them) together with three cases
 that must fail (on `prescan_banks_off`, on the macro enables in PRESCAN and on
 the pixel norm's held operands), and then the proofs of the lane's adders
 (`tests/formal/prove_adders.sh`) with a case that must give a counterexample
-in each of them. The third takes the design through global
+in each of them, and the proof of the pixel norm's multiplicand registers
+(`tests/formal/prove_pixel_norm.sh`) with a case that must fail it. The third takes the design through global
 placement, runs `signoff run --early` on that database and holds it to the
 floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
 on five cases that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
@@ -236,7 +279,7 @@ placement, runs `signoff run --early` on that database and holds it to the
 floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
 on five cases that must fail) and checks the region gates of the synthesised
 netlist (`scripts/checks/region_clocks.py`, with one case that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`gds`, `eco`, `bench`, `function`, `bench-assert`, `bench-lockstep`,
+`gds`, `eco`, `bench`, `function`, `bench-assert`, `bench-lockstep`, `pixel-norm-proof`,
 `region-clocks`, `early`, `power`, `ir`,
 `power-breakdown` (after `power-final`), `unit-timing`.
 
