@@ -198,7 +198,10 @@ for d0c8f62 (22, 23, 24, 93 and 100, the last now at line 445). No mutant of
 the draw falls on the changed lines. `make
 bench-assert` (12 runs), `make bench-lockstep` (17 runs, 812 region
 registers, the listed miss `prescan_in_pixels`, three window checks) and
-`make fourstate` pass. `make pixel-norm-proof` proves, by an induction of
+`make fourstate` pass, and `make bench-assert-case` sees each of its seven
+cases fail on its own check, the new case `assert_factor_gain_late` (weight
+multiplicands from `gain` instead of `gain_next`) in 11 of the 12 runs on
+`factor_real_selected`. `make pixel-norm-proof` proves, by an induction of
 length 2 in Yosys `sat`, that the multiplicand registers and the flag copy
 equal the former selects in every cycle in which the product stage loads.
 The rest of the module is unchanged in the text, apart from the gain's
@@ -206,7 +209,8 @@ rounding now being named `gain_product`, but no proof of the whole
 module against the earlier one finished: Yosys `equiv_simple` was stopped
 after 30 minutes, and ABC `dprove` on a miter with the selects put back was
 undecided after 5 minutes, with 1,593 of the 1,955 register pairs matched by
-`scorr`. The pixel norm's unit bench fails in the same way on the RTL before
+`scorr`. The same case makes the induction fail (`make
+pixel-norm-proof-case`). The pixel norm's unit bench fails in the same way on the RTL before
 and after, because it lowers `weight_ready` and commits pixels earlier than
 the module's assertions allow, so it does not count here.
 
