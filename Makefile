@@ -220,13 +220,14 @@ bench-assert-case-$(1):
 endef
 
 ASSERT_CASES = tile_bank_4_on inverse_macro_on operand_imag_free lane_gate_not_reset \
-	lane_gate_test_pin_inverted tile_bank_3_write_through
+	lane_gate_test_pin_inverted tile_bank_3_write_through factor_gain_late
 $(eval $(call assert_case,tile_bank_4_on,prescan_banks_off))
 $(eval $(call assert_case,inverse_macro_on,macro enabled in PRESCAN))
 $(eval $(call assert_case,operand_imag_free,pixel norm operands loaded while empty))
 $(eval $(call assert_case,lane_gate_not_reset,region enable flip-flops not set in engine reset: 1111111110))
 $(eval $(call assert_case,lane_gate_test_pin_inverted,region clocks [01]{9}1 against enables [01]{9}0 with test_mode low))
 $(eval $(call assert_case,tile_bank_3_write_through,memory_checks.tile_bank_3: read data changed with no read))
+$(eval $(call assert_case,factor_gain_late,factor_real_selected))
 
 .PHONY: bench-assert-case $(addprefix bench-assert-case-,$(ASSERT_CASES))
 bench-assert-case:
@@ -246,6 +247,21 @@ adder-proof-case:
 	@test "$$(grep -c ': counterexample in' build/adder_proof_case.log)" -eq 3 || \
 		{ echo "the case failed, but not with three counterexamples"; tail -4 build/adder_proof_case.log; exit 1; }
 	@echo "adder-proof case gave a counterexample in every proof, as it must"
+
+# The pixel norm's registered multiplicands against the selects they
+# replaced, and a case that must fail it
+.PHONY: pixel-norm-proof pixel-norm-proof-case
+pixel-norm-proof:
+	tests/formal/prove_pixel_norm.sh
+
+pixel-norm-proof-case:
+	@mkdir -p build
+	@if tests/formal/prove_pixel_norm.sh tests/cases/assert_factor_gain_late.sed > build/pixel_norm_proof_case.log 2>&1; then \
+		echo "tests/cases/assert_factor_gain_late.sed: the proof passed"; exit 1; \
+	fi
+	@grep -q "^invariant: not proved" build/pixel_norm_proof_case.log || \
+		{ echo "the case failed, but not on the invariant"; tail -4 build/pixel_norm_proof_case.log; exit 1; }
+	@echo "pixel-norm-proof case failed on the invariant, as it must"
 
 # The gated design beside its ungated twin, every port and region register
 # compared in every cycle, and the cases that must fail
@@ -315,6 +331,8 @@ ci-assert:
 	$(MAKE) --no-print-directory bench-assert-case
 	$(MAKE) --no-print-directory adder-proof
 	$(MAKE) --no-print-directory adder-proof-case
+	$(MAKE) --no-print-directory pixel-norm-proof
+	$(MAKE) --no-print-directory pixel-norm-proof-case
 
 ci-lockstep:
 	$(MAKE) --no-print-directory bench-lockstep
