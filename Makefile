@@ -145,7 +145,7 @@ early:
 # the end if any of them failed. The sign-off command takes eight threads and
 # the other checks two each.
 SIGNOFF_CHECKS = signoff-run views views-readback region-clocks check-floorplan final-floorplan topmetal2 scan-shift gate-bist \
-	gate-fourstate fourstate power-final
+	gate-fourstate fourstate power-final gate-sdf
 
 SIGNOFF_JOBS ?= 4
 

@@ -266,30 +266,28 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
     make ci
 
-`.ci/run` installs what is missing and runs this command. It runs three
+`.ci/run` installs what is missing and runs this command. It runs four
 chains side by side. The first checks the model and the vectors and runs the
 testbench, mutants and coverage through `signoff`. The second runs the
 testbench again with the RTL's assertions evaluated (`tb/assert/run.sh`,
-since the sign-off bench is built without them) together with three cases
-that must fail (on `prescan_banks_off`, on the macro enables in PRESCAN and on
-the pixel norm's held operands), and then the proofs of the lane's adders
-(`tests/formal/prove_adders.sh`) with a case that must give a counterexample
-in each of them, and the proof of the pixel norm's multiplicand registers
-(`tests/formal/prove_pixel_norm.sh`) with a case that must fail it. The third takes the design through global
-placement, runs `signoff run --early` on that database and holds it to the
-floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
-on five cases that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`gds`, `eco`, `bench`, `function`, `bench-assert`, `adder-proof`, `early`, `power`, `ir`,
-the pixel norm's held operands), and then the lockstep run of the region
-gates (`tb/lockstep/run.sh`, the gated design against a twin with every
-region gate open) with its three cases that must fail. The third takes the design through global
-placement, runs `signoff run --early` on that database and holds it to the
-floorplan and scan targets (`scripts/check_floorplan.tcl`, which is also run
-on five cases that must fail) and checks the region gates of the synthesised
-netlist (`scripts/checks/region_clocks.py`, with one case that must fail). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`gds`, `eco`, `bench`, `function`, `bench-assert`, `bench-lockstep`, `pixel-norm-proof`,
-`region-clocks`, `early`, `power`, `ir`,
-`power-breakdown` (after `power-final`), `unit-timing`.
+since the sign-off bench is built without them) together with seven cases
+that must each fail on their own check (`make bench-assert-case`), then the
+proofs of the lane's adders (`tests/formal/prove_adders.sh`) with a case
+that must give a counterexample in each of them, and the proof of the pixel
+norm's multiplicand registers (`tests/formal/prove_pixel_norm.sh`) with a
+case that must fail it. The third is the lockstep run of the region gates
+(`tb/lockstep/run.sh`, the gated design against a twin with every region
+gate open) with its cases that must fail. The fourth takes the design
+through global placement, runs `signoff run --early` on that database,
+holds it to the floorplan and scan targets (`scripts/check_floorplan.tcl`,
+also run on five cases that must fail) and checks the region gates of the
+synthesised netlist (`scripts/checks/region_clocks.py`, with one case that
+must fail).
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
+`eco`, `bench`, `function`, `bench-assert`, `bench-lockstep`, `adder-proof`,
+`pixel-norm-proof`, `region-clocks`, `early`, `power`, `ir`,
+`power-breakdown` (after `power-final`), `unit-timing` and `gate-sdf`.
 
 `make signoff` builds the database to GDS, runs the routed-database ECO
 (`make eco`, into the flow variant `eco`: buffers at the drivers of nets over
@@ -309,10 +307,10 @@ judges the keep-outs on the cells and the supply of every standard cell,
 both of which CI can judge only on the rows and the SRAM pins before
 legalisation), the final floorplan check, the TopMetal2 check, the
 gate-level scan shift, BIST and four-state runs and the power windows on the
-final netlist with extracted wires. It takes hours and runs outside CI.
-`make gate-sdf` runs the scan shift and the BIST of the final netlist again
-in Icarus with the SDF delays of the slow and fast corners (about 70 minutes on
-two threads, `runs/gate_sdf.rst`). It is not part of `make signoff`. The
+final netlist with extracted wires, and the same scan shift and BIST again
+in Icarus with the SDF delays of the slow and fast corners (`gate-sdf`,
+about 70 minutes on two threads, `runs/gate_sdf.rst`). It takes hours and
+runs outside CI. The
 cases that make each own check fail are run by `check-floorplan-cases`,
 `final-floorplan-cases`, `topmetal2-cases`, `gatesim-cases`,
 `gate-sdf-cases`, `views-readback-cases`, `power-final-case` and
