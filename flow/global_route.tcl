@@ -21,6 +21,7 @@ puts "non-default rules taken off $stripped nets"
 # free of overflow). Each incremental route here may end congested like the
 # first route, and writes its congestion report as before; the detailed
 # router's first rounds clear a few overflows.
+set ::cwe_overflow_gcells 0
 if {[info commands ::cwe_global_route_stock] eq ""} {
     rename ::global_route ::cwe_global_route_stock
     proc ::global_route {args} {
@@ -29,7 +30,40 @@ if {[info commands ::cwe_global_route_stock] eq ""} {
             lappend args -allow_congestion
             puts "global_route: incremental route may end congested"
         }
-        return [uplevel 1 [list ::cwe_global_route_stock {*}$args]]
+        set at [lsearch -exact $args -congestion_report_file]
+        set report ""
+        if {$at >= 0} {
+            set report [lindex $args [expr {$at + 1}]]
+            file delete $report
+        }
+        set result [uplevel 1 [list ::cwe_global_route_stock {*}$args]]
+        if {$report ne "" && [lsearch -exact $args -start_incremental] < 0} {
+            set ::cwe_overflow_gcells 0
+            if {[file exists $report]} {
+                set source [open $report r]
+                set ::cwe_overflow_gcells [regexp -all -line {^violation type:} [read $source]]
+                close $source
+            }
+            puts "global_route: $::cwe_overflow_gcells congested gcells in $report"
+        }
+        return $result
+    }
+}
+
+# Antenna repair after a route that kept overflows runs its incremental
+# routes on one thread: release run 12 (85 overflows after the first route)
+# sat in it for more than half an hour after its 624 diodes, and a trial on
+# release run 8's placement with 37 overflows for 90 minutes. With overflow left, the repair is left to the detailed route
+# stage (MAX_REPAIR_ANTENNAS_ITER_DRT), which sees the real wires.
+if {[info commands ::cwe_repair_antennas_stock] eq ""} {
+    rename ::repair_antennas ::cwe_repair_antennas_stock
+    proc ::repair_antennas {args} {
+        if {$::cwe_overflow_gcells > 0} {
+            puts "repair_antennas: skipped at global route, $::cwe_overflow_gcells congested gcells\
+left; the detailed route stage repairs antennas"
+            return 0
+        }
+        return [uplevel 1 [list ::cwe_repair_antennas_stock {*}$args]]
     }
 }
 

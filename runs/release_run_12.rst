@@ -1,0 +1,41 @@
+Release run 12: hold repair at global route to zero
+===================================================
+
+Release run 12 is ``make signoff FLOW_CORES=8`` in a clone of a43eb40, the
+RTL of release run 10 with two flow changes: the hold repair at global
+route mends misses under 0 ns (``CWE_GRT_HOLD_MARGIN``) instead of 0.05 ns,
+and region gates are split like unit gates again after the trial of
+``region_gate_tree.rst``. Its synthesis, floorplan and placement were
+taken from release run 11 (d0c8f62), whose inputs to those stages are the
+same files; the flow started at the clock tree. It ran beside the helpers'
+simulations and one CI run.
+
+==============================  ==========================================
+stage                           figure
+==============================  ==========================================
+placement                       as release run 10: utilisation 47.06%,
+                                -0.08 ns, TNS -0.12 ns
+clock tree and its repair       -0.54 ns, TNS -9.91 ns, 2,908 hold cells,
+                                775 delay buffers (as release run 10)
+global route, first route       85 overflows after 50 rounds, 35.05% of the
+                                tracks, 1,310 s
+repair at global route          setup -1.161 ns (729 endpoints before, 331
+                                after); hold 505 endpoints under 0 ns,
+                                -0.121 ns and TNS -0.187 ns after it; both
+                                repairs 2,496 s
+antenna repair at global route  624 diodes in its first round, then its
+                                incremental route on one thread
+==============================  ==========================================
+
+The hold repair at global route now ends. With the zero margin it starts
+from 505 endpoints instead of 958 and stops at -0.121 ns, where release
+run 10 had added 409 cells in about 35 minutes and was still going. The
+endpoint that it leaves is a scan input
+(``sequencer.lane_copy[3].flush_copy/SCD``), which the ECO's hold session
+takes with its 0.05 ns margin.
+
+The first route keeps 85 overflows in 45 congested gcells, 40 of them at
+the west mouth of the channel between tile banks 7 and 3 (x 2,801 to
+2,822 um, y 1,174 to 1,332 um), where the stream data, the tile channel's
+write data and the operand buses turn into the channel along the macros'
+edges. Release run 9, with 4,200 fewer cells, had none there.
