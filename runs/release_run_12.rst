@@ -24,7 +24,8 @@ repair at global route          setup -1.161 ns (729 endpoints before, 331
                                 -0.121 ns and TNS -0.187 ns after it; both
                                 repairs 2,496 s
 antenna repair at global route  624 diodes in its first round, then its
-                                incremental route on one thread
+                                incremental route on one thread for more
+                                than 45 minutes with no output; stopped
 ==============================  ==========================================
 
 The hold repair at global route now ends. With the zero margin it starts
@@ -39,3 +40,8 @@ the west mouth of the channel between tile banks 7 and 3 (x 2,801 to
 2,822 um, y 1,174 to 1,332 um), where the stream data, the tile channel's
 write data and the operand buses turn into the channel along the macros'
 edges. Release run 9, with 4,200 fewer cells, had none there.
+
+The run was stopped in the antenna repair, as the trial on release run 8's
+placement had been, since its detailed route could not have ended within
+the session. From 8848af2 on, the flow leaves the antenna repair to the
+detailed route stage when the global route kept congested gcells.
