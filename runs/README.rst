@@ -82,7 +82,7 @@ release run 10, route      ab70f71  5_1            -1.16       -292 pre   not re
 release run 11, tree       d0c8f62  4_cts          -0.35       -10.6      +0.05      n/a       n/a        region gates whole: 518 delay buffers, 2,766 hold cells
 release run 11, route      d0c8f62  5_1 stopped    -1.86       -285.4     -2.198     70 first  n/a        macro detours of clock nets; runs/region_gate_tree.rst
 release run 12, tree       a43eb40  4_cts          -0.54       -9.91      +0.05      n/a       n/a        as release run 10 (placement of release run 11)
-release run 12, route      a43eb40  5_1            -1.16       -281.1     -0.121     85 first  n/a        hold repair to 0 ns ends; antenna repair stalled
+release run 12, route      a43eb40  5_1 stopped    -1.16       -281.1     -0.121     85 first  n/a        hold repair to 0 ns ends; antenna repair stalled
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers

@@ -36,7 +36,7 @@ misses. Later runs have not reached sign-off:
 | release run 9 | ed987ba | detailed route, 0 violations | -1.56 ns, TNS -171 ns at global route, no overflow | `runs/release_run_9.rst` |
 | release run 10 | ab70f71 | global route (repair) | placement -0.08 ns, tree -0.54 ns, -1.16 ns at global route, 85 overflows | `runs/release_run_10.rst` |
 | release run 11 | d0c8f62 | global route, stopped in the hold repair | region gates kept whole: tree -0.35 ns, global route -1.86 ns and hold -2.20 ns (clock nets round the macros) | `runs/region_gate_tree.rst` |
-| release run 12 | a43eb40 | global route, antenna repair (on one thread for over half an hour) | tree -0.54 ns, -1.16 ns and hold -0.12 ns after repair at global route, 85 overflows | `runs/release_run_12.rst` |
+| release run 12 | a43eb40 | global route, stopped in the antenna repair (one thread, over 45 minutes) | tree -0.54 ns, -1.16 ns and hold -0.12 ns after repair at global route, 85 overflows | `runs/release_run_12.rst` |
 | release run 13 | 8848af2 | started; the pixel norm's multiplicand registers and the antenna repair left to detailed route when overflows remain | not read | none yet |
 
 Release run 10 is the first with the lane copies, lane prefix adders and
