@@ -110,8 +110,11 @@ The specification's limits are 15% for idle and 40% for prescan, so both
 are open. The inverse and tile banks are never enabled in prescan (the
 assertion run checks it at their pins). On the synthesised netlist of the
 current RTL, without wires or tree, idle is 3.9% and prescan 44.8%
-(``runs/power/region_gates.rst``), and the final figures of that RTL are not
-known yet.
+(``runs/power/region_gates.rst``). On release run 12's database after the
+clock tree (a43eb40, placement wires, without the pixel norm change of
+a73b143) the cells take 15.8, 66.8 and 126.0 mW, so idle is 12.5% and
+prescan 53.0% (``runs/power/tree_release12.rst``). The final figures of
+the current RTL are not known yet.
 
 Open items
 ----------
