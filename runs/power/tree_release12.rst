@@ -38,3 +38,29 @@ prescan would stay near 46%. The lanes' prescan datapath must get cheaper
 for the limit to be met. Extracted wires add wire capacitance to every
 window, so the final figures will differ; the final-netlist run
 (``make power-final``) has not been made on this RTL.
+
+By kind of cell
+---------------
+
+The committed breakdown (``make power-breakdown``) needs extracted wires,
+so it was not run. A scratch script (not committed) summed the same run's
+per-instance power by cell type and name: ``clkbuf``, ``delaybuf`` and
+``wire`` cells as the tree, ``lgcp`` cells as clock gates, ``dlygate``
+cells as hold cells. Standard cells only, mW:
+
+=====================  ======  =======  =========
+kind                   idle    prescan  full load
+=====================  ======  =======  =========
+clock tree buffers     9.50    23.22    36.58
+clock gates            0.59    2.68     3.30
+registers              3.56    25.28    54.89
+hold cells             0.81    0.62     1.24
+logic and repair       1.29    14.99    29.97
+total                  15.76   66.78    125.98
+=====================  ======  =======  =========
+
+The tree is 60% of idle, and in prescan the tree and the registers each
+take about 35% of the window. Prescan still clocks 63% of the full-load
+tree and 46% of the full-load register power, so the next cuts are the
+lane registers that prescan loads without need and the tree below the lane
+region gates.
