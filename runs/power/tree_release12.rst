@@ -59,8 +59,8 @@ logic and repair       1.29    14.99    29.97
 total                  15.76   66.78    125.98
 =====================  ======  =======  =========
 
-The tree is 60% of idle, and in prescan the tree and the registers each
-take about 35% of the window. Prescan still clocks 63% of the full-load
+The tree is 60% of idle, and in prescan the tree and the registers
+take 35% and 38% of the window. Prescan still clocks 63% of the full-load
 tree and 46% of the full-load register power, so the next cuts are the
 lane registers that prescan loads without need and the tree below the lane
 region gates.
