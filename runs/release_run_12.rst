@@ -45,3 +45,30 @@ The run was stopped in the antenna repair, as the trial on release run 8's
 placement had been, since its detailed route could not have ended within
 the session. From 8848af2 on, the flow leaves the antenna repair to the
 detailed route stage when the global route kept congested gcells.
+
+Release run 13
+--------------
+
+Release run 13 is ``make signoff FLOW_CORES=8`` from a clean clone of
+8848af2: the RTL with the pixel norm's multiplicand registers (a73b143) and
+the flow with the antenna repair left to detailed routing when global
+route keeps overflows. It was started in the same session and was still
+running when this record was written.
+
+==============================  ==========================================
+stage                           figure
+==============================  ==========================================
+floorplan                       utilisation 46.94% on the fixed outline
+placement, before its repair    912 endpoints failing (release run 12: 86)
+placement after repair          -1.273 ns, TNS -49.8 ns at
+                                ``lane_1.product_sum[2][23]``
+clock tree and its repair       -1.71 ns, TNS -67.92 ns, 2,967 hold cells,
+                                828 delay buffers
+==============================  ==========================================
+
+Placement is 1.2 ns worse than release run 12's, and not at the pixel
+norm. On the worst path a lane 1 ``sg13g2_xor2_1`` (``_101787_``, at
+x = 1,917 um) drives 0.19 pF to a repair buffer that was legalised at
+x = 2,968 um, and an earlier buffer of the same path sits at 2,599 um,
+while lane 1's region ends at 2,282 um. Why repair buffers of a lane path
+land so far outside the lane was not found.
