@@ -154,6 +154,17 @@ run cannot show this, so the case also shows that the interconnect delays
 reach the simulation. Its run is also the fast shift of the other nine
 chains, which all came back as traced.
 
+Whole target
+------------
+
+``make FLOW_VARIANT=eco gate-sdf`` then ran in one piece on the same
+netlist (scripts of 3d32706, two jobs) and passed in 4,375 s: at both
+corners every chain came back after its traced length (1,897 or 1,898
+cycles, chain 9 after 168), and the BIST reported done 12,835 cycles after
+the command with ``STATUS 00000100`` and ``BIST_RESULT 00000000``. The
+slow shift took 3,534 s and the fast shift 3,713 s. This run includes the
+slow shift with the final SDF processing, which the runs above had not.
+
 Not checked
 -----------
 
@@ -165,9 +176,6 @@ Not checked
 * The typical corner. OpenSTA leaves the typical field empty, and Icarus
   then annotates nothing (``Chosen value not defined``, seen in the earlier
   trial).
-* The slow shift with the final SDF processing (conditional range), and
-  the whole target in one piece. Each takes about an hour, and neither was
-  run.
 * Capture in scan mode, and any functional run other than the BIST.
 * Whether ``write_sdf`` carries the constraints' 5% on-chip variation was
   not checked. The clock arrival in the simulation was not compared with
