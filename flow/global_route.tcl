@@ -37,14 +37,18 @@ if {[info commands ::cwe_global_route_stock] eq ""} {
             file delete $report
         }
         set result [uplevel 1 [list ::cwe_global_route_stock {*}$args]]
-        if {$report ne "" && [lsearch -exact $args -start_incremental] < 0} {
-            set ::cwe_overflow_gcells 0
-            if {[file exists $report]} {
-                set source [open $report r]
-                set ::cwe_overflow_gcells [regexp -all -line {^violation type:} [read $source]]
-                close $source
-            }
+
+        # An incremental route writes no report even when it ends congested
+        # (release run 12), so without one the count of the route before
+        # stands.
+        if {$report ne "" && [file exists $report]} {
+            set source [open $report r]
+            set ::cwe_overflow_gcells [regexp -all -line {^violation type:} [read $source]]
+            close $source
             puts "global_route: $::cwe_overflow_gcells congested gcells in $report"
+        } elseif {$report ne ""} {
+            puts "global_route: no congestion report written, $::cwe_overflow_gcells congested gcells\
+from the route before"
         }
         return $result
     }
