@@ -44,16 +44,22 @@ edges. Release run 9, with 4,200 fewer cells, had none there.
 The run was stopped in the antenna repair, as the trial on release run 8's
 placement had been, since its detailed route could not have ended within
 the session. From 8848af2 on, the flow leaves the antenna repair to the
-detailed route stage when the global route kept congested gcells.
+detailed route stage when the global route kept congested gcells. In
+8848af2 the count fell back to zero after each incremental route, because
+those routes write no congestion report even when they end congested, so
+the skip never acted (seen on a trial of this run's tree database, 47
+congested gcells after the first route, stopped). d7267f5 keeps the last
+count that a report gave.
 
 Release run 13
 --------------
 
 Release run 13 is ``make signoff FLOW_CORES=8`` from a clean clone of
 8848af2: the RTL with the pixel norm's multiplicand registers (a73b143) and
-the flow with the antenna repair left to detailed routing when global
-route keeps overflows. It was started in the same session and was still
-running when this record was written.
+the flow with the antenna repair meant to be left to detailed routing
+when global route keeps overflows, which in that commit does not act (see
+above). It was started in the same session and was still running when
+this record was written.
 
 ==============================  ==========================================
 stage                           figure
