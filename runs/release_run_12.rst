@@ -47,9 +47,10 @@ the session. From 8848af2 on, the flow leaves the antenna repair to the
 detailed route stage when the global route kept congested gcells. In
 8848af2 the count fell back to zero after each incremental route, because
 those routes write no congestion report even when they end congested, so
-the skip never acted (seen on a trial of this run's tree database, 47
-congested gcells after the first route, stopped). d7267f5 keeps the last
-count that a report gave.
+the skip could not act. A trial on this run's tree database showed it: 47
+congested gcells after the first route, zero after the route that follows
+the electrical repair, and the trial was stopped there. d7267f5 keeps the
+last count that a report gave.
 
 Release run 13
 --------------
