@@ -237,10 +237,10 @@ copies merged (77127ce) the synthesised netlist gives idle 3.9% and prescan
 lockstep runs pass again. Neither change has been through a layout run yet.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
-three chains side by side with six flow threads) passed at commit 6bc8798 in
-17 min 39 s, and at 4f4c0c9 in 18 min 53 s, each while layout runs shared
-the machine. Global placement converged on the prescan-gated RTL. Later
-commits change records, documents and the layout picture only.
+four chains side by side) passed at commit 3fc142d in 22 min 37 s and at
+8604ddb in 23 min 31 s, each while a layout run and gate-level runs shared
+the machine, so both are above the 20 minutes that the specification aims
+at. The assertion chain, with its seven cases, is now the longest.
 
 ## Layout of the repository
 
