@@ -240,7 +240,7 @@ CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
 four chains side by side) passed at commit 3fc142d in 22 min 37 s and at
 8604ddb in 23 min 31 s, each while a layout run and gate-level runs shared
 the machine, so both are above the 20 minutes that the specification aims
-at. The assertion chain, with its seven cases, is now the longest.
+at.
 
 ## Layout of the repository
 
