@@ -98,8 +98,10 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CWE_FLOW_DIR)/lane_regions.tcl
 export POST_RESIZE_TCL = $(CWE_FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(CWE_FLOW_DIR)/release_regions.tcl
-# Each SRAM output's load moves to its pin after global placement, and the
-# scan chains are stitched after that, from the end of sram_capture.tcl.
+# Each SRAM output's load moves to its pin after global placement, the
+# lanes' buffers that global placement pushed out of their lane go back into
+# it (flow/lane_buffers.tcl), and the scan chains are stitched after that,
+# from the end of sram_capture.tcl.
 # The rule of one load for each A_DOUT bit needs the RTL whose capture
 # registers take every bit; with CWE_SRAM_CAPTURE_ONE_LOAD = 0 the hook
 # places the capture register and lists the other loads.

@@ -211,5 +211,8 @@ puts $report "$placed A_DOUT loads placed at their pins, $followers capture regi
 close $report
 puts "sram capture: $placed A_DOUT loads at their pins, $followers registers behind them, $second_loads second loads"
 
+# Buffers that global placement pushed out of their lane go back into it
+source [file join [file dirname [info script]] lane_buffers.tcl]
+
 # Scan chains follow the new places
 source [file join [file dirname [info script]] scan_stitch.tcl]
