@@ -29,6 +29,9 @@ global_route -start_incremental
 puts "ECO parasitics: hold repair sees the extracted wires of eco_route.spef at both\
 corners; nets that it adds have no extracted wires (EST-0027, wire load models)"
 repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -verbose
+# Endpoints that the repair leaves under its margin get a delay cell of
+# their own
+eco_hold_fallback $::env(CWE_ECO_HOLD_MARGIN) $::env(CWE_ECO_HOLD_FALLBACK_RESERVE) $report_dir/eco_hold_fallback.rpt
 
 # Displacement check
 # A delay cell that lands far from its load adds wire delay to a path that

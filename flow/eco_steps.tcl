@@ -255,3 +255,60 @@ proc eco_route {step before extra antenna_rounds} {
         error "ECO $step: the design has unrouted nets"
     }
 }
+
+# Hold fallback
+# repair_timing -hold can leave a few endpoints in every round (RSZ-0064);
+# release run 6 kept four at tile bank 7's A_BIST_MEN, 49 ps under zero at
+# the fast corner. Each endpoint still under $margin at either corner gets
+# one delay cell in front of that pin alone (insert_buffer -load_pins), at
+# the pin, when its setup slack at the slow corner is over $reserve: the
+# short delay cell for a miss of less than 0.1 ns under the margin, the long
+# one otherwise. Endpoints on a port, or under the reserve, are listed and
+# left. The endpoints are listed by name before the first insertion, since
+# an edit invalidates the timer's paths. Returns the number of cells
+# inserted.
+proc eco_hold_fallback {margin reserve report_file} {
+    set report [open $report_file a]
+    set endpoints [dict create]
+    foreach corner {fast slow} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $endpoints $name] || [lindex [dict get $endpoints $name] 0] > $slack} {
+                dict set endpoints $name [list $slack $corner]
+            }
+        }
+    }
+    set inserted 0
+    set left 0
+    dict for {name entry} $endpoints {
+        lassign $entry slack corner
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            puts $report [format "  %-56s hold %7.3f ns (%s), a port, left" $name $slack $corner]
+            incr left
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < $reserve} {
+            puts $report [format "  %-56s hold %7.3f ns (%s), setup %7.3f ns under the reserve, left" \
+                $name $slack $corner $setup]
+            incr left
+            continue
+        }
+        set cell [expr {$margin - $slack < 0.1 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr inserted
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_fallback_$inserted -net_name eco_hold_fallback_net_$inserted
+        puts $report [format "  %-56s hold %7.3f ns (%s), setup %7.3f ns, %s eco_hold_fallback_%d" \
+            $name $slack $corner $setup $cell $inserted]
+    }
+    set summary "ECO hold fallback: $inserted delay cells inserted, $left endpoints left under [format %.3f $margin] ns"
+    puts $report $summary
+    close $report
+    puts $summary
+    return $inserted
+}
