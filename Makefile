@@ -264,6 +264,27 @@ pixel-norm-proof-case:
 		{ echo "the case failed, but not on the invariant"; tail -4 build/pixel_norm_proof_case.log; exit 1; }
 	@echo "pixel-norm-proof case failed on the invariant, as it must"
 
+# The pixel norm's unit bench, and its cases, each of which must fail on the
+# bench's own check named beside it
+.PHONY: pixel-norm-unit pixel-norm-unit-cases
+pixel-norm-unit:
+	tests/unit/pixel_norm.sh
+
+define pixel_norm_case
+	@mkdir -p build/unit
+	@if PIXEL_NORM_OUT=build/unit/case_$(1) tests/unit/pixel_norm.sh tests/cases/pixel_norm_$(1).sed \
+		> build/unit/case_$(1).log 2>&1; then \
+		echo "tests/cases/pixel_norm_$(1).sed: the unit bench passed"; exit 1; \
+	fi
+	@grep -q -E "^FAIL cycle [0-9]+: $(2)" build/unit/case_$(1)/run.log || \
+		{ echo "tests/cases/pixel_norm_$(1).sed failed, but not on: $(2)"; tail -3 build/unit/case_$(1).log; exit 1; }
+	@echo "tests/cases/pixel_norm_$(1).sed failed on: $(2), as it must"
+endef
+
+pixel-norm-unit-cases:
+	$(call pixel_norm_case,weights_without_ready,weight offered while weight_ready was low)
+	$(call pixel_norm_case,release_early,pixel [0-9]+ coil [0-9]+: got)
+
 # The gated design beside its ungated twin, every port and region register
 # compared in every cycle, and the cases that must fail
 .PHONY: bench-lockstep bench-lockstep-cases region-clocks region-clocks-case

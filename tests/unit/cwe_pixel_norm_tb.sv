@@ -78,7 +78,7 @@ module cwe_pixel_norm_tb;
     int           errors = 0;
     int           weights_checked = 0;
     int           norms_checked = 0;
-    int           lead = 10;
+    int           lead = 11;
     int           random_ready = 0;
     int           sustained_pixels = 0;
     int           min_ready_margin = 1000;
@@ -105,7 +105,7 @@ module cwe_pixel_norm_tb;
         end
     endtask
 
-    // Weight check, with hold under back-pressure
+    // Weight check
     logic        held_valid = 1'b0;
     logic [36:0] held_beat;
 
@@ -117,6 +117,9 @@ module cwe_pixel_norm_tb;
             held_valid <= weight_valid && !weight_ready;
             held_beat <= {weight_zero_norm, weight_index, weight_data};
             if (weight_valid && !weight_ready) begin
+                fail("weight offered while weight_ready was low");
+            end
+            if (!weight_ready) begin
                 stalled_cycles++;
             end
             if (weight_valid && weight_ready) begin
@@ -147,21 +150,31 @@ module cwe_pixel_norm_tb;
         end
     end
 
-    // Back-pressure, with an occasional long stall
-    int stall_left = 0;
+    // Back-pressure as the weight port gives it. The port lowers weight_ready
+    // only from the cycle after a pixel's last weight is taken until the beat
+    // has left its staging register, which takes one cycle, or longer while its
+    // output buffer is full. The pixel norm starts a weight pass only with
+    // weight_ready high and never holds a weight, so a stall in mid-pixel is
+    // outside its protocol.
+    int   stall_left = 0;
+    logic pixel_taken = 1'b0;
+
+    always @(posedge clock) begin
+        pixel_taken <= reset_n && weight_valid && weight_ready && weight_index == 4'd15;
+    end
 
     always @(negedge clock) begin
-        if (random_ready == 0) begin
-            weight_ready = 1'b1;
-            stall_left = 0;
-        end else if (stall_left > 0) begin
+        if (pixel_taken) begin
+            stall_left = 1;
+            if (random_ready != 0 && $urandom_range(99) < random_ready) begin
+                stall_left += $urandom_range(60, 1);
+            end
+        end
+        if (stall_left > 0) begin
             weight_ready = 1'b0;
             stall_left--;
-        end else if ($urandom_range(199) == 0) begin
-            weight_ready = 1'b0;
-            stall_left = $urandom_range(60, 20);
         end else begin
-            weight_ready = $urandom_range(99) >= random_ready;
+            weight_ready = 1'b1;
         end
     end
 
@@ -257,8 +270,8 @@ module cwe_pixel_norm_tb;
 
             if (mode == 0) begin
                 // Sustained: a pixel every 48 cycles. The sequencer decides
-                // `lead` cycles before output 0 arrives, so pixel_ready must be
-                // high by then.
+                // `lead` cycles before output 0 arrives (11 in the engine), so
+                // pixel_ready must be high by then.
                 automatic longint first_start = cycle + lead;
                 automatic int first_pixel = pixel;
                 fork
@@ -295,26 +308,40 @@ module cwe_pixel_norm_tb;
                 sustained_pixels += count;
             end else begin
                 // Random part spacing of 1 to 4 cycles, and the next pixel
-                // committed as soon as pixel_ready allows, even back to back.
+                // committed as soon as pixel_ready allows. Its output 0 follows
+                // the commit by at least `lead` cycles, as from the sequencer,
+                // because pixel_ready counts a buffer as free up to seven
+                // cycles before its weight pass releases it.
+                automatic longint commit_cycle = cycle;
                 for (int p = 0; p < count; p++) begin
                     automatic bit committed = 1'b0;
                     if (p == 0) begin
                         repeat ($urandom_range(3)) @(negedge clock);
                     end
+                    while (cycle < commit_cycle + lead) begin
+                        @(negedge clock);
+                    end
                     for (int k = 0; k < 16; k++) begin
                         send_part(pixel, k);
                         if (k != 15) begin
                             repeat ($urandom_range(3)) begin
-                                committed |= pixel_ready && k >= 12;
+                                if (!committed && pixel_ready && k >= 12) begin
+                                    committed = 1'b1;
+                                    commit_cycle = cycle;
+                                end
                                 @(negedge clock);
                             end
                         end
-                        committed |= pixel_ready && k >= 12;
+                        if (!committed && pixel_ready && k >= 12) begin
+                            committed = 1'b1;
+                            commit_cycle = cycle;
+                        end
                     end
                     pixel++;
                     if (p + 1 < count) begin
                         if (!committed) begin
                             wait_pixel_ready();
+                            commit_cycle = cycle;
                         end
                         repeat ($urandom_range(2)) @(negedge clock);
                     end
@@ -326,7 +353,7 @@ module cwe_pixel_norm_tb;
         wait_for_weights(pixel_total * 16);
         repeat (20) @(negedge clock);
 
-        $display("pixels %0d (%0d sustained at %0d cycles with a lead of %0d), zero-norm pixels %0d, stalled weight cycles %0d",
+        $display("pixels %0d (%0d sustained at %0d cycles with a lead of %0d), zero-norm pixels %0d, weight_ready low %0d cycles",
                  pixel_total, sustained_pixels, PIXEL_INTERVAL, lead, zero_pixels, stalled_cycles);
         $display("last part to last weight, weight_ready high: %0d cycles at most", max_finish_latency);
         $display("pixel_ready high at least %0d cycles before every 48-cycle start", min_ready_margin);
