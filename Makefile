@@ -612,3 +612,19 @@ unit-timing:
 		yosys -q -l $(UNIT_OUT)/yosys.log -c scripts/unit_timing/synth.tcl > /dev/null
 	UNIT_TOP=$(UNIT) UNIT_OUT=$(UNIT_OUT) sta -no_splash -exit scripts/unit_timing/timing.tcl | tee $(UNIT_OUT)/slack.txt
 	grep -E "cells$$" $(UNIT_OUT)/stat.txt | head -1
+
+# A variable marked keep_copy that drives no flop must stop the unit script
+UNIT_CASE_DIR = build/unit_timing/case
+.PHONY: unit-timing-case
+unit-timing-case:
+	@mkdir -p $(UNIT_CASE_DIR)
+	@sed -f tests/cases/unit_timing_copy_not_flop.sed rtl/cwe_pixel_norm.sv > $(UNIT_CASE_DIR)/cwe_pixel_norm.sv
+	@! cmp -s rtl/cwe_pixel_norm.sv $(UNIT_CASE_DIR)/cwe_pixel_norm.sv || \
+		{ echo "tests/cases/unit_timing_copy_not_flop.sed changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory unit-timing UNIT=cwe_pixel_norm UNIT_OUT=$(UNIT_CASE_DIR)/out \
+		UNIT_FILES_cwe_pixel_norm=$(UNIT_CASE_DIR)/cwe_pixel_norm.sv > $(UNIT_CASE_DIR)/run.log 2>&1; then \
+		echo "tests/cases/unit_timing_copy_not_flop.sed: the unit script passed, but it must stop"; exit 1; \
+	fi
+	@grep -q "keep_copy: [0-9]* marked wires" $(UNIT_CASE_DIR)/out/yosys.log || \
+		{ echo "the unit script stopped, but not on the copy check"; tail -3 $(UNIT_CASE_DIR)/run.log; exit 1; }
+	@echo "tests/cases/unit_timing_copy_not_flop.sed stopped the unit script on: $$(grep -o -m 1 'keep_copy: .*' $(UNIT_CASE_DIR)/out/yosys.log)"

@@ -13,7 +13,19 @@ foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
 yosys read_slang {*}$::env(UNIT_FILES) --top $top {*}[expr {[info exists ::env(UNIT_PARAMETERS)] ? $::env(UNIT_PARAMETERS) : ""}]
 yosys hierarchy -check -top $top
 
-# Same generic steps, adder map and ABC script as flow/synth.tcl
+# Register copies, as in flow/synth.tcl
+# A unit without marked registers has nothing to keep, but a marked variable
+# that has not become a flop of its own stops the run, as in the flow.
+set copy_wires [lindex [yosys tee -q -s result.string select -count a:keep_copy] 0]
+set copy_flops [lindex [yosys tee -q -s result.string select -count a:keep_copy %ci1 t:\$*dff* %i] 0]
+if {$copy_flops != $copy_wires} {
+    error "keep_copy: $copy_wires marked wires, $copy_flops flops driving them"
+}
+yosys setattr -set keep 1 a:keep_copy %ci1 t:\$*dff* %i
+yosys log "Register copies kept: $copy_flops"
+
+# Same generic steps and adder map as flow/synth.tcl. ABC runs the stock area
+# script, not the flow's own.
 set adders "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
 yosys synth -flatten -run :fine {*}$adders
 yosys synth -top $top -run fine: {*}$adders
