@@ -151,10 +151,10 @@ The prescan gating (e4e91c1 to 5ca4b34, `runs/power/prescan_gating_3.rst`)
 takes the synthesised netlist's prescan ratio from 58.0% to 45.9% and idle
 from 13.2% to 10.8% (typical corner, no wires, no tree). Bench (851, 72 and
 48 cycles), mutants (the same three survivors), coverage, the assertion run,
-the four-state run and the unit benches pass on it. Its proof of the
-multiply and combine stages against the earlier RTL is decided only where no
-Booth digit is a signed zero; the rest rests on simulation of every 18-bit
-b. It has not been through a layout run yet.
+the four-state run and the lane and sequencer unit benches pass on it. Its
+proof of the multiply and combine stages against the earlier RTL is decided
+only where no Booth digit is a signed zero; the rest rests on simulation of
+every 18-bit b. It has not been through a layout run yet.
 
 The lane copies (ee6405c, specification section Lane control copies) add
 124 flip-flops to the synthesised netlist (17,835 to 17,959, against 7cdfc63
@@ -193,10 +193,17 @@ section Pixel norm) were measured with `make unit-timing UNIT=cwe_pixel_norm`
 Before, the path from `operand_square` spent 1.30 ns in buffers and the
 select ahead of the product logic. The worst slack of the unit moved in
 alignment logic that the change does not touch, so that is a difference of
-ABC's mapping. The unit flow has no `keep_copy` step and merges
-`operand_square_copy` into `operand_square`. With the flow's step added to a
-copy of the unit script the unit has 1,988 flip-flops and +2.77 ns at
-`partial_real_sum`. Neither figure has wires, so the placement buffering that
+ABC's mapping. The table was made before the unit script had the flow's
+`keep_copy` step, so in its after column one flip-flop drove both square
+flags. With the step (54c00d4), `make unit-timing UNIT=cwe_pixel_norm` on
+this RTL gives 1,988 flip-flops, 17,391 cells (242,801 um2) and a worst
+slack of +2.15 ns (`pixel_buffer[0].entry[632]`), against 1,987, 17,418 and
++2.01 ns without it, and +2.77 ns at `partial_real_sum` (`[27]`, from
+`factor_real[12]`) against +2.64 ns. The endpoint slacks were read in
+OpenSTA on the unit's netlist with the settings of
+`scripts/unit_timing/timing.tcl`. The RTL of a0e9c4e has no marked
+register, and the script with the step gives its column unchanged. Neither
+figure has wires, so the placement buffering that
 failed in release run 10 is not in them, and the change has not been through
 placement or a clock tree. `make function SIGNOFF_CORES=4` passes on this RTL
 with a factor latency of 851 cycles and intervals of 72 and 48 cycles,
@@ -218,9 +225,30 @@ module against the earlier one finished: Yosys `equiv_simple` was stopped
 after 30 minutes, and ABC `dprove` on a miter with the selects put back was
 undecided after 5 minutes, with 1,593 of the 1,955 register pairs matched by
 `scorr`. The same case makes the induction fail (`make
-pixel-norm-proof-case`). The pixel norm's unit bench fails in the same way on the RTL before
-and after, because it lowers `weight_ready` and commits pixels earlier than
-the module's assertions allow, so it does not count here.
+pixel-norm-proof-case`).
+
+The pixel norm's unit bench used to fail on the RTL before and after,
+because its stimulus still followed the module before 946445c. It lowered
+`weight_ready` in the middle of a pixel, but the weight pass starts only
+when the weight port can take all sixteen weights and never stalls
+(specification section Pixel norm), so the module's assertion that every
+weight is taken fired at 9,500 ns. It also sent the next pixel's first part
+as little as 0 cycles after it saw `pixel_ready`, but `pixel_ready` counts a
+buffer as free from read 8 of its weight pass, up to seven cycles before the
+release. With only the `weight_ready` stimulus corrected, the module's
+release assertion fired 48 times and norms and weights of the pixels behind
+it came out wrong. The bench was wrong, not the module. Since 1a0eb5e it
+lowers `weight_ready` only after a pixel's last weight, as the weight port
+does, and keeps 11 cycles from a commit to the first part, as the
+sequencer does. `make pixel-norm-unit` then passes with the module's
+assertions on this RTL and on that of a0e9c4e (3,616 weights and 226 norms
+of 226 pixels), and `make pixel-norm-unit-cases` sees it fail on its own
+checks with the weight pass started without `weight_ready` and with the
+early release moved to read 2. The spacing that the early release needs
+from `pixel_ready` to the first part (at least 8 cycles: with `+lead=7` the
+release assertion fires, with `+lead=8` the bench passes) is given only in
+the module's comments and checked by its assertions, not in the
+specification.
 
 The region clock gates (14c6ded, `runs/power/region_gates.rst`, measured
 before the lane copies were merged) take the synthesised netlist's idle from 10.8% to 3.8% of full load and prescan from
@@ -290,8 +318,8 @@ must fail).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
 `eco`, `bench`, `function`, `bench-assert`, `bench-lockstep`, `adder-proof`,
-`pixel-norm-proof`, `region-clocks`, `early`, `power`, `ir`,
-`power-breakdown` (after `power-final`), `unit-timing` and `gate-sdf`.
+`pixel-norm-proof`, `pixel-norm-unit`, `region-clocks`, `early`, `power`,
+`ir`, `power-breakdown` (after `power-final`), `unit-timing` and `gate-sdf`.
 
 `make signoff` builds the database to GDS, runs the routed-database ECO
 (`make eco`, into the flow variant `eco`: buffers at the drivers of nets over
@@ -317,5 +345,5 @@ about 70 minutes on two threads, `runs/gate_sdf.rst`). It takes hours and
 runs outside CI. The
 cases that make each own check fail are run by `check-floorplan-cases`,
 `final-floorplan-cases`, `topmetal2-cases`, `gatesim-cases`,
-`gate-sdf-cases`, `views-readback-cases`, `power-final-case` and
-`power-breakdown-cases`.
+`gate-sdf-cases`, `views-readback-cases`, `power-final-case`,
+`power-breakdown-cases`, `pixel-norm-unit-cases` and `unit-timing-case`.
