@@ -264,6 +264,27 @@ pixel-norm-proof-case:
 		{ echo "the case failed, but not on the invariant"; tail -4 build/pixel_norm_proof_case.log; exit 1; }
 	@echo "pixel-norm-proof case failed on the invariant, as it must"
 
+# The pixel norm's unit bench, and its cases, each of which must fail on the
+# bench's own check named beside it
+.PHONY: pixel-norm-unit pixel-norm-unit-cases
+pixel-norm-unit:
+	tests/unit/pixel_norm.sh
+
+define pixel_norm_case
+	@mkdir -p build/unit
+	@if PIXEL_NORM_OUT=build/unit/case_$(1) tests/unit/pixel_norm.sh tests/cases/pixel_norm_$(1).sed \
+		> build/unit/case_$(1).log 2>&1; then \
+		echo "tests/cases/pixel_norm_$(1).sed: the unit bench passed"; exit 1; \
+	fi
+	@grep -q -E "^FAIL cycle [0-9]+: $(2)" build/unit/case_$(1)/run.log || \
+		{ echo "tests/cases/pixel_norm_$(1).sed failed, but not on: $(2)"; tail -3 build/unit/case_$(1).log; exit 1; }
+	@echo "tests/cases/pixel_norm_$(1).sed failed on: $(2), as it must"
+endef
+
+pixel-norm-unit-cases:
+	$(call pixel_norm_case,weights_without_ready,weight offered while weight_ready was low)
+	$(call pixel_norm_case,release_early,pixel [0-9]+ coil [0-9]+: got)
+
 # The gated design beside its ungated twin, every port and region register
 # compared in every cycle, and the cases that must fail
 .PHONY: bench-lockstep bench-lockstep-cases region-clocks region-clocks-case
@@ -591,3 +612,19 @@ unit-timing:
 		yosys -q -l $(UNIT_OUT)/yosys.log -c scripts/unit_timing/synth.tcl > /dev/null
 	UNIT_TOP=$(UNIT) UNIT_OUT=$(UNIT_OUT) sta -no_splash -exit scripts/unit_timing/timing.tcl | tee $(UNIT_OUT)/slack.txt
 	grep -E "cells$$" $(UNIT_OUT)/stat.txt | head -1
+
+# A variable marked keep_copy that drives no flop must stop the unit script
+UNIT_CASE_DIR = build/unit_timing/case
+.PHONY: unit-timing-case
+unit-timing-case:
+	@mkdir -p $(UNIT_CASE_DIR)
+	@sed -f tests/cases/unit_timing_copy_not_flop.sed rtl/cwe_pixel_norm.sv > $(UNIT_CASE_DIR)/cwe_pixel_norm.sv
+	@! cmp -s rtl/cwe_pixel_norm.sv $(UNIT_CASE_DIR)/cwe_pixel_norm.sv || \
+		{ echo "tests/cases/unit_timing_copy_not_flop.sed changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory unit-timing UNIT=cwe_pixel_norm UNIT_OUT=$(UNIT_CASE_DIR)/out \
+		UNIT_FILES_cwe_pixel_norm=$(UNIT_CASE_DIR)/cwe_pixel_norm.sv > $(UNIT_CASE_DIR)/run.log 2>&1; then \
+		echo "tests/cases/unit_timing_copy_not_flop.sed: the unit script passed, but it must stop"; exit 1; \
+	fi
+	@grep -q "keep_copy: [0-9]* marked wires" $(UNIT_CASE_DIR)/out/yosys.log || \
+		{ echo "the unit script stopped, but not on the copy check"; tail -3 $(UNIT_CASE_DIR)/run.log; exit 1; }
+	@echo "tests/cases/unit_timing_copy_not_flop.sed stopped the unit script on: $$(grep -o -m 1 'keep_copy: .*' $(UNIT_CASE_DIR)/out/yosys.log)"
