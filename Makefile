@@ -355,6 +355,8 @@ ci-assert:
 	$(MAKE) --no-print-directory adder-proof-case
 	$(MAKE) --no-print-directory pixel-norm-proof
 	$(MAKE) --no-print-directory pixel-norm-proof-case
+	$(MAKE) --no-print-directory pixel-norm-unit
+	$(MAKE) --no-print-directory pixel-norm-unit-cases
 
 ci-lockstep:
 	$(MAKE) --no-print-directory bench-lockstep

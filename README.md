@@ -307,7 +307,8 @@ that must each fail on their own check (`make bench-assert-case`), then the
 proofs of the lane's adders (`tests/formal/prove_adders.sh`) with a case
 that must give a counterexample in each of them, and the proof of the pixel
 norm's multiplicand registers (`tests/formal/prove_pixel_norm.sh`) with a
-case that must fail it. The third is the lockstep run of the region gates
+case that must fail it, and the pixel norm's unit bench
+(`tests/unit/pixel_norm.sh`) with its two cases that must fail. The third is the lockstep run of the region gates
 (`tb/lockstep/run.sh`, the gated design against a twin with every region
 gate open) with its cases that must fail. The fourth takes the design
 through global placement, runs `signoff run --early` on that database,
