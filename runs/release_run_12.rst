@@ -77,5 +77,10 @@ Placement is 1.2 ns worse than release run 12's, and not at the pixel
 norm. On the worst path a lane 1 ``sg13g2_xor2_1`` (``_101787_``, at
 x = 1,917 um) drives 0.19 pF to a repair buffer that was legalised at
 x = 2,968 um, and an earlier buffer of the same path sits at 2,599 um,
-while lane 1's region ends at 2,282 um. Why repair buffers of a lane path
-land so far outside the lane was not found.
+while lane 1's region ends at 2,282 um. The cause was found later: the
+buffers that timing-driven global placement keeps join no lane group, and
+the exclusive lane regions pushed 459 of them out of their lane
+(``runs/lane_buffers.rst``). The run died with the session in global
+route's first route, after 36 of its 50 extra rounds. Its congestion
+reports did not converge: 5,145, 3,660 and 4,330 congested gcells after
+rounds 10, 20 and 30 (release run 12: 331, 47 and 52).
