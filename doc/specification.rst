@@ -778,7 +778,11 @@ wide.
   centre lane, the gap side for a side lane. In release run 5 (a834820) the regions
   hold 17,017 to 17,120 cells each in 960.16 to 967.84 x 554.56 um. The regions are
   released before detailed placement, because the detailed placer keeps every
-  repair buffer out of them.
+  repair buffer out of them. The buffers that timing-driven global placement
+  keeps join no group either, so the regions push them out while global
+  placement goes on. Each one whose nets reach only one lane's cells is
+  therefore put into that lane's group and moved back to the mean of its lane
+  pins at the end of global placement (``runs/lane_buffers.rst``).
 * The centre column holds lane tile 1 at the north edge, the central band
   (pixel register, row buffer, rsqrt, pixel norm, sequencer) and lane tile 2.
   The band takes the height left above the south strip, at least 150 um and
