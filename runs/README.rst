@@ -83,6 +83,14 @@ release run 11, tree       d0c8f62  4_cts          -0.35       -10.6      +0.05 
 release run 11, route      d0c8f62  5_1 stopped    -1.86       -285.4     -2.198     70 first  n/a        macro detours of clock nets; runs/region_gate_tree.rst
 release run 12, tree       a43eb40  4_cts          -0.54       -9.91      +0.05      n/a       n/a        as release run 10 (placement of release run 11)
 release run 12, route      a43eb40  5_1 stopped    -1.16       -281.1     -0.121     85 first  n/a        hold repair to 0 ns ends; antenna repair stalled
+release run 13, place      8848af2  3_place        -1.27       -49.8      n/a        n/a       n/a        lane buffers pushed out of the regions
+release run 13, tree       8848af2  4_cts          -1.71       -67.9      +0.05      n/a       n/a        2,967 hold cells, 828 delay buffers
+release run 13, route      8848af2  5_1 died       not read    not read   not read   4330 r30  n/a        first route not converging at session end
+trial ``no kept buffers``  8848af2  3_place        -3.68       -991       n/a        n/a       n/a        GPL_KEEP_OVERFLOW = 0, not taken
+release run 14, place      a7e1201  3_place        -0.44       -3.15      n/a        n/a       n/a        lane buffers back; runs/lane_buffers.rst
+release run 14, tree       a7e1201  4_cts          -0.56       -14.07     +0.02      n/a       n/a        1,645 hold cells, 806 delay buffers
+release run 14, route      a7e1201  5_1            -1.57       -308.3     -0.88 pre  1,310     n/a        773 congested gcells, 715 under lane tile 2
+trial ``tile2 190``        a7e1201  5_1 stopped    -0.94 tree  -229 tree  +0.05      473 r20   n/a        band 157 um; congestion moved into the band
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers

@@ -1,0 +1,83 @@
+Release run 14
+==============
+
+Release run 14 is the first run of the current RTL (every change under RTL
+freeze in the README, the pixel norm's multiplicand registers included)
+with the lane buffers put back into their lanes (a7e1201,
+``runs/lane_buffers.rst``). It was not started from an empty build. Synthesis,
+floorplan and global placement are release run 13's (8848af2, whose flow
+inputs up to global placement equal a7e1201's apart from the new step), the
+new step ran on that global placement in a scratch session, and the
+placement and tree steps ran again from there in a scratch clone at eight
+threads. From global route on it is ``make signoff SIGNOFF_RECORD=--record``
+in a clone of a7e1201, with the results up to the tree copied in, and the
+clone was moved to 41d967f (the ECO's hold fallback) before the ECO began.
+
+Placement and tree
+------------------
+
+=====================================  ======================
+Stage (slow corner)                    Figure
+=====================================  ======================
+Placement, before its repair           -2.54 ns, TNS -226.07 ns, 352 endpoints
+Placement, after its repair            -0.44 ns, TNS -3.15 ns
+Clock tree, after its repair           -0.56 ns, TNS -14.07 ns
+Delay buffers of the tree              806
+Hold cells of the tree's repair        1,645 (3,167 endpoints found)
+=====================================  ======================
+
+Global route
+------------
+
+The first route did not converge. Its congestion reports counted 1,157,
+603, 625, 613 and 603 congested gcells after rounds 10 to 50, and the route
+ended with 773, 715 of them under lane tile 2 (x of 1,250 to 2,350 um, y
+below 300 um), where the south strip runs beneath ``lane_2.inv_bank``::
+
+    Metal3         1106671        603594           54.54%            10 /  0 / 240
+    Metal4         1067962        251584           23.56%             1 /  4 / 566
+    Metal5         1404143        424504           30.23%            10 /  0 / 290
+    Total          4283788       1623523           37.90%            24 /  7 / 1310
+    global_route: 773 congested gcells in .../congestion.rpt
+
+Most are vertical overflow at zero capacity over the bank's south edge
+(y of 150 to 200 um) and horizontal overflow in the strip, on repair-buffer
+nets, the sample vector to the operand muxes (``operands.sample_vector``)
+and the weight outputs (``wgt_data``). The nets from the strip to the
+central band must go round the 785 um wide bank, and the strip is full.
+Release run 12 had the same floorplan and ended its first route with 45
+congested gcells, 40 of them at the mouth of the channel between tile banks
+7 and 3 (331, 47 and 52 after rounds 10 to 30), so the strip under lane
+tile 2 is at its limit, and lane tile 2 ends 147.36 um above the core's south edge
+(188.94 um in release run 5, which routed without overflow).
+
+The repair at global route found setup at -3.50 ns (1,088 endpoints) and
+ended at -1.57 ns, TNS -308.3 ns; its worst endpoint,
+``weight_port.staging[63]``, lies in that strip.
+
+Trial: lane tile 2 raised to 190 um
+-----------------------------------
+
+A scratch clone raised lane tile 2 so that it ends at least 190 um above the
+core's edge, with the central band giving up the height (157.35 um instead
+of 200 um), and ran floorplan, placement, tree and global route at three
+threads. The congestion moved into the band:
+
+=============================================  ==============  ==============
+Figure                                         Release run 14  Trial, 190 um
+=============================================  ==============  ==============
+Central band                                   200.00 um       157.35 um
+Lane tile 2 above the core's edge              147.36 um       190.00 um
+Placement, after its repair                    -0.44 ns        -1.03 ns, TNS -38.40 ns
+Clock tree, after its repair                   -0.56 ns        -0.94 ns, TNS -229.54 ns
+Congested gcells, round 10                     1,157           991 (86 under lane tile 2)
+Congested gcells, round 20                     603             473 (446 in the band, 12 under lane tile 2)
+=============================================  ==============  ==============
+
+After the tree the trial's worst 80 endpoints were mostly the pixel norm's
+(``partial_real_sum``, ``operand_imag``, ``product_real``), which the
+smaller band crowds. The trial was stopped after round 20 and the change
+was not taken. The centre column has no height for both a 200 um band and
+190 um below lane tile 2 with the lane channels sized as they are, so the
+fix must come from elsewhere (the plan's gap-demand budget, the Metal5
+straps over the strip, or what is placed in the strip).

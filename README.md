@@ -37,7 +37,8 @@ misses. Later runs have not reached sign-off:
 | release run 10 | ab70f71 | global route (repair) | placement -0.08 ns, tree -0.54 ns, -1.16 ns at global route, 85 overflows | `runs/release_run_10.rst` |
 | release run 11 | d0c8f62 | global route, stopped in the hold repair | region gates kept whole: tree -0.35 ns, global route -1.86 ns and hold -2.20 ns (clock nets round the macros) | `runs/region_gate_tree.rst` |
 | release run 12 | a43eb40 | global route, stopped in the antenna repair (one thread, over 45 minutes) | tree -0.54 ns, -1.16 ns and hold -0.12 ns after repair at global route, 85 overflows | `runs/release_run_12.rst` |
-| release run 13 | 8848af2 | clock tree, then global route at this writing; the pixel norm's multiplicand registers in (its antenna skip at global route does not act, fixed in d7267f5) | utilisation 46.94%, placement -1.27 ns (repair buffers of a lane 1 path legalised 700 um outside its region), tree -1.71 ns, TNS -67.9 ns, 828 delay buffers, 2,967 hold cells | `runs/release_run_12.rst` (section Release run 13) |
+| release run 13 | 8848af2 | global route's first route, not converging (4,330 congested gcells after round 30); died with the session | utilisation 46.94%, placement -1.27 ns (lane buffers of global placement pushed out of the lane regions, `runs/lane_buffers.rst`), tree -1.71 ns, TNS -67.9 ns | `runs/release_run_12.rst` (section Release run 13) |
+| release run 14 | a7e1201, 41d967f from the ECO | global route (hold repair) at this writing | placement -0.44 ns, tree -0.56 ns (1,645 hold cells), global route 773 congested gcells (715 under lane tile 2), -1.57 ns after repair | `runs/release_run_14.rst` |
 
 Release run 10 is the first with the lane copies, lane prefix adders and
 region gates and with the lighter clock tree
