@@ -139,4 +139,17 @@ four-state run passed. ``final-floorplan`` failed on the core aspect, as
 above, and ``power-final`` on both ratios. The floorplan check on the
 legalised placement was added to ``make signoff`` after this run.
 
-Not checked here: the kit's extra DRC rules and the stricter antenna deck.
+Not checked here: the kit's extra DRC rules.
+
+The stricter antenna deck (the kit's ``antenna.drc`` with protection
+diodes left out of the ratio, as ``signoff help closing`` gives it) was run
+once on this run's final GDS after the run, in KLayout, in 43 minutes. It
+flags one net: two gate areas of ``lane_0.pixel_operand[1]``
+(``sg13g2_sdfrbpq_1`` at (879.84, 721.98) um) see a cumulative Metal1 to
+Metal5 ratio of 200.65 against 200, reported under Ant.b for Metal3 up to
+TopMetal2. Which input of the flip-flop the net is was not traced.
+Sign-off's antenna check passed on the same GDS, and no other rule of the
+strict deck fired::
+
+    'Ant.b_Metal5' polygon: (882.505,724.04;882.505,725.04;882.635,725.04;882.635,724.04)
+        [#sum_m1_m5] float: 200.653625111
