@@ -51,6 +51,30 @@ congested gcells, 40 of them at the mouth of the channel between tile banks
 tile 2 is at its limit, and lane tile 2 ends 147.36 um above the core's south edge
 (188.94 um in release run 5, which routed without overflow).
 
+The strip's horizontal traffic converges under lane tile 2, because the
+sample muxes and the weight staging sit there and the port registers of all
+16 coils lie along the whole strip in pin order. A scratch count on the tree
+database gives the nets with a pin below y = 160 um whose pins lie on both
+sides of the bank's west end (x = 1,406 um), and of its east end
+(x = 2,191 um):
+
+=====================================  ===============  ===============
+Nets across the bank's end (tree db)   Release run 12   Release run 14
+=====================================  ===============  ===============
+West end, x = 1,406 um                 637              733
+East end, x = 2,191 um                 379              399
+Of these at the west end: buffer nets  296              368
+``operands.sample_vector``             252              188
+=====================================  ===============  ===============
+
+The count takes each net's pins, not its route, so a net that also has pins
+north of the bank may cross above it, and the figure is an upper bound. The
+137 um between the core's edge and the bank's keep-out hold about 490
+horizontal tracks on Metal3 and Metal5 after the global-route adjustments
+(0.35 and 0.15: 212 and 277 tracks), besides the strip's own wiring, so a
+few hundred of these nets can have no room there. Release run 12 had fewer and ended close to
+the limit.
+
 The repair at global route found setup at -3.50 ns (1,088 endpoints) and
 ended at -1.57 ns, TNS -308.3 ns; its worst endpoint,
 ``weight_port.staging[63]``, lies in that strip.
