@@ -143,6 +143,20 @@ export CWE_CTS_MAX_FANOUT = 8
 # corner, within the 0.3 ns that the plan allows. The read paths and hold at
 # the SRAM inputs gain it, and the address and write paths give it up.
 export CWE_CTS_SRAM_EARLY = 0.25
+# Then the port registers of clk are pulled towards their mean clock
+# arrival (flow/port_clock.tcl). A clock net that must go round the end of a
+# macro column is charged 1.0 ps at the slow corner for each micron of that
+# detour, which the global route of the base tree gave within about 25%
+# for the reset synchroniser and the stream port's write data. Registers
+# more than 0.25 ns from the mean are moved, to keep half the sign-off
+# limit for the routed wires. hclk is left out: its port registers lie
+# within 0.1 ns of their mean at placement and 0.4 ns at global route, and
+# the same charge puts them 0.8 ns apart.
+export CWE_CTS_PORT_CLOCKS = clk
+export CWE_CTS_PORT_BAND = 0.25
+export CWE_CTS_PORT_REACH = 250
+export CWE_CTS_DETOUR_DELAY = 1.0
+export CWE_CTS_PORT_BUFFER = sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CWE_FLOW_DIR)/cts_repair.tcl
 

@@ -10,6 +10,8 @@ source $::env(CWE_SDC_FILE)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_clock.tcl]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_clock.tcl]
+estimate_parasitics -placement
 
 # The tree moves clock gates to their registers, 1.9 mm for one gate of the
 # weight port, and leaves the enable drivers where they were. Those enable
