@@ -101,6 +101,8 @@ tree ``base``, run 8       7cdfc63  4_cts          -0.75       -22.7      +0.050
 tree ``short8_sram``       7cdfc63  4_cts          -0.72       -16.5      +0.045     n/a       n/a        2,034 hold cells; latency 3.26 ns slow
 route ``short8_sram``      7cdfc63  5_1 stopped    -1.69       -172       -0.209     37        n/a        after repair; stopped in antenna repair
 ECO fanout, run 6          54be867  eco 5_4        -1.147      -23.88     -0.050     n/a       0          first route; hold session stopped, antennas
+tree ``base``              41d967f  4_cts          -0.56       -14.07     +0.02      n/a       n/a        1,645 hold cells; port skew +0.734 ns slow, grt
+trial port clocks          41d967f  4_cts          -0.50       -11.84     +0.02      n/a       n/a        1,634 hold cells; port skew +0.612 ns slow, grt
 =========================  =======  =============  ==========  =========  =========  ========  =========  ===========================================
 
 Records:
@@ -194,6 +196,9 @@ Records:
 * ``eco_tns.rst``: why the ECO's first route on release run 6 tripled the
   total negative slack (fanout buffers for antenna diodes, sized on wire
   loads) and the change that brought it to -23.88 ns.
+* ``port_register_skew.rst``: the port registers that routing moves away
+  from their mean clock arrival, and the step after the tree that pulls
+  them back.
 * ``gate_sdf.rst``: scan shift and BIST of release run 6's final netlist in
   Icarus with the SDF delays of the slow and fast corners, and what it took
   to make Icarus place them.
