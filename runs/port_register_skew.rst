@@ -174,11 +174,13 @@ What was not checked
 * Sign-off was not run. The figures are from our own OpenSTA script on
   placement and global-route parasitics, not from extracted wires, and the
   global routes had no repair and kept over 1,400 overflows.
-* The clock-pin slew at the typical corner and the fanout of the moved
-  nets were not measured on the trial tree. The step keeps every net it
-  loads under the fanout limit by construction, but the four moved
-  subtrees and the two buffers before ``sequencer.walk_cycle[1]`` have no
-  slew figure.
+* The clock-pin slew was read at the typical corner with placement
+  parasitics only (our own script, every sink pin of a clock net). Both
+  trees have 33 pins over 150 ps with the same worst pin
+  (``operands.select_load[3]``, 756 ps), and no clock net over a fanout of
+  8. The new buffer ahead of ``sequencer.walk_cycle[1]`` reads 125.5 ps at
+  its input, and the register's clock pin fell from 128.6 to 22.4 ps.
+  Slew on the routed trial was not read.
 * The reset synchroniser and ``host_reset_flag`` are still 0.61 ns late at
   the slow corner after global route. Their leaves below lane 0's inverse
   bank are fed across it, and no net of the register tree lies within
@@ -190,7 +192,8 @@ What was not checked
   tree's global route.
 * Clock gates on port paths were not counted, and with placement
   parasitics they are up to 0.75 ns early at the slow corner.
-* The step's check that each listed clock has port registers was not seen
-  to fail on a bad input.
+* The step stops when a clock in ``CWE_CTS_PORT_CLOCKS`` has no port
+  registers. With ``nosuch`` in place of ``clk`` it stopped with
+  ``port_clock.tcl: clock nosuch has no port registers`` on the base tree.
 * No global route with repair, detailed route or release run was made with
   the step.
