@@ -24,14 +24,14 @@ lie far east of the lane's region (x 1315.2 to 2282.1 um)::
      2    0.171    0.209    0.865    7.568 ^ place43239/X (sg13g2_buf_8)
                                     -1.224   slack (VIOLATED)
 
-=============  ===================  ==========================================
-Cell           Place (um)           Its nets' other cells
-=============  ===================  ==========================================
-``_100646_``   (1897.0, 1583.8)     driver of ``place44772``
-``place44772`` (2598.7, 1583.8)     six loads at x 1984 to 2025, two buffers
-``_101787_``   (1916.6, 1602.7)     driver of ``place43239``
-``place43239`` (2968.3, 1602.7)     loads at (2073.6, 1644.3), (2153.3, 1598.9)
-=============  ===================  ==========================================
+================  ===================  ==========================================
+Cell              Place (um)           Its nets' other cells
+================  ===================  ==========================================
+``_100646_``      (1897.0, 1583.8)     driver of ``place44772``
+``place44772``    (2598.7, 1583.8)     six loads at x 1984 to 2025, two buffers
+``_101787_``      (1916.6, 1602.7)     driver of ``place43239``
+``place43239``    (2968.3, 1602.7)     loads at (2073.6, 1644.3), (2153.3, 1598.9)
+================  ===================  ==========================================
 
 Both buffers are already in the global placement's database
 (``3_3_place_gp.odb``), at (2614.7, 1589.1) and (2978.2, 1603.0), so the
