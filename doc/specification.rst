@@ -790,7 +790,12 @@ wide.
   muxes and the weight staging meet the south strip. In release run 5 (a834820) the
   band is 200 um and lane tile 2 ends 188.94 um above the core's south edge
   (249.42 um in release run 4). With 121 um there, global route overflowed
-  at both ends of the strip (``runs/lane_regions.rst``).
+  at both ends of the strip (``runs/lane_regions.rst``). With the current
+  RTL the lane regions are 565.90 um high (554.56 um in release run 5) and
+  lane tile 2 ends 147.36 um above the edge, and global route kept 715
+  congested gcells there in release run 14.
+  A band of 157.35 um with 190 um below lane tile 2 moved the congestion into
+  the band (``runs/release_run_14.rst``).
 * The south strip, 100 um deep, holds the port registers in pin order.
 * The west edge carries the register bus, clocks, resets and test pins, next
   to the register file and the crossings.
