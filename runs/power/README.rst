@@ -120,3 +120,8 @@ drop of 0.97% on VDD and 1.28% on VSS at 1.25 times full load.
 runs both on release run 5's routed database: idle 27.8% and prescan 63.8%
 of full load, k = 0.846, with 31.8 of the 45.0 mW of idle in the clock tree
 above the gates.
+
+`Power windows on release run 14's clock tree <tree_release14.rst>`_ runs
+the windows on the current RTL's tree database with placement wires: idle
+12.4% and prescan 53.4% of full load, where release run 12's tree gave
+12.5% and 53.0% (``tree_release12.rst``).

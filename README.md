@@ -90,8 +90,8 @@ not met setup and hold times (`runs/gate_sdf.rst`).
 | LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 6 |
 | slew and capacitance | within the Liberty limits | 34 slew and 54 capacitance pins over at the slow corner | sign-off on release run 6 |
 | static IR drop | at most 1.6% at full load (2% at 1.25 times) | 1.03% (12.4 mV), static, fed at the five locked points per rail | sign-off `ir` on release run 6 after its ECO |
-| idle cell power | at most 15% of full load | 27.5% (final netlist, extracted wires, clock tree in); 12.5% on the clock-tree database of the current RTL but the pixel norm change, placement wires | `make power-final` on release run 6; `runs/power/tree_release12.rst` (release run 12 at a43eb40) |
-| prescan cell power | at most 40% of full load | 64.2% (final netlist, extracted wires, clock tree in); 53.0% on the clock-tree database of release run 12, placement wires | same |
+| idle cell power | at most 15% of full load | 27.5% (final netlist, extracted wires, clock tree in); 12.4% on the clock-tree database of the current RTL, placement wires | `make power-final` on release run 6; `runs/power/tree_release14.rst` (release run 14) |
+| prescan cell power | at most 40% of full load | 64.2% (final netlist, extracted wires, clock tree in); 53.4% on the clock-tree database of release run 14, placement wires | same |
 
 Closed: the size bar, placed setup, the outline goal, the lane channel
 density, the gap demand, global and detailed route, DRC, LVS, antennas and
