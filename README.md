@@ -277,10 +277,11 @@ copies merged (77127ce) the synthesised netlist gives idle 3.9% and prescan
 lockstep runs pass again. Neither change has been through a layout run yet.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
-four chains side by side) passed at commit 3fc142d in 22 min 37 s and at
-8604ddb in 23 min 31 s, each while a layout run and gate-level runs shared
-the machine, so both are above the 20 minutes that the specification aims
-at.
+four chains side by side) passed at commit f248764 in 25 min 8 s, while
+release run 14's detailed route and a power run shared the machine, and at
+9e7549d in 26 min 59 s with three cores for its flow and sign-off chains.
+Both are above the 20 minutes that the specification aims at; no run on an
+otherwise idle machine has been timed since 6bc8798 (17 min 39 s).
 
 ## Layout of the repository
 
