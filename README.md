@@ -280,8 +280,9 @@ CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
 four chains side by side) passed at commit f248764 in 25 min 8 s, while
 release run 14's detailed route and a power run shared the machine, and at
 9e7549d in 26 min 59 s with three cores for its flow and sign-off chains.
-Both are above the 20 minutes that the specification aims at; no run on an
-otherwise idle machine has been timed since 6bc8798 (17 min 39 s).
+Both are above the 20 minutes that the specification aims at. Every CI time
+on record was taken with layout runs sharing the machine; the fastest was
+17 min 39 s at 6bc8798, before the pixel norm proof and unit bench joined.
 
 ## Layout of the repository
 
