@@ -79,6 +79,22 @@ The repair at global route found setup at -3.50 ns (1,088 endpoints) and
 ended at -1.57 ns, TNS -308.3 ns; its worst endpoint,
 ``weight_port.staging[63]``, lies in that strip.
 
+Detailed route
+--------------
+
+Detailed routing ran its 12 rounds in 3 h 22 min (12,146 s) and ended with
+1,488 violations, 1,487 of them under lane tile 2 (x of 1,250 to 2,350 um, y
+below 300 um): 1,246 shorts and 230 metal spacing, 1,391 on Metal4 and 84 on
+Metal5. The counts by round were 62,709, 17,743, 16,349, 2,201, 1,754,
+1,668, 1,643, 1,634, 1,631, 1,619, 1,544 and 1,488. From round 9 on, the
+router worked on one thread for most of each round, on that area. The
+antenna check then found 816 violations, and the antenna rounds were
+running when this record was written::
+
+    [INFO DRT-0199]   Number of violations = 1488.
+    Took 12146 seconds: detailed_route ... -droute_end_iter 12 -verbose 1 -drc_report_iter_step 5
+    [INFO GRT-0012] Found 816 antenna violations.
+
 Trial: lane tile 2 raised to 190 um
 -----------------------------------
 

@@ -38,7 +38,7 @@ misses. Later runs have not reached sign-off:
 | release run 11 | d0c8f62 | global route, stopped in the hold repair | region gates kept whole: tree -0.35 ns, global route -1.86 ns and hold -2.20 ns (clock nets round the macros) | `runs/region_gate_tree.rst` |
 | release run 12 | a43eb40 | global route, stopped in the antenna repair (one thread, over 45 minutes) | tree -0.54 ns, -1.16 ns and hold -0.12 ns after repair at global route, 85 overflows | `runs/release_run_12.rst` |
 | release run 13 | 8848af2 | global route's first route, not converging (4,330 congested gcells after round 30); died with the session | utilisation 46.94%, placement -1.27 ns (lane buffers of global placement pushed out of the lane regions, `runs/lane_buffers.rst`), tree -1.71 ns, TNS -67.9 ns | `runs/release_run_12.rst` (section Release run 13) |
-| release run 14 | a7e1201, 41d967f from the ECO | detailed route at this writing (round 10 of 12, 1,619 violations after round 9) | placement -0.44 ns, tree -0.56 ns (1,645 hold cells), global route 773 congested gcells (715 under lane tile 2), -1.57 ns and hold -0.25 ns after repair | `runs/release_run_14.rst` |
+| release run 14 | a7e1201, 41d967f from the ECO | detailed route: 1,488 violations after its 12 rounds, 1,487 of them under lane tile 2; antenna rounds at this writing | placement -0.44 ns, tree -0.56 ns (1,645 hold cells), global route 773 congested gcells (715 under lane tile 2), -1.57 ns and hold -0.25 ns after repair | `runs/release_run_14.rst` |
 
 Release run 10 is the first with the lane copies, lane prefix adders and
 region gates and with the lighter clock tree
