@@ -121,3 +121,38 @@ was not taken. The centre column has no height for both a 200 um band and
 190 um below lane tile 2 with the lane channels sized as they are, so the
 fix must come from elsewhere (the plan's gap-demand budget, the Metal5
 straps over the strip, or what is placed in the strip).
+
+Trial: sample muxes split by strip half
+---------------------------------------
+
+The west end of lane tile 2's bank carries nearly twice the nets of the
+east end because the sample muxes sit there: a scratch count on the tree
+database puts ``operands.sample_select`` (122 cells) at x of 1,000 to
+1,500 um, so the sample words of coils 8 to 15 travel west along the strip
+from x of 1,800 to 3,500 um. A scratch clone of 3ce95e8 changed
+``cwe_operands`` so that each lane's sample word is the OR of two registered
+half words, one over coils 0 to 7 and one over coils 8 to 15, and ran
+synthesis to global route at eight threads. The change adds a cycle to the
+sample path and loads the half words in every cycle, so it is not a correct
+design: the testbench was not run on it, and it served only to see where
+the placer puts the muxes and what global route makes of it.
+
+================================================  ================  ========================
+Figure                                            Release run 14    Trial, split muxes
+================================================  ================  ========================
+Floorplan utilisation                             46.94%            47.20%
+Placement, after its repair                       -0.44 ns          -0.60 ns, TNS -8.84 ns
+Clock tree, after its repair                      -0.56 ns          -0.63 ns, TNS -23.04 ns
+Congested gcells, rounds 10, 20, 30               1,157, 603, 625   476, 52, 9
+Congested gcells at the end of the first route    773               17
+Overflow at the end of the first route            1,310             20
+Under lane tile 2 at round 10                     604               1
+================================================  ================  ========================
+
+With the words of each half reduced in that half, the strip under lane
+tile 2 routes, and the first route ends with 17 congested gcells, most at
+the mouth of the channel between tile banks 7 and 3 (x of 2,700 to 2,900 um,
+y of 1,100 to 1,300 um), as in release run 12. A real change must keep the
+sample path's timing against the lanes' requests (or move the requests by
+the added cycle) and goes through the testbench, mutants, coverage, the
+assertion and four-state runs and a design review first.

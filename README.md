@@ -49,8 +49,11 @@ buffers of global placement put back into their lanes
 715 of them in the south strip under lane tile 2, where the sample vector
 and the weight outputs of all 16 coils converge on the sample muxes and the
 weight staging. Raising lane tile 2 by 43 um moved the congestion into the
-central band (`runs/release_run_14.rst`), so that strip is the next cause
-to remove. Two flow steps are in but not yet through a routed run: the port
+central band, while a scratch copy of the RTL that reduces each half of the
+strip's sample words in that half (one added register stage, not a correct
+design and not run on the testbench) ended its first global route with 17
+congested gcells and 1 under lane tile 2 (`runs/release_run_14.rst`). That
+split, done properly, is the next RTL change. Two flow steps are in but not yet through a routed run: the port
 registers of `clk` pulled towards their mean clock arrival after the tree
 (`runs/port_register_skew.rst`: on a global route of release run 14's tree,
 3 registers over 0.5 ns at the slow corner instead of 67), and a delay cell
