@@ -221,7 +221,8 @@ bench-assert-case-$(1):
 endef
 
 ASSERT_CASES = tile_bank_4_on inverse_macro_on operand_imag_free lane_gate_not_reset \
-	lane_gate_test_pin_inverted tile_bank_3_write_through factor_gain_late
+	lane_gate_test_pin_inverted tile_bank_3_write_through factor_gain_late \
+	sample_high_selected_only sample_low_wrong_coil
 $(eval $(call assert_case,tile_bank_4_on,prescan_banks_off))
 $(eval $(call assert_case,inverse_macro_on,macro enabled in PRESCAN))
 $(eval $(call assert_case,operand_imag_free,pixel norm operands loaded while empty))
@@ -229,6 +230,8 @@ $(eval $(call assert_case,lane_gate_not_reset,region enable flip-flops not set i
 $(eval $(call assert_case,lane_gate_test_pin_inverted,region clocks [01]{9}1 against enables [01]{9}0 with test_mode low))
 $(eval $(call assert_case,tile_bank_3_write_through,memory_checks.tile_bank_3: read data changed with no read))
 $(eval $(call assert_case,factor_gain_late,factor_real_selected))
+$(eval $(call assert_case,sample_high_selected_only,sample_half_zero))
+$(eval $(call assert_case,sample_low_wrong_coil,sample_bus_selected))
 
 .PHONY: bench-assert-case $(addprefix bench-assert-case-,$(ASSERT_CASES))
 bench-assert-case:
@@ -248,6 +251,21 @@ adder-proof-case:
 	@test "$$(grep -c ': counterexample in' build/adder_proof_case.log)" -eq 3 || \
 		{ echo "the case failed, but not with three counterexamples"; tail -4 build/adder_proof_case.log; exit 1; }
 	@echo "adder-proof case gave a counterexample in every proof, as it must"
+
+# The split sample buses against the single register a lane that they
+# replaced, and a case that must leave the buses unproven
+.PHONY: operands-proof operands-proof-case
+operands-proof:
+	tests/formal/prove_operands.sh
+
+operands-proof-case:
+	@mkdir -p build
+	@if tests/formal/prove_operands.sh tests/cases/assert_sample_high_selected_only.sed > build/operands_proof_case.log 2>&1; then \
+		echo "tests/cases/assert_sample_high_selected_only.sed: the proof passed"; exit 1; \
+	fi
+	@grep -q "OPERANDS-PROOF FAIL (unproven signals" build/operands_proof_case.log || \
+		{ echo "the case failed, but not with unproven signals"; tail -3 build/operands_proof_case.log; exit 1; }
+	@echo "operands-proof case left the sample buses unproven, as it must"
 
 # The pixel norm's registered multiplicands against the selects they
 # replaced, and a case that must fail it
@@ -353,6 +371,8 @@ ci-assert:
 	$(MAKE) --no-print-directory bench-assert-case
 	$(MAKE) --no-print-directory adder-proof
 	$(MAKE) --no-print-directory adder-proof-case
+	$(MAKE) --no-print-directory operands-proof
+	$(MAKE) --no-print-directory operands-proof-case
 	$(MAKE) --no-print-directory pixel-norm-proof
 	$(MAKE) --no-print-directory pixel-norm-proof-case
 	$(MAKE) --no-print-directory pixel-norm-unit

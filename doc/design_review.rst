@@ -14,7 +14,10 @@ prescan walk, the lane datapath, the sample buses and the power section),
 which saw only the requirements and the changed sections, before its RTL was
 written. Findings G1 to G14 came from the review of the region clock gates in
 the specification, which saw only the requirements and the changed section,
-before their RTL was written.
+before their RTL was written. Findings S1 to S11 came from the review of the
+sample buses split by coil half (specification, section Sample buses), which
+saw only the requirements, the interface document and the changed
+specification, before the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -480,3 +483,103 @@ before their RTL was written.
        experiment is replaced by the lockstep run and the counts come from
        ``make region-clocks`` on a recorded synthesis.
      - the specification, section Region gates
+   * - S1
+     - Every walk starts in coils 0 to 3 and ends in coils 11 to 14, so at
+       each walk start the high register still holds the last vector's word
+       (lane 0: x_11 of vector v from walk cycle 66). If it skipped its load
+       in walk cycle 0, the bus in walk cycle 1 would be x_0 of v+1 OR x_11
+       of v, which corrupts A_00 and, in lanes 1 to 3, the x_i held for the
+       first row.
+     - medium
+     - Both registers of a lane take ``sample_request`` itself as their
+       enable, with no term of their half; the specification says why.
+     - assertions ``sample_half_zero`` and ``sample_bus_selected`` in
+       ``cwe_operands`` (``make bench-assert``), each seen to fire on its case
+       (``make bench-assert-case``: the high half loading only when selected,
+       and the low half taking the neighbour coil's word); ``make
+       operands-proof`` proves the split buses equal to the single register
+       by induction from a cycle in which both agree, and leaves them
+       unproven on the first case (``make operands-proof-case``); no run
+       with a distinct bit pattern for each coil was added
+   * - S2
+     - The one-hot select feeds both halves. Split into two groups with
+       separate enables, a missed load of one group would leave two bits
+       set or none.
+     - medium
+     - One 16-bit select register a lane, all bits loaded with one enable in
+       the same cycles; where its flops are placed is left to the placer.
+     - ``make operands-proof``; ``sample_select_ready``; a
+       ``$onehot`` assertion on the select was not added
+   * - S3
+     - The request now reaches a clock gate in each half of the strip, up to
+       about 2.3 mm from its lane; the earlier enable slack (5.98 ns on the
+       synthesised netlist) was for one gate.
+     - medium
+     - The specification's Power section names the longer request wires.
+       The enables are timed by the flow and by sign-off like every other
+       gate enable.
+     - open: the enable slack of the split gates is read only in the next
+       layout run
+   * - S4
+     - Paths from the half registers to the lanes are longer for some lanes
+       and shorter for others (``sample_low`` to lane 0 is a hold risk
+       against the lane's later region clock), and the OR of the two
+       registers lands in the lane's region, so each lane receives 64 wires
+       in place of 32.
+     - medium
+     - The specification states where the OR is placed and what it costs.
+       No timing exception is taken; hold is repaired by the flow.
+     - open: setup and hold of these paths come from the next layout run
+   * - S5
+     - The bus can change twice at a change of half, once from each
+       register.
+     - low
+     - Nothing reads the bus in that cycle; the checks are clocked
+       assertions.
+     - ``sample_bus_selected``; glitch power is not counted by the power
+       windows, which use a zero-delay activity file
+   * - S6
+     - 128 more flops load with every request in PRESCAN (about 0.6 mW, 0.4
+       points of the prescan ratio by the reviewer's estimate) and are not
+       counted against a ratio that is already missed.
+     - medium
+     - Kept: the layout needs the split. A half-qualified load that would
+       save most of it is exactly the hazard of S1.
+     - open: the prescan ratio is measured again on the next layout run
+   * - S7
+     - Neither register is reset, so the bus is unknown until the first
+       request of each lane.
+     - low
+     - No lane reads the bus before its first request, which loads both
+       registers.
+     - ``make fourstate``; the assertions look only at cycles after a
+       request
+   * - S8
+     - After every request one register is zero, so an OR mutated into an
+       XOR or an add gives the same bus.
+     - medium
+     - Such a mutant changes no port and would be listed as a survivor with
+       this reason.
+     - sign-off's mutant run on the split RTL drew no mutant in the OR
+       (same five survivors as before)
+   * - S9
+     - No lane's first entry is in the high half, so a change from high to
+       low at a walk start after a flush cannot be reached in simulation.
+     - low
+     - None needed in the RTL.
+     - ``make operands-proof`` covers every order of halves; no cover point
+       was added
+   * - S10
+     - The 17 congested gcells came from a scratch netlist that differs from
+       the change (half words loaded in every cycle, the OR ahead of a third
+       register).
+     - medium
+     - The change goes through a release run, whose global route is
+       recorded against release run 14's.
+     - open: the next release run
+   * - S11
+     - The floorplan and clocking sections still described one mux a lane,
+       and the cost statement left out the gate copies and the wires.
+     - low
+     - Both sections and the cost statement corrected.
+     - the specification, sections Sample buses, Power and Floorplan

@@ -23,7 +23,7 @@ unit                      module                  job
 sample port               ``cwe_sample_port``     ``smp_*`` capture register at the pins, handshake
 stream port               ``cwe_stream_port``     ``sens_*`` AXI4-Stream slave, beat packing, A/B state
 tile store                ``cwe_tile_store``      eight 256x64 banks in four face-to-face pairs
-operands                  ``cwe_operands``        per-lane sample and pixel buses (16:1 muxes)
+operands                  ``cwe_operands``        lane sample buses (two 8:1), pixel buses (16:1)
 lane                      ``cwe_lane``            complex MAC, bank interface, accumulators (x4)
 lane adders               ``cwe_combine_adder``,  combine, accumulate and magnitude sums inside
                           ``cwe_prefix_adder``,   each lane
@@ -394,7 +394,8 @@ In a walk the registers of the path load at the end of these stages:
 ==========  ===============================================================
 walk stage  registers
 ==========  ===============================================================
-0           sample bus (in ``cwe_operands``), ``walk_address[0]``
+0           ``sample_low`` and ``sample_high`` (the sample bus, in
+            ``cwe_operands``), ``walk_address[0]``
 1           ``sample_operand``
 2           ``operand_a``, ``operand_b`` (diagonal entry), ``multiply_negate``
 3           product rows and correction rows, ``bank_address`` for the read
@@ -576,20 +577,59 @@ must take 18-bit operands in FACTOR.
 Sample buses
 ~~~~~~~~~~~~
 
-``cwe_operands`` drives each lane's 32-bit sample bus from a register. When
-the lane raises ``sample_request``, once every two cycles of a walk, the
-register takes the word of coil ``sample_index`` from the vector that the
-sample port holds for the walk. The 16:1 mux in front of it is an AND-OR over
-a one-hot coil select. Each coil's word is ANDed with its select bit and the
-16 results are ORed, so when the select steps from coil c to coil c', only
-the terms of c and c' change. A binary tree would switch a whole level and
-its buffered select lines with every step. Each lane still sends four index
-wires, and ``cwe_operands`` decodes them into a 16-bit select register, so
-the AND-OR sees a select that changes at one clock edge. Decoded straight
-from the wires, which cross about 1.2 mm from lane tile 1, the select would
-pass through other codes while the index bits arrive at different times
-(coil 7 to 0 through 0110, for example), and the word of coil 6 would enter
-the OR tree for the skew time.
+``cwe_operands`` drives each lane's 32-bit sample bus from two registers, one
+for each half of the coils: ``sample_low`` holds a word of coils 0 to 7 and
+``sample_high`` a word of coils 8 to 15, and the bus is their OR. When the
+lane raises ``sample_request``, once every two cycles of a walk, both
+registers load from the vector that the sample port holds for the walk: the
+one whose half holds coil ``sample_index`` takes that coil's word, and the
+other takes zero, because all eight of its select bits are clear. In the
+cycle after a request the bus therefore carries the word of coil
+``sample_index``, as it did from a single register, and the walk's timing is
+unchanged. Both registers of a lane take ``sample_request`` itself as their
+enable. A half that loaded only when its own half is selected would keep its
+old word at every change of half (every walk starts in coils 0 to 3 and ends
+in coils 11 to 14), and the bus would carry the OR of two coils' words. The
+``sample_half_zero`` assertion checks that one of the two registers is zero
+from the first request after an engine reset on, and ``sample_bus_selected``
+that in the cycle after each request the bus equals the selected coil's word
+of the held vector.
+
+The 8:1 mux in front of each register is an AND-OR over its half of a
+one-hot coil select. Each coil's word is ANDed with its select bit and the 8
+results are ORed, so when the select steps from coil c to coil c', only the
+terms of c and c' change. A binary tree would switch a whole level and its
+buffered select lines with every step. Each lane still sends four index
+wires, and ``cwe_operands`` decodes them into one 16-bit select register a
+lane, so the AND-OR sees a select that changes at one clock edge. Decoded
+straight from the wires, which cross about 1.2 mm from lane tile 1, the
+select would pass through other codes while the index bits arrive at
+different times (coil 7 to 0 through 0110, for example), and the word of coil
+6 would enter the OR tree for the skew time. The select's bits 0 to 7 serve
+the low half and bits 8 to 15 the high half, and all 16 load with one enable
+in the same cycles, so a missed load of one half cannot leave a select with
+two bits set.
+
+The split is for the layout. The sample port's vector registers stand in pin
+order along the south strip, coils 0 to 7 in its west half and 8 to 15 in its
+east half (`Floorplan`_). With one 16:1 mux a lane, the words of all 16 coils
+(512 bits) converged on the muxes, which global placement put at the west end
+of lane tile 2, so the words of coils 8 to 15 ran west along the strip under
+the tile. In release run 14 (a7e1201) the first global route left 773
+congested gcells, 715 of them in the strip under lane tile 2 (record Release
+run 14, section Global route). With a register for each half, each half of
+the strip reduces its own 256 bits to 32 bits a lane. The OR of a lane's two
+registers is in the lane's logic cone, so it is placed in the lane's region,
+and each lane receives 64 wires in place of 32. A scratch copy of the RTL with
+registered half words (loaded in every cycle, not a correct design, and with
+the OR ahead of a third register in ``cwe_operands``) ended its first global
+route with 17 congested gcells (record Release run 14, section Trial: sample
+muxes split by strip half). The split costs 32 flops a lane, which load with
+every request in a walk, the OR gates, the request wire of each lane to both
+halves, where the clock-gate split gives each half a gate of its own on the
+one request net, and the select bits of the far half. The bus can change
+twice at a change of half, once from each register, and nothing reads it in
+that cycle.
 
 The lane's index changes only at the end of a request cycle, or when a reset
 or ``lane_flush`` returns the walk to its first entry. The select register of
@@ -786,8 +826,9 @@ wide.
 * The centre column holds lane tile 1 at the north edge, the central band
   (pixel register, row buffer, rsqrt, pixel norm, sequencer) and lane tile 2.
   The band takes the height left above the south strip, at least 150 um and
-  at most 200 um, and the rest goes below lane tile 2, where the sample
-  muxes and the weight staging meet the south strip. In release run 5 (a834820) the
+  at most 200 um, and the rest goes below lane tile 2, where the weight
+  staging meets the south strip. Until the sample buses were split by coil
+  half, the sample muxes met it there too. In release run 5 (a834820) the
   band is 200 um and lane tile 2 ends 188.94 um above the core's south edge
   (249.42 um in release run 4). With 121 um there, global route overflowed
   at both ends of the strip (``runs/lane_regions.rst``). With the current
@@ -885,6 +926,7 @@ coil exponent table    each lane  24     the lane's exponent report
 zero-norm Gray code    sequencer  16     ``zero_norm_moved``, set when the count changes
 row-end stages 1 to 5  sequencer  20     a row end in any of stages 0 to 4
 sample select          operands   16     in each lane, a request, reset or flush the cycle before
+sample bus halves      operands   64     in each lane, its request
 =====================  =========  =====  =================================================
 
 The sequencer's table has six-bit entries, which hold every c_i (-20 to 6),
@@ -914,11 +956,14 @@ clock-gate enable was the worst path after the clock tree of release run 5
 the weight port's output buffer removed it. The sample bus registers in
 ``cwe_operands`` keep ``sample_request`` as their enable. It is formed in the
 lane from ``walk_start`` and the walk registers and crosses about 1.2 mm from
-lane tile 1 to the gate. The select register's enable is local. On the
+lane tile 1 to the gate. Since each bus is split into a low and a high half
+(`Sample buses`_), every request wire reaches a gate in each half of the
+strip, up to about 2.3 mm from its lane. The select register's enable is
+formed in ``cwe_operands``. On the
 synthesised netlist, without wires or tree, the enables of every gate that
 this section adds or regroups have at least 5.9 ns of slack, and the sample
 bus gates 5.98 ns (record Prescan gating on the current multiply stage,
-section Timing). The wire from lane tile 1 and the early arrival of the gate
+section Timing), measured before the split. The wire from lane tile 1 and the early arrival of the gate
 in the tree are not in that figure, so it must be read again on a placed
 netlist with the tree.
 

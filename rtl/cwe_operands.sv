@@ -1,8 +1,10 @@
-// Per-lane sample and pixel buses, each a 16:1 coil mux into a register that
-// drives the wire to its lane. A sample mux is an AND-OR over a one-hot coil
-// select, which is decoded from the lane's index wires into a register in the
-// cycle after each request, so that only the words of the old and the new
-// coil move, and they move once, at a clock edge.
+// Per-lane sample and pixel buses. A lane's sample bus is the OR of two
+// registers, one for coils 0 to 7 and one for 8 to 15, each behind an AND-OR
+// over its half of a one-hot coil select, so that each half of the south
+// strip reduces its own words. The select is decoded from the lane's index
+// wires into a register in the cycle after each request, so that only the
+// words of the old and the new coil move, and they move once, at a clock
+// edge. The pixel buses are 16:1 muxes into a register.
 module cwe_operands (
     input  logic         clk,
     input  logic         pixel_clock,
@@ -26,7 +28,10 @@ module cwe_operands (
     logic [3:0]   select_load;
     logic         select_refresh;
     logic [15:0]  sample_select [4];
-    logic [31:0]  sample_word [4];
+    logic [31:0]  low_word [4];
+    logic [31:0]  high_word [4];
+    logic [3:0][31:0] sample_low;
+    logic [3:0][31:0] sample_high;
     logic [511:0] pixel;
     logic [3:0]   pixel_select_valid;
     logic [15:0]  pixel_select;
@@ -63,19 +68,34 @@ module cwe_operands (
     // Sample buses
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            sample_word[lane] = '0;
-            for (int coil = 0; coil < 16; coil++) begin
-                sample_word[lane] = sample_word[lane] | ({32{sample_select[lane][coil]}} & sample_vector[32*coil+:32]);
+            low_word[lane] = '0;
+            high_word[lane] = '0;
+            for (int coil = 0; coil < 8; coil++) begin
+                low_word[lane] = low_word[lane] | ({32{sample_select[lane][coil]}} & sample_vector[32*coil+:32]);
+                high_word[lane] = high_word[lane] | ({32{sample_select[lane][coil+8]}} & sample_vector[32*(coil+8)+:32]);
             end
         end
     end
 
+    // Both halves load with every request, because the half that is not
+    // selected must take zero.
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < 4; lane++) begin
             if (sample_request[lane]) begin
-                sample_bus[32*lane+:32] <= sample_word[lane];
+                sample_low[lane] <= low_word[lane];
+                sample_high[lane] <= high_word[lane];
             end
         end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : bus
+        assign sample_bus[32*lane+:32] = sample_low[lane] | sample_high[lane];
+
+        sample_half_zero: assert property (@(posedge clk) disable iff (!reset_n)
+            !$past(sample_request[lane]) || sample_low[lane] == '0 || sample_high[lane] == '0);
+        sample_bus_selected: assert property (@(posedge clk) disable iff (!reset_n)
+            !$past(sample_request[lane])
+            || sample_bus[32*lane+:32] == $past(sample_vector[32*sample_index[4*lane+:4]+:32]));
     end
 
     // Pixel register, coils 0 to 7 from the first read and 8 to 15 from the second
