@@ -52,8 +52,9 @@ weight staging. Raising lane tile 2 by 43 um moved the congestion into the
 central band, while a scratch copy of the RTL that reduces each half of the
 strip's sample words in that half (one added register stage, not a correct
 design and not run on the testbench) ended its first global route with 17
-congested gcells and 1 under lane tile 2 (`runs/release_run_14.rst`). That
-split, done properly, is the next RTL change. Two flow steps are in but not yet through a routed run: the port
+congested gcells and 1 under lane tile 2 (`runs/release_run_14.rst`). The
+split is now in the RTL (ac85eb2, listed under RTL freeze) with the walk's
+timing unchanged, and release run 15 is the first layout run of it. Two flow steps are in but not yet through a routed run: the port
 registers of `clk` pulled towards their mean clock arrival after the tree
 (`runs/port_register_skew.rst`: on a global route of release run 14's tree,
 3 registers over 0.5 ns at the slow corner instead of 67), and a delay cell
@@ -134,6 +135,7 @@ commit and listed here.
 | 2b8a950 | lane: combine, accumulate and magnitude sums as prefix adders with the carries of 8-bit windows kept (`cwe_prefix_adder`, `cwe_combine_adder`, `cwe_magnitude`); function unchanged, proved by `make adder-proof`; its one new mutant survivor in `cwe_magnitude` is caught by the `quiet_coils` case of the `noise_spread` run | release run 8 after the tree: `lane_3.pair_imag[50]` at -0.67 ns and `lane_0.accumulator_low_real[22]` at -0.64 ns, and every one of the 50 worst lane paths behind one of these adders (run record "Lane adders as kept prefix adders") |
 | 14c6ded | region clock gates for each lane, each tile channel, the pixel datapath and the weight staging register, each with its own enable flip-flop and an eight-cycle hold; the tile channel's buffer bit loads only with a write | idle 27.5% and prescan 64.2% of full load on release run 6's final netlist (pending rows `power_idle_ratio` and `power_prescan_ratio`); design review G1 to G14 |
 | a73b143 | pixel norm: the multiplicands `factor_real` and `factor_imag` are registers loaded with the operands (a weight takes `gain_next`), and the 68-bit select of `partial_real_sum` reads its own copy of the square flag (`operand_square_copy`, both flags `keep_copy`); results and port behaviour unchanged, the registers proved equal to the former selects by `make pixel-norm-proof` | release run 10's placement with the clock tree of d0c8f62 (slow corner, 5% OCV): the worst setup paths start at `pixel_norm.operand_square` and end at `partial_real_sum`, at -0.35 ns after the tree and -1.86 ns at global route (`partial_real_sum[21]`), with eight buffer levels (about 2 ns) on the flag's fanout into the multiplicand selects |
+| ac85eb2 | operands: each lane's sample bus is the OR of two registers, `sample_low` (coils 0 to 7) and `sample_high` (coils 8 to 15), each behind an 8:1 AND-OR over its half of the one-hot select, both loaded with every request; walk timing unchanged, the buses proved equal to the single register by `make operands-proof` (induction from a cycle in which both agree); assertions `sample_half_zero` and `sample_bus_selected`; bench (851, 72 and 48 cycles), mutants (the same five survivors), coverage, the assertion run, the four-state run and the lockstep run pass | release run 14's first global route: 773 congested gcells, 715 of them in the south strip under lane tile 2, where the words of all 16 coils converged on the sample muxes at the tile's west end (`runs/release_run_14.rst`); design review S1 to S11 |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
@@ -280,10 +282,11 @@ copies merged (77127ce) the synthesised netlist gives idle 3.9% and prescan
 lockstep runs pass again. Neither change has been through a layout run yet.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
-four chains side by side) passed at commit f248764 in 25 min 8 s, while
-release run 14's detailed route and a power run shared the machine, and at
-9e7549d in 26 min 59 s with three cores for its flow and sign-off chains.
-Both are above the 20 minutes that the specification aims at. Every CI time
+four chains side by side) passed at commit ac85eb2 in 20 min 35 s with
+three cores for its flow and sign-off chains, while release run 15's
+placement and clock tree shared the machine. Earlier it passed at f248764
+in 25 min 8 s and at 9e7549d in 26 min 59 s. All are above the 20 minutes
+that the specification aims at. Every CI time
 on record was taken with layout runs sharing the machine; the fastest was
 17 min 39 s at 6bc8798, before the pixel norm proof and unit bench joined.
 
