@@ -92,6 +92,9 @@ release run 14, tree       a7e1201  4_cts          -0.56       -14.07     +0.02 
 release run 14, route      a7e1201  5_1            -1.57       -308.3     -0.88 pre  1,310     n/a        773 congested gcells, 715 under lane tile 2
 trial ``tile2 190``        a7e1201  5_1 stopped    -0.94 tree  -229 tree  +0.05      473 r20   n/a        band 157 um; congestion moved into the band
 trial ``split muxes``      3ce95e8  5_1 first      -0.63 tree  -23 tree   +0.03      20        n/a        scratch RTL, sample words reduced by strip half
+release run 15, place      ac85eb2  3_place        -0.01       -0.12      n/a        n/a       n/a        sample buses split by coil half
+release run 15, tree       ac85eb2  4_cts          -0.44       -19.92     +0.05      n/a       n/a        2,867 hold cells; port clock step in
+release run 15, route      ac85eb2  5_1            -1.67       -53.21     -0.43      0         n/a        0 congested gcells; -0.71 ns at the repair's end
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers

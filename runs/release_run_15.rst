@@ -1,0 +1,91 @@
+Release run 15
+==============
+
+Release run 15 is ``make signoff SIGNOFF_RECORD=--record`` from a clean
+clone of ac85eb2 at eight flow threads, started with an empty build. It is
+the first layout run of the sample buses split by coil half (specification,
+section Sample buses), whose reason is release run 14's global route.
+
+Placement and tree
+------------------
+
+=====================================  ======================  ======================
+Stage (slow corner)                    Release run 14          Release run 15
+=====================================  ======================  ======================
+Floorplan utilisation                  46.94%                  47.05%
+Placement, before its repair           -2.54 ns, TNS -226.07   -1.02 ns, TNS -242.4
+Placement, after its repair            -0.44 ns, TNS -3.15     -0.01 ns, TNS -0.12
+Clock tree, before its repair          not recorded            -4.94 ns (a split gate's
+                                                               ``SCE``)
+Clock tree, after its repair           -0.56 ns, TNS -14.07    -0.44 ns, TNS -19.92
+Hold cells of the tree's repair        1,645                   2,867 (2,935 endpoints)
+=====================================  ======================  ======================
+
+The lane buffer step put 7,260 buffers into their lane's group and moved 13
+back into a lane region. The port clock step (flow/port_clock.tcl) ran for
+the first time in a release run: 5 subtrees moved up, 2 delay buffers
+removed, 6 registers moved to another leaf and 48 buffers added.
+
+The hold cells of the tree's repair were traced forward to what they feed.
+Of the chains, about 880 end at a scan input (``SCD``), spread over every
+unit (lanes 78 to 97 each, the weight port 113, the row buffer 93), 132 at
+the weight port's data inputs, 120 at the lanes' data inputs and about 100
+at the BIST pins of the tile banks. Scan hops between registers on
+different region clocks make up most of them, as the ``SCD`` count shows.
+
+On the tree database with placement wires (a scratch session of OpenSTA in
+the flow's environment, slow corner for setup and fast for hold), the paths
+from ``sample_low`` and ``sample_high`` of each lane have 4.03 to 5.52 ns of
+setup slack to the lanes' ``sample_operand`` and 0.07 to 0.30 ns of hold
+slack, and the clock-gate enables reached from the lanes' walk registers
+have at least 0.57 ns (findings S3 and S4 of the design review). The
+sample registers sit at x of 750 to 1,250 um (``sample_low``) and 1,250 to
+2,500 um (``sample_high``) after global placement.
+
+Global route
+------------
+
+================================================  ==============  ==============
+Figure                                            Release run 14  Release run 15
+================================================  ==============  ==============
+Congested gcells, round 10                        1,157           360
+Congested gcells at the end of the first route    773             0
+Overflow at the end of the first route            1,310           0
+First route                                       about 43 min    2 min 29 s
+Setup at the end of the repair (its log)          -1.57 ns        -0.71 ns
+Startpoint TNS at the end of the repair           -308.3 ns       -277.8 ns
+Stage report after the antenna repair             -1.55 ns        -1.67 ns
+TNS in that report                                -77.52 ns       -53.21 ns
+Hold after the repair                             -0.25 ns        -0.43 ns
+Antenna violations before the detailed route      856             0
+================================================  ==============  ==============
+
+The strip under lane tile 2 routes. At round 10 the congested gcells were
+over the east column (x of 3,250 to 3,600 um, y of 1,000 to 1,200 um, over
+lane 3's covariance bank and tile bank 7) and along y = 1,130 um in the
+centre column, and the first route ended with none and no overflow. The
+repair at global route took setup from -1.68 ns to -0.71 ns (worst at a
+clock-gate enable, ``_148592_/GATE``). Hold stayed at -0.43 ns at
+``sequencer.lane_copy[2].phase_copy[0]``'s scan input, from
+``pixel_norm.operand_index[2]``, and the repair inserted 15 delay cells
+(RSZ-0066). The antenna repair took four rounds of jumpers and diodes (766
+violations to 0).
+
+The global route report, after the antenna repair, gives -1.67 ns and TNS
+-53.21 ns, so the antenna repair or the incremental routes after the setup
+repair lost about 1 ns on one path (release run 14 lost nothing there). The
+worst path runs from ``lane_2.fill_data[16]`` into
+``pixel_norm.sum_real[35]`` through a placement buffer, ``place51152``
+(``sg13g2_buf_1``), which drives 0.42 pF with a 2.61 ns transition and
+2.03 ns of delay::
+
+     3    0.13    0.80    0.87    4.78 ^ lane_2.fill_data[16]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+     3    0.42    2.61    2.03    6.81 ^ place51152/X (sg13g2_buf_1)
+                                 -1.67   slack (VIOLATED)
+
+Detailed route
+--------------
+
+Detailed routing started from 53,724 violations (release run 14: 62,709)
+and was at 15,815 after its first optimisation round (17,743) at this
+writing.
