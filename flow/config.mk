@@ -181,6 +181,7 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # Finishing
 # Decap cells break the kit's M1.b rule, so rows are filled with plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(CWE_FLOW_DIR)/net_names.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.05
