@@ -86,6 +86,36 @@ worst path runs from ``lane_2.fill_data[16]`` into
 Detailed route
 --------------
 
-Detailed routing started from 53,724 violations (release run 14: 62,709)
-and was at 15,815 after its first optimisation round (17,743) at this
-writing.
+Detailed routing started from 53,724 violations (release run 14: 62,709),
+was at 15,815 after its first round (17,743) and reached none in its
+seventh round. The two antenna rounds after it (114 violations found by
+global route's check, repaired, routed again to none each time) left one
+antenna net in the router's own check. The route stage took 57 minutes
+(release run 14: 3 h 22 min for 12 rounds that ended at 1,488).
+
+The final report stopped at first on the extracted SPEF (STA-1670, a
+syntax error at ``tile_clock\_0\_split_1``). The clock-gate split step
+builds the names of its copies from the gate's and the net's names with the
+brackets replaced, and the backslashes that escape them in the database
+stayed in, which the SPEF reader rejects. No run before this one with the
+region gates had reached the final report. A step before the final report
+(flow/net_names.tcl, 24feb2b) now drops such backslashes from every net and
+instance name: 86 names here (28 nets, 58 instances). The run was restarted
+from its final report with that step, so its names from the tree to the
+fill differ from those that the step writes; the layout is the same.
+
+Flow extraction of the routed database (6_finish.rpt, slow corner): setup
+-2.74 ns, TNS -128.64 ns, 69 slew and 48 capacitance violations. The worst
+path runs from ``lane_1.total_op[34]`` through an ``sg13g2_nand3_1`` and an
+``sg13g2_nand2_1`` that each drive a long wire (3.45 ns transitions) into
+a lane clock gate's enable (``_148712_/GATE``)::
+
+     3    0.25    3.45    3.31    8.18 v _142625_/Y (sg13g2_nand3_1)
+     5    0.33    2.73    3.45   11.74 ^ _142626_/Y (sg13g2_nand2_1)
+                                 -2.74   slack (VIOLATED)
+
+ECO and sign-off
+----------------
+
+The ECO stage and the sign-off checks of ``make signoff`` were running at
+this writing.
