@@ -114,8 +114,47 @@ a lane clock gate's enable (``_148712_/GATE``)::
      5    0.33    2.73    3.45   11.74 ^ _142626_/Y (sg13g2_nand2_1)
                                  -2.74   slack (VIOLATED)
 
-ECO and sign-off
-----------------
+Sign-off of the routed database before the ECO
+-----------------------------------------------
 
-The ECO stage and the sign-off checks of ``make signoff`` were running at
-this writing.
+While the ECO ran, the sign-off command was run on the routed database of
+the flow's own variant, with an output folder of its own::
+
+    signoff run signoff/zeballos_cwe.toml -D variant=base -j 6 --out /var/cache/zeballos/so_r15_base
+
+    SIGNOFF FAIL zeballos_cwe (not signed off): 25 passed; failed: antenna, record;
+    open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+This is the first verdict on the current RTL. Its figures:
+
+==========================  ===================================================  =============================================
+check                       release run 15, before the ECO                       release run 6, after its ECO
+==========================  ===================================================  =============================================
+setup, slow corner          -3.76 ns, 606 of 39,559 endpoints, 297.6 ns in all   -2.42 ns, 846 of 37,179 endpoints
+                            (``lane_1.total_op[34]`` to ``_148712_/GATE``)
+hold                        -0.32 ns slow, -0.21 ns fast (17 and 24 endpoints,   -49 ps fast (4 endpoints)
+                            scan inputs)
+port-register skew          0.375 ns (passes, at most 0.5 ns)                    1.03 ns
+clock-pin slew, typical     526 ps at ``operands.select_load[1]/CLK``, 8 pins    344 ps, 4 pins
+slew, slow corner           102 pins, worst ``_148697_/GATE`` 4.89 ns            34 pins
+capacitance, slow corner    76 pins, worst ``place51152/X`` 563 fF               54 pins
+antenna                     1 net: ``_148735__split_1/SCE`` on Metal3 (426.55)   none
+DRC, LVS                    pass                                                 pass
+static IR drop              0.93% VDD, 0.87% VSS (at most 1.6%)                  1.03%
+power (sign-off, workload)  154.2 mW                                             177.4 mW recorded
+==========================  ===================================================  =============================================
+
+The record check fails because ``runs/signoff.csv`` holds release run 6's
+figures, and a run of the flow's variant before the ECO was not meant to
+match them. Port-register skew passes for the first time, with the port
+clock step in the flow. The antenna net is the test-mode input of a copy of
+a split clock gate, which the router's two antenna rounds left over.
+
+ECO
+---
+
+The ECO stage was running at this writing. Its first session took setup
+from -2.74 ns to -0.29 ns (TNS -128.64 to -2.71 ns) on the flow's
+extraction, slew pins from 69 to 0 and capacitance pins from 50 to 3. The
+hold session's fallback inserted 2 delay cells and left no endpoint under
+its 0.05 ns margin.
