@@ -36,7 +36,7 @@ sed -E 's/^( *)(sg13g2_(dfrbpq?|sdfrbpq?|sdfbbp|dlhr?q?|dllrq?)_[12]) /\1\2_dela
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-iverilog -g2012 -DFUNCTIONAL -s zeballos_cwe_fourstate_tb -o "$out/sim.vvp" \
+iverilog -g2012 -DFUNCTIONAL -DGATE_NETLIST -s zeballos_cwe_fourstate_tb -o "$out/sim.vvp" \
   tb/fourstate/zeballos_cwe_fourstate_tb.sv "$out/netlist.v" tb/gate/sg13g2_delayed_cells.v \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

@@ -115,7 +115,24 @@ module zeballos_cwe_fourstate_tb;
   // sampled in both clock phases. These are nets inside the design.
   integer clk_edges = 0;
   integer region_unknown = 0;
+`ifdef GATE_NETLIST
+  // The netlist keeps no region clock nets by their RTL names, so the
+  // outputs of the region gates themselves are sampled. Copies made by the
+  // clock-gate split are not sampled.
+  wire [9:0] region_clocks = {
+    dut.\staging_gate.gated.gate.gate .GCLK,
+    dut.\pixel_gate.gated.gate.gate .GCLK,
+    dut.\tile_region[3].region_gate.gated.gate.gate .GCLK,
+    dut.\tile_region[2].region_gate.gated.gate.gate .GCLK,
+    dut.\tile_region[1].region_gate.gated.gate.gate .GCLK,
+    dut.\tile_region[0].region_gate.gated.gate.gate .GCLK,
+    dut.\lane_region[3].region_gate.gated.gate.gate .GCLK,
+    dut.\lane_region[2].region_gate.gated.gate.gate .GCLK,
+    dut.\lane_region[1].region_gate.gated.gate.gate .GCLK,
+    dut.\lane_region[0].region_gate.gated.gate.gate .GCLK};
+`else
   wire [9:0] region_clocks = {dut.staging_clock, dut.pixel_clock, dut.tile_clock, dut.lane_clock};
+`endif
 
   always @(posedge clk)
     clk_edges = clk_edges + 1;
