@@ -142,9 +142,11 @@ early:
 
 # Every check on the routed database, then the project's own checks. The
 # flow stops at its first error, the checks run on with -k and make fails at
-# the end if any of them failed. The sign-off command takes eight threads and
-# the other checks two each.
-SIGNOFF_CHECKS = signoff-run views views-readback region-clocks check-floorplan final-floorplan topmetal2 scan-shift gate-bist \
+# the end if any of them failed. The sign-off command runs first and alone on
+# eight threads, because beside the netlist compiles of the power and
+# gate-level runs it ran out of memory (release run 15: 12 GB, killed); the
+# other checks then take two threads each.
+SIGNOFF_CHECKS = views views-readback region-clocks check-floorplan final-floorplan topmetal2 scan-shift gate-bist \
 	gate-fourstate fourstate power-final gate-sdf
 
 SIGNOFF_JOBS ?= 4
@@ -152,7 +154,10 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) gds
 	$(MAKE) eco
-	$(MAKE) -k -j $(SIGNOFF_JOBS) FLOW_VARIANT=$(ECO_VARIANT) $(SIGNOFF_CHECKS)
+	status=0; \
+	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) signoff-run || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) FLOW_VARIANT=$(ECO_VARIANT) $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 # Routed-database ECO in two sessions: flow/eco.tcl repairs slew,
 # capacitance and setup on the flow's extraction, moves far leaf clock
