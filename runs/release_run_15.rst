@@ -153,8 +153,78 @@ a split clock gate, which the router's two antenna rounds left over.
 ECO
 ---
 
-The ECO stage was running at this writing. Its first session took setup
-from -2.74 ns to -0.29 ns (TNS -128.64 to -2.71 ns) on the flow's
-extraction, slew pins from 69 to 0 and capacitance pins from 50 to 3. The
-hold session's fallback inserted 2 delay cells and left no endpoint under
-its 0.05 ns margin.
+``make eco`` took 52 minutes. Figures of the flow's own
+extraction at the slow and fast corners:
+
+===========================  =======================  ========================  =======================
+figure                       routed (6_final.spef)    after the first session   after the hold session
+===========================  =======================  ========================  =======================
+setup, slow corner           -2.740 ns, TNS -128.64   -0.291 ns, TNS -2.71      -0.283 ns, TNS -3.09
+setup endpoints              262                      24                        30
+hold, slow corner            -0.314 ns                -0.292 ns                 +0.055 ns
+hold, fast corner            -0.210 ns                -0.197 ns                 +0.043 ns
+slew pins                    69                       0                         0
+capacitance pins             50                       3                         2
+===========================  =======================  ========================  =======================
+
+The hold session legalised 334 changed cells (worst move 52.9 um, none over
+the 60 um bound, none undone), its fallback inserted 2 delay cells, and two
+antenna rounds after its route left no antenna net.
+
+Own checks of make signoff
+--------------------------
+
+===========================  ==========================================================
+check                        result on the ECO database
+===========================  ==========================================================
+``views-readback``           pass: LEF, GDS, the three SDC views and the Liberty of
+                             each corner (never optimistic, at most 25 ps pessimistic)
+``region-clocks``            pass
+``check-floorplan``          pass
+``final-floorplan``          pass
+``topmetal2``                pass (no shape on TopMetal2)
+``scan-shift``               pass: every chain shifted end to end on the final netlist
+``gate-bist``                pass: BIST done, and the bench passes on the final netlist
+``fourstate``                pass (RTL)
+``gate-fourstate``           failed to compile: the bench named the RTL's region clock
+                             nets, which the netlist does not keep (see below)
+``power-final``              fail: prescan 55.2% of full load (limit 40%), idle 13.6%
+                             (limit 15%)
+``gate-sdf``                 running at this writing
+===========================  ==========================================================
+
+Power windows on the final netlist (typical corner, wires extracted into
+the hand-off view's SPEF, ``+test=workload``, 100% of the pins annotated)::
+
+    window        from ns      to ns   cells mW  macros mW   total mW  pins %
+    idle            408.0     6408.0     18.595      0.613     19.208  100.00
+    prescan        6567.0    22972.0     75.511     20.555     96.066  100.00
+    full_load     75165.0   165129.0    136.749     17.966    154.715  100.00
+
+    idle/full_load standard-cell power 13.6% (within 15%)
+    prescan/full_load standard-cell power 55.2% (over 40%)
+
+Idle meets its limit on a final netlist for the first time (release run 6:
+27.5%). Prescan is 55.2% (release run 6: 64.2%).
+
+The gate-level four-state bench sampled ``dut.lane_clock`` and the other
+region clock nets by their RTL names, and the final netlist has none of
+them (the gates' outputs are named after the nets they drive, such as
+``lane_0.collar.clk``). No earlier release run with the region gates had
+reached this check. The bench now samples the outputs of the ten region
+gates themselves in a netlist run (b5904fe). On this run's final netlist it
+then passes, and with ``test_mode`` left undriven it fails with 378 unknown
+region clock samples, as it must. The copies made by the clock-gate split
+are not sampled.
+
+The sign-off command inside make signoff was killed by the kernel for
+memory (12 GB resident) while the power and gate-level runs compiled their
+netlists beside it, and was run again on its own with the same
+configuration (``make signoff-run FLOW_VARIANT=eco SIGNOFF_RECORD=--record``).
+make signoff now runs the sign-off command alone before the other checks
+(6d874b5).
+
+Sign-off
+--------
+
+The sign-off run on the ECO database was running at this writing.
