@@ -111,17 +111,22 @@ if {$cwe_mode eq "shift"} {
     cwe_input_budget $cwe_at_clk $cwe_shift_budget 0.0 $cwe_test_controls
     cwe_input_budget $cwe_at_hclk $cwe_shift_budget 0.0 $cwe_test_controls -add_delay
 } else {
+    # The flow repairs the shift mode's hold with these constraints too, and
+    # in shift the data inputs have no minimum delay, so the flow takes none
+    # (release run 15 missed hold by 33 ps in shift at smp_data[127]).
+    set cwe_input_min [expr {$cwe_test_free ? 0.0 : 0.1}]
+
     # Sample and weight buses
-    cwe_input_budget $cwe_at_clk 3.3 0.1 [get_ports {smp_data[*] smp_valid wgt_ready}]
+    cwe_input_budget $cwe_at_clk 3.3 $cwe_input_min [get_ports {smp_data[*] smp_valid wgt_ready}]
     cwe_output_budget $cwe_at_clk 2.9 0.0 [get_ports {smp_ready wgt_data[*] wgt_valid wgt_factor wgt_last}]
 
     # Sensitivity stream
-    cwe_input_budget $cwe_at_clk 4.0 0.1 [get_ports {sens_tdata[*] sens_tvalid sens_tlast}]
+    cwe_input_budget $cwe_at_clk 4.0 $cwe_input_min [get_ports {sens_tdata[*] sens_tvalid sens_tlast}]
     cwe_output_budget $cwe_at_clk 4.0 0.0 [get_ports sens_tready]
 
     # Register bus, hresetn included because it is released on an hclk edge
     set cwe_hresetn_budget 10.0
-    cwe_input_budget $cwe_at_hclk 10.0 0.1 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*]
+    cwe_input_budget $cwe_at_hclk 10.0 $cwe_input_min [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*]
         hready hwdata[*] hresetn}]
     cwe_output_budget $cwe_at_hclk 10.0 0.0 [get_ports {hreadyout hresp hrdata[*] irq}]
 
