@@ -190,7 +190,8 @@ check                        result on the ECO database
                              nets, which the netlist does not keep (see below)
 ``power-final``              fail: prescan 55.2% of full load (limit 40%), idle 13.6%
                              (limit 15%)
-``gate-sdf``                 running at this writing
+``gate-sdf``                 pass: scan shift and BIST with SDF delays at the slow and
+                             fast corners (each shift run about 40 minutes)
 ===========================  ==========================================================
 
 Power windows on the final netlist (typical corner, wires extracted into
@@ -227,4 +228,41 @@ make signoff now runs the sign-off command alone before the other checks
 Sign-off
 --------
 
-The sign-off run on the ECO database was running at this writing.
+::
+
+    make signoff-run FLOW_VARIANT=eco SIGNOFF_RECORD=--record
+
+    SIGNOFF OPEN zeballos_cwe (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passes except three, and each of these is on a row of
+``signoff/pending``, which is rewritten from this run. ``runs/signoff.csv``
+holds this run's figures.
+
+==========================  ===================================================  ===================================================
+check                       before the ECO                                       after the ECO
+==========================  ===================================================  ===================================================
+setup, slow corner          -3.76 ns, 606 endpoints, 297.6 ns in all             -0.58 ns, 208 of 39,559 endpoints, 34.0 ns in all
+hold                        -0.32 ns slow, -0.21 ns fast, func and shift         -33 ps in shift at the fast corner, 25 endpoints
+clock-pin slew, typical     526 ps, 8 pins                                       531 ps, 8 pins
+slew, slow corner           102 pins                                             5 pins (2.552 against 2.507 ns)
+capacitance                 76 slow, 43 typical, 18 fast                         20 slow, 2 typical, 0 fast (340.6 against 300 fF)
+antenna                     1 net                                                none
+port-register skew          0.375 ns                                             passes
+DRC, LVS, IR, grid          pass                                                 pass
+==========================  ===================================================  ===================================================
+
+The worst setup path runs from ``lane_1.total_real[36]`` into a copy of a
+lane's clock gate (``_148479__split_1/GATE``), and the enables of those
+gates see the gate's clock early in the tree. The hold miss is in shift
+alone, from ``smp_data[127]`` into ``sample_port.vector[127]``: the flow
+reads the constraints without a mode and gets func's 0.1 ns minimum input
+delay, while shift has none, so the flow's hold repair did not see it. The
+constraints give the flow no minimum input delay from a403b89 on. The
+clock-pin slew comes from registers on a level-3 trunk net,
+``clknet_3_5_0_clk_regs``, about 600 um from its buffer
+(``operands.select_load[1]`` and ``[3]`` in the south strip, and two more).
+
+Not done in this run: an ECO for the shift hold and the trunk registers,
+which would need the ECO to read the shift mode's constraints and the tree
+to be mended; the stricter antenna deck on the final GDS.

@@ -9,17 +9,17 @@ zeballos_cwe,bench_pixel_interval_cycles,48
 zeballos_cwe,bench_prescan_end_ns,22972
 zeballos_cwe,bench_prescan_start_ns,6567
 zeballos_cwe,bench_sample_interval_cycles,72
-zeballos_cwe,cell_area_um2,2.53221e+06
+zeballos_cwe,cell_area_um2,2.47718e+06
 zeballos_cwe,core_area_um2,6.35739e+06
 zeballos_cwe,die_area_um2,6.47309e+06
-zeballos_cwe,excepted_endpoints,4643
+zeballos_cwe,excepted_endpoints,4805
 zeballos_cwe,exceptions,11
-zeballos_cwe,hold_slack_ns,-0.048908
+zeballos_cwe,hold_slack_ns,-0.033094
 zeballos_cwe,max_delays_ns,114.7
 zeballos_cwe,period_ns,7.35
 zeballos_cwe,pixel_lane_cycles,192
-zeballos_cwe,power_mw,177.346
-zeballos_cwe,setup_slack_ns,-2.42095
-zeballos_cwe,synth_cells,91452
-zeballos_cwe,timed_endpoints,119885
-zeballos_cwe,wire_length_um,1.0373e+07
+zeballos_cwe,power_mw,154.457
+zeballos_cwe,setup_slack_ns,-0.581134
+zeballos_cwe,synth_cells,96517
+zeballos_cwe,timed_endpoints,127286
+zeballos_cwe,wire_length_um,1.04798e+07

@@ -21,16 +21,29 @@ The RTL, the bit-exact model, the testbench and the whole flow are in place,
 with a routed-database ECO stage, the hand-off views and the project's own
 final checks. The design is **not signed off**.
 
-The last verdict is that of release run 6 (`make signoff` from a clean clone
-of e21029d, the frozen RTL on the fixed outline, eight flow threads;
-`runs/release_run_6.rst`): SIGNOFF FAIL, 25 checks passed. Slack, clocks
-and electrical are open. DRC found no violation and failed only on a stale pending row, now
-removed; LVS, antennas, equivalence, crossings, the grid and the gate-level
-scan shift, BIST and four-state runs passed. `signoff/pending` holds its
-misses. Later runs have not reached sign-off:
+The last verdict is that of release run 15 (`make signoff` from a clean
+clone of ac85eb2 with an empty build, eight flow threads;
+`runs/release_run_15.rst`), on the final database after its ECO:
+SIGNOFF OPEN, 26 checks passed, with slack, clocks and electrical open
+and each on a row of `signoff/pending`. DRC, LVS,
+antennas, equivalence, crossings, the grid, static IR drop (0.93%),
+port-register skew (0.375 ns) and the sign-off gate-level runs pass. What is
+left:
+
+| open item | release run 15 after its ECO | cause |
+|---|---|---|
+| setup, slow corner, func and mbist | -0.58 ns, 208 of 39,559 endpoints, TNS -34 ns | lane registers into copies of the lanes' clock gates (`lane_1.total_real[36]` to `_148479__split_1/GATE`); gate enables see their gate's early clock |
+| hold | -33 ps in shift at the fast corner, 25 endpoints (`smp_data[127]` to `sample_port.vector[127]`) | the flow's constraints took func's 0.1 ns minimum input delay, while shift has none; corrected in a403b89 for the next run |
+| clock-pin slew, typical corner | 531 ps at `operands.select_load[1]/CLK`, 8 pins over 150 ps | registers hanging off a level-3 trunk net 600 um from its driver |
+| slew and capacitance | 5 slew pins (2.55 against 2.51 ns), 20 capacitance pins (341 against 300 fF) at the slow corner | long wires left after the ECO's electrical repair |
+| prescan cell power (own check, final netlist) | 55.2% of full load, limit 40% | the lanes' prescan datapath (three attempts recorded) |
+
+Idle cell power on the final netlist is 13.6%, within its 15% limit, for the
+first time. Earlier runs:
 
 | run | commit | reached | figures | record |
 |---|---|---|---|---|
+| release run 6 | e21029d | sign-off after its ECO: SIGNOFF FAIL, 25 passed, slack, clocks and electrical open | setup -2.42 ns, hold -49 ps, port skew 1.03 ns, idle 27.5%, prescan 64.2% | `runs/release_run_6.rst` |
 | release run 7 | 3a0a46e | global route, stopped (GRT-0232) | -1.03 ns after repair at global route | `runs/release_run_7.rst` |
 | release run 8 | 7cdfc63 | global route, stopped in a looping hold repair | -1.90 ns, TNS -676 ns at global route, 28 overflows | `runs/release_run_8.rst` |
 | release run 9 | ed987ba | detailed route, 0 violations | -1.56 ns, TNS -171 ns at global route, no overflow | `runs/release_run_9.rst` |
@@ -39,31 +52,21 @@ misses. Later runs have not reached sign-off:
 | release run 12 | a43eb40 | global route, stopped in the antenna repair (one thread, over 45 minutes) | tree -0.54 ns, -1.16 ns and hold -0.12 ns after repair at global route, 85 overflows | `runs/release_run_12.rst` |
 | release run 13 | 8848af2 | global route's first route, not converging (4,330 congested gcells after round 30); died with the session | utilisation 46.94%, placement -1.27 ns (lane buffers of global placement pushed out of the lane regions, `runs/lane_buffers.rst`), tree -1.71 ns, TNS -67.9 ns | `runs/release_run_12.rst` (section Release run 13) |
 | release run 14 | a7e1201, 41d967f from the ECO | detailed route: 1,488 violations after its 12 rounds, 1,487 of them under lane tile 2; antenna rounds at this writing | placement -0.44 ns, tree -0.56 ns (1,645 hold cells), global route 773 congested gcells (715 under lane tile 2), -1.57 ns and hold -0.25 ns after repair | `runs/release_run_14.rst` |
+| release run 15 | ac85eb2 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open (before the ECO: FAIL, 25 passed, antenna and record failed) | placement -0.01 ns, tree -0.44 ns, global route 0 congested gcells, detailed route 0 violations in 57 min, sign-off setup -0.58 ns | `runs/release_run_15.rst` |
 
-Release run 10 is the first with the lane copies, lane prefix adders and
-region gates and with the lighter clock tree
-(`runs/clock_tree_latency.rst`), and release run 13 the first with every
-RTL change listed under RTL freeze. Release run 14 places well with the lane
-buffers of global placement put back into their lanes
-(`runs/lane_buffers.rst`), but its global route kept 773 congested gcells,
-715 of them in the south strip under lane tile 2, where the sample vector
-and the weight outputs of all 16 coils converge on the sample muxes and the
-weight staging. Raising lane tile 2 by 43 um moved the congestion into the
-central band, while a scratch copy of the RTL that reduces each half of the
-strip's sample words in that half (one added register stage, not a correct
-design and not run on the testbench) ended its first global route with 17
-congested gcells and 1 under lane tile 2 (`runs/release_run_14.rst`). The
-split is now in the RTL (ac85eb2, listed under RTL freeze) with the walk's
-timing unchanged, and release run 15 is the first layout run of it. Two flow steps are in but not yet through a routed run: the port
-registers of `clk` pulled towards their mean clock arrival after the tree
-(`runs/port_register_skew.rst`: on a global route of release run 14's tree,
-3 registers over 0.5 ns at the slow corner instead of 67), and a delay cell
-for each endpoint that the ECO's hold repair leaves under its margin. The region gates and the tree have
-been measured on the synthesised netlist and on a placed tree only, so the
-power ratios of the current design on a final netlist are not known.
+Release run 15 is the first run of the sample buses split by coil half
+(ac85eb2), whose reason was release run 14's global route: 773 congested
+gcells, 715 of them in the south strip under lane tile 2, where the words of
+all 16 coils converged on the sample muxes. With the split, the first global
+route ends with no congested gcell and no overflow, detailed routing reaches
+no violation in 57 minutes (release run 14: 1,488 after 3 h 22 min), and the
+port clock step and the ECO's hold fallback ran in a routed run for the
+first time.
 
-The hand-off views of release run 6 were read back (`make views-readback`,
-`runs/views_readback.rst`), and every view passes. The timing models are a
+The hand-off views of release run 15 were read back in its make signoff
+(`make views-readback`), and every view passes: the Liberty models are never
+optimistic and at most 25 ps pessimistic at each corner (release run 6:
+18 ps, `runs/views_readback.rst`). The timing models are a
 late and an early model for each corner, measured on the block with its 5%
 on-chip variation. On every port they are never optimistic against the
 block's own timing behind the budget's `sg13g2_buf_4` and at most 18 ps
@@ -72,7 +75,9 @@ zero-delay. `make gate-sdf` runs them again in Icarus with the SDF delays
 of the slow and fast corners, on a copy of the netlist cut into placement
 tiles, since Icarus cannot annotate the flat one in reasonable time. Icarus
 has no timing checks, so these runs show function with the real delays,
-not met setup and hold times (`runs/gate_sdf.rst`).
+not met setup and hold times (`runs/gate_sdf.rst`). In release run 15's
+make signoff the scan shift and BIST runs passed at both corners on its
+final netlist (each shift run about 40 minutes).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -80,31 +85,28 @@ not met setup and hold times (`runs/gate_sdf.rst`).
 | sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
 | pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
 | last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 5ca4b34 |
-| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.09 ns (TNS -0.13 ns) | release run 6 at e21029d |
-| cells | about 32,000 (bar 182,000 synthesised) | 90,855 synthesised, buffers and ties aside | release run 6 at e21029d |
-| outline | 2:1, fixed at RTL freeze from 46% | die 3,597.60 x 1,799.28 um, utilisation 45.88% | release run 6 at e21029d |
+| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.01 ns (TNS -0.12 ns) | release run 15 at ac85eb2 |
+| cells | about 32,000 (bar 182,000 synthesised) | 96,517 synthesised (sign-off's count) | release run 15 at ac85eb2 |
+| outline | 2:1, fixed at RTL freeze from 46% | die 3,597.60 x 1,799.28 um, utilisation 47.05% | release run 15 at ac85eb2 |
 | lane channel density | at most 60% | 58.3% to 59.1% between the banks | `make floorplan-figures` on a trial placement of 6de4ae1 (figures not committed) |
-| setup at sign-off, slow corner | WNS >= 0 | -2.42 ns, 846 of 37,179 endpoints (sequencer broadcast registers and clock-gate enables) | sign-off on release run 6 after its ECO |
-| hold at sign-off | >= 0 at every corner | -49 ps at the fast corner on 4 endpoints (tile bank 7's `A_BIST_MEN`) | same |
-| port-register skew | at most 0.5 ns | 1.03 ns at the slow corner (stream port's beat counter) | same |
-| clock-pin slew, typical corner | at most 150 ps | 344 ps at 4 of 17,248 pins | same |
-| global route | no overflow | 0 overflows | release run 6 |
-| detailed route and DRC | no violations | 0 after ten rounds; sign-off DRC clean | release run 6 |
-| antenna | no violation | none | sign-off on release run 6 |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 6 |
-| slew and capacitance | within the Liberty limits | 34 slew and 54 capacitance pins over at the slow corner | sign-off on release run 6 |
-| static IR drop | at most 1.6% at full load (2% at 1.25 times) | 1.03% (12.4 mV), static, fed at the five locked points per rail | sign-off `ir` on release run 6 after its ECO |
-| idle cell power | at most 15% of full load | 27.5% (final netlist, extracted wires, clock tree in); 12.4% on the clock-tree database of the current RTL, placement wires | `make power-final` on release run 6; `runs/power/tree_release14.rst` (release run 14) |
-| prescan cell power | at most 40% of full load | 64.2% (final netlist, extracted wires, clock tree in); 53.4% on the clock-tree database of release run 14, placement wires | same |
+| setup at sign-off, slow corner | WNS >= 0 | -0.58 ns, 208 of 39,559 endpoints (lane registers into copies of the lanes' clock gates) | sign-off on release run 15 after its ECO |
+| hold at sign-off | >= 0 at every corner | -33 ps in shift at the fast corner on 25 endpoints (`smp_data` into the sample port); met in func and mbist | same |
+| port-register skew | at most 0.5 ns | 0.375 ns | same |
+| clock-pin slew, typical corner | at most 150 ps | 531 ps at 8 of 18,156 pins | same |
+| global route | no overflow | 0 overflows, 0 congested gcells after the first route | release run 15 |
+| detailed route and DRC | no violations | 0 after seven rounds; sign-off DRC clean | release run 15 |
+| antenna | no violation | none after the ECO (one net before it) | sign-off on release run 15 |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 15 |
+| slew and capacitance | within the Liberty limits | 5 slew and 20 capacitance pins over at the slow corner | sign-off on release run 15 |
+| static IR drop | at most 1.6% at full load (2% at 1.25 times) | 0.93% (11.2 mV) on VDD, 0.87% on VSS, static, fed at the five locked points per rail | sign-off `ir` on release run 15 before its ECO; passed after it |
+| idle cell power | at most 15% of full load | 13.6% (final netlist, extracted wires, clock tree in) | `make power-final` on release run 15 |
+| prescan cell power | at most 40% of full load | 55.2% (final netlist, extracted wires, clock tree in) | same |
 
-Closed: the size bar, placed setup, the outline goal, the lane channel
-density, the gap demand, global and detailed route, DRC, LVS, antennas and
-static IR drop on release run 6.
-Open: setup, hold, port skew and clock-pin slew, slew and capacitance, and
-both power ratios. The clock tree is the common cause of much of it: its
-register latency is about 4.4 ns at the slow corner (about 20 levels of
-`sg13g2_buf_16` and 14 latency-balancing buffers), which costs the clock-gate
-enables about 1.4 ns and takes 31.8 mW in every power window.
+Closed on release run 15: the size bar, placed setup, the outline goal,
+global and detailed route, DRC, LVS, antennas, static IR drop, port-register
+skew and idle power. The lane channel density is from an earlier trial.
+Open: setup, hold in shift, clock-pin slew, slew and capacitance, and the
+prescan power ratio.
 
 The outline is fixed at RTL freeze and is a constant of the flow: die
 3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
