@@ -95,6 +95,9 @@ trial ``split muxes``      3ce95e8  5_1 first      -0.63 tree  -23 tree   +0.03 
 release run 15, place      ac85eb2  3_place        -0.01       -0.12      n/a        n/a       n/a        sample buses split by coil half
 release run 15, tree       ac85eb2  4_cts          -0.44       -19.92     +0.05      n/a       n/a        2,867 hold cells; port clock step in
 release run 15, route      ac85eb2  5_1            -1.67       -53.21     -0.43      0         n/a        0 congested gcells; -0.71 ns at the repair's end
+release run 15, routed     ac85eb2  6_report       -2.74       -128.6     -0.31      0         0          flow's extraction; sign-off before ECO -3.76 ns
+release run 15, ECO        ac85eb2  eco 6_report   -0.28       -3.09      +0.043     0         0          flow's extraction; hold met, 2 cap pins
+release run 15, sign-off   ac85eb2  sign-off       -0.58       -34.0      -0.033     0         0          SIGNOFF OPEN, 26 passed; hold miss in shift only
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers
