@@ -284,11 +284,12 @@ copies merged (77127ce) the synthesised netlist gives idle 3.9% and prescan
 lockstep runs pass again. Neither change has been through a layout run yet.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
-four chains side by side) passed at commit ac85eb2 in 20 min 35 s with
-three cores for its flow and sign-off chains, while release run 15's
-placement and clock tree shared the machine. Earlier it passed at f248764
-in 25 min 8 s and at 9e7549d in 26 min 59 s. All are above the 20 minutes
-that the specification aims at. Every CI time
+four chains side by side) passed at commit b37f00a in 19 min 25 s with
+six cores for its flow and sign-off chains, while the placement of a release
+run shared the machine, and at ac85eb2 in 20 min 35 s with three cores.
+Earlier it passed at f248764 in 25 min 8 s and at 9e7549d in 26 min 59 s.
+Only the run at b37f00a is within the 20 minutes that the specification
+aims at. Every CI time
 on record was taken with layout runs sharing the machine; the fastest was
 17 min 39 s at 6bc8798, before the pixel norm proof and unit bench joined.
 
