@@ -17,7 +17,10 @@ the specification, which saw only the requirements and the changed section,
 before their RTL was written. Findings S1 to S11 came from the review of the
 sample buses split by coil half (specification, section Sample buses), which
 saw only the requirements, the interface document and the changed
-specification, before the RTL was written.
+specification, before the RTL was written. Findings F1 to F14 came from the
+review of the pivot's floor test moved into the lanes (specification,
+section Factor schedule), which saw only the requirements, the interface
+document and the changed specification, before the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -583,3 +586,105 @@ specification, before the RTL was written.
      - low
      - Both sections and the cost statement corrected.
      - the specification, sections Sample buses, Power and Floorplan
+   * - F1
+     - A decision made from the flags alone would read flags left by MAC,
+       walk or earlier sums, and a pivot presented after a STOP would set the
+       pivot flag.
+     - high
+     - The flag is low whenever ``pivot_valid`` is low, and the sequencer
+       still tests only in FACTOR, with no command taken, the lane with
+       ``pivot_valid`` high.
+     - assertions ``pivot_flag_matches_sum`` (every lane, every cycle) and
+       ``pivot_test_unchanged`` (the sequencer's decision against the test of
+       the sum it still receives) in ``make bench-assert``
+   * - F2
+     - A flag built from the adder outputs could test a value that the total
+       register does not load.
+     - medium
+     - The flag takes exactly the inputs of the total register; a pivot is in
+       the high half, so both of that register's enables are set.
+     - ``pivot_test_unchanged``, which case ``assert_pivot_flag_imaginary``
+       makes fire
+   * - F3
+     - The total register loads its two parts under different enables, and a
+       flag with either enable can disagree with it after a walk entry.
+     - medium
+     - The flag is loaded in every cycle with ``pivot_valid`` and is high
+       only with it, so it needs no enable and no hold mux.
+     - ``pivot_flag_matches_sum`` holds in every cycle, walks included, and
+       case ``assert_pivot_flag_unqualified`` makes it fire
+   * - F4
+     - The outcome of a command that meets a failed pivot in the same cycle
+       was not stated.
+     - high
+     - The interface document now states it (the command wins and the pivot
+       is not reported); the RTL keeps the old priority.
+     - open: no run aims a command at that cycle, because it crosses from
+       ``hclk``
+   * - F5
+     - With two lanes' ``pivot_valid`` high an OR of the flags would decide
+       differently from the old priority.
+     - medium
+     - The highest-numbered lane still selects the flag, as it selects the
+       sum.
+     - ``pivot_test_unchanged``; case ``assert_pivot_flag_wrong_lane``; no
+       one-hot assertion on ``pivot_valid`` was added
+   * - F6
+     - A flag without reset would be unknown in the four-state run until the
+       first pivot.
+     - medium
+     - The flag resets with ``pivot_valid`` to 0, which cannot signal a
+       failure because the decision needs ``pivot_valid``.
+     - ``make fourstate``
+   * - F7
+     - The 31-bit test adds three or four levels after the high adder.
+     - medium
+     - Kept: the adder's outputs into the accumulator had 1.42 ns of setup
+       slack in the sign-off of release run 15.
+     - open: the next release run's timing at ``pivot_accepted``
+   * - F8
+     - The path from the lane to the sequencer and back to the region enables
+       still crosses the core twice.
+     - medium
+     - The compare leaves that path. A register of the qualified failure in
+       the lane is the next step if it still fails; no exception is put on
+       it.
+     - open: the next release run
+   * - F9
+     - Dropping the zeroing of the pivot port or changing the rsqrt request
+       would change power or the rsqrt's busy time.
+     - medium
+     - Neither changes.
+     - review of the RTL diff; ``make bench`` and the lockstep run
+   * - F10
+     - The status synchronisers hide the exact cycle of the phase change from
+       a port test.
+     - medium
+     - The two assertions compare the new decision with the old test in every
+       cycle.
+     - ``make bench-assert``; no equivalence proof of the old and new
+       sequencer was run
+   * - F11
+     - No run fails a pivot at a chosen column or value, so mutants of the
+       test (bit 17 for bit 16, the sign dropped) survive.
+     - medium
+     - The bench's ``rank_deficient``, ``rank_deficient_floor`` and
+       ``zero_samples`` cases fail pivots below the floor.
+     - open: no directed run with pivots of 2^16 - 1, 2^16 and 2^16 + 1
+   * - F12
+     - Scan shift gives the flags arbitrary values.
+     - low
+     - Functionally irrelevant; the assertions are not in the netlist runs.
+     - ``make scan-shift`` on the final netlist
+   * - F13
+     - The floor test switches with every sum in the high half, PRESCAN
+       included.
+     - low
+     - Kept: about 30 gates a lane.
+     - open: the prescan ratio on the next layout run
+   * - F14
+     - The phase table and EMIT said every pivot positive, against the floor
+       of 2^16, and the region-term sentence did not name the lane registers.
+     - low
+     - Both corrected.
+     - the specification, sections Phases, Factor schedule, EMIT and IMAGING, and Region gates

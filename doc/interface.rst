@@ -166,6 +166,14 @@ leaves the factor invalid, and the engine returns to IDLE when it ends.
 Commands that abort a phase keep a weight beat already offered on the bus, and
 the stream port discards as given above.
 
+A PRESCAN, STOP or BIST command that reaches the engine in the cycle in which
+a failing pivot is tested takes effect as in the table, and the pivot is not
+reported: the pivot flag, its interrupt and the pivot column are left as the
+command leaves them. The command crosses from ``hclk``, so the host cannot
+choose that cycle, and either order of a command and a failed pivot ends in
+a defined state. An IMAGE command or an ignored code in that cycle leaves the
+failure to be reported as usual.
+
 Resets
 ------
 

@@ -68,7 +68,8 @@ BIST          March C- on all 16 macros, in four groups
 ============  ===============================================================
 
 PRESCAN moves to FACTOR after the last vector's walk, FACTOR to EMIT after
-column 15 if every pivot was positive (else to IDLE with the pivot flag set),
+column 15 if every pivot was at least 2^16 (else to IDLE with the pivot flag
+set, at the column of the failed pivot),
 and EMIT to IMAGING after row 15 has been taken. IMAGING runs until a command
 changes phase.
 
@@ -291,7 +292,22 @@ accumulator adds in two 24-bit halves one cycle apart, so a sum is complete
 six cycles after the last read (the capture register, the operand
 registers, the multiply stage that ends in radix-4 Booth sum and carry rows,
 the combine stage and the two halves of the adder). A pivot goes to the rsqrt
-from there. Every other sum is clamped to 33 bits in a seventh
+from there. The lane presents the pivot for one cycle with ``pivot_valid``
+high, and its 48-bit ``pivot_value`` port is zero in every other cycle. In
+the same cycle its flag ``pivot_accepted`` is high when the real half of the
+pivot is at least 2^16 (bit 47 clear and bits 46 to 16 not all zero), and it
+is low whenever ``pivot_valid`` is low. The lane registers the flag together
+with ``pivot_valid``, from the values that load its total register, so the
+flag always equals the test of the sum that the port carries. The
+sequencer's test is unchanged in what it decides: in FACTOR, with no command
+taken in that cycle, the lane with ``pivot_valid`` high (the highest-numbered
+one, should there be more) has its pivot accepted when its flag is high, and
+otherwise the pivot fails. The sum goes to the rsqrt as before, and the rsqrt
+request is the same term as before. The phase change, the lane flush and the
+region enables that follow a failed pivot then start from registers in the
+lane and not from a 31-bit test of the sum, which was the worst setup path
+in the sign-off of release run 15 (-0.58 ns; release run 15, section
+Sign-off). Every other sum is clamped to 33 bits in a seventh
 cycle and then waits in a four-entry queue until y_k arrives, passes one a
 cycle through the multipliers, and the result is written back to the bank.
 Writes take the bank port ahead of reads. The column ends when every lane has
@@ -310,7 +326,7 @@ of its M rows m <= k. With the row sets above this is at most floor(k/4) + 1
 terms for every lane, so both run in lock step in 40 cycles: rows or outputs 0
 to 3 take one cycle each, 4 to 7 two, 8 to 11 three and 12 to 15 four.
 
-EMIT starts only when column 15 has ended with every pivot positive, so the
+EMIT starts only when column 15 has ended with every pivot at least 2^16, so the
 combiner never receives part of a factor (design review R13). A pixel takes 48
 cycles: the first tile read, 40 multiply cycles that start with the second
 read, and the lane pipeline, whose pixel sums leave from the high half of the
@@ -1078,7 +1094,8 @@ FACTOR to IDLE after a failed pivot, EMIT to IMAGING and BIST to IDLE. The
 pixel norm's ``busy`` is high while a valid bit of its pipeline is set, while a
 pixel buffer is busy or full, or while its finish pass runs. Every term is a
 register of the sequencer, the stream port or the command crossing, or is
-formed from such registers.
+formed from such registers and the lanes' ``pivot_valid`` and
+``pivot_accepted`` registers.
 
 A command that reaches the engine opens every region for the next cycle and
 the hold after it. The state that the enables follow behaves as follows after

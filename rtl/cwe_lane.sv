@@ -41,6 +41,7 @@ module cwe_lane #(
     input  logic [16:0]        scale_mantissa,
     input  logic [6:0]         scale_shift,
     output logic               pivot_valid,
+    output logic               pivot_accepted,
     output logic [47:0]        pivot_value,
     output logic               row_read,
     output logic [3:0]         row_index,
@@ -514,6 +515,7 @@ module cwe_lane #(
     logic [2:0]         queue_count;
     logic               queue_push;
     logic               pivot_last;
+    logic               pivot_floor_met;
     logic               pixel_last;
     (* keep_copy *)
     logic               scale_held;
@@ -1543,6 +1545,10 @@ module cwe_lane #(
     // The pivot and the pixel sums need no clamp, so they leave from the high
     // adder a cycle earlier
     assign pivot_last = (total_kind == OP_INIT || total_kind == OP_PIVOT) && total_op.last && total_op.pivot;
+
+    // Floor test of the pivot on the value that the total register loads.
+    // A pivot is in the high half, so both enables of that register are set.
+    assign pivot_floor_met = !high_sum_real[23] && (high_sum_real[22:0] != '0 || low_real[23:16] != '0);
     assign pixel_last = total_kind == OP_PIXEL && total_op.last;
 
     // The scale shifter sees zero outside the align stage of a drain, because
@@ -1724,6 +1730,7 @@ module cwe_lane #(
             saturated <= 1'b0;
             exponent_valid <= 1'b0;
             pivot_valid <= 1'b0;
+            pivot_accepted <= 1'b0;
             fill_valid <= 1'b0;
             report_load <= 1'b0;
             report_valid <= 1'b0;
@@ -1737,6 +1744,7 @@ module cwe_lane #(
                 || (combine_kind == OP_EMIT && emit_clamp));
             exponent_valid <= operand_kind == OP_EXPONENT && !flush;
             pivot_valid <= pivot_last && !flush;
+            pivot_accepted <= pivot_last && !flush && pivot_floor_met;
             fill_valid <= !flush && ((multiply_kind == OP_MAC && multiply_op.fill) || (drain_saturate && drain_fill[5]));
             report_load <= drain_saturate && drain_m[5] && !flush;
             report_valid <= report_load && !flush;
@@ -1794,6 +1802,9 @@ module cwe_lane #(
     // which the total register holds it. The port is zero in every other
     // cycle, so that its wires to the sequencer do not follow every sum.
     assign pivot_value = {48{pivot_valid}} & total_real;
+
+    pivot_flag_matches_sum: assert property (@(posedge region_clock) disable iff (!reset_n)
+        pivot_accepted == (pivot_valid && !total_real[47] && total_real[46:16] != '0));
 
     assign fill_index = result_index;
     assign fill_data = result_data[35:0];

@@ -59,6 +59,7 @@ module cwe_sequencer (
     input  logic [15:0]  exponent_row,
     input  logic [23:0]  exponent_bits,
     input  logic [3:0]   pivot_valid,
+    input  logic [3:0]   pivot_accepted,
     input  logic [191:0] pivot_value,
     input  logic [3:0]   report_valid,
     input  logic [15:0]  report_row,
@@ -192,7 +193,7 @@ module cwe_sequencer (
     logic [3:0]        x_column;
     logic              pivot_seen;
     logic [47:0]       pivot_sum;
-    logic              pivot_accepted;
+    logic              pivot_passed;
     logic              factor_rsqrt_valid;
     logic [39:0]       factor_rsqrt_value;
     logic [7:0]        rsqrt_owner;
@@ -473,26 +474,31 @@ module cwe_sequencer (
 
     // Pivot check and the rsqrt request of the column. A pivot below 2^16
     // counts as a failure, because coils that are equal up to rounding leave
-    // a small positive one.
+    // a small positive one. The owning lane makes the test as it registers
+    // the sum, so a failed pivot reaches the phase from a register.
     always_comb begin
         pivot_seen = |pivot_valid;
         pivot_sum = '0;
+        pivot_passed = 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
             if (pivot_valid[lane]) begin
                 pivot_sum = pivot_value[48*lane+:48];
+                pivot_passed = pivot_accepted[lane];
             end
         end
-        pivot_accepted = !pivot_sum[47] && pivot_sum[46:16] != '0;
     end
 
-    assign pivot_fail = phase == PHASE_FACTOR && !leave && pivot_seen && !pivot_accepted;
+    assign pivot_fail = phase == PHASE_FACTOR && !leave && pivot_seen && !pivot_passed;
+
+    pivot_test_unchanged: assert property (@(posedge clk) disable iff (!reset_n)
+        !pivot_seen || pivot_passed == (!pivot_sum[47] && pivot_sum[46:16] != '0));
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             factor_rsqrt_valid <= 1'b0;
             rsqrt_owner <= '0;
         end else begin
-            factor_rsqrt_valid <= phase == PHASE_FACTOR && !leave && pivot_seen && pivot_accepted;
+            factor_rsqrt_valid <= phase == PHASE_FACTOR && !leave && pivot_seen && pivot_passed;
             rsqrt_owner <= {rsqrt_owner[6:0], factor_rsqrt_valid};
         end
     end

@@ -235,6 +235,7 @@ module zeballos_cwe #(
     logic [15:0]  exponent_row;
     logic [23:0]  exponent_bits;
     logic [3:0]   pivot_valid;
+    logic [3:0]   pivot_accepted;
     logic [191:0] pivot_value;
     logic [3:0]   report_valid;
     logic [15:0]  report_row;
@@ -364,6 +365,7 @@ module zeballos_cwe #(
         .exponent_row        (exponent_row),
         .exponent_bits       (exponent_bits),
         .pivot_valid         (pivot_valid),
+        .pivot_accepted      (pivot_accepted),
         .pivot_value         (pivot_value),
         .report_valid        (report_valid),
         .report_row          (report_row),
@@ -572,6 +574,7 @@ module zeballos_cwe #(
         .scale_mantissa  (rsqrt_out_mantissa),
         .scale_shift     (rsqrt_out_shift),
         .pivot_valid     (pivot_valid[0]),
+        .pivot_accepted  (pivot_accepted[0]),
         .pivot_value     (pivot_value[47:0]),
         .row_read        (row_read[0]),
         .row_index       (row_index[3:0]),
@@ -630,6 +633,7 @@ module zeballos_cwe #(
         .scale_mantissa  (rsqrt_out_mantissa),
         .scale_shift     (rsqrt_out_shift),
         .pivot_valid     (pivot_valid[1]),
+        .pivot_accepted  (pivot_accepted[1]),
         .pivot_value     (pivot_value[95:48]),
         .row_read        (row_read[1]),
         .row_index       (row_index[7:4]),
@@ -688,6 +692,7 @@ module zeballos_cwe #(
         .scale_mantissa  (rsqrt_out_mantissa),
         .scale_shift     (rsqrt_out_shift),
         .pivot_valid     (pivot_valid[2]),
+        .pivot_accepted  (pivot_accepted[2]),
         .pivot_value     (pivot_value[143:96]),
         .row_read        (row_read[2]),
         .row_index       (row_index[11:8]),
@@ -746,6 +751,7 @@ module zeballos_cwe #(
         .scale_mantissa  (rsqrt_out_mantissa),
         .scale_shift     (rsqrt_out_shift),
         .pivot_valid     (pivot_valid[3]),
+        .pivot_accepted  (pivot_accepted[3]),
         .pivot_value     (pivot_value[191:144]),
         .row_read        (row_read[3]),
         .row_index       (row_index[15:12]),

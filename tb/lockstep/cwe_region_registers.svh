@@ -497,6 +497,10 @@ task automatic compare_region_registers();
   if (dut.lane_1.pivot_valid != twin.lane_1.pivot_valid) register_mismatch("lane", "lane_1.pivot_valid");
   if (dut.lane_2.pivot_valid != twin.lane_2.pivot_valid) register_mismatch("lane", "lane_2.pivot_valid");
   if (dut.lane_3.pivot_valid != twin.lane_3.pivot_valid) register_mismatch("lane", "lane_3.pivot_valid");
+  if (dut.lane_0.pivot_accepted != twin.lane_0.pivot_accepted) register_mismatch("lane", "lane_0.pivot_accepted");
+  if (dut.lane_1.pivot_accepted != twin.lane_1.pivot_accepted) register_mismatch("lane", "lane_1.pivot_accepted");
+  if (dut.lane_2.pivot_accepted != twin.lane_2.pivot_accepted) register_mismatch("lane", "lane_2.pivot_accepted");
+  if (dut.lane_3.pivot_accepted != twin.lane_3.pivot_accepted) register_mismatch("lane", "lane_3.pivot_accepted");
   if (dut.lane_0.fill_valid != twin.lane_0.fill_valid) register_mismatch("lane", "lane_0.fill_valid");
   if (dut.lane_1.fill_valid != twin.lane_1.fill_valid) register_mismatch("lane", "lane_1.fill_valid");
   if (dut.lane_2.fill_valid != twin.lane_2.fill_valid) register_mismatch("lane", "lane_2.fill_valid");
@@ -815,4 +819,4 @@ task automatic compare_region_registers();
   if (dut.weight_port.staging != twin.weight_port.staging) register_mismatch("pixel", "weight_port.staging");
 endtask
 
-localparam int REGION_REGISTERS = 812;
+localparam int REGION_REGISTERS = 816;

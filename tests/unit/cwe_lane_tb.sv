@@ -80,6 +80,7 @@ module cwe_lane_tb;
             .scale_mantissa  (17'd0),
             .scale_shift     (7'd0),
             .pivot_valid     (unused_single[0][l]),
+            .pivot_accepted  (unused_single[7][l]),
             .pivot_value     (pivot_value),
             .row_read        (unused_single[1][l]),
             .row_index       (row_index),

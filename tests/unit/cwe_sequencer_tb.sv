@@ -27,6 +27,7 @@ module cwe_sequencer_tb;
     logic [15:0] exponent_row = '0;
     logic [23:0] exponent_bits = '0;
     logic [3:0]  pivot_valid = '0;
+    logic [3:0]  pivot_accepted = '0;
     logic [191:0] pivot_value = '0;
     logic [3:0]  report_valid = '0;
     logic [15:0] report_row = '0;
@@ -149,6 +150,7 @@ module cwe_sequencer_tb;
         .exponent_row        (exponent_row),
         .exponent_bits       (exponent_bits),
         .pivot_valid         (pivot_valid),
+        .pivot_accepted      (pivot_accepted),
         .pivot_value         (pivot_value),
         .report_valid        (report_valid),
         .report_row          (report_row),
@@ -310,8 +312,10 @@ module cwe_sequencer_tb;
             repeat (k + 3) @(negedge clk);
             pivot_valid[k % 4] = 1'b1;
             pivot_value[48*(k%4)+:48] = k == fail_column ? 48'd65535 : 48'd500000000;
+            pivot_accepted[k % 4] = k != fail_column;
             @(negedge clk);
             pivot_valid = '0;
+            pivot_accepted = '0;
             if (k == fail_column) begin
                 repeat (3) @(negedge clk);
                 if (phase != 3'd0 || !pivot_failed || pivot_column != 4'(k)) begin
