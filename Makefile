@@ -171,8 +171,11 @@ ECO_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/zeballos_cwe/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/zeballos_cwe/$(ECO_VARIANT)
 ECO_SCRIPTS = $(abspath $(ECO_RESULTS))/scripts
 ECO_COPIED = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_1_floorplan.odb 3_place.odb clock_period.txt scan_chains.txt
+# The electrical margins are 25%: on release run 15 the sign-off extraction
+# gave a pin 340.6 fF that the flow's own gave 300 fF after the hold
+# session's route, which the first session had repaired to its 10% margin.
 ECO_SETTINGS = CWE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) CWE_ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-	CWE_ECO_SLEW_MARGIN=10 CWE_ECO_CAP_MARGIN=10 \
+	CWE_ECO_SLEW_MARGIN=25 CWE_ECO_CAP_MARGIN=25 CWE_ECO_SETUP_MARGIN=0.3 \
 	CWE_ECO_HOLD_MARGIN=0.05 CWE_ECO_SETUP_PASSES=10 CWE_ECO_ELECTRICAL_BUFFER=sg13g2_buf_8 \
 	CWE_ECO_ANTENNA_ROUNDS=4 CWE_ECO_CLOCK_LEAF_DISTANCE=150 \
 	CWE_ECO_SETUP_WIRE_SLEW=0.8 CWE_ECO_MAX_DISPLACEMENT=30 CWE_ECO_MAX_HOLD_DISPLACEMENT=60 \

@@ -138,6 +138,11 @@ export CWE_CTS_GATE_CLUMP = 200
 export CWE_CTS_GATE_SPAN = 800
 export CWE_CTS_GATE_SINKS = 32
 export CWE_CTS_MAX_FANOUT = 8
+# A register more than 300 um from the buffer that drives its clock net goes
+# behind a leaf buffer of its own (flow/clock_reach.tcl). On release run 16's
+# tree that moved 12 registers, among them the four operand select loads
+# that hung on trunk nets 600 um away.
+export CWE_CTS_SINK_REACH = 300
 # After the tree, each SRAM's clock pins move up their own chain of delay
 # buffers until they lead the registers by at most 0.25 ns at the slow
 # corner, within the 0.3 ns that the plan allows. The read paths and hold at

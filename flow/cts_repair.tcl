@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 source [file join [file dirname [info script]] clock_fanout.tcl]
+source [file join [file dirname [info script]] clock_reach.tcl]
 
 # The port budgets count from the mean clock arrival at the port registers,
 # which is known only once the tree is built, so the SDC is read again here

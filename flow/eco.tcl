@@ -201,9 +201,12 @@ $::env(CWE_ECO_ELECTRICAL_BUFFER)"
 # buffered at its driver, unless a strong buffer drives it already. On the
 # release database of 7d392b9 that was 47 nets on 628 failing endpoints,
 # the long wire from the wgt_ready port to its clock gates among them.
+# Both work to CWE_ECO_SETUP_MARGIN, since the sign-off extraction of
+# release run 15 gave its worst flow path (lane 0 into the pixel norm's
+# sum) 0.20 ns less slack than the flow's own.
 set slow_wires [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max 0.0] {
+                  -slack_max $::env(CWE_ECO_SETUP_MARGIN)] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "input"} {
@@ -220,7 +223,7 @@ foreach name [dict keys $slow_wires] {
     incr wires [eco_buffer_at_driver $name "setup wire" {sg13g2_buf_8 sg13g2_buf_16}]
 }
 puts "ECO setup wire: $wires buffers at drivers of [dict size $slow_wires] slow nets"
-repair_timing -setup -setup_margin 0.0 -sequence sizeup,swap -repair_tns 100 \
+repair_timing -setup -setup_margin $::env(CWE_ECO_SETUP_MARGIN) -sequence sizeup,swap -repair_tns 100 \
     -max_passes $::env(CWE_ECO_SETUP_PASSES) -verbose
 
 # Displacement check

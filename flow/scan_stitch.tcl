@@ -69,6 +69,31 @@ proc inside_input_net {port} {
     return $net
 }
 
+# Net that an unused scan port reaches past a buffer of its own. The port
+# buffering step skips a port with no load, and the first flop of a chain
+# would otherwise take the port straight to its scan input.
+proc scan_input_net {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [new_net $port]
+        $bterm connect $net
+    }
+    if {[llength [$net getITerms]] > 0} {
+        return [inside_input_net $port]
+    }
+    set name [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${name}_scan_buffer"]
+    set inside [new_net "${name}_scan_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inside
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $inside
+}
+
 proc new_net {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -205,7 +230,7 @@ foreach {clock count} [list clk $::env(CWE_SCAN_CHAINS_CLK) hclk $::env(CWE_SCAN
     incr first_port $count
 }
 
-set scan_enable [inside_input_net scan_en]
+set scan_enable [scan_input_net scan_en]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach {index clock flops} $plan {
@@ -230,7 +255,7 @@ foreach {index clock flops} $plan {
     }
     set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
-    set previous [inside_input_net "scan_in\[$index\]"]
+    set previous [scan_input_net "scan_in\[$index\]"]
     set length 0.0
     set position ""
     foreach inst $flops {
