@@ -138,6 +138,7 @@ commit and listed here.
 | 14c6ded | region clock gates for each lane, each tile channel, the pixel datapath and the weight staging register, each with its own enable flip-flop and an eight-cycle hold; the tile channel's buffer bit loads only with a write | idle 27.5% and prescan 64.2% of full load on release run 6's final netlist (pending rows `power_idle_ratio` and `power_prescan_ratio`); design review G1 to G14 |
 | a73b143 | pixel norm: the multiplicands `factor_real` and `factor_imag` are registers loaded with the operands (a weight takes `gain_next`), and the 68-bit select of `partial_real_sum` reads its own copy of the square flag (`operand_square_copy`, both flags `keep_copy`); results and port behaviour unchanged, the registers proved equal to the former selects by `make pixel-norm-proof` | release run 10's placement with the clock tree of d0c8f62 (slow corner, 5% OCV): the worst setup paths start at `pixel_norm.operand_square` and end at `partial_real_sum`, at -0.35 ns after the tree and -1.86 ns at global route (`partial_real_sum[21]`), with eight buffer levels (about 2 ns) on the flag's fanout into the multiplicand selects |
 | ac85eb2 | operands: each lane's sample bus is the OR of two registers, `sample_low` (coils 0 to 7) and `sample_high` (coils 8 to 15), each behind an 8:1 AND-OR over its half of the one-hot select, both loaded with every request; walk timing unchanged, the buses proved equal to the single register by `make operands-proof` (induction from a cycle in which both agree); assertions `sample_half_zero` and `sample_bus_selected`; bench (851, 72 and 48 cycles), mutants (the same five survivors), coverage, the assertion run, the four-state run and the lockstep run pass | release run 14's first global route: 773 congested gcells, 715 of them in the south strip under lane tile 2, where the words of all 16 coils converged on the sample muxes at the tile's west end (`runs/release_run_14.rst`); design review S1 to S11 |
+| e2072cd | lane and sequencer: each lane registers `pivot_accepted` with `pivot_valid` (high when the pivot it presents is at least 2^16), and the sequencer takes the flag of the lane it selects instead of testing the 48-bit sum; the decision, its cycle, the rsqrt request and the ports are unchanged; assertions `pivot_flag_matches_sum` and `pivot_test_unchanged`, each with a case that fires it; bench, mutants (the same five survivors), coverage, the assertion run, the proofs, the lockstep run, the four-state run and the lane and sequencer unit benches pass | release run 15's sign-off (func, slow corner): the worst setup path, -0.58 ns, runs from `lane_1.total_real[36]` through the sequencer's test of the sum into the phase, the lane flush and the clock-gate and region enables (`runs/release_run_15.rst`, section Sign-off); design review F1 to F14 |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
