@@ -265,4 +265,30 @@ clock-pin slew comes from registers on a level-3 trunk net,
 
 Not done in this run: an ECO for the shift hold and the trunk registers,
 which would need the ECO to read the shift mode's constraints and the tree
-to be mended; the stricter antenna deck on the final GDS.
+to be mended.
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck, made stricter as ``signoff help closing`` gives it
+(a gate counts as unprotected unless a diode of more than 0.16 um^2 is on
+its net), was run once on this run's final GDS after the sign-off, in
+KLayout on one thread (34 min 45 s, 7.6 GB)::
+
+    klayout -b -r strict.drc -rd input=.../eco/6_final.gds -rd topcell=zeballos_cwe -rd report=antenna.lyrdb
+
+It reports two nets, each on two gate polygons, both within the ratio of
+220 that the guidance lets stand against the limit of 200:
+
+===================================  ============================  =====================
+gate (final database)                rule                          cumulative ratio
+===================================  ============================  =====================
+``lane_3.fill_data[0]`` (flop)       Ant.b, Metal1 to Metal3 and   201.01 (Metal3 198.85)
+                                     up
+``_148690__split_1`` (clock gate)    Ant.b, Metal1 to Metal4 and   200.37 (Metal3 184.94)
+                                     up
+===================================  ============================  =====================
+
+``lane_3.fill_data[0]`` is one of the registers that the tree hung about
+600 um from its clock driver, which flow/clock_reach.tcl now puts behind a
+leaf buffer of its own. Release run 6's GDS gave one net at 200.65.

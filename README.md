@@ -95,7 +95,7 @@ final netlist (each shift run about 40 minutes).
 | clock-pin slew, typical corner | at most 150 ps | 531 ps at 8 of 18,156 pins | same |
 | global route | no overflow | 0 overflows, 0 congested gcells after the first route | release run 15 |
 | detailed route and DRC | no violations | 0 after seven rounds; sign-off DRC clean | release run 15 |
-| antenna | no violation | none after the ECO (one net before it) | sign-off on release run 15 |
+| antenna | no violation | none after the ECO (one net before it); the stricter deck of `signoff help closing` on the final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 15; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 15 |
 | slew and capacitance | within the Liberty limits | 5 slew and 20 capacitance pins over at the slow corner | sign-off on release run 15 |
 | static IR drop | at most 1.6% at full load (2% at 1.25 times) | 0.93% (11.2 mV) on VDD, 0.87% on VSS, static, fed at the five locked points per rail | sign-off `ir` on release run 15 before its ECO; passed after it |
