@@ -84,7 +84,9 @@ be at most 15 um wide, because the kit's TM2.bR rule asks for 5 um between
 TopMetal2 lines wider than 5 um that run side by side for over 50 um. The drops of the two levels add.
 The specification allows 2% at 1.25 times full-load power, which is 1.6% at
 full load, and the block's grid is sized for 1.2%, so the chip's grid from its
-pads to the feed points must stay below 0.4% at full-load power.
+pads to the feed points must stay below 0.4% at full-load power. The
+sign-off of release run 15 gave 0.93% on VDD and 0.87% on VSS at full-load
+power from the five feed points of each rail.
 
 Power by window
 ---------------
@@ -92,45 +94,48 @@ Power by window
 The windows are those of the workload run of the testbench: idle is the
 clock running with no prescan and no pixels, prescan the accumulation of the
 sample vectors, and full load imaging with every lane busy while the next
-tile loads. The last figures on a final netlist come from release run 6
+tile loads. The last figures on a final netlist come from release run 15
 (``make power-final`` in its ``make signoff``: typical corner, extracted
-wires, clock tree, every pin annotated), before the region gates, the lane
-changes and the lighter clock tree:
+wires, clock tree, every pin annotated; ``runs/release_run_15.rst``):
 
 ==========  ============  ============  ===========  ==============
 window      cells (mW)    macros (mW)   total (mW)   cells against
                                                      full load
 ==========  ============  ============  ===========  ==============
-idle        43.9          0.6           44.5         27.5%
-prescan     102.4         20.6          123.0        64.2%
-full load   159.6         18.0          177.6        100%
+idle        18.6          0.6           19.2         13.6%
+prescan     75.5          20.6          96.1         55.2%
+full load   136.7         18.0          154.7        100%
 ==========  ============  ============  ===========  ==============
 
-The specification's limits are 15% for idle and 40% for prescan, so both
-are open. The inverse and tile banks are never enabled in prescan (the
-assertion run checks it at their pins). On the synthesised netlist of the
-current RTL, without wires or tree, idle is 3.9% and prescan 44.8%
-(``runs/power/region_gates.rst``). On release run 12's database after the
-clock tree (a43eb40, placement wires, without the pixel norm change of
-a73b143) the cells take 15.8, 66.8 and 126.0 mW, so idle is 12.5% and
-prescan 53.0% (``runs/power/tree_release12.rst``). The final figures of
-the current RTL are not known yet.
+The specification's limits are 15% for idle and 40% for prescan, so idle
+passes and prescan is open. The inverse and tile banks are never enabled in
+prescan (the assertion run checks it at their pins). Release run 6, before
+the region gates, the lane changes and the lighter clock tree, gave 27.5%
+and 64.2%.
 
 Open items
 ----------
 
 Each item stands in ``signoff/pending`` with its figure. The block is not
-signed off.
+signed off. The figures are those of release run 15's sign-off after its
+ECO (``runs/release_run_15.rst``):
 
-* Setup at the slow corner: -2.42 ns on release run 6 (broadcast control
-  into the lanes and the lane adders, both changed in the RTL since).
-* Hold: -49 ps at the fast corner on four BIST inputs of tile bank 7 on
-  release run 6.
-* Port-register skew 1.03 ns against 0.5 ns, and clock-pin slew over 150 ps
-  at four pins at the typical corner, on release run 6.
-* Slew and capacitance over their limits at 34 and 54 pins at the slow
-  corner on release run 6.
-* Both power ratios, as above.
+* Setup at the slow corner in ``func`` and ``mbist``: -0.58 ns at 208 of
+  39,559 endpoints. The worst paths ran from a lane's pivot sum through the
+  sequencer's floor test into the phase and the clock-gate enables, which
+  e2072cd moves into the lanes. The others are the lanes' results into the
+  pixel norm's sum, the sequencer's broadcast registers into the lanes and
+  the rsqrt's operand select, each under 0.5 ns.
+* Hold: -33 ps in ``shift`` at the fast corner at 25 sample-port inputs,
+  which the flow did not see because its constraints took the ``func``
+  minimum input delay (corrected in a403b89).
+* Clock-pin slew over 150 ps at eight pins at the typical corner (531 ps),
+  registers that the tree hung on a trunk net 600 um from its buffer
+  (flow/clock_reach.tcl since e592d38).
+* Slew and capacitance over their limits at 5 and 20 pins at the slow
+  corner, and four ``scan_in`` ports without a buffer (flow/scan_stitch.tcl
+  buffers them since e592d38).
+* The prescan power ratio, as above.
 
 Hand-off views
 --------------
@@ -157,9 +162,9 @@ CORNER is ``slow``, ``fast`` or ``typ`` and MODE is ``func``, ``shift`` or
 ``mbist``. The platform has one set of extraction rules, so the three SPEF
 files hold the same wires. Each port budget in the SDC counts from one
 register clock pin, the one nearest the mean clock arrival at the slow
-corner. On release run 6 those registers lie 0.2 ps (``clk``) and 5.6 ps
-(``hclk``) from the mean at the slow corner, 19.1 and 7.7 ps at the fast
-corner and 12.7 and 1.4 ps at the typical corner.
+corner. On release run 15's views those registers lie 0.1 ps (``clk``)
+and 42.4 ps (``hclk``) from the mean at the slow corner, 2.7 and 18.4 ps at
+the fast corner and 1.8 and 26.8 ps at the typical corner.
 
 Read-back
 ~~~~~~~~~
@@ -188,8 +193,11 @@ timing models  OpenSTA     the late and early model of a corner with its cells, 
 
 The compared ports are ``hsel`` and ``hrdata[0]``, ``smp_data[0]`` and
 ``smp_ready``, ``sens_tdata[0]`` and ``sens_tready``, ``wgt_ready`` and
-``wgt_data[0]``, and ``scan_in[0]`` and ``scan_out[0]``. On release run 6's
-views every check passes (``runs/views_readback.rst``).
+``wgt_data[0]``, and ``scan_in[0]`` and ``scan_out[0]``. On release run
+15's views every check passes, and the models of every corner are never
+optimistic and at most 25 ps pessimistic (``make views-readback`` in its
+``make signoff``, ``runs/release_run_15.rst``). Release run 6's views gave
+the same result with at most 18 ps (``runs/views_readback.rst``).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -250,8 +258,9 @@ A top that times the block against the models must:
   instance), because the models already carry the block's variation and the
   top's own 5% would count it twice.
 
-On release run 6's views, every port of the block was compared at every
-corner with the SDC's drivers and loads (``runs/views_readback.rst``). No arc
+On release run 6's views, the last compared over every port in this way,
+every port of the block was compared at every corner with the SDC's drivers
+and loads (``runs/views_readback.rst``). No arc
 was optimistic, and the models were at most 18 ps pessimistic (a
 clock-to-output). At the slow corner the inputs were also compared behind
 ``sg13g2_buf_1``, ``sg13g2_buf_16`` and ``sg13g2_buf_4`` with a 0.5 ns ramp
