@@ -98,6 +98,14 @@ release run 15, route      ac85eb2  5_1            -1.67       -53.21     -0.43 
 release run 15, routed     ac85eb2  6_report       -2.74       -128.6     -0.31      0         0          flow's extraction; sign-off before ECO -3.76 ns
 release run 15, ECO        ac85eb2  eco 6_report   -0.28       -3.09      +0.043     0         0          flow's extraction; hold met, 2 cap pins
 release run 15, sign-off   ac85eb2  sign-off       -0.58       -34.0      -0.033     0         0          SIGNOFF OPEN, 26 passed; hold miss in shift only
+release run 16, route      b37f00a  5_1            -0.61       -21.9      -0.15      0         n/a        same tree as release run 15; restarted here
+release run 16, routed     b37f00a  6_report       -4.22       -146.3     -0.33      0         0          flow's extraction
+release run 16, ECO        b37f00a  eco 6_report   -0.27       -2.53      +0.022     0         0          flow's extraction; hold met
+release run 16, sign-off   b37f00a  sign-off       -0.47       -22.5      +0.025     0         0          SIGNOFF OPEN, 26 passed; hold met in every mode
+release run 17, place      e592d38  3_place        0.00        0.00       n/a        n/a       n/a        pivot flag in the lanes; flow changes of e592d38
+release run 17, tree       e592d38  4_cts          -0.07       -0.25      +0.05      n/a       n/a        7 far registers behind 7 leaf buffers
+release run 17, route      e592d38  5_1            -1.35       -28.1      -0.06      0         n/a        -0.54 ns at the repair's end (rsqrt.square)
+release run 17, routed     e592d38  6_report       -2.10       -114.8     not read   0         0          flow's extraction
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers
