@@ -9,7 +9,7 @@ SNR-optimal weights w = L^-1 s / |L^-1 s|^2. It is one flat block,
 `zeballos_cwe`, in IHP SG13G2 at 136 MHz with four multiply-accumulate lanes and
 16 SRAM macros.
 
-![final layout of release run 15](runs/floorplan/layout.png)
+![final layout of release run 17](runs/floorplan/layout.png)
 
 The design is described in `doc/specification.rst`, its ports, registers,
 commands and resets in `doc/interface.rst`, and the review findings with the
@@ -21,25 +21,27 @@ The RTL, the bit-exact model, the testbench and the whole flow are in place,
 with a routed-database ECO stage, the hand-off views and the project's own
 final checks. The design is **not signed off**.
 
-The last verdict is that of release run 15 (`make signoff` from a clean
-clone of ac85eb2 with an empty build, eight flow threads;
-`runs/release_run_15.rst`), on the final database after its ECO:
+The last verdict is that of release run 17 (`make signoff` from a clean
+clone of e592d38 with an empty build, eight flow threads;
+`runs/release_run_17.rst`), on the final database after its ECO:
 SIGNOFF OPEN, 26 checks passed, with slack, clocks and electrical open
-and each on a row of `signoff/pending`. DRC, LVS,
-antennas, equivalence, crossings, the grid, static IR drop (0.93%),
-port-register skew (0.375 ns) and the sign-off gate-level runs pass. What is
-left:
+and each on a row of `signoff/pending`. Hold is met in every mode, and DRC,
+LVS, antennas, equivalence, crossings, the grid, static IR drop (0.93%), the
+port buffers and the sign-off gate-level runs pass. What is left:
 
-| open item | release run 15 after its ECO | cause |
+| open item | release run 17 after its ECO | cause |
 |---|---|---|
-| setup, slow corner, func and mbist | -0.58 ns, 208 of 39,559 endpoints, TNS -34 ns | lane registers into copies of the lanes' clock gates (`lane_1.total_real[36]` to `_148479__split_1/GATE`); gate enables see their gate's early clock |
-| hold | -33 ps in shift at the fast corner, 25 endpoints (`smp_data[127]` to `sample_port.vector[127]`) | the flow's constraints took func's 0.1 ns minimum input delay, while shift has none; corrected in a403b89 for the next run |
-| clock-pin slew, typical corner | 531 ps at `operands.select_load[1]/CLK`, 8 pins over 150 ps | registers hanging off a level-3 trunk net 600 um from its driver |
-| slew and capacitance | 5 slew pins (2.55 against 2.51 ns), 20 capacitance pins (341 against 300 fF) at the slow corner | long wires left after the ECO's electrical repair |
-| prescan cell power (own check, final netlist) | 55.2% of full load, limit 40% | the lanes' prescan datapath (three attempts recorded) |
+| setup, slow corner, func and mbist | -0.74 ns, 107 of 39,572 endpoints, TNS -27.5 ns | the sequencer's broadcast `slot_column` into the lanes' bank addresses (one buffer on 442 fF, long wires after it), and the rsqrt's operand select with normalisation and seed table in one cycle, clocked 0.9 ns late |
+| port-register skew | 0.534 ns at 64 of 1,713 `clk` port registers (limit 0.5 ns) | sample-port registers 0.53 ns after the mean arrival |
+| clock-pin slew, typical corner | 258 ps at 1 of 18,160 pins | `sequencer.stream_abort` (release run 15: 8 pins, 531 ps) |
+| slew and capacitance | 9 slew pins (SRAM BIST inputs, 0.634 against 0.595 ns), 16 capacitance pins (338 against 300 fF) at the slow corner | long wires left after the ECO's electrical repair, which sees no extracted wire on the nets it adds |
+| prescan cell power (own check, final netlist) | 55.2% of full load on release run 15, 55.1% on release run 16, limit 40% | the lanes' prescan datapath (three attempts recorded) |
 
-Idle cell power on the final netlist is 13.6%, within its 15% limit, for the
-first time. Earlier runs:
+Release run 16 (b37f00a, `runs/release_run_16.rst`) has the better setup
+figure, -0.47 ns at 161 endpoints, on the RTL before the pivot change; its
+other open items are those of release run 15 without the shift hold miss.
+Idle cell power on the final netlist is 13.6% on release run 15 and 13.7% on
+release run 16, within its 15% limit. Earlier runs:
 
 | run | commit | reached | figures | record |
 |---|---|---|---|---|
@@ -53,6 +55,8 @@ first time. Earlier runs:
 | release run 13 | 8848af2 | global route's first route, not converging (4,330 congested gcells after round 30); died with the session | utilisation 46.94%, placement -1.27 ns (lane buffers of global placement pushed out of the lane regions, `runs/lane_buffers.rst`), tree -1.71 ns, TNS -67.9 ns | `runs/release_run_12.rst` (section Release run 13) |
 | release run 14 | a7e1201, 41d967f from the ECO | detailed route: 1,488 violations after its 12 rounds, 1,487 of them under lane tile 2; antenna rounds at this writing | placement -0.44 ns, tree -0.56 ns (1,645 hold cells), global route 773 congested gcells (715 under lane tile 2), -1.57 ns and hold -0.25 ns after repair | `runs/release_run_14.rst` |
 | release run 15 | ac85eb2 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open (before the ECO: FAIL, 25 passed, antenna and record failed) | placement -0.01 ns, tree -0.44 ns, global route 0 congested gcells, detailed route 0 violations in 57 min, sign-off setup -0.58 ns | `runs/release_run_15.rst` |
+| release run 16 | b37f00a | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open; restarted from its global route after the session ended | sign-off setup -0.47 ns, hold met in every mode, clock-pin slew 458 ps, idle 13.7%, prescan 55.1% | `runs/release_run_16.rst` |
+| release run 17 | e592d38 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open | placement 0.00 ns, tree -0.07 ns, routed -2.10 ns, ECO -0.45 ns (flow), sign-off setup -0.74 ns, hold met, port buffers pass | `runs/release_run_17.rst` |
 
 Release run 15 is the first run of the sample buses split by coil half
 (ac85eb2), whose reason was release run 14's global route: 773 congested
@@ -85,28 +89,30 @@ final netlist (each shift run about 40 minutes).
 | sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
 | pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
 | last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 5ca4b34 |
-| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.01 ns (TNS -0.12 ns) | release run 15 at ac85eb2 |
-| cells | about 32,000 (bar 182,000 synthesised) | 96,517 synthesised (sign-off's count) | release run 15 at ac85eb2 |
+| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | 0.00 ns (TNS 0.00 ns) | release run 17 at e592d38 |
+| cells | about 32,000 (bar 182,000 synthesised) | 96,785 synthesised (sign-off's count) | release run 17 at e592d38 |
 | outline | 2:1, fixed at RTL freeze from 46% | die 3,597.60 x 1,799.28 um, utilisation 47.05% | release run 15 at ac85eb2 |
 | lane channel density | at most 60% | 58.3% to 59.1% between the banks | `make floorplan-figures` on a trial placement of 6de4ae1 (figures not committed) |
-| setup at sign-off, slow corner | WNS >= 0 | -0.58 ns, 208 of 39,559 endpoints (lane registers into copies of the lanes' clock gates) | sign-off on release run 15 after its ECO |
-| hold at sign-off | >= 0 at every corner | -33 ps in shift at the fast corner on 25 endpoints (`smp_data` into the sample port); met in func and mbist | same |
-| port-register skew | at most 0.5 ns | 0.375 ns | same |
-| clock-pin slew, typical corner | at most 150 ps | 531 ps at 8 of 18,156 pins | same |
-| global route | no overflow | 0 overflows, 0 congested gcells after the first route | release run 15 |
-| detailed route and DRC | no violations | 0 after seven rounds; sign-off DRC clean | release run 15 |
-| antenna | no violation | none after the ECO (one net before it); the stricter deck of `signoff help closing` on the final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 15; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 15 |
-| slew and capacitance | within the Liberty limits | 5 slew and 20 capacitance pins over at the slow corner | sign-off on release run 15 |
-| static IR drop | at most 1.6% at full load (2% at 1.25 times) | 0.93% (11.2 mV) on VDD, 0.87% on VSS, static, fed at the five locked points per rail | sign-off `ir` on release run 15 before its ECO; passed after it |
+| setup at sign-off, slow corner | WNS >= 0 | -0.74 ns, 107 of 39,572 endpoints (sequencer broadcast into the lanes, the rsqrt's operand select) | sign-off on release run 17 after its ECO |
+| hold at sign-off | >= 0 at every corner | met in every mode, +17 ps at the fast corner | same |
+| port-register skew | at most 0.5 ns | 0.534 ns, 64 of 1,713 `clk` port registers over (release run 16: 0.367 ns) | same |
+| clock-pin slew, typical corner | at most 150 ps | 258 ps at 1 of 18,160 pins | same |
+| global route | no overflow | 0 overflows, 0 congested gcells | release run 17 |
+| detailed route and DRC | no violations | 0; sign-off DRC clean | release run 17 |
+| antenna | no violation | none after the ECO (release run 17); the stricter deck of `signoff help closing` on the final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 15; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 17 |
+| slew and capacitance | within the Liberty limits | 9 slew and 16 capacitance pins over at the slow corner, 2 capacitance pins at the typical corner | sign-off on release run 17 |
+| static IR drop | at most 1.6% at full load (2% at 1.25 times) | 0.93% on VDD, static, fed at the five locked points per rail | sign-off `ir` on release run 17 after its ECO |
 | idle cell power | at most 15% of full load | 13.6% (final netlist, extracted wires, clock tree in) | `make power-final` on release run 15 |
 | prescan cell power | at most 40% of full load | 55.2% (final netlist, extracted wires, clock tree in) | same |
 
-Closed on release run 15: the size bar, placed setup, the outline goal,
-global and detailed route, DRC, LVS, antennas, static IR drop, port-register
-skew and idle power. The lane channel density is from an earlier trial.
-Open: setup, hold in shift, clock-pin slew, slew and capacitance, and the
-prescan power ratio.
+Closed on release run 17: the size bar, placed setup, the outline goal,
+global and detailed route, DRC, LVS, antennas, static IR drop, hold in every
+mode and the port buffers; idle power on release runs 15 and 16. The lane
+channel density is from an earlier trial. Open: setup, port-register skew,
+clock-pin slew, slew and capacitance, and the prescan power ratio. The
+power figures of release run 17's own checks are not in this table (see its
+record).
 
 The outline is fixed at RTL freeze and is a constant of the flow: die
 3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
@@ -287,7 +293,9 @@ lockstep runs pass again. Neither change has been through a layout run yet.
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
 four chains side by side) passed at commit b37f00a in 19 min 25 s with
 six cores for its flow and sign-off chains, while the placement of a release
-run shared the machine, and at ac85eb2 in 20 min 35 s with three cores.
+run shared the machine, at ac85eb2 in 20 min 35 s with three cores, and at
+a3d7d66 in 26 min 58 s with three cores while two layout runs and a KLayout
+antenna run shared the machine.
 Earlier it passed at f248764 in 25 min 8 s and at 9e7549d in 26 min 59 s.
 Only the run at b37f00a is within the 20 minutes that the specification
 aims at. Every CI time
