@@ -117,24 +117,20 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` with its figure. The block is not
-signed off. The figures are those of release run 15's sign-off after its
-ECO (``runs/release_run_15.rst``):
+signed off. The figures are those of release run 17's sign-off after its
+ECO (``runs/release_run_17.rst``), in which hold is met in every mode and
+the port buffers pass:
 
-* Setup at the slow corner in ``func`` and ``mbist``: -0.58 ns at 208 of
-  39,559 endpoints. The worst paths ran from a lane's pivot sum through the
-  sequencer's floor test into the phase and the clock-gate enables, which
-  e2072cd moves into the lanes. The others are the lanes' results into the
-  pixel norm's sum, the sequencer's broadcast registers into the lanes and
-  the rsqrt's operand select, each under 0.5 ns.
-* Hold: -33 ps in ``shift`` at the fast corner at 25 sample-port inputs,
-  which the flow did not see because its constraints took the ``func``
-  minimum input delay (corrected in a403b89).
-* Clock-pin slew over 150 ps at eight pins at the typical corner (531 ps),
-  registers that the tree hung on a trunk net 600 um from its buffer
-  (flow/clock_reach.tcl since e592d38).
-* Slew and capacitance over their limits at 5 and 20 pins at the slow
-  corner, and four ``scan_in`` ports without a buffer (flow/scan_stitch.tcl
-  buffers them since e592d38).
+* Setup at the slow corner in ``func`` and ``mbist``: -0.74 ns at 107 of
+  39,572 endpoints. The worst paths start at the sequencer's broadcast
+  register ``slot_column``, which reaches all four lanes' bank addresses
+  through one buffer, and at the rsqrt's operand select, which is followed
+  by the normalisation and the seed table in the same cycle.
+* Port-register skew: 0.534 ns against 0.5 ns at 64 of the sample port's
+  registers.
+* Clock-pin slew over 150 ps at one pin at the typical corner (258 ps).
+* Slew over its limit at nine SRAM BIST inputs and capacitance at 16 pins
+  at the slow corner.
 * The prescan power ratio, as above.
 
 Hand-off views
