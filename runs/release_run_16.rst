@@ -65,3 +65,18 @@ of release run 15; e2072cd moves the floor test into the lanes. The
 clock-pin slew, the electrical misses and the port buffers have the causes
 found on release run 15, and e592d38 changes the flow for each; this run
 has neither change.
+
+Own checks of make signoff
+--------------------------
+
+On the ECO database every own check of make signoff passed except the
+prescan power window: the view read-back (Liberty never optimistic and at
+most 25 ps pessimistic at each corner), region clocks, the final floorplan,
+TopMetal2, the RTL and gate-level four-state runs, scan shift through every
+chain, the gate-level BIST, and the SDF-annotated shift and BIST runs at the
+slow and fast corners. Power on the final netlist (typical corner, extracted
+wires, clock tree in)::
+
+    idle/full_load standard-cell power 13.7% (within 15%)
+    prescan/full_load standard-cell power 55.1% (over 40%)
+    POWER WINDOWS FAIL (prescan 55.1% > 40%)
