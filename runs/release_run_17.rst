@@ -106,3 +106,23 @@ clock-pin slew fell from 8 pins at 458 to 531 ps to one pin at 258 ps, and
 the capacitance count fell little (19 to 16), since the ECO's electrical
 repair still sees no extracted wire on the nets it adds. The port-register
 skew is new: 64 of the sample port's registers sit 0.53 ns after the mean.
+
+Own checks of make signoff
+--------------------------
+
+On the ECO database the view read-back (Liberty never optimistic and at most
+25 ps pessimistic at each corner), region clocks, the final floorplan,
+TopMetal2, the RTL and gate-level four-state runs, scan shift through every
+chain and the gate-level BIST pass. Power on the final netlist (typical
+corner, wires extracted into the hand-off SPEF, ``+test=workload``)::
+
+    window        from ns      to ns   cells mW  macros mW   total mW  pins %
+    idle            408.0     6408.0     18.503      0.613     19.116  100.00
+    prescan        6567.0    22972.0     75.084     20.555     95.639  100.00
+    full_load     75165.0   165129.0    137.558     17.966    155.525  100.00
+
+    idle/full_load standard-cell power 13.5% (within 15%)
+    prescan/full_load standard-cell power 54.6% (over 40%)
+
+The SDF-annotated shift and BIST runs (``make gate-sdf``) had not finished
+when this record was written.

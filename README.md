@@ -35,13 +35,13 @@ port buffers and the sign-off gate-level runs pass. What is left:
 | port-register skew | 0.534 ns at 64 of 1,713 `clk` port registers (limit 0.5 ns) | sample-port registers 0.53 ns after the mean arrival |
 | clock-pin slew, typical corner | 258 ps at 1 of 18,160 pins | `sequencer.stream_abort` (release run 15: 8 pins, 531 ps) |
 | slew and capacitance | 9 slew pins (SRAM BIST inputs, 0.634 against 0.595 ns), 16 capacitance pins (338 against 300 fF) at the slow corner | long wires left after the ECO's electrical repair, which sees no extracted wire on the nets it adds |
-| prescan cell power (own check, final netlist) | 55.2% of full load on release run 15, 55.1% on release run 16, limit 40% | the lanes' prescan datapath (three attempts recorded) |
+| prescan cell power (own check, final netlist) | 54.6% of full load (release run 16: 55.1%), limit 40% | the lanes' prescan datapath (three attempts recorded) |
 
 Release run 16 (b37f00a, `runs/release_run_16.rst`) has the better setup
 figure, -0.47 ns at 161 endpoints, on the RTL before the pivot change; its
 other open items are those of release run 15 without the shift hold miss.
-Idle cell power on the final netlist is 13.6% on release run 15 and 13.7% on
-release run 16, within its 15% limit. Earlier runs:
+Idle cell power on the final netlist is 13.5% on release run 17 (13.7% on
+release run 16), within its 15% limit. Earlier runs:
 
 | run | commit | reached | figures | record |
 |---|---|---|---|---|
@@ -103,16 +103,14 @@ final netlist (each shift run about 40 minutes).
 | LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 17 |
 | slew and capacitance | within the Liberty limits | 9 slew and 16 capacitance pins over at the slow corner, 2 capacitance pins at the typical corner | sign-off on release run 17 |
 | static IR drop | at most 1.6% at full load (2% at 1.25 times) | 0.93% on VDD, static, fed at the five locked points per rail | sign-off `ir` on release run 17 after its ECO |
-| idle cell power | at most 15% of full load | 13.6% (final netlist, extracted wires, clock tree in) | `make power-final` on release run 15 |
-| prescan cell power | at most 40% of full load | 55.2% (final netlist, extracted wires, clock tree in) | same |
+| idle cell power | at most 15% of full load | 13.5% (final netlist, extracted wires, clock tree in) | `make power-final` on release run 17 |
+| prescan cell power | at most 40% of full load | 54.6% (final netlist, extracted wires, clock tree in) | same |
 
 Closed on release run 17: the size bar, placed setup, the outline goal,
 global and detailed route, DRC, LVS, antennas, static IR drop, hold in every
-mode and the port buffers; idle power on release runs 15 and 16. The lane
-channel density is from an earlier trial. Open: setup, port-register skew,
-clock-pin slew, slew and capacitance, and the prescan power ratio. The
-power figures of release run 17's own checks are not in this table (see its
-record).
+mode, the port buffers and idle power. The lane channel density is from an
+earlier trial. Open: setup, port-register skew, clock-pin slew, slew and
+capacitance, and the prescan power ratio.
 
 The outline is fixed at RTL freeze and is a constant of the flow: die
 3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
