@@ -94,17 +94,17 @@ Power by window
 The windows are those of the workload run of the testbench: idle is the
 clock running with no prescan and no pixels, prescan the accumulation of the
 sample vectors, and full load imaging with every lane busy while the next
-tile loads. The last figures on a final netlist come from release run 15
+tile loads. The last figures on a final netlist come from release run 17
 (``make power-final`` in its ``make signoff``: typical corner, extracted
-wires, clock tree, every pin annotated; ``runs/release_run_15.rst``):
+wires, clock tree, every pin annotated; ``runs/release_run_17.rst``):
 
 ==========  ============  ============  ===========  ==============
 window      cells (mW)    macros (mW)   total (mW)   cells against
                                                      full load
 ==========  ============  ============  ===========  ==============
-idle        18.6          0.6           19.2         13.6%
-prescan     75.5          20.6          96.1         55.2%
-full load   136.7         18.0          154.7        100%
+idle        18.5          0.6           19.1         13.5%
+prescan     75.1          20.6          95.6         54.6%
+full load   137.6         18.0          155.5        100%
 ==========  ============  ============  ===========  ==============
 
 The specification's limits are 15% for idle and 40% for prescan, so idle
