@@ -293,7 +293,8 @@ four chains side by side) passed at commit b37f00a in 19 min 25 s with
 six cores for its flow and sign-off chains, while the placement of a release
 run shared the machine, at ac85eb2 in 20 min 35 s with three cores, and at
 a3d7d66 in 26 min 58 s with three cores while two layout runs and a KLayout
-antenna run shared the machine.
+antenna run shared the machine, and at 7a9478c (records on top of a3d7d66)
+in 24 min 28 s with three cores beside release run 17's checks.
 Earlier it passed at f248764 in 25 min 8 s and at 9e7549d in 26 min 59 s.
 Only the run at b37f00a is within the 20 minutes that the specification
 aims at. Every CI time
