@@ -124,5 +124,7 @@ corner, wires extracted into the hand-off SPEF, ``+test=workload``)::
     idle/full_load standard-cell power 13.5% (within 15%)
     prescan/full_load standard-cell power 54.6% (over 40%)
 
-The SDF-annotated shift and BIST runs (``make gate-sdf``) had not finished
-when this record was written.
+The SDF-annotated shift and BIST runs (``make gate-sdf``) pass at the slow
+and fast corners (BIST done 12,835 ``clk`` cycles after the command, with a
+clear result, at both). make signoff ends with an error because the prescan
+power window fails.
