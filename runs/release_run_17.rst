@@ -51,9 +51,11 @@ capacitance pins        52                     1                      2
 The ECO ended 0.18 ns worse than release run 16's (-0.27 ns). With the new
 margins, repair_design added 120 buffers (release run 16: 10) and the setup
 repair changed 550 cells (270), of which 35 could not be legalised within
-30 um and were undone (5 in release run 16), 26 of them buffers. The larger
-margins put more cells into the same rows, and the legaliser then took back
-more of the setup repair.
+30 um and were undone (5 in release run 16), 26 of them buffers. Two trials
+of the ECO's first session on this run's routed database with the former
+margins ended within 0.04 ns of it (``runs/eco_margins.rst``), so the
+margins are not what made the difference: the paths left here are ones
+that sizing cannot mend.
 
 Sign-off
 --------
