@@ -56,7 +56,9 @@ port             dir    description
 A tile is 128 pixels of four beats each, pixel 0 first. The stream port fills
 tile buffer A and B in turn. ``sens_tready`` is high when the engine is in
 FACTOR, EMIT or IMAGING and a tile buffer is free (or is being filled), or when
-the port is discarding. It is low in IDLE, PRESCAN and BIST and during reset.
+the port is discarding. ``sens_tready`` falls one cycle after the engine leaves
+FACTOR, EMIT or IMAGING, and a beat taken in that cycle belongs to the tile in
+progress. It is low during reset.
 
 * ``sens_tlast`` on beat 511: the tile is complete and is handed to IMAGING.
 * ``sens_tlast`` on an earlier beat, or beat 511 without ``sens_tlast``: the
@@ -100,9 +102,10 @@ AHB-Lite slave on ``hclk``: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
 ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``, ``hreadyout``,
 ``hresp``, ``hrdata[31:0]`` and the interrupt ``irq``. A transfer is taken
 when ``hsel && hready && htrans[1]``. Every register is a 32-bit word, and
-byte lanes and ``hsize`` are ignored. Unmapped addresses read 0 and ignore
-writes, with an OKAY response. Reads and writes of every register other than
-COMMAND complete with no wait state.
+byte lanes, ``hsize`` and ``haddr[1:0]`` are ignored, so an address is decoded
+by its word. Unmapped addresses read 0 and ignore writes, with an OKAY response.
+Bits outside the listed fields read 0 and ignore writes. Every read, and every
+write other than a COMMAND write, completes with no wait state.
 
 =======  ===========  ====  ======================================================
 offset   name         type  fields
@@ -110,14 +113,16 @@ offset   name         type  fields
 0x000    ID           RO    0x5A430100
 0x004    CONFIG       RW    [3:0] log2 of the prescan count n (5 to 10; writes
                             outside the range are clamped), [11:8] product shift
-                            s, [21:16] weight shift WX. Reset value 0x00000005.
+                            s, [21:16] weight shift WX (0 to 63). Reset value
+                            0x00000005.
 0x008    COMMAND      WO    [2:0]: 1 PRESCAN, 2 IMAGE, 3 STOP, 4 BIST. Reads 0.
-0x00C    STATUS       RO    [2:0] phase, [3] factor valid, [4] pivot failed,
-                            [5] ovf, [6] fsat, [7] tlast error, [8] BIST done,
-                            [9] BIST failed, [10] engine in reset,
-                            [15:12] column of the failed pivot
-0x010    IRQ_STATUS   W1C   [0] factor done, [1] pivot failed, [2] BIST done,
-                            [3] tlast error
+0x00C    STATUS       RO    [2:0] phase, [3] factor valid (set when row 15 of
+                            L^-1 is taken in EMIT), [4] pivot failed, [5] ovf,
+                            [6] fsat, [7] tlast error, [8] BIST done, [9] BIST
+                            failed, [10] engine in reset, [15:12] column of the
+                            failed pivot, 0 while [4] is clear
+0x010    IRQ_STATUS   W1C   [0] factor done (from factor valid), [1] pivot
+                            failed, [2] BIST done, [3] tlast error
 0x014    IRQ_ENABLE   RW    same bits; reset value 0
 0x018    ZERO_NORM    RO    [15:0] pixels with zero norm since the last PRESCAN,
                             saturating
@@ -127,11 +132,13 @@ offset   name         type  fields
 Phase codes: 0 IDLE, 1 PRESCAN, 2 FACTOR, 3 EMIT, 4 IMAGING, 5 BIST.
 
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An
-IRQ_STATUS bit is set when the matching engine event is seen in the ``hclk``
-domain, and a write of 1 clears it; if both happen in one cycle the bit stays
-set. STATUS bits come from the ``clk`` domain through two-stage synchronisers,
-so a read can see a phase change up to three ``hclk`` cycles late, and the
-phase field can read as a mix of old and new in the one cycle where it moves.
+IRQ_STATUS bit is set when its STATUS flag rises in the ``hclk`` domain, so a
+second tlast error before the next PRESCAN command or engine reset raises no
+interrupt, and a flag that is already high when ``hresetn`` ends raises none. A
+write of 1 clears the bit, and if both happen in one cycle the bit stays set.
+STATUS bits come from the ``clk`` domain through two-stage synchronisers,
+so a read can see a phase change up to three ``hclk`` cycles late, and STATUS
+can read as a mix of old and new bits in the one cycle where a field moves.
 ZERO_NORM follows the same path as a Gray code, so it counts a pixel at most
 four ``hclk`` cycles after that pixel's last weight leaves.
 
@@ -160,7 +167,8 @@ BIST       ignored                       ignored                         ignored
 =========  ============================  ==============================  ==========  ============
 
 A PRESCAN command takes n, s and WX from CONFIG, clears the factor valid, pivot,
-ovf, fsat and tlast flags and the zero-norm counter. An IMAGE command takes WX.
+ovf, fsat and tlast flags and the zero-norm counter. An IMAGE command that
+starts IMAGING takes WX. A command that the table marks ignored changes nothing.
 A command that leaves FACTOR or EMIT leaves the factor invalid. A BIST run
 leaves the factor invalid, and the engine returns to IDLE when it ends.
 Commands that abort a phase keep a weight beat already offered on the bus, and
@@ -185,12 +193,17 @@ R15). Either reset clears both halves of the command handshake.
 =======================  ========================================================
 event                    outcome
 =======================  ========================================================
-``rst_n`` low            engine to IDLE, factor invalid, all engine flags clear,
+``rst_n`` low            engine to IDLE, factor invalid, all engine flags,
+                         BIST_RESULT and the zero-norm count clear,
                          ``smp_ready``, ``sens_tready`` and ``wgt_valid`` low,
                          partial tiles and the offered weight beat dropped.
-                         Register file unchanged. COMMAND writes get ERROR from
-                         two ``hclk`` edges after ``rst_n`` falls until two
-                         ``hclk`` edges after the engine's reset ends.
+                         After the reset the stream port starts a new tile with
+                         the next beat it takes. Register file unchanged.
+                         COMMAND writes get ERROR from two ``hclk`` edges after
+                         ``rst_n`` falls. After the engine's reset ends, a
+                         COMMAND write gets ERROR for an address phase up to
+                         the first ``hclk`` edge, either response on the second
+                         and OKAY from the third.
 ``hresetn`` low          register file to reset values, ``irq`` low, a COMMAND
                          write in progress is abandoned. The engine keeps
                          running with the configuration it took with its last
