@@ -127,7 +127,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Testbench, mutants and coverage on the RTL
-function:
+function: $(FLOW_KIT_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 		--out build/signoff/function
 
@@ -137,7 +137,7 @@ global-place: $(FLOW_KIT_LIBS)
 
 # Constraints and taps on the placed database
 EARLY_PLACED ?= 3_place.odb
-early:
+early: $(FLOW_KIT_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(FLOW_RESULTS)/$(EARLY_PLACED) -j $(SIGNOFF_CORES)
 
 # Every check on the routed database, then the project's own checks. The
@@ -201,7 +201,7 @@ eco-finish: $(FLOW_KIT_LIBS)
 # SIGNOFF_RECORD=--record writes runs/signoff.csv from the run (a release
 # run); without it the record check compares the run with that file.
 SIGNOFF_RECORD ?=
-signoff-run:
+signoff-run: $(FLOW_KIT_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # Four-state run of the RTL after reset

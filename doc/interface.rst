@@ -40,6 +40,11 @@ when the walk is idle or in its last cycle (cycle 71 of the previous walk). So
 vectors are taken at most once every 72 cycles. ``smp_ready`` is low in every
 other phase and while ``rst_n`` or its synchroniser holds the engine.
 
+After a PRESCAN command ``smp_ready`` first rises two cycles after the engine
+takes the command. A command that meets a pixel in progress lets the pixel run
+to its end, and ``smp_ready`` then rises in the cycle after the pixel's 48
+cycles, at most 49 cycles after the command is taken.
+
 Sensitivity stream
 ------------------
 
@@ -65,13 +70,17 @@ progress. It is low during reset.
   tile is discarded, the ``tlast`` error flag is set, and in the second case
   beats are then discarded up to and including the next beat with
   ``sens_tlast``.
-* A command that leaves FACTOR, EMIT or IMAGING (PRESCAN, STOP, BIST) while a
-  tile is partly received discards it. AXI4-Stream does not let the source
+* A failed pivot keeps every tile and beat received before it, including a
+  beat taken in the cycle after the engine leaves FACTOR. They are imaged after
+  the next factor, and the port continues a partial tile with the next beat.
+* A command that leaves FACTOR, EMIT or IMAGING (PRESCAN, STOP, BIST), and a
+  BIST command in any phase, discards a partly received tile. AXI4-Stream does not let the source
   withdraw a beat that it offers, so when the stream opens again the port
   accepts and discards beats up to and including the next ``sens_tlast``
   before it fills a tile (design review R14). A source that restarts at a tile
   boundary after an abort is not assumed.
-* Full tiles that IMAGING has not started are discarded by those commands too.
+* Full tiles that IMAGING has not started are discarded by those commands too,
+  so BIST, whose March C- rewrites both tile buffers, leaves no tile behind.
 
 Weight bus
 ----------
@@ -170,7 +179,10 @@ A PRESCAN command takes n, s and WX from CONFIG, clears the factor valid, pivot,
 ovf, fsat and tlast flags and the zero-norm counter. An IMAGE command that
 starts IMAGING takes WX. A command that the table marks ignored changes nothing.
 A command that leaves FACTOR or EMIT leaves the factor invalid. A BIST run
-leaves the factor invalid, and the engine returns to IDLE when it ends.
+leaves the factor invalid, drops every kept tile, and the engine returns to
+IDLE when it ends. A command that reaches the engine in the two cycles after a
+failed pivot is taken in the third, once the beats taken before the failure
+are in the tile buffer.
 Commands that abort a phase keep a weight beat already offered on the bus, and
 the stream port discards as given above.
 
@@ -241,5 +253,6 @@ buffer, plus 23 to start the run and hand over between groups) from the cycle
 in which it takes the command to the cycle in which its phase returns to IDLE.
 The two crossings add 75 to 103 ns, so the first STATUS read that can show
 BIST done and IDLE is one whose address phase comes 12,833 to 12,837 ``clk``
-cycles after that of the COMMAND write, and a host that polls sees it later by
+cycles after that of the COMMAND write (up to two more right after a failed
+pivot), and a host that polls sees it later by
 up to its polling interval.

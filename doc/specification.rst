@@ -73,6 +73,19 @@ set, at the column of the failed pivot),
 and EMIT to IMAGING after row 15 has been taken. IMAGING runs until a command
 changes phase.
 
+The tile and inverse banks must stay off in PRESCAN, so the work in flight
+when a command enters it is ended as follows. A pixel that has started runs
+to its end without terms (see `EMIT and IMAGING`_). The lanes decide an
+inverse bank access two stages before the bank sees it, so an EMIT write or a
+pixel read decided in the cycle of the command is dropped at the bank pins in
+the next cycle, by a registered copy of the command in each lane. Tile words
+still in the stream port's and the pair channels' registers are dropped with
+the tile that the command drops. A failed pivot drops no tile, so the words
+of the beats taken up to the cycle after it are written, the last at the end
+of the third cycle after the failure, and a command that reaches the
+sequencer in the first two of those cycles is taken in the third. BIST drops
+every kept tile, because March C- rewrites both tile buffers.
+
 Number formats
 --------------
 
@@ -671,6 +684,9 @@ sequencer, ``lane_copy[k].phase_copy`` and ``lane_copy[k].flush_copy`` for
 lane k. They are loaded with the next value of ``lane_phase`` and
 ``lane_flush``, so in every cycle each lane sees exactly the value that the
 shared signal has, and the assertion ``lane_copies_equal`` checks this.
+``lane_copy[k].cancel_copy``, loaded when the sequencer takes a command that
+leaves a phase, equals ``weight_discard`` and drops the lane's inverse bank
+access at the pins (see `Phases`_).
 ``lane_phase`` and ``lane_flush`` remain for the operands and the pixel norm.
 Before the copies, one register drove all four lanes. At sign-off of release
 run 6 (func mode, slow corner) the worst setup paths, at -2.42 ns, started at
@@ -694,6 +710,7 @@ register                        unit         bits  copies
 ==============================  ===========  ====  ======================
 ``lane_copy[k].phase_copy``     sequencer    3     4
 ``lane_copy[k].flush_copy``     sequencer    1     4
+``lane_copy[k].cancel_copy``    sequencer    1     4
 ``lane_flush``                  sequencer    1     1, kept apart from the
                                                    flush copies
 ``walk_shift``                  lane         4     4
@@ -885,8 +902,11 @@ Supply enters at five feed points per rail on the long axis, y = H/2 =
 2,518.32 and 3,237.84 um on the fixed die, with VDD 10 um west (349.76,
 1,069.28, 1,788.80, 2,508.32 and 3,227.84 um) and VSS 10 um east of each
 centre. A TopMetal1 strap of each rail passes under every feed point, and
-the sign-off limits lock exactly these ten points as the power sources. The locked
-limit is 1.6% static drop at full-load power (2% at 1.25 times that).
+the sign-off limits lock exactly these ten points as the power sources. The
+requirement of 2% at 1.25 times full-load power is 1.6% at full-load power,
+shared between the block's grid and the chip's grid from its pads to the feed
+points, whose drops add. The block takes 1.2% and leaves 0.4% to the chip,
+and the sign-off limit is the block's 1.2%.
 
 Clocking
 --------
@@ -1265,7 +1285,6 @@ at every 40th cycle of FACTOR
 STOP at each of 60 successive cycles after     the weights of the stopped tile dropped, the      ``abort_sweep``
 the first weight of a tile                     next tile right
 PRESCAN at every 7th cycle of the pixel loop   the next prescan and tile right                   ``prescan_in_pixels``
-                                                                                                 (a listed miss)
 BIST in a pixel, and BIST directly after BIST  BIST_RESULT clear                                 ``abort_sweep``
 PRESCAN and STOP in BIST                       ignored, BIST_RESULT clear and the BIST length    ``bist``
                                                of the interface specification
@@ -1279,9 +1298,7 @@ walk cycle, every third pixel cycle, after     prescan and tile against the mode
 the last beat of a part tile and in BIST
 =============================================  ================================================  =================
 
-The PRESCAN sweep fails, in the twin as in the gated design. A pixel that has
-started runs to its end, and in PRESCAN its tile and inverse bank reads break
-``prescan_banks_off``. Beats offered in IDLE, PRESCAN or BIST, a BIST run
+Beats offered in IDLE, PRESCAN or BIST, a BIST run
 after one that found a fault in a tile bank, the scan shift and BIST
 simulations of a netlist with the region gates, and the lockstep comparison
 on the synthesised netlist have not been run.

@@ -153,7 +153,6 @@ module cwe_ahb_regs (
             irq_status <= '0;
             irq_enable <= '0;
             event_previous <= '1;
-            zero_norm_count <= '0;
             irq <= 1'b0;
         end else begin
             config_count <= config_count_next;
@@ -162,9 +161,14 @@ module cwe_ahb_regs (
             irq_status <= irq_status_next;
             irq_enable <= irq_enable_next;
             event_previous <= event_level;
-            zero_norm_count <= zero_norm_binary;
             irq <= |(irq_status_next & irq_enable_next);
         end
+    end
+
+    // The count follows its synchroniser, which hresetn does not clear, so a
+    // read right after hresetn sees the engine's count.
+    always_ff @(posedge hclk) begin
+        zero_norm_count <= zero_norm_binary;
     end
 
     // Bus response

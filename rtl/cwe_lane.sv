@@ -16,6 +16,7 @@ module cwe_lane #(
     // Phase and abort
     input  logic [2:0]         phase,
     input  logic               flush,
+    input  logic               cancel,
 
     // Prescan walk
     input  logic               walk_start,
@@ -493,6 +494,7 @@ module cwe_lane #(
     logic [31:0] pixel_operand;
 
     logic        inverse_enable;
+    logic        inverse_access;
     logic        inverse_write;
     logic [5:0]  inverse_address;
     logic [31:0] inverse_write_data;
@@ -1055,7 +1057,7 @@ module cwe_lane #(
                     inverse_enable <= 1'b1;
                 end
             end
-            inverse_pending <= inverse_enable && !inverse_write;
+            inverse_pending <= inverse_access && !inverse_write;
         end
     end
 
@@ -1832,11 +1834,16 @@ module cwe_lane #(
         .bist_write_data   (bist_write_data)
     );
 
-    assign inverse_active = inverse_enable;
+    // An access decided in the cycle of a command would reach the bank in the
+    // first cycle of the new phase, which may be PRESCAN, so the cancel drops
+    // it at the pins. It belongs to an EMIT row or a pixel that the command
+    // discards.
+    assign inverse_access = inverse_enable && !cancel;
+    assign inverse_active = inverse_access;
 
     cwe_sram_64x64 inv_bank (
         .clock             (clk),
-        .enable            (inverse_enable),
+        .enable            (inverse_access),
         .write             (inverse_write),
         .address           (inverse_address),
         .write_data        ({{16{inverse_write_data[31]}}, inverse_write_data[31:16], {16{inverse_write_data[15]}}, inverse_write_data[15:0]}),

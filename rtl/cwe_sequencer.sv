@@ -33,6 +33,7 @@ module cwe_sequencer (
     output logic         lane_flush,
     output logic [11:0]  lane_phase_copy,
     output logic [3:0]   lane_flush_copy,
+    output logic [3:0]   lane_cancel_copy,
     output logic         walk_start,
     output logic         walk_first,
     output logic [3:0]   product_shift,
@@ -156,6 +157,9 @@ module cwe_sequencer (
     logic [5:0]  output_shift;
 
     // Command decode
+    logic        command_pending;
+    logic        command_waiting;
+    logic [1:0]  stream_settle;
     logic        command_take;
     logic        do_prescan;
     logic        do_image;
@@ -228,7 +232,12 @@ module cwe_sequencer (
     logic [15:0] zero_norm_count;
     logic        zero_norm_moved;
 
-    assign command_take = command_valid && phase != PHASE_BIST;
+    // The port may take beats up to the cycle after a failed pivot, and their
+    // words reach the tile banks two cycles later. A command that arrives in
+    // the two cycles after the failure waits until they are written, so that
+    // a PRESCAN never finds a tile write in flight.
+    assign command_pending = command_valid || command_waiting;
+    assign command_take = command_pending && stream_settle == '0 && phase != PHASE_BIST;
     assign do_prescan = command_take && command_code == COMMAND_PRESCAN;
     assign do_image = command_take && command_code == COMMAND_IMAGE && phase == PHASE_IDLE && factor_valid;
     assign do_stop = command_take && command_code == COMMAND_STOP && phase != PHASE_IDLE;
@@ -294,6 +303,16 @@ module cwe_sequencer (
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            stream_settle <= '0;
+            command_waiting <= 1'b0;
+        end else begin
+            stream_settle <= {stream_settle[0], pivot_fail};
+            command_waiting <= command_pending && stream_settle != '0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             lane_flush <= 1'b0;
             stream_abort <= 1'b0;
             weight_discard <= 1'b0;
@@ -302,7 +321,7 @@ module cwe_sequencer (
             bist_start <= 1'b0;
         end else begin
             lane_flush <= lane_flush_next;
-            stream_abort <= leave && stream_phase;
+            stream_abort <= (leave && stream_phase) || do_bist;
             weight_discard <= leave;
             emit_start <= emit_begin;
             imaging_start <= imaging_entry;
@@ -317,28 +336,35 @@ module cwe_sequencer (
     // Synthesis would merge the copies back into one flop, so they carry
     // keep_copy. lane_phase and lane_flush remain for the operands and the
     // pixel norm, and lane_flush is marked too, or it would be folded into
-    // one of the copies.
+    // one of the copies. The cancel copy is high in the first cycle of the
+    // phase that a command enters, when the lanes drop the inverse bank
+    // access that they decided in the command's cycle.
     for (genvar lane = 0; lane < 4; lane++) begin : lane_copy
         (* keep_copy *) logic [2:0] phase_copy;
         (* keep_copy *) logic       flush_copy;
+        (* keep_copy *) logic       cancel_copy;
 
         always_ff @(posedge clk or negedge reset_n) begin
             if (!reset_n) begin
                 phase_copy <= PHASE_IDLE;
                 flush_copy <= 1'b0;
+                cancel_copy <= 1'b0;
             end else begin
                 phase_copy <= lane_phase_next;
                 flush_copy <= lane_flush_next;
+                cancel_copy <= leave;
             end
         end
 
         assign lane_phase_copy[3*lane+:3] = phase_copy;
         assign lane_flush_copy[lane] = flush_copy;
+        assign lane_cancel_copy[lane] = cancel_copy;
     end
 
     // Copies equal to the shared signals
     lane_copies_equal: assert property (@(posedge clk) disable iff (!reset_n)
-        lane_phase_copy == {4{lane_phase}} && lane_flush_copy == {4{lane_flush}});
+        lane_phase_copy == {4{lane_phase}} && lane_flush_copy == {4{lane_flush}}
+        && lane_cancel_copy == {4{weight_discard}});
 
     assign stream_enable = stream_phase;
     assign emitting = phase == PHASE_EMIT;

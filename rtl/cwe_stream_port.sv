@@ -168,7 +168,7 @@ module cwe_stream_port (
             write_half <= 1'b0;
             write_address <= '0;
         end else begin
-            write_enable <= accept && !discarding;
+            write_enable <= accept && !discarding && !stream_abort;
             if (sens_tready) begin
                 write_buffer <= fill_buffer;
                 write_half <= beat[0];

@@ -12,7 +12,7 @@ module cwe_tile_store (
     input  logic         reset_n,
 
     // Write side
-    input  logic         write_open,
+    input  logic         write_cancel,
     input  logic         write_enable,
     input  logic         write_buffer,
     input  logic         write_half,
@@ -67,7 +67,7 @@ module cwe_tile_store (
                 write <= 1'b0;
                 buffer <= 1'b0;
             end else begin
-                write <= write_enable && write_half == pair[1];
+                write <= write_enable && write_half == pair[1] && !write_cancel;
                 if (write_enable && write_half == pair[1]) begin
                     buffer <= write_buffer;
                 end
@@ -111,12 +111,13 @@ module cwe_tile_store (
     end
 
     // Bank selection. A bank is enabled only in a cycle in which it is used.
-    // A word still in the pair registers when the stream closes belongs to the
-    // tile that the command discards, so it is dropped rather than written in
-    // the new phase.
+    // The words still in the pair registers when the stream port drops its
+    // tiles belong to a dropped tile, so the cancel drops them rather than
+    // writing them in the new phase. Words in flight when the stream closes
+    // for any other reason are written.
     always_comb begin
         for (int bank = 0; bank < 8; bank++) begin
-            bank_write[bank] = write_open && pair_write[bank%4] && pair_buffer[bank%4] == bank[2];
+            bank_write[bank] = !write_cancel && pair_write[bank%4] && pair_buffer[bank%4] == bank[2];
             bank_enable[bank] = bank_write[bank] || (read_enable && read_buffer == bank[2]);
             bank_address[bank] = bank_write[bank] ? pair_address[bank%4] : read_address;
         end

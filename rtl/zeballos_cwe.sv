@@ -210,6 +210,7 @@ module zeballos_cwe #(
     logic         lane_flush;
     logic [11:0]  lane_phase_copy;
     logic [3:0]   lane_flush_copy;
+    logic [3:0]   lane_cancel_copy;
     logic         walk_start;
     logic         walk_first;
     logic [3:0]   product_shift;
@@ -341,6 +342,7 @@ module zeballos_cwe #(
         .lane_flush          (lane_flush),
         .lane_phase_copy     (lane_phase_copy),
         .lane_flush_copy     (lane_flush_copy),
+        .lane_cancel_copy    (lane_cancel_copy),
         .walk_start          (walk_start),
         .walk_first          (walk_first),
         .product_shift       (product_shift),
@@ -555,6 +557,7 @@ module zeballos_cwe #(
         .reset_n         (engine_reset_n),
         .phase           (lane_phase_copy[2:0]),
         .flush           (lane_flush_copy[0]),
+        .cancel          (lane_cancel_copy[0]),
         .walk_start      (walk_start),
         .walk_first      (walk_first),
         .product_shift   (product_shift),
@@ -614,6 +617,7 @@ module zeballos_cwe #(
         .reset_n         (engine_reset_n),
         .phase           (lane_phase_copy[5:3]),
         .flush           (lane_flush_copy[1]),
+        .cancel          (lane_cancel_copy[1]),
         .walk_start      (walk_start),
         .walk_first      (walk_first),
         .product_shift   (product_shift),
@@ -673,6 +677,7 @@ module zeballos_cwe #(
         .reset_n         (engine_reset_n),
         .phase           (lane_phase_copy[8:6]),
         .flush           (lane_flush_copy[2]),
+        .cancel          (lane_cancel_copy[2]),
         .walk_start      (walk_start),
         .walk_first      (walk_first),
         .product_shift   (product_shift),
@@ -732,6 +737,7 @@ module zeballos_cwe #(
         .reset_n         (engine_reset_n),
         .phase           (lane_phase_copy[11:9]),
         .flush           (lane_flush_copy[3]),
+        .cancel          (lane_cancel_copy[3]),
         .walk_start      (walk_start),
         .walk_first      (walk_first),
         .product_shift   (product_shift),
@@ -842,7 +848,7 @@ module zeballos_cwe #(
         .clk          (clk),
         .pair_clock   (tile_clock),
         .reset_n      (engine_reset_n),
-        .write_open   (stream_enable),
+        .write_cancel (stream_abort),
         .write_enable (write_enable),
         .write_buffer (write_buffer),
         .write_half   (write_half),

@@ -10,8 +10,10 @@ kit = "ihp-sg13g2"
 cells = 182000
 
 [limits]
-# 2% per rail at 1.25 times full-load power is 1.6% at full-load power
-ir_drop_pct = 1.6
+# 2% per rail at 1.25 times full-load power is 1.6% at full-load power, and
+# the drops of the block's grid and the chip's grid from its pads to the feed
+# points add: the block takes 1.2% and leaves 0.4% to the chip
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "Metal5"

@@ -29,12 +29,16 @@ sdc = ["constraints/zeballos_cwe.sdc"]
 name = "mbist"
 sdc = ["constraints/zeballos_cwe.sdc"]
 
-# memories
+# memories, with the flow's copies of their Liberty: the kit's gives the
+# A_DOUT limit as the string "6.4e-14", which the timer does not take as a
+# limit, and the copies give it as 0.064 pF (make builds them)
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "build/flow/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/flow/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/flow/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "build/flow/kit/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/flow/kit/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/flow/kit/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # scan is added by the flow
 [[inserted]]
@@ -99,8 +103,3 @@ reason = "the host reset's level reaches clk only through the two-stage host_res
 scheme = "reset"
 from = ["reset_sync.stage_out"]
 reason = "the engine reset's level reaches hclk only through the two-stage engine_reset_flag synchroniser"
-
-# SRAM outputs
-[[timing.macro_pin]]
-name = ["*.memory/A_DOUT*"]
-reason = "the kit's SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, below any cell input, so each output drives exactly one capture register next to the macro and is held to the SDC's limits"

@@ -61,6 +61,7 @@ module cwe_lane_tb;
             .reset_n         (reset_n),
             .phase           (phase),
             .flush           (1'b0),
+            .cancel          (1'b0),
             .walk_start      (walk_start),
             .walk_first      (walk_first),
             .product_shift   (product_shift),

@@ -63,6 +63,7 @@ module cwe_sequencer_tb;
     logic         lane_flush;
     logic [11:0]  lane_phase_copy;
     logic [3:0]   lane_flush_copy;
+    logic [3:0]   lane_cancel_copy;
     logic         walk_start;
     logic         walk_first;
     logic [3:0]   product_shift;
@@ -126,6 +127,7 @@ module cwe_sequencer_tb;
         .lane_flush          (lane_flush),
         .lane_phase_copy     (lane_phase_copy),
         .lane_flush_copy     (lane_flush_copy),
+        .lane_cancel_copy    (lane_cancel_copy),
         .walk_start          (walk_start),
         .walk_first          (walk_first),
         .product_shift       (product_shift),

@@ -9,7 +9,7 @@ module cwe_tile_store_tb;
 
     logic         clk = 1'b0;
     logic         reset_n = 1'b0;
-    logic         write_open = 1'b1;
+    logic         write_cancel = 1'b0;
     logic         write_enable = 1'b0;
     logic         write_buffer = 1'b0;
     logic         write_half = 1'b0;

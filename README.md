@@ -102,7 +102,7 @@ final netlist (each shift run about 40 minutes).
 | antenna | no violation | none after the ECO (release run 17); the stricter deck of `signoff help closing` on the final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 15; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 17 |
 | slew and capacitance | within the Liberty limits | 9 slew and 16 capacitance pins over at the slow corner, 2 capacitance pins at the typical corner | sign-off on release run 17 |
-| static IR drop | at most 1.6% at full load (2% at 1.25 times) | 0.93% on VDD, static, fed at the five locked points per rail | sign-off `ir` on release run 17 after its ECO |
+| static IR drop | at most 1.2% at full load, the block's share of 1.6% (2% at 1.25 times) | 0.93% on VDD, static, fed at the five locked points per rail | sign-off `ir` on release run 17 after its ECO |
 | idle cell power | at most 15% of full load | 13.5% (final netlist, extracted wires, clock tree in) | `make power-final` on release run 17 |
 | prescan cell power | at most 40% of full load | 54.6% (final netlist, extracted wires, clock tree in) | same |
 
@@ -118,9 +118,11 @@ The outline is fixed at RTL freeze and is a constant of the flow: die
 at four lanes. Each rail is fed at five points on y = 899.64 um: VDD at
 x = 349.76, 1,069.28, 1,788.80, 2,508.32 and 3,227.84 um, VSS 20 um east of
 each. The sign-off limits lock these points as the power sources and the
-die area as a goal. The locked IR limit of 1.6% at full-load power is the
-specification's 2% per rail at 1.25 times that power (static drop scales
-with power).
+die area as a goal. The specification's 2% per rail at 1.25 times full-load
+power is 1.6% at full-load power (static drop scales with power), and the
+drops of the block's grid and of the chip's grid from its pads to the feed
+points add. The locked IR limit is the block's share, 1.2%, which leaves 0.4%
+to the chip.
 
 ## RTL freeze
 
