@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=nominal +seed=1",
-      "+test=low_noise +seed=1",
-      "+test=full_scale +seed=1",
+      "+test=low_noise+full_scale+zero_sensitivity+noise_spread +seed=1",
       "+test=pivot +seed=1",
-      "+test=zero_sensitivity +seed=1",
-      "+test=noise_spread +seed=1",
       "+test=abort +seed=2",
       "+test=tlast +seed=3",
       "+test=resets +seed=4",
       "+test=bist +seed=1",
-      "+test=resets +seed=5"
+      "+test=resets +seed=5",
+      "+test=prescan_in_pixels +seed=1",
+      "+test=prescan_in_emit +seed=1",
+      "+test=failed_pivot_stream+bist_kept_tiles+zero_norm_hresetn +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -136,16 +136,48 @@
     status = register_job_status[id % AHB_SLOTS];
   endtask
 
+  // The engine takes a command before the write completes, and smp_ready then rises at most 49 cycles after
+  // it takes a PRESCAN command, so the bench counts from the completion.
+  localparam int PRESCAN_READY_BOUND = 49;
+
+  // The watch ends without a verdict if the engine is reset or another COMMAND write starts first.
+  task automatic watch_prescan_ready(input longint completion_cycle, input int writes);
+    while (last_ready_cycle <= completion_cycle && clk_cycle - completion_cycle <= longint'(PRESCAN_READY_BOUND)
+           && rst_n && command_writes_started == writes)
+      @(negedge clk);
+    if (!rst_n || command_writes_started != writes)
+      return;
+    if (last_ready_cycle <= completion_cycle)
+      fail($sformatf("smp_ready still low %0d clk cycles after the PRESCAN write completed", PRESCAN_READY_BOUND));
+    else if (last_ready_cycle - completion_cycle > longint'(PRESCAN_READY_BOUND))
+      fail($sformatf("smp_ready first high %0d clk cycles after the PRESCAN write completed, over %0d",
+                     last_ready_cycle - completion_cycle, PRESCAN_READY_BOUND));
+  endtask
+
   // a write to COMMAND, with the bench's own phase updated from the response
   task automatic serve_command(input int code, output int status);
     logic [31:0] unused;
     int next_phase;
     longint ready_before;
+    longint completion_cycle;
+    int writes;
     next_phase = phase_after_command(code);
     command_next_phase = next_phase;
     command_in_flight = 1'b1;
     ready_before = smp_ready_cycles;
     ahb_transfer(1'b1, REG_COMMAND, 32'(code), unused, status);
+    if (status == RESPONSE_OKAY && code == COMMAND_PRESCAN && model_phase != PHASE_PRESCAN
+        && model_phase != PHASE_BIST) begin
+      if (ready_cycles_at_command != ready_before)
+        fail("smp_ready rose before the address phase of the PRESCAN write");
+      completion_cycle = clk_cycle;
+      writes = command_writes_started;
+      if (smp_ready_cycles == ready_cycles_at_command) begin
+        fork
+          watch_prescan_ready(completion_cycle, writes);
+        join_none
+      end
+    end
     if (status == RESPONSE_OKAY) begin
       // the engine has acted by now: only a beat already on the bus may still come
       if ((model_phase == PHASE_FACTOR || model_phase == PHASE_IMAGING)
@@ -297,8 +329,9 @@
       fail($sformatf("case %s: STATUS tlast error set after the factor", case_name));
     if (status[10] !== 1'b0)
       fail($sformatf("case %s: STATUS engine in reset", case_name));
+    // no row of L^-1 is taken, so factor valid never rises and the factor done bit stays clear
     if (case_pivot_failed)
-      expect_irq_status(4'b0010, 4'b0010, {"case ", case_name, " pivot"});
+      expect_irq_status(4'b0010, 4'b0011, {"case ", case_name, " pivot"});
     else
       expect_irq_status(4'b0001, 4'b0011, {"case ", case_name, " factor"});
   endtask

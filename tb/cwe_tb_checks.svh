@@ -121,6 +121,7 @@
   bit wgt_ready_dropped = 1'b0;
   int factor_latency_max = -1;
   longint smp_ready_cycles = 0;
+  longint last_ready_cycle = -1;
   longint vectors_total = 0;
   longint wgt_valid_cycles = 0;
   longint stream_beats_accepted = 0;
@@ -174,8 +175,10 @@
     rst_n_fell = 1'b0;
 
     // sample bus
-    if (rst_n && smp_ready)
+    if (rst_n && smp_ready) begin
       smp_ready_cycles++;
+      last_ready_cycle = clk_cycle;
+    end
     if (rst_n && smp_ready && !samples_allowed())
       fail($sformatf("smp_ready high outside a prescan (phase %0d, %0d of %0d vectors taken)", model_phase,
                      vectors_taken, prescan_vectors));
@@ -317,10 +320,15 @@
 
   real last_command_time = 0.0;
   real last_status_time = 0.0;
+  int command_writes_started = 0;
+  longint ready_cycles_at_command = 0;
 
   always @(posedge hclk) begin
-    if (hresetn && hsel && hready && htrans[1] && haddr[11:2] == REG_COMMAND[11:2] && hwrite)
+    if (hresetn && hsel && hready && htrans[1] && haddr[11:2] == REG_COMMAND[11:2] && hwrite) begin
       last_command_time = $realtime;
+      command_writes_started++;
+      ready_cycles_at_command = smp_ready_cycles;
+    end
     if (hresetn && hsel && hready && htrans[1] && haddr[11:2] == REG_STATUS[11:2] && !hwrite)
       last_status_time = $realtime;
   end

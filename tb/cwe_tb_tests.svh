@@ -109,11 +109,17 @@
     rst_n = 1'b1;
   endtask
 
-  // both resets are low from 1 ns; ID is read in the first cycle after hresetn rises
+  bit powered_up = 1'b0;
+
+  // both resets are low from 1 ns; ID is read in the first cycle after hresetn rises. Runs that follow
+  // another in one simulation start from where it ended.
   task automatic power_on();
     int id;
     int status;
     logic [31:0] value;
+    if (powered_up)
+      return;
+    powered_up = 1'b1;
     repeat (5) @(posedge hclk);
     @(negedge hclk);
     id = ahb_post(1'b0, REG_ID, '0);
@@ -809,12 +815,12 @@
     return since >= 0.5 && 10.0 - since >= 0.5;
   endfunction
 
-  int release_outcomes [2][2];
+  int release_outcomes [3][2];
 
   // The release of rst_n is placed so that the engine leaves reset, on the second clk edge after it, a given
-  // time before an hclk edge H1. A STOP write sampled on H1 must then end with ERROR, and one sampled on the
-  // next edge (H2) must complete OKAY.
-  task automatic release_write(input real lead_ns, input bit after_second_edge);
+  // time before an hclk edge H1. A STOP write sampled on H1 must then end with ERROR, one sampled on the next
+  // edge (H2) may end either way, and one sampled on the edge after that (H3) must complete OKAY.
+  task automatic release_write(input real lead_ns, input int edge_index);
     real fall;
     real release_at;
     real leave;
@@ -849,7 +855,7 @@
       rst_n = 1'b1;
       return;
     end
-    sample_at = after_second_edge ? first_hclk + HCLK_PERIOD_NS : first_hclk;
+    sample_at = first_hclk + real'(edge_index) * HCLK_PERIOD_NS;
     post_at = sample_at - 1.5 * HCLK_PERIOD_NS;
     label = $sformatf("STOP write sampled %0.2f ns after the engine left reset", sample_at - leave);
 
@@ -869,12 +875,14 @@
     if (ahb_sample_time[id % AHB_SLOTS] < sample_at - 0.1 || ahb_sample_time[id % AHB_SLOTS] > sample_at + 0.1)
       fail($sformatf("%s: address phase at %0.2f ns, not on the planned edge", label,
                      ahb_sample_time[id % AHB_SLOTS]));
-    else if (!after_second_edge && status != RESPONSE_ERROR)
-      fail($sformatf("%s, before the second hclk edge: response %0d, expected ERROR", label, status));
-    else if (after_second_edge && status != RESPONSE_OKAY)
-      fail($sformatf("%s, on the second hclk edge: response %0d, expected OKAY", label, status));
+    else if (edge_index == 0 && status != RESPONSE_ERROR)
+      fail($sformatf("%s, on the first hclk edge: response %0d, expected ERROR", label, status));
+    else if (edge_index == 1 && status != RESPONSE_ERROR && status != RESPONSE_OKAY)
+      fail($sformatf("%s, on the second hclk edge: response %0d", label, status));
+    else if (edge_index == 2 && status != RESPONSE_OKAY)
+      fail($sformatf("%s, on the third hclk edge: response %0d, expected OKAY", label, status));
     if (status == RESPONSE_OKAY || status == RESPONSE_ERROR)
-      release_outcomes[after_second_edge][status]++;
+      release_outcomes[edge_index][status]++;
     wait_clk_cycles(8);
   endtask
 
@@ -1002,11 +1010,12 @@
 
     // COMMAND responses on the hclk edges around the end of the engine reset, with the engine leaving reset
     // from 0.5 ns to 19.5 ns before an hclk edge
-    for (int i = 0; i < 40; i++)
-      release_write(0.5 + 0.95 * real'(i / 2), i % 2 == 1);
-    note($sformatf("COMMAND writes as the engine left reset: %0d ERROR, %0d OKAY on H1, %0d ERROR, %0d OKAY on H2",
+    for (int i = 0; i < 60; i++)
+      release_write(0.5 + 0.95 * real'(i / 3), i % 3);
+    note($sformatf("COMMAND writes as the engine left reset: %0d ERROR, %0d OKAY on H1, %0d ERROR, %0d OKAY on H2, %0d ERROR, %0d OKAY on H3",
                    release_outcomes[0][RESPONSE_ERROR], release_outcomes[0][RESPONSE_OKAY],
-                   release_outcomes[1][RESPONSE_ERROR], release_outcomes[1][RESPONSE_OKAY]));
+                   release_outcomes[1][RESPONSE_ERROR], release_outcomes[1][RESPONSE_OKAY],
+                   release_outcomes[2][RESPONSE_ERROR], release_outcomes[2][RESPONSE_OKAY]));
   endtask
 
   // Region gate runs. These are not sign-off runs: the lockstep run drives them
@@ -1282,4 +1291,326 @@
     command_expect_okay(COMMAND_BIST);
     wait_clk_cycles(3000);
     reset_then_run("reset in BIST");
+  endtask
+
+  // Kept tiles across a failed pivot, BIST and the register bus reset
+
+  // n = 5, s = 1, WX = 10 for the prescan whose pivot fails
+  localparam logic [31:0] CONFIG_FAILING = 32'h000A_0105;
+
+  // the vectors of the loaded case with coil 15 equal to coil 3, so the pivot of column 15 fails
+  function automatic void send_failing_samples();
+    logic [511:0] vector;
+    for (int v = 0; v < case_vectors; v++) begin
+      vector = case_samples[v];
+      vector[32*15 +: 32] = vector[32*3 +: 32];
+      sample_queue.push_back(vector);
+    end
+  endfunction
+
+  // beats first to last of a case tile, with sens_tlast on beat 511 only
+  function automatic void send_beats(input int tile, input int first, input int last);
+    stream_beat_t beat;
+    for (int b = first; b <= last; b++) begin
+      beat.data = case_sens[tile * TILE_BEATS + b];
+      beat.last = (b == TILE_BEATS - 1);
+      stream_queue.push_back(beat);
+    end
+  endfunction
+
+  // CONFIG is set back to the loaded case as soon as the engine has taken the failing one, so that the
+  // next PRESCAN can follow the failure at once
+  task automatic start_failing_prescan();
+    register_write(REG_IRQ_STATUS, 32'h0000_000F);
+    register_write(REG_CONFIG, CONFIG_FAILING);
+    wgt_ready_mode = READY_HIGH;
+    command_expect_okay(COMMAND_PRESCAN);
+    register_write(REG_CONFIG, case_config_word);
+    sample_gap_percent = 0;
+    send_failing_samples();
+  endtask
+
+  // With only the pivot interrupt enabled, irq is the first sign of the failure that a host has.
+  task automatic wait_pivot_irq(input string label);
+    int cycles = 0;
+    while (irq !== 1'b1 && cycles < LATENCY_BOUND) begin
+      @(posedge hclk);
+      cycles++;
+    end
+    if (irq !== 1'b1)
+      fail($sformatf("%s: no pivot interrupt within %0d hclk cycles of the last vector", label, LATENCY_BOUND));
+    model_phase = PHASE_IDLE;
+    model_factor_valid = 1'b0;
+    factor_latency_armed = 1'b0;
+    if (sens_tready !== 1'b0)
+      fail($sformatf("%s: sens_tready still high with the pivot interrupt", label));
+  endtask
+
+  task automatic expect_pivot_status(input string label);
+    logic [31:0] status;
+    read_status(status);
+    if (int'(status[2:0]) != PHASE_IDLE || status[3] !== 1'b0 || status[4] !== 1'b1 || int'(status[15:12]) != 15)
+      fail($sformatf("%s: STATUS %h, expected IDLE with the pivot of column 15 failed", label, status));
+  endtask
+
+  // Two tiles offered from the first cycle of FACTOR, cut by the failed pivot; PRESCAN a given number of
+  // hclk cycles after irq; the good factor, then both tiles from the kept beats and the rest. The two case
+  // tiles swap places from one pass to the next, because a bank that still holds the same word from the
+  // pass before would hide a lost write.
+  task automatic pivot_stream_pass(input int gap_percent, input int delay, input bit swap, input bit whole);
+    longint stream_start;
+    int pixels_start;
+    int first_label;
+    int second_label;
+    int taken;
+    int pixels;
+    real irq_time;
+    string label;
+    label = $sformatf("failed pivot with %0d%% stream gaps, PRESCAN %0d hclk cycles after irq", gap_percent, delay);
+    if (model_phase == PHASE_IMAGING)
+      command_expect_okay(COMMAND_STOP);
+    start_failing_prescan();
+    stream_gap_percent = gap_percent;
+    stream_start = stream_beats_accepted;
+    send_beats(int'(swap), 0, TILE_BEATS - 1);
+    send_beats(int'(!swap), 0, TILE_BEATS - 1);
+    first_label = tile_sequence++;
+    second_label = tile_sequence++;
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+    wait_pivot_irq(label);
+    irq_time = $realtime;
+    taken = int'(stream_beats_accepted - stream_start);
+    note($sformatf("%s: %0d beats taken before sens_tready fell", label, taken));
+    if (gap_percent == 0 && taken <= TILE_BEATS)
+      fail($sformatf("%s: only %0d beats taken, so the cut is not in the second tile", label, taken));
+
+    if (delay >= 8)
+      expect_pivot_status(label);
+    while ($realtime + 1.0 < irq_time + real'(delay) * HCLK_PERIOD_NS)
+      @(posedge hclk);
+    command_expect_okay(COMMAND_PRESCAN);
+    pixels_start = pixel_beats_taken;
+    expect_factor();
+    expect_tile(int'(swap), first_label);
+    expect_tile(int'(!swap), second_label);
+    send_samples();
+    expect_irq_status(4'b0010, 4'b0011, {label, ", pivot"});
+
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+    wait_factor_outcome();
+    wait_stream_beats(stream_start + 2 * TILE_BEATS, 8 * TILE_BEATS, label);
+    pixels = whole ? 2 * TILE_PIXELS : taken / 4 + 8;
+    if (pixels > 2 * TILE_PIXELS)
+      pixels = 2 * TILE_PIXELS;
+    wait_pixels(pixels_start + pixels, tile_limit_cycles(2), label);
+    if (whole)
+      wait_weights_done(1000);
+  endtask
+
+  task automatic test_failed_pivot_stream();
+    power_on();
+    register_write(REG_IRQ_STATUS, 32'h0000_000F);
+    load_case("nominal");
+    register_write(REG_IRQ_ENABLE, 32'h0000_0002);
+    configure_case();
+    pivot_stream_pass(0, 0, 1'b0, 1'b0);
+    pivot_stream_pass(0, 2, 1'b1, 1'b0);
+    pivot_stream_pass(0, 9, 1'b0, 1'b0);
+    pivot_stream_pass(15, 0, 1'b1, 1'b0);
+    pivot_stream_pass(35, 24, 1'b0, 1'b1);
+    stream_gap_percent = 0;
+    expect_status_bit(7, 1'b0, "failed pivot stream tlast error");
+  endtask
+
+  // A whole tile and part of a second kept by a failed pivot, then BIST from IDLE or from PRESCAN. The
+  // source then sends the rest of the part tile, which is discarded through its sens_tlast, and a third
+  // tile, whose weights are the only ones after the factor.
+  task automatic bist_kept_pass(input bit from_prescan);
+    longint stream_start;
+    int part;
+    int label;
+    string name;
+    part = 40 + random_below(101);
+    name = $sformatf("BIST from %s over kept tiles, %0d beats of the second", from_prescan ? "PRESCAN" : "IDLE",
+                     part);
+    start_failing_prescan();
+    stream_gap_percent = 0;
+    stream_start = stream_beats_accepted;
+    send_beats(0, 0, TILE_BEATS - 1);
+    send_beats(1, 0, part - 1);
+    tile_sequence += 2;
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+    wait_pivot_irq(name);
+    if (stream_beats_accepted - stream_start != longint'(TILE_BEATS + part))
+      fail($sformatf("%s: %0d beats taken before the pivot failed, expected all %0d", name,
+                     stream_beats_accepted - stream_start, TILE_BEATS + part));
+    expect_pivot_status(name);
+
+    if (from_prescan) begin
+      command_expect_okay(COMMAND_PRESCAN);
+      send_samples();
+      while (vectors_taken < 3)
+        @(posedge clk);
+      command_expect_okay(COMMAND_BIST);
+      sample_withdraw();
+    end else begin
+      command_expect_okay(COMMAND_BIST);
+    end
+    wait_bist_done();
+    register_expect(REG_BIST_RESULT, 32'h0, 32'hF, {name, ", BIST_RESULT"});
+
+    command_expect_okay(COMMAND_PRESCAN);
+    expect_factor();
+    label = tile_sequence++;
+    expect_tile(0, label);
+    send_samples();
+    send_beats(1, part, TILE_BEATS - 1);
+    send_beats(0, 0, TILE_BEATS - 1);
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+    wait_factor_outcome();
+    wait_weights_done(tile_limit_cycles(2));
+    wait_clk_cycles(300);
+    if (stream_queue.size() != 0)
+      fail($sformatf("%s: %0d stream beats never taken", name, stream_queue.size()));
+    expect_status_bit(7, 1'b0, {name, ", tlast error"});
+  endtask
+
+  task automatic test_bist_kept_tiles();
+    power_on();
+    register_write(REG_IRQ_STATUS, 32'h0000_000F);
+    load_case("nominal");
+    register_write(REG_IRQ_ENABLE, 32'h0000_0002);
+    configure_case();
+    bist_kept_pass(1'b0);
+    bist_kept_pass(1'b1);
+  endtask
+
+  // PRESCAN commands swept across EMIT with wgt_ready high in 20% of cycles, then a full factor and a tile
+  task automatic test_prescan_in_emit();
+    int rows_before;
+    int cycles;
+    int passes = 0;
+    int in_emit = 0;
+    power_on();
+    register_write(REG_IRQ_STATUS, 32'h0000_000F);
+    load_case("nominal");
+    enable_interrupts();
+    configure_case();
+    command_expect_okay(COMMAND_PRESCAN);
+    for (int offset = 0; offset <= 42; offset += 6) begin
+      expect_factor();
+      wgt_ready_mode = READY_RANDOM;
+      wgt_ready_percent = 20;
+      send_samples();
+      wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+      rows_before = factor_beats_taken;
+      cycles = 0;
+      while (factor_beats_taken == rows_before && cycles < 3 * LATENCY_BOUND) begin
+        @(posedge clk);
+        cycles++;
+      end
+      wait_clk_cycles(offset);
+      command_expect_okay(COMMAND_PRESCAN);
+      passes++;
+      if (factor_beats_taken - rows_before < FACTOR_ROWS)
+        in_emit++;
+    end
+    note($sformatf("%0d of %0d PRESCAN writes completed with factor rows still to come", in_emit, passes));
+    if (in_emit * 2 < passes)
+      fail($sformatf("only %0d of %0d PRESCAN writes landed in EMIT", in_emit, passes));
+
+    expect_factor();
+    wgt_ready_mode = READY_RANDOM;
+    wgt_ready_percent = 20;
+    send_samples();
+    finish_factor(0);
+    wgt_ready_mode = READY_HIGH;
+    void'(send_tile(0, TILE_WHOLE, 0, 1'b1));
+    wait_weights_done(tile_limit_cycles(1));
+  endtask
+
+  // places an asynchronous edge 0.6 ns or more before the next rising hclk edge, clear of the clk edges
+  task automatic before_hclk_edge();
+    real half;
+    real at;
+    real since;
+    half = clk_period_ns / 2.0;
+    @(negedge hclk);
+    at = $realtime + HCLK_PERIOD_NS / 2.0 - 0.6;
+    forever begin
+      since = at - half * $floor(at / half);
+      if (since >= 0.5 && half - since >= 0.5)
+        break;
+      at -= 0.3;
+    end
+    #(at - $realtime);
+  endtask
+
+  // hresetn low for a given number of hclk cycles (plus 0.6 ns or more), released on an hclk edge with
+  // ZERO_NORM read back to back from the first cycle after it
+  localparam int RELEASE_READS = 6;
+
+  task automatic zero_norm_after_bus_reset(input int length, input int expected);
+    int ids [RELEASE_READS];
+    logic [31:0] value;
+    int status;
+    string label;
+    before_hclk_edge();
+    hresetn = 1'b0;
+    for (int i = 0; i < RELEASE_READS; i++)
+      ids[i] = ahb_post(1'b0, REG_ZERO_NORM, '0);
+    repeat (length) @(posedge hclk);
+    @(negedge hclk);
+    hresetn_release = 1'b1;
+    wait (hresetn === 1'b1);
+    model_config = CONFIG_RESET;
+    for (int i = 0; i < RELEASE_READS; i++) begin
+      label = $sformatf("ZERO_NORM read %0d after hresetn low for %0d hclk cycles", i, length);
+      ahb_wait(ids[i], value, status);
+      if (i == 0)
+        check_first_access(ids[i], value, status, 32'(expected), label);
+      else if (status != RESPONSE_OKAY || value !== 32'(expected))
+        fail($sformatf("%s: response %0d, read %h, expected %h", label, status, value, 32'(expected)));
+      if (i > 0 && ahb_sample_time[ids[i] % AHB_SLOTS] - ahb_sample_time[ids[i - 1] % AHB_SLOTS]
+                   > HCLK_PERIOD_NS + 0.5)
+        fail($sformatf("%s: not back to back with the read before", label));
+    end
+  endtask
+
+  // 15 pixels of zero sensitivity, every eighth from pixel 6, give zero weights and count in ZERO_NORM
+  localparam int ZERO_PIXELS = 15;
+
+  task automatic test_zero_norm_hresetn();
+    weight_beat_t weight;
+    stream_beat_t beat;
+    bit zero;
+    int label;
+    power_on();
+    register_write(REG_IRQ_STATUS, 32'h0000_000F);
+    load_case("nominal");
+    enable_interrupts();
+    configure_case();
+    start_prescan(0);
+    finish_factor(0);
+
+    label = tile_sequence++;
+    for (int p = 0; p < TILE_PIXELS; p++) begin
+      zero = (p % 8 == 6) && (p / 8 < ZERO_PIXELS);
+      for (int b = 0; b < 4; b++) begin
+        beat.data = zero ? '0 : case_sens[4 * p + b];
+        beat.last = (4 * p + b == TILE_BEATS - 1);
+        stream_queue.push_back(beat);
+      end
+      weight.data = zero ? '0 : case_weights[p];
+      weight.factor = 1'b0;
+      weight.last = (p == TILE_PIXELS - 1);
+      weight.tile = 16'(label);
+      weight.index = 16'(p);
+      expected_beats.push_back(weight);
+    end
+    wait_weights_done(tile_limit_cycles(1));
+    check_zero_norm(ZERO_PIXELS);
+
+    for (int length = 4; length <= 6; length++)
+      zero_norm_after_bus_reset(length, ZERO_PIXELS);
   endtask

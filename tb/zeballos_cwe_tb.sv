@@ -216,8 +216,27 @@ module zeballos_cwe_tb;
       "abort_sweep":      return 8_000_000.0;
       "resets_short":     return 8_000_000.0;
       "prescan_in_pixels": return 2_000_000.0;
+      "prescan_in_emit":  return 600_000.0;
+      "failed_pivot_stream": return 900_000.0;
+      "bist_kept_tiles":  return 700_000.0;
+      "zero_norm_hresetn": return 200_000.0;
       default:            return 0.0;
     endcase
+  endfunction
+
+  // +test takes one run or several joined by "+", which then follow each other after one power-up; the
+  // sign-off bench is limited to twelve runs
+  string run_names[$];
+  int run_turn = 0;
+
+  function automatic void split_run_names(input string list);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        run_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
   endfunction
 
   initial begin : main
@@ -227,10 +246,13 @@ module zeballos_cwe_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     seed_random(test_name, seed);
     hclk_phase_ns = real'(random_below(20_000)) / 1000.0;
-    watchdog_ns = run_limit_ns(test_name);
-    if (watchdog_ns == 0.0) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+    split_run_names(test_name);
+    foreach (run_names[i]) begin
+      if (run_limit_ns(run_names[i]) == 0.0) begin
+        fail($sformatf("unknown test %s", run_names[i]));
+        finish_run();
+      end
+      watchdog_ns += run_limit_ns(run_names[i]);
     end
     $display("NOTE run %s seed %0d clk %0.3f ns hclk phase %0.3f ns", test_name, seed, clk_period_ns,
              hclk_phase_ns);
@@ -262,86 +284,153 @@ module zeballos_cwe_tb;
     finish_run();
   endtask
 
+  task automatic take_turn(input int index);
+    wait (run_turn == index);
+    if (run_names.size() > 1)
+      note($sformatf("run %s starts", run_names[index]));
+  endtask
+
+  task automatic end_turn();
+    run_turn++;
+    if (run_turn == run_names.size())
+      end_of_run();
+  endtask
+
   // one process for each run, which keeps every generated function small
   initial begin : workload_run
     wait (run_started);
-    if (test_name == "workload") begin
-      test_workload();
-      end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] == "workload") begin
+        take_turn(i);
+        test_workload();
+        end_turn();
+      end
     end
   end
 
   initial begin : nominal_run
     wait (run_started);
-    if (test_name == "nominal") begin
-      test_nominal();
-      end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] == "nominal") begin
+        take_turn(i);
+        test_nominal();
+        end_turn();
+      end
     end
   end
 
   initial begin : single_case_run
     wait (run_started);
-    if (test_name inside {"low_noise", "full_scale", "zero_sensitivity", "noise_spread"}) begin
-      test_single_case(test_name);
-      end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] inside {"low_noise", "full_scale", "zero_sensitivity", "noise_spread"}) begin
+        take_turn(i);
+        test_single_case(run_names[i]);
+        end_turn();
+      end
     end
   end
 
   initial begin : pivot_run
     wait (run_started);
-    if (test_name == "pivot") begin
-      test_pivot();
-      end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] == "pivot") begin
+        take_turn(i);
+        test_pivot();
+        end_turn();
+      end
     end
   end
 
   initial begin : abort_run
     wait (run_started);
-    if (test_name == "abort") begin
-      test_abort();
-      end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] == "abort") begin
+        take_turn(i);
+        test_abort();
+        end_turn();
+      end
     end
   end
 
   initial begin : tlast_run
     wait (run_started);
-    if (test_name == "tlast") begin
-      test_tlast();
-      end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] == "tlast") begin
+        take_turn(i);
+        test_tlast();
+        end_turn();
+      end
     end
   end
 
   initial begin : resets_run
     wait (run_started);
-    if (test_name == "resets") begin
-      test_resets();
-      end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] == "resets") begin
+        take_turn(i);
+        test_resets();
+        end_turn();
+      end
     end
   end
 
   initial begin : bist_run
     wait (run_started);
-    if (test_name == "bist") begin
-      test_bist();
-      end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] == "bist") begin
+        take_turn(i);
+        test_bist();
+        end_turn();
+      end
     end
   end
 
   initial begin : region_runs
     wait (run_started);
-    if (test_name == "slow_source")
-      test_slow_source();
-    else if (test_name == "idle_commands")
-      test_idle_commands();
-    else if (test_name == "abort_sweep")
-      test_abort_sweep();
-    else if (test_name == "resets_short")
-      test_resets_short();
-    else if (test_name == "prescan_in_pixels")
-      test_prescan_in_pixels();
-    else
-      @(never);
-    end_of_run();
+    foreach (run_names[i]) begin
+      if (run_names[i] inside {"slow_source", "idle_commands", "abort_sweep", "resets_short"}) begin
+        take_turn(i);
+        if (run_names[i] == "slow_source")
+          test_slow_source();
+        else if (run_names[i] == "idle_commands")
+          test_idle_commands();
+        else if (run_names[i] == "abort_sweep")
+          test_abort_sweep();
+        else
+          test_resets_short();
+        end_turn();
+      end
+    end
+  end
+
+  initial begin : prescan_runs
+    wait (run_started);
+    foreach (run_names[i]) begin
+      if (run_names[i] inside {"prescan_in_pixels", "prescan_in_emit"}) begin
+        take_turn(i);
+        if (run_names[i] == "prescan_in_pixels")
+          test_prescan_in_pixels();
+        else
+          test_prescan_in_emit();
+        end_turn();
+      end
+    end
+  end
+
+  initial begin : kept_tile_runs
+    wait (run_started);
+    foreach (run_names[i]) begin
+      if (run_names[i] inside {"failed_pivot_stream", "bist_kept_tiles", "zero_norm_hresetn"}) begin
+        take_turn(i);
+        if (run_names[i] == "failed_pivot_stream")
+          test_failed_pivot_stream();
+        else if (run_names[i] == "bist_kept_tiles")
+          test_bist_kept_tiles();
+        else
+          test_zero_norm_hresetn();
+        end_turn();
+      end
+    end
   end
 
 endmodule

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Testbench runs with the RTL's assertions evaluated.
-# The sign-off bench builds without --assert, so prescan_banks_off and the
-# other concurrent assertions only act here. The gating checks of
+# The RTL's concurrent assertions, prescan_banks_off among them, are built
+# in with --assert here, whatever the sign-off bench does. The gating checks of
 # cwe_power_checks.sv and the memory checks of cwe_memory_checks.sv look
 # inside the design, which the sign-off bench must not do, so they are bound
 # in here too. Optional argument: a sed script from tests/cases/ applied to
