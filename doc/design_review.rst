@@ -349,10 +349,11 @@ document and the changed specification, before the RTL was written.
        ``pixel_tail``, the pending flags and the pixel norm.
      - lockstep run (``make bench-lockstep``): ``abort_sweep`` (STOP at 60
        successive cycles of the pixel loop, in FACTOR and in walks, BIST in
-       a pixel and BIST after BIST) and ``idle_commands``; the PRESCAN sweep
-       over the pixel loop (``prescan_in_pixels``) fails on
-       ``prescan_banks_off`` in the ungated design as well and is a listed
-       miss; BIST after a BIST that found a tile bank fault is not run
+       a pixel and BIST after BIST) and ``idle_commands``; the PRESCAN sweeps
+       over the pixel loop (``prescan_in_pixels``) and over EMIT
+       (``prescan_in_emit``) pass and are in the sign-off list, so the
+       assertion run holds them to ``prescan_banks_off``; BIST after a BIST
+       that found a tile bank fault is not run
    * - G3
      - The lane flush window was one cycle short: ``combine_load``, which
        the flush does not clear, loads the pair registers two cycles after
@@ -378,7 +379,7 @@ document and the changed specification, before the RTL was written.
        ``tb/lockstep/region_registers.py`` from the RTL) in every cycle. A
        window check requires every gate closed in the quiet windows.
        ``pair_buffer`` loads only with a write.
-     - ``make bench-lockstep`` (16 runs, one listed miss);
+     - ``make bench-lockstep`` (17 runs, no listed miss);
        ``make bench-lockstep-cases`` (an activity term removed, an enable
        held high, the enable flip-flop cleared in reset, the gates' test pin
        inverted, each seen to fail; an enable flip-flop without its reset is
@@ -452,7 +453,7 @@ document and the changed specification, before the RTL was written.
      - medium
      - The cases table lists them with their runs.
      - lockstep runs ``slow_source``, ``idle_commands``, ``abort_sweep``,
-       ``resets_short`` and ``prescan_in_pixels`` (a listed miss); these are
+       ``resets_short`` and ``prescan_in_pixels``; the first four are
        not sign-off runs, because the sign-off bench has its twelve; beats in
        IDLE, PRESCAN or BIST and the gate-level scan and BIST runs with the
        region gates are not run
