@@ -231,7 +231,7 @@ endef
 ASSERT_CASES = tile_bank_4_on inverse_macro_on operand_imag_free lane_gate_not_reset \
 	lane_gate_test_pin_inverted tile_bank_3_write_through factor_gain_late \
 	sample_high_selected_only sample_low_wrong_coil pivot_flag_imaginary pivot_flag_unqualified \
-	pivot_flag_wrong_lane
+	pivot_flag_wrong_lane command_not_deferred
 $(eval $(call assert_case,tile_bank_4_on,prescan_banks_off))
 $(eval $(call assert_case,inverse_macro_on,macro enabled in PRESCAN))
 $(eval $(call assert_case,operand_imag_free,pixel norm operands loaded while empty))
@@ -244,6 +244,7 @@ $(eval $(call assert_case,sample_low_wrong_coil,sample_bus_selected))
 $(eval $(call assert_case,pivot_flag_imaginary,pivot_test_unchanged))
 $(eval $(call assert_case,pivot_flag_unqualified,pivot_flag_matches_sum))
 $(eval $(call assert_case,pivot_flag_wrong_lane,pivot_test_unchanged))
+$(eval $(call assert_case,command_not_deferred,prescan_banks_off))
 
 .PHONY: bench-assert-case $(addprefix bench-assert-case-,$(ASSERT_CASES))
 bench-assert-case:

@@ -1346,6 +1346,31 @@
       fail($sformatf("%s: sens_tready still high with the pivot interrupt", label));
   endtask
 
+  // cycle in which sens_tready was last seen falling, numbered as the handshake monitor numbers cycles
+  longint tready_fall_cycle = -1;
+  logic tready_previous = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && tready_previous === 1'b1 && sens_tready === 1'b0)
+      tready_fall_cycle = clk_cycle + 1;
+    tready_previous = sens_tready;
+  end
+
+  // cycles from the last vector of the failing prescan to the fall of sens_tready, the same in every pass
+  int pivot_fall_after_vector = -1;
+
+  task automatic record_pivot_fall(input string label);
+    int fall;
+    fall = int'(tready_fall_cycle - final_vector_cycle);
+    if (tready_fall_cycle <= final_vector_cycle)
+      fail($sformatf("%s: sens_tready did not fall after the last vector", label));
+    else if (pivot_fall_after_vector < 0)
+      pivot_fall_after_vector = fall;
+    else if (fall != pivot_fall_after_vector)
+      fail($sformatf("%s: sens_tready fell %0d cycles after the last vector, %0d in the pass before", label, fall,
+                     pivot_fall_after_vector));
+  endtask
+
   task automatic expect_pivot_status(input string label);
     logic [31:0] status;
     read_status(status);
@@ -1379,6 +1404,7 @@
     wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
     wait_pivot_irq(label);
     irq_time = $realtime;
+    record_pivot_fall(label);
     taken = int'(stream_beats_accepted - stream_start);
     note($sformatf("%s: %0d beats taken before sens_tready fell", label, taken));
     if (gap_percent == 0 && taken <= TILE_BEATS)
@@ -1407,6 +1433,252 @@
       wait_weights_done(1000);
   endtask
 
+  // PRESCAN written so that it reaches the engine around the failed pivot
+
+  localparam int RACE_STREAM_LEAD = 64;
+
+  int race_rise_after_fall = -1;
+  int race_kept_beats = -1;
+  int race_command_first = 0;
+  int race_pivot_first = 0;
+  real race_delay_low = -1.0e9;
+  real race_delay_high = 1.0e9;
+  longint race_rise_cycle = -1;
+  bit race_irq_seen = 1'b0;
+  bit race_watching = 1'b0;
+  real hclk_rise_time = 0.0;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  task automatic watch_race();
+    race_rise_cycle = -1;
+    race_irq_seen = 1'b0;
+    while (race_watching) begin
+      @(negedge clk);
+      if (smp_ready === 1'b1 && race_rise_cycle < 0)
+        race_rise_cycle = clk_cycle + 1;
+      if (irq === 1'b1)
+        race_irq_seen = 1'b1;
+    end
+  endtask
+
+  // rising clk edge of a cycle, at a negedge of clk
+  function automatic real cycle_edge_time(input longint cycle);
+    return $realtime - clk_period_ns / 2.0 + real'(cycle - clk_cycle) * clk_period_ns;
+  endfunction
+
+  // The take is read at the ports. smp_ready rises two cycles after the engine takes PRESCAN, and a PRESCAN
+  // taken in FACTOR drops sens_tready as a failed pivot does, so every pass in which the command comes first
+  // shows the fall-to-rise distance of the first pass, whose write completes before the failure. The pivot
+  // test is then that distance less two cycles before the fall.
+  //
+  // offset is in hclk cycles from the fall to the address phase or, for an aimed pass, the cycle after the
+  // pivot test in which the command should reach the engine. An aimed pass holds the last vector back up to
+  // two cycles so that an hclk edge falls where the address phase is needed.
+  task automatic pivot_race_pass(input int offset, input bit aimed, input bit swap);
+    logic [511:0] last_vector;
+    logic [31:0] value;
+    longint previous_cycle;
+    longint pivot_cycle;
+    longint fall_expected;
+    longint stream_start;
+    longint completion_cycle;
+    longint take_after_pivot;
+    real fall_time;
+    real address_time;
+    real aim_time;
+    real aim_edge;
+    real best_error;
+    real edge_time;
+    real take_time;
+    int hold;
+    int first_label;
+    int second_label;
+    int kept;
+    int pixels_start;
+    int wait_cycles;
+    bit command_first;
+    bit pivot_irq;
+    string label;
+    string outcome;
+    string side;
+    if (aimed)
+      label = $sformatf("PRESCAN aimed at cycle %0d after the pivot test", offset);
+    else
+      label = $sformatf("PRESCAN %0d hclk cycles from the failed pivot", offset);
+    if (model_phase == PHASE_IMAGING)
+      command_expect_okay(COMMAND_STOP);
+
+    // failing prescan, with the last vector held back when aimed
+    start_failing_prescan();
+    last_vector = sample_queue.pop_back();
+    while (vectors_taken < case_vectors - 1)
+      @(negedge clk);
+    previous_cycle = previous_vector_cycle;
+    while (clk_cycle < previous_cycle + longint'(SAMPLE_INTERVAL - 2))
+      @(negedge clk);
+    hold = 0;
+    aim_edge = 0.0;
+    if (aimed) begin
+      best_error = 1.0e9;
+      for (int held = 0; held < 3; held++) begin
+        pivot_cycle = previous_cycle + longint'(SAMPLE_INTERVAL + held + pivot_fall_after_vector - 2
+                                               + race_rise_after_fall);
+        aim_time = cycle_edge_time(pivot_cycle + longint'(offset)) - clk_period_ns / 2.0
+                 - (race_delay_low + race_delay_high) / 2.0;
+        edge_time = hclk_rise_time + HCLK_PERIOD_NS * $floor((aim_time - hclk_rise_time) / HCLK_PERIOD_NS + 0.5);
+        if ((edge_time > aim_time ? edge_time - aim_time : aim_time - edge_time) < best_error) begin
+          best_error = edge_time > aim_time ? edge_time - aim_time : aim_time - edge_time;
+          hold = held;
+          aim_edge = edge_time;
+        end
+      end
+      repeat (hold) @(negedge clk);
+    end
+    sample_queue.push_back(last_vector);
+    wait_prescan_done(4 * SAMPLE_INTERVAL);
+    fall_expected = final_vector_cycle + longint'(pivot_fall_after_vector);
+    fall_time = last_vector_time + real'(pivot_fall_after_vector) * clk_period_ns;
+    if (!aimed)
+      aim_edge = hclk_rise_time + HCLK_PERIOD_NS * $ceil((fall_time + real'(offset) * HCLK_PERIOD_NS
+                                                          - hclk_rise_time) / HCLK_PERIOD_NS);
+    race_watching = 1'b1;
+    fork
+      watch_race();
+    join_none
+
+    // two tiles, from RACE_STREAM_LEAD cycles before the fall
+    while (clk_cycle < fall_expected - longint'(RACE_STREAM_LEAD + 2))
+      @(negedge clk);
+    stream_gap_percent = 0;
+    stream_start = stream_beats_accepted;
+    send_beats(int'(swap), 0, TILE_BEATS - 1);
+    send_beats(int'(!swap), 0, TILE_BEATS - 1);
+    first_label = tile_sequence++;
+    second_label = tile_sequence++;
+
+    // the driver puts the address on the bus one edge before the one that samples it
+    @(negedge hclk);
+    while ($realtime + 1.5 * HCLK_PERIOD_NS < aim_edge - 1.0)
+      @(negedge hclk);
+    command_expect_okay(COMMAND_PRESCAN);
+    address_time = last_command_time;
+    completion_cycle = clk_cycle;
+    if (address_time < aim_edge - 1.0 || address_time > aim_edge + 1.0)
+      fail($sformatf("%s: address phase at %0.3f ns, not on the chosen hclk edge at %0.3f ns", label,
+                     address_time, aim_edge));
+    wait_cycles = 0;
+    while (race_rise_cycle < 0 && wait_cycles < 60) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    kept = int'(stream_beats_accepted - stream_start);
+    if (race_rise_cycle < 0) begin
+      fail($sformatf("%s: smp_ready did not rise", label));
+      race_watching = 1'b0;
+      return;
+    end
+    if (tready_fall_cycle <= final_vector_cycle || tready_fall_cycle > fall_expected)
+      fail($sformatf("%s: sens_tready fell %0d cycles after the last vector, the pivot fails after %0d", label,
+                     tready_fall_cycle - final_vector_cycle, pivot_fall_after_vector));
+
+    // which came first
+    if (race_rise_after_fall < 0) begin
+      if (completion_cycle + 3 >= fall_expected)
+        fail($sformatf("%s: the first pass completed its write too late to come before the pivot", label));
+      race_rise_after_fall = int'(race_rise_cycle - tready_fall_cycle);
+    end
+    command_first = race_rise_cycle - tready_fall_cycle == longint'(race_rise_after_fall);
+    take_after_pivot = race_rise_cycle - fall_expected - longint'(race_rise_after_fall);
+    if (!command_first && completion_cycle + 3 < fall_expected)
+      fail($sformatf("%s: the write completed before the pivot failed, but the command was not taken first",
+                     label));
+    if (command_first && address_time > fall_time)
+      fail($sformatf("%s: the command was taken before its address phase", label));
+    if (!command_first && tready_fall_cycle != fall_expected)
+      fail($sformatf("%s: sens_tready fell in cycle %0d, the pivot fails in cycle %0d", label, tready_fall_cycle,
+                     fall_expected));
+    if (!command_first && take_after_pivot < 3)
+      fail($sformatf("%s: PRESCAN taken %0d cycles after the failed pivot, expected the third cycle or later",
+                     label, take_after_pivot));
+    if (!command_first) begin
+      if (race_kept_beats < 0)
+        race_kept_beats = kept;
+      else if (kept != race_kept_beats)
+        fail($sformatf("%s: %0d beats taken before the failure, %0d in the passes before", label, kept,
+                       race_kept_beats));
+    end else if (race_kept_beats >= 0 && kept > race_kept_beats) begin
+      fail($sformatf("%s: %0d beats taken before the command, more than the %0d before the failure", label, kept,
+                     race_kept_beats));
+    end
+    if (kept == 0 || kept >= TILE_BEATS)
+      fail($sformatf("%s: %0d beats taken, so the first tile is not cut", label, kept));
+
+    // delay from the address phase to a take that was not deferred
+    if (command_first || take_after_pivot > 3) begin
+      take_time = last_vector_time + real'(race_rise_cycle - 2 - final_vector_cycle) * clk_period_ns;
+      if (take_time - clk_period_ns - address_time > race_delay_low)
+        race_delay_low = take_time - clk_period_ns - address_time;
+      if (take_time - address_time < race_delay_high)
+        race_delay_high = take_time - address_time;
+      if (race_delay_low > race_delay_high) begin
+        note($sformatf("%s: delay to the take outside the range of the passes before", label));
+        race_delay_low = take_time - clk_period_ns - address_time;
+        race_delay_high = take_time - address_time;
+      end
+    end
+
+    // interrupt and status once the flags have crossed
+    repeat (4) @(posedge hclk);
+    register_read(REG_IRQ_STATUS, value);
+    pivot_irq = value[IRQ_PIVOT_FAILED];
+    if (value[IRQ_FACTOR_DONE] !== 1'b0)
+      fail($sformatf("%s: IRQ_STATUS %h has the factor done bit", label, value[3:0]));
+    if (command_first && (pivot_irq || race_irq_seen))
+      fail($sformatf("%s: the command came first, but the pivot interrupt was raised (IRQ_STATUS %h)", label,
+                     value[3:0]));
+    // A pivot that fails first is reported, and its flag stays high until the take, at least three cycles,
+    // which is longer than an hclk period at the nominal clocks.
+    if (!command_first && real'(take_after_pivot) * clk_period_ns > HCLK_PERIOD_NS && !pivot_irq)
+      fail($sformatf("%s: no pivot interrupt with PRESCAN taken %0d cycles after the failed pivot", label,
+                     take_after_pivot));
+    register_write(REG_IRQ_STATUS, 32'h0000_000F);
+    read_status(value);
+    if (int'(value[2:0]) != PHASE_PRESCAN || value[4] !== 1'b0 || value[15:12] !== 4'h0)
+      fail($sformatf("%s: STATUS %h, expected PRESCAN with the pivot flag and column clear", label, value));
+
+    // the good prescan, then the kept tiles or, after the discard through sens_tlast, the second tile only
+    pixels_start = pixel_beats_taken;
+    expect_factor();
+    if (!command_first)
+      expect_tile(int'(swap), first_label);
+    expect_tile(int'(!swap), second_label);
+    send_samples();
+    wait_prescan_done(case_vectors * SAMPLE_INTERVAL + 2000);
+    wait_factor_outcome();
+    wait_stream_beats(stream_start + 2 * TILE_BEATS, 8 * TILE_BEATS, label);
+    wait_pixels(pixels_start + (command_first ? 8 : kept / 4 + 8), tile_limit_cycles(1), label);
+    if (race_irq_seen && !pivot_irq)
+      fail($sformatf("%s: irq high with no pivot bit in IRQ_STATUS", label));
+    race_watching = 1'b0;
+
+    if (command_first) begin
+      race_command_first++;
+      outcome = "command first";
+    end else begin
+      race_pivot_first++;
+      outcome = "pivot first";
+    end
+    if (take_after_pivot < 0)
+      side = "before";
+    else
+      side = "after";
+    note($sformatf("%s: address phase %0.2f ns from the fall, last vector held %0d, %s, PRESCAN taken %0d cycles %s the pivot test, %0d beats taken before the cut, pivot interrupt %0d",
+                   label, address_time - fall_time, hold, outcome,
+                   take_after_pivot < 0 ? -take_after_pivot : take_after_pivot, side, kept, pivot_irq));
+  endtask
+
   task automatic test_failed_pivot_stream();
     power_on();
     register_write(REG_IRQ_STATUS, 32'h0000_000F);
@@ -1417,6 +1689,20 @@
     pivot_stream_pass(0, 2, 1'b1, 1'b0);
     pivot_stream_pass(0, 9, 1'b0, 1'b0);
     pivot_stream_pass(15, 0, 1'b1, 1'b0);
+
+    // PRESCAN around the failed pivot, with no idle cycles ahead of the address phase
+    ahb_gap_max = 0;
+    ahb_other_percent = 0;
+    pivot_race_pass(-12, 1'b0, 1'b0);
+    pivot_race_pass(-8, 1'b0, 1'b1);
+    for (int arrival = -1; arrival <= 4; arrival++)
+      pivot_race_pass(arrival, 1'b1, arrival[0]);
+    pivot_race_pass(2, 1'b0, 1'b1);
+    note($sformatf("PRESCAN around the failed pivot: %0d passes command first, %0d passes pivot first",
+                   race_command_first, race_pivot_first));
+    if (race_command_first == 0 || race_pivot_first == 0)
+      fail("the PRESCAN sweep did not cross the failed pivot");
+
     pivot_stream_pass(35, 24, 1'b0, 1'b1);
     stream_gap_percent = 0;
     expect_status_bit(7, 1'b0, "failed pivot stream tlast error");

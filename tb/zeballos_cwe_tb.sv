@@ -217,7 +217,7 @@ module zeballos_cwe_tb;
       "resets_short":     return 8_000_000.0;
       "prescan_in_pixels": return 2_000_000.0;
       "prescan_in_emit":  return 600_000.0;
-      "failed_pivot_stream": return 900_000.0;
+      "failed_pivot_stream": return 1_600_000.0;
       "bist_kept_tiles":  return 700_000.0;
       "zero_norm_hresetn": return 200_000.0;
       default:            return 0.0;
