@@ -119,7 +119,9 @@ Open items
 Each item stands in ``signoff/pending`` with its figure. The block is not
 signed off. The figures are those of release run 17's sign-off after its
 ECO (``runs/release_run_17.rst``), in which hold is met in every mode and
-the port buffers pass:
+the port buffers pass. That run is of e592d38, before the mends of b8de65a
+(kept tiles, BIST, bank enables in PRESCAN, ZERO_NORM), whose own layout run
+had not reached sign-off at this writing (``runs/release_run_18.rst``):
 
 * Setup at the slow corner in ``func`` and ``mbist``: -0.74 ns at 107 of
   39,572 endpoints. The worst paths start at the sequencer's broadcast

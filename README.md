@@ -21,6 +21,19 @@ The RTL, the bit-exact model, the testbench and the whole flow are in place,
 with a routed-database ECO stage, the hand-off views and the project's own
 final checks. The design is **not signed off**.
 
+The RTL of b8de65a mends four faults at the ports (tiles kept over a failed
+pivot, BIST and kept tiles, bank enables in PRESCAN, ZERO_NORM after
+`hresetn`; see RTL freeze), and its sign-off configuration holds every SRAM
+`A_DOUT` pin to 64 fF and the static drop to the locked 1.2%. On that RTL
+the testbench's twelve sign-off entries, the mutants (27 of 30 and 18 of 20,
+the same five survivors), coverage (99.53% of lines, 98.34% of branches),
+the assertion run, the lockstep run (no listed miss), the four-state run and
+the flow through global placement pass in CI. Its layout run, release run 18
+(`runs/release_run_18.rst`), had reached detailed routing at this writing,
+with -1.04 ns after the tree and 8 congested gcells after global route, so
+no sign-off verdict exists for this RTL yet. Every layout figure below is
+release run 17's, on e592d38, which has none of these mends.
+
 The last verdict is that of release run 17 (`make signoff` from a clean
 clone of e592d38 with an empty build, eight flow threads;
 `runs/release_run_17.rst`), on the final database after its ECO:
@@ -145,6 +158,7 @@ commit and listed here.
 | a73b143 | pixel norm: the multiplicands `factor_real` and `factor_imag` are registers loaded with the operands (a weight takes `gain_next`), and the 68-bit select of `partial_real_sum` reads its own copy of the square flag (`operand_square_copy`, both flags `keep_copy`); results and port behaviour unchanged, the registers proved equal to the former selects by `make pixel-norm-proof` | release run 10's placement with the clock tree of d0c8f62 (slow corner, 5% OCV): the worst setup paths start at `pixel_norm.operand_square` and end at `partial_real_sum`, at -0.35 ns after the tree and -1.86 ns at global route (`partial_real_sum[21]`), with eight buffer levels (about 2 ns) on the flag's fanout into the multiplicand selects |
 | ac85eb2 | operands: each lane's sample bus is the OR of two registers, `sample_low` (coils 0 to 7) and `sample_high` (coils 8 to 15), each behind an 8:1 AND-OR over its half of the one-hot select, both loaded with every request; walk timing unchanged, the buses proved equal to the single register by `make operands-proof` (induction from a cycle in which both agree); assertions `sample_half_zero` and `sample_bus_selected`; bench (851, 72 and 48 cycles), mutants (the same five survivors), coverage, the assertion run, the four-state run and the lockstep run pass | release run 14's first global route: 773 congested gcells, 715 of them in the south strip under lane tile 2, where the words of all 16 coils converged on the sample muxes at the tile's west end (`runs/release_run_14.rst`); design review S1 to S11 |
 | e2072cd | lane and sequencer: each lane registers `pivot_accepted` with `pivot_valid` (high when the pivot it presents is at least 2^16), and the sequencer takes the flag of the lane it selects instead of testing the 48-bit sum; the decision, its cycle, the rsqrt request and the ports are unchanged; assertions `pivot_flag_matches_sum` and `pivot_test_unchanged`, each with a case that fires it; bench, mutants (the same five survivors), coverage, the assertion run, the proofs, the lockstep run, the four-state run and the lane and sequencer unit benches pass | release run 15's sign-off (func, slow corner): the worst setup path, -0.58 ns, runs from `lane_1.total_real[36]` through the sequencer's test of the sum into the phase, the lane flush and the clock-gate and region enables (`runs/release_run_15.rst`, section Sign-off); design review F1 to F14 |
+| b8de65a | tile store: in-flight words dropped only with a tile that `stream_abort` drops (was: whenever the stream closed); sequencer: `stream_abort` for every BIST command, and a command that arrives in the two cycles after a failed pivot taken in the third; lanes: an inverse bank access decided in the cycle of a command dropped at the bank pins by a per-lane registered copy of the command (`lane_copy[k].cancel_copy`); register file: the decoded zero-norm count no longer reset by `hresetn` | four faults found by running the interface's rules at the ports: the last beats taken before a failed pivot lost (wrong weights), BIST overwriting tiles kept over a failed pivot that were then imaged, tile or inverse bank enables in PRESCAN after a PRESCAN command in EMIT or IMAGING (`prescan_banks_off`), ZERO_NORM reading 0 in the first `hclk` cycle after `hresetn`; each has a run of the testbench that fails before and passes after (`failed_pivot_stream`, `bist_kept_tiles`, `prescan_in_pixels` and `prescan_in_emit` in the assertion run, `zero_norm_hresetn`) |
 
 On the RTL of 0aa40ba, `make unit-timing` gives these figures (slow corner,
 ideal clock, no wires; the unit flow maps register enables to multiplexers,
@@ -298,8 +312,9 @@ a3d7d66 in 26 min 58 s with three cores while two layout runs and a KLayout
 antenna run shared the machine, and at 7a9478c (records on top of a3d7d66)
 in 24 min 28 s with three cores beside release run 17's checks.
 Earlier it passed at f248764 in 25 min 8 s and at 9e7549d in 26 min 59 s.
-Only the run at b37f00a is within the 20 minutes that the specification
-aims at. Every CI time
+It passed at 28dbfc9 (the mends and their runs) in 34 min 45 s with four
+cores while release run 18's detailed route took eight. Only the run at
+b37f00a is within the 20 minutes that the specification aims at. Every CI time
 on record was taken with layout runs sharing the machine; the fastest was
 17 min 39 s at 6bc8798, before the pixel norm proof and unit bench joined.
 
