@@ -17,8 +17,9 @@ The clone was moved to 28dbfc9 during the route, which changes only the
 testbench, its documents and the assertion cases (no RTL, constraint, flow
 or sign-off file), so that the sign-off bench is that of the landing.
 
-The run had reached detailed routing when this record was written, and the
-figures below stop there. The global route database
+The run was in the antenna repair of its detailed route stage when this
+record was written (22:05 by the machine's clock, three and a half hours
+after its start), and the figures below stop there. The global route database
 (``5_1_grt.odb``) is the restart point for the stages after it.
 
 Placement to route
@@ -35,8 +36,12 @@ global route, at the repair's end      -0.54 ns                -1.09 ns (205 end
 global route report                    -1.35 ns, TNS -28.05    -1.08 ns, TNS -40.99
 global route, hold repair              met                     -0.273 ns left at one
                                                                scan data pin, 2,249 s
-detailed route                         0 violations, 58 min    running (15,061 after
-                                                               the second round)
+detailed route                         0 violations, 58 min    0 violations in about
+                                                               65 min (58,039 after the
+                                                               first round)
+antenna check after the route          repaired                902 violations; the
+                                                               repair route at 4
+                                                               violations at this stop
 =====================================  ======================  ======================
 
 Synthesis gave 97,133 cells with 18,170 flip-flops (the flow's synthesis
@@ -65,7 +70,8 @@ run 17.
 Not run
 -------
 
-At this writing the detailed route, the ECO, the sign-off run and the own
-checks of ``make signoff`` have not run on this RTL. The last sign-off
+At this writing the antenna repair of the detailed route stage, the ECO,
+the sign-off run and the own checks of ``make signoff`` have not finished
+or run on this RTL. The last sign-off
 verdict is therefore release run 17's, on e592d38, which has none of the
 mends.

@@ -29,9 +29,10 @@ the testbench's twelve sign-off entries, the mutants (27 of 30 and 18 of 20,
 the same five survivors), coverage (99.53% of lines, 98.34% of branches),
 the assertion run, the lockstep run (no listed miss), the four-state run and
 the flow through global placement pass in CI. Its layout run, release run 18
-(`runs/release_run_18.rst`), had reached detailed routing at this writing,
-with -1.04 ns after the tree and 8 congested gcells after global route, so
-no sign-off verdict exists for this RTL yet. Every layout figure below is
+(`runs/release_run_18.rst`), was in the antenna repair of its detailed
+route at this writing (the first route ended with no violation), with
+-1.04 ns after the tree and 8 congested gcells after global route, so no
+sign-off verdict exists for this RTL yet. Every layout figure below is
 release run 17's, on e592d38, which has none of these mends.
 
 The last verdict is that of release run 17 (`make signoff` from a clean
@@ -312,8 +313,9 @@ a3d7d66 in 26 min 58 s with three cores while two layout runs and a KLayout
 antenna run shared the machine, and at 7a9478c (records on top of a3d7d66)
 in 24 min 28 s with three cores beside release run 17's checks.
 Earlier it passed at f248764 in 25 min 8 s and at 9e7549d in 26 min 59 s.
-It passed at 28dbfc9 (the mends and their runs) in 34 min 45 s with four
-cores while release run 18's detailed route took eight. Only the run at
+It passed at 28dbfc9 (the mends and their runs) in 34 min 45 s and at
+4444c32 (records on top) in 31 min 30 s, with four cores while release run
+18's detailed route took eight. Only the run at
 b37f00a is within the 20 minutes that the specification aims at. Every CI time
 on record was taken with layout runs sharing the machine; the fastest was
 17 min 39 s at 6bc8798, before the pixel norm proof and unit bench joined.
