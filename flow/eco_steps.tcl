@@ -159,7 +159,15 @@ proc eco_legalise {step before report_file bound} {
             }
         }
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy $goes
+        # The emptied net is destroyed only after global_route -end_incremental
+        # (eco_destroy_empty_nets): destroyed while the incremental route was
+        # open, it crashed -end_incremental (signal 11 in updateDirtyRoutes)
+        # on release run 18's routed database.
+        set wire [$goes getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend ::eco_empty_nets $goes
         lappend nets [$stays getName]
         incr gone
     }
@@ -239,6 +247,7 @@ proc eco_route {step before extra antenna_rounds} {
     puts "ECO $step: [dict size $touched] nets touched, wires taken off $rewired"
 
     global_route -end_incremental
+    eco_destroy_empty_nets
 
     set drc_report $::env(CWE_ECO_REPORTS)/eco_[string map {" " _} $step]_drc.rpt
     set droute_args [list -output_drc $drc_report -verbose 1 \
@@ -311,4 +320,16 @@ proc eco_hold_fallback {margin reserve report_file} {
     close $report
     puts $summary
     return $inserted
+}
+
+# Nets that eco_legalise emptied, destroyed once the incremental global
+# route is closed
+set ::eco_empty_nets {}
+proc eco_destroy_empty_nets {} {
+    foreach net $::eco_empty_nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set ::eco_empty_nets {}
 }
