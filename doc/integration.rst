@@ -117,23 +117,30 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` with its figure. The block is not
-signed off. The figures are those of release run 17's sign-off after its
-ECO (``runs/release_run_17.rst``), in which hold is met in every mode and
-the port buffers pass. That run is of e592d38, before the mends of b8de65a
-(kept tiles, BIST, bank enables in PRESCAN, ZERO_NORM), whose own layout run
-had not reached sign-off at this writing (``runs/release_run_18.rst``):
+signed off. The latest verdict is that of release run 18's routed database
+before its ECO (``runs/release_run_18.rst``), the layout of the RTL of
+b8de65a, whose ECO had not reached sign-off at this writing:
 
-* Setup at the slow corner in ``func`` and ``mbist``: -0.74 ns at 107 of
-  39,572 endpoints. The worst paths start at the sequencer's broadcast
-  register ``slot_column``, which reaches all four lanes' bank addresses
-  through one buffer, and at the rsqrt's operand select, which is followed
-  by the normalisation and the seed table in the same cycle.
-* Port-register skew: 0.534 ns against 0.5 ns at 64 of the sample port's
-  registers.
-* Clock-pin slew over 150 ps at one pin at the typical corner (258 ps).
-* Slew over its limit at nine SRAM BIST inputs and capacitance at 16 pins
-  at the slow corner.
-* The prescan power ratio, as above.
+* Setup at the slow corner in ``func`` and ``mbist``: -2.79 ns at 1,481 of
+  39,590 endpoints, the worst into a lane clock gate's enable behind a weak
+  gate on a long wire. The ECO's first session reaches -0.45 ns in the
+  flow's extraction; release run 17 ended at -0.74 ns at sign-off after its
+  ECO, with the sequencer's broadcast ``slot_column`` and the rsqrt's
+  operand select as the worst paths.
+* Hold (-0.354 ns, scan data pins in the lanes) and removal (-0.075 ns,
+  4 endpoints) in every mode, before the ECO's hold session; release run 17
+  met both after its ECO.
+* Clock-pin slew over 150 ps at one pin at the typical corner (306 ps).
+* Slew and capacitance over their limits at 152 and 138 pins at the slow
+  corner, fewer at the others, before the ECO's electrical repair. No SRAM
+  ``A_DOUT`` pin is over its 64 fF.
+* 11 nets over an antenna ratio, and two DRC markers (Metal1 spacing at the
+  top edges of tile banks 5 and 7).
+* The prescan power ratio, as above (release run 17's final netlist; not
+  measured on release run 18).
+
+The port-register skew (0.343 ns) and the static IR drop (0.96%, limit 1.2%)
+pass on that database.
 
 Hand-off views
 --------------

@@ -11,16 +11,17 @@ the flow's Liberty copies, so every ``A_DOUT`` pin is held to 64 fF, and the
 locked static IR limit is now 1.2%.
 
 It is ``make gds`` then ``make eco`` from a clean clone of b8de65a at eight
-flow threads, started with an empty build, to be followed by the sign-off
-run and the project's own checks of ``make signoff`` on the same database.
-The clone was moved to 28dbfc9 during the route, which changes only the
-testbench, its documents and the assertion cases (no RTL, constraint, flow
-or sign-off file), so that the sign-off bench is that of the landing.
+flow threads, started with an empty build, followed by the sign-off run of
+``make signoff`` on the same database. The clone was moved to 28dbfc9
+during the route, which changes only the testbench, its documents and the
+assertion cases (no RTL, constraint, flow or sign-off file), so that the
+sign-off bench is that of the landing, and to ef9a198 before the ECO, whose
+one change is the ECO's mend below.
 
-The run was in the antenna repair of its detailed route stage when this
-record was written (22:05 by the machine's clock, three and a half hours
-after its start), and the figures below stop there. The global route database
-(``5_1_grt.odb``) is the restart point for the stages after it.
+The first session ended during the antenna repair of the detailed route
+stage. The next restarted the flow at that stage from the global route
+database (``5_1_grt.odb``, the same flow files), so the detailed route
+below is a second full route of the same global route.
 
 Placement to route
 ------------------
@@ -67,11 +68,107 @@ route could not mend ``lane_2.report_magnitude[0]``'s scan data pin
 (-0.273 ns) and took 37 minutes to give up, against a few minutes in release
 run 17.
 
+Detailed route
+--------------
+
+The restarted detailed route took 2 h 27 min: the first route 64 minutes
+(5,788 violations after its first round, 0 after its seventh), then two
+rounds of antenna repair, each with a full route again: 902 antenna
+violations after the first route and 85 after the first round (1,863
+diodes in all), and 11 nets with 12 pins left after the second, which is
+where the flow's rounds end. The second round's route stood at 4 shorts on
+Metal3 (four nets at about (1,406, 1,072) um) for its stubborn-tile rounds
+and then reached 0. Fill and the flow's final report followed (8 min 40 s);
+with the flow's extraction the routed database reads -4.43 ns, TNS
+-408.8 ns, 715 failing endpoints, 89 slew and 69 capacitance pins (the
+ECO's first figures), where release run 17's read -2.10 ns.
+
+ECO
+---
+
+The ECO's first session stopped with signal 11 in
+``global_route -end_incremental`` (``updateDirtyRoutes``), after its
+electrical and setup repair and its displacement check, which had undone
+34 changes and removed 14 buffers by database edits, destroying their
+nets inside the open incremental route. A scratch session of the same
+script on the same database stopped at the same point. A scratch session
+that removed five buffers of the routed database and destroyed their nets
+inside an incremental route passed, so the crash needs the ECO's own
+edits as well; the cause was not narrowed further. With the emptied nets
+kept (their wires taken off) until the incremental route is closed and
+destroyed after it (ef9a198, ``flow/eco_steps.tcl``), the session passed
+that point and routed. ``make eco`` was then run again from the routed
+database.
+
+======================  =====================  =====================
+figure (flow)           routed                 after the first
+                                               session
+======================  =====================  =====================
+setup, slow corner      -4.433 ns, TNS -408.8  -0.451 ns, TNS -13.2
+setup endpoints         715                    75
+hold, slow and fast     -0.213, -0.263 ns      -0.220, -0.179 ns
+slew pins               89                     4
+capacitance pins        69                     4
+======================  =====================  =====================
+
+The first session added 89 buffers at drivers of nets over a slew or
+capacitance limit, 121 buffers by repair_design and 246 at drivers of slow
+wires on failing paths, and resized 861 cells and swapped pins on 495 in
+its setup repair; its route touched 2,705 nets and took about 45 minutes.
+The hold session legalised 527 changed cells (worst 46.4 um, none over its
+60 um bound) and routed 1,001 nets; its route found 86 nets over an antenna
+ratio, and its antenna rounds were running at this writing.
+
+Sign-off before the ECO
+-----------------------
+
+The routed database before its ECO was signed off on its own
+(``signoff run signoff/zeballos_cwe.toml -D variant=base -j 6``, beside the
+ECO), which makes it the first verdict on the mended RTL::
+
+    SIGNOFF FAIL zeballos_cwe (not signed off): 24 passed; failed: antenna, drc, record;
+    open: slack, clocks, electrical
+
+====================  =====================================================
+check                 release run 18, routed database before its ECO
+====================  =====================================================
+setup, slow corner    -2.79 ns in func and mbist, 1,481 of 39,590 endpoints,
+                      579.9 ns in all; worst ``lane_1.total_kind[2]`` into a
+                      lane clock gate's enable (``_149772_/GATE``) behind a
+                      ``nand4_1`` on about 134 fF of wire
+hold                  -0.354 ns slow, -0.251 ns typical, -0.221 ns fast,
+                      39 to 48 endpoints a mode, scan data pins in the lanes
+removal               -0.075 ns typical, 4 endpoints (``reset_sync`` into
+                      ``lane_2.collar.data_odd``)
+port-register skew    0.343 ns at the slow corner (limit 0.5 ns): passes
+clock-pin slew        306 ps at 1 of 18,166 pins, typical corner,
+                      ``sequencer.lane_copy[1].cancel_copy``
+slew, capacitance     152 slew and 138 capacitance pins at the slow corner,
+                      13 and 61 typical, 7 and 19 fast
+antenna               11 nets (worst ratio 452.3 against 200 at a lane clock
+                      gate's enable on Metal4)
+DRC                   2 markers of M1.e, at the top edges of tile banks 5
+                      and 7 (y = 1189.6 um), x = 399.2 and 3,192.3 um
+static IR drop        0.96% on VDD, 0.88% on VSS (limit 1.2%)
+SRAM ``A_DOUT``       no ``A_DOUT`` pin among the capacitance violators of
+                      any corner (``max_capacitance.rpt`` of each corner
+                      in func read)
+record                5 figures differ from release run 17's in
+                      ``runs/signoff.csv`` (not a release record)
+====================  =====================================================
+
+LVS, equivalence, the bench (16 of 16), coverage, mutants, crossings, the
+gate-level runs, the grid, routing, the SDC checks, parasitics and power
+pass. In this run the pending rows were still release run 17's, and the
+report marked every failing item of slack, clocks and electrical open under
+them, hold and removal too, so those checks stood OPEN although no row named
+those items; ``signoff/pending`` now carries that as a ``tool:`` row, and
+``make pending-items`` lists such items (31 here under release run 17's
+rows, none under the rows written from this run).
+
 Not run
 -------
 
-At this writing the antenna repair of the detailed route stage, the ECO,
-the sign-off run and the own checks of ``make signoff`` have not finished
-or run on this RTL. The last sign-off
-verdict is therefore release run 17's, on e592d38, which has none of the
-mends.
+At this writing the ECO's hold session, its finish stage, the sign-off run
+on the ECO database and the own checks of ``make signoff`` have not
+finished on this RTL.

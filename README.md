@@ -9,7 +9,7 @@ SNR-optimal weights w = L^-1 s / |L^-1 s|^2. It is one flat block,
 `zeballos_cwe`, in IHP SG13G2 at 136 MHz with four multiply-accumulate lanes and
 16 SRAM macros.
 
-![final layout of release run 17](runs/floorplan/layout.png)
+![routed layout of release run 18, before its ECO](runs/floorplan/layout.png)
 
 The design is described in `doc/specification.rst`, its ports, registers,
 commands and resets in `doc/interface.rst`, and the review findings with the
@@ -28,28 +28,45 @@ pivot, BIST and kept tiles, bank enables in PRESCAN, ZERO_NORM after
 the testbench's twelve sign-off entries, the mutants (27 of 30 and 18 of 20,
 the same five survivors), coverage (99.53% of lines, 98.34% of branches),
 the assertion run, the lockstep run (no listed miss), the four-state run and
-the flow through global placement pass in CI. Its layout run, release run 18
-(`runs/release_run_18.rst`), was in the antenna repair of its detailed
-route at this writing (the first route ended with no violation), with
--1.04 ns after the tree and 8 congested gcells after global route, so no
-sign-off verdict exists for this RTL yet. Every layout figure below is
-release run 17's, on e592d38, which has none of these mends.
+the flow through global placement pass in CI.
 
-The last verdict is that of release run 17 (`make signoff` from a clean
-clone of e592d38 with an empty build, eight flow threads;
-`runs/release_run_17.rst`), on the final database after its ECO:
-SIGNOFF OPEN, 26 checks passed, with slack, clocks and electrical open
-and each on a row of `signoff/pending`. Hold is met in every mode, and DRC,
-LVS, antennas, equivalence, crossings, the grid, static IR drop (0.93%), the
-port buffers and the sign-off gate-level runs pass. What is left:
+Its layout run is release run 18 (`runs/release_run_18.rst`, a clean clone
+of b8de65a, eight flow threads). Its only verdict so far is that of its
+routed database before the ECO, signed off on its own while the ECO ran:
+SIGNOFF FAIL, 24 checks passed, antenna, DRC and record failed, slack,
+clocks and electrical open. The ECO's first session took the flow's setup
+figure from -4.43 ns to -0.45 ns (release run 17: -0.45 ns), and its hold
+session and the sign-off of the ECO database had not finished at this
+writing. LVS, equivalence, the bench, crossings, the grid, static IR drop
+(0.96%, limit 1.2%) and the sign-off gate-level runs pass, the port-register
+skew passes (0.343 ns), and no `A_DOUT` pin is over its 64 fF. Each failing
+item is a row of `signoff/pending` with its figure:
 
-| open item | release run 17 after its ECO | cause |
+| open item | release run 18, routed database before its ECO | cause or state |
 |---|---|---|
-| setup, slow corner, func and mbist | -0.74 ns, 107 of 39,572 endpoints, TNS -27.5 ns | the sequencer's broadcast `slot_column` into the lanes' bank addresses (one buffer on 442 fF, long wires after it), and the rsqrt's operand select with normalisation and seed table in one cycle, clocked 0.9 ns late |
-| port-register skew | 0.534 ns at 64 of 1,713 `clk` port registers (limit 0.5 ns) | sample-port registers 0.53 ns after the mean arrival |
-| clock-pin slew, typical corner | 258 ps at 1 of 18,160 pins | `sequencer.stream_abort` (release run 15: 8 pins, 531 ps) |
-| slew and capacitance | 9 slew pins (SRAM BIST inputs, 0.634 against 0.595 ns), 16 capacitance pins (338 against 300 fF) at the slow corner | long wires left after the ECO's electrical repair, which sees no extracted wire on the nets it adds |
-| prescan cell power (own check, final netlist) | 54.6% of full load (release run 16: 55.1%), limit 40% | the lanes' prescan datapath (three attempts recorded) |
+| setup, slow corner, func and mbist | -2.79 ns, 1,481 of 39,590 endpoints, TNS -579.9 ns | worst into a lane clock gate's enable behind a `nand4_1` on about 134 fF of wire; the ECO's first session reaches -0.45 ns in the flow's extraction |
+| hold and removal, every mode | hold -0.354 ns (39 to 48 endpoints a mode, scan data pins in the lanes); removal -0.075 ns at 4 endpoints | the ECO's hold session had not run on this database |
+| clock-pin slew, typical corner | 306 ps at 1 of 18,166 pins (`sequencer.lane_copy[1].cancel_copy`) | a register of the b8de65a mends, far from its leaf buffer |
+| slew and capacitance | 152 slew and 138 capacitance pins at the slow corner, fewer at the others | before the ECO's electrical repair (4 and 4 left after its first session, flow's extraction) |
+| antenna | 11 nets | left after the detailed route stage's two repair rounds |
+| DRC | 2 markers of M1.e at the top edges of tile banks 5 and 7 | a Metal1 shape 0.18 um above each bank's edge, where no cell stands; not yet read further |
+| record | 5 figures differ from `runs/signoff.csv` (release run 17) | not a release record |
+| prescan cell power (own check, final netlist) | 54.6% of full load on release run 17 (limit 40%); not measured on release run 18 | the lanes' prescan datapath (three attempts recorded) |
+
+The sign-off command marks every failing item of a check open once any row
+of `signoff/pending` names that check, whatever the row's item (seen on
+this run with release run 17's rows: hold and removal were open under the
+setup row). That is a `tool:` row of `signoff/pending`, and `make
+pending-items` (`scripts/checks/pending_items.py`, one of `make signoff`'s
+own checks) stands in: it fails on any failing item of the sign-off report
+that no row names.
+
+The last verdict on a database after its ECO is release run 17's
+(`make signoff` from a clean clone of e592d38, `runs/release_run_17.rst`),
+on the RTL before the mends: SIGNOFF OPEN, 26 checks passed, setup
+-0.74 ns at 107 endpoints, hold met in every mode, port-register skew
+0.534 ns, clock-pin slew 258 ps at 1 pin, 9 slew and 16 capacitance pins at
+the slow corner, DRC, LVS, antennas and static IR drop (0.93%) clean.
 
 Release run 16 (b37f00a, `runs/release_run_16.rst`) has the better setup
 figure, -0.47 ns at 161 endpoints, on the RTL before the pivot change; its
@@ -71,6 +88,7 @@ release run 16), within its 15% limit. Earlier runs:
 | release run 15 | ac85eb2 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open (before the ECO: FAIL, 25 passed, antenna and record failed) | placement -0.01 ns, tree -0.44 ns, global route 0 congested gcells, detailed route 0 violations in 57 min, sign-off setup -0.58 ns | `runs/release_run_15.rst` |
 | release run 16 | b37f00a | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open; restarted from its global route after the session ended | sign-off setup -0.47 ns, hold met in every mode, clock-pin slew 458 ps, idle 13.7%, prescan 55.1% | `runs/release_run_16.rst` |
 | release run 17 | e592d38 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open | placement 0.00 ns, tree -0.07 ns, routed -2.10 ns, ECO -0.45 ns (flow), sign-off setup -0.74 ns, hold met, port buffers pass | `runs/release_run_17.rst` |
+| release run 18 | b8de65a, ef9a198 from the ECO | sign-off of the routed database before its ECO: SIGNOFF FAIL, 24 passed, antenna, drc and record failed, slack, clocks and electrical open; the ECO running at this writing | placement -0.89 ns, tree -1.04 ns, 8 congested gcells, detailed route 0 (2 h 27 min with two antenna rounds), routed -4.43 ns (flow), sign-off before the ECO -2.79 ns, ECO first session -0.45 ns (flow) | `runs/release_run_18.rst` |
 
 Release run 15 is the first run of the sample buses split by coil half
 (ac85eb2), whose reason was release run 14's global route: 773 congested
@@ -103,28 +121,29 @@ final netlist (each shift run about 40 minutes).
 | sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
 | pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
 | last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 5ca4b34 |
-| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | 0.00 ns (TNS 0.00 ns) | release run 17 at e592d38 |
-| cells | about 32,000 (bar 182,000 synthesised) | 96,785 synthesised (sign-off's count) | release run 17 at e592d38 |
+| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.89 ns (TNS -255.7 ns; release run 17: 0.00 ns) | release run 18 at b8de65a |
+| cells | about 32,000 (bar 182,000 synthesised) | 96,408 synthesised, buffers and ties aside (sign-off's count) | release run 18 at b8de65a |
 | outline | 2:1, fixed at RTL freeze from 46% | die 3,597.60 x 1,799.28 um, utilisation 47.05% | release run 15 at ac85eb2 |
 | lane channel density | at most 60% | 58.3% to 59.1% between the banks | `make floorplan-figures` on a trial placement of 6de4ae1 (figures not committed) |
-| setup at sign-off, slow corner | WNS >= 0 | -0.74 ns, 107 of 39,572 endpoints (sequencer broadcast into the lanes, the rsqrt's operand select) | sign-off on release run 17 after its ECO |
-| hold at sign-off | >= 0 at every corner | met in every mode, +17 ps at the fast corner | same |
-| port-register skew | at most 0.5 ns | 0.534 ns, 64 of 1,713 `clk` port registers over (release run 16: 0.367 ns) | same |
-| clock-pin slew, typical corner | at most 150 ps | 258 ps at 1 of 18,160 pins | same |
-| global route | no overflow | 0 overflows, 0 congested gcells | release run 17 |
-| detailed route and DRC | no violations | 0; sign-off DRC clean | release run 17 |
-| antenna | no violation | none after the ECO (release run 17); the stricter deck of `signoff help closing` on the final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 15; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 17 |
-| slew and capacitance | within the Liberty limits | 9 slew and 16 capacitance pins over at the slow corner, 2 capacitance pins at the typical corner | sign-off on release run 17 |
-| static IR drop | at most 1.2% at full load, the block's share of 1.6% (2% at 1.25 times) | 0.93% on VDD, static, fed at the five locked points per rail | sign-off `ir` on release run 17 after its ECO |
+| setup at sign-off, slow corner | WNS >= 0 | -2.79 ns, 1,481 of 39,590 endpoints, before the ECO (release run 17 after its ECO: -0.74 ns, 107 endpoints) | sign-off on release run 18's routed database |
+| hold at sign-off | >= 0 at every corner | -0.354 ns before the ECO's hold session (release run 17 after its ECO: met, +17 ps) | same |
+| port-register skew | at most 0.5 ns | 0.343 ns (release run 17: 0.534 ns) | same |
+| clock-pin slew, typical corner | at most 150 ps | 306 ps at 1 of 18,166 pins (release run 17: 258 ps at 1 pin) | same |
+| global route | no overflow | 8 congested gcells, overflow 1 each (release run 17: 0) | release run 18 |
+| detailed route and DRC | no violations | route 0; sign-off DRC 2 markers of M1.e at two SRAM edges (release run 17: clean) | release run 18 before its ECO |
+| antenna | no violation | 11 nets on release run 18's routed database before its ECO (release run 17: none after its ECO); the stricter deck of `signoff help closing` on release run 15's final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 18's routed database; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 18's routed database |
+| slew and capacitance | within the Liberty limits | 152 slew and 138 capacitance pins at the slow corner before the ECO (release run 17 after its ECO: 9 and 16); no `A_DOUT` pin over 64 fF | sign-off on release run 18's routed database |
+| static IR drop | at most 1.2% at full load, the block's share of 1.6% (2% at 1.25 times) | 0.96% on VDD, 0.88% on VSS, static, fed at the five locked points per rail | sign-off `ir` on release run 18's routed database |
 | idle cell power | at most 15% of full load | 13.5% (final netlist, extracted wires, clock tree in) | `make power-final` on release run 17 |
 | prescan cell power | at most 40% of full load | 54.6% (final netlist, extracted wires, clock tree in) | same |
 
-Closed on release run 17: the size bar, placed setup, the outline goal,
-global and detailed route, DRC, LVS, antennas, static IR drop, hold in every
-mode, the port buffers and idle power. The lane channel density is from an
-earlier trial. Open: setup, port-register skew, clock-pin slew, slew and
-capacitance, and the prescan power ratio.
+Met on release run 18's routed database before its ECO: the size bar, the
+outline goal, detailed route, LVS, static IR drop, the port-register skew
+and the port buffers. Open there: setup, hold, removal, clock-pin slew, slew
+and capacitance, antennas, two DRC markers, and the prescan power ratio (of
+release run 17; the power figures were not measured on release run 18). The
+lane channel density is from an earlier trial.
 
 The outline is fixed at RTL freeze and is a constant of the flow: die
 3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
