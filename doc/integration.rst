@@ -135,7 +135,8 @@ b8de65a, whose ECO had not reached sign-off at this writing:
   corner, fewer at the others, before the ECO's electrical repair. No SRAM
   ``A_DOUT`` pin is over its 64 fF.
 * 11 nets over an antenna ratio, and two DRC markers (Metal1 spacing at the
-  top edges of tile banks 5 and 7).
+  top edges of tile banks 5 and 7, where the router drew pin-access jogs
+  0.18 um from the SRAM edge).
 * The prescan power ratio, as above (release run 17's final netlist; not
   measured on release run 18).
 

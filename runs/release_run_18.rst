@@ -148,7 +148,12 @@ slew, capacitance     152 slew and 138 capacitance pins at the slow corner,
 antenna               11 nets (worst ratio 452.3 against 200 at a lane clock
                       gate's enable on Metal4)
 DRC                   2 markers of M1.e, at the top edges of tile banks 5
-                      and 7 (y = 1189.6 um), x = 399.2 and 3,192.3 um
+                      and 7 (y = 1189.6 um), x = 399.2 and 3,192.3 um: a
+                      Metal1 jog 0.18 um above each edge, drawn by the
+                      detailed router for the pin access of
+                      ``tile_store.bank_enable[5]`` (``A_MEN``) and
+                      ``tile_store.bank_write[7]`` (``A_WEN``) (read in the
+                      DEF)
 static IR drop        0.96% on VDD, 0.88% on VSS (limit 1.2%)
 SRAM ``A_DOUT``       no ``A_DOUT`` pin among the capacitance violators of
                       any corner (``max_capacitance.rpt`` of each corner

@@ -49,7 +49,7 @@ item is a row of `signoff/pending` with its figure:
 | clock-pin slew, typical corner | 306 ps at 1 of 18,166 pins (`sequencer.lane_copy[1].cancel_copy`) | a register of the b8de65a mends, far from its leaf buffer |
 | slew and capacitance | 152 slew and 138 capacitance pins at the slow corner, fewer at the others | before the ECO's electrical repair (4 and 4 left after its first session, flow's extraction) |
 | antenna | 11 nets | left after the detailed route stage's two repair rounds |
-| DRC | 2 markers of M1.e at the top edges of tile banks 5 and 7 | a Metal1 shape 0.18 um above each bank's edge, where no cell stands; not yet read further |
+| DRC | 2 markers of M1.e at the top edges of tile banks 5 and 7 | Metal1 jogs 0.18 um above the SRAM edges, drawn by the detailed router for the pin access of `bank_enable[5]` (`A_MEN`) and `bank_write[7]` (`A_WEN`); the router does not hold M1.e's wide-line space there |
 | record | 5 figures differ from `runs/signoff.csv` (release run 17) | not a release record |
 | prescan cell power (own check, final netlist) | 54.6% of full load on release run 17 (limit 40%); not measured on release run 18 | the lanes' prescan datapath (three attempts recorded) |
 
