@@ -117,30 +117,26 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` with its figure. The block is not
-signed off. The latest verdict is that of release run 18's routed database
-before its ECO (``runs/release_run_18.rst``), the layout of the RTL of
-b8de65a, whose ECO had not reached sign-off at this writing:
+signed off. The figures are those of release run 18's sign-off after its
+ECO (``runs/release_run_18.rst``), the layout of the RTL of b8de65a:
 
-* Setup at the slow corner in ``func`` and ``mbist``: -2.79 ns at 1,481 of
-  39,590 endpoints, the worst into a lane clock gate's enable behind a weak
-  gate on a long wire. The ECO's first session reaches -0.45 ns in the
-  flow's extraction; release run 17 ended at -0.74 ns at sign-off after its
-  ECO, with the sequencer's broadcast ``slot_column`` and the rsqrt's
-  operand select as the worst paths.
-* Hold (-0.354 ns, scan data pins in the lanes) and removal (-0.075 ns,
-  4 endpoints) in every mode, before the ECO's hold session; release run 17
-  met both after its ECO.
-* Clock-pin slew over 150 ps at one pin at the typical corner (306 ps).
-* Slew and capacitance over their limits at 152 and 138 pins at the slow
-  corner, fewer at the others, before the ECO's electrical repair. No SRAM
+* Setup at the slow corner in ``func`` and ``mbist``: -0.93 ns at 339 of
+  39,590 endpoints. The worst path starts at ``lane_1.entry_position[3]``,
+  a drive-1 register whose net and its inverter's carry 221 and 424 fF of
+  routed wire.
+* Hold in ``shift`` at one endpoint, -0.049 ns: the input port
+  ``sens_tdata[126]`` into ``stream_port.write_data[126]``. ``func`` and
+  ``mbist`` meet hold, and removal is met.
+* Clock-pin slew over 150 ps at one pin at the typical corner (310 ps).
+* Slew over its limit at 20 pins and capacitance at 50 pins at the slow
+  corner, and capacitance at 4 pins at the typical corner. No SRAM
   ``A_DOUT`` pin is over its 64 fF.
-* 11 nets over an antenna ratio, and two DRC markers (Metal1 spacing at the
-  top edges of tile banks 5 and 7, where the router drew pin-access jogs
-  0.18 um from the SRAM edge).
+* Five DRC markers of Metal1 spacing (M1.e) at the top edges of SRAMs, where
+  the router drew pin-access jogs 0.18 um from the macro edge.
 * The prescan power ratio, as above (release run 17's final netlist; not
   measured on release run 18).
 
-The port-register skew (0.343 ns) and the static IR drop (0.96%, limit 1.2%)
+The port-register skew, antennas and the static IR drop (0.96% on VDD, 0.87% on VSS, limit 1.2%)
 pass on that database.
 
 Hand-off views

@@ -116,6 +116,8 @@ release run 18, route      b8de65a  5_1            -1.08       -40.99     -0.27 
 release run 18, routed     b8de65a  6_report       -4.43       -408.8     -0.26      0         0          flow's extraction; restarted at detailed route
 release run 18, base       b8de65a  sign-off       -2.79       -579.9     -0.354     0         2          SIGNOFF FAIL before the ECO: antenna, drc, record
 release run 18, ECO 1st    ef9a198  eco route      -0.45       -13.2      -0.22      0         0          flow's extraction after the first session
+release run 18, ECO        ef9a198  eco 6_report   -0.45       -12.2      -0.087     0         0          flow's extraction after the hold session
+release run 18, sign-off   ef9a198  sign-off       -0.93       -75.45     -0.049     0         5          SIGNOFF FAIL on 3 stale pending rows; port skew passes
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers

@@ -117,7 +117,21 @@ wires on failing paths, and resized 861 cells and swapped pins on 495 in
 its setup repair; its route touched 2,705 nets and took about 45 minutes.
 The hold session legalised 527 changed cells (worst 46.4 um, none over its
 60 um bound) and routed 1,001 nets; its route found 86 nets over an antenna
-ratio, and its antenna rounds were running at this writing.
+ratio, 8 after the first repair round and none after the second. The ECO
+took about 2 h 30 min from its restart (release run 17: about an hour), most
+of it in the three detailed routes.
+
+======================  =====================  =====================
+figure (flow)           after the first        after the hold
+                        session                session
+======================  =====================  =====================
+setup, slow corner      -0.451 ns, TNS -13.2   -0.450 ns, TNS -12.2
+setup endpoints         75                     70
+hold, slow and fast     -0.220, -0.179 ns      -0.087, -0.038 ns
+hold endpoints          119                    1
+slew pins               4                      4
+capacitance pins        4                      4
+======================  =====================  =====================
 
 Sign-off before the ECO
 -----------------------
@@ -171,9 +185,64 @@ those items; ``signoff/pending`` now carries that as a ``tool:`` row, and
 ``make pending-items`` lists such items (31 here under release run 17's
 rows, none under the rows written from this run).
 
+Sign-off after the ECO
+----------------------
+
+``make FLOW_VARIANT=eco signoff-run SIGNOFF_CORES=14 SIGNOFF_RECORD=--record``
+on the ECO database (the clone at 7251940, whose rows of
+``signoff/pending`` were those written from the sign-off before the ECO)::
+
+    SIGNOFF FAIL zeballos_cwe (not signed off): 24 passed; failed: antenna, slack, record;
+    open: drc, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+====================  =====================================================
+check                 release run 18 after its ECO
+====================  =====================================================
+setup, slow corner    -0.93 ns in func and mbist, 339 of 39,590 endpoints,
+                      75.45 ns in all (flow's extraction: -0.45 ns)
+hold                  met in func and mbist; shift -0.049 ns slow, -0.031 ns
+                      typical and fast at one endpoint, the input port
+                      ``sens_tdata[126]`` into ``stream_port.write_data[126]``
+removal               met
+port-register skew    passes
+clock-pin slew        310 ps at 1 of 18,166 pins, typical corner,
+                      ``sequencer.lane_copy[1].cancel_copy``
+slew, capacitance     20 slew and 50 capacitance pins at the slow corner,
+                      4 capacitance pins at the typical corner, none at the
+                      fast corner
+antenna               passes
+DRC                   5 markers of M1.e on y = 1189.7 um, at the top edges
+                      of the SRAMs there (x = 31.3, 399.2, 3,088.8 um and
+                      two more); the three that the ECO's routes added were
+                      not read
+static IR drop        0.96% on VDD, 0.87% on VSS
+====================  =====================================================
+
+The worst setup path runs from ``lane_1.entry_position[3]`` into
+``lane_1.walk_odd``: the register, a drive-1 scan flip-flop, carries 221 fF
+and its ``inv_2`` 424 fF of routed wire at 1.3 to 1.4 ns transitions, and a
+``buf_16`` on 938 fF follows, which the ECO's setup repair (sizing and
+swapping only) leaves. Against release run 17's sign-off (-0.74 ns, 107
+endpoints) setup is 0.19 ns worse, while the port-register skew and
+removal now pass.
+
+The verdict's failed items include two of the pending rows themselves:
+the antenna and removal rows written from the sign-off before the ECO have
+nothing under them after it ("remove the row"). ``signoff/pending`` was then
+rewritten from this run, item by item, and each row has a failing item of
+this run under it. ``make pending-items`` on its report, with the new rows,
+lists only the three items that report the removed rows (``pending/nets``,
+``pending/removal/*``, ``pending/*``) and finds every other failing item
+named. The sign-off was not run again with the new rows, so no verdict
+under them exists.
+
 Not run
 -------
 
-At this writing the ECO's hold session, its finish stage, the sign-off run
-on the ECO database and the own checks of ``make signoff`` have not
-finished on this RTL.
+The own checks of ``make signoff`` that need the ECO database's netlist
+compiles (views and their read-back, scan shift, gate-level BIST and
+four-state runs, the RTL four-state run, power on the final netlist and the
+SDF runs) were not run on this database: there was no time left in the
+session. Region clocks, the floorplan check, the final floorplan and
+TopMetal2 were run on it (``make -k -j 2 FLOW_VARIANT=eco region-clocks
+check-floorplan final-floorplan topmetal2``) and pass.

@@ -9,7 +9,7 @@ SNR-optimal weights w = L^-1 s / |L^-1 s|^2. It is one flat block,
 `zeballos_cwe`, in IHP SG13G2 at 136 MHz with four multiply-accumulate lanes and
 16 SRAM macros.
 
-![routed layout of release run 18, before its ECO](runs/floorplan/layout.png)
+![final layout of release run 18, after its ECO](runs/floorplan/layout.png)
 
 The design is described in `doc/specification.rst`, its ports, registers,
 commands and resets in `doc/interface.rst`, and the review findings with the
@@ -31,27 +31,28 @@ the assertion run, the lockstep run (no listed miss), the four-state run and
 the flow through global placement pass in CI.
 
 Its layout run is release run 18 (`runs/release_run_18.rst`, a clean clone
-of b8de65a, eight flow threads). Its only verdict so far is that of its
-routed database before the ECO, signed off on its own while the ECO ran:
-SIGNOFF FAIL, 24 checks passed, antenna, DRC and record failed, slack,
-clocks and electrical open. The ECO's first session took the flow's setup
-figure from -4.43 ns to -0.45 ns (release run 17: -0.45 ns), and its hold
-session and the sign-off of the ECO database had not finished at this
-writing. LVS, equivalence, the bench, crossings, the grid, static IR drop
-(0.96%, limit 1.2%) and the sign-off gate-level runs pass, the port-register
-skew passes (0.343 ns), and no `A_DOUT` pin is over its 64 fF. Each failing
-item is a row of `signoff/pending` with its figure:
+of b8de65a, eight flow threads, ECO with the mend of ef9a198). Its sign-off
+after the ECO: SIGNOFF FAIL, 24 checks passed; antenna, slack and record failed only on three pending rows left with nothing under them (antenna, removal, record; now removed); drc, clocks and electrical open. LVS, equivalence, the bench (16 of 16),
+coverage, mutants, crossings, the grid, antennas, static IR drop (0.96% on VDD, 0.87% on VSS,
+limit 1.2%), the port-register skew, removal and the sign-off gate-level
+runs pass, and no `A_DOUT` pin is over its 64 fF. Each failing item is a
+row of `signoff/pending` with its figure (the verdict also failed the two
+rows written from the sign-off before the ECO, antenna and removal, under
+which nothing failed after it; they are removed):
 
-| open item | release run 18, routed database before its ECO | cause or state |
+| open item | release run 18 after its ECO | cause |
 |---|---|---|
-| setup, slow corner, func and mbist | -2.79 ns, 1,481 of 39,590 endpoints, TNS -579.9 ns | worst into a lane clock gate's enable behind a `nand4_1` on about 134 fF of wire; the ECO's first session reaches -0.45 ns in the flow's extraction |
-| hold and removal, every mode | hold -0.354 ns (39 to 48 endpoints a mode, scan data pins in the lanes); removal -0.075 ns at 4 endpoints | the ECO's hold session had not run on this database |
-| clock-pin slew, typical corner | 306 ps at 1 of 18,166 pins (`sequencer.lane_copy[1].cancel_copy`) | a register of the b8de65a mends, far from its leaf buffer |
-| slew and capacitance | 152 slew and 138 capacitance pins at the slow corner, fewer at the others | before the ECO's electrical repair (4 and 4 left after its first session, flow's extraction) |
-| antenna | 11 nets | left after the detailed route stage's two repair rounds |
-| DRC | 2 markers of M1.e at the top edges of tile banks 5 and 7 | Metal1 jogs 0.18 um above the SRAM edges, drawn by the detailed router for the pin access of `bank_enable[5]` (`A_MEN`) and `bank_write[7]` (`A_WEN`); the router does not hold M1.e's wide-line space there |
-| record | 5 figures differ from `runs/signoff.csv` (release run 17) | not a release record |
+| setup, slow corner, func and mbist | -0.93 ns, 339 of 39,590 endpoints, TNS -75.45 ns (flow: -0.45 ns) | worst `lane_1.entry_position[3]` into `lane_1.walk_odd`: a drive-1 register and its inverter on 221 and 424 fF of routed wire, which the ECO's sizing leaves |
+| hold in shift | -0.049 ns at 1 endpoint (`sens_tdata[126]` into `stream_port.write_data[126]`) | an input port's hold in shift mode; func and mbist meet hold |
+| clock-pin slew, typical corner | 310 ps at 1 of 18,166 pins (`sequencer.lane_copy[1].cancel_copy`) | a register of the b8de65a mends, far from its leaf buffer |
+| slew and capacitance | 20 slew and 50 capacitance pins at the slow corner, 4 capacitance pins at the typical corner | the ECO's electrical repair sees no extracted wire on the nets it adds |
+| DRC | 5 markers of M1.e at SRAM top edges on y = 1189.7 um | Metal1 pin-access jogs 0.18 um above the macro edge, which the router's rules allow (two read in the DEF) |
 | prescan cell power (own check, final netlist) | 54.6% of full load on release run 17 (limit 40%); not measured on release run 18 | the lanes' prescan datapath (three attempts recorded) |
+
+The own checks of `make signoff` that compile the final netlist (views,
+scan shift, gate-level BIST and four-state runs, power on the final
+netlist, SDF runs) were not run on release run 18; region clocks, the
+floorplan checks and TopMetal2 were, and pass.
 
 The sign-off command marks every failing item of a check open once any row
 of `signoff/pending` names that check, whatever the row's item (seen on
@@ -88,7 +89,7 @@ release run 16), within its 15% limit. Earlier runs:
 | release run 15 | ac85eb2 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open (before the ECO: FAIL, 25 passed, antenna and record failed) | placement -0.01 ns, tree -0.44 ns, global route 0 congested gcells, detailed route 0 violations in 57 min, sign-off setup -0.58 ns | `runs/release_run_15.rst` |
 | release run 16 | b37f00a | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open; restarted from its global route after the session ended | sign-off setup -0.47 ns, hold met in every mode, clock-pin slew 458 ps, idle 13.7%, prescan 55.1% | `runs/release_run_16.rst` |
 | release run 17 | e592d38 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open | placement 0.00 ns, tree -0.07 ns, routed -2.10 ns, ECO -0.45 ns (flow), sign-off setup -0.74 ns, hold met, port buffers pass | `runs/release_run_17.rst` |
-| release run 18 | b8de65a, ef9a198 from the ECO | sign-off of the routed database before its ECO: SIGNOFF FAIL, 24 passed, antenna, drc and record failed, slack, clocks and electrical open; the ECO running at this writing | placement -0.89 ns, tree -1.04 ns, 8 congested gcells, detailed route 0 (2 h 27 min with two antenna rounds), routed -4.43 ns (flow), sign-off before the ECO -2.79 ns, ECO first session -0.45 ns (flow) | `runs/release_run_18.rst` |
+| release run 18 | b8de65a, ef9a198 from the ECO | sign-off after its ECO: SIGNOFF FAIL, 24 checks passed; antenna, slack and record failed only on three pending rows left with nothing under them (antenna, removal, record; now removed); drc, clocks and electrical open (before the ECO: SIGNOFF FAIL, 24 passed, antenna, drc and record failed) | placement -0.89 ns, tree -1.04 ns, 8 congested gcells, detailed route 0 (2 h 27 min with two antenna rounds), routed -4.43 ns (flow), ECO -0.45 ns (flow), sign-off setup -0.93 ns, hold met but for one shift input, port skew passes | `runs/release_run_18.rst` |
 
 Release run 15 is the first run of the sample buses split by coil half
 (ac85eb2), whose reason was release run 14's global route: 773 congested
@@ -125,25 +126,26 @@ final netlist (each shift run about 40 minutes).
 | cells | about 32,000 (bar 182,000 synthesised) | 96,408 synthesised, buffers and ties aside (sign-off's count) | release run 18 at b8de65a |
 | outline | 2:1, fixed at RTL freeze from 46% | die 3,597.60 x 1,799.28 um, utilisation 47.05% | release run 15 at ac85eb2 |
 | lane channel density | at most 60% | 58.3% to 59.1% between the banks | `make floorplan-figures` on a trial placement of 6de4ae1 (figures not committed) |
-| setup at sign-off, slow corner | WNS >= 0 | -2.79 ns, 1,481 of 39,590 endpoints, before the ECO (release run 17 after its ECO: -0.74 ns, 107 endpoints) | sign-off on release run 18's routed database |
-| hold at sign-off | >= 0 at every corner | -0.354 ns before the ECO's hold session (release run 17 after its ECO: met, +17 ps) | same |
+| setup at sign-off, slow corner | WNS >= 0 | -0.93 ns, 339 of 39,590 endpoints (release run 17: -0.74 ns, 107 endpoints) | sign-off on release run 18 after its ECO |
+| hold at sign-off | >= 0 at every corner | met in func and mbist; -0.049 ns in shift at one input port (release run 17: met, +17 ps) | same |
 | port-register skew | at most 0.5 ns | 0.343 ns (release run 17: 0.534 ns) | same |
-| clock-pin slew, typical corner | at most 150 ps | 306 ps at 1 of 18,166 pins (release run 17: 258 ps at 1 pin) | same |
+| clock-pin slew, typical corner | at most 150 ps | 310 ps at 1 of 18,166 pins (release run 17: 258 ps at 1 pin) | same |
 | global route | no overflow | 8 congested gcells, overflow 1 each (release run 17: 0) | release run 18 |
-| detailed route and DRC | no violations | route 0; sign-off DRC 2 markers of M1.e at two SRAM edges (release run 17: clean) | release run 18 before its ECO |
-| antenna | no violation | 11 nets on release run 18's routed database before its ECO (release run 17: none after its ECO); the stricter deck of `signoff help closing` on release run 15's final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 18's routed database; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 18's routed database |
-| slew and capacitance | within the Liberty limits | 152 slew and 138 capacitance pins at the slow corner before the ECO (release run 17 after its ECO: 9 and 16); no `A_DOUT` pin over 64 fF | sign-off on release run 18's routed database |
-| static IR drop | at most 1.2% at full load, the block's share of 1.6% (2% at 1.25 times) | 0.96% on VDD, 0.88% on VSS, static, fed at the five locked points per rail | sign-off `ir` on release run 18's routed database |
+| detailed route and DRC | no violations | route 0; sign-off DRC 5 markers of M1.e at SRAM top edges (release run 17: clean) | release run 18 after its ECO |
+| antenna | no violation | none after the ECO (release run 18; 11 nets before it); the stricter deck of `signoff help closing` on release run 15's final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 18 after its ECO; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 18 after its ECO |
+| slew and capacitance | within the Liberty limits | 20 slew and 50 capacitance pins at the slow corner, 4 capacitance pins at the typical corner (release run 17: 9, 16 and 2); no `A_DOUT` pin over 64 fF | sign-off on release run 18 after its ECO |
+| static IR drop | at most 1.2% at full load, the block's share of 1.6% (2% at 1.25 times) | 0.96% on VDD, 0.87% on VSS, static, fed at the five locked points per rail | sign-off `ir` on release run 18 after its ECO |
 | idle cell power | at most 15% of full load | 13.5% (final netlist, extracted wires, clock tree in) | `make power-final` on release run 17 |
 | prescan cell power | at most 40% of full load | 54.6% (final netlist, extracted wires, clock tree in) | same |
 
-Met on release run 18's routed database before its ECO: the size bar, the
-outline goal, detailed route, LVS, static IR drop, the port-register skew
-and the port buffers. Open there: setup, hold, removal, clock-pin slew, slew
-and capacitance, antennas, two DRC markers, and the prescan power ratio (of
-release run 17; the power figures were not measured on release run 18). The
-lane channel density is from an earlier trial.
+Met on release run 18 after its ECO: the size bar, the outline goal,
+detailed route, LVS, antennas, static IR drop, the port-register skew,
+removal, hold in func and mbist, and the port buffers. Open there: setup,
+hold in shift at one input port, clock-pin slew, slew and capacitance, five
+DRC markers, and the prescan power ratio (of release run 17; the power
+figures were not measured on release run 18). The lane channel density is
+from an earlier trial.
 
 The outline is fixed at RTL freeze and is a constant of the flow: die
 3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
