@@ -151,12 +151,17 @@ SIGNOFF_CHECKS = views views-readback region-clocks check-floorplan final-floorp
 
 SIGNOFF_JOBS ?= 4
 
+# The ECO runs twice: the second round starts from the first round's
+# routed and extracted database and takes what the first one's routes left.
+SIGNOFF_VARIANT ?= eco2
+
 signoff:
 	$(MAKE) gds
 	$(MAKE) eco
+	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) ECO_VARIANT=$(SIGNOFF_VARIANT) eco
 	status=0; \
-	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) signoff-run || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) FLOW_VARIANT=$(ECO_VARIANT) $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) signoff-run || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) FLOW_VARIANT=$(SIGNOFF_VARIANT) $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # Routed-database ECO in two sessions: flow/eco.tcl repairs slew,
@@ -171,11 +176,17 @@ ECO_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/zeballos_cwe/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/zeballos_cwe/$(ECO_VARIANT)
 ECO_SCRIPTS = $(abspath $(ECO_RESULTS))/scripts
 ECO_COPIED = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_1_floorplan.odb 3_place.odb clock_period.txt scan_chains.txt
-# The electrical margins are 25%: on release run 15 the sign-off extraction
-# gave a pin 340.6 fF that the flow's own gave 300 fF after the hold
-# session's route, which the first session had repaired to its 10% margin.
+# Each corner reads the flow's extraction with its capacitance scaled as
+# sign-off scales its own (1.12 slow, 0.88 fast; flow/spef_corner.py). The
+# margins cover the wires of what the ECO adds, which it times on wire load
+# models (EST-0027) until the next extraction: 10% on slew and capacitance
+# and 0.1 ns on setup. Release run 18's first round read the nominal
+# extraction at both corners with margins of 25% and 0.3 ns, and sign-off
+# still saw -0.93 ns where that round's last figure was -0.45 ns.
 ECO_SETTINGS = CWE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) CWE_ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-	CWE_ECO_SLEW_MARGIN=25 CWE_ECO_CAP_MARGIN=25 CWE_ECO_SETUP_MARGIN=0.3 \
+	CWE_ECO_PYTHON=$(SYSTEM_PYTHON) CWE_ECO_SPEF_CORNER=$(abspath flow/spef_corner.py) \
+	CWE_ECO_SLOW_CAP_FACTOR=1.12 CWE_ECO_FAST_CAP_FACTOR=0.88 CWE_ECO_CLOCK_PIN_SLEW=0.2 \
+	CWE_ECO_SLEW_MARGIN=10 CWE_ECO_CAP_MARGIN=10 CWE_ECO_SETUP_MARGIN=0.1 \
 	CWE_ECO_HOLD_MARGIN=0.05 CWE_ECO_SETUP_PASSES=10 CWE_ECO_ELECTRICAL_BUFFER=sg13g2_buf_8 \
 	CWE_ECO_ANTENNA_ROUNDS=4 CWE_ECO_CLOCK_LEAF_DISTANCE=150 \
 	CWE_ECO_SETUP_WIRE_SLEW=0.8 CWE_ECO_MAX_DISPLACEMENT=30 CWE_ECO_MAX_HOLD_DISPLACEMENT=60 \

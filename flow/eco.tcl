@@ -19,10 +19,8 @@ set block [ord::get_db_block]
 set displacement_report $report_dir/eco_displacement.rpt
 file delete $displacement_report
 
-# Flow's extraction, at each corner
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# Flow's extraction, scaled for each corner
+eco_read_corners $::env(RESULTS_DIR)/6_final.spef
 set figures [open $report_dir/eco_figures.txt w]
 dict for {key value} [eco_figures "routed database (extracted, 6_final.spef)"] {
     puts $figures "flow $key $value"
@@ -32,8 +30,8 @@ remove_fillers
 set ::eco_before [eco_cells]
 global_route -start_incremental
 
-puts "ECO parasitics: electrical and setup repair see the extracted wires of 6_final.spef\
-at both corners; nets that they add have no extracted wires (EST-0027, wire load models)"
+puts "ECO parasitics: electrical and setup repair see the extracted wires of 6_final.spef,\
+scaled for each corner; nets that they add have no extracted wires (EST-0027, wire load models)"
 
 # Electrical repair
 # repair_design sees no extracted wires (EST-0027: it falls back to wire
@@ -201,9 +199,8 @@ $::env(CWE_ECO_ELECTRICAL_BUFFER)"
 # buffered at its driver, unless a strong buffer drives it already. On the
 # release database of 7d392b9 that was 47 nets on 628 failing endpoints,
 # the long wire from the wgt_ready port to its clock gates among them.
-# Both work to CWE_ECO_SETUP_MARGIN, since the sign-off extraction of
-# release run 15 gave its worst flow path (lane 0 into the pixel norm's
-# sum) 0.20 ns less slack than the flow's own.
+# Both work to CWE_ECO_SETUP_MARGIN, which covers the wires of the cells
+# that the ECO adds until the next extraction.
 set slow_wires [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
                   -slack_max $::env(CWE_ECO_SETUP_MARGIN)] {
@@ -292,6 +289,53 @@ foreach net [$block getNets] {
 }
 puts "ECO clock: $::eco_clock_moves leaf buffers moved"
 
+# Register clock pins over the slew bound
+# The tree builder hangs a few registers on a net that also feeds buffers
+# far away, and the moves above take only nets of registers alone. Release
+# run 18 after its ECO: sequencer.lane_copy[1].cancel_copy sat 200 um from
+# its driver on a level-4 net with 422 fF of wire, 310 ps of clock-pin slew
+# at the typical corner against 150 ps (463 ps at the slow corner with its
+# capacitance scaled). Each register whose clock-pin slew at the slow
+# corner is over CWE_ECO_CLOCK_PIN_SLEW gets a leaf buffer of its own at its
+# side, fed from the same net. The bound, 0.2 ns at the slow corner, stands
+# for the 150 ps of the typical corner: the ratio of the two was 1.5 on
+# that pin.
+set ::eco_clock_leaves 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+        error "ECO clock: no timing pin for [$inst getName]/CLK"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(CWE_ECO_CLOCK_PIN_SLEW)} {
+        continue
+    }
+    set name "eco_clock_leaf_$::eco_clock_leaves"
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set leaf_net [odb::dbNet_create $block "${name}_net"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    [$leaf findITerm X] connect $leaf_net
+    lassign [$inst getLocation] x y
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    puts [format "ECO clock: %s (clock-pin slew %.3f ns) behind its own leaf %s" \
+        [$inst getName] $slew $name]
+    incr ::eco_clock_leaves
+}
+puts "ECO clock: $::eco_clock_leaves registers behind a leaf of their own"
+
 set removed_nets [concat $removed_nets \
     [eco_legalise "clock leaves" $placed $displacement_report $::env(CWE_ECO_MAX_DISPLACEMENT)]]
 
@@ -305,9 +349,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out_dir/eco_route.spef
 file delete $::env(DESIGN_NAME).totCap
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/eco_route.spef
-}
+eco_read_corners $out_dir/eco_route.spef
 dict for {key value} [eco_figures "after the first route (extracted, eco_route.spef)"] {
     puts $figures "route $key $value"
 }

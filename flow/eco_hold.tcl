@@ -16,9 +16,7 @@ set displacement_report $report_dir/eco_displacement.rpt
 # It holds the wires of the moved leaf clock buffers and of every rerouted
 # net. The constraints have no generated clock, so loading both corners
 # mixes no clock latency between them.
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/eco_route.spef
-}
+eco_read_corners $out_dir/eco_route.spef
 set ::eco_before [eco_cells]
 global_route -start_incremental
 
@@ -26,8 +24,8 @@ global_route -start_incremental
 # Hold repair may not take setup slack: with -allow_setup_violations it put
 # four delay cells of 0.7 ns into the pixel norm's partial sums, and setup
 # fell from -2.72 to -3.21 ns after the reroute.
-puts "ECO parasitics: hold repair sees the extracted wires of eco_route.spef at both\
-corners; nets that it adds have no extracted wires (EST-0027, wire load models)"
+puts "ECO parasitics: hold repair sees the extracted wires of eco_route.spef, scaled\
+for each corner; nets that it adds have no extracted wires (EST-0027, wire load models)"
 repair_timing -hold -hold_margin $::env(CWE_ECO_HOLD_MARGIN) -verbose
 # Endpoints that the repair leaves under its margin get a delay cell of
 # their own
@@ -58,14 +56,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out_dir/eco_after.spef
 file delete $::env(DESIGN_NAME).totCap
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/eco_after.spef
-}
+eco_read_corners $out_dir/eco_after.spef
 set final [eco_figures "after the hold route and fill (extracted, eco_after.spef)"]
 
 # Slack by corner beside the flow's
-# Sign-off extracts again, with its own wire corners, so the ECO's last
-# figures are on the flow's extraction and show what is left for that.
+# Sign-off extracts again, so the ECO's last figures are on the flow's
+# extraction, scaled as sign-off scales its own, and show what is left.
 set stages [dict create]
 set source [open $report_dir/eco_figures.txt r]
 foreach line [split [read $source] "\n"] {

@@ -14,6 +14,22 @@ proc eco_um {dbu} {
 }
 
 # Slack by corner and the electrical counts, printed and returned as a dict
+# Parasitics at each corner
+# The kit's extraction rules are nominal, and sign-off times its slow corner
+# with the extracted capacitance times 1.12 and its fast corner times 0.88.
+# Release run 18's ECO read the nominal extraction at both corners: its last
+# flow figure was -0.45 ns, and sign-off's on the same database -0.93 ns; with
+# the slow copy scaled by 1.12 the same timing gives -0.93 ns (the worst
+# path, lane_1.entry_position[3] into lane_1.walk_odd, to the picosecond).
+# Each corner reads a copy of the extraction scaled by flow/spef_corner.py.
+proc eco_read_corners {spef} {
+    foreach corner {slow fast} factor [list $::env(CWE_ECO_SLOW_CAP_FACTOR) $::env(CWE_ECO_FAST_CAP_FACTOR)] {
+        set scaled $::env(CWE_ECO_RESULTS)/eco_corner_[file rootname [file tail $spef]]_$corner.spef
+        puts [exec $::env(CWE_ECO_PYTHON) $::env(CWE_ECO_SPEF_CORNER) $spef $scaled $factor]
+        read_spef -corner $corner $scaled
+    }
+}
+
 proc eco_figures {label} {
     puts "ECO $label"
     # The violation counts crash in the fanout check (CheckFanouts, signal
