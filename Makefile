@@ -147,7 +147,7 @@ early: $(FLOW_KIT_LIBS)
 # gate-level runs it ran out of memory (release run 15: 12 GB, killed); the
 # other checks then take two threads each.
 SIGNOFF_CHECKS = views views-readback region-clocks check-floorplan final-floorplan topmetal2 scan-shift gate-bist \
-	gate-fourstate fourstate power-final gate-sdf pending-items
+	gate-fourstate fourstate power-final gate-sdf
 
 SIGNOFF_JOBS ?= 4
 
@@ -364,27 +364,6 @@ bench-lockstep-cases:
 region-clocks:
 	$(SYSTEM_PYTHON) scripts/checks/region_clocks.py $(FLOW_RESULTS)/1_2_yosys.v
 
-# Failing sign-off items that no row of signoff/pending names, on the report
-# of the last sign-off run (the sign-off command marks every failing item of
-# a check open once a row names the check; signoff/pending, row
-# pending_items)
-SIGNOFF_REPORT ?= build/signoff/zeballos_cwe/report.json
-.PHONY: pending-items pending-items-case
-pending-items:
-	$(SYSTEM_PYTHON) scripts/checks/pending_items.py $(SIGNOFF_REPORT) signoff/pending
-
-pending-items-case:
-	@mkdir -p build
-	@if $(SYSTEM_PYTHON) scripts/checks/pending_items.py tests/cases/pending_items_report.json \
-			tests/cases/pending_items_rows > build/pending_items_case.log 2>&1; then \
-		echo "tests/cases/pending_items_rows: the check passed, but it must fail"; exit 1; \
-	fi
-	@grep -q "not named by any row: slack:hold/shift/fast_1p32V_m40C" build/pending_items_case.log || \
-		{ echo "tests/cases/pending_items_rows failed, but not on its unnamed item"; cat build/pending_items_case.log; exit 1; }
-	$(SYSTEM_PYTHON) scripts/checks/pending_items.py tests/cases/pending_items_report.json \
-		tests/cases/pending_items_rows_named
-	@echo "tests/cases/pending_items_rows: fails on its unnamed item, as it must"
-
 region-clocks-case:
 	@mkdir -p build
 	sed -f tests/cases/region_clocks_lane_on_clk.sed $(FLOW_RESULTS)/1_2_yosys.v > build/region_clocks_case.v
@@ -422,7 +401,6 @@ ci-assert:
 	$(MAKE) --no-print-directory pixel-norm-proof-case
 	$(MAKE) --no-print-directory pixel-norm-unit
 	$(MAKE) --no-print-directory pixel-norm-unit-cases
-	$(MAKE) --no-print-directory pending-items-case
 
 ci-lockstep:
 	$(MAKE) --no-print-directory bench-lockstep

@@ -54,13 +54,15 @@ scan shift, gate-level BIST and four-state runs, power on the final
 netlist, SDF runs) were not run on release run 18; region clocks, the
 floorplan checks and TopMetal2 were, and pass.
 
-The sign-off command marks every failing item of a check open once any row
-of `signoff/pending` names that check, whatever the row's item (seen on
-this run with release run 17's rows: hold and removal were open under the
-setup row). That is a `tool:` row of `signoff/pending`, and `make
-pending-items` (`scripts/checks/pending_items.py`, one of `make signoff`'s
-own checks) stands in: it fails on any failing item of the sign-off report
-that no row names.
+On release run 18's routed database before its ECO, signoff 1.6d showed
+every failing item of a check under the first row that named the check,
+whatever the row's item (hold and removal under the setup row). That stood
+as a `tool:` row with an own check of the rows by item in its place until
+it was tried again: on the sign-off of the ECO database with the rewritten
+rows each item carried its own row, and `signoff run --only electrical` on
+the same database with the typical-corner capacitance row left out failed
+those three items with no row under them (SIGNOFF FAIL). The row and the
+own check are gone.
 
 The last verdict on a database after its ECO is release run 17's
 (`make signoff` from a clean clone of e592d38, `runs/release_run_17.rst`),
