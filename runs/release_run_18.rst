@@ -233,16 +233,58 @@ rewritten from this run, item by item, and each row has a failing item of
 this run under it. ``make pending-items`` on its report, with the new rows,
 lists only the three items that report the removed rows (``pending/nets``,
 ``pending/removal/*``, ``pending/*``) and finds every other failing item
-named. The sign-off was not run again with the new rows, so no verdict
-under them exists.
+named (that check was taken out at 13fee0c, below).
 
-Not run
--------
+Sign-off under the new rows
+---------------------------
 
-The own checks of ``make signoff`` that need the ECO database's netlist
-compiles (views and their read-back, scan shift, gate-level BIST and
-four-state runs, the RTL four-state run, power on the final netlist and the
-SDF runs) were not run on this database: there was no time left in the
-session. Region clocks, the floorplan check, the final floorplan and
-TopMetal2 were run on it (``make -k -j 2 FLOW_VARIANT=eco region-clocks
-check-floorplan final-floorplan topmetal2``) and pass.
+``signoff run signoff/zeballos_cwe.toml -D variant=eco -j 10 --out
+build/signoff/eco_rows`` on the same database, in the clone at d2d567c::
+
+    SIGNOFF OPEN zeballos_cwe (not signed off): 26 passed; open: drc, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every failing item carries its own row: setup -0.930 ns (339 endpoints, TNS
+-75.45 ns), hold in shift -0.049 ns, clock-pin slew 310 ps, 20 slew and 50
+capacitance pins at the slow corner and 4 capacitance pins at the typical
+corner, 5 M1.e markers; the figures are those of the sign-off before.
+
+Own checks after the ECO
+------------------------
+
+``make -k -j 4 FLOW_VARIANT=eco SIGNOFF_REPORT=build/signoff/eco_rows/report.json
+views views-readback region-clocks check-floorplan final-floorplan topmetal2
+scan-shift gate-bist gate-fourstate fourstate power-final gate-sdf
+pending-items`` in the clone at d2d567c (66 minutes, the SDF runs the
+longest):
+
+=============================  =================================================
+check                          release run 18 after its ECO
+=============================  =================================================
+views and their read-back      pass (LEF, GDS, SDC in three modes; Liberty never
+                               optimistic and at most 25 ps pessimistic)
+region clocks, floorplans,     pass
+TopMetal2
+scan shift                     passes, 10 chains, 18,166 of 18,166 scan flops
+gate-level BIST, four-state    pass (gate level and RTL)
+SDF runs                       shift and BIST pass at the slow and fast corners
+power on the final netlist     idle 13.8% of full load (within 15%); prescan
+                               55.2% (over 40%): 78.5 of 142.1 mW of cell power;
+                               full load 160.0 mW with the SRAMs
+pending items                  pass (since taken out)
+=============================  =================================================
+
+So ``make signoff``'s parts have all given their verdict on this database:
+SIGNOFF OPEN from the sign-off command, and every own check passes except
+the prescan power window, which is the pending row ``power_prescan_ratio``.
+
+Pending row ``pending_items`` tried again
+-----------------------------------------
+
+The sign-off under the new rows annotated each failing item with its own
+row, where the sign-off before the ECO had put every item of a check under
+the first row that named the check. ``signoff run --only electrical -j 6``
+on the ECO database, in a scratch clone whose ``signoff/pending`` lacked
+the typical-corner capacitance row, failed those three items with no row
+under them (SIGNOFF FAIL, 17 minutes). The fault was not seen again, so the
+``tool:`` row and ``make pending-items`` were removed (13fee0c).
