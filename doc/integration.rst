@@ -94,17 +94,17 @@ Power by window
 The windows are those of the workload run of the testbench: idle is the
 clock running with no prescan and no pixels, prescan the accumulation of the
 sample vectors, and full load imaging with every lane busy while the next
-tile loads. The last figures on a final netlist come from release run 17
-(``make power-final`` in its ``make signoff``: typical corner, extracted
-wires, clock tree, every pin annotated; ``runs/release_run_17.rst``):
+tile loads. The last figures on a final netlist come from release run 18
+after its first ECO round (``make power-final``: typical corner, extracted
+wires, clock tree, every pin annotated; ``runs/release_run_18.rst``):
 
 ==========  ============  ============  ===========  ==============
 window      cells (mW)    macros (mW)   total (mW)   cells against
                                                      full load
 ==========  ============  ============  ===========  ==============
-idle        18.5          0.6           19.1         13.5%
-prescan     75.1          20.6          95.6         54.6%
-full load   137.6         18.0          155.5        100%
+idle        19.6          0.6           20.2         13.8%
+prescan     78.5          20.6          99.0         55.2%
+full load   142.1         18.0          160.0        100%
 ==========  ============  ============  ===========  ==============
 
 The specification's limits are 15% for idle and 40% for prescan, so idle
@@ -133,8 +133,8 @@ ECO (``runs/release_run_18.rst``), the layout of the RTL of b8de65a:
   ``A_DOUT`` pin is over its 64 fF.
 * Five DRC markers of Metal1 spacing (M1.e) at the top edges of SRAMs, where
   the router drew pin-access jogs 0.18 um from the macro edge.
-* The prescan power ratio, as above (release run 17's final netlist; not
-  measured on release run 18).
+* The prescan power ratio, as above (55.2%, release run 18's final netlist
+  after its first ECO round).
 
 The port-register skew, antennas and the static IR drop (0.96% on VDD, 0.87% on VSS, limit 1.2%)
 pass on that database.

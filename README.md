@@ -32,27 +32,26 @@ the flow through global placement pass in CI.
 
 Its layout run is release run 18 (`runs/release_run_18.rst`, a clean clone
 of b8de65a, eight flow threads, ECO with the mend of ef9a198). Its sign-off
-after the ECO: SIGNOFF FAIL, 24 checks passed; antenna, slack and record failed only on three pending rows left with nothing under them (antenna, removal, record; now removed); drc, clocks and electrical open. LVS, equivalence, the bench (16 of 16),
-coverage, mutants, crossings, the grid, antennas, static IR drop (0.96% on VDD, 0.87% on VSS,
-limit 1.2%), the port-register skew, removal and the sign-off gate-level
-runs pass, and no `A_DOUT` pin is over its 64 fF. Each failing item is a
-row of `signoff/pending` with its figure (the verdict also failed the two
-rows written from the sign-off before the ECO, antenna and removal, under
-which nothing failed after it; they are removed):
+after the ECO, under the pending rows written from it (clone at d2d567c):
+SIGNOFF OPEN, 26 checks passed; drc, slack, clocks and electrical open.
+LVS, equivalence, the bench (16 of 16), coverage, mutants, crossings, the
+grid, antennas, static IR drop (0.96% on VDD, 0.87% on VSS, limit 1.2%), the
+port-register skew, removal and the sign-off gate-level runs pass, and no
+`A_DOUT` pin is over its 64 fF. The own checks of `make signoff` on the same
+database (views and their read-back, region clocks, floorplans, TopMetal2,
+scan shift, gate-level BIST and four-state runs, the RTL four-state run, the
+SDF runs at the slow and fast corners) pass, except power on the final
+netlist's prescan window. Each failing item is a row of `signoff/pending`
+with its figure:
 
 | open item | release run 18 after its ECO | cause |
 |---|---|---|
-| setup, slow corner, func and mbist | -0.93 ns, 339 of 39,590 endpoints, TNS -75.45 ns (flow: -0.45 ns) | worst `lane_1.entry_position[3]` into `lane_1.walk_odd`: a drive-1 register and its inverter on 221 and 424 fF of routed wire, which the ECO's sizing leaves |
+| setup, slow corner, func and mbist | -0.93 ns, 339 of 39,590 endpoints, TNS -75.45 ns (flow: -0.45 ns) | worst `lane_1.entry_position[3]` into `lane_1.walk_odd`: a drive-1 register and its inverter on 221 and 424 fF of routed wire; the ECO timed the nominal extraction, where sign-off's slow corner has 1.12 times its capacitance (the flow's timing of the scaled copy gives the same -0.93 ns; the ECO reads scaled copies since 25b318a) |
 | hold in shift | -0.049 ns at 1 endpoint (`sens_tdata[126]` into `stream_port.write_data[126]`) | an input port's hold in shift mode; func and mbist meet hold |
-| clock-pin slew, typical corner | 310 ps at 1 of 18,166 pins (`sequencer.lane_copy[1].cancel_copy`) | a register of the b8de65a mends, far from its leaf buffer |
-| slew and capacitance | 20 slew and 50 capacitance pins at the slow corner, 4 capacitance pins at the typical corner | the ECO's electrical repair sees no extracted wire on the nets it adds |
+| clock-pin slew, typical corner | 310 ps at 1 of 18,166 pins (`sequencer.lane_copy[1].cancel_copy`) | a register on a level-4 clock net with 422 fF of wire; the ECO moved only leaves of registers alone (since 25b318a such a register gets its own leaf) |
+| slew and capacitance | 20 slew and 50 capacitance pins at the slow corner, 4 capacitance pins at the typical corner | the same nominal extraction in the ECO |
 | DRC | 5 markers of M1.e at SRAM top edges on y = 1189.7 um | Metal1 pin-access jogs 0.18 um above the macro edge, which the router's rules allow (two read in the DEF) |
-| prescan cell power (own check, final netlist) | 54.6% of full load on release run 17 (limit 40%); not measured on release run 18 | the lanes' prescan datapath (three attempts recorded) |
-
-The own checks of `make signoff` that compile the final netlist (views,
-scan shift, gate-level BIST and four-state runs, power on the final
-netlist, SDF runs) were not run on release run 18; region clocks, the
-floorplan checks and TopMetal2 were, and pass.
+| prescan cell power (own check, final netlist) | 55.2% of full load (limit 40%); idle 13.8% (limit 15%) passes | the lanes' prescan datapath (three attempts recorded) |
 
 On release run 18's routed database before its ECO, signoff 1.6d showed
 every failing item of a check under the first row that named the check,
@@ -399,11 +398,16 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
 (`make eco`, into the flow variant `eco`: buffers at the drivers of nets over
 a slew or capacitance limit and of slow wires on failing paths, slew,
 capacitance and setup repair on the extracted wires, leaf clock buffers moved
-to their registers, every change undone whose cell the legaliser puts more
-than 30 um away, an incremental route and its extraction, then hold repair on
-that extraction, with 60 um for its delay cells, and a second incremental
-route; `runs/eco_stage.rst`) and
-then runs, side by side on the ECO's database, the
+to their registers and a leaf of its own for each register whose clock-pin
+slew is over 0.2 ns at the slow corner, every change undone whose cell the
+legaliser puts more than 30 um away, an incremental route and its
+extraction, then hold repair on that extraction, with 60 um for its delay
+cells, and a second incremental route; each corner reads the flow's
+extraction with its capacitance scaled as sign-off scales its own, 1.12 at
+the slow and 0.88 at the fast corner, by `flow/spef_corner.py`;
+`runs/eco_stage.rst`), runs the same ECO a second time from the first
+round's database (flow variant `eco2`, `SIGNOFF_VARIANT`), and
+then runs, side by side on that database, the
 sign-off command with every check in every mode (`signoff-run`), the hand-off
 views (`views`: GDS, LEF abstract, netlist, SPEF and Liberty for each corner,
 SDC for each mode) and their read-back (`views-readback`, which reads each
