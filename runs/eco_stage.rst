@@ -241,3 +241,18 @@ Not run or not checked
 * The undo was tried on one buffer put inside ``lane_1.inv_bank`` on the
   first session's database (legalised 60.5 um away and removed); the case of
   a buffer on a port's net was not met in either run.
+
+Parasitics scaled per corner
+----------------------------
+
+Until 25b318a both sessions read the flow's nominal extraction at both
+corners, while sign-off times its slow corner with the capacitance times
+1.12 and its fast corner times 0.88. On release run 18 after its ECO the
+ECO's last figure was -0.45 ns and sign-off's -0.93 ns on the same database;
+the flow's timing of the extraction scaled by 1.12 gave -0.930 ns, so the
+whole gap was that factor. Each session now reads copies scaled by
+``flow/spef_corner.py`` (resistance left as extracted), and the margins are
+10% on slew and capacitance and 0.1 ns on setup, which cover only the wires
+of what the ECO adds until the next extraction. A second round from the
+first round's database is part of ``make signoff``; release run 18's second
+round is in ``runs/release_run_18.rst``.

@@ -288,3 +288,41 @@ on the ECO database, in a scratch clone whose ``signoff/pending`` lacked
 the typical-corner capacitance row, failed those three items with no row
 under them (SIGNOFF FAIL, 17 minutes). The fault was not seen again, so the
 ``tool:`` row and ``make pending-items`` were removed (13fee0c).
+
+Second ECO round
+----------------
+
+The sign-off's worst path, read against the flow's timing of the same
+database, showed where the ECO's slack of -0.45 ns and sign-off's -0.93 ns
+part: the same cells, with 200 against 221 fF on the register's net and 381
+against 424 fF on its inverter's. Sign-off times its slow corner with the
+extracted capacitance times 1.12 (and the fast corner times 0.88); the flow's
+timing of ``6_final.spef`` scaled by 1.12 gives -0.930 ns on that path and
+TNS -75.70 ns (sign-off: -0.9297 and -75.45 ns). The ECO's margins of 25% and
+0.3 ns had stood in for that gap. 25b318a makes the ECO read copies scaled
+per corner (``flow/spef_corner.py``), sets the margins to 10% and 0.1 ns,
+gives a register whose clock-pin slew at the slow corner is over 0.2 ns a
+leaf buffer of its own, and makes ``make signoff`` run the ECO twice.
+
+``make eco FLOW_VARIANT=eco ECO_VARIANT=eco2 FLOW_CORES=6`` ran at 25b318a
+on the database above, beside its own checks (4 h 37 min; the first detailed
+route alone about two hours, 12 iterations ending at 50 violations, which the
+hold session's route cleared; two antenna rounds to none). Its figures on the
+scaled extraction (``eco_slack.rpt``)::
+
+    figure               start    first route        ECO
+    setup_wns_slow      -0.930         -0.554     -0.597
+    setup_tns_slow      -75.70         -28.30     -29.01
+    hold_wns_slow       -0.082         -0.298      0.074
+    hold_wns_fast       -0.045         -0.166      0.021
+    setup_endpoints        341            173        174
+    hold_endpoints           1             12          0
+    slew_pins               20              0          0
+    cap_pins                52              7          6
+
+The round put 57 buffers at drivers of nets over a slew or capacitance
+limit and 92 on slow wires of failing paths; the displacement check undid
+42 of 422 changed cells (26 new buffers, 16 sizings), most of them in lane
+1's dense rows; ``sequencer.lane_copy[1].cancel_copy`` (463 ps at the slow
+corner) went behind a leaf of its own. Hold repair took 263 cells, none
+undone.
