@@ -9,17 +9,17 @@ zeballos_cwe,bench_pixel_interval_cycles,48
 zeballos_cwe,bench_prescan_end_ns,22972
 zeballos_cwe,bench_prescan_start_ns,6567
 zeballos_cwe,bench_sample_interval_cycles,72
-zeballos_cwe,cell_area_um2,2.52131e+06
+zeballos_cwe,cell_area_um2,2.5283e+06
 zeballos_cwe,core_area_um2,6.35739e+06
 zeballos_cwe,die_area_um2,6.47309e+06
 zeballos_cwe,excepted_endpoints,4825
 zeballos_cwe,exceptions,11
-zeballos_cwe,hold_slack_ns,-0.049226
+zeballos_cwe,hold_slack_ns,0.02139
 zeballos_cwe,max_delays_ns,114.7
 zeballos_cwe,period_ns,7.35
 zeballos_cwe,pixel_lane_cycles,192
-zeballos_cwe,power_mw,159.775
-zeballos_cwe,setup_slack_ns,-0.929663
+zeballos_cwe,power_mw,159.932
+zeballos_cwe,setup_slack_ns,-0.59718
 zeballos_cwe,synth_cells,97117
 zeballos_cwe,timed_endpoints,127361
-zeballos_cwe,wire_length_um,1.17148e+07
+zeballos_cwe,wire_length_um,1.17042e+07

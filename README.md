@@ -9,7 +9,7 @@ SNR-optimal weights w = L^-1 s / |L^-1 s|^2. It is one flat block,
 `zeballos_cwe`, in IHP SG13G2 at 136 MHz with four multiply-accumulate lanes and
 16 SRAM macros.
 
-![final layout of release run 18, after its ECO](runs/floorplan/layout.png)
+![final layout of release run 18, after its second ECO round](runs/floorplan/layout.png)
 
 The design is described in `doc/specification.rst`, its ports, registers,
 commands and resets in `doc/interface.rst`, and the review findings with the
@@ -31,26 +31,29 @@ the assertion run, the lockstep run (no listed miss), the four-state run and
 the flow through global placement pass in CI.
 
 Its layout run is release run 18 (`runs/release_run_18.rst`, a clean clone
-of b8de65a, eight flow threads, ECO with the mend of ef9a198). Its sign-off
-after the ECO, under the pending rows written from it (clone at d2d567c):
-SIGNOFF OPEN, 26 checks passed; drc, slack, clocks and electrical open.
-LVS, equivalence, the bench (16 of 16), coverage, mutants, crossings, the
-grid, antennas, static IR drop (0.96% on VDD, 0.87% on VSS, limit 1.2%), the
-port-register skew, removal and the sign-off gate-level runs pass, and no
-`A_DOUT` pin is over its 64 fF. The own checks of `make signoff` on the same
-database (views and their read-back, region clocks, floorplans, TopMetal2,
-scan shift, gate-level BIST and four-state runs, the RTL four-state run, the
-SDF runs at the slow and fast corners) pass, except power on the final
-netlist's prescan window. Each failing item is a row of `signoff/pending`
-with its figure:
+of b8de65a, eight flow threads, a first ECO round with ef9a198's scripts and
+a second at 25b318a, which reads the extraction scaled per corner as
+sign-off does). Its sign-off after the second round (`make FLOW_VARIANT=eco2
+signoff-run`, clone at bb0fc5a): SIGNOFF FAIL, 25 checks passed; slack,
+clocks and electrical failed only on three pending rows with nothing left
+under them (hold in shift, clock-pin slew, slew; removed since), drc open.
+Setup, capacitance and DRC are open; hold is met in every mode (+0.021 ns),
+clock-pin slew and pin slew are met, and LVS, equivalence, the bench (16 of
+16), coverage, mutants, crossings, the grid, antennas, static IR drop
+(0.96%, limit 1.2%), the port-register skew (0.321 ns) and the sign-off
+gate-level runs pass; no `A_DOUT` pin is over its 64 fF. The sign-off was
+not run again under the rows rewritten from it. The own checks of `make
+signoff` on the same database (views and their read-back, region clocks,
+floorplans, TopMetal2, scan shift, gate-level BIST and four-state runs, the
+RTL four-state run, the SDF runs at the slow and fast corners) pass, except
+power on the final netlist's prescan window. Each failing item is a row of
+`signoff/pending` with its figure:
 
-| open item | release run 18 after its ECO | cause |
+| open item | release run 18 after its second ECO round | cause |
 |---|---|---|
-| setup, slow corner, func and mbist | -0.93 ns, 339 of 39,590 endpoints, TNS -75.45 ns (flow: -0.45 ns) | worst `lane_1.entry_position[3]` into `lane_1.walk_odd`: a drive-1 register and its inverter on 221 and 424 fF of routed wire; the ECO timed the nominal extraction, where sign-off's slow corner has 1.12 times its capacitance (the flow's timing of the scaled copy gives the same -0.93 ns; the ECO reads scaled copies since 25b318a) |
-| hold in shift | -0.049 ns at 1 endpoint (`sens_tdata[126]` into `stream_port.write_data[126]`) | an input port's hold in shift mode; func and mbist meet hold |
-| clock-pin slew, typical corner | 310 ps at 1 of 18,166 pins (`sequencer.lane_copy[1].cancel_copy`) | a register on a level-4 clock net with 422 fF of wire; the ECO moved only leaves of registers alone (since 25b318a such a register gets its own leaf) |
-| slew and capacitance | 20 slew and 50 capacitance pins at the slow corner, 4 capacitance pins at the typical corner | the same nominal extraction in the ECO |
-| DRC | 5 markers of M1.e at SRAM top edges on y = 1189.7 um | Metal1 pin-access jogs 0.18 um above the macro edge, which the router's rules allow (two read in the DEF) |
+| setup, slow corner, func and mbist | -0.597 ns, 172 of 39,590 endpoints, TNS -28.75 ns (first round: -0.93 ns, 339, -75.45 ns) | worst `sequencer.prescan_log[0]` into `sequencer.coil_exponent[1][3]`: buffered select nets on 485 and 756 fF of routed wire; the ECO's displacement check undid 42 of its 422 changes in dense rows |
+| capacitance | 6 pins at the slow corner, 1 at the typical corner (worst `lane_2.collar.bist_write` 370 fF against 300 fF) | registers whose new drive buffers the displacement check removed |
+| DRC | 5 markers of M1.e at SRAM top edges on y = 1189.7 um | Metal1 pin-access jogs 0.18 um above the macro edge (two read in the DEF) |
 | prescan cell power (own check, final netlist) | 55.2% of full load (limit 40%); idle 13.8% (limit 15%) passes | the lanes' prescan datapath (three attempts recorded) |
 
 On release run 18's routed database before its ECO, signoff 1.6d showed
