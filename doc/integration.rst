@@ -118,26 +118,22 @@ Open items
 
 Each item stands in ``signoff/pending`` with its figure. The block is not
 signed off. The figures are those of release run 18's sign-off after its
-ECO (``runs/release_run_18.rst``), the layout of the RTL of b8de65a:
+second ECO round (``runs/release_run_18.rst``), the layout of the RTL of
+b8de65a:
 
-* Setup at the slow corner in ``func`` and ``mbist``: -0.93 ns at 339 of
-  39,590 endpoints. The worst path starts at ``lane_1.entry_position[3]``,
-  a drive-1 register whose net and its inverter's carry 221 and 424 fF of
-  routed wire.
-* Hold in ``shift`` at one endpoint, -0.049 ns: the input port
-  ``sens_tdata[126]`` into ``stream_port.write_data[126]``. ``func`` and
-  ``mbist`` meet hold, and removal is met.
-* Clock-pin slew over 150 ps at one pin at the typical corner (310 ps).
-* Slew over its limit at 20 pins and capacitance at 50 pins at the slow
-  corner, and capacitance at 4 pins at the typical corner. No SRAM
-  ``A_DOUT`` pin is over its 64 fF.
+* Setup at the slow corner in ``func`` and ``mbist``: -0.597 ns at 172 of
+  39,590 endpoints. The worst path runs from ``sequencer.prescan_log[0]``
+  over buffered select nets of 485 and 756 fF into
+  ``sequencer.coil_exponent[1][3]``.
+* Capacitance over its limit at 6 pins at the slow corner and 1 at the
+  typical corner. No SRAM ``A_DOUT`` pin is over its 64 fF.
 * Five DRC markers of Metal1 spacing (M1.e) at the top edges of SRAMs, where
   the router drew pin-access jogs 0.18 um from the macro edge.
-* The prescan power ratio, as above (55.2%, release run 18's final netlist
-  after its first ECO round).
+* The prescan power ratio, as above (55.2%).
 
-The port-register skew, antennas and the static IR drop (0.96% on VDD, 0.87% on VSS, limit 1.2%)
-pass on that database.
+Hold in every mode, removal, clock-pin slew, pin slew, the port-register
+skew (0.321 ns), antennas and the static IR drop (0.96%, limit 1.2%) pass on
+that database.
 
 Hand-off views
 --------------
