@@ -151,14 +151,25 @@ SIGNOFF_CHECKS = views views-readback region-clocks check-floorplan final-floorp
 
 SIGNOFF_JOBS ?= 4
 
-# The ECO runs twice: the second round starts from the first round's
-# routed and extracted database and takes what the first one's routes left.
-SIGNOFF_VARIANT ?= eco2
+# The layout: the flow to GDS, two ECO rounds (the second starts from the
+# first round's routed and extracted database and takes what the first one's
+# routes left) and the Metal1 keep-out at the macro edges. Sign-off reads the
+# last of these. make signoff builds the layout only when its final database
+# is missing; after a change to the flow, run make layout first.
+SIGNOFF_VARIANT ?= edge
+SIGNOFF_ODB = $(FLOW_WORK_HOME)/results/ihp-sg13g2/zeballos_cwe/$(SIGNOFF_VARIANT)/6_final.odb
 
-signoff:
+.PHONY: layout
+layout:
 	$(MAKE) gds
 	$(MAKE) eco
-	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) ECO_VARIANT=$(SIGNOFF_VARIANT) eco
+	$(MAKE) FLOW_VARIANT=$(ECO_VARIANT) ECO_VARIANT=eco2 eco
+	$(MAKE) FLOW_VARIANT=eco2 EDGE_VARIANT=$(SIGNOFF_VARIANT) macro-edge
+
+$(SIGNOFF_ODB):
+	$(MAKE) layout
+
+signoff: $(SIGNOFF_ODB)
 	status=0; \
 	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) signoff-run || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) FLOW_VARIANT=$(SIGNOFF_VARIANT) $(SIGNOFF_CHECKS) || status=1; \
@@ -208,6 +219,26 @@ eco-hold: $(FLOW_KIT_LIBS)
 
 eco-finish: $(FLOW_KIT_LIBS)
 	$(FLOW_MAKE) do-finish do-gds
+
+# Metal1 keep-out at the macro edges (flow/macro_edge.tcl) on the routed
+# database of FLOW_VARIANT: Metal1 obstructions 0.1 um beyond every macro
+# edge, the nets with Metal1 within 0.3 um of a macro routed again, and no
+# Metal1 left within 0.24 um. It writes the routed database of EDGE_VARIANT,
+# whose finish stage makes the report, netlist and GDS.
+EDGE_VARIANT ?= edge
+EDGE_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/zeballos_cwe/$(EDGE_VARIANT)
+EDGE_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/zeballos_cwe/$(EDGE_VARIANT)
+EDGE_SCRIPTS = $(abspath $(EDGE_RESULTS))/scripts
+EDGE_SETTINGS = CWE_ECO_RESULTS=$(abspath $(EDGE_RESULTS)) CWE_ECO_REPORTS=$(abspath $(EDGE_REPORTS)) \
+	CWE_EDGE_KEEPOUT=0.1 CWE_EDGE_REROUTE=0.3 CWE_EDGE_CHECK=0.24 CWE_ECO_ANTENNA_ROUNDS=4
+
+.PHONY: macro-edge
+macro-edge: $(FLOW_KIT_LIBS)
+	@mkdir -p $(EDGE_RESULTS) $(EDGE_SCRIPTS)
+	cd $(FLOW_RESULTS) && cp $(ECO_COPIED) $(abspath $(EDGE_RESULTS))/
+	cp flow/macro_edge.tcl flow/eco_steps.tcl $(EDGE_SCRIPTS)/
+	$(FLOW_MAKE) run RUN_SCRIPT=$(EDGE_SCRIPTS)/macro_edge.tcl RUN_LOG_NAME_STEM=5_6_macro_edge $(EDGE_SETTINGS)
+	$(MAKE) FLOW_VARIANT=$(EDGE_VARIANT) eco-finish
 
 # SIGNOFF_RECORD=--record writes runs/signoff.csv from the run (a release
 # run); without it the record check compares the run with that file.
