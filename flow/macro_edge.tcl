@@ -5,11 +5,10 @@
 # Cause. The macros' abstracts block all of Metal1 with one rectangle the size
 # of the macro, and their layout has wide Metal1 along the edges. The
 # technology's spacing table asks 0.22 um beside a line wider than 0.30 um
-# over a parallel run of more than 1 um (M1.e), but the detailed router held
-# only the 0.18 um minimum to the macro's blockage: release run 18 kept five
-# Metal1 wires 0.18 um above the pin edges of tile banks 5 and 7, where the
-# global router, whose lowest layer is Metal1, had sent them between the
-# macro and the first row.
+# over a parallel run of more than 1 um (M1.e), but the detailed router holds
+# only the 0.18 um minimum to the macro's blockage. The global router, whose
+# lowest layer is Metal1, sends wires between a macro and the first row, and
+# the detailed router draws Metal1 jogs there for the macro pins' access.
 #
 # Mend. Each edge of every macro gets a Metal1 obstruction that reaches
 # CWE_EDGE_KEEPOUT (0.1 um) beyond the edge and 0.1 um into the macro. The
