@@ -240,6 +240,20 @@ macro-edge: $(FLOW_KIT_LIBS)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(EDGE_SCRIPTS)/macro_edge.tcl RUN_LOG_NAME_STEM=5_6_macro_edge $(EDGE_SETTINGS)
 	$(MAKE) FLOW_VARIANT=$(EDGE_VARIANT) eco-finish
 
+# The stage's stop must fire on a routed database that has not been through
+# it (FLOW_VARIANT, by default the second ECO round's): release run 18's has
+# Metal1 0.18 um from the tile banks' edges.
+.PHONY: macro-edge-case
+macro-edge-case:
+	@mkdir -p $(FLOW_REPORTS)
+	@if CASE_ODB=$(FLOW_RESULTS)/6_final.odb CASE_REPORT=$(FLOW_REPORTS)/macro_edge_case.rpt \
+			$(OPENROAD_EXE) -no_init -exit tests/cases/macro_edge_scan.tcl > $(FLOW_REPORTS)/macro_edge_case.log 2>&1; then \
+		echo "tests/cases/macro_edge_scan.tcl: the scan passed on $(FLOW_VARIANT), but it must stop"; exit 1; \
+	fi
+	@grep -q "nets keep Metal1 within" $(FLOW_REPORTS)/macro_edge_case.log || \
+		{ echo "tests/cases/macro_edge_scan.tcl failed, but not on its scan"; tail -3 $(FLOW_REPORTS)/macro_edge_case.log; exit 1; }
+	@echo "tests/cases/macro_edge_scan.tcl stops on $(FLOW_VARIANT) as it must: $$(grep -o '[0-9]* nets keep Metal1 within [0-9.]* um' $(FLOW_REPORTS)/macro_edge_case.log)"
+
 # SIGNOFF_RECORD=--record writes runs/signoff.csv from the run (a release
 # run); without it the record check compares the run with that file.
 SIGNOFF_RECORD ?=
