@@ -85,8 +85,8 @@ TopMetal2 lines wider than 5 um that run side by side for over 50 um. The drops 
 The specification allows 2% at 1.25 times full-load power, which is 1.6% at
 full load, and the block's grid is sized for 1.2%, so the chip's grid from its
 pads to the feed points must stay below 0.4% at full-load power. The
-sign-off of release run 15 gave 0.93% on VDD and 0.87% on VSS at full-load
-power from the five feed points of each rail.
+sign-off of release run 18's final database gave 0.96% on VDD and 0.87% on
+VSS at full-load power from the five feed points of each rail.
 
 Power by window
 ---------------
@@ -94,17 +94,17 @@ Power by window
 The windows are those of the workload run of the testbench: idle is the
 clock running with no prescan and no pixels, prescan the accumulation of the
 sample vectors, and full load imaging with every lane busy while the next
-tile loads. The last figures on a final netlist come from release run 18
-after its first ECO round (``make power-final``: typical corner, extracted
-wires, clock tree, every pin annotated; ``runs/release_run_18.rst``):
+tile loads. The figures come from release run 18's final database in its
+``make signoff`` (``make power-final``: typical corner, extracted wires,
+clock tree, every pin annotated; ``runs/release_run_18.rst``):
 
 ==========  ============  ============  ===========  ==============
 window      cells (mW)    macros (mW)   total (mW)   cells against
                                                      full load
 ==========  ============  ============  ===========  ==============
 idle        19.6          0.6           20.2         13.8%
-prescan     78.5          20.6          99.0         55.2%
-full load   142.1         18.0          160.0        100%
+prescan     78.5          20.6          99.1         55.2%
+full load   142.2         18.0          160.2        100%
 ==========  ============  ============  ===========  ==============
 
 The specification's limits are 15% for idle and 40% for prescan, so idle
@@ -117,23 +117,22 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` with its figure. The block is not
-signed off. The figures are those of release run 18's sign-off after its
-second ECO round (``runs/release_run_18.rst``), the layout of the RTL of
-b8de65a:
+signed off. The figures are those of ``make signoff`` on release run 18's
+final database (``runs/release_run_18.rst``), the layout of the RTL of
+b8de65a, whose sign-off verdict is SIGNOFF OPEN:
 
-* Setup at the slow corner in ``func`` and ``mbist``: -0.597 ns at 172 of
+* Setup at the slow corner in ``func`` and ``mbist``: -0.598 ns at 172 of
   39,590 endpoints. The worst path runs from ``sequencer.prescan_log[0]``
   over buffered select nets of 485 and 756 fF into
   ``sequencer.coil_exponent[1][3]``.
 * Capacitance over its limit at 6 pins at the slow corner and 1 at the
-  typical corner. No SRAM ``A_DOUT`` pin is over its 64 fF.
-* Five DRC markers of Metal1 spacing (M1.e) at the top edges of SRAMs, where
-  the router drew pin-access jogs 0.18 um from the macro edge.
+  typical corner, in every mode (worst ``lane_2.collar.bist_write``,
+  371.0 fF against 300 fF). No SRAM ``A_DOUT`` pin is over its 64 fF.
 * The prescan power ratio, as above (55.2%).
 
 Hold in every mode, removal, clock-pin slew, pin slew, the port-register
-skew (0.321 ns), antennas and the static IR drop (0.96%, limit 1.2%) pass on
-that database.
+skew (0.321 ns), DRC, LVS, antennas and the static IR drop (0.96%, limit
+1.2%) pass on that database.
 
 Hand-off views
 --------------

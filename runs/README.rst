@@ -118,6 +118,10 @@ release run 18, base       b8de65a  sign-off       -2.79       -579.9     -0.354
 release run 18, ECO 1st    ef9a198  eco route      -0.45       -13.2      -0.22      0         0          flow's extraction after the first session
 release run 18, ECO        ef9a198  eco 6_report   -0.45       -12.2      -0.087     0         0          flow's extraction after the hold session
 release run 18, sign-off   ef9a198  sign-off       -0.93       -75.45     -0.049     0         5          SIGNOFF FAIL on 3 stale pending rows; port skew passes
+release run 18, ECO 2nd    25b318a  eco 6_report   -0.32       -2.74      +0.001     0         0          flow's nominal extraction; -0.597 on the scaled one
+release run 18, sign-off   25b318a  sign-off       -0.597      -28.75     +0.021     0         5          SIGNOFF FAIL on 3 stale pending rows; 5 M1.e
+release run 18, edge       2ef38b2  edge 6_report  -0.32       -2.74      +0.002     0         0          Metal1 keep-out at the macro edges; 18 nets routed again
+release run 18, final      2ef38b2  sign-off       -0.598      -28.77     +0.022     0         0          make signoff: SIGNOFF OPEN, 27 passed
 trial, repair after tree   a834820  4_cts          -1.02       -19.8      +0.05      n/a       n/a        repair_design before setup repair, taken
 tree ``r7_before``         e21029d  4_cts          -0.68       -5.93      +0.03      n/a       n/a        3,356 hold buffers, 62 leaves over 300 um
 tree ``r7_after``          e21029d  4_cts          -0.79       -11.24     +0.05      n/a       n/a        large gates whole; 3,445 hold buffers

@@ -254,5 +254,6 @@ whole gap was that factor. Each session now reads copies scaled by
 ``flow/spef_corner.py`` (resistance left as extracted), and the margins are
 10% on slew and capacitance and 0.1 ns on setup, which cover only the wires
 of what the ECO adds until the next extraction. A second round from the
-first round's database is part of ``make signoff``; release run 18's second
-round is in ``runs/release_run_18.rst``.
+first round's database is part of ``make layout``, followed by the Metal1
+keep-out at the macro edges (``make macro-edge``); release run 18's second
+round and that stage are in ``runs/release_run_18.rst``.

@@ -351,3 +351,119 @@ region-clocks check-floorplan final-floorplan topmetal2 scan-shift gate-bist
 gate-fourstate fourstate power-final gate-sdf``, beside the sign-off) pass
 except the prescan power window: idle 13.8%, prescan 55.2% (78.5 of 142.2 mW
 of cell power), full load 160.2 mW with the SRAMs.
+
+Metal1 keep-out at the macro edges
+----------------------------------
+
+The five M1.e markers of the sign-off DRC (Metal1 space 0.18 um where 0.22 um
+is asked beside a line wider than 0.30 um over a parallel run of more than
+1 um) were all read in the second round's database and its checked GDS.
+Each marker pairs the macro's own Metal1, a comb 0.6 um deep along the pin
+edge (the top edge of the mirrored tile banks 5 and 7, y = 1,189.6 um), with
+a routed Metal1 wire 0.18 um above it:
+
+=================================  ==============================  ==========================
+marker (x on y = 1,189.7 um)       net                              Metal1 beside the edge
+=================================  ==============================  ==========================
+31.3 um (tile bank 5)              ``net63609``                     12.5 um of wire and jogs
+399.2 um (tile bank 5)             ``tile_store.bank_enable[5]``    5.3 um, ``A_MEN`` access
+3,088.8 um, two (tile bank 7)      ``net63581``                     22.7 um of wire and jogs
+3,192.3 um (tile bank 7)           ``tile_store.bank_write[7]``     1.7 um, ``A_WEN`` access
+=================================  ==============================  ==========================
+
+The route of ``tile_store.bank_write[7]`` shows the pattern: from the pin on
+Metal2 it drops to Metal1 0.18 um above the edge, runs there and climbs back
+to Metal2 some 2 um away, round the neighbouring pins' Metal2 stubs. The
+global router's lowest layer is Metal1, so its guides give these nets Metal1
+in the gcells along the edge, and the detailed router holds only the
+0.18 um minimum to the macro's Metal1 blockage, which is one rectangle over
+the whole macro in its abstract. A scan of every net's wires
+(``flow/macro_edge.tcl``) found 18 nets with Metal1 within 0.3 um of a
+macro: the four above at 0.18 um, three more at 0.185 to 0.200 um beside
+lanes 1 and 2's covariance banks (on edges whose Metal1 is not wide, so no
+marker), and eleven whose Via1 boxes lie 0.215 to 0.235 um from lane 2's
+inverse bank.
+
+``make FLOW_VARIANT=eco2 EDGE_VARIANT=edge FLOW_CORES=8 macro-edge`` at
+2ef38b2, in a clone of main with the run's build, on the second round's
+database (25.6 minutes: the route session 13.5, finish 10.8, GDS 0.3):
+
+* 64 Metal1 obstructions, one along each edge of the 16 macros, from 0.1 um
+  inside to 0.1 um outside the edge;
+* the 18 nets' wires taken off and routed again (incremental global route
+  with the existing guides, then the detailed route: 175 violations after
+  the first iteration, 4, 1, then 0 after the fourth); no antenna violation,
+  so no antenna round; no cell added, moved or resized;
+* afterwards no net has Metal1 within 0.24 um of a macro; the nearest is
+  ``operands.sample_high[83]`` at 0.28 um from lane 2's inverse bank (the
+  same scan at 0.5 um: 302 nets with Metal1 near a macro before, 288 after).
+
+The flow's own timing of the finished database (``6_report``, nominal
+extraction) is within a picosecond of the second round's: setup -0.3197 ns
+(second round -0.3196), TNS -2.741 ns (-2.736), hold +0.0015 ns (+0.0014). The stage's comment was reworded after the
+run (7dad6c0, comment only).
+
+The stage's stop was seen to fail on a bad input: ``make macro-edge-case
+FLOW_VARIANT=eco2`` (96af2bd; the stage's scan and stop, taken from
+``flow/macro_edge.tcl``, on the second round's database) stops with 18 nets
+that keep Metal1 within 0.24 um of a macro, and on the variant ``edge`` the
+same scan passes.
+
+make signoff on the final database
+----------------------------------
+
+``make signoff SIGNOFF_CORES=10 SIGNOFF_RECORD=--record`` in a clone of main
+at 7dad6c0 with the run's build; the final database was there, so the
+layout was not built again. The sign-off command took 48.5 minutes on ten
+threads (CI shared the machine for its first 20)::
+
+    SIGNOFF OPEN zeballos_cwe (not signed off): 27 passed; open: slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ===============================  ===============================
+figure                                 second round (sign-off)          final database (make signoff)
+=====================================  ===============================  ===============================
+setup, slow corner, func and mbist     -0.597 ns, 172 endpoints,        -0.598 ns, 172 endpoints,
+                                       TNS -28.75 ns                    TNS -28.77 ns
+setup in shift                         met                              met (+24.3 ns)
+hold, worst (fast corner)              +0.021 ns                        +0.022 ns
+clock-pin slew, typical corner         93 ps                            93 ps
+port-register skew                     0.321 ns                         0.321 ns
+capacitance, slow / typical corner     6 / 1 pins (370.3 / 331.9 fF)    6 / 1 pins (371.0 / 332.5 fF)
+pin slew                               none over                        none over
+DRC                                    5 M1.e markers                   clean (590 rules)
+LVS, antennas, routing                 pass                             pass
+static IR drop, VDD / VSS              0.96% / 0.87%                    0.96% / 0.87%
+power, workload, typical corner        159.9 mW                         159.9 mW
+=====================================  ===============================  ===============================
+
+The same two setup items and six capacitance items fail as in the second
+round, each under its own row of ``signoff/pending``; no row is left with
+nothing under it. The rows were written before the run with the second
+round's figures and the keys they have now; after it, their reasons were
+given this run's figures (keys unchanged). ``runs/signoff.csv`` was
+written from this run.
+
+The own checks (``make -k -j 4 FLOW_VARIANT=edge``, after the sign-off
+command; ``make signoff`` took 1 h 57 min in all, the SDF runs last):
+
+=============================  =================================================
+check                          final database
+=============================  =================================================
+views and their read-back      pass (LEF, GDS, SDC in three modes; Liberty never
+                               optimistic and at most 25 ps pessimistic)
+region clocks, floorplans,     pass
+TopMetal2
+scan shift                     passes, 10 chains, 18,166 of 18,166 scan flops
+gate-level BIST, four-state    pass (gate level and RTL)
+SDF runs                       shift and BIST pass at the slow and fast corners
+                               (each shift run about 53 minutes)
+power on the final netlist     idle 13.8% of full load (within 15%); prescan
+                               55.2% (over 40%): 78.5 of 142.2 mW of cell power;
+                               full load 160.2 mW with the SRAMs
+=============================  =================================================
+
+So ``make signoff`` has given its verdict on the final database: SIGNOFF
+OPEN from the sign-off command, and every own check passes except the
+prescan power window, the pending row ``power_prescan_ratio``; make
+stopped with an error on that check (exit status 2).

@@ -14,12 +14,12 @@ zeballos_cwe,core_area_um2,6.35739e+06
 zeballos_cwe,die_area_um2,6.47309e+06
 zeballos_cwe,excepted_endpoints,4825
 zeballos_cwe,exceptions,11
-zeballos_cwe,hold_slack_ns,0.02139
+zeballos_cwe,hold_slack_ns,0.021527
 zeballos_cwe,max_delays_ns,114.7
 zeballos_cwe,period_ns,7.35
 zeballos_cwe,pixel_lane_cycles,192
-zeballos_cwe,power_mw,159.932
-zeballos_cwe,setup_slack_ns,-0.59718
+zeballos_cwe,power_mw,159.935
+zeballos_cwe,setup_slack_ns,-0.597528
 zeballos_cwe,synth_cells,97117
 zeballos_cwe,timed_endpoints,127361
-zeballos_cwe,wire_length_um,1.17042e+07
+zeballos_cwe,wire_length_um,1.17043e+07

@@ -9,7 +9,7 @@ SNR-optimal weights w = L^-1 s / |L^-1 s|^2. It is one flat block,
 `zeballos_cwe`, in IHP SG13G2 at 136 MHz with four multiply-accumulate lanes and
 16 SRAM macros.
 
-![final layout of release run 18, after its second ECO round](runs/floorplan/layout.png)
+![final layout of release run 18 (flow variant edge)](runs/floorplan/layout.png)
 
 The design is described in `doc/specification.rst`, its ports, registers,
 commands and resets in `doc/interface.rst`, and the review findings with the
@@ -30,54 +30,20 @@ the same five survivors), coverage (99.53% of lines, 98.34% of branches),
 the assertion run, the lockstep run (no listed miss), the four-state run and
 the flow through global placement pass in CI.
 
-Its layout run is release run 18 (`runs/release_run_18.rst`, a clean clone
-of b8de65a, eight flow threads, a first ECO round with ef9a198's scripts and
-a second at 25b318a, which reads the extraction scaled per corner as
-sign-off does). Its sign-off after the second round (`make FLOW_VARIANT=eco2
-signoff-run`, clone at bb0fc5a): SIGNOFF FAIL, 25 checks passed; slack,
-clocks and electrical failed only on three pending rows with nothing left
-under them (hold in shift, clock-pin slew, slew; removed since), drc open.
-Setup, capacitance and DRC are open; hold is met in every mode (+0.021 ns),
-clock-pin slew and pin slew are met, and LVS, equivalence, the bench (16 of
-16), coverage, mutants, crossings, the grid, antennas, static IR drop
-(0.96%, limit 1.2%), the port-register skew (0.321 ns) and the sign-off
-gate-level runs pass; no `A_DOUT` pin is over its 64 fF. The sign-off was
-not run again under the rows rewritten from it. The own checks of `make
-signoff` on the same database (views and their read-back, region clocks,
-floorplans, TopMetal2, scan shift, gate-level BIST and four-state runs, the
-RTL four-state run, the SDF runs at the slow and fast corners) pass, except
-power on the final netlist's prescan window. Each failing item is a row of
-`signoff/pending` with its figure:
+Its layout run is release run 18 (`runs/release_run_18.rst`): the flow to
+GDS from a clean clone of b8de65a at eight threads, a first ECO round with
+the scripts of ef9a198, a second at 25b318a, and the Metal1 keep-out at the
+macro edges (`make macro-edge`, flow variant `edge`) at 2ef38b2. `make
+signoff` on that final database (clone at 7dad6c0, ten sign-off threads,
+`SIGNOFF_RECORD=--record`): **SIGNOFF OPEN**, 27 checks passed, slack and
+electrical open, every failing item under its own row of `signoff/pending`.
+Of its own checks, every one passes except power on the prescan window
+(the views and their read-back, region clocks, the floorplan checks,
+TopMetal2, scan shift, the gate-level BIST and four-state runs, the RTL
+four-state run and the SDF runs at the slow and fast corners). The figures
+and the open items are in the table of targets below.
 
-| open item | release run 18 after its second ECO round | cause |
-|---|---|---|
-| setup, slow corner, func and mbist | -0.597 ns, 172 of 39,590 endpoints, TNS -28.75 ns (first round: -0.93 ns, 339, -75.45 ns) | worst `sequencer.prescan_log[0]` into `sequencer.coil_exponent[1][3]`: buffered select nets on 485 and 756 fF of routed wire; the ECO's displacement check undid 42 of its 422 changes in dense rows |
-| capacitance | 6 pins at the slow corner, 1 at the typical corner (worst `lane_2.collar.bist_write` 370 fF against 300 fF) | registers whose new drive buffers the displacement check removed |
-| DRC | 5 markers of M1.e at SRAM top edges on y = 1189.7 um | Metal1 pin-access jogs 0.18 um above the macro edge (two read in the DEF) |
-| prescan cell power (own check, final netlist) | 55.2% of full load (limit 40%); idle 13.8% (limit 15%) passes | the lanes' prescan datapath (three attempts recorded) |
-
-On release run 18's routed database before its ECO, signoff 1.6d showed
-every failing item of a check under the first row that named the check,
-whatever the row's item (hold and removal under the setup row). That stood
-as a `tool:` row with an own check of the rows by item in its place until
-it was tried again: on the sign-off of the ECO database with the rewritten
-rows each item carried its own row, and `signoff run --only electrical` on
-the same database with the typical-corner capacitance row left out failed
-those three items with no row under them (SIGNOFF FAIL). The row and the
-own check are gone.
-
-The last verdict on a database after its ECO is release run 17's
-(`make signoff` from a clean clone of e592d38, `runs/release_run_17.rst`),
-on the RTL before the mends: SIGNOFF OPEN, 26 checks passed, setup
--0.74 ns at 107 endpoints, hold met in every mode, port-register skew
-0.534 ns, clock-pin slew 258 ps at 1 pin, 9 slew and 16 capacitance pins at
-the slow corner, DRC, LVS, antennas and static IR drop (0.93%) clean.
-
-Release run 16 (b37f00a, `runs/release_run_16.rst`) has the better setup
-figure, -0.47 ns at 161 endpoints, on the RTL before the pivot change; its
-other open items are those of release run 15 without the shift hold miss.
-Idle cell power on the final netlist is 13.5% on release run 17 (13.7% on
-release run 16), within its 15% limit. Earlier runs:
+Earlier runs:
 
 | run | commit | reached | figures | record |
 |---|---|---|---|---|
@@ -93,63 +59,54 @@ release run 16), within its 15% limit. Earlier runs:
 | release run 15 | ac85eb2 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open (before the ECO: FAIL, 25 passed, antenna and record failed) | placement -0.01 ns, tree -0.44 ns, global route 0 congested gcells, detailed route 0 violations in 57 min, sign-off setup -0.58 ns | `runs/release_run_15.rst` |
 | release run 16 | b37f00a | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open; restarted from its global route after the session ended | sign-off setup -0.47 ns, hold met in every mode, clock-pin slew 458 ps, idle 13.7%, prescan 55.1% | `runs/release_run_16.rst` |
 | release run 17 | e592d38 | sign-off after its ECO: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open | placement 0.00 ns, tree -0.07 ns, routed -2.10 ns, ECO -0.45 ns (flow), sign-off setup -0.74 ns, hold met, port buffers pass | `runs/release_run_17.rst` |
-| release run 18 | b8de65a, ef9a198 from the ECO | sign-off after its ECO: SIGNOFF FAIL, 24 checks passed; antenna, slack and record failed only on three pending rows left with nothing under them (antenna, removal, record; now removed); drc, clocks and electrical open (before the ECO: SIGNOFF FAIL, 24 passed, antenna, drc and record failed) | placement -0.89 ns, tree -1.04 ns, 8 congested gcells, detailed route 0 (2 h 27 min with two antenna rounds), routed -4.43 ns (flow), ECO -0.45 ns (flow), sign-off setup -0.93 ns, hold met but for one shift input, port skew passes | `runs/release_run_18.rst` |
 
-Release run 15 is the first run of the sample buses split by coil half
-(ac85eb2), whose reason was release run 14's global route: 773 congested
-gcells, 715 of them in the south strip under lane tile 2, where the words of
-all 16 coils converged on the sample muxes. With the split, the first global
-route ends with no congested gcell and no overflow, detailed routing reaches
-no violation in 57 minutes (release run 14: 1,488 after 3 h 22 min), and the
-port clock step and the ECO's hold fallback ran in a routed run for the
-first time.
-
-The hand-off views of release run 15 were read back in its make signoff
-(`make views-readback`), and every view passes: the Liberty models are never
-optimistic and at most 25 ps pessimistic at each corner (release run 6:
-18 ps, `runs/views_readback.rst`). The timing models are a
-late and an early model for each corner, measured on the block with its 5%
-on-chip variation. On every port they are never optimistic against the
-block's own timing behind the budget's `sg13g2_buf_4` and at most 18 ps
-pessimistic. The gate-level scan shift and BIST of `make signoff` are
-zero-delay. `make gate-sdf` runs them again in Icarus with the SDF delays
-of the slow and fast corners, on a copy of the netlist cut into placement
-tiles, since Icarus cannot annotate the flat one in reasonable time. Icarus
-has no timing checks, so these runs show function with the real delays,
-not met setup and hold times (`runs/gate_sdf.rst`). In release run 15's
-make signoff the scan shift and BIST runs passed at both corners on its
-final netlist (each shift run about 40 minutes).
+The hand-off views of release run 18's final database were read back in its
+`make signoff` (`make views-readback`), and every view passes: LEF, GDS,
+the SDC of each mode, and the Liberty models, which are never optimistic
+and at most 25 ps pessimistic at each corner (`runs/views_readback.rst`).
+The timing models are a late and an early model for each corner, measured
+on the block with its 5% on-chip variation. The gate-level scan
+shift and BIST of `make signoff` are zero-delay. `make gate-sdf` runs them
+again in Icarus with the SDF delays of the slow and fast corners, on a copy
+of the netlist cut into placement tiles, since Icarus cannot annotate the
+flat one in reasonable time. Icarus has no timing checks, so these runs
+show function with the real delays, not met setup and hold times
+(`runs/gate_sdf.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lanes | 2 to 4 | 4 | bench, commit 5ca4b34 |
-| sample interval | at most 72 cycles | 72 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
-| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | bench `+test=workload`, commit 5ca4b34 |
-| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | bench, every run that emits; commit 5ca4b34 |
-| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.89 ns (TNS -255.7 ns; release run 17: 0.00 ns) | release run 18 at b8de65a |
-| cells | about 32,000 (bar 182,000 synthesised) | 96,408 synthesised, buffers and ties aside (sign-off's count) | release run 18 at b8de65a |
-| outline | 2:1, fixed at RTL freeze from 46% | die 3,597.60 x 1,799.28 um, utilisation 47.05% | release run 15 at ac85eb2 |
+| lanes | 2 to 4 | 4 | sign-off bench, `make signoff` on release run 18's final database (RTL of b8de65a) |
+| sample interval | at most 72 cycles | 72 (longest gap) | same, `+test=workload` |
+| pixel interval x lanes | at most 192 lane-cycles | 48 x 4 = 192 (longest gap) | same, `+test=workload` |
+| last sample to last factor row | at most 1,000 cycles | 851 (model 816) | same, every run that emits |
+| setup after placement, slow corner, 5% OCV, 200 ps | goal -0.37 ns | -0.89 ns (TNS -255.7 ns) | release run 18, placement stage |
+| cells | about 32,000 (bar 182,000 synthesised) | 96,408 synthesised, buffers and ties aside (sign-off's count) | `make signoff` on release run 18's final database |
+| outline | 2:1, fixed at RTL freeze from 46% | die 3,597.60 x 1,799.28 um | `make signoff` on release run 18's final database |
 | lane channel density | at most 60% | 58.3% to 59.1% between the banks | `make floorplan-figures` on a trial placement of 6de4ae1 (figures not committed) |
-| setup at sign-off, slow corner | WNS >= 0 | -0.93 ns, 339 of 39,590 endpoints (release run 17: -0.74 ns, 107 endpoints) | sign-off on release run 18 after its ECO |
-| hold at sign-off | >= 0 at every corner | met in func and mbist; -0.049 ns in shift at one input port (release run 17: met, +17 ps) | same |
-| port-register skew | at most 0.5 ns | 0.343 ns (release run 17: 0.534 ns) | same |
-| clock-pin slew, typical corner | at most 150 ps | 310 ps at 1 of 18,166 pins (release run 17: 258 ps at 1 pin) | same |
-| global route | no overflow | 8 congested gcells, overflow 1 each (release run 17: 0) | release run 18 |
-| detailed route and DRC | no violations | route 0; sign-off DRC 5 markers of M1.e at SRAM top edges (release run 17: clean) | release run 18 after its ECO |
-| antenna | no violation | none after the ECO (release run 18; 11 nets before it); the stricter deck of `signoff help closing` on release run 15's final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | sign-off on release run 18 after its ECO; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off on release run 18 after its ECO |
-| slew and capacitance | within the Liberty limits | 20 slew and 50 capacitance pins at the slow corner, 4 capacitance pins at the typical corner (release run 17: 9, 16 and 2); no `A_DOUT` pin over 64 fF | sign-off on release run 18 after its ECO |
-| static IR drop | at most 1.2% at full load, the block's share of 1.6% (2% at 1.25 times) | 0.96% on VDD, 0.87% on VSS, static, fed at the five locked points per rail | sign-off `ir` on release run 18 after its ECO |
-| idle cell power | at most 15% of full load | 13.5% (final netlist, extracted wires, clock tree in) | `make power-final` on release run 17 |
-| prescan cell power | at most 40% of full load | 54.6% (final netlist, extracted wires, clock tree in) | same |
+| setup at sign-off, slow corner | WNS >= 0 | -0.598 ns in func and mbist, 172 of 39,590 endpoints, TNS -28.77 ns; shift met | `make signoff` on release run 18's final database |
+| hold at sign-off | >= 0 at every corner | met in every mode and corner, worst +0.022 ns (fast corner) | same |
+| port-register skew | at most 0.5 ns | 0.321 ns | same |
+| clock-pin slew, typical corner | at most 150 ps | 93 ps | same |
+| global route | no overflow | 8 congested gcells, overflow 1 each | release run 18, global route stage |
+| detailed route and DRC | no violations | router 0; sign-off DRC clean | `make signoff` on release run 18's final database |
+| antenna | no violation | none; the stricter deck of `signoff help closing` on release run 15's final GDS: 2 nets at ratios 201.0 and 200.4 (limit 200, 220 may stand) | `make signoff` on release run 18's final database; strict deck on release run 15's GDS (`runs/release_run_15.rst`) |
+| LVS | clean | clean (SRAMs as black boxes) | `make signoff` on release run 18's final database |
+| slew and capacitance | within the Liberty limits | no slew pin; capacitance over its limit at 6 pins at the slow corner (worst `lane_2.collar.bist_write` 371.0 fF against 300 fF) and 1 at the typical corner (332.5 fF), in every mode; no `A_DOUT` pin over 64 fF | `make signoff` on release run 18's final database |
+| static IR drop | at most 1.2% at full load, the block's share of 1.6% (2% at 1.25 times) | 0.96% on VDD, 0.87% on VSS, static, fed at the five locked points per rail | same (`ir`) |
+| idle cell power | at most 15% of full load | 13.8% (final netlist, extracted wires, clock tree in) | same (`make power-final`) |
+| prescan cell power | at most 40% of full load | 55.2%, 78.5 of 142.2 mW (final netlist, extracted wires, clock tree in) | same (`make power-final`) |
 
-Met on release run 18 after its ECO: the size bar, the outline goal,
-detailed route, LVS, antennas, static IR drop, the port-register skew,
-removal, hold in func and mbist, and the port buffers. Open there: setup,
-hold in shift at one input port, clock-pin slew, slew and capacitance, five
-DRC markers, and the prescan power ratio (of release run 17; the power
-figures were not measured on release run 18). The lane channel density is
-from an earlier trial.
+Met on release run 18's final database: the size bar, the outline goal,
+hold in every mode, removal, the port-register skew, clock-pin slew, pin
+slew, detailed route and DRC, LVS, antennas, static IR drop, idle power and
+the port buffers. Open there, each a row of `signoff/pending`: setup in
+func and mbist, whose worst path runs from `sequencer.prescan_log[0]` into
+`sequencer.coil_exponent[1][3]` over buffered select nets of 485 and 756 fF
+of routed wire (the ECO's displacement check undid 42 of its 422 changes in
+dense rows); capacitance at the registers whose new drive buffers the
+displacement check removed; and the prescan power ratio, which the lanes'
+own prescan datapath limits (three attempts recorded). The lane channel
+density is from an earlier trial.
 
 The outline is fixed at RTL freeze and is a constant of the flow: die
 3,597.60 x 1,799.28 um (2:1 within 0.03%, long side south), core 3,578.40 x
@@ -393,11 +350,11 @@ synthesised netlist (`scripts/checks/region_clocks.py`, with one case that
 must fail).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
-`eco`, `bench`, `function`, `bench-assert`, `bench-lockstep`, `adder-proof`,
+`eco`, `macro-edge`, `layout`, `bench`, `function`, `bench-assert`, `bench-lockstep`, `adder-proof`,
 `pixel-norm-proof`, `pixel-norm-unit`, `region-clocks`, `early`, `power`,
 `ir`, `power-breakdown` (after `power-final`), `unit-timing` and `gate-sdf`.
 
-`make signoff` builds the database to GDS, runs the routed-database ECO
+`make layout` builds the database to GDS, runs the routed-database ECO
 (`make eco`, into the flow variant `eco`: buffers at the drivers of nets over
 a slew or capacitance limit and of slow wires on failing paths, slew,
 capacitance and setup repair on the extracted wires, leaf clock buffers moved
@@ -409,7 +366,15 @@ cells, and a second incremental route; each corner reads the flow's
 extraction with its capacitance scaled as sign-off scales its own, 1.12 at
 the slow and 0.88 at the fast corner, by `flow/spef_corner.py`;
 `runs/eco_stage.rst`), runs the same ECO a second time from the first
-round's database (flow variant `eco2`, `SIGNOFF_VARIANT`), and
+round's database (flow variant `eco2`), and ends with the Metal1 keep-out at
+the macro edges (`make macro-edge`, `flow/macro_edge.tcl`, flow variant
+`edge`, `SIGNOFF_VARIANT`): a Metal1 obstruction along every edge of the 16
+macros, from 0.1 um inside to 0.1 um outside, the nets with Metal1 within
+0.3 um of a macro routed again, and a stop if any Metal1 stays within
+0.24 um. The detailed router holds only 0.18 um to the macros' Metal1
+blockage, where the spacing rule M1.e asks 0.22 um beside their wide edge
+Metal1. `make signoff` builds the layout only when the final database is
+missing (after a change to the flow, run `make layout` first), and
 then runs, side by side on that database, the
 sign-off command with every check in every mode (`signoff-run`), the hand-off
 views (`views`: GDS, LEF abstract, netlist, SPEF and Liberty for each corner,
@@ -427,4 +392,5 @@ runs outside CI. The
 cases that make each own check fail are run by `check-floorplan-cases`,
 `final-floorplan-cases`, `topmetal2-cases`, `gatesim-cases`,
 `gate-sdf-cases`, `views-readback-cases`, `power-final-case`,
-`power-breakdown-cases`, `pixel-norm-unit-cases` and `unit-timing-case`.
+`power-breakdown-cases`, `pixel-norm-unit-cases`, `unit-timing-case` and
+`macro-edge-case` (the stage's stop on the second ECO round's database).
