@@ -288,19 +288,12 @@ copies merged (77127ce) the synthesised netlist gives idle 3.9% and prescan
 lockstep runs pass again. Neither change has been through a layout run yet.
 
 CI (`make ci` through `.ci/run` on a clean clone with an empty HOME, its
-four chains side by side) passed at commit b37f00a in 19 min 25 s with
-six cores for its flow and sign-off chains, while the placement of a release
-run shared the machine, at ac85eb2 in 20 min 35 s with three cores, and at
-a3d7d66 in 26 min 58 s with three cores while two layout runs and a KLayout
-antenna run shared the machine, and at 7a9478c (records on top of a3d7d66)
-in 24 min 28 s with three cores beside release run 17's checks.
-Earlier it passed at f248764 in 25 min 8 s and at 9e7549d in 26 min 59 s.
-It passed at 28dbfc9 (the mends and their runs) in 34 min 45 s and at
-4444c32 (records on top) in 31 min 30 s, with four cores while release run
-18's detailed route took eight. Only the run at
-b37f00a is within the 20 minutes that the specification aims at. Every CI time
-on record was taken with layout runs sharing the machine; the fastest was
-17 min 39 s at 6bc8798, before the pixel norm proof and unit bench joined.
+four chains side by side) passed at 7dad6c0 in 32 min 54 s with six cores
+for its flow and sign-off chains, beside the sign-off command of `make
+signoff` on ten threads, and at 6ee645a in 37 min 16 s with eight cores and
+nothing else running. Both are over the 20 minutes that the specification
+aims at; the fastest CI on record is 17 min 39 s at 6bc8798, before the
+pixel norm proof and unit bench joined.
 
 ## Layout of the repository
 
