@@ -190,10 +190,10 @@ timing models  OpenSTA     the late and early model of a corner with its cells, 
 
 The compared ports are ``hsel`` and ``hrdata[0]``, ``smp_data[0]`` and
 ``smp_ready``, ``sens_tdata[0]`` and ``sens_tready``, ``wgt_ready`` and
-``wgt_data[0]``, and ``scan_in[0]`` and ``scan_out[0]``. On release run
-15's views every check passes, and the models of every corner are never
-optimistic and at most 25 ps pessimistic (``make views-readback`` in its
-``make signoff``, ``runs/release_run_15.rst``). Release run 6's views gave
+``wgt_data[0]``, and ``scan_in[0]`` and ``scan_out[0]``. On the views of
+release run 18's final database every check passes, and the models of every
+corner are never optimistic and at most 25 ps pessimistic (``make
+views-readback`` in its ``make signoff``, ``runs/release_run_18.rst``). Release run 6's views gave
 the same result with at most 18 ps (``runs/views_readback.rst``).
 
 Timing models
